@@ -1,0 +1,500 @@
+PATNA-SFE interface
+===================
+
+This manual gives what is seen at the ports and registers of ``patna_sfe``. It is the reference for the testbench and its model, so every rule that a check needs is stated here once. Timing budgets and clocking are in the specification.
+
+Ports
+-----
+
+All streams follow AXI4-Stream. A beat transfers on a rising edge of the stream's clock at which tvalid and tready are both high. Widths are in bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - clk_core
+     - in
+     - 1
+     - 
+     - southwest
+     - core clock, 1.0 GHz
+   * - rst_core_n
+     - in
+     - 1
+     - async
+     - southwest
+     - core reset, active low
+   * - eq_iq_tdata
+     - in
+     - 128
+     - clk_core
+     - north
+     - antenna IQ of one RE
+   * - eq_iq_tvalid, eq_iq_tlast
+     - in
+     - 1 each
+     - clk_core
+     - north
+     - 
+   * - eq_iq_tuser
+     - in
+     - 30
+     - clk_core
+     - north
+     - PRB tag
+   * - eq_iq_tready
+     - out
+     - 1
+     - clk_core
+     - north
+     - 
+   * - eq_sym_tdata
+     - in
+     - 64
+     - clk_core
+     - north
+     - equalized symbols of one RE
+   * - eq_sym_tvalid, _tlast, _tuser, _tready
+     - 
+     - 
+     - clk_core
+     - north
+     - as for eq_iq
+   * - eq_gn_tdata
+     - in
+     - 64
+     - clk_core
+     - north
+     - gain and noise of one RE
+   * - eq_gn_tvalid, _tlast, _tuser, _tready
+     - 
+     - 
+     - clk_core
+     - north
+     - as for eq_iq
+   * - llr_clk
+     - out
+     - 1
+     - 
+     - west
+     - forwarded clk_div4, 250 MHz
+   * - llr_tdata
+     - in
+     - 512
+     - llr_clk
+     - west
+     - 64 LLRs
+   * - llr_tvalid, llr_tlast
+     - in
+     - 1 each
+     - llr_clk
+     - west
+     - 
+   * - llr_tuser
+     - in
+     - 30
+     - llr_clk
+     - west
+     - PRB tag
+   * - llr_tready
+     - out
+     - 1
+     - llr_clk
+     - west
+     - 
+   * - mac_clk
+     - out
+     - 1
+     - 
+     - east
+     - forwarded clk_div2, 500 MHz
+   * - mac_tdata
+     - out
+     - 256
+     - mac_clk
+     - east
+     - packet word
+   * - mac_tvalid, mac_tlast
+     - out
+     - 1 each
+     - mac_clk
+     - east
+     - 
+   * - mac_tuser
+     - out
+     - 1
+     - mac_clk
+     - east
+     - aborted-packet flag
+   * - mac_tready
+     - in
+     - 1
+     - mac_clk
+     - east
+     - 
+   * - pclk
+     - in
+     - 1
+     - 
+     - south
+     - APB clock, 100 MHz, asynchronous
+   * - presetn
+     - in
+     - 1
+     - async
+     - south
+     - APB reset, active low
+   * - apb_psel, apb_penable, apb_pwrite
+     - in
+     - 1 each
+     - pclk
+     - south
+     - 
+   * - apb_paddr
+     - in
+     - 12
+     - pclk
+     - south
+     - byte address
+   * - apb_pwdata
+     - in
+     - 32
+     - pclk
+     - south
+     - 
+   * - apb_prdata
+     - out
+     - 32
+     - pclk
+     - south
+     - 
+   * - apb_pready, apb_pslverr
+     - out
+     - 1 each
+     - pclk
+     - south
+     - 
+   * - scan_clk
+     - in
+     - 1
+     - 
+     - south
+     - scan shift clock, 100 MHz
+   * - scan_mode, scan_en
+     - in
+     - 1 each
+     - static
+     - south
+     - test mode, shift enable
+   * - scan_in
+     - in
+     - 16
+     - scan_clk
+     - south
+     - chain inputs
+   * - scan_out
+     - out
+     - 16
+     - scan_clk
+     - south
+     - chain outputs
+
+In functional operation scan_mode and scan_en are low. mac_clk and llr_clk are forwarded with the data of their interfaces, so mac_* and llr_* change on, and are sampled at, the rising edges of those outputs.
+
+PRB tag
+-------
+
+The three equalizer streams and the LLR stream carry the same 30-bit tag in tuser. It is constant over the beats of one PRB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - range
+   * - 2:0
+     - carrier
+     - 0 to 7
+   * - 6:3
+     - symbol
+     - 0 to 13
+   * - 15:7
+     - PRB
+     - 0 to 272
+   * - 21:16
+     - user
+     - 0 to 63
+   * - 29:22
+     - sequence
+     - 0 to 255, wrapping
+
+The sequence number counts PRBs in the order in which the equalizer sends them, one step per PRB over all carriers, symbols and users, and wraps from 255 to 0. The block orders two PRBs by the modular difference of their sequence numbers: a is newer than b when (a - b) mod 256 lies in 1 to 127, and older when it lies in 129 to 255. The producer must never have more than 127 PRBs between two that the block compares, which holds by a wide margin because the block keeps at most a few PRBs in flight.
+
+Equalizer streams
+-----------------
+
+A PRB is 12 beats (RE 0 to 11) on each of the three streams, with tlast on RE 11 only. Samples are two's complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - bits
+     - content
+   * - eq_iq_tdata
+     - 32a+15:32a, 32a+31:32a+16
+     - I and Q of antenna a (0 to 3), 16 bits each
+   * - eq_sym_tdata
+     - 32l+15:32l, 32l+31:32l+16
+     - I and Q of layer l (0 or 1), 16 bits each
+   * - eq_gn_tdata
+     - 31:0, 63:32
+     - post-combining gain and noise-plus-interference, unsigned
+
+Each stream has its own tready. A stream may present beats at any time and with any gaps. The block joins one RE from each stream in order and processes the PRB when it has taken all 12 REs of all three.
+
+A PRB is malformed when tlast comes on another beat than the twelfth, when tuser changes inside the PRB, or when the three streams disagree on tuser or tlast for the same RE. A malformed PRB is dropped without touching user state or credit. MALFORMED counts each detected error once; the PRBs that are drained while the streams realign are not counted again. The beat at which an error is seen is not joined, and belongs to the realignment below. Each stream counts its beats since its own last tlast, and after a reset every stream counts from zero, so a stream that resumes inside a PRB is taken as starting one. After a disagreement the block realigns the streams: each stream that is inside a PRB is drained through its own next tlast, and then every stream whose head PRB is older, by sequence number, than the newest head is drained through its next tlast, until the three heads start the same PRB. A stream that slipped by one beat, or a reset that left one stream a PRB ahead of the others, therefore costs at most two PRBs.
+
+LLR stream
+----------
+
+An LLR PRB is three beats on llr_tdata, with tlast on the third. Beat b carries LLRs 64b to 64b+63 of the PRB, LLR j of the beat at bits 8j+7:8j as a signed 8-bit value. tuser holds the tag of the equalizer PRB that the LLRs belong to. An LLR PRB whose framing is wrong (tlast on another beat than the third, tuser changing) is discarded and counted in LLR_STALE.
+
+Each LLR is saturated to 4 bits on entry: values above 7 become 7, values below -8 become -8.
+
+Processing of a PRB
+-------------------
+
+SINR
+^^^^
+
+For each PRB the block sums the 12 gains into G and the 12 noise values into N (36 bits each). The log function L(x) of an unsigned x is 0 for x = 0, and otherwise 16p + f, where p is the position of the leading one of x and f the four bits below it (missing bits read 0). The PRB's SINR is S = L(G) - L(N), a signed number in units of 1/16 of a binary logarithm (0.188 dB).
+
+Average and decision
+^^^^^^^^^^^^^^^^^^^^
+
+Each user has a state word with its average SINR A (12-bit signed), its last mode M (2 bits) and its credit C (14-bit unsigned, in packet words). For the PRB of user u:
+
+1. A' = A + ((S - A) >>> k), with k = AVERAGE.shift and an arithmetic shift that rounds toward minus infinity.
+2. The wanted mode is IQ when A' < THRESHOLD.low, symbols when THRESHOLD.low <= A' < THRESHOLD.high, and LLR when A' >= THRESHOLD.high (signed comparisons).
+3. The cost of a mode is its packet length in words: IQ 5, symbols 3, LLR 4. The mode is the wanted one if C covers its cost, else symbols if C >= 3, else none.
+4. C' = C - cost(mode), plus a pending grant for user u (see Credit), limited to 16383.
+5. The state word becomes (A', mode, C').
+
+A PRB with mode none sends no packet and is counted in NONE. The others send one packet each, counted in FORWARDED_IQ, FORWARDED_SYM or FORWARDED_LLR by the kind of payload actually sent.
+
+LLR forwarding and matching
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+An LLR decision waits for the LLR PRB with the same sequence number. The LLR PRB must be complete in the block within the delivery window: its last beat must be accepted at an llr_clk rising edge no later than 8 core cycles (8 ns) after the PRB's last RE was accepted at the equalizer ports. If it is, the packet carries the LLRs. If the window closes first, the packet carries the PRB's symbols instead, the header's fallback bit is set, and LLR_LATE counts it. The credit stays debited by the LLR cost.
+
+Stored LLR PRBs are matched in arrival order against the decisions:
+
+- An LLR PRB older than the PRB of a decision (any mode) is discarded. It is counted in LLR_STALE if that decision is an LLR decision, and silently otherwise, since LLRs arrive for every PRB.
+- An LLR PRB with the same sequence number as a non-LLR decision is discarded silently.
+- An LLR PRB newer than a waiting LLR decision ends the wait at once: the decision's symbols are sent with the fallback bit set, LLR_MISSING counts it, and the LLR PRB is kept for the next decision.
+- An LLR PRB that arrives after its decision has been sent is older than the next decision and is discarded by the first rule. A duplicate is discarded the same way.
+
+Compression
+^^^^^^^^^^^
+
+IQ is compressed per PRB and antenna, symbols per PRB and layer, with block floating point. For one antenna or layer the magnitude bits of each of its 24 samples (I and Q of 12 REs) are the sample itself when it is not negative and its one's complement when it is. They are ORed together, p is the number of significant bits of the result (0 to 15), and the exponent is e = max(0, p - 8). Each sample s gives the 9-bit mantissa
+
+    m = sat9((s + r) >>> e), with r = 2^(e-1) for e > 0 and r = 0 for e = 0,
+
+where sat9 limits the result to -256 to 255. The exponent fits in 4 bits (0 to 7).
+
+Packets
+-------
+
+Every forwarded PRB gives one packet of 256-bit words on the mac port: a header word, then the payload. Packets leave in the order in which the PRBs' last REs were accepted at the equalizer ports. mac_tlast marks the last word. mac_tvalid may drop between the words of a packet.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 29:0
+     - the PRB's tag, as in tuser
+   * - 31:30
+     - payload kind: 1 IQ, 2 symbols, 3 LLR
+   * - 35:32, 39:36, 43:40, 47:44
+     - exponents of antennas 0 to 3 (IQ), or of layers 0 and 1 in 35:32 and 39:36 (symbols); zero otherwise
+   * - 59:48
+     - average SINR A' after this PRB
+   * - 60
+     - fallback: an LLR decision sent as symbols
+   * - 74:64
+     - SINR S of this PRB
+   * - 255:75, 63:61
+     - zero
+
+.. list-table:: Payload
+   :header-rows: 1
+
+   * - kind
+     - words
+     - content
+   * - IQ
+     - 4
+     - items i = 4r + a (RE r, antenna a), 48 in all
+   * - symbols
+     - 2
+     - items i = 2r + l (RE r, layer l), 24 in all
+   * - LLR
+     - 3
+     - word 1 + b holds the saturated LLRs of beat b, LLR j at bits 4j+3:4j
+
+An item is the 18-bit pair {Q mantissa, I mantissa}, with I in the low nine bits. Payload word w (counting from 0 after the header) holds items 12w to 12w+11, item 12w+k at bits 18k+17:18k, and bits 255:216 are zero. Unused items of the last word are zero.
+
+A packet that is open when a core reset starts is closed, if the MAC accepts it during the quiesce phase, by one extra word with mac_tlast and mac_tuser high and zero data. mac_tuser is low on every other word.
+
+Latency and throughput
+----------------------
+
+The latency of a PRB is the number of core cycles from the clk_core edge that accepts its last RE at the equalizer ports to the mac_clk edge that transfers its header word. It is at most 20 for every forwarded PRB, whatever its mode and the mode of the PRB before it, provided mac_tready is high from the first RE of the PRB until its header is taken. The specification derives the figure for each pair of consecutive modes.
+
+The block accepts one four-antenna PRB every 48/LANES core cycles in sustained traffic (12 cycles at LANES = 4, 16 at LANES = 3). It holds the equalizer treadies low while the PRB buffer is full and while admitting another PRB would break the latency bound, for example after a MAC stall. The LLR stream is held only while its buffer and write queue are full.
+
+Flow control at the ports
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each equalizer tready is a register output that depends only on that stream's own two-entry skid buffer. llr_tready depends only on the LLR buffer's free space, including its write queue. No port accepts a beat while the logic behind it is in reset, quiescing or clearing user state.
+
+Credit
+------
+
+Software grants credit by writing GRANT. The grant waits in a one-entry register until it is applied to the user's state word, at most one PRB period later. If the same user's PRB is decided in that period, the grant is added in the same write-back as the debit. A grant and a debit that meet on one user are therefore both applied, and the final credit equals the initial credit plus the grants minus the costs of the decided modes, limited to 16383 at each update. GRANT_PENDING in STATUS is high while a grant waits. A write to GRANT while one is pending is held with wait states until the register is free.
+
+Registers
+---------
+
+The APB slave decodes 12-bit byte addresses of 32-bit registers. Every register lives in the clk_core domain. An access takes a handshake into clk_core and back, so apb_pready is low for several pclk cycles. A read returns the value at the time the access reached the core. An access to an unmapped address completes with apb_pslverr and reads zero. While the core is in reset (quiescing, in reset, parked, released or clearing user state), every access completes with apb_pslverr and has no effect. Counters are 16 bits, count from zero after a core reset and wrap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - read
+     - 0x5FE0_0404 at LANES = 4
+     - 31:16 block code 0x5FE0, 11:8 LANES, 7:0 version 0x04
+   * - 0x004
+     - STATUS
+     - read
+     - 0x0000_0000
+     - 0 GRANT_PENDING
+   * - 0x008
+     - THRESHOLD
+     - read and write
+     - 0x00C0_0040
+     - 11:0 low, 27:16 high, both signed
+   * - 0x00C
+     - AVERAGE
+     - read and write
+     - 0x0000_0002
+     - 1:0 shift k
+   * - 0x010
+     - GRANT
+     - write, reads 0
+     - 
+     - 5:0 user, 29:16 amount
+   * - 0x014
+     - USER_SELECT
+     - read and write
+     - 0x0000_0000
+     - 5:0 user
+   * - 0x018
+     - USER_STATE
+     - read
+     - 
+     - state word of the selected user: 11:0 A, 13:12 M, 27:14 C
+   * - 0x020
+     - FORWARDED_IQ
+     - read
+     - 0
+     - 15:0 count
+   * - 0x024
+     - FORWARDED_SYM
+     - read
+     - 0
+     - 15:0 count
+   * - 0x028
+     - FORWARDED_LLR
+     - read
+     - 0
+     - 15:0 count
+   * - 0x02C
+     - NONE
+     - read
+     - 0
+     - 15:0 PRBs decided as none
+   * - 0x030
+     - MALFORMED
+     - read
+     - 0
+     - 15:0 equalizer PRBs dropped
+   * - 0x034
+     - LLR_LATE
+     - read
+     - 0
+     - 15:0 LLR decisions sent as symbols, window closed
+   * - 0x038
+     - LLR_MISSING
+     - read
+     - 0
+     - 15:0 LLR decisions sent as symbols, newer LLRs seen
+   * - 0x03C
+     - LLR_STALE
+     - read
+     - 0
+     - 15:0 LLR PRBs discarded as older than an LLR decision or malformed
+
+Mode codes in M and in decisions: 0 none, 1 IQ, 2 symbols, 3 LLR. A USER_STATE read is served between the decision pipeline's own accesses and sees every write-back that came before it.
+
+Resets
+------
+
+rst_core_n resets the core and the divided clock domains, presetn the APB side. Both are asynchronous inputs, active low, and are synchronized inside. Each must be held low for at least 4 cycles of its own clock (clk_core or pclk). Once a low rst_core_n has been seen, the block completes the whole reset sequence below even if rst_core_n rises earlier, and stays in the reset phase while rst_core_n is low.
+
+.. list-table:: Core reset sequence
+   :header-rows: 1
+
+   * - phase
+     - core cycles
+     - what is seen at the ports
+   * - synchronize
+     - 2 to 3
+     - nothing yet
+   * - quiesce
+     - 12
+     - eq treadies low from the first cycle, llr_tready low from the next llr_clk edge; an open packet gets its abort word if the MAC takes it in the first 8 cycles; mac_tvalid low for the last 4 cycles at least
+   * - reset
+     - 8 at least, and while rst_core_n is low
+     - all core and divided logic reset on live clock edges
+   * - park
+     - 4
+     - llr_clk and mac_clk stop low
+   * - release
+     - 8
+     - the divider restarts with a rising edge common to clk_core, mac_clk and llr_clk
+   * - clear
+     - 64
+     - every user state word is written to zero (A 0, M none, C 0)
+   * - run
+     - 
+     - treadies rise, registers accept accesses
+
+The minimum reset pulse of 4 core cycles therefore leads to about 100 core cycles before the first beat is accepted. Configuration registers, counters and user state all return to their reset values. No output is unknown after the reset sequence.
+
+presetn alone resets only the APB slave and its side of the handshake. The core keeps running with its configuration. The response of an APB access that was in flight is lost, while a write that had already reached the core takes effect. The APB side starts no new access until the core side of the handshake has returned to idle.

@@ -1,0 +1,234 @@
+PATNA-SFE specification
+=======================
+
+PATNA-SFE is the selective inter-site forwarding engine of a CoMP radio unit. For every PRB of every user it measures SINR, decides whether the neighbor sites get compressed antenna IQ, compressed equalized symbols or saturated LLRs, and sends the chosen data to the inter-site Ethernet MAC in 256-bit packets. It serves up to eight 100 MHz uplink carriers. The block is one flat level, ``patna_sfe``, in ASAP7 at a 1.0 GHz core clock, with nine SRAM macros. What is seen at its ports and registers is given in the interface manual. This manual gives the structure, the clocks and resets, the timing of a PRB through the block, and the budgets.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - clock
+     - function
+   * - u_clocks
+     - sfe_clocks
+     - clk_core
+     - root scan muxes, divider state, divider clock gates, forwarded clocks
+   * - u_resets
+     - sfe_resets
+     - clk_core, pclk
+     - reset synchronizers and the core reset sequencer
+   * - u_ingress
+     - sfe_ingress
+     - clk_core
+     - skid buffers, join and realignment of the equalizer streams, pacing, PRB slots
+   * - u_sinr
+     - sfe_sinr
+     - clk_core
+     - gain and noise sums, log function, SINR
+   * - u_exponent
+     - sfe_exponent
+     - clk_core
+     - running block exponent per antenna and per layer
+   * - u_decision
+     - sfe_decision
+     - clk_core
+     - user state read-modify-write, average, thresholds, credit, grants, state clear
+   * - u_buffer
+     - sfe_prb_buffer
+     - clk_core
+     - IQ, symbol and LLR banks, holding registers, LLR write queue
+   * - u_llr
+     - sfe_llr_ingress
+     - clk_div4, clk_core
+     - LLR capture, saturation, crossing to clk_core, LLR PRB list
+   * - u_compressor
+     - sfe_compressor
+     - clk_core
+     - LANES block floating point lanes
+   * - u_packer
+     - sfe_packer
+     - clk_core, clk_div2
+     - packet order, LLR matching and window, header and payload packing, output buffer, MAC output stage
+   * - u_apb, u_regs
+     - sfe_apb, sfe_regs
+     - pclk, clk_core
+     - APB slave, handshake into clk_core, registers and counters
+
+Every kit cell that the RTL names sits in a wrapper: ``sfe_clock_mux``, ``sfe_clock_gate``, ``sfe_clock_buffer``, ``sfe_sync`` (two-flop synchronizer) and the SRAM wrappers ``sfe_sram_256x128``, ``sfe_sram_256x64`` and ``sfe_sram_64x28``. The SRAMs have one port, a one-cycle read and no reset. Their contents are unknown at power-up and a read with the chip enable low gives an unknown output, so the RTL uses read data only in the cycle after a read.
+
+The parameter ``LANES`` (3 or 4) sets the number of compressor lanes. It is 4 in the signed-off build.
+
+Data flow
+---------
+
+Each equalizer stream enters a two-entry skid buffer whose tready is a register that depends only on the buffer's own free space. The join takes one RE from the three skid heads in a cycle when all three hold one, the PRB is admitted and a PRB slot is free. IQ and symbols of the RE go to the PRB buffer, every IQ and symbol sample to the exponent tracker, gain and noise to the SINR estimator. At the last RE the sums and exponents are complete, the decision unit reads the user's state, updates the average, applies the thresholds and the credit and writes the state back, and the decision goes to the packer with the PRB's slot, tag and exponents. The packer emits the header and asks the compressor for the payload, which the compressor reads from the banks in RE order. LLRs enter on their own stream at clk_div4, are saturated, cross to clk_core and are written to the LLR banks, and the packer reads them only for PRBs whose decision is LLR.
+
+PRB timing
+^^^^^^^^^^
+
+Cycle 0 is the clk_core edge at which the last RE of a PRB is accepted into the skid buffers. The pipeline from the join to the decision has a fixed length and never stalls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 0
+     - last RE accepted at the ports
+   * - 1
+     - last RE joined (leaves the skid heads), IQ and symbols to the bank write port
+   * - 2 to 3
+     - final sums and OR accumulators, leading-one position
+   * - 4 to 5
+     - log of the sums, SINR, user state read
+   * - 6
+     - average, thresholds, credit, mode
+   * - 7
+     - decision to the packer (``dec_valid``), state write-back
+   * - 8
+     - header into the output buffer, first bank read of an IQ or symbol payload
+
+The decision reaches the packer exactly 6 cycles after the join of the last RE. The header word is then at most one mac_clk period and the output registers away from the port, so an IQ or symbol PRB behind an idle port has a latency of about 11 cycles. The worst case for each pair of consecutive modes is derived under Latency.
+
+Internal interfaces
+-------------------
+
+All signals below are in the clk_core domain and registered at their source unless stated.
+
+Join to the buffer and the front-end units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - re_valid
+     - 1
+     - one joined RE in this cycle
+   * - re_index
+     - 4
+     - RE number 0 to 11
+   * - re_slot
+     - 4
+     - PRB slot the RE is written to
+   * - re_iq, re_sym, re_gn
+     - 128, 64, 64
+     - the RE's data from the three streams
+   * - re_tag
+     - 30
+     - the PRB's tag
+   * - re_end
+     - 1
+     - with the last RE of a PRB that joined without error
+   * - re_abort
+     - 1
+     - the PRB now joining is dropped (malformed); its slot is reused
+
+The ingress owns the slot counter. A slot is taken at RE 0 and becomes the PRB's slot if the PRB ends without error; a dropped PRB leaves its slot to the next one. Slots are released in order by the packer (``slot_release``), once for each decision, after the payload is read or at once when nothing is read. The ingress joins RE 0 of a new PRB only when fewer than 16 slots are occupied and ``admit`` is high.
+
+``re_abort`` is a pulse without ``re_valid``, one cycle after the beat at which the error was seen, and only when at least one RE of the dropped PRB has joined. An error seen at RE 0 drops nothing that has joined and gives no ``re_abort``, although ``count_malformed`` counts it.
+
+Decision to the packer: ``dec_valid``, ``dec_slot`` (4), ``dec_mode`` (2: 0 none, 1 IQ, 2 symbols, 3 LLR), ``dec_tag`` (30), ``dec_exp_iq`` (16, antenna a at 4a+3:4a), ``dec_exp_sym`` (8, layer l at 4l+3:4l), ``dec_avg`` (12), ``dec_sinr`` (11). One decision comes for every PRB that ended without error, none included, at most one every 12 cycles, and the packer always takes it.
+
+Pacing: the packer drives ``admit``. It keeps a count F of the cycles until the compressor and the LLR reader have finished every PRB already admitted. When RE 0 of a PRB joins, F becomes max(F, 18) + 48/LANES, because that PRB's first bank read can come 18 cycles later at the earliest and may take up to 48/LANES cycles. F falls by one in every cycle in which the payload path moves, and stays while the output buffer is full. ``admit`` is high while F <= 18, so every PRB finds the compressor free when its decision arrives. After a MAC stall the ingress is held until the backlog has gone, and the latency bound holds again from the first PRB that joins after the stall. In sustained IQ traffic this admits one PRB every 12 cycles at LANES = 4 and every 16 at LANES = 3.
+
+Registers to the core units: ``cfg_low``, ``cfg_high`` (12 each), ``cfg_shift`` (2); a grant as ``grant_valid``, ``grant_user`` (6), ``grant_amount`` (14), answered by a one-cycle ``grant_done``; a user state read as ``state_read`` (held until answered), ``state_user`` (6), answered by ``state_done`` with ``state_data`` (28). Counter pulses, one cycle each: ``count_malformed`` and ``count_none`` from the front end, ``count_iq``, ``count_sym``, ``count_llr``, ``count_late``, ``count_missing`` and ``count_stale`` from the packer and LLR ingress.
+
+Resets to the units: ``core_reset`` (clk_core, synchronous, active high), ``div_reset`` (sampled by the divided-clock registers), ``quiesce`` (high through the quiesce phase), ``mac_hold`` (high in the last 4 cycles of the quiesce phase and after it until run), ``run`` (ports may accept beats), ``clear_done`` from the decision unit (high once its user state clear has finished after ``core_reset`` fell).
+
+``run`` is not a plain register. It is the run-phase register ANDed with the synchronized rst_core_n, so it falls one cycle before ``quiesce`` rises and a ready registered from it is already low in the first quiesce cycle. ``div_reset`` is the same register as ``core_reset``. The APB slave (pclk) and the register file (clk_core) meet in a four-phase handshake. ``request`` carries ``request_write``, ``request_address`` and ``request_wdata``, which are held while it is high, and is answered by ``acknowledge`` with ``response_rdata`` and ``response_error``, which are held while ``acknowledge`` is high. ``busy`` is high from the time the register file sees ``request`` until it has seen it fall again, and each side starts a new access only when the other is idle. The control bits cross through ``sfe_sync``, and the data bits are sampled only while their control bit is steady.
+
+Clocks to the units: ``clk_core`` (the root after the scan mux), ``clk_div2``, ``clk_div4`` and, in clk_core, ``div2_strobe`` and ``div4_strobe``. A strobe is high in the core cycle that ends with a rising edge of its divided clock, so core logic knows which core edges the divided registers sample and when their outputs change.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - word
+     - organization
+   * - u_iq_bank0 to u_iq_bank3
+     - fakeram_256x128
+     - one RE, 4 antennas of 32 bits
+     - RE r of slot s in bank r mod 4 at address 3s + r div 4
+   * - u_sym_bank0, u_sym_bank1
+     - fakeram_256x64
+     - one RE, 2 layers of 32 bits
+     - RE r of slot s in bank r mod 2 at address 6s + r div 2
+   * - u_llr_bank0, u_llr_bank1
+     - fakeram_256x64
+     - 16 saturated LLRs
+     - word w of LLR slot t in bank w mod 2 at address 6t + w div 2
+   * - u_user_state
+     - fakeram7_64x28
+     - A, M, C of one user
+     - address = user
+
+Sixteen PRB slots use 48 words of each IQ bank and 96 of each symbol bank. The LLR banks hold 42 LLR PRBs of 12 words.
+
+Compressor reads have priority at a bank. A write that meets a read waits one cycle in a holding register of that bank and is written in the next cycle in which the bank is not read; a read of the held address is answered from the holding register. Writer and reader both step through the banks in RE order and never use one bank in two cycles running, so at most one write is held per bank. Symbols are read one RE a cycle at any LANES, so each symbol bank has a free cycle for the write of the next PRB.
+
+An LLR beat gives four words, two for each bank. They wait in a write queue of one beat, which writes both banks in every cycle in which they are not read. The packer reads the LLR banks (both at once, 128 bits) at most every second cycle, so the queue drains in the free cycles before the next beat, which comes four cycles later. llr_tready counts the queue as well as the LLR slots.
+
+The user state port is used by the decision pipeline (read in cycle 4, write-back in cycle 7 of each PRB), by register reads of USER_STATE and by grants. The decision pipeline has priority. A grant for the user that the pipeline is updating is added in its write-back. Any other grant or register read uses the port in a cycle in which the pipeline is neither between its read and its write-back nor due to read within two cycles, so no write-back is lost and every access sees the latest state.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - sinks
+   * - clk_core
+     - port clk_core, southwest corner, through u_clocks/u_core_mux
+     - 1.0 ns
+     - all core logic and all SRAMs
+   * - clk_div2
+     - u_clocks/u_div2_gate, enabled on every second clk_core pulse
+     - 2.0 ns
+     - MAC output stage and mac_tready capture
+   * - clk_div4
+     - u_clocks/u_div4_gate, enabled on every fourth clk_core pulse
+     - 4.0 ns
+     - LLR capture, saturation and llr_tready
+   * - mac_clk
+     - port, from u_clocks/u_mac_gate through u_mac_clk_buf
+     - 2.0 ns
+     - forwarded to the MAC
+   * - llr_clk
+     - port, from u_clocks/u_llr_gate through u_llr_clk_buf
+     - 4.0 ns
+     - forwarded to the demapper
+   * - pclk
+     - port pclk, through u_clocks/u_pclk_mux
+     - 10 ns
+     - APB slave
+   * - scan_clk
+     - port scan_clk
+     - 10 ns
+     - every register in scan shift
+
+The divider is a two-bit state on clk_core. Its decoded enables open the clk_div2 gates on every second clk_core pulse and the clk_div4 gates on every fourth, so every clk_div4 rising edge is also a clk_div2 and a clk_core rising edge, and no divided clock has a high phase shorter than clk_core's. The gates are placed beside the registers that they clock, on the clk_core tree, so that each divided branch shares its path from the corner with the clk_core registers next to it. In scan mode the gates' test enables (on scan_mode) pass the root clock.
+
+Paths between clk_core and the divided clocks are timed as synchronous. The crossings are these groups of registers: the LLR word with its valid, last and tag (clk_div4 to clk_core) and the LLR space that drives llr_tready (clk_core to clk_div4) in the west; the output word with its valid, last and user bit (clk_core to clk_div2) and the captured mac_tready (clk_div2 to clk_core) in the east. pclk is asynchronous to every other clock, and its crossings use the APB handshake with two-flop synchronizers.
+
+Resets
+------
+
+rst_core_n is synchronized to clk_core in u_resets and drives a sequencer through the phases of the interface manual: quiesce, reset, park, release, clear and run. ASAP7 scan flip-flops have no asynchronous reset, so every reset inside the block is synchronous. presetn is synchronized to pclk and resets the APB slave alone. In scan shift the synchronizers are bypassed and the resets are held static by the ports.
+
+Modes
+-----
+
+The block has two modes. In ``func`` scan_mode and scan_en are low. In ``shift`` both are high by case analysis, scan_clk clocks every register through the root muxes and the gates' test enables, and the 16 scan chains shift. scan_mode changes only while the clocks are stopped, and functional operation after test starts with rst_core_n.
