@@ -1,0 +1,274 @@
+module sfe_regs #(
+    parameter LANES = 4
+) (
+    input  wire        clk_core,
+    input  wire        core_reset,
+    input  wire        core_active,
+    input  wire        request,
+    input  wire        request_write,
+    input  wire [11:0] request_address,
+    input  wire [31:0] request_wdata,
+    output wire        acknowledge,
+    output wire        busy,
+    output reg  [31:0] response_rdata,
+    output reg         response_error,
+    output reg  [11:0] cfg_low,
+    output reg  [11:0] cfg_high,
+    output reg  [1:0]  cfg_shift,
+    output reg         grant_valid,
+    output reg  [5:0]  grant_user,
+    output reg  [13:0] grant_amount,
+    input  wire        grant_done,
+    output reg         state_read,
+    output wire [5:0]  state_user,
+    input  wire        state_done,
+    input  wire [27:0] state_data,
+    input  wire        count_malformed,
+    input  wire        count_none,
+    input  wire        count_iq,
+    input  wire        count_sym,
+    input  wire        count_llr,
+    input  wire        count_late,
+    input  wire        count_missing,
+    input  wire        count_stale
+);
+
+    localparam [1:0] ACCESS_WAIT_IDLE = 2'd0;
+    localparam [1:0] ACCESS_IDLE      = 2'd1;
+    localparam [1:0] ACCESS_SERVE     = 2'd2;
+    localparam [1:0] ACCESS_DONE      = 2'd3;
+
+    localparam [11:0] ADDRESS_ID            = 12'h000;
+    localparam [11:0] ADDRESS_STATUS        = 12'h004;
+    localparam [11:0] ADDRESS_THRESHOLD     = 12'h008;
+    localparam [11:0] ADDRESS_AVERAGE       = 12'h00C;
+    localparam [11:0] ADDRESS_GRANT         = 12'h010;
+    localparam [11:0] ADDRESS_USER_SELECT   = 12'h014;
+    localparam [11:0] ADDRESS_USER_STATE    = 12'h018;
+    localparam [11:0] ADDRESS_FORWARDED_IQ  = 12'h020;
+    localparam [11:0] ADDRESS_FORWARDED_SYM = 12'h024;
+    localparam [11:0] ADDRESS_FORWARDED_LLR = 12'h028;
+    localparam [11:0] ADDRESS_NONE          = 12'h02C;
+    localparam [11:0] ADDRESS_MALFORMED     = 12'h030;
+    localparam [11:0] ADDRESS_LLR_LATE      = 12'h034;
+    localparam [11:0] ADDRESS_LLR_MISSING   = 12'h038;
+    localparam [11:0] ADDRESS_LLR_STALE     = 12'h03C;
+
+    localparam [3:0] LANES_FIELD = LANES;
+
+    // request from pclk
+    wire request_sync;
+
+    sfe_sync u_request_sync (
+        .clk      (clk_core),
+        .data_in  (request),
+        .data_out (request_sync)
+    );
+
+    // register file
+    reg [5:0]  user_select;
+    reg [15:0] forwarded_iq;
+    reg [15:0] forwarded_sym;
+    reg [15:0] forwarded_llr;
+    reg [15:0] none_count;
+    reg [15:0] malformed_count;
+    reg [15:0] late_count;
+    reg [15:0] missing_count;
+    reg [15:0] stale_count;
+
+    assign state_user = user_select;
+
+    // access state
+    reg [1:0]  access_state;
+    reg        access_write;
+    reg [11:0] access_address;
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg [31:0] access_wdata;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign busy = access_state != ACCESS_IDLE;
+    assign acknowledge = access_state == ACCESS_DONE;
+
+    // read decode
+    reg [31:0] read_value;
+    reg        mapped;
+
+    always @(*) begin
+        read_value = 32'd0;
+        mapped = 1'b1;
+        case (access_address)
+            ADDRESS_ID:            read_value = {16'h5FE0, 4'd0, LANES_FIELD, 8'h04};
+            ADDRESS_STATUS:        read_value = {31'd0, grant_valid};
+            ADDRESS_THRESHOLD:     read_value = {4'd0, cfg_high, 4'd0, cfg_low};
+            ADDRESS_AVERAGE:       read_value = {30'd0, cfg_shift};
+            ADDRESS_GRANT:         read_value = 32'd0;
+            ADDRESS_USER_SELECT:   read_value = {26'd0, user_select};
+            ADDRESS_USER_STATE:    read_value = {4'd0, state_data};
+            ADDRESS_FORWARDED_IQ:  read_value = {16'd0, forwarded_iq};
+            ADDRESS_FORWARDED_SYM: read_value = {16'd0, forwarded_sym};
+            ADDRESS_FORWARDED_LLR: read_value = {16'd0, forwarded_llr};
+            ADDRESS_NONE:          read_value = {16'd0, none_count};
+            ADDRESS_MALFORMED:     read_value = {16'd0, malformed_count};
+            ADDRESS_LLR_LATE:      read_value = {16'd0, late_count};
+            ADDRESS_LLR_MISSING:   read_value = {16'd0, missing_count};
+            ADDRESS_LLR_STALE:     read_value = {16'd0, stale_count};
+            default:               mapped = 1'b0;
+        endcase
+    end
+
+    // access steps
+    wire serving;
+    wire grant_access;
+    wire state_access;
+    wire answered;
+    wire refused;
+    wire access_ready;
+    wire access_finish;
+
+    assign serving = access_state == ACCESS_SERVE;
+    assign grant_access = access_write & (access_address == ADDRESS_GRANT);
+    assign state_access = ~access_write & (access_address == ADDRESS_USER_STATE);
+    assign answered = state_read & state_done;
+    assign refused = ~state_read & ~core_active;
+
+    // a grant write waits for the pending grant, a state read for its answer
+    assign access_ready = grant_access ? ~grant_valid : ~state_access;
+    assign access_finish = serving & (answered | refused | ~state_read & access_ready);
+
+    always @(posedge clk_core) begin
+        if (core_reset) begin
+            access_state <= ACCESS_WAIT_IDLE;
+        end
+        else begin
+            case (access_state)
+                ACCESS_WAIT_IDLE: begin
+                    if (!request_sync) begin
+                        access_state <= ACCESS_IDLE;
+                    end
+                end
+
+                ACCESS_IDLE: begin
+                    if (request_sync) begin
+                        access_state <= ACCESS_SERVE;
+                    end
+                end
+
+                ACCESS_SERVE: begin
+                    if (access_finish) begin
+                        access_state <= ACCESS_DONE;
+                    end
+                end
+
+                default: begin
+                    if (!request_sync) begin
+                        access_state <= ACCESS_IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // the pclk side holds these stable while its request is high
+    always @(posedge clk_core) begin
+        if ((access_state == ACCESS_IDLE) && request_sync) begin
+            access_write <= request_write;
+            access_address <= request_address;
+            access_wdata <= request_wdata;
+        end
+    end
+
+    // response, unreset so that it stays stable through a core reset
+    always @(posedge clk_core) begin
+        if (access_finish) begin
+            if (refused || !mapped) begin
+                response_error <= 1'b1;
+                response_rdata <= 32'd0;
+            end
+            else begin
+                response_error <= 1'b0;
+                response_rdata <= access_write ? 32'd0 : read_value;
+            end
+        end
+    end
+
+    // user state read
+    always @(posedge clk_core) begin
+        if (core_reset) begin
+            state_read <= 1'b0;
+        end
+        else if (state_done) begin
+            state_read <= 1'b0;
+        end
+        else if (serving && state_access && core_active) begin
+            state_read <= 1'b1;
+        end
+    end
+
+    // configuration
+    wire write_enable;
+
+    assign write_enable = serving & core_active & access_write & mapped;
+
+    always @(posedge clk_core) begin
+        if (core_reset) begin
+            cfg_low <= 12'h040;
+            cfg_high <= 12'h0C0;
+            cfg_shift <= 2'd2;
+            user_select <= 6'd0;
+        end
+        else if (write_enable) begin
+            if (access_address == ADDRESS_THRESHOLD) begin
+                cfg_low <= access_wdata[11:0];
+                cfg_high <= access_wdata[27:16];
+            end
+            if (access_address == ADDRESS_AVERAGE) begin
+                cfg_shift <= access_wdata[1:0];
+            end
+            if (access_address == ADDRESS_USER_SELECT) begin
+                user_select <= access_wdata[5:0];
+            end
+        end
+    end
+
+    // grant register
+    always @(posedge clk_core) begin
+        if (core_reset) begin
+            grant_valid <= 1'b0;
+            grant_user <= 6'd0;
+            grant_amount <= 14'd0;
+        end
+        else if (write_enable && grant_access && !grant_valid) begin
+            grant_valid <= 1'b1;
+            grant_user <= access_wdata[5:0];
+            grant_amount <= access_wdata[29:16];
+        end
+        else if (grant_done) begin
+            grant_valid <= 1'b0;
+        end
+    end
+
+    // event counters
+    always @(posedge clk_core) begin
+        if (core_reset) begin
+            forwarded_iq <= 16'd0;
+            forwarded_sym <= 16'd0;
+            forwarded_llr <= 16'd0;
+            none_count <= 16'd0;
+            malformed_count <= 16'd0;
+            late_count <= 16'd0;
+            missing_count <= 16'd0;
+            stale_count <= 16'd0;
+        end
+        else begin
+            forwarded_iq <= forwarded_iq + {15'd0, count_iq};
+            forwarded_sym <= forwarded_sym + {15'd0, count_sym};
+            forwarded_llr <= forwarded_llr + {15'd0, count_llr};
+            none_count <= none_count + {15'd0, count_none};
+            malformed_count <= malformed_count + {15'd0, count_malformed};
+            late_count <= late_count + {15'd0, count_late};
+            missing_count <= missing_count + {15'd0, count_missing};
+            stale_count <= stale_count + {15'd0, count_stale};
+        end
+    end
+
+endmodule
