@@ -1,0 +1,2 @@
+# tracks of make_tracks into step with the rows, so that later sessions read them aligned
+align_tracks
