@@ -1,0 +1,199 @@
+export DESIGN_NAME := patna_sfe
+
+FLOW_DIR := build/flow
+SYNTH_DIR := $(FLOW_DIR)/synth
+NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
+PLACED := $(FLOW_DIR)/9_place.odb
+
+RTL_FILES := $(sort $(wildcard rtl/*.v))
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
+SIGNOFF_LIMITS := signoff/$(DESIGN_NAME).limits.toml
+
+include tools/tools.mk
+
+# platform
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+# RVT gives the port drivers of the constraints; LVT and SLVT serve the late paths
+VT_FLAVORS := R L SL
+ss_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)VT_SS_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)VT_SS_nldm_220122.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_OA_$(1)VT_SS_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)VT_SS_nldm_220123.lib \
+          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)VT_SS_nldm_211120.lib.gz
+MACROS := fakeram_256x128 fakeram_256x64 fakeram7_64x28
+
+export SS_LIBS := $(foreach vt,$(VT_FLAVORS),$(call ss_libs,$(vt)))
+export MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+export TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+export SC_LEFS := $(foreach vt,$(VT_FLAVORS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEFS := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+
+# the smallest cells crowd the pins; scan flops come in by the swap; DFFHQx4 and the
+# asynchronous and latch cells have no scan twin
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
+
+PLATFORM_TEXT := $(SS_LIBS) $(MACRO_LIBS) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(DONT_USE_CELLS)
+
+# synthesis
+
+export SYNTH_DIR SYNTH_THREADS SYNTH_EFFORT
+export SYNTH_LIBS := $(SS_LIBS) $(MACRO_LIBS)
+export SYNTH_DONT_USE := $(DONT_USE_CELLS)
+export SYNTH_FILES := $(RTL_FILES)
+export SYNTH_SDC := $(FUNC_SDC)
+export SIGNOFF_SDC_DIR := /opt/signoff
+export SYNTH_KEEP_CELLS := *u_icg *u_mux *u_select_inv *u_buf
+
+# layout
+
+export FLOW_DIR FLOW_THREADS NETLIST HOOK_DIR FUNC_SDC SHIFT_SDC
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/clock_domains.tcl
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place timing check-constraints-bad check-floorplan check-floorplan-bad eq early ci ci-sources ci-flow \
+    tools-present picture clean FORCE
+
+all: place
+
+# a stage runs again when the content of its inputs changes, not their dates
+define inputs_hash
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@echo '$(2)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(FLOW_DIR)/synth.hash: FORCE
+	$(call inputs_hash,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPTS),$(PLATFORM_TEXT) $(SYNTH_EFFORT) $(SYNTH_KEEP_CELLS))
+
+$(NETLIST): $(FLOW_DIR)/synth.hash
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(call SYNTH,$(SYNTH_DIR)/synth) || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep "FLOW-040" $(SYNTH_DIR)/synth.log
+
+synth: $(NETLIST)
+
+# layout stages, each from the database of the one before
+define stage
+$(FLOW_DIR)/$(1).hash: $(3) FORCE
+	$$(call inputs_hash,$(3) flow/$(2).tcl $(FLOW_COMMON) $(HOOKS) $(4),$(PLATFORM_TEXT))
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).hash
+	@mkdir -p $(FLOW_DIR)/logs
+	$$(call PNR,flow/$(2).tcl,$(FLOW_DIR)/logs/$(1)) || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+endef
+
+$(eval $(call stage,1_floorplan,floorplan,$(NETLIST),$(FUNC_SDC)))
+$(eval $(call stage,2_macros,macros,$(FLOW_DIR)/1_floorplan.odb))
+$(eval $(call stage,3_pins,pins,$(FLOW_DIR)/2_macros.odb))
+$(eval $(call stage,4_taps,taps,$(FLOW_DIR)/3_pins.odb))
+$(eval $(call stage,5_pdn,pdn,$(FLOW_DIR)/4_taps.odb))
+$(eval $(call stage,6_scan_swap,scan_swap,$(FLOW_DIR)/5_pdn.odb))
+$(eval $(call stage,7_global_place,global_place,$(FLOW_DIR)/6_scan_swap.odb,$(FUNC_SDC)))
+$(eval $(call stage,8_scan_stitch,scan_stitch,$(FLOW_DIR)/7_global_place.odb))
+$(eval $(call stage,9_place,place,$(FLOW_DIR)/8_scan_stitch.odb,$(FUNC_SDC)))
+
+floorplan: $(FLOW_DIR)/6_scan_swap.odb
+
+place: $(PLACED)
+
+# checks of the placed design
+
+timing: $(PLACED)
+	for mode in func shift; do \
+	    TIMING_MODE=$$mode $(call PNR,flow/report_timing.tcl,$(FLOW_DIR)/logs/timing_$$mode) \
+	        || { tail -5 $(FLOW_DIR)/logs/timing_$$mode.log; exit 1; }; \
+	    if grep -E "$(PNR_UNMATCHED)" $(FLOW_DIR)/logs/timing_$$mode.log; then \
+	        echo "a constraint of mode $$mode names nothing or does nothing"; exit 1; \
+	    fi; \
+	done
+	@sed -n '/^Setup and hold/,/^clk_core WNS/p' $(FLOW_DIR)/reports/place_timing_func.txt
+
+CHECK_FLOORPLAN = CHECK_LIMITS=$(SIGNOFF_LIMITS) openroad -no_splash -exit checks/check_floorplan.tcl
+
+check-floorplan: $(PLACED)
+	CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/1_floorplan.def CHECK_PLACED_DEF=$(FLOW_DIR)/9_place.def \
+	$(CHECK_FLOORPLAN) > $(FLOW_DIR)/logs/check_floorplan.log 2>&1 \
+	    || { grep -E "^(FAIL|CHECK)" $(FLOW_DIR)/logs/check_floorplan.log; exit 1; }
+	@grep "^CHECK" $(FLOW_DIR)/logs/check_floorplan.log
+
+# the bad case must fail on each fault that it holds
+BAD_CASE := tests/cases/floorplan_bad
+check-floorplan-bad:
+	@mkdir -p $(FLOW_DIR)/logs
+	! CHECK_FLOORPLAN_DEF=$(BAD_CASE).def CHECK_PLACED_DEF=$(BAD_CASE).def \
+	    $(CHECK_FLOORPLAN) > $(FLOW_DIR)/logs/check_floorplan_bad.log 2>&1
+	@for fault in $$(cat $(BAD_CASE).expect); do \
+	    grep -q "^FAIL $$fault:" $(FLOW_DIR)/logs/check_floorplan_bad.log || { echo "not caught: $$fault"; exit 1; }; \
+	done
+	@echo "check_floorplan caught every fault of $(BAD_CASE)"
+
+# a constraint file with an untimed input and a constraint that names nothing must fail
+BAD_SDC := tests/cases/constraints_bad.sdc
+BAD_SDC_DIR := $(FLOW_DIR)/constraints_bad
+check-constraints-bad: $(PLACED)
+	rm -rf $(BAD_SDC_DIR)
+	mkdir -p $(BAD_SDC_DIR) $(FLOW_DIR)/logs
+	cp $(PLACED) $(BAD_SDC_DIR)/
+	! TIMING_MODE=func FUNC_SDC=$(BAD_SDC) FLOW_DIR=$(BAD_SDC_DIR) \
+	    $(call PNR,flow/report_timing.tcl,$(FLOW_DIR)/logs/constraints_bad)
+	@grep -q "missing set_input_delay.*apb_psel" $(BAD_SDC_DIR)/reports/place_timing_func.txt \
+	    || { echo "not caught: the untimed input"; exit 1; }
+	@grep -qE "$(PNR_UNMATCHED)" $(FLOW_DIR)/logs/constraints_bad.log \
+	    || { echo "not caught: the constraint that names nothing"; exit 1; }
+	@echo "the timing step caught both faults of $(BAD_SDC)"
+
+# the placed netlist against the RTL, scan held off, in the real build folder
+EQ_DIR = $(realpath $(FLOW_DIR))/eq
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+eq: $(PLACED)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(call SYNTH_REFERENCE,$(EQ_DIR)/in/reference.v) > $(EQ_DIR)/reference.log 2>&1
+	cp $(FLOW_DIR)/9_place_eq.v $(EQ_DIR)/in/placed.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	$(call EQUIV_SETUP,$(EQ_DIR),$(SS_LIBS) $(MACRO_LIBS))
+	$(call EQUIV,$(EQ_DIR)) || { tail -20 $(EQ_DIR)/equivalence.log; exit 1; }
+	@$(call EQUIV_VERDICT,$(EQ_DIR))
+
+early: $(PLACED)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/9_place.def --out $(FLOW_DIR)/early
+
+ci-flow: synth place timing check-constraints-bad check-floorplan check-floorplan-bad eq early
+
+# continuous integration: sources and bench under sign-off, then the flow through placement
+CI_STEPS := ci-sources synth place timing check-constraints-bad check-floorplan check-floorplan-bad eq early
+
+ci-sources:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+tools-present:
+	@for tool in $(TOOL_COMMANDS); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
+# picture of a stage, such as make picture STAGE=9_place
+STAGE ?= 9_place
+picture: $(FLOW_DIR)/$(STAGE).odb
+	PICTURE_DEF=$(FLOW_DIR)/$(STAGE).def PICTURE_PNG=$(FLOW_DIR)/$(STAGE).png PICTURE_RESOLUTION=0.2 \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+
+clean:
+	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/eq $(FLOW_DIR)/early \
+	    $(BAD_SDC_DIR) $(FLOW_DIR)/*.hash $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(FLOW_DIR)/*.png
+
+FORCE:

@@ -1,0 +1,396 @@
+source [file dirname [info script]]/../flow/settings.tcl
+
+set failures 0
+
+proc verdict {name ok detail} {
+    if {$ok} {
+        puts "PASS $name: $detail"
+    } else {
+        puts "FAIL $name: $detail"
+        incr ::failures
+    }
+}
+
+proc env_file {name} {
+    if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+        puts "FAIL inputs: $name names no file"
+        puts "CHECK FLOORPLAN FAIL"
+        exit 1
+    }
+    return $::env($name)
+}
+
+set floorplan_def [env_file CHECK_FLOORPLAN_DEF]
+set placed_def [env_file CHECK_PLACED_DEF]
+set limits_file [env_file CHECK_LIMITS]
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+read_def $placed_def
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+proc um {value} { expr {double($value) / $::unit} }
+proc box_um {box} { list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] }
+proc master_area {master} { expr {[um [$master getWidth]] * [um [$master getHeight]]} }
+
+set die [$block getDieArea]
+lassign [box_um $die] die_left die_bottom die_right die_top
+set core [$block getCoreArea]
+lassign [box_um $core] core_left core_bottom core_right core_top
+set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+
+# die shape
+
+set die_width [expr {$die_right - $die_left}]
+set die_height [expr {$die_top - $die_bottom}]
+set aspect [expr {$die_width / $die_height}]
+verdict die_shape [expr {abs($aspect - $die_aspect) < 0.01 && $die_width > $die_height}] \
+    [format "%.3f x %.3f um, aspect %.3f, long east to west" $die_width $die_height $aspect]
+
+# utilization
+# The floorplan DEF holds the synthesized cells before taps and scan, so it gives the starting
+# utilization on which the core was sized. Its components are read as text, their sizes from LEF.
+
+set start_area 0.0
+set in_components 0
+set file [open $floorplan_def]
+while {[gets $file line] >= 0} {
+    if {[regexp {^COMPONENTS } $line]} { set in_components 1; continue }
+    if {[regexp {^END COMPONENTS} $line]} break
+    if {$in_components && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name cell]} {
+        set master [$db findMaster $cell]
+        if {$master eq "NULL"} {
+            verdict utilization 0 "$cell of $name has no LEF"
+            continue
+        }
+        set start_area [expr {$start_area + [master_area $master]}]
+    }
+}
+close $file
+set start_utilization_found [expr {$start_area / $core_area}]
+verdict utilization [expr {abs($start_utilization_found - $start_utilization) <= 0.005}] \
+    [format "starting %.2f%% against %.2f%% aimed" [expr {100 * $start_utilization_found}] [expr {100 * $start_utilization}]]
+
+set placed_area 0.0
+set unplaced_cells 0
+foreach inst [$block getInsts] {
+    set placed_area [expr {$placed_area + [master_area [$inst getMaster]]}]
+    if {![$inst isPlaced]} { incr unplaced_cells }
+}
+verdict placed [expr {$unplaced_cells == 0}] "$unplaced_cells instances unplaced"
+set placed_utilization [expr {$placed_area / $core_area}]
+verdict utilization [expr {$placed_utilization <= $place_density}] \
+    [format "placed %.2f%% with taps, scan flops and repair, against the placement density %.0f%%" \
+        [expr {100 * $placed_utilization}] [expr {100 * $place_density}]]
+
+# macros: orientation, region, facing pairs and keep-outs
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict set macros [$inst getName] $inst
+    }
+}
+verdict macro_count [expr {[dict size $macros] == 9}] "[dict size $macros] macros"
+
+proc macro {pattern} {
+    foreach name [dict keys $::macros] {
+        if {[string match "*$pattern.*" $name]} { return [dict get $::macros $name] }
+    }
+    verdict macro_region 0 "no macro for $pattern"
+    return ""
+}
+
+proc centre {inst} {
+    lassign [box_um [$inst getBBox]] left bottom right top
+    list [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}]
+}
+
+set orientation_faults {}
+set status_faults {}
+set outside {}
+dict for {name inst} $macros {
+    if {[$inst getOrient] ni $macro_orientations} { lappend orientation_faults "$name [$inst getOrient]" }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend status_faults "$name [$inst getPlacementStatus]" }
+    lassign [box_um [$inst getBBox]] left bottom right top
+    if {$left < $core_left || $bottom < $core_bottom || $right > $core_right || $top > $core_top} { lappend outside $name }
+}
+verdict macro_orientation [expr {![llength $orientation_faults]}] "[llength $orientation_faults] not in $macro_orientations $orientation_faults"
+verdict macro_fixed [expr {![llength $status_faults]}] "[llength $status_faults] movable $status_faults"
+verdict macro_inside [expr {![llength $outside]}] "[llength $outside] outside the core $outside"
+
+set width_third [expr {$die_width / 3.0}]
+set height_half [expr {$die_height / 2.0}]
+set iq_x 0.0
+set iq_lowest $die_top
+foreach bank {u_iq_bank0 u_iq_bank1 u_iq_bank2 u_iq_bank3} {
+    set inst [macro $bank]
+    if {$inst eq ""} continue
+    lassign [centre $inst] x y
+    set iq_x [expr {$iq_x + $x / 4.0}]
+    set iq_lowest [expr {min($iq_lowest, $y)}]
+}
+verdict macro_region [expr {$iq_x > $die_width / 2.0 && $iq_lowest > $height_half}] \
+    [format "IQ banks northeast, centred at x %.1f, lowest centre at y %.1f" $iq_x $iq_lowest]
+foreach bank {u_sym_bank0 u_sym_bank1} {
+    set inst [macro $bank]
+    if {$inst eq ""} continue
+    lassign [centre $inst] x y
+    verdict macro_region [expr {$x > $width_third / 2.0 && $x < 2.0 * $width_third && $y > $height_half}] \
+        [format "%s north centre at %.1f %.1f" $bank $x $y]
+}
+foreach bank {u_llr_bank0 u_llr_bank1} {
+    set inst [macro $bank]
+    if {$inst eq ""} continue
+    lassign [centre $inst] x y
+    verdict macro_region [expr {$x < $width_third / 2.0}] [format "%s west at %.1f %.1f" $bank $x $y]
+    verdict macro_facing [expr {[$inst getOrient] eq "R0"}] "$bank pins face west"
+}
+set inst [macro u_user_state]
+if {$inst ne ""} {
+    lassign [centre $inst] x y
+    verdict macro_region [expr {$x > $width_third / 2.0 && $x < 2.0 * $width_third && $y > $die_height / 4.0 && $y < 3.0 * $die_height / 4.0}] \
+        [format "u_user_state central at %.1f %.1f" $x $y]
+}
+
+# every fakeram has its pins on its west edge: in a facing pair the western bank is mirrored
+foreach {west east} {u_iq_bank0 u_iq_bank1 u_iq_bank2 u_iq_bank3 u_sym_bank0 u_sym_bank1} {
+    set a [macro $west]
+    set b [macro $east]
+    if {$a eq "" || $b eq ""} continue
+    lassign [box_um [$a getBBox]] a_left a_bottom a_right a_top
+    lassign [box_um [$b getBBox]] b_left b_bottom b_right b_top
+    verdict macro_facing [expr {[$a getOrient] eq "MY" && [$b getOrient] eq "R0" && $a_right < $b_left}] \
+        [format "%s %s and %s %s face a channel of %.2f um" $west [$a getOrient] $east [$b getOrient] [expr {$b_left - $a_right}]]
+}
+
+set keepout_faults 0
+set keepout_example ""
+set halo [expr {round($macro_halo * $unit)}]
+dict for {name macro_inst} $macros {
+    set box [$macro_inst getBBox]
+    set left [expr {[$box xMin] - $halo}]
+    set bottom [expr {[$box yMin] - $halo}]
+    set right [expr {[$box xMax] + $halo}]
+    set top [expr {[$box yMax] + $halo}]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set cell [$inst getBBox]
+        if {[$cell xMin] < $right && [$cell xMax] > $left && [$cell yMin] < $top && [$cell yMax] > $bottom} {
+            incr keepout_faults
+            set keepout_example "([$inst getName] in the halo of $name)"
+        }
+    }
+}
+verdict keepout [expr {$keepout_faults == 0}] "$keepout_faults cells within $macro_halo um of a macro $keepout_example"
+
+# pins: edge by prefix, layer by edge, clock and reset at the southwest corner
+
+set tolerance 0.001
+proc pin_place {bterm} {
+    set found {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend found [list {*}[box_um $box] [[$box getTechLayer] getName]]
+        }
+    }
+    return $found
+}
+
+proc pin_edge {left bottom right top} {
+    global die_left die_bottom die_right die_top tolerance
+    if {$top >= $die_top - $tolerance} { return north }
+    if {$bottom <= $die_bottom + $tolerance} { return south }
+    if {$right >= $die_right - $tolerance} { return east }
+    if {$left <= $die_left + $tolerance} { return west }
+    return inside
+}
+
+set edge_faults {}
+set layer_faults {}
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set shapes [pin_place $bterm]
+    if {![llength $shapes]} {
+        lappend unplaced $name
+        continue
+    }
+    lassign [lindex $shapes 0] left bottom right top layer
+    set edge [pin_edge $left $bottom $right $top]
+    set wanted ""
+    foreach {prefix side} $pin_edges {
+        if {[string match $prefix* $name]} { set wanted $side; break }
+    }
+    if {$wanted ne "" && $edge ne $wanted} {
+        lappend edge_faults "$name on $edge"
+    }
+    set wanted_layer [expr {$edge in {north south} ? $pin_layer_vertical : $pin_layer_horizontal}]
+    if {$layer ne $wanted_layer} {
+        lappend layer_faults "$name on $layer"
+    }
+    if {$name in {clk_core rst_core_n}} {
+        set distance [expr {hypot(($left + $right) / 2 - $die_left, ($bottom + $top) / 2 - $die_bottom)}]
+        verdict clock_corner [expr {$distance <= $clock_corner_distance}] \
+            [format "%s %.2f um from the southwest corner" $name $distance]
+    }
+}
+verdict pin_side [expr {![llength $edge_faults] && ![llength $unplaced]}] \
+    "[llength $edge_faults] on a wrong edge [lrange $edge_faults 0 4], [llength $unplaced] unplaced [lrange $unplaced 0 4]"
+verdict pin_layer [expr {![llength $layer_faults]}] "[llength $layer_faults] on a wrong layer [lrange $layer_faults 0 4]"
+
+# routing layers
+
+set top_level [[[$db getTech] findLayer $top_signal_layer] getRoutingLevel]
+set limits_top ""
+set file [open $limits_file]
+regexp {\ntop_layer\s*=\s*"([^"]+)"} [read $file] -> limits_top
+close $file
+verdict routing_layers [expr {$limits_top eq $top_signal_layer && [lindex [split $signal_layers -] end] eq $top_signal_layer}] \
+    "signals up to $top_signal_layer, the limits give $limits_top"
+set high_wires 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [$wire getGeometry] {
+        if {[$shape isVia]} continue
+        if {[[$shape getTechLayer] getRoutingLevel] > $top_level} { incr high_wires }
+    }
+}
+set high_pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach shape [pin_place $bterm] {
+        if {[[[$db getTech] findLayer [lindex $shape 4]] getRoutingLevel] > $top_level} { incr high_pins }
+    }
+}
+verdict routing_layers [expr {$high_wires == 0 && $high_pins == 0}] "$high_wires signal wires and $high_pins pins above $top_signal_layer"
+foreach supply {VDD VSS} {
+    set net [$block findNet $supply]
+    set layers {}
+    if {$net ne "NULL"} {
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                if {![$shape isVia]} { dict set layers [[$shape getTechLayer] getName] 1 }
+            }
+        }
+    }
+    verdict power_layers [expr {[dict exists $layers M8] && [dict exists $layers M9]}] \
+        "$supply straps on [lsort [dict keys $layers]]"
+}
+
+# scan chains: traced from each scan_in port through SI and QN to its scan_out port
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc clock_domain {inst} {
+    set iterm [$inst findITerm CLK]
+    for {set depth 0} {$depth < 32 && $iterm ne "NULL" && $iterm ne ""} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return unclocked }
+        set driver [driver_of $net]
+        if {$driver eq ""} { return unclocked }
+        set source [$driver getInst]
+        foreach {root domain} $::clock_roots {
+            if {[$source getName] eq $root} { return $domain }
+        }
+        set iterm ""
+        foreach input {CLK A} {
+            set candidate [$source findITerm $input]
+            if {$candidate ne "NULL"} { set iterm $candidate; break }
+        }
+    }
+    return unclocked
+}
+
+proc is_scan_flop {inst} {
+    expr {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"}
+}
+
+# the next SI pin or the scan_out port on a net, looking through buffers and inverters that
+# repair may have put into the chain
+proc next_link {net port {depth 0}} {
+    if {$depth > 8} { return {} }
+    if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] $port] >= 0} {
+        return [list port ""]
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI" && [is_scan_flop [$iterm getInst]]} {
+            return [list flop [$iterm getInst]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                set found [next_link [$out getNet] $port [expr {$depth + 1}]]
+                if {[llength $found]} { return $found }
+            }
+        }
+    }
+    return {}
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst]} { incr scan_flops }
+}
+
+set chained 0
+set chains_found 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set wanted_domain [lindex $scan_chain_clocks $chain]
+    set in_term [$block findBTerm "$scan_in_port\[$chain\]"]
+    set out_term [$block findBTerm "$scan_out_port\[$chain\]"]
+    if {$in_term eq "NULL" || $out_term eq "NULL"} {
+        verdict chain_ports 0 "chain $chain has no scan ports"
+        continue
+    }
+    set net [$in_term getNet]
+    set length 0
+    set domains {}
+    set last ""
+    set ended 0
+    while {$net ne "NULL" && $length <= $scan_flops} {
+        lassign [next_link $net "$scan_out_port\[$chain\]"] kind next
+        if {$kind eq "port"} {
+            set ended 1
+            break
+        }
+        if {$kind ne "flop"} break
+        incr length
+        dict incr domains [clock_domain $next]
+        set last $next
+        set net [[$next findITerm QN] getNet]
+    }
+    if {!$ended} {
+        verdict chain_ports 0 "chain $chain does not reach $scan_out_port\[$chain\] after $length flops"
+        continue
+    }
+    incr chains_found
+    incr chained $length
+    verdict chain_domain [expr {[dict keys $domains] eq [list $wanted_domain]}] "chain $chain: $length flops on $domains, planned $wanted_domain"
+    if {$last ne ""} {
+        verdict chain_end [expr {![string match $sync_first_stage_pattern [$last getName]]}] "chain $chain ends on [$last getName]"
+    }
+}
+verdict chain_count [expr {$chains_found == $scan_chain_count}] "$chains_found chains of $scan_chain_count"
+verdict chain_cover [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on a chain"
+
+if {$failures} {
+    puts "CHECK FLOORPLAN FAIL ($failures)"
+    exit 1
+}
+puts "CHECK FLOORPLAN PASS"

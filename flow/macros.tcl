@@ -1,0 +1,112 @@
+source [file dirname [info script]]/common.tcl
+
+load_stage 1_floorplan
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_bottom [microns [$core yMin]]
+set core_right [microns [$core xMax]]
+set core_top [microns [$core yMax]]
+
+proc find_macro {name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match "*$name.*" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        fail "[llength $found] macros match $name"
+    }
+    return [lindex $found 0]
+}
+
+proc macro_width {name} { microns [[[find_macro $name] getMaster] getWidth] }
+proc macro_height {name} { microns [[[find_macro $name] getMaster] getHeight] }
+
+# lower left corner on the shared grid of rows, sites and the M4/M5 tracks of the macro pins
+proc put {name x y orientation} {
+    set inst [find_macro $name]
+    set x [snap $x $::macro_grid_x]
+    set y [snap $y $::macro_grid_y]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    return [list $x $y]
+}
+
+# top edge of the north macros, below the band that holds the equalizer ingress
+set north_top [expr {$core_top - $north_band}]
+
+# IQ banks in the northeast, two facing pairs (MY pins east, R0 pins west) round a channel each,
+# with the east strip left for the compressor and the packer
+
+set iq_width [macro_width u_iq_bank0]
+set iq_height [macro_height u_iq_bank0]
+set iq_y [snap_down [expr {$north_top - $iq_height}] $macro_grid_y]
+set x [expr {$core_right - $east_strip - $iq_width}]
+lassign [put u_iq_bank3 $x $iq_y R0] x
+set x [expr {$x - $iq_channel - $iq_width}]
+lassign [put u_iq_bank2 $x $iq_y MY] x
+set x [expr {$x - $iq_pair_gap - $iq_width}]
+lassign [put u_iq_bank1 $x $iq_y R0] x
+set x [expr {$x - $iq_channel - $iq_width}]
+lassign [put u_iq_bank0 $x $iq_y MY] iq_left
+
+# LLR banks in the west, pins facing the LLR capture strip, one above the other round a channel
+# that carries the LLR path east
+
+set llr_width [macro_width u_llr_bank0]
+set llr_height [macro_height u_llr_bank0]
+set llr_channel [expr {2.0 * $macro_grid_y}]
+set core_middle [expr {($core_bottom + $core_top) / 2.0}]
+set llr_x [expr {$core_left + $west_strip}]
+put u_llr_bank0 $llr_x [expr {$core_middle + $llr_channel / 2.0}] R0
+lassign [put u_llr_bank1 $llr_x [expr {$core_middle - $llr_channel / 2.0 - $llr_height}] R0] llr_x
+set llr_right [expr {$llr_x + $llr_width}]
+
+# symbol banks north centre, a facing pair midway between the LLR banks and the IQ banks
+
+set sym_width [macro_width u_sym_bank0]
+set sym_height [macro_height u_sym_bank0]
+set centre [expr {($llr_right + $iq_left) / 2.0}]
+set sym_y [snap_down [expr {$north_top - $sym_height}] $macro_grid_y]
+put u_sym_bank0 [expr {$centre - $sym_channel / 2.0 - $sym_width}] $sym_y MY
+put u_sym_bank1 [expr {$centre + $sym_channel / 2.0}] $sym_y R0
+
+# user state in the centre, clear of the symbol banks, among the SINR and decision logic
+
+set state_width [macro_width u_user_state]
+set state_height [macro_height u_user_state]
+set state_y [expr {min($core_middle - $state_height / 2.0, $sym_y - 2.0 * $macro_halo - $state_height)}]
+put u_user_state [expr {$centre - $state_width / 2.0}] [snap_down $state_y $macro_grid_y] R0
+
+# legality: inside the core, no overlap with halos, allowed orientation, on the grid
+
+set boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fail "$name lies outside the core"
+    }
+    if {[$inst getOrient] ni $macro_orientations} {
+        fail "$name has orientation [$inst getOrient]"
+    }
+    if {[$box yMin] % [dbu $macro_grid_y] || [$box xMin] % [dbu $macro_grid_x]} {
+        fail "$name is off the macro grid"
+    }
+    set halo [dbu $macro_halo]
+    foreach {other other_box} $boxes {
+        if {[$box xMin] < [lindex $other_box 2] + $halo && [lindex $other_box 0] < [$box xMax] + $halo
+            && [$box yMin] < [lindex $other_box 3] + $halo && [lindex $other_box 1] < [$box yMax] + $halo} {
+            fail "$name and $other are closer than the halo"
+        }
+    }
+    lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    puts [format "%-28s %-3s %9.3f %9.3f" $name [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]]]
+}
+source_hook macros
+
+save_stage 2_macros

@@ -1,0 +1,47 @@
+source [file dirname [info script]]/common.tcl
+
+load_stage 8_scan_stitch
+read_sdc $::env(FUNC_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+source_hook place
+
+# placement again with the chains, from the first one
+global_placement -incremental -timing_driven -density $place_density
+estimate_parasitics -placement
+
+# a buffer at every port that switches
+# The forwarded clocks already leave through the clock buffers of the RTL, so their nets are kept
+# out of the port buffering to leave no second cell in the clock path.
+set forwarded_clocks [get_nets {mac_clk llr_clk}]
+set_dont_touch $forwarded_clocks
+buffer_ports -inputs -outputs
+unset_dont_touch $forwarded_clocks
+
+# slew, load and fanout; the hook also buffers scan_en, which case analysis holds in this mode
+repair_design
+source_hook repair
+detailed_placement
+check_placement -verbose -report_file_name $report_dir/placement.rpt
+
+# supplies of the new cells
+global_connect
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            fail "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+        }
+    }
+}
+
+save_stage 9_place
+write_verilog -remove_cells $tap_cell $flow_dir/9_place.v
+
+# the copy for the equivalence check has no scan outputs, as its reference has none
+foreach port [$block getBTerms] {
+    if {[string match "$scan_out_port\\\[*" [$port getName]]} {
+        odb::dbBTerm_destroy $port
+    }
+}
+write_verilog -remove_cells $tap_cell $flow_dir/9_place_eq.v

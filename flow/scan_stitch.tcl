@@ -1,0 +1,133 @@
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/clock_domains.tcl
+
+load_stage 7_global_place
+set block [ord::get_db_block]
+
+# scan flops by clock domain, with their places
+
+set flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set domain [clock_domain $inst]
+    if {$domain eq ""} {
+        fail "[$inst getName] reaches no clock root"
+    }
+    lassign [$inst getLocation] x y
+    dict lappend flops $domain [list $inst $x $y]
+}
+foreach domain [dict keys $flops] {
+    if {$domain ni $scan_chain_clocks} {
+        fail "$domain has [llength [dict get $flops $domain]] scan flops and no chain"
+    }
+}
+
+# order by place: each domain's flops are cut into vertical stripes of equal count, one a chain;
+# a chain runs up the west half of its stripe and back down the east half, so that both ends lie
+# near the scan ports on the south edge
+
+proc stripe_order {members} {
+    set by_x [lsort -integer -index 1 $members]
+    set half [expr {[llength $by_x] / 2}]
+    set up [lsort -integer -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
+    set down [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
+    return [concat $up $down]
+}
+
+set chains {}
+foreach domain [lsort -unique $scan_chain_clocks] {
+    set indexes [lsearch -all $scan_chain_clocks $domain]
+    if {![dict exists $flops $domain]} {
+        fail "chains $indexes are for $domain, which has no scan flops"
+    }
+    set members [lsort -integer -index 1 [dict get $flops $domain]]
+    set count [llength $indexes]
+    set total [llength $members]
+    for {set stripe 0} {$stripe < $count} {incr stripe} {
+        set first [expr {$stripe * $total / $count}]
+        set last [expr {($stripe + 1) * $total / $count - 1}]
+        set order [lmap member [stripe_order [lrange $members $first $last]] { lindex $member 0 }]
+
+        # a synchronizer's first stage may not end a chain, since its output would then leave the block
+        if {[string match $sync_first_stage_pattern [[lindex $order end] getName]]} {
+            set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+        }
+        dict set chains [lindex $indexes $stripe] $order
+    }
+}
+
+# stitching: scan_in[c], then QN of each flop into SI of the next, the last QN to scan_out[c]
+
+proc port_net {name} {
+    set port [[ord::get_db_block] findBTerm $name]
+    if {$port eq "NULL"} {
+        fail "no port $name"
+    }
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $port connect $net
+    }
+    return $net
+}
+
+proc output_net {inst} {
+    set iterm [$inst findITerm QN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_out"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+set report [open $report_dir/scan_chains.txt w]
+puts $report [format "%-6s %-9s %6s  %s" chain clock flops "first, last"]
+dict for {index order} [lsort -stride 2 -integer -index 0 $chains] {
+    set net [port_net "$scan_in_port\[$index\]"]
+    foreach inst $order {
+        [$inst findITerm SI] connect $net
+        set net [output_net $inst]
+    }
+    set port [$block findBTerm "$scan_out_port\[$index\]"]
+    if {[$port getNet] ne "NULL"} {
+        $port disconnect
+    }
+    $port connect $net
+    puts $report [format "%-6d %-9s %6d  %s, %s" $index [lindex $scan_chain_clocks $index] [llength $order] \
+        [[lindex $order 0] getName] [[lindex $order end] getName]]
+}
+close $report
+
+# the ties and buffers that held the scan outputs low now drive nothing
+
+proc drives_nothing {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(TIEHI|TIELO|BUF)} [[$inst getMaster] getName]] || ![drives_nothing $inst]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm getIoType] eq "OUTPUT" && $net ne "NULL"} {
+                $iterm disconnect
+                odb::dbNet_destroy $net
+            }
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+}
+source_hook scan_stitch
+
+save_stage 8_scan_stitch

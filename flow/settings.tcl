@@ -1,0 +1,77 @@
+# floorplan
+
+set die_aspect 2.0
+set start_utilization 0.53
+set core_margin 2.16
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+
+# pins
+
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set clock_corner_distance 5.0
+set pin_edges {
+    eq_      north
+    llr_     west
+    mac_     east
+    apb_     south
+    pclk     south
+    presetn  south
+    scan_    south
+}
+
+# macros
+
+# the pins of every fakeram sit on its west edge, on M4
+set macro_orientations {R0 MY}
+set macro_halo 2.16
+set north_band 8.64
+set iq_channel 10.368
+set iq_pair_gap 6.48
+set east_strip 38.88
+set sym_channel 8.64
+set west_strip 21.6
+set macro_grid_x 0.432
+set macro_grid_y 2.16
+
+# taps
+
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid
+
+set power_pin_layer M9
+
+# placement and routing
+
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set place_density 0.70
+set place_wns_target -50.0
+set slvt_share_limit 0.28
+
+# clocks
+
+set clock_ports {clk_core pclk scan_clk}
+
+# scan
+
+set scan_chain_count 16
+set scan_chain_clocks {
+    clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core
+    clk_core clk_core clk_core clk_core clk_core clk_div2 clk_div4 pclk
+}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set sync_first_stage_pattern {*.meta$*}
+set clock_roots {
+    u_clocks.u_core_mux.u_mux   clk_core
+    u_clocks.u_div2_gate.u_icg  clk_div2
+    u_clocks.u_div4_gate.u_icg  clk_div4
+    u_clocks.u_pclk_mux.u_mux   pclk
+}

@@ -1,0 +1,46 @@
+Runs
+====
+
+Each row is a run of the flow that decided something. Timing is setup and hold at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation, the clock uncertainties of the specification and the scan flops in place. Before the clock tree the clocks are ideal, so hold figures at placement say little. Figures that involve an SRAM rest on the typical-only fakeram views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - clk_core WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - synth-1
+     - synthesis
+     - +1 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 27,857 cells, 12,352.5 um2 with macros
+     - ``synth-1.rst``
+   * - place-1
+     - global placement, scan stitched
+     - +29.1
+     - 0
+     - +32.1
+     - 0.098
+     - not routed
+     - 31,305 cells, die 224.10 x 112.05 um, 56.9% placed
+     - ``place-1.rst``
+   * - place-2
+     - global placement, scan stitched
+     - +34.6
+     - 0
+     - +32.4
+     - 0.098
+     - not routed
+     - 27,322 synthesized and 30,676 placed cells, 4.7% SLVT
+     - as place-1, on a later edit of the RTL
+
+place-2 is the run of ``make ci-flow`` from an empty build folder, which took 5 min 53 s: synthesis, placement, timing in both modes, the two bad cases, the floorplan check, the equivalence check and the early sign-off, all passed.
