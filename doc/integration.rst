@@ -15,7 +15,7 @@ pclk (100 MHz) is asynchronous to every other clock. scan_clk is used only in sc
 Resets
 ------
 
-rst_core_n and presetn are asynchronous, active low, and synchronized inside. rst_core_n must be held low for at least 4 clk_core cycles with clk_core running, and presetn for at least 4 pclk cycles with pclk running. A core reset quiesces the ports before any logic enters reset and brings the block back in about 100 core cycles, after which every register holds its reset value and every user's state is cleared. Software must then program the thresholds and grant credit before any PRB is forwarded, since every user starts with no credit.
+rst_core_n and presetn are asynchronous, active low, and synchronized inside. rst_core_n must be held low for at least 4 clk_core cycles with clk_core running, and for at least 20 at power-up, and presetn for at least 4 pclk cycles with pclk running. A core reset quiesces the ports before any logic enters reset and brings the block back in about 100 core cycles, after which every register holds its reset value and every user's state is cleared. Software must then program the thresholds and grant credit before any PRB is forwarded, since every user starts with no credit.
 
 If a packet is open when a core reset starts, the block closes it with an abort word (mac_tlast and mac_tuser high) provided that the MAC accepts a word within 8 core cycles of the start of the quiesce phase. A MAC that holds mac_tready low through that time sees the packet end without its last word, so the MAC receiver must then be reset together with the block from the same rst_core_n.
 

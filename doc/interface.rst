@@ -258,7 +258,11 @@ A PRB is 12 beats (RE 0 to 11) on each of the three streams, with tlast on RE 11
 
 Each stream has its own tready. A stream may present beats at any time and with any gaps. The block joins one RE from each stream in order and processes the PRB when it has taken all 12 REs of all three.
 
-A PRB is malformed when tlast comes on another beat than the twelfth, when tuser changes inside the PRB, or when the three streams disagree on tuser or tlast for the same RE. A malformed PRB is dropped without touching user state or credit. MALFORMED counts each detected error once; the PRBs that are drained while the streams realign are not counted again. The beat at which an error is seen is not joined, and belongs to the realignment below. Each stream counts its beats since its own last tlast, and after a reset every stream counts from zero, so a stream that resumes inside a PRB is taken as starting one. After a disagreement the block realigns the streams: each stream that is inside a PRB is drained through its own next tlast, and then every stream whose head PRB is older, by sequence number, than the newest head is drained through its next tlast, until the three heads start the same PRB. A stream that slipped by one beat, or a reset that left one stream a PRB ahead of the others, therefore costs at most two PRBs.
+A PRB is malformed when tlast comes on another beat than the twelfth, when tuser changes inside the PRB, or when the three streams disagree on tuser or tlast for the same RE. A malformed PRB is dropped without touching user state or credit, and MALFORMED counts the error once.
+
+After an error the block realigns the streams. The beat at which the error was seen is removed from all three streams, and every stream whose removed beat did not carry tlast is then drained through its own next tlast. Next, while the three heads differ in sequence number, every stream whose head is older than another head is drained through its next tlast. The join starts again when the three heads have one sequence number, and treats them as RE 0 of a PRB. The PRBs drained while realigning are not counted in MALFORMED. A stream that slipped by one beat costs one PRB, and a core reset that left one stream a PRB ahead of the others costs at most the PRB cut by the reset and the one after it.
+
+The join counts REs from the first beat after a reset or a realignment, so a stream that resumes inside a PRB after a reset is taken as starting one, and the error at its early or missing tlast realigns it.
 
 LLR stream
 ----------
@@ -465,7 +469,7 @@ Mode codes in M and in decisions: 0 none, 1 IQ, 2 symbols, 3 LLR. A USER_STATE r
 Resets
 ------
 
-rst_core_n resets the core and the divided clock domains, presetn the APB side. Both are asynchronous inputs, active low, and are synchronized inside. Each must be held low for at least 4 cycles of its own clock (clk_core or pclk). Once a low rst_core_n has been seen, the block completes the whole reset sequence below even if rst_core_n rises earlier, and stays in the reset phase while rst_core_n is low.
+rst_core_n resets the core and the divided clock domains, presetn the APB side. Both are asynchronous inputs, active low, and are synchronized inside. Each must be held low for at least 4 cycles of its own clock (clk_core or pclk). Once a low rst_core_n has been seen, the block completes the whole reset sequence below even if rst_core_n rises earlier, and stays in the reset phase while rst_core_n is low. At power-up the sequencer itself starts in an unknown state, so the first rst_core_n pulse must last at least 20 clk_core cycles: a reset seen for 16 cycles after its synchronizer forces the reset phase.
 
 .. list-table:: Core reset sequence
    :header-rows: 1

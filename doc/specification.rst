@@ -139,6 +139,8 @@ Pacing: the packer drives ``admit``. It keeps a count F of the cycles until the 
 
 Registers to the core units: ``cfg_low``, ``cfg_high`` (12 each), ``cfg_shift`` (2); a grant as ``grant_valid``, ``grant_user`` (6), ``grant_amount`` (14), answered by a one-cycle ``grant_done``; a user state read as ``state_read`` (held until answered), ``state_user`` (6), answered by ``state_done`` with ``state_data`` (28). Counter pulses, one cycle each: ``count_malformed`` and ``count_none`` from the front end, ``count_iq``, ``count_sym``, ``count_llr``, ``count_late``, ``count_missing`` and ``count_stale`` from the packer and LLR ingress.
 
+``count_stale`` has one driver, the LLR ingress, which adds the packer's discards of older LLR PRBs to its own framing errors and gives two pulses in consecutive cycles when both come at once. The packer reads ``re_valid``, ``re_index`` and ``re_end`` of the join for its pacing count, and ``admit`` is a register that the ingress samples in the cycle before it joins RE 0.
+
 Resets to the units: ``core_reset`` (clk_core, synchronous, active high), ``div_reset`` (sampled by the divided-clock registers), ``quiesce`` (high through the quiesce phase), ``mac_hold`` (high in the last 4 cycles of the quiesce phase and after it until run), ``run`` (ports may accept beats), ``clear_done`` from the decision unit (high once its user state clear has finished after ``core_reset`` fell).
 
 ``run`` is not a plain register. It is the run-phase register ANDed with the synchronized rst_core_n, so it falls one cycle before ``quiesce`` rises and a ready registered from it is already low in the first quiesce cycle. ``div_reset`` is the same register as ``core_reset``. The APB slave (pclk) and the register file (clk_core) meet in a four-phase handshake. ``request`` carries ``request_write``, ``request_address`` and ``request_wdata``, which are held while it is high, and is answered by ``acknowledge`` with ``response_rdata`` and ``response_error``, which are held while ``acknowledge`` is high. ``busy`` is high from the time the register file sees ``request`` until it has seen it fall again, and each side starts a new access only when the other is idle. The control bits cross through ``sfe_sync``, and the data bits are sampled only while their control bit is steady.

@@ -8,8 +8,8 @@ module sfe_regs #(
     input  wire        request_write,
     input  wire [11:0] request_address,
     input  wire [31:0] request_wdata,
-    output wire        acknowledge,
-    output wire        busy,
+    output reg         acknowledge,
+    output reg         busy,
     output reg  [31:0] response_rdata,
     output reg         response_error,
     output reg  [11:0] cfg_low,
@@ -86,8 +86,6 @@ module sfe_regs #(
     reg [31:0] access_wdata;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign busy = access_state != ACCESS_IDLE;
-    assign acknowledge = access_state == ACCESS_DONE;
 
     // read decode
     reg [31:0] read_value;
@@ -135,36 +133,48 @@ module sfe_regs #(
     assign access_ready = grant_access ? ~grant_valid : ~state_access;
     assign access_finish = serving & (answered | refused | ~state_read & access_ready);
 
+    reg [1:0] access_next;
+
+    always @(*) begin
+        access_next = access_state;
+        case (access_state)
+            ACCESS_WAIT_IDLE: begin
+                if (!request_sync) begin
+                    access_next = ACCESS_IDLE;
+                end
+            end
+
+            ACCESS_IDLE: begin
+                if (request_sync) begin
+                    access_next = ACCESS_SERVE;
+                end
+            end
+
+            ACCESS_SERVE: begin
+                if (access_finish) begin
+                    access_next = ACCESS_DONE;
+                end
+            end
+
+            default: begin
+                if (!request_sync) begin
+                    access_next = ACCESS_IDLE;
+                end
+            end
+        endcase
+    end
+
+    // acknowledge and busy cross to pclk, so each comes straight from a flop
     always @(posedge clk_core) begin
         if (core_reset) begin
             access_state <= ACCESS_WAIT_IDLE;
+            acknowledge <= 1'b0;
+            busy <= 1'b1;
         end
         else begin
-            case (access_state)
-                ACCESS_WAIT_IDLE: begin
-                    if (!request_sync) begin
-                        access_state <= ACCESS_IDLE;
-                    end
-                end
-
-                ACCESS_IDLE: begin
-                    if (request_sync) begin
-                        access_state <= ACCESS_SERVE;
-                    end
-                end
-
-                ACCESS_SERVE: begin
-                    if (access_finish) begin
-                        access_state <= ACCESS_DONE;
-                    end
-                end
-
-                default: begin
-                    if (!request_sync) begin
-                        access_state <= ACCESS_IDLE;
-                    end
-                end
-            endcase
+            access_state <= access_next;
+            acknowledge <= access_next == ACCESS_DONE;
+            busy <= access_next != ACCESS_IDLE;
         end
     end
 

@@ -117,9 +117,24 @@ module sfe_resets (
         endcase
     end
 
+    // a reset held for 16 cycles forces the reset phase, so that a
+    // sequencer that powers up in an unknown state becomes known
+    reg [15:0] low_history;
+    wire       held_low = &low_history;
+
     always @(posedge clk_core) begin
-        phase <= next_phase;
-        count <= next_count;
+        low_history <= {low_history[14:0], ~core_reset_n};
+    end
+
+    always @(posedge clk_core) begin
+        if (held_low) begin
+            phase <= PHASE_RESET;
+            count <= 4'd0;
+        end
+        else begin
+            phase <= next_phase;
+            count <= next_count;
+        end
     end
 
     // registered phase outputs
@@ -130,11 +145,20 @@ module sfe_resets (
     reg run_active;
 
     always @(posedge clk_core) begin
-        reset_active <= (next_phase == PHASE_RESET) | (next_phase == PHASE_PARK) | (next_phase == PHASE_RELEASE);
-        quiesce_active <= next_phase == PHASE_QUIESCE;
-        hold_active <= ((next_phase == PHASE_QUIESCE) & (next_count >= 4'd8)) | (next_phase == PHASE_RESET) | (next_phase == PHASE_PARK) | (next_phase == PHASE_RELEASE) | (next_phase == PHASE_CLEAR);
-        divider_active <= next_phase != PHASE_PARK;
-        run_active <= next_phase == PHASE_RUN;
+        if (held_low) begin
+            reset_active <= 1'b1;
+            quiesce_active <= 1'b0;
+            hold_active <= 1'b1;
+            divider_active <= 1'b1;
+            run_active <= 1'b0;
+        end
+        else begin
+            reset_active <= (next_phase == PHASE_RESET) | (next_phase == PHASE_PARK) | (next_phase == PHASE_RELEASE);
+            quiesce_active <= next_phase == PHASE_QUIESCE;
+            hold_active <= ((next_phase == PHASE_QUIESCE) & (next_count >= 4'd8)) | (next_phase == PHASE_RESET) | (next_phase == PHASE_PARK) | (next_phase == PHASE_RELEASE) | (next_phase == PHASE_CLEAR);
+            divider_active <= next_phase != PHASE_PARK;
+            run_active <= next_phase == PHASE_RUN;
+        end
     end
 
     assign core_reset = scan_mode ? ~rst_core_n : reset_active;

@@ -1,0 +1,614 @@
+module sfe_packer #(
+    parameter LANES = 4
+) (
+    input  wire         clk,
+    input  wire         clk_div2,
+    input  wire         core_reset,
+    input  wire         div_reset,
+    input  wire         div2_strobe,
+    input  wire         quiesce,
+    input  wire         mac_hold,
+
+    // joined re, for pacing
+    input  wire         re_valid,
+    input  wire [3:0]   re_index,
+    input  wire         re_end,
+    output reg          admit,
+    output reg          slot_release,
+
+    // decision
+    input  wire         dec_valid,
+    input  wire [3:0]   dec_slot,
+    input  wire [1:0]   dec_mode,
+    input  wire [29:0]  dec_tag,
+    input  wire [15:0]  dec_exp_iq,
+    input  wire [7:0]   dec_exp_sym,
+    input  wire [11:0]  dec_avg,
+    input  wire [10:0]  dec_sinr,
+
+    // compressor
+    output wire         comp_start,
+    output wire         comp_symbols,
+    output wire [3:0]   comp_slot,
+    output wire [15:0]  comp_exp_iq,
+    output wire [7:0]   comp_exp_sym,
+    output wire         comp_cancel,
+    output wire         comp_room,
+    input  wire         comp_ready,
+    input  wire         comp_reserve,
+    input  wire         comp_done,
+    input  wire         comp_word_valid,
+    input  wire         comp_word_last,
+    input  wire [255:0] comp_word,
+
+    // llr payload reads
+    output reg          llr_read,
+    output reg  [7:0]   llr_read_address,
+    input  wire [127:0] llr_read_data,
+
+    // llr matching
+    output reg          window_closed_valid,
+    output reg  [7:0]   window_closed_seq,
+    input  wire         llr_head_valid,
+    input  wire [7:0]   llr_head_seq,
+    input  wire         llr_head_closed_valid,
+    input  wire [7:0]   llr_head_closed_seq,
+    input  wire [5:0]   llr_head_slot,
+    output wire         llr_pop,
+    output wire         llr_pop_discard,
+    output wire         llr_pop_stale,
+    output reg          llr_free,
+    output reg  [5:0]   llr_free_slot,
+
+    // mac port, clk_div2
+    output reg  [255:0] mac_tdata,
+    output reg          mac_tvalid,
+    output reg          mac_tlast,
+    output reg          mac_tuser,
+    input  wire         mac_tready,
+
+    // counter pulses
+    output reg          count_iq,
+    output reg          count_sym,
+    output reg          count_llr,
+    output reg          count_late,
+    output reg          count_missing
+);
+
+    localparam STEPS = 48 / LANES;
+    localparam DEPTH = 4;
+
+    localparam MODE_NONE = 2'd0;
+    localparam MODE_IQ = 2'd1;
+    localparam MODE_SYM = 2'd2;
+    localparam MODE_LLR = 2'd3;
+
+    // decision queue
+    reg  [3:0]  queue_slot [0:3];
+    reg  [1:0]  queue_mode [0:3];
+    reg  [29:0] queue_tag [0:3];
+    reg  [15:0] queue_exp_iq [0:3];
+    reg  [7:0]  queue_exp_sym [0:3];
+    reg  [11:0] queue_avg [0:3];
+    reg  [10:0] queue_sinr [0:3];
+    reg  [1:0]  queue_write;
+    reg  [1:0]  queue_read;
+    reg  [2:0]  queue_count;
+
+    wire        queue_empty = queue_count == 3'd0;
+    wire        job_valid = queue_empty ? dec_valid : 1'b1;
+    wire [3:0]  job_slot = queue_empty ? dec_slot : queue_slot[queue_read];
+    wire [1:0]  job_mode = queue_empty ? dec_mode : queue_mode[queue_read];
+    wire [29:0] job_tag = queue_empty ? dec_tag : queue_tag[queue_read];
+    wire [15:0] job_exp_iq = queue_empty ? dec_exp_iq : queue_exp_iq[queue_read];
+    wire [7:0]  job_exp_sym = queue_empty ? dec_exp_sym : queue_exp_sym[queue_read];
+    wire [11:0] job_avg = queue_empty ? dec_avg : queue_avg[queue_read];
+    wire [10:0] job_sinr = queue_empty ? dec_sinr : queue_sinr[queue_read];
+
+    // dispatch
+    reg        match_active;
+    reg        match_llr;
+    reg [7:0]  match_seq;
+    reg        speculative;
+    reg        header_pending;
+    reg        header_ready;
+    reg        reader_active;
+    reg [2:0]  committed;
+    wire       match_done;
+
+    wire engine_free = comp_ready & ~reader_active & (~match_active | match_done) & ~header_pending;
+    wire dispatch = job_valid & engine_free & ((job_mode == MODE_NONE) | (committed < DEPTH));
+    wire dispatch_none = dispatch & (job_mode == MODE_NONE);
+    wire dispatch_packet = dispatch & (job_mode != MODE_NONE);
+    wire queue_push = dec_valid & ~(queue_empty & dispatch);
+    wire queue_pop = ~queue_empty & dispatch;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            queue_write <= 2'd0;
+            queue_read <= 2'd0;
+            queue_count <= 3'd0;
+        end
+        else begin
+            if (queue_push) begin
+                queue_write <= queue_write + 2'd1;
+            end
+            if (queue_pop) begin
+                queue_read <= queue_read + 2'd1;
+            end
+            queue_count <= queue_count + {2'd0, queue_push} - {2'd0, queue_pop};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (queue_push) begin
+            queue_slot[queue_write] <= dec_slot;
+            queue_mode[queue_write] <= dec_mode;
+            queue_tag[queue_write] <= dec_tag;
+            queue_exp_iq[queue_write] <= dec_exp_iq;
+            queue_exp_sym[queue_write] <= dec_exp_sym;
+            queue_avg[queue_write] <= dec_avg;
+            queue_sinr[queue_write] <= dec_sinr;
+        end
+    end
+
+    // an llr decision starts reading its symbols at once, and the read is
+    // cancelled when its llrs are matched inside the window
+    assign comp_start = dispatch_packet;
+    assign comp_symbols = job_mode != MODE_IQ;
+    assign comp_slot = job_slot;
+    assign comp_exp_iq = job_exp_iq;
+    assign comp_exp_sym = job_exp_sym;
+
+    // delivery window, closed two cycles after the decision
+    reg       window_pending;
+    reg [7:0] window_seq;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            window_pending <= 1'b0;
+            window_closed_valid <= 1'b0;
+        end
+        else begin
+            window_pending <= dec_valid;
+            if (window_pending) begin
+                window_closed_valid <= 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        window_seq <= dec_tag[29:22];
+        if (window_pending) begin
+            window_closed_seq <= window_seq;
+        end
+    end
+
+    // llr matching
+    wire [7:0] head_behind = match_seq - llr_head_seq;
+    wire [7:0] head_ahead = llr_head_seq - match_seq;
+    wire [7:0] head_closed_behind = match_seq - llr_head_closed_seq;
+    wire [7:0] window_behind = match_seq - window_closed_seq;
+    wire       head_older = (head_behind != 8'd0) & ~head_behind[7];
+    wire       head_same = head_ahead == 8'd0;
+    wire       head_in_time = ~llr_head_closed_valid | ((head_closed_behind != 8'd0) & ~head_closed_behind[7]);
+    wire       window_closed = window_closed_valid & ((window_behind == 8'd0) | window_behind[7]);
+
+    // every decision is matched against the llr prbs completed inside its
+    // window, so one that completed later is left for the next decision
+    wire head_counts = match_active & llr_head_valid & head_in_time;
+    wire match_older = head_counts & head_older;
+    wire match_same = head_counts & head_same;
+    wire match_newer = head_counts & ~head_older & ~head_same;
+    wire match_after = match_active & llr_head_valid & ~head_in_time;
+    wire match_empty = match_active & ~llr_head_valid;
+    wire match_closed = match_after | (match_empty & window_closed);
+    wire take = match_llr & match_same;
+    wire late = match_llr & match_closed;
+    wire missing = match_llr & match_newer;
+
+    assign match_done = match_same | match_newer | match_closed;
+    assign llr_pop = match_older | match_same;
+    assign llr_pop_discard = ~take;
+    assign llr_pop_stale = match_older & match_llr;
+    assign comp_cancel = take;
+    assign comp_room = (committed < DEPTH) & ~speculative;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            match_active <= 1'b0;
+            speculative <= 1'b0;
+        end
+        else begin
+            if (dispatch) begin
+                match_active <= 1'b1;
+            end
+            else if (match_done) begin
+                match_active <= 1'b0;
+            end
+
+            if (dispatch) begin
+                speculative <= job_mode == MODE_LLR;
+            end
+            else if (match_done) begin
+                speculative <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (dispatch) begin
+            match_llr <= job_mode == MODE_LLR;
+            match_seq <= job_tag[29:22];
+        end
+    end
+
+    // llr reader, one bank read at most every second cycle
+    reg [7:0] reader_base;
+    reg [2:0] reader_count;
+    reg [5:0] reader_slot;
+
+    wire [7:0] take_base = {llr_head_slot, 2'b00} + {1'b0, llr_head_slot, 1'b0};
+    wire       reader_word_end = reader_count[0];
+    wire       reader_issue = reader_active & ~llr_read & (~reader_word_end | (committed < DEPTH));
+    wire       reader_reserve = reader_issue & reader_word_end;
+    wire       reader_last = reader_issue & (reader_count == 3'd5);
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            reader_active <= 1'b0;
+            llr_read <= 1'b0;
+            llr_free <= 1'b0;
+        end
+        else begin
+            if (take) begin
+                reader_active <= 1'b1;
+            end
+            else if (reader_last) begin
+                reader_active <= 1'b0;
+            end
+            llr_read <= take | reader_issue;
+            llr_free <= reader_last;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (take) begin
+            reader_base <= take_base;
+            reader_count <= 3'd1;
+            reader_slot <= llr_head_slot;
+            llr_read_address <= take_base;
+        end
+        else if (reader_issue) begin
+            reader_count <= reader_count + 3'd1;
+            llr_read_address <= reader_base + {5'd0, reader_count};
+        end
+        if (reader_last) begin
+            llr_free_slot <= reader_slot;
+        end
+    end
+
+    // llr words, carried east through one more register
+    reg         read_odd;
+    reg         read_last;
+    reg         bank_valid;
+    reg         bank_odd;
+    reg         bank_last;
+    reg         data_valid;
+    reg         data_odd;
+    reg         data_last;
+    reg         east_valid;
+    reg         east_odd;
+    reg         east_last;
+    reg [127:0] llr_east;
+    reg [127:0] llr_low;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            bank_valid <= 1'b0;
+            data_valid <= 1'b0;
+            east_valid <= 1'b0;
+        end
+        else begin
+            bank_valid <= llr_read;
+            data_valid <= bank_valid;
+            east_valid <= data_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        read_odd <= ~take & reader_count[0];
+        read_last <= ~take & (reader_count == 3'd5);
+        bank_odd <= read_odd;
+        bank_last <= read_last;
+        data_odd <= bank_odd;
+        data_last <= bank_last;
+        east_odd <= data_odd;
+        east_last <= data_last;
+        if (data_valid) begin
+            llr_east <= llr_read_data;
+        end
+        if (east_valid & ~east_odd) begin
+            llr_low <= llr_east;
+        end
+    end
+
+    wire llr_word_valid = east_valid & east_odd;
+    wire llr_word_last = east_valid & east_last;
+
+    // header of the job being sent
+    reg [29:0] header_tag;
+    reg [1:0]  header_kind;
+    reg [15:0] header_exps;
+    reg [11:0] header_avg;
+    reg [10:0] header_sinr;
+    reg        header_fallback;
+    reg        previous_done;
+
+    wire write_word = comp_word_valid | llr_word_valid;
+    wire write_header = header_pending & header_ready & previous_done & ~write_word;
+    wire write_last = comp_word_valid ? comp_word_last : llr_word_last;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            header_pending <= 1'b0;
+            header_ready <= 1'b0;
+            previous_done <= 1'b1;
+        end
+        else begin
+            if (dispatch_packet) begin
+                header_pending <= 1'b1;
+            end
+            else if (write_header) begin
+                header_pending <= 1'b0;
+            end
+
+            if (dispatch_packet) begin
+                header_ready <= job_mode != MODE_LLR;
+            end
+            else if (take | late | missing) begin
+                header_ready <= 1'b1;
+            end
+
+            if (write_word & write_last) begin
+                previous_done <= 1'b1;
+            end
+            else if (write_header) begin
+                previous_done <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (dispatch_packet) begin
+            header_tag <= job_tag;
+            header_kind <= job_mode;
+            header_exps <= (job_mode == MODE_IQ) ? job_exp_iq : {8'd0, job_exp_sym};
+            header_avg <= job_avg;
+            header_sinr <= job_sinr;
+            header_fallback <= 1'b0;
+        end
+        else if (take) begin
+            header_exps <= 16'd0;
+        end
+        else if (late | missing) begin
+            header_kind <= MODE_SYM;
+            header_fallback <= 1'b1;
+        end
+    end
+
+    wire [255:0] header_word = {181'd0, header_sinr, 3'd0, header_fallback, header_avg, header_exps, header_kind, header_tag};
+    wire [255:0] write_data = comp_word_valid ? comp_word : (llr_word_valid ? {llr_east, llr_low} : header_word);
+    wire         write = write_word | write_header;
+
+    // output buffer
+    reg [255:0] buffer_data [0:DEPTH-1];
+    reg         buffer_last [0:DEPTH-1];
+    reg [1:0]   buffer_write;
+    reg [1:0]   buffer_read;
+    reg [2:0]   buffer_count;
+
+    // east crossing, clk_core side
+    reg [255:0] out_data;
+    reg         out_valid;
+    reg         out_last;
+    reg         out_user;
+    reg         out_force;
+
+    // copy of the output stage, to learn what the clk_div2 registers did
+    reg div2_after;
+    reg seen_valid;
+    reg seen_last;
+    reg seen_force;
+    reg stage_valid;
+    reg stage_last;
+    reg port_open;
+    reg [2:0] quiesce_count;
+
+    // east crossing, mac_tready on clk_div2
+    reg mac_ready_capture;
+
+    wire ending = quiesce | mac_hold;
+    wire stage_load = seen_force | ~stage_valid | mac_ready_capture;
+    wire taken = stage_valid & mac_ready_capture;
+    wire out_free = div2_after & ~ending & (~seen_valid | (~seen_force & stage_load));
+    wire buffer_empty = buffer_count == 3'd0;
+    wire bypass = out_free & buffer_empty & write;
+    wire buffer_pop = out_free & ~buffer_empty;
+    wire buffer_push = write & ~bypass;
+    wire open_now = (div2_after & taken) ? ~stage_last : port_open;
+    wire [2:0] reserve = {2'd0, dispatch_packet} + {2'd0, comp_reserve} + {2'd0, reader_reserve};
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            buffer_write <= 2'd0;
+            buffer_read <= 2'd0;
+            buffer_count <= 3'd0;
+            committed <= 3'd0;
+        end
+        else begin
+            if (buffer_push) begin
+                buffer_write <= buffer_write + 2'd1;
+            end
+            if (buffer_pop) begin
+                buffer_read <= buffer_read + 2'd1;
+            end
+            buffer_count <= buffer_count + {2'd0, buffer_push} - {2'd0, buffer_pop};
+            committed <= committed + reserve - {2'd0, buffer_pop | bypass};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (buffer_push) begin
+            buffer_data[buffer_write] <= write_data;
+            buffer_last[buffer_write] <= write_last & write_word;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            out_valid <= 1'b0;
+            out_last <= 1'b0;
+            out_user <= 1'b0;
+            out_force <= 1'b0;
+        end
+        // the abort word is offered only while the port can still take it in
+        // the first 8 quiesce cycles, so mac_tvalid is low for the last 4
+        else if (ending) begin
+            out_valid <= open_now & (quiesce_count < 3'd5) & ~mac_hold;
+            out_last <= 1'b1;
+            out_user <= 1'b1;
+            out_force <= 1'b1;
+        end
+        else if (out_free) begin
+            out_valid <= ~buffer_empty | write;
+            out_last <= buffer_empty ? write_last & write_word : buffer_last[buffer_read];
+            out_user <= 1'b0;
+            out_force <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (ending) begin
+            out_data <= 256'd0;
+        end
+        else if (out_free) begin
+            out_data <= buffer_empty ? write_data : buffer_data[buffer_read];
+        end
+    end
+
+    // the output stage loads from out_* only at clk_div2 edges, so its copy is
+    // updated in the core cycle that follows each edge, from the values that
+    // out_* held just before it
+    always @(posedge clk) begin
+        if (core_reset) begin
+            div2_after <= 1'b0;
+            seen_valid <= 1'b0;
+            seen_last <= 1'b0;
+            seen_force <= 1'b0;
+            stage_valid <= 1'b0;
+            stage_last <= 1'b0;
+            port_open <= 1'b0;
+            quiesce_count <= 3'd0;
+        end
+        else begin
+            div2_after <= div2_strobe;
+            seen_valid <= out_valid;
+            seen_last <= out_last;
+            seen_force <= out_force;
+            if (div2_after) begin
+                if (seen_force) begin
+                    stage_valid <= ~taken & seen_valid;
+                end
+                else if (stage_load) begin
+                    stage_valid <= seen_valid;
+                end
+                if ((seen_force ? ~taken : stage_load) & seen_valid) begin
+                    stage_last <= seen_last;
+                end
+            end
+            port_open <= open_now;
+            if (~quiesce) begin
+                quiesce_count <= 3'd0;
+            end
+            else if (quiesce_count != 3'd7) begin
+                quiesce_count <= quiesce_count + 3'd1;
+            end
+        end
+    end
+
+    // east crossing, clk_div2 side
+    // mac_tready also enables the load directly, because a registered ready
+    // alone would halve the port rate; its input delay leaves half a period
+    wire mac_load = out_force ? ~(mac_tvalid & mac_tready) : ~mac_tvalid | mac_tready;
+
+    always @(posedge clk_div2) begin
+        if (div_reset) begin
+            mac_tvalid <= 1'b0;
+            mac_tlast <= 1'b0;
+            mac_tuser <= 1'b0;
+            mac_tdata <= 256'd0;
+            mac_ready_capture <= 1'b0;
+        end
+        else begin
+            mac_ready_capture <= mac_tready;
+            if (mac_load | out_force) begin
+                mac_tvalid <= mac_load & out_valid;
+            end
+            if (mac_load & out_valid) begin
+                mac_tlast <= out_last;
+                mac_tuser <= out_user;
+                mac_tdata <= out_data;
+            end
+        end
+    end
+
+    // pacing: pace is the number of cycles until the payload path is free.
+    // The ingress reads admit a cycle ahead of joining re 0, whose prb has its
+    // first read 18 cycles after the join, hence the limits 17 and 19; the last
+    // re and an llr read start only raise pace, for res or llrs that came late
+    reg  [5:0] pace;
+    wire       stall = committed == DEPTH;
+    wire [5:0] pace_down = ((pace != 6'd0) & ~stall) ? pace - 6'd1 : pace;
+    wire       join_first = re_valid & (re_index == 4'd0);
+    wire       join_last = re_valid & re_end;
+    wire [5:0] pace_first = ((pace_down > 6'd17) ? pace_down : 6'd17) + STEPS[5:0];
+    wire [5:0] pace_last = (pace_down > 6'd6 + STEPS[5:0]) ? pace_down : 6'd6 + STEPS[5:0];
+    wire [5:0] pace_reader = (pace_down > 6'd11) ? pace_down : 6'd11;
+    wire [5:0] pace_next = join_first ? pace_first : (join_last ? pace_last : (take ? pace_reader : pace_down));
+    wire [2:0] queue_next = queue_count + {2'd0, queue_push} - {2'd0, queue_pop};
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            pace <= 6'd0;
+            admit <= 1'b0;
+        end
+        else begin
+            pace <= pace_next;
+            // a backlog of decisions also holds the ingress, so the queue of
+            // four cannot overflow after a mac stall
+            admit <= (pace_next <= 6'd19) & (queue_next <= 3'd1);
+        end
+    end
+
+    // slot release and counters
+    always @(posedge clk) begin
+        if (core_reset) begin
+            slot_release <= 1'b0;
+            count_iq <= 1'b0;
+            count_sym <= 1'b0;
+            count_llr <= 1'b0;
+            count_late <= 1'b0;
+            count_missing <= 1'b0;
+        end
+        else begin
+            slot_release <= comp_done | take | dispatch_none;
+            count_iq <= dispatch_packet & (job_mode == MODE_IQ);
+            count_sym <= (dispatch_packet & (job_mode == MODE_SYM)) | late | missing;
+            count_llr <= take;
+            count_late <= late;
+            count_missing <= missing;
+        end
+    end
+
+endmodule
