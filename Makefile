@@ -12,6 +12,8 @@ SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 SIGNOFF_LIMITS := signoff/$(DESIGN_NAME).limits.toml
 
 include tools/tools.mk
+include tb/bench.mk
+include checks/checks.mk
 
 # platform
 
@@ -30,6 +32,7 @@ ss_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)VT_SS_nldm_211120.lib.gz \
 MACROS := fakeram_256x128 fakeram_256x64 fakeram7_64x28
 
 export SS_LIBS := $(foreach vt,$(VT_FLAVORS),$(call ss_libs,$(vt)))
+export FF_LIBS := $(subst _SS_,_FF_,$(SS_LIBS))
 export MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 export TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 export SC_LEFS := $(foreach vt,$(VT_FLAVORS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -39,7 +42,7 @@ export MACRO_LEFS := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 # asynchronous and latch cells have no scan twin
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
 
-PLATFORM_TEXT := $(SS_LIBS) $(MACRO_LIBS) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(DONT_USE_CELLS)
+PLATFORM_TEXT := $(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(DONT_USE_CELLS)
 
 # synthesis
 

@@ -1,0 +1,86 @@
+include tools/sim.mk
+
+.PHONY: check-reset-x check-reset-x-bad check-divider check-divider-bad check-scan check-scan-bad \
+    check-slvt check-slvt-bad
+
+CHECK_DIR := build/checks
+CHECK_SECONDS ?= 300
+CHECK_TCL = CHECK_SIM=$(CHECK_SIM) PLATFORM_DIR=$(PLATFORM_DIR) tclsh
+
+# inputs from the flow, which the checks never build
+CHECK_SYNTH_NETLIST = $(NETLIST)
+CHECK_PLACED_NETLIST = $(FLOW_DIR)/9_place.v
+CHECK_SCAN_NETLIST = $(CHECK_PLACED_NETLIST)
+CHECK_SCAN_REPORT = $(FLOW_DIR)/reports/scan_chains.txt
+SLVT_DESIGN ?= $(FLOW_DIR)/9_place.def
+SLVT_LIMIT_PCT := 28
+
+# a bad case passes only when its check fails, and for the reason given
+define expect_failure
+	@if $(2) > $(strip $(3)) 2>&1; then cat $(strip $(3)); echo "$(1)-bad: FAIL the check passed on $(strip $(5))"; exit 1; fi
+	@grep -Eq '$(4)' $(strip $(3)) || { cat $(strip $(3)); echo "$(1)-bad: FAIL the check failed on $(strip $(5)) for another reason"; exit 1; }
+	@grep "^$(1): FAIL" $(strip $(3))
+	@echo "$(1)-bad: PASS the check failed on $(strip $(5))"
+endef
+
+# reset-x: the rtl, and a gate netlist only when NETLIST is given on the command line
+RESET_X_NETLIST ?= $(if $(filter command line,$(origin NETLIST)),$(NETLIST))
+RESET_X_START ?= unknown
+
+check-reset-x:
+	$(CHECK_TCL) checks/check_reset_x.tcl -out $(CHECK_DIR)/reset_x/rtl -seconds $(CHECK_SECONDS)
+ifneq ($(RESET_X_NETLIST),)
+	$(CHECK_TCL) checks/check_reset_x.tcl -out $(CHECK_DIR)/reset_x/netlist -netlist $(RESET_X_NETLIST) \
+	    -start $(RESET_X_START) -seconds $(CHECK_SECONDS)
+endif
+
+# the mac output stage of the bad copy leaves mac_tlast out of its reset
+check-reset-x-bad:
+	@mkdir -p $(CHECK_DIR)/reset_x_bad
+	patch -s -r - -o - rtl/sfe_packer.v tests/cases/reset_x_bad.patch > $(CHECK_DIR)/reset_x_bad/sfe_packer.v
+	$(call expect_failure,reset-x,$(CHECK_TCL) checks/check_reset_x.tcl -out $(CHECK_DIR)/reset_x_bad \
+	    -seconds $(CHECK_SECONDS) -replace "rtl/sfe_packer.v $(CHECK_DIR)/reset_x_bad/sfe_packer.v",\
+	    $(CHECK_DIR)/reset_x_bad/check.log,unknown mac_tlast in [1-9],the rtl without the reset of mac_tlast)
+
+# divider: the rtl, the synthesized netlist and the placed netlist
+DIVIDER_START ?= random
+
+check-divider:
+	$(CHECK_TCL) checks/check_divider.tcl -out $(CHECK_DIR)/divider -rtl 1 -start $(DIVIDER_START) \
+	    -netlists "$(CHECK_SYNTH_NETLIST) $(CHECK_PLACED_NETLIST)" -seconds $(CHECK_SECONDS)
+
+# the bad copy decodes the clk_div4 enable from divider state 3, where the clk_div2 gate is closed
+check-divider-bad:
+	@mkdir -p $(CHECK_DIR)/divider_bad
+	patch -s -r - -o - rtl/sfe_clocks.v tests/cases/divider_bad.patch > $(CHECK_DIR)/divider_bad/sfe_clocks.v
+	$(call expect_failure,divider,$(CHECK_TCL) checks/check_divider.tcl -out $(CHECK_DIR)/divider_bad -rtl 1 \
+	    -seconds $(CHECK_SECONDS) -replace "rtl/sfe_clocks.v $(CHECK_DIR)/divider_bad/sfe_clocks.v",\
+	    $(CHECK_DIR)/divider_bad/check.log,^divider: FAIL [1-9][0-9]* clk_div4 edges checked. [1-9],\
+	    the rtl with the clk_div4 enable decoded from divider state 3)
+
+# scan: every chain of the stitched netlist
+check-scan:
+	$(CHECK_TCL) checks/check_scan.tcl -out $(CHECK_DIR)/scan -netlist $(CHECK_SCAN_NETLIST) \
+	    -report $(CHECK_SCAN_REPORT) -seconds $(CHECK_SECONDS)
+
+# the bad copy has the scan input of its 3000th scan flop left open
+check-scan-bad:
+	@mkdir -p $(CHECK_DIR)/scan_bad
+	@test -f $(CHECK_SCAN_NETLIST) || { echo "scan-bad: FAIL no netlist $(CHECK_SCAN_NETLIST)"; exit 1; }
+	awk '/\.SI\(/ && ++count == 3000 { sub(/\.SI\([^)]*\)/, ".SI()") } 1' $(CHECK_SCAN_NETLIST) \
+	    > $(CHECK_DIR)/scan_bad/netlist.v
+	@test $$(diff $(CHECK_SCAN_NETLIST) $(CHECK_DIR)/scan_bad/netlist.v | grep -c '^>') -eq 1
+	$(call expect_failure,scan,$(CHECK_TCL) checks/check_scan.tcl -out $(CHECK_DIR)/scan_bad \
+	    -netlist $(CHECK_DIR)/scan_bad/netlist.v -report $(CHECK_SCAN_REPORT) -seconds $(CHECK_SECONDS),\
+	    $(CHECK_DIR)/scan_bad/check.log,^scan: FAIL .* 15 of 16 chains shifted,a netlist with one scan input cut)
+
+# slvt: the share among standard cells, macros, taps, fillers and decaps left out
+check-slvt:
+	$(CHECK_TCL) checks/check_slvt.tcl -design $(SLVT_DESIGN) -limit $(SLVT_LIMIT_PCT)
+
+# the bad case holds 3 SLVT cells among 8 standard cells and 4 physical ones, so it passes only
+# if the physical cells were counted
+check-slvt-bad:
+	@mkdir -p $(CHECK_DIR)/slvt_bad
+	$(call expect_failure,slvt,$(CHECK_TCL) checks/check_slvt.tcl -design tests/cases/slvt_bad.v -limit $(SLVT_LIMIT_PCT),\
+	    $(CHECK_DIR)/slvt_bad/check.log,^slvt: FAIL 3 of 8 standard cells,tests/cases/slvt_bad.v)
