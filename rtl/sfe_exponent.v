@@ -15,8 +15,7 @@ module sfe_exponent (
     output reg  [7:0]   exponent_sym
 );
 
-    // magnitude bits 14:8 of a sample (upper byte), inverted when negative
-    // bits below 8 never change the exponent, so they are not accumulated
+    // magnitude bits 14:8, inverted for a negative sample
     function [6:0] magnitude;
         input [7:0] sample;
         begin

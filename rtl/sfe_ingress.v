@@ -131,7 +131,7 @@ module sfe_ingress (
     wire [7:0]  sym_sequence = sym_user[29:22];
     wire [7:0]  gn_sequence = gn_user[29:22];
 
-    // accept state
+    // join state
     reg  [3:0] index;
     reg        aligning;
     reg        iq_drain;

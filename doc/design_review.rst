@@ -1,0 +1,115 @@
+PATNA-SFE design review
+=======================
+
+The plan was reviewed twice by readers who had only the requirements and the plan, and who worked concrete cases through it. Each finding below was shown with a failing case. The table keeps the case, its severity, the fix now in the specification or the reason for none, and the testbench run or flow run that covers it. Testbench runs are named by their ``+test`` plusarg.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A combinational tready that depends on the other two tvalids leaves about 70 ps at the port. Registered without a skid buffer, one cycle with IQ valid and symbols idle pairs IQ RE n with symbols RE n-1 from then on.
+     - serious
+     - A two-entry skid buffer on each stream, tready from a register that depends only on that buffer, and the join taken from the three skid heads.
+     - ``gaps`` (independent random gaps on each stream, every word checked); eq tready timed against its 450 ps output budget in the placement run
+   * - R2
+     - A 13-beat IQ PRB shifts its tlast against the other streams, so every later PRB is dropped, and a core reset keeps the offset.
+     - serious
+     - After an error the streams are realigned by draining through tlast and comparing sequence numbers.
+     - ``malformed`` (13-beat IQ and 11-beat symbol PRBs in steady traffic, recovery on the next PRB)
+   * - R3
+     - At LANES = 3 the compressor needs 16 cycles per PRB against 12 at ingress, so latency grows by 4 cycles per PRB.
+     - serious
+     - Pacing by a count of outstanding compressor work, so the ingress admits a PRB only when the compressor will be free for it.
+     - ``workload`` on the LANES = 3 build (``make bench-lanes3``): 16.0 cycles per PRB, largest latency 16
+   * - R4
+     - Symbols read two REs a cycle use both symbol banks in every cycle, and writes of the next PRB are lost.
+     - serious
+     - Symbols are read one RE a cycle at either LANES.
+     - ``symbols`` (200 symbol PRBs back to back, every item checked)
+   * - R5
+     - A software grant and the engine's debit on one user interleave on the single state port, and the second write erases the first.
+     - serious
+     - A one-entry grant register applied by the decision pipeline, inside its own write-back when the users match.
+     - ``modes`` (grants to a user with back-to-back PRBs at all 12 cycle offsets, final credit checked)
+   * - R6
+     - An LLR header sent at the decision holds the port until the LLRs come, counting from the LLR beat eases the bound, and one missing LLR PRB stalls in-order matching.
+     - serious
+     - Packets in PRB order, the bound counted from the equalizer port, a delivery window with a symbol fallback, the LLR header only after the LLRs are stored, and matching by sequence number.
+     - ``llr`` (inside the window, at its edge, late, missing, duplicated, out of order, bad framing)
+   * - R7
+     - Only the 256-bit words were listed as crossings, leaving mac_tready and the LLR space path out of placement and skew control.
+     - serious
+     - All four register groups are named crossings, placed in their crossing regions and measured.
+     - crossing report of the routed design (clk_core against clk_div2 and clk_div4, SS and FF)
+   * - R8
+     - Dividing by a register puts clk_div2 about 160 ps behind clk_core at its root, so matching at the east edge breaks the 350 ps insertion target.
+     - serious
+     - The divided clocks are clock gates on the clk_core tree beside their crossing registers, enabled from a divider state on clk_core.
+     - clock tree run: insertion and skew from the corner port (``checks/clock_report``); ``check-divider`` on the netlists
+   * - R9
+     - A registered tready that is reset with the logic behind it accepts a beat at the reset edge, and llr_tready stays high until the next clk_div4 edge.
+     - serious
+     - A reset sequencer that quiesces every port for at least one edge of its clock before any logic enters reset.
+     - ``reset_core``, ``reset_apb``, ``reset_random`` (bench assertion that no beat is accepted while the logic behind the port is in reset)
+   * - R10
+     - Root muxes selected by scan_mode and scan_en switch at every shift and capture change and can emit a runt pulse.
+     - serious
+     - Root muxes select on scan_mode alone, scan_en drives only scan enables, and scan_mode changes only with the clocks stopped.
+     - shift-mode timing with case analysis; ``check-scan`` through all 16 chains
+   * - R11
+     - A core reset in the middle of a packet leaves the MAC with an open frame that the next header joins.
+     - serious
+     - The quiesce phase closes an open packet with an abort word, and the integration notes require the MAC to be reset with the block otherwise.
+     - ``reset_core`` (resets inside an IQ packet at every word, abort word and tlast checked)
+   * - R12
+     - The first latency table left out the wait for the previous packet's last word.
+     - minor
+     - The specification derives the latency for each pair of consecutive modes.
+     - latency by mode pair printed by every run with the MAC ready; ``workload`` and ``modes`` drive every pair
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A core reset that leaves the IQ stream one PRB ahead makes the drain-through-tlast rule drop every later PRB, since each drain keeps the offset.
+     - serious
+     - A wrapping 8-bit sequence number in tuser. After draining, streams whose head is older than another are drained until all three heads have one sequence number.
+     - ``malformed`` (reset with IQ at RE 11 and the other streams behind; at most two PRBs lost)
+   * - S2
+     - Matching LLRs by (carrier, symbol, PRB) fails at the wrap of a slot and can send an old slot's LLRs as new data.
+     - serious
+     - Matching by the sequence number with a modular comparison.
+     - ``llr`` (starts at sequence 200 and wraps); ``workload`` (220 PRBs, wraps)
+   * - S3
+     - Admitting a PRB whenever at most one decided PRB waits lets a queue build at LANES = 3 and after a MAC stall, beyond the latency bound.
+     - serious
+     - The pacing count of outstanding compressor work, which also holds while the output is stalled.
+     - ``mac_stall`` (latency measured on every PRB that joins after a stall); ``make bench-lanes3``
+   * - S4
+     - User state lives in an SRAM that reset does not clear, so the first PRB of a user after power-up uses random average and credit.
+     - serious
+     - A clear phase in the reset sequence writes all 64 words before any port ready rises.
+     - ``reset_random`` (random start state, a grant in the first cycle after reset, first PRB of a granted and of a fresh user)
+   * - S5
+     - A one-beat LLR write queue overflows while an LLR packet is read in consecutive cycles.
+     - serious
+     - The packer reads the LLR banks at most every second cycle, the queue writes both banks in every free cycle, and llr_tready counts the queue.
+     - ``llr_rate`` (full LLR rate with LLR packets; no LLR lost, llr_tready falls only when the buffer is full)
