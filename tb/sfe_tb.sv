@@ -115,6 +115,7 @@ package sfe_tb_pkg;
   localparam int EQ_ALL_LONG = 6;
   localparam int EQ_IQ_EARLY_LAST = 7;
   localparam int EQ_ALL_SHORT = 8;
+  localparam int EQ_SYM_NO_LAST = 9;
 
 `ifdef SFE_LANES
   localparam int LANES_EXPECTED = `SFE_LANES;
@@ -1021,6 +1022,7 @@ package sfe_tb_pkg;
           if (fault == EQ_TUSER_CHANGE && r >= 6) user = other;
           if (fault == EQ_SYM_TUSER && s == 1 && r == 3) user = other;
           if ((fault == EQ_IQ_LONG && s == 0) || fault == EQ_ALL_LONG) last = 0;
+          if (fault == EQ_SYM_NO_LAST && s == 1) last = 0;
           if (fault == EQ_IQ_EARLY_LAST && s == 0 && r == 5) last = 1;
           if ((fault == EQ_SYM_SHORT && s == 1) || fault == EQ_ALL_SHORT) begin
             if (r == 11) continue;
@@ -1398,55 +1400,24 @@ package sfe_tb_pkg;
       $display("latency measured on %0d PRBs, %0d of them joined after the long stall", latency_count, latency_after_stall);
     endtask
 
-    task run_malformed();
-      int faults[9];
-      int fault_at[9];
-      prb_data faulty[9];
-      prb_data after[9];
+    // core reset with the streams paused at the given REs of one prb, then at most two prbs may be lost
+    task reset_streams_apart(int iq_re, int sym_re, int gn_re);
       prb_data prb;
-      int index;
-      int target;
+      int waited;
       int loss;
-
-      configure(64, 400, 2);
-      fund_users(0, 15, 16000);
-      spread_users(0, 15);
-      sinr_jitter = 60;
-      faults = '{EQ_IQ_LONG, EQ_SYM_SHORT, EQ_TUSER_CHANGE, EQ_GN_SLIP, EQ_SYM_TUSER, EQ_ALL_LONG, EQ_IQ_EARLY_LAST,
-                 EQ_ALL_SHORT, EQ_IQ_LONG};
-      index = 0;
-      for (int k = 0; k < 110; k++) begin
-        prb = next_prb(0, 15);
-        if (index < 9 && k == 8 + 11 * index) begin
-          faulty[index] = prb;
-          send_prb(prb, faults[index], LLR_NONE);
-          index++;
-        end
-        else begin
-          if (index > 0 && k == 8 + 11 * (index - 1) + 2) after[index - 1] = prb;
-          send_prb(prb, EQ_NORMAL, LLR_NONE);
-        end
-      end
-      wait_idle();
-      for (int i = 0; i < 9; i++)
-        if (!decided(after[i])) fail($sformatf("PRB seq %0d, two after the malformed PRB seq %0d (fault %0d), was not decided",
-                                               after[i].tag[29:22], faulty[i].tag[29:22], faults[i]));
-      check_counters();
-
-      // core reset when the IQ stream has RE 11 of a prb and the other two have RE 9
       prb = next_prb(0, 15);
       pause_after_prb = '{prb.index, prb.index, prb.index};
-      pause_after_re = '{11, 9, 9};
+      pause_after_re = '{iq_re, sym_re, gn_re};
       wait_queue_room();
       push_prb(prb, EQ_NORMAL);
       // pushed without waiting for room, since the paused streams do not drain
       for (int k = 0; k < 12; k++) push_prb(next_prb(0, 15), EQ_NORMAL);
-      target = 0;
-      while (!(stream_pause[0] && stream_pause[1] && stream_pause[2]) && target < 400) begin
+      waited = 0;
+      while (!(stream_pause[0] && stream_pause[1] && stream_pause[2]) && waited < 400) begin
         @(posedge vif.clk_core);
-        target++;
+        waited++;
       end
-      if (target >= 400) fail("the streams did not reach the chosen RE before the reset");
+      if (waited >= 400) fail("the streams did not reach the chosen RE before the reset");
       repeat (3) @(posedge vif.clk_core);
       core_reset(4, 0.3 * period_ns);
       wait_core_run();
@@ -1462,8 +1433,45 @@ package sfe_tb_pkg;
         if (found) break;
         loss++;
       end
-      $display("reset with the streams one PRB apart: %0d PRBs lost, MALFORMED %0d", loss, model.count_malformed);
-      if (loss > 2) fail($sformatf("%0d PRBs lost after the reset that left the streams a PRB apart", loss));
+      $display("reset with the streams at REs %0d, %0d and %0d: %0d PRBs lost, MALFORMED %0d", iq_re, sym_re, gn_re, loss, model.count_malformed);
+      if (loss > 2) fail($sformatf("%0d PRBs lost after the reset that left the streams at REs %0d, %0d and %0d", loss, iq_re, sym_re, gn_re));
+    endtask
+
+    task run_malformed();
+      int faults[10];
+      prb_data faulty[10];
+      prb_data after[10];
+      prb_data prb;
+      int index;
+
+      configure(64, 400, 2);
+      fund_users(0, 15, 16000);
+      spread_users(0, 15);
+      sinr_jitter = 60;
+      faults = '{EQ_IQ_LONG, EQ_SYM_SHORT, EQ_TUSER_CHANGE, EQ_GN_SLIP, EQ_SYM_TUSER, EQ_ALL_LONG, EQ_IQ_EARLY_LAST,
+                 EQ_ALL_SHORT, EQ_IQ_LONG, EQ_SYM_NO_LAST};
+      index = 0;
+      for (int k = 0; k < 110; k++) begin
+        prb = next_prb(0, 15);
+        if (index < 10 && k == 8 + 11 * index) begin
+          faulty[index] = prb;
+          send_prb(prb, faults[index], LLR_NONE);
+          index++;
+        end
+        else begin
+          if (index > 0 && k == 8 + 11 * (index - 1) + 2) after[index - 1] = prb;
+          send_prb(prb, EQ_NORMAL, LLR_NONE);
+        end
+      end
+      wait_idle();
+      for (int i = 0; i < 10; i++)
+        if (!decided(after[i])) fail($sformatf("PRB seq %0d, two after the malformed PRB seq %0d (fault %0d), was not decided",
+                                               after[i].tag[29:22], faulty[i].tag[29:22], faults[i]));
+      check_counters();
+
+      // iq a prb ahead of the other two, then gain and noise a prb behind the other two
+      reset_streams_apart(11, 9, 9);
+      reset_streams_apart(11, 11, 9);
     endtask
 
     task run_gaps();
@@ -1664,6 +1672,50 @@ package sfe_tb_pkg;
       if (aborts_seen == 0) fail("no packet was open when a core reset started");
     endtask
 
+    // THRESHOLD written and read in turns from before the core leaves reset until two accesses are served, so
+    // that one run in four has an access refused at the pclk edge where the core becomes active
+    task access_across_reset_end(int offset);
+      bit [31:0] expected;
+      bit [31:0] value;
+      bit [31:0] rdata;
+      bit slverr;
+      bit done;
+      int served;
+      @(posedge vif.pclk);
+      fork
+        core_reset(4, 0.3 * period_ns);
+        begin
+          repeat (3) @(posedge vif.clk_core);
+          pause_all();
+        end
+      join
+      repeat (offset) @(posedge vif.pclk);
+
+      expected = THRESHOLD_RESET;
+      served = 0;
+      for (int i = 0; i < 60 && served < 2; i++) begin
+        value = {4'b0, 12'(200 + 16 * offset + i), 4'b0, 12'(-100 - i)};
+        apb_access(i % 2 == 0, ADDR_THRESHOLD, value, rdata, slverr, done);
+        if (!done) fail($sformatf("APB access %0d at the end of a core reset was not completed", i));
+        else if (slverr) begin
+          if (served > 0) fail($sformatf("APB access %0d refused after an earlier one was served at the end of a core reset", i));
+        end
+        else begin
+          served++;
+          if (i % 2 == 0) begin
+            expected = value;
+            model.write_register(ADDR_THRESHOLD, value);
+          end
+          else if (rdata !== expected)
+            fail($sformatf("THRESHOLD read %0d at the end of a core reset gave %h, expected %h", i, rdata, expected));
+        end
+      end
+      if (served < 2) fail("no APB access was served after the core reset");
+
+      wait_core_run();
+      reg_check(ADDR_THRESHOLD, expected, 32'hFFFF_FFFF, $sformatf("THRESHOLD after accesses across the end of a core reset, phase %0d", offset));
+    endtask
+
     task run_reset_apb();
       bit [31:0] data;
       bit [31:0] rdata;
@@ -1728,6 +1780,13 @@ package sfe_tb_pkg;
           wait_core_run();
           reg_check(ADDR_THRESHOLD, THRESHOLD_RESET, 32'hFFFF_FFFF, "THRESHOLD right after both resets");
           restore_after_reset(-50, 250, 1, 0, 7);
+
+          // accesses running into the end of a core reset, at each pclk phase of their four-cycle cadence
+          for (int offset = 0; offset < 4; offset++) begin
+            repeat (100) @(posedge vif.clk_core);
+            access_across_reset_end(offset);
+            restore_after_reset(-50, 250, 1, 0, 7);
+          end
           repeat (200) @(posedge vif.clk_core);
           generator_stop = 1;
         end
