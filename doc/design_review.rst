@@ -24,7 +24,7 @@ First review
      - A 13-beat IQ PRB shifts its tlast against the other streams, so every later PRB is dropped, and a core reset keeps the offset.
      - serious
      - After an error the streams are realigned by draining through tlast and comparing sequence numbers.
-     - ``malformed`` (13-beat IQ and 11-beat symbol PRBs in steady traffic, recovery on the next PRB)
+     - ``malformed`` (13-beat IQ and 11-beat symbol PRBs in steady traffic, a symbol RE 11 without tlast, recovery on the next PRB)
    * - R3
      - At LANES = 3 the compressor needs 16 cycles per PRB against 12 at ingress, so latency grows by 4 cycles per PRB.
      - serious
@@ -59,7 +59,7 @@ First review
      - A registered tready that is reset with the logic behind it accepts a beat at the reset edge, and llr_tready stays high until the next clk_div4 edge.
      - serious
      - A reset sequencer that quiesces every port for at least one edge of its clock before any logic enters reset.
-     - ``reset_core``, ``reset_apb``, ``reset_random`` (bench assertion that no beat is accepted while the logic behind the port is in reset)
+     - ``reset_core``, ``reset_apb``, ``reset_random`` (bench assertion that no beat is accepted while the logic behind the port is in reset; APB accesses across the end of a core reset)
    * - R10
      - Root muxes selected by scan_mode and scan_en switch at every shift and capture change and can emit a runt pulse.
      - serious
@@ -92,7 +92,7 @@ Second review
      - A core reset that leaves the IQ stream one PRB ahead makes the drain-through-tlast rule drop every later PRB, since each drain keeps the offset.
      - serious
      - A wrapping 8-bit sequence number in tuser. After draining, streams whose head is older than another are drained until all three heads have one sequence number.
-     - ``malformed`` (reset with IQ at RE 11 and the other streams behind; at most two PRBs lost)
+     - ``malformed`` (resets with IQ a PRB ahead, and with gain and noise behind the other two; at most two PRBs lost)
    * - S2
      - Matching LLRs by (carrier, symbol, PRB) fails at the wrap of a slot and can send an old slot's LLRs as new data.
      - serious
