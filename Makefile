@@ -58,9 +58,12 @@ export SYNTH_KEEP_CELLS := *u_icg *u_mux *u_select_inv *u_buf
 
 export FLOW_DIR FLOW_THREADS NETLIST HOOK_DIR FUNC_SDC SHIFT_SDC
 FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/clock_domains.tcl
+LATE_COMMON := flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC)
+ROUTED := $(FLOW_DIR)/15_eco.odb
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place timing check-constraints-bad check-floorplan check-floorplan-bad eq early ci ci-sources ci-flow \
+.PHONY: all synth floorplan place cts route gds handoff check-clock-report check-clock-report-bad \
+    check-crossing-report check-crossing-report-bad signoff layout-picture timing check-constraints-bad check-floorplan check-floorplan-bad eq early ci ci-sources ci-flow \
     tools-present picture clean FORCE
 
 all: place
@@ -103,10 +106,104 @@ $(eval $(call stage,6_scan_swap,scan_swap,$(FLOW_DIR)/5_pdn.odb))
 $(eval $(call stage,7_global_place,global_place,$(FLOW_DIR)/6_scan_swap.odb,$(FUNC_SDC)))
 $(eval $(call stage,8_scan_stitch,scan_stitch,$(FLOW_DIR)/7_global_place.odb))
 $(eval $(call stage,9_place,place,$(FLOW_DIR)/8_scan_stitch.odb,$(FUNC_SDC)))
+$(eval $(call stage,10_cts,cts,$(FLOW_DIR)/9_place.odb,$(LATE_COMMON)))
+$(eval $(call stage,11_cts_repair,cts_repair,$(FLOW_DIR)/10_cts.odb,$(LATE_COMMON)))
+$(eval $(call stage,12_global_route,global_route,$(FLOW_DIR)/11_cts_repair.odb,$(LATE_COMMON)))
+$(eval $(call stage,13_route,detail_route,$(FLOW_DIR)/12_global_route.odb,$(LATE_COMMON)))
+$(eval $(call stage,14_fill,fill,$(FLOW_DIR)/13_route.odb,$(LATE_COMMON)))
+$(eval $(call stage,15_eco,eco,$(FLOW_DIR)/14_fill.odb,$(LATE_COMMON)))
 
 floorplan: $(FLOW_DIR)/6_scan_swap.odb
 
 place: $(PLACED)
+
+cts: $(FLOW_DIR)/11_cts_repair.odb
+
+route: $(ROUTED)
+
+# final views: GDS from the routed DEF and the kit's cells, and the hand-off views
+
+GDS := $(FLOW_DIR)/$(DESIGN_NAME).gds
+export CELL_GDS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE ?= python3
+
+$(GDS): $(ROUTED) flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/15_eco.def $@ > $(FLOW_DIR)/logs/gds.log 2>&1 \
+	    || { tail -5 $(FLOW_DIR)/logs/gds.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/logs/gds.log
+
+gds: $(GDS)
+
+# the Liberty views are timed without the drivers of the ports, which belong to the level above,
+# and each corner has a session of its own
+export HANDOFF_DIR := $(FLOW_DIR)/handoff
+export HANDOFF_SDC := $(HANDOFF_DIR)/$(DESIGN_NAME)_views.sdc
+HANDOFF_VIEWS := $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/$(DESIGN_NAME).v \
+    $(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc $(HANDOFF_DIR)/$(DESIGN_NAME)_shift.sdc \
+    $(foreach corner,slow fast,$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef)
+
+$(HANDOFF_DIR)/views.done: $(ROUTED) flow/handoff.tcl flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	grep -v set_driving_cell $(FUNC_SDC) > $(HANDOFF_SDC)
+	for corner in none slow fast; do \
+	    HANDOFF_CORNER=$$corner $(call PNR,flow/handoff.tcl,$(FLOW_DIR)/logs/handoff_$$corner) \
+	        || { tail -5 $(FLOW_DIR)/logs/handoff_$$corner.log; exit 1; }; \
+	done
+	ls $(HANDOFF_VIEWS) > /dev/null
+	touch $@
+
+handoff: $(GDS) $(HANDOFF_DIR)/views.done
+	cp $(GDS) $(HANDOFF_DIR)/
+	@ls -l $(HANDOFF_DIR)
+
+# clock tree and crossings of the routed block, at each corner, on the extracted views
+
+define report_check
+$(1): $(HANDOFF_DIR)/views.done checks/$(2).tcl
+	@mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
+	for corner in slow fast; do \
+	    $(3)_DEF=$(FLOW_DIR)/15_eco.def $(3)_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_$$$$corner.spef $(3)_SDC=$(FUNC_SDC) \
+	    $(3)_CORNER=$$$$corner $(3)_OUT=$(FLOW_DIR)/reports/$(2)_$$$$corner.txt \
+	        openroad -no_splash -exit checks/$(2).tcl > $(FLOW_DIR)/logs/$(2)_$$$$corner.log 2>&1 \
+	        || { grep -E "^FAIL" $(FLOW_DIR)/reports/$(2)_$$$$corner.txt $(FLOW_DIR)/logs/$(2)_$$$$corner.log; exit 1; }; \
+	done
+	@grep -h "REPORT" $(FLOW_DIR)/reports/$(2)_slow.txt $(FLOW_DIR)/reports/$(2)_fast.txt
+
+# a constraint file that names clk_div4 otherwise leaves that domain and its crossings empty
+$(1)-bad: $(HANDOFF_DIR)/views.done checks/$(2).tcl
+	@mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
+	sed 's/clk_div4/clk_quarter/g' $(FUNC_SDC) > $(FLOW_DIR)/$(2)_bad.sdc
+	! $(3)_DEF=$(FLOW_DIR)/15_eco.def $(3)_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_slow.spef \
+	    $(3)_SDC=$(FLOW_DIR)/$(2)_bad.sdc $(3)_CORNER=slow $(3)_OUT=$(FLOW_DIR)/reports/$(2)_bad.txt \
+	    openroad -no_splash -exit checks/$(2).tcl > $(FLOW_DIR)/logs/$(2)_bad.log 2>&1
+	@grep -q "^FAIL .*LLR word, valid, last, tuser has no" $(FLOW_DIR)/reports/$(2)_bad.txt \
+	    || { echo "not caught: the empty clk_div4 crossing"; exit 1; }
+	@echo "$(2) failed on $(FLOW_DIR)/$(2)_bad.sdc, as it must"
+endef
+
+$(eval $(call report_check,check-clock-report,clock_report,CLOCK_REPORT))
+$(eval $(call report_check,check-crossing-report,crossing_report,CROSSING_REPORT))
+
+# sign-off of the routed block, then the project's own checks; every one runs, and any miss fails
+SIGNOFF_DIR := build/signoff
+OWN_CHECKS := check-floorplan check-floorplan-bad check-clock-report check-clock-report-bad \
+    check-crossing-report check-crossing-report-bad
+
+signoff: $(GDS) $(HANDOFF_DIR)/views.done
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# layout picture for the documents
+doc/layout.png: $(ROUTED) flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/15_eco.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/layout_picture.log 2>&1
+
+layout-picture: doc/layout.png
 
 # checks of the placed design
 
@@ -176,10 +273,11 @@ early: $(PLACED)
 ci-flow: synth place timing check-constraints-bad check-floorplan check-floorplan-bad eq early
 
 # continuous integration: sources and bench under sign-off, then the flow through placement
-CI_STEPS := ci-sources synth place timing check-constraints-bad check-floorplan check-floorplan-bad eq early
+CI_STEPS := ci-sources bench synth place timing check-constraints-bad check-floorplan check-floorplan-bad eq early \
+    check-reset-x check-reset-x-bad check-divider check-divider-bad check-scan check-scan-bad check-slvt check-slvt-bad
 
 ci-sources:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/signoff
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

@@ -22,10 +22,10 @@ module sfe_resets (
     localparam [2:0] PHASE_RELEASE = 3'd4;
     localparam [2:0] PHASE_CLEAR   = 3'd5;
 
-    // synchronizers, bypassed in scan mode
+    // synchronizers; only the reset outputs bypass them in scan mode, so that the
+    // raw reset reaches no functional logic in functional mode
     wire core_sync_n;
     wire apb_sync_n;
-    wire core_reset_n;
 
     sfe_sync u_core_sync (
         .clk      (clk_core),
@@ -39,7 +39,6 @@ module sfe_resets (
         .data_out (apb_sync_n)
     );
 
-    assign core_reset_n = scan_mode ? rst_core_n : core_sync_n;
     assign apb_reset = scan_mode ? ~presetn : ~apb_sync_n;
 
     // sequencer
@@ -54,7 +53,7 @@ module sfe_resets (
         case (phase)
             PHASE_RUN: begin
                 next_count = 4'd0;
-                if (!core_reset_n) begin
+                if (!core_sync_n) begin
                     next_phase = PHASE_QUIESCE;
                 end
             end
@@ -70,7 +69,7 @@ module sfe_resets (
             PHASE_RESET: begin
                 if (count == 4'd7) begin
                     next_count = count;
-                    if (core_reset_n) begin
+                    if (core_sync_n) begin
                         next_phase = PHASE_PARK;
                         next_count = 4'd0;
                     end
@@ -78,7 +77,7 @@ module sfe_resets (
             end
 
             PHASE_PARK: begin
-                if (!core_reset_n) begin
+                if (!core_sync_n) begin
                     next_phase = PHASE_RESET;
                     next_count = 4'd0;
                 end
@@ -89,7 +88,7 @@ module sfe_resets (
             end
 
             PHASE_RELEASE: begin
-                if (!core_reset_n) begin
+                if (!core_sync_n) begin
                     next_phase = PHASE_RESET;
                     next_count = 4'd0;
                 end
@@ -101,7 +100,7 @@ module sfe_resets (
 
             PHASE_CLEAR: begin
                 next_count = 4'd0;
-                if (!core_reset_n) begin
+                if (!core_sync_n) begin
                     next_phase = PHASE_RESET;
                 end
                 else if (clear_done) begin
@@ -123,7 +122,7 @@ module sfe_resets (
     wire       held_low = &low_history;
 
     always @(posedge clk_core) begin
-        low_history <= {low_history[14:0], ~core_reset_n};
+        low_history <= {low_history[14:0], ~core_sync_n};
     end
 
     always @(posedge clk_core) begin
@@ -171,6 +170,6 @@ module sfe_resets (
     // run falls with the synchronized reset, one cycle ahead of the phase
     // registers, so that port readies registered from it are already low in
     // the first quiesce cycle
-    assign run = run_active & core_reset_n;
+    assign run = run_active & core_sync_n;
 
 endmodule
