@@ -319,7 +319,7 @@ proc is_scan_flop {inst} {
 }
 
 # the next SI pin or the scan_out port on a net, looking through buffers and inverters that
-# repair may have put into the chain
+# repair may have put into the chain, and through the scan_mode gate in front of each scan_out
 proc next_link {net port {depth 0}} {
     if {$depth > 8} { return {} }
     if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] $port] >= 0} {
@@ -332,7 +332,9 @@ proc next_link {net port {depth 0}} {
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        set through [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+        set output_gate [expr {[string match {scan_out_gate_*} [$inst getName]] && [[$iterm getMTerm] getName] eq "A"}]
+        if {![$iterm isInputSignal] || !($through || $output_gate)} continue
         foreach out [$inst getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                 set found [next_link [$out getNet] $port [expr {$depth + 1}]]

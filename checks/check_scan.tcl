@@ -52,7 +52,8 @@ if {$scan_flops == 0} {
     fail "no scan flops in $netlist"
 }
 
-# from a net, through buffers and inverters, to scan inputs and ports; the parity counts inversions
+# from a net, through buffers, inverters and the scan_mode gates at the outputs, to scan inputs and
+# ports; the parity counts inversions
 proc reach {start parity} {
     set found {}
     set queue [list [list $start $parity]]
@@ -79,6 +80,8 @@ proc reach {start parity} {
                 lappend queue [list [dict get $::pins $name Y] $parity]
             } elseif {[regexp {^(INV|CKINV)} $master] && $pin eq "A"} {
                 lappend queue [list [dict get $::pins $name Y] [expr {!$parity}]]
+            } elseif {[string match {scan_out_gate_*} $name] && [regexp {^AND2} $master] && $pin eq "A"} {
+                lappend queue [list [dict get $::pins $name Y] $parity]
             }
         }
     }

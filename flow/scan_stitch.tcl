@@ -81,6 +81,21 @@ proc output_net {inst} {
     return $net
 }
 
+# each chain leaves through an AND with scan_mode, so that scan_out is low in functional
+# mode instead of showing the last flop, which may hold unknown SRAM data after reset
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set scan_mode_net [port_net scan_mode]
+
+proc scan_out_gate {index net} {
+    global block gate_master scan_mode_net
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $scan_mode_net
+    set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm Y] connect $gated
+    return $gated
+}
+
 set report [open $report_dir/scan_chains.txt w]
 puts $report [format "%-6s %-9s %6s  %s" chain clock flops "first, last"]
 dict for {index order} [lsort -stride 2 -integer -index 0 $chains] {
@@ -93,7 +108,7 @@ dict for {index order} [lsort -stride 2 -integer -index 0 $chains] {
     if {[$port getNet] ne "NULL"} {
         $port disconnect
     }
-    $port connect $net
+    $port connect [scan_out_gate $index $net]
     puts $report [format "%-6d %-9s %6d  %s, %s" $index [lindex $scan_chain_clocks $index] [llength $order] \
         [[lindex $order 0] getName] [[lindex $order end] getName]]
 }

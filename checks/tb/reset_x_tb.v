@@ -276,12 +276,13 @@ module reset_x_tb;
         end
     endtask
 
-    // reset pulses of the minimum length, 4 cycles of each clock
+    // reset pulses of the minimum length: 20 core cycles for the power-up pulse,
+    // which must bring the sequencer out of its unknown state, and 4 pclk cycles
     integer core_wait;
     integer core_ready_cycle;
 
     initial begin
-        #4;
+        #20;
         rst_core_n = 1'b1;
     end
 
