@@ -29,10 +29,12 @@ BENCH_PERIOD := period_ns=1.0
 .PHONY: bench bench-lanes3
 
 $(BENCH_DIR)/lanes4/sfe_tb: $(BENCH_SOURCES) rtl/files.f models/files.f $(BENCH_DESIGN_FILES)
+	@mkdir -p $(BENCH_DIR)
 	verilator $(BENCH_FLAGS) $(BENCH_FILE_LISTS) $(BENCH_SOURCES) -Mdir $(BENCH_DIR)/lanes4 -o sfe_tb > $(BENCH_DIR)/lanes4.build.log 2>&1 \
 		|| (tail -40 $(BENCH_DIR)/lanes4.build.log; exit 1)
 
 $(BENCH_DIR)/lanes3/sfe_tb: $(BENCH_SOURCES) rtl/files.f models/files.f $(BENCH_DESIGN_FILES)
+	@mkdir -p $(BENCH_DIR)
 	verilator $(BENCH_FLAGS) +define+SFE_LANES=3 $(BENCH_FILE_LISTS) $(BENCH_SOURCES) -Mdir $(BENCH_DIR)/lanes3 -o sfe_tb > $(BENCH_DIR)/lanes3.build.log 2>&1 \
 		|| (tail -40 $(BENCH_DIR)/lanes3.build.log; exit 1)
 
