@@ -115,6 +115,4 @@ set_false_path -hold -from [get_ports {rst_core_n presetn}]
 # like an asynchronous input so that a chain head never sits far from its port.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
-# scan_out shows the last flop of each chain, which nobody samples outside shift mode.
-set_max_delay 1000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-set_false_path -hold -to [get_ports {scan_out[*]}]
+# scan_out needs no constraint here: its gate holds it low while scan_mode is low.
