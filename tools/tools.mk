@@ -10,6 +10,7 @@ SYNTH_THREADS ?= 8
 SYNTH_EFFORT ?= medium
 SYNTH = gatesyn --run-record $(1).run.json $(TOOL_DIR)/synth.tcl > $(1).log 2>&1
 SYNTH_SCRIPTS := $(TOOL_DIR)/synth.tcl
+SYNTH_SUMMARY = grep "FLOW-040" $(1)
 
 # reference for the equivalence check: the RTL as written, scan outputs removed
 SYNTH_REFERENCE = gatesyn ref --top $(DESIGN_NAME) $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) \
