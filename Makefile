@@ -59,11 +59,12 @@ export SYNTH_KEEP_CELLS := *u_icg *u_mux *u_select_inv *u_buf
 export FLOW_DIR FLOW_THREADS NETLIST HOOK_DIR FUNC_SDC SHIFT_SDC
 FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/clock_domains.tcl
 LATE_COMMON := flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC)
-ROUTED := $(FLOW_DIR)/15_eco.odb
+ROUTED := $(FLOW_DIR)/16_eco.odb
+ROUTED_DEF := $(FLOW_DIR)/16_eco.def
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route gds handoff check-clock-report check-clock-report-bad \
-    check-crossing-report check-crossing-report-bad signoff layout-picture timing check-constraints-bad check-floorplan check-floorplan-bad eq early ci ci-sources ci-flow \
+    check-crossing-report check-crossing-report-bad signoff feed-points layout-picture timing check-constraints-bad check-floorplan check-floorplan-bad eq early ci ci-sources ci-flow \
     tools-present picture clean FORCE
 
 all: place
@@ -83,7 +84,7 @@ $(NETLIST): $(FLOW_DIR)/synth.hash
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	$(call SYNTH,$(SYNTH_DIR)/synth) || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep "FLOW-040" $(SYNTH_DIR)/synth.log
+	@$(call SYNTH_SUMMARY,$(SYNTH_DIR)/synth.log)
 
 synth: $(NETLIST)
 
@@ -111,7 +112,8 @@ $(eval $(call stage,11_cts_repair,cts_repair,$(FLOW_DIR)/10_cts.odb,$(LATE_COMMO
 $(eval $(call stage,12_global_route,global_route,$(FLOW_DIR)/11_cts_repair.odb,$(LATE_COMMON)))
 $(eval $(call stage,13_route,detail_route,$(FLOW_DIR)/12_global_route.odb,$(LATE_COMMON)))
 $(eval $(call stage,14_fill,fill,$(FLOW_DIR)/13_route.odb,$(LATE_COMMON)))
-$(eval $(call stage,15_eco,eco,$(FLOW_DIR)/14_fill.odb,$(LATE_COMMON)))
+$(eval $(call stage,15_clock_eco,clock_eco,$(FLOW_DIR)/14_fill.odb,$(LATE_COMMON)))
+$(eval $(call stage,16_eco,eco,$(FLOW_DIR)/15_clock_eco.odb,$(LATE_COMMON)))
 
 floorplan: $(FLOW_DIR)/6_scan_swap.odb
 
@@ -128,7 +130,7 @@ export CELL_GDS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28
 PYTHON_EXE ?= python3
 
 $(GDS): $(ROUTED) flow/gds.py
-	$(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/15_eco.def $@ > $(FLOW_DIR)/logs/gds.log 2>&1 \
+	$(PYTHON_EXE) flow/gds.py $(ROUTED_DEF) $@ > $(FLOW_DIR)/logs/gds.log 2>&1 \
 	    || { tail -5 $(FLOW_DIR)/logs/gds.log; exit 1; }
 	@tail -1 $(FLOW_DIR)/logs/gds.log
 
@@ -163,7 +165,7 @@ define report_check
 $(1): $(HANDOFF_DIR)/views.done checks/$(2).tcl
 	@mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
 	for corner in slow fast; do \
-	    $(3)_DEF=$(FLOW_DIR)/15_eco.def $(3)_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_$$$$corner.spef $(3)_SDC=$(FUNC_SDC) \
+	    $(3)_DEF=$(ROUTED_DEF) $(3)_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_$$$$corner.spef $(3)_SDC=$(FUNC_SDC) \
 	    $(3)_CORNER=$$$$corner $(3)_OUT=$(FLOW_DIR)/reports/$(2)_$$$$corner.txt \
 	        openroad -no_splash -exit checks/$(2).tcl > $(FLOW_DIR)/logs/$(2)_$$$$corner.log 2>&1 \
 	        || { grep -E "^FAIL" $(FLOW_DIR)/reports/$(2)_$$$$corner.txt $(FLOW_DIR)/logs/$(2)_$$$$corner.log; exit 1; }; \
@@ -174,7 +176,7 @@ $(1): $(HANDOFF_DIR)/views.done checks/$(2).tcl
 $(1)-bad: $(HANDOFF_DIR)/views.done checks/$(2).tcl
 	@mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
 	sed 's/clk_div4/clk_quarter/g' $(FUNC_SDC) > $(FLOW_DIR)/$(2)_bad.sdc
-	! $(3)_DEF=$(FLOW_DIR)/15_eco.def $(3)_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_slow.spef \
+	! $(3)_DEF=$(ROUTED_DEF) $(3)_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_slow.spef \
 	    $(3)_SDC=$(FLOW_DIR)/$(2)_bad.sdc $(3)_CORNER=slow $(3)_OUT=$(FLOW_DIR)/reports/$(2)_bad.txt \
 	    openroad -no_splash -exit checks/$(2).tcl > $(FLOW_DIR)/logs/$(2)_bad.log 2>&1
 	@grep -q "^FAIL .*LLR word, valid, last, tuser has no" $(FLOW_DIR)/reports/$(2)_bad.txt \
@@ -198,9 +200,15 @@ signoff: $(GDS) $(HANDOFF_DIR)/views.done
 	done; \
 	exit $$status
 
+# feed points of the supplies on the routed grid, for [power] in the sign-off configuration
+FEED_PITCH ?= 21.6
+feed-points: $(ROUTED)
+	FEED_PITCH=$(FEED_PITCH) $(call PNR,flow/feed_points.tcl,$(FLOW_DIR)/logs/feed_points)
+	@tail -2 $(FLOW_DIR)/logs/feed_points.log
+
 # layout picture for the documents
 doc/layout.png: $(ROUTED) flow/picture.tcl
-	PICTURE_DEF=$(FLOW_DIR)/15_eco.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 \
+	PICTURE_DEF=$(ROUTED_DEF) PICTURE_PNG=$@ PICTURE_RESOLUTION=0.4 \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/layout_picture.log 2>&1
 
 layout-picture: doc/layout.png
@@ -295,6 +303,7 @@ picture: $(FLOW_DIR)/$(STAGE).odb
 
 clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/eq $(FLOW_DIR)/early \
-	    $(BAD_SDC_DIR) $(FLOW_DIR)/*.hash $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(FLOW_DIR)/*.png
+	    $(BAD_SDC_DIR) $(FLOW_DIR)/*.hash $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(FLOW_DIR)/*.png \
+	    $(FLOW_DIR)/*.spef $(FLOW_DIR)/*.sdc $(GDS) $(HANDOFF_DIR)
 
 FORCE:

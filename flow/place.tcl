@@ -18,6 +18,23 @@ set_dont_touch $forwarded_clocks
 buffer_ports -inputs -outputs
 unset_dont_touch $forwarded_clocks
 
+# Outputs that case analysis holds in functional mode, such as the scan outputs behind their
+# scan_mode gates, are passed over by the port buffering; they switch in shift mode and get
+# their buffer here.
+set block [ord::get_db_block]
+set port_buffer BUFx4_ASAP7_75t_R
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            set buffer [insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name output[$port getId] \
+                -net_name output[$port getId]]
+            set_dont_touch [get_name $buffer]
+        }
+    }
+}
+
 # slew, load and fanout; the hook also buffers scan_en, which case analysis holds in this mode
 repair_design
 source_hook repair
@@ -26,7 +43,6 @@ check_placement -verbose -report_file_name $report_dir/placement.rpt
 
 # supplies of the new cells
 global_connect
-set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {

@@ -75,3 +75,33 @@ set clock_roots {
     u_clocks.u_div4_gate.u_icg  clk_div4
     u_clocks.u_pclk_mux.u_mux   pclk
 }
+
+# clock tree
+
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set trunk_step 120.0
+set clock_tree_layers M6-M7
+set trunk_ndr_factor *2
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set sram_clock_lead 40.0
+set hang_buffer BUFx12f_ASAP7_75t_SL
+set hang_buffer_delay 25.0
+set hang_radius 90.0
+set hang_tolerance 8.0
+set hang_tries 4
+set hang_pad BUFx2_ASAP7_75t_SL
+set hang_pads 8
+set pclk_delay_buffer BUFx4_ASAP7_75t_R
+set pclk_step 15.0
+
+# repair after the tree and on the routes
+
+set setup_margin 10.0
+set hold_margin 5.0
+set route_iterations 64
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# crossing regions: partners within this many cells of a divided register, unless they reach
+# more ends than this
+set region_levels 2
+set region_partner_reach 1024

@@ -42,5 +42,52 @@ Each row is a run of the flow that decided something. Timing is setup and hold a
      - not routed
      - 27,322 synthesized and 30,676 placed cells, 4.7% SLVT
      - as place-1, on a later edit of the RTL
+   * - cts-1
+     - clock tree trials on the place-2 database
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - 
+     - ``cts-1.rst``
+   * - route-1
+     - global route, stopped on overflow
+     - +49.0 (tree)
+     - 0
+     - +5.3 (tree)
+     - up to 153% near the LLR banks
+     - not routed
+     - 
+     - ``route-1.rst``
+   * - route-2
+     - GDS, hand-off views, whole sign-off
+     - +83.0
+     - 0
+     - +5.6
+     - 0
+     - 0 router markers, drc passed
+     - 33,709 placed cells, 5,126.9 um2 of cells, 58.2% used
+     - ``route-2.rst``
+   * - route-3
+     - GDS, hand-off views, whole sign-off
+     - +99.2
+     - 0
+     - +4.6
+     - 0
+     - 0 router markers, drc passed
+     - 5,122.5 um2 of cells
+     - ``route-3.rst``
+   * - route-4
+     - clock ECO, GDS, hand-off views, whole sign-off
+     - +122.2
+     - 0
+     - +6.6
+     - 0
+     - 0 router markers, drc passed
+     - 33,564 placed cells, 5,094.8 um2 of cells, 58.1% used
+     - ``route-4.rst``
+
+From route-2 on, WNS and hold are sign-off's worst setup and hold slack over both modes and all three corners, on its own extraction (setup at SS in functional mode, hold at FF). route-1's figures are the flow's, after the clock tree and its repair.
 
 place-2 is the run of ``make ci-flow`` from an empty build folder, which took 5 min 53 s: synthesis, placement, timing in both modes, the two bad cases, the floorplan check, the equivalence check and the early sign-off, all passed.

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/patna_sfe.v"
-def = "build/flow/15_eco.def"
+def = "build/flow/16_eco.def"
 gds = "build/flow/patna_sfe.gds"
 
 [power]

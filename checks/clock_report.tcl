@@ -1,0 +1,200 @@
+# clock insertion and skew of the routed block at one corner, from the corner port
+
+# limits of the specification, in ps
+set insertion_limits {clk_core 350 clk_div2 420 clk_div4 420}
+set skew_limit 80.0
+set crossing_aim 40.0
+
+set failures 0
+set sections {}
+
+proc verdict {name ok detail} {
+    puts $::report [format "%-4s %s: %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+    flush $::report
+    if {!$ok} {
+        incr ::failures
+    }
+}
+
+proc section {name} {
+    lappend ::sections $name
+    puts $::report "\n\[$name\]"
+}
+
+proc input {name} {
+    if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+        puts "FAIL inputs: $name names no file"
+        puts "CLOCK REPORT FAIL"
+        exit 1
+    }
+    return $::env($name)
+}
+
+set definition [input CLOCK_REPORT_DEF]
+set parasitics [input CLOCK_REPORT_SPEF]
+set constraints [input CLOCK_REPORT_SDC]
+set corner $::env(CLOCK_REPORT_CORNER)
+set libraries [dict get [list slow $::env(SS_LIBS) fast $::env(FF_LIBS)] $corner]
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+foreach lib [concat $libraries $::env(MACRO_LIBS)] {
+    read_liberty $lib
+}
+read_def $definition
+read_spef $parasitics
+set ::clock_tree_built 1
+read_sdc $constraints
+
+set report [open $::env(CLOCK_REPORT_OUT) w]
+puts $report "clock report, $corner corner, [file tail $definition], times in ps, late rising arrivals from the clock ports"
+
+# clock pins of the registers of a clock, SRAMs and clock gates apart
+
+proc clock_pins {clock} {
+    set pins {}
+    if {![llength [get_clocks -quiet $clock]]} {
+        return $pins
+    }
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match fakeram* $cell] || [string match ICG* $cell]} continue
+        # registers behind a divider gate are counted under the gate's own clock
+        if {$clock ni [lmap found [get_property $pin clocks] {get_name $found}]} continue
+        lappend pins $pin
+    }
+    return $pins
+}
+
+proc arrival {pin} {
+    get_property $pin arrival_max_rise
+}
+
+proc clock_pin_of {instance} {
+    foreach pin [get_pins -of_objects $instance] {
+        if {[get_property $pin is_register_clock]} {
+            return $pin
+        }
+    }
+    return ""
+}
+
+# insertion delay and skew within each domain
+
+section insertion
+puts $report [format "%-9s %9s %8s %8s %8s %8s" clock registers least mean most limit]
+set means {}
+set spreads {}
+dict for {clock limit} $insertion_limits {
+    set pins [clock_pins $clock]
+    if {![llength $pins]} {
+        verdict insertion 0 "$clock clocks no register"
+        continue
+    }
+    set arrivals [lmap pin $pins {arrival $pin}]
+    set least [tcl::mathfunc::min {*}$arrivals]
+    set most [tcl::mathfunc::max {*}$arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    dict set means $clock $mean
+    dict set spreads $clock [expr {$most - $least}]
+    puts $report [format "%-9s %9d %8.1f %8.1f %8.1f %8.0f" $clock [llength $pins] $least $mean $most $limit]
+    verdict insertion [expr {$most <= $limit}] [format "%s at most %.1f against %.0f" $clock $most $limit]
+}
+
+section skew
+foreach clock [dict keys $insertion_limits] {
+    if {![dict exists $spreads $clock]} {
+        verdict skew 0 "$clock has no registers to compare"
+        continue
+    }
+    set spread [dict get $spreads $clock]
+    verdict skew [expr {$spread <= $skew_limit}] [format "%s registers within %.1f of each other, limit %.0f" \
+        $clock $spread $skew_limit]
+}
+
+# SRAMs ahead of the registers
+
+section sram
+if {[dict exists $means clk_core]} {
+    set srams 0
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        if {![string match fakeram* $cell]} continue
+        set lead [expr {[dict get $means clk_core] - [arrival $pin]}]
+        puts $report [format "  %-34s %8.1f, %5.1f ahead of the clk_core mean" [get_full_name $pin] [arrival $pin] $lead]
+        incr srams
+    }
+    verdict sram [expr {$srams == 9}] "$srams SRAM clock pins"
+} else {
+    verdict sram 0 "no clk_core mean to compare with"
+}
+
+# forwarded clocks at their ports, against the registers that launch their data
+
+section forwarded
+foreach {port clock} {mac_clk clk_div2 llr_clk clk_div4} {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet $port] -filter "direction == output"]
+    if {![llength $driver] || ![dict exists $means $clock]} {
+        verdict forwarded 0 "$port has no driver or $clock no registers"
+        continue
+    }
+    set at_port [get_property $driver arrival_max_rise]
+    set offset [expr {$at_port - [dict get $means $clock]}]
+    puts $report [format "  %-8s %8.1f at its port buffer, %+6.1f against the %s mean" $port $at_port $offset $clock]
+    verdict forwarded [expr {abs($offset) <= $skew_limit}] [format "%s within %.1f of %s" $port [expr {abs($offset)}] $clock]
+}
+
+# crossing groups: every register pair on a path between clk_core and a divided clock
+
+section crossing
+puts $report [format "%-28s %-9s %-9s %6s %8s %8s" group from to pairs "worst" "aim"]
+foreach {group from to} {
+    "LLR word, valid, last, tuser" clk_div4 clk_core
+    "LLR space to llr_tready"      clk_core clk_div4
+    "output word, valid, last"     clk_core clk_div2
+    "mac_tready capture"           clk_div2 clk_core
+} {
+    # ends first, arrivals after: the timer may drop its path objects when it is asked again
+    set ends {}
+    if {[llength [get_clocks -quiet $from]] && [llength [get_clocks -quiet $to]]} {
+        foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+                          -group_path_count 100000 -endpoint_path_count 8 -unique_paths_to_endpoint] {
+            lappend ends [list [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        }
+    }
+    set pairs {}
+    foreach end [lsort -unique $ends] {
+        lassign $end start finish
+        set launch [clock_pin_of [get_cells -of_objects [get_pins $start]]]
+        set capture [clock_pin_of [get_cells -of_objects [get_pins $finish]]]
+        if {$launch eq "" || $capture eq ""} continue
+        dict set pairs "[get_full_name $launch] [get_full_name $capture]" [expr {[arrival $launch] - [arrival $capture]}]
+    }
+    if {![dict size $pairs]} {
+        puts $report [format "%-28s %-9s %-9s %6d" $group $from $to 0]
+        verdict crossing 0 "$group has no register pairs"
+        continue
+    }
+    set worst 0.0
+    dict for {pair skew} $pairs {
+        if {abs($skew) > abs($worst)} {
+            set worst $skew
+            set worst_pair $pair
+        }
+    }
+    puts $report [format "%-28s %-9s %-9s %6d %+8.1f %8.0f   %s" $group $from $to [dict size $pairs] $worst \
+        $crossing_aim $worst_pair]
+    verdict crossing [expr {abs($worst) <= $skew_limit}] [format "%s worst %.1f, limit %.0f" $group [expr {abs($worst)}] $skew_limit]
+}
+
+foreach name {insertion skew sram forwarded crossing} {
+    if {$name ni $sections} {
+        verdict sections 0 "section $name is missing"
+    }
+}
+puts $report "\nCLOCK REPORT [expr {$failures ? "FAIL" : "PASS"}]"
+close $report
+puts [exec cat $::env(CLOCK_REPORT_OUT)]
+exit [expr {$failures ? 1 : 0}]

@@ -1,0 +1,145 @@
+# the slow and the fast corner; the SRAMs have a typical view only, which serves both
+
+# The platform prices every clock wire at about 51 ohm/um, while the leaves route on M4 and M5 at
+# under 20; at that price a long wire to an SRAM clock pin looks far slower than it routes.
+proc read_layer_rc {} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_rc -clock -layer M5
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# functional mode alone, for building and balancing the clock tree
+proc load_corners {name} {
+    define_corners slow fast
+    foreach lib [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $::env(FF_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty -corner fast $lib
+    }
+    read_db $::flow_dir/$name.odb
+    read_layer_rc
+    read_sdc $::env(FUNC_SDC)
+}
+
+# both modes at both corners, for repair and timing
+proc read_modes {} {
+    read_sdc -mode func $::env(FUNC_SDC)
+    read_sdc -mode shift $::env(SHIFT_SDC)
+}
+
+proc load_scenes {name} {
+    foreach lib [concat $::env(SS_LIBS) $::env(FF_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty $lib
+    }
+    read_db $::flow_dir/$name.odb
+    read_layer_rc
+    read_modes
+    foreach mode {func shift} {
+        define_scene ${mode}_slow -mode $mode -liberty [concat $::env(SS_LIBS) $::env(MACRO_LIBS)]
+        define_scene ${mode}_fast -mode $mode -liberty [concat $::env(FF_LIBS) $::env(MACRO_LIBS)]
+    }
+}
+
+# worst setup and hold by scene, and the counts of failing ends, for the run records
+proc report_scenes {stage} {
+    set report [open $::report_dir/${stage}_timing.txt w]
+    puts $report [format "%-11s %9s %11s %9s %11s" scene "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+    foreach scene {func_slow func_fast shift_slow shift_fast} {
+        set figures {}
+        foreach delay {max min} {
+            set paths [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+            set worst [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 1 -sort_by_slack]
+            set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0}]
+            set tns 0.0
+            foreach path $paths {
+                set tns [expr {$tns + [get_property $path slack]}]
+            }
+            lappend figures $wns $tns
+        }
+        puts $report [format "%-11s %9.1f %11.1f %9.1f %11.1f" $scene {*}$figures]
+    }
+    close $report
+    puts [exec cat $::report_dir/${stage}_timing.txt]
+}
+
+# Case analysis holds the test inputs in both modes, and the timer then gives their nets no
+# slew, so repairs leave the scan_en tree and the scan_mode net unguarded although they switch
+# in test. Their limits are checked and repaired with the case analysis lifted for a moment.
+set held_ports {scan_mode scan_en}
+
+proc with_test_inputs_free {script} {
+    set_mode func
+    foreach port $::held_ports {
+        unset_case_analysis [get_ports $port]
+    }
+    set result [uplevel 1 $script]
+    foreach port $::held_ports {
+        set_case_analysis 0 [get_ports $port]
+    }
+    return $result
+}
+
+# parasitics of the routes, for the timer and for the next stage
+proc extract {stage} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::flow_dir/$stage.spef
+    read_spef $::flow_dir/$stage.spef
+}
+
+# one round of edits on the routed database
+# Cells that stand are locked, so that only new and resized cells move; the nets of every moved
+# or changed cell lose their wires and are routed again.
+
+proc route_round {edits} {
+    set block [ord::get_db_block]
+    remove_fillers
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+
+    global_route -start_incremental
+    uplevel #0 $edits
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "[dict size $touched] nets to route again"
+    global_route -end_incremental
+    detailed_route -output_drc $::report_dir/eco_drc.rpt -droute_end_iter $::route_iterations -verbose 1
+    source_hook detail_route
+
+    filler_placement $::fill_cells
+    global_connect
+    check_placement -verbose -report_file_name $::report_dir/eco_placement.rpt
+    extract $::stage
+}
+

@@ -1,0 +1,387 @@
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/corners.tcl
+
+load_corners 9_place
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $signal_layers -clock $clock_tree_layers
+set block [ord::get_db_block]
+
+proc load_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            return [$iterm getInst]
+        }
+    }
+    fail "[$net getName] drives nothing"
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return [$iterm getNet]
+        }
+    }
+    fail "[$inst getName] has no output"
+}
+
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# nets of the register tree and arrivals on them
+
+proc is_tree_buffer {inst} {
+    regexp {^(BUF|INV)} [[$inst getMaster] getName]
+}
+
+proc tree_nets_below {net} {
+    set found [list $net]
+    for {set index 0} {$index < [llength $found]} {incr index} {
+        foreach iterm [[lindex $found $index] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm getIoType] eq "INPUT" && [is_tree_buffer $inst]} {
+                lappend found [output_net $inst]
+            }
+        }
+    }
+    return $found
+}
+
+proc sinks_below {net} {
+    set sinks {}
+    foreach tree_net [tree_nets_below $net] {
+        foreach iterm [$tree_net getITerms] {
+            if {[$iterm getIoType] eq "INPUT" && ![is_tree_buffer [$iterm getInst]]} {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return $sinks
+}
+
+proc pin_of {iterm} {
+    get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+
+proc arrival {iterm} {
+    get_property [pin_of $iterm] arrival_max_rise
+}
+
+proc mean_arrival {iterms} {
+    set total 0.0
+    foreach iterm $iterms {
+        set total [expr {$total + [arrival $iterm]}]
+    }
+    expr {$total / max(1, [llength $iterms])}
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc iterm_xy {iterm} {
+    centre_of [$iterm getInst]
+}
+
+# hang a clock pin on the register tree: on the latest tree net that brings the measured pins
+# (the pin itself, or the registers behind a gate) no later than the target, through a buffer of
+# its own at the point of that net nearest the pin where the pin is heavy (an SRAM), and with
+# delay buffers ahead of it for what is left
+
+proc net_box {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] eq "INPUT" && ![is_tree_buffer $inst]} continue
+        if {[regexp {^clock_(hang|pad)} [$inst getName]]} continue
+        lassign [iterm_xy $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+}
+
+proc tap_for {x y behind target before} {
+    set best ""
+    set earliest ""
+    foreach net $::register_tree {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || [arrival $driver] >= $before} continue
+        lassign [net_box $net] left bottom right top
+        set tap_x [expr {min(max($x, $left), $right)}]
+        set tap_y [expr {min(max($y, $bottom), $top)}]
+        if {abs($tap_x - $x) + abs($tap_y - $y) > $::hang_radius} continue
+        set predicted [expr {[arrival $driver] + $behind}]
+        set tap [list $net $tap_x $tap_y $predicted]
+        if {$predicted <= $target + $::hang_tolerance && ($best eq "" || $predicted > [lindex $best 3])} {
+            set best $tap
+        }
+        if {$earliest eq "" || $predicted < [lindex $earliest 3]} {
+            set earliest $tap
+        }
+    }
+    expr {$best ne "" ? $best : $earliest}
+}
+
+# an early result costs little, since delay buffers make it up
+proc hang_cost {measured target} {
+    expr {$measured > $target ? $measured - $target : 0.1 * ($target - $measured)}
+}
+
+proc hang {iterm measured target offset buffered} {
+    lassign [iterm_xy $iterm] x y
+    set behind [expr {$offset + ($buffered ? $::hang_buffer_delay : 0.0)}]
+    set before 1e9
+    set input $iterm
+    set buffer ""
+    set tries {}
+    for {set try 0} {$try < $::hang_tries} {incr try} {
+        set tap [tap_for $x $y $behind $target $before]
+        if {$tap eq ""} break
+        lassign $tap net tap_x tap_y
+        $input disconnect
+        $input connect $net
+        if {$buffered && $buffer eq ""} {
+            set buffer [insert_buffer -buffer_cell $::hang_buffer -load_pins [list [pin_of $iterm]] \
+                -location [list $tap_x $tap_y] -buffer_name clock_hang -net_name clock_hang]
+            set buffer [[ord::get_db_block] findInst [get_name $buffer]]
+            set input [$buffer findITerm A]
+        } elseif {$buffered} {
+            $buffer setLocation [dbu $tap_x] [dbu $tap_y]
+        }
+        estimate_parasitics -placement
+        set result [mean_arrival $measured]
+        lappend tries [list [hang_cost $result $target] $net $tap_x $tap_y]
+        if {$result <= $target + $::hang_tolerance} break
+        set before [arrival [driver_of $net]]
+        set behind [expr {$result - $before}]
+    }
+    if {![llength $tries]} {
+        fail "no tree net within $::hang_radius um of [[$iterm getInst] getName]"
+    }
+
+    # back to the best try
+    lassign [lindex [lsort -real -index 0 $tries] 0] cost net tap_x tap_y
+    if {[$input getNet] ne $net} {
+        $input disconnect
+        $input connect $net
+        if {$buffered} {
+            $buffer setLocation [dbu $tap_x] [dbu $tap_y]
+        }
+        estimate_parasitics -placement
+    }
+
+    set pads 0
+    while {[mean_arrival $measured] < $target - $::hang_tolerance && $pads < $::hang_pads} {
+        set anchor [expr {$buffer eq "" ? [$iterm getInst] : $buffer}]
+        lassign [centre_of $anchor] pad_x pad_y
+        insert_buffer -buffer_cell $::hang_pad -load_pins [list [pin_of $input]] -location [list $pad_x $pad_y] \
+            -buffer_name clock_pad -net_name clock_pad
+        set input [[[driver_of [$input getNet]] getInst] findITerm A]
+        estimate_parasitics -placement
+        incr pads
+    }
+    list [[$input getNet] getName] $pads [mean_arrival $measured]
+}
+
+# root mux at the clock port
+# The mux sits where its scan input pulls it; it is moved to the corner port so that the trunk
+# starts there.
+
+set port [$block findBTerm clk_core]
+set port_box [$port getBBox]
+set root_mux [load_of [$port getNet]]
+set root_x [expr {max([microns [$port_box xMin]], $core_margin)}]
+place_inst -name [$root_mux getName] -location [list $root_x $core_margin]
+detailed_placement
+$root_mux setPlacementStatus FIRM
+
+# SRAM clock pins off the tree
+# They are hung on the register tree after it is built, ahead of the registers, so that their
+# 50 ps hold is met without buffers.
+
+set root_net [output_net $root_mux]
+set sram_pins {}
+foreach iterm [$root_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend sram_pins $iterm
+    }
+}
+foreach iterm $sram_pins {
+    $iterm disconnect
+}
+puts "[llength $sram_pins] SRAM clock pins taken off [$root_net getName]"
+
+# trunk from the corner to the middle of the die
+# M6 east along the south edge, M7 north to the middle, a buffer every trunk_step or less
+
+set die [$block getDieArea]
+set middle_x [microns [expr {([$die xMin] + [$die xMax]) / 2}]]
+set middle_y [microns [expr {([$die yMin] + [$die yMax]) / 2}]]
+lassign [centre_of $root_mux] start_x start_y
+set points [list [list $start_x $start_y]]
+set east_steps [expr {max(1, int(ceil(($middle_x - $start_x) / $trunk_step)))}]
+for {set step 1} {$step <= $east_steps} {incr step} {
+    lappend points [list [expr {$start_x + ($middle_x - $start_x) * $step / $east_steps}] $start_y]
+}
+set north_steps [expr {max(1, int(ceil(($middle_y - $start_y) / $trunk_step)))}]
+for {set step 1} {$step <= $north_steps} {incr step} {
+    lappend points [list $middle_x [expr {$start_y + ($middle_y - $start_y) * $step / $north_steps}]]
+}
+
+set trunk_buffers {}
+set net $root_net
+foreach point $points {
+    set buffer [insert_buffer -buffer_cell $trunk_buffer -net [$net getName] -location $point \
+        -buffer_name clock_trunk -net_name clock_trunk]
+    set inst [$block findInst [get_name $buffer]]
+    lappend trunk_buffers $inst
+    set net [output_net $inst]
+}
+
+# the buffer takes the loads over on a net of its own, so the trunk is found again from the mux
+set root_net [output_net $root_mux]
+set trunk_nets [list $root_net]
+foreach inst [lrange $trunk_buffers 0 end-1] {
+    lappend trunk_nets [output_net $inst]
+}
+set tree_root [output_net [lindex $trunk_buffers end]]
+create_ndr -name clock_trunk -width $trunk_ndr_factor -spacing $trunk_ndr_factor
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+detailed_placement
+foreach inst $trunk_buffers {
+    $inst setPlacementStatus FIRM
+    lassign [centre_of $inst] x y
+    puts [format "trunk %-20s %-24s %8.2f %8.2f" [$inst getName] [[$inst getMaster] getName] $x $y]
+}
+
+# trees below the trunk, the divider gates and the pclk mux
+# The trunk is kept: the tree builder starts from its last net. The gated trees are built on
+# their own and balanced against the register tree below by hanging each gate on it.
+
+set tree_nets [list [$tree_root getName]]
+set gates {}
+foreach {name domain} $clock_roots {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        fail "no clock root $name"
+    }
+    if {$domain ne "clk_core"} {
+        lappend tree_nets [[output_net $inst] getName]
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        dict set gates $domain $inst
+    }
+}
+# each divider gate at the middle of its registers, which keeps its own tree shallow
+foreach {domain gate} $gates {
+    if {$domain eq "clk_core"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [[output_net $gate] getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        lassign [iterm_xy $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    place_inst -name [$gate getName] -location [list $x $y]
+}
+detailed_placement
+
+set cts_options {}
+source_hook cts
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers {*}$cts_options
+
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+estimate_parasitics -placement
+
+set register_tree [tree_nets_below $root_net]
+set core_sinks {}
+foreach iterm [sinks_below $root_net] {
+    if {[[[$iterm getInst] getMaster] getName] ne [[[dict get $gates clk_div2] getMaster] getName]} {
+        lappend core_sinks $iterm
+    }
+}
+set core_target [mean_arrival $core_sinks]
+puts [format "clk_core: %d sinks, mean arrival %.1f ps" [llength $core_sinks] $core_target]
+
+# divider gates beside their registers, so that their registers meet clk_core
+
+foreach domain {clk_div2 clk_div4} {
+    set gate [dict get $gates $domain]
+    set clock_pin [$gate findITerm CLK]
+    set sinks [sinks_below [output_net $gate]]
+    set offset [expr {[mean_arrival $sinks] - [arrival $clock_pin]}]
+    lassign [hang $clock_pin $sinks $core_target $offset 0] net pads mean
+    dict set domain_mean $domain $mean
+    puts [format "%s: gate on %s and %d delay buffers, %d registers, mean arrival %.1f ps" $domain $net $pads [llength $sinks] $mean]
+}
+
+# forwarded clocks at their ports, in step with the registers that drive their data
+
+foreach {port domain} {mac_clk clk_div2 llr_clk clk_div4} {
+    set port_buffer [[$block findBTerm $port] getNet]
+    set port_driver [driver_of $port_buffer]
+    set gate_net [[[$port_driver getInst] findITerm A] getNet]
+    set gate [[driver_of $gate_net] getInst]
+    set clock_pin [$gate findITerm CLK]
+    set offset [expr {[arrival $port_driver] - [arrival $clock_pin]}]
+    lassign [hang $clock_pin [list $port_driver] [dict get $domain_mean $domain] $offset 0] net pads mean
+    puts [format "%s: gate %s on %s and %d delay buffers, %.1f ps at the port buffer" $port [$gate getName] $net $pads $mean]
+}
+
+# SRAM clock pins, ahead of the registers
+
+foreach iterm $sram_pins {
+    lassign [hang $iterm [list $iterm] [expr {$core_target - $sram_clock_lead}] 0.0 1] net pads mean
+    puts [format "%s: on %s and %d delay buffers, %.1f ps" [[$iterm getInst] getName] $net $pads $mean]
+}
+
+# pclk in step with clk_core
+# In shift mode both roots pass scan_clk, so the APB registers and the core registers they talk
+# to must be clocked together for hold. Buffers go after the pclk mux until its registers
+# reach the core registers.
+
+set pclk_mux [$block findInst [lindex [dict keys [dict filter $clock_roots value pclk]] 0]]
+set pclk_sinks [sinks_below [output_net $pclk_mux]]
+set added 0
+while {[mean_arrival $pclk_sinks] < $core_target - $pclk_step} {
+    insert_buffer -buffer_cell $pclk_delay_buffer -net [[output_net $pclk_mux] getName] \
+        -buffer_name pclk_delay -net_name pclk_delay
+    estimate_parasitics -placement
+    if {[incr added] > 40} {
+        fail "pclk stays [format %.1f [mean_arrival $pclk_sinks]] ps behind clk_core"
+    }
+}
+puts [format "pclk: %d delay buffers, mean arrival %.1f ps" $added [mean_arrival $pclk_sinks]]
+
+detailed_placement
+estimate_parasitics -placement
+
+# the tree is balanced by hand, so later repairs must leave it as it is
+foreach net $register_tree {
+    set_dont_touch [[[driver_of $net] getInst] getName]
+}
+foreach inst [$block getInsts] {
+    if {[regexp {^(clock_|pclk_delay|clkbuf_)} [$inst getName]]} {
+        set_dont_touch [$inst getName]
+    }
+}
+
+report_clock_latency -scenes slow > $report_dir/cts_latency.txt
+report_clock_latency -scenes fast >> $report_dir/cts_latency.txt
+report_clock_skew -scenes slow >> $report_dir/cts_latency.txt
+
+save_stage 10_cts
