@@ -190,13 +190,19 @@ $(eval $(call report_check,check-crossing-report,crossing_report,CROSSING_REPORT
 # sign-off of the routed block, then the project's own checks; every one runs, and any miss fails
 SIGNOFF_DIR := build/signoff
 OWN_CHECKS := check-floorplan check-floorplan-bad check-clock-report check-clock-report-bad \
-    check-crossing-report check-crossing-report-bad
+    check-crossing-report check-crossing-report-bad check-reset-x check-reset-x-bad check-divider check-divider-bad \
+    check-scan check-scan-bad check-slvt check-slvt-bad
+
+# the project's own checks of the final netlist and layout
+FINAL_NETLIST = $(HANDOFF_DIR)/$(DESIGN_NAME).v
+FINAL_CHECK_FILES = RESET_X_NETLIST=$(FINAL_NETLIST) CHECK_PLACED_NETLIST=$(FINAL_NETLIST) \
+    CHECK_SCAN_NETLIST=$(FINAL_NETLIST) SLVT_DESIGN=$(ROUTED_DEF)
 
 signoff: $(GDS) $(HANDOFF_DIR)/views.done
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) || status=1; \
 	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
+	    $(MAKE) --no-print-directory $$check $(FINAL_CHECK_FILES) || { echo "$$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
