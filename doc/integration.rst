@@ -34,4 +34,4 @@ scan_mode may change only while all clocks are stopped. After test, functional o
 Power
 -----
 
-The block's static IR-drop limit is 3% of the supply for each rail. That share is the block's own. Where the chip adds a package and grid drop above the block's M9 straps, the chip budget must leave room for it. The block is fed at points on its M9 straps whose pitch is given in the specification.
+The block's static IR-drop limit is 3% of the supply for each rail. That share is the block's own. Where the chip adds a package and grid drop above the block's M9 straps, the chip budget must leave room for it. The block is fed at every crossing of its M9 and M8 straps of one net, 21.6 um apart, as the specification derives under Power grid, and the chip grid above must reach each of these points.

@@ -67,6 +67,8 @@ Data flow
 
 Each equalizer stream enters a two-entry skid buffer whose tready is a register that depends only on the buffer's own free space. The join takes one RE from the three skid heads in a cycle when all three hold one, the PRB is admitted and a PRB slot is free. IQ and symbols of the RE go to the PRB buffer, every IQ and symbol sample to the exponent tracker, gain and noise to the SINR estimator. At the last RE the sums and exponents are complete, the decision unit reads the user's state, updates the average, applies the thresholds and the credit and writes the state back, and the decision goes to the packer with the PRB's slot, tag and exponents. The packer emits the header and asks the compressor for the payload, which the compressor reads from the banks in RE order. LLRs enter on their own stream at clk_div4, are saturated, cross to clk_core and are written to the LLR banks, and the packer reads them only for PRBs whose decision is LLR.
 
+The running exponent is the one-cycle loop of the block. It is kept exact without any compare: each sample's magnitude bits (the sample, or its one's complement when negative) are ORed into an accumulator per antenna or layer, and the leading one of the accumulator after the last RE gives the exponent, found in later pipeline stages. The loop therefore holds an OR and a select and carries nothing between bit positions. The wide adds of the block (the 36-bit sums and the average update) are exact, and synthesis builds them in parallel-prefix forms where timing asks for it. The approximate adders of the reference document "Approximate Adders Taxonomy & Microarchitectures" (section "Comprehensive Approximate Adder Taxonomy") are not used anywhere, since nothing approximate may enter forwarded data, while its exact parallel-prefix forms (section "The Carry Propagation Physics & Bottleneck") are the ones that apply.
+
 PRB timing
 ^^^^^^^^^^
 
@@ -295,3 +297,8 @@ For a PRB that follows another one P cycles later, the header must also wait for
 Every packet ends in cycle 26, so any pair with an earlier packet gives 26 - 12 + 2 + 1 = 17, and the worst pair is any two consecutive forwarded PRBs at the full rate. At LANES = 3 the IQ pair gives 30 - 16 + 2 + 1 = 17 as well. The bound of 20 leaves 3 cycles. The testbench measures the latency of every forwarded PRB whose MAC port was ready from its first RE to its header, prints the largest value for each pair of modes, and drives every pair at the full rate in its sustained and mixed-mode runs. The ``workload`` run at LANES = 4 reached 17 for every pair with an earlier packet and 13 for an IQ PRB behind an idle port.
 
 The LLR delivery window follows from the same budget. An LLR PRB whose last beat is accepted at an llr_clk edge E is read by clk_core at E + 1 and is complete in the LLR list a cycle later. The packer closes the window of a decision in cycle 9, so a last beat at E <= 8 is inside the window, and the LLR header then leaves at cycle 14 or 15, well inside the bound even behind an earlier packet.
+
+Power grid
+----------
+
+Signals route on M1 to M7, and M8 and M9 carry only the power grid: a mesh of 1.6 um straps, one of each net every 21.6 um on both layers, joined down to the M1 rails through M5 to M7 straps and to the SRAMs' M4 supply pins. The block draws about 67 mW at the typical corner in the sustained workload, 52 mW of it in the SRAMs (an estimate, from the fakeram views and the macro powers of the requirements), which is 97 mA per rail at 0.70 V. The limit of 3% per rail is 21.0 mV. The worst drop below the mesh lies under the 64x28 SRAM, about 14.3 mV, so the mesh may take at most about 6.7 mV. A mesh fed at points of pitch p drops about (J p^2 R / 2 pi) ln(p / (sqrt(pi) a)) between them, with J = 4.1 uA/um2, a sheet resistance R = 2.7 ohm a square for the two strap layers together and a = 0.8 um, which allows p up to about 34 um. The block is therefore fed at every crossing of an M9 strap with an M8 strap of the same net, 21.6 um apart (50 points for VDD and 55 for VSS), and the static drop came out at 2.36% on the worse rail.

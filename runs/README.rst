@@ -87,6 +87,15 @@ Each row is a run of the flow that decided something. Timing is setup and hold a
      - 0 router markers, drc passed
      - 33,564 placed cells, 5,094.8 um2 of cells, 58.1% used
      - ``route-4.rst``
+   * - release-1
+     - clean rebuild by make signoff, whole sign-off
+     - +122.2
+     - 0
+     - +6.6
+     - 0
+     - 0 router markers, drc passed
+     - as route-4
+     - ``release-1.rst``
 
 From route-2 on, WNS and hold are sign-off's worst setup and hold slack over both modes and all three corners, on its own extraction (setup at SS in functional mode, hold at FF). route-1's figures are the flow's, after the clock tree and its repair.
 
