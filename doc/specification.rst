@@ -67,7 +67,7 @@ Data flow
 
 Each equalizer stream enters a two-entry skid buffer whose tready is a register that depends only on the buffer's own free space. The join takes one RE from the three skid heads in a cycle when all three hold one, the PRB is admitted and a PRB slot is free. IQ and symbols of the RE go to the PRB buffer, every IQ and symbol sample to the exponent tracker, gain and noise to the SINR estimator. At the last RE the sums and exponents are complete, the decision unit reads the user's state, updates the average, applies the thresholds and the credit and writes the state back, and the decision goes to the packer with the PRB's slot, tag and exponents. The packer emits the header and asks the compressor for the payload, which the compressor reads from the banks in RE order. LLRs enter on their own stream at clk_div4, are saturated, cross to clk_core and are written to the LLR banks, and the packer reads them only for PRBs whose decision is LLR.
 
-The running exponent is the one-cycle loop of the block. It is kept exact without any compare: each sample's magnitude bits (the sample, or its one's complement when negative) are ORed into an accumulator per antenna or layer, and the leading one of the accumulator after the last RE gives the exponent, found in later pipeline stages. The loop therefore holds an OR and a select and carries nothing between bit positions. The wide adds of the block (the 36-bit sums and the average update) are exact, and synthesis builds them in parallel-prefix forms where timing asks for it. The approximate adders of the reference document "Approximate Adders Taxonomy & Microarchitectures" (section "Comprehensive Approximate Adder Taxonomy") are not used anywhere, since nothing approximate may enter forwarded data, while its exact parallel-prefix forms (section "The Carry Propagation Physics & Bottleneck") are the ones that apply.
+The running exponent is the one-cycle loop of the block. It is kept exact without any compare: each sample's magnitude bits (the sample, or its one's complement when negative) are ORed into an accumulator per antenna or layer, and the leading one of the accumulator after the last RE gives the exponent, found in later pipeline stages. The loop therefore holds an OR and a select and carries nothing between bit positions. The wide adds of the block (the 36-bit sums and the average update) are exact adds, whose structure synthesis chooses. The approximate adders of the reference document "Approximate Adders Taxonomy & Microarchitectures" (section "Comprehensive Approximate Adder Taxonomy") are not used anywhere, since nothing approximate may enter forwarded data, while its exact parallel-prefix forms (section "The Carry Propagation Physics & Bottleneck") are the ones that apply.
 
 PRB timing
 ^^^^^^^^^^
