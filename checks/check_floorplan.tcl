@@ -50,6 +50,8 @@ set die_height [expr {$die_top - $die_bottom}]
 set aspect [expr {$die_width / $die_height}]
 verdict die_shape [expr {abs($aspect - $die_aspect) < 0.01 && $die_width > $die_height}] \
     [format "%.3f x %.3f um, aspect %.3f, long east to west" $die_width $die_height $aspect]
+verdict outline [expr {abs($die_width - $die_size_x) < 0.001 && abs($die_height - $die_size_y) < 0.001}] \
+    [format "%.3f x %.3f um against the fixed %.3f x %.3f um" $die_width $die_height $die_size_x $die_size_y]
 
 # utilization
 # The floorplan DEF holds the synthesized cells before taps and scan, so it gives the starting

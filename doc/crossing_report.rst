@@ -79,7 +79,7 @@ Results
      - +561.9
      - +62.6
 
-Every group is within the 80 ps limit at both corners, and within the 40 ps that the PATNA-SFE architecture (Clocks) aims at for the crossings. The divided branches were balanced at the slow corner. At the fast corner they arrive up to 21 ps ahead of the clk_core registers, because their gates and delay buffers speed up more than the wire of the register tree, and the skew of each group grows by 6 to 16 ps. Hold is met at FF without buffers on these paths, with 32 ps or more.
+Every group is within the 80 ps limit at both corners, and within the 40 ps that the PATNA-SFE specification (Clocks) aims at for the crossings. The divided branches were balanced at the slow corner. At the fast corner they arrive up to 21 ps ahead of the clk_core registers, because their gates and delay buffers speed up more than the wire of the register tree, and the skew of each group grows by 6 to 16 ps. Hold is met at FF without buffers on these paths, with 32 ps or more.
 
 Clock arrivals
 --------------

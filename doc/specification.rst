@@ -62,6 +62,8 @@ Every kit cell that the RTL names sits in a wrapper: ``sfe_clock_mux``, ``sfe_cl
 
 The parameter ``LANES`` (3 or 4) sets the number of compressor lanes. It is 4 in the signed-off build.
 
+The first estimate of the block was about 50,000 standard cells. The first synthesis of the complete RTL at LANES = 4 gave 27,857 cells (run synth-1), and the routed block of run route-4 holds 33,564 placed cells, taps, scan flops, clock tree and repair buffers included. The planned size is therefore about 28,000 synthesized cells, and the sign-off limit allows twice that. Nothing is added to reach the first estimate, because every cell must serve the function, and the estimate was made before any synthesis. The outline was fixed at RTL freeze at 224.10 by 112.05 um (25,110 um2), which the 53% starting utilization gave, and later syntheses no longer move it.
+
 Data flow
 ---------
 
@@ -226,6 +228,8 @@ Clocks
 The divider is a two-bit state on clk_core. Its decoded enables open the clk_div2 gates on every second clk_core pulse and the clk_div4 gates on every fourth, so every clk_div4 rising edge is also a clk_div2 and a clk_core rising edge, and no divided clock has a high phase shorter than clk_core's. The gates are placed beside the registers that they clock, on the clk_core tree, so that each divided branch shares its path from the corner with the clk_core registers next to it. In scan mode the gates' test enables (on scan_mode) pass the root clock.
 
 Paths between clk_core and the divided clocks are timed as synchronous. The crossings are these groups of registers: the LLR word with its valid, last and tag (clk_div4 to clk_core) and the LLR space that drives llr_tready (clk_core to clk_div4) in the west; the output word with its valid, last and user bit (clk_core to clk_div2) and the captured mac_tready (clk_div2 to clk_core) in the east. pclk is asynchronous to every other clock, and its crossings use the APB handshake with two-flop synchronizers.
+
+The clock tree is built from the corner port. Insertion delay must be at most 350 ps on clk_core and 420 ps on the divided clocks, and skew at most 80 ps within each domain and between clk_core and each divided clock at the crossing registers. The tree aims at 40 ps at the crossings, half the limit, so that hold at FF needs few buffers on the crossing paths. SRAM clock pins are taken off the macro tree and hung on the register tree about 40 ps early, which covers their 50 ps hold without buffers.
 
 Resets
 ------

@@ -21,19 +21,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# core for the starting utilization inside a 2:1 die with an even margin:
-# (aspect * height - 2 margin) (height - 2 margin) = core area
-
-set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set a $die_aspect
-set b [expr {-2.0 * $core_margin * ($a + 1.0)}]
-set c [expr {4.0 * $core_margin * $core_margin - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-
-# whole rows and sites
-set core_height [expr {round(($die_height - 2.0 * $core_margin) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2.0 * $core_margin}]
-set die_width [expr {$a * $die_height}]
+# the outline is fixed at RTL freeze; the core keeps an even margin in whole rows and sites
+set die_width $die_size_x
+set die_height $die_size_y
+set core_height [snap_down [expr {$die_height - 2.0 * $core_margin}] $row_height]
 set core_width [snap_down [expr {$die_width - 2.0 * $core_margin}] $site_width]
 set core_right [expr {$core_margin + $core_width}]
 set core_top [expr {$core_margin + $core_height}]

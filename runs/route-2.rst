@@ -69,7 +69,7 @@ Own checks on the same database (``make check-clock-report``, slow corner):
    output word, valid, last     clk_core  clk_div2     543    +21.4
    mac_tready capture           clk_div2  clk_core    1301    -16.1
 
-The SRAM clock pins came out 43 to 101 ps ahead of the clk_core mean, against the 40 ps that the PATNA-SFE architecture (Clocks) asks for, because placement estimates priced every clock wire at the platform's 51 ohm/um and the long wires to the SRAM pins routed far faster. route-3 prices the clock leaves as M5.
+The SRAM clock pins came out 43 to 101 ps ahead of the clk_core mean, against the 40 ps that the PATNA-SFE specification (Clocks) asks for, because placement estimates priced every clock wire at the platform's 51 ohm/um and the long wires to the SRAM pins routed far faster. route-3 prices the clock leaves as M5.
 
 Unchecked
 ---------

@@ -43,4 +43,4 @@ The drop now passes. The structure and crossings checks, which failed in route-2
 
 The scan outputs had meanwhile been put behind AND gates with scan_mode in the scan stitching. Case analysis holds those gates low in functional mode, so the port buffering of the placement passed over them, and 15 of the 16 scan outputs were driven by their gates directly. The placement now buffers every output that is left driven by anything but a buffer, and holds those buffers with dont_touch. The exceptions on scan_out that sign-off flagged were taken out of ``constraints/func.sdc`` by its owner after this run had read it.
 
-The SRAM clock pins were still 66 to 111 ps ahead of the clk_core mean on the extracted routes (``check-clock-report``, slow corner), against the 40 ps that the PATNA-SFE architecture (Clocks) asks for. Pricing the leaves as M5 had moved the estimate the wrong way for the hung pins: the tree builder's leaves got faster, while the long wires from the trunk to the SRAM pins still routed faster than estimated. route-4 corrects the arrivals on the routes.
+The SRAM clock pins were still 66 to 111 ps ahead of the clk_core mean on the extracted routes (``check-clock-report``, slow corner), against the 40 ps that the PATNA-SFE specification (Clocks) asks for. Pricing the leaves as M5 had moved the estimate the wrong way for the hung pins: the tree builder's leaves got faster, while the long wires from the trunk to the SRAM pins still routed faster than estimated. route-4 corrects the arrivals on the routes.

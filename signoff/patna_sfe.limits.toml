@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size 50,000 cells; a ceiling of twice that, since synthesis settings alone move the count by half
-cells = 100000
+# planned size: estimated at 50,000 cells, corrected to about 28,000 by the first synthesis of the
+# complete design at LANES = 4; twice that, since synthesis settings alone move the count by half
+cells = 56000
 
 [limits]
 ir_drop_pct = 3.0
@@ -115,3 +116,9 @@ max = 48.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 20
+
+# outline at RTL freeze: the 2:1 die that the 53% starting utilization gave, 224.10 by 112.05 um
+[[goal]]
+figure = "die_area_um2"
+min = 25100.0
+max = 25120.0
