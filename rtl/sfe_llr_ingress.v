@@ -147,7 +147,11 @@ module sfe_llr_ingress (
     wire [5:0] write_next = (write_slot == SLOTS - 1) ? 6'd0 : write_slot + 6'd1;
     wire [5:0] match_after = (match_next == SLOTS - 1) ? 6'd0 : match_next + 6'd1;
     wire [5:0] free_next = (free_slot == SLOTS - 1) ? 6'd0 : free_slot + 6'd1;
-    wire       release_slot = (stored != 6'd0) & entry_done[free_slot];
+    // the slot indices wrap at SLOTS - 1; the reads are bounded so that no index past the
+    // lists gives an unknown value
+    wire       free_in_range = free_slot < SLOTS;
+    wire       match_in_range = match_next < SLOTS;
+    wire       release_slot = (stored != 6'd0) & free_in_range & entry_done[free_slot];
     wire [5:0] unmatched_next = unmatched + {5'd0, complete} - {5'd0, llr_pop};
 
     always @(posedge clk) begin
@@ -232,9 +236,9 @@ module sfe_llr_ingress (
             llr_head_closed_valid <= window_closed_valid;
         end
         else if (llr_pop) begin
-            llr_head_seq <= entry_seq[match_next];
-            llr_head_closed_seq <= entry_closed_seq[match_next];
-            llr_head_closed_valid <= entry_closed_valid[match_next];
+            llr_head_seq <= match_in_range ? entry_seq[match_next] : 8'd0;
+            llr_head_closed_seq <= match_in_range ? entry_closed_seq[match_next] : 8'd0;
+            llr_head_closed_valid <= match_in_range & entry_closed_valid[match_next];
         end
     end
 
