@@ -38,5 +38,8 @@ for name in sorted(used):
 if missing:
     sys.exit(f"gds: no layout for {', '.join(missing[:10])}")
 
-layout.write(output)
+# no timestamps, so that a rebuild of the same layout gives the same file
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(output, save_options)
 print(f"gds: {output}, top cell {top.name}, {len(used)} cell kinds, {top.child_instances()} instances")
