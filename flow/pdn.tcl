@@ -14,8 +14,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.08
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.16
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.16
+# M8 at the widest strap below the 1.805 um rule of two cuts, VDD and VSS alternating every 5.4 um
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 3.6 -pitch 10.8 -offset 2.7
+# VDD and VSS half a pitch apart on M9, so that the bump columns, one and a half pitches apart,
+# alternate between the nets
+add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing [expr {$top_strap_pitch / 2.0 - $top_strap_width}] \
+    -pitch $top_strap_pitch -offset 2.16
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -25,9 +29,21 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # the SRAMs bring their supplies on M4 across the whole macro, joined to the M5 straps above
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64 fakeram7_64x28} \
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64} \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# the user-state SRAM draws as much as a 256x128 bank from an eighth of its area, and its M4 pins
+# are 96 nm wide, so it gets its own dense straps on M5 to M7 down from the M8 straps over it;
+# without a halo the core straps stop at its edge and the rows beside it keep theirs
+define_pdn_grid -name user_state -voltage_domains CORE -macro -cells fakeram7_64x28 -halo {0 0 0 0}
+add_pdn_stripe -grid user_state -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid user_state -layer M6 -width 0.288 -spacing 0.252 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid user_state -layer M7 -width 0.544 -spacing 0.536 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid user_state -layers {M4 M5}
+add_pdn_connect -grid user_state -layers {M5 M6}
+add_pdn_connect -grid user_state -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid user_state -layers {M7 M8}
 
 pdngen
 source_hook pdn
