@@ -241,6 +241,8 @@ Modes
 
 The block has two modes. In ``func`` scan_mode and scan_en are low. In ``shift`` both are high by case analysis, scan_clk clocks every register through the root muxes and the gates' test enables, and the 16 scan chains shift. scan_mode changes only while the clocks are stopped, and functional operation after test starts with rst_core_n.
 
+Each scan chain stays within one clock domain: 13 chains hold the 6,576 clk_core flops (505 or 506 each), and the clk_div2, clk_div4 and pclk flops have one chain each (260, 289 and 84 in run route-4). The domains stay apart because their flops lie far apart (the clk_div4 registers in the west strip, the clk_div2 registers under the MAC pins in the east, the APB registers in the south), and because a chain that passes between the gated divided branches and the clk_core branches would need a lockup latch at every change and hold on branches whose arrivals differ most at FF. The cost is shift time: the longest chain sets 506 shift cycles per pattern, against 451 if all 7,209 flops were spread evenly over the 16 chains, about 12% more tester time.
+
 Latency
 -------
 
@@ -305,4 +307,22 @@ The LLR delivery window follows from the same budget. An LLR PRB whose last beat
 Power grid
 ----------
 
-Signals route on M1 to M7, and M8 and M9 carry only the power grid: a mesh of 1.6 um straps, one of each net every 21.6 um on both layers, joined down to the M1 rails through M5 to M7 straps and to the SRAMs' M4 supply pins. The block draws about 67 mW at the typical corner in the sustained workload, 52 mW of it in the SRAMs (an estimate, from the fakeram views and the macro powers of the requirements), which is 97 mA per rail at 0.70 V. The limit of 3% per rail is 21.0 mV. The worst drop below the mesh lies under the 64x28 SRAM, about 14.3 mV, so the mesh may take at most about 6.7 mV. A mesh fed at points of pitch p drops about (J p^2 R / 2 pi) ln(p / (sqrt(pi) a)) between them, with J = 4.1 uA/um2, a sheet resistance R = 2.7 ohm a square for the two strap layers together and a = 0.8 um, which allows p up to about 34 um. The block is therefore fed at every crossing of an M9 strap with an M8 strap of the same net, 21.6 um apart (50 points for VDD and 55 for VSS), and the static drop came out at 2.36% on the worse rail.
+Signals route on M1 to M7, and M8 and M9 carry only the power grid. The block is fed from a micro-bump array over it, on its M9 straps, as a chip can give it. The power bumps stand in seven columns 32.4 um apart that alternate between the nets, with VDD at x = 15.12, 79.92, 144.72 and 209.52 um and VSS at x = 47.52, 112.32 and 177.12 um. Along a column they are 43.2 um apart, VDD at y = 34.40 and 77.60 um and VSS at y = 12.80, 56.00 and 99.20 um. Bumps of one net are therefore at least 43.2 um apart, and the nearest bump of the other net is 38.9 um away. Each of the 8 VDD and 9 VSS bumps lands on its M9 strap over 16 um, which the drop analysis takes as nine feed points 2 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps
+     - role
+   * - M9
+     - 4.0 um, one of each net every 21.6 um, the nets half a pitch apart
+     - bump landing, vertical mesh
+   * - M8
+     - 1.8 um, one of each net every 10.8 um
+     - horizontal mesh, below the 1.805 um width from which the layer wants two cuts
+   * - M5 to M7
+     - core straps; over the 64x28 SRAM its own M5 and M6 straps every 1.08 um and M7 straps every 2.16 um
+     - down to the M1 and M2 rails and to the SRAMs' M4 supply pins
+
+The block draws about 67.5 mW at the typical corner in the sustained workload, which is 96 mA per rail at 0.70 V. This is an estimate, from the fakeram views and the SRAM powers of the requirements. The limit of 3% per rail is 21.0 mV. Fed at points of pitch p, a mesh of sheet resistance R drops about (J p^2 R / 2 pi) ln(p / (sqrt(pi) a)) between them, with J = 4.1 uA/um2 and a the half-width of a feed. With one point a bump, 43 to 65 um apart for each net, the 1.6 um mesh of the first layout left too little of the 21 mV for the drop below it. That drop was worst at the 64x28 user-state SRAM, which draws 3.3 mW from 88 um2, about 13 times the block's mean density, through eight 96 nm M4 pins per net, so that SRAM has its own dense straps, and the M8 and M9 straps were made wider and denser. The worst points then lie in the mesh, 27 to 40 um from the nearest bump of their net.
