@@ -1,6 +1,7 @@
 include tools/sim.mk
 
-.PHONY: check-reset-x check-reset-x-bad check-divider check-divider-bad check-scan check-scan-bad \
+.PHONY: check-reset-x check-reset-x-bad check-divider check-divider-bad \
+    check-divider-timed check-divider-timed-bad check-scan check-scan-bad \
     check-slvt check-slvt-bad
 
 CHECK_DIR := build/checks
@@ -57,6 +58,36 @@ check-divider-bad:
 	    -seconds $(CHECK_SECONDS) -replace "rtl/sfe_clocks.v $(CHECK_DIR)/divider_bad/sfe_clocks.v",\
 	    $(CHECK_DIR)/divider_bad/check.log,^divider: FAIL [1-9][0-9]* clk_div4 edges checked. [1-9],\
 	    the rtl with the clk_div4 enable decoded from divider state 3)
+
+# divider with the delays of the layout: the hand-off netlist with the SDF of each corner
+DIVIDER_TIMED_NETLIST ?= $(HANDOFF_DIR)/$(DESIGN_NAME).v
+DIVIDER_TIMED_SDF_DIR ?= $(SDF_DIR)
+DIVIDER_TIMED_SDF = $(DIVIDER_TIMED_SDF_DIR)/$(DESIGN_NAME)_$(1).sdf
+DIVIDER_TIMED_SECONDS ?= 900
+DIVIDER_TIMED = CHECK_SIM_SDF='$(CHECK_SIM_SDF)' CHECK_SIM_SDF_COUNTS='$(CHECK_SIM_SDF_COUNTS)' \
+    $(CHECK_TCL) checks/check_divider_timed.tcl -cells $(CHECK_DIR)/cells -netlist $(DIVIDER_TIMED_NETLIST) \
+    -seconds $(DIVIDER_TIMED_SECONDS)
+
+check-divider-timed:
+	$(DIVIDER_TIMED) -out $(CHECK_DIR)/divider_timed \
+	    -corners "slow $(call DIVIDER_TIMED_SDF,slow) fast $(call DIVIDER_TIMED_SDF,fast)"
+
+# the bad delay file has 100 ps more on the wire into the clk_div4 gate
+check-divider-timed-bad:
+	@mkdir -p $(CHECK_DIR)/divider_timed_bad
+	@test -f $(call DIVIDER_TIMED_SDF,slow) || { echo "divider-timed-bad: FAIL no $(call DIVIDER_TIMED_SDF,slow)"; exit 1; }
+	awk -v pin='u_clocks\\.u_div4_gate\\.u_icg.CLK' -v late=100 \
+	    '$$1 == "(INTERCONNECT" && $$3 == pin { \
+	        for (i = 4; i <= NF; i++) { \
+	            split($$i, value, "::"); early = value[1]; sub(/^\(/, "", early); \
+	            tail = value[2]; sub(/^[0-9.]+/, "", tail); sub(/\)+$$/, "", value[2]); \
+	            $$i = sprintf("(%.3f::%.3f%s", early + late, value[2] + late, tail) } \
+	        changed++ } \
+	    { print } END { exit changed != 1 }' $(call DIVIDER_TIMED_SDF,slow) > $(CHECK_DIR)/divider_timed_bad/late_gate.sdf
+	$(call expect_failure,divider-timed,$(DIVIDER_TIMED) -out $(CHECK_DIR)/divider_timed_bad \
+	    -corners "slow $(CHECK_DIR)/divider_timed_bad/late_gate.sdf",\
+	    $(CHECK_DIR)/divider_timed_bad/check.log,^divider-timed: FAIL slow. largest difference 1[0-9][0-9]\.[0-9] ps.* over the 80 ps limit,\
+	    the slow SDF with 100 ps more ahead of the clk_div4 gate)
 
 # scan: every chain of the stitched netlist
 check-scan:
