@@ -1,0 +1,43 @@
+lassign $argv source target
+file mkdir $target
+
+proc read_file {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+proc write_file {path text} {
+    set channel [open $path w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
+# abstract 8 um taller than the layout
+set text [read_file $source/patna_sfe.lef]
+if {[regsub {\n  SIZE ([0-9.]+) BY ([0-9.]+) ;} $text "\n  SIZE \\1 BY 120.05 ;" text] != 1} {
+    error "no SIZE line in $source/patna_sfe.lef"
+}
+write_file $target/patna_sfe.lef $text
+
+# slow timing model without the pin group of mac_tvalid
+set text [read_file $source/patna_sfe_slow.lib]
+set first [string first "    pin(\"mac_tvalid\") \{" $text]
+if {$first < 0} {
+    error "no pin mac_tvalid in $source/patna_sfe_slow.lib"
+}
+set depth 0
+for {set last [string first \{ $text $first]} {$last < [string length $text]} {incr last} {
+    set character [string index $text $last]
+    if {$character eq "\{"} {
+        incr depth
+    } elseif {$character eq "\}" && [incr depth -1] == 0} {
+        break
+    }
+}
+write_file $target/patna_sfe_slow.lib [string replace $text $first $last+1]
+
+# functional constraints with a line for a port that the block does not have
+set text [read_file $source/patna_sfe_func.sdc]
+write_file $target/patna_sfe_func.sdc "$text\nset_false_path -from \[get_ports apb_pstrb\]\n"
