@@ -85,8 +85,13 @@ proc driver_of {net} {
     return NULL
 }
 
+# an SRAM clock pin sits at a corner of the macro, tens of um from its centre
 proc iterm_xy {iterm} {
-    centre_of [$iterm getInst]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        return [centre_of [$iterm getInst]]
+    }
+    list [microns $x] [microns $y]
 }
 
 # hang a clock pin on the register tree: on the latest tree net that brings the measured pins
@@ -317,6 +322,17 @@ foreach iterm [sinks_below $root_net] {
 set core_target [mean_arrival $core_sinks]
 puts [format "clk_core: %d sinks, mean arrival %.1f ps" [llength $core_sinks] $core_target]
 
+# SRAM clock pins, ahead of the registers
+# Their branches load the trunk and make every register behind it later, so they are hung first
+# and the mean is taken again before the gates and pclk are balanced against it.
+
+foreach iterm $sram_pins {
+    lassign [hang $iterm [list $iterm] [expr {$core_target - $sram_clock_lead}] 0.0 1] net pads mean
+    puts [format "%s: on %s and %d delay buffers, %.1f ps" [[$iterm getInst] getName] $net $pads $mean]
+}
+set core_target [mean_arrival $core_sinks]
+puts [format "clk_core: mean arrival %.1f ps with the SRAMs hung" $core_target]
+
 # divider gates beside their registers, so that their registers meet clk_core
 
 foreach domain {clk_div2 clk_div4} {
@@ -342,11 +358,36 @@ foreach {port domain} {mac_clk clk_div2 llr_clk clk_div4} {
     puts [format "%s: gate %s on %s and %d delay buffers, %.1f ps at the port buffer" $port [$gate getName] $net $pads $mean]
 }
 
-# SRAM clock pins, ahead of the registers
+# the gated branches load the trunk too, so the mean is taken once more and each branch that fell
+# behind it gets delay buffers ahead of its gate
 
-foreach iterm $sram_pins {
-    lassign [hang $iterm [list $iterm] [expr {$core_target - $sram_clock_lead}] 0.0 1] net pads mean
-    puts [format "%s: on %s and %d delay buffers, %.1f ps" [[$iterm getInst] getName] $net $pads $mean]
+proc top_up {iterm measured target} {
+    set pads 0
+    while {[mean_arrival $measured] < $target - $::hang_tolerance && $pads < $::hang_pads} {
+        lassign [centre_of [$iterm getInst]] x y
+        insert_buffer -buffer_cell $::hang_pad -load_pins [list [pin_of $iterm]] -location [list $x $y] \
+            -buffer_name clock_pad -net_name clock_pad
+        set iterm [[[driver_of [$iterm getNet]] getInst] findITerm A]
+        estimate_parasitics -placement
+        incr pads
+    }
+    return $pads
+}
+
+set core_target [mean_arrival $core_sinks]
+puts [format "clk_core: mean arrival %.1f ps with every branch hung" $core_target]
+foreach domain {clk_div2 clk_div4} {
+    set gate [dict get $gates $domain]
+    set sinks [sinks_below [output_net $gate]]
+    set pads [top_up [$gate findITerm CLK] $sinks $core_target]
+    dict set domain_mean $domain [mean_arrival $sinks]
+    puts [format "%s: %d more delay buffers, mean arrival %.1f ps" $domain $pads [dict get $domain_mean $domain]]
+}
+foreach {port domain} {mac_clk clk_div2 llr_clk clk_div4} {
+    set port_driver [driver_of [[$block findBTerm $port] getNet]]
+    set gate [[driver_of [[[$port_driver getInst] findITerm A] getNet]] getInst]
+    set pads [top_up [$gate findITerm CLK] [list $port_driver] [dict get $domain_mean $domain]]
+    puts [format "%s: %d more delay buffers, %.1f ps at the port buffer" $port $pads [arrival $port_driver]]
 }
 
 # pclk in step with clk_core
@@ -366,6 +407,7 @@ while {[mean_arrival $pclk_sinks] < $core_target - $pclk_step} {
     }
 }
 puts [format "pclk: %d delay buffers, mean arrival %.1f ps" $added [mean_arrival $pclk_sinks]]
+puts [format "clk_core: mean arrival %.1f ps at the end" [mean_arrival $core_sinks]]
 
 detailed_placement
 estimate_parasitics -placement

@@ -10,7 +10,9 @@ estimate_parasitics -placement
 report_scenes cts_before_repair
 
 repair_design
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+set hold_options {}
+source_hook hold_repair
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_options
 with_test_inputs_free {repair_design}
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/cts_placement.rpt

@@ -13,7 +13,9 @@ report_scenes global_route_before_repair
 
 # repair on the routes, then route again what the repair moved
 repair_design
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+set hold_options {}
+source_hook hold_repair
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_options
 with_test_inputs_free {repair_design}
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/global_route_placement.rpt

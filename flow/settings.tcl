@@ -98,7 +98,9 @@ set trunk_step 120.0
 set clock_tree_layers M6-M7
 set trunk_ndr_factor *2
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set sram_clock_lead 40.0
+# set at the slow corner; the wire to each SRAM clock pin does not speed up at FF, where about
+# 25 ps of the lead is lost, and what stays must cover the 50 ps SRAM hold
+set sram_clock_lead 60.0
 set hang_buffer BUFx12f_ASAP7_75t_SL
 set hang_buffer_delay 25.0
 set hang_radius 90.0
@@ -106,8 +108,9 @@ set hang_tolerance 8.0
 set hang_tries 4
 set hang_pad BUFx2_ASAP7_75t_SL
 set hang_pads 8
-set pclk_delay_buffer BUFx4_ASAP7_75t_R
-set pclk_step 15.0
+# SLVT like the register tree, so that the APB registers stay level with it at FF too
+set pclk_delay_buffer BUFx4_ASAP7_75t_SL
+set pclk_step 5.0
 
 # repair after the tree and on the routes
 

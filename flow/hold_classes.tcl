@@ -1,0 +1,262 @@
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/clock_domains.tcl
+
+# One corner a session: with both loaded, a divided clock takes the slow latency up to its gate at
+# the fast corner too, and hold misses appear on crossings that are met at either corner alone.
+set corner $::env(HOLD_CORNER)
+set part $::env(HOLD_PART)
+if {$part ni {classes buffers}} {
+    fail "HOLD_PART is $part, not classes or buffers"
+}
+set stage [expr {$part eq "classes" ? $::env(HOLD_STAGE) : $::env(HOLD_REPAIRED)}]
+set libraries [concat [dict get [list slow $::env(SS_LIBS) fast $::env(FF_LIBS)] $corner] $::env(MACRO_LIBS)]
+if {![file exists $flow_dir/$stage.odb]} {
+    fail "no database $flow_dir/$stage.odb"
+}
+
+set ::clock_tree_built 1
+foreach lib $libraries {
+    read_liberty $lib
+}
+read_db $flow_dir/$stage.odb
+read_layer_rc
+read_modes
+foreach mode {func shift} {
+    define_scene ${mode}_$corner -mode $mode -liberty $libraries
+}
+set_routing_layers -signal $signal_layers -clock $clock_tree_layers
+if {[file exists $flow_dir/$stage.spef]} {
+    read_spef $flow_dir/$stage.spef
+    set parasitics "extracted parasitics"
+} else {
+    estimate_parasitics -placement
+    set parasitics "placement estimate"
+}
+set block [ord::get_db_block]
+
+# kind of a hold path
+
+proc clock_of {clock} {
+    expr {[llength $clock] ? [get_name $clock] : "none"}
+}
+
+proc cell_of {pin} {
+    if {[get_property $pin is_port]} {
+        return ""
+    }
+    get_property $pin instance
+}
+
+proc tree_domain {cell} {
+    set inst [$::block findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+        return ""
+    }
+    clock_domain $inst
+}
+
+proc path_kind {path} {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    set start_cell [cell_of $start]
+    set end_cell [cell_of $end]
+    set launch [clock_of [get_property $path startpoint_clock]]
+    set capture [clock_of [get_property $path endpoint_clock]]
+
+    # a hold check ends only at a register, a clock gate, an SRAM or an output port
+    if {$capture eq "none" || ($end_cell ne "" && ![get_property $end_cell is_sequential]
+            && ![get_property $end_cell is_memory] && ![get_property $end_cell is_clock_gate])} {
+        return "unclassified"
+    }
+    if {$end_cell ne "" && [get_property $end name] eq "SI" && $start_cell ne ""
+            && [get_property $start_cell is_sequential]} {
+        return "scan hop"
+    }
+    if {$end_cell ne "" && [get_property $end_cell is_memory]} {
+        return "into SRAM"
+    }
+    if {$start_cell ne "" && [get_property $start_cell is_memory]} {
+        return "from SRAM"
+    }
+    if {"pclk" in [list $launch $capture]
+            || ($start_cell ne "" && [tree_domain $start_cell] eq "pclk")
+            || ($end_cell ne "" && [tree_domain $end_cell] eq "pclk")} {
+        return "pclk"
+    }
+    if {$start_cell eq ""} {
+        return "input port"
+    }
+    if {$end_cell eq ""} {
+        return "output port"
+    }
+    if {![get_property $start_cell is_sequential]} {
+        return "unclassified"
+    }
+    if {[get_property $end_cell is_clock_gate]} {
+        return "clock gate enable"
+    }
+    # in shift every register is on scan_clk, so the APB registers and the crossings are told by
+    # the branch of the tree that clocks them
+    if {$launch ne $capture || [tree_domain $start_cell] ne [tree_domain $end_cell]} {
+        return "clock crossing"
+    }
+    return "register to register"
+}
+
+proc class_of {path mode} {
+    list $mode $::corner [clock_of [get_property $path startpoint_clock]] \
+        [clock_of [get_property $path endpoint_clock]] [path_kind $path]
+}
+
+set unclassified 0
+set heading [format "%-6s %-6s %-9s %-9s %-21s" mode corner launch capture kind]
+
+# hold misses before repair, against the repair's own margin
+
+if {$part eq "classes"} {
+    set report [open $report_dir/hold_classes_$corner.txt w]
+    puts $report "$stage, $corner corner, $parasitics, hold margin $hold_margin ps"
+    puts $report [format "%s %8s %8s %10s" $heading "ends" "below 0" "worst (ps)"]
+    foreach mode {func shift} {
+        set classes {}
+        set paths [find_timing_paths -scenes ${mode}_$corner -path_delay min -group_path_count 1000000 \
+            -endpoint_path_count 1 -slack_max $hold_margin]
+        foreach path $paths {
+            set slack [get_property $path slack]
+            set class [class_of $path $mode]
+            dict update classes $class figures {
+                if {![info exists figures]} {
+                    set figures {0 0 1e9}
+                }
+                lassign $figures ends negative worst
+                set figures [list [incr ends] [expr {$negative + ($slack < 0.0)}] [expr {min($worst, $slack)}]]
+            }
+        }
+        set total 0
+        foreach class [lsort -index 4 [lsort -index 3 [lsort -index 2 [dict keys $classes]]]] {
+            lassign [dict get $classes $class] ends negative worst
+            puts $report [format "%-6s %-6s %-9s %-9s %-21s %8d %8d %10.1f" {*}$class $ends $negative $worst]
+            incr total $ends
+            if {[lindex $class 4] eq "unclassified"} {
+                incr unclassified $ends
+            }
+        }
+        if {$total != [llength $paths]} {
+            fail "$mode: classes hold $total ends of [llength $paths]"
+        }
+        puts $report [format "%-6s %-6s %-41s %8d" $mode $corner "all ends below the margin" $total]
+    }
+    close $report
+}
+
+# hold buffers of the repairs, by the class of the worst hold path through each
+# A buffer that the DEF of the tree repair holds was added there, and the rest on the routes.
+
+proc def_hold_buffers {def} {
+    set names {}
+    set file [open $def]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*-\s+(hold\d+)\s} $line -> name]} {
+            dict set names $name 1
+        }
+    }
+    close $file
+    return $names
+}
+
+if {$part eq "buffers"} {
+    set after_tree [def_hold_buffers $flow_dir/11_cts_repair.def]
+    if {![dict size $after_tree]} {
+        fail "no hold buffers in $flow_dir/11_cts_repair.def"
+    }
+    set buffers {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^hold\d+$} [$inst getName]]} {
+            lappend buffers [$inst getName]
+        }
+    }
+
+    set classes {}
+    set cells {}
+    foreach name $buffers {
+        set worst ""
+        foreach mode {func shift} {
+            foreach path [find_timing_paths -scenes ${mode}_$corner -path_delay min -through [get_pins $name/A] \
+                    -group_path_count 1] {
+                if {$worst eq "" || [get_property $path slack] < [lindex $worst 1]} {
+                    set worst [list $path [get_property $path slack] $mode]
+                }
+            }
+        }
+        if {$worst eq ""} {
+            set class [list - $corner - - unclassified]
+        } else {
+            set class [class_of [lindex $worst 0] [lindex $worst 2]]
+        }
+        set step [expr {[dict exists $after_tree $name] ? "tree" : "routes"}]
+        dict lappend cells $class [get_cells $name]
+        dict update classes $class figures {
+            if {![info exists figures]} {
+                set figures {0 0 0.0}
+            }
+            lassign $figures tree routes area
+            set figures [list [expr {$tree + ($step eq "tree")}] [expr {$routes + ($step eq "routes")}] \
+                [expr {$area + [get_property [get_cells $name] area]}]]
+        }
+    }
+
+    # power of the func mode, default activity
+    set_mode func
+    with_output_to_variable total_power {
+        report_power -scene func_$corner -digits 6
+    }
+    if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $total_power -> internal switching leakage total]} {
+        fail "no total line in the power report"
+    }
+
+    set report [open $report_dir/hold_buffers.txt w]
+    puts $report "hold buffers in $stage: [llength $buffers], [dict size $after_tree] of them after the tree"
+    puts $report "power: func mode, $corner corner, default activity, $parasitics; design total [format %.3f [expr {$total * 1e3}]] mW"
+    puts $report [format "%s %6s %7s %9s %12s %12s %7s" $heading "tree" "routes" "area um2" "dynamic uW" "leak uW" "share"]
+    set sums {0 0 0.0 0.0 0.0}
+    foreach class [lsort -index 4 [lsort -index 3 [lsort -index 2 [dict keys $classes]]]] {
+        lassign [dict get $classes $class] tree routes area
+        with_output_to_variable power {
+            report_power -scene func_$corner -instances [dict get $cells $class] -digits 9
+        }
+        set switching_sum 0.0
+        set leakage_sum 0.0
+        set found 0
+        foreach line [split $power \n] {
+            if {[regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(hold\d+)\s*$} $line -> cell_internal cell_switching cell_leakage cell_total]} {
+                set switching_sum [expr {$switching_sum + $cell_internal + $cell_switching}]
+                set leakage_sum [expr {$leakage_sum + $cell_leakage}]
+                incr found
+            }
+        }
+        if {$found != $tree + $routes} {
+            fail "the power report gives $found of [expr {$tree + $routes}] buffers of [lindex $class 4]"
+        }
+        set share [expr {100.0 * ($switching_sum + $leakage_sum) / $total}]
+        puts $report [format "%-6s %-6s %-9s %-9s %-21s %6d %7d %9.2f %12.3f %12.3f %6.2f%%" {*}$class $tree $routes $area \
+            [expr {$switching_sum * 1e6}] [expr {$leakage_sum * 1e6}] $share]
+        lassign $sums sum_tree sum_routes sum_area sum_switching sum_leakage
+        set sums [list [incr sum_tree $tree] [incr sum_routes $routes] [expr {$sum_area + $area}] \
+            [expr {$sum_switching + $switching_sum}] [expr {$sum_leakage + $leakage_sum}]]
+        if {[lindex $class 4] eq "unclassified"} {
+            incr unclassified [expr {$tree + $routes}]
+        }
+    }
+    lassign $sums sum_tree sum_routes sum_area sum_switching sum_leakage
+    puts $report [format "%-55s %6d %7d %9.2f %12.3f %12.3f %6.2f%%" "all hold buffers" $sum_tree $sum_routes $sum_area \
+        [expr {$sum_switching * 1e6}] [expr {$sum_leakage * 1e6}] [expr {100.0 * ($sum_switching + $sum_leakage) / $total}]]
+    close $report
+    if {$sum_tree + $sum_routes != [llength $buffers]} {
+        fail "classes hold [expr {$sum_tree + $sum_routes}] buffers of [llength $buffers]"
+    }
+}
+
+if {$unclassified} {
+    fail "$unclassified unclassified in the $corner $part report"
+}
