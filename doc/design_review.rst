@@ -113,3 +113,43 @@ Second review
      - serious
      - The packer reads the LLR banks at most every second cycle, the queue writes both banks in every free cycle, and llr_tready counts the queue.
      - ``llr_rate`` (full LLR rate with LLR packets; no LLR lost, llr_tready falls only when the buffer is full)
+
+Closure review
+--------------
+
+These findings concern the routed block, against what a chip can give it, and came before hand-off. Each changed the layout, the RTL or a check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The drop met 3% only with a feed point at every crossing of an M9 and an M8 strap of one net, 21.6 um apart. A feed 54 um apart dropped 3.79% on VDD and 4.95% on VSS, worst at the user-state SRAM.
+     - serious
+     - A stated micro-bump plan (columns 32.4 um apart, bumps of one net at least 43.2 um apart), feed points generated from it, own straps over the user-state SRAM, and a stronger M8 and M9 mesh.
+     - ``make feed-points`` and ``feed-points-bad``; sign-off's drop check in runs power-2 and final-1
+   * - C2
+     - 2,470 hold buffers, 7% of the placed cells, mostly at SRAM inputs, crossings and pclk paths whose clock arrivals were set against a target measured too early.
+     - minor
+     - SRAM clock taps chosen at the pin with a 60 ps lead at SS, the clk_core target measured after the SRAMs are hung, divider gates and pclk balanced to it, and hold repair only at ends that miss the margin.
+     - ``make hold-classes``; runs hold-1 and final-1
+   * - C3
+     - The RTL could read past the end of the 42-entry LLR lists, so the equivalence check proved the netlist only with the RTL's unknown values left free.
+     - minor
+     - The reads are bounded in the RTL (a change after the freeze).
+     - ``make eq`` with the unknowns fixed; sign-off's equiv and rtl checks in final-1
+   * - C4
+     - The crossing report measured against a 40 ps aim that no project document stated.
+     - minor
+     - The specification (Clocks) states the aim; the reports cite it and fail only at the 80 ps limit.
+     - ``make check-crossing-report``
+   * - C5
+     - The divider simulation ran without delays, where the edges coincide by construction.
+     - minor
+     - A simulation of the routed netlist with the SDF of each corner.
+     - ``make check-divider-timed`` and its failing case

@@ -325,4 +325,4 @@ Signals route on M1 to M7, and M8 and M9 carry only the power grid. The block is
      - core straps; over the 64x28 SRAM its own M5 and M6 straps every 1.08 um and M7 straps every 2.16 um
      - down to the M1 and M2 rails and to the SRAMs' M4 supply pins
 
-The block draws about 67.5 mW at the typical corner in the sustained workload, which is 96 mA per rail at 0.70 V. This is an estimate, from the fakeram views and the SRAM powers of the requirements. The limit of 3% per rail is 21.0 mV. Fed at points of pitch p, a mesh of sheet resistance R drops about (J p^2 R / 2 pi) ln(p / (sqrt(pi) a)) between them, with J = 4.1 uA/um2 and a the half-width of a feed. With one point a bump, 43 to 65 um apart for each net, the 1.6 um mesh of the first layout left too little of the 21 mV for the drop below it. That drop was worst at the 64x28 user-state SRAM, which draws 3.3 mW from 88 um2, about 13 times the block's mean density, through eight 96 nm M4 pins per net, so that SRAM has its own dense straps, and the M8 and M9 straps were made wider and denser. The worst points then lie in the mesh, 27 to 40 um from the nearest bump of their net.
+The block draws about 67.5 mW at the typical corner in the sustained workload, which is 96 mA per rail at 0.70 V. This is an estimate, from the fakeram views and the SRAM powers of the requirements. The limit of 3% per rail is 21.0 mV. Fed at points of pitch p, a mesh of sheet resistance R drops about (J p^2 R / 2 pi) ln(p / (sqrt(pi) a)) between them, with J = 4.1 uA/um2 and a the half-width of a feed. With one point a bump, 43 to 65 um apart for each net, the 1.6 um mesh of the first layout left too little of the 21 mV for the drop below it. That drop was worst at the 64x28 user-state SRAM, which draws 3.3 mW from 88 um2, about 13 times the block's mean density, through eight 96 nm M4 pins per net, so that SRAM has its own dense straps, and the M8 and M9 straps were made wider and denser. The worst points then lie in the mesh, 27 to 40 um from the nearest bump of their net. In the release run (release-2) the static drop under this plan is 10.0 mV (1.43%) on VDD and 9.3 mV (1.33%) on VSS.

@@ -96,6 +96,33 @@ Each row is a run of the flow that decided something. Timing is setup and hold a
      - 0 router markers, drc passed
      - as route-4
      - ``release-1.rst``
+   * - power-2
+     - grid under the bump plan, drop analysis (e0 to e4 on route-4 with the grid rebuilt; one whole flow)
+     - +71.7 (flow)
+     - 0
+     - +12.2 (flow)
+     - 3 after repair
+     - 0 router markers, drc passed
+     - drop 1.43% VDD, 1.33% VSS
+     - ``power-2.rst``
+   * - hold-1
+     - hold by class, clock tree and repair fixes (base, 1a, 1b), through routing
+     - +57.5, +70.3, +90.6
+     - 0
+     - +0.7, +1.8, +2.5
+     - 
+     - 
+     - 2,140, 1,522, 880 hold buffers
+     - ``hold-1.rst``
+   * - final-1
+     - whole flow from an empty build folder, whole sign-off with --record
+     - +93.9
+     - 0
+     - +4.4
+     - 0
+     - 0 router markers, drc passed
+     - 32,884 placed cells, 5,062.1 um2 of cells, 57.9% used
+     - ``final-1.rst``
 
 From route-2 on, WNS and hold are sign-off's worst setup and hold slack over both modes and all three corners, on its own extraction (setup at SS in functional mode, hold at FF). route-1's figures are the flow's, after the clock tree and its repair.
 
