@@ -123,6 +123,15 @@ Each row is a run of the flow that decided something. Timing is setup and hold a
      - 0 router markers, drc passed
      - 32,884 placed cells, 5,062.1 um2 of cells, 57.9% used
      - ``final-1.rst``
+   * - release-2
+     - release 1.0: fresh clone of 62ec90e, empty build folder, whole flow, whole sign-off with --release
+     - +93.9
+     - 0
+     - +4.4
+     - 0
+     - 0 router markers, drc passed
+     - as final-1, bit for bit
+     - ``release-2.rst``
 
 From route-2 on, WNS and hold are sign-off's worst setup and hold slack over both modes and all three corners, on its own extraction (setup at SS in functional mode, hold at FF). route-1's figures are the flow's, after the clock tree and its repair.
 

@@ -1,7 +1,7 @@
 final-1: closure at the fixed outline
 =====================================
 
-The whole flow ran from an empty build folder at commit 10cafef, whose flow inputs carry the outline fixed at 224.10 by 112.05 um, the grid fed from the bump plan (power-2), the clock tree and hold repair fixes (hold-1) and the bounded LLR list reads. ``make signoff RUN_NAME=final-1 SIGNOFF_FLAGS=--record`` then ran the whole sign-off under the updated locked limits and the project's own checks on the same layout. The release views in ``release/`` were generated from this layout before the sign-off run, which proved them equal to the rebuilt ones.
+The whole flow ran from an empty build folder at commit 10cafef, whose flow inputs carry the outline fixed at 224.10 by 112.05 um, the grid fed from the bump plan (power-2), the clock tree and hold repair fixes (hold-1) and the bounded LLR list reads. ``make signoff RUN_NAME=final-1 SIGNOFF_FLAGS=--record`` then ran the whole sign-off under the updated locked limits and the project's own checks on the same layout. The bounded reads are the one RTL change since the freeze at 4a91f85, made for the closure review; they went through the whole flow with the grid and the clock tree changes rather than as an ECO. The release views in ``release/`` were generated from this layout before the sign-off run, which proved them equal to the rebuilt ones.
 
 .. code-block:: text
 
