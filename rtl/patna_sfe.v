@@ -215,6 +215,7 @@ module patna_sfe #(
 
     sfe_decision u_decision (
         .clk          (clk_root),
+        .scan_en      (scan_en),
         .core_reset   (core_reset),
         .re_end       (re_end),
         .re_tag       (re_tag),
@@ -263,6 +264,7 @@ module patna_sfe #(
 
     sfe_prb_buffer u_buffer (
         .clk               (clk_root),
+        .scan_en           (scan_en),
         .core_reset        (core_reset),
         .re_valid          (re_valid),
         .re_index          (re_index),

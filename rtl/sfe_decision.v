@@ -1,5 +1,6 @@
 module sfe_decision (
     input  wire         clk,
+    input  wire         scan_en,
     input  wire         core_reset,
 
     input  wire         re_end,
@@ -56,12 +57,13 @@ module sfe_decision (
     wire [27:0] ram_rdata;
 
     sfe_sram_64x28 u_user_state (
-        .clk   (clk),
-        .ce    (ram_ce),
-        .we    (ram_we),
-        .addr  (ram_addr),
-        .wdata (ram_wdata),
-        .rdata (ram_rdata)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (ram_ce),
+        .we      (ram_we),
+        .addr    (ram_addr),
+        .wdata   (ram_wdata),
+        .rdata   (ram_rdata)
     );
 
     // pipeline stages, stage n being n cycles after the join of the last re

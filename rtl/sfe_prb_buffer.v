@@ -1,5 +1,6 @@
 module sfe_prb_buffer (
     input  wire         clk,
+    input  wire         scan_en,
     input  wire         core_reset,
 
     // joined re
@@ -77,39 +78,43 @@ module sfe_prb_buffer (
     endgenerate
 
     sfe_sram_256x128 u_iq_bank0 (
-        .clk   (clk),
-        .ce    (iq_ce[0]),
-        .we    (iq_we[0]),
-        .addr  (iq_address[0]),
-        .wdata (iq_hold_data[0]),
-        .rdata (iq_rdata[0])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (iq_ce[0]),
+        .we      (iq_we[0]),
+        .addr    (iq_address[0]),
+        .wdata   (iq_hold_data[0]),
+        .rdata   (iq_rdata[0])
     );
 
     sfe_sram_256x128 u_iq_bank1 (
-        .clk   (clk),
-        .ce    (iq_ce[1]),
-        .we    (iq_we[1]),
-        .addr  (iq_address[1]),
-        .wdata (iq_hold_data[1]),
-        .rdata (iq_rdata[1])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (iq_ce[1]),
+        .we      (iq_we[1]),
+        .addr    (iq_address[1]),
+        .wdata   (iq_hold_data[1]),
+        .rdata   (iq_rdata[1])
     );
 
     sfe_sram_256x128 u_iq_bank2 (
-        .clk   (clk),
-        .ce    (iq_ce[2]),
-        .we    (iq_we[2]),
-        .addr  (iq_address[2]),
-        .wdata (iq_hold_data[2]),
-        .rdata (iq_rdata[2])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (iq_ce[2]),
+        .we      (iq_we[2]),
+        .addr    (iq_address[2]),
+        .wdata   (iq_hold_data[2]),
+        .rdata   (iq_rdata[2])
     );
 
     sfe_sram_256x128 u_iq_bank3 (
-        .clk   (clk),
-        .ce    (iq_ce[3]),
-        .we    (iq_we[3]),
-        .addr  (iq_address[3]),
-        .wdata (iq_hold_data[3]),
-        .rdata (iq_rdata[3])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (iq_ce[3]),
+        .we      (iq_we[3]),
+        .addr    (iq_address[3]),
+        .wdata   (iq_hold_data[3]),
+        .rdata   (iq_rdata[3])
     );
 
     // a read of a held address is answered from the holding register, which
@@ -177,21 +182,23 @@ module sfe_prb_buffer (
     endgenerate
 
     sfe_sram_256x64 u_sym_bank0 (
-        .clk   (clk),
-        .ce    (sym_ce[0]),
-        .we    (sym_we[0]),
-        .addr  (sym_address[0]),
-        .wdata (sym_hold_data[0]),
-        .rdata (sym_rdata[0])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (sym_ce[0]),
+        .we      (sym_we[0]),
+        .addr    (sym_address[0]),
+        .wdata   (sym_hold_data[0]),
+        .rdata   (sym_rdata[0])
     );
 
     sfe_sram_256x64 u_sym_bank1 (
-        .clk   (clk),
-        .ce    (sym_ce[1]),
-        .we    (sym_we[1]),
-        .addr  (sym_address[1]),
-        .wdata (sym_hold_data[1]),
-        .rdata (sym_rdata[1])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (sym_ce[1]),
+        .we      (sym_we[1]),
+        .addr    (sym_address[1]),
+        .wdata   (sym_hold_data[1]),
+        .rdata   (sym_rdata[1])
     );
 
     reg sym_data_valid;
@@ -251,28 +258,32 @@ module sfe_prb_buffer (
     end
 
     // llr banks
-    wire       llr_ce = llr_read | llr_queue_write;
+    // a waiting pair makes an access whether or not a read takes the port, so
+    // the count replaces the queue write and the enable is one gate from registers
+    wire       llr_ce = llr_read | (|llr_queue_count);
     wire       llr_we = ~llr_read;
     wire [7:0] llr_address = llr_read ? llr_read_address : llr_queue_address;
     wire [63:0] llr_rdata0;
     wire [63:0] llr_rdata1;
 
     sfe_sram_256x64 u_llr_bank0 (
-        .clk   (clk),
-        .ce    (llr_ce),
-        .we    (llr_we),
-        .addr  (llr_address),
-        .wdata (llr_wdata0),
-        .rdata (llr_rdata0)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (llr_ce),
+        .we      (llr_we),
+        .addr    (llr_address),
+        .wdata   (llr_wdata0),
+        .rdata   (llr_rdata0)
     );
 
     sfe_sram_256x64 u_llr_bank1 (
-        .clk   (clk),
-        .ce    (llr_ce),
-        .we    (llr_we),
-        .addr  (llr_address),
-        .wdata (llr_wdata1),
-        .rdata (llr_rdata1)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (llr_ce),
+        .we      (llr_we),
+        .addr    (llr_address),
+        .wdata   (llr_wdata1),
+        .rdata   (llr_rdata1)
     );
 
     reg llr_data_valid;

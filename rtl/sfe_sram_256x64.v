@@ -1,5 +1,6 @@
 module sfe_sram_256x64 (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        ce,
     input  wire        we,
     input  wire [7:0]  addr,
@@ -7,8 +8,18 @@ module sfe_sram_256x64 (
     output wire [63:0] rdata
 );
 
+    // macro clock, running only for an access
+    wire macro_clk;
+
+    sfe_clock_gate u_macro_gate (
+        .clk         (clk),
+        .enable      (ce),
+        .test_enable (scan_en),
+        .gated_clk   (macro_clk)
+    );
+
     fakeram_256x64 u_macro (
-        .clk     (clk),
+        .clk     (macro_clk),
         .ce_in   (ce),
         .we_in   (we),
         .addr_in (addr),

@@ -1,5 +1,6 @@
 module sfe_sram_64x28 (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        ce,
     input  wire        we,
     input  wire [5:0]  addr,
@@ -7,8 +8,18 @@ module sfe_sram_64x28 (
     output wire [27:0] rdata
 );
 
+    // macro clock, running only for an access
+    wire macro_clk;
+
+    sfe_clock_gate u_macro_gate (
+        .clk         (clk),
+        .enable      (ce),
+        .test_enable (scan_en),
+        .gated_clk   (macro_clk)
+    );
+
     fakeram7_64x28 u_macro (
-        .clk     (clk),
+        .clk     (macro_clk),
         .ce_in   (ce),
         .we_in   (we),
         .addr_in (addr),
