@@ -42,6 +42,8 @@ module sfe_prb_buffer (
     reg  [3:0]   iq_hold_valid;
     reg  [7:0]   iq_hold_address [0:3];
     reg  [127:0] iq_hold_data [0:3];
+    wire [3:0]   iq_hold_load;
+    wire [3:0]   iq_hold_clk;
     wire [3:0]   iq_read_hit;
     wire [3:0]   iq_ce;
     wire [3:0]   iq_we;
@@ -51,6 +53,7 @@ module sfe_prb_buffer (
     genvar b;
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_iq
+            assign iq_hold_load[b] = re_valid & (re_index[1:0] == b);
             assign iq_read_hit[b] = iq_read & (iq_read_bank == b);
             assign iq_ce[b] = iq_read_hit[b] | iq_hold_valid[b];
             assign iq_we[b] = ~iq_read_hit[b];
@@ -60,7 +63,7 @@ module sfe_prb_buffer (
                 if (core_reset) begin
                     iq_hold_valid[b] <= 1'b0;
                 end
-                else if (re_valid & (re_index[1:0] == b)) begin
+                else if (iq_hold_load[b]) begin
                     iq_hold_valid[b] <= 1'b1;
                 end
                 else if (~iq_read_hit[b]) begin
@@ -68,11 +71,16 @@ module sfe_prb_buffer (
                 end
             end
 
-            always @(posedge clk) begin
-                if (re_valid & (re_index[1:0] == b)) begin
-                    iq_hold_address[b] <= iq_write_address;
-                    iq_hold_data[b] <= re_iq;
-                end
+            sfe_clock_gate u_hold_gate (
+                .clk         (clk),
+                .enable      (iq_hold_load[b]),
+                .test_enable (scan_en),
+                .gated_clk   (iq_hold_clk[b])
+            );
+
+            always @(posedge iq_hold_clk[b]) begin
+                iq_hold_address[b] <= iq_write_address;
+                iq_hold_data[b] <= re_iq;
             end
         end
     endgenerate
@@ -137,16 +145,25 @@ module sfe_prb_buffer (
         iq_data_held <= iq_hold_valid[iq_read_bank] & (iq_hold_address[iq_read_bank] == iq_read_address);
     end
 
-    always @(posedge clk) begin
-        if (iq_data_valid) begin
-            iq_read_data <= iq_data_held ? iq_hold_data[iq_data_bank] : iq_rdata[iq_data_bank];
-        end
+    wire iq_read_clk;
+
+    sfe_clock_gate u_iq_read_gate (
+        .clk         (clk),
+        .enable      (iq_data_valid),
+        .test_enable (scan_en),
+        .gated_clk   (iq_read_clk)
+    );
+
+    always @(posedge iq_read_clk) begin
+        iq_read_data <= iq_data_held ? iq_hold_data[iq_data_bank] : iq_rdata[iq_data_bank];
     end
 
     // symbol banks
     reg  [1:0]  sym_hold_valid;
     reg  [7:0]  sym_hold_address [0:1];
     reg  [63:0] sym_hold_data [0:1];
+    wire [1:0]  sym_hold_load;
+    wire [1:0]  sym_hold_clk;
     wire [1:0]  sym_read_hit;
     wire [1:0]  sym_ce;
     wire [1:0]  sym_we;
@@ -155,6 +172,7 @@ module sfe_prb_buffer (
 
     generate
         for (b = 0; b < 2; b = b + 1) begin : g_sym
+            assign sym_hold_load[b] = re_valid & (re_index[0] == b);
             assign sym_read_hit[b] = sym_read & (sym_read_bank == b);
             assign sym_ce[b] = sym_read_hit[b] | sym_hold_valid[b];
             assign sym_we[b] = ~sym_read_hit[b];
@@ -164,7 +182,7 @@ module sfe_prb_buffer (
                 if (core_reset) begin
                     sym_hold_valid[b] <= 1'b0;
                 end
-                else if (re_valid & (re_index[0] == b)) begin
+                else if (sym_hold_load[b]) begin
                     sym_hold_valid[b] <= 1'b1;
                 end
                 else if (~sym_read_hit[b]) begin
@@ -172,11 +190,16 @@ module sfe_prb_buffer (
                 end
             end
 
-            always @(posedge clk) begin
-                if (re_valid & (re_index[0] == b)) begin
-                    sym_hold_address[b] <= sym_write_address;
-                    sym_hold_data[b] <= re_sym;
-                end
+            sfe_clock_gate u_hold_gate (
+                .clk         (clk),
+                .enable      (sym_hold_load[b]),
+                .test_enable (scan_en),
+                .gated_clk   (sym_hold_clk[b])
+            );
+
+            always @(posedge sym_hold_clk[b]) begin
+                sym_hold_address[b] <= sym_write_address;
+                sym_hold_data[b] <= re_sym;
             end
         end
     endgenerate
@@ -219,6 +242,7 @@ module sfe_prb_buffer (
         sym_data_held <= sym_hold_valid[sym_read_bank] & (sym_hold_address[sym_read_bank] == sym_read_address);
     end
 
+    // loads in most cycles of symbol traffic, so it keeps its enable
     always @(posedge clk) begin
         if (sym_data_valid) begin
             sym_read_data <= sym_data_held ? sym_hold_data[sym_data_bank] : sym_rdata[sym_data_bank];
@@ -246,7 +270,9 @@ module sfe_prb_buffer (
         end
     end
 
-    // the address steps after the first pair, so the bank sees a register
+    // the queue captures the clk_div4 word, so it keeps its enable and has
+    // no clock gate; the address steps after the first pair, so the bank
+    // sees a register
     always @(posedge clk) begin
         if (llr_write) begin
             llr_queue_address <= llr_write_address;
@@ -297,10 +323,17 @@ module sfe_prb_buffer (
         end
     end
 
-    always @(posedge clk) begin
-        if (llr_data_valid) begin
-            llr_read_data <= {llr_rdata1, llr_rdata0};
-        end
+    wire llr_read_clk;
+
+    sfe_clock_gate u_llr_read_gate (
+        .clk         (clk),
+        .enable      (llr_data_valid),
+        .test_enable (scan_en),
+        .gated_clk   (llr_read_clk)
+    );
+
+    always @(posedge llr_read_clk) begin
+        llr_read_data <= {llr_rdata1, llr_rdata0};
     end
 
 endmodule
