@@ -82,11 +82,18 @@ module sfe_decision (
     end
 
     // prbs are at least 12 cycles apart, so one copy of the tag lasts to stage 7
-    always @(posedge clk) begin
-        if (re_end) begin
-            tag <= re_tag;
-            slot <= re_slot;
-        end
+    wire tag_clk;
+
+    sfe_clock_gate u_tag_gate (
+        .clk         (clk),
+        .enable      (re_end),
+        .test_enable (scan_en),
+        .gated_clk   (tag_clk)
+    );
+
+    always @(posedge tag_clk) begin
+        tag <= re_tag;
+        slot <= re_slot;
     end
 
     // clear after reset
@@ -137,12 +144,19 @@ module sfe_decision (
         end
     end
 
-    always @(posedge clk) begin
-        if (launch) begin
-            side_grant <= grant_request;
-            side_user <= side_user_next;
-            side_amount <= grant_amount;
-        end
+    wire side_clk;
+
+    sfe_clock_gate u_side_gate (
+        .clk         (clk),
+        .enable      (launch),
+        .test_enable (scan_en),
+        .gated_clk   (side_clk)
+    );
+
+    always @(posedge side_clk) begin
+        side_grant <= grant_request;
+        side_user <= side_user_next;
+        side_amount <= grant_amount;
     end
 
     // stage 5: state word on rdata, grant taken when its user matches
@@ -157,16 +171,23 @@ module sfe_decision (
     reg         afford_llr;
     reg  [10:0] sinr;
 
-    always @(posedge clk) begin
-        if (stage[5]) begin
-            average <= stored_average;
-            difference <= {{2{sinr_value[10]}}, sinr_value} - {stored_average[11], stored_average};
-            credit <= {1'b0, stored_credit} + {1'b0, merge ? grant_amount : 14'd0};
-            afford_iq <= stored_credit >= 14'd5;
-            afford_symbols <= stored_credit >= 14'd3;
-            afford_llr <= stored_credit >= 14'd4;
-            sinr <= sinr_value;
-        end
+    wire compare_clk;
+
+    sfe_clock_gate u_compare_gate (
+        .clk         (clk),
+        .enable      (stage[5]),
+        .test_enable (scan_en),
+        .gated_clk   (compare_clk)
+    );
+
+    always @(posedge compare_clk) begin
+        average <= stored_average;
+        difference <= {{2{sinr_value[10]}}, sinr_value} - {stored_average[11], stored_average};
+        credit <= {1'b0, stored_credit} + {1'b0, merge ? grant_amount : 14'd0};
+        afford_iq <= stored_credit >= 14'd5;
+        afford_symbols <= stored_credit >= 14'd3;
+        afford_llr <= stored_credit >= 14'd4;
+        sinr <= sinr_value;
     end
 
     // stage 6: average, thresholds, mode, credit
@@ -219,16 +240,23 @@ module sfe_decision (
         end
     end
 
-    always @(posedge clk) begin
-        if (stage[6]) begin
-            dec_slot <= slot;
-            dec_mode <= mode;
-            dec_tag <= tag;
-            dec_exp_iq <= exponent_iq;
-            dec_exp_sym <= exponent_sym;
-            dec_avg <= new_average[11:0];
-            dec_sinr <= sinr;
-        end
+    wire decision_clk;
+
+    sfe_clock_gate u_decision_gate (
+        .clk         (clk),
+        .enable      (stage[6]),
+        .test_enable (scan_en),
+        .gated_clk   (decision_clk)
+    );
+
+    always @(posedge decision_clk) begin
+        dec_slot <= slot;
+        dec_mode <= mode;
+        dec_tag <= tag;
+        dec_exp_iq <= exponent_iq;
+        dec_exp_sym <= exponent_sym;
+        dec_avg <= new_average[11:0];
+        dec_sinr <= sinr;
     end
 
     // port schedule: clear, pipeline read at stage 4, pipeline write at
@@ -247,21 +275,38 @@ module sfe_decision (
     always @(posedge clk) begin
         if (clearing) begin
             ram_addr <= clear_address;
-            ram_wdata <= 28'd0;
         end
-        else if (stage[3]) begin
+        else if (stage[3] | stage[6]) begin
             ram_addr <= user;
-        end
-        else if (stage[6]) begin
-            ram_addr <= user;
-            ram_wdata <= {new_credit, mode, new_average[11:0]};
         end
         else if (side_data) begin
             ram_addr <= side_user;
-            ram_wdata <= {side_credit, ram_rdata[13:0]};
         end
         else if (launch) begin
             ram_addr <= side_user_next;
+        end
+    end
+
+    // write data, same priority as the address
+    wire wdata_load = clearing | (~stage[3] & (stage[6] | side_data));
+    wire wdata_clk;
+
+    sfe_clock_gate u_wdata_gate (
+        .clk         (clk),
+        .enable      (wdata_load),
+        .test_enable (scan_en),
+        .gated_clk   (wdata_clk)
+    );
+
+    always @(posedge wdata_clk) begin
+        if (clearing) begin
+            ram_wdata <= 28'd0;
+        end
+        else if (stage[6]) begin
+            ram_wdata <= {new_credit, mode, new_average[11:0]};
+        end
+        else begin
+            ram_wdata <= {side_credit, ram_rdata[13:0]};
         end
     end
 
@@ -277,10 +322,17 @@ module sfe_decision (
         end
     end
 
-    always @(posedge clk) begin
-        if (side_data & ~side_grant) begin
-            state_data <= ram_rdata;
-        end
+    wire state_data_clk;
+
+    sfe_clock_gate u_state_data_gate (
+        .clk         (clk),
+        .enable      (side_data & ~side_grant),
+        .test_enable (scan_en),
+        .gated_clk   (state_data_clk)
+    );
+
+    always @(posedge state_data_clk) begin
+        state_data <= ram_rdata;
     end
 
 endmodule
