@@ -53,8 +53,8 @@ module patna_sfe #(
 
     input  wire         scan_clk,
     input  wire         scan_mode,
-    /* verilator lint_off UNUSEDSIGNAL */
     input  wire         scan_en,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [15:0]  scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
     output wire [15:0]  scan_out
@@ -172,6 +172,7 @@ module patna_sfe #(
     sfe_sinr u_sinr (
         .clk        (clk_root),
         .core_reset (core_reset),
+        .scan_en    (scan_en),
         .re_valid   (re_valid),
         .re_index   (re_index),
         .re_gn      (re_gn),
@@ -182,6 +183,7 @@ module patna_sfe #(
     sfe_exponent u_exponent (
         .clk          (clk_root),
         .core_reset   (core_reset),
+        .scan_en      (scan_en),
         .re_valid     (re_valid),
         .re_index     (re_index),
         .re_iq        (re_iq),

@@ -1,6 +1,7 @@
 module sfe_exponent (
     input  wire         clk,
     input  wire         core_reset,
+    input  wire         scan_en,
 
     input  wire         re_valid,
     input  wire [3:0]   re_index,
@@ -103,11 +104,18 @@ module sfe_exponent (
     endgenerate
 
     // leading one after the last re, held until the next prb
-    always @(posedge clk) begin
-        if (done) begin
-            exponent_iq <= iq_exponent;
-            exponent_sym <= sym_exponent;
-        end
+    wire exponent_clk;
+
+    sfe_clock_gate u_exponent_gate (
+        .clk         (clk),
+        .enable      (done),
+        .test_enable (scan_en),
+        .gated_clk   (exponent_clk)
+    );
+
+    always @(posedge exponent_clk) begin
+        exponent_iq <= iq_exponent;
+        exponent_sym <= sym_exponent;
     end
 
 endmodule

@@ -1,6 +1,7 @@
 module sfe_sinr (
     input  wire         clk,
     input  wire         core_reset,
+    input  wire         scan_en,
 
     input  wire         re_valid,
     input  wire [3:0]   re_index,
@@ -65,19 +66,32 @@ module sfe_sinr (
     // log of each sum
     reg [9:0] gain_log;
     reg [9:0] noise_log;
+    wire      log_clk;
 
-    always @(posedge clk) begin
-        if (sum_done) begin
-            gain_log <= log_value(gain_sum);
-            noise_log <= log_value(noise_sum);
-        end
+    sfe_clock_gate u_log_gate (
+        .clk         (clk),
+        .enable      (sum_done),
+        .test_enable (scan_en),
+        .gated_clk   (log_clk)
+    );
+
+    always @(posedge log_clk) begin
+        gain_log <= log_value(gain_sum);
+        noise_log <= log_value(noise_sum);
     end
 
     // sinr, held until the next prb
-    always @(posedge clk) begin
-        if (log_done) begin
-            sinr_value <= {1'b0, gain_log} - {1'b0, noise_log};
-        end
+    wire sinr_clk;
+
+    sfe_clock_gate u_sinr_gate (
+        .clk         (clk),
+        .enable      (log_done),
+        .test_enable (scan_en),
+        .gated_clk   (sinr_clk)
+    );
+
+    always @(posedge sinr_clk) begin
+        sinr_value <= {1'b0, gain_log} - {1'b0, noise_log};
     end
 
 endmodule
