@@ -10,6 +10,7 @@ module sfe_apb (
     output reg         apb_pready,
     output reg         apb_pslverr,
     input  wire        core_active,
+    input  wire        scan_en,
     output reg         request,
     output reg         request_write,
     output reg  [11:0] request_address,
@@ -59,7 +60,6 @@ module sfe_apb (
             request <= 1'b0;
             apb_pready <= 1'b0;
             apb_pslverr <= 1'b0;
-            apb_prdata <= 32'd0;
         end
         else begin
             apb_pready <= 1'b0;
@@ -71,7 +71,6 @@ module sfe_apb (
                     if (access && !active_sync) begin
                         apb_pready <= 1'b1;
                         apb_pslverr <= 1'b1;
-                        apb_prdata <= 32'd0;
                     end
                     else if (!busy_sync) begin
                         state <= BUS_IDLE;
@@ -83,7 +82,6 @@ module sfe_apb (
                         if (!active_sync) begin
                             apb_pready <= 1'b1;
                             apb_pslverr <= 1'b1;
-                            apb_prdata <= 32'd0;
                         end
                         else begin
                             request <= 1'b1;
@@ -98,14 +96,12 @@ module sfe_apb (
                         request <= 1'b0;
                         apb_pready <= 1'b1;
                         apb_pslverr <= 1'b1;
-                        apb_prdata <= 32'd0;
                         state <= BUS_WAIT_IDLE;
                     end
                     else if (acknowledge_sync) begin
                         request <= 1'b0;
                         apb_pready <= 1'b1;
                         apb_pslverr <= response_error;
-                        apb_prdata <= response_error ? 32'd0 : response_rdata;
                         state <= BUS_WAIT_IDLE;
                     end
                 end
@@ -114,6 +110,30 @@ module sfe_apb (
                     state <= BUS_WAIT_IDLE;
                 end
             endcase
+        end
+    end
+
+    // read word, loaded with each response
+    wire refuse;
+    wire answer;
+    wire prdata_clk;
+
+    assign refuse = ((state == BUS_WAIT_IDLE) | (state == BUS_IDLE)) & access & ~active_sync;
+    assign answer = (state == BUS_WAIT_ACK) & (~active_sync | acknowledge_sync);
+
+    sfe_clock_gate u_prdata_gate (
+        .clk         (pclk),
+        .enable      (refuse | answer | apb_reset),
+        .test_enable (scan_en),
+        .gated_clk   (prdata_clk)
+    );
+
+    always @(posedge prdata_clk) begin
+        if (apb_reset || !active_sync || response_error) begin
+            apb_prdata <= 32'd0;
+        end
+        else begin
+            apb_prdata <= response_rdata;
         end
     end
 

@@ -4,6 +4,7 @@ module sfe_regs #(
     input  wire        clk_core,
     input  wire        core_reset,
     input  wire        core_active,
+    input  wire        scan_en,
     input  wire        request,
     input  wire        request_write,
     input  wire [11:0] request_address,
@@ -179,12 +180,19 @@ module sfe_regs #(
     end
 
     // the pclk side holds these stable while its request is high
-    always @(posedge clk_core) begin
-        if ((access_state == ACCESS_IDLE) && request_sync) begin
-            access_write <= request_write;
-            access_address <= request_address;
-            access_wdata <= request_wdata;
-        end
+    wire access_clk;
+
+    sfe_clock_gate u_access_gate (
+        .clk         (clk_core),
+        .enable      ((access_state == ACCESS_IDLE) & request_sync),
+        .test_enable (scan_en),
+        .gated_clk   (access_clk)
+    );
+
+    always @(posedge access_clk) begin
+        access_write <= request_write;
+        access_address <= request_address;
+        access_wdata <= request_wdata;
     end
 
     // response, unreset so that it stays stable through a core reset
@@ -219,18 +227,36 @@ module sfe_regs #(
 
     assign write_enable = serving & core_active & access_write & mapped;
 
-    always @(posedge clk_core) begin
+    // thresholds
+    wire threshold_write;
+    wire threshold_clk;
+
+    assign threshold_write = write_enable & (access_address == ADDRESS_THRESHOLD);
+
+    sfe_clock_gate u_threshold_gate (
+        .clk         (clk_core),
+        .enable      (threshold_write | core_reset),
+        .test_enable (scan_en),
+        .gated_clk   (threshold_clk)
+    );
+
+    always @(posedge threshold_clk) begin
         if (core_reset) begin
             cfg_low <= 12'h040;
             cfg_high <= 12'h0C0;
+        end
+        else begin
+            cfg_low <= access_wdata[11:0];
+            cfg_high <= access_wdata[27:16];
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (core_reset) begin
             cfg_shift <= 2'd2;
             user_select <= 6'd0;
         end
         else if (write_enable) begin
-            if (access_address == ADDRESS_THRESHOLD) begin
-                cfg_low <= access_wdata[11:0];
-                cfg_high <= access_wdata[27:16];
-            end
             if (access_address == ADDRESS_AVERAGE) begin
                 cfg_shift <= access_wdata[1:0];
             end
@@ -241,19 +267,38 @@ module sfe_regs #(
     end
 
     // grant register
+    wire grant_write;
+    wire grant_clk;
+
+    assign grant_write = write_enable & grant_access & ~grant_valid;
+
     always @(posedge clk_core) begin
         if (core_reset) begin
             grant_valid <= 1'b0;
-            grant_user <= 6'd0;
-            grant_amount <= 14'd0;
         end
-        else if (write_enable && grant_access && !grant_valid) begin
+        else if (grant_write) begin
             grant_valid <= 1'b1;
-            grant_user <= access_wdata[5:0];
-            grant_amount <= access_wdata[29:16];
         end
         else if (grant_done) begin
             grant_valid <= 1'b0;
+        end
+    end
+
+    sfe_clock_gate u_grant_gate (
+        .clk         (clk_core),
+        .enable      (grant_write | core_reset),
+        .test_enable (scan_en),
+        .gated_clk   (grant_clk)
+    );
+
+    always @(posedge grant_clk) begin
+        if (core_reset) begin
+            grant_user <= 6'd0;
+            grant_amount <= 14'd0;
+        end
+        else begin
+            grant_user <= access_wdata[5:0];
+            grant_amount <= access_wdata[29:16];
         end
     end
 
