@@ -309,6 +309,7 @@ module patna_sfe #(
         .div_reset             (div_reset),
         .div4_strobe           (div4_strobe),
         .run                   (run),
+        .scan_en               (scan_en),
         .llr_tdata             (llr_tdata),
         .llr_tvalid            (llr_tvalid),
         .llr_tlast             (llr_tlast),

@@ -5,6 +5,7 @@ module sfe_llr_ingress (
     input  wire         div_reset,
     input  wire         div4_strobe,
     input  wire         run,
+    input  wire         scan_en,
 
     // llr port
     input  wire [511:0] llr_tdata,
@@ -158,8 +159,6 @@ module sfe_llr_ingress (
         if (core_reset) begin
             write_slot <= 6'd0;
             write_base <= 8'd0;
-            match_slot <= 6'd0;
-            match_next <= 6'd1;
             free_slot <= 6'd0;
             unmatched <= 6'd0;
             stored <= 6'd0;
@@ -169,10 +168,6 @@ module sfe_llr_ingress (
                 write_slot <= write_next;
                 write_base <= (write_slot == SLOTS - 1) ? 8'd0 : write_base + 8'd6;
             end
-            if (llr_pop) begin
-                match_slot <= match_next;
-                match_next <= match_after;
-            end
             if (release_slot) begin
                 free_slot <= free_next;
             end
@@ -181,6 +176,8 @@ module sfe_llr_ingress (
         end
     end
 
+    // the slot lists take the clk_div4 tag and completion, so they stay on the
+    // ungated clock of the west crossing
     always @(posedge clk) begin
         if (complete) begin
             entry_seq[write_slot] <= llr_capture_tag[29:22];
@@ -219,13 +216,32 @@ module sfe_llr_ingress (
     always @(posedge clk) begin
         if (core_reset) begin
             llr_head_valid <= 1'b0;
-            llr_head_slot <= 6'd0;
         end
         else begin
             llr_head_valid <= unmatched_next != 6'd0;
-            if (llr_pop) begin
-                llr_head_slot <= match_next;
-            end
+        end
+    end
+
+    // match pointers, moved on each pop
+    wire match_clk;
+
+    sfe_clock_gate u_match_gate (
+        .clk         (clk),
+        .enable      (llr_pop | core_reset),
+        .test_enable (scan_en),
+        .gated_clk   (match_clk)
+    );
+
+    always @(posedge match_clk) begin
+        if (core_reset) begin
+            match_slot <= 6'd0;
+            match_next <= 6'd1;
+            llr_head_slot <= 6'd0;
+        end
+        else begin
+            match_slot <= match_next;
+            match_next <= match_after;
+            llr_head_slot <= match_next;
         end
     end
 
