@@ -53,8 +53,8 @@ module patna_sfe #(
 
     input  wire         scan_clk,
     input  wire         scan_mode,
-    /* verilator lint_off UNUSEDSIGNAL */
     input  wire         scan_en,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [15:0]  scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
     output wire [15:0]  scan_out
@@ -172,6 +172,7 @@ module patna_sfe #(
     sfe_sinr u_sinr (
         .clk        (clk_root),
         .core_reset (core_reset),
+        .scan_en    (scan_en),
         .re_valid   (re_valid),
         .re_index   (re_index),
         .re_gn      (re_gn),
@@ -182,6 +183,7 @@ module patna_sfe #(
     sfe_exponent u_exponent (
         .clk          (clk_root),
         .core_reset   (core_reset),
+        .scan_en      (scan_en),
         .re_valid     (re_valid),
         .re_index     (re_index),
         .re_iq        (re_iq),
@@ -309,6 +311,7 @@ module patna_sfe #(
         .div_reset             (div_reset),
         .div4_strobe           (div4_strobe),
         .run                   (run),
+        .scan_en               (scan_en),
         .llr_tdata             (llr_tdata),
         .llr_tvalid            (llr_tvalid),
         .llr_tlast             (llr_tlast),
@@ -467,6 +470,7 @@ module patna_sfe #(
         .apb_pready      (apb_pready),
         .apb_pslverr     (apb_pslverr),
         .core_active     (core_active),
+        .scan_en         (scan_en),
         .request         (request),
         .request_write   (request_write),
         .request_address (request_address),
@@ -483,6 +487,7 @@ module patna_sfe #(
         .clk_core        (clk_root),
         .core_reset      (core_reset),
         .core_active     (core_active),
+        .scan_en         (scan_en),
         .request         (request),
         .request_write   (request_write),
         .request_address (request_address),
