@@ -390,6 +390,7 @@ module patna_sfe #(
         .div2_strobe           (div2_strobe),
         .quiesce               (quiesce),
         .mac_hold              (mac_hold),
+        .scan_en               (scan_en),
         .re_valid              (re_valid),
         .re_index              (re_index),
         .re_end                (re_end),

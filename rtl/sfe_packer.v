@@ -8,6 +8,7 @@ module sfe_packer #(
     input  wire         div2_strobe,
     input  wire         quiesce,
     input  wire         mac_hold,
+    input  wire         scan_en,
 
     // joined re, for pacing
     input  wire         re_valid,
@@ -83,7 +84,8 @@ module sfe_packer #(
     localparam MODE_SYM = 2'd2;
     localparam MODE_LLR = 2'd3;
 
-    // decision queue
+    // decision queue, each entry on its own gated clock
+    /* verilator lint_off MULTIDRIVEN */
     reg  [3:0]  queue_slot [0:3];
     reg  [1:0]  queue_mode [0:3];
     reg  [29:0] queue_tag [0:3];
@@ -91,6 +93,7 @@ module sfe_packer #(
     reg  [7:0]  queue_exp_sym [0:3];
     reg  [11:0] queue_avg [0:3];
     reg  [10:0] queue_sinr [0:3];
+    /* verilator lint_on MULTIDRIVEN */
     reg  [1:0]  queue_write;
     reg  [1:0]  queue_read;
     reg  [2:0]  queue_count;
@@ -140,17 +143,35 @@ module sfe_packer #(
         end
     end
 
-    always @(posedge clk) begin
-        if (queue_push) begin
-            queue_slot[queue_write] <= dec_slot;
-            queue_mode[queue_write] <= dec_mode;
-            queue_tag[queue_write] <= dec_tag;
-            queue_exp_iq[queue_write] <= dec_exp_iq;
-            queue_exp_sym[queue_write] <= dec_exp_sym;
-            queue_avg[queue_write] <= dec_avg;
-            queue_sinr[queue_write] <= dec_sinr;
+    // queue entries
+    // every decision loads the entry at queue_write, also one that bypasses
+    // the empty queue and leaves it free, to keep the dispatch logic off the
+    // enables
+    wire [3:0] queue_clk;
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < 4; entry = entry + 1) begin : g_queue
+            localparam [1:0] INDEX = entry;
+
+            sfe_clock_gate u_queue_gate (
+                .clk         (clk),
+                .enable      (dec_valid & (queue_write == INDEX)),
+                .test_enable (scan_en),
+                .gated_clk   (queue_clk[entry])
+            );
+
+            always @(posedge queue_clk[entry]) begin
+                queue_slot[entry] <= dec_slot;
+                queue_mode[entry] <= dec_mode;
+                queue_tag[entry] <= dec_tag;
+                queue_exp_iq[entry] <= dec_exp_iq;
+                queue_exp_sym[entry] <= dec_exp_sym;
+                queue_avg[entry] <= dec_avg;
+                queue_sinr[entry] <= dec_sinr;
+            end
         end
-    end
+    endgenerate
 
     // an llr decision starts reading its symbols at once, and the read is
     // cancelled when its llrs are matched inside the window
@@ -179,9 +200,19 @@ module sfe_packer #(
 
     always @(posedge clk) begin
         window_seq <= dec_tag[29:22];
-        if (window_pending) begin
-            window_closed_seq <= window_seq;
-        end
+    end
+
+    wire window_clk;
+
+    sfe_clock_gate u_window_gate (
+        .clk         (clk),
+        .enable      (window_pending),
+        .test_enable (scan_en),
+        .gated_clk   (window_clk)
+    );
+
+    always @(posedge window_clk) begin
+        window_closed_seq <= window_seq;
     end
 
     // llr matching
@@ -272,17 +303,44 @@ module sfe_packer #(
         end
     end
 
-    always @(posedge clk) begin
+    // reader registers
+    // loaded in every cycle of an llr match, to keep the llr compare off the
+    // enables, since the reader is idle until take and reads only that load
+    wire reader_load = match_active & match_llr;
+    wire reader_clk;
+    wire address_clk;
+
+    sfe_clock_gate u_reader_gate (
+        .clk         (clk),
+        .enable      (reader_load),
+        .test_enable (scan_en),
+        .gated_clk   (reader_clk)
+    );
+
+    always @(posedge reader_clk) begin
+        reader_base <= take_base;
+        reader_slot <= llr_head_slot;
+    end
+
+    sfe_clock_gate u_address_gate (
+        .clk         (clk),
+        .enable      (reader_load | reader_issue),
+        .test_enable (scan_en),
+        .gated_clk   (address_clk)
+    );
+
+    always @(posedge address_clk) begin
         if (take) begin
-            reader_base <= take_base;
             reader_count <= 3'd1;
-            reader_slot <= llr_head_slot;
             llr_read_address <= take_base;
         end
-        else if (reader_issue) begin
+        else begin
             reader_count <= reader_count + 3'd1;
             llr_read_address <= reader_base + {5'd0, reader_count};
         end
+    end
+
+    always @(posedge clk) begin
         if (reader_last) begin
             llr_free_slot <= reader_slot;
         end
@@ -325,12 +383,32 @@ module sfe_packer #(
         data_last <= bank_last;
         east_odd <= data_odd;
         east_last <= data_last;
-        if (data_valid) begin
-            llr_east <= llr_read_data;
-        end
-        if (east_valid & ~east_odd) begin
-            llr_low <= llr_east;
-        end
+    end
+
+    // llr word halves
+    wire east_clk;
+    wire low_clk;
+
+    sfe_clock_gate u_east_gate (
+        .clk         (clk),
+        .enable      (data_valid),
+        .test_enable (scan_en),
+        .gated_clk   (east_clk)
+    );
+
+    always @(posedge east_clk) begin
+        llr_east <= llr_read_data;
+    end
+
+    sfe_clock_gate u_low_gate (
+        .clk         (clk),
+        .enable      (east_valid & ~east_odd),
+        .test_enable (scan_en),
+        .gated_clk   (low_clk)
+    );
+
+    always @(posedge low_clk) begin
+        llr_low <= llr_east;
     end
 
     wire llr_word_valid = east_valid & east_odd;
@@ -379,13 +457,29 @@ module sfe_packer #(
         end
     end
 
+    // header fields
+    // loaded whenever a job could be dispatched, to keep the llr matching off
+    // the enable, and read only while header_pending, which a dispatch sets
+    wire header_load = job_valid & comp_ready & ~reader_active & ~header_pending;
+    wire header_clk;
+
+    sfe_clock_gate u_header_gate (
+        .clk         (clk),
+        .enable      (header_load),
+        .test_enable (scan_en),
+        .gated_clk   (header_clk)
+    );
+
+    always @(posedge header_clk) begin
+        header_tag <= job_tag;
+        header_avg <= job_avg;
+        header_sinr <= job_sinr;
+    end
+
     always @(posedge clk) begin
         if (dispatch_packet) begin
-            header_tag <= job_tag;
             header_kind <= job_mode;
             header_exps <= (job_mode == MODE_IQ) ? job_exp_iq : {8'd0, job_exp_sym};
-            header_avg <= job_avg;
-            header_sinr <= job_sinr;
             header_fallback <= 1'b0;
         end
         else if (take) begin
@@ -401,9 +495,11 @@ module sfe_packer #(
     wire [255:0] write_data = comp_word_valid ? comp_word : (llr_word_valid ? {llr_east, llr_low} : header_word);
     wire         write = write_word | write_header;
 
-    // output buffer
+    // output buffer, each entry on its own gated clock
+    /* verilator lint_off MULTIDRIVEN */
     reg [255:0] buffer_data [0:DEPTH-1];
     reg         buffer_last [0:DEPTH-1];
+    /* verilator lint_on MULTIDRIVEN */
     reg [1:0]   buffer_write;
     reg [1:0]   buffer_read;
     reg [2:0]   buffer_count;
@@ -458,12 +554,28 @@ module sfe_packer #(
         end
     end
 
-    always @(posedge clk) begin
-        if (buffer_push) begin
-            buffer_data[buffer_write] <= write_data;
-            buffer_last[buffer_write] <= write_last & write_word;
+    // buffer entries
+    // every write loads the entry at buffer_write, also one that bypasses the
+    // empty buffer, to keep mac_ready_capture (clk_div2) off the enables
+    wire [DEPTH-1:0] buffer_clk;
+
+    generate
+        for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_buffer
+            localparam [1:0] INDEX = entry;
+
+            sfe_clock_gate u_buffer_gate (
+                .clk         (clk),
+                .enable      (write & (buffer_write == INDEX)),
+                .test_enable (scan_en),
+                .gated_clk   (buffer_clk[entry])
+            );
+
+            always @(posedge buffer_clk[entry]) begin
+                buffer_data[entry] <= write_data;
+                buffer_last[entry] <= write_last & write_word;
+            end
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (core_reset) begin
