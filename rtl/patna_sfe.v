@@ -350,6 +350,7 @@ module patna_sfe #(
     ) u_compressor (
         .clk              (clk_root),
         .core_reset       (core_reset),
+        .scan_en          (scan_en),
         .comp_start       (comp_start),
         .comp_symbols     (comp_symbols),
         .comp_slot        (comp_slot),

@@ -3,6 +3,7 @@ module sfe_compressor #(
 ) (
     input  wire         clk,
     input  wire         core_reset,
+    input  wire         scan_en,
 
     // job from the packer
     input  wire         comp_start,
@@ -77,15 +78,30 @@ module sfe_compressor #(
         end
     end
 
+    // job setup
+    // loaded in every idle cycle, to keep the packer's dispatch logic off the
+    // enable, as a start comes only while idle
+    wire setup_clk;
+
+    sfe_clock_gate u_setup_gate (
+        .clk         (clk),
+        .enable      (~active),
+        .test_enable (scan_en),
+        .gated_clk   (setup_clk)
+    );
+
+    always @(posedge setup_clk) begin
+        symbols <= comp_symbols;
+        base <= comp_symbols ? {start_base[6:0], 1'b0} : start_base;
+        exps <= comp_symbols ? {8'd0, comp_exp_sym} : comp_exp_iq;
+    end
+
     always @(posedge clk) begin
         if (comp_start) begin
-            symbols <= comp_symbols;
             step <= 4'd0;
             group <= 3'd0;
             phase <= 2'd0;
             re <= 4'd1;
-            base <= comp_symbols ? {start_base[6:0], 1'b0} : start_base;
-            exps <= comp_symbols ? {8'd0, comp_exp_sym} : comp_exp_iq;
         end
         else if (issue) begin
             step <= next_step;
@@ -272,7 +288,11 @@ module sfe_compressor #(
     endgenerate
 
     // payload word, sent in the cycle its last items leave the lanes
+    /* verilator lint_off MULTIDRIVEN */
     reg [17:0] slot [0:11];
+    /* verilator lint_on MULTIDRIVEN */
+    wire [11:0] slot_write;
+    wire [215:0] slot_next;
 
     genvar j;
     generate
@@ -283,15 +303,30 @@ module sfe_compressor #(
             wire symbol_write = shift_valid & shift_symbols & (shift_group == SYMBOL_GROUP[2:0]);
             wire [17:0] value = iq_write ? item[j % LANES] : (symbol_write ? item[j % 2] : slot[j]);
 
-            always @(posedge clk) begin
-                slot[j] <= value;
-            end
+            assign slot_write[j] = iq_write | symbol_write;
+            assign slot_next[18 * j +: 18] = value;
+        end
 
-            assign comp_word[18 * j +: 18] = value;
+        // slot pairs, written together at LANES = 4, while at LANES = 3 value
+        // holds the slot of a pair that straddles a group
+        for (j = 0; j < 6; j = j + 1) begin : g_pair
+            wire pair_clk;
+
+            sfe_clock_gate u_slot_gate (
+                .clk         (clk),
+                .enable      (slot_write[2 * j] | slot_write[2 * j + 1]),
+                .test_enable (scan_en),
+                .gated_clk   (pair_clk)
+            );
+
+            always @(posedge pair_clk) begin
+                slot[2 * j] <= slot_next[36 * j +: 18];
+                slot[2 * j + 1] <= slot_next[36 * j + 18 +: 18];
+            end
         end
     endgenerate
 
-    assign comp_word[255:216] = 40'd0;
+    assign comp_word = {40'd0, slot_next};
     assign comp_word_valid = shift_valid & shift_word_end;
     assign comp_word_last = shift_valid & shift_last;
 
