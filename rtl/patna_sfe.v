@@ -355,6 +355,7 @@ module patna_sfe #(
     ) u_compressor (
         .clk              (clk_root),
         .core_reset       (core_reset),
+        .scan_en          (scan_en),
         .comp_start       (comp_start),
         .comp_symbols     (comp_symbols),
         .comp_slot        (comp_slot),
@@ -395,6 +396,7 @@ module patna_sfe #(
         .div2_strobe           (div2_strobe),
         .quiesce               (quiesce),
         .mac_hold              (mac_hold),
+        .scan_en               (scan_en),
         .re_valid              (re_valid),
         .re_index              (re_index),
         .re_end                (re_end),
