@@ -1,0 +1,59 @@
+.PHONY: power-window power-window-bad power-breakdown power-breakdown-bad enable-shares
+
+POWER_CHECK_DIR := build/checks/power
+POWER_DECISIONS ?= 220
+POWER_WORKLOAD := +test=workload +seed=1 +period_ns=1.0
+POWER_SIM_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -j 4 --top-module power_window_tb
+POWER_PROBE := checks/tb/measure_window.sv checks/tb/power_window_tb.sv
+
+# the window of the sign-off configuration
+POWER_CONFIG_NS = $(shell sed -n 's/^$(1) *= *\([0-9.]*\).*/\1/p' $(SIGNOFF_CONFIG))
+POWER_WINDOW_ARGS = +window_from_ns=$(call POWER_CONFIG_NS,from_ns) +window_to_ns=$(call POWER_CONFIG_NS,to_ns)
+
+# decisions of the workload run, on the bench as it stands
+$(POWER_CHECK_DIR)/window/power_window_tb: $(BENCH_SOURCES) $(POWER_PROBE) rtl/files.f models/files.f $(BENCH_DESIGN_FILES)
+	@mkdir -p $(@D)
+	verilator $(POWER_SIM_FLAGS) $(BENCH_FILE_LISTS) $(BENCH_SOURCES) $(POWER_PROBE) -Mdir $(@D)/obj -o ../power_window_tb \
+	    > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
+
+power-window: $(POWER_CHECK_DIR)/window/power_window_tb
+	-timeout 300 $< $(POWER_WORKLOAD) > $(POWER_CHECK_DIR)/window/run.log 2>&1
+	@grep -E "^decision (1|$(POWER_DECISIONS)) " $(POWER_CHECK_DIR)/window/run.log || true
+	tclsh checks/power_window.tcl -log $(POWER_CHECK_DIR)/window/run.log -decisions $(POWER_DECISIONS)
+
+# the workload makes 220 decisions, so an expectation of 219 must fail
+power-window-bad:
+	@mkdir -p $(POWER_CHECK_DIR)/window_bad
+	$(call expect_failure,power-window,$(MAKE) --no-print-directory power-window POWER_DECISIONS=219,\
+	    $(POWER_CHECK_DIR)/window_bad/check.log,^power-window: FAIL 220 decisions in .* expected 219,\
+	    an expected count of 219 decisions)
+
+# power by instance group, from a sign-off run folder with power and ir
+POWER_DIR ?= build/power-r10
+
+power-breakdown:
+	tclsh checks/power_breakdown.tcl -dir $(POWER_DIR) -limits $(SIGNOFF_LIMITS)
+
+# the bad run folder has one instance line with a field missing
+power-breakdown-bad:
+	@mkdir -p $(POWER_CHECK_DIR)/breakdown_bad
+	$(call expect_failure,power-breakdown,tclsh checks/power_breakdown.tcl -dir tests/cases/power_breakdown_bad \
+	    -limits $(SIGNOFF_LIMITS),$(POWER_CHECK_DIR)/breakdown_bad/check.log,^power-breakdown: FAIL unread line 4 ,\
+	    tests/cases/power_breakdown_bad)
+
+# share of the window's clk_core cycles in which each clock gate and SRAM is enabled; the counting
+# models take the place of the clock gate wrapper and the SRAM models
+POWER_SHARE_RTL := $(filter-out rtl/sfe_clock_gate.v,$(filter-out -%,$(shell cat rtl/files.f)))
+POWER_SHARE_MODELS := $(filter-out models/fakeram%,$(shell cat models/files.f))
+POWER_SHARE_COUNTERS := checks/tb/sfe_clock_gate.sv checks/tb/fakeram_counted.sv
+
+$(POWER_CHECK_DIR)/shares/power_window_tb: $(BENCH_SOURCES) $(POWER_PROBE) $(POWER_SHARE_COUNTERS) rtl/files.f models/files.f \
+    $(BENCH_DESIGN_FILES)
+	@mkdir -p $(@D)
+	verilator $(POWER_SIM_FLAGS) checks/tb/measure_window.sv $(POWER_SHARE_MODELS) $(POWER_SHARE_RTL) $(POWER_SHARE_COUNTERS) \
+	    $(BENCH_SOURCES) checks/tb/power_window_tb.sv -Mdir $(@D)/obj -o ../power_window_tb \
+	    > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
+
+enable-shares: $(POWER_CHECK_DIR)/shares/power_window_tb
+	-timeout 300 $< $(POWER_WORKLOAD) $(POWER_WINDOW_ARGS) > $(POWER_CHECK_DIR)/shares/run.log 2>&1
+	tclsh checks/enable_shares.tcl -log $(POWER_CHECK_DIR)/shares/run.log -decisions $(POWER_DECISIONS)

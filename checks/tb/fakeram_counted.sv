@@ -1,0 +1,139 @@
+`timescale 1ns/1ps
+
+module fakeram_256x128 (
+    input  wire          clk,
+    input  wire          ce_in,
+    input  wire          we_in,
+    input  wire [7:0]    addr_in,
+    input  wire [127:0]  wd_in,
+    output reg  [127:0]  rd_out
+);
+
+    reg [127:0] mem [0:255];
+
+    always @(posedge clk) begin
+        if (ce_in && we_in) begin
+            mem[addr_in] <= wd_in;
+            rd_out <= {128{1'bx}};
+        end
+        else if (ce_in) begin
+            rd_out <= mem[addr_in];
+        end
+        else begin
+            rd_out <= {128{1'bx}};
+        end
+    end
+
+    // chip-enable edges in the window
+    real    from_ns;
+    real    to_ns;
+    longint edges = 0;
+    longint enabled = 0;
+
+    initial begin
+        from_ns = measure_window::plusarg_ns("window_from_ns");
+        to_ns = measure_window::plusarg_ns("window_to_ns");
+    end
+
+    always @(posedge clk) begin
+        if (measure_window::in_window($realtime, from_ns, to_ns)) begin
+            edges++;
+            if (ce_in) enabled++;
+        end
+    end
+
+    final $display("sram %m enabled %0d edges %0d", enabled, edges);
+
+endmodule
+
+module fakeram_256x64 (
+    input  wire          clk,
+    input  wire          ce_in,
+    input  wire          we_in,
+    input  wire [7:0]    addr_in,
+    input  wire [63:0]   wd_in,
+    output reg  [63:0]   rd_out
+);
+
+    reg [63:0] mem [0:255];
+
+    always @(posedge clk) begin
+        if (ce_in && we_in) begin
+            mem[addr_in] <= wd_in;
+            rd_out <= {64{1'bx}};
+        end
+        else if (ce_in) begin
+            rd_out <= mem[addr_in];
+        end
+        else begin
+            rd_out <= {64{1'bx}};
+        end
+    end
+
+    // chip-enable edges in the window
+    real    from_ns;
+    real    to_ns;
+    longint edges = 0;
+    longint enabled = 0;
+
+    initial begin
+        from_ns = measure_window::plusarg_ns("window_from_ns");
+        to_ns = measure_window::plusarg_ns("window_to_ns");
+    end
+
+    always @(posedge clk) begin
+        if (measure_window::in_window($realtime, from_ns, to_ns)) begin
+            edges++;
+            if (ce_in) enabled++;
+        end
+    end
+
+    final $display("sram %m enabled %0d edges %0d", enabled, edges);
+
+endmodule
+
+module fakeram7_64x28 (
+    input  wire          clk,
+    input  wire          ce_in,
+    input  wire          we_in,
+    input  wire [5:0]    addr_in,
+    input  wire [27:0]   wd_in,
+    output reg  [27:0]   rd_out
+);
+
+    reg [27:0] mem [0:63];
+
+    always @(posedge clk) begin
+        if (ce_in && we_in) begin
+            mem[addr_in] <= wd_in;
+            rd_out <= {28{1'bx}};
+        end
+        else if (ce_in) begin
+            rd_out <= mem[addr_in];
+        end
+        else begin
+            rd_out <= {28{1'bx}};
+        end
+    end
+
+    // chip-enable edges in the window
+    real    from_ns;
+    real    to_ns;
+    longint edges = 0;
+    longint enabled = 0;
+
+    initial begin
+        from_ns = measure_window::plusarg_ns("window_from_ns");
+        to_ns = measure_window::plusarg_ns("window_to_ns");
+    end
+
+    always @(posedge clk) begin
+        if (measure_window::in_window($realtime, from_ns, to_ns)) begin
+            edges++;
+            if (ce_in) enabled++;
+        end
+    end
+
+    final $display("sram %m enabled %0d edges %0d", enabled, edges);
+
+endmodule
