@@ -22,10 +22,11 @@ foreach line $lines {
         if {![regexp {^gate (\S+) enabled (\d+) passed (\d+) edges (\d+)$} $line -> name enabled passed edges]} {
             fail "unread line: $line"
         }
+        set name [dut_path $name]
         if {$passed != $enabled} {
             fail "$name passed $passed edges with its enable high at $enabled"
         }
-        dict set gates [dut_path $name] [list $enabled $edges]
+        dict set gates $name [list $enabled $edges]
     } elseif {[regexp {^sram } $line]} {
         if {![regexp {^sram (\S+) enabled (\d+) edges (\d+)$} $line -> name enabled edges]} {
             fail "unread line: $line"

@@ -1,4 +1,4 @@
-.PHONY: power-window power-window-bad power-breakdown power-breakdown-bad enable-shares
+.PHONY: power-window power-window-bad power-breakdown power-breakdown-bad enable-shares enable-shares-bad
 
 POWER_CHECK_DIR := build/checks/power
 POWER_DECISIONS ?= 220
@@ -57,3 +57,12 @@ $(POWER_CHECK_DIR)/shares/power_window_tb: $(BENCH_SOURCES) $(POWER_PROBE) $(POW
 enable-shares: $(POWER_CHECK_DIR)/shares/power_window_tb
 	-timeout 300 $< $(POWER_WORKLOAD) $(POWER_WINDOW_ARGS) > $(POWER_CHECK_DIR)/shares/run.log 2>&1
 	tclsh checks/enable_shares.tcl -log $(POWER_CHECK_DIR)/shares/run.log -decisions $(POWER_DECISIONS)
+
+# the bad copy of the log has one edge more passed by the clk_div4 gate than it had enabled
+enable-shares-bad: enable-shares
+	@mkdir -p $(POWER_CHECK_DIR)/shares_bad
+	awk '/^gate .*u_div4_gate / { $$6 = $$6 + 1; changed++ } { print } END { exit changed != 1 }' \
+	    $(POWER_CHECK_DIR)/shares/run.log > $(POWER_CHECK_DIR)/shares_bad/run.log
+	$(call expect_failure,enable-shares,tclsh checks/enable_shares.tcl -log $(POWER_CHECK_DIR)/shares_bad/run.log \
+	    -decisions $(POWER_DECISIONS),$(POWER_CHECK_DIR)/shares_bad/check.log,^enable-shares: FAIL .*u_div4_gate passed [0-9]+ edges,\
+	    a log with one clk_div4 gate edge too many)

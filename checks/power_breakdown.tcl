@@ -192,6 +192,9 @@ foreach figure {ir_drop_mv ir_drop_pct workload_ns} {
     }
 }
 
+if {![dict exists $report checks ir items]} {
+    fail "no ir check in $run/report.json"
+}
 foreach item [dict get $report checks ir items] {
     if {[regexp {^drop/(\w+)$} [dict get $item name] -> net]} {
         puts [format "%-24s %s" "drop $net" [dict get $item text]]

@@ -304,6 +304,31 @@ Every packet ends in cycle 26, so any pair with an earlier packet gives 26 - 12 
 
 The LLR delivery window follows from the same budget. An LLR PRB whose last beat is accepted at an llr_clk edge E is read by clk_core at E + 1 and is complete in the LLR list a cycle later. The packer closes the window of a decision in cycle 9, so a last beat at E <= 8 is inside the window, and the LLR header then leaves at cycle 14 or 15, well inside the bound even behind an earlier packet.
 
+Power
+-----
+
+Power is measured over the sustained part of the testbench's ``workload`` run (seed 1, clk_core at 1.0 ns), from the first to the last of its 220 decisions. A decision is a clk_core rising edge at which ``dec_valid`` of the decision unit is high. The first decision comes at 1,569.5 ns and the last at 4,197.5 ns, so the window is 2,628 ns long and holds 2,629 clk_core edges, 219 PRB periods of 12 cycles. The whole run (7,079.7 ns) also holds the reset, the APB configuration and the drain after the last packet, in which registers and SRAMs are clocked but little data moves. The window is set as ``power.from_ns`` and ``power.to_ns`` in the sign-off configuration, and ``make power-window`` derives it again from a simulation of the run. Clock gating leaves the function at every port unchanged cycle for cycle, so the decisions and the window are the same in both releases, and release 1.0 is measured in the same window as the baseline.
+
+The static drop is analysed at the power of the window. Every macro carries the figure that the requirements give for the IR analysis on top of its own Liberty power, since the sign-off limits add it to each instance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - instances
+     - added for the drop
+   * - fakeram_256x128
+     - u_iq_bank0 to u_iq_bank3
+     - 4.0 mW each
+   * - fakeram_256x64
+     - u_sym_bank0, u_sym_bank1, u_llr_bank0, u_llr_bank1
+     - 2.5 mW each
+   * - fakeram7_64x28
+     - u_user_state
+     - 0.5 mW
+
+Gating an SRAM clock lowers only its Liberty power, so no macro falls below its figure. Power is reported for the kit cells (registers, clock tree and logic) and for the SRAMs apart, because the SRAM part rests on the fakeram views, which charge the clock pin at every edge whether the chip enable is high or not. A compiled SRAM that gates its own clock when deselected would not show that part. ``make power-breakdown`` gives both parts from a sign-off run.
+
 Power grid
 ----------
 
