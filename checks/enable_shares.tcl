@@ -48,12 +48,19 @@ if {[dict size $srams] != [dict get $option -srams]} {
     fail "[dict size $srams] SRAMs reported, expected [dict get $option -srams]"
 }
 
+# a gate's share is of the edges at its own clock pin, which are the clk_core cycles unless it hangs
+# on another clock; an SRAM's is of the clk_core cycles, since its clock may be gated
 puts [format "window %.1f to %.1f ns, %d clk_core cycles" $from $to $cycles]
 puts [format "%-48s %8s %8s %7s" instance enabled edges share]
 foreach {kind table} [list gate $gates sram $srams] {
     foreach name [lsort -dictionary [dict keys $table]] {
         lassign [dict get $table $name] enabled edges
-        puts [format "%-48s %8d %8d %6.1f%%" $name $enabled $edges [expr {100.0 * $enabled / $cycles}]]
+        set base [expr {$kind eq "gate" ? $edges : $cycles}]
+        if {$base == 0} {
+            fail "$name saw no clock edge in the window"
+        }
+        set note [expr {$kind eq "gate" && $edges != $cycles ? "  of its own clock" : ""}]
+        puts [format "%-48s %8d %8d %6.1f%%%s" $name $enabled $edges [expr {100.0 * $enabled / $base}] $note]
     }
 }
 puts [format "%s: PASS %d gates and %d SRAMs over %d cycles" $check [dict size $gates] [dict size $srams] $cycles]
