@@ -12,7 +12,7 @@ Window
     decision 220 at 4197.500 ns
     power-window: PASS 220 decisions, first at 1569.500 ns, last at 4197.500 ns, window 2628.000 ns
 
-The window is 219 PRB periods of 12 cycles and holds 2,629 clk_core edges. ``signoff/patna_sfe.toml`` sets ``power.from_ns = 1569.5`` and ``power.to_ns = 4197.5``. ``make power-window-bad`` expects 219 decisions and passed, because the check failed with ``power-window: FAIL 220 decisions in build/checks/power/window/run.log, expected 219``. The same probe on a merge of the gated decision unit and PRB buffer (branch rtl-b at 7c07426) gave the same two times.
+The window is 219 PRB periods of 12 cycles and holds 2,629 clk_core edges. ``signoff/patna_sfe.toml`` sets ``power.from_ns = 1569.5`` and ``power.to_ns = 4197.5``. ``make power-window-bad`` expects 219 decisions and passed, because the check failed with ``power-window: FAIL 220 decisions in build/checks/power/window/run.log, expected 219``. The same probe on the merged gated RTL (below) gave the same two times.
 
 Baseline
 --------
@@ -207,12 +207,12 @@ Enable shares
 
 The shares of 8% to 28% that the plan quotes are those of the whole run. In the window the SRAMs are enabled in 17% to 77% of the cycles, so gating their clocks saves less there than the whole run suggests. The symbol banks take a write in every second cycle and, for the 113 symbol PRBs, a read in every second cycle of the PRB's 12, which gives the 76%.
 
-On branch rtl-b (7c07426, gated PRB buffer, SRAM wrappers and decision unit) merged onto this branch, the run passed with 27 gates. Each SRAM gate opens exactly as often as its macro's chip enable was high in release 1.0, and each macro then sees only those edges.
+The gated RTL of branches rtl-a (3340afe), rtl-b (7c07426) and rtl-c (3091717) merged onto this branch without conflict, passed the workload with 56 gates, and gave the same two decision times. Every gate passed exactly the edges at which its enable was high. Each SRAM gate opens as often as its macro's chip enable was high in release 1.0, and each macro then sees only those edges. The gate on pclk (u_apb.u_prdata_gate) is given as a share of its 262 pclk edges.
 
 .. list-table::
    :header-rows: 1
 
-   * - gate on rtl-b
+   * - gates on the merged branches
      - share
    * - u_buffer.g_iq[0] to g_iq[3].u_hold_gate
      - 24.9%, 25.0%, 25.0%, 25.0%
@@ -230,9 +230,31 @@ On branch rtl-b (7c07426, gated PRB buffer, SRAM wrappers and decision unit) mer
      - 76.9%, 75.7%
    * - u_decision.u_user_state.u_macro_gate
      - 16.7%
+   * - u_compressor.g_pair[0] to g_pair[5].u_slot_gate
+     - 19.8%
+   * - u_compressor.u_setup_gate
+     - 20.5%
    * - u_decision.u_compare_gate, u_decision_gate, u_tag_gate, u_wdata_gate
      - 8.3%
+   * - u_sinr.u_log_gate, u_sinr_gate, u_exponent.u_exponent_gate
+     - 8.3%
+   * - u_llr.u_match_gate
+     - 7.5%
+   * - u_packer.g_buffer[0] to g_buffer[3].u_buffer_gate
+     - 8.1%, 7.7%, 7.8%, 8.3%
+   * - u_packer.g_queue[0].u_queue_gate, u_header_gate
+     - 8.4%
+   * - u_packer.u_window_gate
+     - 8.3%
+   * - u_packer.u_address_gate, u_east_gate, u_low_gate, u_reader_gate
+     - 7.6%, 7.3%, 3.7%, 1.5%
+   * - u_packer.g_queue[1] to g_queue[3].u_queue_gate
+     - 0.0%
    * - u_decision.u_side_gate, u_state_data_gate
+     - 0.0%
+   * - u_regs.u_access_gate, u_grant_gate, u_threshold_gate
+     - 0.0%
+   * - u_apb.u_prdata_gate (pclk)
      - 0.0%
    * - u_clocks divider gates
      - as release 1.0
@@ -242,6 +264,6 @@ Unchecked
 
 - The window was derived from the RTL. Sign-off's activity comes from its own run of the final netlist, which is cycle for cycle the same in a simulation without delays, but the times were not compared in that run.
 - The macro power of the drop analysis is read from the scripts that sign-off writes for it, whose form is not a stated interface and may change.
-- The gated branches rtl-a and rtl-c had no commits when the shares were measured, and rtl-b was merged only for the shares, with no layout and no power run.
+- The gated branches were merged only for the window and the shares, at the heads named above, with no synthesis, layout or power run. Later commits on them are not measured here.
 - The bad cases ran and passed: ``make power-window-bad`` (219 decisions expected), ``make power-breakdown-bad`` (``tests/cases/power_breakdown_bad``, an instance line with a field missing) and ``make enable-shares-bad`` (a copy of the log with one clk_div4 gate edge passed too many).
 - ``make enable-shares`` judges only the run (a pass with 220 decisions), the passed edges of each gate against its enabled edges and the count of nine SRAMs. Its shares were checked by hand against the bank schedule of the specification for the IQ and symbol banks only.
