@@ -55,6 +55,8 @@ $(POWER_CHECK_DIR)/shares/power_window_tb: $(BENCH_SOURCES) $(POWER_PROBE) $(POW
 	    > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
 
 enable-shares: $(POWER_CHECK_DIR)/shares/power_window_tb
+	@test -n "$(call POWER_CONFIG_NS,from_ns)" -a -n "$(call POWER_CONFIG_NS,to_ns)" \
+	    || { echo "enable-shares: FAIL no power.from_ns and power.to_ns in $(SIGNOFF_CONFIG)"; exit 1; }
 	-timeout 300 $< $(POWER_WORKLOAD) $(POWER_WINDOW_ARGS) > $(POWER_CHECK_DIR)/shares/run.log 2>&1
 	tclsh checks/enable_shares.tcl -log $(POWER_CHECK_DIR)/shares/run.log -decisions $(POWER_DECISIONS)
 
