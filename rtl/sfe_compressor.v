@@ -288,41 +288,39 @@ module sfe_compressor #(
     endgenerate
 
     // payload word, sent in the cycle its last items leave the lanes
-    /* verilator lint_off MULTIDRIVEN */
-    reg [17:0] slot [0:11];
-    /* verilator lint_on MULTIDRIVEN */
     wire [11:0] slot_write;
     wire [215:0] slot_next;
+    wire [5:0] pair_clk;
 
     genvar j;
     generate
+        // a register for each slot, because an array written on several
+        // clocks is kept as a memory
         for (j = 0; j < 12; j = j + 1) begin : g_slot
             localparam integer IQ_GROUP = j / LANES;
             localparam integer SYMBOL_GROUP = j / 2;
+            reg [17:0] slot;
             wire iq_write = shift_valid & ~shift_symbols & (shift_group == IQ_GROUP[2:0]);
             wire symbol_write = shift_valid & shift_symbols & (shift_group == SYMBOL_GROUP[2:0]);
-            wire [17:0] value = iq_write ? item[j % LANES] : (symbol_write ? item[j % 2] : slot[j]);
+            wire [17:0] value = iq_write ? item[j % LANES] : (symbol_write ? item[j % 2] : slot);
 
             assign slot_write[j] = iq_write | symbol_write;
             assign slot_next[18 * j +: 18] = value;
+
+            always @(posedge pair_clk[j / 2]) begin
+                slot <= value;
+            end
         end
 
         // slot pairs, written together at LANES = 4, while at LANES = 3 value
         // holds the slot of a pair that straddles a group
         for (j = 0; j < 6; j = j + 1) begin : g_pair
-            wire pair_clk;
-
             sfe_clock_gate u_slot_gate (
                 .clk         (clk),
                 .enable      (slot_write[2 * j] | slot_write[2 * j + 1]),
                 .test_enable (scan_en),
-                .gated_clk   (pair_clk)
+                .gated_clk   (pair_clk[j])
             );
-
-            always @(posedge pair_clk) begin
-                slot[2 * j] <= slot_next[36 * j +: 18];
-                slot[2 * j + 1] <= slot_next[36 * j + 18 +: 18];
-            end
         end
     endgenerate
 

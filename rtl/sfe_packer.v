@@ -84,29 +84,28 @@ module sfe_packer #(
     localparam MODE_SYM = 2'd2;
     localparam MODE_LLR = 2'd3;
 
-    // decision queue, each entry on its own gated clock
-    /* verilator lint_off MULTIDRIVEN */
-    reg  [3:0]  queue_slot [0:3];
-    reg  [1:0]  queue_mode [0:3];
-    reg  [29:0] queue_tag [0:3];
-    reg  [15:0] queue_exp_iq [0:3];
-    reg  [7:0]  queue_exp_sym [0:3];
-    reg  [11:0] queue_avg [0:3];
-    reg  [10:0] queue_sinr [0:3];
-    /* verilator lint_on MULTIDRIVEN */
+    // decision queue, each entry on its own gated clock and in registers of
+    // its own, because an array written on several clocks is kept as a memory
+    wire [3:0]  queued_slot [0:3];
+    wire [1:0]  queued_mode [0:3];
+    wire [29:0] queued_tag [0:3];
+    wire [15:0] queued_exp_iq [0:3];
+    wire [7:0]  queued_exp_sym [0:3];
+    wire [11:0] queued_avg [0:3];
+    wire [10:0] queued_sinr [0:3];
     reg  [1:0]  queue_write;
     reg  [1:0]  queue_read;
     reg  [2:0]  queue_count;
 
     wire        queue_empty = queue_count == 3'd0;
     wire        job_valid = queue_empty ? dec_valid : 1'b1;
-    wire [3:0]  job_slot = queue_empty ? dec_slot : queue_slot[queue_read];
-    wire [1:0]  job_mode = queue_empty ? dec_mode : queue_mode[queue_read];
-    wire [29:0] job_tag = queue_empty ? dec_tag : queue_tag[queue_read];
-    wire [15:0] job_exp_iq = queue_empty ? dec_exp_iq : queue_exp_iq[queue_read];
-    wire [7:0]  job_exp_sym = queue_empty ? dec_exp_sym : queue_exp_sym[queue_read];
-    wire [11:0] job_avg = queue_empty ? dec_avg : queue_avg[queue_read];
-    wire [10:0] job_sinr = queue_empty ? dec_sinr : queue_sinr[queue_read];
+    wire [3:0]  job_slot = queue_empty ? dec_slot : queued_slot[queue_read];
+    wire [1:0]  job_mode = queue_empty ? dec_mode : queued_mode[queue_read];
+    wire [29:0] job_tag = queue_empty ? dec_tag : queued_tag[queue_read];
+    wire [15:0] job_exp_iq = queue_empty ? dec_exp_iq : queued_exp_iq[queue_read];
+    wire [7:0]  job_exp_sym = queue_empty ? dec_exp_sym : queued_exp_sym[queue_read];
+    wire [11:0] job_avg = queue_empty ? dec_avg : queued_avg[queue_read];
+    wire [10:0] job_sinr = queue_empty ? dec_sinr : queued_sinr[queue_read];
 
     // dispatch
     reg        match_active;
@@ -153,6 +152,13 @@ module sfe_packer #(
     generate
         for (entry = 0; entry < 4; entry = entry + 1) begin : g_queue
             localparam [1:0] INDEX = entry;
+            reg [3:0]  queue_slot;
+            reg [1:0]  queue_mode;
+            reg [29:0] queue_tag;
+            reg [15:0] queue_exp_iq;
+            reg [7:0]  queue_exp_sym;
+            reg [11:0] queue_avg;
+            reg [10:0] queue_sinr;
 
             sfe_clock_gate u_queue_gate (
                 .clk         (clk),
@@ -162,14 +168,22 @@ module sfe_packer #(
             );
 
             always @(posedge queue_clk[entry]) begin
-                queue_slot[entry] <= dec_slot;
-                queue_mode[entry] <= dec_mode;
-                queue_tag[entry] <= dec_tag;
-                queue_exp_iq[entry] <= dec_exp_iq;
-                queue_exp_sym[entry] <= dec_exp_sym;
-                queue_avg[entry] <= dec_avg;
-                queue_sinr[entry] <= dec_sinr;
+                queue_slot <= dec_slot;
+                queue_mode <= dec_mode;
+                queue_tag <= dec_tag;
+                queue_exp_iq <= dec_exp_iq;
+                queue_exp_sym <= dec_exp_sym;
+                queue_avg <= dec_avg;
+                queue_sinr <= dec_sinr;
             end
+
+            assign queued_slot[entry] = queue_slot;
+            assign queued_mode[entry] = queue_mode;
+            assign queued_tag[entry] = queue_tag;
+            assign queued_exp_iq[entry] = queue_exp_iq;
+            assign queued_exp_sym[entry] = queue_exp_sym;
+            assign queued_avg[entry] = queue_avg;
+            assign queued_sinr[entry] = queue_sinr;
         end
     endgenerate
 
@@ -496,13 +510,11 @@ module sfe_packer #(
     wire         write = write_word | write_header;
 
     // output buffer, each entry on its own gated clock
-    /* verilator lint_off MULTIDRIVEN */
-    reg [255:0] buffer_data [0:DEPTH-1];
-    reg         buffer_last [0:DEPTH-1];
-    /* verilator lint_on MULTIDRIVEN */
-    reg [1:0]   buffer_write;
-    reg [1:0]   buffer_read;
-    reg [2:0]   buffer_count;
+    wire [255:0] buffered_data [0:DEPTH-1];
+    wire         buffered_last [0:DEPTH-1];
+    reg  [1:0]   buffer_write;
+    reg  [1:0]   buffer_read;
+    reg  [2:0]   buffer_count;
 
     // east crossing, clk_core side
     reg [255:0] out_data;
@@ -562,6 +574,8 @@ module sfe_packer #(
     generate
         for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_buffer
             localparam [1:0] INDEX = entry;
+            reg [255:0] buffer_data;
+            reg         buffer_last;
 
             sfe_clock_gate u_buffer_gate (
                 .clk         (clk),
@@ -571,9 +585,12 @@ module sfe_packer #(
             );
 
             always @(posedge buffer_clk[entry]) begin
-                buffer_data[entry] <= write_data;
-                buffer_last[entry] <= write_last & write_word;
+                buffer_data <= write_data;
+                buffer_last <= write_last & write_word;
             end
+
+            assign buffered_data[entry] = buffer_data;
+            assign buffered_last[entry] = buffer_last;
         end
     endgenerate
 
@@ -594,7 +611,7 @@ module sfe_packer #(
         end
         else if (out_free) begin
             out_valid <= ~buffer_empty | write;
-            out_last <= buffer_empty ? write_last & write_word : buffer_last[buffer_read];
+            out_last <= buffer_empty ? write_last & write_word : buffered_last[buffer_read];
             out_user <= 1'b0;
             out_force <= 1'b0;
         end
@@ -605,7 +622,7 @@ module sfe_packer #(
             out_data <= 256'd0;
         end
         else if (out_free) begin
-            out_data <= buffer_empty ? write_data : buffer_data[buffer_read];
+            out_data <= buffer_empty ? write_data : buffered_data[buffer_read];
         end
     end
 

@@ -40,8 +40,8 @@ module sfe_prb_buffer (
     // writer and reader never use a bank two cycles running, so the register
     // is free again before the next write of its bank arrives
     reg  [3:0]   iq_hold_valid;
-    reg  [7:0]   iq_hold_address [0:3];
-    reg  [127:0] iq_hold_data [0:3];
+    wire [7:0]   iq_held_address [0:3];
+    wire [127:0] iq_held_data [0:3];
     wire [3:0]   iq_hold_load;
     wire [3:0]   iq_hold_clk;
     wire [3:0]   iq_read_hit;
@@ -53,11 +53,16 @@ module sfe_prb_buffer (
     genvar b;
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_iq
+            // declared per bank, because an array written on several clocks
+            // is kept as a memory
+            reg [7:0]   iq_hold_address;
+            reg [127:0] iq_hold_data;
+
             assign iq_hold_load[b] = re_valid & (re_index[1:0] == b);
             assign iq_read_hit[b] = iq_read & (iq_read_bank == b);
             assign iq_ce[b] = iq_read_hit[b] | iq_hold_valid[b];
             assign iq_we[b] = ~iq_read_hit[b];
-            assign iq_address[b] = iq_read_hit[b] ? iq_read_address : iq_hold_address[b];
+            assign iq_address[b] = iq_read_hit[b] ? iq_read_address : iq_hold_address;
 
             always @(posedge clk) begin
                 if (core_reset) begin
@@ -79,9 +84,12 @@ module sfe_prb_buffer (
             );
 
             always @(posedge iq_hold_clk[b]) begin
-                iq_hold_address[b] <= iq_write_address;
-                iq_hold_data[b] <= re_iq;
+                iq_hold_address <= iq_write_address;
+                iq_hold_data <= re_iq;
             end
+
+            assign iq_held_address[b] = iq_hold_address;
+            assign iq_held_data[b] = iq_hold_data;
         end
     endgenerate
 
@@ -91,7 +99,7 @@ module sfe_prb_buffer (
         .ce      (iq_ce[0]),
         .we      (iq_we[0]),
         .addr    (iq_address[0]),
-        .wdata   (iq_hold_data[0]),
+        .wdata   (iq_held_data[0]),
         .rdata   (iq_rdata[0])
     );
 
@@ -101,7 +109,7 @@ module sfe_prb_buffer (
         .ce      (iq_ce[1]),
         .we      (iq_we[1]),
         .addr    (iq_address[1]),
-        .wdata   (iq_hold_data[1]),
+        .wdata   (iq_held_data[1]),
         .rdata   (iq_rdata[1])
     );
 
@@ -111,7 +119,7 @@ module sfe_prb_buffer (
         .ce      (iq_ce[2]),
         .we      (iq_we[2]),
         .addr    (iq_address[2]),
-        .wdata   (iq_hold_data[2]),
+        .wdata   (iq_held_data[2]),
         .rdata   (iq_rdata[2])
     );
 
@@ -121,7 +129,7 @@ module sfe_prb_buffer (
         .ce      (iq_ce[3]),
         .we      (iq_we[3]),
         .addr    (iq_address[3]),
-        .wdata   (iq_hold_data[3]),
+        .wdata   (iq_held_data[3]),
         .rdata   (iq_rdata[3])
     );
 
@@ -142,7 +150,7 @@ module sfe_prb_buffer (
 
     always @(posedge clk) begin
         iq_data_bank <= iq_read_bank;
-        iq_data_held <= iq_hold_valid[iq_read_bank] & (iq_hold_address[iq_read_bank] == iq_read_address);
+        iq_data_held <= iq_hold_valid[iq_read_bank] & (iq_held_address[iq_read_bank] == iq_read_address);
     end
 
     wire iq_read_clk;
@@ -155,13 +163,13 @@ module sfe_prb_buffer (
     );
 
     always @(posedge iq_read_clk) begin
-        iq_read_data <= iq_data_held ? iq_hold_data[iq_data_bank] : iq_rdata[iq_data_bank];
+        iq_read_data <= iq_data_held ? iq_held_data[iq_data_bank] : iq_rdata[iq_data_bank];
     end
 
     // symbol banks
     reg  [1:0]  sym_hold_valid;
-    reg  [7:0]  sym_hold_address [0:1];
-    reg  [63:0] sym_hold_data [0:1];
+    wire [7:0]  sym_held_address [0:1];
+    wire [63:0] sym_held_data [0:1];
     wire [1:0]  sym_hold_load;
     wire [1:0]  sym_hold_clk;
     wire [1:0]  sym_read_hit;
@@ -172,11 +180,14 @@ module sfe_prb_buffer (
 
     generate
         for (b = 0; b < 2; b = b + 1) begin : g_sym
+            reg [7:0]  sym_hold_address;
+            reg [63:0] sym_hold_data;
+
             assign sym_hold_load[b] = re_valid & (re_index[0] == b);
             assign sym_read_hit[b] = sym_read & (sym_read_bank == b);
             assign sym_ce[b] = sym_read_hit[b] | sym_hold_valid[b];
             assign sym_we[b] = ~sym_read_hit[b];
-            assign sym_address[b] = sym_read_hit[b] ? sym_read_address : sym_hold_address[b];
+            assign sym_address[b] = sym_read_hit[b] ? sym_read_address : sym_hold_address;
 
             always @(posedge clk) begin
                 if (core_reset) begin
@@ -198,9 +209,12 @@ module sfe_prb_buffer (
             );
 
             always @(posedge sym_hold_clk[b]) begin
-                sym_hold_address[b] <= sym_write_address;
-                sym_hold_data[b] <= re_sym;
+                sym_hold_address <= sym_write_address;
+                sym_hold_data <= re_sym;
             end
+
+            assign sym_held_address[b] = sym_hold_address;
+            assign sym_held_data[b] = sym_hold_data;
         end
     endgenerate
 
@@ -210,7 +224,7 @@ module sfe_prb_buffer (
         .ce      (sym_ce[0]),
         .we      (sym_we[0]),
         .addr    (sym_address[0]),
-        .wdata   (sym_hold_data[0]),
+        .wdata   (sym_held_data[0]),
         .rdata   (sym_rdata[0])
     );
 
@@ -220,7 +234,7 @@ module sfe_prb_buffer (
         .ce      (sym_ce[1]),
         .we      (sym_we[1]),
         .addr    (sym_address[1]),
-        .wdata   (sym_hold_data[1]),
+        .wdata   (sym_held_data[1]),
         .rdata   (sym_rdata[1])
     );
 
@@ -239,13 +253,13 @@ module sfe_prb_buffer (
 
     always @(posedge clk) begin
         sym_data_bank <= sym_read_bank;
-        sym_data_held <= sym_hold_valid[sym_read_bank] & (sym_hold_address[sym_read_bank] == sym_read_address);
+        sym_data_held <= sym_hold_valid[sym_read_bank] & (sym_held_address[sym_read_bank] == sym_read_address);
     end
 
     // loads in most cycles of symbol traffic, so it keeps its enable
     always @(posedge clk) begin
         if (sym_data_valid) begin
-            sym_read_data <= sym_data_held ? sym_hold_data[sym_data_bank] : sym_rdata[sym_data_bank];
+            sym_read_data <= sym_data_held ? sym_held_data[sym_data_bank] : sym_rdata[sym_data_bank];
         end
     end
 
