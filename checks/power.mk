@@ -68,3 +68,25 @@ enable-shares-bad: enable-shares
 	$(call expect_failure,enable-shares,tclsh checks/enable_shares.tcl -log $(POWER_CHECK_DIR)/shares_bad/run.log \
 	    -decisions $(POWER_DECISIONS),$(POWER_CHECK_DIR)/shares_bad/check.log,^enable-shares: FAIL .*u_div4_gate passed [0-9]+ edges,\
 	    a log with one clk_div4 gate edge too many)
+
+# table of the gated groups for the specification: each gate's flops, enable, share of the window
+# and the saving expected from the release 1.0 power of its flops or SRAM in the same window
+.PHONY: gate-table gate-table-bad
+GATE_BASELINE ?= build/power-r10/power/instances.tsv
+GATE_TABLE := doc/gated_groups.rst
+
+$(POWER_CHECK_DIR)/shares/table.txt: $(POWER_CHECK_DIR)/shares/power_window_tb
+	$(MAKE) --no-print-directory enable-shares > $@.new
+	mv $@.new $@
+
+gate-table: $(POWER_CHECK_DIR)/shares/table.txt $(NETLIST)
+	tclsh checks/gate_table.tcl -shares $< -netlist $(NETLIST) -baseline $(GATE_BASELINE) -out $(GATE_TABLE)
+
+# a share table without the first packer buffer gate must fail
+gate-table-bad: $(POWER_CHECK_DIR)/shares/table.txt $(NETLIST)
+	@mkdir -p $(POWER_CHECK_DIR)/gate_table_bad
+	grep -v 'u_packer.g_buffer\[0\].u_buffer_gate' $< > $(POWER_CHECK_DIR)/gate_table_bad/table.txt
+	$(call expect_failure,gate-table,tclsh checks/gate_table.tcl -shares $(POWER_CHECK_DIR)/gate_table_bad/table.txt \
+	    -netlist $(NETLIST) -baseline $(GATE_BASELINE) -out $(POWER_CHECK_DIR)/gate_table_bad/table.rst,\
+	    $(POWER_CHECK_DIR)/gate_table_bad/check.log,^gate-table: FAIL u_packer.g_buffer\[0\].u_buffer_gate has no share,\
+	    a share table without one gate)
