@@ -63,7 +63,7 @@ ROUTED := $(FLOW_DIR)/16_eco.odb
 ROUTED_DEF := $(FLOW_DIR)/16_eco.def
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route gds handoff check-clock-report check-clock-report-bad \
+.PHONY: all synth outline floorplan place cts route gds handoff check-clock-report check-clock-report-bad \
     check-crossing-report check-crossing-report-bad signoff feed-points feed-points-bad grid-tracks layout-picture timing check-constraints-bad check-floorplan check-floorplan-bad eq early ci ci-sources ci-flow \
     tools-present picture clean FORCE
 
@@ -87,6 +87,13 @@ $(NETLIST): $(FLOW_DIR)/synth.hash
 	@$(call SYNTH_SUMMARY,$(SYNTH_DIR)/synth.log)
 
 synth: $(NETLIST)
+
+# outline for the aimed starting utilization, from the synthesized netlist; the flow itself takes
+# the fixed outline of the settings
+outline: $(NETLIST) flow/outline.tcl
+	@mkdir -p $(FLOW_DIR)/logs
+	$(call PNR,flow/outline.tcl,$(FLOW_DIR)/logs/outline) || { tail -20 $(FLOW_DIR)/logs/outline.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/outline.txt
 
 # layout stages, each from the database of the one before
 define stage

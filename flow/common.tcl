@@ -62,3 +62,26 @@ proc snap {value grid} {
 proc snap_down {value grid} {
     expr {floor($value / $grid + 1e-9) * $grid}
 }
+
+# area of the linked cells and of the macros, from their LEF outlines
+proc design_areas {} {
+    set cell_area 0.0
+    set macro_area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } else {
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    list $cell_area $macro_area
+}
+
+# core of a die: an even margin, in whole rows and sites
+proc core_of {die_width die_height} {
+    set height [snap_down [expr {$die_height - 2.0 * $::core_margin}] $::row_height]
+    set width [snap_down [expr {$die_width - 2.0 * $::core_margin}] $::site_width]
+    list $::core_margin $::core_margin [expr {$::core_margin + $width}] [expr {$::core_margin + $height}]
+}

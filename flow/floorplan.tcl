@@ -6,32 +6,18 @@ read_verilog $::env(NETLIST)
 link_design $design
 read_sdc $::env(FUNC_SDC)
 
-# area of the synthesized cells and of the macros, from their LEF outlines
+lassign [design_areas] cell_area macro_area
 
-set block [ord::get_db_block]
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
-
-# the outline is fixed at RTL freeze; the core keeps an even margin in whole rows and sites
+# the outline is a setting, fixed at RTL freeze from what make outline derives
 set die_width $die_size_x
 set die_height $die_size_y
-set core_height [snap_down [expr {$die_height - 2.0 * $core_margin}] $row_height]
-set core_width [snap_down [expr {$die_width - 2.0 * $core_margin}] $site_width]
-set core_right [expr {$core_margin + $core_width}]
-set core_top [expr {$core_margin + $core_height}]
+lassign [core_of $die_width $die_height] core_left core_bottom core_right core_top
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin $core_margin $core_right $core_top]
+    -core_area [list $core_left $core_bottom $core_right $core_top]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 source_hook floorplan
 

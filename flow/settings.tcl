@@ -1,4 +1,6 @@
 # floorplan
+# The outline is fixed at RTL freeze; make outline derives it from the synthesized netlist for the
+# starting utilization and the aspect ratio below.
 
 set die_aspect 2.0
 set die_size_x 224.10
