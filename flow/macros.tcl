@@ -38,13 +38,26 @@ proc put {name x y orientation} {
 # top edge of the north macros, below the band that holds the equalizer ingress
 set north_top [expr {$core_top - $north_band}]
 
+# the symbol pair sits between the LLR banks and the IQ banks, with at least the halo and one
+# grid step on each side; on a narrow die the IQ banks give way east, into the east strip
+
+set llr_width [macro_width u_llr_bank0]
+set llr_height [macro_height u_llr_bank0]
+set sym_width [macro_width u_sym_bank0]
+set sym_height [macro_height u_sym_bank0]
+set iq_width [macro_width u_iq_bank0]
+set iq_height [macro_height u_iq_bank0]
+set llr_right [expr {$core_left + $west_strip + $llr_width}]
+set side_gap [expr {$macro_halo + $macro_grid_x}]
+set iq_row [expr {4.0 * $iq_width + 2.0 * $iq_channel + $iq_pair_gap}]
+set iq_left_least [expr {$llr_right + 2.0 * ($sym_width + $side_gap) + $sym_channel}]
+set iq_right [expr {max($core_right - $east_strip, $iq_left_least + $iq_row + 2.0 * $macro_grid_x)}]
+
 # IQ banks in the northeast, two facing pairs (MY pins east, R0 pins west) round a channel each,
 # with the east strip left for the compressor and the packer
 
-set iq_width [macro_width u_iq_bank0]
-set iq_height [macro_height u_iq_bank0]
 set iq_y [snap_down [expr {$north_top - $iq_height}] $macro_grid_y]
-set x [expr {$core_right - $east_strip - $iq_width}]
+set x [expr {$iq_right - $iq_width}]
 lassign [put u_iq_bank3 $x $iq_y R0] x
 set x [expr {$x - $iq_channel - $iq_width}]
 lassign [put u_iq_bank2 $x $iq_y MY] x
@@ -52,12 +65,11 @@ set x [expr {$x - $iq_pair_gap - $iq_width}]
 lassign [put u_iq_bank1 $x $iq_y R0] x
 set x [expr {$x - $iq_channel - $iq_width}]
 lassign [put u_iq_bank0 $x $iq_y MY] iq_left
+puts [format "east strip %.3f um, set at %.3f um" [expr {$core_right - [microns [[[find_macro u_iq_bank3] getBBox] xMax]]}] $east_strip]
 
 # LLR banks in the west, pins facing the LLR capture strip, one above the other round a channel
 # that carries the LLR path east
 
-set llr_width [macro_width u_llr_bank0]
-set llr_height [macro_height u_llr_bank0]
 set llr_channel [expr {2.0 * $macro_grid_y}]
 set core_middle [expr {($core_bottom + $core_top) / 2.0}]
 set llr_x [expr {$core_left + $west_strip}]
@@ -67,8 +79,6 @@ set llr_right [expr {$llr_x + $llr_width}]
 
 # symbol banks north centre, a facing pair midway between the LLR banks and the IQ banks
 
-set sym_width [macro_width u_sym_bank0]
-set sym_height [macro_height u_sym_bank0]
 set centre [expr {($llr_right + $iq_left) / 2.0}]
 set sym_y [snap_down [expr {$north_top - $sym_height}] $macro_grid_y]
 put u_sym_bank0 [expr {$centre - $sym_channel / 2.0 - $sym_width}] $sym_y MY
