@@ -325,17 +325,20 @@ signoff: $(GDS) $(HANDOFF_DIR)/views.done $(SDF_FILES)
 	done; \
 	exit $$status
 
-# feed points of the supplies from the bump plan, for [power] in the sign-off configuration
-feed-points: $(ROUTED)
-	$(call PNR,flow/feed_points.tcl,$(FLOW_DIR)/logs/feed_points) \
+# feed points of the supplies from the bump plan on the straps of the grid, written as the [power]
+# table of the sign-off configuration
+feed-points: $(FLOW_DIR)/5_pdn.odb
+	SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) $(call PNR,flow/feed_points.tcl,$(FLOW_DIR)/logs/feed_points) \
 	    || { grep "FLOW FAIL" $(FLOW_DIR)/logs/feed_points.log; exit 1; }
-	@grep -E "^(bump|VDD|VSS)" $(FLOW_DIR)/logs/feed_points.log
-	@echo "written: $(FLOW_DIR)/reports/feed_points.toml"
+	@grep -E "^(plan|bump|VDD|VSS)" $(FLOW_DIR)/logs/feed_points.log
+	@echo "written: $(FLOW_DIR)/reports/feed_points.toml and the [power] table of $(SIGNOFF_CONFIG)"
 
-# a plan shifted off the straps, with rows closer than the bump pitch, must fail on both faults
+# a plan whose columns miss the straps, with rows closer than the bump pitch, must fail on both
+# faults and leave the sign-off configuration as it is
 BAD_BUMP_PLAN := tests/cases/feed_points_bad.tcl
-feed-points-bad: $(ROUTED)
-	! BUMP_PLAN=$(BAD_BUMP_PLAN) $(call PNR,flow/feed_points.tcl,$(FLOW_DIR)/logs/feed_points_bad)
+feed-points-bad: $(FLOW_DIR)/5_pdn.odb
+	! BUMP_PLAN=$(BAD_BUMP_PLAN) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
+	    $(call PNR,flow/feed_points.tcl,$(FLOW_DIR)/logs/feed_points_bad)
 	@grep -q "FLOW FAIL: .* bump at .* does not land on" $(FLOW_DIR)/logs/feed_points_bad.log \
 	    || { echo "not caught: the bump off its strap"; exit 1; }
 	@grep -q "FLOW FAIL: .* bumps at .* apart, under" $(FLOW_DIR)/logs/feed_points_bad.log \

@@ -51,15 +51,15 @@ set power_pin_layer M9
 set top_strap_width 4.0
 set top_strap_pitch 21.6
 
-# bump plan over the block: columns alternate VDD and VSS on M9 straps of their own net, and each
-# bump lands on its strap over bump_landing um
-set bump_first_column VDD
+# bump plan over the block: columns on M9 straps and alternating VDD and VSS, centred on the core,
+# and rows centred on it with each net's rows a row pitch apart and the nets alternating from the
+# south; each bump lands on its strap over bump_landing um
 set bump_column_pitch 32.4
 set bump_row_pitch 43.2
-set bump_origin {15.12 12.80}
-set bump_row_offset {VDD 21.6 VSS 0.0}
+set bump_first_row VSS
 set bump_landing 16.0
 set bump_landing_step 2.0
+set bump_grid 0.1
 set bump_min_pitch 40.0
 
 # placement and routing
