@@ -248,7 +248,7 @@ handoff-trial-bad: handoff
 	    || { echo "not caught: the missing Liberty pin"; exit 1; }
 	@grep -q "^constraints func: FAIL read_sdc .*apb_pstrb" $(TRIAL_BAD_DIR)/constraints_func.log \
 	    || { echo "not caught: the constraint on a missing port"; exit 1; }
-	@grep -q "^gds: FAIL outline on DIEAREA .* LEF SIZE 224.1 BY 120.05" $(TRIAL_BAD_DIR)/gds.log \
+	@grep -q "^gds: FAIL outline on DIEAREA .* LEF SIZE [0-9.]* BY [0-9.]*" $(TRIAL_BAD_DIR)/gds.log \
 	    || { echo "not caught: the LEF SIZE"; exit 1; }
 	@echo "handoff-trial-bad: PASS every part failed on its bad view"
 

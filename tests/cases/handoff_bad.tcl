@@ -16,9 +16,10 @@ proc write_file {path text} {
 
 # abstract 8 um taller than the layout
 set text [read_file $source/patna_sfe.lef]
-if {[regsub {\n  SIZE ([0-9.]+) BY ([0-9.]+) ;} $text "\n  SIZE \\1 BY 120.05 ;" text] != 1} {
+if {![regexp {\n  SIZE ([0-9.]+) BY ([0-9.]+) ;} $text line width height]} {
     error "no SIZE line in $source/patna_sfe.lef"
 }
+set text [string map [list $line "\n  SIZE $width BY [format %.3f [expr {$height + 8.0}]] ;"] $text]
 write_file $target/patna_sfe.lef $text
 
 # slow timing model without the pin group of mac_tvalid
