@@ -295,6 +295,33 @@ endef
 $(eval $(call report_check,check-clock-report,clock_report,CLOCK_REPORT))
 $(eval $(call report_check,check-crossing-report,crossing_report,CROSSING_REPORT))
 
+# the same reports on a stage before routing, such as make clock-report-tree TREE_STAGE=10_cts, with
+# wires estimated from placement; each report is written under the stage's name
+TREE_STAGE ?= 12_global_route
+.PHONY: clock-report-tree
+
+clock-report-tree: $(FLOW_DIR)/$(TREE_STAGE).odb checks/clock_report.tcl checks/crossing_report.tcl
+	@mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
+	for report in clock_report:CLOCK_REPORT crossing_report:CROSSING_REPORT; do \
+	    for corner in slow fast; do \
+	        name=$${report%:*}; prefix=$${report#*:}; \
+	        env $${prefix}_DEF=$(FLOW_DIR)/$(TREE_STAGE).def $${prefix}_SPEF= $${prefix}_SDC=$(FUNC_SDC) \
+	            $${prefix}_CORNER=$$corner $${prefix}_RUN='$(RUN_NAME)' \
+	            $${prefix}_OUT=$(FLOW_DIR)/reports/$${name}_$(TREE_STAGE)_$$corner.txt \
+	            openroad -no_splash -exit checks/$$name.tcl > $(FLOW_DIR)/logs/$${name}_$(TREE_STAGE)_$$corner.log 2>&1 & \
+	    done; \
+	done; \
+	wait
+	@status=0; \
+	for name in clock_report crossing_report; do \
+	    for corner in slow fast; do \
+	        out=$(FLOW_DIR)/reports/$${name}_$(TREE_STAGE)_$$corner.txt; echo "$$name, $$corner:"; \
+	        grep -hE "^(FAIL|PASS|[A-Z]+ REPORT)" $$out 2>/dev/null || echo "FAIL $$name: no report"; \
+	        grep -qE "^[A-Z]+ REPORT PASS" $$out 2>/dev/null || status=1; \
+	    done; \
+	done; \
+	exit $$status
+
 # tables of the crossing report, from the slow and fast reports of make check-crossing-report
 .PHONY: crossing-doc
 CROSSING_DOC_REPORTS = $(FLOW_DIR)/reports/crossing_report_slow.txt $(FLOW_DIR)/reports/crossing_report_fast.txt

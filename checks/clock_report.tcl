@@ -1,4 +1,4 @@
-# clock insertion and skew of the routed block at one corner, from the corner port
+# clock insertion and skew at one corner, from the corner port
 
 # limits of the specification, in ps
 set insertion_limits {clk_core 350 clk_div2 420 clk_div4 420}
@@ -31,7 +31,12 @@ proc input {name} {
 }
 
 set definition [input CLOCK_REPORT_DEF]
-set parasitics [input CLOCK_REPORT_SPEF]
+# without extracted parasitics, as at the tree stage, the wires are estimated from placement as
+# the clock tree stage estimates them
+set parasitics ""
+if {[info exists ::env(CLOCK_REPORT_SPEF)] && $::env(CLOCK_REPORT_SPEF) ne ""} {
+    set parasitics [input CLOCK_REPORT_SPEF]
+}
 set constraints [input CLOCK_REPORT_SDC]
 set corner $::env(CLOCK_REPORT_CORNER)
 set libraries [dict get [list slow $::env(SS_LIBS) fast $::env(FF_LIBS)] $corner]
@@ -44,12 +49,18 @@ foreach lib [concat $libraries $::env(MACRO_LIBS)] {
     read_liberty $lib
 }
 read_def $definition
-read_spef $parasitics
+if {$parasitics ne ""} {
+    read_spef $parasitics
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 read_sdc $constraints
 
 set report [open $::env(CLOCK_REPORT_OUT) w]
-puts $report "clock report, $corner corner, [file tail $definition], times in ps, late rising arrivals from the clock ports"
+puts $report "clock report, $corner corner, [file tail $definition], [expr {$parasitics eq "" ? "placement estimate" : "extracted parasitics"}], times in ps, late rising arrivals from the clock ports"
 
 # clock pins of the registers of a clock, SRAMs and clock gates apart
 

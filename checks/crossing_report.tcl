@@ -31,7 +31,12 @@ proc input {name} {
 }
 
 set definition [input CROSSING_REPORT_DEF]
-set parasitics [input CROSSING_REPORT_SPEF]
+# without extracted parasitics, as at the tree stage, the wires are estimated from placement as
+# the clock tree stage estimates them
+set parasitics ""
+if {[info exists ::env(CROSSING_REPORT_SPEF)] && $::env(CROSSING_REPORT_SPEF) ne ""} {
+    set parasitics [input CROSSING_REPORT_SPEF]
+}
 set constraints [input CROSSING_REPORT_SDC]
 set corner $::env(CROSSING_REPORT_CORNER)
 set libraries [dict get [list slow $::env(SS_LIBS) fast $::env(FF_LIBS)] $corner]
@@ -55,7 +60,13 @@ foreach lib [concat $libraries $::env(MACRO_LIBS)] {
     read_liberty $lib
 }
 read_def $definition
-read_spef $parasitics
+if {$parasitics ne ""} {
+    read_spef $parasitics
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 read_sdc $constraints
 
@@ -64,7 +75,7 @@ puts $report "crossing report, $corner corner, times in ps, clock arrivals on la
 puts $report "run $run_name"
 puts $report "commit $commit"
 puts $report "layout $definition"
-puts $report "parasitics $parasitics"
+puts $report "parasitics [expr {$parasitics eq "" ? "placement estimate" : $parasitics}]"
 puts $report "constraints $constraints"
 
 proc clock_pin_of {instance} {
