@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/clock_domains.tcl
 
 load_stage 8_scan_stitch
 read_sdc $::env(FUNC_SDC)
@@ -8,6 +9,36 @@ source_hook place
 
 # placement again with the chains, from the first one
 global_placement -incremental -timing_driven -density $place_density
+
+# each functional clock gate at the centre of the pins that it clocks, so that the tree below it
+# stays shallow; a gate in front of an SRAM goes to the macro's clock pin
+set moves {}
+foreach gate [functional_gates] {
+    set xs {}
+    set ys {}
+    foreach iterm [gate_loads $gate] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} {
+        fail "clock gate [$gate getName] clocks nothing"
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    lassign [$gate getLocation] old_x old_y
+    lappend moves [expr {[microns [expr {abs($x - $old_x) + abs($y - $old_y)}]]}]
+    place_inst -name [$gate getName] -location [list [microns $x] [microns $y]]
+}
+if {[llength $moves]} {
+    puts [format "%d functional clock gates to the centres of their loads, moved %.1f um on average, %.1f um at most" \
+        [llength $moves] [expr {[tcl::mathop::+ {*}$moves] / [llength $moves]}] [tcl::mathfunc::max {*}$moves]]
+}
 estimate_parasitics -placement
 
 # a buffer at every port that switches
