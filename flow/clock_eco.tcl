@@ -40,7 +40,12 @@ proc clock_corrections {} {
         if {![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
         set excess [expr {$core_mean - $::sram_clock_lead - [get_property $pin arrival_max_rise]}]
         set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+        # behind its own clock gate, the gate's clock pin is the one that was hung
+        set cell [get_cells -of_objects $driver]
+        set input [get_pins -quiet [get_full_name $cell]/CLK]
+        if {![llength $input]} {
+            set input [get_pins -of_objects $cell -filter "direction == input"]
+        }
         lappend lines [format "%-36s %+6.1f ps against %.0f ahead" [get_full_name $pin] $excess $::sram_clock_lead]
         if {$excess >= $::eco_pad_delay} {
             lappend corrections [get_full_name $input] [expr {int($excess / $::eco_pad_delay)}]

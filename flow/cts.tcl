@@ -1,5 +1,6 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/clock_domains.tcl
 
 load_corners 9_place
 set_dont_use $::env(DONT_USE_CELLS)
@@ -100,6 +101,9 @@ proc iterm_xy {iterm} {
 # delay buffers ahead of it for what is left
 
 proc net_box {net} {
+    if {[dict exists $::net_boxes $net]} {
+        return [dict get $::net_boxes $net]
+    }
     set xs {}
     set ys {}
     foreach iterm [$net getITerms] {
@@ -110,8 +114,15 @@ proc net_box {net} {
         lappend xs $x
         lappend ys $y
     }
-    list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+    if {![llength $xs]} {
+        dict set ::net_boxes $net {}
+        return {}
+    }
+    set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    dict set ::net_boxes $net $box
+    return $box
 }
+set net_boxes {}
 
 proc tap_for {x y behind target before} {
     set best ""
@@ -119,7 +130,9 @@ proc tap_for {x y behind target before} {
     foreach net $::register_tree {
         set driver [driver_of $net]
         if {$driver eq "NULL" || [arrival $driver] >= $before} continue
-        lassign [net_box $net] left bottom right top
+        set box [net_box $net]
+        if {![llength $box]} continue
+        lassign $box left bottom right top
         set tap_x [expr {min(max($x, $left), $right)}]
         set tap_y [expr {min(max($y, $bottom), $top)}]
         if {abs($tap_x - $x) + abs($tap_y - $y) > $::hang_radius} continue
@@ -148,6 +161,7 @@ proc hang {iterm measured target offset buffered} {
     set buffer ""
     set tries {}
     for {set try 0} {$try < $::hang_tries} {incr try} {
+        set ::net_boxes {}
         set tap [tap_for $x $y $behind $target $before]
         if {$tap eq ""} break
         lassign $tap net tap_x tap_y
@@ -210,19 +224,29 @@ $root_mux setPlacementStatus FIRM
 
 # SRAM clock pins off the tree
 # They are hung on the register tree after it is built, ahead of the registers, so that their
-# 50 ps hold is met without buffers.
+# 50 ps hold is met without buffers. Where an SRAM has its own clock gate, the gate is taken off
+# and hung in its place.
 
 set root_net [output_net $root_mux]
 set sram_pins {}
 foreach iterm [$root_net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
-        lappend sram_pins $iterm
+        lappend sram_pins [list $iterm $iterm]
     }
 }
-foreach iterm $sram_pins {
-    $iterm disconnect
+set register_gates {}
+foreach gate [functional_gates] {
+    set pin [macro_load $gate]
+    if {$pin ne ""} {
+        lappend sram_pins [list [$gate findITerm CLK] $pin]
+    } else {
+        lappend register_gates $gate
+    }
 }
-puts "[llength $sram_pins] SRAM clock pins taken off [$root_net getName]"
+foreach pair $sram_pins {
+    [lindex $pair 0] disconnect
+}
+puts "[llength $sram_pins] SRAM clock pins or their gates taken off the tree, [llength $register_gates] register clock gates"
 
 # trunk from the corner to the middle of the die
 # M6 east along the south edge, M7 north to the middle, a buffer every trunk_step or less
@@ -287,6 +311,10 @@ foreach {name domain} $clock_roots {
         dict set gates $domain $inst
     }
 }
+# every register clock gate gets a tree of its own
+foreach gate $register_gates {
+    lappend tree_nets [[output_net $gate] getName]
+}
 # each divider gate at the middle of its registers, which keeps its own tree shallow
 foreach {domain gate} $gates {
     if {$domain eq "clk_core"} continue
@@ -304,9 +332,25 @@ foreach {domain gate} $gates {
 }
 detailed_placement
 
+# The trees below the register clock gates come first. Each gate's clock pin is then given the
+# time from the gate to its registers as a latency ahead of the clock, and the tree above is
+# built to it, so that the gate counts as one level of the register tree.
 set cts_options {}
+set skew_options {}
 source_hook cts
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers {*}$cts_options
+set gate_nets [lmap gate $register_gates {[output_net $gate] getName}]
+if {[llength $gate_nets]} {
+    clock_tree_synthesis -clk_nets $gate_nets -buf_list $clock_buffers {*}$cts_options
+    set ::clock_tree_built 1
+    read_sdc $::env(FUNC_SDC)
+    estimate_parasitics -placement
+    foreach gate $register_gates {
+        set behind [expr {[mean_arrival [sinks_below [output_net $gate]]] - [arrival [$gate findITerm GCLK]] + $gate_delay}]
+        set_clock_latency [expr {-$behind}] [pin_of [$gate findITerm CLK]]
+    }
+    set tree_nets [lmap net $tree_nets {expr {$net in $gate_nets ? [continue] : $net}}]
+}
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers {*}$cts_options {*}$skew_options
 
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
@@ -315,7 +359,7 @@ estimate_parasitics -placement
 set register_tree [tree_nets_below $root_net]
 set core_sinks {}
 foreach iterm [sinks_below $root_net] {
-    if {[[[$iterm getInst] getMaster] getName] ne [[[dict get $gates clk_div2] getMaster] getName]} {
+    if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
         lappend core_sinks $iterm
     }
 }
@@ -324,14 +368,98 @@ puts [format "clk_core: %d sinks, mean arrival %.1f ps" [llength $core_sinks] $c
 
 # SRAM clock pins, ahead of the registers
 # Their branches load the trunk and make every register behind it later, so they are hung first
-# and the mean is taken again before the gates and pclk are balanced against it.
+# and the mean is taken again before the gates and pclk are balanced against it. Where an SRAM
+# has its own clock gate, the gate's delay is first taken as gate_delay, and the hang measures it.
 
-foreach iterm $sram_pins {
-    lassign [hang $iterm [list $iterm] [expr {$core_target - $sram_clock_lead}] 0.0 1] net pads mean
-    puts [format "%s: on %s and %d delay buffers, %.1f ps" [[$iterm getInst] getName] $net $pads $mean]
+foreach pair $sram_pins {
+    lassign $pair iterm pin
+    set offset [expr {$iterm eq $pin ? 0.0 : $gate_delay}]
+    lassign [hang $iterm [list $pin] [expr {$core_target - $sram_clock_lead}] $offset 1] net pads mean
+    puts [format "%s: on %s and %d delay buffers, %.1f ps" [[$pin getInst] getName] $net $pads $mean]
 }
 set core_target [mean_arrival $core_sinks]
 puts [format "clk_core: mean arrival %.1f ps with the SRAMs hung" $core_target]
+
+# register clock gates against the free registers of their own clocks
+# Delay buffers go ahead of a gate whose registers the tree left early, one a round with the
+# wires estimated once a round.
+
+proc free_sinks {} {
+    set sinks {}
+    foreach {name domain} $::clock_roots {
+        set inst [[ord::get_db_block] findInst $name]
+        set net [expr {$domain eq "clk_core" ? $::root_net : [output_net $inst]}]
+        dict set sinks $domain {}
+        foreach iterm [sinks_below $net] {
+            if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                dict lappend sinks $domain $iterm
+            }
+        }
+    }
+    return $sinks
+}
+
+proc gate_means {gates} {
+    set means {}
+    foreach gate $gates {
+        dict set means $gate [mean_arrival [sinks_below [output_net $gate]]]
+    }
+    return $means
+}
+
+proc pad_gates {gates} {
+    set free [free_sinks]
+    set by_domain {}
+    foreach gate $gates {
+        dict lappend by_domain [clock_domain $gate] $gate
+    }
+    set targets {}
+    dict for {domain members} $by_domain {
+        if {![dict exists $free $domain]} {
+            fail "clock gates [lmap gate $members {$gate getName}] reach no clock root"
+        }
+        dict set targets $domain [mean_arrival [dict get $free $domain]]
+    }
+
+    # delay buffers, one a round, ahead of each gate still early
+    set added 0
+    for {set round 0} {$round < $::hang_pads} {incr round} {
+        set means [gate_means $gates]
+        set early {}
+        foreach gate $gates {
+            if {[dict get $means $gate] < [dict get $targets [clock_domain $gate]] - $::hang_tolerance} {
+                lappend early $gate
+            }
+        }
+        if {![llength $early]} break
+        foreach gate $early {
+            lassign [centre_of $gate] x y
+            insert_buffer -buffer_cell $::hang_pad -load_pins [list [pin_of [$gate findITerm CLK]]] \
+                -location [list $x $y] -buffer_name clock_pad -net_name clock_pad
+        }
+        estimate_parasitics -placement
+        incr added [llength $early]
+    }
+
+    set all_means [gate_means $gates]
+    dict for {domain members} $by_domain {
+        set target [dict get $targets $domain]
+        set means [lmap gate $members {dict get $all_means $gate}]
+        set off 0
+        foreach mean $means {
+            incr off [expr {abs($mean - $target) > $::hang_tolerance}]
+        }
+        puts [format "%s: %d register clock gates, their registers' means %.1f to %.1f ps against %.1f, %d off by more than %.0f" \
+            $domain [llength $members] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target $off $::hang_tolerance]
+    }
+    puts "$added delay buffers ahead of register clock gates"
+}
+
+if {[llength $register_gates]} {
+    pad_gates $register_gates
+    set core_target [mean_arrival $core_sinks]
+    puts [format "clk_core: mean arrival %.1f ps with the register clock gates padded" $core_target]
+}
 
 # divider gates beside their registers, so that their registers meet clk_core
 
@@ -390,6 +518,11 @@ foreach {port domain} {mac_clk clk_div2 llr_clk clk_div4} {
     puts [format "%s: %d more delay buffers, %.1f ps at the port buffer" $port $pads [arrival $port_driver]]
 }
 
+# the register clock gates once more against the final means
+if {[llength $register_gates]} {
+    pad_gates $register_gates
+}
+
 # pclk in step with clk_core
 # In shift mode both roots pass scan_clk, so the APB registers and the core registers they talk
 # to must be clocked together for hold. Buffers go after the pclk mux until its registers
@@ -420,6 +553,9 @@ foreach inst [$block getInsts] {
     if {[regexp {^(clock_|pclk_delay|clkbuf_)} [$inst getName]]} {
         set_dont_touch [$inst getName]
     }
+}
+foreach gate [functional_gates] {
+    set_dont_touch [$gate getName]
 }
 
 report_clock_latency -scenes slow > $report_dir/cts_latency.txt

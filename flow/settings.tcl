@@ -103,6 +103,9 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 # set at the slow corner; the wire to each SRAM clock pin does not speed up at FF, where about
 # 25 ps of the lead is lost, and what stays must cover the 50 ps SRAM hold
 set sram_clock_lead 60.0
+# delay through a clock gate at SS, a first guess for the SRAM gates and the time that the tree
+# above a register clock gate allows for it
+set gate_delay 20.0
 set hang_buffer BUFx12f_ASAP7_75t_SL
 set hang_buffer_delay 25.0
 set hang_radius 90.0
