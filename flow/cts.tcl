@@ -349,8 +349,9 @@ if {[llength $gate_nets]} {
         set_clock_latency [expr {-$behind}] [pin_of [$gate findITerm CLK]]
     }
     set tree_nets [lmap net $tree_nets {expr {$net in $gate_nets ? [continue] : $net}}]
+    lappend cts_options {*}$skew_options
 }
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers {*}$cts_options {*}$skew_options
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers {*}$cts_options
 
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
