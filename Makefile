@@ -64,7 +64,7 @@ ROUTED := $(FLOW_DIR)/16_eco.odb
 ROUTED_DEF := $(FLOW_DIR)/16_eco.def
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route gds handoff check-clock-report check-clock-report-bad \
+.PHONY: all synth outline floorplan place cts route gds handoff check-clock-report check-clock-report-bad \
     check-crossing-report check-crossing-report-bad signoff feed-points feed-points-bad grid-tracks layout-picture timing check-constraints-bad check-floorplan check-floorplan-bad eq early ci ci-sources ci-flow \
     tools-present picture clean FORCE
 
@@ -88,6 +88,13 @@ $(NETLIST): $(FLOW_DIR)/synth.hash
 	@$(call SYNTH_SUMMARY,$(SYNTH_DIR)/synth.log)
 
 synth: $(NETLIST)
+
+# outline for the aimed starting utilization, from the synthesized netlist; the flow itself takes
+# the fixed outline of the settings
+outline: $(NETLIST) flow/outline.tcl
+	@mkdir -p $(FLOW_DIR)/logs
+	$(call PNR,flow/outline.tcl,$(FLOW_DIR)/logs/outline) || { tail -20 $(FLOW_DIR)/logs/outline.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/outline.txt
 
 # layout stages, each from the database of the one before
 define stage
@@ -242,7 +249,7 @@ handoff-trial-bad: handoff
 	    || { echo "not caught: the missing Liberty pin"; exit 1; }
 	@grep -q "^constraints func: FAIL read_sdc .*apb_pstrb" $(TRIAL_BAD_DIR)/constraints_func.log \
 	    || { echo "not caught: the constraint on a missing port"; exit 1; }
-	@grep -q "^gds: FAIL outline on DIEAREA .* LEF SIZE 224.1 BY 120.05" $(TRIAL_BAD_DIR)/gds.log \
+	@grep -q "^gds: FAIL outline on DIEAREA .* LEF SIZE [0-9.]* BY [0-9.]*" $(TRIAL_BAD_DIR)/gds.log \
 	    || { echo "not caught: the LEF SIZE"; exit 1; }
 	@echo "handoff-trial-bad: PASS every part failed on its bad view"
 
@@ -289,6 +296,33 @@ endef
 $(eval $(call report_check,check-clock-report,clock_report,CLOCK_REPORT))
 $(eval $(call report_check,check-crossing-report,crossing_report,CROSSING_REPORT))
 
+# the same reports on a stage before routing, such as make clock-report-tree TREE_STAGE=10_cts, with
+# wires estimated from placement; each report is written under the stage's name
+TREE_STAGE ?= 12_global_route
+.PHONY: clock-report-tree
+
+clock-report-tree: $(FLOW_DIR)/$(TREE_STAGE).odb checks/clock_report.tcl checks/crossing_report.tcl
+	@mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
+	for report in clock_report:CLOCK_REPORT crossing_report:CROSSING_REPORT; do \
+	    for corner in slow fast; do \
+	        name=$${report%:*}; prefix=$${report#*:}; \
+	        env $${prefix}_DEF=$(FLOW_DIR)/$(TREE_STAGE).def $${prefix}_SPEF= $${prefix}_SDC=$(FUNC_SDC) \
+	            $${prefix}_CORNER=$$corner $${prefix}_RUN='$(RUN_NAME)' \
+	            $${prefix}_OUT=$(FLOW_DIR)/reports/$${name}_$(TREE_STAGE)_$$corner.txt \
+	            openroad -no_splash -exit checks/$$name.tcl > $(FLOW_DIR)/logs/$${name}_$(TREE_STAGE)_$$corner.log 2>&1 & \
+	    done; \
+	done; \
+	wait
+	@status=0; \
+	for name in clock_report crossing_report; do \
+	    for corner in slow fast; do \
+	        out=$(FLOW_DIR)/reports/$${name}_$(TREE_STAGE)_$$corner.txt; echo "$$name, $$corner:"; \
+	        grep -hE "^(FAIL|PASS|[A-Z]+ REPORT)" $$out 2>/dev/null || echo "FAIL $$name: no report"; \
+	        grep -qE "^[A-Z]+ REPORT PASS" $$out 2>/dev/null || status=1; \
+	    done; \
+	done; \
+	exit $$status
+
 # tables of the crossing report, from the slow and fast reports of make check-crossing-report
 .PHONY: crossing-doc
 CROSSING_DOC_REPORTS = $(FLOW_DIR)/reports/crossing_report_slow.txt $(FLOW_DIR)/reports/crossing_report_fast.txt
@@ -319,17 +353,20 @@ signoff: $(GDS) $(HANDOFF_DIR)/views.done $(SDF_FILES)
 	done; \
 	exit $$status
 
-# feed points of the supplies from the bump plan, for [power] in the sign-off configuration
-feed-points: $(ROUTED)
-	$(call PNR,flow/feed_points.tcl,$(FLOW_DIR)/logs/feed_points) \
+# feed points of the supplies from the bump plan on the straps of the grid, written as the [power]
+# table of the sign-off configuration
+feed-points: $(FLOW_DIR)/5_pdn.odb
+	SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) $(call PNR,flow/feed_points.tcl,$(FLOW_DIR)/logs/feed_points) \
 	    || { grep "FLOW FAIL" $(FLOW_DIR)/logs/feed_points.log; exit 1; }
-	@grep -E "^(bump|VDD|VSS)" $(FLOW_DIR)/logs/feed_points.log
-	@echo "written: $(FLOW_DIR)/reports/feed_points.toml"
+	@grep -E "^(plan|bump|VDD|VSS)" $(FLOW_DIR)/logs/feed_points.log
+	@echo "written: $(FLOW_DIR)/reports/feed_points.toml and the [power] table of $(SIGNOFF_CONFIG)"
 
-# a plan shifted off the straps, with rows closer than the bump pitch, must fail on both faults
+# a plan whose columns miss the straps, with rows closer than the bump pitch, must fail on both
+# faults and leave the sign-off configuration as it is
 BAD_BUMP_PLAN := tests/cases/feed_points_bad.tcl
-feed-points-bad: $(ROUTED)
-	! BUMP_PLAN=$(BAD_BUMP_PLAN) $(call PNR,flow/feed_points.tcl,$(FLOW_DIR)/logs/feed_points_bad)
+feed-points-bad: $(FLOW_DIR)/5_pdn.odb
+	! BUMP_PLAN=$(BAD_BUMP_PLAN) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
+	    $(call PNR,flow/feed_points.tcl,$(FLOW_DIR)/logs/feed_points_bad)
 	@grep -q "FLOW FAIL: .* bump at .* does not land on" $(FLOW_DIR)/logs/feed_points_bad.log \
 	    || { echo "not caught: the bump off its strap"; exit 1; }
 	@grep -q "FLOW FAIL: .* bumps at .* apart, under" $(FLOW_DIR)/logs/feed_points_bad.log \

@@ -1,4 +1,6 @@
 # floorplan
+# The outline is fixed at RTL freeze; make outline derives it from the synthesized netlist for the
+# starting utilization and the aspect ratio below.
 
 set die_aspect 2.0
 set die_size_x 224.10
@@ -49,15 +51,15 @@ set power_pin_layer M9
 set top_strap_width 4.0
 set top_strap_pitch 21.6
 
-# bump plan over the block: columns alternate VDD and VSS on M9 straps of their own net, and each
-# bump lands on its strap over bump_landing um
-set bump_first_column VDD
+# bump plan over the block: columns on M9 straps and alternating VDD and VSS, centred on the core,
+# and rows centred on it with each net's rows a row pitch apart and the nets alternating from the
+# south; each bump lands on its strap over bump_landing um
 set bump_column_pitch 32.4
 set bump_row_pitch 43.2
-set bump_origin {15.12 12.80}
-set bump_row_offset {VDD 21.6 VSS 0.0}
+set bump_first_row VSS
 set bump_landing 16.0
 set bump_landing_step 2.0
+set bump_grid 0.1
 set bump_min_pitch 40.0
 
 # placement and routing
@@ -101,6 +103,9 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 # set at the slow corner; the wire to each SRAM clock pin does not speed up at FF, where about
 # 25 ps of the lead is lost, and what stays must cover the 50 ps SRAM hold
 set sram_clock_lead 60.0
+# delay through a clock gate at SS, a first guess for the SRAM gates and the time that the tree
+# above a register clock gate allows for it
+set gate_delay 20.0
 set hang_buffer BUFx12f_ASAP7_75t_SL
 set hang_buffer_delay 25.0
 set hang_radius 90.0
