@@ -3,8 +3,8 @@
 # starting utilization and the aspect ratio below.
 
 set die_aspect 2.0
-set die_size_x 224.10
-set die_size_y 112.05
+set die_size_x 220.86
+set die_size_y 110.43
 set start_utilization 0.53
 set core_margin 2.16
 set site asap7sc7p5t
