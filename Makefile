@@ -14,6 +14,7 @@ SIGNOFF_LIMITS := signoff/$(DESIGN_NAME).limits.toml
 include tools/tools.mk
 include tb/bench.mk
 include checks/checks.mk
+include checks/equivalence.mk
 
 # platform
 

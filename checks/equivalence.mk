@@ -1,0 +1,136 @@
+.PHONY: eq-release eq-release-bad check-lockstep check-lockstep-bad
+
+# the bad copy: the gate of the APB read word opens in every cycle of the wait for the core's
+# answer instead of at the acknowledge, so apb_prdata takes the new word a cycle or two early, while
+# apb_pready is low; until the gated sfe_apb.v is in the tree, the second patch adds that gate to
+# the release 1.0 form of the file
+GATING_BAD_PATCH := tests/cases/gating_bad.patch
+GATING_BAD_UNGATED_PATCH := tests/cases/gating_bad_ungated.patch
+gating_bad_copy = cp -r rtl $(1)/ && \
+    if grep -q u_prdata_gate rtl/sfe_apb.v; then patch=$(GATING_BAD_PATCH); else patch=$(GATING_BAD_UNGATED_PATCH); fi && \
+    echo "bad copy: $$patch" && patch -s -d $(1) -p1 < $$patch
+
+# release 1.0, from its commit at run time
+RELEASE_COMMIT_ID := 62ec90e
+release_sources = rm -rf $(1) && mkdir -p $(1) && git archive $(RELEASE_COMMIT_ID) rtl models | tar -x -C $(1)
+
+# the synthesized netlist against the RTL of release 1.0, scan held off, in the real build folder;
+# scan_out leaves the copy of the netlist as it leaves the reference, and each macro behind a gate
+# on its own chip enable takes the gate's input clock, since the macros are compared at their pins
+EQ_RELEASE_DIR = $(realpath build)/eq_release
+EQ_RELEASE_THREADS ?= 4
+EQ_RELEASE_LIBS = $(SS_LIBS) $(MACRO_LIBS)
+
+define eq_release
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	$(call release_sources,$(1)/release)
+	$(call RELEASE_REFERENCE,$(1)/in/release.v,$(1)/release/rtl/*.v) > $(1)/reference.log 2>&1 \
+	    || { tail -20 $(1)/reference.log; exit 1; }
+	sed -E -e 's/, scan_out\);$$/);/' -e '/^  output \[15:0\] scan_out;$$/d' -e 's/\.Y\(scan_out\[[0-9]+\]\)/.Y()/' \
+	    $(2) > $(1)/netlist.v
+	test $$(diff $(2) $(1)/netlist.v | grep -c '^>') -eq 17
+	python3 checks/macro_clocks.py $(1)/netlist.v $(1)/in/gated.v > $(1)/macro_clocks.log \
+	    || { cat $(1)/macro_clocks.log; exit 1; }
+	@tail -n 1 $(1)/macro_clocks.log
+	cp -r $(3) $(1)/in/stages
+	$(call EQUIV_RELEASE_SETUP,$(1),$(EQ_RELEASE_LIBS),$(EQ_RELEASE_THREADS))
+endef
+
+eq-release: $(NETLIST)
+	$(call eq_release,$(EQ_RELEASE_DIR),$(NETLIST),$(SYNTH_DIR)/stages)
+	$(call EQUIV,$(EQ_RELEASE_DIR)) || { tail -20 $(EQ_RELEASE_DIR)/equivalence.log; exit 1; }
+	@$(call EQUIV_VERDICT,$(EQ_RELEASE_DIR))
+
+# the bad copy of the rtl, synthesized apart, must be found not equivalent (exit 1); no answer
+# or a refusal is no catch
+EQ_RELEASE_BAD_DIR = $(realpath build)/eq_release_bad
+EQ_RELEASE_BAD_SYNTH = $(realpath build)/eq_release_bad_synth
+
+eq-release-bad:
+	rm -rf $(EQ_RELEASE_BAD_SYNTH)
+	mkdir -p $(EQ_RELEASE_BAD_SYNTH)/source
+	$(call gating_bad_copy,$(EQ_RELEASE_BAD_SYNTH)/source)
+	SYNTH_DIR=$(EQ_RELEASE_BAD_SYNTH) SYNTH_THREADS=$(EQ_RELEASE_THREADS) \
+	SYNTH_FILES="$$(ls $(EQ_RELEASE_BAD_SYNTH)/source/rtl/*.v | sort)" \
+	    $(call SYNTH,$(EQ_RELEASE_BAD_SYNTH)/synth) || { tail -20 $(EQ_RELEASE_BAD_SYNTH)/synth.log; exit 1; }
+	$(call eq_release,$(EQ_RELEASE_BAD_DIR),$(EQ_RELEASE_BAD_SYNTH)/$(DESIGN_NAME).v,$(EQ_RELEASE_BAD_SYNTH)/stages)
+	@status=0; ( $(call EQUIV,$(EQ_RELEASE_BAD_DIR)) ) || status=$$?; \
+	$(call EQUIV_VERDICT,$(EQ_RELEASE_BAD_DIR)); \
+	if [ $$status -ne 1 ]; then \
+	    echo "eq-release-bad: FAIL exit $$status on the bad copy, where only 1 (not equivalent) is a catch"; exit 1; fi
+	@echo "eq-release-bad: PASS the netlist of the bad copy is not equivalent to release 1.0"
+
+# lockstep: the working tree's design and release 1.0 side by side under the testbench, each
+# under its own module names, with the wrapper in place of the design under test
+LOCKSTEP_DIR := build/lockstep
+LOCKSTEP_WRAPPER := checks/tb/sfe_lockstep.sv
+LOCKSTEP_FLAGS := $(subst -j 8,-j 4,$(BENCH_FLAGS))
+LOCKSTEP_SECONDS ?= 300
+
+# every module of a design's rtl and models takes the prefix, and its file list follows
+define lockstep_rename
+	modules=$$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' $(1)/rtl/*.v $(1)/models/*.v | paste -sd '|'); \
+	sed -E -i "s/\b($$modules)\b/$(2)_\1/g" $(1)/rtl/*.v $(1)/models/*.v
+	cat $(1)/rtl/files.f $(1)/models/files.f | grep -v '^-' | sed 's|^|$(1)/|' > $(1)/design.f
+endef
+
+# the folder $(1) holds current/, the design under test, when this runs
+define lockstep_build
+	$(call release_sources,$(1)/release)
+	$(call lockstep_rename,$(1)/release,release)
+	$(call lockstep_rename,$(1)/current,current)
+	grep '^-v ' models/files.f > $(1)/cells.f
+	verilator $(LOCKSTEP_FLAGS) -f $(1)/release/design.f -f $(1)/current/design.f -f $(1)/cells.f \
+	    $(LOCKSTEP_WRAPPER) $(BENCH_SOURCES) -Mdir $(1)/obj -o sfe_tb > $(1)/build.log 2>&1 \
+	    || { tail -40 $(1)/build.log; exit 1; }
+endef
+
+# the runs of design.json; a run passes when its last line, before the simulator's own report,
+# is BENCH PASS and no output differed
+LOCKSTEP_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+
+define lockstep_runs
+	@mkdir -p $(1)/log; \
+	$(LOCKSTEP_RUNS) | { \
+	passed=0; failed=0; \
+	while read -r args; do \
+	    log=$(1)/log/$$(echo $$args | sed 's/ +verilator.*//; s/^+//; s/ +/_/g; s/=/_/g').log; \
+	    start=$$(date +%s%N); \
+	    timeout $(LOCKSTEP_SECONDS) $(1)/obj/sfe_tb $$args +$(BENCH_PERIOD) > $$log 2>&1; \
+	    seconds=$$(awk "BEGIN { print ($$(date +%s%N) - $$start) / 1e9 }"); \
+	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && grep -q "^LOCKSTEP comparing" $$log \
+	        && ! grep -q "LOCKSTEP MISMATCH\|^BENCH FAIL\|%Error" $$log; then \
+	        passed=$$((passed + 1)); printf "PASS  %-45s %6.1f s\n" "$$args" $$seconds; \
+	    else \
+	        failed=$$((failed + 1)); printf "FAIL  %-45s %6.1f s  %s\n" "$$args" $$seconds "$$log"; \
+	        grep -m 1 "LOCKSTEP MISMATCH" $$log; \
+	    fi; \
+	done; \
+	echo "lockstep: $$passed passed, $$failed failed"; \
+	[ $$passed -gt 0 ] && [ $$failed -eq 0 ]; }
+endef
+
+check-lockstep:
+	rm -rf $(LOCKSTEP_DIR)/good
+	mkdir -p $(LOCKSTEP_DIR)/good/current
+	cp -r rtl models $(LOCKSTEP_DIR)/good/current/
+	$(call lockstep_build,$(LOCKSTEP_DIR)/good)
+	$(call lockstep_runs,$(LOCKSTEP_DIR)/good)
+
+check-lockstep-bad:
+	rm -rf $(LOCKSTEP_DIR)/bad
+	mkdir -p $(LOCKSTEP_DIR)/bad/current
+	cp -r models $(LOCKSTEP_DIR)/bad/current/
+	$(call gating_bad_copy,$(LOCKSTEP_DIR)/bad/current)
+	$(call lockstep_build,$(LOCKSTEP_DIR)/bad)
+	@if $(MAKE) --no-print-directory lockstep-bad-runs > $(LOCKSTEP_DIR)/bad/runs.log 2>&1; then \
+	    cat $(LOCKSTEP_DIR)/bad/runs.log; echo "lockstep-bad: FAIL every run passed on the bad copy"; exit 1; fi
+	@cat $(LOCKSTEP_DIR)/bad/runs.log
+	@grep -q "LOCKSTEP MISMATCH" $(LOCKSTEP_DIR)/bad/runs.log \
+	    || { echo "lockstep-bad: FAIL the runs failed, but on no output difference"; exit 1; }
+	@echo "lockstep-bad: PASS the lockstep failed on the bad copy"
+
+.PHONY: lockstep-bad-runs
+lockstep-bad-runs:
+	$(call lockstep_runs,$(LOCKSTEP_DIR)/bad)
