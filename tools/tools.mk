@@ -44,3 +44,4 @@ RELEASE_REFERENCE = gatesyn ref --top $(DESIGN_NAME) $(addprefix --lib ,$(SS_LIB
 EQUIV_RELEASE_JOB := $(TOOL_DIR)/eqcheck_release.yaml
 EQUIV_RELEASE_SETUP = { cat $(EQUIV_RELEASE_JOB); echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(2)))]"; \
     echo "threads: $(3)"; } > $(1)/job.yaml
+EQUIV_SUSPECT = grep -h "diagnosis: suspect: $(2)" $(1)/equivalence.log
