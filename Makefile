@@ -15,6 +15,7 @@ include tools/tools.mk
 include tb/bench.mk
 include checks/checks.mk
 include checks/power.mk
+include checks/equivalence.mk
 
 # platform
 
