@@ -29,7 +29,7 @@ power-window-bad:
 	    an expected count of 219 decisions)
 
 # power by instance group, from a sign-off run folder with power and ir
-POWER_DIR ?= build/power-r10
+POWER_DIR ?= $(BASELINE_DIR)/power
 
 power-breakdown:
 	tclsh checks/power_breakdown.tcl -dir $(POWER_DIR) -limits $(SIGNOFF_LIMITS)
@@ -72,7 +72,7 @@ enable-shares-bad: enable-shares
 # table of the gated groups for the specification: each gate's flops, enable, share of the window
 # and the saving expected from the release 1.0 power of its flops or SRAM in the same window
 .PHONY: gate-table gate-table-bad
-GATE_BASELINE ?= build/power-r10/power/instances.tsv
+GATE_BASELINE ?= $(BASELINE_DIR)/power/power/instances.tsv
 GATE_TABLE := doc/gated_groups.rst
 
 $(POWER_CHECK_DIR)/shares/table.txt: $(POWER_CHECK_DIR)/shares/power_window_tb
@@ -90,3 +90,20 @@ gate-table-bad: $(POWER_CHECK_DIR)/shares/table.txt $(NETLIST)
 	    -netlist $(NETLIST) -baseline $(GATE_BASELINE) -out $(POWER_CHECK_DIR)/gate_table_bad/table.rst,\
 	    $(POWER_CHECK_DIR)/gate_table_bad/check.log,^gate-table: FAIL u_packer.g_buffer\[0\].u_buffer_gate has no share,\
 	    a share table without one gate)
+
+# release 1.0 in the same window: its layout rebuilt from its commit in a folder of its own, then
+# sign-off's power and drop checks with this configuration's window
+.PHONY: power-baseline
+BASELINE_COMMIT := 62ec90e
+BASELINE_DIR := build/baseline
+
+power-baseline:
+	rm -rf $(BASELINE_DIR)/src $(BASELINE_DIR)/power
+	mkdir -p $(BASELINE_DIR)/src
+	git archive $(BASELINE_COMMIT) | tar -x -C $(BASELINE_DIR)/src
+	$(MAKE) -C $(BASELINE_DIR)/src gds > $(BASELINE_DIR)/flow.log 2>&1 || { tail -20 $(BASELINE_DIR)/flow.log; exit 1; }
+	sed -i '/^\[power\]/a from_ns = $(call POWER_CONFIG_NS,from_ns)\nto_ns = $(call POWER_CONFIG_NS,to_ns)' \
+	    $(BASELINE_DIR)/src/signoff/patna_sfe.toml
+	cd $(BASELINE_DIR)/src && signoff run signoff/patna_sfe.toml --only power,ir --out ../power > ../signoff.log 2>&1 \
+	    || { tail -20 ../signoff.log; exit 1; }
+	tail -1 $(BASELINE_DIR)/signoff.log
