@@ -79,13 +79,11 @@ module sfe_compressor #(
     end
 
     // job setup
-    // loaded in every idle cycle, to keep the packer's dispatch logic off the
-    // enable, as a start comes only while idle
     wire setup_clk;
 
     sfe_clock_gate u_setup_gate (
         .clk         (clk),
-        .enable      (~active),
+        .enable      (comp_start),
         .test_enable (scan_en),
         .gated_clk   (setup_clk)
     );
