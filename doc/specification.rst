@@ -231,6 +231,45 @@ Paths between clk_core and the divided clocks are timed as synchronous. The cros
 
 The clock tree is built from the corner port. Insertion delay must be at most 350 ps on clk_core and 420 ps on the divided clocks, and skew at most 80 ps within each domain and between clk_core and each divided clock at the crossing registers. The tree aims at 40 ps at the crossings, half the limit, so that hold at FF needs few buffers on the crossing paths. SRAM clock pins are taken off the macro tree and hung on the register tree 60 ps early at SS. The wire to each pin does not speed up at FF as the cells do, so about 40 ps of the lead remains there, which covers most of the SRAMs' 50 ps hold without buffers.
 
+Clock gating
+------------
+
+Release 1.1 gates the clocks of the register groups that are written rarely and of the SRAMs. Every group of registers that shares one enable and holds at least 8 flops has its own ``sfe_clock_gate`` (the kit's ICGx2 cell) and no feedback mux, so the registers behind it load on every edge that the gate passes. A gate's enable is the group's enable ORed with the group's synchronous reset where the group has one, so a gated register still sees the edges that reset it. The test enable of every functional gate is ``scan_en``, so in shift every gate passes scan_clk and the scan chains are those of release 1.0. The divider gates keep their test enable on ``scan_mode``.
+
+Each SRAM wrapper gates its macro's clock with the chip enable of the same cycle, a held write included, so a macro sees an edge only for an access. The user-state chip enable is a register. The LLR banks' chip enable is one OR of registers (the packer's read and the write queue's count), and the IQ and symbol banks' is one AND-OR of registers (the compressor's read and bank select and the bank's held write), which synthesis maps into up to four cells with the inverters of the QN-only flops. A gated macro keeps its last read data through an idle cycle where the fakeram model would give an unknown value. The RTL uses read data only in the cycle after a read of the same bank, so no port sees the difference.
+
+The gates, the flops or SRAM behind each, its enable as the RTL writes it, its share of the clk_core cycles of the power window (Power) and the saving expected from it are in the table below. The expected saving is the release 1.0 power of the same flops or SRAM in the same window, times the share of cycles in which the gate is closed. For registers this leaves out the removed feedback muxes and the smaller tree below the gates, and for SRAMs it is an upper bound, since an access still costs its energy. 43 gates serve 3,323 flops and 9 gates the SRAMs.
+
+.. include:: gated_groups.rst
+
+These groups with an enable keep their feedback mux:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - flops
+     - reason
+   * - ``u_packer.out_data``, ``u_packer.mac_tdata``, ``u_llr.llr_capture_data``, ``u_llr.llr_capture_tag``, ``u_buffer.llr_queue_data``, ``u_buffer.llr_queue_address``
+     - 1,062
+     - crossing registers between clk_core and a divided clock, which stay on the branch structure of release 1.0
+   * - ``u_llr.entry_seq``, ``entry_closed_seq``, ``entry_closed_valid``, ``entry_done``, ``prb_tag``, ``write_base``, ``llr_head_seq``, ``llr_head_closed_seq``
+     - 810
+     - capture from the clk_div4 capture registers, so they are crossing registers too, and their enable is a 30-bit tag compare
+   * - ``u_regs.response_rdata``, ``u_apb.request_write``, ``request_address``, ``request_wdata``
+     - 71
+     - the APB handshake crossing
+   * - ``u_ingress`` skid heads and spares (728 with ``re_tag``), ``u_sinr`` sums (72), ``u_exponent`` accumulators (42), ``u_buffer.sym_read_data`` (64), ``u_compressor.previous`` (96) and the compressor's job counters (13)
+     - 1,015
+     - load in most cycles of sustained traffic (``sym_read_data`` in 53% of the window), or their enable comes from the ports or through a deep compare
+   * - ``u_packer.match_seq``, ``u_packer.header_exps``
+     - 24
+     - the enable runs from the LLR list heads through subtracts and compares, 10 to 15 levels and a wire across the block
+
+Several gated groups load on a condition slightly wider than their release 1.0 enable, at times when their contents are not read, to keep the enable short: the packer's queue and buffer entries (also on a decision or word that bypasses the empty queue or buffer), the header fields, the LLR reader's base and address, and the compressor's slot pairs at LANES = 3. Their contents can then differ from release 1.0 while unused, never at a port.
+
+The gate opens on its enable before the rising edge at its own clock pin, which comes earlier than the registers behind it by the gate and its local buffers, so an enable path has a period less that amount. The enables are register outputs or a few cells from them. Each gate is placed at the centre of the registers that it clocks (an SRAM gate at the macro's clock pin), and the tree is built to the registers behind the gates, the gate counting as one level, so insertion delay and skew are measured to the registers themselves.
+
 Resets
 ------
 
