@@ -89,7 +89,17 @@ put u_sym_bank1 [expr {$centre + $sym_channel / 2.0}] $sym_y R0
 set state_width [macro_width u_user_state]
 set state_height [macro_height u_user_state]
 set state_y [expr {min($core_middle - $state_height / 2.0, $sym_y - 2.0 * $macro_halo - $state_height)}]
-put u_user_state [expr {$centre - $state_width / 2.0}] [snap_down $state_y $macro_grid_y] R0
+
+# its macro grid reaches the supplies only through the M8 straps over it, so it straddles a VDD and
+# a VSS strap, its bottom edge just below a strap's centre; a 6 um macro over one strap alone
+# dropped 2.9% on the other net
+set strap_step [expr {$m8_strap_pitch / 2.0}]
+set strap_first [expr {$core_margin + $m8_strap_offset}]
+set state_y [expr {$strap_first - $m8_strap_width * 0.3 + floor(($state_y - $strap_first) / $strap_step) * $strap_step}]
+while {abs($state_y / $macro_grid_y - round($state_y / $macro_grid_y)) > 1e-6} {
+    set state_y [expr {$state_y - $strap_step}]
+}
+put u_user_state [expr {$centre - $state_width / 2.0}] $state_y R0
 
 # legality: inside the core, no overlap with halos, allowed orientation, on the grid
 

@@ -15,7 +15,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.08
 # M8 at the widest strap below the 1.805 um rule of two cuts, VDD and VSS alternating every 5.4 um
-add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 3.6 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing [expr {$m8_strap_pitch / 2.0 - $m8_strap_width}] \
+    -pitch $m8_strap_pitch -offset $m8_strap_offset
 # VDD and VSS half a pitch apart on M9, so that the bump columns, one and a half pitches apart,
 # alternate between the nets
 add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing [expr {$top_strap_pitch / 2.0 - $top_strap_width}] \

@@ -50,6 +50,9 @@ set tap_distance 25
 set power_pin_layer M9
 set top_strap_width 4.0
 set top_strap_pitch 21.6
+set m8_strap_width 1.8
+set m8_strap_pitch 10.8
+set m8_strap_offset 2.7
 
 # bump plan over the block: columns on M9 straps and alternating VDD and VSS, centred on the core,
 # and rows centred on it with each net's rows a row pitch apart and the nets alternating from the
