@@ -482,7 +482,8 @@ ci-flow: synth place timing check-constraints-bad check-floorplan check-floorpla
 
 # continuous integration: sources and bench under sign-off, then the flow through placement
 CI_STEPS := ci-sources bench synth place timing check-constraints-bad check-floorplan check-floorplan-bad eq early \
-    check-reset-x check-reset-x-bad check-divider check-divider-bad check-scan check-scan-bad check-slvt check-slvt-bad
+    check-reset-x check-reset-x-bad check-divider check-divider-bad check-scan check-scan-bad check-slvt check-slvt-bad \
+    check-lockstep check-lockstep-bad power-window power-window-bad enable-shares enable-shares-bad
 
 ci-sources:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/signoff

@@ -17,7 +17,7 @@ The window is 219 PRB periods of 12 cycles and holds 2,629 clk_core edges. ``sig
 Baseline
 --------
 
-The layout is the release build's (``16_eco.def``, synthesized netlist and GDS, linked into ``build/flow``). Sign-off ran with ``signoff run signoff/patna_sfe.toml --only power,ir --out build/power-r10``, which passed both checks and noted ``activity is counted from 1569.5 to 4197.5 ns of the run's 7079.7``. The whole-run figures are those of the release sign-off.
+The layout is release 1.0's: ``make power-baseline`` extracts commit 62ec90e into ``build/baseline``, runs its flow to GDS (the DEF and GDS came out equal, by SHA-256, to those of the release run release-2), adds this configuration's window to its sign-off configuration and runs ``signoff run signoff/patna_sfe.toml --only power,ir``. Both checks passed, and the power check noted ``activity is counted from 1569.5 to 4197.5 ns of the run's 7079.7``. The whole-run figures are those of the release sign-off.
 
 .. list-table::
    :header-rows: 1
