@@ -1,7 +1,7 @@
 PATNA-SFE design review
 =======================
 
-The plan was reviewed twice by readers who had only the requirements and the plan, and who worked concrete cases through it. Each finding below was shown with a failing case. The table keeps the case, its severity, the fix now in the specification or the reason for none, and the testbench run or flow run that covers it. Testbench runs are named by their ``+test`` plusarg.
+The plan was reviewed twice, and its clock-gating change once more, by readers who had only the requirements and the plan, and who worked concrete cases through it. Each finding below was shown with a failing case. The table keeps the case, its severity, the fix now in the specification or the reason for none, and the testbench run or flow run that covers it. Testbench runs are named by their ``+test`` plusarg.
 
 First review
 ------------
@@ -153,3 +153,24 @@ These findings concern the routed block, against what a chip can give it, and ca
      - minor
      - A simulation of the routed netlist with the SDF of each corner.
      - ``make check-divider-timed`` and its failing case
+
+Clock-gating review
+-------------------
+
+The clock gating of release 1.1 was reviewed against the whole design, in operation, at resets and mode changes, and against the budgets. It found one fault. These cases were worked through without one: gate enables ORed with the synchronous reset through the quiesce, reset, park and release phases and through an APB reset alone, every functional gate passing scan_clk in shift with its test enable on scan_en, the chip enable of the cycle in which a held write retires, the crossing registers staying ungated, the enable path after the gate's lead, enable hold, the starting utilization at the old outline, and the window from the first to the last decision in both releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - With the SRAM clocks gated, an IQ bank accessed in a third of the cycles draws about 1 mW of Liberty power, so a drop analysis on Liberty power alone would see 2 to 7 mW for the nine macros against the 26.5 mW that the requirements fix for it.
+     - serious as stated, not a fault of the limits
+     - The limits add the requirements' figure to each macro on top of its Liberty power, so gating never takes a macro below 4.0, 2.5 or 0.5 mW. The specification (Power) says so.
+     - ``make power-breakdown`` on the drop run in the power window reads the power that the drop analysis gave each macro and fails if one lies below its figure; runs power-3 (release 1.0) and final-2 (release 1.1)
+
