@@ -62,7 +62,7 @@ Every kit cell that the RTL names sits in a wrapper: ``sfe_clock_mux``, ``sfe_cl
 
 The parameter ``LANES`` (3 or 4) sets the number of compressor lanes. It is 4 in the signed-off build.
 
-The first estimate of the block was about 50,000 standard cells. The first synthesis of the complete RTL at LANES = 4 gave 27,857 cells (run synth-1), and the routed block of run route-4 holds 33,564 placed cells, taps, scan flops, clock tree and repair buffers included. The planned size is therefore about 28,000 synthesized cells, and the sign-off limit allows twice that. Nothing is added to reach the first estimate, because every cell must serve the function, and the estimate was made before any synthesis. The outline was fixed at RTL freeze at 224.10 by 112.05 um (25,110 um2), which the 53% starting utilization gave, and later syntheses no longer move it.
+The first estimate of the block was about 50,000 standard cells. The first synthesis of the complete RTL at LANES = 4 gave 27,857 cells (run synth-1), and the routed block of run route-4 holds 33,564 placed cells, taps, scan flops, clock tree and repair buffers included. The planned size is therefore about 28,000 synthesized cells, and the sign-off limit allows twice that. Nothing is added to reach the first estimate, because every cell must serve the function, and the estimate was made before any synthesis. The outline of release 1.0 was fixed at its RTL freeze at 224.10 by 112.05 um (25,110 um2), which the 53% starting utilization gave. The clock gating of release 1.1 removes 2,030 feedback muxes, and its synthesis gives 23,649 cells and 3,637 um2 of standard cells (run synth-2), so the outline was derived again at the RTL freeze of release 1.1 and fixed at 220.86 by 110.43 um (24,390 um2, core 216.54 by 106.11 um, starting utilization 52.89%). Later syntheses no longer move it.
 
 Data flow
 ---------
@@ -371,7 +371,7 @@ Gating an SRAM clock lowers only its Liberty power, so no macro falls below its 
 Power grid
 ----------
 
-Signals route on M1 to M7, and M8 and M9 carry only the power grid. The block is fed from a micro-bump array over it, on its M9 straps, as a chip can give it. The power bumps stand in seven columns 32.4 um apart that alternate between the nets, with VDD at x = 15.12, 79.92, 144.72 and 209.52 um and VSS at x = 47.52, 112.32 and 177.12 um. Along a column they are 43.2 um apart, VDD at y = 34.40 and 77.60 um and VSS at y = 12.80, 56.00 and 99.20 um. Bumps of one net are therefore at least 43.2 um apart, and the nearest bump of the other net is 38.9 um away. Each of the 8 VDD and 9 VSS bumps lands on its M9 strap over 16 um, which the drop analysis takes as nine feed points 2 um apart.
+Signals route on M1 to M7, and M8 and M9 carry only the power grid. The block is fed from a micro-bump array over it, on its M9 straps, as a chip can give it. The power bumps stand in seven columns 32.4 um apart that alternate between the nets, with VDD at x = 15.12, 79.92, 144.72 and 209.52 um and VSS at x = 47.52, 112.32 and 177.12 um. Along a column they are 43.2 um apart, VDD at y = 33.60 and 76.80 um and VSS at y = 12.00, 55.20 and 98.40 um. ``make feed-points`` finds the plan on the M9 straps of the grid, centred on the core, and writes the feed points into the sign-off configuration. Bumps of one net are therefore at least 43.2 um apart, and the nearest bump of the other net is 38.9 um away. Each of the 8 VDD and 9 VSS bumps lands on its M9 strap over 16 um, which the drop analysis takes as nine feed points 2 um apart.
 
 .. list-table::
    :header-rows: 1
