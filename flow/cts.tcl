@@ -100,42 +100,57 @@ proc iterm_xy {iterm} {
 # its own at the point of that net nearest the pin where the pin is heavy (an SRAM), and with
 # delay buffers ahead of it for what is left
 
-proc net_box {net} {
-    if {[dict exists $::net_boxes $net]} {
-        return [dict get $::net_boxes $net]
+# The tap goes on the wire of a net as a Steiner route would lay it, an L from the driver to each
+# tree buffer that it drives; a tap inside the net's bounding box but off its wires put long stubs
+# on the root net, which slowed every register behind it.
+proc net_wires {net} {
+    if {[dict exists $::net_wires $net]} {
+        return [dict get $::net_wires $net]
     }
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm getIoType] eq "INPUT" && ![is_tree_buffer $inst]} continue
-        if {[regexp {^clock_(hang|pad)} [$inst getName]]} continue
-        lassign [iterm_xy $iterm] x y
-        lappend xs $x
-        lappend ys $y
+    set driver [driver_of $net]
+    set wires {}
+    if {$driver ne "NULL"} {
+        lassign [iterm_xy $driver] from_x from_y
+        lappend wires [list $from_x $from_y $from_x $from_y]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm getIoType] ne "INPUT" || ![is_tree_buffer $inst]} continue
+            if {[regexp {^clock_(hang|pad)} [$inst getName]]} continue
+            lassign [iterm_xy $iterm] x y
+            lappend wires [list $from_x $from_y $x $from_y] [list $x $from_y $x $y]
+        }
     }
-    if {![llength $xs]} {
-        dict set ::net_boxes $net {}
-        return {}
-    }
-    set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-    dict set ::net_boxes $net $box
-    return $box
+    dict set ::net_wires $net $wires
+    return $wires
 }
-set net_boxes {}
+set net_wires {}
 
-proc tap_for {x y behind target before} {
+proc nearest_on {wires x y} {
+    set best ""
+    foreach wire $wires {
+        lassign $wire x1 y1 x2 y2
+        set near_x [expr {min(max($x, min($x1, $x2)), max($x1, $x2))}]
+        set near_y [expr {min(max($y, min($y1, $y2)), max($y1, $y2))}]
+        set distance [expr {abs($near_x - $x) + abs($near_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 2]} {
+            set best [list $near_x $near_y $distance]
+        }
+    }
+    return $best
+}
+
+proc tap_for {x y behind target before radius} {
     set best ""
     set earliest ""
     foreach net $::register_tree {
         set driver [driver_of $net]
         if {$driver eq "NULL" || [arrival $driver] >= $before} continue
-        set box [net_box $net]
-        if {![llength $box]} continue
-        lassign $box left bottom right top
-        set tap_x [expr {min(max($x, $left), $right)}]
-        set tap_y [expr {min(max($y, $bottom), $top)}]
-        if {abs($tap_x - $x) + abs($tap_y - $y) > $::hang_radius} continue
+        # a load on the net of the root mux slows every register behind it
+        if {![is_tree_buffer [$driver getInst]]} continue
+        set near [nearest_on [net_wires $net] $x $y]
+        if {$near eq ""} continue
+        lassign $near tap_x tap_y distance
+        if {$distance > $radius} continue
         set predicted [expr {[arrival $driver] + $behind}]
         set tap [list $net $tap_x $tap_y $predicted]
         if {$predicted <= $target + $::hang_tolerance && ($best eq "" || $predicted > [lindex $best 3])} {
@@ -153,7 +168,13 @@ proc hang_cost {measured target} {
     expr {$measured > $target ? $measured - $target : 0.1 * ($target - $measured)}
 }
 
-proc hang {iterm measured target offset buffered} {
+proc hang {iterm measured target offset buffered {buffer_cell ""} {radius ""}} {
+    if {$buffer_cell eq ""} {
+        set buffer_cell $::hang_buffer
+    }
+    if {$radius eq ""} {
+        set radius $::hang_radius
+    }
     lassign [iterm_xy $iterm] x y
     set behind [expr {$offset + ($buffered ? $::hang_buffer_delay : 0.0)}]
     set before 1e9
@@ -161,14 +182,14 @@ proc hang {iterm measured target offset buffered} {
     set buffer ""
     set tries {}
     for {set try 0} {$try < $::hang_tries} {incr try} {
-        set ::net_boxes {}
-        set tap [tap_for $x $y $behind $target $before]
+        set ::net_wires {}
+        set tap [tap_for $x $y $behind $target $before $radius]
         if {$tap eq ""} break
         lassign $tap net tap_x tap_y
         $input disconnect
         $input connect $net
         if {$buffered && $buffer eq ""} {
-            set buffer [insert_buffer -buffer_cell $::hang_buffer -load_pins [list [pin_of $iterm]] \
+            set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [list [pin_of $iterm]] \
                 -location [list $tap_x $tap_y] -buffer_name clock_hang -net_name clock_hang]
             set buffer [[ord::get_db_block] findInst [get_name $buffer]]
             set input [$buffer findITerm A]
@@ -183,7 +204,7 @@ proc hang {iterm measured target offset buffered} {
         set behind [expr {$result - $before}]
     }
     if {![llength $tries]} {
-        fail "no tree net within $::hang_radius um of [[$iterm getInst] getName]"
+        fail "no tree net within $radius um of [[$iterm getInst] getName]"
     }
 
     # back to the best try
@@ -225,7 +246,8 @@ $root_mux setPlacementStatus FIRM
 # SRAM clock pins off the tree
 # They are hung on the register tree after it is built, ahead of the registers, so that their
 # 50 ps hold is met without buffers. Where an SRAM has its own clock gate, the gate is taken off
-# and hung in its place.
+# and hung in its place. The kit's clock gate takes about 100 ps at SS to drive an SRAM clock
+# pin, so each SRAM gate drives its pin through a buffer placed at the pin.
 
 set root_net [output_net $root_mux]
 set sram_pins {}
@@ -244,7 +266,12 @@ foreach gate [functional_gates] {
     }
 }
 foreach pair $sram_pins {
-    [lindex $pair 0] disconnect
+    lassign $pair iterm pin
+    if {$iterm ne $pin} {
+        insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list [pin_of $pin]] -location [iterm_xy $pin] \
+            -buffer_name clock_hang_sram -net_name clock_hang_sram
+    }
+    $iterm disconnect
 }
 puts "[llength $sram_pins] SRAM clock pins or their gates taken off the tree, [llength $register_gates] register clock gates"
 
@@ -332,24 +359,40 @@ foreach {domain gate} $gates {
 }
 detailed_placement
 
-# The trees below the register clock gates come first. Each gate's clock pin is then given the
-# time from the gate to its registers as a latency ahead of the clock, and the tree above is
-# built to it, so that the gate counts as one level of the register tree.
+# The trees below the register clock gates come first. The clk_core gates are then taken off the
+# tree and hung on it after it is built, like the SRAMs, each on the tree net that brings its
+# registers level with the free registers. Built to the gates' pins by the tree builder, the
+# deepest gated branch set the latency of the whole clock. A gate of another clock keeps its
+# pin on the tree, with the time from the gate to its registers as a latency ahead of the clock.
 set cts_options {}
 set skew_options {}
 source_hook cts
 set gate_nets [lmap gate $register_gates {[output_net $gate] getName}]
+set hung_gates {}
+set gate_offsets {}
 if {[llength $gate_nets]} {
     clock_tree_synthesis -clk_nets $gate_nets -buf_list $clock_buffers {*}$cts_options
     set ::clock_tree_built 1
     read_sdc $::env(FUNC_SDC)
     estimate_parasitics -placement
+    set latency_pins 0
     foreach gate $register_gates {
         set behind [expr {[mean_arrival [sinks_below [output_net $gate]]] - [arrival [$gate findITerm GCLK]] + $gate_delay}]
-        set_clock_latency [expr {-$behind}] [pin_of [$gate findITerm CLK]]
+        if {[clock_domain $gate] eq "clk_core"} {
+            lappend hung_gates $gate
+            dict set gate_offsets $gate $behind
+        } else {
+            set_clock_latency [expr {-$behind}] [pin_of [$gate findITerm CLK]]
+            incr latency_pins
+        }
+    }
+    foreach gate $hung_gates {
+        [$gate findITerm CLK] disconnect
     }
     set tree_nets [lmap net $tree_nets {expr {$net in $gate_nets ? [continue] : $net}}]
-    lappend cts_options {*}$skew_options
+    if {$latency_pins} {
+        lappend cts_options {*}$skew_options
+    }
 }
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers {*}$cts_options
 
@@ -367,19 +410,17 @@ foreach iterm [sinks_below $root_net] {
 set core_target [mean_arrival $core_sinks]
 puts [format "clk_core: %d sinks, mean arrival %.1f ps" [llength $core_sinks] $core_target]
 
-# SRAM clock pins, ahead of the registers
-# Their branches load the trunk and make every register behind it later, so they are hung first
-# and the mean is taken again before the gates and pclk are balanced against it. Where an SRAM
-# has its own clock gate, the gate's delay is first taken as gate_delay, and the hang measures it.
-
-foreach pair $sram_pins {
-    lassign $pair iterm pin
-    set offset [expr {$iterm eq $pin ? 0.0 : $gate_delay}]
-    lassign [hang $iterm [list $pin] [expr {$core_target - $sram_clock_lead}] $offset 1] net pads mean
-    puts [format "%s: on %s and %d delay buffers, %.1f ps" [[$pin getInst] getName] $net $pads $mean]
+# clk_core gates, the deepest first, on the latest tree net that brings their registers level
+# with the free registers
+foreach gate [lsort -command {apply {{a b} {expr {[dict get $::gate_offsets $a] < [dict get $::gate_offsets $b] ? 1 : -1}}}} $hung_gates] {
+    set sinks [sinks_below [output_net $gate]]
+    lassign [hang [$gate findITerm CLK] $sinks $core_target [dict get $gate_offsets $gate] 1 $gate_hang_buffer] net pads mean
+    puts [format "%s: %d registers on %s and %d delay buffers, %.1f ps" [$gate getName] [llength $sinks] $net $pads $mean]
 }
-set core_target [mean_arrival $core_sinks]
-puts [format "clk_core: mean arrival %.1f ps with the SRAMs hung" $core_target]
+if {[llength $hung_gates]} {
+    set core_target [mean_arrival $core_sinks]
+    puts [format "clk_core: mean arrival %.1f ps with the register clock gates hung" $core_target]
+}
 
 # register clock gates against the free registers of their own clocks
 # Delay buffers go ahead of a gate whose registers the tree left early, one a round with the
@@ -462,14 +503,15 @@ if {[llength $register_gates]} {
     puts [format "clk_core: mean arrival %.1f ps with the register clock gates padded" $core_target]
 }
 
-# divider gates beside their registers, so that their registers meet clk_core
+# divider gates beside their registers, so that their registers meet clk_core; a small buffer at
+# the tap drives the wire to each gate, which would otherwise load the trunk
 
 foreach domain {clk_div2 clk_div4} {
     set gate [dict get $gates $domain]
     set clock_pin [$gate findITerm CLK]
     set sinks [sinks_below [output_net $gate]]
     set offset [expr {[mean_arrival $sinks] - [arrival $clock_pin]}]
-    lassign [hang $clock_pin $sinks $core_target $offset 0] net pads mean
+    lassign [hang $clock_pin $sinks $core_target $offset 1 $gate_hang_buffer $trunk_hang_radius] net pads mean
     dict set domain_mean $domain $mean
     puts [format "%s: gate on %s and %d delay buffers, %d registers, mean arrival %.1f ps" $domain $net $pads [llength $sinks] $mean]
 }
@@ -483,9 +525,24 @@ foreach {port domain} {mac_clk clk_div2 llr_clk clk_div4} {
     set gate [[driver_of $gate_net] getInst]
     set clock_pin [$gate findITerm CLK]
     set offset [expr {[arrival $port_driver] - [arrival $clock_pin]}]
-    lassign [hang $clock_pin [list $port_driver] [dict get $domain_mean $domain] $offset 0] net pads mean
+    lassign [hang $clock_pin [list $port_driver] [dict get $domain_mean $domain] $offset 1 $gate_hang_buffer $trunk_hang_radius] net pads mean
     puts [format "%s: gate %s on %s and %d delay buffers, %.1f ps at the port buffer" $port [$gate getName] $net $pads $mean]
 }
+
+# SRAM clock pins, ahead of the registers
+# Every branch hung on the trunk makes the registers behind it later, which widens the lead of an
+# SRAM hung before it, so the SRAMs are hung last, and the mean is taken again before the
+# divided clocks and pclk are topped up against it. Where an SRAM has its own clock gate, the
+# gate's delay is first taken as gate_delay, and the hang measures it.
+
+foreach pair $sram_pins {
+    lassign $pair iterm pin
+    set offset [expr {$iterm eq $pin ? 0.0 : $gate_delay + $hang_buffer_delay}]
+    lassign [hang $iterm [list $pin] [expr {$core_target - $sram_clock_lead}] $offset 1 "" $trunk_hang_radius] net pads mean
+    puts [format "%s: on %s and %d delay buffers, %.1f ps" [[$pin getInst] getName] $net $pads $mean]
+}
+set core_target [mean_arrival $core_sinks]
+puts [format "clk_core: mean arrival %.1f ps with the SRAMs hung" $core_target]
 
 # the gated branches load the trunk too, so the mean is taken once more and each branch that fell
 # behind it gets delay buffers ahead of its gate

@@ -106,11 +106,18 @@ set sram_clock_lead 60.0
 # delay through a clock gate at SS, a first guess for the SRAM gates and the time that the tree
 # above a register clock gate allows for it
 set gate_delay 20.0
+# the SRAM branches run up to 130 um from the trunk and drive 25 fF at the pin; the register gates
+# take small hang buffers, since each tap loads the trunk that every register sits behind
 set hang_buffer BUFx12f_ASAP7_75t_SL
 set hang_buffer_delay 25.0
 set hang_radius 90.0
+# the IQ banks in the northeast, the upper LLR bank and the divider gates lie over 90 um from the
+# trunk, and only the trunk is early enough for them
+set trunk_hang_radius 130.0
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+set gate_hang_buffer BUFx4_ASAP7_75t_SL
 set hang_tolerance 8.0
-set hang_tries 4
+set hang_tries 6
 set hang_pad BUFx2_ASAP7_75t_SL
 set hang_pads 8
 # SLVT like the register tree, so that the APB registers stay level with it at FF too
