@@ -533,12 +533,13 @@ foreach {port domain} {mac_clk clk_div2 llr_clk clk_div4} {
 # Every branch hung on the trunk makes the registers behind it later, which widens the lead of an
 # SRAM hung before it, so the SRAMs are hung last, and the mean is taken again before the
 # divided clocks and pclk are topped up against it. Where an SRAM has its own clock gate, the
-# gate's delay is first taken as gate_delay, and the hang measures it.
+# gate's delay is first taken as gate_delay, and the hang measures it. Each aims a tolerance
+# early, since the clock ECO can delay an early SRAM but not speed up a late one.
 
 foreach pair $sram_pins {
     lassign $pair iterm pin
     set offset [expr {$iterm eq $pin ? 0.0 : $gate_delay + $hang_buffer_delay}]
-    lassign [hang $iterm [list $pin] [expr {$core_target - $sram_clock_lead}] $offset 1 "" $trunk_hang_radius] net pads mean
+    lassign [hang $iterm [list $pin] [expr {$core_target - $sram_clock_lead - $hang_tolerance}] $offset 1 "" $trunk_hang_radius] net pads mean
     puts [format "%s: on %s and %d delay buffers, %.1f ps" [[$pin getInst] getName] $net $pads $mean]
 }
 set core_target [mean_arrival $core_sinks]

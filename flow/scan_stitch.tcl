@@ -4,7 +4,26 @@ source [file dirname [info script]]/clock_domains.tcl
 load_stage 7_global_place
 set block [ord::get_db_block]
 
-# scan flops by clock domain, with their places
+# the functional clock gate that a flop sits behind, or none
+proc clock_branch {inst} {
+    set iterm [$inst findITerm CLK]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} break
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} break
+        set source [$driver getInst]
+        set master [[$source getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$source getName]
+        }
+        if {![regexp {^(BUF|INV)} $master]} break
+        set iterm [$source findITerm A]
+    }
+    return ""
+}
+
+# scan flops by clock domain, with their places and clock branches
 
 set flops {}
 foreach inst [$block getInsts] {
@@ -14,7 +33,7 @@ foreach inst [$block getInsts] {
         fail "[$inst getName] reaches no clock root"
     }
     lassign [$inst getLocation] x y
-    dict lappend flops $domain [list $inst $x $y]
+    dict lappend flops $domain [list $inst $x $y [clock_branch $inst]]
 }
 foreach domain [dict keys $flops] {
     if {$domain ni $scan_chain_clocks} {
@@ -26,12 +45,31 @@ foreach domain [dict keys $flops] {
 # a chain runs up the west half of its stripe and back down the east half, so that both ends lie
 # near the scan ports on the south edge
 
-proc stripe_order {members} {
+proc snake {members} {
     set by_x [lsort -integer -index 1 $members]
     set half [expr {[llength $by_x] / 2}]
     set up [lsort -integer -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
     set down [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
     return [concat $up $down]
+}
+
+# Within a stripe the flops of one clock gate follow each other, the gates in the order of their
+# lowest flop, each in its own snake. The gated branches are hung on the tree apart from the free
+# registers, and a hop between two branches missed hold at FF by up to 18 ps.
+proc stripe_order {members} {
+    set groups {}
+    foreach member $members {
+        dict lappend groups [lindex $member 3] $member
+    }
+    set starts {}
+    dict for {branch group} $groups {
+        lappend starts [list $branch [tcl::mathfunc::min {*}[lmap member $group {lindex $member 2}]]]
+    }
+    set order {}
+    foreach start [lsort -integer -index 1 $starts] {
+        set order [concat $order [snake [dict get $groups [lindex $start 0]]]]
+    }
+    return $order
 }
 
 set chains {}
