@@ -132,6 +132,15 @@ Each row is a run of the flow that decided something. Timing is setup and hold a
      - 0 router markers, drc passed
      - as final-1, bit for bit
      - ``release-2.rst``
+   * - gated-1
+     - release 1.1, clock gates hung on the tree (1a), scan chains kept by gate (1b), GDS and hand-off views
+     - +81.5, +87.7 (flow)
+     - 0
+     - +2.3, +3.4 (flow)
+     - 1 track
+     - 0 router markers
+     - 4,252 and 2,732 hold buffers
+     - ``gated-1.rst``
 
 From route-2 on, WNS and hold are sign-off's worst setup and hold slack over both modes and all three corners, on its own extraction (setup at SS in functional mode, hold at FF). route-1's figures are the flow's, after the clock tree and its repair.
 
