@@ -270,6 +270,8 @@ Several gated groups load on a condition slightly wider than their release 1.0 e
 
 The gate opens on its enable before the rising edge at its own clock pin, which comes earlier than the registers behind it by the gate and its local buffers, so an enable path has a period less that amount. The enables are register outputs or a few cells from them. Each gate is placed at the centre of the registers that it clocks (an SRAM gate at the macro's clock pin), and the tree is built to the registers behind the gates, the gate counting as one level, so insertion delay and skew are measured to the registers themselves.
 
+Each clk_core gate gets its own tree first and is then hung on the trunk or the tree net that brings its registers level with the ungated registers, through a small buffer at a tap on that net's wires. The gate with the deepest tree below it would otherwise set the arrival of every register. Each SRAM gate drives its macro's clock pin through a BUFx12f at the pin, because the gate alone takes about 107 ps into the 25 fF pin at SS, and the SRAM gates are hung last with the 60 ps lead. The scan chains keep the flops of one gate together, so that a chain does not hop between branches that are hung apart.
+
 Resets
 ------
 
