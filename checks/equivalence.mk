@@ -15,8 +15,10 @@ RELEASE_COMMIT_ID := 62ec90e
 release_sources = rm -rf $(1) && mkdir -p $(1) && git archive $(RELEASE_COMMIT_ID) rtl models | tar -x -C $(1)
 
 # the synthesized netlist against the RTL of release 1.0, scan held off, in the real build folder;
-# scan_out leaves the copy of the netlist as it leaves the reference, and each macro behind a gate
-# on its own chip enable takes the gate's input clock, since the macros are compared at their pins
+# scan_out leaves the copy of the netlist as it leaves the reference, each macro behind a gate
+# on its own chip enable takes the gate's input clock, since the macros are compared at their pins,
+# and the registers that moved into generate blocks take their release 1.0 names again; the
+# synthesis stages are not passed, since they lead to the gated RTL and not to release 1.0
 EQ_RELEASE_DIR = $(realpath build)/eq_release
 EQ_RELEASE_THREADS ?= 4
 EQ_RELEASE_LIBS = $(SS_LIBS) $(MACRO_LIBS)
@@ -30,21 +32,23 @@ define eq_release
 	sed -E -e 's/, scan_out\);$$/);/' -e '/^  output \[15:0\] scan_out;$$/d' -e 's/\.Y\(scan_out\[[0-9]+\]\)/.Y()/' \
 	    $(2) > $(1)/netlist.v
 	test $$(diff $(2) $(1)/netlist.v | grep -c '^>') -eq 17
-	python3 checks/macro_clocks.py $(1)/netlist.v $(1)/in/gated.v > $(1)/macro_clocks.log \
+	python3 checks/macro_clocks.py $(1)/netlist.v $(1)/clocked.v > $(1)/macro_clocks.log \
 	    || { cat $(1)/macro_clocks.log; exit 1; }
 	@tail -n 1 $(1)/macro_clocks.log
-	cp -r $(3) $(1)/in/stages
+	python3 checks/release_names.py $(1)/clocked.v $(1)/in/gated.v > $(1)/release_names.log \
+	    || { cat $(1)/release_names.log; exit 1; }
+	@tail -n 1 $(1)/release_names.log
 	$(call EQUIV_RELEASE_SETUP,$(1),$(EQ_RELEASE_LIBS),$(EQ_RELEASE_THREADS))
 endef
 
 eq-release: $(NETLIST)
-	$(call eq_release,$(EQ_RELEASE_DIR),$(NETLIST),$(SYNTH_DIR)/stages)
+	$(call eq_release,$(EQ_RELEASE_DIR),$(NETLIST))
 	$(call EQUIV,$(EQ_RELEASE_DIR)) || { tail -20 $(EQ_RELEASE_DIR)/equivalence.log; exit 1; }
 	@$(call EQUIV_VERDICT,$(EQ_RELEASE_DIR))
 
 # the bad copy of the rtl, synthesized apart, must fail, and for its gate: either not equivalent
-# (exit 1), or no answer (exit 2) with the diagnosis naming the read word gate as the suspect,
-# since without a named reset the checker finds no trace to a port from a free start state
+# (exit 1, with a trace to apb_prdata), or no answer (exit 2) with the diagnosis naming the read
+# word gate as the suspect, since the checker may find no trace to a port
 EQ_RELEASE_BAD_DIR = $(realpath build)/eq_release_bad
 EQ_RELEASE_BAD_SYNTH = $(realpath build)/eq_release_bad_synth
 
@@ -55,7 +59,7 @@ eq-release-bad:
 	SYNTH_DIR=$(EQ_RELEASE_BAD_SYNTH) SYNTH_THREADS=$(EQ_RELEASE_THREADS) \
 	SYNTH_FILES="$$(ls $(EQ_RELEASE_BAD_SYNTH)/source/rtl/*.v | sort)" \
 	    $(call SYNTH,$(EQ_RELEASE_BAD_SYNTH)/synth) || { tail -20 $(EQ_RELEASE_BAD_SYNTH)/synth.log; exit 1; }
-	$(call eq_release,$(EQ_RELEASE_BAD_DIR),$(EQ_RELEASE_BAD_SYNTH)/$(DESIGN_NAME).v,$(EQ_RELEASE_BAD_SYNTH)/stages)
+	$(call eq_release,$(EQ_RELEASE_BAD_DIR),$(EQ_RELEASE_BAD_SYNTH)/$(DESIGN_NAME).v)
 	@status=0; ( $(call EQUIV,$(EQ_RELEASE_BAD_DIR)) ) || status=$$?; \
 	$(call EQUIV_VERDICT,$(EQ_RELEASE_BAD_DIR)); \
 	$(call EQUIV_SUSPECT,$(EQ_RELEASE_BAD_DIR),u_apb.u_prdata_gate); \
