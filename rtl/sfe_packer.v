@@ -143,9 +143,6 @@ module sfe_packer #(
     end
 
     // queue entries
-    // every decision loads the entry at queue_write, also one that bypasses
-    // the empty queue and leaves it free, to keep the dispatch logic off the
-    // enables
     wire [3:0] queue_clk;
 
     genvar entry;
@@ -162,7 +159,7 @@ module sfe_packer #(
 
             sfe_clock_gate u_queue_gate (
                 .clk         (clk),
-                .enable      (dec_valid & (queue_write == INDEX)),
+                .enable      (queue_push & (queue_write == INDEX)),
                 .test_enable (scan_en),
                 .gated_clk   (queue_clk[entry])
             );
@@ -318,15 +315,12 @@ module sfe_packer #(
     end
 
     // reader registers
-    // loaded in every cycle of an llr match, to keep the llr compare off the
-    // enables, since the reader is idle until take and reads only that load
-    wire reader_load = match_active & match_llr;
     wire reader_clk;
     wire address_clk;
 
     sfe_clock_gate u_reader_gate (
         .clk         (clk),
-        .enable      (reader_load),
+        .enable      (take),
         .test_enable (scan_en),
         .gated_clk   (reader_clk)
     );
@@ -338,7 +332,7 @@ module sfe_packer #(
 
     sfe_clock_gate u_address_gate (
         .clk         (clk),
-        .enable      (reader_load | reader_issue),
+        .enable      (take | reader_issue),
         .test_enable (scan_en),
         .gated_clk   (address_clk)
     );
@@ -472,14 +466,11 @@ module sfe_packer #(
     end
 
     // header fields
-    // loaded whenever a job could be dispatched, to keep the llr matching off
-    // the enable, and read only while header_pending, which a dispatch sets
-    wire header_load = job_valid & comp_ready & ~reader_active & ~header_pending;
     wire header_clk;
 
     sfe_clock_gate u_header_gate (
         .clk         (clk),
-        .enable      (header_load),
+        .enable      (dispatch_packet),
         .test_enable (scan_en),
         .gated_clk   (header_clk)
     );
@@ -567,8 +558,6 @@ module sfe_packer #(
     end
 
     // buffer entries
-    // every write loads the entry at buffer_write, also one that bypasses the
-    // empty buffer, to keep mac_ready_capture (clk_div2) off the enables
     wire [DEPTH-1:0] buffer_clk;
 
     generate
@@ -579,7 +568,7 @@ module sfe_packer #(
 
             sfe_clock_gate u_buffer_gate (
                 .clk         (clk),
-                .enable      (write & (buffer_write == INDEX)),
+                .enable      (buffer_push & (buffer_write == INDEX)),
                 .test_enable (scan_en),
                 .gated_clk   (buffer_clk[entry])
             );

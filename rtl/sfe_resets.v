@@ -160,7 +160,13 @@ module sfe_resets (
         end
     end
 
-    assign core_reset = scan_mode ? ~rst_core_n : reset_active;
+    // the raw reset passes only through an AND with scan_mode, kept as a net of its own, so that
+    // synthesis does not fold it into the gate enables that read core_reset, where scan_mode
+    // would no longer visibly block it in functional mode
+    (* keep *) wire reset_bypass;
+
+    assign reset_bypass = scan_mode & ~rst_core_n;
+    assign core_reset = reset_bypass | (~scan_mode & reset_active);
     assign div_reset = core_reset;
     assign quiesce = quiesce_active;
     assign mac_hold = hold_active;
