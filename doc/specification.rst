@@ -266,7 +266,7 @@ These groups with an enable keep their feedback mux:
      - 24
      - the enable runs from the LLR list heads through subtracts and compares, 10 to 15 levels and a wire across the block
 
-Several gated groups load on a condition slightly wider than their release 1.0 enable, at times when their contents are not read, to keep the enable short: the packer's queue and buffer entries (also on a decision or word that bypasses the empty queue or buffer), the header fields, the LLR reader's base and address, and the compressor's slot pairs at LANES = 3. Their contents can then differ from release 1.0 while unused, never at a port.
+Every gated group loads on exactly its release 1.0 condition, except that at LANES = 3 two compressor slot pairs span two groups, so such a pair's gate opens for either slot and the slot that is not written keeps its value.
 
 The gate opens on its enable before the rising edge at its own clock pin, which comes earlier than the registers behind it by the gate and its local buffers, so an enable path has a period less that amount. The enables are register outputs or a few cells from them. Each gate is placed at the centre of the registers that it clocks (an SRAM gate at the macro's clock pin), and the tree is built to the registers behind the gates, the gate counting as one level, so insertion delay and skew are measured to the registers themselves.
 
