@@ -181,3 +181,9 @@ Known weaknesses
 - The drop figure assumes ideal bumps at the stated points.
 - Two mutants of the RTL survive that change nothing at the ports (``u_sinr.log_done`` stuck at 1, ``u_packer.out_valid`` inverted while the output stage is not loaded).
 - In the open timer, the shift constraints leave the registers behind the functional clock gates untimed, because a gate whose test enable is held high passes no rising edge there. The shift SDC must be read in a timer that propagates a clock through such a gate.
+
+Release 1.1 in work
+-------------------
+
+These notes and ``release/`` describe release 1.0. Release 1.1, which main holds and which is not released yet, gates the clocks of rarely written register groups and of the SRAMs (specification, Clock gating) and changes the outline to 220.86 by 110.43 um. Its bump plan keeps the seven columns at the same x, with VDD bumps at y = 33.60 and 76.80 um and VSS bumps at y = 12.00, 55.20 and 98.40 um. scan_en must be low in functional operation, since it is the test enable of every functional clock gate. A compiled SRAM that replaces a fakeram receives a clock that already runs only in cycles with its chip enable high.
+

@@ -370,6 +370,8 @@ The static drop is analysed at the power of the window. Every macro carries the 
 
 Gating an SRAM clock lowers only its Liberty power, so no macro falls below its figure. Power is reported for the kit cells (registers, clock tree and logic) and for the SRAMs apart, because the SRAM part rests on the fakeram views, which charge the clock pin at every edge whether the chip enable is high or not. A compiled SRAM that gates its own clock when deselected would not show that part. ``make power-breakdown`` gives both parts from a sign-off run.
 
+In the window, release 1.0 (run power-3) draws 18.24 mW in the kit cells, 25.67 mW of SRAM Liberty power and 26.5 mW of the requirements' SRAM figures, 70.41 mW in all. The gated design of run final-3 draws 14.05 mW in the kit cells (23.0% less), 12.27 mW of SRAM Liberty power (an estimate, from the fakeram clock pin) and 52.82 mW in all, and drops 1.29% on VDD and 1.09% on VSS. The aim of a third less kit-cell power is not met (run final-2 gives the causes).
+
 Power grid
 ----------
 

@@ -141,6 +141,33 @@ Each row is a run of the flow that decided something. Timing is setup and hold a
      - 0 router markers
      - 4,252 and 2,732 hold buffers
      - ``gated-1.rst``
+   * - synth-2
+     - synthesis of the gated RTL, outline derived again
+     - +3 (estimate)
+     -
+     -
+     -
+     -
+     - 23,649 cells, die 220.86 x 110.43 um at 52.89%
+     - ``synth-2.rst``
+   * - power-3
+     - release 1.0 rebuilt from 62ec90e, power and drop in the window of the 220 decisions
+     -
+     -
+     -
+     -
+     -
+     - 70.41 mW, kit cells 18.24 mW
+     - ``power-3.rst``
+   * - final-2
+     - release 1.1: whole flow and whole sign-off with --record (final-2 at 24a5446, final-3 at 57f75a1)
+     - +68.3 (final-2)
+     - 0
+     - +7.5 (final-2)
+     - 0
+     - 0 router markers, drc passed
+     - 30,635 placed cells, 4,786.0 um2 of cells (final-2)
+     - ``final-2.rst``
 
 From route-2 on, WNS and hold are sign-off's worst setup and hold slack over both modes and all three corners, on its own extraction (setup at SS in functional mode, hold at FF). route-1's figures are the flow's, after the clock tree and its repair.
 
