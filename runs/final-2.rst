@@ -52,7 +52,7 @@ The same command (``RUN_NAME=final-3``) on the flow inputs of commit 57f75a1. It
    * - SLVT share
      - 8.6%
      - 7.8%
-     - SLVT_FINAL3
+     - 11.1%
    * - kit cells, power window
      - 18.24 mW
      - 14.24 mW
@@ -79,3 +79,7 @@ The same command (``RUN_NAME=final-3``) on the flow inputs of commit 57f75a1. It
      - 1.29% / 1.09%
 
 Power aim. The kit cells fell by 23.0% in the window (final-3), against the aim of a third (12.16 mW). Three layouts of the gated netlist were measured: a first layout with the tree of the first trial, before gated-1 (13.69 mW, with clk_core insertion at 358.5 ps, over its limit), final-2 (14.24 mW) and final-3 (14.05 mW). What limits the saving: 3,886 flops keep their clocks by the plan's rules (the crossing registers, 1,062; the LLR slot lists that capture from clk_div4, 810; the ingress skid and pipeline registers, which load in every cycle of sustained traffic), and they take 5.2 mW of the 9.4 mW of release 1.0's registers in the window; the clock tree above the gates still toggles every cycle; and the tree that hangs the gates apart needs about 1,300 more hold buffers than release 1.0 (0.2 mW more), mostly at the equalizer and LLR inputs, whose minimum delay counts from the clk_core mean.
+
+SRAM lead. In final-3 the SRAM clock pins lead the clk_core register mean by 36.0 ps (u_iq_bank3) to 76.1 ps (u_iq_bank0) at SS; the two far IQ banks stay under the 60 ps of release 1.0. Hold into the SRAMs is met at sign-off, with repair buffers.
+
+RTL freeze. The RTL of release 1.1 is frozen at commit 57f75a1, and the outline at 220.86 by 110.43 um (synth-2).
