@@ -62,7 +62,7 @@ Every kit cell that the RTL names sits in a wrapper: ``sfe_clock_mux``, ``sfe_cl
 
 The parameter ``LANES`` (3 or 4) sets the number of compressor lanes. It is 4 in the signed-off build.
 
-The first estimate of the block was about 50,000 standard cells. The first synthesis of the complete RTL at LANES = 4 gave 27,857 cells (run synth-1), and the routed block of run route-4 holds 33,564 placed cells, taps, scan flops, clock tree and repair buffers included. The planned size is therefore about 28,000 synthesized cells, and the sign-off limit allows twice that. Nothing is added to reach the first estimate, because every cell must serve the function, and the estimate was made before any synthesis. The outline of release 1.0 was fixed at its RTL freeze at 224.10 by 112.05 um (25,110 um2), which the 53% starting utilization gave. The clock gating of release 1.1 removes 2,030 feedback muxes, and its synthesis gives 23,649 cells and 3,637 um2 of standard cells (run synth-2; 23,751 synthesized and 30,463 placed in run final-3, after the last RTL change), so the planned size is about 24,000 synthesized cells, so the outline was derived again at the RTL freeze of release 1.1 and fixed at 220.86 by 110.43 um (24,390 um2, core 216.54 by 106.11 um, starting utilization 52.89%). Later syntheses no longer move it.
+The first estimate of the block was about 50,000 standard cells. The first synthesis of the complete RTL at LANES = 4 gave 27,857 cells (run synth-1), and the routed block of run route-4 holds 33,564 placed cells, taps, scan flops, clock tree and repair buffers included. The planned size is therefore about 28,000 synthesized cells, and the sign-off limit allows twice that. Nothing is added to reach the first estimate, because every cell must serve the function, and the estimate was made before any synthesis. The outline of release 1.0 was fixed at its RTL freeze at 224.10 by 112.05 um (25,110 um2), which the 53% starting utilization gave. The clock gating of release 1.1 removes 2,030 feedback muxes, and its synthesis gives 23,649 cells and 3,637 um2 of standard cells (run synth-2; 23,751 synthesized and 30,463 placed in run final-3, after the last RTL change), the planned size is corrected to about 24,000 synthesized cells. The outline was derived again at the RTL freeze of release 1.1 and fixed at 220.86 by 110.43 um (24,390 um2, core 216.54 by 106.11 um, starting utilization 52.89%). Later syntheses no longer move it.
 
 Data flow
 ---------
