@@ -3,8 +3,9 @@ kind = "block"
 kit = "asap7"
 
 # planned size: estimated at 50,000 cells, corrected to about 28,000 by the first synthesis of the
-# complete design at LANES = 4; twice that, since synthesis settings alone move the count by half
-cells = 56000
+# complete design at LANES = 4, and to about 24,000 once the clock gates of release 1.1 replaced the
+# enable muxes; twice that, since synthesis settings alone move the count by half
+cells = 48000
 
 [limits]
 ir_drop_pct = 3.0
@@ -117,8 +118,9 @@ max = 48.0
 figure = "bench_max_latency_cycles"
 max = 20
 
-# outline at RTL freeze: the 2:1 die that the 53% starting utilization gave, 224.10 by 112.05 um
+# outline at the RTL freeze of release 1.1: the 2:1 die that the 53% starting utilization gave,
+# 220.86 by 110.43 um (release 1.0: 224.10 by 112.05 um)
 [[goal]]
 figure = "die_area_um2"
-min = 25100.0
-max = 25120.0
+min = 24380.0
+max = 24400.0
