@@ -1,7 +1,9 @@
 PATNA-SFE integration notes
 ===========================
 
-These notes are for the chip that carries one ``patna_sfe``. The ports and registers are given in the interface manual, and the structure and budgets in the specification. The figures below come from run release-2 at commit 62ec90e, and the hand-off views of that run are listed in ``release/MANIFEST.rst``.
+These notes are for the chip that carries one ``patna_sfe`` of release 1.1. Release 1.1 keeps the function, ports, registers, clocks, modes and constraints of release 1.0 (commit 62ec90e) and gates the clocks of rarely written register groups and of the nine SRAMs, which lowers the block's power. It replaces release 1.0 without a change to the logic around it, but its outline is smaller and its pins lie elsewhere (see Changes from release 1.0). The ports and registers are given in the interface manual, and the structure and budgets in the specification.
+
+The views of release 1.1 come from its release run, release-3, at the release commit, and ``release/MANIFEST.rst`` lists them with their sizes and checksums. Figures marked final-3 are from the last layout before the release run. That layout has the floorplan, pins, macros, power grid and bump plan of the release run and differs from it only in the clock tree, so the release run's own figures replace the ones marked final-3.
 
 Views
 -----
@@ -20,7 +22,7 @@ Views
      - the block's own constraints, written back by the timer with the clock tree built
    * - abstract
      - ``release/patna_sfe.lef``
-     - 224.10 by 112.05 um, signal pins on M4 and M5, supply pins on M9, obstructions on M1 to M9
+     - 220.86 by 110.43 um, signal pins on M5 (north and south) and M4 (east and west), supply pins on M9, obstructions over the whole outline on M1 to M9
    * - timing models
      - ``release/patna_sfe_slow.lib``, ``release/patna_sfe_fast.lib``
      - SS and FF, each written in a session of its own, without the drivers of the ports
