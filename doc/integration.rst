@@ -35,6 +35,123 @@ Views
 
 The functional SDC sets the port drivers with cells of the slow RVT library, so it reads only where that library is loaded. The timing models are written from a copy without those lines, because the drivers belong to the chip.
 
+Changes from release 1.0
+------------------------
+
+Release 1.1 drops into the place of release 1.0 once the chip takes its new outline, pin positions and bump rows. The function at every port is that of release 1.0 in every cycle. The equivalence checker proves the synthesized netlist of release 1.1 equal to the RTL of release 1.0 at every port (``make eq-release``), and both RTLs run in lockstep over every testbench run (``make check-lockstep``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - outline
+     - 224.10 by 112.05 um, 25,110.4 um2
+     - 220.86 by 110.43 um, 24,389.6 um2, origin still at the southwest corner, so the east edge lies 3.24 um further west and the north edge 1.62 um further south
+   * - core
+     - (2.16, 2.16) to (221.94, 109.89) um, 219.78 by 107.73 um, 399 rows
+     - (2.16, 2.16) to (218.70, 108.27) um, 216.54 by 106.11 um, 393 rows
+   * - signal pins
+     - 1,282 pins, M5 on the north and south edges and M4 on the east and west edges
+     - the same pins, layers and pin shapes, each placed again along its edge (see the pin table below)
+   * - supply pins
+     - M9 straps 4.0 um wide, 10 VDD at x = 15.12 + 21.6k um and 11 VSS at x = 4.32 + 21.6k um, from y = 2.151 to 109.899 um
+     - the same straps at the same x, 10 of each net (the VSS strap at x = 220.32 um lies outside the new outline), from y = 2.151 to 108.36 um (VDD) and 108.279 um (VSS)
+   * - obstructions
+     - the whole outline on M1 to M9 and the threshold-voltage layers
+     - the same, over the new outline
+   * - bump plan
+     - 7 columns at the same x, VDD rows at y = 34.40 and 77.60 um, VSS rows at y = 12.80, 56.00 and 99.20 um
+     - the same 7 columns, every row 0.80 um further south: VDD at y = 33.60 and 76.80 um, VSS at y = 12.00, 55.20 and 98.40 um
+   * - power in the workload window, with the requirements' SRAM figures
+     - 70.41 mW (kit cells 18.24 mW, SRAM Liberty 25.67 mW, SRAM figures 26.5 mW), run power-3
+     - 52.82 mW (kit cells 14.05 mW, SRAM Liberty 12.27 mW, SRAM figures 26.5 mW), final-3
+   * - static drop in the window
+     - 1.46% on VDD, 1.36% on VSS, run power-3
+     - 1.29% on VDD, 1.09% on VSS, final-3
+   * - clock gates
+     - 4, the divider and forwarded clock gates
+     - 56, the same 4 and 52 functional gates (43 for register groups, 9 for the SRAMs) with scan_en as test enable
+   * - SRAM clocks
+     - clk_core at every edge
+     - gated by each macro's chip enable (see SRAMs)
+   * - scan chains
+     - 16 chains, 13 on clk_core (505 or 506 flops) and one each on clk_div2 (260), clk_div4 (289) and pclk (84)
+     - the same chains, domains and lengths, with a different order of the flops, so test patterns must be made again from the release 1.1 netlist
+   * - instance names
+     - register arrays as ``u_packer.buffer_data[0][5]``
+     - the gated arrays in generate blocks, such as ``u_packer.g_buffer[0].buffer_data[5]``, and the SRAM instances unchanged
+   * - ports
+     - 44 ports, 1,282 bits
+     - unchanged: the port lists of the two netlists and the pin lists of the two releases' slow and fast Liberty models have the same names, directions and widths
+   * - clocks
+     - clk_core 1.0 GHz at the southwest corner, clk_div2, clk_div4, mac_clk, llr_clk, pclk, scan_clk
+     - unchanged, with the same generated clock definitions and the clk_core, rst_core_n and scan_clk pins at the same positions
+   * - modes
+     - func and shift, set by case analysis on scan_mode and scan_en
+     - unchanged
+   * - constraints
+     - ``constraints/func.sdc`` and ``constraints/shift.sdc``
+     - unchanged: the two files are identical at commit 62ec90e and in release 1.1. The written-back views hold the same commands and differ only in the register clock pin that the port delays name as their reference, a register at the mean clock arrival of its domain
+   * - timing models
+     - 2,342 timing groups related to clk_core and 154 to pclk in each corner
+     - the same arcs, with the insertion and delays of the new layout
+   * - ID register
+     - 0x5FE0_0404
+     - unchanged, so software cannot tell the two releases apart by it
+
+Pins are placed by the flow close to the logic behind them, so a pin can move along its edge either way and the order within a bus changes. Every position must be taken from the release 1.1 abstract. The positions below are in um from the west end of the north and south edges and from the south end of the east and west edges, from the abstracts of release 1.0 and of final-3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - release 1.0
+     - release 1.1
+     - largest shift along the edge
+   * - eq_* (355)
+     - north
+     - 46.38 to 139.79
+     - 48.49 to 145.93
+     - 28.22 west (eq_gn_tdata[30]), 28.13 east (eq_iq_tdata[6])
+   * - mac_* and mac_clk (261)
+     - east
+     - 21.90 to 57.32
+     - 19.12 to 57.71
+     - 17.28 north (mac_tdata[94]), 15.36 south (mac_tvalid)
+   * - llr_* and llr_clk (546)
+     - west
+     - 21.04 to 97.84
+     - 23.34 to 99.08
+     - 21.50 north (llr_tuser[21]), 8.93 south (llr_tvalid)
+   * - apb_*, presetn and pclk (83)
+     - south
+     - 8.08 to 80.84
+     - 8.08 to 76.62
+     - 18.14 east (pclk), 8.16 west (apb_pwdata[18])
+   * - clk_core, rst_core_n, scan_clk
+     - south
+     - 2.03, 4.00, 6.01
+     - 2.03, 4.00, 6.01
+     - none
+   * - scan_in (16)
+     - south
+     - 10 pins at 8.75 to 9.61, 6 at 222.83 to 223.31
+     - 14 pins at 8.65 to 9.90, 2 at 219.95 to 220.04
+     - 213.22 west (scan_in[4] to scan_in[7], from the east end to the west end)
+   * - scan_en, scan_mode, scan_out (18)
+     - south
+     - 8.65, 71.05, 111.56 to 113.00
+     - 101.77, 65.10, 103.69 to 105.71
+     - 93.12 east (scan_en), 9.02 west (scan_out[7])
+
+The largest shift along each edge is therefore 28.22 um on the north edge, 17.28 um on the east edge, 21.50 um on the west edge and 213.22 um on the south edge, where the pins other than scan_in move by 93.12 um at most. The north and east pins also move with their edges.
+
+Two facts are new for the chip. scan_en must be low in functional operation, because it is the test enable of every functional clock gate as well as the scan enable of every scan flop (see Scan). The SRAM clocks arrive gated, so a compiled memory that replaces a fakeram must work with the clock of its wrapper's gate (see SRAMs).
+
 Clocks
 ------
 
@@ -183,9 +300,3 @@ Known weaknesses
 - The drop figure assumes ideal bumps at the stated points.
 - Two mutants of the RTL survive that change nothing at the ports (``u_sinr.log_done`` stuck at 1, ``u_packer.out_valid`` inverted while the output stage is not loaded).
 - In the open timer, the shift constraints leave the registers behind the functional clock gates untimed, because a gate whose test enable is held high passes no rising edge there. The shift SDC must be read in a timer that propagates a clock through such a gate.
-
-Release 1.1 in work
--------------------
-
-These notes and ``release/`` describe release 1.0. Release 1.1, which main holds and which is not released yet, gates the clocks of rarely written register groups and of the SRAMs (specification, Clock gating) and changes the outline to 220.86 by 110.43 um. Its bump plan keeps the seven columns at the same x, with VDD bumps at y = 33.60 and 76.80 um and VSS bumps at y = 12.00, 55.20 and 98.40 um. scan_en must be low in functional operation, since it is the test enable of every functional clock gate. A compiled SRAM that replaces a fakeram receives a clock that already runs only in cycles with its chip enable high.
-
