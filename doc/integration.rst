@@ -155,7 +155,7 @@ Two facts are new for the chip. scan_en must be low in functional operation, bec
 Clocks
 ------
 
-clk_core enters at the southwest corner from the chip PLL at 1.0 GHz. The block makes its own divided clocks on its clk_core tree and forwards two of them: mac_clk (500 MHz) to the inter-site Ethernet MAC on the east edge and llr_clk (250 MHz) to the demapper on the west edge. Insertion delay from the clk_core port to the register clock pins:
+clk_core enters at the southwest corner from the chip PLL at 1.0 GHz. The block makes its own divided clocks on its clk_core tree and forwards two of them: mac_clk (500 MHz) to the inter-site Ethernet MAC on the east edge and llr_clk (250 MHz) to the demapper on the west edge. Insertion delay from the clk_core port, or from the pclk port for pclk, to the register clock pins (final-3, late rising arrivals with the 5% derate of the constraints, on extracted parasitics, the registers behind the clock gates included and the SRAMs left out):
 
 .. list-table::
    :header-rows: 1
@@ -166,20 +166,20 @@ clk_core enters at the southwest corner from the chip PLL at 1.0 GHz. The block 
      - FF least, mean, most (ps)
    * - clk_core
      - 6,576
-     - 252.2, 273.6, 287.3
-     - 161.7, 178.0, 189.9
+     - 276.3, 286.6, 305.7
+     - 173.4, 191.6, 201.3
    * - clk_div2
      - 260
-     - 274.8, 278.2, 283.1
-     - 168.3, 171.2, 178.0
+     - 280.6, 285.0, 288.1
+     - 177.2, 179.1, 181.2
    * - clk_div4
      - 289
-     - 269.5, 277.5, 280.3
-     - 157.1, 163.6, 166.2
-   * - pclk, from the pclk port
+     - 293.2, 296.9, 299.6
+     - 172.2, 176.3, 178.8
+   * - pclk
      - 84
-     - 290.9, 298.9, 299.8
-     - 180.2, 185.1, 185.9
+     - 308.2, 310.4, 313.7
+     - 189.9, 190.7, 191.7
 
 The chip balances its clk_core tree against the mean clk_core insertion at each corner. pclk is asynchronous to every other clock, and scan_clk is used only in scan shift.
 
@@ -242,7 +242,7 @@ The equalizer sends the three streams of a PRB with one tag, and the demapper se
 Scan
 ----
 
-Shift needs scan_mode and scan_en high and scan_clk running at up to 100 MHz, with clk_core and pclk stopped. scan_mode may change only while all clocks are stopped, and after test functional operation starts with a core reset. Every chain inverts, because the scan flops have only QN. Each scan_out is held low while scan_mode is low.
+Shift needs scan_mode and scan_en high and scan_clk running at up to 100 MHz, with clk_core and pclk stopped. scan_mode selects scan_clk at the root muxes and opens the divider gates. scan_en switches every scan flop to its scan input and is the test enable of every functional clock gate, so in shift every register and every SRAM sees each scan_clk edge. In functional operation both must be low, because a high scan_en opens every functional gate and loads every scan flop from its scan input. scan_mode may change only while all clocks are stopped, and after test functional operation starts with a core reset. Each scan_out is held low while scan_mode is low.
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +263,7 @@ Shift needs scan_mode and scan_en high and scan_clk running at up to 100 MHz, wi
      - pclk
      - 84
 
-Chain N runs from scan_in[N] to scan_out[N]. The longest chain sets the shift cycles per pattern. The order of the flops in each chain is in the run's ``reports/scan_chains.txt``.
+Chain N runs from scan_in[N] to scan_out[N]. The longest chain sets the shift cycles per pattern. The scan flops have only QN, so each flop passes its scan input on inverted and a chain with an odd number of flops inverts from scan_in to scan_out (chains 0, 6 and 14 in final-3). The order of the flops in each chain is in the run's ``reports/scan_chains.txt``.
 
 Power
 -----
@@ -278,25 +278,30 @@ The block's static drop limit is 3% of the supply on each rail, and that share i
      - y (um)
    * - VDD
      - 15.12, 79.92, 144.72, 209.52
-     - 34.40, 77.60
+     - 33.60, 76.80
    * - VSS
      - 47.52, 112.32, 177.12
-     - 12.80, 56.00, 99.20
+     - 12.00, 55.20, 98.40
 
-The M9 straps are 4.0 um wide and run north to south, one of each net every 21.6 um, VDD at x = 15.12 + 21.6k um and VSS at x = 4.32 + 21.6k um. Fed this way, the block drops 10.0 mV (1.43%) on VDD and 9.3 mV (1.33%) on VSS at about 67.5 mW (estimates, see below). The resistance of the bumps, of any redistribution layer and of the package is not in that figure. It adds to the block's drop and must come from the chip's budget. A coarser array, or a missing or shifted bump, is not covered.
+The M9 straps are 4.0 um wide and run north to south, one of each net every 21.6 um, VDD at x = 15.12 + 21.6k um and VSS at x = 4.32 + 21.6k um. The drop is analysed at the power of the sustained part of the testbench's workload run, in which every SRAM carries at least the power that the requirements give for the IR analysis (specification, Power). Fed this way, the block drops 9.06 mV (1.29%) on VDD and 7.64 mV (1.09%) on VSS at 52.82 mW (final-3, estimates, see below). The resistance of the bumps, of any redistribution layer and of the package is not in that figure. It adds to the block's drop and must come from the chip's budget. A coarser array, or a missing or shifted bump, is not covered.
 
 SRAMs
 -----
 
 The nine SRAMs are fakeram macros: four 256x128 (``u_buffer.u_iq_bank0`` to ``3``), four 256x64 (``u_buffer.u_sym_bank0``, ``1``, ``u_buffer.u_llr_bank0``, ``1``) and one 64x28 (``u_decision.u_user_state``). Their Liberty views are typical only, and sign-off derates them by 10%. Their LEF abstracts have pins and obstructions but no layout, so the GDS holds each SRAM as its abstract, and their power is the fakeram Liberty power plus the macro powers of the requirements. Every figure that involves an SRAM (its timing, the block's power and the drop) is therefore an estimate. The chip must replace each of them by a compiled memory of the same ports and size, with its own layout and timing at SS and FF, and then repeat the timing, the drop analysis and DRC and LVS of the block.
 
+Each SRAM wrapper holds a clock gate of its own (``u_macro_gate``) ahead of its macro (``u_macro``). The gate's enable is the macro's chip enable of the same cycle, a held write included, and its test enable is scan_en, so the macro sees a rising edge only in a cycle in which it is read or written, and at every scan_clk edge in shift. The gate drives the macro's clock pin through a BUFx12f at the pin. A compiled memory that replaces a fakeram therefore receives a clock that can stop for any number of cycles, and it must not need a free-running clock. Its chip enable, address and data are timed to the gated edge as those of the fakeram are. The block uses the read data of a macro only in the cycle after a read of that macro, so an output that changes while the macro is idle does no harm.
+
+The SRAM clock pins are aimed 60 ps ahead of the clk_core register mean at SS, which covers their 50 ps hold. In final-3 they lead by 36.0 to 76.1 ps at SS and by 21.7 to 60.0 ps at FF, and hold into every SRAM is met. A memory with another clock pin load moves that lead, so the hold into it must be checked again.
+
 Known weaknesses
 ----------------
 
 - The SRAM views are typical only and have no layout (see above).
-- The divided clocks are balanced at SS. At FF clk_div4 arrives about 14 ps and clk_div2 about 7 ps ahead of the clk_core mean, and llr_clk reaches its port 15 ps ahead of the clk_div4 registers, which costs hold buffers at the LLR inputs.
+- The divided clocks are balanced at SS. At FF clk_div4 arrives about 15 ps and clk_div2 about 13 ps ahead of the clk_core mean, and llr_clk reaches its port 10 ps ahead of the clk_div4 registers, which costs hold buffers at the LLR inputs (final-3).
+- The two SRAMs in the far northeast, u_iq_bank2 and u_iq_bank3, lead the clk_core registers by only 41.0 and 36.0 ps at SS and 25.7 and 21.7 ps at FF, against the 60 ps aimed at SS (final-3). Hold into them is met with repair buffers.
 - The longest scan chain holds 506 flops, about 12% more shift cycles than evenly spread chains would need, because each chain keeps to one clock domain.
 - The slow and fast SPEF are extracted with one set of rules, so minimum and maximum RC differ only through the libraries.
 - The drop figure assumes ideal bumps at the stated points.
-- Two mutants of the RTL survive that change nothing at the ports (``u_sinr.log_done`` stuck at 1, ``u_packer.out_valid`` inverted while the output stage is not loaded).
-- In the open timer, the shift constraints leave the registers behind the functional clock gates untimed, because a gate whose test enable is held high passes no rising edge there. The shift SDC must be read in a timer that propagates a clock through such a gate.
+- Three mutants of the RTL survive the testbench. Two, from release 1.0, change nothing at the ports (``u_sinr.log_done`` stuck at 1, ``u_packer.out_valid`` inverted while the output stage is not loaded). The third inverts the clock pin of the gate ``u_sinr.u_sinr_gate``, so that the SINR result loads on the falling edge. A port can show it, but no run of the testbench does.
+- In OpenSTA the shift constraints leave the registers behind every clock gate untimed, the divider gates and the 52 functional gates alike, because a gate whose test enable is held high by case analysis passes no rising edge there. With the shift views of final-3, 6,101 endpoints stay unconstrained in OpenSTA, against 811 with those of release 1.0. The shift SDC must be read in a timer that propagates a clock through such a gate, as the sign-off timer does.
