@@ -58,11 +58,11 @@ Units
      - pclk, clk_core
      - APB slave, handshake into clk_core, registers and counters
 
-Every kit cell that the RTL names sits in a wrapper: ``sfe_clock_mux``, ``sfe_clock_gate``, ``sfe_clock_buffer``, ``sfe_sync`` (two-flop synchronizer) and the SRAM wrappers ``sfe_sram_256x128``, ``sfe_sram_256x64`` and ``sfe_sram_64x28``. The SRAMs have one port, a one-cycle read and no reset. Their contents are unknown at power-up and a read with the chip enable low gives an unknown output, so the RTL uses read data only in the cycle after a read.
+Every kit cell that the RTL names sits in a wrapper: ``sfe_clock_mux``, ``sfe_clock_gate``, ``sfe_clock_buffer``, ``sfe_sync`` (two-flop synchronizer) and the SRAM wrappers ``sfe_sram_256x128``, ``sfe_sram_256x64`` and ``sfe_sram_64x28``. Each SRAM wrapper also holds the clock gate of its macro (Clock gating). The SRAMs have one port, a one-cycle read and no reset. Their contents are unknown at power-up and a read with the chip enable low gives an unknown output, so the RTL uses read data only in the cycle after a read.
 
 The parameter ``LANES`` (3 or 4) sets the number of compressor lanes. It is 4 in the signed-off build.
 
-The first estimate of the block was about 50,000 standard cells. The first synthesis of the complete RTL at LANES = 4 gave 27,857 cells (run synth-1), and the routed block of run route-4 holds 33,564 placed cells, taps, scan flops, clock tree and repair buffers included. The planned size is therefore about 28,000 synthesized cells, and the sign-off limit allows twice that. Nothing is added to reach the first estimate, because every cell must serve the function, and the estimate was made before any synthesis. The outline of release 1.0 was fixed at its RTL freeze at 224.10 by 112.05 um (25,110 um2), which the 53% starting utilization gave. The clock gating of release 1.1 removes 2,030 feedback muxes, and its synthesis gives 23,649 cells and 3,637 um2 of standard cells (run synth-2; 23,751 synthesized and 30,463 placed in run final-3, after the last RTL change), the planned size is corrected to about 24,000 synthesized cells. The outline was derived again at the RTL freeze of release 1.1 and fixed at 220.86 by 110.43 um (24,390 um2, core 216.54 by 106.11 um, starting utilization 52.89%). Later syntheses no longer move it.
+The first estimate of the block was about 50,000 standard cells. The first synthesis of the complete RTL at LANES = 4 gave 27,857 cells (run synth-1), and the routed block of run route-4 holds 33,564 placed cells, taps, scan flops, clock tree and repair buffers included. The planned size was therefore about 28,000 synthesized cells, and the sign-off limit of release 1.0 allowed twice that. Nothing is added to reach the first estimate, because every cell must serve the function, and the estimate was made before any synthesis. The outline of release 1.0 was fixed at its RTL freeze at 224.10 by 112.05 um (25,110 um2), which the 53% starting utilization gave. The clock gating of release 1.1 removes 2,030 feedback muxes, and its synthesis gives 23,649 cells and 3,637 um2 of standard cells (run synth-2, and 23,751 synthesized and 30,463 placed cells in run final-3 after the last RTL change). The planned size is therefore corrected to about 24,000 synthesized cells, and the sign-off limit to twice that, 48,000. The outline was derived again at the RTL freeze of release 1.1 and fixed at 220.86 by 110.43 um (24,390 um2, core 216.54 by 106.11 um, starting utilization 52.89%). Later syntheses no longer move it.
 
 Data flow
 ---------
@@ -149,7 +149,7 @@ Resets to the units: ``core_reset`` (clk_core, synchronous, active high), ``div_
 
 ``run`` is not a plain register. It is the run-phase register ANDed with the synchronized rst_core_n, so it falls one cycle before ``quiesce`` rises and a ready registered from it is already low in the first quiesce cycle. ``div_reset`` is the same register as ``core_reset``. The APB slave (pclk) and the register file (clk_core) meet in a four-phase handshake. ``request`` carries ``request_write``, ``request_address`` and ``request_wdata``, which are held while it is high, and is answered by ``acknowledge`` with ``response_rdata`` and ``response_error``, which are held while ``acknowledge`` is high. ``busy`` is high from the time the register file sees ``request`` until it has seen it fall again, and each side starts a new access only when the other is idle. The control bits cross through ``sfe_sync``, and the data bits are sampled only while their control bit is steady.
 
-Clocks to the units: ``clk_core`` (the root after the scan mux), ``clk_div2``, ``clk_div4`` and, in clk_core, ``div2_strobe`` and ``div4_strobe``. A strobe is high in the core cycle that ends with a rising edge of its divided clock, so core logic knows which core edges the divided registers sample and when their outputs change.
+Clocks to the units: ``clk_core`` (the root after the scan mux), ``clk_div2``, ``clk_div4`` and, in clk_core, ``div2_strobe`` and ``div4_strobe``. A strobe is high in the core cycle that ends with a rising edge of its divided clock, so core logic knows which core edges the divided registers sample and when their outputs change. Every unit with a functional clock gate also takes ``scan_en``, the gates' test enable.
 
 Memories
 --------
@@ -199,7 +199,7 @@ Clocks
    * - clk_core
      - port clk_core, southwest corner, through u_clocks/u_core_mux
      - 1.0 ns
-     - all core logic and all SRAMs
+     - all core logic and all SRAMs (the gated register groups and every SRAM through a clock gate of their own)
    * - clk_div2
      - u_clocks/u_div2_gate, enabled on every second clk_core pulse
      - 2.0 ns
@@ -219,7 +219,7 @@ Clocks
    * - pclk
      - port pclk, through u_clocks/u_pclk_mux
      - 10 ns
-     - APB slave
+     - APB slave, apb_prdata through its own clock gate
    * - scan_clk
      - port scan_clk
      - 10 ns
@@ -229,16 +229,16 @@ The divider is a two-bit state on clk_core. Its decoded enables open the clk_div
 
 Paths between clk_core and the divided clocks are timed as synchronous. The crossings are these groups of registers: the LLR word with its valid, last and tag (clk_div4 to clk_core) and the LLR space that drives llr_tready (clk_core to clk_div4) in the west; the output word with its valid, last and user bit (clk_core to clk_div2) and the captured mac_tready (clk_div2 to clk_core) in the east. pclk is asynchronous to every other clock, and its crossings use the APB handshake with two-flop synchronizers.
 
-The clock tree is built from the corner port. Insertion delay must be at most 350 ps on clk_core and 420 ps on the divided clocks, and skew at most 80 ps within each domain and between clk_core and each divided clock at the crossing registers. The tree aims at 40 ps at the crossings, half the limit, so that hold at FF needs few buffers on the crossing paths. SRAM clock pins are taken off the macro tree and hung on the register tree 60 ps early at SS. The wire to each pin does not speed up at FF as the cells do, so about 40 ps of the lead remains there, which covers most of the SRAMs' 50 ps hold without buffers.
+The clock tree is built from the corner port. Insertion delay must be at most 350 ps on clk_core and 420 ps on the divided clocks, and skew at most 80 ps within each domain and between clk_core and each divided clock at the crossing registers. The tree aims at 40 ps at the crossings, half the limit, so that hold at FF needs few buffers on the crossing paths. SRAM clock pins are taken off the macro tree and hung on the register tree behind their gates, aimed 60 ps ahead of the clk_core register mean at SS to cover the SRAMs' 50 ps hold. The wire to each pin does not speed up at FF as the cells do, so part of the lead is lost there. In run final-3 the SRAM pins lead by 36.0 to 76.1 ps at SS and by 21.7 to 60.0 ps at FF, and hold into the two far IQ banks, which lead least, is met with repair buffers.
 
 Clock gating
 ------------
 
-Release 1.1 gates the clocks of the register groups that are written rarely and of the SRAMs. Every group of registers that shares one enable and holds at least 8 flops has its own ``sfe_clock_gate`` (the kit's ICGx2 cell) and no feedback mux, so the registers behind it load on every edge that the gate passes. A gate's enable is the group's enable ORed with the group's synchronous reset where the group has one, so a gated register still sees the edges that reset it. The test enable of every functional gate is ``scan_en``, so in shift every gate passes scan_clk and the scan chains are those of release 1.0. The divider gates keep their test enable on ``scan_mode``.
+Release 1.1 gates the clocks of the register groups that are written rarely and of the SRAMs. A group of registers that shares one enable, holds at least 8 flops and is written rarely has its own ``sfe_clock_gate`` (the kit's ICGx2 cell) and no feedback mux, so the registers behind it load on every edge that the gate passes. The groups that keep their mux are listed below. A gate's enable is the group's enable ORed with the group's synchronous reset where the group has one, so a gated register still sees the edges that reset it. The test enable of every functional gate is ``scan_en``, so in shift every gate passes scan_clk, and the 16 scan chains keep the domains and lengths of release 1.0. The order of the flops in a chain follows the placement and differs from release 1.0. The divider gates keep their test enable on ``scan_mode``.
 
 Each SRAM wrapper gates its macro's clock with the chip enable of the same cycle, a held write included, so a macro sees an edge only for an access. The user-state chip enable is a register. The LLR banks' chip enable is one OR of registers (the packer's read and the write queue's count), and the IQ and symbol banks' is one AND-OR of registers (the compressor's read and bank select and the bank's held write), which synthesis maps into up to four cells with the inverters of the QN-only flops. A gated macro keeps its last read data through an idle cycle where the fakeram model would give an unknown value. The RTL uses read data only in the cycle after a read of the same bank, so no port sees the difference.
 
-The gates, the flops or SRAM behind each, its enable as the RTL writes it, its share of the clk_core cycles of the power window (Power) and the saving expected from it are in the table below. The expected saving is the release 1.0 power of the same flops or SRAM in the same window, times the share of cycles in which the gate is closed. For registers this leaves out the removed feedback muxes and the smaller tree below the gates, and for SRAMs it is an upper bound, since an access still costs its energy. 43 gates serve 3,323 flops and 9 gates the SRAMs.
+The gates, the flops or SRAM behind each, its enable as the RTL writes it, the share of its clock's edges in the power window (Power) at which it opens and the saving expected from it are in the table below. The expected saving is the release 1.0 power of the same flops or SRAM in the same window, times the share of cycles in which the gate is closed. For registers this leaves out the removed feedback muxes and the smaller tree below the gates, and for SRAMs it is an upper bound, since an access still costs its energy. 43 gates serve 3,323 flops and 9 gates the SRAMs. All of them are on clk_core except ``u_apb.u_prdata_gate``, which is on pclk.
 
 .. include:: gated_groups.rst
 
@@ -393,4 +393,4 @@ Signals route on M1 to M7, and M8 and M9 carry only the power grid. The block is
      - core straps; over the 64x28 SRAM its own M5 and M6 straps every 1.08 um and M7 straps every 2.16 um
      - down to the M1 and M2 rails and to the SRAMs' M4 supply pins
 
-The block draws about 67.5 mW at the typical corner in the sustained workload, which is 96 mA per rail at 0.70 V. This is an estimate, from the fakeram views and the SRAM powers of the requirements. The limit of 3% per rail is 21.0 mV. Fed at points of pitch p, a mesh of sheet resistance R drops about (J p^2 R / 2 pi) ln(p / (sqrt(pi) a)) between them, with J = 4.1 uA/um2 and a the half-width of a feed. With one point a bump, 43 to 65 um apart for each net, the 1.6 um mesh of the first layout left too little of the 21 mV for the drop below it. That drop was worst at the 64x28 user-state SRAM, which draws 3.3 mW from 88 um2, about 13 times the block's mean density, through eight 96 nm M4 pins per net, so that SRAM has its own dense straps, and the M8 and M9 straps were made wider and denser. The worst points then lie in the mesh, 27 to 40 um from the nearest bump of their net. In the release run (release-2) the static drop under this plan is 10.0 mV (1.43%) on VDD and 9.3 mV (1.33%) on VSS.
+The grid was sized on release 1.0, which draws about 67.5 mW at the typical corner over the whole workload run, 96 mA per rail at 0.70 V. This is an estimate, from the fakeram views and the SRAM powers of the requirements. The limit of 3% per rail is 21.0 mV. Fed at points of pitch p, a mesh of sheet resistance R drops about (J p^2 R / 2 pi) ln(p / (sqrt(pi) a)) between them, with J = 4.1 uA/um2 and a the half-width of a feed. With one point a bump, 43 to 65 um apart for each net, the 1.6 um mesh of the first layout left too little of the 21 mV for the drop below it. That drop was worst at the 64x28 user-state SRAM, which draws 3.3 mW from 88 um2, about 13 times the block's mean density, through eight 96 nm M4 pins per net, so that SRAM has its own dense straps, and the M8 and M9 straps were made wider and denser. The worst points then lie in the mesh, 27 to 40 um from the nearest bump of their net. In the release run of release 1.0 (release-2) the static drop under its plan, with bump rows 0.80 um further north on the larger outline, was 10.0 mV (1.43%) on VDD and 9.3 mV (1.33%) on VSS over the whole run. Release 1.1 keeps the grid and is analysed at the power of the window (Power), where run final-3 drops 9.06 mV on VDD and 7.64 mV on VSS.
