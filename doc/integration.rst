@@ -228,7 +228,7 @@ Hold is met with a minimum delay of zero at every input and output. The ports' d
 Resets
 ------
 
-rst_core_n and presetn are asynchronous, active low, and synchronized inside. rst_core_n must be held low for at least 4 clk_core cycles with clk_core running, and for at least 20 at power-up, and presetn for at least 4 pclk cycles with pclk running. A core reset quiesces the ports before any logic enters reset, parks the divider, releases the logic, clears the 64 user-state words and raises the readies last, about 100 core cycles after the reset ends. Every register then holds its reset value and every user's state is cleared. Software must then program the thresholds and grant credit before any PRB is forwarded, since every user starts with no credit.
+rst_core_n and presetn are asynchronous, active low, and synchronized inside. rst_core_n must be held low for at least 4 clk_core cycles with clk_core running, and for at least 20 at power-up, and presetn for at least 4 pclk cycles with pclk running. A core reset quiesces the ports before any logic enters reset, parks the divider, releases the logic, clears the 64 user-state words and raises the readies last, about 100 core cycles after the reset ends. Every configuration register and counter then holds its reset value and every user's state is cleared. Software must then program the thresholds and grant credit before any PRB is forwarded, since every user starts with no credit.
 
 If a packet is open when a core reset starts, the block closes it with an abort word (mac_tlast and mac_tuser high) provided that the MAC accepts a word within 8 core cycles of the start of the quiesce phase. A MAC that holds mac_tready low through that time sees the packet end without its last word, so the MAC receiver must then be reset together with the block from the same rst_core_n.
 
@@ -292,14 +292,14 @@ The nine SRAMs are fakeram macros: four 256x128 (``u_buffer.u_iq_bank0`` to ``3`
 
 Each SRAM wrapper holds a clock gate of its own (``u_macro_gate``) ahead of its macro (``u_macro``). The gate's enable is the macro's chip enable of the same cycle, a held write included, and its test enable is scan_en, so the macro sees a rising edge only in a cycle in which it is read or written, and at every scan_clk edge in shift. The gate drives the macro's clock pin through a BUFx12f at the pin. A compiled memory that replaces a fakeram therefore receives a clock that can stop for any number of cycles, and it must not need a free-running clock. Its chip enable, address and data are timed to the gated edge as those of the fakeram are. The block uses the read data of a macro only in the cycle after a read of that macro, so an output that changes while the macro is idle does no harm.
 
-The SRAM clock pins are aimed 60 ps ahead of the clk_core register mean at SS, which covers their 50 ps hold. In final-3 they lead by 36.0 to 76.1 ps at SS and by 21.7 to 60.0 ps at FF, and hold into every SRAM is met. A memory with another clock pin load moves that lead, so the hold into it must be checked again.
+The SRAM clock pins are aimed 60 ps ahead of the clk_core register mean at SS, which covers their 50 ps hold. In final-3 they lead by 36.0 ps (u_iq_bank3) to 76.1 ps (u_iq_bank0) at SS and by 21.7 to 60.0 ps at FF, and hold into every SRAM is met. A memory with another clock pin load moves that lead, so the hold into it must be checked again.
 
 Known weaknesses
 ----------------
 
 - The SRAM views are typical only and have no layout (see above).
 - The divided clocks are balanced at SS. At FF clk_div4 arrives about 15 ps and clk_div2 about 13 ps ahead of the clk_core mean, and llr_clk reaches its port 10 ps ahead of the clk_div4 registers, which costs hold buffers at the LLR inputs (final-3).
-- The two SRAMs in the far northeast, u_iq_bank2 and u_iq_bank3, lead the clk_core registers by only 41.0 and 36.0 ps at SS and 25.7 and 21.7 ps at FF, against the 60 ps aimed at SS (final-3). Hold into them is met with repair buffers.
+- The clock pins of the two SRAMs in the far northeast, u_iq_bank2 and u_iq_bank3, lead the clk_core registers by less than the 60 ps aimed (see SRAMs). Hold into them is met at sign-off, but a replacement memory with a longer hold has little lead to spend.
 - The longest scan chain holds 506 flops, about 12% more shift cycles than evenly spread chains would need, because each chain keeps to one clock domain.
 - The slow and fast SPEF are extracted with one set of rules, so minimum and maximum RC differ only through the libraries.
 - The drop figure assumes ideal bumps at the stated points.

@@ -229,7 +229,7 @@ The divider is a two-bit state on clk_core. Its decoded enables open the clk_div
 
 Paths between clk_core and the divided clocks are timed as synchronous. The crossings are these groups of registers: the LLR word with its valid, last and tag (clk_div4 to clk_core) and the LLR space that drives llr_tready (clk_core to clk_div4) in the west; the output word with its valid, last and user bit (clk_core to clk_div2) and the captured mac_tready (clk_div2 to clk_core) in the east. pclk is asynchronous to every other clock, and its crossings use the APB handshake with two-flop synchronizers.
 
-The clock tree is built from the corner port. Insertion delay must be at most 350 ps on clk_core and 420 ps on the divided clocks, and skew at most 80 ps within each domain and between clk_core and each divided clock at the crossing registers. The tree aims at 40 ps at the crossings, half the limit, so that hold at FF needs few buffers on the crossing paths. SRAM clock pins are taken off the macro tree and hung on the register tree behind their gates, aimed 60 ps ahead of the clk_core register mean at SS to cover the SRAMs' 50 ps hold. The wire to each pin does not speed up at FF as the cells do, so part of the lead is lost there. In run final-3 the SRAM pins lead by 36.0 to 76.1 ps at SS and by 21.7 to 60.0 ps at FF, and hold into the two far IQ banks, which lead least, is met with repair buffers.
+The clock tree is built from the corner port. Insertion delay must be at most 350 ps on clk_core and 420 ps on the divided clocks, and skew at most 80 ps within each domain and between clk_core and each divided clock at the crossing registers. The tree aims at 40 ps at the crossings, half the limit, so that hold at FF needs few buffers on the crossing paths. SRAM clock pins are taken off the macro tree and hung on the register tree behind their gates, aimed 60 ps ahead of the clk_core register mean at SS to cover the SRAMs' 50 ps hold. The wire to each pin does not speed up at FF as the cells do, so part of the lead is lost there. In run final-3 the SRAM pins lead by 36.0 to 76.1 ps at SS and by 21.7 to 60.0 ps at FF, and hold into the SRAMs is met at sign-off with repair buffers.
 
 Clock gating
 ------------
