@@ -38,7 +38,7 @@ The functional SDC sets the port drivers with cells of the slow RVT library, so 
 Changes from release 1.0
 ------------------------
 
-Release 1.1 drops into the place of release 1.0 once the chip takes its new outline, pin positions and bump rows. The function at every port is that of release 1.0 in every cycle. The equivalence checker proves the synthesized netlist of release 1.1 equal to the RTL of release 1.0 at every port (``make eq-release``), and both RTLs run in lockstep over every testbench run (``make check-lockstep``).
+Release 1.1 drops into the place of release 1.0 once the chip takes its new outline, pin positions and bump rows and makes its scan patterns again. The function at every port is that of release 1.0 in every cycle. The equivalence checker proves the synthesized netlist of release 1.1 equal to the RTL of release 1.0 at every port (``make eq-release``), and both RTLs run in lockstep over every testbench run (``make check-lockstep``).
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +63,7 @@ Release 1.1 drops into the place of release 1.0 once the chip takes its new outl
      - the whole outline on M1 to M9 and the threshold-voltage layers
      - the same, over the new outline
    * - bump plan
-     - 7 columns at the same x, VDD rows at y = 34.40 and 77.60 um, VSS rows at y = 12.80, 56.00 and 99.20 um
+     - 7 columns 32.4 um apart from x = 15.12 um, alternating VDD and VSS, VDD rows at y = 34.40 and 77.60 um, VSS rows at y = 12.80, 56.00 and 99.20 um
      - the same 7 columns, every row 0.80 um further south: VDD at y = 33.60 and 76.80 um, VSS at y = 12.00, 55.20 and 98.40 um
    * - power in the workload window, with the requirements' SRAM figures
      - 70.41 mW (kit cells 18.24 mW, SRAM Liberty 25.67 mW, SRAM figures 26.5 mW), run power-3
