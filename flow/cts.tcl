@@ -320,6 +320,27 @@ foreach inst $trunk_buffers {
     puts [format "trunk %-20s %-24s %8.2f %8.2f" [$inst getName] [[$inst getMaster] getName] $x $y]
 }
 
+# equalizer port registers and their followers on trees of their own, driven by a buffer at the
+# centre of each group, which is taken off the tree and hung ahead of the mean like a clock gate
+
+set ports [concat [port_registers] [port_output_registers]]
+set port_groups [list ports $ports $port_register_lead followers [follower_registers $ports] $follower_lead]
+set port_roots {}
+foreach {group members lead} $port_groups {
+    if {![llength $members]} {
+        fail "no $group of the inputs $port_register_inputs"
+    }
+    set xs [lmap inst $members {lindex [centre_of $inst] 0}]
+    set ys [lmap inst $members {lindex [centre_of $inst] 1}]
+    set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set buffer [insert_buffer -buffer_cell $port_root_buffer -load_pins [lmap inst $members {pin_of [$inst findITerm CLK]}] \
+        -location $location -buffer_name clock_$group -net_name clock_$group]
+    set root [$block findInst [get_name $buffer]]
+    dict set port_roots $root $lead
+    puts [format "%s: %d registers on %s at %.1f %.1f, %.0f ps ahead" $group [llength $members] [$root getName] {*}$location $lead]
+}
+detailed_placement
+
 # trees below the trunk, the divider gates and the pclk mux
 # The trunk is kept: the tree builder starts from its last net. The gated trees are built on
 # their own and balanced against the register tree below by hanging each gate on it.
@@ -368,10 +389,12 @@ set cts_options {}
 set skew_options {}
 source_hook cts
 set gate_nets [lmap gate $register_gates {[output_net $gate] getName}]
+set port_nets [lmap root [dict keys $port_roots] {[output_net $root] getName}]
 set hung_gates {}
 set gate_offsets {}
-if {[llength $gate_nets]} {
-    clock_tree_synthesis -clk_nets $gate_nets -buf_list $clock_buffers {*}$cts_options
+set port_offsets {}
+if {[llength $gate_nets] || [llength $port_nets]} {
+    clock_tree_synthesis -clk_nets [concat $gate_nets $port_nets] -buf_list $clock_buffers {*}$cts_options
     set ::clock_tree_built 1
     read_sdc $::env(FUNC_SDC)
     estimate_parasitics -placement
@@ -388,6 +411,11 @@ if {[llength $gate_nets]} {
     }
     foreach gate $hung_gates {
         [$gate findITerm CLK] disconnect
+    }
+    foreach root [dict keys $port_roots] {
+        set input [$root findITerm A]
+        dict set port_offsets $root [expr {[mean_arrival [sinks_below [output_net $root]]] - [arrival $input]}]
+        $input disconnect
     }
     set tree_nets [lmap net $tree_nets {expr {$net in $gate_nets ? [continue] : $net}}]
     if {$latency_pins} {
@@ -421,6 +449,16 @@ if {[llength $hung_gates]} {
     set core_target [mean_arrival $core_sinks]
     puts [format "clk_core: mean arrival %.1f ps with the register clock gates hung" $core_target]
 }
+
+# port registers and followers, each group its lead ahead of the free registers
+foreach root [dict keys $port_roots] {
+    set sinks [sinks_below [output_net $root]]
+    set target [expr {$core_target - [dict get $port_roots $root]}]
+    lassign [hang [$root findITerm A] $sinks $target [dict get $port_offsets $root] 1 $port_hang_buffer $trunk_hang_radius] net pads mean
+    puts [format "%s: %d registers on %s and %d delay buffers, %.1f ps for %.1f" [$root getName] [llength $sinks] $net $pads $mean $target]
+}
+set core_target [mean_arrival $core_sinks]
+puts [format "clk_core: mean arrival %.1f ps with the port registers hung" $core_target]
 
 # register clock gates against the free registers of their own clocks
 # Delay buffers go ahead of a gate whose registers the tree left early, one a round with the
@@ -525,7 +563,8 @@ foreach {port domain} {mac_clk clk_div2 llr_clk clk_div4} {
     set gate [[driver_of $gate_net] getInst]
     set clock_pin [$gate findITerm CLK]
     set offset [expr {[arrival $port_driver] - [arrival $clock_pin]}]
-    lassign [hang $clock_pin [list $port_driver] [dict get $domain_mean $domain] $offset 1 $gate_hang_buffer $trunk_hang_radius] net pads mean
+    set target [expr {[dict get $domain_mean $domain] + [dict get $forwarded_clock_lag $port]}]
+    lassign [hang $clock_pin [list $port_driver] $target $offset 1 $gate_hang_buffer $trunk_hang_radius] net pads mean
     puts [format "%s: gate %s on %s and %d delay buffers, %.1f ps at the port buffer" $port [$gate getName] $net $pads $mean]
 }
 
@@ -573,13 +612,20 @@ foreach domain {clk_div2 clk_div4} {
 foreach {port domain} {mac_clk clk_div2 llr_clk clk_div4} {
     set port_driver [driver_of [[$block findBTerm $port] getNet]]
     set gate [[driver_of [[[$port_driver getInst] findITerm A] getNet]] getInst]
-    set pads [top_up [$gate findITerm CLK] [list $port_driver] [dict get $domain_mean $domain]]
+    set pads [top_up [$gate findITerm CLK] [list $port_driver] [expr {[dict get $domain_mean $domain] + [dict get $forwarded_clock_lag $port]}]]
     puts [format "%s: %d more delay buffers, %.1f ps at the port buffer" $port $pads [arrival $port_driver]]
 }
 
 # the register clock gates once more against the final means
 if {[llength $register_gates]} {
     pad_gates $register_gates
+}
+
+# the port registers and followers once more against the final mean
+foreach root [dict keys $port_roots] {
+    set sinks [sinks_below [output_net $root]]
+    set pads [top_up [$root findITerm A] $sinks [expr {$core_target - [dict get $port_roots $root]}]]
+    puts [format "%s: %d more delay buffers, mean arrival %.1f ps" [$root getName] $pads [mean_arrival $sinks]]
 }
 
 # pclk in step with clk_core

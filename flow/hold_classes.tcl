@@ -56,6 +56,17 @@ proc tree_domain {cell} {
     clock_domain $inst
 }
 
+# inputs by interface
+proc port_kind {port} {
+    foreach {pattern kind} {eq_* "equalizer input" llr_* "LLR input" mac_* "MAC input" apb_* "APB input"
+            presetn "APB input" rst_* "reset input" scan_* "scan input"} {
+        if {[string match $pattern $port]} {
+            return $kind
+        }
+    }
+    return "input port"
+}
+
 proc path_kind {path} {
     set start [get_property $path startpoint]
     set end [get_property $path endpoint]
@@ -68,6 +79,9 @@ proc path_kind {path} {
     if {$capture eq "none" || ($end_cell ne "" && ![get_property $end_cell is_sequential]
             && ![get_property $end_cell is_memory] && ![get_property $end_cell is_clock_gate])} {
         return "unclassified"
+    }
+    if {$start_cell eq ""} {
+        return [port_kind [get_full_name $start]]
     }
     if {$end_cell ne "" && [get_property $end name] eq "SI" && $start_cell ne ""
             && [get_property $start_cell is_sequential]} {
@@ -83,9 +97,6 @@ proc path_kind {path} {
             || ($start_cell ne "" && [tree_domain $start_cell] eq "pclk")
             || ($end_cell ne "" && [tree_domain $end_cell] eq "pclk")} {
         return "pclk"
-    }
-    if {$start_cell eq ""} {
-        return "input port"
     }
     if {$end_cell eq ""} {
         return "output port"
@@ -146,6 +157,39 @@ if {$part eq "classes"} {
             fail "$mode: classes hold $total ends of [llength $paths]"
         }
         puts $report [format "%-6s %-6s %-41s %8d" $mode $corner "all ends below the margin" $total]
+    }
+
+    # capture clock against the reference of the port, at every end that an input reaches
+    # The capture is the late arrival at the register's clock pin and the reference the early
+    # arrival at the port, so a register level with its reference shows the derates' difference.
+    puts $report ""
+    puts $report "$stage, $corner corner: capture clock minus reference at every end of an input port (ps)"
+    puts $report [format "%s %8s %8s %8s %8s %8s" $heading "ends" "below 0" "least" "mean" "most"]
+    foreach mode {func shift} {
+        set ports {}
+        foreach path [find_timing_paths -scenes ${mode}_$corner -path_delay min -from [all_inputs] \
+                -group_path_count 1000000 -endpoint_path_count 1] {
+            if {![$path is_check]} continue
+            set class [class_of $path $mode]
+            set reference [get_property [lindex [get_property $path points] 0] arrival]
+            set lead [expr {[$path target_clk_arrival] * 1e12 - $reference}]
+            dict lappend ports $class [list $lead [get_property $path slack]]
+        }
+        foreach class [lsort -index 4 [lsort -index 3 [lsort -index 2 [dict keys $ports]]]] {
+            set leads {}
+            set negative 0
+            foreach end [dict get $ports $class] {
+                lassign $end lead slack
+                lappend leads $lead
+                incr negative [expr {$slack < 0.0}]
+            }
+            puts $report [format "%-6s %-6s %-9s %-9s %-21s %8d %8d %8.1f %8.1f %8.1f" {*}$class [llength $leads] $negative \
+                [tcl::mathfunc::min {*}$leads] [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}] \
+                [tcl::mathfunc::max {*}$leads]]
+            if {[lindex $class 4] eq "unclassified"} {
+                incr unclassified [llength $leads]
+            }
+        }
     }
     close $report
 }

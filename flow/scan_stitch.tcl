@@ -4,26 +4,18 @@ source [file dirname [info script]]/clock_domains.tcl
 load_stage 7_global_place
 set block [ord::get_db_block]
 
-# the functional clock gate that a flop sits behind, or none
-proc clock_branch {inst} {
-    set iterm [$inst findITerm CLK]
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} break
-        set driver [net_driver $net]
-        if {$driver eq "NULL"} break
-        set source [$driver getInst]
-        set master [[$source getMaster] getName]
-        if {[string match ICG* $master]} {
-            return [$source getName]
-        }
-        if {![regexp {^(BUF|INV)} $master]} break
-        set iterm [$source findITerm A]
-    }
-    return ""
-}
-
 # scan flops by clock domain, with their places and clock branches
+
+# The port registers and their followers are hung on the tree apart from the free registers too,
+# so they count as branches of their own.
+set port_branch {}
+foreach inst [concat [port_registers] [port_output_registers]] {
+    dict set port_branch [$inst getName] ports
+}
+set followers [follower_registers [lmap name [dict keys $port_branch] {$block findInst $name}]]
+foreach inst $followers {
+    dict set port_branch [$inst getName] followers
+}
 
 set flops {}
 foreach inst [$block getInsts] {
@@ -33,8 +25,13 @@ foreach inst [$block getInsts] {
         fail "[$inst getName] reaches no clock root"
     }
     lassign [$inst getLocation] x y
-    dict lappend flops $domain [list $inst $x $y [clock_branch $inst]]
+    set branch [clock_branch $inst]
+    if {[dict exists $port_branch [$inst getName]]} {
+        set branch [dict get $port_branch [$inst getName]]
+    }
+    dict lappend flops $domain [list $inst $x $y $branch]
 }
+puts "[dict size $port_branch] port registers and followers stitched as branches of their own"
 foreach domain [dict keys $flops] {
     if {$domain ni $scan_chain_clocks} {
         fail "$domain has [llength [dict get $flops $domain]] scan flops and no chain"

@@ -126,6 +126,23 @@ set hang_pads 8
 # SLVT like the register tree, so that the APB registers stay level with it at FF too
 set pclk_delay_buffer BUFx4_ASAP7_75t_SL
 set pclk_step 5.0
+# The equalizer inputs' minimum delay of 0 counts from the early arrival at the reference register
+# and ends at the late arrival at the port register, so a port register level with the clk_core
+# mean missed hold at FF by about 35 ps. The port registers, with those that drive the readies,
+# and the registers that capture from them get trees of their own, hung ahead of the mean at SS by
+# these leads.
+set port_register_inputs {eq_*}
+set port_register_clock clk_core
+set port_register_levels 4
+set follower_levels 2
+set port_register_lead 45.0
+set follower_lead 25.0
+set port_root_buffer BUFx4_ASAP7_75t_SL
+set port_hang_buffer BUFx12f_ASAP7_75t_SL
+# The branch to llr_clk is mostly cells and speeds up more at FF than the clk_div4 register tree,
+# so balanced at SS it led the LLR port registers at FF by about 10 ps and the LLR inputs missed
+# hold there. It is hung this much after the clk_div4 mean at SS, to be in phase at FF.
+set forwarded_clock_lag {mac_clk 0.0 llr_clk 25.0}
 
 # repair after the tree and on the routes
 
