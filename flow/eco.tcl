@@ -7,11 +7,12 @@ load_scenes 15_clock_eco
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers -clock $clock_tree_layers
 
+# ends that fail setup, or hold by the ECO's margin
 proc failing {} {
     set count 0
-    foreach delay {max min} {
+    foreach {delay margin} [list max 0.0 min $::eco_hold_margin] {
         incr count [llength [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 \
-            -slack_max 0.0]]
+            -slack_max $margin]]
     }
     return $count
 }
@@ -31,15 +32,17 @@ extract $stage
 report_scenes eco_before
 set misses [failing]
 set broken [limits_broken]
-puts "$misses ends fail and $broken limits are broken on the extracted routes"
+puts "$misses ends fail or lie within the hold margin and $broken limits are broken on the extracted routes"
+set hold_options {}
+source_hook hold_repair
 if {$misses || $broken} {
     route_round {
         repair_design
-        repair_timing -setup -hold -setup_margin 0.0 -hold_margin 2.0
+        repair_timing -setup -hold -setup_margin 0.0 -hold_margin $::eco_hold_margin {*}$::hold_options
         with_test_inputs_free {repair_design}
     }
 }
 report_scenes eco
-puts "[failing] ends fail and [limits_broken] limits are broken after the round"
+puts "[failing] ends fail or lie within the hold margin and [limits_broken] limits are broken after the round"
 
 save_stage $stage
