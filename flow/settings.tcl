@@ -149,10 +149,12 @@ set forwarded_clock_lag {mac_clk 0.0 llr_clk 25.0}
 set setup_margin 10.0
 set hold_margin 5.0
 set route_iterations 64
-# The flow times both corners and modes in one session, and there it read hold up to 5 ps better
-# than the sign-off's sessions of one corner each (final-4: +1.9 ps against -3.3 ps in shift at FF),
-# so the ECO round on the routes repairs every end within this margin.
-set eco_hold_margin 5.0
+# The port budgets count from the register nearest the mean clock arrival at every corner loaded.
+# The flow loads both corners in one session and sign-off one at a time, so their references
+# differ, and sign-off read the port inputs' hold up to 9 ps worse than the flow (final-4: -1.1 ps
+# in shift at SS where the flow had +7.8). The ECO round on the routes repairs every end within
+# this margin.
+set eco_hold_margin 12.0
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # crossing regions: partners within this many cells of a divided register, unless they reach
