@@ -3,7 +3,7 @@ PATNA-SFE integration notes
 
 These notes are for the chip that carries one ``patna_sfe`` of release 1.1. Release 1.1 keeps the function, ports, registers, clocks, modes and constraints of release 1.0 (commit 62ec90e) and gates the clocks of rarely written register groups and of the nine SRAMs, which lowers the block's power. It replaces release 1.0 without a change to the logic around it, but its outline is smaller and its pins lie elsewhere (see Changes from release 1.0). The ports and registers are given in the interface manual, and the structure and budgets in the specification.
 
-The views of release 1.1 come from its release run, release-3, at the release commit, and ``release/MANIFEST.rst`` lists them with their sizes and checksums. Figures marked final-3 are from the last layout before the release run. That layout has the floorplan, pins, macros, power grid and bump plan of the release run and differs from it only in the clock tree, so the release run's own figures replace the ones marked final-3.
+The views of release 1.1 come from its release run, release-3, at commit 8aa7fd6, and ``release/MANIFEST.rst`` lists them with their sizes and checksums. The figures of release 1.1 below are from that run, which rebuilt the layout of run final-4 bit for bit.
 
 Views
 -----
@@ -67,10 +67,10 @@ Release 1.1 drops into the place of release 1.0 once the chip takes its new outl
      - the same 7 columns, every row 0.80 um further south: VDD at y = 33.60 and 76.80 um, VSS at y = 12.00, 55.20 and 98.40 um
    * - power in the workload window, with the requirements' SRAM figures
      - 70.41 mW (kit cells 18.24 mW, SRAM Liberty 25.67 mW, SRAM figures 26.5 mW), run power-3
-     - 52.82 mW (kit cells 14.05 mW, SRAM Liberty 12.27 mW, SRAM figures 26.5 mW), final-3
+     - 52.60 mW (kit cells 13.83 mW, SRAM Liberty 12.28 mW, SRAM figures 26.5 mW), run release-3
    * - static drop in the window
      - 1.46% on VDD, 1.36% on VSS, run power-3
-     - 1.29% on VDD, 1.09% on VSS, final-3
+     - 1.49% on VDD, 1.40% on VSS, run release-3
    * - clock gates
      - 4, the divider and forwarded clock gates
      - 56, the same 4 and 52 functional gates (43 for register groups, 9 for the SRAMs) with scan_en as test enable
@@ -102,7 +102,7 @@ Release 1.1 drops into the place of release 1.0 once the chip takes its new outl
      - 0x5FE0_0404
      - unchanged, so software cannot tell the two releases apart by it
 
-Pins are placed by the flow close to the logic behind them, so a pin can move along its edge either way and the order within a bus changes. Every position must be taken from the release 1.1 abstract. The positions below are in um from the west end of the north and south edges and from the south end of the east and west edges, from the abstracts of release 1.0 and of final-3.
+Pins are placed by the flow close to the logic behind them, so a pin can move along its edge either way and the order within a bus changes. Every position must be taken from the release 1.1 abstract. The positions below are in um from the west end of the north and south edges and from the south end of the east and west edges, from the abstracts of release 1.0 and of release 1.1 (final-3 and release-3 have the same pins).
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +155,7 @@ Two facts are new for the chip. scan_en must be low in functional operation, bec
 Clocks
 ------
 
-clk_core enters at the southwest corner from the chip PLL at 1.0 GHz. The block makes its own divided clocks on its clk_core tree and forwards two of them: mac_clk (500 MHz) to the inter-site Ethernet MAC on the east edge and llr_clk (250 MHz) to the demapper on the west edge. Insertion delay from the clk_core port, or from the pclk port for pclk, to the register clock pins (final-3, late rising arrivals with the 5% derate of the constraints, on extracted parasitics, the registers behind the clock gates included and the SRAMs left out):
+clk_core enters at the southwest corner from the chip PLL at 1.0 GHz. The block makes its own divided clocks on its clk_core tree and forwards two of them: mac_clk (500 MHz) to the inter-site Ethernet MAC on the east edge and llr_clk (250 MHz) to the demapper on the west edge. Insertion delay from the clk_core port, or from the pclk port for pclk, to the register clock pins (release-3, late rising arrivals with the 5% derate of the constraints, on extracted parasitics, the registers behind the clock gates included and the SRAMs left out):
 
 .. list-table::
    :header-rows: 1
@@ -166,20 +166,20 @@ clk_core enters at the southwest corner from the chip PLL at 1.0 GHz. The block 
      - FF least, mean, most (ps)
    * - clk_core
      - 6,576
-     - 276.3, 286.6, 305.7
-     - 173.4, 191.6, 201.3
+     - 255.4, 290.5, 308.7
+     - 161.3, 190.9, 210.4
    * - clk_div2
      - 260
-     - 280.6, 285.0, 288.1
-     - 177.2, 179.1, 181.2
+     - 296.0, 299.7, 302.6
+     - 182.0, 183.9, 185.5
    * - clk_div4
      - 289
-     - 293.2, 296.9, 299.6
-     - 172.2, 176.3, 178.8
+     - 296.6, 307.8, 310.9
+     - 172.6, 181.4, 184.6
    * - pclk
      - 84
-     - 308.2, 310.4, 313.7
-     - 189.9, 190.7, 191.7
+     - 321.9, 322.7, 323.9
+     - 195.3, 198.1, 200.4
 
 The chip balances its clk_core tree against the mean clk_core insertion at each corner. pclk is asynchronous to every other clock, and scan_clk is used only in scan shift.
 
@@ -263,7 +263,7 @@ Shift needs scan_mode and scan_en high and scan_clk running at up to 100 MHz, wi
      - pclk
      - 84
 
-Chain N runs from scan_in[N] to scan_out[N]. The longest chain sets the shift cycles per pattern. The scan flops have only QN, so each flop passes its scan input on inverted and a chain with an odd number of flops inverts from scan_in to scan_out (chains 0, 6 and 14 in final-3). The order of the flops in each chain is in the run's ``reports/scan_chains.txt``.
+Chain N runs from scan_in[N] to scan_out[N]. The longest chain sets the shift cycles per pattern. The scan flops have only QN, so each flop passes its scan input on inverted and a chain with an odd number of flops inverts from scan_in to scan_out (chains 0, 6 and 14 in release-3). The order of the flops in each chain is in the run's ``reports/scan_chains.txt``.
 
 Power
 -----
@@ -283,7 +283,7 @@ The block's static drop limit is 3% of the supply on each rail, and that share i
      - 47.52, 112.32, 177.12
      - 12.00, 55.20, 98.40
 
-The M9 straps are 4.0 um wide and run north to south, one of each net every 21.6 um, VDD at x = 15.12 + 21.6k um and VSS at x = 4.32 + 21.6k um. The drop is analysed at the power of the sustained part of the testbench's workload run, in which every SRAM carries at least the power that the requirements give for the IR analysis (specification, Power). Fed this way, the block drops 9.06 mV (1.29%) on VDD and 7.64 mV (1.09%) on VSS at 52.82 mW (final-3, estimates, see below). The resistance of the bumps, of any redistribution layer and of the package is not in that figure. It adds to the block's drop and must come from the chip's budget. A coarser array, or a missing or shifted bump, is not covered.
+The M9 straps are 4.0 um wide and run north to south, one of each net every 21.6 um, VDD at x = 15.12 + 21.6k um and VSS at x = 4.32 + 21.6k um. The drop is analysed at the power of the sustained part of the testbench's workload run, in which every SRAM carries at least the power that the requirements give for the IR analysis (specification, Power). Fed this way, the block drops 10.4 mV (1.49%) on VDD and 9.8 mV (1.40%) on VSS at 52.60 mW (release-3, estimates, see below). The resistance of the bumps, of any redistribution layer and of the package is not in that figure. It adds to the block's drop and must come from the chip's budget. A coarser array, or a missing or shifted bump, is not covered.
 
 SRAMs
 -----
@@ -292,16 +292,17 @@ The nine SRAMs are fakeram macros: four 256x128 (``u_buffer.u_iq_bank0`` to ``3`
 
 Each SRAM wrapper holds a clock gate of its own (``u_macro_gate``) ahead of its macro (``u_macro``). The gate's enable is the macro's chip enable of the same cycle, a held write included, and its test enable is scan_en, so the macro sees a rising edge only in a cycle in which it is read or written, and at every scan_clk edge in shift. The gate drives the macro's clock pin through a BUFx12f at the pin. A compiled memory that replaces a fakeram therefore receives a clock that can stop for any number of cycles, and it must not need a free-running clock. Its chip enable, address and data are timed to the gated edge as those of the fakeram are. The block uses the read data of a macro only in the cycle after a read of that macro, so an output that changes while the macro is idle does no harm.
 
-The SRAM clock pins are aimed 60 ps ahead of the clk_core register mean at SS, which covers their 50 ps hold. In final-3 they lead by 36.0 ps (u_iq_bank3) to 76.1 ps (u_iq_bank0) at SS and by 21.7 to 60.0 ps at FF, and hold into every SRAM is met. A memory with another clock pin load moves that lead, so the hold into it must be checked again.
+The SRAM clock pins are aimed 60 ps ahead of the clk_core register mean at SS, which covers their 50 ps hold. In release-3 they lead by 45.1 ps (u_iq_bank1) to 77.1 ps (u_llr_bank1) at SS and by 31.3 to 65.0 ps at FF, and hold into every SRAM is met. A memory with another clock pin load moves that lead, so the hold into it must be checked again.
 
 Known weaknesses
 ----------------
 
 - The SRAM views are typical only and have no layout (see above).
-- The divided clocks are balanced at SS. At FF clk_div4 arrives about 15 ps and clk_div2 about 13 ps ahead of the clk_core mean, and llr_clk reaches its port 10 ps ahead of the clk_div4 registers, which costs hold buffers at the LLR inputs (final-3).
-- The clock pins of the two SRAMs in the far northeast, u_iq_bank2 and u_iq_bank3, lead the clk_core registers by less than the 60 ps aimed (see SRAMs). Hold into them is met at sign-off, but a replacement memory with a longer hold has little lead to spend.
+- The divided clocks are balanced at SS, where clk_div4 arrives about 17 ps and clk_div2 about 9 ps after the clk_core mean. At FF they arrive about 9.5 and 7 ps ahead of it. llr_clk is hung 25 ps after the clk_div4 mean at SS so that it meets the LLR port registers at FF (release-3: +9.5 ps at its port buffer at SS, +4.1 ps at FF).
+- The clock pins of u_iq_bank1 and u_iq_bank3 lead the clk_core registers by 45.1 and 58.1 ps at SS, less than the 60 ps aimed (see SRAMs). Hold into them is met at sign-off, but a replacement memory with a longer hold has little lead to spend.
+- The equalizer port registers and the registers that capture from them lead the clk_core mean by design, so skew within clk_core is 53.3 ps at SS. Hold slack is thin (+1.2 ps, shift, SS), because the port budgets count from a reference register that the timer picks by the corners loaded.
 - The longest scan chain holds 506 flops, about 12% more shift cycles than evenly spread chains would need, because each chain keeps to one clock domain.
 - The slow and fast SPEF are extracted with one set of rules, so minimum and maximum RC differ only through the libraries.
 - The drop figure assumes ideal bumps at the stated points.
 - Three mutants of the RTL survive the testbench. Two, from release 1.0, change nothing at the ports (``u_sinr.log_done`` stuck at 1, ``u_packer.out_valid`` inverted while the output stage is not loaded). The third inverts the clock pin of the gate ``u_sinr.u_sinr_gate``, so that the SINR result loads on the falling edge. A port can show it, but no run of the testbench does.
-- In OpenSTA the shift constraints leave the registers behind every clock gate untimed, the divider gates and the 52 functional gates alike, because a gate whose test enable is held high by case analysis passes no rising edge there. With the shift views of final-3, 6,101 endpoints stay unconstrained in OpenSTA, against 811 with those of release 1.0. The shift SDC must be read in a timer that propagates a clock through such a gate, as the sign-off timer does.
+- In OpenSTA the shift constraints leave the registers behind every clock gate untimed, the divider gates and the 52 functional gates alike, because a gate whose test enable is held high by case analysis passes no rising edge there. With the shift views of run final-3, 6,101 endpoints stay unconstrained in OpenSTA, against 811 with those of release 1.0. The shift SDC must be read in a timer that propagates a clock through such a gate, as the sign-off timer does.

@@ -62,7 +62,7 @@ Every kit cell that the RTL names sits in a wrapper: ``sfe_clock_mux``, ``sfe_cl
 
 The parameter ``LANES`` (3 or 4) sets the number of compressor lanes. It is 4 in the signed-off build.
 
-The first estimate of the block was about 50,000 standard cells. The first synthesis of the complete RTL at LANES = 4 gave 27,857 cells (run synth-1), and the routed block of run route-4 holds 33,564 placed cells, taps, scan flops, clock tree and repair buffers included. The planned size was therefore about 28,000 synthesized cells, and the sign-off limit of release 1.0 allowed twice that. Nothing is added to reach the first estimate, because every cell must serve the function, and the estimate was made before any synthesis. The outline of release 1.0 was fixed at its RTL freeze at 224.10 by 112.05 um (25,110 um2), which the 53% starting utilization gave. The clock gating of release 1.1 removes 2,030 feedback muxes, and its synthesis gives 23,649 cells and 3,637 um2 of standard cells (run synth-2, and 23,751 synthesized and 30,463 placed cells in run final-3 after the last RTL change). The planned size is therefore corrected to about 24,000 synthesized cells, and the sign-off limit to twice that, 48,000. The outline was derived again at the RTL freeze of release 1.1 and fixed at 220.86 by 110.43 um (24,390 um2, core 216.54 by 106.11 um, starting utilization 52.89%). Later syntheses no longer move it.
+The first estimate of the block was about 50,000 standard cells. The first synthesis of the complete RTL at LANES = 4 gave 27,857 cells (run synth-1), and the routed block of run route-4 holds 33,564 placed cells, taps, scan flops, clock tree and repair buffers included. The planned size was therefore about 28,000 synthesized cells, and the sign-off limit of release 1.0 allowed twice that. Nothing is added to reach the first estimate, because every cell must serve the function, and the estimate was made before any synthesis. The outline of release 1.0 was fixed at its RTL freeze at 224.10 by 112.05 um (25,110 um2), which the 53% starting utilization gave. The clock gating of release 1.1 removes 2,030 feedback muxes, and its synthesis gives 23,649 cells and 3,637 um2 of standard cells (run synth-2, and 23,751 synthesized cells after the last RTL change, placed as 30,463 cells in run final-3 and 29,016 in the release run release-3). The planned size is therefore corrected to about 24,000 synthesized cells, and the sign-off limit to twice that, 48,000. The outline was derived again at the RTL freeze of release 1.1 and fixed at 220.86 by 110.43 um (24,390 um2, core 216.54 by 106.11 um, starting utilization 52.89%). Later syntheses no longer move it.
 
 Data flow
 ---------
@@ -229,7 +229,9 @@ The divider is a two-bit state on clk_core. Its decoded enables open the clk_div
 
 Paths between clk_core and the divided clocks are timed as synchronous. The crossings are these groups of registers: the LLR word with its valid, last and tag (clk_div4 to clk_core) and the LLR space that drives llr_tready (clk_core to clk_div4) in the west; the output word with its valid, last and user bit (clk_core to clk_div2) and the captured mac_tready (clk_div2 to clk_core) in the east. pclk is asynchronous to every other clock, and its crossings use the APB handshake with two-flop synchronizers.
 
-The clock tree is built from the corner port. Insertion delay must be at most 350 ps on clk_core and 420 ps on the divided clocks, and skew at most 80 ps within each domain and between clk_core and each divided clock at the crossing registers. The tree aims at 40 ps at the crossings, half the limit, so that hold at FF needs few buffers on the crossing paths. SRAM clock pins are taken off the macro tree and hung on the register tree behind their gates, aimed 60 ps ahead of the clk_core register mean at SS to cover the SRAMs' 50 ps hold. The wire to each pin does not speed up at FF as the cells do, so part of the lead is lost there. In run final-3 the SRAM pins lead by 36.0 to 76.1 ps at SS and by 21.7 to 60.0 ps at FF, and hold into the SRAMs is met at sign-off with repair buffers.
+The clock tree is built from the corner port. Insertion delay must be at most 350 ps on clk_core and 420 ps on the divided clocks, and skew at most 80 ps within each domain and between clk_core and each divided clock at the crossing registers. The tree aims at 40 ps at the crossings, half the limit, so that hold at FF needs few buffers on the crossing paths. SRAM clock pins are taken off the macro tree and hung on the register tree behind their gates, aimed 60 ps ahead of the clk_core register mean at SS to cover the SRAMs' 50 ps hold. The wire to each pin does not speed up at FF as the cells do, so part of the lead is lost there. In the release run release-3 the SRAM pins lead by 45.1 to 77.1 ps at SS and by 31.3 to 65.0 ps at FF, and hold into the SRAMs is met at sign-off.
+
+The minimum input delay of 0 at the equalizer ports counts from the early arrival at the reference register nearest the clk_core mean and ends at the late arrival at the port register, so a port register level with the mean misses hold at FF by about 35 ps. The registers that capture the equalizer inputs, with those that drive the readies, are therefore placed on a tree of their own that is hung 45 ps ahead of the free registers at SS, and the free registers that capture from them on another hung 25 ps ahead. Their setup slack pays for the lead, since the equalizer inputs arrive 450 ps into the period. This spends up to about 55 ps of the 80 ps skew limit within clk_core. llr_clk, whose branch is mostly cells and speeds up more at FF than the clk_div4 register tree, is hung 25 ps after the clk_div4 mean at SS, so that it reaches its pin about in phase with the LLR port registers at FF.
 
 Clock gating
 ------------
@@ -370,7 +372,7 @@ The static drop is analysed at the power of the window. Every macro carries the 
 
 Gating an SRAM clock lowers only its Liberty power, so no macro falls below its figure. Power is reported for the kit cells (registers, clock tree and logic) and for the SRAMs apart, because the SRAM part rests on the fakeram views, which charge the clock pin at every edge whether the chip enable is high or not. A compiled SRAM that gates its own clock when deselected would not show that part. ``make power-breakdown`` gives both parts from a sign-off run.
 
-In the window, release 1.0 (run power-3) draws 18.24 mW in the kit cells, 25.67 mW of SRAM Liberty power and 26.5 mW of the requirements' SRAM figures, 70.41 mW in all. The gated design of run final-3 draws 14.05 mW in the kit cells (23.0% less), 12.27 mW of SRAM Liberty power (an estimate, from the fakeram clock pin) and 52.82 mW in all, and drops 1.29% on VDD and 1.09% on VSS. The aim of a third less kit-cell power is not met (run final-2 gives the causes).
+In the window, release 1.0 (run power-3) draws 18.24 mW in the kit cells, 25.67 mW of SRAM Liberty power and 26.5 mW of the requirements' SRAM figures, 70.41 mW in all. The gated design of the release run release-3 draws 13.83 mW in the kit cells (24.2% less), 12.28 mW of SRAM Liberty power (an estimate, from the fakeram clock pin) and 52.60 mW in all, and drops 1.49% on VDD and 1.40% on VSS. The aim of a third less kit-cell power is not met (runs final-2 and final-4 give the causes).
 
 Power grid
 ----------
@@ -393,4 +395,4 @@ Signals route on M1 to M7, and M8 and M9 carry only the power grid. The block is
      - core straps; over the 64x28 SRAM its own M5 and M6 straps every 1.08 um and M7 straps every 2.16 um
      - down to the M1 and M2 rails and to the SRAMs' M4 supply pins
 
-The grid was sized on release 1.0, which draws about 67.5 mW at the typical corner over the whole workload run, 96 mA per rail at 0.70 V. This is an estimate, from the fakeram views and the SRAM powers of the requirements. The limit of 3% per rail is 21.0 mV. Fed at points of pitch p, a mesh of sheet resistance R drops about (J p^2 R / 2 pi) ln(p / (sqrt(pi) a)) between them, with J = 4.1 uA/um2 and a the half-width of a feed. With one point a bump, 43 to 65 um apart for each net, the 1.6 um mesh of the first layout left too little of the 21 mV for the drop below it. That drop was worst at the 64x28 user-state SRAM, which draws 3.3 mW from 88 um2, about 13 times the block's mean density, through eight 96 nm M4 pins per net, so that SRAM has its own dense straps, and the M8 and M9 straps were made wider and denser. The worst points then lie in the mesh, 27 to 40 um from the nearest bump of their net. In the release run of release 1.0 (release-2) the static drop under its plan, with bump rows 0.80 um further north on the larger outline, was 10.0 mV (1.43%) on VDD and 9.3 mV (1.33%) on VSS over the whole run. Release 1.1 keeps the grid and is analysed at the power of the window (Power), where run final-3 drops 9.06 mV on VDD and 7.64 mV on VSS.
+The grid was sized on release 1.0, which draws about 67.5 mW at the typical corner over the whole workload run, 96 mA per rail at 0.70 V. This is an estimate, from the fakeram views and the SRAM powers of the requirements. The limit of 3% per rail is 21.0 mV. Fed at points of pitch p, a mesh of sheet resistance R drops about (J p^2 R / 2 pi) ln(p / (sqrt(pi) a)) between them, with J = 4.1 uA/um2 and a the half-width of a feed. With one point a bump, 43 to 65 um apart for each net, the 1.6 um mesh of the first layout left too little of the 21 mV for the drop below it. That drop was worst at the 64x28 user-state SRAM, which draws 3.3 mW from 88 um2, about 13 times the block's mean density, through eight 96 nm M4 pins per net, so that SRAM has its own dense straps, and the M8 and M9 straps were made wider and denser. The worst points then lie in the mesh, 27 to 40 um from the nearest bump of their net. In the release run of release 1.0 (release-2) the static drop under its plan, with bump rows 0.80 um further north on the larger outline, was 10.0 mV (1.43%) on VDD and 9.3 mV (1.33%) on VSS over the whole run. Release 1.1 keeps the grid and is analysed at the power of the window (Power), where the release run release-3 drops 10.4 mV on VDD and 9.8 mV on VSS.

@@ -168,6 +168,33 @@ Each row is a run of the flow that decided something. Timing is setup and hold a
      - 0 router markers, drc passed
      - 30,635 placed cells, 4,786.0 um2 of cells (final-2)
      - ``final-2.rst``
+   * - hold-2
+     - three clock trees for the hold buffers, whole flow to the ECO stage each (hold-2a, hold-2b, hold-2c)
+     - +75.0 (hold-2a), +101.6 (hold-2c), flow
+     - 0
+     - +1.9 (hold-2c, flow)
+     - 0
+     - not judged
+     - 998, 1,092 and 905 hold buffers
+     - ``hold-2.rst``
+   * - final-4
+     - release 1.1: whole flow and whole sign-off with --record, at dc6dff8
+     - +114.8
+     - 0
+     - +1.2
+     - 0
+     - 0 router markers, drc passed
+     - 29,016 placed cells, 4,620.1 um2 of cells, 1,339 hold buffers
+     - ``final-4.rst``
+   * - release-3
+     - release 1.1: release run from an empty build folder, whole sign-off with --release, at 8aa7fd6
+     - +114.8
+     - 0
+     - +1.2
+     - 0
+     - 0 router markers, drc passed
+     - 29,016 placed cells, 4,620.1 um2 of cells, 1,339 hold buffers; GDS, SPEF and text views equal to final-4
+     - ``release-3.rst``
 
 From route-2 on, WNS and hold are sign-off's worst setup and hold slack over both modes and all three corners, on its own extraction (setup at SS in functional mode, hold at FF). route-1's figures are the flow's, after the clock tree and its repair.
 
