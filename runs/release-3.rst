@@ -33,7 +33,7 @@ Own checks
    handoff-trial: PASS
    handoff-trial-bad: PASS every part failed on its bad view
 
-Each of the reset, divider, timed divider, scan and SLVT checks also failed on its bad input, as it must, and so did the floorplan check, the clock and crossing reports and the hand-off trial. The whole run, flow and checks, took 1 h 27 min with eight threads, with other work on the machine.
+Each of the reset, divider, timed divider, scan and SLVT checks also failed on its bad input, as it must, and so did the floorplan check, the clock and crossing reports and the hand-off trial. The whole run, flow and checks, took 48 minutes with eight threads, with other work on the machine.
 
 Release 1.0 against release 1.1
 -------------------------------
