@@ -16,6 +16,7 @@ include tb/bench.mk
 include checks/checks.mk
 include checks/power.mk
 include checks/equivalence.mk
+include eco/eco.mk
 
 # platform
 
