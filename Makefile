@@ -16,7 +16,6 @@ include tb/bench.mk
 include checks/checks.mk
 include checks/power.mk
 include checks/equivalence.mk
-include eco/eco.mk
 
 # platform
 
@@ -64,6 +63,8 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/clock_domains.tcl
 LATE_COMMON := flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC)
 ROUTED := $(FLOW_DIR)/16_eco.odb
 ROUTED_DEF := $(FLOW_DIR)/16_eco.def
+
+include eco/eco.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth outline floorplan place cts route gds handoff check-clock-report check-clock-report-bad \

@@ -19,3 +19,78 @@ $(ECO_SRC)/applied: $(ECO_DIR)/src.hash
 	touch $@
 
 eco-sources: $(ECO_SRC)/applied
+
+# synthesis of the patched RTL, which the ECO netlist is proved against
+export ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST_SYNTH := $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v
+
+$(ECO_DIR)/synth.hash: $(ECO_SRC)/applied FORCE
+	$(call inputs_hash,$(ECO_RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPTS),$(PLATFORM_TEXT) $(SYNTH_EFFORT) $(SYNTH_KEEP_CELLS))
+
+$(ECO_NETLIST_SYNTH): $(ECO_DIR)/synth.hash
+	rm -rf $(ECO_SYNTH_DIR)
+	mkdir -p $(ECO_SYNTH_DIR)
+	SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_FILES="$(ECO_RTL_FILES)" $(call SYNTH,$(ECO_SYNTH_DIR)/synth) \
+	    || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@$(call SYNTH_SUMMARY,$(ECO_SYNTH_DIR)/synth.log)
+
+# the change restated over nets of release 1.1, synthesized alone
+export ECO_PATCH_DIR := $(ECO_DIR)/patch
+ECO_PATCH_NETLIST := $(ECO_PATCH_DIR)/sfe_eco_patch.v
+ECO_PATCH_SOURCES := eco/patch.v rtl/sfe_clock_gate.v
+
+$(ECO_DIR)/patch.hash: FORCE
+	$(call inputs_hash,$(ECO_PATCH_SOURCES) eco/patch.sdc $(SYNTH_SCRIPTS),$(PLATFORM_TEXT) $(SYNTH_EFFORT) $(SYNTH_KEEP_CELLS))
+
+$(ECO_PATCH_NETLIST): $(ECO_DIR)/patch.hash
+	rm -rf $(ECO_PATCH_DIR)
+	mkdir -p $(ECO_PATCH_DIR)
+	DESIGN_NAME=sfe_eco_patch SYNTH_DIR=$(ECO_PATCH_DIR) SYNTH_FILES="$(ECO_PATCH_SOURCES)" SYNTH_SDC=eco/patch.sdc \
+	    $(call SYNTH,$(ECO_PATCH_DIR)/synth) || { tail -20 $(ECO_PATCH_DIR)/synth.log; exit 1; }
+	@$(call SYNTH_SUMMARY,$(ECO_PATCH_DIR)/synth.log)
+
+# layout: the patch placed and routed on release 1.1's routed database, then repaired on its
+# own paths
+export ECO_START_DB := $(ROUTED)
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_SCRIPTS := eco/common.tcl eco/settings.tcl $(FLOW_COMMON) $(LATE_COMMON) $(HOOKS)
+ECO_ROUTED := $(ECO_FLOW)/eco.odb
+ECO_ROUTED_DEF := $(ECO_FLOW)/eco.def
+
+$(ECO_FLOW)/eco_patch.hash: $(ROUTED) $(ECO_PATCH_NETLIST) $(ECO_NETLIST_SYNTH) FORCE
+	$(call inputs_hash,$(ROUTED) $(ECO_PATCH_NETLIST) $(ECO_PATCH_DIR)/registers.tsv $(ECO_SYNTH_DIR)/registers.tsv \
+	    eco/patch.tcl $(ECO_SCRIPTS),$(PLATFORM_TEXT))
+
+$(ECO_FLOW)/eco_patch.odb: $(ECO_FLOW)/eco_patch.hash
+	@mkdir -p $(ECO_FLOW)/logs
+	FLOW_DIR=$(ECO_FLOW) $(call PNR,eco/patch.tcl,$(ECO_FLOW)/logs/eco_patch) \
+	    || { tail -20 $(ECO_FLOW)/logs/eco_patch.log; exit 1; }
+
+$(ECO_FLOW)/eco.hash: $(ECO_FLOW)/eco_patch.odb FORCE
+	$(call inputs_hash,$(ECO_FLOW)/eco_patch.odb eco/repair.tcl $(ECO_SCRIPTS),$(PLATFORM_TEXT))
+
+$(ECO_ROUTED): $(ECO_FLOW)/eco.hash
+	@mkdir -p $(ECO_FLOW)/logs
+	FLOW_DIR=$(ECO_FLOW) $(call PNR,eco/repair.tcl,$(ECO_FLOW)/logs/eco) \
+	    || { tail -20 $(ECO_FLOW)/logs/eco.log; exit 1; }
+
+.PHONY: eco eco-synth
+eco-synth: $(ECO_NETLIST_SYNTH)
+eco: $(ECO_ROUTED)
+
+# the ECO netlist against the patched RTL, scan held off, in the real build folder; the copy
+# of the netlist has no scan outputs, as the reference has none
+ECO_EQ_DIR = $(realpath build)/eco/eq
+
+.PHONY: eco-eq
+eco-eq: $(ECO_ROUTED) $(ECO_NETLIST_SYNTH)
+	rm -rf $(ECO_EQ_DIR)
+	mkdir -p $(ECO_EQ_DIR)/in
+	$(call RELEASE_REFERENCE,$(ECO_EQ_DIR)/in/reference.v,$(ECO_RTL_FILES)) > $(ECO_EQ_DIR)/reference.log 2>&1 \
+	    || { tail -20 $(ECO_EQ_DIR)/reference.log; exit 1; }
+	ECO_NETLIST_OUT=$(ECO_EQ_DIR)/in/placed.v FLOW_DIR=$(ECO_FLOW) $(call PNR,eco/netlist.tcl,$(ECO_FLOW)/logs/eco_netlist) \
+	    || { tail -20 $(ECO_FLOW)/logs/eco_netlist.log; exit 1; }
+	cp -r $(ECO_SYNTH_DIR)/stages $(ECO_EQ_DIR)/in/stages
+	$(call EQUIV_SETUP,$(ECO_EQ_DIR),$(SS_LIBS) $(MACRO_LIBS))
+	$(call EQUIV,$(ECO_EQ_DIR)) || { tail -20 $(ECO_EQ_DIR)/equivalence.log; exit 1; }
+	@$(call EQUIV_VERDICT,$(ECO_EQ_DIR))
