@@ -45,3 +45,6 @@ EQUIV_RELEASE_JOB := $(TOOL_DIR)/eqcheck_release.yaml
 EQUIV_RELEASE_SETUP = { cat $(EQUIV_RELEASE_JOB); echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(2)))]"; \
     echo "threads: $(3)"; } > $(1)/job.yaml
 EQUIV_SUSPECT = grep -h "diagnosis: suspect: $(2)" $(1)/equivalence.log
+# the line by which the checker reports a difference that its runs found, also where it ends with
+# no answer (exit 2) because no port showed it
+EQUIV_DIFFERENCE = grep -h "Found difference" $(1)/equivalence.log
