@@ -94,3 +94,25 @@ eco-eq: $(ECO_ROUTED) $(ECO_NETLIST_SYNTH)
 	$(call EQUIV_SETUP,$(ECO_EQ_DIR),$(SS_LIBS) $(MACRO_LIBS))
 	$(call EQUIV,$(ECO_EQ_DIR)) || { tail -20 $(ECO_EQ_DIR)/equivalence.log; exit 1; }
 	@$(call EQUIV_VERDICT,$(ECO_EQ_DIR))
+
+# the same proof on a copy whose average taps 3 and 4 are swapped must fail on a difference that
+# the checker found, either as not equivalent or with no answer
+ECO_EQ_BAD_DIR = $(realpath build)/eco/eq_bad
+
+.PHONY: eco-eq-bad
+eco-eq-bad: $(ECO_ROUTED) $(ECO_NETLIST_SYNTH)
+	rm -rf $(ECO_EQ_BAD_DIR)
+	mkdir -p $(ECO_EQ_BAD_DIR)/in
+	$(call RELEASE_REFERENCE,$(ECO_EQ_BAD_DIR)/in/reference.v,$(ECO_RTL_FILES)) > $(ECO_EQ_BAD_DIR)/reference.log 2>&1 \
+	    || { tail -20 $(ECO_EQ_BAD_DIR)/reference.log; exit 1; }
+	ECO_NETLIST_OUT=$(ECO_EQ_BAD_DIR)/good.v FLOW_DIR=$(ECO_FLOW) $(call PNR,eco/netlist.tcl,$(ECO_FLOW)/logs/eco_netlist_bad) \
+	    || { tail -20 $(ECO_FLOW)/logs/eco_netlist_bad.log; exit 1; }
+	python3 tests/cases/eco_netlist_bad.py $(ECO_EQ_BAD_DIR)/good.v $(ECO_EQ_BAD_DIR)/in/placed.v
+	cp -r $(ECO_SYNTH_DIR)/stages $(ECO_EQ_BAD_DIR)/in/stages
+	$(call EQUIV_SETUP,$(ECO_EQ_BAD_DIR),$(SS_LIBS) $(MACRO_LIBS))
+	@status=0; ( $(call EQUIV,$(ECO_EQ_BAD_DIR)) ) || status=$$?; \
+	$(call EQUIV_VERDICT,$(ECO_EQ_BAD_DIR)); \
+	if [ $$status -eq 0 ]; then echo "eco-eq-bad: FAIL the bad copy was proved equivalent"; exit 1; fi; \
+	if [ $$status -ne 1 ] && ! $(call EQUIV_DIFFERENCE,$(ECO_EQ_BAD_DIR)) > /dev/null; then \
+	    echo "eco-eq-bad: FAIL exit $$status on the bad copy with no difference found"; exit 1; fi
+	@echo "eco-eq-bad: PASS the proof of the bad copy failed on a difference"
