@@ -197,7 +197,7 @@
        resume_all();
      endtask
  
-@@ -1262,25 +1300,97 @@
+@@ -1262,25 +1300,100 @@
            fail($sformatf("%0d of 220 PRBs decided in the sustained workload", model.decision_cycles.size() - first));
        end
        for (int u = 0; u < 16; u++) check_user(u);
@@ -226,10 +226,13 @@
 +
 +    // prbs of the given users and sinr targets back to back, each user with its credit already set
 +    task downgrade_sequence(int users[$], int targets[$]);
++      string list;
++      list = "";
++      foreach (users[i]) list = {list, $sformatf(" %0d", users[i])};
 +      reg_check(ADDR_STATUS, 32'h0, 32'h1, "GRANT_PENDING before a directed sequence");
 +      foreach (users[i]) send_prb(make_prb(users[i], targets[i]), EQ_NORMAL, LLR_WINDOW);
 +      wait_idle();
-+      check_downgraded($sformatf("after the directed sequence of users %p", users));
++      check_downgraded({"after the directed sequence of users", list});
 +      foreach (users[i]) check_user(users[i]);
 +    endtask
 +
@@ -297,7 +300,7 @@
        configure(-100, 300, 3);
        reg_check(ADDR_THRESHOLD, model.config_word(ADDR_THRESHOLD), 32'h0FFF_0FFF, "THRESHOLD read back");
        reg_check(ADDR_AVERAGE, 32'h3, 32'h3, "AVERAGE read back");
-@@ -1307,10 +1417,20 @@
+@@ -1307,10 +1420,20 @@
          end
          reg_check(ADDR_STATUS, 32'h0, 32'h1, "GRANT_PENDING after grants");
          sinr_jitter = 120;
@@ -319,7 +322,7 @@
  
        // grants to a user whose prbs come back to back, at every cycle offset of the prb period
        configure(64, 192, 2);
-@@ -1616,15 +1736,20 @@
+@@ -1616,15 +1739,20 @@
          end
          begin
            repeat (22) @(posedge vif.clk_core);
@@ -343,7 +346,7 @@
        check_user(3);
      endtask
  
-@@ -1633,14 +1758,18 @@
+@@ -1633,14 +1761,18 @@
        configure(64, 192, 2);
        fund_users(0, 7, 16000);
        spread_users(0, 7);
@@ -363,7 +366,7 @@
              reset_mid_traffic(i < 4 ? 4 : random_range(5, 40), i % 4, $sformatf("reset %0d", i));
              restore_after_reset(64, 192, 2, 0, 7);
            end
-@@ -1662,6 +1791,27 @@
+@@ -1662,6 +1794,27 @@
                restore_after_reset(2047, 2047, 2, 0, 7);
              end
            end
@@ -391,7 +394,7 @@
            generator_stop = 1;
          end
        join
-@@ -1670,6 +1820,12 @@
+@@ -1670,6 +1823,12 @@
        $display("core resets %0d, packets closed by an abort word %0d, packets left open %0d, expected packets dropped by resets %0d",
                 core_resets_done, aborts_seen, open_at_reset, packets_flushed);
        if (aborts_seen == 0) fail("no packet was open when a core reset started");
@@ -404,7 +407,7 @@
      endtask
  
      // THRESHOLD written and read in turns from before the core leaves reset until two accesses are served, so
-@@ -1724,10 +1880,13 @@
+@@ -1724,10 +1883,13 @@
        configure(-50, 250, 1);
        fund_users(0, 7, 16000);
        spread_users(0, 7);
@@ -419,7 +422,7 @@
          begin
            // apb reset alone, at each point of an access in flight
            for (int point = 0; point < 6; point++) begin
-@@ -1743,6 +1902,7 @@
+@@ -1743,6 +1905,7 @@
              join
              if (done && slverr) fail("APB read in flight at the APB reset ended with pslverr");
              reg_check(ADDR_THRESHOLD, model.config_word(ADDR_THRESHOLD), 32'h0FFF_0FFF, "THRESHOLD right after the APB reset");
@@ -427,7 +430,7 @@
            end
  
            // both resets together, at their minimum lengths
-@@ -1760,7 +1920,8 @@
+@@ -1760,7 +1923,8 @@
              end
            join
            wait_core_run();
@@ -437,7 +440,7 @@
            restore_after_reset(-50, 250, 1, 0, 7);
  
            // apb reset inside a long core reset
-@@ -1779,6 +1940,7 @@
+@@ -1779,6 +1943,7 @@
            join
            wait_core_run();
            reg_check(ADDR_THRESHOLD, THRESHOLD_RESET, 32'hFFFF_FFFF, "THRESHOLD right after both resets");
@@ -445,7 +448,7 @@
            restore_after_reset(-50, 250, 1, 0, 7);
  
            // accesses running into the end of a core reset, at each pclk phase of their four-cycle cadence
-@@ -1792,6 +1954,7 @@
+@@ -1792,6 +1957,7 @@
          end
        join
        wait_idle(6000);
@@ -453,7 +456,7 @@
      endtask
  
      task check_all_users_clear(string when);
-@@ -1822,11 +1985,15 @@
+@@ -1822,11 +1988,15 @@
        // dirty every user, then reset in mid-traffic
        fund_users(0, 15, 200);
        for (int u = 0; u < 64; u++) user_sinr[u] = random_range(-100, 400);
@@ -470,7 +473,7 @@
            fork
              core_reset(4, 0.5 * period_ns);
              begin
-@@ -1836,20 +2003,68 @@
+@@ -1836,20 +2006,68 @@
            join
            wait_core_run();
            grant(60, 50);
@@ -541,7 +544,7 @@
      endtask
  
      function new(virtual sfe_ports vif, real period_ns);
-@@ -1925,6 +2140,11 @@
+@@ -1925,6 +2143,11 @@
          gap_left[s] = 0;
        end
        clear_pauses();
@@ -553,7 +556,7 @@
  
      endfunction
  
-@@ -1974,6 +2194,7 @@
+@@ -1974,6 +2197,7 @@
          "reset_core": run_reset_core();
          "reset_apb": run_reset_apb();
          "reset_random": run_reset_random();
@@ -561,7 +564,7 @@
          default: fail($sformatf("unknown test %s", test_name));
        endcase
  
-@@ -1989,6 +2210,7 @@
+@@ -1989,6 +2213,7 @@
              if (pair_count[a][b] > 0) line = {line, $sformatf(" %s-%s:%0d", mode_name(a), mode_name(b), pair_latency[a][b])};
          $display("largest latency by mode pair (previous-current:cycles)%s", line);
        end
@@ -569,7 +572,7 @@
        $display("summary [%s] seed %0d: %0d packets, %0d words, %0d PRBs decided, %0d latencies measured (largest %0d), %0d errors, %0d cycles",
                 test_name, seed, packets_checked, words_checked, model.decided_prbs, latency_count, latency_max, errors, edge_cycle());
        error_summary();
-@@ -2154,9 +2376,14 @@
+@@ -2154,9 +2379,14 @@
      $finish;
    end
  
