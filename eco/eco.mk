@@ -19,3 +19,5 @@ $(ECO_SRC)/applied: $(ECO_DIR)/src.hash
 	touch $@
 
 eco-sources: $(ECO_SRC)/applied
+
+include eco/bench.mk
