@@ -116,3 +116,5 @@ eco-eq-bad: $(ECO_ROUTED) $(ECO_NETLIST_SYNTH)
 	if [ $$status -ne 1 ] && ! $(call EQUIV_DIFFERENCE,$(ECO_EQ_BAD_DIR)) > /dev/null; then \
 	    echo "eco-eq-bad: FAIL exit $$status on the bad copy with no difference found"; exit 1; fi
 	@echo "eco-eq-bad: PASS the proof of the bad copy failed on a difference"
+
+include eco/bench.mk
