@@ -1,7 +1,7 @@
 PATNA-SFE interface
 ===================
 
-This manual gives what is seen at the ports and registers of ``patna_sfe``. It is the reference for the testbench and its model, so every rule that a check needs is stated here once. Timing budgets and clocking are in the specification.
+This manual gives what is seen at the ports and registers of ``patna_sfe`` in release 1.2. It is the reference for the testbench and its model, so every rule that a check needs is stated here once. Timing budgets and clocking are in the specification. Release 1.2 differs from releases 1.0 and 1.1 only in two registers, ID and DOWNGRADED (Registers).
 
 Ports
 -----
@@ -292,6 +292,8 @@ Each user has a state word with its average SINR A (12-bit signed), its last mod
 
 A PRB with mode none sends no packet and is counted in NONE. The others send one packet each, counted in FORWARDED_IQ, FORWARDED_SYM or FORWARDED_LLR by the kind of payload actually sent.
 
+A PRB is downgraded when its mode is symbols although its wanted mode was IQ or LLR, because C did not cover the wanted cost (IQ wanted with C at 3 or 4, LLR wanted with C at 3). DOWNGRADED counts it at the decision, at the same clk_core edge at which NONE counts a PRB decided as none, and FORWARDED_SYM counts it again when its packet is sent. A PRB decided as none is counted in NONE only, whatever its wanted mode. An LLR decision whose packet carries symbols because its LLRs came late or not at all is not a downgrade, and is counted in LLR_LATE or LLR_MISSING.
+
 LLR forwarding and matching
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -378,7 +380,7 @@ Software grants credit by writing GRANT. The grant waits in a one-entry register
 Registers
 ---------
 
-The APB slave decodes 12-bit byte addresses of 32-bit registers. Every register lives in the clk_core domain. An access takes a handshake into clk_core and back, so apb_pready is low for several pclk cycles. A read returns the value at the time the access reached the core. An access to an unmapped address completes with apb_pslverr and reads zero. While the core is in reset (quiescing, in reset, parked, released or clearing user state), every access completes with apb_pslverr and has no effect. Counters are 16 bits, count from zero after a core reset and wrap.
+The APB slave decodes 12-bit byte addresses of 32-bit registers. Every register lives in the clk_core domain. An access takes a handshake into clk_core and back, so apb_pready is low for several pclk cycles. A read returns the value at the time the access reached the core. An access to an unmapped address completes with apb_pslverr and reads zero. A write to a read-only register is ignored and completes without apb_pslverr. While the core is in reset (quiescing, in reset, parked, released or clearing user state), every access completes with apb_pslverr and has no effect. Counters are 16 bits, count from zero after a core reset and wrap.
 
 .. list-table::
    :header-rows: 1
@@ -391,8 +393,8 @@ The APB slave decodes 12-bit byte addresses of 32-bit registers. Every register 
    * - 0x000
      - ID
      - read
-     - 0x5FE0_0404 at LANES = 4
-     - 31:16 block code 0x5FE0, 11:8 LANES, 7:0 version 0x04
+     - 0x5FE0_0405 at LANES = 4, 0x5FE0_0305 at LANES = 3
+     - 31:16 block code 0x5FE0, 11:8 LANES, 7:0 version 0x05
    * - 0x004
      - STATUS
      - read
@@ -463,8 +465,39 @@ The APB slave decodes 12-bit byte addresses of 32-bit registers. Every register 
      - read
      - 0
      - 15:0 LLR PRBs discarded as older than an LLR decision or malformed
+   * - 0x040
+     - DOWNGRADED
+     - read
+     - 0
+     - 15:0 PRBs decided as symbols while the wanted mode was IQ or LLR
 
 Mode codes in M and in decisions: 0 none, 1 IQ, 2 symbols, 3 LLR. A USER_STATE read is served between the decision pipeline's own accesses and sees every write-back that came before it.
+
+Software tells release 1.2 from the earlier releases by the version byte of ID. Releases 1.0 and 1.1 have no register at 0x040, so an access there ends with apb_pslverr in those releases.
+
+.. list-table:: Accesses to 0x000 and 0x040 by release, outside a core reset
+   :header-rows: 1
+
+   * - access
+     - release 1.0
+     - release 1.1
+     - release 1.2
+   * - read of 0x000 (ID), LANES = 4
+     - 0x5FE0_0404
+     - 0x5FE0_0404
+     - 0x5FE0_0405
+   * - read of 0x000 (ID), LANES = 3
+     - 0x5FE0_0304
+     - 0x5FE0_0304
+     - 0x5FE0_0305
+   * - read of 0x040
+     - apb_pslverr, reads zero
+     - apb_pslverr, reads zero
+     - DOWNGRADED, without apb_pslverr
+   * - write of 0x040
+     - apb_pslverr, no effect
+     - apb_pslverr, no effect
+     - ignored, without apb_pslverr
 
 Resets
 ------
