@@ -1,7 +1,7 @@
 PATNA-SFE specification
 =======================
 
-PATNA-SFE is the selective inter-site forwarding engine of a CoMP radio unit. For every PRB of every user it measures SINR, decides whether the neighbor sites get compressed antenna IQ, compressed equalized symbols or saturated LLRs, and sends the chosen data to the inter-site Ethernet MAC in 256-bit packets. It serves up to eight 100 MHz uplink carriers. The block is one flat level, ``patna_sfe``, in ASAP7 at a 1.0 GHz core clock, with nine SRAM macros. What is seen at its ports and registers is given in the interface manual. This manual gives the structure, the clocks and resets, the timing of a PRB through the block, and the budgets.
+PATNA-SFE is the selective inter-site forwarding engine of a CoMP radio unit. For every PRB of every user it measures SINR, decides whether the neighbor sites get compressed antenna IQ, compressed equalized symbols or saturated LLRs, and sends the chosen data to the inter-site Ethernet MAC in 256-bit packets. It serves up to eight 100 MHz uplink carriers. The block is one flat level, ``patna_sfe``, in ASAP7 at a 1.0 GHz core clock, with nine SRAM macros. Release 1.2 adds one status counter to release 1.1 and is made as a functional ECO on the routed layout of release 1.1 (Release 1.2). What is seen at its ports and registers is given in the interface manual. This manual gives the structure, the clocks and resets, the timing of a PRB through the block, and the budgets.
 
 Units
 -----
@@ -36,7 +36,7 @@ Units
    * - u_decision
      - sfe_decision
      - clk_core
-     - user state read-modify-write, average, thresholds, credit, grants, state clear
+     - user state read-modify-write, average, thresholds, credit, grants, state clear, downgrade strobe
    * - u_buffer
      - sfe_prb_buffer
      - clk_core
@@ -141,7 +141,7 @@ Decision to the packer: ``dec_valid``, ``dec_slot`` (4), ``dec_mode`` (2: 0 none
 
 Pacing: the packer drives ``admit``. It keeps a count F of the cycles until the compressor and the LLR reader have finished every PRB already admitted, and lowers it by one in every cycle in which the payload path moves. It holds F while the output buffer is full. When RE 0 of a PRB joins, F becomes max(F - 1, 17) + 48/LANES, because that PRB's first bank read can come 18 cycles after the join at the earliest and may take up to 48/LANES cycles. ``admit`` is a register that is high while F <= 19, which the ingress samples in the cycle before it joins RE 0, and it is also low while two or more decisions wait in the packer. The join of the last RE and the start of an LLR read can only raise F. Every PRB therefore finds the compressor free when its decision arrives. After a MAC stall the ingress is held until the backlog has gone, and the latency bound holds again from the first PRB that joins after the stall. In sustained IQ traffic this admits one PRB every 12 cycles at LANES = 4 and every 16 at LANES = 3.
 
-Registers to the core units: ``cfg_low``, ``cfg_high`` (12 each), ``cfg_shift`` (2); a grant as ``grant_valid``, ``grant_user`` (6), ``grant_amount`` (14), answered by a one-cycle ``grant_done``; a user state read as ``state_read`` (held until answered), ``state_user`` (6), answered by ``state_done`` with ``state_data`` (28). Counter pulses, one cycle each: ``count_malformed`` and ``count_none`` from the front end, ``count_iq``, ``count_sym``, ``count_llr``, ``count_late``, ``count_missing`` and ``count_stale`` from the packer and LLR ingress.
+Registers to the core units: ``cfg_low``, ``cfg_high`` (12 each), ``cfg_shift`` (2); a grant as ``grant_valid``, ``grant_user`` (6), ``grant_amount`` (14), answered by a one-cycle ``grant_done``; a user state read as ``state_read`` (held until answered), ``state_user`` (6), answered by ``state_done`` with ``state_data`` (28). Counter pulses, one cycle each: ``count_malformed``, ``count_none`` and ``count_downgraded`` from the front end, ``count_iq``, ``count_sym``, ``count_llr``, ``count_late``, ``count_missing`` and ``count_stale`` from the packer and LLR ingress.
 
 ``count_stale`` has one driver, the LLR ingress, which adds the packer's discards of older LLR PRBs to its own framing errors and gives two pulses in consecutive cycles when both come at once. The packer reads ``re_valid``, ``re_index`` and ``re_end`` of the join for its pacing count, and ``admit`` is a register that the ingress samples in the cycle before it joins RE 0.
 
@@ -240,7 +240,7 @@ Release 1.1 gates the clocks of the register groups that are written rarely and 
 
 Each SRAM wrapper gates its macro's clock with the chip enable of the same cycle, a held write included, so a macro sees an edge only for an access. The user-state chip enable is a register. The LLR banks' chip enable is one OR of registers (the packer's read and the write queue's count), and the IQ and symbol banks' is one AND-OR of registers (the compressor's read and bank select and the bank's held write), which synthesis maps into up to four cells with the inverters of the QN-only flops. A gated macro keeps its last read data through an idle cycle where the fakeram model would give an unknown value. The RTL uses read data only in the cycle after a read of the same bank, so no port sees the difference.
 
-The gates, the flops or SRAM behind each, its enable as the RTL writes it, the share of its clock's edges in the power window (Power) at which it opens and the saving expected from it are in the table below. The expected saving is the release 1.0 power of the same flops or SRAM in the same window, times the share of cycles in which the gate is closed. For registers this leaves out the removed feedback muxes and the smaller tree below the gates, and for SRAMs it is an upper bound, since an access still costs its energy. 43 gates serve 3,323 flops and 9 gates the SRAMs. All of them are on clk_core except ``u_apb.u_prdata_gate``, which is on pclk.
+The gates, the flops or SRAM behind each, its enable as the RTL writes it, the share of its clock's edges in the power window (Power) at which it opens and the saving expected from it are in the table below. The expected saving is the release 1.0 power of the same flops or SRAM in the same window, times the share of cycles in which the gate is closed. For registers this leaves out the removed feedback muxes and the smaller tree below the gates, and for SRAMs it is an upper bound, since an access still costs its energy. The table is that of release 1.1, in which 43 gates serve 3,323 flops and 9 gates the SRAMs. All of them are on clk_core except ``u_apb.u_prdata_gate``, which is on pclk. Release 1.2 adds ``u_regs.u_downgraded_gate`` for the 16 flops of DOWNGRADED (Release 1.2), so 44 gates serve 3,339 flops.
 
 .. include:: gated_groups.rst
 
@@ -396,3 +396,25 @@ Signals route on M1 to M7, and M8 and M9 carry only the power grid. The block is
      - down to the M1 and M2 rails and to the SRAMs' M4 supply pins
 
 The grid was sized on release 1.0, which draws about 67.5 mW at the typical corner over the whole workload run, 96 mA per rail at 0.70 V. This is an estimate, from the fakeram views and the SRAM powers of the requirements. The limit of 3% per rail is 21.0 mV. Fed at points of pitch p, a mesh of sheet resistance R drops about (J p^2 R / 2 pi) ln(p / (sqrt(pi) a)) between them, with J = 4.1 uA/um2 and a the half-width of a feed. With one point a bump, 43 to 65 um apart for each net, the 1.6 um mesh of the first layout left too little of the 21 mV for the drop below it. That drop was worst at the 64x28 user-state SRAM, which draws 3.3 mW from 88 um2, about 13 times the block's mean density, through eight 96 nm M4 pins per net, so that SRAM has its own dense straps, and the M8 and M9 straps were made wider and denser. The worst points then lie in the mesh, 27 to 40 um from the nearest bump of their net. In the release run of release 1.0 (release-2) the static drop under its plan, with bump rows 0.80 um further north on the larger outline, was 10.0 mV (1.43%) on VDD and 9.3 mV (1.33%) on VSS over the whole run. Release 1.1 keeps the grid and is analysed at the power of the window (Power), where the release run release-3 drops 10.4 mV on VDD and 9.8 mV on VSS.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the DOWNGRADED counter at 0x040 and sets the version byte of ID to 0x05 (interface manual, Registers). Software could not tell a PRB sent as symbols because its credit fell short of the wanted mode from one whose average asked for symbols, so a user starved of credit showed only once its NONE count moved. Ports, pins, outline, clocks, modes, constraints, latency and throughput are those of release 1.1.
+
+The decision unit registers the strobe ``count_downgraded`` in stage 7 beside ``count_none``, with the same synchronous reset. It is high for one cycle when the mode is symbols and the new average lies below the low threshold or at or above the high one. At most one strobe comes every 12 cycles, and a strobe and a ``count_none`` pulse never come together. The register file counts the strobe in ``downgraded_count`` (16 bits, wrapping), which is read at 0x040 like the other counters.
+
+The counter follows the gating rule of release 1.1, since its 16 flops load rarely on one enable. It has its own gate, ``u_regs.u_downgraded_gate``, enabled by ``count_downgraded`` ORed with ``core_reset``, with its test enable on ``scan_en``. Release 1.1's event counters, NONE included, are ungated, and the leaves of the clk_core tree near the register file and the decision unit are mostly outputs of functional gates (``u_regs.u_grant_gate``, ``u_regs.u_threshold_gate``, ``u_decision.u_decision_gate`` and others). The new gate and the strobe flop must therefore hang on an ungated clk_core net at the level of release 1.1's gates. Behind an existing gate the new flops would see only the edges at which that gate opens. Behind ``u_regs.u_grant_gate`` the counter would clear at a core reset and then count only the downgrades that fall in the cycle of a grant write. With the strobe flop behind ``u_decision.u_decision_gate``, the strobe would stay high until the next decision and the counter would add one in each of those cycles, 12 or more for each downgrade. Skew within clk_core is reported with the flops behind the new gate included and is held to the limit of 80 ps.
+
+The change adds 17 scan flops (6.2 um2 as SDFHx1), one ICGx2 and the cells of the increment and of the read decode, about 15 um2 in all. This is less than 0.1 point of utilization on the 22,977 um2 core, so the region near the register file and the decision unit has room for it once its filler cells are taken out.
+
+The RTL, testbench and flow scripts of release 1.1 stay as they are, so that the flow rebuilds release 1.1's routed database bit for bit. The RTL change is a patch that the build applies to a copy of the sources, and the ECO is a script that works on release 1.1's routed database:
+
+1. The netlist change is derived from the patched RTL. New cells tap existing nets, and no cell of release 1.1 is moved or removed apart from filler cells.
+2. Filler cells are removed in the changed region, the new cells are placed legally there, outside the keep-outs and the macro halos, and the region is filled again.
+3. The new flops are stitched into the nearest clk_core scan chain.
+4. Only new and changed nets are routed, on M1 to M7, and timing is repaired by sizing and buffering on the new paths alone.
+
+Release 1.1 holds no spare cells, so the ECO changes the base layers as well as the metal. A later change made in metal alone would need spare cells placed in a full release first.
+
+The ECO layout is judged by its own sign-off configuration, ``patna_sfe-eco1``, which includes the same locked limits. Its frozen table takes release 1.1's routed database as the start and keeps ports, pins, pin order, outline and placement, while the logic, the netlist and the clock tree change. Filler cells carry no function and are the only start cells that may be removed, in the changed region alone, with that reason stated in the table. Its own targets bound the cells added (the netlist difference with a margin for repair), the cells moved (none), the functional cells removed (none) and the nets rerouted. The equivalence checker proves the ECO netlist equal to a synthesis of the patched RTL. The patched testbench checks DOWNGRADED against the model at every counter read and at the end of every run, the new ID and the mapped address 0x040. One of its runs drives more than 65,536 downgrades, with the credit granted back to 3 or 4 before each decision, and reads the counter before and after it wraps, because the 220 decisions of the sustained workload never reach bit 8.
