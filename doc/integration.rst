@@ -1,9 +1,9 @@
 PATNA-SFE integration notes
 ===========================
 
-These notes are for the chip that carries one ``patna_sfe`` of release 1.1. Release 1.1 keeps the function, ports, registers, clocks, modes and constraints of release 1.0 (commit 62ec90e) and gates the clocks of rarely written register groups and of the nine SRAMs, which lowers the block's power. It replaces release 1.0 without a change to the logic around it, but its outline is smaller and its pins lie elsewhere (see Changes from release 1.0). The ports and registers are given in the interface manual, and the structure and budgets in the specification.
+These notes are for the chip that carries one ``patna_sfe`` of release 1.1. Release 1.1 keeps the function, ports, registers, clocks, modes and constraints of release 1.0 (commit 62ec90e) and gates the clocks of rarely written register groups and of the nine SRAMs, which lowers the block's power. It replaces release 1.0 without a change to the logic around it, but its outline is smaller and its pins lie elsewhere (see Changes from release 1.0). Release 1.2 adds one status register and is made as a functional ECO on the routed layout of release 1.1, so it drops into the place of release 1.1 with the same abstract (see Changes in release 1.2). The ports and registers are given in the interface manual, and the structure and budgets in the specification.
 
-The views of release 1.1 come from its release run, release-3, at commit 8aa7fd6, and ``release/MANIFEST.rst`` lists them with their sizes and checksums. The figures of release 1.1 below are from that run, which rebuilt the layout of run final-4 bit for bit.
+The views of release 1.1 come from its release run, release-3, at commit 8aa7fd6, and ``release/MANIFEST.rst`` lists them with their sizes and checksums. The figures of release 1.1 below are from that run, which rebuilt the layout of run final-4 bit for bit. They stand until release 1.2 has a release run of its own.
 
 Views
 -----
@@ -151,6 +151,72 @@ Pins are placed by the flow close to the logic behind them, so a pin can move al
 The largest shift along each edge is therefore 28.22 um on the north edge, 17.28 um on the east edge, 21.50 um on the west edge and 213.22 um on the south edge, where the pins other than scan_in move by 93.12 um at most. The north and east pins also move with their edges.
 
 Two facts are new for the chip. scan_en must be low in functional operation, because it is the test enable of every functional clock gate as well as the scan enable of every scan flop (see Scan). The SRAM clocks arrive gated, so a compiled memory that replaces a fakeram must work with the clock of its wrapper's gate (see SRAMs).
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 adds the register DOWNGRADED at 0x040, which counts PRBs sent as symbols because their user's credit did not cover the wanted mode, and sets the version byte of ID to 0x05. Everything that the chip connects to is kept. The ECO starts from the routed database of release 1.1, and the frozen check of its sign-off configuration holds the ports, pins, pin order, outline and the placement of every cell of release 1.1. Only filler cells may be removed, and only in the region of the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - item
+     - release 1.1
+     - release 1.2
+   * - register map
+     - 0x040 unmapped: an access ends with apb_pslverr and reads zero
+     - DOWNGRADED at 0x040, read only, reset 0: a read completes without apb_pslverr, a write is ignored without an error, and during a core reset every access ends with apb_pslverr as for every register
+   * - ID register
+     - 0x5FE0_0404 at LANES = 4
+     - 0x5FE0_0405 at LANES = 4, version 0x05
+   * - function at the ports
+     - 
+     - unchanged, apart from the APB accesses to 0x000 and 0x040
+   * - abstract, pins and pin order
+     - ``release/patna_sfe.lef``, 1,282 signal pins
+     - unchanged: the same outline, pins, pin order, pin shapes, supply pins and obstructions
+   * - outline and core
+     - 220.86 by 110.43 um, core 216.54 by 106.11 um
+     - unchanged
+   * - bump plan
+     - see Power
+     - unchanged
+   * - ports
+     - 44 ports, 1,282 bits
+     - unchanged
+   * - clocks
+     - clk_core, clk_div2, clk_div4, mac_clk, llr_clk, pclk, scan_clk
+     - unchanged, with the same generated clock definitions
+   * - modes
+     - func and shift
+     - unchanged
+   * - constraints
+     - ``constraints/func.sdc`` and ``constraints/shift.sdc``
+     - unchanged
+   * - latency and throughput
+     - at most 20 core cycles, one PRB every 48/LANES cycles
+     - unchanged
+   * - clock gates
+     - 56, of which 52 functional
+     - 57: one more functional gate, ``u_regs.u_downgraded_gate``, with scan_en as test enable, for the 16 flops of the counter
+   * - netlist
+     - 
+     - every instance of release 1.1 kept at its place, with the counter, its gate, the strobe flop in ``u_decision`` and their logic added
+   * - scan chains
+     - 16 chains, 13 on clk_core
+     - the 17 new flops join the nearest clk_core chain, so test patterns must be made again from the release 1.2 netlist
+   * - layout
+     - 
+     - re-issued. Release 1.1 has no spare cells, so the ECO changes the base layers as well as the metal in the region of the change
+   * - timing models, written-back constraints, parasitics
+     - 
+     - re-issued from the ECO layout, with the same pins
+   * - figures of the release run
+     - release-3 (below)
+     - **To be filled from the release run of release 1.2:** run and commit, setup and hold slack, insertion delay and skew per clock, SRAM clock leads, power and static drop in the window, cells added, filler cells removed, the clk_core chain that took the new flops and its length
+
+Software tells release 1.2 from the earlier releases by the version byte of ID. An access to 0x040 no longer ends with apb_pslverr, so software that probes for the register must read ID first.
 
 Clocks
 ------
