@@ -117,4 +117,16 @@ eco-eq-bad: $(ECO_ROUTED) $(ECO_NETLIST_SYNTH)
 	    echo "eco-eq-bad: FAIL exit $$status on the bad copy with no difference found"; exit 1; fi
 	@echo "eco-eq-bad: PASS the proof of the bad copy failed on a difference"
 
+
+
+# picture of the changed region: new and repair cells in red among release 1.1's cells, with the
+# wires of the new and rerouted nets by layer
+.PHONY: eco-picture
+ECO_PICTURE_LISTS = $(addprefix $(ECO_FLOW)/reports/,eco_new_cells.txt eco_repair_cells.txt eco_rerouted.txt \
+    eco_repair_rerouted.txt)
+
+doc/eco_region.png: $(ECO_ROUTED) eco/region_picture.py
+	$(PYTHON_EXE) eco/region_picture.py $(ECO_ROUTED_DEF) $@ $(ECO_PICTURE_LISTS)
+
+eco-picture: doc/eco_region.png
 include eco/bench.mk

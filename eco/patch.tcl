@@ -149,7 +149,8 @@ foreach cell $cells {
             fail "patch register $name is a $master_name, which has no scan twin"
         }
         set master_name SDF${edge}x${size}_ASAP7_75t_$vt
-        set inst_name [dict get $register_names $name]
+        # brackets in a register name are escaped in the database, as the netlist reader stores them
+        set inst_name [string map [list "\[" "\\\[" "\]" "\\\]"] [dict get $register_names $name]]
     } elseif {[string match ICG* $master_name]} {
         set inst_name $name
     } else {
