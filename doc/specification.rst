@@ -404,16 +404,16 @@ Release 1.2 adds the DOWNGRADED counter at 0x040 and sets the version byte of ID
 
 The decision unit registers the strobe ``count_downgraded`` in stage 7 beside ``count_none``, with the same synchronous reset. It is high for one cycle when the mode is symbols and the new average lies below the low threshold or at or above the high one. At most one strobe comes every 12 cycles, and a strobe and a ``count_none`` pulse never come together. The register file counts the strobe in ``downgraded_count`` (16 bits, wrapping), which is read at 0x040 like the other counters.
 
-The counter follows the gating rule of release 1.1, since its 16 flops load rarely on one enable. It has its own gate, ``u_regs.u_downgraded_gate``, enabled by ``count_downgraded`` ORed with ``core_reset``, with its test enable on ``scan_en``. Release 1.1's event counters, NONE included, are ungated, and the leaves of the clk_core tree near the register file and the decision unit are mostly outputs of functional gates (``u_regs.u_grant_gate``, ``u_regs.u_threshold_gate``, ``u_decision.u_decision_gate`` and others). The new gate and the strobe flop must therefore hang on an ungated clk_core net at the level of release 1.1's gates. Behind an existing gate the new flops would see only the edges at which that gate opens. Behind ``u_regs.u_grant_gate`` the counter would clear at a core reset and then count only the downgrades that fall in the cycle of a grant write. With the strobe flop behind ``u_decision.u_decision_gate``, the strobe would stay high until the next decision and the counter would add one in each of those cycles, 12 or more for each downgrade. Skew within clk_core is reported with the flops behind the new gate included and is held to the limit of 80 ps.
+The counter follows the gating rule of release 1.1, since its 16 flops load rarely on one enable. It has its own gate, ``u_regs.u_downgraded_gate``, enabled by ``count_downgraded`` ORed with ``core_reset``, with its test enable on ``scan_en``. Release 1.1's event counters, NONE included, are ungated, and the leaves of the clk_core tree near the register file and the decision unit are mostly outputs of functional gates (``u_regs.u_grant_gate``, ``u_regs.u_threshold_gate``, ``u_decision.u_decision_gate`` and others). The new gate therefore hangs on an ungated clk_core net at the level of release 1.1's gates, the clock pin net of ``u_regs.u_threshold_gate`` (the output of that gate's hang buffer on the tree), so that its 16 flops see the clock with the threshold registers. The strobe flop is an ungated register and hangs on the leaf that clocks ``count_none``. On a gate's clock pin net it would see the clock about 120 ps ahead of the free registers, which in a trial left its path 58 ps short of setup and would widen the clk_core skew past its limit. Behind an existing gate the new flops would see only the edges at which that gate opens. Behind ``u_regs.u_grant_gate`` the counter would clear at a core reset and then count only the downgrades that fall in the cycle of a grant write. With the strobe flop behind ``u_decision.u_decision_gate``, the strobe would stay high until the next decision and the counter would add one in each of those cycles, 12 or more for each downgrade. Skew within clk_core is reported with the flops behind the new gate included and is held to the limit of 80 ps.
 
 The change adds 17 scan flops (6.2 um2 as SDFHx1), one ICGx2 and the cells of the increment and of the read decode, about 15 um2 in all. This is less than 0.1 point of utilization on the 22,977 um2 core, so the region near the register file and the decision unit has room for it once its filler cells are taken out.
 
 The RTL, testbench and flow scripts of release 1.1 stay as they are, so that the flow rebuilds release 1.1's routed database bit for bit. The RTL change is a patch that the build applies to a copy of the sources, and the ECO is a script that works on release 1.1's routed database:
 
-1. The netlist change is derived from the patched RTL. New cells tap existing nets, and no cell of release 1.1 is moved or removed apart from filler cells.
-2. Filler cells are removed in the changed region, the new cells are placed legally there, outside the keep-outs and the macro halos, and the region is filled again.
-3. The new flops are stitched into the nearest clk_core scan chain.
-4. Only new and changed nets are routed, on M1 to M7, and timing is repaired by sizing and buffering on the new paths alone.
+1. The change is restated over nets of release 1.1's netlist as a small module (the strobe, the counter behind its gate, and the terms that the read word and the error flag of the response register gain), which synthesis maps alone. Its inputs are register outputs of release 1.1 and the D pin nets of ``dec_avg``, ``dec_mode`` and ``response_rdata``; the response register's D pins are taken over by the module's outputs, which read the old nets. The average sum, the mode, the shift and the difference are tapped through a buffer at the pin, since their new loads alone cost release 1.1's paths to the user state write data up to 47 ps. The equivalence checker proves the result equal to the patched RTL.
+2. Filler cells are taken out around the new cells, which are legalized with every other cell locked, outside the keep-outs and the macro halos. The fillers that no new cell covers go back under their own names, and the gaps left are filled anew.
+3. The new flops are scan flops, stitched into the clk_core chain ahead of the chain flop nearest to them, with that flop's scan enable.
+4. Only new nets and those whose pins changed lose their wires and are routed on the layers of release 1.1 (M2 to M7, and M1 at the pins), in an incremental routing session. Timing is then repaired by sizing and buffering with every cell and net of release 1.1 held as it is, and the changed cells are placed and routed the same way.
 
 Release 1.1 holds no spare cells, so the ECO changes the base layers as well as the metal. A later change made in metal alone would need spare cells placed in a full release first.
 

@@ -152,6 +152,7 @@ foreach cell $cells {
         # brackets in a register name are escaped in the database, as the netlist reader stores them
         set inst_name [string map [list "\[" "\\\[" "\]" "\\\]"] [dict get $register_names $name]]
     } elseif {[string match ICG* $master_name]} {
+        set master_name $eco_gate_cell
         set inst_name $name
     } else {
         set inst_name [local_name $name]

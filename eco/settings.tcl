@@ -51,6 +51,9 @@ for {set bit 0} {$bit < 16} {incr bit} {
 set eco_flop_clock {u_decision.count_none$_DFF_P_ CLK}
 set eco_clock_port clk
 set eco_tap_buffer BUFx2_ASAP7_75t_SL
+# The counter's flops land up to 15 um apart, where the freed sites are, and the RTL's ICGx2 then
+# left their clock slew at 70 ps at TT against the limit of 60.
+set eco_gate_cell ICGx4_ASAP7_75t_R
 set eco_clock_domain clk_core
 
 # nets with more pins than this give no pull to the place of a new cell
