@@ -2,14 +2,15 @@ set check divider
 source [file dirname [info script]]/common.tcl
 
 set option [options {-out build/checks/divider -cells build/checks/cells -netlists {} -rtl 0 -replace {}
-    -start random -seconds 600} $argv]
+    -root . -start random -seconds 600} $argv]
 set out [dict get $option -out]
 file mkdir $out
 
 # designs to run: the rtl when asked, then every netlist given
 set runs {}
 if {[dict get $option -rtl]} {
-    lappend runs rtl [rtl_sources [dict get $option -replace] $out/rtl.f]
+    set root [dict get $option -root]
+    lappend runs [expr {$root eq "." ? "rtl" : "$root/rtl"}] [rtl_sources [dict get $option -replace] $out/rtl.f $root]
 }
 foreach netlist [dict get $option -netlists] {
     set sources [netlist_sources $netlist [dict get $option -cells]]

@@ -1,15 +1,16 @@
 set check reset-x
 source [file dirname [info script]]/common.tcl
 
-set option [options {-out build/checks/reset_x -cells build/checks/cells -netlist "" -replace {}
+set option [options {-out build/checks/reset_x -cells build/checks/cells -netlist "" -replace {} -root .
     -start unknown -seconds 600} $argv]
 set out [dict get $option -out]
 set netlist [dict get $option -netlist]
 file mkdir $out
 
 if {$netlist eq ""} {
-    set design rtl
-    set sources [rtl_sources [dict get $option -replace] $out/rtl.f]
+    set root [dict get $option -root]
+    set design [expr {$root eq "." ? "rtl" : "$root/rtl"}]
+    set sources [rtl_sources [dict get $option -replace] $out/rtl.f $root]
 } else {
     set design $netlist
     set sources [netlist_sources $netlist [dict get $option -cells]]

@@ -8,21 +8,24 @@ set netlist [dict get $option -netlist]
 set chains [dict get $option -chains]
 file mkdir $out
 
-# chain lengths as the flow wrote them
+# chain lengths as the flow wrote them, when a report is given; a layout changed after stitching,
+# such as an ECO, has no report of its own and is judged by the trace of its netlist alone
 set report [dict get $option -report]
-if {![file exists $report]} {
-    fail "no chain report $report"
-}
 set reported {}
-foreach line [split [read_file $report] \n] {
-    if {[regexp {^(\d+)\s+\S+\s+(\d+)\s} $line -> chain length]} {
-        dict set reported $chain $length
-    } elseif {[string trim $line] ne "" && ![string match chain* $line]} {
-        fail "unread line in $report: $line"
+if {$report ne ""} {
+    if {![file exists $report]} {
+        fail "no chain report $report"
     }
-}
-if {[dict size $reported] == 0} {
-    fail "no chains in $report"
+    foreach line [split [read_file $report] \n] {
+        if {[regexp {^(\d+)\s+\S+\s+(\d+)\s} $line -> chain length]} {
+            dict set reported $chain $length
+        } elseif {[string trim $line] ne "" && ![string match chain* $line]} {
+            fail "unread line in $report: $line"
+        }
+    }
+    if {[dict size $reported] == 0} {
+        fail "no chains in $report"
+    }
 }
 
 # netlist: instances with their pin connections
@@ -128,7 +131,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 if {$members != $scan_flops && [llength $problems] == 0} {
     lappend problems "[expr {$scan_flops - $members}] of $scan_flops scan flops are in no chain"
 }
-for {set chain 0} {$chain < $chains} {incr chain} {
+for {set chain 0} {$chain < $chains && $report ne ""} {incr chain} {
     if {![dict exists $reported $chain]} {
         lappend problems "chain $chain is missing from $report"
     } elseif {[dict exists $traced $chain] && [dict get $traced $chain] != [dict get $reported $chain]} {
@@ -136,8 +139,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
 }
 
+# each chain is expected at its traced length; a broken chain keeps its reported one
+set lengths [dict merge $reported $traced]
+if {[dict size $lengths] == 0} {
+    fail "[llength $problems] faults, no chain traced in $netlist: [lindex $problems 0]"
+}
+
 # shift a random pattern through every chain at once, long enough to pass through the longest twice
-set longest [tcl::mathfunc::max {*}[dict values $reported]]
+set longest [tcl::mathfunc::max {*}[dict values $lengths]]
 set cycles [expr {2 * $longest + 64}]
 set lines [simulate $out/sim.log [dict get $option -seconds] \
     [concat --top scan_tb [netlist_sources $netlist [dict get $option -cells]] checks/tb/scan_tb.v +cycles=$cycles]]
@@ -183,8 +192,8 @@ set good 0
 set inverting 0
 set table [list [format "%-6s %6s %9s  %s" chain flops inverted seen]]
 for {set chain 0} {$chain < $chains} {incr chain} {
-    if {![dict exists $reported $chain]} continue
-    set length [dict get $reported $chain]
+    if {![dict exists $lengths $chain]} continue
+    set length [dict get $lengths $chain]
     set expected [list $length [expr {[dict exists $inversion $chain] ? [dict get $inversion $chain] : $length % 2}]]
     set seen [delay_of $chain $cycles]
     lappend table [format "%-6d %6d %9d  %s" $chain {*}$expected [expr {$seen eq "" ? "nothing" : $seen}]]

@@ -78,20 +78,23 @@ proc netlist_sources {netlist folder} {
     return [concat $result [macro_models] [list $netlist]]
 }
 
-# rtl sources, with patched copies in place of some files
-proc rtl_sources {replacements list_file} {
+# rtl sources of the project, or of a patched copy under the folder root, with patched copies in
+# place of some files; replacements are named as in rtl/files.f
+proc rtl_sources {replacements list_file {root .}} {
     set lines {}
     set replaced 0
-    foreach line [split [string trim [read_file rtl/files.f]] \n] {
+    foreach line [split [string trim [read_file $root/rtl/files.f]] \n] {
         set line [string trim $line]
         if {[dict exists $replacements $line]} {
             set line [dict get $replacements $line]
             incr replaced
+        } elseif {$root ne "." && ![string match -* $line]} {
+            set line $root/$line
         }
         lappend lines $line
     }
     if {$replaced != [dict size $replacements]} {
-        fail "rtl/files.f does not name every replaced file ([dict keys $replacements])"
+        fail "$root/rtl/files.f does not name every replaced file ([dict keys $replacements])"
     }
     write_file $list_file "[join $lines \n]\n"
     return [list --list $list_file --list models/files.f]
