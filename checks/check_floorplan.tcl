@@ -77,9 +77,11 @@ set start_utilization_found [expr {$start_area / $core_area}]
 verdict utilization [expr {abs($start_utilization_found - $start_utilization) <= 0.005}] \
     [format "starting %.2f%% against %.2f%% aimed" [expr {100 * $start_utilization_found}] [expr {100 * $start_utilization}]]
 
+# fillers are left out, so that a filled layout is judged as it was placed
 set placed_area 0.0
 set unplaced_cells 0
 foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fill_cells} continue
     set placed_area [expr {$placed_area + [master_area [$inst getMaster]]}]
     if {![$inst isPlaced]} { incr unplaced_cells }
 }
@@ -256,13 +258,18 @@ close $file
 verdict routing_layers [expr {$limits_top eq $top_signal_layer && [lindex [split $signal_layers -] end] eq $top_signal_layer}] \
     "signals up to $top_signal_layer, the limits give $limits_top"
 set high_wires 0
+set decoder [odb::dbWireDecoder]
+set wire_steps [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+    $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_RECT]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getGeometry] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > $top_level} { incr high_wires }
+    $decoder begin $wire
+    while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$step in $wire_steps && [[$decoder getLayer] getRoutingLevel] > $top_level} {
+            incr high_wires
+        }
     }
 }
 set high_pins 0
