@@ -72,12 +72,12 @@ ROUTED_DEF := $(FLOW_DIR)/16_eco.def
 
 all: place
 
-# a stage runs again when the content of its inputs changes, not their dates
+# a stage runs again when the content of its inputs changes, not their dates; the new hash is
+# written under a name of its own, since the makes of two layouts may run side by side
 define inputs_hash
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@echo '$(2)' >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(1) > $$new && echo '$(2)' >> $$new \
+	    && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 $(FLOW_DIR)/synth.hash: FORCE
@@ -133,40 +133,82 @@ cts: $(FLOW_DIR)/11_cts_repair.odb
 
 route: $(ROUTED)
 
+# the layout that the views and the own checks read: release 1.1's routed block, or with
+# LAYOUT=eco the ECO on it, whose views, reports and checks go under build/eco
+LAYOUT ?= release
+
+ifeq ($(LAYOUT),release)
+LAYOUT_TITLE := release 1.1 layout
+LAYOUT_BUILD := build
+LAYOUT_DIR := $(FLOW_DIR)
+LAYOUT_ROUTED := $(ROUTED)
+LAYOUT_DEF := $(ROUTED_DEF)
+LAYOUT_PLACED := $(PLACED)
+LAYOUT_PLACED_DEF := $(FLOW_DIR)/9_place.def
+LAYOUT_RTL := .
+LAYOUT_SOURCES :=
+else ifeq ($(LAYOUT),eco)
+LAYOUT_TITLE := ECO layout
+LAYOUT_BUILD := $(ECO_DIR)
+LAYOUT_DIR := $(ECO_DIR)/flow
+LAYOUT_ROUTED := $(LAYOUT_DIR)/16_eco.odb
+LAYOUT_DEF := $(ECO_ROUTED_DEF)
+LAYOUT_PLACED := $(LAYOUT_ROUTED)
+LAYOUT_PLACED_DEF := $(ECO_ROUTED_DEF)
+LAYOUT_RTL := $(ECO_SRC)
+LAYOUT_SOURCES := $(ECO_SRC)/applied
+
+# the ECO has neither a placement nor a chain report of its own, so its checks take the final
+# netlist and the filled layout, and the chains as traced
+CHECK_SYNTH_NETLIST :=
+CHECK_PLACED_NETLIST = $(FINAL_NETLIST)
+CHECK_SCAN_REPORT :=
+SLVT_DESIGN = $(LAYOUT_DEF)
+
+# the view scripts load 16_eco from their flow folder, so the ECO's database is linked under that name
+$(LAYOUT_ROUTED): $(ECO_ROUTED)
+	ln -sfn $(notdir $(ECO_ROUTED)) $@
+else
+$(error LAYOUT is release or eco, not $(LAYOUT))
+endif
+
 # final views: GDS from the routed DEF and the kit's cells, and the hand-off views
 
-GDS := $(FLOW_DIR)/$(DESIGN_NAME).gds
+GDS := $(LAYOUT_DIR)/$(DESIGN_NAME).gds
 export CELL_GDS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PYTHON_EXE ?= python3
 
-$(GDS): $(ROUTED) flow/gds.py
-	$(PYTHON_EXE) flow/gds.py $(ROUTED_DEF) $@ > $(FLOW_DIR)/logs/gds.log 2>&1 \
-	    || { tail -5 $(FLOW_DIR)/logs/gds.log; exit 1; }
-	@tail -1 $(FLOW_DIR)/logs/gds.log
+$(GDS): $(LAYOUT_ROUTED) flow/gds.py
+	@mkdir -p $(LAYOUT_DIR)/logs
+	$(PYTHON_EXE) flow/gds.py $(LAYOUT_DEF) $@ > $(LAYOUT_DIR)/logs/gds.log 2>&1 \
+	    || { tail -5 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
+	@tail -1 $(LAYOUT_DIR)/logs/gds.log
 
 gds: $(GDS)
 
 # the Liberty views are timed without the drivers of the ports, which belong to the level above,
 # and each corner has a session of its own
-export HANDOFF_DIR := $(FLOW_DIR)/handoff
+export HANDOFF_DIR := $(LAYOUT_DIR)/handoff
 export HANDOFF_SDC := $(HANDOFF_DIR)/$(DESIGN_NAME)_views.sdc
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/$(DESIGN_NAME).v \
     $(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc $(HANDOFF_DIR)/$(DESIGN_NAME)_shift.sdc \
     $(foreach corner,slow fast,$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef)
 
-$(HANDOFF_DIR)/views.done: $(ROUTED) flow/handoff.tcl flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC)
+$(HANDOFF_DIR)/views.done: $(LAYOUT_ROUTED) flow/handoff.tcl flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR) $(LAYOUT_DIR)/logs
 	grep -v set_driving_cell $(FUNC_SDC) > $(HANDOFF_SDC)
 	for corner in none slow fast; do \
-	    HANDOFF_CORNER=$$corner $(call PNR,flow/handoff.tcl,$(FLOW_DIR)/logs/handoff_$$corner) \
-	        || { tail -5 $(FLOW_DIR)/logs/handoff_$$corner.log; exit 1; }; \
+	    FLOW_DIR=$(LAYOUT_DIR) HANDOFF_CORNER=$$corner $(call PNR,flow/handoff.tcl,$(LAYOUT_DIR)/logs/handoff_$$corner) \
+	        || { tail -5 $(LAYOUT_DIR)/logs/handoff_$$corner.log; exit 1; }; \
 	done
 	ls $(HANDOFF_VIEWS) > /dev/null
 	touch $@
 
-handoff: $(GDS) $(HANDOFF_DIR)/views.done
-	cp $(GDS) $(HANDOFF_DIR)/
+$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(GDS) $(HANDOFF_DIR)/views.done
+	cp $(GDS) $@
+
+handoff: $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	@ls -l $(HANDOFF_DIR)
 
 # text views for chip integration, kept in release/ and compared with a rebuild by the sign-off
@@ -192,8 +234,8 @@ release-notes: handoff release-views
 
 # a new user's trial of the hand-off views: each timing model under a wrapper in a fresh open
 # timer, one corner a session; the constraints of each mode on the netlist; the GDS against the LEF
-TRIAL_DIR = $(FLOW_DIR)/trial
-TRIAL_BAD_DIR = $(FLOW_DIR)/trial_bad
+TRIAL_DIR = $(LAYOUT_DIR)/trial
+TRIAL_BAD_DIR = $(LAYOUT_DIR)/trial_bad
 TRIAL_SECONDS ?= 900
 TRIAL_MODEL = TRIAL_WRAPPER=tests/cases/handoff_wrapper.v TRIAL_SDC=tests/cases/handoff_wrapper.sdc \
     timeout $(TRIAL_SECONDS) openroad -no_splash -threads 4 -exit checks/handoff_model.tcl
@@ -216,7 +258,7 @@ define trial_verdict
 	exit $$status
 endef
 
-handoff-trial: handoff
+handoff-trial: $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	rm -rf $(TRIAL_DIR)
 	mkdir -p $(TRIAL_DIR)
 	-TRIAL_CORNER=slow TRIAL_LEF=$(HANDOFF_DIR)/$(DESIGN_NAME).lef TRIAL_LIB=$(HANDOFF_DIR)/$(DESIGN_NAME)_slow.lib \
@@ -234,7 +276,7 @@ handoff-trial: handoff
 # each part on a bad copy of one view, written by tests/cases/handoff_bad.tcl: a LEF 8 um taller
 # than the layout, a slow model without the pin mac_tvalid, and functional constraints with a line
 # for a port that the block lacks; each must fail, and for that reason
-handoff-trial-bad: handoff
+handoff-trial-bad: $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	rm -rf $(TRIAL_BAD_DIR)
 	tclsh tests/cases/handoff_bad.tcl $(HANDOFF_DIR) $(TRIAL_BAD_DIR)
 	-TRIAL_CORNER=slow TRIAL_LEF=$(HANDOFF_DIR)/$(DESIGN_NAME).lef TRIAL_LIB=$(TRIAL_BAD_DIR)/$(DESIGN_NAME)_slow.lib \
@@ -258,12 +300,12 @@ handoff-trial-bad: handoff
 # delays of the routed block for the timed divider simulation, on the hand-off parasitics,
 # each corner in a session of its own
 .PHONY: sdf
-SDF_DIR ?= $(FLOW_DIR)/sdf
+SDF_DIR ?= $(LAYOUT_DIR)/sdf
 SDF_FILES = $(foreach corner,slow fast,$(SDF_DIR)/$(DESIGN_NAME)_$(corner).sdf)
 
 $(SDF_DIR)/$(DESIGN_NAME)_%.sdf: $(HANDOFF_DIR)/views.done flow/sdf.tcl flow/common.tcl $(FUNC_SDC)
 	@mkdir -p $(SDF_DIR)
-	SDF_CORNER=$* SDF_OUT=$@ $(call PNR,flow/sdf.tcl,$(SDF_DIR)/sdf_$*) \
+	FLOW_DIR=$(LAYOUT_DIR) SDF_CORNER=$* SDF_OUT=$@ $(call PNR,flow/sdf.tcl,$(SDF_DIR)/sdf_$*) \
 	    || { tail -5 $(SDF_DIR)/sdf_$*.log; exit 1; }
 
 sdf: $(SDF_FILES)
@@ -274,25 +316,25 @@ RUN_NAME ?=
 
 define report_check
 $(1): $(HANDOFF_DIR)/views.done checks/$(2).tcl
-	@mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
+	@mkdir -p $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/logs
 	for corner in slow fast; do \
-	    $(3)_DEF=$(ROUTED_DEF) $(3)_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_$$$$corner.spef $(3)_SDC=$(FUNC_SDC) \
-	    $(3)_CORNER=$$$$corner $(3)_OUT=$(FLOW_DIR)/reports/$(2)_$$$$corner.txt $(3)_RUN='$(RUN_NAME)' \
-	        openroad -no_splash -exit checks/$(2).tcl > $(FLOW_DIR)/logs/$(2)_$$$$corner.log 2>&1 \
-	        || { grep -E "^FAIL" $(FLOW_DIR)/reports/$(2)_$$$$corner.txt $(FLOW_DIR)/logs/$(2)_$$$$corner.log; exit 1; }; \
+	    $(3)_DEF=$(LAYOUT_DEF) $(3)_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_$$$$corner.spef $(3)_SDC=$(FUNC_SDC) \
+	    $(3)_CORNER=$$$$corner $(3)_OUT=$(LAYOUT_DIR)/reports/$(2)_$$$$corner.txt $(3)_RUN='$(RUN_NAME)' \
+	        openroad -no_splash -exit checks/$(2).tcl > $(LAYOUT_DIR)/logs/$(2)_$$$$corner.log 2>&1 \
+	        || { grep -E "^FAIL" $(LAYOUT_DIR)/reports/$(2)_$$$$corner.txt $(LAYOUT_DIR)/logs/$(2)_$$$$corner.log; exit 1; }; \
 	done
-	@grep -h "REPORT" $(FLOW_DIR)/reports/$(2)_slow.txt $(FLOW_DIR)/reports/$(2)_fast.txt
+	@grep -h "REPORT" $(LAYOUT_DIR)/reports/$(2)_slow.txt $(LAYOUT_DIR)/reports/$(2)_fast.txt
 
 # a constraint file that names clk_div4 otherwise leaves that domain and its crossings empty
 $(1)-bad: $(HANDOFF_DIR)/views.done checks/$(2).tcl
-	@mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
-	sed 's/clk_div4/clk_quarter/g' $(FUNC_SDC) > $(FLOW_DIR)/$(2)_bad.sdc
-	! $(3)_DEF=$(ROUTED_DEF) $(3)_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_slow.spef \
-	    $(3)_SDC=$(FLOW_DIR)/$(2)_bad.sdc $(3)_CORNER=slow $(3)_OUT=$(FLOW_DIR)/reports/$(2)_bad.txt \
-	    $(3)_RUN='$(RUN_NAME)' openroad -no_splash -exit checks/$(2).tcl > $(FLOW_DIR)/logs/$(2)_bad.log 2>&1
-	@grep -q "^FAIL .*LLR word, valid, last, tuser has no" $(FLOW_DIR)/reports/$(2)_bad.txt \
+	@mkdir -p $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/logs
+	sed 's/clk_div4/clk_quarter/g' $(FUNC_SDC) > $(LAYOUT_DIR)/$(2)_bad.sdc
+	! $(3)_DEF=$(LAYOUT_DEF) $(3)_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_slow.spef \
+	    $(3)_SDC=$(LAYOUT_DIR)/$(2)_bad.sdc $(3)_CORNER=slow $(3)_OUT=$(LAYOUT_DIR)/reports/$(2)_bad.txt \
+	    $(3)_RUN='$(RUN_NAME)' openroad -no_splash -exit checks/$(2).tcl > $(LAYOUT_DIR)/logs/$(2)_bad.log 2>&1
+	@grep -q "^FAIL .*LLR word, valid, last, tuser has no" $(LAYOUT_DIR)/reports/$(2)_bad.txt \
 	    || { echo "not caught: the empty clk_div4 crossing"; exit 1; }
-	@echo "$(2) failed on $(FLOW_DIR)/$(2)_bad.sdc, as it must"
+	@echo "$(2) failed on $(LAYOUT_DIR)/$(2)_bad.sdc, as it must"
 endef
 
 $(eval $(call report_check,check-clock-report,clock_report,CLOCK_REPORT))
@@ -342,7 +384,7 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-clock-report check-clock
 # the project's own checks of the final netlist and layout
 FINAL_NETLIST = $(HANDOFF_DIR)/$(DESIGN_NAME).v
 FINAL_CHECK_FILES = RESET_X_NETLIST=$(FINAL_NETLIST) CHECK_PLACED_NETLIST=$(FINAL_NETLIST) \
-    CHECK_SCAN_NETLIST=$(FINAL_NETLIST) SLVT_DESIGN=$(ROUTED_DEF)
+    CHECK_SCAN_NETLIST=$(FINAL_NETLIST) SLVT_DESIGN=$(LAYOUT_DEF)
 
 # SIGNOFF_FLAGS takes --record or --release, and RUN_NAME names the run in the reports
 SIGNOFF_FLAGS ?=
@@ -428,20 +470,22 @@ timing: $(PLACED)
 
 CHECK_FLOORPLAN = CHECK_LIMITS=$(SIGNOFF_LIMITS) openroad -no_splash -exit checks/check_floorplan.tcl
 
-check-floorplan: $(PLACED)
-	CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/1_floorplan.def CHECK_PLACED_DEF=$(FLOW_DIR)/9_place.def \
-	$(CHECK_FLOORPLAN) > $(FLOW_DIR)/logs/check_floorplan.log 2>&1 \
-	    || { grep -E "^(FAIL|CHECK)" $(FLOW_DIR)/logs/check_floorplan.log; exit 1; }
-	@grep "^CHECK" $(FLOW_DIR)/logs/check_floorplan.log
+# the ECO keeps the floorplan of its start, and its own layout is judged as placed
+check-floorplan: $(PLACED) $(LAYOUT_PLACED)
+	@mkdir -p $(LAYOUT_DIR)/logs
+	CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/1_floorplan.def CHECK_PLACED_DEF=$(LAYOUT_PLACED_DEF) \
+	$(CHECK_FLOORPLAN) > $(LAYOUT_DIR)/logs/check_floorplan.log 2>&1 \
+	    || { grep -E "^(FAIL|CHECK)" $(LAYOUT_DIR)/logs/check_floorplan.log; exit 1; }
+	@grep "^CHECK" $(LAYOUT_DIR)/logs/check_floorplan.log
 
 # the bad case must fail on each fault that it holds
 BAD_CASE := tests/cases/floorplan_bad
 check-floorplan-bad:
-	@mkdir -p $(FLOW_DIR)/logs
+	@mkdir -p $(LAYOUT_DIR)/logs
 	! CHECK_FLOORPLAN_DEF=$(BAD_CASE).def CHECK_PLACED_DEF=$(BAD_CASE).def \
-	    $(CHECK_FLOORPLAN) > $(FLOW_DIR)/logs/check_floorplan_bad.log 2>&1
+	    $(CHECK_FLOORPLAN) > $(LAYOUT_DIR)/logs/check_floorplan_bad.log 2>&1
 	@for fault in $$(cat $(BAD_CASE).expect); do \
-	    grep -q "^FAIL $$fault:" $(FLOW_DIR)/logs/check_floorplan_bad.log || { echo "not caught: $$fault"; exit 1; }; \
+	    grep -q "^FAIL $$fault:" $(LAYOUT_DIR)/logs/check_floorplan_bad.log || { echo "not caught: $$fault"; exit 1; }; \
 	done
 	@echo "check_floorplan caught every fault of $(BAD_CASE)"
 

@@ -4,7 +4,7 @@ include tools/sim.mk
     check-divider-timed check-divider-timed-bad check-scan check-scan-bad \
     check-slvt check-slvt-bad
 
-CHECK_DIR := build/checks
+CHECK_DIR = $(LAYOUT_BUILD)/checks
 CHECK_SECONDS ?= 300
 CHECK_TCL = CHECK_SIM=$(CHECK_SIM) PLATFORM_DIR=$(PLATFORM_DIR) tclsh
 
@@ -28,33 +28,33 @@ endef
 RESET_X_NETLIST ?= $(if $(filter command line,$(origin NETLIST)),$(NETLIST))
 RESET_X_START ?= unknown
 
-check-reset-x:
-	$(CHECK_TCL) checks/check_reset_x.tcl -out $(CHECK_DIR)/reset_x/rtl -seconds $(CHECK_SECONDS)
+check-reset-x: $(LAYOUT_SOURCES)
+	$(CHECK_TCL) checks/check_reset_x.tcl -out $(CHECK_DIR)/reset_x/rtl -root $(LAYOUT_RTL) -seconds $(CHECK_SECONDS)
 ifneq ($(RESET_X_NETLIST),)
 	$(CHECK_TCL) checks/check_reset_x.tcl -out $(CHECK_DIR)/reset_x/netlist -netlist $(RESET_X_NETLIST) \
 	    -start $(RESET_X_START) -seconds $(CHECK_SECONDS)
 endif
 
 # the mac output stage of the bad copy leaves mac_tlast out of its reset
-check-reset-x-bad:
+check-reset-x-bad: $(LAYOUT_SOURCES)
 	@mkdir -p $(CHECK_DIR)/reset_x_bad
-	patch -s -r - -o - rtl/sfe_packer.v tests/cases/reset_x_bad.patch > $(CHECK_DIR)/reset_x_bad/sfe_packer.v
-	$(call expect_failure,reset-x,$(CHECK_TCL) checks/check_reset_x.tcl -out $(CHECK_DIR)/reset_x_bad \
+	patch -s -r - -o - $(LAYOUT_RTL)/rtl/sfe_packer.v tests/cases/reset_x_bad.patch > $(CHECK_DIR)/reset_x_bad/sfe_packer.v
+	$(call expect_failure,reset-x,$(CHECK_TCL) checks/check_reset_x.tcl -out $(CHECK_DIR)/reset_x_bad -root $(LAYOUT_RTL) \
 	    -seconds $(CHECK_SECONDS) -replace "rtl/sfe_packer.v $(CHECK_DIR)/reset_x_bad/sfe_packer.v",\
 	    $(CHECK_DIR)/reset_x_bad/check.log,unknown mac_tlast in [1-9],the rtl without the reset of mac_tlast)
 
 # divider: the rtl, the synthesized netlist and the placed netlist
 DIVIDER_START ?= random
 
-check-divider:
-	$(CHECK_TCL) checks/check_divider.tcl -out $(CHECK_DIR)/divider -rtl 1 -start $(DIVIDER_START) \
+check-divider: $(LAYOUT_SOURCES)
+	$(CHECK_TCL) checks/check_divider.tcl -out $(CHECK_DIR)/divider -rtl 1 -root $(LAYOUT_RTL) -start $(DIVIDER_START) \
 	    -netlists "$(CHECK_SYNTH_NETLIST) $(CHECK_PLACED_NETLIST)" -seconds $(CHECK_SECONDS)
 
 # the bad copy decodes the clk_div4 enable from divider state 3, where the clk_div2 gate is closed
-check-divider-bad:
+check-divider-bad: $(LAYOUT_SOURCES)
 	@mkdir -p $(CHECK_DIR)/divider_bad
-	patch -s -r - -o - rtl/sfe_clocks.v tests/cases/divider_bad.patch > $(CHECK_DIR)/divider_bad/sfe_clocks.v
-	$(call expect_failure,divider,$(CHECK_TCL) checks/check_divider.tcl -out $(CHECK_DIR)/divider_bad -rtl 1 \
+	patch -s -r - -o - $(LAYOUT_RTL)/rtl/sfe_clocks.v tests/cases/divider_bad.patch > $(CHECK_DIR)/divider_bad/sfe_clocks.v
+	$(call expect_failure,divider,$(CHECK_TCL) checks/check_divider.tcl -out $(CHECK_DIR)/divider_bad -rtl 1 -root $(LAYOUT_RTL) \
 	    -seconds $(CHECK_SECONDS) -replace "rtl/sfe_clocks.v $(CHECK_DIR)/divider_bad/sfe_clocks.v",\
 	    $(CHECK_DIR)/divider_bad/check.log,^divider: FAIL [1-9][0-9]* clk_div4 edges checked. [1-9],\
 	    the rtl with the clk_div4 enable decoded from divider state 3)
@@ -89,10 +89,10 @@ check-divider-timed-bad:
 	    $(CHECK_DIR)/divider_timed_bad/check.log,^divider-timed: FAIL slow. largest difference 1[0-9][0-9]\.[0-9] ps.* over the 80 ps limit,\
 	    the slow SDF with 100 ps more ahead of the clk_div4 gate)
 
-# scan: every chain of the stitched netlist
+# scan: every chain of the stitched netlist, against the flow's chain report where there is one
 check-scan:
 	$(CHECK_TCL) checks/check_scan.tcl -out $(CHECK_DIR)/scan -netlist $(CHECK_SCAN_NETLIST) \
-	    -report $(CHECK_SCAN_REPORT) -seconds $(CHECK_SECONDS)
+	    -report "$(CHECK_SCAN_REPORT)" -seconds $(CHECK_SECONDS)
 
 # the bad copy has the scan input of its 3000th scan flop left open
 check-scan-bad:
@@ -102,7 +102,7 @@ check-scan-bad:
 	    > $(CHECK_DIR)/scan_bad/netlist.v
 	@test $$(diff $(CHECK_SCAN_NETLIST) $(CHECK_DIR)/scan_bad/netlist.v | grep -c '^>') -eq 1
 	$(call expect_failure,scan,$(CHECK_TCL) checks/check_scan.tcl -out $(CHECK_DIR)/scan_bad \
-	    -netlist $(CHECK_DIR)/scan_bad/netlist.v -report $(CHECK_SCAN_REPORT) -seconds $(CHECK_SECONDS),\
+	    -netlist $(CHECK_DIR)/scan_bad/netlist.v -report "$(CHECK_SCAN_REPORT)" -seconds $(CHECK_SECONDS),\
 	    $(CHECK_DIR)/scan_bad/check.log,^scan: FAIL .* 15 of 16 chains shifted,a netlist with one scan input cut)
 
 # slvt: the share among standard cells, macros, taps, fillers and decaps left out
