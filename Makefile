@@ -374,8 +374,11 @@ CROSSING_DOC_REPORTS = $(FLOW_DIR)/reports/crossing_report_slow.txt $(FLOW_DIR)/
 crossing-doc:
 	tclsh checks/crossing_figures.tcl $(CROSSING_DOC_REPORTS) doc/crossing_figures.rst
 
-# sign-off of the routed block, then the project's own checks; every one runs, and any miss fails
+# sign-off of both layouts: the sign-off command on release 1.1 and on the ECO, each under its own
+# configuration, and the project's own checks on each layout; the four parts run side by side, each
+# with a log of its own, and none stops another
 SIGNOFF_DIR := build/signoff
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN_NAME)-eco1.toml
 OWN_CHECKS := check-floorplan check-floorplan-bad check-clock-report check-clock-report-bad \
     check-crossing-report check-crossing-report-bad check-reset-x check-reset-x-bad check-divider check-divider-bad \
     check-scan check-scan-bad check-slvt check-slvt-bad check-divider-timed check-divider-timed-bad \
@@ -386,14 +389,72 @@ FINAL_NETLIST = $(HANDOFF_DIR)/$(DESIGN_NAME).v
 FINAL_CHECK_FILES = RESET_X_NETLIST=$(FINAL_NETLIST) CHECK_PLACED_NETLIST=$(FINAL_NETLIST) \
     CHECK_SCAN_NETLIST=$(FINAL_NETLIST) SLVT_DESIGN=$(LAYOUT_DEF)
 
-# SIGNOFF_FLAGS takes --record or --release, and RUN_NAME names the run in the reports
+# SIGNOFF_FLAGS takes --record or --release, and RUN_NAME names the run in the reports; both apply
+# to both layouts. SIGNOFF_CORES is given to each sign-off run and CHECK_JOBS to the checks of each
+# layout, so that the four parts share the machine.
 SIGNOFF_FLAGS ?=
+SIGNOFF_CORES ?= 5
+CHECK_JOBS ?= 2
 
-signoff: $(GDS) $(HANDOFF_DIR)/views.done $(SDF_FILES)
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
+.PHONY: layout-views own-checks $(addprefix own-,$(OWN_CHECKS))
+
+# every view and source that the checks of a layout read, made before the checks run side by side
+layout-views: $(GDS) $(HANDOFF_DIR)/$(DESIGN_NAME).gds $(SDF_FILES) $(LAYOUT_SOURCES)
+
+own-checks: layout-views
+	rm -rf $(CHECK_DIR)/own
+	mkdir -p $(CHECK_DIR)/own
+	-$(MAKE) --no-print-directory --output-sync=target -j $(CHECK_JOBS) $(addprefix own-,$(OWN_CHECKS))
+	@missed=""; \
 	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check $(FINAL_CHECK_FILES) || { echo "$$check failed"; status=1; }; \
+	    $(call passed,$(CHECK_DIR)/own/$$check) || missed="$$missed $$check"; \
+	done; \
+	if [ -z "$$missed" ]; then echo "own checks, $(LAYOUT_TITLE): PASS $(words $(OWN_CHECKS)) of $(words $(OWN_CHECKS))"; \
+	else echo "own checks, $(LAYOUT_TITLE): FAIL$$missed"; exit 1; fi
+
+$(addprefix own-,$(OWN_CHECKS)): own-%:
+	@$(MAKE) --no-print-directory $* $(FINAL_CHECK_FILES) > $(CHECK_DIR)/own/$*.log 2>&1; \
+	status=$$?; \
+	echo $$status > $(CHECK_DIR)/own/$*.status; \
+	cat $(CHECK_DIR)/own/$*.log; \
+	if [ $$status = 0 ]; then echo "$*: passed, $(LAYOUT_TITLE)"; else echo "$*: FAILED, $(LAYOUT_TITLE)"; fi
+
+# a command in the background, its output in PATH.log and its exit code in PATH.status
+in_background = { $(2); echo $$? > $(1).status; } > $(1).log 2>&1 &
+passed = [ "$$(cat $(1).status 2>/dev/null)" = 0 ]
+
+SIGNOFF_LOGS := $(SIGNOFF_DIR)/logs
+SIGNOFF_PARTS := $(DESIGN_NAME) $(DESIGN_NAME)-eco1 own-release own-eco
+
+signoff: layout-views
+	$(MAKE) --no-print-directory LAYOUT=eco layout-views
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
+	@echo "sign-off of both layouts, each part logged in $(SIGNOFF_LOGS)"
+	$(call in_background,$(SIGNOFF_LOGS)/$(DESIGN_NAME),signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(DESIGN_NAME)) \
+	$(call in_background,$(SIGNOFF_LOGS)/$(DESIGN_NAME)-eco1,signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(DESIGN_NAME)-eco1) \
+	$(call in_background,$(SIGNOFF_LOGS)/own-release,$(MAKE) --no-print-directory LAYOUT=release own-checks) \
+	$(call in_background,$(SIGNOFF_LOGS)/own-eco,$(MAKE) --no-print-directory LAYOUT=eco own-checks) \
+	wait
+	@status=0; \
+	for part in $(SIGNOFF_PARTS); do \
+	    echo; echo "== $$part"; cat $(SIGNOFF_LOGS)/$$part.log; \
+	done; \
+	echo; \
+	for part in $(SIGNOFF_PARTS); do \
+	    case $$part in \
+	        $(DESIGN_NAME)) title="sign-off of $(SIGNOFF_CONFIG), release 1.1 layout" ;; \
+	        $(DESIGN_NAME)-eco1) title="sign-off of $(ECO_SIGNOFF_CONFIG), ECO layout" ;; \
+	        own-release) title="own checks, release 1.1 layout" ;; \
+	        own-eco) title="own checks, ECO layout" ;; \
+	    esac; \
+	    verdict=$$(grep -hE '^(SIGNOFF|own checks)' $(SIGNOFF_LOGS)/$$part.log | tail -n 1); \
+	    if $(call passed,$(SIGNOFF_LOGS)/$$part); then \
+	        echo "PASS  $$title: $$verdict"; \
+	    else \
+	        echo "FAIL  $$title: $${verdict:-no verdict} ($(SIGNOFF_LOGS)/$$part.log)"; \
+	        status=1; \
+	    fi; \
 	done; \
 	exit $$status
 
@@ -530,8 +591,23 @@ CI_STEPS := ci-sources bench synth place timing check-constraints-bad check-floo
     check-reset-x check-reset-x-bad check-divider check-divider-bad check-scan check-scan-bad check-slvt check-slvt-bad \
     check-lockstep check-lockstep-bad power-window power-window-bad enable-shares enable-shares-bad
 
-ci-sources:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/signoff
+# the source checks of both configurations, side by side
+CI_SOURCE_CHECKS := lock,design,bench,coverage,mutants
+CI_LOGS := build/ci/logs
+
+ci-sources: $(ECO_SRC)/applied
+	rm -rf $(CI_LOGS)
+	mkdir -p $(CI_LOGS)
+	$(call in_background,$(CI_LOGS)/$(DESIGN_NAME),signoff run $(SIGNOFF_CONFIG) --only $(CI_SOURCE_CHECKS) -j $(SIGNOFF_CORES) --out build/ci/signoff) \
+	$(call in_background,$(CI_LOGS)/$(DESIGN_NAME)-eco1,signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_SOURCE_CHECKS) -j $(SIGNOFF_CORES) --out build/ci/signoff-eco1) \
+	wait
+	@status=0; \
+	for config in $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG); do \
+	    log=$(CI_LOGS)/$$(basename $$config .toml); \
+	    echo "== $$config"; cat $$log.log; \
+	    $(call passed,$$log) || { echo "ci-sources: FAIL $$config"; status=1; }; \
+	done; \
+	exit $$status
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
