@@ -73,12 +73,12 @@ include eco/eco.mk
 
 all: place
 
-# a stage runs again when the content of its inputs changes, not their dates
+# a stage runs again when the content of its inputs changes, not their dates; the new hash is
+# written under a name of its own, since the makes of two layouts may run side by side
 define inputs_hash
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@echo '$(2)' >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(1) > $$new && echo '$(2)' >> $$new \
+	    && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 $(FLOW_DIR)/synth.hash: FORCE
@@ -134,40 +134,82 @@ cts: $(FLOW_DIR)/11_cts_repair.odb
 
 route: $(ROUTED)
 
+# the layout that the views and the own checks read: release 1.1's routed block, or with
+# LAYOUT=eco the ECO on it, whose views, reports and checks go under build/eco
+LAYOUT ?= release
+
+ifeq ($(LAYOUT),release)
+LAYOUT_TITLE := release 1.1 layout
+LAYOUT_BUILD := build
+LAYOUT_DIR := $(FLOW_DIR)
+LAYOUT_ROUTED := $(ROUTED)
+LAYOUT_DEF := $(ROUTED_DEF)
+LAYOUT_PLACED := $(PLACED)
+LAYOUT_PLACED_DEF := $(FLOW_DIR)/9_place.def
+LAYOUT_RTL := .
+LAYOUT_SOURCES :=
+else ifeq ($(LAYOUT),eco)
+LAYOUT_TITLE := ECO layout
+LAYOUT_BUILD := $(ECO_DIR)
+LAYOUT_DIR := $(ECO_DIR)/flow
+LAYOUT_ROUTED := $(LAYOUT_DIR)/16_eco.odb
+LAYOUT_DEF := $(ECO_ROUTED_DEF)
+LAYOUT_PLACED := $(LAYOUT_ROUTED)
+LAYOUT_PLACED_DEF := $(ECO_ROUTED_DEF)
+LAYOUT_RTL := $(ECO_SRC)
+LAYOUT_SOURCES := $(ECO_SRC)/applied
+
+# the ECO has neither a placement nor a chain report of its own, so its checks take the final
+# netlist and the filled layout, and the chains as traced
+CHECK_SYNTH_NETLIST :=
+CHECK_PLACED_NETLIST = $(FINAL_NETLIST)
+CHECK_SCAN_REPORT :=
+SLVT_DESIGN = $(LAYOUT_DEF)
+
+# the view scripts load 16_eco from their flow folder, so the ECO's database is linked under that name
+$(LAYOUT_ROUTED): $(ECO_ROUTED)
+	ln -sfn $(notdir $(ECO_ROUTED)) $@
+else
+$(error LAYOUT is release or eco, not $(LAYOUT))
+endif
+
 # final views: GDS from the routed DEF and the kit's cells, and the hand-off views
 
-GDS := $(FLOW_DIR)/$(DESIGN_NAME).gds
+GDS := $(LAYOUT_DIR)/$(DESIGN_NAME).gds
 export CELL_GDS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PYTHON_EXE ?= python3
 
-$(GDS): $(ROUTED) flow/gds.py
-	$(PYTHON_EXE) flow/gds.py $(ROUTED_DEF) $@ > $(FLOW_DIR)/logs/gds.log 2>&1 \
-	    || { tail -5 $(FLOW_DIR)/logs/gds.log; exit 1; }
-	@tail -1 $(FLOW_DIR)/logs/gds.log
+$(GDS): $(LAYOUT_ROUTED) flow/gds.py
+	@mkdir -p $(LAYOUT_DIR)/logs
+	$(PYTHON_EXE) flow/gds.py $(LAYOUT_DEF) $@ > $(LAYOUT_DIR)/logs/gds.log 2>&1 \
+	    || { tail -5 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
+	@tail -1 $(LAYOUT_DIR)/logs/gds.log
 
 gds: $(GDS)
 
 # the Liberty views are timed without the drivers of the ports, which belong to the level above,
 # and each corner has a session of its own
-export HANDOFF_DIR := $(FLOW_DIR)/handoff
+export HANDOFF_DIR := $(LAYOUT_DIR)/handoff
 export HANDOFF_SDC := $(HANDOFF_DIR)/$(DESIGN_NAME)_views.sdc
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/$(DESIGN_NAME).v \
     $(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc $(HANDOFF_DIR)/$(DESIGN_NAME)_shift.sdc \
     $(foreach corner,slow fast,$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef)
 
-$(HANDOFF_DIR)/views.done: $(ROUTED) flow/handoff.tcl flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC)
+$(HANDOFF_DIR)/views.done: $(LAYOUT_ROUTED) flow/handoff.tcl flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR) $(LAYOUT_DIR)/logs
 	grep -v set_driving_cell $(FUNC_SDC) > $(HANDOFF_SDC)
 	for corner in none slow fast; do \
-	    HANDOFF_CORNER=$$corner $(call PNR,flow/handoff.tcl,$(FLOW_DIR)/logs/handoff_$$corner) \
-	        || { tail -5 $(FLOW_DIR)/logs/handoff_$$corner.log; exit 1; }; \
+	    FLOW_DIR=$(LAYOUT_DIR) HANDOFF_CORNER=$$corner $(call PNR,flow/handoff.tcl,$(LAYOUT_DIR)/logs/handoff_$$corner) \
+	        || { tail -5 $(LAYOUT_DIR)/logs/handoff_$$corner.log; exit 1; }; \
 	done
 	ls $(HANDOFF_VIEWS) > /dev/null
 	touch $@
 
-handoff: $(GDS) $(HANDOFF_DIR)/views.done
-	cp $(GDS) $(HANDOFF_DIR)/
+$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(GDS) $(HANDOFF_DIR)/views.done
+	cp $(GDS) $@
+
+handoff: $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	@ls -l $(HANDOFF_DIR)
 
 # text views for chip integration, kept in release/ and compared with a rebuild by the sign-off
@@ -193,8 +235,8 @@ release-notes: handoff release-views
 
 # a new user's trial of the hand-off views: each timing model under a wrapper in a fresh open
 # timer, one corner a session; the constraints of each mode on the netlist; the GDS against the LEF
-TRIAL_DIR = $(FLOW_DIR)/trial
-TRIAL_BAD_DIR = $(FLOW_DIR)/trial_bad
+TRIAL_DIR = $(LAYOUT_DIR)/trial
+TRIAL_BAD_DIR = $(LAYOUT_DIR)/trial_bad
 TRIAL_SECONDS ?= 900
 TRIAL_MODEL = TRIAL_WRAPPER=tests/cases/handoff_wrapper.v TRIAL_SDC=tests/cases/handoff_wrapper.sdc \
     timeout $(TRIAL_SECONDS) openroad -no_splash -threads 4 -exit checks/handoff_model.tcl
@@ -217,7 +259,7 @@ define trial_verdict
 	exit $$status
 endef
 
-handoff-trial: handoff
+handoff-trial: $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	rm -rf $(TRIAL_DIR)
 	mkdir -p $(TRIAL_DIR)
 	-TRIAL_CORNER=slow TRIAL_LEF=$(HANDOFF_DIR)/$(DESIGN_NAME).lef TRIAL_LIB=$(HANDOFF_DIR)/$(DESIGN_NAME)_slow.lib \
@@ -235,7 +277,7 @@ handoff-trial: handoff
 # each part on a bad copy of one view, written by tests/cases/handoff_bad.tcl: a LEF 8 um taller
 # than the layout, a slow model without the pin mac_tvalid, and functional constraints with a line
 # for a port that the block lacks; each must fail, and for that reason
-handoff-trial-bad: handoff
+handoff-trial-bad: $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	rm -rf $(TRIAL_BAD_DIR)
 	tclsh tests/cases/handoff_bad.tcl $(HANDOFF_DIR) $(TRIAL_BAD_DIR)
 	-TRIAL_CORNER=slow TRIAL_LEF=$(HANDOFF_DIR)/$(DESIGN_NAME).lef TRIAL_LIB=$(TRIAL_BAD_DIR)/$(DESIGN_NAME)_slow.lib \
@@ -259,12 +301,12 @@ handoff-trial-bad: handoff
 # delays of the routed block for the timed divider simulation, on the hand-off parasitics,
 # each corner in a session of its own
 .PHONY: sdf
-SDF_DIR ?= $(FLOW_DIR)/sdf
+SDF_DIR ?= $(LAYOUT_DIR)/sdf
 SDF_FILES = $(foreach corner,slow fast,$(SDF_DIR)/$(DESIGN_NAME)_$(corner).sdf)
 
 $(SDF_DIR)/$(DESIGN_NAME)_%.sdf: $(HANDOFF_DIR)/views.done flow/sdf.tcl flow/common.tcl $(FUNC_SDC)
 	@mkdir -p $(SDF_DIR)
-	SDF_CORNER=$* SDF_OUT=$@ $(call PNR,flow/sdf.tcl,$(SDF_DIR)/sdf_$*) \
+	FLOW_DIR=$(LAYOUT_DIR) SDF_CORNER=$* SDF_OUT=$@ $(call PNR,flow/sdf.tcl,$(SDF_DIR)/sdf_$*) \
 	    || { tail -5 $(SDF_DIR)/sdf_$*.log; exit 1; }
 
 sdf: $(SDF_FILES)
@@ -275,25 +317,25 @@ RUN_NAME ?=
 
 define report_check
 $(1): $(HANDOFF_DIR)/views.done checks/$(2).tcl
-	@mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
+	@mkdir -p $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/logs
 	for corner in slow fast; do \
-	    $(3)_DEF=$(ROUTED_DEF) $(3)_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_$$$$corner.spef $(3)_SDC=$(FUNC_SDC) \
-	    $(3)_CORNER=$$$$corner $(3)_OUT=$(FLOW_DIR)/reports/$(2)_$$$$corner.txt $(3)_RUN='$(RUN_NAME)' \
-	        openroad -no_splash -exit checks/$(2).tcl > $(FLOW_DIR)/logs/$(2)_$$$$corner.log 2>&1 \
-	        || { grep -E "^FAIL" $(FLOW_DIR)/reports/$(2)_$$$$corner.txt $(FLOW_DIR)/logs/$(2)_$$$$corner.log; exit 1; }; \
+	    $(3)_DEF=$(LAYOUT_DEF) $(3)_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_$$$$corner.spef $(3)_SDC=$(FUNC_SDC) \
+	    $(3)_CORNER=$$$$corner $(3)_OUT=$(LAYOUT_DIR)/reports/$(2)_$$$$corner.txt $(3)_RUN='$(RUN_NAME)' \
+	        openroad -no_splash -exit checks/$(2).tcl > $(LAYOUT_DIR)/logs/$(2)_$$$$corner.log 2>&1 \
+	        || { grep -E "^FAIL" $(LAYOUT_DIR)/reports/$(2)_$$$$corner.txt $(LAYOUT_DIR)/logs/$(2)_$$$$corner.log; exit 1; }; \
 	done
-	@grep -h "REPORT" $(FLOW_DIR)/reports/$(2)_slow.txt $(FLOW_DIR)/reports/$(2)_fast.txt
+	@grep -h "REPORT" $(LAYOUT_DIR)/reports/$(2)_slow.txt $(LAYOUT_DIR)/reports/$(2)_fast.txt
 
 # a constraint file that names clk_div4 otherwise leaves that domain and its crossings empty
 $(1)-bad: $(HANDOFF_DIR)/views.done checks/$(2).tcl
-	@mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
-	sed 's/clk_div4/clk_quarter/g' $(FUNC_SDC) > $(FLOW_DIR)/$(2)_bad.sdc
-	! $(3)_DEF=$(ROUTED_DEF) $(3)_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_slow.spef \
-	    $(3)_SDC=$(FLOW_DIR)/$(2)_bad.sdc $(3)_CORNER=slow $(3)_OUT=$(FLOW_DIR)/reports/$(2)_bad.txt \
-	    $(3)_RUN='$(RUN_NAME)' openroad -no_splash -exit checks/$(2).tcl > $(FLOW_DIR)/logs/$(2)_bad.log 2>&1
-	@grep -q "^FAIL .*LLR word, valid, last, tuser has no" $(FLOW_DIR)/reports/$(2)_bad.txt \
+	@mkdir -p $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/logs
+	sed 's/clk_div4/clk_quarter/g' $(FUNC_SDC) > $(LAYOUT_DIR)/$(2)_bad.sdc
+	! $(3)_DEF=$(LAYOUT_DEF) $(3)_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_slow.spef \
+	    $(3)_SDC=$(LAYOUT_DIR)/$(2)_bad.sdc $(3)_CORNER=slow $(3)_OUT=$(LAYOUT_DIR)/reports/$(2)_bad.txt \
+	    $(3)_RUN='$(RUN_NAME)' openroad -no_splash -exit checks/$(2).tcl > $(LAYOUT_DIR)/logs/$(2)_bad.log 2>&1
+	@grep -q "^FAIL .*LLR word, valid, last, tuser has no" $(LAYOUT_DIR)/reports/$(2)_bad.txt \
 	    || { echo "not caught: the empty clk_div4 crossing"; exit 1; }
-	@echo "$(2) failed on $(FLOW_DIR)/$(2)_bad.sdc, as it must"
+	@echo "$(2) failed on $(LAYOUT_DIR)/$(2)_bad.sdc, as it must"
 endef
 
 $(eval $(call report_check,check-clock-report,clock_report,CLOCK_REPORT))
@@ -333,8 +375,11 @@ CROSSING_DOC_REPORTS = $(FLOW_DIR)/reports/crossing_report_slow.txt $(FLOW_DIR)/
 crossing-doc:
 	tclsh checks/crossing_figures.tcl $(CROSSING_DOC_REPORTS) doc/crossing_figures.rst
 
-# sign-off of the routed block, then the project's own checks; every one runs, and any miss fails
+# sign-off of both layouts: the sign-off command on release 1.1 and on the ECO, each under its own
+# configuration, and the project's own checks on each layout; the four parts run side by side, each
+# with a log of its own, and none stops another
 SIGNOFF_DIR := build/signoff
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN_NAME)-eco1.toml
 OWN_CHECKS := check-floorplan check-floorplan-bad check-clock-report check-clock-report-bad \
     check-crossing-report check-crossing-report-bad check-reset-x check-reset-x-bad check-divider check-divider-bad \
     check-scan check-scan-bad check-slvt check-slvt-bad check-divider-timed check-divider-timed-bad \
@@ -343,16 +388,74 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-clock-report check-clock
 # the project's own checks of the final netlist and layout
 FINAL_NETLIST = $(HANDOFF_DIR)/$(DESIGN_NAME).v
 FINAL_CHECK_FILES = RESET_X_NETLIST=$(FINAL_NETLIST) CHECK_PLACED_NETLIST=$(FINAL_NETLIST) \
-    CHECK_SCAN_NETLIST=$(FINAL_NETLIST) SLVT_DESIGN=$(ROUTED_DEF)
+    CHECK_SCAN_NETLIST=$(FINAL_NETLIST) SLVT_DESIGN=$(LAYOUT_DEF)
 
-# SIGNOFF_FLAGS takes --record or --release, and RUN_NAME names the run in the reports
+# SIGNOFF_FLAGS takes --record or --release, and RUN_NAME names the run in the reports; both apply
+# to both layouts. SIGNOFF_CORES is given to each sign-off run and CHECK_JOBS to the checks of each
+# layout, so that the four parts share the machine.
 SIGNOFF_FLAGS ?=
+SIGNOFF_CORES ?= 5
+CHECK_JOBS ?= 2
 
-signoff: $(GDS) $(HANDOFF_DIR)/views.done $(SDF_FILES)
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
+.PHONY: layout-views own-checks $(addprefix own-,$(OWN_CHECKS))
+
+# every view and source that the checks of a layout read, made before the checks run side by side
+layout-views: $(GDS) $(HANDOFF_DIR)/$(DESIGN_NAME).gds $(SDF_FILES) $(LAYOUT_SOURCES)
+
+own-checks: layout-views
+	rm -rf $(CHECK_DIR)/own
+	mkdir -p $(CHECK_DIR)/own
+	-$(MAKE) --no-print-directory --output-sync=target -j $(CHECK_JOBS) $(addprefix own-,$(OWN_CHECKS))
+	@missed=""; \
 	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check $(FINAL_CHECK_FILES) || { echo "$$check failed"; status=1; }; \
+	    $(call passed,$(CHECK_DIR)/own/$$check) || missed="$$missed $$check"; \
+	done; \
+	if [ -z "$$missed" ]; then echo "own checks, $(LAYOUT_TITLE): PASS $(words $(OWN_CHECKS)) of $(words $(OWN_CHECKS))"; \
+	else echo "own checks, $(LAYOUT_TITLE): FAIL$$missed"; exit 1; fi
+
+$(addprefix own-,$(OWN_CHECKS)): own-%:
+	@$(MAKE) --no-print-directory $* $(FINAL_CHECK_FILES) > $(CHECK_DIR)/own/$*.log 2>&1; \
+	status=$$?; \
+	echo $$status > $(CHECK_DIR)/own/$*.status; \
+	cat $(CHECK_DIR)/own/$*.log; \
+	if [ $$status = 0 ]; then echo "$*: passed, $(LAYOUT_TITLE)"; else echo "$*: FAILED, $(LAYOUT_TITLE)"; fi
+
+# a command in the background, its output in PATH.log and its exit code in PATH.status
+in_background = { $(2); echo $$? > $(1).status; } > $(1).log 2>&1 &
+passed = [ "$$(cat $(1).status 2>/dev/null)" = 0 ]
+
+SIGNOFF_LOGS := $(SIGNOFF_DIR)/logs
+SIGNOFF_PARTS := $(DESIGN_NAME) $(DESIGN_NAME)-eco1 own-release own-eco
+
+signoff: layout-views
+	$(MAKE) --no-print-directory LAYOUT=eco layout-views
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
+	@echo "sign-off of both layouts, each part logged in $(SIGNOFF_LOGS)"
+	$(call in_background,$(SIGNOFF_LOGS)/$(DESIGN_NAME),signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(DESIGN_NAME)) \
+	$(call in_background,$(SIGNOFF_LOGS)/$(DESIGN_NAME)-eco1,signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(DESIGN_NAME)-eco1) \
+	$(call in_background,$(SIGNOFF_LOGS)/own-release,$(MAKE) --no-print-directory LAYOUT=release own-checks) \
+	$(call in_background,$(SIGNOFF_LOGS)/own-eco,$(MAKE) --no-print-directory LAYOUT=eco own-checks) \
+	wait
+	@status=0; \
+	for part in $(SIGNOFF_PARTS); do \
+	    echo; echo "== $$part"; cat $(SIGNOFF_LOGS)/$$part.log; \
+	done; \
+	echo; \
+	for part in $(SIGNOFF_PARTS); do \
+	    case $$part in \
+	        $(DESIGN_NAME)) title="sign-off of $(SIGNOFF_CONFIG), release 1.1 layout" ;; \
+	        $(DESIGN_NAME)-eco1) title="sign-off of $(ECO_SIGNOFF_CONFIG), ECO layout" ;; \
+	        own-release) title="own checks, release 1.1 layout" ;; \
+	        own-eco) title="own checks, ECO layout" ;; \
+	    esac; \
+	    verdict=$$(grep -hE '^(SIGNOFF|own checks)' $(SIGNOFF_LOGS)/$$part.log | tail -n 1); \
+	    if $(call passed,$(SIGNOFF_LOGS)/$$part); then \
+	        echo "PASS  $$title: $$verdict"; \
+	    else \
+	        echo "FAIL  $$title: $${verdict:-no verdict} ($(SIGNOFF_LOGS)/$$part.log)"; \
+	        status=1; \
+	    fi; \
 	done; \
 	exit $$status
 
@@ -429,20 +532,22 @@ timing: $(PLACED)
 
 CHECK_FLOORPLAN = CHECK_LIMITS=$(SIGNOFF_LIMITS) openroad -no_splash -exit checks/check_floorplan.tcl
 
-check-floorplan: $(PLACED)
-	CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/1_floorplan.def CHECK_PLACED_DEF=$(FLOW_DIR)/9_place.def \
-	$(CHECK_FLOORPLAN) > $(FLOW_DIR)/logs/check_floorplan.log 2>&1 \
-	    || { grep -E "^(FAIL|CHECK)" $(FLOW_DIR)/logs/check_floorplan.log; exit 1; }
-	@grep "^CHECK" $(FLOW_DIR)/logs/check_floorplan.log
+# the ECO keeps the floorplan of its start, and its own layout is judged as placed
+check-floorplan: $(PLACED) $(LAYOUT_PLACED)
+	@mkdir -p $(LAYOUT_DIR)/logs
+	CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/1_floorplan.def CHECK_PLACED_DEF=$(LAYOUT_PLACED_DEF) \
+	$(CHECK_FLOORPLAN) > $(LAYOUT_DIR)/logs/check_floorplan.log 2>&1 \
+	    || { grep -E "^(FAIL|CHECK)" $(LAYOUT_DIR)/logs/check_floorplan.log; exit 1; }
+	@grep "^CHECK" $(LAYOUT_DIR)/logs/check_floorplan.log
 
 # the bad case must fail on each fault that it holds
 BAD_CASE := tests/cases/floorplan_bad
 check-floorplan-bad:
-	@mkdir -p $(FLOW_DIR)/logs
+	@mkdir -p $(LAYOUT_DIR)/logs
 	! CHECK_FLOORPLAN_DEF=$(BAD_CASE).def CHECK_PLACED_DEF=$(BAD_CASE).def \
-	    $(CHECK_FLOORPLAN) > $(FLOW_DIR)/logs/check_floorplan_bad.log 2>&1
+	    $(CHECK_FLOORPLAN) > $(LAYOUT_DIR)/logs/check_floorplan_bad.log 2>&1
 	@for fault in $$(cat $(BAD_CASE).expect); do \
-	    grep -q "^FAIL $$fault:" $(FLOW_DIR)/logs/check_floorplan_bad.log || { echo "not caught: $$fault"; exit 1; }; \
+	    grep -q "^FAIL $$fault:" $(LAYOUT_DIR)/logs/check_floorplan_bad.log || { echo "not caught: $$fault"; exit 1; }; \
 	done
 	@echo "check_floorplan caught every fault of $(BAD_CASE)"
 
@@ -487,8 +592,23 @@ CI_STEPS := ci-sources bench synth place timing check-constraints-bad check-floo
     check-reset-x check-reset-x-bad check-divider check-divider-bad check-scan check-scan-bad check-slvt check-slvt-bad \
     check-lockstep check-lockstep-bad power-window power-window-bad enable-shares enable-shares-bad
 
-ci-sources:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/signoff
+# the source checks of both configurations, side by side
+CI_SOURCE_CHECKS := lock,design,bench,coverage,mutants
+CI_LOGS := build/ci/logs
+
+ci-sources: $(ECO_SRC)/applied
+	rm -rf $(CI_LOGS)
+	mkdir -p $(CI_LOGS)
+	$(call in_background,$(CI_LOGS)/$(DESIGN_NAME),signoff run $(SIGNOFF_CONFIG) --only $(CI_SOURCE_CHECKS) -j $(SIGNOFF_CORES) --out build/ci/signoff) \
+	$(call in_background,$(CI_LOGS)/$(DESIGN_NAME)-eco1,signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_SOURCE_CHECKS) -j $(SIGNOFF_CORES) --out build/ci/signoff-eco1) \
+	wait
+	@status=0; \
+	for config in $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG); do \
+	    log=$(CI_LOGS)/$$(basename $$config .toml); \
+	    echo "== $$config"; cat $$log.log; \
+	    $(call passed,$$log) || { echo "ci-sources: FAIL $$config"; status=1; }; \
+	done; \
+	exit $$status
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
