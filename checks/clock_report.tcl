@@ -142,6 +142,54 @@ if {[dict exists $means clk_core]} {
     verdict sram 0 "no clk_core mean to compare with"
 }
 
+# registers behind each clock gate of clk_core, against the domain's mean; the skew verdict above
+# already counts them among the clk_core registers
+
+proc gate_of {pin} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} {
+            return ""
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            return ""
+        }
+        set instance [get_cells -of_objects $driver]
+        set cell [get_property $instance ref_name]
+        if {[string match ICG* $cell]} {
+            return [get_full_name $instance]
+        }
+        if {![regexp {^(BUF|INV|CKINV|HB)} $cell]} {
+            return ""
+        }
+        set pin [get_pins -quiet -of_objects $instance -filter "direction == input"]
+        if {[llength $pin] != 1} {
+            return ""
+        }
+    }
+    return ""
+}
+
+section gates
+if {[dict exists $means clk_core]} {
+    set behind {}
+    foreach pin [clock_pins clk_core] {
+        set gate [gate_of $pin]
+        if {$gate ne ""} {
+            dict lappend behind $gate [arrival $pin]
+        }
+    }
+    puts $report [format "  %-40s %9s %8s %8s %8s %8s" gate registers least mean most offset]
+    foreach gate [lsort [dict keys $behind]] {
+        set arrivals [dict get $behind $gate]
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        puts $report [format "  %-40s %9d %8.1f %8.1f %8.1f %+8.1f" $gate [llength $arrivals] \
+            [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals] [expr {$mean - [dict get $means clk_core]}]]
+    }
+    puts $report "  [dict size $behind] gates, [tcl::mathop::+ {*}[lmap gate [dict keys $behind] {llength [dict get $behind $gate]}]] registers behind them"
+}
+
 # forwarded clocks at their ports, against the registers that launch their data
 
 section forwarded
