@@ -44,7 +44,7 @@ set count [dict create R 0 L 0 SL 0 macro 0 physical 0]
 foreach master $cells {
     if {[string match fakeram* $master]} {
         dict incr count macro
-    } elseif {[regexp {^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_R$} $master]} {
+    } elseif {[regexp {^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(R|L|SL)$} $master]} {
         dict incr count physical
     } elseif {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavor]} {
         dict incr count $flavor

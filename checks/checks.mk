@@ -109,8 +109,8 @@ check-scan-bad:
 check-slvt:
 	$(CHECK_TCL) checks/check_slvt.tcl -design $(SLVT_DESIGN) -limit $(SLVT_LIMIT_PCT)
 
-# the bad case holds 3 SLVT cells among 8 standard cells and 4 physical ones, so it passes only
-# if the physical cells were counted
+# the bad case holds 3 SLVT cells among 8 standard cells and 6 physical ones, fillers of the SLVT
+# and LVT flavors among them, so its message reads 3 of 8 only if every physical cell is left out
 check-slvt-bad:
 	@mkdir -p $(CHECK_DIR)/slvt_bad
 	$(call expect_failure,slvt,$(CHECK_TCL) checks/check_slvt.tcl -design tests/cases/slvt_bad.v -limit $(SLVT_LIMIT_PCT),\

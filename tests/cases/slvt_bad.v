@@ -38,4 +38,6 @@ module slvt_bad (a, b, clk, y);
  TAPCELL_ASAP7_75t_R tap_1 ();
  FILLERxp5_ASAP7_75t_R filler_0 ();
  DECAPx2_ASAP7_75t_R decap_0 ();
+ FILLER_ASAP7_75t_SL filler_1 ();
+ FILLERxp5_ASAP7_75t_L filler_2 ();
 endmodule
