@@ -195,6 +195,24 @@ Each row is a run of the flow that decided something. Timing is setup and hold a
      - 0 router markers, drc passed
      - 29,016 placed cells, 4,620.1 um2 of cells, 1,339 hold buffers; GDS, SPEF and text views equal to final-4
      - ``release-3.rst``
+   * - eco-1
+     - release 1.2: ECO on release 1.1's routed database, whole sign-off of patna_sfe-eco1 (ICGx2), then clocks and slack (ICGx4, 2b1adc6)
+     - +52.9
+     - 0
+     - +1.3
+     - 0
+     - drc passed
+     - 164 cells added, 0 moved or removed; clock slew 70 ps at TT behind the ICGx2, 39 ps behind the ICGx4
+     - ``eco-1.rst``
+   * - final-5
+     - releases 1.1 and 1.2: whole flow, ECO and both whole sign-off runs with --record, at 5c6b2b8
+     - +114.8 (1.1), +53.7 (1.2)
+     - 0
+     - +1.2
+     - 0
+     - 0 router markers, drc passed on both
+     - 164 cells added, 721 fillers out, 279 nets rerouted; 1,340 hold buffers
+     - ``final-5.rst``
 
 From route-2 on, WNS and hold are sign-off's worst setup and hold slack over both modes and all three corners, on its own extraction (setup at SS in functional mode, hold at FF). route-1's figures are the flow's, after the clock tree and its repair.
 
