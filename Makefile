@@ -389,6 +389,11 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-clock-report check-clock
     check-scan check-scan-bad check-slvt check-slvt-bad check-divider-timed check-divider-timed-bad \
     handoff-trial handoff-trial-bad
 
+# the wrap run of DOWNGRADED is a check of the patched RTL, too long for sign-off's bench
+ifeq ($(LAYOUT),eco)
+OWN_CHECKS += check-wrap check-wrap-bad
+endif
+
 # the project's own checks of the final netlist and layout
 FINAL_NETLIST = $(HANDOFF_DIR)/$(DESIGN_NAME).v
 FINAL_CHECK_FILES = RESET_X_NETLIST=$(FINAL_NETLIST) CHECK_PLACED_NETLIST=$(FINAL_NETLIST) \
