@@ -1,6 +1,11 @@
-.PHONY: bench-eco bench-eco-lanes3 check-wrap check-wrap-bad eco-window eco-window-bad
+.PHONY: bench-eco bench-eco-lanes3 check-wrap check-wrap-bad check-downgraded check-downgraded-bad eco-window eco-window-bad
 
 ECO_BENCH_SOURCES := $(addprefix $(ECO_SRC)/,$(BENCH_SOURCES))
+
+# release 1.1's runs and the directed run of DOWNGRADED; eco/design.json lists the same runs for sign-off,
+# at most twelve
+ECO_BENCH_RUNS := $(BENCH_RUNS) test=downgraded,seed=13
+ECO_BENCH_LANES3_RUNS := $(BENCH_LANES3_RUNS) test=downgraded,seed=13
 ECO_BENCH_FLAGS := $(subst -j 8,-j 4,$(BENCH_FLAGS))
 
 # the patched testbench on the RTL folder $(1), built into the folder of the target; files.f names
@@ -19,10 +24,10 @@ $(BENCH_DIR)/eco_lanes3/sfe_tb: $(ECO_SRC)/applied models/files.f
 	$(call eco_bench_build,$(ECO_SRC)/rtl,+define+SFE_LANES=3)
 
 bench-eco: $(BENCH_DIR)/eco_lanes4/sfe_tb
-	$(call bench_runs,eco_lanes4,$(BENCH_RUNS))
+	$(call bench_runs,eco_lanes4,$(ECO_BENCH_RUNS))
 
 bench-eco-lanes3: $(BENCH_DIR)/eco_lanes3/sfe_tb
-	$(call bench_runs,eco_lanes3,$(BENCH_LANES3_RUNS))
+	$(call bench_runs,eco_lanes3,$(ECO_BENCH_LANES3_RUNS))
 
 # wrap run of DOWNGRADED: more than 65,536 downgrades, one APB grant each, so about 5 ms of simulated
 # time and minutes of simulation, far beyond the 40 seconds that sign-off allows all its runs together
@@ -57,6 +62,45 @@ check-wrap-bad: $(ECO_WRAP_BAD_DIR)/sfe_tb
 	$(call expect_failure,wrap,$(MAKE) --no-print-directory check-wrap ECO_WRAP_DIR=$(ECO_WRAP_BAD_DIR),\
 	    $(ECO_WRAP_BAD_DIR)/check.log,after 256 downgrades: DOWNGRADED reads [0-9]+. expected 256,\
 	    the counter without its carry into bit 8)
+
+# one run of the patched testbench alone, the directed run of DOWNGRADED unless another is given
+ECO_DOWNGRADED_RUN ?= +test=downgraded +seed=13
+ECO_DOWNGRADED_DIR ?= $(BENCH_DIR)/eco_lanes4
+
+check-downgraded: $(ECO_DOWNGRADED_DIR)/sfe_tb
+	@start=$$(date +%s%N); \
+	timeout 300 $(ECO_DOWNGRADED_DIR)/sfe_tb $(ECO_DOWNGRADED_RUN) $(BENCH_PERIOD:%=+%) > $(ECO_DOWNGRADED_DIR)/run.log 2>&1; \
+	seconds=$$(awk "BEGIN { printf \"%.1f\", ($$(date +%s%N) - $$start) / 1e9 }"); \
+	if [ "$$(grep -v '^- ' $(ECO_DOWNGRADED_DIR)/run.log | tail -n 1)" = "BENCH PASS" ] \
+	    && ! grep -q "^BENCH FAIL\|%Error" $(ECO_DOWNGRADED_DIR)/run.log; then \
+	    echo "downgraded: PASS $(ECO_DOWNGRADED_RUN) in $$seconds s"; \
+	else \
+	    echo "downgraded: FAIL $(ECO_DOWNGRADED_RUN) in $$seconds s, $$(grep -m 1 '^ERROR' $(ECO_DOWNGRADED_DIR)/run.log || tail -n 1 $(ECO_DOWNGRADED_DIR)/run.log)"; \
+	    exit 1; \
+	fi
+
+# bad copies of the patched RTL, one fault each, that a check of DOWNGRADED must catch
+ECO_DOWNGRADED_BAD := grant
+ECO_DOWNGRADED_BAD_DIR := build/eco/downgraded_bad
+
+define eco_downgraded_bad_copy
+$(ECO_DOWNGRADED_BAD_DIR)/$(1)/sfe_tb: $(ECO_SRC)/applied tests/cases/downgraded_$(1)_bad.patch models/files.f
+	rm -rf $$(@D)/rtl
+	mkdir -p $$(@D)
+	cp -r $(ECO_SRC)/rtl $$(@D)/
+	patch -s -p1 -d $$(@D) < tests/cases/downgraded_$(1)_bad.patch
+	$$(call eco_bench_build,$$(@D)/rtl,)
+endef
+
+$(foreach bad,$(ECO_DOWNGRADED_BAD),$(eval $(call eco_downgraded_bad_copy,$(bad))))
+
+eco_downgraded_bad = $(call expect_failure,downgraded,$(MAKE) --no-print-directory check-downgraded \
+    ECO_DOWNGRADED_DIR=$(ECO_DOWNGRADED_BAD_DIR)/$(1) $(if $(4),ECO_DOWNGRADED_RUN="$(4)"),\
+    $(ECO_DOWNGRADED_BAD_DIR)/$(1)/check.log,$(2),$(3))
+
+check-downgraded-bad: $(foreach bad,$(ECO_DOWNGRADED_BAD),$(ECO_DOWNGRADED_BAD_DIR)/$(bad)/sfe_tb)
+	$(call eco_downgraded_bad,grant,after a grant at offset [0-9]+ of a (iq|llr) PRB of user [0-9]+ with [23] credit: DOWNGRADED reads,\
+	    the strobe taken from the credit after a grant merged into the write-back)
 
 # the workload of the patched testbench keeps decisions 1 and 220 at the edges of the power window
 ECO_WINDOW_CONFIG ?= $(SIGNOFF_CONFIG)

@@ -10,7 +10,7 @@
  
    localparam bit [31:0] THRESHOLD_RESET = 32'h00C0_0040;
    localparam bit [31:0] AVERAGE_RESET = 32'h0000_0002;
-@@ -205,6 +208,17 @@
+@@ -205,6 +208,36 @@
      int count_late;
      int count_missing;
      int count_stale;
@@ -25,22 +25,44 @@
 +    longint previous_cycle;
 +    int previous_user;
 +    bit previous_downgraded;
++
++    // a grant write in flight, set by the testbench for the time of its APB access
++    int flight_user;
++    int flight_amount;
++
++    // a decision of that user whose mode differs with and without the grant waits for the block's
++    // own record of it
++    bit open_waiting;
++    bit open_took_grant;
++    int open_overlaps;
++    int open_modes[2];
++    int open_sinr;
++    int open_average;
++    int open_wanted;
++    logic [29:0] open_tag;
++    longint open_first;
++    longint open_last;
++    logic [127:0] open_iq[12];
++    logic [63:0] open_sym[12];
  
      // llr prbs that arrived after a non-LLR decision and were dropped against it; a block that drops them
      // against the next decision instead counts them as stale when that decision is an LLR one
-@@ -263,6 +277,11 @@
+@@ -263,6 +296,14 @@
        count_late = 0;
        count_missing = 0;
        count_stale = 0;
 +      count_downgraded = 0;
 +      downgrade_cycles.delete();
++      flight_user = -1;
++      flight_amount = 0;
++      open_waiting = 0;
 +      previous_cycle = -1000;
 +      previous_user = -1;
 +      previous_downgraded = 0;
        stale_ambiguous = 0;
        ambiguous_waiting = 0;
        out.delete();
-@@ -315,6 +334,7 @@
+@@ -315,6 +356,7 @@
          ADDR_LLR_LATE: return 32'(count_late & 16'hFFFF);
          ADDR_LLR_MISSING: return 32'(count_missing & 16'hFFFF);
          ADDR_LLR_STALE: return 32'(count_stale & 16'hFFFF);
@@ -48,19 +70,130 @@
          default: return 32'h0;
        endcase
      endfunction
-@@ -458,6 +478,8 @@
+@@ -449,43 +491,124 @@
+ 
+     // decision
+ 
+-    function void decide();
++    // the mode that a credit allows for the wanted one
++    function int mode_for(int wanted, int credit);
++      if (credit >= mode_cost(wanted)) return wanted;
++      if (credit >= mode_cost(MODE_SYM)) return MODE_SYM;
++      return MODE_NONE;
++    endfunction
++
++    function int prb_sinr(logic [63:0] gain_noise[12]);
+       longint unsigned gain_sum;
+       longint unsigned noise_sum;
++      gain_sum = 0;
++      noise_sum = 0;
++      for (int r = 0; r < 12; r++) begin
++        gain_sum += longint'(gain_noise[r][31:0]);
++        noise_sum += longint'(gain_noise[r][63:32]);
++      end
++      return log_value(gain_sum) - log_value(noise_sum);
++    endfunction
++
++    function int new_average(int user, int sinr);
++      int average;
++      average = user_average[user];
++      return sign_extend(longint'(average + ((sinr - average) >>> cfg_shift)), 12);
++    endfunction
++
++    function int wanted_mode(int average);
++      if (average < cfg_low) return MODE_IQ;
++      if (average < cfg_high) return MODE_SYM;
++      return MODE_LLR;
++    endfunction
++
++    function void decide();
+       int sinr;
+       int user;
+       int average;
        int wanted;
        int mode;
        int credit;
+-      sfe_packet packet;
+-
+-      gain_sum = 0;
+-      noise_sum = 0;
+-      for (int r = 0; r < 12; r++) begin
+-        gain_sum += longint'(prb_gn[r][31:0]);
+-        noise_sum += longint'(prb_gn[r][63:32]);
+-      end
+-      sinr = log_value(gain_sum) - log_value(noise_sum);
++      int granted;
+ 
++      sinr = prb_sinr(prb_gn);
+       user = int'(join_tag[21:16]);
+-      average = user_average[user];
+-      average = sign_extend(longint'(average + ((sinr - average) >>> cfg_shift)), 12);
++      average = new_average(user, sinr);
++      wanted = wanted_mode(average);
++      credit = user_credit[user];
++      mode = mode_for(wanted, credit);
+ 
+-      if (average < cfg_low) wanted = MODE_IQ;
+-      else if (average < cfg_high) wanted = MODE_SYM;
+-      else wanted = MODE_LLR;
++      decided_prbs++;
++      decision_cycles.push_back(prb_last);
++      decision_seqs.push_back(int'(join_tag[29:22]));
++      if (open_waiting) open_overlaps++;
+ 
+-      credit = user_credit[user];
+-      if (credit >= mode_cost(wanted)) mode = wanted;
+-      else if (credit >= mode_cost(MODE_SYM)) mode = MODE_SYM;
+-      else mode = MODE_NONE;
+-      credit = credit - mode_cost(mode);
++      // a grant in flight may reach the user's state before the decision or be added in its write-back
++      if (user == flight_user) begin
++        granted = credit + flight_amount;
++        if (granted > CREDIT_MAX) granted = CREDIT_MAX;
++        if (mode_for(wanted, granted) != mode) begin
++          open_waiting = 1;
++          open_modes[0] = mode;
++          open_modes[1] = mode_for(wanted, granted);
++          open_sinr = sinr;
++          open_average = average;
++          open_wanted = wanted;
++          open_tag = join_tag;
++          open_first = prb_first;
++          open_last = prb_last;
++          open_iq = prb_iq;
++          open_sym = prb_sym;
++          return;
++        end
++      end
++      commit(sinr, average, wanted, mode);
++    endfunction
++
++    // the block's mode for the open decision, from its user state; the message is empty when that mode is allowed
++    function string resolve_open(int mode);
++      if (!open_waiting) return "no decision is open";
++      if (mode != open_modes[0] && mode != open_modes[1])
++        return $sformatf("mode %s, expected %s with the credit before the grant or %s with it", mode_name(mode),
++                         mode_name(open_modes[0]), mode_name(open_modes[1]));
++      if (flight_user >= 0 || join_re != 0) return "the grant or another PRB is still in flight";
++      join_tag = open_tag;
++      prb_first = open_first;
++      prb_last = open_last;
++      prb_iq = open_iq;
++      prb_sym = open_sym;
++      open_waiting = 0;
++      open_took_grant = mode == open_modes[1];
++      commit(open_sinr, open_average, open_wanted, mode);
++      return "";
++    endfunction
++
++    function void commit(int sinr, int average, int wanted, int mode);
++      int user;
 +      bit downgraded;
 +      bit back_to_back;
-       sfe_packet packet;
- 
-       gain_sum = 0;
-@@ -482,6 +504,21 @@
-       else mode = MODE_NONE;
-       credit = credit - mode_cost(mode);
- 
++      sfe_packet packet;
++
++      user = int'(join_tag[21:16]);
++
 +      // symbols because the credit did not cover the wanted iq or llr
 +      downgraded = mode == MODE_SYM && wanted != MODE_SYM;
 +      if (downgraded) begin
@@ -75,11 +208,25 @@
 +      previous_cycle = prb_last;
 +      previous_user = user;
 +      previous_downgraded = downgraded;
-+
+ 
        user_average[user] = average;
        user_mode[user] = mode;
-       user_credit[user] = credit;
-@@ -704,6 +741,14 @@
+-      user_credit[user] = credit;
+-      decided_prbs++;
++      user_credit[user] = user_credit[user] - mode_cost(mode);
+ 
+       packet = new();
+       packet.tag = join_tag;
+@@ -500,8 +623,6 @@
+       packet.outcome = 0;
+       packet.previous_mode = previous_mode;
+       previous_mode = mode;
+-      decision_cycles.push_back(prb_last);
+-      decision_seqs.push_back(packet.seq);
+ 
+       case (mode)
+         MODE_NONE: begin
+@@ -704,6 +825,14 @@
        end
      endfunction
  
@@ -473,7 +620,7 @@
            fork
              core_reset(4, 0.5 * period_ns);
              begin
-@@ -1836,20 +2006,68 @@
+@@ -1836,20 +2006,195 @@
            join
            wait_core_run();
            grant(60, 50);
@@ -531,6 +678,133 @@
 +      check_user(1);
 +      if (model.count_downgraded < 65537 && errors == 0)
 +        fail($sformatf("only %0d downgrades in the wrap run", model.count_downgraded));
++    endtask
++
++    // a prb whose sinr makes its user want the given mode under the present thresholds and shift
++    function prb_data prb_wanting(int user, int wanted);
++      prb_data prb;
++      int targets[4];
++      int seq;
++      targets = '{0, -150, 128, 450};
++      seq = next_seq;
++      for (int tries = 0; tries < 200; tries++) begin
++        next_seq = seq;
++        prb = make_prb(user, targets[wanted]);
++        if (model.wanted_mode(model.new_average(user, model.prb_sinr(prb.gn))) == wanted) return prb;
++      end
++      fail($sformatf("no PRB of user %0d wants %s", user, mode_name(wanted)));
++      return prb;
++    endfunction
++
++    // credit brought down to the given figure by prbs sent as symbols, then up to it by a grant
++    task credit_exactly(int user, int credit);
++      while (model.user_credit[user] > credit && model.user_credit[user] >= mode_cost(MODE_SYM)) begin
++        send_prb(prb_wanting(user, MODE_SYM), EQ_NORMAL, LLR_NONE);
++        wait_idle();
++      end
++      set_credit(user, credit);
++    endtask
++
++    task grant_in_flight(int user, int amount);
++      model.flight_user = user;
++      model.flight_amount = amount;
++      grant(user, amount);
++      model.flight_user = -1;
++    endtask
++
++    // one prb of a user with the given credit, pushed offset cycles after a grant to that user is started;
++    // outcome 0 when the grant was not in flight at the decision, else 1 for the credit before the grant
++    // and 2 for the credit with it, as the user state read back shows
++    task grant_at_decision(int user, int wanted, int credit, int amount, int offset, output int outcome);
++      int decisions;
++      int waited;
++      bit [31:0] state;
++      bit [31:0] expected;
++      string message;
++      prb_data prb;
++      outcome = 0;
++      credit_exactly(user, credit);
++      prb = prb_wanting(user, wanted);
++      decisions = model.decision_cycles.size();
++
++      // the packet waits at the MAC port until the block's own record of the decision has been read
++      mac_stall_from = edge_cycle();
++      mac_stall_until = edge_cycle() + 1000000;
++      @(posedge vif.pclk);
++      fork
++        grant_in_flight(user, amount);
++        begin
++          repeat (offset) @(posedge vif.clk_core);
++          push_prb(prb, EQ_NORMAL);
++          if (wanted == MODE_LLR) deliver_llr(prb, LLR_WINDOW);
++        end
++      join
++      waited = 0;
++      while (model.decision_cycles.size() == decisions && waited < 200) begin
++        @(posedge vif.clk_core);
++        waited++;
++      end
++      if (waited >= 200) fail($sformatf("the PRB of user %0d was not decided", user));
++
++      // the read must find the decision written back, which the latency bound puts within 20 cycles of the last RE
++      repeat (LATENCY_LIMIT) @(posedge vif.clk_core);
++      reg_read(ADDR_USER_STATE, state);
++      if (model.open_waiting) begin
++        message = model.resolve_open(int'(state[13:12]));
++        if (message != "") begin
++          fail($sformatf("user %0d with %0d credit and a grant of %0d at offset %0d: %s", user, credit, amount, offset, message));
++          void'(model.resolve_open(model.open_modes[0]));
++        end
++        outcome = model.open_took_grant ? 2 : 1;
++      end
++      expected = model.state_word(user);
++      if (state[27:0] !== expected[27:0])
++        fail($sformatf("user %0d state after a grant at offset %0d of its decision: reads %h, expected %h", user, offset,
++                       state[27:0], expected[27:0]));
++      mac_stall_until = edge_cycle();
++      wait_idle();
++      check_downgraded($sformatf("after a grant at offset %0d of a %s PRB of user %0d with %0d credit", offset,
++                                 mode_name(wanted), user, credit));
++    endtask
++
++    // grants that meet decisions of IQ or LLR wanted with short credit, at every cycle offset from well before
++    // the grant can reach the user state to well after; a grant waits at most one PRB period, so at least that
++    // many offsets must see the credit before the grant ahead of the first that sees it with the grant
++    localparam int SWEEP_FIRST = 4;
++    localparam int SWEEP_LAST = 25;
++
++    task run_grant_sweep();
++      int cases[4][3];
++      int without_grant;
++      int with_grant;
++      int first_with;
++      int outcome;
++      cases = '{'{MODE_IQ, 3, 2}, '{MODE_IQ, 2, 1}, '{MODE_LLR, 3, 1}, '{MODE_LLR, 2, 1}};
++      configure(64, 192, 0);
++      sinr_jitter = 0;
++      for (int c = 0; c < 4; c++) begin
++        without_grant = 0;
++        with_grant = 0;
++        first_with = -1;
++        reg_write(ADDR_USER_SELECT, 32'(32 + c));
++        for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
++          grant_at_decision(32 + c, cases[c][0], cases[c][1], cases[c][2], offset, outcome);
++          if (outcome == 1) without_grant++;
++          if (outcome == 2) with_grant++;
++          if (outcome == 2 && first_with < 0) first_with = offset;
++        end
++        $display("grant of %0d at the decision of %s wanted with %0d credit, offsets %0d to %0d: %0d decisions took the credit before it, %0d with it from offset %0d",
++                 cases[c][2], mode_name(cases[c][0]), cases[c][1], SWEEP_FIRST, SWEEP_LAST, without_grant, with_grant, first_with);
++        if (with_grant == 0 || first_with - SWEEP_FIRST < 48 / LANES_EXPECTED)
++          fail($sformatf("the grant sweep of %s wanted with %0d credit did not span the decisions that can meet a waiting grant",
++                         mode_name(cases[c][0]), cases[c][1]));
++      end
++      if (model.open_overlaps > 0) fail($sformatf("%0d PRBs decided while a decision was open", model.open_overlaps));
++      check_counters();
++    endtask
++
++    task run_downgraded();
++      run_grant_sweep();
      endtask
  
      task read_lanes();
@@ -544,7 +818,7 @@
      endtask
  
      function new(virtual sfe_ports vif, real period_ns);
-@@ -1925,6 +2143,11 @@
+@@ -1925,6 +2270,11 @@
          gap_left[s] = 0;
        end
        clear_pauses();
@@ -556,15 +830,16 @@
  
      endfunction
  
-@@ -1974,6 +2197,7 @@
+@@ -1974,6 +2324,8 @@
          "reset_core": run_reset_core();
          "reset_apb": run_reset_apb();
          "reset_random": run_reset_random();
 +        "wrap": run_wrap();
++        "downgraded": run_downgraded();
          default: fail($sformatf("unknown test %s", test_name));
        endcase
  
-@@ -1989,6 +2213,7 @@
+@@ -1989,6 +2341,7 @@
              if (pair_count[a][b] > 0) line = {line, $sformatf(" %s-%s:%0d", mode_name(a), mode_name(b), pair_latency[a][b])};
          $display("largest latency by mode pair (previous-current:cycles)%s", line);
        end
@@ -572,7 +847,7 @@
        $display("summary [%s] seed %0d: %0d packets, %0d words, %0d PRBs decided, %0d latencies measured (largest %0d), %0d errors, %0d cycles",
                 test_name, seed, packets_checked, words_checked, model.decided_prbs, latency_count, latency_max, errors, edge_cycle());
        error_summary();
-@@ -2154,9 +2379,14 @@
+@@ -2154,9 +2507,14 @@
      $finish;
    end
  
