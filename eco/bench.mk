@@ -80,7 +80,7 @@ check-downgraded: $(ECO_DOWNGRADED_DIR)/sfe_tb
 	fi
 
 # bad copies of the patched RTL, one fault each, that a check of DOWNGRADED must catch
-ECO_DOWNGRADED_BAD := grant
+ECO_DOWNGRADED_BAD := grant apb_clear apb_hold
 ECO_DOWNGRADED_BAD_DIR := build/eco/downgraded_bad
 
 define eco_downgraded_bad_copy
@@ -101,6 +101,10 @@ eco_downgraded_bad = $(call expect_failure,downgraded,$(MAKE) --no-print-directo
 check-downgraded-bad: $(foreach bad,$(ECO_DOWNGRADED_BAD),$(ECO_DOWNGRADED_BAD_DIR)/$(bad)/sfe_tb)
 	$(call eco_downgraded_bad,grant,after a grant at offset [0-9]+ of a (iq|llr) PRB of user [0-9]+ with [23] credit: DOWNGRADED reads,\
 	    the strobe taken from the credit after a grant merged into the write-back)
+	$(call eco_downgraded_bad,apb_clear,right after an APB reset at point [0-9] of a DOWNGRADED read: DOWNGRADED reads,\
+	    the counter cleared by the APB reset)
+	$(call eco_downgraded_bad,apb_hold,right after an APB reset during a downgrade: DOWNGRADED reads,\
+	    the counter held while the APB side is in reset)
 
 # the workload of the patched testbench keeps decisions 1 and 220 at the edges of the power window
 ECO_WINDOW_CONFIG ?= $(SIGNOFF_CONFIG)

@@ -620,7 +620,7 @@
            fork
              core_reset(4, 0.5 * period_ns);
              begin
-@@ -1836,20 +2006,195 @@
+@@ -1836,20 +2006,249 @@
            join
            wait_core_run();
            grant(60, 50);
@@ -803,8 +803,62 @@
 +      check_counters();
 +    endtask
 +
++    // the core keeps DOWNGRADED and keeps counting through an APB reset alone
++    task run_apb_reset_downgrades();
++      bit [31:0] rdata;
++      bit slverr;
++      bit done;
++      int decisions;
++      int count;
++      longint fall;
++      longint rise;
++      prb_data prb;
++      if (model.count_downgraded == 0) fail("no downgrade counted before the APB resets");
++
++      // a DOWNGRADED read in flight at each point of its access
++      for (int point = 0; point < 4; point++) begin
++        fork
++          apb_access(0, ADDR_DOWNGRADED, 0, rdata, slverr, done);
++          begin
++            @(posedge vif.pclk);
++            repeat (point) @(posedge vif.pclk);
++            #(3.3);
++            apb_reset(4.0 * PCLK_PERIOD);
++          end
++        join
++        if (done && slverr) fail($sformatf("DOWNGRADED read in flight at an APB reset at point %0d ended with pslverr", point));
++        else if (done && rdata !== model.counter(ADDR_DOWNGRADED))
++          fail($sformatf("DOWNGRADED read in flight at an APB reset at point %0d gave %0d, expected %0d", point, rdata,
++                         model.counter(ADDR_DOWNGRADED)));
++        check_downgraded($sformatf("right after an APB reset at point %0d of a DOWNGRADED read", point));
++      end
++
++      // a downgrade decided while presetn is low
++      set_credit(12, 3);
++      prb = prb_wanting(12, MODE_IQ);
++      decisions = model.decision_cycles.size();
++      count = model.count_downgraded;
++      fork
++        begin
++          fall = edge_cycle();
++          apb_reset(10.0 * PCLK_PERIOD);
++          rise = edge_cycle();
++        end
++        begin
++          repeat (2) @(posedge vif.clk_core);
++          push_prb(prb, EQ_NORMAL);
++        end
++      join
++      if (model.decision_cycles.size() != decisions + 1 || model.count_downgraded != count + 1
++          || model.decision_cycles[decisions] < fall || model.decision_cycles[decisions] + LATENCY_LIMIT > rise)
++        fail("no downgrade was decided while presetn was low");
++      check_downgraded("right after an APB reset during a downgrade");
++      wait_idle();
++    endtask
++
 +    task run_downgraded();
 +      run_grant_sweep();
++      run_apb_reset_downgrades();
      endtask
  
      task read_lanes();
@@ -818,7 +872,7 @@
      endtask
  
      function new(virtual sfe_ports vif, real period_ns);
-@@ -1925,6 +2270,11 @@
+@@ -1925,6 +2324,11 @@
          gap_left[s] = 0;
        end
        clear_pauses();
@@ -830,7 +884,7 @@
  
      endfunction
  
-@@ -1974,6 +2324,8 @@
+@@ -1974,6 +2378,8 @@
          "reset_core": run_reset_core();
          "reset_apb": run_reset_apb();
          "reset_random": run_reset_random();
@@ -839,7 +893,7 @@
          default: fail($sformatf("unknown test %s", test_name));
        endcase
  
-@@ -1989,6 +2341,7 @@
+@@ -1989,6 +2395,7 @@
              if (pair_count[a][b] > 0) line = {line, $sformatf(" %s-%s:%0d", mode_name(a), mode_name(b), pair_latency[a][b])};
          $display("largest latency by mode pair (previous-current:cycles)%s", line);
        end
@@ -847,7 +901,7 @@
        $display("summary [%s] seed %0d: %0d packets, %0d words, %0d PRBs decided, %0d latencies measured (largest %0d), %0d errors, %0d cycles",
                 test_name, seed, packets_checked, words_checked, model.decided_prbs, latency_count, latency_max, errors, edge_cycle());
        error_summary();
-@@ -2154,9 +2507,14 @@
+@@ -2154,9 +2561,14 @@
      $finish;
    end
  
