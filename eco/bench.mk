@@ -80,7 +80,7 @@ check-downgraded: $(ECO_DOWNGRADED_DIR)/sfe_tb
 	fi
 
 # bad copies of the patched RTL, one fault each, that a check of DOWNGRADED must catch
-ECO_DOWNGRADED_BAD := grant apb_clear apb_hold
+ECO_DOWNGRADED_BAD := grant apb_clear apb_hold in_reset in_flight clear
 ECO_DOWNGRADED_BAD_DIR := build/eco/downgraded_bad
 
 define eco_downgraded_bad_copy
@@ -105,6 +105,12 @@ check-downgraded-bad: $(foreach bad,$(ECO_DOWNGRADED_BAD),$(ECO_DOWNGRADED_BAD_D
 	    the counter cleared by the APB reset)
 	$(call eco_downgraded_bad,apb_hold,right after an APB reset during a downgrade: DOWNGRADED reads,\
 	    the counter held while the APB side is in reset)
+	$(call eco_downgraded_bad,in_reset,in the (quiesce|reset|park|release|clear) phase. ended without pslverr,\
+	    0x040 refused without pslverr while the core is in reset)
+	$(call eco_downgraded_bad,in_flight,read started before rst_core_n fell gave 0. expected [1-9],\
+	    an access to 0x040 in flight at a core reset answered without pslverr)
+	$(call eco_downgraded_bad,clear,as the first read after a core reset,\
+	    the counter gate opened by downgrades alone and not by the core reset)
 
 # the workload of the patched testbench keeps decisions 1 and 220 at the edges of the power window
 ECO_WINDOW_CONFIG ?= $(SIGNOFF_CONFIG)

@@ -620,7 +620,7 @@
            fork
              core_reset(4, 0.5 * period_ns);
              begin
-@@ -1836,20 +2006,249 @@
+@@ -1836,20 +2006,341 @@
            join
            wait_core_run();
            grant(60, 50);
@@ -856,9 +856,101 @@
 +      wait_idle();
 +    endtask
 +
++    // DOWNGRADED read and written in turns from before the fall of rst_core_n until a read is served after
++    // the reset; phases by the cycles after the fall for a 4-cycle pulse, from the reset sequence's table
++    string phase_names[6];
++    int phase_accesses[6];
++
++    function int reset_phase(longint cycles_after_fall);
++      if (cycles_after_fall < 3) return 0;
++      if (cycles_after_fall < 15) return 1;
++      if (cycles_after_fall < 23) return 2;
++      if (cycles_after_fall < 27) return 3;
++      if (cycles_after_fall < 35) return 4;
++      return 5;
++    endfunction
++
++    task accesses_through_core_reset(bit [31:0] counted, int resets_before);
++      bit [31:0] rdata;
++      bit slverr;
++      bit done;
++      bit writing;
++      bit fallen;
++      string kind;
++      longint start;
++      int reads_after;
++      reads_after = 0;
++      for (int i = 0; i < 60 && reads_after == 0; i++) begin
++        writing = i % 2 == 1;
++        kind = writing ? "write" : "read";
++        start = edge_cycle();
++        apb_access(writing, ADDR_DOWNGRADED, 32'hFFFF_FFFF, rdata, slverr, done);
++        fallen = core_reset_active || core_resets_done > resets_before;
++
++        // refused from the end of the synchronizer on, while the core is in reset
++        if (!done)
++          fail($sformatf("DOWNGRADED %s %0d across a core reset was not completed", kind, i));
++        else if (fallen && start >= reset_fall_edge + 3 && core_reset_active) begin
++          phase_accesses[reset_phase(start - reset_fall_edge)]++;
++          if (!slverr)
++            fail($sformatf("DOWNGRADED %s started %0d cycles after rst_core_n fell, in the %s phase, ended without pslverr",
++                           kind, start - reset_fall_edge, phase_names[reset_phase(start - reset_fall_edge)]));
++        end
++
++        // a read served after the reset gives zero, one served before it the count
++        else if (!slverr && !writing) begin
++          if (fallen && start >= reset_fall_edge) begin
++            reads_after++;
++            if (rdata !== 32'h0) fail($sformatf("DOWNGRADED reads %0d as the first read after a core reset", rdata));
++          end
++          else if (rdata !== counted)
++            fail($sformatf("DOWNGRADED read started before rst_core_n fell gave %0d, expected %0d", rdata, counted));
++        end
++      end
++      if (reads_after == 0) fail("no DOWNGRADED read was served after the core reset");
++    endtask
++
++    // the first access starts from 40 cycles before the fall of rst_core_n to 40 after it
++    localparam int RESET_STEPS = 21;
++
++    task run_core_reset_downgrades();
++      int resets_before;
++      bit [31:0] counted;
++      phase_names = '{"synchronize", "quiesce", "reset", "park", "release", "clear"};
++      foreach (phase_accesses[i]) phase_accesses[i] = 0;
++      for (int step = 0; step < RESET_STEPS; step++) begin
++        // a downgrade counted before each reset, under the thresholds and shift of the last reset
++        set_credit(13, 3);
++        send_prb(prb_wanting(13, MODE_IQ), EQ_NORMAL, LLR_NONE);
++        wait_idle();
++        if (model.count_downgraded == 0) fail("no downgrade counted before a core reset");
++        check_downgraded($sformatf("before the core reset of step %0d", step));
++        counted = model.counter(ADDR_DOWNGRADED);
++        resets_before = core_resets_done;
++        @(posedge vif.pclk);
++        fork
++          begin
++            repeat (40) @(posedge vif.clk_core);
++            core_reset(4, 0.3 * period_ns);
++          end
++          begin
++            repeat (4 * step + 1) @(posedge vif.clk_core);
++            accesses_through_core_reset(counted, resets_before);
++          end
++        join
++        wait_core_run();
++      end
++      $display("DOWNGRADED accesses in the core reset: quiesce %0d, reset %0d, park %0d, release %0d, clear %0d",
++               phase_accesses[1], phase_accesses[2], phase_accesses[3], phase_accesses[4], phase_accesses[5]);
++      for (int p = 1; p < 6; p++)
++        if (phase_accesses[p] == 0) fail($sformatf("no DOWNGRADED access in the %s phase of the core reset", phase_names[p]));
++      downgrades_at_resets();
++    endtask
++
 +    task run_downgraded();
 +      run_grant_sweep();
 +      run_apb_reset_downgrades();
++      run_core_reset_downgrades();
      endtask
  
      task read_lanes();
@@ -872,7 +964,7 @@
      endtask
  
      function new(virtual sfe_ports vif, real period_ns);
-@@ -1925,6 +2324,11 @@
+@@ -1925,6 +2416,11 @@
          gap_left[s] = 0;
        end
        clear_pauses();
@@ -884,7 +976,7 @@
  
      endfunction
  
-@@ -1974,6 +2378,8 @@
+@@ -1974,6 +2470,8 @@
          "reset_core": run_reset_core();
          "reset_apb": run_reset_apb();
          "reset_random": run_reset_random();
@@ -893,7 +985,7 @@
          default: fail($sformatf("unknown test %s", test_name));
        endcase
  
-@@ -1989,6 +2395,7 @@
+@@ -1989,6 +2487,7 @@
              if (pair_count[a][b] > 0) line = {line, $sformatf(" %s-%s:%0d", mode_name(a), mode_name(b), pair_latency[a][b])};
          $display("largest latency by mode pair (previous-current:cycles)%s", line);
        end
@@ -901,7 +993,7 @@
        $display("summary [%s] seed %0d: %0d packets, %0d words, %0d PRBs decided, %0d latencies measured (largest %0d), %0d errors, %0d cycles",
                 test_name, seed, packets_checked, words_checked, model.decided_prbs, latency_count, latency_max, errors, edge_cycle());
        error_summary();
-@@ -2154,9 +2561,14 @@
+@@ -2154,9 +2653,14 @@
      $finish;
    end
  
