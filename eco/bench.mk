@@ -79,8 +79,9 @@ check-downgraded: $(ECO_DOWNGRADED_DIR)/sfe_tb
 	    exit 1; \
 	fi
 
-# bad copies of the patched RTL, one fault each, that a check of DOWNGRADED must catch
-ECO_DOWNGRADED_BAD := grant apb_clear apb_hold in_reset in_flight clear
+# bad copies of the patched RTL, one fault each, that a check of DOWNGRADED must catch; the copy that
+# counts LLR fallbacks takes the llr run, which drives LLRs late and missing
+ECO_DOWNGRADED_BAD := grant apb_clear apb_hold in_reset in_flight clear fallback
 ECO_DOWNGRADED_BAD_DIR := build/eco/downgraded_bad
 
 define eco_downgraded_bad_copy
@@ -111,6 +112,8 @@ check-downgraded-bad: $(foreach bad,$(ECO_DOWNGRADED_BAD),$(ECO_DOWNGRADED_BAD_D
 	    an access to 0x040 in flight at a core reset answered without pslverr)
 	$(call eco_downgraded_bad,clear,as the first read after a core reset,\
 	    the counter gate opened by downgrades alone and not by the core reset)
+	$(call eco_downgraded_bad,fallback,DOWNGRADED reads [1-9][0-9]*. expected 0,\
+	    LLR decisions sent as symbols counted as downgrades,+test=llr +seed=7)
 
 # the workload of the patched testbench keeps decisions 1 and 220 at the edges of the power window
 ECO_WINDOW_CONFIG ?= $(SIGNOFF_CONFIG)
