@@ -389,9 +389,10 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-clock-report check-clock
     check-scan check-scan-bad check-slvt check-slvt-bad check-divider-timed check-divider-timed-bad \
     handoff-trial handoff-trial-bad
 
-# the wrap run of DOWNGRADED is a check of the patched RTL, too long for sign-off's bench
+# the wrap run of DOWNGRADED is a check of the patched RTL, too long for sign-off's bench; the
+# failing cases of the run downgraded, which sign-off runs, come with it
 ifeq ($(LAYOUT),eco)
-OWN_CHECKS += check-wrap check-wrap-bad
+OWN_CHECKS += check-wrap check-wrap-bad check-downgraded-bad
 endif
 
 # the project's own checks of the final netlist and layout
