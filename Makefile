@@ -374,7 +374,7 @@ clock-report-tree: $(FLOW_DIR)/$(TREE_STAGE).odb checks/clock_report.tcl checks/
 
 # tables of the crossing report, from the slow and fast reports of make check-crossing-report
 .PHONY: crossing-doc
-CROSSING_DOC_REPORTS = $(FLOW_DIR)/reports/crossing_report_slow.txt $(FLOW_DIR)/reports/crossing_report_fast.txt
+CROSSING_DOC_REPORTS = $(LAYOUT_DIR)/reports/crossing_report_slow.txt $(LAYOUT_DIR)/reports/crossing_report_fast.txt
 
 crossing-doc:
 	tclsh checks/crossing_figures.tcl $(CROSSING_DOC_REPORTS) doc/crossing_figures.rst

@@ -1,7 +1,7 @@
 Crossing report
 ===============
 
-Paths between clk_core and the divided clocks are timed as synchronous, so each crossing depends on the clock arrivals at its two registers. The divider gates hang on the clk_core tree beside their registers: the clk_div4 gate in the west strip with the LLR capture registers, and the clk_div2 gate in the east strip with the MAC output stage. The figures below are of the routed block of the release run, on the flow's extracted parasitics (``build/flow/handoff``), at each corner in a session of its own. They are produced by ``make check-crossing-report`` (``checks/crossing_report.tcl``), which fails when a crossing's skew passes the 80 ps limit, and turned into the tables by ``make crossing-doc``. Every figure that involves an SRAM rests on the typical-only fakeram views and is an estimate.
+Paths between clk_core and the divided clocks are timed as synchronous, so each crossing depends on the clock arrivals at its two registers. The divider gates hang on the clk_core tree beside their registers: the clk_div4 gate in the west strip with the LLR capture registers, and the clk_div2 gate in the east strip with the MAC output stage. The figures below are of release 1.2's routed block in its release run, on the extracted parasitics of its hand-off views (``build/eco/flow/handoff``), at each corner in a session of its own. They are produced by ``make check-crossing-report`` (``checks/crossing_report.tcl``), which fails when a crossing's skew passes the 80 ps limit, and turned into the tables by ``make crossing-doc``. Every figure that involves an SRAM rests on the typical-only fakeram views and is an estimate.
 
 Groups
 ------

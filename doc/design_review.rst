@@ -177,9 +177,9 @@ The clock gating of release 1.1 was reviewed against the whole design, in operat
 ECO review
 ----------
 
-The functional ECO of release 1.2 was reviewed against the whole design, in operation, at resets and mode changes, and against the budgets. These cases were worked through without a fault: a PRB decided as symbols with IQ or LLR wanted, counted once at the decision and again in FORWARDED_SYM, a PRB decided as none counted in NONE only, back-to-back PRBs at LANES = 4 and 3 with at most one strobe every 12 cycles, a grant pending at the decision, LLR decisions sent as symbols and not counted, malformed PRBs that are never decided, a core reset in mid-traffic and an APB reset alone, an access to 0x040 during a core reset, the ID bit that changes, the timing of a 16-bit increment and of the APB window, the area (about 15 um2, under 0.1 point of utilization), scan, and the outline, crossings, latency and throughput left as they were.
+The functional ECO of release 1.2 was reviewed against the whole design, in operation, at resets and mode changes, and against the budgets. These cases were worked through without a fault: a PRB decided as symbols with IQ or LLR wanted, counted once at the decision and again in FORWARDED_SYM, a PRB decided as none counted in NONE only, back-to-back PRBs at LANES = 4 and 3 with at most one strobe every 12 cycles, a grant pending at the decision, LLR decisions sent as symbols and not counted, malformed PRBs that are never decided, a core reset in mid-traffic and an APB reset alone, an access to 0x040 during a core reset, the ID bit that changes, the timing of a 16-bit increment and of the APB window, the area (about 15 um2, under 0.1 point of utilization), scan, and the outline, crossings, latency and throughput left as they were. Four of these cases are now checked by the run ``downgraded`` of the patched testbench, each with a bad copy of the RTL on which it fails (``make check-downgraded-bad``): a grant that merges around the decision, checked against the mode that the block wrote to the user state, LLR decisions sent as symbols (judged by the run ``llr``), accesses to 0x040 from 40 cycles before to 40 cycles after the fall of rst_core_n, and a read of 0x040 cut by an APB reset alone, with a downgrade decided while presetn is low. The refusal inside the register file of an access while the core is inactive cannot be reached from the ports, since the APB side answers with apb_pslverr first.
 
-The runs that cover these rows are named once the patched testbench and the ECO have run. Each place to fill is marked run eco-1 (runs/eco-1.rst); release run not yet made.
+Each row names the runs that cover it.
 
 .. list-table::
    :header-rows: 1
@@ -194,14 +194,14 @@ The runs that cover these rows are named once the patched testbench and the ECO 
      - The first ECO plan hung the new flops on a nearby leaf of the clk_core tree. Release 1.1's event counters, NONE included, are ungated, but most leaves near the register file and the decision unit are outputs of functional gates. Behind ``u_regs.u_grant_gate`` the counter clears at a core reset, when that gate opens, and then counts only a downgrade that falls in the cycle of a grant write. With the strobe flop behind ``u_decision.u_decision_gate`` the strobe stays high until the next decision, so the counter adds 12 or more for each downgrade. A 16-flop counter that loads rarely also falls under release 1.1's own gating rule.
      - serious
      - The counter has its own gate, ``u_regs.u_downgraded_gate``, enabled by the strobe ORed with the core reset, with its test enable on scan_en. The gate and the strobe flop hang on an ungated clk_core net at the level of release 1.1's gates, never on the output of an existing gate, and the clock report includes the flops behind the new gate.
-     - The patched testbench checks DOWNGRADED against the model at every read and at the end of every run, after each core reset, with downgrades beside NONE decisions and back-to-back PRBs (run eco-1 (runs/eco-1.rst); release run not yet made). The equivalence checker proves the ECO netlist equal to the resynthesized patched RTL (run eco-1 (runs/eco-1.rst); release run not yet made). The clock report on the ECO layout includes the new gate's flops (run eco-1 (runs/eco-1.rst); release run not yet made).
+     - The patched testbench checks DOWNGRADED against the model at every read and at the end of every run, after each core reset, with downgrades beside NONE decisions and back-to-back PRBs, and the run ``downgraded`` checks it where a grant meets the decision, across core resets and through an APB reset alone, in the bench check of ``patna_sfe-eco1`` (release-4; final-5 ran the first eleven runs). Sign-off's equiv check proves the ECO netlist equal to the synthesized patched RTL in the same runs, and ``make eco-eq`` proves it with the equivalence checker. The clock report on the ECO layout lists the 16 flops behind ``u_regs.u_downgraded_gate`` (289.1 to 290.1 ps at SS, 0.7 ps ahead of the clk_core mean) within a clk_core skew of 53.3 ps at SS and 49.1 ps at FF (runs final-5 and release-4).
    * - E2
      - Release 1.1's routed database is filled, so the first new cell can be placed only where a filler cell stood. A filler cell is a start cell, so removing it fails the frozen check and the target of no removed cell.
      - minor
      - The filler cells of the changed region are removed before placement and the region is filled again after it. Filler cells are the only start cells that may be removed, in that region alone, with the reason in the frozen table of ``patna_sfe-eco1``. The removal target counts functional cells only.
-     - The frozen check and the ECO's own targets in a whole sign-off run of ``patna_sfe-eco1``, with the removed filler cells listed by kind (run eco-1 (runs/eco-1.rst); release run not yet made).
+     - The frozen check and the ECO's own targets in the whole sign-off runs of ``patna_sfe-eco1`` (final-5 and release-4): no change of ports, pins, pin order, outline or placement, 164 cells added, none moved, resized or removed, 279 nets rerouted. The 721 filler cells taken out are listed by kind in ``runs/final-5.rst`` (636 RVT, 40 LVT and 18 SLVT fillers of one site, 27 of half a site); the frozen check itself does not count filler cells.
    * - E3
      - The sustained workload holds about 220 decisions, fewer than 256, so bits 8 to 15 of the counter and its wrap never toggle, and a mutant that drops the carry into bit 8 or makes the counter saturate survives.
      - minor
      - One run drives more than 65,536 downgrades and reads the counter before and after it wraps. Each downgrade needs the credit at 3 or 4, so it takes one APB grant, and the run lasts several million core cycles.
-     - The wrap run of the patched testbench, in the bench that mutants use, or else outside it with its time and the reason stated (run eco-1 (runs/eco-1.rst); release run not yet made).
+     - The wrap run of the patched testbench (``make check-wrap``, 65,836 downgrades, 4.6 million core cycles) runs outside the sign-off bench, because it takes 83 to 168 s against the 40 s that sign-off allows all runs together. ``make signoff`` runs it among the own checks of the ECO layout, with ``make check-wrap-bad``, which shows it failing on a counter without the carry into bit 8 (release-4).

@@ -1,9 +1,9 @@
 PATNA-SFE integration notes
 ===========================
 
-These notes are for the chip that carries one ``patna_sfe`` of release 1.1. Release 1.1 keeps the function, ports, registers, clocks, modes and constraints of release 1.0 (commit 62ec90e) and gates the clocks of rarely written register groups and of the nine SRAMs, which lowers the block's power. It replaces release 1.0 without a change to the logic around it, but its outline is smaller and its pins lie elsewhere (see Changes from release 1.0). Release 1.2 adds one status register and is made as a functional ECO on the routed layout of release 1.1, so it drops into the place of release 1.1 with the same abstract (see Changes in release 1.2). The ports and registers are given in the interface manual, and the structure and budgets in the specification.
+These notes are for the chip that carries one ``patna_sfe`` of release 1.2. Release 1.2 is release 1.1 with one status register more, the DOWNGRADED counter at 0x040, and the version byte of ID at 0x05. It is made as a functional ECO on the routed layout of release 1.1, so it drops into the place of release 1.1 with the same abstract, pins and constraints (see Changes in release 1.2). Release 1.1 kept the function, ports, registers, clocks, modes and constraints of release 1.0 (commit 62ec90e) and gated the clocks of rarely written register groups and of the nine SRAMs, with a smaller outline and new pin positions (see Changes from release 1.0). The ports and registers are given in the interface manual, and the structure and budgets in the specification.
 
-The views of release 1.1 come from its release run, release-3, at commit 8aa7fd6, and ``release/MANIFEST.rst`` lists them with their sizes and checksums. The figures of release 1.1 below are from that run, which rebuilt the layout of run final-4 bit for bit. They stand until release 1.2 has a release run of its own.
+The views of release 1.2 are in ``release/1.2`` and come from its release run, release-4. ``release/1.2/MANIFEST.rst`` lists them with the GDS and SPEF files, their sizes and checksums. Release 1.1's views stay in ``release/1.1``. Figures of release 1.1 below are from its release run, release-3, and figures of release 1.2 from release-4.
 
 Views
 -----
@@ -15,22 +15,22 @@ Views
      - file
      - notes
    * - netlist
-     - ``release/patna_sfe.v``
+     - ``release/1.2/patna_sfe.v``
      - flat, without tap and filler cells
    * - constraints
-     - ``release/patna_sfe_func.sdc``, ``release/patna_sfe_shift.sdc``
+     - ``release/1.2/patna_sfe_func.sdc``, ``release/1.2/patna_sfe_shift.sdc``
      - the block's own constraints, written back by the timer with the clock tree built
    * - abstract
-     - ``release/patna_sfe.lef``
+     - ``release/1.2/patna_sfe.lef``
      - 220.86 by 110.43 um, signal pins on M5 (north and south) and M4 (east and west), supply pins on M9, obstructions over the whole outline on M1 to M9
    * - timing models
-     - ``release/patna_sfe_slow.lib``, ``release/patna_sfe_fast.lib``
+     - ``release/1.2/patna_sfe_slow.lib``, ``release/1.2/patna_sfe_fast.lib``
      - SS and FF, each written in a session of its own, without the drivers of the ports
    * - layout
-     - ``patna_sfe.gds`` (``make handoff``)
+     - ``patna_sfe.gds`` (``make handoff LAYOUT=eco``)
      - the SRAMs are held as their abstracts
    * - parasitics
-     - ``patna_sfe_slow.spef``, ``patna_sfe_fast.spef`` (``make handoff``)
+     - ``patna_sfe_slow.spef``, ``patna_sfe_fast.spef`` (``make handoff LAYOUT=eco``)
      - one set of extraction rules, so the two files hold the same values
 
 The functional SDC sets the port drivers with cells of the slow RVT library, so it reads only where that library is loaded. The timing models are written from a copy without those lines, because the drivers belong to the chip.
@@ -174,7 +174,7 @@ Release 1.2 adds the register DOWNGRADED at 0x040, which counts PRBs sent as sym
      - 
      - unchanged, apart from the APB accesses to 0x000 and 0x040
    * - abstract, pins and pin order
-     - ``release/patna_sfe.lef``, 1,282 signal pins
+     - ``release/1.2/patna_sfe.lef``, 1,282 signal pins
      - unchanged: the same outline, pins, pin order, pin shapes, supply pins and obstructions
    * - outline and core
      - 220.86 by 110.43 um, core 216.54 by 106.11 um
@@ -193,7 +193,7 @@ Release 1.2 adds the register DOWNGRADED at 0x040, which counts PRBs sent as sym
      - unchanged
    * - constraints
      - ``constraints/func.sdc`` and ``constraints/shift.sdc``
-     - unchanged
+     - unchanged, and the written-back ``patna_sfe_func.sdc`` and ``patna_sfe_shift.sdc`` are byte for byte release 1.1's
    * - latency and throughput
      - at most 20 core cycles, one PRB every 48/LANES cycles
      - unchanged
@@ -204,17 +204,32 @@ Release 1.2 adds the register DOWNGRADED at 0x040, which counts PRBs sent as sym
      - 
      - every instance of release 1.1 kept at its place, with the counter, its gate, the strobe flop in ``u_decision`` and their logic added
    * - scan chains
-     - 16 chains, 13 on clk_core
-     - the 17 new flops join the nearest clk_core chain, so test patterns must be made again from the release 1.2 netlist
+     - 16 chains, 13 on clk_core, chain 4 (scan_in[4]) with 506 flops and no inversion
+     - the 17 new flops join chain 4 ahead of ``u_regs.forwarded_iq[7]``, which then holds 523 flops and inverts, so test patterns must be made again from the release 1.2 netlist
    * - layout
      - 
-     - re-issued. Release 1.1 has no spare cells, so the ECO changes the base layers as well as the metal in the region of the change
+     - re-issued. Release 1.1 has no spare cells, so the ECO changes the base layers as well as the metal in the region of the change (about 22 by 38 um beside the register file)
+   * - cells
+     - 29,016 placed, 1,339 hold buffers
+     - 164 added (17 scan flops, one clock gate, 127 logic cells, 18 buffers on release 1.1 nets, one hold buffer), none moved, resized or removed; 721 filler cells out and 74 in; 279 nets routed
    * - timing models, written-back constraints, parasitics
      - 
-     - re-issued from the ECO layout, with the same pins
-   * - figures of the release run
-     - release-3 (below)
-     - **To be filled from the release run of release 1.2:** run and commit, setup and hold slack, insertion delay and skew per clock, SRAM clock leads, power and static drop in the window, cells added, filler cells removed, the clk_core chain that took the new flops and its length
+     - re-issued from the ECO layout, with the same pins and arcs
+   * - setup and hold, both modes, SS and FF
+     - +114.8 ps setup (func, SS), +1.2 ps hold (shift, SS)
+     - +53.7 ps setup (func, SS, at the new strobe ``u_decision.count_downgraded``), +1.2 ps hold (shift, SS)
+   * - clk_core insertion and skew
+     - 6,576 registers, at most 308.7 ps (SS), skew 53.3 ps (SS) and 49.1 ps (FF)
+     - 6,593 registers, the same figures; the 16 flops behind ``u_regs.u_downgraded_gate`` arrive at 289.1 to 290.1 ps (SS), 0.7 ps ahead of the clk_core mean
+   * - divided clocks and crossings
+     - 310.9 ps at most (SS), crossing skew 10.7 ps (SS) and 27.4 ps (FF)
+     - 310.9 ps, crossing skew 10.6 ps (SS) and 27.4 ps (FF)
+   * - SRAM clock leads at SS
+     - 45.1 to 77.1 ps ahead of the clk_core mean
+     - the same within 0.1 ps
+   * - power in the workload window and static drop
+     - 52.60 mW (kit cells 13.83 mW), 1.49% on VDD and 1.40% on VSS
+     - 52.61 mW (kit cells 13.83 mW), 1.49% on VDD and 1.40% on VSS
 
 Software tells release 1.2 from the earlier releases by the version byte of ID. An access to 0x040 no longer ends with apb_pslverr, so software that probes for the register must read ID first.
 
@@ -247,7 +262,7 @@ clk_core enters at the southwest corner from the chip PLL at 1.0 GHz. The block 
      - 321.9, 322.7, 323.9
      - 195.3, 198.1, 200.4
 
-The chip balances its clk_core tree against the mean clk_core insertion at each corner. pclk is asynchronous to every other clock, and scan_clk is used only in scan shift.
+Release 1.2 (release-4) adds the 17 clk_core flops of the counter and its strobe, at 289.1 to 290.1 ps (SS), and changes none of these figures by more than 0.1 ps. The chip balances its clk_core tree against the mean clk_core insertion at each corner. pclk is asynchronous to every other clock, and scan_clk is used only in scan shift.
 
 The MAC and demapper interfaces are timed against their forwarded clocks at the block's pins, so the chip must route mac_clk and llr_clk alongside their buses, matched to them, and time the MAC and the demapper from those clocks and not from the PLL. A rising edge of llr_clk is always a rising edge of mac_clk and of clk_core. The forwarded clocks stop low while the block parks its divider during a core reset, and restart together on a common rising edge. A receiver must accept a stopped clock that only lengthens a period.
 
@@ -318,7 +333,7 @@ Shift needs scan_mode and scan_en high and scan_clk running at up to 100 MHz, wi
      - flops
    * - scan_in[0] to scan_in[12]
      - clk_core
-     - 505 or 506 each, 6,576 in all
+     - 505 or 506 each, and 523 in chain 4, 6,593 in all
    * - scan_in[13]
      - clk_div2
      - 260
@@ -329,7 +344,7 @@ Shift needs scan_mode and scan_en high and scan_clk running at up to 100 MHz, wi
      - pclk
      - 84
 
-Chain N runs from scan_in[N] to scan_out[N]. The longest chain sets the shift cycles per pattern. The scan flops have only QN, so each flop passes its scan input on inverted and a chain with an odd number of flops inverts from scan_in to scan_out (chains 0, 6 and 14 in release-3). The order of the flops in each chain is in the run's ``reports/scan_chains.txt``.
+Chain N runs from scan_in[N] to scan_out[N]. The longest chain sets the shift cycles per pattern. The scan flops have only QN, so each flop passes its scan input on inverted and a chain with an odd number of flops inverts from scan_in to scan_out (chains 0, 4, 6 and 14 in release 1.2). The order of the flops in each chain is in the run's ``reports/scan_chains.txt``.
 
 Power
 -----
@@ -367,7 +382,7 @@ Known weaknesses
 - The divided clocks are balanced at SS, where clk_div4 arrives about 17 ps and clk_div2 about 9 ps after the clk_core mean. At FF they arrive about 9.5 and 7 ps ahead of it. llr_clk is hung 25 ps after the clk_div4 mean at SS so that it meets the LLR port registers at FF (release-3: +9.5 ps at its port buffer at SS, +4.1 ps at FF).
 - The clock pins of u_iq_bank1 and u_iq_bank3 lead the clk_core registers by 45.1 and 58.1 ps at SS, less than the 60 ps aimed (see SRAMs). Hold into them is met at sign-off, but a replacement memory with a longer hold has little lead to spend.
 - The equalizer port registers and the registers that capture from them lead the clk_core mean by design, so skew within clk_core is 53.3 ps at SS. Hold slack is thin (+1.2 ps, shift, SS), because the port budgets count from a reference register that the timer picks by the corners loaded.
-- The longest scan chain holds 506 flops, about 12% more shift cycles than evenly spread chains would need, because each chain keeps to one clock domain.
+- The longest scan chain holds 523 flops in release 1.2, since the ECO stitched its 17 flops into the nearest chain, about 16% more shift cycles than evenly spread chains would need, because each chain keeps to one clock domain.
 - The slow and fast SPEF are extracted with one set of rules, so minimum and maximum RC differ only through the libraries.
 - The drop figure assumes ideal bumps at the stated points.
 - Three mutants of the RTL survive the testbench. Two, from release 1.0, change nothing at the ports (``u_sinr.log_done`` stuck at 1, ``u_packer.out_valid`` inverted while the output stage is not loaded). The third inverts the clock pin of the gate ``u_sinr.u_sinr_gate``, so that the SINR result loads on the falling edge. A port can show it, but no run of the testbench does.

@@ -406,7 +406,7 @@ The decision unit registers the strobe ``count_downgraded`` in stage 7 beside ``
 
 The counter follows the gating rule of release 1.1, since its 16 flops load rarely on one enable. It has its own gate, ``u_regs.u_downgraded_gate``, enabled by ``count_downgraded`` ORed with ``core_reset``, with its test enable on ``scan_en``. Release 1.1's event counters, NONE included, are ungated, and the leaves of the clk_core tree near the register file and the decision unit are mostly outputs of functional gates (``u_regs.u_grant_gate``, ``u_regs.u_threshold_gate``, ``u_decision.u_decision_gate`` and others). The new gate therefore hangs on an ungated clk_core net at the level of release 1.1's gates, the clock pin net of ``u_regs.u_threshold_gate`` (the output of that gate's hang buffer on the tree), so that its 16 flops see the clock with the threshold registers. The strobe flop is an ungated register and hangs on the leaf that clocks ``count_none``. On a gate's clock pin net it would see the clock about 120 ps ahead of the free registers, which in a trial left its path 58 ps short of setup and would widen the clk_core skew past its limit. Behind an existing gate the new flops would see only the edges at which that gate opens. Behind ``u_regs.u_grant_gate`` the counter would clear at a core reset and then count only the downgrades that fall in the cycle of a grant write. With the strobe flop behind ``u_decision.u_decision_gate``, the strobe would stay high until the next decision and the counter would add one in each of those cycles, 12 or more for each downgrade. Skew within clk_core is reported with the flops behind the new gate included and is held to the limit of 80 ps.
 
-The change adds 17 scan flops (6.2 um2 as SDFHx1), one ICGx2 and the cells of the increment and of the read decode, about 15 um2 in all. This is less than 0.1 point of utilization on the 22,977 um2 core, so the region near the register file and the decision unit has room for it once its filler cells are taken out.
+The change adds 17 scan flops (6.2 um2 as SDFHx1), one clock gate and the cells of the increment and of the read decode, about 15 um2 in all. This is less than 0.1 point of utilization on the 22,977 um2 core, so the region near the register file and the decision unit has room for it once its filler cells are taken out. The gate is an ICGx4. Behind an ICGx2 the 16 flops, spread up to 15 um over the free sites, saw a clock slew of 70 ps at TT, over the limit of 60 ps.
 
 The RTL, testbench and flow scripts of release 1.1 stay as they are, so that the flow rebuilds release 1.1's routed database bit for bit. The RTL change is a patch that the build applies to a copy of the sources, and the ECO is a script that works on release 1.1's routed database:
 
@@ -418,3 +418,5 @@ The RTL, testbench and flow scripts of release 1.1 stay as they are, so that the
 Release 1.1 holds no spare cells, so the ECO changes the base layers as well as the metal. A later change made in metal alone would need spare cells placed in a full release first.
 
 The ECO layout is judged by its own sign-off configuration, ``patna_sfe-eco1``, which includes the same locked limits. Its frozen table takes release 1.1's routed database as the start and keeps ports, pins, pin order, outline and placement, while the logic, the netlist and the clock tree change. Filler cells carry no function and are the only start cells that may be removed, in the changed region alone, with that reason stated in the table. Its own targets bound the cells added (the netlist difference with a margin for repair), the cells moved (none), the functional cells removed (none) and the nets rerouted. The equivalence checker proves the ECO netlist equal to a synthesis of the patched RTL. The patched testbench checks DOWNGRADED against the model at every counter read and at the end of every run, the new ID and the mapped address 0x040. One of its runs drives more than 65,536 downgrades, with the credit granted back to 3 or 4 before each decision, and reads the counter before and after it wraps, because the 220 decisions of the sustained workload never reach bit 8.
+
+In the release run of release 1.2 (release-4) the ECO added 164 cells (the 145 of the patch, 18 tap buffers and one hold buffer), moved, resized and removed no cell of release 1.1, took out 721 filler cells and routed 279 nets again. Setup slack in functional mode at SS fell from +114.8 to +53.7 ps, on the new strobe's path from ``u_decision.difference`` to ``count_downgraded``, and every other slack, insertion delay and skew of release 1.1 moved by less than 1 ps.

@@ -213,6 +213,15 @@ Each row is a run of the flow that decided something. Timing is setup and hold a
      - 0 router markers, drc passed on both
      - 164 cells added, 721 fillers out, 279 nets rerouted; 1,340 hold buffers
      - ``final-5.rst``
+   * - release-4
+     - release 1.2: release run from an empty build folder, both whole sign-off runs with --release, at 0d42c74
+     - +114.8 (1.1), +53.7 (1.2)
+     - 0
+     - +1.2
+     - 0
+     - 0 router markers, drc passed on both
+     - 164 cells added, 0 moved or removed, 279 nets rerouted; GDS, SPEF and views equal to final-5
+     - ``release-4.rst``
 
 From route-2 on, WNS and hold are sign-off's worst setup and hold slack over both modes and all three corners, on its own extraction (setup at SS in functional mode, hold at FF). route-1's figures are the flow's, after the clock tree and its repair.
 
