@@ -73,7 +73,8 @@
       "+test=llr_rate +seed=8",
       "+test=reset_core +seed=9",
       "+test=reset_apb +seed=10",
-      "+test=reset_random +seed=11 +verilator+rand+reset+2"
+      "+test=reset_random +seed=11 +verilator+rand+reset+2",
+      "+test=downgraded +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

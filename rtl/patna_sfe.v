@@ -214,6 +214,7 @@ module patna_sfe #(
     wire [11:0] dec_avg;
     wire [10:0] dec_sinr;
     wire        count_none;
+    wire        count_downgraded;
 
     sfe_decision u_decision (
         .clk          (clk_root),
@@ -245,7 +246,8 @@ module patna_sfe #(
         .dec_exp_sym  (dec_exp_sym),
         .dec_avg      (dec_avg),
         .dec_sinr     (dec_sinr),
-        .count_none   (count_none)
+        .count_none   (count_none),
+        .count_downgraded (count_downgraded)
     );
 
     // prb buffer
@@ -516,7 +518,8 @@ module patna_sfe #(
         .count_llr       (count_llr),
         .count_late      (count_late),
         .count_missing   (count_missing),
-        .count_stale     (count_stale)
+        .count_stale     (count_stale),
+        .count_downgraded (count_downgraded)
     );
 
 endmodule

@@ -34,7 +34,8 @@ module sfe_decision (
     output reg  [7:0]   dec_exp_sym,
     output reg  [11:0]  dec_avg,
     output reg  [10:0]  dec_sinr,
-    output reg          count_none
+    output reg          count_none,
+    output reg          count_downgraded
 );
 
     localparam [1:0] MODE_NONE = 2'd0;
@@ -228,15 +229,22 @@ module sfe_decision (
         endcase
     end
 
+    // the wanted mode is the one the average asks for: IQ below the low
+    // threshold, LLR at or above the high one; a prb decided as symbols while
+    // IQ or LLR was wanted was downgraded by its credit
+    wire wanted_symbols = ~below_low & below_high;
+
     // stage 7: decision and write-back
     always @(posedge clk) begin
         if (core_reset) begin
             dec_valid <= 1'b0;
             count_none <= 1'b0;
+            count_downgraded <= 1'b0;
         end
         else begin
             dec_valid <= stage[6];
             count_none <= stage[6] & (mode == MODE_NONE);
+            count_downgraded <= stage[6] & (mode == MODE_SYMBOLS) & ~wanted_symbols;
         end
     end
 

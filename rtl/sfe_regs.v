@@ -31,7 +31,8 @@ module sfe_regs #(
     input  wire        count_llr,
     input  wire        count_late,
     input  wire        count_missing,
-    input  wire        count_stale
+    input  wire        count_stale,
+    input  wire        count_downgraded
 );
 
     localparam [1:0] ACCESS_WAIT_IDLE = 2'd0;
@@ -54,6 +55,10 @@ module sfe_regs #(
     localparam [11:0] ADDRESS_LLR_LATE      = 12'h034;
     localparam [11:0] ADDRESS_LLR_MISSING   = 12'h038;
     localparam [11:0] ADDRESS_LLR_STALE     = 12'h03C;
+    localparam [11:0] ADDRESS_DOWNGRADED    = 12'h040;
+
+    // 0x04 in releases 1.0 and 1.1; 0x05 from release 1.2, which adds DOWNGRADED
+    localparam [7:0] VERSION = 8'h05;
 
     localparam [3:0] LANES_FIELD = LANES;
 
@@ -76,6 +81,7 @@ module sfe_regs #(
     reg [15:0] late_count;
     reg [15:0] missing_count;
     reg [15:0] stale_count;
+    reg [15:0] downgraded_count;
 
     assign state_user = user_select;
 
@@ -96,7 +102,7 @@ module sfe_regs #(
         read_value = 32'd0;
         mapped = 1'b1;
         case (access_address)
-            ADDRESS_ID:            read_value = {16'h5FE0, 4'd0, LANES_FIELD, 8'h04};
+            ADDRESS_ID:            read_value = {16'h5FE0, 4'd0, LANES_FIELD, VERSION};
             ADDRESS_STATUS:        read_value = {31'd0, grant_valid};
             ADDRESS_THRESHOLD:     read_value = {4'd0, cfg_high, 4'd0, cfg_low};
             ADDRESS_AVERAGE:       read_value = {30'd0, cfg_shift};
@@ -111,6 +117,7 @@ module sfe_regs #(
             ADDRESS_LLR_LATE:      read_value = {16'd0, late_count};
             ADDRESS_LLR_MISSING:   read_value = {16'd0, missing_count};
             ADDRESS_LLR_STALE:     read_value = {16'd0, stale_count};
+            ADDRESS_DOWNGRADED:    read_value = {16'd0, downgraded_count};
             default:               mapped = 1'b0;
         endcase
     end
@@ -323,6 +330,26 @@ module sfe_regs #(
             late_count <= late_count + {15'd0, count_late};
             missing_count <= missing_count + {15'd0, count_missing};
             stale_count <= stale_count + {15'd0, count_stale};
+        end
+    end
+
+    // downgrades load rarely, so the counter has a clock gate of its own, opened by a
+    // downgrade or by the core reset that clears it
+    wire downgraded_clk;
+
+    sfe_clock_gate u_downgraded_gate (
+        .clk         (clk_core),
+        .enable      (count_downgraded | core_reset),
+        .test_enable (scan_en),
+        .gated_clk   (downgraded_clk)
+    );
+
+    always @(posedge downgraded_clk) begin
+        if (core_reset) begin
+            downgraded_count <= 16'd0;
+        end
+        else begin
+            downgraded_count <= downgraded_count + 16'd1;
         end
     end
 

@@ -16,13 +16,15 @@ BENCH_RUNS := \
 	test=llr_rate,seed=8 \
 	test=reset_core,seed=9 \
 	test=reset_apb,seed=10 \
-	test=reset_random,seed=11,verilator+rand+reset+2
+	test=reset_random,seed=11,verilator+rand+reset+2 \
+	test=downgraded,seed=13
 
 BENCH_LANES3_RUNS := \
 	test=workload,seed=1 \
 	test=mac_stall,seed=3 \
 	test=symbols,seed=6 \
-	test=llr,seed=7
+	test=llr,seed=7 \
+	test=downgraded,seed=13
 
 BENCH_PERIOD := period_ns=1.0
 

@@ -30,6 +30,9 @@ package sfe_model_pkg;
   localparam bit [11:0] ADDR_LLR_LATE = 12'h034;
   localparam bit [11:0] ADDR_LLR_MISSING = 12'h038;
   localparam bit [11:0] ADDR_LLR_STALE = 12'h03C;
+  localparam bit [11:0] ADDR_DOWNGRADED = 12'h040;
+
+  localparam bit [7:0] ID_VERSION = 8'h05;
 
   localparam bit [31:0] THRESHOLD_RESET = 32'h00C0_0040;
   localparam bit [31:0] AVERAGE_RESET = 32'h0000_0002;
@@ -205,6 +208,36 @@ package sfe_model_pkg;
     int count_late;
     int count_missing;
     int count_stale;
+    int count_downgraded;
+
+    // decision cycles of the latest downgrades, for reads that meet decisions in flight
+    longint downgrade_cycles[$];
+
+    // downgrades next to a none decision and in back-to-back prbs of one user
+    int downgrades_beside_none;
+    int downgrades_same_user;
+    longint previous_cycle;
+    int previous_user;
+    bit previous_downgraded;
+
+    // a grant write in flight, set by the testbench for the time of its APB access
+    int flight_user;
+    int flight_amount;
+
+    // a decision of that user whose mode differs with and without the grant waits for the block's
+    // own record of it
+    bit open_waiting;
+    bit open_took_grant;
+    int open_overlaps;
+    int open_modes[2];
+    int open_sinr;
+    int open_average;
+    int open_wanted;
+    logic [29:0] open_tag;
+    longint open_first;
+    longint open_last;
+    logic [127:0] open_iq[12];
+    logic [63:0] open_sym[12];
 
     // llr prbs that arrived after a non-LLR decision and were dropped against it; a block that drops them
     // against the next decision instead counts them as stale when that decision is an LLR one
@@ -263,6 +296,14 @@ package sfe_model_pkg;
       count_late = 0;
       count_missing = 0;
       count_stale = 0;
+      count_downgraded = 0;
+      downgrade_cycles.delete();
+      flight_user = -1;
+      flight_amount = 0;
+      open_waiting = 0;
+      previous_cycle = -1000;
+      previous_user = -1;
+      previous_downgraded = 0;
       stale_ambiguous = 0;
       ambiguous_waiting = 0;
       out.delete();
@@ -315,6 +356,7 @@ package sfe_model_pkg;
         ADDR_LLR_LATE: return 32'(count_late & 16'hFFFF);
         ADDR_LLR_MISSING: return 32'(count_missing & 16'hFFFF);
         ADDR_LLR_STALE: return 32'(count_stale & 16'hFFFF);
+        ADDR_DOWNGRADED: return 32'(count_downgraded & 16'hFFFF);
         default: return 32'h0;
       endcase
     endfunction
@@ -449,43 +491,124 @@ package sfe_model_pkg;
 
     // decision
 
-    function void decide();
+    // the mode that a credit allows for the wanted one
+    function int mode_for(int wanted, int credit);
+      if (credit >= mode_cost(wanted)) return wanted;
+      if (credit >= mode_cost(MODE_SYM)) return MODE_SYM;
+      return MODE_NONE;
+    endfunction
+
+    function int prb_sinr(logic [63:0] gain_noise[12]);
       longint unsigned gain_sum;
       longint unsigned noise_sum;
+      gain_sum = 0;
+      noise_sum = 0;
+      for (int r = 0; r < 12; r++) begin
+        gain_sum += longint'(gain_noise[r][31:0]);
+        noise_sum += longint'(gain_noise[r][63:32]);
+      end
+      return log_value(gain_sum) - log_value(noise_sum);
+    endfunction
+
+    function int new_average(int user, int sinr);
+      int average;
+      average = user_average[user];
+      return sign_extend(longint'(average + ((sinr - average) >>> cfg_shift)), 12);
+    endfunction
+
+    function int wanted_mode(int average);
+      if (average < cfg_low) return MODE_IQ;
+      if (average < cfg_high) return MODE_SYM;
+      return MODE_LLR;
+    endfunction
+
+    function void decide();
       int sinr;
       int user;
       int average;
       int wanted;
       int mode;
       int credit;
+      int granted;
+
+      sinr = prb_sinr(prb_gn);
+      user = int'(join_tag[21:16]);
+      average = new_average(user, sinr);
+      wanted = wanted_mode(average);
+      credit = user_credit[user];
+      mode = mode_for(wanted, credit);
+
+      decided_prbs++;
+      decision_cycles.push_back(prb_last);
+      decision_seqs.push_back(int'(join_tag[29:22]));
+      if (open_waiting) open_overlaps++;
+
+      // a grant in flight may reach the user's state before the decision or be added in its write-back
+      if (user == flight_user) begin
+        granted = credit + flight_amount;
+        if (granted > CREDIT_MAX) granted = CREDIT_MAX;
+        if (mode_for(wanted, granted) != mode) begin
+          open_waiting = 1;
+          open_modes[0] = mode;
+          open_modes[1] = mode_for(wanted, granted);
+          open_sinr = sinr;
+          open_average = average;
+          open_wanted = wanted;
+          open_tag = join_tag;
+          open_first = prb_first;
+          open_last = prb_last;
+          open_iq = prb_iq;
+          open_sym = prb_sym;
+          return;
+        end
+      end
+      commit(sinr, average, wanted, mode);
+    endfunction
+
+    // the block's mode for the open decision, from its user state; the message is empty when that mode is allowed
+    function string resolve_open(int mode);
+      if (!open_waiting) return "no decision is open";
+      if (mode != open_modes[0] && mode != open_modes[1])
+        return $sformatf("mode %s, expected %s with the credit before the grant or %s with it", mode_name(mode),
+                         mode_name(open_modes[0]), mode_name(open_modes[1]));
+      if (flight_user >= 0 || join_re != 0) return "the grant or another PRB is still in flight";
+      join_tag = open_tag;
+      prb_first = open_first;
+      prb_last = open_last;
+      prb_iq = open_iq;
+      prb_sym = open_sym;
+      open_waiting = 0;
+      open_took_grant = mode == open_modes[1];
+      commit(open_sinr, open_average, open_wanted, mode);
+      return "";
+    endfunction
+
+    function void commit(int sinr, int average, int wanted, int mode);
+      int user;
+      bit downgraded;
+      bit back_to_back;
       sfe_packet packet;
 
-      gain_sum = 0;
-      noise_sum = 0;
-      for (int r = 0; r < 12; r++) begin
-        gain_sum += longint'(prb_gn[r][31:0]);
-        noise_sum += longint'(prb_gn[r][63:32]);
-      end
-      sinr = log_value(gain_sum) - log_value(noise_sum);
-
       user = int'(join_tag[21:16]);
-      average = user_average[user];
-      average = sign_extend(longint'(average + ((sinr - average) >>> cfg_shift)), 12);
 
-      if (average < cfg_low) wanted = MODE_IQ;
-      else if (average < cfg_high) wanted = MODE_SYM;
-      else wanted = MODE_LLR;
-
-      credit = user_credit[user];
-      if (credit >= mode_cost(wanted)) mode = wanted;
-      else if (credit >= mode_cost(MODE_SYM)) mode = MODE_SYM;
-      else mode = MODE_NONE;
-      credit = credit - mode_cost(mode);
+      // symbols because the credit did not cover the wanted iq or llr
+      downgraded = mode == MODE_SYM && wanted != MODE_SYM;
+      if (downgraded) begin
+        count_downgraded++;
+        downgrade_cycles.push_back(prb_last);
+        if (downgrade_cycles.size() > 64) void'(downgrade_cycles.pop_front());
+      end
+      back_to_back = prb_last - previous_cycle <= 16;
+      if (back_to_back && ((downgraded && previous_mode == MODE_NONE) || (previous_downgraded && mode == MODE_NONE)))
+        downgrades_beside_none++;
+      if (back_to_back && user == previous_user && (downgraded || previous_downgraded)) downgrades_same_user++;
+      previous_cycle = prb_last;
+      previous_user = user;
+      previous_downgraded = downgraded;
 
       user_average[user] = average;
       user_mode[user] = mode;
-      user_credit[user] = credit;
-      decided_prbs++;
+      user_credit[user] = user_credit[user] - mode_cost(mode);
 
       packet = new();
       packet.tag = join_tag;
@@ -500,8 +623,6 @@ package sfe_model_pkg;
       packet.outcome = 0;
       packet.previous_mode = previous_mode;
       previous_mode = mode;
-      decision_cycles.push_back(prb_last);
-      decision_seqs.push_back(packet.seq);
 
       case (mode)
         MODE_NONE: begin
@@ -702,6 +823,14 @@ package sfe_model_pkg;
           end
         end
       end
+    endfunction
+
+    // downgrades decided up to the given cycle
+    function int downgraded_until(longint cycle);
+      int count;
+      count = count_downgraded;
+      for (int i = downgrade_cycles.size() - 1; i >= 0 && downgrade_cycles[i] > cycle; i--) count--;
+      return count;
     endfunction
 
     function int pending();
