@@ -54,7 +54,7 @@ export SYNTH_DONT_USE := $(DONT_USE_CELLS)
 export SYNTH_FILES := $(RTL_FILES)
 export SYNTH_SDC := $(FUNC_SDC)
 export SIGNOFF_SDC_DIR := /opt/signoff
-export SYNTH_KEEP_CELLS := *u_icg *u_mux *u_select_inv *u_buf
+export SYNTH_KEEP_CELLS := *u_icg *u_mux *u_select_inv *u_buf *u_tie_high *u_tie_low
 
 # layout
 

@@ -5,6 +5,7 @@
     "rtl/sfe_clock_mux.v",
     "rtl/sfe_clock_gate.v",
     "rtl/sfe_clock_buffer.v",
+    "rtl/sfe_tie_pair.v",
     "rtl/sfe_sram_256x128.v",
     "rtl/sfe_sram_256x64.v",
     "rtl/sfe_sram_64x28.v",

@@ -60,6 +60,20 @@ module sfe_regs #(
     // 0x04 in releases 1.0 and 1.1; 0x05 from release 1.2, which adds DOWNGRADED
     localparam [7:0] VERSION = 8'h05;
 
+    // version byte from tie pairs
+    wire [7:0] version;
+
+    genvar version_bit;
+    generate
+        for (version_bit = 0; version_bit < 8; version_bit = version_bit + 1) begin : version_tie
+            sfe_tie_pair #(
+                .VALUE (VERSION[version_bit])
+            ) u_tie_pair (
+                .value (version[version_bit])
+            );
+        end
+    endgenerate
+
     localparam [3:0] LANES_FIELD = LANES;
 
     // request from pclk
@@ -102,7 +116,7 @@ module sfe_regs #(
         read_value = 32'd0;
         mapped = 1'b1;
         case (access_address)
-            ADDRESS_ID:            read_value = {16'h5FE0, 4'd0, LANES_FIELD, VERSION};
+            ADDRESS_ID:            read_value = {16'h5FE0, 4'd0, LANES_FIELD, version};
             ADDRESS_STATUS:        read_value = {31'd0, grant_valid};
             ADDRESS_THRESHOLD:     read_value = {4'd0, cfg_high, 4'd0, cfg_low};
             ADDRESS_AVERAGE:       read_value = {30'd0, cfg_shift};
