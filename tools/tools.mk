@@ -37,13 +37,9 @@ EQUIV_VERDICT = grep -i "verdict" $(1)/equivalence.log
 # messages of the timer for a constraint that names nothing or does nothing
 PNR_UNMATCHED := STA-0(349|350|352|354|361|363|366|471|472)
 
-# the gated netlist against the RTL of release 1.0: the reference of the sources given, the job
-# with its libraries and threads, the call, and the lines that state the claim
+# reference of an earlier release's RTL, from the sources given
 RELEASE_REFERENCE = gatesyn ref --top $(DESIGN_NAME) $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) \
     --remove-port scan_out --ignore-assertions --findings $(1).findings -o $(1) $(2)
-EQUIV_RELEASE_JOB := $(TOOL_DIR)/eqcheck_release.yaml
-EQUIV_RELEASE_SETUP = { cat $(EQUIV_RELEASE_JOB); echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(2)))]"; \
-    echo "threads: $(3)"; } > $(1)/job.yaml
 EQUIV_SUSPECT = grep -h "diagnosis: suspect: $(2)" $(1)/equivalence.log
 # the line by which the checker reports a difference that its runs found, also where it ends with
 # no answer (exit 2) because no port showed it
