@@ -13,6 +13,7 @@ SIGNOFF_LIMITS := signoff/$(DESIGN_NAME).limits.toml
 
 include tools/tools.mk
 include tb/bench.mk
+include tb/checks.mk
 include checks/checks.mk
 include checks/power.mk
 include checks/equivalence.mk
@@ -63,8 +64,6 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/clock_domains.tcl
 LATE_COMMON := flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC)
 ROUTED := $(FLOW_DIR)/16_eco.odb
 ROUTED_DEF := $(FLOW_DIR)/16_eco.def
-
-include eco/eco.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth outline floorplan place cts route gds handoff check-clock-report check-clock-report-bad \
@@ -134,12 +133,8 @@ cts: $(FLOW_DIR)/11_cts_repair.odb
 
 route: $(ROUTED)
 
-# the layout that the views and the own checks read: release 1.1's routed block, or with
-# LAYOUT=eco the ECO on it, whose views, reports and checks go under build/eco
-LAYOUT ?= release
-
-ifeq ($(LAYOUT),release)
-LAYOUT_TITLE := release 1.1 layout
+# the layout that the views and the own checks read
+LAYOUT_TITLE := release 2.0 layout
 LAYOUT_BUILD := build
 LAYOUT_DIR := $(FLOW_DIR)
 LAYOUT_ROUTED := $(ROUTED)
@@ -148,32 +143,7 @@ LAYOUT_PLACED := $(PLACED)
 LAYOUT_PLACED_DEF := $(FLOW_DIR)/9_place.def
 LAYOUT_RTL := .
 LAYOUT_SOURCES :=
-RELEASE_DIR := release/1.1
-else ifeq ($(LAYOUT),eco)
-LAYOUT_TITLE := ECO layout
-LAYOUT_BUILD := $(ECO_DIR)
-LAYOUT_DIR := $(ECO_DIR)/flow
-LAYOUT_ROUTED := $(LAYOUT_DIR)/16_eco.odb
-LAYOUT_DEF := $(ECO_ROUTED_DEF)
-LAYOUT_PLACED := $(LAYOUT_ROUTED)
-LAYOUT_PLACED_DEF := $(ECO_ROUTED_DEF)
-LAYOUT_RTL := $(ECO_SRC)
-LAYOUT_SOURCES := $(ECO_SRC)/applied
-RELEASE_DIR := release/1.2
-
-# the ECO has neither a placement nor a chain report of its own, so its checks take the final
-# netlist and the filled layout, and the chains as traced
-CHECK_SYNTH_NETLIST :=
-CHECK_PLACED_NETLIST = $(FINAL_NETLIST)
-CHECK_SCAN_REPORT :=
-SLVT_DESIGN = $(LAYOUT_DEF)
-
-# the view scripts load 16_eco from their flow folder, so the ECO's database is linked under that name
-$(LAYOUT_ROUTED): $(ECO_ROUTED)
-	ln -sfn $(notdir $(ECO_ROUTED)) $@
-else
-$(error LAYOUT is release or eco, not $(LAYOUT))
-endif
+RELEASE_DIR := release/2.0
 
 # final views: GDS from the routed DEF and the kit's cells, and the hand-off views
 
@@ -214,9 +184,8 @@ $(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(GDS) $(HANDOFF_DIR)/views.done
 handoff: $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	@ls -l $(HANDOFF_DIR)
 
-# text views for chip integration, kept in release/1.1 for the release 1.1 layout and in release/1.2
-# for the ECO on it, each compared with its own rebuild by the sign-off run of its configuration;
-# GDS and SPEF stay build products, listed with their checksums in the folder's MANIFEST.rst
+# text views for chip integration, kept in the release's folder and compared with their rebuild by the
+# sign-off run; GDS and SPEF stay build products, listed with their checksums in the folder's MANIFEST.rst
 .PHONY: release-views release-notes handoff-trial handoff-trial-bad
 RELEASE_VIEWS := $(DESIGN_NAME).v $(DESIGN_NAME)_func.sdc $(DESIGN_NAME)_shift.sdc $(DESIGN_NAME).lef \
     $(DESIGN_NAME)_slow.lib $(DESIGN_NAME)_fast.lib
@@ -379,37 +348,29 @@ CROSSING_DOC_REPORTS = $(LAYOUT_DIR)/reports/crossing_report_slow.txt $(LAYOUT_D
 crossing-doc:
 	tclsh checks/crossing_figures.tcl $(CROSSING_DOC_REPORTS) doc/crossing_figures.rst
 
-# sign-off of both layouts: the sign-off command on release 1.1 and on the ECO, each under its own
-# configuration, and the project's own checks on each layout; the four parts run side by side, each
-# with a log of its own, and none stops another
+# sign-off: the sign-off command and the project's own checks of the layout, side by side, each
+# with a log of its own, and neither stops the other
 SIGNOFF_DIR := build/signoff
-ECO_SIGNOFF_CONFIG := signoff/$(DESIGN_NAME)-eco1.toml
 OWN_CHECKS := check-floorplan check-floorplan-bad check-clock-report check-clock-report-bad \
     check-crossing-report check-crossing-report-bad check-reset-x check-reset-x-bad check-divider check-divider-bad \
     check-scan check-scan-bad check-slvt check-slvt-bad check-divider-timed check-divider-timed-bad \
-    handoff-trial handoff-trial-bad
-
-# the wrap run of DOWNGRADED is a check of the patched RTL, too long for sign-off's bench; the
-# failing cases of the run downgraded, which sign-off runs, come with it
-ifeq ($(LAYOUT),eco)
-OWN_CHECKS += check-wrap check-wrap-bad check-downgraded-bad
-endif
+    handoff-trial handoff-trial-bad check-wrap check-wrap-bad check-downgraded-bad check-version-bad
 
 # the project's own checks of the final netlist and layout
 FINAL_NETLIST = $(HANDOFF_DIR)/$(DESIGN_NAME).v
 FINAL_CHECK_FILES = RESET_X_NETLIST=$(FINAL_NETLIST) CHECK_PLACED_NETLIST=$(FINAL_NETLIST) \
     CHECK_SCAN_NETLIST=$(FINAL_NETLIST) SLVT_DESIGN=$(LAYOUT_DEF)
 
-# SIGNOFF_FLAGS takes --record or --release, and RUN_NAME names the run in the reports; both apply
-# to both layouts. SIGNOFF_CORES is given to each sign-off run and CHECK_JOBS to the checks of each
-# layout, so that the four parts share the machine.
+# SIGNOFF_FLAGS takes --record or --release, and RUN_NAME names the run in the reports.
+# SIGNOFF_CORES is given to the sign-off run and CHECK_JOBS to the own checks, so that the two
+# share the machine.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CORES ?= 5
-CHECK_JOBS ?= 2
+SIGNOFF_CORES ?= 8
+CHECK_JOBS ?= 3
 
 .PHONY: layout-views own-checks $(addprefix own-,$(OWN_CHECKS))
 
-# every view and source that the checks of a layout read, made before the checks run side by side
+# every view and source that the checks read, made before the checks run side by side
 layout-views: $(GDS) $(HANDOFF_DIR)/$(DESIGN_NAME).gds $(SDF_FILES) $(LAYOUT_SOURCES)
 
 own-checks: layout-views
@@ -435,17 +396,14 @@ in_background = { $(2); echo $$? > $(1).status; } > $(1).log 2>&1 &
 passed = [ "$$(cat $(1).status 2>/dev/null)" = 0 ]
 
 SIGNOFF_LOGS := $(SIGNOFF_DIR)/logs
-SIGNOFF_PARTS := $(DESIGN_NAME) $(DESIGN_NAME)-eco1 own-release own-eco
+SIGNOFF_PARTS := $(DESIGN_NAME) own
 
 signoff: layout-views
-	$(MAKE) --no-print-directory LAYOUT=eco layout-views
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
-	@echo "sign-off of both layouts, each part logged in $(SIGNOFF_LOGS)"
+	@echo "sign-off, each part logged in $(SIGNOFF_LOGS)"
 	$(call in_background,$(SIGNOFF_LOGS)/$(DESIGN_NAME),signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(DESIGN_NAME)) \
-	$(call in_background,$(SIGNOFF_LOGS)/$(DESIGN_NAME)-eco1,signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(DESIGN_NAME)-eco1) \
-	$(call in_background,$(SIGNOFF_LOGS)/own-release,$(MAKE) --no-print-directory LAYOUT=release own-checks) \
-	$(call in_background,$(SIGNOFF_LOGS)/own-eco,$(MAKE) --no-print-directory LAYOUT=eco own-checks) \
+	$(call in_background,$(SIGNOFF_LOGS)/own,$(MAKE) --no-print-directory own-checks) \
 	wait
 	@status=0; \
 	for part in $(SIGNOFF_PARTS); do \
@@ -454,10 +412,8 @@ signoff: layout-views
 	echo; \
 	for part in $(SIGNOFF_PARTS); do \
 	    case $$part in \
-	        $(DESIGN_NAME)) title="sign-off of $(SIGNOFF_CONFIG), release 1.1 layout" ;; \
-	        $(DESIGN_NAME)-eco1) title="sign-off of $(ECO_SIGNOFF_CONFIG), ECO layout" ;; \
-	        own-release) title="own checks, release 1.1 layout" ;; \
-	        own-eco) title="own checks, ECO layout" ;; \
+	        $(DESIGN_NAME)) title="sign-off of $(SIGNOFF_CONFIG)" ;; \
+	        own) title="own checks" ;; \
 	    esac; \
 	    verdict=$$(grep -hE '^(SIGNOFF|own checks)' $(SIGNOFF_LOGS)/$$part.log | tail -n 1); \
 	    if $(call passed,$(SIGNOFF_LOGS)/$$part); then \
@@ -542,7 +498,6 @@ timing: $(PLACED)
 
 CHECK_FLOORPLAN = CHECK_LIMITS=$(SIGNOFF_LIMITS) openroad -no_splash -exit checks/check_floorplan.tcl
 
-# the ECO keeps the floorplan of its start, and its own layout is judged as placed
 check-floorplan: $(PLACED) $(LAYOUT_PLACED)
 	@mkdir -p $(LAYOUT_DIR)/logs
 	CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/1_floorplan.def CHECK_PLACED_DEF=$(LAYOUT_PLACED_DEF) \
@@ -600,25 +555,13 @@ ci-flow: synth place timing check-constraints-bad check-floorplan check-floorpla
 # continuous integration: sources and bench under sign-off, then the flow through placement
 CI_STEPS := ci-sources bench synth place timing check-constraints-bad check-floorplan check-floorplan-bad eq early \
     check-reset-x check-reset-x-bad check-divider check-divider-bad check-scan check-scan-bad check-slvt check-slvt-bad \
-    check-lockstep check-lockstep-bad power-window power-window-bad enable-shares enable-shares-bad
+    check-lockstep check-lockstep-bad check-version-bad power-window power-window-bad enable-shares enable-shares-bad
 
-# the source checks of both configurations, side by side
+# the source checks of the sign-off configuration
 CI_SOURCE_CHECKS := lock,design,bench,coverage,mutants
-CI_LOGS := build/ci/logs
 
-ci-sources: $(ECO_SRC)/applied
-	rm -rf $(CI_LOGS)
-	mkdir -p $(CI_LOGS)
-	$(call in_background,$(CI_LOGS)/$(DESIGN_NAME),signoff run $(SIGNOFF_CONFIG) --only $(CI_SOURCE_CHECKS) -j $(SIGNOFF_CORES) --out build/ci/signoff) \
-	$(call in_background,$(CI_LOGS)/$(DESIGN_NAME)-eco1,signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_SOURCE_CHECKS) -j $(SIGNOFF_CORES) --out build/ci/signoff-eco1) \
-	wait
-	@status=0; \
-	for config in $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG); do \
-	    log=$(CI_LOGS)/$$(basename $$config .toml); \
-	    echo "== $$config"; cat $$log.log; \
-	    $(call passed,$$log) || { echo "ci-sources: FAIL $$config"; status=1; }; \
-	done; \
-	exit $$status
+ci-sources:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SOURCE_CHECKS) -j $(SIGNOFF_CORES) --out build/ci/signoff
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

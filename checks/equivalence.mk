@@ -2,47 +2,36 @@
 
 # the bad copy: the gate of the APB read word opens in every cycle of the wait for the core's
 # answer instead of at the acknowledge, so apb_prdata takes the new word a cycle or two early, while
-# apb_pready is low; until the gated sfe_apb.v is in the tree, the second patch adds that gate to
-# the release 1.0 form of the file
+# apb_pready is low
 GATING_BAD_PATCH := tests/cases/gating_bad.patch
-GATING_BAD_UNGATED_PATCH := tests/cases/gating_bad_ungated.patch
-gating_bad_copy = cp -r rtl $(1)/ && \
-    if grep -q u_prdata_gate rtl/sfe_apb.v; then patch=$(GATING_BAD_PATCH); else patch=$(GATING_BAD_UNGATED_PATCH); fi && \
-    echo "bad copy: $$patch" && patch -s -d $(1) -p1 < $$patch
+gating_bad_copy = cp -r rtl $(1)/ && patch -s -d $(1) -p1 < $(GATING_BAD_PATCH)
 
-# release 1.0, from its commit at run time
-RELEASE_COMMIT_ID := 62ec90e
-release_sources = rm -rf $(1) && mkdir -p $(1) && git archive $(RELEASE_COMMIT_ID) rtl models | tar -x -C $(1)
+# release 1.2, built at run time from its commit: release 1.1's RTL with the ECO's RTL patch applied
+RELEASE_COMMIT_ID := 0d42c74
+release_sources = rm -rf $(1) && mkdir -p $(1) && git archive $(RELEASE_COMMIT_ID) rtl models eco/rtl.patch | tar -x -C $(1) \
+    && patch -s -p1 -d $(1) < $(1)/eco/rtl.patch
 
-# the synthesized netlist against the RTL of release 1.0, scan held off, in the real build folder;
-# scan_out leaves the copy of the netlist as it leaves the reference, each macro behind a gate
-# on its own chip enable takes the gate's input clock, since the macros are compared at their pins,
-# and the registers that moved into generate blocks take their release 1.0 names again; the
-# synthesis stages are not passed, since they lead to the gated RTL and not to release 1.0
+# the synthesized netlist against the RTL of release 1.2, scan held off, in the real build folder;
+# scan_out leaves the copy of the netlist as it leaves the reference, and the version tie pairs
+# are kit cells in the netlist and constants in release 1.2
 EQ_RELEASE_DIR = $(realpath build)/eq_release
-EQ_RELEASE_THREADS ?= 4
 EQ_RELEASE_LIBS = $(SS_LIBS) $(MACRO_LIBS)
 
 define eq_release
 	rm -rf $(1)
 	mkdir -p $(1)/in
 	$(call release_sources,$(1)/release)
-	$(call RELEASE_REFERENCE,$(1)/in/release.v,$(1)/release/rtl/*.v) > $(1)/reference.log 2>&1 \
+	$(call RELEASE_REFERENCE,$(1)/in/reference.v,$(1)/release/rtl/*.v) > $(1)/reference.log 2>&1 \
 	    || { tail -20 $(1)/reference.log; exit 1; }
 	sed -E -e 's/, scan_out\);$$/);/' -e '/^  output \[15:0\] scan_out;$$/d' -e 's/\.Y\(scan_out\[[0-9]+\]\)/.Y()/' \
-	    $(2) > $(1)/netlist.v
-	test $$(diff $(2) $(1)/netlist.v | grep -c '^>') -eq 17
-	python3 checks/macro_clocks.py $(1)/netlist.v $(1)/clocked.v > $(1)/macro_clocks.log \
-	    || { cat $(1)/macro_clocks.log; exit 1; }
-	@tail -n 1 $(1)/macro_clocks.log
-	python3 checks/release_names.py $(1)/clocked.v $(1)/in/gated.v > $(1)/release_names.log \
-	    || { cat $(1)/release_names.log; exit 1; }
-	@tail -n 1 $(1)/release_names.log
-	$(call EQUIV_RELEASE_SETUP,$(1),$(EQ_RELEASE_LIBS),$(EQ_RELEASE_THREADS))
+	    $(2) > $(1)/in/placed.v
+	test $$(diff $(2) $(1)/in/placed.v | grep -c '^>') -eq 17
+	cp -r $(3) $(1)/in/stages
+	$(call EQUIV_SETUP,$(1),$(EQ_RELEASE_LIBS))
 endef
 
 eq-release: $(NETLIST)
-	$(call eq_release,$(EQ_RELEASE_DIR),$(NETLIST))
+	$(call eq_release,$(EQ_RELEASE_DIR),$(NETLIST),$(SYNTH_DIR)/stages)
 	$(call EQUIV,$(EQ_RELEASE_DIR)) || { tail -20 $(EQ_RELEASE_DIR)/equivalence.log; exit 1; }
 	@$(call EQUIV_VERDICT,$(EQ_RELEASE_DIR))
 
@@ -56,10 +45,10 @@ eq-release-bad:
 	rm -rf $(EQ_RELEASE_BAD_SYNTH)
 	mkdir -p $(EQ_RELEASE_BAD_SYNTH)/source
 	$(call gating_bad_copy,$(EQ_RELEASE_BAD_SYNTH)/source)
-	SYNTH_DIR=$(EQ_RELEASE_BAD_SYNTH) SYNTH_THREADS=$(EQ_RELEASE_THREADS) \
+	SYNTH_DIR=$(EQ_RELEASE_BAD_SYNTH) \
 	SYNTH_FILES="$$(ls $(EQ_RELEASE_BAD_SYNTH)/source/rtl/*.v | sort)" \
 	    $(call SYNTH,$(EQ_RELEASE_BAD_SYNTH)/synth) || { tail -20 $(EQ_RELEASE_BAD_SYNTH)/synth.log; exit 1; }
-	$(call eq_release,$(EQ_RELEASE_BAD_DIR),$(EQ_RELEASE_BAD_SYNTH)/$(DESIGN_NAME).v)
+	$(call eq_release,$(EQ_RELEASE_BAD_DIR),$(EQ_RELEASE_BAD_SYNTH)/$(DESIGN_NAME).v,$(EQ_RELEASE_BAD_SYNTH)/stages)
 	@status=0; ( $(call EQUIV,$(EQ_RELEASE_BAD_DIR)) ) || status=$$?; \
 	$(call EQUIV_VERDICT,$(EQ_RELEASE_BAD_DIR)); \
 	$(call EQUIV_SUSPECT,$(EQ_RELEASE_BAD_DIR),u_apb.u_prdata_gate); \
@@ -68,7 +57,7 @@ eq-release-bad:
 	    echo "eq-release-bad: FAIL exit $$status on the bad copy without the read word gate as the suspect"; exit 1; fi
 	@echo "eq-release-bad: PASS the proof of the bad copy failed at its read word gate"
 
-# lockstep: the working tree's design and release 1.0 side by side under the testbench, each
+# lockstep: the working tree's design and release 1.2 side by side under the testbench, each
 # under its own module names, with the wrapper in place of the design under test
 LOCKSTEP_DIR := build/lockstep
 LOCKSTEP_WRAPPER := checks/tb/sfe_lockstep.sv

@@ -1,0 +1,113 @@
+.PHONY: check-wrap check-wrap-bad check-downgraded check-downgraded-bad
+
+DOWNGRADED_BENCH_FLAGS := $(subst -j 8,-j 4,$(BENCH_FLAGS))
+
+# the testbench on a copy of the RTL in the folder $(1), built into the folder of the target;
+# files.f names rtl/, so the list is rewritten to the copy
+define copy_bench_build
+	@mkdir -p $(@D)
+	sed 's|^rtl/|$(1)/|' rtl/files.f > $(@D)/rtl.f
+	verilator $(DOWNGRADED_BENCH_FLAGS) -f $(@D)/rtl.f -f models/files.f $(BENCH_SOURCES) \
+	    -Mdir $(@D)/obj -o ../sfe_tb > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
+endef
+
+# a bad copy of the RTL: rtl/ with one patch of tests/cases applied
+define bad_copy
+	rm -rf $(@D)/rtl
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/
+	patch -s -p1 -d $(@D) < $(1)
+	$(call copy_bench_build,$(@D)/rtl)
+endef
+
+# wrap run of DOWNGRADED: more than 65,536 downgrades, one APB grant each, so about 5 ms of simulated
+# time and minutes of simulation, far beyond the 40 seconds that sign-off allows all its runs together
+WRAP_RUN := +test=wrap +seed=12 +period_ns=1.0
+WRAP_SECONDS ?= 900
+WRAP_DIR ?= $(BENCH_DIR)/lanes4
+
+check-wrap: $(WRAP_DIR)/sfe_tb
+	@start=$$(date +%s); \
+	timeout $(WRAP_SECONDS) $(WRAP_DIR)/sfe_tb $(WRAP_RUN) > $(WRAP_DIR)/wrap.log 2>&1; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ "$$(grep -v '^- ' $(WRAP_DIR)/wrap.log | tail -n 1)" = "BENCH PASS" ] \
+	    && ! grep -q "^BENCH FAIL\|%Error" $(WRAP_DIR)/wrap.log; then \
+	    echo "wrap: PASS in $$seconds s, $$(grep -h '^counters' $(WRAP_DIR)/wrap.log)"; \
+	else \
+	    echo "wrap: FAIL in $$seconds s, $$(grep -m 1 '^ERROR' $(WRAP_DIR)/wrap.log || tail -n 1 $(WRAP_DIR)/wrap.log)"; \
+	    exit 1; \
+	fi
+
+# the bad copy drops the carry into bit 8 of the counter, which only the wrap run reaches
+WRAP_BAD_PATCH := tests/cases/downgraded_carry_bad.patch
+WRAP_BAD_DIR := build/tb/wrap_bad
+
+$(WRAP_BAD_DIR)/sfe_tb: $(WRAP_BAD_PATCH) $(BENCH_SOURCES) rtl/files.f models/files.f $(BENCH_DESIGN_FILES)
+	$(call bad_copy,$(WRAP_BAD_PATCH))
+
+check-wrap-bad: $(WRAP_BAD_DIR)/sfe_tb
+	$(call expect_failure,wrap,$(MAKE) --no-print-directory check-wrap WRAP_DIR=$(WRAP_BAD_DIR),\
+	    $(WRAP_BAD_DIR)/check.log,after 256 downgrades: DOWNGRADED reads [0-9]+. expected 256,\
+	    the counter without its carry into bit 8)
+
+# one run of the testbench alone, the directed run of DOWNGRADED unless another is given
+DOWNGRADED_RUN ?= +test=downgraded +seed=13
+DOWNGRADED_DIR ?= $(BENCH_DIR)/lanes4
+
+check-downgraded: $(DOWNGRADED_DIR)/sfe_tb
+	@start=$$(date +%s%N); \
+	timeout 300 $(DOWNGRADED_DIR)/sfe_tb $(DOWNGRADED_RUN) $(BENCH_PERIOD:%=+%) > $(DOWNGRADED_DIR)/run.log 2>&1; \
+	seconds=$$(awk "BEGIN { printf \"%.1f\", ($$(date +%s%N) - $$start) / 1e9 }"); \
+	if [ "$$(grep -v '^- ' $(DOWNGRADED_DIR)/run.log | tail -n 1)" = "BENCH PASS" ] \
+	    && ! grep -q "^BENCH FAIL\|%Error" $(DOWNGRADED_DIR)/run.log; then \
+	    echo "downgraded: PASS $(DOWNGRADED_RUN) in $$seconds s"; \
+	else \
+	    echo "downgraded: FAIL $(DOWNGRADED_RUN) in $$seconds s, $$(grep -m 1 '^ERROR' $(DOWNGRADED_DIR)/run.log || tail -n 1 $(DOWNGRADED_DIR)/run.log)"; \
+	    exit 1; \
+	fi
+
+# bad copies of the RTL, one fault each, that a check of DOWNGRADED must catch; the copy that
+# counts LLR fallbacks takes the llr run, which drives LLRs late and missing
+DOWNGRADED_BAD := grant apb_clear apb_hold in_reset in_flight clear fallback
+DOWNGRADED_BAD_DIR := build/tb/downgraded_bad
+
+define downgraded_bad_copy
+$(DOWNGRADED_BAD_DIR)/$(1)/sfe_tb: tests/cases/downgraded_$(1)_bad.patch $(BENCH_SOURCES) rtl/files.f models/files.f $(BENCH_DESIGN_FILES)
+	$$(call bad_copy,tests/cases/downgraded_$(1)_bad.patch)
+endef
+
+$(foreach bad,$(DOWNGRADED_BAD),$(eval $(call downgraded_bad_copy,$(bad))))
+
+downgraded_bad = $(call expect_failure,downgraded,$(MAKE) --no-print-directory check-downgraded \
+    DOWNGRADED_DIR=$(DOWNGRADED_BAD_DIR)/$(1) $(if $(4),DOWNGRADED_RUN="$(4)"),\
+    $(DOWNGRADED_BAD_DIR)/$(1)/check.log,$(2),$(3))
+
+check-downgraded-bad: $(foreach bad,$(DOWNGRADED_BAD),$(DOWNGRADED_BAD_DIR)/$(bad)/sfe_tb)
+	$(call downgraded_bad,grant,after a grant at offset [0-9]+ of a (iq|llr) PRB of user [0-9]+ with [23] credit: DOWNGRADED reads,\
+	    the strobe taken from the credit after a grant merged into the write-back)
+	$(call downgraded_bad,apb_clear,right after an APB reset at point [0-9] of a DOWNGRADED read: DOWNGRADED reads,\
+	    the counter cleared by the APB reset)
+	$(call downgraded_bad,apb_hold,right after an APB reset during a downgrade: DOWNGRADED reads,\
+	    the counter held while the APB side is in reset)
+	$(call downgraded_bad,in_reset,in the (quiesce|reset|park|release|clear) phase. ended without pslverr,\
+	    0x040 refused without pslverr while the core is in reset)
+	$(call downgraded_bad,in_flight,read started before rst_core_n fell gave 0. expected [1-9],\
+	    an access to 0x040 in flight at a core reset answered without pslverr)
+	$(call downgraded_bad,clear,as the first read after a core reset,\
+	    the counter gate opened by downgrades alone and not by the core reset)
+	$(call downgraded_bad,fallback,DOWNGRADED reads [1-9][0-9]*. expected 0,\
+	    LLR decisions sent as symbols counted as downgrades,+test=llr +seed=7)
+
+# bad copy: version bit 2 taken from the other cell of its tie pair, as a metal-only change would,
+# so ID reads 0x5FE0_0401
+VERSION_BAD_PATCH := tests/cases/version_bit_bad.patch
+VERSION_BAD_DIR := build/tb/version_bad
+
+$(VERSION_BAD_DIR)/sfe_tb: $(VERSION_BAD_PATCH) $(BENCH_SOURCES) rtl/files.f models/files.f $(BENCH_DESIGN_FILES)
+	$(call bad_copy,$(VERSION_BAD_PATCH))
+
+.PHONY: check-version-bad
+check-version-bad: $(VERSION_BAD_DIR)/sfe_tb
+	$(call expect_failure,downgraded,$(MAKE) --no-print-directory check-downgraded DOWNGRADED_DIR=$(VERSION_BAD_DIR) \
+	    DOWNGRADED_RUN="+test=workload +seed=1",$(VERSION_BAD_DIR)/check.log,ID reads 5fe00401,\
+	    version bit 2 moved to the other cell of its tie pair)
