@@ -1,9 +1,9 @@
 PATNA-SFE integration notes
 ===========================
 
-These notes are for the chip that carries one ``patna_sfe`` of release 1.2. Release 1.2 is release 1.1 with one status register more, the DOWNGRADED counter at 0x040, and the version byte of ID at 0x05. It is made as a functional ECO on the routed layout of release 1.1, so it drops into the place of release 1.1 with the same abstract, pins and constraints (see Changes in release 1.2). Release 1.1 kept the function, ports, registers, clocks, modes and constraints of release 1.0 (commit 62ec90e) and gated the clocks of rarely written register groups and of the nine SRAMs, with a smaller outline and new pin positions (see Changes from release 1.0). The ports and registers are given in the interface manual, and the structure and budgets in the specification.
+These notes are for the chip that carries one ``patna_sfe`` of release 2.0. Release 2.0 has the function, registers, ports, pin positions, outline and constraints of release 1.2, in a new synthesis and layout that holds spare cells and metal-programmable version bits for later metal-only changes (see Changes in release 2.0). Release 1.2 (commit 0d42c74) added the DOWNGRADED counter at 0x040 and ID version 0x05 to release 1.1 as a functional ECO (see Changes in release 1.2). Release 1.1 (commit 8aa7fd6) kept the function, ports, registers, clocks, modes and constraints of release 1.0 (commit 62ec90e) and gated the clocks of rarely written register groups and of the nine SRAMs, with a smaller outline and new pin positions (see Changes from release 1.0). The ports and registers are given in the interface manual, and the structure and budgets in the specification.
 
-The views of release 1.2 are in ``release/1.2`` and come from its release run, release-4. ``release/1.2/MANIFEST.rst`` lists them with the GDS and SPEF files, their sizes and checksums. Release 1.1's views stay in ``release/1.1``. Figures of release 1.1 below are from its release run, release-3, and figures of release 1.2 from release-4.
+The views of release 2.0 are written to ``release/2.0`` by its release run, and ``release/2.0/MANIFEST.rst`` lists them with the GDS and SPEF files, their sizes and checksums. The views of releases 1.1 and 1.2 stay in ``release/1.1`` and ``release/1.2``. Figures of release 1.1 below are from its release run, release-3, and figures of release 1.2 from release-4. Figures of release 2.0 that its release run has still to give are marked (figure from the release run).
 
 Views
 -----
@@ -15,25 +15,142 @@ Views
      - file
      - notes
    * - netlist
-     - ``release/1.2/patna_sfe.v``
-     - flat, without tap and filler cells
+     - ``release/2.0/patna_sfe.v``
+     - flat, without tap and filler cells, with the spare cells and the version tie pairs
    * - constraints
-     - ``release/1.2/patna_sfe_func.sdc``, ``release/1.2/patna_sfe_shift.sdc``
+     - ``release/2.0/patna_sfe_func.sdc``, ``release/2.0/patna_sfe_shift.sdc``
      - the block's own constraints, written back by the timer with the clock tree built
    * - abstract
-     - ``release/1.2/patna_sfe.lef``
+     - ``release/2.0/patna_sfe.lef``
      - 220.86 by 110.43 um, signal pins on M5 (north and south) and M4 (east and west), supply pins on M9, obstructions over the whole outline on M1 to M9
    * - timing models
-     - ``release/1.2/patna_sfe_slow.lib``, ``release/1.2/patna_sfe_fast.lib``
+     - ``release/2.0/patna_sfe_slow.lib``, ``release/2.0/patna_sfe_fast.lib``
      - SS and FF, each written in a session of its own, without the drivers of the ports
    * - layout
-     - ``patna_sfe.gds`` (``make handoff LAYOUT=eco``)
+     - ``patna_sfe.gds`` (``make handoff``)
      - the SRAMs are held as their abstracts
    * - parasitics
-     - ``patna_sfe_slow.spef``, ``patna_sfe_fast.spef`` (``make handoff LAYOUT=eco``)
+     - ``patna_sfe_slow.spef``, ``patna_sfe_fast.spef`` (``make handoff``)
      - one set of extraction rules, so the two files hold the same values
 
 The functional SDC sets the port drivers with cells of the slow RVT library, so it reads only where that library is loaded. The timing models are written from a copy without those lines, because the drivers belong to the chip.
+
+Changes in release 2.0
+----------------------
+
+Release 2.0 drops into the place of release 1.2 with the same abstract, pins and constraints. Every layer of the layout is new, so the chip takes the new netlist, timing models, parasitics and GDS, times the block again and makes its scan patterns again. The spare cells and the tie pairs of the version byte are placed and fixed in the base layers, so that the version byte, or a change of function that the spares cover, can be changed later in metal alone (specification, Spare cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - item
+     - release 1.2
+     - release 2.0
+   * - function at the ports and register map
+     - DOWNGRADED at 0x040
+     - unchanged. The RTL is release 1.2's patched RTL with the version byte taken from tie pairs. Equivalence with release 1.2's patched RTL at every port, and the lockstep of both over every testbench run: (figure from the release run)
+   * - ID register
+     - 0x5FE0_0405 at LANES = 4, version 0x05
+     - unchanged, with the version byte driven by the tie pairs
+   * - abstract, pins and pin order
+     - ``release/1.2/patna_sfe.lef``, 1,282 signal pins
+     - unchanged: the same outline (220.86 by 110.43 um), pins, pin order, pin shapes, supply pins and obstructions
+   * - outline and core
+     - 220.86 by 110.43 um, core 216.54 by 106.11 um
+     - unchanged
+   * - ports, clocks, modes
+     - 44 ports, 1,282 bits; clk_core, clk_div2, clk_div4, mac_clk, llr_clk, pclk, scan_clk; func and shift
+     - unchanged
+   * - constraints
+     - ``constraints/func.sdc`` and ``constraints/shift.sdc``
+     - unchanged, and written back again from the new layout
+   * - latency and throughput
+     - at most 20 core cycles, one PRB every 48/LANES cycles
+     - unchanged
+   * - timing models
+     - from the ECO layout
+     - new, from the release 2.0 layout, with the same pins. Timing groups per corner: (figure from the release run)
+   * - netlist
+     - release 1.1's netlist with 164 cells added
+     - new, a synthesis of the whole RTL, the tie pairs included, with the spare cells added by the flow, so the names of logic cells can differ from release 1.2's. Cells synthesized and placed: (figure from the release run)
+   * - layout and parasitics
+     - release 1.1's layout with the base layers and metal changed beside the register file
+     - new on every layer: placement, clock tree and routing
+   * - spare cells
+     - none
+     - a uniform set over the standard-cell area and a second set near the register file and the decision unit, placed and fixed, RVT (specification, Spare cells). Cells by kind and set: (figure from the release run)
+   * - version tie pairs
+     - none, the version byte is constant logic
+     - eight pairs, ``u_regs.version_tie[0].u_tie_pair`` to ``u_regs.version_tie[7].u_tie_pair``, each a TIEHIx1 and a TIELOx1 side by side and fixed. A metal-only change sets any version bit by moving its net to the other cell of its pair
+   * - clock gates
+     - 57, of which 53 functional
+     - the same 57, and spare ICGx4 cells on ungated clk_core nets with their enable tied low and their output open. Spare gates: (figure from the release run)
+   * - scan chains
+     - 16 chains, chain 4 with 523 flops
+     - 16 chains in the same domains. The 13 clk_core chains also hold the spare flops and are balanced to within one flop of each other. Lengths and inverting chains: (figure from the release run)
+   * - hold repair
+     - 1,340 hold buffers, +1.2 ps (shift, SS)
+     - timed one corner a session, as sign-off times it. Hold buffers and hold slack: (figure from the release run)
+   * - setup, both modes, SS
+     - +53.7 ps (func, at ``u_decision.count_downgraded``)
+     - (figure from the release run)
+   * - clock insertion and skew, crossings, SRAM clock leads
+     - see Clocks and SRAMs
+     - (figure from the release run)
+   * - SLVT share
+     - 4.8%
+     - (figure from the release run)
+   * - power in the workload window and static drop
+     - 52.61 mW (kit cells 13.83 mW), 1.49% on VDD and 1.40% on VSS
+     - (figure from the release run)
+
+Software cannot tell release 2.0 from release 1.2 by any register (interface manual, Registers).
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 added the register DOWNGRADED at 0x040, which counts PRBs sent as symbols because their user's credit did not cover the wanted mode, and set the version byte of ID to 0x05. It was made as an ECO on the routed database of release 1.1 that kept the ports, pins, pin order, outline and the placement of every cell of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - item
+     - release 1.1
+     - release 1.2
+   * - register map
+     - 0x040 unmapped: an access ends with apb_pslverr and reads zero
+     - DOWNGRADED at 0x040, read only, reset 0: a read completes without apb_pslverr, a write is ignored without an error, and during a core reset every access ends with apb_pslverr as for every register
+   * - ID register
+     - 0x5FE0_0404 at LANES = 4
+     - 0x5FE0_0405 at LANES = 4, version 0x05
+   * - function at the ports
+     - 
+     - unchanged, apart from the APB accesses to 0x000 and 0x040
+   * - abstract, pins, outline, ports, clocks, modes, constraints, latency and throughput
+     - 
+     - unchanged, and the written-back ``patna_sfe_func.sdc`` and ``patna_sfe_shift.sdc`` byte for byte release 1.1's
+   * - clock gates
+     - 56, of which 52 functional
+     - 57: one more functional gate, ``u_regs.u_downgraded_gate``, for the 16 flops of the counter
+   * - netlist and layout
+     - 29,016 placed cells, 1,339 hold buffers
+     - 164 cells added (17 scan flops, one clock gate, 127 logic cells, 18 buffers on release 1.1 nets, one hold buffer), none moved, resized or removed. The base layers and metal changed in a region of about 22 by 38 um beside the register file
+   * - scan chains
+     - chain 4 (scan_in[4]) with 506 flops and no inversion
+     - the 17 new flops joined chain 4, which then held 523 flops and inverted
+   * - setup and hold, both modes, SS and FF
+     - +114.8 ps setup (func, SS), +1.2 ps hold (shift, SS)
+     - +53.7 ps setup (func, SS, at the new strobe ``u_decision.count_downgraded``), +1.2 ps hold (shift, SS)
+   * - clock insertion and skew
+     - 6,576 clk_core registers, at most 308.7 ps (SS), skew 53.3 ps (SS) and 49.1 ps (FF), crossing skew 10.7 ps (SS) and 27.4 ps (FF)
+     - 6,593 clk_core registers, the same figures within 0.1 ps; the 16 flops behind ``u_regs.u_downgraded_gate`` at 289.1 to 290.1 ps (SS)
+   * - power in the workload window and static drop
+     - 52.60 mW (kit cells 13.83 mW), 1.49% on VDD and 1.40% on VSS
+     - 52.61 mW (kit cells 13.83 mW), 1.49% on VDD and 1.40% on VSS
+
+From release 1.2 on, an access to 0x040 no longer ends with apb_pslverr, so software that probes for the register must read ID first.
 
 Changes from release 1.0
 ------------------------
@@ -152,87 +269,6 @@ The largest shift along each edge is therefore 28.22 um on the north edge, 17.28
 
 Two facts are new for the chip. scan_en must be low in functional operation, because it is the test enable of every functional clock gate as well as the scan enable of every scan flop (see Scan). The SRAM clocks arrive gated, so a compiled memory that replaces a fakeram must work with the clock of its wrapper's gate (see SRAMs).
 
-Changes in release 1.2
-----------------------
-
-Release 1.2 adds the register DOWNGRADED at 0x040, which counts PRBs sent as symbols because their user's credit did not cover the wanted mode, and sets the version byte of ID to 0x05. Everything that the chip connects to is kept. The ECO starts from the routed database of release 1.1, and the frozen check of its sign-off configuration holds the ports, pins, pin order, outline and the placement of every cell of release 1.1. Only filler cells may be removed, and only in the region of the change.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 30 54
-
-   * - item
-     - release 1.1
-     - release 1.2
-   * - register map
-     - 0x040 unmapped: an access ends with apb_pslverr and reads zero
-     - DOWNGRADED at 0x040, read only, reset 0: a read completes without apb_pslverr, a write is ignored without an error, and during a core reset every access ends with apb_pslverr as for every register
-   * - ID register
-     - 0x5FE0_0404 at LANES = 4
-     - 0x5FE0_0405 at LANES = 4, version 0x05
-   * - function at the ports
-     - 
-     - unchanged, apart from the APB accesses to 0x000 and 0x040
-   * - abstract, pins and pin order
-     - ``release/1.2/patna_sfe.lef``, 1,282 signal pins
-     - unchanged: the same outline, pins, pin order, pin shapes, supply pins and obstructions
-   * - outline and core
-     - 220.86 by 110.43 um, core 216.54 by 106.11 um
-     - unchanged
-   * - bump plan
-     - see Power
-     - unchanged
-   * - ports
-     - 44 ports, 1,282 bits
-     - unchanged
-   * - clocks
-     - clk_core, clk_div2, clk_div4, mac_clk, llr_clk, pclk, scan_clk
-     - unchanged, with the same generated clock definitions
-   * - modes
-     - func and shift
-     - unchanged
-   * - constraints
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc``
-     - unchanged, and the written-back ``patna_sfe_func.sdc`` and ``patna_sfe_shift.sdc`` are byte for byte release 1.1's
-   * - latency and throughput
-     - at most 20 core cycles, one PRB every 48/LANES cycles
-     - unchanged
-   * - clock gates
-     - 56, of which 52 functional
-     - 57: one more functional gate, ``u_regs.u_downgraded_gate``, with scan_en as test enable, for the 16 flops of the counter
-   * - netlist
-     - 
-     - every instance of release 1.1 kept at its place, with the counter, its gate, the strobe flop in ``u_decision`` and their logic added
-   * - scan chains
-     - 16 chains, 13 on clk_core, chain 4 (scan_in[4]) with 506 flops and no inversion
-     - the 17 new flops join chain 4 ahead of ``u_regs.forwarded_iq[7]``, which then holds 523 flops and inverts, so test patterns must be made again from the release 1.2 netlist
-   * - layout
-     - 
-     - re-issued. Release 1.1 has no spare cells, so the ECO changes the base layers as well as the metal in the region of the change (about 22 by 38 um beside the register file)
-   * - cells
-     - 29,016 placed, 1,339 hold buffers
-     - 164 added (17 scan flops, one clock gate, 127 logic cells, 18 buffers on release 1.1 nets, one hold buffer), none moved, resized or removed; 721 filler cells out and 74 in; 279 nets routed
-   * - timing models, written-back constraints, parasitics
-     - 
-     - re-issued from the ECO layout, with the same pins and arcs
-   * - setup and hold, both modes, SS and FF
-     - +114.8 ps setup (func, SS), +1.2 ps hold (shift, SS)
-     - +53.7 ps setup (func, SS, at the new strobe ``u_decision.count_downgraded``), +1.2 ps hold (shift, SS)
-   * - clk_core insertion and skew
-     - 6,576 registers, at most 308.7 ps (SS), skew 53.3 ps (SS) and 49.1 ps (FF)
-     - 6,593 registers, the same figures; the 16 flops behind ``u_regs.u_downgraded_gate`` arrive at 289.1 to 290.1 ps (SS), 0.7 ps ahead of the clk_core mean
-   * - divided clocks and crossings
-     - 310.9 ps at most (SS), crossing skew 10.7 ps (SS) and 27.4 ps (FF)
-     - 310.9 ps, crossing skew 10.6 ps (SS) and 27.4 ps (FF)
-   * - SRAM clock leads at SS
-     - 45.1 to 77.1 ps ahead of the clk_core mean
-     - the same within 0.1 ps
-   * - power in the workload window and static drop
-     - 52.60 mW (kit cells 13.83 mW), 1.49% on VDD and 1.40% on VSS
-     - 52.61 mW (kit cells 13.83 mW), 1.49% on VDD and 1.40% on VSS
-
-Software tells release 1.2 from the earlier releases by the version byte of ID. An access to 0x040 no longer ends with apb_pslverr, so software that probes for the register must read ID first.
-
 Clocks
 ------
 
@@ -262,7 +298,7 @@ clk_core enters at the southwest corner from the chip PLL at 1.0 GHz. The block 
      - 321.9, 322.7, 323.9
      - 195.3, 198.1, 200.4
 
-Release 1.2 (release-4) adds the 17 clk_core flops of the counter and its strobe, at 289.1 to 290.1 ps (SS), and changes none of these figures by more than 0.1 ps. The chip balances its clk_core tree against the mean clk_core insertion at each corner. pclk is asynchronous to every other clock, and scan_clk is used only in scan shift.
+Release 1.2 (release-4) added the 17 clk_core flops of the counter and its strobe and changed none of these figures by more than 0.1 ps. Release 2.0 has a new clock tree, which also clocks the spare flops and spare gates. Its figures: (figure from the release run). The chip balances its clk_core tree against the mean clk_core insertion at each corner. pclk is asynchronous to every other clock, and scan_clk is used only in scan shift.
 
 The MAC and demapper interfaces are timed against their forwarded clocks at the block's pins, so the chip must route mac_clk and llr_clk alongside their buses, matched to them, and time the MAC and the demapper from those clocks and not from the PLL. A rising edge of llr_clk is always a rising edge of mac_clk and of clk_core. The forwarded clocks stop low while the block parks its divider during a core reset, and restart together on a common rising edge. A receiver must accept a stopped clock that only lengthens a period.
 
@@ -333,7 +369,7 @@ Shift needs scan_mode and scan_en high and scan_clk running at up to 100 MHz, wi
      - flops
    * - scan_in[0] to scan_in[12]
      - clk_core
-     - 505 or 506 each, and 523 in chain 4, 6,593 in all
+     - 6,593 and the spare flops, balanced to within one flop; per chain (figure from the release run)
    * - scan_in[13]
      - clk_div2
      - 260
@@ -344,7 +380,7 @@ Shift needs scan_mode and scan_en high and scan_clk running at up to 100 MHz, wi
      - pclk
      - 84
 
-Chain N runs from scan_in[N] to scan_out[N]. The longest chain sets the shift cycles per pattern. The scan flops have only QN, so each flop passes its scan input on inverted and a chain with an odd number of flops inverts from scan_in to scan_out (chains 0, 4, 6 and 14 in release 1.2). The order of the flops in each chain is in the run's ``reports/scan_chains.txt``.
+Chain N runs from scan_in[N] to scan_out[N]. The longest chain sets the shift cycles per pattern. The scan flops have only QN, so each flop passes its scan input on inverted and a chain with an odd number of flops inverts from scan_in to scan_out. Inverting chains: (figure from the release run). The order of the flops in each chain is in the run's ``reports/scan_chains.txt``.
 
 Power
 -----
@@ -364,7 +400,7 @@ The block's static drop limit is 3% of the supply on each rail, and that share i
      - 47.52, 112.32, 177.12
      - 12.00, 55.20, 98.40
 
-The M9 straps are 4.0 um wide and run north to south, one of each net every 21.6 um, VDD at x = 15.12 + 21.6k um and VSS at x = 4.32 + 21.6k um. The drop is analysed at the power of the sustained part of the testbench's workload run, in which every SRAM carries at least the power that the requirements give for the IR analysis (specification, Power). Fed this way, the block drops 10.4 mV (1.49%) on VDD and 9.8 mV (1.40%) on VSS at 52.60 mW (release-3, estimates, see below). The resistance of the bumps, of any redistribution layer and of the package is not in that figure. It adds to the block's drop and must come from the chip's budget. A coarser array, or a missing or shifted bump, is not covered.
+The M9 straps are 4.0 um wide and run north to south, one of each net every 21.6 um, VDD at x = 15.12 + 21.6k um and VSS at x = 4.32 + 21.6k um. The drop is analysed at the power of the sustained part of the testbench's workload run, in which every SRAM carries at least the power that the requirements give for the IR analysis (specification, Power). Fed this way, release 1.1 drops 10.4 mV (1.49%) on VDD and 9.8 mV (1.40%) on VSS at 52.60 mW (release-3, estimates, see below), and release 1.2 the same at 52.61 mW (release-4). Release 2.0: (figure from the release run). The resistance of the bumps, of any redistribution layer and of the package is not in that figure. It adds to the block's drop and must come from the chip's budget. A coarser array, or a missing or shifted bump, is not covered.
 
 SRAMs
 -----
@@ -373,17 +409,17 @@ The nine SRAMs are fakeram macros: four 256x128 (``u_buffer.u_iq_bank0`` to ``3`
 
 Each SRAM wrapper holds a clock gate of its own (``u_macro_gate``) ahead of its macro (``u_macro``). The gate's enable is the macro's chip enable of the same cycle, a held write included, and its test enable is scan_en, so the macro sees a rising edge only in a cycle in which it is read or written, and at every scan_clk edge in shift. The gate drives the macro's clock pin through a BUFx12f at the pin. A compiled memory that replaces a fakeram therefore receives a clock that can stop for any number of cycles, and it must not need a free-running clock. Its chip enable, address and data are timed to the gated edge as those of the fakeram are. The block uses the read data of a macro only in the cycle after a read of that macro, so an output that changes while the macro is idle does no harm.
 
-The SRAM clock pins are aimed 60 ps ahead of the clk_core register mean at SS, which covers their 50 ps hold. In release-3 they lead by 45.1 ps (u_iq_bank1) to 77.1 ps (u_llr_bank1) at SS and by 31.3 to 65.0 ps at FF, and hold into every SRAM is met. A memory with another clock pin load moves that lead, so the hold into it must be checked again.
+The SRAM clock pins are aimed 60 ps ahead of the clk_core register mean at SS, which covers their 50 ps hold. In release-3 they lead by 45.1 ps (u_iq_bank1) to 77.1 ps (u_llr_bank1) at SS and by 31.3 to 65.0 ps at FF, and hold into every SRAM is met. Release 2.0: (figure from the release run). A memory with another clock pin load moves that lead, so the hold into it must be checked again.
 
 Known weaknesses
 ----------------
 
 - The SRAM views are typical only and have no layout (see above).
-- The divided clocks are balanced at SS, where clk_div4 arrives about 17 ps and clk_div2 about 9 ps after the clk_core mean. At FF they arrive about 9.5 and 7 ps ahead of it. llr_clk is hung 25 ps after the clk_div4 mean at SS so that it meets the LLR port registers at FF (release-3: +9.5 ps at its port buffer at SS, +4.1 ps at FF).
-- The clock pins of u_iq_bank1 and u_iq_bank3 lead the clk_core registers by 45.1 and 58.1 ps at SS, less than the 60 ps aimed (see SRAMs). Hold into them is met at sign-off, but a replacement memory with a longer hold has little lead to spend.
-- The equalizer port registers and the registers that capture from them lead the clk_core mean by design, so skew within clk_core is 53.3 ps at SS. Hold slack is thin (+1.2 ps, shift, SS), because the port budgets count from a reference register that the timer picks by the corners loaded.
-- The longest scan chain holds 523 flops in release 1.2, since the ECO stitched its 17 flops into the nearest chain, about 16% more shift cycles than evenly spread chains would need, because each chain keeps to one clock domain.
+- The divided clocks are balanced at SS. In release-3 clk_div4 arrived about 17 ps and clk_div2 about 9 ps after the clk_core mean at SS, and about 9.5 and 7 ps ahead of it at FF. llr_clk is hung 25 ps after the clk_div4 mean at SS so that it meets the LLR port registers at FF (release-3: +9.5 ps at its port buffer at SS, +4.1 ps at FF).
+- In release-3 the clock pins of u_iq_bank1 and u_iq_bank3 led the clk_core registers by 45.1 and 58.1 ps at SS, less than the 60 ps aimed (see SRAMs). Hold into them is met at sign-off, but a replacement memory with a longer hold has little lead to spend.
+- The equalizer port registers and the registers that capture from them lead the clk_core mean by design, so skew within clk_core was 53.3 ps at SS in release-3. Hold slack was thin in releases 1.1 and 1.2 (+1.2 ps, shift, SS), because the port budgets count from a reference register that the timer picks by the corners loaded, and the routed hold round, which loaded both corners, added 434 buffers of margin (run final-4). Release 2.0 times that round one corner a session. Its hold slack and hold buffers: (figure from the release run).
+- Each scan chain keeps to one clock domain, so the 13 clk_core chains are longer than chains spread evenly over all flops would be. Longest chain and its excess in shift cycles: (figure from the release run).
 - The slow and fast SPEF are extracted with one set of rules, so minimum and maximum RC differ only through the libraries.
 - The drop figure assumes ideal bumps at the stated points.
 - Three mutants of the RTL survive the testbench. Two, from release 1.0, change nothing at the ports (``u_sinr.log_done`` stuck at 1, ``u_packer.out_valid`` inverted while the output stage is not loaded). The third inverts the clock pin of the gate ``u_sinr.u_sinr_gate``, so that the SINR result loads on the falling edge. A port can show it, but no run of the testbench does.
-- In OpenSTA the shift constraints leave the registers behind every clock gate untimed, the divider gates and the 52 functional gates alike, because a gate whose test enable is held high by case analysis passes no rising edge there. With the shift views of run final-3, 6,101 endpoints stay unconstrained in OpenSTA, against 811 with those of release 1.0. The shift SDC must be read in a timer that propagates a clock through such a gate, as the sign-off timer does.
+- In OpenSTA the shift constraints leave the registers behind every clock gate untimed, the divider gates and the functional gates alike, because a gate whose test enable is held high by case analysis passes no rising edge there. With the shift views of run final-3, 6,101 endpoints stay unconstrained in OpenSTA, against 811 with those of release 1.0. The shift SDC must be read in a timer that propagates a clock through such a gate, as the sign-off timer does.

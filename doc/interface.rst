@@ -1,7 +1,7 @@
 PATNA-SFE interface
 ===================
 
-This manual gives what is seen at the ports and registers of ``patna_sfe`` in release 1.2. It is the reference for the testbench and its model, so every rule that a check needs is stated here once. Timing budgets and clocking are in the specification. Release 1.2 differs from releases 1.0 and 1.1 only in two registers, ID and DOWNGRADED (Registers).
+This manual gives what is seen at the ports and registers of ``patna_sfe`` in release 2.0. It is the reference for the testbench and its model, so every rule that a check needs is stated here once. Timing budgets and clocking are in the specification. Release 2.0 is seen at its ports and registers as release 1.2, and both differ from releases 1.0 and 1.1 only in two registers, ID and DOWNGRADED (Registers).
 
 Ports
 -----
@@ -394,7 +394,7 @@ The APB slave decodes 12-bit byte addresses of 32-bit registers. Every register 
      - ID
      - read
      - 0x5FE0_0405 at LANES = 4, 0x5FE0_0305 at LANES = 3
-     - 31:16 block code 0x5FE0, 11:8 LANES, 7:0 version 0x05
+     - 31:16 block code 0x5FE0, 15:12 zero, 11:8 LANES, 7:0 version 0x05 (0x04 in releases 1.0 and 1.1)
    * - 0x004
      - STATUS
      - read
@@ -473,29 +473,24 @@ The APB slave decodes 12-bit byte addresses of 32-bit registers. Every register 
 
 Mode codes in M and in decisions: 0 none, 1 IQ, 2 symbols, 3 LLR. A USER_STATE read is served between the decision pipeline's own accesses and sees every write-back that came before it.
 
-Software tells release 1.2 from the earlier releases by the version byte of ID. Releases 1.0 and 1.1 have no register at 0x040, so an access there ends with apb_pslverr in those releases.
+Software tells by the version byte of ID whether DOWNGRADED exists. Releases 1.0 and 1.1 read 0x04 and have no register at 0x040, so an access there ends with apb_pslverr. Releases 1.2 and 2.0 read 0x05 and have the same registers and function, so no register tells them apart. The version byte is built so that a later metal-only revision can change it (specification, Internal interfaces).
 
 .. list-table:: Accesses to 0x000 and 0x040 by release, outside a core reset
    :header-rows: 1
 
    * - access
-     - release 1.0
-     - release 1.1
-     - release 1.2
+     - releases 1.0 and 1.1
+     - releases 1.2 and 2.0
    * - read of 0x000 (ID), LANES = 4
-     - 0x5FE0_0404
      - 0x5FE0_0404
      - 0x5FE0_0405
    * - read of 0x000 (ID), LANES = 3
      - 0x5FE0_0304
-     - 0x5FE0_0304
      - 0x5FE0_0305
    * - read of 0x040
      - apb_pslverr, reads zero
-     - apb_pslverr, reads zero
      - DOWNGRADED, without apb_pslverr
    * - write of 0x040
-     - apb_pslverr, no effect
      - apb_pslverr, no effect
      - ignored, without apb_pslverr
 
@@ -534,4 +529,4 @@ rst_core_n resets the core and the divided clock domains, presetn the APB side. 
 
 The minimum reset pulse of 4 core cycles therefore leads to about 100 core cycles before the first beat is accepted. Configuration registers, counters and user state all return to their reset values. No output is unknown after the reset sequence.
 
-presetn alone resets only the APB slave and its side of the handshake. The core keeps running with its configuration. The response of an APB access that was in flight is lost, while a write that had already reached the core takes effect. The APB side starts no new access until the core side of the handshake has returned to idle.
+presetn alone resets only the APB slave and its side of the handshake. The core keeps running with its configuration, and its counters keep counting. The response of an APB access that was in flight is lost, while a write that had already reached the core takes effect. The APB side starts no new access until the core side of the handshake has returned to idle.

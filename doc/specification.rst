@@ -1,7 +1,7 @@
 PATNA-SFE specification
 =======================
 
-PATNA-SFE is the selective inter-site forwarding engine of a CoMP radio unit. For every PRB of every user it measures SINR, decides whether the neighbor sites get compressed antenna IQ, compressed equalized symbols or saturated LLRs, and sends the chosen data to the inter-site Ethernet MAC in 256-bit packets. It serves up to eight 100 MHz uplink carriers. The block is one flat level, ``patna_sfe``, in ASAP7 at a 1.0 GHz core clock, with nine SRAM macros. Release 1.2 adds one status counter to release 1.1 and is made as a functional ECO on the routed layout of release 1.1 (Release 1.2). What is seen at its ports and registers is given in the interface manual. This manual gives the structure, the clocks and resets, the timing of a PRB through the block, and the budgets.
+PATNA-SFE is the selective inter-site forwarding engine of a CoMP radio unit. For every PRB of every user it measures SINR, decides whether the neighbor sites get compressed antenna IQ, compressed equalized symbols or saturated LLRs, and sends the chosen data to the inter-site Ethernet MAC in 256-bit packets. It serves up to eight 100 MHz uplink carriers. The block is one flat level, ``patna_sfe``, in ASAP7 at a 1.0 GHz core clock, with nine SRAM macros. This manual describes release 2.0, which holds the DOWNGRADED counter in its RTL and carries spare cells and metal-programmable version bits for later metal-only changes (Releases). What is seen at its ports and registers is given in the interface manual. This manual gives the structure, the clocks and resets, the timing of a PRB through the block, and the budgets.
 
 Units
 -----
@@ -58,7 +58,7 @@ Units
      - pclk, clk_core
      - APB slave, handshake into clk_core, registers and counters
 
-Every kit cell that the RTL names sits in a wrapper: ``sfe_clock_mux``, ``sfe_clock_gate``, ``sfe_clock_buffer``, ``sfe_sync`` (two-flop synchronizer) and the SRAM wrappers ``sfe_sram_256x128``, ``sfe_sram_256x64`` and ``sfe_sram_64x28``. Each SRAM wrapper also holds the clock gate of its macro (Clock gating). The SRAMs have one port, a one-cycle read and no reset. Their contents are unknown at power-up and a read with the chip enable low gives an unknown output, so the RTL uses read data only in the cycle after a read.
+Every kit cell that the RTL names sits in a wrapper: ``sfe_clock_mux``, ``sfe_clock_gate``, ``sfe_clock_buffer``, ``sfe_sync`` (two-flop synchronizer), ``sfe_tie_pair`` (one bit of the ID version) and the SRAM wrappers ``sfe_sram_256x128``, ``sfe_sram_256x64`` and ``sfe_sram_64x28``. Each SRAM wrapper also holds the clock gate of its macro (Clock gating). The SRAMs have one port, a one-cycle read and no reset. Their contents are unknown at power-up and a read with the chip enable low gives an unknown output, so the RTL uses read data only in the cycle after a read.
 
 The parameter ``LANES`` (3 or 4) sets the number of compressor lanes. It is 4 in the signed-off build.
 
@@ -145,11 +145,19 @@ Registers to the core units: ``cfg_low``, ``cfg_high`` (12 each), ``cfg_shift`` 
 
 ``count_stale`` has one driver, the LLR ingress, which adds the packer's discards of older LLR PRBs to its own framing errors and gives two pulses in consecutive cycles when both come at once. The packer reads ``re_valid``, ``re_index`` and ``re_end`` of the join for its pacing count, and ``admit`` is a register that the ingress samples in the cycle before it joins RE 0.
 
+``count_downgraded`` is registered in stage 7 of the decision unit beside ``count_none``, with the same synchronous reset. It is high for one cycle when the mode is symbols although the new average asks for IQ (below the low threshold) or for LLR (at or above the high one), that is, when the user's credit did not cover the wanted mode. At most one strobe comes every 12 cycles, and never in the same cycle as ``count_none``. An LLR decision whose packet later carries symbols, because its LLRs came late or not at all, gives no strobe.
+
 Resets to the units: ``core_reset`` (clk_core, synchronous, active high), ``div_reset`` (sampled by the divided-clock registers), ``quiesce`` (high through the quiesce phase), ``mac_hold`` (high in the last 4 cycles of the quiesce phase and after it until run), ``run`` (ports may accept beats), ``clear_done`` from the decision unit (high once its user state clear has finished after ``core_reset`` fell).
 
 ``run`` is not a plain register. It is the run-phase register ANDed with the synchronized rst_core_n, so it falls one cycle before ``quiesce`` rises and a ready registered from it is already low in the first quiesce cycle. ``div_reset`` is the same register as ``core_reset``. The APB slave (pclk) and the register file (clk_core) meet in a four-phase handshake. ``request`` carries ``request_write``, ``request_address`` and ``request_wdata``, which are held while it is high, and is answered by ``acknowledge`` with ``response_rdata`` and ``response_error``, which are held while ``acknowledge`` is high. ``busy`` is high from the time the register file sees ``request`` until it has seen it fall again, and each side starts a new access only when the other is idle. The control bits cross through ``sfe_sync``, and the data bits are sampled only while their control bit is steady.
 
 Clocks to the units: ``clk_core`` (the root after the scan mux), ``clk_div2``, ``clk_div4`` and, in clk_core, ``div2_strobe`` and ``div4_strobe``. A strobe is high in the core cycle that ends with a rising edge of its divided clock, so core logic knows which core edges the divided registers sample and when their outputs change. Every unit with a functional clock gate also takes ``scan_en``, the gates' test enable.
+
+The register file holds the configuration registers, the grant register and nine event counters, and decodes the register map of the interface manual. The counters are 16 bits wide and wrap. Eight of them are clocked at every clk_core edge and add their pulse. ``downgraded_count`` (DOWNGRADED at 0x040) loads only at a downgrade, so it has a clock gate of its own (Clock gating). Every counter is cleared by ``core_reset`` and keeps its value through an APB reset alone.
+
+ID is a constant. Its block code and LANES field are ordinary constant logic. The version byte (0x05) comes from eight tie pairs, ``u_regs.version_tie[N].u_tie_pair`` for bit N (module ``sfe_tie_pair``), each a TIEHIx1 and a TIELOx1 of the kit placed side by side and fixed. Bit N is taken from the cell that gives 0x05, and the output of the other cell is left open. A metal-only change can therefore set any version bit by moving its net to the other cell of its pair. No stage of the flow may remove or move either cell of a pair, and the floorplan check counts the 16 tie cells in the routed database (Spare cells).
+
+The testbench checks DOWNGRADED against the model at every counter read and at the end of every run. The run ``downgraded``, one of its twelve runs, sweeps a grant over every cycle offset at which it can meet a decision that wants IQ or LLR on short credit, counts downgrades through an APB reset alone, and accesses 0x040 in each phase of a core reset. The 220 decisions of the sustained workload never reach bit 8, so the wrap run drives more than 65,536 downgrades, each after a grant that brings its user's credit back to 3 or 4, and reads the counter before and after it wraps. It took 4.6 million core cycles and 79 s for 65,836 downgrades in release-4, longer than the 40 s that sign-off allows all testbench runs together, so it runs outside sign-off's testbench as an own check (``make check-wrap``).
 
 Memories
 --------
@@ -236,11 +244,13 @@ The minimum input delay of 0 at the equalizer ports counts from the early arriva
 Clock gating
 ------------
 
-Release 1.1 gates the clocks of the register groups that are written rarely and of the SRAMs. A group of registers that shares one enable, holds at least 8 flops and is written rarely has its own ``sfe_clock_gate`` (the kit's ICGx2 cell) and no feedback mux, so the registers behind it load on every edge that the gate passes. The groups that keep their mux are listed below. A gate's enable is the group's enable ORed with the group's synchronous reset where the group has one, so a gated register still sees the edges that reset it. The test enable of every functional gate is ``scan_en``, so in shift every gate passes scan_clk, and the 16 scan chains keep the domains and lengths of release 1.0. The order of the flops in a chain follows the placement and differs from release 1.0. The divider gates keep their test enable on ``scan_mode``.
+The block gates the clocks of the register groups that are written rarely and of the SRAMs. A group of registers that shares one enable, holds at least 8 flops and is written rarely has its own ``sfe_clock_gate`` (the kit's ICGx2 cell) and no feedback mux, so the registers behind it load on every edge that the gate passes. The groups that keep their mux are listed below. A gate's enable is the group's enable ORed with the group's synchronous reset where the group has one, so a gated register still sees the edges that reset it. The test enable of every functional gate is ``scan_en``, so in shift every gate passes scan_clk and every register behind a gate shifts in its chain (Modes). The divider gates have their test enable on ``scan_mode``.
 
 Each SRAM wrapper gates its macro's clock with the chip enable of the same cycle, a held write included, so a macro sees an edge only for an access. The user-state chip enable is a register. The LLR banks' chip enable is one OR of registers (the packer's read and the write queue's count), and the IQ and symbol banks' is one AND-OR of registers (the compressor's read and bank select and the bank's held write), which synthesis maps into up to four cells with the inverters of the QN-only flops. A gated macro keeps its last read data through an idle cycle where the fakeram model would give an unknown value. The RTL uses read data only in the cycle after a read of the same bank, so no port sees the difference.
 
-The gates, the flops or SRAM behind each, its enable as the RTL writes it, the share of its clock's edges in the power window (Power) at which it opens and the saving expected from it are in the table below. The expected saving is the release 1.0 power of the same flops or SRAM in the same window, times the share of cycles in which the gate is closed. For registers this leaves out the removed feedback muxes and the smaller tree below the gates, and for SRAMs it is an upper bound, since an access still costs its energy. The table is that of release 1.1, in which 43 gates serve 3,323 flops and 9 gates the SRAMs. All of them are on clk_core except ``u_apb.u_prdata_gate``, which is on pclk. Release 1.2 adds ``u_regs.u_downgraded_gate`` for the 16 flops of DOWNGRADED (Release 1.2), so 44 gates serve 3,339 flops.
+The gates, the flops or SRAM behind each, its enable as the RTL writes it, the share of its clock's edges in the power window (Power) at which it opens and the saving expected from it are in the table below. The expected saving is the release 1.0 power of the same flops or SRAM in the same window, times the share of cycles in which the gate is closed. For registers this leaves out the removed feedback muxes and the smaller tree below the gates, and for SRAMs it is an upper bound, since an access still costs its energy. In all, 44 gates serve 3,339 flops and 9 gates the SRAMs. All of them are on clk_core except ``u_apb.u_prdata_gate``, which is on pclk. The spare clock gates (Spare cells) serve no flops and are not counted.
+
+The table was generated on the RTL of release 1.1 and therefore lacks ``u_regs.u_downgraded_gate``. That gate clocks the 16 flops of ``downgraded_count``, and its enable is ``count_downgraded | core_reset``, so the counter also sees the edges that clear it. Its share of the window and its saving: (figure from the release run).
 
 .. include:: gated_groups.rst
 
@@ -268,7 +278,7 @@ These groups with an enable keep their feedback mux:
      - 24
      - the enable runs from the LLR list heads through subtracts and compares, 10 to 15 levels and a wire across the block
 
-Every gated group loads on exactly its release 1.0 condition, except that at LANES = 3 two compressor slot pairs span two groups, so such a pair's gate opens for either slot and the slot that is not written keeps its value.
+Every gated group that release 1.0 already held loads on exactly its release 1.0 condition, except that at LANES = 3 two compressor slot pairs span two groups, so such a pair's gate opens for either slot and the slot that is not written keeps its value.
 
 The gate opens on its enable before the rising edge at its own clock pin, which comes earlier than the registers behind it by the gate and its local buffers, so an enable path has a period less that amount. The enables are register outputs or a few cells from them. Each gate is placed at the centre of the registers that it clocks (an SRAM gate at the macro's clock pin), and the tree is built to the registers behind the gates, the gate counting as one level, so insertion delay and skew are measured to the registers themselves.
 
@@ -284,7 +294,7 @@ Modes
 
 The block has two modes. In ``func`` scan_mode and scan_en are low. In ``shift`` both are high by case analysis, scan_clk clocks every register through the root muxes and the gates' test enables, and the 16 scan chains shift. scan_mode changes only while the clocks are stopped, and functional operation after test starts with rst_core_n.
 
-Each scan chain stays within one clock domain: 13 chains hold the 6,576 clk_core flops (505 or 506 each), and the clk_div2, clk_div4 and pclk flops have one chain each (260, 289 and 84 in run route-4). The domains stay apart because their flops lie far apart (the clk_div4 registers in the west strip, the clk_div2 registers under the MAC pins in the east, the APB registers in the south), and because a chain that passes between the gated divided branches and the clk_core branches would need a lockup latch at every change and hold on branches whose arrivals differ most at FF. The cost is shift time: the longest chain sets 506 shift cycles per pattern, against 451 if all 7,209 flops were spread evenly over the 16 chains, about 12% more tester time.
+Each scan chain stays within one clock domain. 13 chains hold the 6,593 clk_core flops of the design and the spare flops (Spare cells), balanced to within one flop of each other, and the clk_div2, clk_div4 and pclk flops have one chain each (260, 289 and 84). The length of the clk_core chains: (figure from the release run). The domains stay apart because their flops lie far apart (the clk_div4 registers in the west strip, the clk_div2 registers under the MAC pins in the east, the APB registers in the south), and because a chain that passes between the gated divided branches and the clk_core branches would need a lockup latch at every change and hold on branches whose arrivals differ most at FF. The cost is shift time, because the clk_core chains are longer than an even spread of all flops over the 16 chains would make them. In release 1.0 the longest chain set 506 shift cycles per pattern against 451 for its 7,209 flops spread evenly, about 12% more tester time.
 
 Latency
 -------
@@ -350,7 +360,7 @@ The LLR delivery window follows from the same budget. An LLR PRB whose last beat
 Power
 -----
 
-Power is measured over the sustained part of the testbench's ``workload`` run (seed 1, clk_core at 1.0 ns), from the first to the last of its 220 decisions. A decision is a clk_core rising edge at which ``dec_valid`` of the decision unit is high. The first decision comes at 1,569.5 ns and the last at 4,197.5 ns, so the window is 2,628 ns long and holds 2,629 clk_core edges, 219 PRB periods of 12 cycles. The whole run (7,079.7 ns) also holds the reset, the APB configuration and the drain after the last packet, in which registers and SRAMs are clocked but little data moves. The window is set as ``power.from_ns`` and ``power.to_ns`` in the sign-off configuration, and ``make power-window`` derives it again from a simulation of the run. Clock gating leaves the function at every port unchanged cycle for cycle, so the decisions and the window are the same in both releases, and release 1.0 is measured in the same window as the baseline.
+Power is measured over the sustained part of the testbench's ``workload`` run (seed 1, clk_core at 1.0 ns), from the first to the last of its 220 decisions. A decision is a clk_core rising edge at which ``dec_valid`` of the decision unit is high. The first decision comes at 1,569.5 ns and the last at 4,197.5 ns, so the window is 2,628 ns long and holds 2,629 clk_core edges, 219 PRB periods of 12 cycles. The whole run (7,079.7 ns) also holds the reset, the APB configuration and the drain after the last packet, in which registers and SRAMs are clocked but little data moves. The window is set as ``power.from_ns`` and ``power.to_ns`` in the sign-off configuration, and ``make power-window`` derives it again from a simulation of the run. Clock gating leaves the function at every port unchanged cycle for cycle, so the decisions and the window are the same in releases 1.0 and 1.1, and release 1.0 is measured in the same window as the baseline.
 
 The static drop is analysed at the power of the window. Every macro carries the figure that the requirements give for the IR analysis on top of its own Liberty power, since the sign-off limits add it to each instance:
 
@@ -372,7 +382,7 @@ The static drop is analysed at the power of the window. Every macro carries the 
 
 Gating an SRAM clock lowers only its Liberty power, so no macro falls below its figure. Power is reported for the kit cells (registers, clock tree and logic) and for the SRAMs apart, because the SRAM part rests on the fakeram views, which charge the clock pin at every edge whether the chip enable is high or not. A compiled SRAM that gates its own clock when deselected would not show that part. ``make power-breakdown`` gives both parts from a sign-off run.
 
-In the window, release 1.0 (run power-3) draws 18.24 mW in the kit cells, 25.67 mW of SRAM Liberty power and 26.5 mW of the requirements' SRAM figures, 70.41 mW in all. The gated design of the release run release-3 draws 13.83 mW in the kit cells (24.2% less), 12.28 mW of SRAM Liberty power (an estimate, from the fakeram clock pin) and 52.60 mW in all, and drops 1.49% on VDD and 1.40% on VSS. The aim of a third less kit-cell power is not met (runs final-2 and final-4 give the causes).
+In the window, release 1.0 (run power-3) draws 18.24 mW in the kit cells, 25.67 mW of SRAM Liberty power and 26.5 mW of the requirements' SRAM figures, 70.41 mW in all. The gated design of the release run release-3 draws 13.83 mW in the kit cells (24.2% less), 12.28 mW of SRAM Liberty power (an estimate, from the fakeram clock pin) and 52.60 mW in all, and drops 1.49% on VDD and 1.40% on VSS. The aim of a third less kit-cell power is not met (runs final-2 and final-4 give the causes). Release 2.0 in the window, kit cells, SRAM Liberty power, total and drop: (figure from the release run).
 
 Power grid
 ----------
@@ -397,26 +407,34 @@ Signals route on M1 to M7, and M8 and M9 carry only the power grid. The block is
 
 The grid was sized on release 1.0, which draws about 67.5 mW at the typical corner over the whole workload run, 96 mA per rail at 0.70 V. This is an estimate, from the fakeram views and the SRAM powers of the requirements. The limit of 3% per rail is 21.0 mV. Fed at points of pitch p, a mesh of sheet resistance R drops about (J p^2 R / 2 pi) ln(p / (sqrt(pi) a)) between them, with J = 4.1 uA/um2 and a the half-width of a feed. With one point a bump, 43 to 65 um apart for each net, the 1.6 um mesh of the first layout left too little of the 21 mV for the drop below it. That drop was worst at the 64x28 user-state SRAM, which draws 3.3 mW from 88 um2, about 13 times the block's mean density, through eight 96 nm M4 pins per net, so that SRAM has its own dense straps, and the M8 and M9 straps were made wider and denser. The worst points then lie in the mesh, 27 to 40 um from the nearest bump of their net. In the release run of release 1.0 (release-2) the static drop under its plan, with bump rows 0.80 um further north on the larger outline, was 10.0 mV (1.43%) on VDD and 9.3 mV (1.33%) on VSS over the whole run. Release 1.1 keeps the grid and is analysed at the power of the window (Power), where the release run release-3 drops 10.4 mV on VDD and 9.8 mV on VSS.
 
-Release 1.2
------------
+Releases
+--------
 
-Release 1.2 adds the DOWNGRADED counter at 0x040 and sets the version byte of ID to 0x05 (interface manual, Registers). Software could not tell a PRB sent as symbols because its credit fell short of the wanted mode from one whose average asked for symbols, so a user starved of credit showed only once its NONE count moved. Ports, pins, outline, clocks, modes, constraints, latency and throughput are those of release 1.1.
+Every release is a commit and is rebuilt from it. A clone of the commit with an empty build folder runs ``make signoff RUN_NAME=name SIGNOFF_FLAGS=--release``, with the name of its release run, which builds the layout from the RTL and runs sign-off with the release bars. Releases 1.0, 1.1 and 1.2 were signed off in the release runs named below.
 
-The decision unit registers the strobe ``count_downgraded`` in stage 7 beside ``count_none``, with the same synchronous reset. It is high for one cycle when the mode is symbols and the new average lies below the low threshold or at or above the high one. At most one strobe comes every 12 cycles, and a strobe and a ``count_none`` pulse never come together. The register file counts the strobe in ``downgraded_count`` (16 bits, wrapping), which is read at 0x040 like the other counters.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 62
 
-The counter follows the gating rule of release 1.1, since its 16 flops load rarely on one enable. It has its own gate, ``u_regs.u_downgraded_gate``, enabled by ``count_downgraded`` ORed with ``core_reset``, with its test enable on ``scan_en``. Release 1.1's event counters, NONE included, are ungated, and the leaves of the clk_core tree near the register file and the decision unit are mostly outputs of functional gates (``u_regs.u_grant_gate``, ``u_regs.u_threshold_gate``, ``u_decision.u_decision_gate`` and others). The new gate therefore hangs on an ungated clk_core net at the level of release 1.1's gates, the clock pin net of ``u_regs.u_threshold_gate`` (the output of that gate's hang buffer on the tree), so that its 16 flops see the clock with the threshold registers. The strobe flop is an ungated register and hangs on the leaf that clocks ``count_none``. On a gate's clock pin net it would see the clock about 120 ps ahead of the free registers, which in a trial left its path 58 ps short of setup and would widen the clk_core skew past its limit. Behind an existing gate the new flops would see only the edges at which that gate opens. Behind ``u_regs.u_grant_gate`` the counter would clear at a core reset and then count only the downgrades that fall in the cycle of a grant write. With the strobe flop behind ``u_decision.u_decision_gate``, the strobe would stay high until the next decision and the counter would add one in each of those cycles, 12 or more for each downgrade. Skew within clk_core is reported with the flops behind the new gate included and is held to the limit of 80 ps.
+   * - release
+     - commit
+     - release run
+     - content
+   * - 1.0
+     - 62ec90e
+     - release-2
+     - the first release, with every register and SRAM clocked at every clk_core edge, an outline of 224.10 by 112.05 um and ID version 0x04
+   * - 1.1
+     - 8aa7fd6
+     - release-3
+     - clock gates for the rarely written register groups and for the SRAMs, with the function of release 1.0 at every port, an outline of 220.86 by 110.43 um and new pin positions
+   * - 1.2
+     - 0d42c74
+     - release-4
+     - the DOWNGRADED counter at 0x040 and ID version 0x05, made as a functional ECO on the routed database of release 1.1
+   * - 2.0
+     - (figure from the release run)
+     - (figure from the release run)
+     - release 1.2's function and ID in a new synthesis and layout, with spare cells, version tie pairs and a hold repair timed one corner a session
 
-The change adds 17 scan flops (6.2 um2 as SDFHx1), one clock gate and the cells of the increment and of the read decode, about 15 um2 in all. This is less than 0.1 point of utilization on the 22,977 um2 core, so the region near the register file and the decision unit has room for it once its filler cells are taken out. The gate is an ICGx4. Behind an ICGx2 the 16 flops, spread up to 15 um over the free sites, saw a clock slew of 70 ps at TT, over the limit of 60 ps.
-
-The RTL, testbench and flow scripts of release 1.1 stay as they are, so that the flow rebuilds release 1.1's routed database bit for bit. The RTL change is a patch that the build applies to a copy of the sources, and the ECO is a script that works on release 1.1's routed database:
-
-1. The change is restated over nets of release 1.1's netlist as a small module (the strobe, the counter behind its gate, and the terms that the read word and the error flag of the response register gain), which synthesis maps alone. Its inputs are register outputs of release 1.1 and the D pin nets of ``dec_avg``, ``dec_mode`` and ``response_rdata``; the response register's D pins are taken over by the module's outputs, which read the old nets. The average sum, the mode, the shift and the difference are tapped through a buffer at the pin, since their new loads alone cost release 1.1's paths to the user state write data up to 47 ps. The equivalence checker proves the result equal to the patched RTL.
-2. Filler cells are taken out around the new cells, which are legalized with every other cell locked, outside the keep-outs and the macro halos. The fillers that no new cell covers go back under their own names, and the gaps left are filled anew.
-3. The new flops are scan flops, stitched into the clk_core chain ahead of the chain flop nearest to them, with that flop's scan enable.
-4. Only new nets and those whose pins changed lose their wires and are routed on the layers of release 1.1 (M2 to M7, and M1 at the pins), in an incremental routing session. Timing is then repaired by sizing and buffering with every cell and net of release 1.1 held as it is, and the changed cells are placed and routed the same way.
-
-Release 1.1 holds no spare cells, so the ECO changes the base layers as well as the metal. A later change made in metal alone would need spare cells placed in a full release first.
-
-The ECO layout is judged by its own sign-off configuration, ``patna_sfe-eco1``, which includes the same locked limits. Its frozen table takes release 1.1's routed database as the start and keeps ports, pins, pin order, outline and placement, while the logic, the netlist and the clock tree change. Filler cells carry no function and are the only start cells that may be removed, in the changed region alone, with that reason stated in the table. Its own targets bound the cells added (the netlist difference with a margin for repair), the cells moved (none), the functional cells removed (none) and the nets rerouted. The equivalence checker proves the ECO netlist equal to a synthesis of the patched RTL. The patched testbench checks DOWNGRADED against the model at every counter read and at the end of every run, the new ID and the mapped address 0x040. One of its runs drives more than 65,536 downgrades, with the credit granted back to 3 or 4 before each decision, and reads the counter before and after it wraps, because the 220 decisions of the sustained workload never reach bit 8.
-
-In the release run of release 1.2 (release-4) the ECO added 164 cells (the 145 of the patch, 18 tap buffers and one hold buffer), moved, resized and removed no cell of release 1.1, took out 721 filler cells and routed 279 nets again. Setup slack in functional mode at SS fell from +114.8 to +53.7 ps, on the new strobe's path from ``u_decision.difference`` to ``count_downgraded``, and every other slack, insertion delay and skew of release 1.1 moved by less than 1 ps.
+Release 1.2 kept the RTL and flow of release 1.1 and made its change as an RTL and testbench patch and an ECO script on release 1.1's routed database, which added 164 cells and moved or removed none, under a sign-off configuration of its own. Its rebuild from commit 0d42c74 therefore builds release 1.1 first and then applies the ECO. Release 1.1 held no spare cells, so that ECO changed the base layers as well as the metal, and its strobe path, placed in the free sites left, set the block's worst setup slack (+53.7 ps, func, SS, release-4). Release 2.0 places the counter like any other logic and carries the spare cells and tie pairs that a later metal-only change needs.
