@@ -70,7 +70,7 @@ proc baseline_power {register} {
             return [dict get $::baseline $old]
         }
     }
-    fail "$register has no power in the baseline"
+    return ""
 }
 
 # the enable as the RTL writes it, from the gate's instance in its module
@@ -134,22 +134,37 @@ foreach {net gate} $gate_of_net {
     set groups {}
     set macro ""
     set power 0.0
+    set missing {}
     if {[dict exists $sinks $net]} {
         foreach sink [dict get $sinks $net] {
             lassign $sink cell instance
             set register [regsub {\$.*$} $instance ""]
+            set old [baseline_power $register]
+            if {$old eq ""} {
+                lappend missing $register
+                set old 0.0
+            }
+            set power [expr {$power + $old}]
             if {[string match fakeram* $cell]} {
                 set macro $cell
-                set power [expr {$power + [baseline_power $register]}]
                 continue
             }
             lappend registers $register
-            set power [expr {$power + [baseline_power $register]}]
             dict set groups [regsub {\[\d+\]$} [regsub {^.*\.} $register ""] ""] 1
         }
     }
     if {[llength $registers] == 0 && $macro eq ""} {
         fail "$gate clocks nothing"
+    }
+
+    # a group added after release 1.0 has no baseline and no saving, but a group with some of its
+    # registers missing from the baseline is a naming fault
+    if {[llength $missing] && ($macro ne "" || [llength $missing] != [llength $registers])} {
+        fail "[lindex $missing 0] has no power in the baseline"
+    }
+    if {[llength $missing]} {
+        lappend rows [list $gate "[llength $registers] ([join [lsort [dict keys $groups]] {, }])" [enable_text $gate $macro] $share ""]
+        continue
     }
     set saving [expr {1000.0 * $power * (100.0 - $share) / 100.0}]
     dict set total [expr {$macro ne "" ? "SRAMs" : "registers"}] [expr {[dict get $total [expr {$macro ne "" ? "SRAMs" : "registers"}]] + $saving}]
@@ -164,7 +179,11 @@ append text "   * - gate\n     - flops behind it\n     - enable\n     - share\n 
 foreach row [lsort -dictionary -index 0 $rows] {
     lassign $row gate behind enable share saving
     append text "   * - ``$gate``\n     - $behind\n     - ``$enable``\n"
-    append text [format "     - %.1f%%\n     - %.3f\n" $share $saving]
+    if {$saving eq ""} {
+        append text [format "     - %.1f%%\n     - none in release 1.0\n" $share]
+    } else {
+        append text [format "     - %.1f%%\n     - %.3f\n" $share $saving]
+    }
 }
 foreach {kind saving} $total {
     append text [format "   * - total, %s\n     -\n     -\n     -\n     - %.3f\n" $kind $saving]

@@ -250,7 +250,7 @@ Each SRAM wrapper gates its macro's clock with the chip enable of the same cycle
 
 The gates, the flops or SRAM behind each, its enable as the RTL writes it, the share of its clock's edges in the power window (Power) at which it opens and the saving expected from it are in the table below. The expected saving is the release 1.0 power of the same flops or SRAM in the same window, times the share of cycles in which the gate is closed. For registers this leaves out the removed feedback muxes and the smaller tree below the gates, and for SRAMs it is an upper bound, since an access still costs its energy. In all, 44 gates serve 3,339 flops and 9 gates the SRAMs. All of them are on clk_core except ``u_apb.u_prdata_gate``, which is on pclk. The spare clock gates (Spare cells) serve no flops and are not counted.
 
-The table was generated on the RTL of release 1.1 and therefore lacks ``u_regs.u_downgraded_gate``. That gate clocks the 16 flops of ``downgraded_count``, and its enable is ``count_downgraded | core_reset``, so the counter also sees the edges that clear it. Its share of the window and its saving: (figure from the release run).
+``u_regs.u_downgraded_gate`` clocks the 16 flops of ``downgraded_count``, and its enable is ``count_downgraded | core_reset``, so the counter also sees the edges that clear it. The sustained workload downgrades no PRB, so the gate stays closed through the window, and release 1.0 had no such counter to save on.
 
 .. include:: gated_groups.rst
 
