@@ -82,7 +82,8 @@ $(POWER_CHECK_DIR)/shares/table.txt: $(POWER_CHECK_DIR)/shares/power_window_tb
 gate-table: $(POWER_CHECK_DIR)/shares/table.txt $(NETLIST)
 	tclsh checks/gate_table.tcl -shares $< -netlist $(NETLIST) -baseline $(GATE_BASELINE) -out $(GATE_TABLE)
 
-# a share table without the first packer buffer gate must fail
+# a share table without the first packer buffer gate must fail, and so must a baseline without one
+# register of a gated group
 gate-table-bad: $(POWER_CHECK_DIR)/shares/table.txt $(NETLIST)
 	@mkdir -p $(POWER_CHECK_DIR)/gate_table_bad
 	grep -v 'u_packer.g_buffer\[0\].u_buffer_gate' $< > $(POWER_CHECK_DIR)/gate_table_bad/table.txt
@@ -90,6 +91,11 @@ gate-table-bad: $(POWER_CHECK_DIR)/shares/table.txt $(NETLIST)
 	    -netlist $(NETLIST) -baseline $(GATE_BASELINE) -out $(POWER_CHECK_DIR)/gate_table_bad/table.rst,\
 	    $(POWER_CHECK_DIR)/gate_table_bad/check.log,^gate-table: FAIL u_packer.g_buffer\[0\].u_buffer_gate has no share,\
 	    a share table without one gate)
+	grep -v '^u_regs.grant_amount\[0\]' $(GATE_BASELINE) > $(POWER_CHECK_DIR)/gate_table_bad/baseline.tsv
+	$(call expect_failure,gate-table,tclsh checks/gate_table.tcl -shares $< -netlist $(NETLIST) \
+	    -baseline $(POWER_CHECK_DIR)/gate_table_bad/baseline.tsv -out $(POWER_CHECK_DIR)/gate_table_bad/table.rst,\
+	    $(POWER_CHECK_DIR)/gate_table_bad/baseline.log,^gate-table: FAIL u_regs.grant_amount\[0\] has no power in the baseline,\
+	    a baseline without one register of the grant group)
 
 # release 1.0 in the same window: its layout rebuilt from its commit in a folder of its own, then
 # sign-off's power and drop checks with this configuration's window
