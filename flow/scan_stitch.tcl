@@ -91,6 +91,29 @@ foreach domain [lsort -unique $scan_chain_clocks] {
     }
 }
 
+# The RTL holds the scan outputs low through ties and buffers, which drive nothing once the
+# chains take the ports over. They are named here, before stitching, and only they are removed
+# afterwards: a spare cell or the open half of a version tie pair also drives nothing.
+set held_outputs {}
+foreach port [$block getBTerms] {
+    if {![string match "$scan_out_port\\\[*" [$port getName]] || [$port getNet] eq "NULL"} continue
+    set nets [list [$port getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {![regexp {^(TIEHI|TIELO|BUF)} [[$inst getMaster] getName]] || [dict exists $held_outputs [$inst getName]]} continue
+        dict set held_outputs [$inst getName] 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+    }
+}
+
 # stitching: scan_in[c], then QN of each flop into SI of the next, the last QN to scan_out[c]
 
 proc port_net {name} {
@@ -149,7 +172,7 @@ dict for {index order} [lsort -stride 2 -integer -index 0 $chains] {
 }
 close $report
 
-# the ties and buffers that held the scan outputs low now drive nothing
+# the cells that held the scan outputs, once they drive nothing
 
 proc drives_nothing {inst} {
     foreach iterm [$inst getITerms] {
@@ -162,11 +185,13 @@ proc drives_nothing {inst} {
     return 1
 }
 
+set cleared 0
 set removed 1
 while {$removed} {
     set removed 0
-    foreach inst [$block getInsts] {
-        if {![regexp {^(TIEHI|TIELO|BUF)} [[$inst getMaster] getName]] || ![drives_nothing $inst]} continue
+    foreach name [dict keys $held_outputs] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![drives_nothing $inst]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {[$iterm getIoType] eq "OUTPUT" && $net ne "NULL"} {
@@ -175,9 +200,13 @@ while {$removed} {
             }
         }
         odb::dbInst_destroy $inst
+        dict unset held_outputs $name
         incr removed
+        incr cleared
     }
 }
+puts "$cleared cells that held the scan outputs removed"
+
 source_hook scan_stitch
 
 save_stage 8_scan_stitch
