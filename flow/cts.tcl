@@ -275,6 +275,22 @@ foreach pair $sram_pins {
 }
 puts "[llength $sram_pins] SRAM clock pins or their gates taken off the tree, [llength $register_gates] register clock gates"
 
+# Clock gates that clock nothing, the spare gates among them, are taken off too and hung later
+# where a functional clk_core gate's clock pin sits. dont_touch is lifted while their clock pins
+# are rewired.
+set spare_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [llength [gate_loads $inst]]} continue
+    if {[[$inst findITerm CLK] getNet] eq "NULL"} continue
+    if {[clock_domain $inst] ne "clk_core"} {
+        fail "[$inst getName] clocks nothing and is not on clk_core"
+    }
+    $inst setDoNotTouch 0
+    [$inst findITerm CLK] disconnect
+    lappend spare_gates $inst
+}
+puts "[llength $spare_gates] clock gates that clock nothing taken off the tree"
+
 # trunk from the corner to the middle of the die
 # M6 east along the south edge, M7 north to the middle, a buffer every trunk_step or less
 
@@ -448,6 +464,21 @@ foreach gate [lsort -command {apply {{a b} {expr {[dict get $::gate_offsets $a] 
 if {[llength $hung_gates]} {
     set core_target [mean_arrival $core_sinks]
     puts [format "clk_core: mean arrival %.1f ps with the register clock gates hung" $core_target]
+}
+
+# gates that clock nothing, their clock pins at the mean offset of the functional gates ahead
+# of the free registers
+if {[llength $spare_gates]} {
+    if {![llength $hung_gates]} {
+        fail "no functional clk_core gate gives an offset for the [llength $spare_gates] gates that clock nothing"
+    }
+    set usual_offset [expr {[tcl::mathop::+ {*}[lmap gate $hung_gates {dict get $gate_offsets $gate}]] / [llength $hung_gates]}]
+    foreach gate $spare_gates {
+        set clock_pin [$gate findITerm CLK]
+        lassign [hang $clock_pin [list $clock_pin] [expr {$core_target - $usual_offset}] 0.0 1 $gate_hang_buffer] net pads mean
+        puts [format "%s: clocks nothing, on %s and %d delay buffers, %.1f ps for %.1f" [$gate getName] $net $pads $mean \
+            [expr {$core_target - $usual_offset}]]
+    }
 }
 
 # port registers and followers, each group its lead ahead of the free registers
@@ -659,7 +690,7 @@ foreach inst [$block getInsts] {
         set_dont_touch [$inst getName]
     }
 }
-foreach gate [functional_gates] {
+foreach gate [concat [functional_gates] $spare_gates] {
     set_dont_touch [$gate getName]
 }
 
