@@ -1,7 +1,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/clock_domains.tcl
 
-load_stage 7_global_place
+load_stage 7_spares
 set block [ord::get_db_block]
 
 # scan flops by clock domain, with their places and clock branches

@@ -96,6 +96,61 @@ set clock_roots {
     u_clocks.u_pclk_mux.u_mux   pclk
 }
 
+# spare cells
+
+# all RVT; XOR2x2 is narrower than XOR2x1 in this kit
+set spare_masters {
+    inv    INVx1_ASAP7_75t_R
+    nand2  NAND2x1_ASAP7_75t_R
+    nor2   NOR2x1_ASAP7_75t_R
+    aoi22  AOI22x1_ASAP7_75t_R
+    oai22  OAI22x1_ASAP7_75t_R
+    xor2   XOR2x2_ASAP7_75t_R
+    buf    BUFx4_ASAP7_75t_R
+    flop   SDFHx1_ASAP7_75t_R
+    gate   ICGx4_ASAP7_75t_R
+    tie    TIELOx1_ASAP7_75t_R
+}
+# Uniform set: a group at each point of a staggered grid spread over the core from edge to edge,
+# its rows alternately of spare_grid_columns points and one fewer. A point in a macro or its
+# halo takes the nearest free place.
+set spare_grid_rows 7
+set spare_grid_columns 7
+set spare_group {inv 2 nand2 1 nor2 1 aoi22 1 oai22 1 xor2 1 buf 1 flop 2}
+set spare_group_rows 4
+set spare_grid_reach 20.0
+# every input but a clock pin, and a flop's scan pins, goes to the tie cell of its group
+set spare_tie_loads 20
+
+# Local set near the register file, sized from release 1.2's patch netlist, synthesized alone:
+# its logic cells by kind, flops and clock gates.
+set patch_cells {
+    INVx1 39  AND2x2 19  AO21x1 16  OA211x2 13  AO32x1 10  OA332x1 6  OA222x2 5  AO33x2 5  NAND2x1 2
+    AND4x1 2  AND3x1 2  XOR2x2 1  OR4x1 1  OR2x2 1  OA21x2 1  AOI21x1 1  AO222x2 1  AO221x1 1  AND5x1 1
+}
+set patch_flops 17
+set patch_clock_gates 1
+set patch_increment_bits 16
+# a patch cell as spare cells, by the first pattern that matches its kind; the increment's sum
+# bits are XOR2 cells however the patch's own synthesis built them
+set patch_mapping {
+    INV*   inv
+    NAND*  nand2
+    NOR*   nor2
+    AOI*   aoi22
+    OAI*   oai22
+    XOR*   xor2
+    XNOR*  xor2
+    AND*   {nand2 inv}
+    OR*    {nor2 inv}
+    AO*    {aoi22 inv}
+    OA*    {oai22 inv}
+}
+# a second gate, so that two gated groups can be built
+set spare_local_gates 2
+set spare_local_pitch 5.0
+set spare_local_reach 30.0
+
 # clock tree
 
 set trunk_buffer BUFx16f_ASAP7_75t_SL
