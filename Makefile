@@ -542,25 +542,46 @@ timing: $(PLACED)
 	@sed -n '/^Setup and hold/,/^clk_core WNS/p' $(FLOW_DIR)/reports/place_timing_func.txt
 
 CHECK_FLOORPLAN = CHECK_LIMITS=$(SIGNOFF_LIMITS) openroad -no_splash -exit checks/check_floorplan.tcl
+CHECK_SPARES_DEF := $(FLOW_DIR)/7_spares.def
 
-# the ECO keeps the floorplan of its start, and its own layout is judged as placed
-check-floorplan: $(PLACED) $(LAYOUT_PLACED)
+# the ECO keeps the floorplan of its start, and its own layout is judged as placed; the spare cells
+# and tie pairs are counted in the routed database
+check-floorplan: $(PLACED) $(LAYOUT_PLACED) $(LAYOUT_ROUTED)
 	@mkdir -p $(LAYOUT_DIR)/logs
 	CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/1_floorplan.def CHECK_PLACED_DEF=$(LAYOUT_PLACED_DEF) \
+	CHECK_ROUTED_DEF=$(LAYOUT_DEF) CHECK_SPARES_DEF=$(CHECK_SPARES_DEF) \
 	$(CHECK_FLOORPLAN) > $(LAYOUT_DIR)/logs/check_floorplan.log 2>&1 \
 	    || { grep -E "^(FAIL|CHECK)" $(LAYOUT_DIR)/logs/check_floorplan.log; exit 1; }
 	@grep "^CHECK" $(LAYOUT_DIR)/logs/check_floorplan.log
 
-# the bad case must fail on each fault that it holds
+# the bad case must fail on each fault that it holds, and copies of the routed database less one
+# spare cell and less one tie cell on that cell alone
 BAD_CASE := tests/cases/floorplan_bad
-check-floorplan-bad:
-	@mkdir -p $(LAYOUT_DIR)/logs
+BAD_ROUTED = $(LAYOUT_DIR)/floorplan_bad
+BAD_SPARE := spare_grid05_xor2_0
+BAD_TIE := u_regs.version_tie\[5\].u_tie_pair.u_tie_high
+
+define floorplan_bad_routed
+	tclsh tests/cases/routed_bad.tcl $(LAYOUT_DEF) $(BAD_ROUTED)/$(1).def '$(2)'
+	! CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/1_floorplan.def CHECK_PLACED_DEF=$(LAYOUT_PLACED_DEF) \
+	    CHECK_ROUTED_DEF=$(BAD_ROUTED)/$(1).def CHECK_SPARES_DEF=$(CHECK_SPARES_DEF) \
+	    $(CHECK_FLOORPLAN) > $(BAD_ROUTED)/$(1).log 2>&1
+	@grep -q "^FAIL $(3):" $(BAD_ROUTED)/$(1).log || { echo "not caught: the missing $(1)"; exit 1; }
+	@! grep "^FAIL" $(BAD_ROUTED)/$(1).log | grep -v -E "^FAIL ($(3)|spare_place):" || { echo "failed for another reason: $(1)"; exit 1; }
+	@grep -E "^FAIL ($(3)|spare_place):" $(BAD_ROUTED)/$(1).log
+endef
+
+check-floorplan-bad: $(PLACED) $(LAYOUT_ROUTED)
+	@mkdir -p $(LAYOUT_DIR)/logs $(BAD_ROUTED)
 	! CHECK_FLOORPLAN_DEF=$(BAD_CASE).def CHECK_PLACED_DEF=$(BAD_CASE).def \
+	    CHECK_ROUTED_DEF=$(BAD_CASE).def CHECK_SPARES_DEF=$(BAD_CASE).def \
 	    $(CHECK_FLOORPLAN) > $(LAYOUT_DIR)/logs/check_floorplan_bad.log 2>&1
 	@for fault in $$(cat $(BAD_CASE).expect); do \
 	    grep -q "^FAIL $$fault:" $(LAYOUT_DIR)/logs/check_floorplan_bad.log || { echo "not caught: $$fault"; exit 1; }; \
 	done
-	@echo "check_floorplan caught every fault of $(BAD_CASE)"
+	$(call floorplan_bad_routed,spare,$(BAD_SPARE),spares)
+	$(call floorplan_bad_routed,tie,$(BAD_TIE),tie_pairs)
+	@echo "check_floorplan caught every fault of $(BAD_CASE), the missing spare cell and the missing tie cell"
 
 # a constraint file with an untimed input and a constraint that names nothing must fail
 BAD_SDC := tests/cases/constraints_bad.sdc

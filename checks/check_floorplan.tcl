@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../flow/settings.tcl
+source [file dirname [info script]]/../flow/spare_plan.tcl
 
 set failures 0
 
@@ -22,6 +23,8 @@ proc env_file {name} {
 
 set floorplan_def [env_file CHECK_FLOORPLAN_DEF]
 set placed_def [env_file CHECK_PLACED_DEF]
+set routed_def [env_file CHECK_ROUTED_DEF]
+set spares_def [env_file CHECK_SPARES_DEF]
 set limits_file [env_file CHECK_LIMITS]
 
 read_lef $::env(TECH_LEF)
@@ -361,6 +364,7 @@ foreach inst [$block getInsts] {
 
 set chained 0
 set chains_found 0
+set chain_lengths {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set wanted_domain [lindex $scan_chain_clocks $chain]
     set in_term [$block findBTerm "$scan_in_port\[$chain\]"]
@@ -392,6 +396,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     }
     incr chains_found
     incr chained $length
+    dict lappend chain_lengths $wanted_domain $length
     verdict chain_domain [expr {[dict keys $domains] eq [list $wanted_domain]}] "chain $chain: $length flops on $domains, planned $wanted_domain"
     if {$last ne ""} {
         verdict chain_end [expr {![string match $sync_first_stage_pattern [$last getName]]}] "chain $chain ends on [$last getName]"
@@ -399,6 +404,115 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 }
 verdict chain_count [expr {$chains_found == $scan_chain_count}] "$chains_found chains of $scan_chain_count"
 verdict chain_cover [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on a chain"
+dict for {domain lengths} $chain_lengths {
+    if {[llength $lengths] < 2} continue
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set longest [tcl::mathfunc::max {*}$lengths]
+    verdict chain_balance [expr {$longest - $shortest <= 1}] "[llength $lengths] $domain chains of $shortest to $longest flops"
+}
+
+# spare cells and version tie pairs in the routed database, read as text: every kind in its
+# planned number, each cell FIXED where the spares stage put it
+
+proc def_components {path} {
+    set found {}
+    set in_components 0
+    set file [open $path]
+    while {[gets $file line] >= 0} {
+        regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> ::def_units
+        if {[regexp {^COMPONENTS } $line]} { set in_components 1; continue }
+        if {[regexp {^END COMPONENTS} $line]} break
+        if {!$in_components || ![regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name cell]} continue
+        set name [string map {\\ {}} $name]
+        if {![string match spare_* $name] && ![string match *.version_tie* $name]} continue
+        set status ""
+        set place ""
+        regexp {\+\s+(FIXED|PLACED|COVER|UNPLACED)\s*(\(\s*-?\d+\s+-?\d+\s*\)\s*\S+)?} $line -> status place
+        dict set found $name [list $cell $status [string trim $place]]
+    }
+    close $file
+    return $found
+}
+
+set recorded [def_components $spares_def]
+set routed [def_components $routed_def]
+if {![dict size $routed] || ![dict size $recorded]} {
+    verdict spares 0 "no spare or tie cell read from $routed_def or $spares_def"
+}
+set planned {}
+set grid [spare_grid_points $core_left $core_bottom $core_right $core_top]
+foreach kind [concat [grid_group] tie] {
+    dict incr planned [dict get $spare_masters $kind] [llength $grid]
+}
+dict for {kind count} [patch_need] {
+    dict incr planned [dict get $spare_masters $kind] $count
+}
+set local [local_groups]
+dict incr planned [dict get $spare_masters tie] [llength $local]
+
+set found {}
+set loose {}
+dict for {name entry} $routed {
+    if {![string match spare_* $name]} continue
+    lassign $entry cell status
+    dict incr found $cell
+    if {$status ne "FIXED"} { lappend loose "$name $status" }
+}
+set missed {}
+foreach cell [lsort -unique [concat [dict keys $planned] [dict keys $found]]] {
+    set want [expr {[dict exists $planned $cell] ? [dict get $planned $cell] : 0}]
+    set have [expr {[dict exists $found $cell] ? [dict get $found $cell] : 0}]
+    if {$want != $have} { lappend missed "$cell $have of $want" }
+}
+set spare_count [tcl::mathop::+ 0 {*}[dict values $found]]
+proc listed {items} {
+    expr {[llength $items] ? [join [lrange $items 0 4] ", "] : "none"}
+}
+verdict spares [expr {![llength $missed] && ![llength $loose]}] \
+    "$spare_count spare cells of [tcl::mathop::+ 0 {*}[dict values $planned]] planned in [llength $grid] grid and [llength $local] local groups;\
+    kinds off: [listed $missed]; not FIXED: [listed $loose]"
+
+set pairs {}
+dict for {name entry} $routed {
+    if {[regexp {version_tie\[(\d+)\]\.u_tie_pair\.u_tie_(high|low)$} $name -> bit side]} {
+        dict set pairs $bit $side $entry
+    }
+}
+set pair_faults {}
+set tie_cells 0
+for {set bit 0} {$bit < 8} {incr bit} {
+    if {![dict exists $pairs $bit high] || ![dict exists $pairs $bit low]} {
+        lappend pair_faults "bit $bit lacks a cell"
+        incr tie_cells [expr {[dict exists $pairs $bit] ? [dict size [dict get $pairs $bit]] : 0}]
+        continue
+    }
+    incr tie_cells 2
+    lassign [dict get $pairs $bit high] high_cell high_status high_place
+    lassign [dict get $pairs $bit low] low_cell low_status low_place
+    regexp {\(\s*(-?\d+)\s+(-?\d+)} $high_place -> high_x high_y
+    regexp {\(\s*(-?\d+)\s+(-?\d+)} $low_place -> low_x low_y
+    set high_width [expr {round([um [[$db findMaster $high_cell] getWidth]] * $def_units)}]
+    set low_width [expr {round([um [[$db findMaster $low_cell] getWidth]] * $def_units)}]
+    set abutting [expr {$high_y == $low_y && ($high_x + $high_width == $low_x || $low_x + $low_width == $high_x)}]
+    if {$high_cell ne "TIEHIx1_ASAP7_75t_R" || $low_cell ne "TIELOx1_ASAP7_75t_R" || $high_status ne "FIXED" \
+        || $low_status ne "FIXED" || !$abutting} {
+        lappend pair_faults "bit $bit $high_cell $high_status and $low_cell $low_status, side by side $abutting"
+    }
+}
+verdict tie_pairs [expr {$tie_cells == 16 && ![llength $pair_faults]}] \
+    "$tie_cells of 16 tie cells; pairs apart, unfixed or missing a cell: [listed $pair_faults]"
+
+set moved {}
+dict for {name entry} $recorded {
+    if {![string match spare_* $name] && ![string match *version_tie* $name]} continue
+    if {![dict exists $routed $name]} {
+        lappend moved "$name removed"
+    } elseif {[lindex [dict get $routed $name] 2] ne [lindex $entry 2] || [lindex [dict get $routed $name] 0] ne [lindex $entry 0]} {
+        lappend moved "$name now [dict get $routed $name]"
+    }
+}
+verdict spare_place [expr {![llength $moved]}] \
+    "[dict size $recorded] spare and tie cells of the spares stage; moved, resized or removed since: [listed $moved]"
 
 if {$failures} {
     puts "CHECK FLOORPLAN FAIL ($failures)"
