@@ -395,6 +395,9 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-clock-report check-clock
 ifeq ($(LAYOUT),eco)
 OWN_CHECKS += check-wrap check-wrap-bad check-downgraded-bad
 endif
+ifeq ($(LAYOUT),release)
+OWN_CHECKS += spare-report spare-report-bad
+endif
 
 # the project's own checks of the final netlist and layout
 FINAL_NETLIST = $(HANDOFF_DIR)/$(DESIGN_NAME).v

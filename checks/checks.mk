@@ -1,6 +1,6 @@
 include tools/sim.mk
 
-.PHONY: check-reset-x check-reset-x-bad check-divider check-divider-bad \
+.PHONY: check-reset-x check-reset-x-bad check-divider check-divider-bad spare-report spare-report-bad \
     check-divider-timed check-divider-timed-bad check-scan check-scan-bad \
     check-slvt check-slvt-bad
 
@@ -115,3 +115,21 @@ check-slvt-bad:
 	@mkdir -p $(CHECK_DIR)/slvt_bad
 	$(call expect_failure,slvt,$(CHECK_TCL) checks/check_slvt.tcl -design tests/cases/slvt_bad.v -limit $(SLVT_LIMIT_PCT),\
 	    $(CHECK_DIR)/slvt_bad/check.log,^slvt: FAIL 3 of 8 standard cells,tests/cases/slvt_bad.v)
+
+# spares: each kind within reach of the register file against release 1.2's patch, and every
+# register against its nearest whole grid group, on the routed layout
+SPARE_REPORT_DEF ?= $(LAYOUT_DEF)
+SPARE_REPORT = openroad -no_splash -exit checks/spare_report.tcl
+
+spare-report:
+	@mkdir -p $(CHECK_DIR)/spare_report
+	SPARE_REPORT_DEF=$(SPARE_REPORT_DEF) SPARE_REPORT_OUT=$(CHECK_DIR)/spare_report/report.txt $(SPARE_REPORT)
+
+# the bad copy of the layout has lost the flops of the local set
+spare-report-bad:
+	@mkdir -p $(CHECK_DIR)/spare_report_bad
+	tclsh tests/cases/routed_bad.tcl $(SPARE_REPORT_DEF) $(CHECK_DIR)/spare_report_bad/layout.def 'spare_local*_flop_*'
+	$(call expect_failure,spare-report,SPARE_REPORT_DEF=$(CHECK_DIR)/spare_report_bad/layout.def \
+	    SPARE_REPORT_OUT=$(CHECK_DIR)/spare_report_bad/report.txt $(SPARE_REPORT),\
+	    $(CHECK_DIR)/spare_report_bad/check.log,^spare-report: FAIL short .*: flop [0-9]+ of 17$$,\
+	    a layout without the flops of the local set)
