@@ -515,6 +515,14 @@ doc/placement.png: $(PLACEMENT_DEF) flow/placement_picture.py
 
 placement-picture: doc/placement.png
 
+# the routed placement with the spare groups, the version tie pairs and the reach of the local set
+.PHONY: spares-picture
+
+doc/spares.png: $(ROUTED) flow/placement_picture.py
+	$(PYTHON_EXE) flow/placement_picture.py $(ROUTED_DEF) $@ spares
+
+spares-picture: doc/spares.png
+
 # hold misses of a stage before its repair by class, each corner in a session of its own, and the
 # hold buffers of the repaired database; it reads the databases of FLOW_DIR as they stand
 .PHONY: hold-classes

@@ -1,3 +1,4 @@
+import math
 import os
 import re
 import sys
@@ -7,6 +8,9 @@ import klayout.db as db
 import klayout.lay as lay
 
 definition, picture = sys.argv[1:3]
+# with "spares", the spare groups, the version tie pairs and the reach around the register file
+# are drawn over the units
+marked = sys.argv[3:4] == ["spares"]
 
 # units of the RTL hierarchy, in legend order; u_exponent, u_resets and u_clocks are too small to
 # see and fall into other
@@ -174,8 +178,10 @@ layout.dbu = 0.001
 top = layout.create_cell("placement")
 # text takes the view's text colour, and its layer colour draws only a dot at each text origin,
 # so that layer is white
+spare_legend = [("spare grid group", "#000000"), ("spare local group", "#1f1fd0"), ("version tie pair", "#00a000"),
+                ("30 um of u_regs", "#ff00ff")]
 styles = legend + [("SRAM", "#e4e4e4"), ("die", "#404040"), ("port", "#d00000"), ("blank", "#ffffff"),
-                   ("text", "#ffffff")]
+                   ("text", "#ffffff")] + (spare_legend if marked else [])
 layer = {name: layout.layer(index + 1, 0) for index, (name, _) in enumerate(styles)}
 
 
@@ -211,6 +217,38 @@ for name, (master, x, y, orient) in components.items():
     write(first, x + w / 2, y + h / 2 + 0.55 * line, db.Text.HAlignCenter, db.Text.VAlignCenter)
     write(second, x + w / 2, y + h / 2 - 0.55 * line, db.Text.HAlignCenter, db.Text.VAlignCenter)
 
+# spare groups and tie pairs as frames around their cells, and the reach of the local set
+if marked:
+    boxes = {}
+    for name, (master, x, y, orient) in components.items():
+        instance = plain(name)
+        group = re.match(r"(spare_(grid|local)\d+)_", instance)
+        pair = re.search(r"version_tie\[(\d+)\]\.u_tie_pair", instance)
+        if not group and not pair:
+            continue
+        key = (group[1], "spare grid group" if group[2] == "grid" else "spare local group") if group else \
+            (f"tie {pair[1]}", "version tie pair")
+        w, h = sizes[master]
+        box = boxes.get(key, [x, y, x + w, y + h])
+        boxes[key] = [min(box[0], x), min(box[1], y), max(box[2], x + w), max(box[3], y + h)]
+    if not boxes:
+        sys.exit("placement_picture: the layout has no spare cells")
+    margin = 0.8
+    for (_, style), (left, bottom, right, upper) in boxes.items():
+        top.shapes(layer[style]).insert(db.DBox(left - margin, bottom - margin, right + margin, upper + margin))
+
+    regs = [(x + sizes[m][0] / 2, y + sizes[m][1] / 2) for name, (m, x, y, _) in components.items()
+            if plain(name).startswith("u_regs.")]
+    centre_x = sorted(x for x, _ in regs)[len(regs) // 2]
+    centre_y = sorted(y for _, y in regs)[len(regs) // 2]
+    reach = 30.0
+    circle = db.DPolygon([db.DPoint(centre_x + reach * math.cos(2 * math.pi * k / 96),
+                                    centre_y + reach * math.sin(2 * math.pi * k / 96)) for k in range(96)])
+    inside = db.Region(circle.to_itype(layout.dbu)) & db.Region(db.DBox(*die).to_itype(layout.dbu))
+    top.shapes(layer["30 um of u_regs"]).insert(inside)
+    print(f"placement_picture: {sum(1 for key in boxes if key[1] != 'version tie pair')} spare groups and "
+          f"{sum(1 for key in boxes if key[1] == 'version tie pair')} tie pairs marked")
+
 # clock port on the south edge
 px, py = clock_port
 marker = 12 / pixels_per_um
@@ -222,7 +260,7 @@ write(f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um", die[2], die[1] - mark
 
 # legend
 x = die[2] + 4 + 20 / pixels_per_um
-for row, (name, colour) in enumerate(legend + [("SRAM", None)]):
+for row, (name, colour) in enumerate(legend + [("SRAM", None)] + (spare_legend if marked else [])):
     y = die[3] - (12 + 26 * row) / pixels_per_um
     top.shapes(layer[name]).insert(db.DBox(x, y - 14 / pixels_per_um, x + 14 / pixels_per_um, y))
     write(name, x + 24 / pixels_per_um, y - 7 / pixels_per_um, db.Text.HAlignLeft, db.Text.VAlignCenter)
@@ -245,6 +283,9 @@ for name, colour in styles:
         properties.width = 2
     if name == "SRAM":
         properties.frame_color = 0x404040
+        properties.width = 2
+    if name in ("spare grid group", "spare local group", "version tie pair", "30 um of u_regs"):
+        properties.dither_pattern = 1
         properties.width = 2
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
