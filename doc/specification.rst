@@ -397,6 +397,168 @@ Signals route on M1 to M7, and M8 and M9 carry only the power grid. The block is
 
 The grid was sized on release 1.0, which draws about 67.5 mW at the typical corner over the whole workload run, 96 mA per rail at 0.70 V. This is an estimate, from the fakeram views and the SRAM powers of the requirements. The limit of 3% per rail is 21.0 mV. Fed at points of pitch p, a mesh of sheet resistance R drops about (J p^2 R / 2 pi) ln(p / (sqrt(pi) a)) between them, with J = 4.1 uA/um2 and a the half-width of a feed. With one point a bump, 43 to 65 um apart for each net, the 1.6 um mesh of the first layout left too little of the 21 mV for the drop below it. That drop was worst at the 64x28 user-state SRAM, which draws 3.3 mW from 88 um2, about 13 times the block's mean density, through eight 96 nm M4 pins per net, so that SRAM has its own dense straps, and the M8 and M9 straps were made wider and denser. The worst points then lie in the mesh, 27 to 40 um from the nearest bump of their net. In the release run of release 1.0 (release-2) the static drop under its plan, with bump rows 0.80 um further north on the larger outline, was 10.0 mV (1.43%) on VDD and 9.3 mV (1.33%) on VSS over the whole run. Release 1.1 keeps the grid and is analysed at the power of the window (Power), where the release run release-3 drops 10.4 mV on VDD and 9.8 mV on VSS.
 
+Spare cells
+-----------
+
+Release 2.0 carries spare cells in its base layers, so that a later change can be made in metal alone. The flow places them in a stage of its own (``7_spares``) after global placement and ahead of scan stitching, FIXED, and no later stage moves, resizes or removes them. Every spare is an RVT cell. A uniform set stands as identical groups on a grid over the whole standard-cell area, and a local set lies near the register file and the decision unit, where fixes of the register map and of the decision land. The tie pairs of the version byte are placed in the same stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - uniform group
+     - uniform set
+     - local set
+     - total
+     - area (um2)
+   * - inverter
+     - INVx1
+     - 2
+     - 92
+     - 123
+     - 215
+     - 9.40
+   * - NAND2
+     - NAND2x1
+     - 1
+     - 46
+     - 26
+     - 72
+     - 6.30
+   * - NOR2
+     - NOR2x1
+     - 1
+     - 46
+     - 2
+     - 48
+     - 4.20
+   * - AOI22
+     - AOI22x1
+     - 1
+     - 46
+     - 34
+     - 80
+     - 11.66
+   * - OAI22
+     - OAI22x1
+     - 1
+     - 46
+     - 25
+     - 71
+     - 10.35
+   * - XOR2
+     - XOR2x2
+     - 1
+     - 46
+     - 16
+     - 62
+     - 9.94
+   * - buffer
+     - BUFx4
+     - 1
+     - 46
+     - 0
+     - 46
+     - 4.69
+   * - scan flop
+     - SDFHx1
+     - 2
+     - 92
+     - 17
+     - 109
+     - 39.73
+   * - clock gate
+     - ICGx4
+     - 0
+     - 0
+     - 2
+     - 2
+     - 0.61
+   * - tie-low
+     - TIELOx1
+     - 1
+     - 46
+     - 24
+     - 70
+     - 3.06
+   * - all
+     -
+     - 11
+     - 506
+     - 269
+     - 775
+     - 99.96
+
+The spares are 775 of the 30,711 standard cells of the routed block (2.5%, with taps, fillers and macros left out) and 100.0 um2 of the 22,977 um2 core (0.44%). Against the 24,001 cells of synthesis they would be 3.2%. They count in the placed utilization and in the SLVT share, but not in the starting utilization, which is taken on the synthesized netlist.
+
+Each group has a TIELOx1 of its own. The inputs of its logic cells, the D pins of its flops and the enable and test enable of its clock gates are tied to it, and every output is left open. The logic cells, the clock gates, the tie cells and their nets are dont_touch, so that repair neither sizes nor removes them. The flops are not, because the tree builder does not take a dont_touch register.
+
+Uniform set
+^^^^^^^^^^^
+
+A uniform group holds two inverters, a NAND2, a NOR2, an AOI22, an OAI22, an XOR2, a BUFx4, two scan flops and its tie cell, 11 cells of 1.589 um2 that tie 19 pins. The XOR2x2 is used because it is narrower than the XOR2x1 in this kit. The cells are packed, widest first, into four rows 1.512 um wide, because the rows between the halos of IQ banks 1 and 2 are only 2.27 um wide and hold registers.
+
+The groups stand on a staggered grid spread over the core from edge to edge. Seven rows, 17.69 um apart, hold alternately seven and six points 36.09 um apart, and the rows of six are offset by half a pitch, 46 points in all. The nearest neighbours of a point lie on the diagonals, 25.27 um away, so the grid is nearly a square lattice turned by 45 degrees, and every place in the core lies within 17.69 um of a point. A group on its point lies whole within 0.93 um more (half its diagonal), 18.6 um. A point in a macro or its halo takes the nearest free place in the rows, up to 17.3 um away, and its neighbours cover the space around the macro. The figure is therefore measured on the registers, each to the farthest corner of its nearest group. It is 19.0 um after global placement and 19.0 um in the routed block, within the 20 um of the plan. On the same global placement, six points a row (39 groups) left a register 19.6 um from its nearest group, too close to 20 um for the moves of later placement, and six rows 21.22 um apart (39 groups) left one 22.4 um away.
+
+Local set
+^^^^^^^^^
+
+The local set is sized so that release 1.2's patch could be made again from spares within 30 um of the register file. That patch, synthesized alone, held 17 DFFHQNx1 (SDFHx1 in layout), one ICGx2 (ICGx4 in layout) and 127 logic cells. Each patch cell is counted as the spare cells that can take its place in kind, as below. The 16-bit increment takes an XOR2 for each sum bit, however the patch's own synthesis built it, and the patch's one XOR2x2 is one of them. Two clock gates are kept so that two gated groups can be built. The mapping counts cells by kind and is not a gate-level mapping of the patch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch cells
+     - number
+     - spare cells for each
+   * - INVx1
+     - 39
+     - inverter
+   * - AND2x2, AND3x1, AND4x1, AND5x1
+     - 24
+     - NAND2 and inverter
+   * - NAND2x1
+     - 2
+     - NAND2
+   * - OR2x2, OR4x1
+     - 2
+     - NOR2 and inverter
+   * - AO21x1, AO32x1, AO33x2, AO221x1, AO222x2
+     - 33
+     - AOI22 and inverter
+   * - AOI21x1
+     - 1
+     - AOI22
+   * - OA21x2, OA211x2, OA222x2, OA332x1
+     - 25
+     - OAI22 and inverter
+   * - XOR2x2
+     - 1
+     - XOR2, one of the 16 of the increment
+   * - DFFHQNx1
+     - 17
+     - scan flop
+   * - ICGx2
+     - 1
+     - clock gate, two kept
+
+These 245 cells tie 468 pins. They are dealt into 24 groups of at most 20 tied pins, each with its own tie cell. Kind after kind, every cell goes to the group that ties the fewest pins so far, so that each group holds a mix. The groups stand on a 5 um grid around the centre of the register file (the median place of its cells after global placement), the 24 points nearest to it first and, at equal distance, those nearer the decision unit. Their centres lie within 14.2 um of the register file's centre, so the set stays within the 30 um reach as the register file settles in later placement. With the uniform groups nearby, the routed block holds within 30 um of the register file's centre 25 scan flops, both clock gates, 20 XOR2, 132 inverters, 30 NAND2, 7 NOR2, 38 AOI22 and 29 OAI22, each at least the need above. The uniform groups alone give 8 of the 17 flops there and no clock gate.
+
+Spare flops and clock gates
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A spare flop has D tied low, SE on scan_en like every swapped flop, and CLK on the ungated clk_core net of the free registers. The tree builder builds and balances it like every register, so a change that uses a spare flop ungated needs no new clock wiring. The stitch cuts the flops of each domain into stripes by place, so each spare flop joins the clk_core chain of its stripe. The 13 clk_core chains then hold 6,702 flops, 515 or 516 each, 8 shift cycles a pattern more than without the spares.
+
+A spare clock gate has its enable and test enable tied low and its output open. It is taken off the tree with the SRAM clock pins and hung, after the functional clk_core gates, where their clock pins sit: at their mean offset ahead of the free registers, 78.5 ps at SS by the placement estimate. Flops moved behind it in metal then see the clock about level with the gated registers, rather than a gate's delay late. A change that uses one moves its test enable to scan_en, as every functional gate has it, and its enable to the new group's enable.
+
+Version tie pairs
+^^^^^^^^^^^^^^^^^
+
+The version byte of ID comes from eight tie pairs (``u_regs.version_tie[N].u_tie_pair``), each a TIEHIx1 and a TIELOx1, one driving the bit and the other open, so that a change in metal can move any bit to the other cell. Each pair is placed side by side in one row, FIXED, at the middle of its two cells' global placement, within 4.3 um of it. The cells and the net of the used one are dont_touch, because repair merges tie cells whose loads a neighbour can serve. A flow run without this stage lost the eight open cells at the scan stitch and two of the used ones in repair. The scan stitch now removes only the ties and buffers that held the scan outputs low in the RTL, named before the chains are stitched, so it can take neither a spare nor a tie cell of a pair.
+
+The floorplan check counts every spare by kind and the 16 tie cells in the routed database against this plan, and holds each to the place and cell that the spares stage gave it. The spare report lists the spares within 30 um of the register file against the need of release 1.2's patch. The equivalence check of the placed netlist is unchanged, since with scan_en low nothing reads the spare flops.
+
 Release 1.2
 -----------
 
