@@ -209,7 +209,7 @@ set spares {}
 proc make_group {name kinds} {
     global block clock_net scan_enable
     set tie [odb::dbInst_create $block [spare_master tie] ${name}_tie]
-    set tie_net [odb::dbNet_create $block ${name}_tie]
+    set tie_net [odb::dbNet_create $block ${name}_low]
     [$tie findITerm L] connect $tie_net
     set insts [list $tie]
     set counts {}
