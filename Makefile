@@ -115,7 +115,8 @@ $(eval $(call stage,4_taps,taps,$(FLOW_DIR)/3_pins.odb))
 $(eval $(call stage,5_pdn,pdn,$(FLOW_DIR)/4_taps.odb))
 $(eval $(call stage,6_scan_swap,scan_swap,$(FLOW_DIR)/5_pdn.odb))
 $(eval $(call stage,7_global_place,global_place,$(FLOW_DIR)/6_scan_swap.odb,$(FUNC_SDC)))
-$(eval $(call stage,8_scan_stitch,scan_stitch,$(FLOW_DIR)/7_global_place.odb))
+$(eval $(call stage,7_spares,spares,$(FLOW_DIR)/7_global_place.odb,flow/spare_plan.tcl))
+$(eval $(call stage,8_scan_stitch,scan_stitch,$(FLOW_DIR)/7_spares.odb))
 $(eval $(call stage,9_place,place,$(FLOW_DIR)/8_scan_stitch.odb,$(FUNC_SDC)))
 $(eval $(call stage,10_cts,cts,$(FLOW_DIR)/9_place.odb,$(LATE_COMMON)))
 $(eval $(call stage,11_cts_repair,cts_repair,$(FLOW_DIR)/10_cts.odb,$(LATE_COMMON)))
@@ -354,7 +355,8 @@ SIGNOFF_DIR := build/signoff
 OWN_CHECKS := check-floorplan check-floorplan-bad check-clock-report check-clock-report-bad \
     check-crossing-report check-crossing-report-bad check-reset-x check-reset-x-bad check-divider check-divider-bad \
     check-scan check-scan-bad check-slvt check-slvt-bad check-divider-timed check-divider-timed-bad \
-    handoff-trial handoff-trial-bad check-wrap check-wrap-bad check-downgraded-bad check-version-bad
+    handoff-trial handoff-trial-bad check-wrap check-wrap-bad check-downgraded-bad check-version-bad \
+    spare-report spare-report-bad
 
 # the project's own checks of the final netlist and layout
 FINAL_NETLIST = $(HANDOFF_DIR)/$(DESIGN_NAME).v
@@ -467,6 +469,14 @@ doc/placement.png: $(PLACEMENT_DEF) flow/placement_picture.py
 
 placement-picture: doc/placement.png
 
+# the routed placement with the spare groups, the version tie pairs and the reach of the local set
+.PHONY: spares-picture
+
+doc/spares.png: $(ROUTED) flow/placement_picture.py
+	$(PYTHON_EXE) flow/placement_picture.py $(ROUTED_DEF) $@ spares
+
+spares-picture: doc/spares.png
+
 # hold misses of a stage before its repair by class, each corner in a session of its own, and the
 # hold buffers of the repaired database; it reads the databases of FLOW_DIR as they stand
 .PHONY: hold-classes
@@ -497,24 +507,55 @@ timing: $(PLACED)
 	@sed -n '/^Setup and hold/,/^clk_core WNS/p' $(FLOW_DIR)/reports/place_timing_func.txt
 
 CHECK_FLOORPLAN = CHECK_LIMITS=$(SIGNOFF_LIMITS) openroad -no_splash -exit checks/check_floorplan.tcl
+CHECK_SPARES_DEF := $(FLOW_DIR)/7_spares.def
 
-check-floorplan: $(PLACED) $(LAYOUT_PLACED)
+# the spare cells and tie pairs are counted in the routed database; CI, which stops at placement,
+# counts them in the placed one with FLOORPLAN_COUNTED=placed
+FLOORPLAN_COUNTED ?= routed
+ifeq ($(FLOORPLAN_COUNTED),placed)
+COUNTED_DB := $(PLACED)
+COUNTED_DEF := $(FLOW_DIR)/9_place.def
+else
+COUNTED_DB := $(LAYOUT_ROUTED)
+COUNTED_DEF := $(LAYOUT_DEF)
+endif
+
+check-floorplan: $(PLACED) $(COUNTED_DB)
 	@mkdir -p $(LAYOUT_DIR)/logs
 	CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/1_floorplan.def CHECK_PLACED_DEF=$(LAYOUT_PLACED_DEF) \
+	CHECK_ROUTED_DEF=$(COUNTED_DEF) CHECK_SPARES_DEF=$(CHECK_SPARES_DEF) \
 	$(CHECK_FLOORPLAN) > $(LAYOUT_DIR)/logs/check_floorplan.log 2>&1 \
 	    || { grep -E "^(FAIL|CHECK)" $(LAYOUT_DIR)/logs/check_floorplan.log; exit 1; }
 	@grep "^CHECK" $(LAYOUT_DIR)/logs/check_floorplan.log
 
-# the bad case must fail on each fault that it holds
+# the bad case must fail on each fault that it holds, and copies of the counted database less one
+# spare cell and less one tie cell on that cell alone
 BAD_CASE := tests/cases/floorplan_bad
-check-floorplan-bad:
-	@mkdir -p $(LAYOUT_DIR)/logs
+BAD_ROUTED = $(LAYOUT_DIR)/floorplan_bad
+BAD_SPARE := spare_grid05_xor2_0
+BAD_TIE := u_regs.version_tie\[5\].u_tie_pair.u_tie_high
+
+define floorplan_bad_routed
+	tclsh tests/cases/routed_bad.tcl $(COUNTED_DEF) $(BAD_ROUTED)/$(1).def '$(2)'
+	! CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/1_floorplan.def CHECK_PLACED_DEF=$(LAYOUT_PLACED_DEF) \
+	    CHECK_ROUTED_DEF=$(BAD_ROUTED)/$(1).def CHECK_SPARES_DEF=$(CHECK_SPARES_DEF) \
+	    $(CHECK_FLOORPLAN) > $(BAD_ROUTED)/$(1).log 2>&1
+	@grep -q "^FAIL $(3):" $(BAD_ROUTED)/$(1).log || { echo "not caught: the missing $(1)"; exit 1; }
+	@! grep "^FAIL" $(BAD_ROUTED)/$(1).log | grep -v -E "^FAIL ($(3)|spare_place):" || { echo "failed for another reason: $(1)"; exit 1; }
+	@grep -E "^FAIL ($(3)|spare_place):" $(BAD_ROUTED)/$(1).log
+endef
+
+check-floorplan-bad: $(PLACED) $(COUNTED_DB)
+	@mkdir -p $(LAYOUT_DIR)/logs $(BAD_ROUTED)
 	! CHECK_FLOORPLAN_DEF=$(BAD_CASE).def CHECK_PLACED_DEF=$(BAD_CASE).def \
+	    CHECK_ROUTED_DEF=$(BAD_CASE).def CHECK_SPARES_DEF=$(BAD_CASE).def \
 	    $(CHECK_FLOORPLAN) > $(LAYOUT_DIR)/logs/check_floorplan_bad.log 2>&1
 	@for fault in $$(cat $(BAD_CASE).expect); do \
 	    grep -q "^FAIL $$fault:" $(LAYOUT_DIR)/logs/check_floorplan_bad.log || { echo "not caught: $$fault"; exit 1; }; \
 	done
-	@echo "check_floorplan caught every fault of $(BAD_CASE)"
+	$(call floorplan_bad_routed,spare,$(BAD_SPARE),spares)
+	$(call floorplan_bad_routed,tie,$(BAD_TIE),tie_pairs)
+	@echo "check_floorplan caught every fault of $(BAD_CASE), the missing spare cell and the missing tie cell"
 
 # a constraint file with an untimed input and a constraint that names nothing must fail
 BAD_SDC := tests/cases/constraints_bad.sdc
@@ -550,10 +591,15 @@ eq: $(PLACED)
 early: $(PLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/9_place.def --out $(FLOW_DIR)/early
 
-ci-flow: synth place timing check-constraints-bad check-floorplan check-floorplan-bad eq early
+# CI stops at placement, so the spare cells and tie pairs are counted there
+.PHONY: ci-floorplan
+ci-floorplan: $(PLACED)
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad FLOORPLAN_COUNTED=placed
+
+ci-flow: synth place timing check-constraints-bad ci-floorplan eq early
 
 # continuous integration: sources and bench under sign-off, then the flow through placement
-CI_STEPS := ci-sources bench synth place timing check-constraints-bad check-floorplan check-floorplan-bad eq early \
+CI_STEPS := ci-sources bench synth place timing check-constraints-bad ci-floorplan eq early \
     check-reset-x check-reset-x-bad check-divider check-divider-bad check-scan check-scan-bad check-slvt check-slvt-bad \
     check-lockstep check-lockstep-bad check-version-bad power-window power-window-bad enable-shares enable-shares-bad
 
