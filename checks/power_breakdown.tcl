@@ -25,13 +25,17 @@ if {[dict size $required] != 3} {
 
 # instance groups
 # flow-inserted clock buffers are named by cts.tcl (clock_hang, clock_pad, clock_trunk, pclk_delay)
-# and by the tree builder (clkbuf_); the repair names its hold buffers holdN
+# and by the tree builder (clkbuf_); the repair names its hold buffers holdN, and the spares stage
+# its cells spare_*
 proc group_of {name cell} {
     if {[string match fakeram* $cell]} {
         return macro
     }
     if {[regexp {^(TAPCELL|FILLER|DECAP)} $cell]} {
         return physical
+    }
+    if {[string match spare_* $name]} {
+        return "spare cells"
     }
     if {[string match ICG* $cell]} {
         return "clock gates"
