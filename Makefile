@@ -124,7 +124,12 @@ $(eval $(call stage,12_global_route,global_route,$(FLOW_DIR)/11_cts_repair.odb,$
 $(eval $(call stage,13_route,detail_route,$(FLOW_DIR)/12_global_route.odb,$(LATE_COMMON)))
 $(eval $(call stage,14_fill,fill,$(FLOW_DIR)/13_route.odb,$(LATE_COMMON)))
 $(eval $(call stage,15_clock_eco,clock_eco,$(FLOW_DIR)/14_fill.odb,$(LATE_COMMON)))
-$(eval $(call stage,16_eco,eco,$(FLOW_DIR)/15_clock_eco.odb,$(LATE_COMMON)))
+$(eval $(call stage,16_eco_fast,eco,$(FLOW_DIR)/15_clock_eco.odb,$(LATE_COMMON)))
+$(eval $(call stage,16_eco,eco,$(FLOW_DIR)/16_eco_fast.odb,$(LATE_COMMON)))
+
+# the round on the routes times one corner a session, each session a stage of its own
+$(FLOW_DIR)/16_eco_fast.odb: export REPAIR_CORNER := fast
+$(FLOW_DIR)/16_eco.odb: export REPAIR_CORNER := slow
 
 floorplan: $(FLOW_DIR)/6_scan_swap.odb
 

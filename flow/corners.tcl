@@ -42,11 +42,42 @@ proc load_scenes {name} {
     }
 }
 
+# The constraints choose the reference register of each port budget as they are read, over the
+# scenes that exist then, so the scenes are defined and given their parasitics first.
+proc corner_libraries {corner} {
+    concat [dict get [list slow $::env(SS_LIBS) fast $::env(FF_LIBS)] $corner] $::env(MACRO_LIBS)
+}
+
+proc load_design {name corners} {
+    set libraries {}
+    foreach corner $corners {
+        lappend libraries {*}[corner_libraries $corner]
+    }
+    foreach lib [lsort -unique $libraries] {
+        read_liberty $lib
+    }
+    read_db $::flow_dir/$name.odb
+    read_layer_rc
+}
+
+proc read_constraints {corners parasitics} {
+    foreach mode {func shift} {
+        set_mode $mode
+    }
+    foreach mode {func shift} {
+        foreach corner $corners {
+            define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+        }
+    }
+    uplevel #0 $parasitics
+    read_modes
+}
+
 # worst setup and hold by scene, and the counts of failing ends, for the run records
 proc report_scenes {stage} {
     set report [open $::report_dir/${stage}_timing.txt w]
     puts $report [format "%-11s %9s %11s %9s %11s" scene "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
-    foreach scene {func_slow func_fast shift_slow shift_fast} {
+    foreach scene [lmap scene [sta::scenes] {$scene name}] {
         set figures {}
         foreach delay {max min} {
             set paths [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
@@ -62,6 +93,44 @@ proc report_scenes {stage} {
     }
     close $report
     puts [exec cat $::report_dir/${stage}_timing.txt]
+}
+
+# port budgets that count from a reference register, as the constraints of a mode were read:
+# {clock {reference PIN inputs PORTS input_min VALUE outputs PORTS output_min VALUE}}
+proc port_references {mode} {
+    set_mode $mode
+    set file $::report_dir/references_$mode.sdc
+    write_sdc $file
+    set channel [open $file]
+    set found {}
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -min .*-reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$} \
+                $line -> direction value clock reference ports]} continue
+        if {[dict exists $found $clock reference] && [dict get $found $clock reference] ne $reference} {
+            fail "$mode: the ports of $clock count from [dict get $found $clock reference] and $reference"
+        }
+        dict set found $clock reference $reference
+        dict set found $clock ${direction}_min $value
+        set listed [expr {[dict exists $found $clock ${direction}s] ? [dict get $found $clock ${direction}s] : {}}]
+        dict set found $clock ${direction}s [concat $listed $ports]
+    }
+    close $channel
+    file delete $file
+    if {![dict size $found]} {
+        fail "$mode: no port budget counts from a reference register in the constraints as written"
+    }
+    return $found
+}
+
+# early and late arrival of a clock at a register clock pin in a scene
+proc clock_arrival_at {pin clock scene} {
+    with_output_to_variable text {
+        report_arrival -scene $scene -digits 3 [get_pins $pin]
+    }
+    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+        fail "no rising arrival of $clock at $pin in $scene"
+    }
+    list $early $late
 }
 
 # Case analysis holds the test inputs in both modes, and the timer then gives their nets no

@@ -3,10 +3,10 @@ source [file dirname [info script]]/corners.tcl
 
 # the tree is built: port budgets now count from the real clock arrivals
 set ::clock_tree_built 1
-load_scenes 10_cts
+load_design 10_cts {slow fast}
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers -clock $clock_tree_layers
-estimate_parasitics -placement
+read_constraints {slow fast} {estimate_parasitics -placement}
 report_scenes cts_before_repair
 
 repair_design

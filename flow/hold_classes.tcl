@@ -2,35 +2,25 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/clock_domains.tcl
 
-# One corner a session: with both loaded, a divided clock takes the slow latency up to its gate at
-# the fast corner too, and hold misses appear on crossings that are met at either corner alone.
+# one corner a session, as sign-off times them
 set corner $::env(HOLD_CORNER)
 set part $::env(HOLD_PART)
 if {$part ni {classes buffers}} {
     fail "HOLD_PART is $part, not classes or buffers"
 }
 set stage [expr {$part eq "classes" ? $::env(HOLD_STAGE) : $::env(HOLD_REPAIRED)}]
-set libraries [concat [dict get [list slow $::env(SS_LIBS) fast $::env(FF_LIBS)] $corner] $::env(MACRO_LIBS)]
 if {![file exists $flow_dir/$stage.odb]} {
     fail "no database $flow_dir/$stage.odb"
 }
 
 set ::clock_tree_built 1
-foreach lib $libraries {
-    read_liberty $lib
-}
-read_db $flow_dir/$stage.odb
-read_layer_rc
-read_modes
-foreach mode {func shift} {
-    define_scene ${mode}_$corner -mode $mode -liberty $libraries
-}
+load_design $stage $corner
 set_routing_layers -signal $signal_layers -clock $clock_tree_layers
 if {[file exists $flow_dir/$stage.spef]} {
-    read_spef $flow_dir/$stage.spef
+    read_constraints $corner [list read_spef $flow_dir/$stage.spef]
     set parasitics "extracted parasitics"
 } else {
-    estimate_parasitics -placement
+    read_constraints $corner {estimate_parasitics -placement}
     set parasitics "placement estimate"
 }
 set block [ord::get_db_block]

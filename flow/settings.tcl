@@ -149,11 +149,8 @@ set forwarded_clock_lag {mac_clk 0.0 llr_clk 25.0}
 set setup_margin 10.0
 set hold_margin 5.0
 set route_iterations 64
-# The port budgets count from the register nearest the mean clock arrival at every corner loaded.
-# The flow loads both corners in one session and sign-off one at a time, so their references
-# differ, and sign-off read the port inputs' hold up to 9 ps worse than the flow (final-4: -1.1 ps
-# in shift at SS where the flow had +7.8). The ECO round on the routes repairs every end within
-# this margin.
+# The rounds on the extracted routes keep no hold margin but on the ends whose reference register
+# moves. This margin serves only the repair of the functional ECO in eco/.
 set eco_hold_margin 12.0
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
