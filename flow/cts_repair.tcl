@@ -9,10 +9,11 @@ set_routing_layers -signal $signal_layers -clock $clock_tree_layers
 read_constraints {slow fast} {estimate_parasitics -placement}
 report_scenes cts_before_repair
 
+# Hold is left to the global route. The placement estimate prices the long clock wires to the hung
+# port and follower groups slower than they route, so the equalizer ends look 6 ps worse at FF
+# here than on the global routes and on the extracted routes alike.
 repair_design
-set hold_options {}
-source_hook hold_repair
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_options
+repair_timing -setup -setup_margin $setup_margin
 with_test_inputs_free {repair_design}
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/cts_placement.rpt

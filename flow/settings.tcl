@@ -144,7 +144,7 @@ set port_hang_buffer BUFx12f_ASAP7_75t_SL
 # hold there. It is hung this much after the clk_div4 mean at SS, to be in phase at FF.
 set forwarded_clock_lag {mac_clk 0.0 llr_clk 25.0}
 
-# repair after the tree and on the routes
+# repair after the tree and on the global routes; hold waits for the global routes
 
 set setup_margin 10.0
 set hold_margin 5.0
