@@ -20,8 +20,13 @@ if {[file exists $flow_dir/$stage.spef]} {
     read_constraints $corner [list read_spef $flow_dir/$stage.spef]
     set parasitics "extracted parasitics"
 } else {
+    # estimated on global routes, as the hold repair sees them; the constraints are read again on
+    # that estimate, since the router needs the clocks first
     read_constraints $corner {estimate_parasitics -placement}
-    set parasitics "placement estimate"
+    global_route
+    estimate_parasitics -global_routing
+    read_modes
+    set parasitics "global route estimate"
 }
 set block [ord::get_db_block]
 
@@ -184,8 +189,8 @@ if {$part eq "classes"} {
     close $report
 }
 
-# hold buffers of the repairs, by the class of the worst hold path through each
-# A buffer that the DEF of the tree repair holds was added there, and the rest on the routes.
+# hold buffers of the repairs, by the class of the worst hold path through each and by the
+# stage that added it: the first stage whose DEF holds it, or the last round on the routes
 
 proc def_hold_buffers {def} {
     set names {}
@@ -199,9 +204,16 @@ proc def_hold_buffers {def} {
     return $names
 }
 
+set steps {tree 11_cts_repair groute 12_global_route eco_fast 16_eco_fast eco ""}
+
 if {$part eq "buffers"} {
-    set after_tree [def_hold_buffers $flow_dir/11_cts_repair.def]
-    if {![dict size $after_tree]} {
+    set earlier {}
+    foreach {step name} $steps {
+        if {$name ne "" && [file exists $flow_dir/$name.def]} {
+            dict set earlier $step [def_hold_buffers $flow_dir/$name.def]
+        }
+    }
+    if {![dict exists $earlier tree] || ![dict size [dict get $earlier tree]]} {
         fail "no hold buffers in $flow_dir/11_cts_repair.def"
     }
     set buffers {}
@@ -228,15 +240,20 @@ if {$part eq "buffers"} {
         } else {
             set class [class_of [lindex $worst 0] [lindex $worst 2]]
         }
-        set step [expr {[dict exists $after_tree $name] ? "tree" : "routes"}]
+        set added eco
+        foreach {step def} $steps {
+            if {[dict exists $earlier $step $name]} {
+                set added $step
+                break
+            }
+        }
         dict lappend cells $class [get_cells $name]
         dict update classes $class figures {
             if {![info exists figures]} {
-                set figures {0 0 0.0}
+                set figures {tree 0 groute 0 eco_fast 0 eco 0 area 0.0}
             }
-            lassign $figures tree routes area
-            set figures [list [expr {$tree + ($step eq "tree")}] [expr {$routes + ($step eq "routes")}] \
-                [expr {$area + [get_property [get_cells $name] area]}]]
+            dict incr figures $added
+            dict set figures area [expr {[dict get $figures area] + [get_property [get_cells $name] area]}]
         }
     }
 
@@ -250,12 +267,13 @@ if {$part eq "buffers"} {
     }
 
     set report [open $report_dir/hold_buffers.txt w]
-    puts $report "hold buffers in $stage: [llength $buffers], [dict size $after_tree] of them after the tree"
+    puts $report "hold buffers in $stage: [llength $buffers]"
     puts $report "power: func mode, $corner corner, default activity, $parasitics; design total [format %.3f [expr {$total * 1e3}]] mW"
-    puts $report [format "%s %6s %7s %9s %12s %12s %7s" $heading "tree" "routes" "area um2" "dynamic uW" "leak uW" "share"]
-    set sums {0 0 0.0 0.0 0.0}
+    puts $report [format "%s %6s %6s %8s %6s %6s %9s %12s %12s %7s" $heading tree groute eco_fast eco all "area um2" "dynamic uW" "leak uW" "share"]
+    set sums {tree 0 groute 0 eco_fast 0 eco 0 area 0.0 switching 0.0 leakage 0.0}
     foreach class [lsort -index 4 [lsort -index 3 [lsort -index 2 [dict keys $classes]]]] {
-        lassign [dict get $classes $class] tree routes area
+        set figures [dict get $classes $class]
+        set count [expr {[dict get $figures tree] + [dict get $figures groute] + [dict get $figures eco_fast] + [dict get $figures eco]}]
         with_output_to_variable power {
             report_power -scene func_$corner -instances [dict get $cells $class] -digits 9
         }
@@ -269,25 +287,30 @@ if {$part eq "buffers"} {
                 incr found
             }
         }
-        if {$found != $tree + $routes} {
-            fail "the power report gives $found of [expr {$tree + $routes}] buffers of [lindex $class 4]"
+        if {$found != $count} {
+            fail "the power report gives $found of $count buffers of [lindex $class 4]"
         }
         set share [expr {100.0 * ($switching_sum + $leakage_sum) / $total}]
-        puts $report [format "%-6s %-6s %-9s %-9s %-21s %6d %7d %9.2f %12.3f %12.3f %6.2f%%" {*}$class $tree $routes $area \
-            [expr {$switching_sum * 1e6}] [expr {$leakage_sum * 1e6}] $share]
-        lassign $sums sum_tree sum_routes sum_area sum_switching sum_leakage
-        set sums [list [incr sum_tree $tree] [incr sum_routes $routes] [expr {$sum_area + $area}] \
-            [expr {$sum_switching + $switching_sum}] [expr {$sum_leakage + $leakage_sum}]]
+        puts $report [format "%-6s %-6s %-9s %-9s %-21s %6d %6d %8d %6d %6d %9.2f %12.3f %12.3f %6.2f%%" {*}$class \
+            [dict get $figures tree] [dict get $figures groute] [dict get $figures eco_fast] [dict get $figures eco] $count \
+            [dict get $figures area] [expr {$switching_sum * 1e6}] [expr {$leakage_sum * 1e6}] $share]
+        foreach key {tree groute eco_fast eco area} {
+            dict set sums $key [expr {[dict get $sums $key] + [dict get $figures $key]}]
+        }
+        dict set sums switching [expr {[dict get $sums switching] + $switching_sum}]
+        dict set sums leakage [expr {[dict get $sums leakage] + $leakage_sum}]
         if {[lindex $class 4] eq "unclassified"} {
-            incr unclassified [expr {$tree + $routes}]
+            incr unclassified $count
         }
     }
-    lassign $sums sum_tree sum_routes sum_area sum_switching sum_leakage
-    puts $report [format "%-55s %6d %7d %9.2f %12.3f %12.3f %6.2f%%" "all hold buffers" $sum_tree $sum_routes $sum_area \
-        [expr {$sum_switching * 1e6}] [expr {$sum_leakage * 1e6}] [expr {100.0 * ($sum_switching + $sum_leakage) / $total}]]
+    set sum [expr {[dict get $sums tree] + [dict get $sums groute] + [dict get $sums eco_fast] + [dict get $sums eco]}]
+    puts $report [format "%-55s %6d %6d %8d %6d %6d %9.2f %12.3f %12.3f %6.2f%%" "all hold buffers" \
+        [dict get $sums tree] [dict get $sums groute] [dict get $sums eco_fast] [dict get $sums eco] $sum [dict get $sums area] \
+        [expr {[dict get $sums switching] * 1e6}] [expr {[dict get $sums leakage] * 1e6}] \
+        [expr {100.0 * ([dict get $sums switching] + [dict get $sums leakage]) / $total}]]
     close $report
-    if {$sum_tree + $sum_routes != [llength $buffers]} {
-        fail "classes hold [expr {$sum_tree + $sum_routes}] buffers of [llength $buffers]"
+    if {$sum != [llength $buffers]} {
+        fail "classes hold $sum buffers of [llength $buffers]"
     }
 }
 
