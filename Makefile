@@ -60,7 +60,7 @@ export SYNTH_KEEP_CELLS := *u_icg *u_mux *u_select_inv *u_buf *u_tie_high *u_tie
 
 export FLOW_DIR FLOW_THREADS NETLIST HOOK_DIR FUNC_SDC SHIFT_SDC
 FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/clock_domains.tcl
-LATE_COMMON := flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC)
+LATE_COMMON := flow/corners.tcl flow/extract.tcl $(FUNC_SDC) $(SHIFT_SDC)
 ROUTED := $(FLOW_DIR)/16_eco.odb
 ROUTED_DEF := $(FLOW_DIR)/16_eco.def
 

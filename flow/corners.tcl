@@ -150,11 +150,22 @@ proc with_test_inputs_free {script} {
     return $result
 }
 
-# parasitics of the routes, for the timer and for the next stage
+# Parasitics of the routes, for the timer and for the next stage, extracted as sign-off extracts
+# them: OpenROAD's extractor on the DEF, with the kit's via resistances. The router's own
+# extractor gives the cuts no resistance and counts coupling otherwise, and read the clk_div4 to
+# clk_core crossing 2.7 ps better at FF than sign-off did.
+set ::flow_scripts [file dirname [info script]]
+
 proc extract {stage} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $::flow_dir/$stage.spef
-    read_spef $::flow_dir/$stage.spef
+    set def $::flow_dir/$stage.extract.def
+    set spef $::flow_dir/$stage.spef
+    write_def $def
+    if {[catch {exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef openroad -no_splash -threads $::env(FLOW_THREADS) \
+            -exit $::flow_scripts/extract.tcl > $::flow_dir/logs/${stage}_extract.log 2>@1} message]} {
+        fail "extraction of $stage: $message, see $::flow_dir/logs/${stage}_extract.log"
+    }
+    file delete $def
+    read_spef $spef
 }
 
 # one round of edits on the routed database
