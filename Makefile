@@ -61,7 +61,7 @@ export SYNTH_KEEP_CELLS := *u_icg *u_mux *u_select_inv *u_buf *u_tie_high *u_tie
 
 export FLOW_DIR FLOW_THREADS NETLIST HOOK_DIR FUNC_SDC SHIFT_SDC
 FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/clock_domains.tcl
-LATE_COMMON := flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC)
+LATE_COMMON := flow/corners.tcl flow/extract.tcl $(FUNC_SDC) $(SHIFT_SDC)
 ROUTED := $(FLOW_DIR)/16_eco.odb
 ROUTED_DEF := $(FLOW_DIR)/16_eco.def
 
@@ -124,7 +124,12 @@ $(eval $(call stage,12_global_route,global_route,$(FLOW_DIR)/11_cts_repair.odb,$
 $(eval $(call stage,13_route,detail_route,$(FLOW_DIR)/12_global_route.odb,$(LATE_COMMON)))
 $(eval $(call stage,14_fill,fill,$(FLOW_DIR)/13_route.odb,$(LATE_COMMON)))
 $(eval $(call stage,15_clock_eco,clock_eco,$(FLOW_DIR)/14_fill.odb,$(LATE_COMMON)))
-$(eval $(call stage,16_eco,eco,$(FLOW_DIR)/15_clock_eco.odb,$(LATE_COMMON)))
+$(eval $(call stage,16_eco_fast,eco,$(FLOW_DIR)/15_clock_eco.odb,$(LATE_COMMON)))
+$(eval $(call stage,16_eco,eco,$(FLOW_DIR)/16_eco_fast.odb,$(LATE_COMMON)))
+
+# the round on the routes times one corner a session, each session a stage of its own
+$(FLOW_DIR)/16_eco_fast.odb: export REPAIR_CORNER := fast
+$(FLOW_DIR)/16_eco.odb: export REPAIR_CORNER := slow
 
 floorplan: $(FLOW_DIR)/6_scan_swap.odb
 
