@@ -241,6 +241,8 @@ The clock tree is built from the corner port. Insertion delay must be at most 35
 
 The minimum input delay of 0 at the equalizer ports counts from the early arrival at the reference register nearest the clk_core mean and ends at the late arrival at the port register, so a port register level with the mean misses hold at FF by about 35 ps. The registers that capture the equalizer inputs, with those that drive the readies, are therefore placed on a tree of their own that is hung 45 ps ahead of the free registers at SS, and the free registers that capture from them on another hung 25 ps ahead. Their setup slack pays for the lead, since the equalizer inputs arrive 450 ps into the period. This spends up to about 55 ps of the 80 ps skew limit within clk_core. llr_clk, whose branch is mostly cells and speeds up more at FF than the clk_div4 register tree, is hung 25 ps after the clk_div4 mean at SS, so that it reaches its pin about in phase with the LLR port registers at FF.
 
+Hold is repaired on the global routes and on the extracted routes, never on the placement estimate. That estimate prices the long clock wires to the hung port and follower groups slower than they route, so the equalizer port registers lead the clk_core mean by 15 ps at FF on it, against 21 ps on the global and on the extracted routes, and a repair there pads ends that the routes meet. The port budgets count from the register nearest the mean clock arrival at every corner loaded, and the constraints choose that register as they are read. Every repair session therefore defines its scenes and gives them their parasitics before it reads the constraints. The repair on the global routes loads both corners, where the chosen register lies within 1.2 ps of each corner's mean, and keeps a hold margin of 5 ps. The routes are extracted as sign-off extracts them, with OpenROAD's extractor and the kit's via resistances, and the round on them times one corner a session as sign-off does: hold at FF first, then setup and hold at SS, with no margin. Where a round moves the reference register of a port clock, the ends of that clock are timed against both registers and repaired again. The equalizer and APB port registers get no further lead (design review of release 2.0, rows F4 and F5), so their hold ends keep their buffers. In run hold-3 the routed block holds 795 hold buffers, 272 of them on equalizer inputs and 130 on APB inputs.
+
 Clock gating
 ------------
 
