@@ -3,7 +3,7 @@ source [file dirname [info script]]/corners.tcl
 
 # One corner a session, as sign-off times them: the fast corner first, since it takes most of the
 # hold buffers, then the slow one, whose setup repair sees them. With both corners loaded the
-# port budgets would count from the register nearest both means, about 1 ps off sign-off's.
+# port budgets would count from the register nearest both means, up to 0.8 ps off sign-off's.
 set ::clock_tree_built 1
 set corner $::env(REPAIR_CORNER)
 lassign [dict get {fast {15_clock_eco 16_eco_fast} slow {16_eco_fast 16_eco}} $corner] input stage
@@ -45,42 +45,32 @@ foreach mode {func shift} {
     dict set references $mode [port_references $mode]
 }
 
-# Sign-off picks each reference again, on its own timing of the final routes. A reference counts
-# as moving where the round changed the pick, or where another register lies within
-# reference_tie of the pick's distance from the mean, since sign-off may then take that one. The
-# ends of such a clock are timed against every one of these registers, which gives them the
-# shift between the arrivals as a margin, and are repaired again where they miss. Other ends
-# keep no margin.
-proc reference_candidates {clock scene} {
-    set pins [dict get [::clock_arrival::sinks $clock] $scene]
-    set mean [::clock_arrival::mean $pins]
-    set ranked [lsort -real -index 0 [lmap {pin time} $pins {list [expr {abs($time - $mean)}] [get_full_name $pin]}]]
-    set nearest [lindex $ranked 0 0]
-    lmap entry $ranked {expr {[lindex $entry 0] <= $nearest + $::reference_tie ? [lindex $entry 1] : [break]}}
-}
-
+# Sign-off picks each reference on the final routes. Where the round moved the pick of a port
+# clock, the ends of that clock are timed against both registers, which gives them the shift
+# between the two arrivals as a margin, and are repaired again where they miss. Other ends keep
+# no margin.
 proc moved_references {pass} {
     set report [open $::report_dir/eco_references_$::corner.txt a]
-    puts $report $pass
-    puts $report [format "%-5s %-8s %-52s %10s %7s %6s %6s" mode clock reference "candidates" shift ends "below 0"]
+    puts $report "$pass"
+    puts $report [format "%-5s %-8s %-52s %-52s %7s %6s %6s" mode clock "before the round" "after the round" "shift" ends "below 0"]
     set misses 0
     dict for {mode clocks} $::references {
         set_mode $mode
         set scene ${mode}_$::corner
         dict for {clock ports} $clocks {
-            set reference [dict get $ports reference]
-            set others [lsearch -all -inline -exact -not [reference_candidates $clock $scene] $reference]
-            lassign [clock_arrival_at $reference $clock $scene] reference_early reference_late
+            set before [dict get $ports reference]
+            set after [get_full_name [lindex [at_mean_arrival $clock] 3]]
+            lassign [clock_arrival_at $before $clock $scene] before_early before_late
+            lassign [clock_arrival_at $after $clock $scene] after_early after_late
             set shift 0.0
             set ends {}
             foreach direction {input output} {
                 if {![dict exists $ports ${direction}s]} continue
                 set pins [get_ports [dict get $ports ${direction}s]]
-                foreach other $others {
+                if {$after ne $before} {
                     set_${direction}_delay -min [dict get $ports ${direction}_min] -add_delay -clock $clock \
-                        -reference_pin [get_pins $other] $pins
-                    lassign [clock_arrival_at $other $clock $scene] early late
-                    set offset [expr {$direction eq "input" ? $reference_early - $early : $late - $reference_late}]
+                        -reference_pin [get_pins $after] $pins
+                    set offset [expr {$direction eq "input" ? $before_early - $after_early : $after_late - $before_late}]
                     set shift [expr {max($shift, $offset)}]
                 }
                 set side [expr {$direction eq "input" ? "-from" : "-to"}]
@@ -88,14 +78,11 @@ proc moved_references {pass} {
                     -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e6]
             }
             set below [llength [lmap path $ends {expr {[get_property $path slack] < 0.0 ? 1 : [continue]}}]]
-            if {[llength $others]} {
+            if {$after ne $before} {
                 incr misses $below
             }
-            puts $report [format "%-5s %-8s %-52s %10d %7.2f %6d %6d" $mode $clock $reference [llength $others] \
-                $shift [llength $ends] $below]
-            foreach other $others {
-                puts $report "      also $other"
-            }
+            puts $report [format "%-5s %-8s %-52s %-52s %7.2f %6d %6d" $mode $clock $before \
+                [expr {$after eq $before ? "same" : $after}] $shift [llength $ends] $below]
         }
     }
     close $report
@@ -121,13 +108,13 @@ if {$misses || $broken} {
 }
 
 file delete -force $report_dir/eco_references_$corner.txt
-set moved [moved_references "after the round, at $corner"]
+set moved [moved_references "after the round"]
 if {$moved} {
     puts "$moved port ends miss against the moved references"
     route_round {
         repair_timing -hold -hold_margin 0.0 {*}$::hold_options
     }
-    moved_references "after the second round, at $corner"
+    moved_references "after the second round"
 }
 puts [exec cat $report_dir/eco_references_$corner.txt]
 

@@ -205,10 +205,7 @@ set setup_margin 10.0
 set hold_margin 5.0
 set route_iterations 64
 # The rounds on the extracted routes keep no hold margin but on the ends whose reference register
-# moves. A register this much farther from the clock mean than the chosen reference may still be
-# sign-off's pick: its timer and the flow's read the same arrival up to about 0.2 ps apart, and
-# the flow counts the SRAM clock pins in the mean where sign-off does not.
-set reference_tie 0.25
+# moves.
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # crossing regions: partners within this many cells of a divided register, unless they reach
