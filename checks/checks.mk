@@ -72,7 +72,8 @@ check-divider-timed:
 	$(DIVIDER_TIMED) -out $(CHECK_DIR)/divider_timed \
 	    -corners "slow $(call DIVIDER_TIMED_SDF,slow) fast $(call DIVIDER_TIMED_SDF,fast)"
 
-# the bad delay file has 100 ps more on the wire into the clk_div4 gate
+# the bad delay file has 100 ps more on the wire into the clk_div4 gate, so clk_div4 must come
+# out late against another clock; how late depends on its lead in the layout
 check-divider-timed-bad:
 	@mkdir -p $(CHECK_DIR)/divider_timed_bad
 	@test -f $(call DIVIDER_TIMED_SDF,slow) || { echo "divider-timed-bad: FAIL no $(call DIVIDER_TIMED_SDF,slow)"; exit 1; }
@@ -86,7 +87,7 @@ check-divider-timed-bad:
 	    { print } END { exit changed != 1 }' $(call DIVIDER_TIMED_SDF,slow) > $(CHECK_DIR)/divider_timed_bad/late_gate.sdf
 	$(call expect_failure,divider-timed,$(DIVIDER_TIMED) -out $(CHECK_DIR)/divider_timed_bad \
 	    -corners "slow $(CHECK_DIR)/divider_timed_bad/late_gate.sdf",\
-	    $(CHECK_DIR)/divider_timed_bad/check.log,^divider-timed: FAIL slow. largest difference 1[0-9][0-9]\.[0-9] ps.* over the 80 ps limit,\
+	    $(CHECK_DIR)/divider_timed_bad/check.log,^divider-timed: FAIL slow. largest difference [0-9.]+ ps. clk_div4 at [^ ]+ [0-9.]+ ps against .* over the 80 ps limit,\
 	    the slow SDF with 100 ps more ahead of the clk_div4 gate)
 
 # scan: every chain of the stitched netlist, against the flow's chain report where there is one

@@ -45,6 +45,20 @@ foreach mode {func shift} {
     dict set references $mode [port_references $mode]
 }
 
+# Sign-off picks each port reference again on its own timing of the final routes, and in run
+# final-6 its pick for scan_clk in shift sat 0.4 ps earlier at FF than the flow's. The port ends,
+# whose reference can move so, keep port_hold_margin; other ends keep none.
+dict for {mode clocks} $references {
+    set_mode $mode
+    dict for {clock ports} $clocks {
+        foreach direction {input output} {
+            if {![dict exists $ports ${direction}s]} continue
+            set_${direction}_delay -min [expr {[dict get $ports ${direction}_min] - $::port_hold_margin}] -add_delay \
+                -clock $clock -reference_pin [get_pins [dict get $ports reference]] [get_ports [dict get $ports ${direction}s]]
+        }
+    }
+}
+
 # Sign-off picks each reference on the final routes. Where the round moved the pick of a port
 # clock, the ends of that clock are timed against both registers, which gives them the shift
 # between the two arrivals as a margin, and are repaired again where they miss. Other ends keep

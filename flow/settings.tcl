@@ -204,8 +204,9 @@ set forwarded_clock_lag {mac_clk 0.0 llr_clk 25.0}
 set setup_margin 10.0
 set hold_margin 5.0
 set route_iterations 64
-# The rounds on the extracted routes keep no hold margin but on the ends whose reference register
-# moves.
+# The rounds on the extracted routes keep no hold margin but on the port ends, whose reference
+# register sign-off may pick apart from the flow, and on the ends whose reference the round moves.
+set port_hold_margin 1.5
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # crossing regions: partners within this many cells of a divided register, unless they reach
