@@ -222,15 +222,15 @@ Each row is a run of the flow that decided something. Timing is setup and hold a
      - 0 router markers, drc passed on both
      - 164 cells added, 0 moved or removed, 279 nets rerouted; GDS, SPEF and views equal to final-5
      - ``release-4.rst``
-   * - spares-1
-     - release 2.0: spares stage and version tie pairs, routed, six sign-off checks, at 233e1b3
-     - +70.4
+   * - hold-3
+     - release 2.0 RTL: hold repair one corner a session on the routes, five attempts (hold-3a to hold-3e), each through the round on the routes; sign-off's slack, clocks, electrical, sdc and constrained on hold-3c to hold-3e
+     - +102.7 (hold-3e)
      - 0
-     - +8.0
-     - 5 tracks at global route
+     - +0.2 (hold-3e)
+     - 0
      - 0 router markers, drc not run
-     - 30,711 cells, 775 of them spares (100.0 um2), 58.6% placed
-     - ``spares-1.rst``
+     - 2,218 hold buffers before, 805 after (hold-3e)
+     - ``hold-3.rst``
 
 From route-2 on, WNS and hold are sign-off's worst setup and hold slack over both modes and all three corners, on its own extraction (setup at SS in functional mode, hold at FF). route-1's figures are the flow's, after the clock tree and its repair.
 
