@@ -205,3 +205,43 @@ Each row names the runs that cover it.
      - minor
      - One run drives more than 65,536 downgrades and reads the counter before and after it wraps. Each downgrade needs the credit at 3 or 4, so it takes one APB grant, and the run lasts several million core cycles.
      - The wrap run of the patched testbench (``make check-wrap``, 65,836 downgrades, 4.6 million core cycles) runs outside the sign-off bench, because it takes 83 to 168 s against the 40 s that sign-off allows all runs together. ``make signoff`` runs it among the own checks of the ECO layout, with ``make check-wrap-bad``, which shows it failing on a counter without the carry into bit 8 (release-4).
+
+Release 2.0 review
+------------------
+
+The base-layer revision of release 2.0 was reviewed against the plan and its budgets. Each row names the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The scan stitch removed every TIEHI, TIELO or BUF that drove nothing, so it deleted the open half of each version tie pair and every spare BUFx4, and the incremental placement after it moved unfixed spares off their grid.
+     - serious
+     - The clean-up takes only the cells that held scan outputs, by name. Spares and tie pairs are placed FIXED after global placement and ahead of stitching, and the floorplan check counts the 16 tie cells and every spare in the routed database.
+     - ``make check-floorplan`` on the routed database of final-7, and ``make check-floorplan-bad`` failing on copies without one spare and without one tie cell (run spares-1 and final-7). Before the fix only 6 of the 16 tie cells reached the routed database (spares-1).
+   * - F2
+     - A uniform set of about 2% gives only about five groups within 20 um of the register file, so release 1.2's patch (17 flops, a clock gate, 16 XOR2-class cells, 127 logic cells) could not be rebuilt from spares.
+     - serious
+     - A second set of 24 groups near the register file and the decision unit, sized from release 1.2's patch by kind and number, with two spare ICGx4 hung at the functional gates' level.
+     - ``make spare-report`` (every kind within 30 um of the register file meets the patch's need) and ``make spare-report-bad`` in final-7.
+   * - F3
+     - With about 106 spare flops, chains balanced to one flop of the mean of all 16 cannot be met, since the pclk, clk_div2 and clk_div4 chains are fixed by their domains.
+     - minor
+     - Only the 13 clk_core chains are balanced, within one flop of each other.
+     - ``make check-scan`` in final-7: 13 clk_core chains of 515 and 516 flops, and 84, 260 and 289 in the other domains.
+   * - F4
+     - A lead on the APB port registers moves the pclk mean and its reference register with it, so it helps only in shift.
+     - minor
+     - No APB lead. Those ends keep their buffers, counted by cause.
+     - ``make hold-classes`` on final-7: 190 buffers on APB inputs and pclk registers (runs hold-3 and final-7).
+   * - F5
+     - A further equalizer lead of 13 ps would take the port group to about 48 ps ahead of the clk_core mean, at the edge of the 50 ps within which sign-off holds port registers.
+     - minor
+     - No further equalizer lead. Its remaining ends keep their buffers.
+     - Sign-off's clocks check in final-7 (clk_core port registers within 36.0 ps of the mean at SS and 26.8 ps at FF) and 156 equalizer-input hold buffers in ``make hold-classes``.
