@@ -110,7 +110,8 @@ endef
 
 $(eval $(call stage,1_floorplan,floorplan,$(NETLIST),$(FUNC_SDC)))
 $(eval $(call stage,2_macros,macros,$(FLOW_DIR)/1_floorplan.odb))
-$(eval $(call stage,3_pins,pins,$(FLOW_DIR)/2_macros.odb))
+PIN_REFERENCE := $(shell sed -n "s/^set pin_reference //p" flow/settings.tcl)
+$(eval $(call stage,3_pins,pins,$(FLOW_DIR)/2_macros.odb,$(PIN_REFERENCE)))
 $(eval $(call stage,4_taps,taps,$(FLOW_DIR)/3_pins.odb))
 $(eval $(call stage,5_pdn,pdn,$(FLOW_DIR)/4_taps.odb))
 $(eval $(call stage,6_scan_swap,scan_swap,$(FLOW_DIR)/5_pdn.odb))
@@ -148,8 +149,16 @@ LAYOUT_DEF := $(ROUTED_DEF)
 LAYOUT_PLACED := $(PLACED)
 LAYOUT_PLACED_DEF := $(FLOW_DIR)/9_place.def
 LAYOUT_RTL := .
-LAYOUT_SOURCES :=
+LAYOUT_SOURCES := pin-reference
 RELEASE_DIR := release/2.0
+
+# the die and signal pins of release 1.2's abstract, the start of sign-off's frozen check
+PIN_REFERENCE_DEF := build/reference/$(DESIGN_NAME)_1.2_pins.def
+
+.PHONY: pin-reference
+pin-reference:
+	@mkdir -p $(dir $(PIN_REFERENCE_DEF))
+	python3 flow/abstract_pins_def.py $(PIN_REFERENCE) $(PIN_REFERENCE_DEF)
 
 # final views: GDS from the routed DEF and the kit's cells, and the hand-off views
 
