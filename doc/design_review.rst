@@ -224,24 +224,24 @@ The base-layer revision of release 2.0 was reviewed against the plan and its bud
      - The scan stitch removed every TIEHI, TIELO or BUF that drove nothing, so it deleted the open half of each version tie pair and every spare BUFx4, and the incremental placement after it moved unfixed spares off their grid.
      - serious
      - The clean-up takes only the cells that held scan outputs, by name. Spares and tie pairs are placed FIXED after global placement and ahead of stitching, and the floorplan check counts the 16 tie cells and every spare in the routed database.
-     - ``make check-floorplan`` on the routed database of final-7, and ``make check-floorplan-bad`` failing on copies without one spare and without one tie cell (run spares-1 and final-7). Before the fix only 6 of the 16 tie cells reached the routed database (spares-1).
+     - ``make check-floorplan`` on the routed database of final-7 and of the release run release-5 (775 spares and 16 tie cells, none moved since the spares stage), and ``make check-floorplan-bad`` failing on copies without one spare and without one tie cell (runs spares-1, final-7 and release-5). Before the fix only 6 of the 16 tie cells reached the routed database (spares-1).
    * - F2
      - A uniform set of about 2% gives only about five groups within 20 um of the register file, so release 1.2's patch (17 flops, a clock gate, 16 XOR2-class cells, 127 logic cells) could not be rebuilt from spares.
      - serious
      - A second set of 24 groups near the register file and the decision unit, sized from release 1.2's patch by kind and number, with two spare ICGx4 hung at the functional gates' level.
-     - ``make spare-report`` (every kind within 30 um of the register file meets the patch's need) and ``make spare-report-bad`` in final-7.
+     - ``make spare-report`` (every kind within 30 um of the register file meets the patch's need) and ``make spare-report-bad`` in final-7 and release-5.
    * - F3
      - With about 106 spare flops, chains balanced to one flop of the mean of all 16 cannot be met, since the pclk, clk_div2 and clk_div4 chains are fixed by their domains.
      - minor
      - Only the 13 clk_core chains are balanced, within one flop of each other.
-     - ``make check-scan`` in final-7: 13 clk_core chains of 515 and 516 flops, and 84, 260 and 289 in the other domains.
+     - ``make check-scan`` in final-7 and release-5: 13 clk_core chains of 515 and 516 flops, and 84, 260 and 289 in the other domains.
    * - F4
      - A lead on the APB port registers moves the pclk mean and its reference register with it, so it helps only in shift.
      - minor
      - No APB lead. Those ends keep their buffers, counted by cause.
-     - ``make hold-classes`` on final-7: 190 buffers on APB inputs and pclk registers (runs hold-3 and final-7).
+     - ``make hold-classes`` on final-7 and on release-5: 190 and 182 buffers on APB inputs and pclk registers (runs hold-3 and release-5).
    * - F5
      - A further equalizer lead of 13 ps would take the port group to about 48 ps ahead of the clk_core mean, at the edge of the 50 ps within which sign-off holds port registers.
      - minor
      - No further equalizer lead. Its remaining ends keep their buffers.
-     - Sign-off's clocks check in final-7 (clk_core port registers within 36.0 ps of the mean at SS and 26.8 ps at FF) and 156 equalizer-input hold buffers in ``make hold-classes``.
+     - Sign-off's clocks check in final-7 (clk_core port registers within 36.0 ps of the mean at SS and 26.8 ps at FF) and in release-5 (32.8 and 25.0 ps), and 156 and 76 equalizer-input hold buffers in ``make hold-classes`` (runs final-7 and release-5).

@@ -3,7 +3,7 @@ PATNA-SFE integration notes
 
 These notes are for the chip that carries one ``patna_sfe`` of release 2.0. Release 2.0 has the function, registers, ports, pin positions, outline and constraints of release 1.2, in a new synthesis and layout that holds spare cells and metal-programmable version bits for later metal-only changes (see Changes in release 2.0). Release 1.2 (commit 0d42c74) added the DOWNGRADED counter at 0x040 and ID version 0x05 to release 1.1 as a functional ECO (see Changes in release 1.2). Release 1.1 (commit 8aa7fd6) kept the function, ports, registers, clocks, modes and constraints of release 1.0 (commit 62ec90e) and gated the clocks of rarely written register groups and of the nine SRAMs, with a smaller outline and new pin positions (see Changes from release 1.0). The ports and registers are given in the interface manual, and the structure and budgets in the specification.
 
-The views of release 2.0 are written to ``release/2.0`` by its release run, and ``release/2.0/MANIFEST.rst`` lists them with the GDS and SPEF files, their sizes and checksums. The views of releases 1.1 and 1.2 stay in ``release/1.1`` and ``release/1.2``. Figures of release 1.1 below are from its release run, release-3, and figures of release 1.2 from release-4. Figures of release 2.0 that its release run has still to give are marked (figure from the release run).
+The views of release 2.0 are written to ``release/2.0`` by its release run, and ``release/2.0/MANIFEST.rst`` lists them with the GDS and SPEF files, their sizes and checksums. The views of releases 1.1 and 1.2 stay in ``release/1.1`` and ``release/1.2``. Figures of release 1.1 below are from its release run, release-3, figures of release 1.2 from release-4, and figures of release 2.0 from release-5 (commit 5493177).
 
 Views
 -----
@@ -49,13 +49,13 @@ Release 2.0 drops into the place of release 1.2 with the same abstract, pins and
      - release 2.0
    * - function at the ports and register map
      - DOWNGRADED at 0x040
-     - unchanged. The RTL is release 1.2's patched RTL with the version byte taken from tie pairs. Equivalence with release 1.2's patched RTL at every port, and the lockstep of both over every testbench run: (figure from the release run)
+     - unchanged. The RTL is release 1.2's patched RTL with the version byte taken from tie pairs. The equivalence checker proves the synthesized netlist of release 2.0 equal to release 1.2's patched RTL at every port (``make eq-release``, EQUIVALENT), and both RTLs run in lockstep over all 12 testbench runs (``make check-lockstep``)
    * - ID register
      - 0x5FE0_0405 at LANES = 4, version 0x05
      - unchanged, with the version byte driven by the tie pairs
    * - abstract, pins and pin order
      - ``release/1.2/patna_sfe.lef``, 1,282 signal pins
-     - unchanged: the same outline (220.86 by 110.43 um), pins, pin order, pin shapes, supply pins and obstructions
+     - unchanged: the same outline (220.86 by 110.43 um), pins, pin order, pin shapes, supply pins and obstructions. The pins stage places every signal pin from release 1.2's abstract, the LEF of release-5 is byte for byte release 1.2's, and sign-off's frozen check of ports, pins and pin order against that abstract passes
    * - outline and core
      - 220.86 by 110.43 um, core 216.54 by 106.11 um
      - unchanged
@@ -70,40 +70,40 @@ Release 2.0 drops into the place of release 1.2 with the same abstract, pins and
      - unchanged
    * - timing models
      - from the ECO layout
-     - new, from the release 2.0 layout, with the same pins. Timing groups per corner: (figure from the release run)
+     - new, from the release 2.0 layout, with the same pins. 2,500 timing groups per corner, as in release 1.2
    * - netlist
      - release 1.1's netlist with 164 cells added
-     - new, a synthesis of the whole RTL, the tie pairs included, with the spare cells added by the flow, so the names of logic cells can differ from release 1.2's. Cells synthesized and placed: (figure from the release run)
+     - new, a synthesis of the whole RTL, the tie pairs included, with the spare cells added by the flow, so the names of logic cells can differ from release 1.2's. 23,992 cells synthesized and 29,373 placed, against 23,932 and 29,180
    * - layout and parasitics
      - release 1.1's layout with the base layers and metal changed beside the register file
      - new on every layer: placement, clock tree and routing
    * - spare cells
      - none
-     - a uniform set over the standard-cell area and a second set near the register file and the decision unit, placed and fixed, RVT (specification, Spare cells). Cells by kind and set: (figure from the release run)
+     - a uniform set over the standard-cell area and a second set near the register file and the decision unit, placed and fixed, RVT (specification, Spare cells). 775 cells, 100.0 um2: uniform set 92 INVx1, 46 each of NAND2x1, NOR2x1, AOI22x1, OAI22x1, XOR2x2, BUFx4 and TIELOx1, and 92 SDFHx1; local set 123 INVx1, 26 NAND2x1, 2 NOR2x1, 34 AOI22x1, 25 OAI22x1, 16 XOR2x2, 17 SDFHx1, 2 ICGx4 and 24 TIELOx1
    * - version tie pairs
      - none, the version byte is constant logic
      - eight pairs, ``u_regs.version_tie[0].u_tie_pair`` to ``u_regs.version_tie[7].u_tie_pair``, each a TIEHIx1 and a TIELOx1 side by side and fixed. A metal-only change sets any version bit by moving its net to the other cell of its pair
    * - clock gates
      - 57, of which 53 functional
-     - the same 57, and spare ICGx4 cells on ungated clk_core nets with their enable tied low and their output open. Spare gates: (figure from the release run)
+     - the same 57, and spare ICGx4 cells on ungated clk_core nets with their enable tied low and their output open. Spare gates: 2 ICGx4, near the register file
    * - scan chains
      - 16 chains, chain 4 with 523 flops
-     - 16 chains in the same domains. The 13 clk_core chains also hold the spare flops and are balanced to within one flop of each other. Lengths and inverting chains: (figure from the release run)
+     - 16 chains in the same domains. The 13 clk_core chains also hold the spare flops and are balanced to within one flop of each other: 515 or 516 flops, 6,702 in all with the 109 spare flops. Chains 0, 2, 4, 6, 8, 10 and 14 invert
    * - hold repair
      - 1,340 hold buffers, +1.2 ps (shift, SS)
-     - timed one corner a session, as sign-off times it. Hold buffers and hold slack: (figure from the release run)
+     - timed one corner a session, as sign-off times it. 627 hold buffers, +0.1 ps (FF, both modes)
    * - setup, both modes, SS
      - +53.7 ps (func, at ``u_decision.count_downgraded``)
-     - (figure from the release run)
+     - +86.8 ps (func, at ``u_decision.ram_wdata[23]``), +4,893.6 ps (shift)
    * - clock insertion and skew, crossings, SRAM clock leads
      - see Clocks and SRAMs
-     - (figure from the release run)
+     - clk_core insertion at most 318.7 ps at SS, skew 56.8 ps at SS and 51.2 ps at FF, crossing skew at most 14.4 ps at SS and 34.7 ps at FF, SRAM clock pins 51.5 to 72.3 ps ahead of the clk_core mean at SS (see Clocks and SRAMs)
    * - SLVT share
      - 4.8%
-     - (figure from the release run)
+     - 4.3%
    * - power in the workload window and static drop
      - 52.61 mW (kit cells 13.83 mW), 1.49% on VDD and 1.40% on VSS
-     - (figure from the release run)
+     - 52.86 mW (kit cells 14.08 mW, of which the spares 0.13 mW), 1.57% on VDD and 1.16% on VSS
 
 Software cannot tell release 2.0 from release 1.2 by any register (interface manual, Registers).
 
@@ -298,7 +298,7 @@ clk_core enters at the southwest corner from the chip PLL at 1.0 GHz. The block 
      - 321.9, 322.7, 323.9
      - 195.3, 198.1, 200.4
 
-Release 1.2 (release-4) added the 17 clk_core flops of the counter and its strobe and changed none of these figures by more than 0.1 ps. Release 2.0 has a new clock tree, which also clocks the spare flops and spare gates. Its figures: (figure from the release run). The chip balances its clk_core tree against the mean clk_core insertion at each corner. pclk is asynchronous to every other clock, and scan_clk is used only in scan shift.
+Release 1.2 (release-4) added the 17 clk_core flops of the counter and its strobe and changed none of these figures by more than 0.1 ps. Release 2.0 has a new clock tree, which also clocks the spare flops and spare gates. In release-5 the 6,702 clk_core registers, the counter's and the spare flops among them, see 261.9, 300.0 and 318.7 ps (least, mean, most) at SS and 167.6, 197.0 and 218.8 ps at FF, clk_div2 310.3, 313.8 and 319.6 ps at SS and 192.4, 195.6 and 200.6 ps at FF, and clk_div4 308.0, 313.4 and 315.9 ps at SS and 182.0, 185.3 and 189.1 ps at FF. The pclk port registers average 311.7 ps at SS and 193.0 ps at FF (sign-off). The skew within clk_core is 56.8 ps at SS and 51.2 ps at FF. The chip balances its clk_core tree against the mean clk_core insertion at each corner. pclk is asynchronous to every other clock, and scan_clk is used only in scan shift.
 
 The MAC and demapper interfaces are timed against their forwarded clocks at the block's pins, so the chip must route mac_clk and llr_clk alongside their buses, matched to them, and time the MAC and the demapper from those clocks and not from the PLL. A rising edge of llr_clk is always a rising edge of mac_clk and of clk_core. The forwarded clocks stop low while the block parks its divider during a core reset, and restart together on a common rising edge. A receiver must accept a stopped clock that only lengthens a period.
 
@@ -369,7 +369,7 @@ Shift needs scan_mode and scan_en high and scan_clk running at up to 100 MHz, wi
      - flops
    * - scan_in[0] to scan_in[12]
      - clk_core
-     - 6,593 and the spare flops, balanced to within one flop; per chain (figure from the release run)
+     - 6,593 and the 109 spare flops, balanced to within one flop: 515 in chains 0, 2, 4, 6, 8 and 10, 516 in the others
    * - scan_in[13]
      - clk_div2
      - 260
@@ -380,7 +380,7 @@ Shift needs scan_mode and scan_en high and scan_clk running at up to 100 MHz, wi
      - pclk
      - 84
 
-Chain N runs from scan_in[N] to scan_out[N]. The longest chain sets the shift cycles per pattern. The scan flops have only QN, so each flop passes its scan input on inverted and a chain with an odd number of flops inverts from scan_in to scan_out. Inverting chains: (figure from the release run). The order of the flops in each chain is in the run's ``reports/scan_chains.txt``.
+Chain N runs from scan_in[N] to scan_out[N]. The longest chain sets the shift cycles per pattern. The scan flops have only QN, so each flop passes its scan input on inverted and a chain with an odd number of flops inverts from scan_in to scan_out. In release-5 chains 0, 2, 4, 6, 8, 10 and 14 invert. The order of the flops in each chain is in the run's ``reports/scan_chains.txt``.
 
 Power
 -----
@@ -400,7 +400,7 @@ The block's static drop limit is 3% of the supply on each rail, and that share i
      - 47.52, 112.32, 177.12
      - 12.00, 55.20, 98.40
 
-The M9 straps are 4.0 um wide and run north to south, one of each net every 21.6 um, VDD at x = 15.12 + 21.6k um and VSS at x = 4.32 + 21.6k um. The drop is analysed at the power of the sustained part of the testbench's workload run, in which every SRAM carries at least the power that the requirements give for the IR analysis (specification, Power). Fed this way, release 1.1 drops 10.4 mV (1.49%) on VDD and 9.8 mV (1.40%) on VSS at 52.60 mW (release-3, estimates, see below), and release 1.2 the same at 52.61 mW (release-4). Release 2.0: (figure from the release run). The resistance of the bumps, of any redistribution layer and of the package is not in that figure. It adds to the block's drop and must come from the chip's budget. A coarser array, or a missing or shifted bump, is not covered.
+The M9 straps are 4.0 um wide and run north to south, one of each net every 21.6 um, VDD at x = 15.12 + 21.6k um and VSS at x = 4.32 + 21.6k um. The drop is analysed at the power of the sustained part of the testbench's workload run, in which every SRAM carries at least the power that the requirements give for the IR analysis (specification, Power). Fed this way, release 1.1 drops 10.4 mV (1.49%) on VDD and 9.8 mV (1.40%) on VSS at 52.60 mW (release-3, estimates, see below), and release 1.2 the same at 52.61 mW (release-4). Release 2.0 drops 11.0 mV (1.57%) on VDD and 8.2 mV (1.16%) on VSS at 52.86 mW (release-5). The resistance of the bumps, of any redistribution layer and of the package is not in that figure. It adds to the block's drop and must come from the chip's budget. A coarser array, or a missing or shifted bump, is not covered.
 
 SRAMs
 -----
@@ -409,7 +409,7 @@ The nine SRAMs are fakeram macros: four 256x128 (``u_buffer.u_iq_bank0`` to ``3`
 
 Each SRAM wrapper holds a clock gate of its own (``u_macro_gate``) ahead of its macro (``u_macro``). The gate's enable is the macro's chip enable of the same cycle, a held write included, and its test enable is scan_en, so the macro sees a rising edge only in a cycle in which it is read or written, and at every scan_clk edge in shift. The gate drives the macro's clock pin through a BUFx12f at the pin. A compiled memory that replaces a fakeram therefore receives a clock that can stop for any number of cycles, and it must not need a free-running clock. Its chip enable, address and data are timed to the gated edge as those of the fakeram are. The block uses the read data of a macro only in the cycle after a read of that macro, so an output that changes while the macro is idle does no harm.
 
-The SRAM clock pins are aimed 60 ps ahead of the clk_core register mean at SS, which covers their 50 ps hold. In release-3 they lead by 45.1 ps (u_iq_bank1) to 77.1 ps (u_llr_bank1) at SS and by 31.3 to 65.0 ps at FF, and hold into every SRAM is met. Release 2.0: (figure from the release run). A memory with another clock pin load moves that lead, so the hold into it must be checked again.
+The SRAM clock pins are aimed 60 ps ahead of the clk_core register mean at SS, which covers their 50 ps hold. In release-3 they lead by 45.1 ps (u_iq_bank1) to 77.1 ps (u_llr_bank1) at SS and by 31.3 to 65.0 ps at FF, and hold into every SRAM is met. In release-5 they lead by 51.5 ps (u_iq_bank1) to 72.3 ps (u_llr_bank1) at SS and by 34.7 to 60.6 ps at FF, and hold into every SRAM is met with one hold buffer. A memory with another clock pin load moves that lead, so the hold into it must be checked again.
 
 Known weaknesses
 ----------------
@@ -417,8 +417,8 @@ Known weaknesses
 - The SRAM views are typical only and have no layout (see above).
 - The divided clocks are balanced at SS. In release-3 clk_div4 arrived about 17 ps and clk_div2 about 9 ps after the clk_core mean at SS, and about 9.5 and 7 ps ahead of it at FF. llr_clk is hung 25 ps after the clk_div4 mean at SS so that it meets the LLR port registers at FF (release-3: +9.5 ps at its port buffer at SS, +4.1 ps at FF).
 - In release-3 the clock pins of u_iq_bank1 and u_iq_bank3 led the clk_core registers by 45.1 and 58.1 ps at SS, less than the 60 ps aimed (see SRAMs). Hold into them is met at sign-off, but a replacement memory with a longer hold has little lead to spend.
-- The equalizer port registers and the registers that capture from them lead the clk_core mean by design, so skew within clk_core was 53.3 ps at SS in release-3. Hold slack was thin in releases 1.1 and 1.2 (+1.2 ps, shift, SS), because the port budgets count from a reference register that the timer picks by the corners loaded, and the routed hold round, which loaded both corners, added 434 buffers of margin (run final-4). Release 2.0 times that round one corner a session. Its hold slack and hold buffers: (figure from the release run).
-- Each scan chain keeps to one clock domain, so the 13 clk_core chains are longer than chains spread evenly over all flops would be. Longest chain and its excess in shift cycles: (figure from the release run).
+- The equalizer port registers and the registers that capture from them lead the clk_core mean by design, so skew within clk_core was 53.3 ps at SS in release-3. Hold slack was thin in releases 1.1 and 1.2 (+1.2 ps, shift, SS), because the port budgets count from a reference register that the timer picks by the corners loaded, and the routed hold round, which loaded both corners, added 434 buffers of margin (run final-4). Release 2.0 times that round one corner a session and keeps a margin of 1.5 ps only on the port ends: in release-5 it holds 627 hold buffers, and hold is +0.1 ps at FF in both modes, thin again. Its skew within clk_core is 56.8 ps at SS.
+- Each scan chain keeps to one clock domain, so the 13 clk_core chains are longer than chains spread evenly over all flops would be. In release-5 the longest chain holds 516 flops, against 459 for its 7,335 flops spread evenly over 16 chains, 57 shift cycles (12%) more a pattern.
 - The slow and fast SPEF are extracted with one set of rules, so minimum and maximum RC differ only through the libraries.
 - The drop figure assumes ideal bumps at the stated points.
 - Three mutants of the RTL survive the testbench. Two, from release 1.0, change nothing at the ports (``u_sinr.log_done`` stuck at 1, ``u_packer.out_valid`` inverted while the output stage is not loaded). The third inverts the clock pin of the gate ``u_sinr.u_sinr_gate``, so that the SINR result loads on the falling edge. A port can show it, but no run of the testbench does.

@@ -241,7 +241,7 @@ The clock tree is built from the corner port. Insertion delay must be at most 35
 
 The minimum input delay of 0 at the equalizer ports counts from the early arrival at the reference register nearest the clk_core mean and ends at the late arrival at the port register, so a port register level with the mean misses hold at FF by about 35 ps. The registers that capture the equalizer inputs, with those that drive the readies, are therefore placed on a tree of their own that is hung 45 ps ahead of the free registers at SS, and the free registers that capture from them on another hung 25 ps ahead. Their setup slack pays for the lead, since the equalizer inputs arrive 450 ps into the period. This spends up to about 55 ps of the 80 ps skew limit within clk_core. llr_clk, whose branch is mostly cells and speeds up more at FF than the clk_div4 register tree, is hung 25 ps after the clk_div4 mean at SS, so that it reaches its pin about in phase with the LLR port registers at FF.
 
-Hold is repaired on the global routes and on the extracted routes, never on the placement estimate. That estimate prices the long clock wires to the hung port and follower groups slower than they route, so the equalizer port registers lead the clk_core mean by 15 ps at FF on it, against 21 ps on the global and on the extracted routes, and a repair there pads ends that the routes meet. The port budgets count from the register nearest the mean clock arrival at every corner loaded, and the constraints choose that register as they are read. Every repair session therefore defines its scenes and gives them their parasitics before it reads the constraints. The repair on the global routes loads both corners, where the chosen register lies within 1.2 ps of each corner's mean, and keeps a hold margin of 5 ps. The routes are extracted as sign-off extracts them, with OpenROAD's extractor and the kit's via resistances, and the round on them times one corner a session as sign-off does: hold at FF first, then setup and hold at SS, with no margin. Where a round moves the reference register of a port clock, the ends of that clock are timed against both registers and repaired again. The equalizer and APB port registers get no further lead (design review of release 2.0, rows F4 and F5), so their hold ends keep their buffers. In run hold-3 the routed block holds 795 hold buffers, 272 of them on equalizer inputs and 130 on APB inputs.
+Hold is repaired on the global routes and on the extracted routes, never on the placement estimate. That estimate prices the long clock wires to the hung port and follower groups slower than they route, so the equalizer port registers lead the clk_core mean by 15 ps at FF on it, against 21 ps on the global and on the extracted routes, and a repair there pads ends that the routes meet. The port budgets count from the register nearest the mean clock arrival at every corner loaded, and the constraints choose that register as they are read. Every repair session therefore defines its scenes and gives them their parasitics before it reads the constraints. The repair on the global routes loads both corners, where the chosen register lies within 1.2 ps of each corner's mean, and keeps a hold margin of 5 ps. The routes are extracted as sign-off extracts them, with OpenROAD's extractor and the kit's via resistances, and the round on them times one corner a session as sign-off does: hold at FF first, then setup and hold at SS. It keeps no hold margin but on the port ends, which keep 1.5 ps, because sign-off picks each port's reference register again on its own timing, and in run final-6 its pick for scan_clk in shift sat 0.4 ps earlier at FF than the flow's. Where a round moves the reference register of a port clock, the ends of that clock are timed against both registers and repaired again. The equalizer and APB port registers get no further lead (design review of release 2.0, rows F4 and F5), so their hold ends keep their buffers. In the release run release-5 the routed block holds 627 hold buffers (release 1.2: 1,340), 76 of them on equalizer inputs, 182 on APB inputs and pclk registers, 127 on LLR inputs and 149 between registers, and hold is met with +0.1 ps at FF in both modes.
 
 Clock gating
 ------------
@@ -296,7 +296,7 @@ Modes
 
 The block has two modes. In ``func`` scan_mode and scan_en are low. In ``shift`` both are high by case analysis, scan_clk clocks every register through the root muxes and the gates' test enables, and the 16 scan chains shift. scan_mode changes only while the clocks are stopped, and functional operation after test starts with rst_core_n.
 
-Each scan chain stays within one clock domain. 13 chains hold the 6,593 clk_core flops of the design and the spare flops (Spare cells), balanced to within one flop of each other, and the clk_div2, clk_div4 and pclk flops have one chain each (260, 289 and 84). The length of the clk_core chains: (figure from the release run). The domains stay apart because their flops lie far apart (the clk_div4 registers in the west strip, the clk_div2 registers under the MAC pins in the east, the APB registers in the south), and because a chain that passes between the gated divided branches and the clk_core branches would need a lockup latch at every change and hold on branches whose arrivals differ most at FF. The cost is shift time, because the clk_core chains are longer than an even spread of all flops over the 16 chains would make them. In release 1.0 the longest chain set 506 shift cycles per pattern against 451 for its 7,209 flops spread evenly, about 12% more tester time.
+Each scan chain stays within one clock domain. 13 chains hold the 6,593 clk_core flops of the design and the spare flops (Spare cells), balanced to within one flop of each other, and the clk_div2, clk_div4 and pclk flops have one chain each (260, 289 and 84). In release-5 the clk_core chains hold 515 or 516 flops, 6,702 in all. The domains stay apart because their flops lie far apart (the clk_div4 registers in the west strip, the clk_div2 registers under the MAC pins in the east, the APB registers in the south), and because a chain that passes between the gated divided branches and the clk_core branches would need a lockup latch at every change and hold on branches whose arrivals differ most at FF. The cost is shift time, because the clk_core chains are longer than an even spread of all flops over the 16 chains would make them. In release 1.0 the longest chain set 506 shift cycles per pattern against 451 for its 7,209 flops spread evenly, about 12% more tester time.
 
 Latency
 -------
@@ -384,7 +384,7 @@ The static drop is analysed at the power of the window. Every macro carries the 
 
 Gating an SRAM clock lowers only its Liberty power, so no macro falls below its figure. Power is reported for the kit cells (registers, clock tree and logic) and for the SRAMs apart, because the SRAM part rests on the fakeram views, which charge the clock pin at every edge whether the chip enable is high or not. A compiled SRAM that gates its own clock when deselected would not show that part. ``make power-breakdown`` gives both parts from a sign-off run.
 
-In the window, release 1.0 (run power-3) draws 18.24 mW in the kit cells, 25.67 mW of SRAM Liberty power and 26.5 mW of the requirements' SRAM figures, 70.41 mW in all. The gated design of the release run release-3 draws 13.83 mW in the kit cells (24.2% less), 12.28 mW of SRAM Liberty power (an estimate, from the fakeram clock pin) and 52.60 mW in all, and drops 1.49% on VDD and 1.40% on VSS. The aim of a third less kit-cell power is not met (runs final-2 and final-4 give the causes). Release 2.0 in the window, kit cells, SRAM Liberty power, total and drop: (figure from the release run).
+In the window, release 1.0 (run power-3) draws 18.24 mW in the kit cells, 25.67 mW of SRAM Liberty power and 26.5 mW of the requirements' SRAM figures, 70.41 mW in all. The gated design of the release run release-3 draws 13.83 mW in the kit cells (24.2% less), 12.28 mW of SRAM Liberty power (an estimate, from the fakeram clock pin) and 52.60 mW in all, and drops 1.49% on VDD and 1.40% on VSS. The aim of a third less kit-cell power is not met (runs final-2 and final-4 give the causes). Release 2.0 (release-5) draws 14.08 mW in the kit cells, of which the 775 spare cells take 0.13 mW, 12.28 mW of SRAM Liberty power and 52.86 mW in all, and drops 1.57% on VDD and 1.16% on VSS.
 
 Power grid
 ----------
@@ -511,7 +511,7 @@ Uniform set
 
 A uniform group holds two inverters, a NAND2, a NOR2, an AOI22, an OAI22, an XOR2, a BUFx4, two scan flops and its tie cell, 11 cells of 1.589 um2 that tie 19 pins. The XOR2x2 is used because it is narrower than the XOR2x1 in this kit. The cells are packed, widest first, into four rows 1.512 um wide, because the rows between the halos of IQ banks 1 and 2 are only 2.27 um wide and hold registers.
 
-The groups stand on a staggered grid spread over the core from edge to edge. Seven rows, 17.69 um apart, hold alternately seven and six points 36.09 um apart, and the rows of six are offset by half a pitch, 46 points in all. The nearest neighbours of a point lie on the diagonals, 25.27 um away, so the grid is nearly a square lattice turned by 45 degrees, and every place in the core lies within 17.69 um of a point. A group on its point lies whole within 0.93 um more (half its diagonal), 18.6 um. A point in a macro or its halo takes the nearest free place in the rows, up to 17.3 um away, and its neighbours cover the space around the macro. The figure is therefore measured on the registers, each to the farthest corner of its nearest group. It is 19.0 um after global placement and 19.0 um in the routed block, within the 20 um of the plan. On the same global placement, six points a row (39 groups) left a register 19.6 um from its nearest group, too close to 20 um for the moves of later placement, and six rows 21.22 um apart (39 groups) left one 22.4 um away.
+The groups stand on a staggered grid spread over the core from edge to edge. Seven rows, 17.69 um apart, hold alternately seven and six points 36.09 um apart, and the rows of six are offset by half a pitch, 46 points in all. The nearest neighbours of a point lie on the diagonals, 25.27 um away, so the grid is nearly a square lattice turned by 45 degrees, and every place in the core lies within 17.69 um of a point. A group on its point lies whole within 0.93 um more (half its diagonal), 18.6 um. A point in a macro or its halo takes the nearest free place in the rows, up to 17.3 um away, and its neighbours cover the space around the macro. The figure is therefore measured on the registers, each to the farthest corner of its nearest group. In run final-7 it was 19.0 um after global placement and in the routed block. In the release run release-5, whose pins are those of release 1.2, it is 23.6 um after global placement (``u_packer.slot_release``) and 18.8 um in the routed block, within the 20 um of the plan. On the same global placement, six points a row (39 groups) left a register 19.6 um from its nearest group, too close to 20 um for the moves of later placement, and six rows 21.22 um apart (39 groups) left one 22.4 um away.
 
 Local set
 ^^^^^^^^^
@@ -555,7 +555,7 @@ The local set is sized so that release 1.2's patch could be made again from spar
      - 1
      - clock gate, two kept
 
-These 245 cells tie 468 pins. They are dealt into 24 groups of at most 20 tied pins, each with its own tie cell. Kind after kind, every cell goes to the group that ties the fewest pins so far, so that each group holds a mix. The groups stand on a 5 um grid around the centre of the register file (the median place of its cells after global placement), the 24 points nearest to it first and, at equal distance, those nearer the decision unit. Their centres lie within 14.2 um of the register file's centre, so the set stays within the 30 um reach as the register file settles in later placement. With the uniform groups nearby, the routed block holds within 30 um of the register file's centre 25 scan flops, both clock gates, 20 XOR2, 132 inverters, 30 NAND2, 7 NOR2, 38 AOI22 and 29 OAI22, each at least the need above. The uniform groups alone give 8 of the 17 flops there and no clock gate.
+These 245 cells tie 468 pins. They are dealt into 24 groups of at most 20 tied pins, each with its own tie cell. Kind after kind, every cell goes to the group that ties the fewest pins so far, so that each group holds a mix. The groups stand on a 5 um grid around the centre of the register file (the median place of its cells after global placement), the 24 points nearest to it first and, at equal distance, those nearer the decision unit. Their centres lie within 14.2 um of the register file's centre, so the set stays within the 30 um reach as the register file settles in later placement. With the uniform groups nearby, the routed block of the release run release-5 holds within 30 um of the register file's centre 25 scan flops, both clock gates, 20 XOR2, 131 inverters, 30 NAND2, 6 NOR2, 38 AOI22, 29 OAI22 and 4 BUFx4, each at least the need above. In run final-7 the uniform groups alone gave 8 of the 17 flops there and no clock gate.
 
 Spare flops and clock gates
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -567,14 +567,14 @@ A spare clock gate has its enable and test enable tied low and its output open. 
 Version tie pairs
 ^^^^^^^^^^^^^^^^^
 
-The version byte of ID comes from eight tie pairs (``u_regs.version_tie[N].u_tie_pair``), each a TIEHIx1 and a TIELOx1, one driving the bit and the other open, so that a change in metal can move any bit to the other cell. Each pair is placed side by side in one row, FIXED, at the middle of its two cells' global placement, within 4.3 um of it. The cells and the net of the used one are dont_touch, because repair merges tie cells whose loads a neighbour can serve. A flow run without this stage lost the eight open cells at the scan stitch and two of the used ones in repair. The scan stitch now removes only the ties and buffers that held the scan outputs low in the RTL, named before the chains are stitched, so it can take neither a spare nor a tie cell of a pair.
+The version byte of ID comes from eight tie pairs (``u_regs.version_tie[N].u_tie_pair``), each a TIEHIx1 and a TIELOx1, one driving the bit and the other open, so that a change in metal can move any bit to the other cell. Each pair is placed side by side in one row, FIXED, at the middle of its two cells' global placement, within 0.19 um of it in the release run release-5. The cells and the net of the used one are dont_touch, because repair merges tie cells whose loads a neighbour can serve. A flow run without this stage lost the eight open cells at the scan stitch and two of the used ones in repair. The scan stitch now removes only the ties and buffers that held the scan outputs low in the RTL, named before the chains are stitched, so it can take neither a spare nor a tie cell of a pair.
 
 The floorplan check counts every spare by kind and the 16 tie cells in the routed database against this plan, and holds each to the place and cell that the spares stage gave it. The spare report lists the spares within 30 um of the register file against the need of release 1.2's patch. The equivalence check of the placed netlist is unchanged, since with scan_en low nothing reads the spare flops.
 
 Releases
 --------
 
-Every release is a commit and is rebuilt from it. A clone of the commit with an empty build folder runs ``make signoff RUN_NAME=name SIGNOFF_FLAGS=--release``, with the name of its release run, which builds the layout from the RTL and runs sign-off with the release bars. Releases 1.0, 1.1 and 1.2 were signed off in the release runs named below.
+Every release is a commit and is rebuilt from it. A clone of the commit with an empty build folder runs ``make signoff RUN_NAME=name SIGNOFF_FLAGS=--release``, with the name of its release run, which builds the layout from the RTL and runs sign-off with the release bars. Releases 1.0, 1.1, 1.2 and 2.0 were signed off in the release runs named below.
 
 .. list-table::
    :header-rows: 1
@@ -597,8 +597,8 @@ Every release is a commit and is rebuilt from it. A clone of the commit with an 
      - release-4
      - the DOWNGRADED counter at 0x040 and ID version 0x05, made as a functional ECO on the routed database of release 1.1
    * - 2.0
-     - (figure from the release run)
-     - (figure from the release run)
+     - 5493177
+     - release-5
      - release 1.2's function and ID in a new synthesis and layout, with spare cells, version tie pairs and a hold repair timed one corner a session
 
 Release 1.2 kept the RTL and flow of release 1.1 and made its change as an RTL and testbench patch and an ECO script on release 1.1's routed database, which added 164 cells and moved or removed none, under a sign-off configuration of its own. Its rebuild from commit 0d42c74 therefore builds release 1.1 first and then applies the ECO. Release 1.1 held no spare cells, so that ECO changed the base layers as well as the metal, and its strobe path, placed in the free sites left, set the block's worst setup slack (+53.7 ps, func, SS, release-4). Release 2.0 places the counter like any other logic and carries the spare cells and tie pairs that a later metal-only change needs.

@@ -231,6 +231,42 @@ Each row is a run of the flow that decided something. Timing is setup and hold a
      - 0 router markers, drc not run
      - 2,218 hold buffers before, 805 after (hold-3e)
      - ``hold-3.rst``
+   * - spares-1
+     - release 2.0: the spares stage against its start, each routed, sign-off's placement, routing, slack, clocks, equiv and structure checks
+     - +70.4
+     - 0
+     - +8.0
+     - 5 tracks
+     - 0 router violations, drc not run
+     - 775 spare cells; 16 of 16 tie cells routed, against 6 of 16 at the start
+     - ``spares-1.rst``
+   * - final-7
+     - release 2.0: whole flow and whole sign-off with --record, at ad68375
+     - +101.3
+     - 0
+     - +0.1
+     - 0
+     - 0 router markers, drc passed
+     - 29,732 placed cells, 1,013 hold buffers; 1,244 signal pins moved against release 1.2 (found after the run)
+     - ``release-5.rst``
+   * - final-8
+     - release 2.0 with release 1.2's pins: whole flow and whole sign-off with --record, at 67138c4
+     - +86.8
+     - 0
+     - +0.1
+     - 0
+     - 0 router markers, drc passed
+     - 29,373 placed cells, 627 hold buffers
+     - ``release-5.rst``
+   * - release-5
+     - release 2.0: release run from an empty build folder, whole sign-off with --release, at 5493177
+     - +86.8
+     - 0
+     - +0.1
+     - 0
+     - 0 router markers, drc passed
+     - GDS, SPEF, DEF and views equal to final-8; 775 spare cells, 627 hold buffers
+     - ``release-5.rst``
 
 From route-2 on, WNS and hold are sign-off's worst setup and hold slack over both modes and all three corners, on its own extraction (setup at SS in functional mode, hold at FF). route-1's figures are the flow's, after the clock tree and its repair.
 
