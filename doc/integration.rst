@@ -415,8 +415,8 @@ Known weaknesses
 ----------------
 
 - The SRAM views are typical only and have no layout (see above).
-- The divided clocks are balanced at SS. In release-3 clk_div4 arrived about 17 ps and clk_div2 about 9 ps after the clk_core mean at SS, and about 9.5 and 7 ps ahead of it at FF. llr_clk is hung 25 ps after the clk_div4 mean at SS so that it meets the LLR port registers at FF (release-3: +9.5 ps at its port buffer at SS, +4.1 ps at FF).
-- In release-3 the clock pins of u_iq_bank1 and u_iq_bank3 led the clk_core registers by 45.1 and 58.1 ps at SS, less than the 60 ps aimed (see SRAMs). Hold into them is met at sign-off, but a replacement memory with a longer hold has little lead to spend.
+- The divided clocks are balanced at SS. In release-3 clk_div4 arrived about 17 ps and clk_div2 about 9 ps after the clk_core mean at SS, and about 9.5 and 7 ps ahead of it at FF. llr_clk is hung 25 ps after the clk_div4 mean at SS so that it meets the LLR port registers at FF (release-3: +9.5 ps at its port buffer at SS, +4.1 ps at FF). In release-5 clk_div4 and clk_div2 arrive 13.4 and 13.8 ps after the clk_core mean at SS and 11.7 and 1.4 ps ahead of it at FF, and the clock report finds llr_clk within 11.9 ps of the clk_div4 registers at SS and 20.3 ps at FF.
+- In release-3 the clock pins of u_iq_bank1 and u_iq_bank3 led the clk_core registers by 45.1 and 58.1 ps at SS, and in release-5 those of u_iq_bank0 and u_iq_bank1 by 54.2 and 51.5 ps, less than the 60 ps aimed (see SRAMs). Hold into them is met at sign-off, but a replacement memory with a longer hold has little lead to spend.
 - The equalizer port registers and the registers that capture from them lead the clk_core mean by design, so skew within clk_core was 53.3 ps at SS in release-3. Hold slack was thin in releases 1.1 and 1.2 (+1.2 ps, shift, SS), because the port budgets count from a reference register that the timer picks by the corners loaded, and the routed hold round, which loaded both corners, added 434 buffers of margin (run final-4). Release 2.0 times that round one corner a session and keeps a margin of 1.5 ps only on the port ends: in release-5 it holds 627 hold buffers, and hold is +0.1 ps at FF in both modes, thin again. Its skew within clk_core is 56.8 ps at SS.
 - Each scan chain keeps to one clock domain, so the 13 clk_core chains are longer than chains spread evenly over all flops would be. In release-5 the longest chain holds 516 flops, against 459 for its 7,335 flops spread evenly over 16 chains, 57 shift cycles (12%) more a pattern.
 - The slow and fast SPEF are extracted with one set of rules, so minimum and maximum RC differ only through the libraries.
