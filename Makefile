@@ -65,6 +65,8 @@ LATE_COMMON := flow/corners.tcl flow/extract.tcl $(FUNC_SDC) $(SHIFT_SDC)
 ROUTED := $(FLOW_DIR)/16_eco.odb
 ROUTED_DEF := $(FLOW_DIR)/16_eco.def
 
+include eco/eco.mk
+
 .DELETE_ON_ERROR:
 .PHONY: all synth outline floorplan place cts route gds handoff check-clock-report check-clock-report-bad \
     check-crossing-report check-crossing-report-bad signoff feed-points feed-points-bad grid-tracks layout-picture timing check-constraints-bad check-floorplan check-floorplan-bad eq early ci ci-sources ci-flow \
