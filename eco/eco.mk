@@ -35,3 +35,74 @@ $(ECO_NETLIST_SYNTH): $(ECO_DIR)/synth.hash
 	@$(call SYNTH_SUMMARY,$(ECO_SYNTH_DIR)/synth.log)
 
 eco-synth: $(ECO_NETLIST_SYNTH)
+
+# the change restated over nets of release 2.0 and synthesized alone from the kinds of the spare
+# cells, the RVT cells that flow/settings.tcl names; every other cell of the RVT libraries is left out
+export ECO_PATCH_DIR := $(ECO_DIR)/patch
+ECO_PATCH_NETLIST := $(ECO_PATCH_DIR)/sfe_eco_patch.v
+ECO_PATCH_LIBS := $(call ss_libs,R)
+ECO_SPARE_CELLS := INVx1 NAND2x1 NOR2x1 AOI22x1 OAI22x1 XOR2x2 BUFx4
+ECO_PATCH_DONT_USE = $(filter-out $(ECO_SPARE_CELLS:%=%_ASAP7_75t_R),$(shell for lib in $(ECO_PATCH_LIBS); do \
+    gzip -cdf $$lib | sed -n 's/^ *cell *( *"*\([A-Za-z0-9_]*\)"* *).*/\1/p'; done))
+
+$(ECO_DIR)/patch.hash: FORCE
+	$(call inputs_hash,eco/patch.v eco/patch.sdc $(SYNTH_SCRIPTS),$(ECO_PATCH_LIBS) $(ECO_SPARE_CELLS) $(SYNTH_EFFORT))
+
+$(ECO_PATCH_NETLIST): $(ECO_DIR)/patch.hash
+	rm -rf $(ECO_PATCH_DIR)
+	mkdir -p $(ECO_PATCH_DIR)
+	DESIGN_NAME=sfe_eco_patch SYNTH_DIR=$(ECO_PATCH_DIR) SYNTH_FILES=eco/patch.v SYNTH_SDC=eco/patch.sdc \
+	    SYNTH_LIBS="$(ECO_PATCH_LIBS)" SYNTH_DONT_USE="$(ECO_PATCH_DONT_USE)" \
+	    $(call SYNTH,$(ECO_PATCH_DIR)/synth) || { tail -20 $(ECO_PATCH_DIR)/synth.log; exit 1; }
+	@$(call SYNTH_SUMMARY,$(ECO_PATCH_DIR)/synth.log)
+
+.PHONY: eco-patch
+eco-patch: $(ECO_PATCH_NETLIST)
+
+# layout: the patch mapped onto the spare cells of release 2.0's routed database, and only the
+# changed nets routed
+export ECO_START_DB := $(ROUTED)
+export ECO_FLOW := $(ECO_DIR)/flow
+export ECO_MAP_DIR := $(ECO_FLOW)/map
+ECO_SCRIPTS := eco/settings.tcl $(FLOW_COMMON) $(LATE_COMMON) $(HOOKS)
+
+$(ECO_FLOW)/map.hash: $(ROUTED) $(ECO_PATCH_NETLIST) FORCE
+	$(call inputs_hash,$(ROUTED_DEF) $(FLOW_DIR)/handoff/$(DESIGN_NAME).v $(ECO_PATCH_NETLIST) eco/map_spares.py,)
+
+$(ECO_MAP_DIR)/mapping.tsv: $(ECO_FLOW)/map.hash $(FLOW_DIR)/handoff/views.done
+	rm -rf $(ECO_MAP_DIR)
+	mkdir -p $(ECO_MAP_DIR)
+	python3 eco/map_spares.py $(FLOW_DIR)/handoff/$(DESIGN_NAME).v $(ROUTED_DEF) $(ECO_PATCH_NETLIST) $(ECO_MAP_DIR) \
+	    > $(ECO_MAP_DIR)/map.log 2>&1 || { cat $(ECO_MAP_DIR)/map.log; exit 1; }
+	@cat $(ECO_MAP_DIR)/map.log
+
+$(ECO_FLOW)/metal_route.hash: $(ECO_MAP_DIR)/mapping.tsv FORCE
+	$(call inputs_hash,$(ROUTED) $(ECO_MAP_DIR)/mapping.tsv $(ECO_MAP_DIR)/takes.tsv eco/metal.tcl $(ECO_SCRIPTS),$(PLATFORM_TEXT))
+
+$(ECO_FLOW)/metal_route.odb: $(ECO_FLOW)/metal_route.hash
+	@mkdir -p $(ECO_FLOW)/logs
+	FLOW_DIR=$(ECO_FLOW) $(call PNR,eco/metal.tcl,$(ECO_FLOW)/logs/metal_route) \
+	    || { tail -20 $(ECO_FLOW)/logs/metal_route.log; exit 1; }
+
+.PHONY: eco-map eco-route
+eco-map: $(ECO_MAP_DIR)/mapping.tsv
+eco-route: $(ECO_FLOW)/metal_route.odb
+
+# timing on the extracted routes, one corner a session, the fast one first
+$(ECO_FLOW)/metal_fast.odb: export REPAIR_CORNER := fast
+$(ECO_FLOW)/metal_slow.odb: export REPAIR_CORNER := slow
+
+$(ECO_FLOW)/metal_fast.hash: $(ECO_FLOW)/metal_route.odb FORCE
+	$(call inputs_hash,$(ECO_FLOW)/metal_route.odb eco/metal_timing.tcl $(ECO_SCRIPTS),$(PLATFORM_TEXT))
+
+$(ECO_FLOW)/metal_slow.hash: $(ECO_FLOW)/metal_fast.odb FORCE
+	$(call inputs_hash,$(ECO_FLOW)/metal_fast.odb eco/metal_timing.tcl $(ECO_SCRIPTS),$(PLATFORM_TEXT))
+
+$(ECO_FLOW)/metal_%.odb: $(ECO_FLOW)/metal_%.hash
+	@mkdir -p $(ECO_FLOW)/logs
+	FLOW_DIR=$(ECO_FLOW) $(call PNR,eco/metal_timing.tcl,$(ECO_FLOW)/logs/metal_$*) \
+	    || { tail -20 $(ECO_FLOW)/logs/metal_$*.log; exit 1; }
+	@grep -E "ends fail|limits:" $(ECO_FLOW)/logs/metal_$*.log
+
+.PHONY: eco-timing
+eco-timing: $(ECO_FLOW)/metal_slow.odb
