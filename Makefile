@@ -142,7 +142,11 @@ cts: $(FLOW_DIR)/11_cts_repair.odb
 
 route: $(ROUTED)
 
-# the layout that the views and the own checks read
+# the layout that the views and the own checks read: release 2.0's routed block, or with
+# LAYOUT=eco the metal ECO on it, whose views, reports and checks go under build/eco
+LAYOUT ?= release
+
+ifeq ($(LAYOUT),release)
 LAYOUT_TITLE := release 2.0 layout
 LAYOUT_BUILD := build
 LAYOUT_DIR := $(FLOW_DIR)
@@ -153,6 +157,32 @@ LAYOUT_PLACED_DEF := $(FLOW_DIR)/9_place.def
 LAYOUT_RTL := .
 LAYOUT_SOURCES := pin-reference
 RELEASE_DIR := release/2.0
+else ifeq ($(LAYOUT),eco)
+LAYOUT_TITLE := release 2.1 layout
+LAYOUT_BUILD := $(ECO_DIR)
+LAYOUT_DIR := $(ECO_FLOW)
+LAYOUT_ROUTED := $(LAYOUT_DIR)/16_eco.odb
+LAYOUT_DEF := $(LAYOUT_DIR)/16_eco.def
+LAYOUT_PLACED := $(LAYOUT_ROUTED)
+LAYOUT_PLACED_DEF := $(LAYOUT_DEF)
+LAYOUT_RTL := $(ECO_SRC)
+LAYOUT_SOURCES := $(ECO_SRC)/applied
+RELEASE_DIR := release/2.1
+
+# the ECO has neither a placement nor a chain report of its own, so its checks take the final
+# netlist and the routed layout, and the chains as traced
+CHECK_SYNTH_NETLIST :=
+CHECK_PLACED_NETLIST = $(FINAL_NETLIST)
+CHECK_SCAN_REPORT :=
+SLVT_DESIGN = $(LAYOUT_DEF)
+
+# the view scripts load 16_eco from their flow folder, so the ECO's last stage is linked under that name
+$(LAYOUT_ROUTED): $(ECO_FINAL)
+	ln -sfn $(notdir $(ECO_FINAL)) $@
+	ln -sfn $(notdir $(ECO_FINAL:.odb=.def)) $(LAYOUT_DEF)
+else
+$(error LAYOUT is release or eco, not $(LAYOUT))
+endif
 
 # the die and signal pins of release 1.2's abstract, the start of sign-off's frozen check
 PIN_REFERENCE_DEF := build/reference/$(DESIGN_NAME)_1.2_pins.def
@@ -365,26 +395,36 @@ CROSSING_DOC_REPORTS = $(LAYOUT_DIR)/reports/crossing_report_slow.txt $(LAYOUT_D
 crossing-doc:
 	tclsh checks/crossing_figures.tcl $(CROSSING_DOC_REPORTS) doc/crossing_figures.rst
 
-# sign-off: the sign-off command and the project's own checks of the layout, side by side, each
-# with a log of its own, and neither stops the other
+# sign-off of both layouts: the sign-off command on release 2.0 and on the metal ECO, each under its
+# own configuration, and the project's own checks on each layout; the four parts run side by side,
+# each with a log of its own, and none stops another
 SIGNOFF_DIR := build/signoff
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN_NAME)-metal1.toml
 OWN_CHECKS := check-floorplan check-floorplan-bad check-clock-report check-clock-report-bad \
     check-crossing-report check-crossing-report-bad check-reset-x check-reset-x-bad check-divider check-divider-bad \
     check-scan check-scan-bad check-slvt check-slvt-bad check-divider-timed check-divider-timed-bad \
-    handoff-trial handoff-trial-bad check-wrap check-wrap-bad check-downgraded-bad check-version-bad \
-    spare-report spare-report-bad
+    handoff-trial handoff-trial-bad spare-report spare-report-bad
+
+# the DOWNGRADED checks run on the RTL of each layout, and the ECO's layout is also held against
+# release 2.0's: its masks and every register's clock arrival
+ifeq ($(LAYOUT),eco)
+OWN_CHECKS += check-eco-wrap check-eco-wrap-bad check-eco-downgraded-bad check-eco-clear check-eco-clear-bad \
+    mask-changes mask-changes-bad check-clock-arrival check-clock-arrival-bad
+else
+OWN_CHECKS += check-wrap check-wrap-bad check-downgraded-bad check-version-bad
+endif
 
 # the project's own checks of the final netlist and layout
 FINAL_NETLIST = $(HANDOFF_DIR)/$(DESIGN_NAME).v
 FINAL_CHECK_FILES = RESET_X_NETLIST=$(FINAL_NETLIST) CHECK_PLACED_NETLIST=$(FINAL_NETLIST) \
     CHECK_SCAN_NETLIST=$(FINAL_NETLIST) SLVT_DESIGN=$(LAYOUT_DEF)
 
-# SIGNOFF_FLAGS takes --record or --release, and RUN_NAME names the run in the reports.
-# SIGNOFF_CORES is given to the sign-off run and CHECK_JOBS to the own checks, so that the two
-# share the machine.
+# SIGNOFF_FLAGS takes --record or --release, and RUN_NAME names the run in the reports; both apply
+# to both layouts. SIGNOFF_CORES is given to each sign-off run and CHECK_JOBS to the checks of each
+# layout, so that the four parts share the machine.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CORES ?= 8
-CHECK_JOBS ?= 3
+SIGNOFF_CORES ?= 5
+CHECK_JOBS ?= 2
 
 .PHONY: layout-views own-checks $(addprefix own-,$(OWN_CHECKS))
 
@@ -414,14 +454,17 @@ in_background = { $(2); echo $$? > $(1).status; } > $(1).log 2>&1 &
 passed = [ "$$(cat $(1).status 2>/dev/null)" = 0 ]
 
 SIGNOFF_LOGS := $(SIGNOFF_DIR)/logs
-SIGNOFF_PARTS := $(DESIGN_NAME) own
+SIGNOFF_PARTS := $(DESIGN_NAME) $(DESIGN_NAME)-metal1 own-release own-eco
 
 signoff: layout-views
+	$(MAKE) --no-print-directory LAYOUT=eco layout-views
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
-	@echo "sign-off, each part logged in $(SIGNOFF_LOGS)"
+	@echo "sign-off of both layouts, each part logged in $(SIGNOFF_LOGS)"
 	$(call in_background,$(SIGNOFF_LOGS)/$(DESIGN_NAME),signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(DESIGN_NAME)) \
-	$(call in_background,$(SIGNOFF_LOGS)/own,$(MAKE) --no-print-directory own-checks) \
+	$(call in_background,$(SIGNOFF_LOGS)/$(DESIGN_NAME)-metal1,signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(DESIGN_NAME)-metal1) \
+	$(call in_background,$(SIGNOFF_LOGS)/own-release,$(MAKE) --no-print-directory LAYOUT=release own-checks) \
+	$(call in_background,$(SIGNOFF_LOGS)/own-eco,$(MAKE) --no-print-directory LAYOUT=eco own-checks) \
 	wait
 	@status=0; \
 	for part in $(SIGNOFF_PARTS); do \
@@ -430,8 +473,10 @@ signoff: layout-views
 	echo; \
 	for part in $(SIGNOFF_PARTS); do \
 	    case $$part in \
-	        $(DESIGN_NAME)) title="sign-off of $(SIGNOFF_CONFIG)" ;; \
-	        own) title="own checks" ;; \
+	        $(DESIGN_NAME)) title="sign-off of $(SIGNOFF_CONFIG), release 2.0 layout" ;; \
+	        $(DESIGN_NAME)-metal1) title="sign-off of $(ECO_SIGNOFF_CONFIG), release 2.1 layout" ;; \
+	        own-release) title="own checks, release 2.0 layout" ;; \
+	        own-eco) title="own checks, release 2.1 layout" ;; \
 	    esac; \
 	    verdict=$$(grep -hE '^(SIGNOFF|own checks)' $(SIGNOFF_LOGS)/$$part.log | tail -n 1); \
 	    if $(call passed,$(SIGNOFF_LOGS)/$$part); then \
@@ -619,11 +664,23 @@ CI_STEPS := ci-sources bench synth place timing check-constraints-bad ci-floorpl
     check-reset-x check-reset-x-bad check-divider check-divider-bad check-scan check-scan-bad check-slvt check-slvt-bad \
     check-lockstep check-lockstep-bad check-version-bad power-window power-window-bad enable-shares enable-shares-bad
 
-# the source checks of the sign-off configuration
+# the source checks of both configurations, side by side
 CI_SOURCE_CHECKS := lock,design,bench,coverage,mutants
+CI_LOGS := build/ci/logs
 
-ci-sources:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_SOURCE_CHECKS) -j $(SIGNOFF_CORES) --out build/ci/signoff
+ci-sources: $(ECO_SRC)/applied
+	rm -rf $(CI_LOGS)
+	mkdir -p $(CI_LOGS)
+	$(call in_background,$(CI_LOGS)/$(DESIGN_NAME),signoff run $(SIGNOFF_CONFIG) --only $(CI_SOURCE_CHECKS) -j $(SIGNOFF_CORES) --out build/ci/signoff) \
+	$(call in_background,$(CI_LOGS)/$(DESIGN_NAME)-metal1,signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_SOURCE_CHECKS) -j $(SIGNOFF_CORES) --out build/ci/signoff-metal1) \
+	wait
+	@status=0; \
+	for config in $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG); do \
+	    log=$(CI_LOGS)/$$(basename $$config .toml); \
+	    echo "== $$config"; cat $$log.log; \
+	    $(call passed,$$log) || { echo "ci-sources: FAIL $$config"; status=1; }; \
+	done; \
+	exit $$status
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

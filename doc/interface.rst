@@ -1,7 +1,7 @@
 PATNA-SFE interface
 ===================
 
-This manual gives what is seen at the ports and registers of ``patna_sfe`` in release 2.0. It is the reference for the testbench and its model, so every rule that a check needs is stated here once. Timing budgets and clocking are in the specification. Release 2.0 is seen at its ports and registers as release 1.2, and both differ from releases 1.0 and 1.1 only in two registers, ID and DOWNGRADED (Registers).
+This manual gives what is seen at the ports and registers of ``patna_sfe`` in release 2.1. It is the reference for the testbench and its model, so every rule that a check needs is stated here once. Timing budgets and clocking are in the specification. Release 2.1 differs from releases 1.2 and 2.0 only in the ID register and in writes to the nine counters, and those differ from releases 1.0 and 1.1 only in ID and DOWNGRADED (Registers).
 
 Ports
 -----
@@ -380,7 +380,7 @@ Software grants credit by writing GRANT. The grant waits in a one-entry register
 Registers
 ---------
 
-The APB slave decodes 12-bit byte addresses of 32-bit registers. Every register lives in the clk_core domain. An access takes a handshake into clk_core and back, so apb_pready is low for several pclk cycles. A read returns the value at the time the access reached the core. An access to an unmapped address completes with apb_pslverr and reads zero. A write to a read-only register is ignored and completes without apb_pslverr. While the core is in reset (quiescing, in reset, parked, released or clearing user state), every access completes with apb_pslverr and has no effect. Counters are 16 bits, count from zero after a core reset and wrap.
+The APB slave decodes 12-bit byte addresses of 32-bit registers. Every register lives in the clk_core domain. An access takes a handshake into clk_core and back, so apb_pready is low for several pclk cycles. A read returns the value at the time the access reached the core. An access to an unmapped address completes with apb_pslverr and reads zero. A write to a read-only register is ignored and completes without apb_pslverr. A write to a counter clears it (Counter clear). While the core is in reset (quiescing, in reset, parked, released or clearing user state), every access completes with apb_pslverr and has no effect. Counters are 16 bits, count from zero after a core reset or a clear, and wrap.
 
 .. list-table::
    :header-rows: 1
@@ -393,8 +393,8 @@ The APB slave decodes 12-bit byte addresses of 32-bit registers. Every register 
    * - 0x000
      - ID
      - read
-     - 0x5FE0_0405 at LANES = 4, 0x5FE0_0305 at LANES = 3
-     - 31:16 block code 0x5FE0, 15:12 zero, 11:8 LANES, 7:0 version 0x05 (0x04 in releases 1.0 and 1.1)
+     - 0x5FE0_0406 at LANES = 4, 0x5FE0_0306 at LANES = 3
+     - 31:16 block code 0x5FE0, 15:12 zero, 11:8 LANES, 7:0 version 0x06 (0x04 in releases 1.0 and 1.1, 0x05 in releases 1.2 and 2.0)
    * - 0x004
      - STATUS
      - read
@@ -427,72 +427,89 @@ The APB slave decodes 12-bit byte addresses of 32-bit registers. Every register 
      - state word of the selected user: 11:0 A, 13:12 M, 27:14 C
    * - 0x020
      - FORWARDED_IQ
-     - read
+     - read, write clears
      - 0
      - 15:0 count
    * - 0x024
      - FORWARDED_SYM
-     - read
+     - read, write clears
      - 0
      - 15:0 count
    * - 0x028
      - FORWARDED_LLR
-     - read
+     - read, write clears
      - 0
      - 15:0 count
    * - 0x02C
      - NONE
-     - read
+     - read, write clears
      - 0
      - 15:0 PRBs decided as none
    * - 0x030
      - MALFORMED
-     - read
+     - read, write clears
      - 0
      - 15:0 equalizer PRBs dropped
    * - 0x034
      - LLR_LATE
-     - read
+     - read, write clears
      - 0
      - 15:0 LLR decisions sent as symbols, window closed
    * - 0x038
      - LLR_MISSING
-     - read
+     - read, write clears
      - 0
      - 15:0 LLR decisions sent as symbols, newer LLRs seen
    * - 0x03C
      - LLR_STALE
-     - read
+     - read, write clears
      - 0
      - 15:0 LLR PRBs discarded as older than an LLR decision or malformed
    * - 0x040
      - DOWNGRADED
-     - read
+     - read, write clears
      - 0
      - 15:0 PRBs decided as symbols while the wanted mode was IQ or LLR
 
 Mode codes in M and in decisions: 0 none, 1 IQ, 2 symbols, 3 LLR. A USER_STATE read is served between the decision pipeline's own accesses and sees every write-back that came before it.
 
-Software tells by the version byte of ID whether DOWNGRADED exists. Releases 1.0 and 1.1 read 0x04 and have no register at 0x040, so an access there ends with apb_pslverr. Releases 1.2 and 2.0 read 0x05 and have the same registers and function, so no register tells them apart. The version byte is built so that a later metal-only revision can change it (specification, Internal interfaces).
+Counter clear
+~~~~~~~~~~~~~
 
-.. list-table:: Accesses to 0x000 and 0x040 by release, outside a core reset
+A write to any of the nine counters (0x020 to 0x040) clears that counter. The written data is ignored, and the access completes without apb_pslverr. The clear acts on the counter as a core reset does, in the clk_core cycle in which the register file accepts the write: an event of that counter in the same cycle is not counted, and the counter counts again from the next cycle. A read that follows the write's completion therefore returns the events counted after the clearing cycle. A write during a core reset completes with apb_pslverr and clears nothing. presetn alone leaves every counter as it is, and a write that had already reached the core when presetn fell still clears its counter. Reads are the same in every release.
+
+Releases
+~~~~~~~~
+
+Software tells the releases apart by the version byte of ID. Releases 1.0 and 1.1 read 0x04 and have no register at 0x040, so an access there ends with apb_pslverr. Releases 1.2 and 2.0 read 0x05 and have the same registers and function, so no register tells them apart. Release 2.1 reads 0x06 and clears a counter on a write to it. The version byte is built so that a metal-only revision can change it (specification, Internal interfaces), and release 2.1 is such a revision of release 2.0.
+
+.. list-table:: Accesses to ID and the counters by release, outside a core reset
    :header-rows: 1
 
    * - access
      - releases 1.0 and 1.1
      - releases 1.2 and 2.0
+     - release 2.1
    * - read of 0x000 (ID), LANES = 4
      - 0x5FE0_0404
      - 0x5FE0_0405
+     - 0x5FE0_0406
    * - read of 0x000 (ID), LANES = 3
      - 0x5FE0_0304
      - 0x5FE0_0305
+     - 0x5FE0_0306
+   * - write of 0x020 to 0x03C
+     - ignored, without apb_pslverr
+     - ignored, without apb_pslverr
+     - clears the counter, without apb_pslverr
    * - read of 0x040
      - apb_pslverr, reads zero
+     - DOWNGRADED, without apb_pslverr
      - DOWNGRADED, without apb_pslverr
    * - write of 0x040
      - apb_pslverr, no effect
      - ignored, without apb_pslverr
+     - clears DOWNGRADED, without apb_pslverr
 
 Resets
 ------

@@ -106,3 +106,6 @@ $(ECO_FLOW)/metal_%.odb: $(ECO_FLOW)/metal_%.hash
 
 .PHONY: eco-timing
 eco-timing: $(ECO_FLOW)/metal_slow.odb
+
+# the last stage of the ECO, which the views and checks of LAYOUT=eco read
+ECO_FINAL := $(ECO_FLOW)/metal_slow.odb

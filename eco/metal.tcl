@@ -178,6 +178,19 @@ if {[llength $moved]} {
     fail "[llength $moved] cells changed: [lrange $moved 0 9]"
 }
 
+# lists for the record and the picture of the changed region
+set stream [open $report_dir/metal_used_spares.txt w]
+foreach row $mapping {
+    puts $stream [lindex $row 2]
+}
+close $stream
+set stream [open $report_dir/metal_tie_cells.txt w]
+foreach row $takes {
+    if {[string match *version_tie* [lindex $row 0]]} {
+        puts $stream [lindex $row 0]
+    }
+}
+close $stream
 set stream [open $report_dir/metal_changed_nets.txt w]
 foreach name [lsort [dict keys $changed]] {
     puts $stream $name

@@ -56,3 +56,10 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -f
     > $report_dir/${stage}_setup.rpt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 > $report_dir/${stage}_hold.rpt
 save_stage $stage
+
+# A metal-only change can be mended only with spare buffers, inverter pairs or wire, which
+# eco/map_spares.py places on heavy nets before the route; an end or limit that still fails stops
+# the flow here.
+if {[llength $ends] || [regexp -all {VIOLATED} $limits]} {
+    fail "[llength $ends] ends fail and [regexp -all {VIOLATED} $limits] limits are broken at the $corner corner"
+}
