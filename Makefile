@@ -17,6 +17,7 @@ include tb/checks.mk
 include checks/checks.mk
 include checks/power.mk
 include checks/equivalence.mk
+include checks/masks.mk
 
 # platform
 
