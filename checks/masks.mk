@@ -2,8 +2,8 @@
 
 # mask change table of a metal-only change: release 2.0's GDS against the ECO's
 MASK_OLD ?= $(FLOW_DIR)/$(DESIGN_NAME).gds
-MASK_NEW ?= $(ECO_DIR)/$(DESIGN_NAME).gds
-MASK_TABLE ?= $(ECO_DIR)/reports/mask_changes.rst
+MASK_NEW ?= $(ECO_FLOW)/$(DESIGN_NAME).gds
+MASK_TABLE ?= $(ECO_FLOW)/reports/mask_changes.rst
 MASK_BAD_DIR = $(ECO_DIR)/mask_changes_bad
 
 mask-changes:

@@ -109,3 +109,14 @@ eco-timing: $(ECO_FLOW)/metal_slow.odb
 
 # the last stage of the ECO, which the views and checks of LAYOUT=eco read
 ECO_FINAL := $(ECO_FLOW)/metal_slow.odb
+
+# picture of the changed region: the used spares, the moved tie cells and the wires of the
+# rerouted nets
+ECO_REPORTS := $(ECO_FLOW)/reports
+ECO_PICTURE_LISTS = $(addprefix $(ECO_REPORTS)/,metal_used_spares.txt metal_tie_cells.txt metal_changed_nets.txt)
+
+doc/metal_region.png: $(ECO_FINAL) flow/eco_picture.py
+	$(PYTHON_EXE) flow/eco_picture.py $(ECO_FINAL:.odb=.def) $@ $(ECO_PICTURE_LISTS)
+
+.PHONY: eco-picture
+eco-picture: doc/metal_region.png

@@ -162,8 +162,9 @@ if any(master.startswith("fakeram") and outline(name).overlaps(region) for name,
     legend.append(("SRAM", "#e8e8e8"))
 colours = dict(legend, SRAM="#e8e8e8", bar="#000000", text="#ffffff")
 # a later layer is drawn over an earlier one
-order = ["filler or tap", "SRAM", "bar", "text", "cell", "free spare", "used spare", "tie cell moved"]
-styles = [(name, colours[name]) for name in order + [name for name, _ in legend if name not in order]]
+order = ["filler or tap", "SRAM", "bar", "text", "cell", "free spare"]
+last = ["used spare", "tie cell moved"]
+styles = [(name, colours[name]) for name in order + [name for name, _ in legend if name not in order + last] + last]
 layer = {name: layout.layer(index + 1, 0) for index, (name, _) in enumerate(styles)}
 
 legend_height = (24 * len(legend) + 10) / pixels_per_um
