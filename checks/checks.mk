@@ -117,20 +117,59 @@ check-slvt-bad:
 	$(call expect_failure,slvt,$(CHECK_TCL) checks/check_slvt.tcl -design tests/cases/slvt_bad.v -limit $(SLVT_LIMIT_PCT),\
 	    $(CHECK_DIR)/slvt_bad/check.log,^slvt: FAIL 3 of 8 standard cells,tests/cases/slvt_bad.v)
 
-# spares: each kind within reach of the register file against release 1.2's patch, and every
-# register against its nearest whole grid group, on the routed layout
+# spares: each kind within reach of the register file against release 1.2's patch, every register
+# against its nearest whole grid group, and the used spares by kind against SPARE_REPORT_USED
+# (pairs of kind and count, or a file of them; empty for release 2.0), on the routed layout
 SPARE_REPORT_DEF ?= $(LAYOUT_DEF)
-SPARE_REPORT = openroad -no_splash -exit checks/spare_report.tcl
+# release 2.0's layout, which gives the clock and scan nets of the free spares
+SPARE_REPORT_BASE ?= $(ROUTED_DEF)
+SPARE_REPORT_USED ?=
+SPARE_REPORT = SPARE_REPORT_BASE=$(SPARE_REPORT_BASE) openroad -no_splash -exit checks/spare_report.tcl
 
 spare-report:
 	@mkdir -p $(CHECK_DIR)/spare_report
-	SPARE_REPORT_DEF=$(SPARE_REPORT_DEF) SPARE_REPORT_OUT=$(CHECK_DIR)/spare_report/report.txt $(SPARE_REPORT)
+	SPARE_REPORT_DEF=$(SPARE_REPORT_DEF) SPARE_REPORT_USED='$(SPARE_REPORT_USED)' \
+	    SPARE_REPORT_OUT=$(CHECK_DIR)/spare_report/report.txt $(SPARE_REPORT)
 
-# the bad copy of the layout has lost the flops of the local set
+# the bad copy of the layout has lost the flops of the local set, and release 2.0's layout is
+# then held to a count of one used inverter
 spare-report-bad:
 	@mkdir -p $(CHECK_DIR)/spare_report_bad
 	tclsh tests/cases/routed_bad.tcl $(SPARE_REPORT_DEF) $(CHECK_DIR)/spare_report_bad/layout.def 'spare_local*_flop_*'
 	$(call expect_failure,spare-report,SPARE_REPORT_DEF=$(CHECK_DIR)/spare_report_bad/layout.def \
-	    SPARE_REPORT_OUT=$(CHECK_DIR)/spare_report_bad/report.txt $(SPARE_REPORT),\
+	    SPARE_REPORT_USED='$(SPARE_REPORT_USED)' SPARE_REPORT_OUT=$(CHECK_DIR)/spare_report_bad/report.txt $(SPARE_REPORT),\
 	    $(CHECK_DIR)/spare_report_bad/check.log,^spare-report: FAIL short .*: flop [0-9]+ of 17$$,\
 	    a layout without the flops of the local set)
+	$(call expect_failure,spare-report,SPARE_REPORT_DEF=$(SPARE_REPORT_BASE) SPARE_REPORT_USED='inv 1' \
+	    SPARE_REPORT_OUT=$(CHECK_DIR)/spare_report_bad/used.txt $(SPARE_REPORT),\
+	    $(CHECK_DIR)/spare_report_bad/used.log,^spare-report: FAIL used spares differ from the reference: inv 0 used. 1 expected$$,\
+	    release 2.0's layout against one used inverter)
+
+# a copy of release 2.0's layout with one spare inverter rewired and the tie pairs of version bits
+# 0 and 1 swapped: the spare report must count that inverter alone as used, and the floorplan
+# check must pass
+METAL_EDIT_DIR = $(CHECK_DIR)/metal_edit
+METAL_EDIT_INVERTER := spare_local00_inv_0
+METAL_EDIT_NET := apb_paddr[2]
+
+.PHONY: metal-edit-case spare-report-edited check-floorplan-edited
+
+metal-edit-case:
+	@mkdir -p $(METAL_EDIT_DIR)
+	tclsh tests/cases/metal_edit.tcl $(SPARE_REPORT_BASE) $(METAL_EDIT_DIR)/layout.def $(METAL_EDIT_INVERTER) '$(METAL_EDIT_NET)'
+
+spare-report-edited: metal-edit-case
+	SPARE_REPORT_DEF=$(METAL_EDIT_DIR)/layout.def SPARE_REPORT_USED='inv 1' SPARE_REPORT_OUT=$(METAL_EDIT_DIR)/spare_report.txt \
+	    $(SPARE_REPORT) > $(METAL_EDIT_DIR)/spare_report.log 2>&1 || { grep "^spare-report" $(METAL_EDIT_DIR)/spare_report.log; exit 1; }
+	@grep -F "  $(METAL_EDIT_INVERTER) " $(METAL_EDIT_DIR)/spare_report.txt \
+	    | grep -F " inv " | grep -qF "A on $(METAL_EDIT_NET), Y on rewired_inverter_out" \
+	    || { cat $(METAL_EDIT_DIR)/spare_report.txt; echo "spare-report-edited: FAIL $(METAL_EDIT_INVERTER) is not listed as used"; exit 1; }
+	@grep -A 2 "^used spare" $(METAL_EDIT_DIR)/spare_report.txt
+	@grep "^spare-report" $(METAL_EDIT_DIR)/spare_report.txt
+
+check-floorplan-edited: metal-edit-case
+	CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/1_floorplan.def CHECK_PLACED_DEF=$(LAYOUT_PLACED_DEF) \
+	CHECK_ROUTED_DEF=$(METAL_EDIT_DIR)/layout.def CHECK_SPARES_DEF=$(CHECK_SPARES_DEF) \
+	$(CHECK_FLOORPLAN) > $(METAL_EDIT_DIR)/check_floorplan.log 2>&1 \
+	    || { grep -E "^(FAIL|CHECK)" $(METAL_EDIT_DIR)/check_floorplan.log; exit 1; }
+	@grep -E "^(PASS (spares|tie_pairs|spare_place)|CHECK)" $(METAL_EDIT_DIR)/check_floorplan.log
