@@ -330,6 +330,7 @@ endef
 
 $(eval $(call report_check,check-clock-report,clock_report,CLOCK_REPORT))
 $(eval $(call report_check,check-crossing-report,crossing_report,CROSSING_REPORT))
+$(eval $(value clock_arrival_rules))
 
 # the same reports on a stage before routing, such as make clock-report-tree TREE_STAGE=10_cts, with
 # wires estimated from placement; each report is written under the stage's name

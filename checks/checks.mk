@@ -173,3 +173,70 @@ check-floorplan-edited: metal-edit-case
 	$(CHECK_FLOORPLAN) > $(METAL_EDIT_DIR)/check_floorplan.log 2>&1 \
 	    || { grep -E "^(FAIL|CHECK)" $(METAL_EDIT_DIR)/check_floorplan.log; exit 1; }
 	@grep -E "^(PASS (spares|tie_pairs|spare_place)|CHECK)" $(METAL_EDIT_DIR)/check_floorplan.log
+
+# clock arrival of every register at SS and FF against a reference layout's, each corner in a
+# session of its own: release 2.0's file, written from its routed DEF and hand-off parasitics,
+# unless CLOCK_REFERENCE names another; CLOCK_ARRIVAL_LIMIT in ps replaces the report's own limit.
+# the rules name the layout's folders, so the Makefile evaluates them once the layout is set
+CLOCK_REFERENCE ?= $(FLOW_DIR)/reports/clock_arrivals.txt
+CLOCK_ARRIVAL_LIMIT ?=
+CLOCK_ARRIVAL_SHIFTED := spare_grid00_flop_0/CLK
+CLOCK_ARRIVAL_RENAMED := spare_grid00_flop_1/CLK
+
+# one corner: layout DEF, SPEF, corner, report, arrivals written, reference
+clock_arrival_run = CLOCK_REPORT_DEF=$(strip $(1)) CLOCK_REPORT_SPEF=$(strip $(2)) CLOCK_REPORT_SDC=$(FUNC_SDC) \
+    CLOCK_REPORT_CORNER=$(strip $(3)) CLOCK_REPORT_OUT=$(strip $(4)) CLOCK_REPORT_ARRIVALS=$(strip $(5)) \
+    CLOCK_REPORT_REFERENCE=$(strip $(6)) CLOCK_REPORT_ARRIVAL_LIMIT=$(CLOCK_ARRIVAL_LIMIT) \
+    openroad -no_splash -exit checks/clock_report.tcl
+
+define clock_arrival_rules
+.PHONY: check-clock-arrival check-clock-arrival-bad
+
+$(FLOW_DIR)/reports/clock_arrivals.txt: $(FLOW_DIR)/handoff/views.done checks/clock_report.tcl $(FUNC_SDC)
+	@mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
+	for corner in slow fast; do \
+	    $(call clock_arrival_run,$(ROUTED_DEF),$(FLOW_DIR)/handoff/$(DESIGN_NAME)_$$corner.spef,$$corner,\
+	        $(FLOW_DIR)/reports/clock_arrivals_report_$$corner.txt,$@.$$corner,) \
+	        > $(FLOW_DIR)/logs/clock_arrivals_$$corner.log 2>&1 \
+	        || { grep -E "^FAIL" $(FLOW_DIR)/reports/clock_arrivals_report_$$corner.txt $(FLOW_DIR)/logs/clock_arrivals_$$corner.log; exit 1; }; \
+	done
+	cat $@.slow $@.fast > $@
+	rm $@.slow $@.fast
+
+check-clock-arrival: $(HANDOFF_DIR)/views.done $(CLOCK_REFERENCE) checks/clock_report.tcl
+	@mkdir -p $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/logs
+	rm -f $(LAYOUT_DIR)/reports/clock_arrival_slow.txt $(LAYOUT_DIR)/reports/clock_arrival_fast.txt
+	-for corner in slow fast; do \
+	    $(call clock_arrival_run,$(LAYOUT_DEF),$(HANDOFF_DIR)/$(DESIGN_NAME)_$$corner.spef,$$corner,\
+	        $(LAYOUT_DIR)/reports/clock_arrival_$$corner.txt,$(LAYOUT_DIR)/reports/clock_arrivals_$$corner.txt,$(CLOCK_REFERENCE)) \
+	        > $(LAYOUT_DIR)/logs/clock_arrival_$$corner.log 2>&1; \
+	done
+	@status=0; \
+	for corner in slow fast; do \
+	    report=$(LAYOUT_DIR)/reports/clock_arrival_$$corner.txt; \
+	    grep -hE "^(PASS|FAIL) arrival:" $$report 2>/dev/null \
+	        || echo "FAIL arrival: $$corner, no verdict ($(LAYOUT_DIR)/logs/clock_arrival_$$corner.log)"; \
+	    { grep -q "^PASS arrival:" $$report && ! grep -q "^FAIL arrival:" $$report; } 2>/dev/null || status=1; \
+	done; \
+	if [ $$status = 0 ]; then echo "clock-arrival: PASS $(LAYOUT_TITLE) against $(CLOCK_REFERENCE) at SS and FF"; \
+	else echo "clock-arrival: FAIL $(LAYOUT_TITLE) against $(CLOCK_REFERENCE)"; fi; \
+	exit $$status
+
+# the bad reference has one register 5 ps later at SS and another under a name that no layout has
+check-clock-arrival-bad: $(HANDOFF_DIR)/views.done $(CLOCK_REFERENCE) checks/clock_report.tcl
+	@mkdir -p $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/logs
+	rm -f $(LAYOUT_DIR)/reports/clock_arrival_bad.txt
+	tclsh tests/cases/clock_arrival_bad.tcl $(CLOCK_REFERENCE) $(LAYOUT_DIR)/reports/clock_arrivals_bad.txt slow \
+	    $(CLOCK_ARRIVAL_SHIFTED) $(CLOCK_ARRIVAL_RENAMED)
+	! $(call clock_arrival_run,$(LAYOUT_DEF),$(HANDOFF_DIR)/$(DESIGN_NAME)_slow.spef,slow,\
+	    $(LAYOUT_DIR)/reports/clock_arrival_bad.txt,,$(LAYOUT_DIR)/reports/clock_arrivals_bad.txt) \
+	    > $(LAYOUT_DIR)/logs/clock_arrival_bad.log 2>&1
+	@grep "^FAIL arrival:" $(LAYOUT_DIR)/reports/clock_arrival_bad.txt
+	@grep -qE "^FAIL arrival: slow, [0-9]+ registers compared, largest change [0-9.]+ ps at $(CLOCK_ARRIVAL_SHIFTED), [1-9]" \
+	    $(LAYOUT_DIR)/reports/clock_arrival_bad.txt || { echo "clock-arrival-bad: FAIL the shifted register was not caught"; exit 1; }
+	@grep -qF "1 missing from this layout ($(subst /,_renamed/,$(CLOCK_ARRIVAL_RENAMED)))" $(LAYOUT_DIR)/reports/clock_arrival_bad.txt \
+	    || { echo "clock-arrival-bad: FAIL the register missing from the layout was not caught"; exit 1; }
+	@grep -qF "1 missing from the reference ($(CLOCK_ARRIVAL_RENAMED))" $(LAYOUT_DIR)/reports/clock_arrival_bad.txt \
+	    || { echo "clock-arrival-bad: FAIL the register missing from the reference was not caught"; exit 1; }
+	@echo "clock-arrival-bad: PASS the check failed on a reference with $(CLOCK_ARRIVAL_SHIFTED) 5 ps later and $(CLOCK_ARRIVAL_RENAMED) renamed"
+endef

@@ -39,6 +39,27 @@ if {[info exists ::env(CLOCK_REPORT_SPEF)] && $::env(CLOCK_REPORT_SPEF) ne ""} {
 }
 set constraints [input CLOCK_REPORT_SDC]
 set corner $::env(CLOCK_REPORT_CORNER)
+
+# arrivals of this layout to write, and a reference layout's to compare with
+proc optional {name} {
+    expr {[info exists ::env($name)] ? $::env($name) : ""}
+}
+set arrivals_out [optional CLOCK_REPORT_ARRIVALS]
+set reference ""
+if {[optional CLOCK_REPORT_REFERENCE] ne ""} {
+    set reference [input CLOCK_REPORT_REFERENCE]
+}
+# held clock wiring leaves only coupling to new neighbouring wires, so a register's clock arrival
+# may move by no more than this from the reference layout's, in ps
+set arrival_limit 1.0
+if {[optional CLOCK_REPORT_ARRIVAL_LIMIT] ne ""} {
+    set arrival_limit $::env(CLOCK_REPORT_ARRIVAL_LIMIT)
+    if {![string is double -strict $arrival_limit]} {
+        puts "FAIL inputs: CLOCK_REPORT_ARRIVAL_LIMIT is $arrival_limit, not a number"
+        puts "CLOCK REPORT FAIL"
+        exit 1
+    }
+}
 set libraries [dict get [list slow $::env(SS_LIBS) fast $::env(FF_LIBS)] $corner]
 
 read_lef $::env(TECH_LEF)
@@ -248,7 +269,114 @@ foreach {group from to} {
     verdict crossing [expr {abs($worst) <= $skew_limit}] [format "%s worst %.1f, limit %.0f" $group [expr {abs($worst)}] $skew_limit]
 }
 
-foreach name {insertion skew sram forwarded crossing} {
+# every register's late and early rising clock arrival, against the reference layout's
+
+proc arrival_text {value} {
+    if {![string is double -strict $value]} {
+        return none
+    }
+    format %.3f $value
+}
+
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+    dict set arrivals [get_full_name $pin] [list [arrival_text [get_property $pin arrival_max_rise]] \
+        [arrival_text [get_property $pin arrival_min_rise]]]
+}
+if {$arrivals_out ne ""} {
+    set file [open $arrivals_out w]
+    puts $file "# clock arrivals, $corner corner, [file tail $definition]: corner, register clock pin, late and early rising arrival in ps"
+    foreach pin [lsort [dict keys $arrivals]] {
+        puts $file "$corner $pin [join [dict get $arrivals $pin]]"
+    }
+    close $file
+    puts $report "\n[dict size $arrivals] register clock pins and their arrivals written to $arrivals_out"
+}
+
+proc listed {items} {
+    set shown [join [lrange [lsort $items] 0 4] ", "]
+    expr {[llength $items] > 5 ? "$shown and [expr {[llength $items] - 5}] more" : $shown}
+}
+
+if {$reference ne ""} {
+    section arrival
+    set before {}
+    set file [open $reference]
+    set number 0
+    while {[gets $file line] >= 0} {
+        incr number
+        if {[regexp {^\s*(#|$)} $line]} continue
+        if {![regexp {^(\S+) (\S+) (\S+) (\S+)$} $line -> line_corner pin late early]} {
+            verdict arrival 0 "line $number of $reference unread: $line"
+            continue
+        }
+        if {$line_corner eq $corner} {
+            dict set before $pin [list $late $early]
+        }
+    }
+    close $file
+    set compared 0
+    set worst 0.0
+    set worst_pin ""
+    set over {}
+    set clocked_once {}
+    set missing_here {}
+    set missing_there {}
+    dict for {pin old} $before {
+        if {![dict exists $arrivals $pin]} {
+            lappend missing_here $pin
+            continue
+        }
+        incr compared
+        set change 0.0
+        foreach was $old now [dict get $arrivals $pin] {
+            if {$was eq "none" && $now eq "none"} continue
+            if {$was eq "none" || $now eq "none"} {
+                lappend clocked_once $pin
+                set change 0.0
+                break
+            }
+            set change [expr {max($change, abs($now - $was))}]
+        }
+        if {$change > $worst || $worst_pin eq ""} {
+            set worst $change
+            set worst_pin $pin
+        }
+        if {$change > $arrival_limit} {
+            lappend over [list $pin $change]
+        }
+    }
+    dict for {pin now} $arrivals {
+        if {![dict exists $before $pin]} {
+            lappend missing_there $pin
+        }
+    }
+    puts $report "  reference $reference, $corner corner, limit $arrival_limit ps on the late and the early arrival"
+    puts $report [format "  %d registers compared, largest change %.2f ps at %s" $compared $worst $worst_pin]
+    foreach item [lrange [lsort -real -decreasing -index 1 $over] 0 9] {
+        lassign $item pin change
+        puts $report [format "  %-60s %8.2f  late %s, early %s, were %s" $pin $change {*}[dict get $arrivals $pin] [join [dict get $before $pin] " and "]]
+    }
+    puts $report "  [llength $over] over the limit, [llength $clocked_once] clocked on one side only, [llength $missing_here] missing from this layout, [llength $missing_there] missing from the reference"
+    set faults {}
+    if {[llength $clocked_once]} {
+        lappend faults "[llength $clocked_once] clocked in one layout only ([listed $clocked_once])"
+    }
+    if {[llength $missing_here]} {
+        lappend faults "[llength $missing_here] missing from this layout ([listed $missing_here])"
+    }
+    if {[llength $missing_there]} {
+        lappend faults "[llength $missing_there] missing from the reference ([listed $missing_there])"
+    }
+    set detail [format "%s, %d registers compared, largest change %.2f ps at %s, %d over the %.1f ps limit" \
+        $corner $compared $worst $worst_pin [llength $over] $arrival_limit]
+    if {[llength $faults]} {
+        append detail "; " [join $faults "; "]
+    }
+    verdict arrival [expr {$compared > 0 && ![llength $over] && ![llength $faults]}] $detail
+}
+
+foreach name [concat {insertion skew sram forwarded crossing} [expr {$reference ne "" ? "arrival" : ""}]] {
     if {$name ni $sections} {
         verdict sections 0 "section $name is missing"
     }
