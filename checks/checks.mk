@@ -147,7 +147,7 @@ spare-report-bad:
 
 # a copy of release 2.0's layout with one spare inverter rewired and the tie pairs of version bits
 # 0 and 1 swapped: the spare report must count that inverter alone as used, and the floorplan
-# check must pass
+# check, which takes the copy as placed and as routed layout, must pass
 METAL_EDIT_DIR = $(CHECK_DIR)/metal_edit
 METAL_EDIT_INVERTER := spare_local00_inv_0
 METAL_EDIT_NET := apb_paddr[2]
@@ -168,7 +168,7 @@ spare-report-edited: metal-edit-case
 	@grep "^spare-report" $(METAL_EDIT_DIR)/spare_report.txt
 
 check-floorplan-edited: metal-edit-case
-	CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/1_floorplan.def CHECK_PLACED_DEF=$(LAYOUT_PLACED_DEF) \
+	CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/1_floorplan.def CHECK_PLACED_DEF=$(METAL_EDIT_DIR)/layout.def \
 	CHECK_ROUTED_DEF=$(METAL_EDIT_DIR)/layout.def CHECK_SPARES_DEF=$(CHECK_SPARES_DEF) \
 	$(CHECK_FLOORPLAN) > $(METAL_EDIT_DIR)/check_floorplan.log 2>&1 \
 	    || { grep -E "^(FAIL|CHECK)" $(METAL_EDIT_DIR)/check_floorplan.log; exit 1; }
