@@ -117,20 +117,126 @@ check-slvt-bad:
 	$(call expect_failure,slvt,$(CHECK_TCL) checks/check_slvt.tcl -design tests/cases/slvt_bad.v -limit $(SLVT_LIMIT_PCT),\
 	    $(CHECK_DIR)/slvt_bad/check.log,^slvt: FAIL 3 of 8 standard cells,tests/cases/slvt_bad.v)
 
-# spares: each kind within reach of the register file against release 1.2's patch, and every
-# register against its nearest whole grid group, on the routed layout
+# spares: each kind within reach of the register file against release 1.2's patch, every register
+# against its nearest whole grid group, and the used spares by kind against SPARE_REPORT_USED
+# (pairs of kind and count, or a file of them; empty for release 2.0), on the routed layout
 SPARE_REPORT_DEF ?= $(LAYOUT_DEF)
-SPARE_REPORT = openroad -no_splash -exit checks/spare_report.tcl
+# release 2.0's layout, which gives the clock and scan nets of the free spares
+SPARE_REPORT_BASE ?= $(ROUTED_DEF)
+SPARE_REPORT_USED ?=
+SPARE_REPORT = SPARE_REPORT_BASE=$(SPARE_REPORT_BASE) openroad -no_splash -exit checks/spare_report.tcl
 
 spare-report:
 	@mkdir -p $(CHECK_DIR)/spare_report
-	SPARE_REPORT_DEF=$(SPARE_REPORT_DEF) SPARE_REPORT_OUT=$(CHECK_DIR)/spare_report/report.txt $(SPARE_REPORT)
+	SPARE_REPORT_DEF=$(SPARE_REPORT_DEF) SPARE_REPORT_USED='$(SPARE_REPORT_USED)' \
+	    SPARE_REPORT_OUT=$(CHECK_DIR)/spare_report/report.txt $(SPARE_REPORT)
 
-# the bad copy of the layout has lost the flops of the local set
+# the bad copy of the layout has lost the flops of the local set, and release 2.0's layout is
+# then held to a count of one used inverter
 spare-report-bad:
 	@mkdir -p $(CHECK_DIR)/spare_report_bad
 	tclsh tests/cases/routed_bad.tcl $(SPARE_REPORT_DEF) $(CHECK_DIR)/spare_report_bad/layout.def 'spare_local*_flop_*'
 	$(call expect_failure,spare-report,SPARE_REPORT_DEF=$(CHECK_DIR)/spare_report_bad/layout.def \
-	    SPARE_REPORT_OUT=$(CHECK_DIR)/spare_report_bad/report.txt $(SPARE_REPORT),\
+	    SPARE_REPORT_USED='$(SPARE_REPORT_USED)' SPARE_REPORT_OUT=$(CHECK_DIR)/spare_report_bad/report.txt $(SPARE_REPORT),\
 	    $(CHECK_DIR)/spare_report_bad/check.log,^spare-report: FAIL short .*: flop [0-9]+ of 17$$,\
 	    a layout without the flops of the local set)
+	$(call expect_failure,spare-report,SPARE_REPORT_DEF=$(SPARE_REPORT_BASE) SPARE_REPORT_USED='inv 1' \
+	    SPARE_REPORT_OUT=$(CHECK_DIR)/spare_report_bad/used.txt $(SPARE_REPORT),\
+	    $(CHECK_DIR)/spare_report_bad/used.log,^spare-report: FAIL used spares differ from the reference: inv 0 used. 1 expected$$,\
+	    release 2.0's layout against one used inverter)
+
+# a copy of release 2.0's layout with one spare inverter rewired and the tie pairs of version bits
+# 0 and 1 swapped: the spare report must count that inverter alone as used, and the floorplan
+# check, which takes the copy as placed and as routed layout, must pass
+METAL_EDIT_DIR = $(CHECK_DIR)/metal_edit
+METAL_EDIT_INVERTER := spare_local00_inv_0
+METAL_EDIT_NET := apb_paddr[2]
+
+.PHONY: metal-edit-case spare-report-edited check-floorplan-edited
+
+metal-edit-case:
+	@mkdir -p $(METAL_EDIT_DIR)
+	tclsh tests/cases/metal_edit.tcl $(SPARE_REPORT_BASE) $(METAL_EDIT_DIR)/layout.def $(METAL_EDIT_INVERTER) '$(METAL_EDIT_NET)'
+
+spare-report-edited: metal-edit-case
+	SPARE_REPORT_DEF=$(METAL_EDIT_DIR)/layout.def SPARE_REPORT_USED='inv 1' SPARE_REPORT_OUT=$(METAL_EDIT_DIR)/spare_report.txt \
+	    $(SPARE_REPORT) > $(METAL_EDIT_DIR)/spare_report.log 2>&1 || { grep "^spare-report" $(METAL_EDIT_DIR)/spare_report.log; exit 1; }
+	@grep -F "  $(METAL_EDIT_INVERTER) " $(METAL_EDIT_DIR)/spare_report.txt \
+	    | grep -F " inv " | grep -qF "A on $(METAL_EDIT_NET), Y on rewired_inverter_out" \
+	    || { cat $(METAL_EDIT_DIR)/spare_report.txt; echo "spare-report-edited: FAIL $(METAL_EDIT_INVERTER) is not listed as used"; exit 1; }
+	@grep -A 2 "^used spare" $(METAL_EDIT_DIR)/spare_report.txt
+	@grep "^spare-report" $(METAL_EDIT_DIR)/spare_report.txt
+
+check-floorplan-edited: metal-edit-case
+	CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/1_floorplan.def CHECK_PLACED_DEF=$(METAL_EDIT_DIR)/layout.def \
+	CHECK_ROUTED_DEF=$(METAL_EDIT_DIR)/layout.def CHECK_SPARES_DEF=$(CHECK_SPARES_DEF) \
+	$(CHECK_FLOORPLAN) > $(METAL_EDIT_DIR)/check_floorplan.log 2>&1 \
+	    || { grep -E "^(FAIL|CHECK)" $(METAL_EDIT_DIR)/check_floorplan.log; exit 1; }
+	@grep -E "^(PASS (spares|tie_pairs|spare_place)|CHECK)" $(METAL_EDIT_DIR)/check_floorplan.log
+
+# clock arrival of every register at SS and FF against a reference layout's, each corner in a
+# session of its own: release 2.0's file, written from its routed DEF and hand-off parasitics,
+# unless CLOCK_REFERENCE names another; CLOCK_ARRIVAL_LIMIT in ps replaces the report's own limit.
+# the rules name the layout's folders, so the Makefile evaluates them once the layout is set
+CLOCK_REFERENCE ?= $(FLOW_DIR)/reports/clock_arrivals.txt
+CLOCK_ARRIVAL_LIMIT ?=
+CLOCK_ARRIVAL_SHIFTED := spare_grid00_flop_0/CLK
+CLOCK_ARRIVAL_RENAMED := spare_grid00_flop_1/CLK
+
+# one corner: layout DEF, SPEF, corner, report, arrivals written, reference
+clock_arrival_run = CLOCK_REPORT_DEF=$(strip $(1)) CLOCK_REPORT_SPEF=$(strip $(2)) CLOCK_REPORT_SDC=$(FUNC_SDC) \
+    CLOCK_REPORT_CORNER=$(strip $(3)) CLOCK_REPORT_OUT=$(strip $(4)) CLOCK_REPORT_ARRIVALS=$(strip $(5)) \
+    CLOCK_REPORT_REFERENCE=$(strip $(6)) CLOCK_REPORT_ARRIVAL_LIMIT=$(CLOCK_ARRIVAL_LIMIT) \
+    openroad -no_splash -exit checks/clock_report.tcl
+
+define clock_arrival_rules
+.PHONY: check-clock-arrival check-clock-arrival-bad
+
+$(FLOW_DIR)/reports/clock_arrivals.txt: $(FLOW_DIR)/handoff/views.done checks/clock_report.tcl $(FUNC_SDC)
+	@mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
+	for corner in slow fast; do \
+	    $(call clock_arrival_run,$(ROUTED_DEF),$(FLOW_DIR)/handoff/$(DESIGN_NAME)_$$corner.spef,$$corner,\
+	        $(FLOW_DIR)/reports/clock_arrivals_report_$$corner.txt,$@.$$corner,) \
+	        > $(FLOW_DIR)/logs/clock_arrivals_$$corner.log 2>&1 \
+	        || { grep -E "^FAIL" $(FLOW_DIR)/reports/clock_arrivals_report_$$corner.txt $(FLOW_DIR)/logs/clock_arrivals_$$corner.log; exit 1; }; \
+	done
+	cat $@.slow $@.fast > $@
+	rm $@.slow $@.fast
+
+check-clock-arrival: $(HANDOFF_DIR)/views.done $(CLOCK_REFERENCE) checks/clock_report.tcl
+	@mkdir -p $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/logs
+	rm -f $(LAYOUT_DIR)/reports/clock_arrival_slow.txt $(LAYOUT_DIR)/reports/clock_arrival_fast.txt
+	-for corner in slow fast; do \
+	    $(call clock_arrival_run,$(LAYOUT_DEF),$(HANDOFF_DIR)/$(DESIGN_NAME)_$$corner.spef,$$corner,\
+	        $(LAYOUT_DIR)/reports/clock_arrival_$$corner.txt,$(LAYOUT_DIR)/reports/clock_arrivals_$$corner.txt,$(CLOCK_REFERENCE)) \
+	        > $(LAYOUT_DIR)/logs/clock_arrival_$$corner.log 2>&1; \
+	done
+	@status=0; \
+	for corner in slow fast; do \
+	    report=$(LAYOUT_DIR)/reports/clock_arrival_$$corner.txt; \
+	    grep -hE "^(PASS|FAIL) arrival:" $$report 2>/dev/null \
+	        || echo "FAIL arrival: $$corner, no verdict ($(LAYOUT_DIR)/logs/clock_arrival_$$corner.log)"; \
+	    { grep -q "^PASS arrival:" $$report && ! grep -q "^FAIL arrival:" $$report; } 2>/dev/null || status=1; \
+	done; \
+	if [ $$status = 0 ]; then echo "clock-arrival: PASS $(LAYOUT_TITLE) against $(CLOCK_REFERENCE) at SS and FF"; \
+	else echo "clock-arrival: FAIL $(LAYOUT_TITLE) against $(CLOCK_REFERENCE)"; fi; \
+	exit $$status
+
+# the bad reference has one register 5 ps later at SS and another under a name that no layout has
+check-clock-arrival-bad: $(HANDOFF_DIR)/views.done $(CLOCK_REFERENCE) checks/clock_report.tcl
+	@mkdir -p $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/logs
+	rm -f $(LAYOUT_DIR)/reports/clock_arrival_bad.txt
+	tclsh tests/cases/clock_arrival_bad.tcl $(CLOCK_REFERENCE) $(LAYOUT_DIR)/reports/clock_arrivals_bad.txt slow \
+	    $(CLOCK_ARRIVAL_SHIFTED) $(CLOCK_ARRIVAL_RENAMED)
+	! $(call clock_arrival_run,$(LAYOUT_DEF),$(HANDOFF_DIR)/$(DESIGN_NAME)_slow.spef,slow,\
+	    $(LAYOUT_DIR)/reports/clock_arrival_bad.txt,,$(LAYOUT_DIR)/reports/clock_arrivals_bad.txt) \
+	    > $(LAYOUT_DIR)/logs/clock_arrival_bad.log 2>&1
+	@grep "^FAIL arrival:" $(LAYOUT_DIR)/reports/clock_arrival_bad.txt
+	@grep -qE "^FAIL arrival: slow, [0-9]+ registers compared, largest change [0-9.]+ ps at $(CLOCK_ARRIVAL_SHIFTED), [1-9]" \
+	    $(LAYOUT_DIR)/reports/clock_arrival_bad.txt || { echo "clock-arrival-bad: FAIL the shifted register was not caught"; exit 1; }
+	@grep -qF "1 missing from this layout ($(subst /,_renamed/,$(CLOCK_ARRIVAL_RENAMED)))" $(LAYOUT_DIR)/reports/clock_arrival_bad.txt \
+	    || { echo "clock-arrival-bad: FAIL the register missing from the layout was not caught"; exit 1; }
+	@grep -qF "1 missing from the reference ($(CLOCK_ARRIVAL_RENAMED))" $(LAYOUT_DIR)/reports/clock_arrival_bad.txt \
+	    || { echo "clock-arrival-bad: FAIL the register missing from the reference was not caught"; exit 1; }
+	@echo "clock-arrival-bad: PASS the check failed on a reference with $(CLOCK_ARRIVAL_SHIFTED) 5 ps later and $(CLOCK_ARRIVAL_RENAMED) renamed"
+endef
