@@ -153,9 +153,9 @@ Resets to the units: ``core_reset`` (clk_core, synchronous, active high), ``div_
 
 Clocks to the units: ``clk_core`` (the root after the scan mux), ``clk_div2``, ``clk_div4`` and, in clk_core, ``div2_strobe`` and ``div4_strobe``. A strobe is high in the core cycle that ends with a rising edge of its divided clock, so core logic knows which core edges the divided registers sample and when their outputs change. Every unit with a functional clock gate also takes ``scan_en``, the gates' test enable.
 
-The register file holds the configuration registers, the grant register and nine event counters, and decodes the register map of the interface manual. The counters are 16 bits wide and wrap. Eight of them are clocked at every clk_core edge and add their pulse. ``downgraded_count`` (DOWNGRADED at 0x040) loads only at a downgrade, so it has a clock gate of its own (Clock gating). Every counter is cleared by ``core_reset`` and keeps its value through an APB reset alone.
+The register file holds the configuration registers, the grant register and nine event counters, and decodes the register map of the interface manual. The counters are 16 bits wide and wrap. Eight of them are clocked at every clk_core edge and add their pulse. ``downgraded_count`` (DOWNGRADED at 0x040) loads only at a downgrade, so it has a clock gate of its own (Clock gating). Every counter is cleared by ``core_reset`` and, from release 2.1, by a write to it that the register file accepts (Metal-only revision), and keeps its value through an APB reset alone.
 
-ID is a constant. Its block code and LANES field are ordinary constant logic. The version byte (0x05) comes from eight tie pairs, ``u_regs.version_tie[N].u_tie_pair`` for bit N (module ``sfe_tie_pair``), each a TIEHIx1 and a TIELOx1 of the kit placed side by side and fixed. Bit N is taken from the cell that gives 0x05, and the output of the other cell is left open. A metal-only change can therefore set any version bit by moving its net to the other cell of its pair. No stage of the flow may remove or move either cell of a pair, and the floorplan check counts the 16 tie cells in the routed database (Spare cells).
+ID is a constant. Its block code and LANES field are ordinary constant logic. The version byte comes from eight tie pairs, ``u_regs.version_tie[N].u_tie_pair`` for bit N (module ``sfe_tie_pair``), each a TIEHIx1 and a TIELOx1 of the kit placed side by side and fixed. Bit N is taken from the cell that gives the release's version (0x05 in release 2.0, 0x06 in release 2.1), and the output of the other cell is left open. A metal-only change can therefore set any version bit by moving its net to the other cell of its pair. No stage of the flow may remove or move either cell of a pair, and the floorplan check counts the 16 tie cells in the routed database (Spare cells).
 
 The testbench checks DOWNGRADED against the model at every counter read and at the end of every run. The run ``downgraded``, one of its twelve runs, sweeps a grant over every cycle offset at which it can meet a decision that wants IQ or LLR on short credit, counts downgrades through an APB reset alone, and accesses 0x040 in each phase of a core reset. The 220 decisions of the sustained workload never reach bit 8, so the wrap run drives more than 65,536 downgrades, each after a grant that brings its user's credit back to 3 or 4, and reads the counter before and after it wraps. It took 4.6 million core cycles and 79 s for 65,836 downgrades in release-4, longer than the 40 s that sign-off allows all testbench runs together, so it runs outside sign-off's testbench as an own check (``make check-wrap``).
 
@@ -570,6 +570,80 @@ Version tie pairs
 The version byte of ID comes from eight tie pairs (``u_regs.version_tie[N].u_tie_pair``), each a TIEHIx1 and a TIELOx1, one driving the bit and the other open, so that a change in metal can move any bit to the other cell. Each pair is placed side by side in one row, FIXED, at the middle of its two cells' global placement, within 0.19 um of it in the release run release-5. The cells and the net of the used one are dont_touch, because repair merges tie cells whose loads a neighbour can serve. A flow run without this stage lost the eight open cells at the scan stitch and two of the used ones in repair. The scan stitch now removes only the ties and buffers that held the scan outputs low in the RTL, named before the chains are stitched, so it can take neither a spare nor a tie cell of a pair.
 
 The floorplan check counts every spare by kind and the 16 tie cells in the routed database against this plan, and holds each to the place and cell that the spares stage gave it. The spare report lists the spares within 30 um of the register file against the need of release 1.2's patch. The equivalence check of the placed netlist is unchanged, since with scan_en low nothing reads the spare flops.
+
+Metal-only revision
+-------------------
+
+Release 2.1 clears a counter on a write to it (interface manual, Counter clear) and sets the version byte to 0x06. It is made in metal alone on the routed database of release 2.0. Every cell of release 2.0, fillers included, keeps its master, place and orientation, and no cell is added or removed. The change is taken by spare cells and by the version tie pairs, and only metal and via layers are drawn anew.
+
+In the register file each counter already takes ``core_reset`` into its next state. Release 2.1 gives each counter a reset of its own, ``core_reset`` ORed with the counter's clear. The clear is decoded from the register file's write enable (serving, core active, write, mapped) and the access address, so a write that the register file refuses clears nothing. The DOWNGRADED gate's enable takes the same clear. Nothing else changes, and no flop is added.
+
+The RTL change is a patch on a copy of the RTL. The netlist change is that patch restated over release 2.0's nets (``eco/patch.v``): its inputs are the QN outputs of the access state, write and address flops, of the core-active flop, and a net of the core reset tree. Synthesized alone from the spare kinds, it holds 60 cells (9 INVx1, 23 NAND2x1, 28 NOR2x1). Its outputs are the nine inverted resets and, for the seven counters whose next-state logic also takes ``core_reset`` itself, their complements. A script finds each counter's reset pins in release 2.0's netlist as the pins on a net of the core reset tree inside the next-state logic of the counter's 16 flops, and checks that no cell there feeds another register.
+
+.. list-table:: Reset pins of the counters in release 2.0's netlist
+   :header-rows: 1
+
+   * - counter
+     - reset pins
+     - on the inverted reset
+   * - FORWARDED_IQ
+     - 18
+     - 17
+   * - FORWARDED_SYM
+     - 21
+     - 20
+   * - FORWARDED_LLR
+     - 17
+     - 14
+   * - NONE
+     - 18
+     - 18
+   * - MALFORMED
+     - 17
+     - 16
+   * - LLR_LATE
+     - 18
+     - 17
+   * - LLR_MISSING
+     - 17
+     - 13
+   * - LLR_STALE
+     - 17
+     - 17
+   * - DOWNGRADED
+     - 18, with the gate's enable
+     - 13
+
+Each patch cell then goes to the nearest free spare that can take its function, aiming at the middle of the pins that it drives and reads. Only 6 NOR2 lie within 30 um of the register file, so an AOI22 with its inputs paired (A1 with A2, B1 with B2) or an OAI22 (A1 with B1, A2 with B2) stands in for a NOR2, and the other pairing for a NAND2. A stand-in costs 6 um against a spare of the patch's own kind. A net that reaches more than 12 input pins, paired pins counted each, gets a spare BUFx4 among its loads, which only the predecode net of the write enable needs (17 pins). The nine new reset nets drive 15 to 22 pins each from one spare. Each stays within the slew limit of 320 ps.
+
+.. list-table:: The change in spare cells
+   :header-rows: 1
+
+   * - spare kind
+     - patch cells taken
+     - within 30 um of the register file
+   * - INVx1
+     - 9 inverters
+     - 131
+   * - NAND2x1
+     - 21 NAND2
+     - 30
+   * - NOR2x1
+     - 3 NOR2
+     - 6
+   * - AOI22x1
+     - 14 NOR2 and 1 NAND2
+     - 38
+   * - OAI22x1
+     - 11 NOR2 and 1 NAND2
+     - 29
+   * - BUFx4
+     - the predecode buffer
+     - 4
+
+Version bits 0 and 1 move to the other cell of their tie pairs. Each pair's two cells swap their output nets, so the used net of the bit is driven by the other cell and the open net by the first.
+
+The ECO stage (``eco/metal.tcl``) rewires the 61 spares, the 156 reset pins, the gate's enable and the two tie pairs on a copy of release 2.0's routed database. The changed nets alone lose their wires and are routed: the 61 new nets and the 45 nets of release 2.0 whose pins change (16 flop outputs that the patch reads, 9 nets of the core reset tree, 16 tie-low nets of spare groups and the 4 nets of the two tie pairs). Every other net, the clock nets first, is held as FIXED wiring from release 2.0's routed DEF and comes out of the route unchanged. A first try that held the other nets only as dont_touch let the router shift 10 of them to make room. The layout is then extracted as sign-off extracts it and timed one corner a session, FF first. The stage fails on an end below zero or a broken limit, which would be mended only with spare buffers, inverter pairs or wire.
 
 Releases
 --------

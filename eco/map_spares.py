@@ -512,6 +512,9 @@ def main():
         stream.write(f"spares within {reach:.0f} um of the register file ({regs_x:.1f}, {regs_y:.1f}): "
                      + ", ".join(f"{near[k]} {k}" for k in sorted(near)) + "\n")
         stream.write(f"pins moved: {len(moves)}; farthest load {farthest:.1f} um\n")
+    with open(f"{out_dir}/used.txt", "w") as stream:
+        for kind, count in sorted(kinds.items()):
+            stream.write(f"{kind} {count}\n")
     print(open(f"{out_dir}/summary.txt").read(), end="")
     print(f"map-spares: PASS {len(patch)} patch cells and {len(buffers)} buffers on spares, {len(moves)} pins moved")
 
