@@ -35,3 +35,4 @@ $(ECO_NETLIST_SYNTH): $(ECO_DIR)/synth.hash
 	@$(call SYNTH_SUMMARY,$(ECO_SYNTH_DIR)/synth.log)
 
 eco-synth: $(ECO_NETLIST_SYNTH)
+include eco/bench.mk
