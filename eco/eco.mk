@@ -120,3 +120,5 @@ doc/metal_region.png: $(ECO_FINAL) flow/eco_picture.py
 
 .PHONY: eco-picture
 eco-picture: doc/metal_region.png
+
+include eco/bench.mk
