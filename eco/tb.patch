@@ -204,16 +204,18 @@
              resolve_fallback(candidate, 3);
 --- a/tb/sfe_tb.sv
 +++ b/tb/sfe_tb.sv
-@@ -40,6 +40,8 @@
+@@ -40,6 +40,10 @@
    logic [31:0] apb_prdata;
    logic apb_pready;
    logic apb_pslverr;
++  logic scan_clk;
++  logic scan_mode;
 +  logic scan_en;
 +  logic [15:0] scan_out;
  endinterface
  
  package sfe_tb_pkg;
-@@ -773,6 +775,16 @@
+@@ -773,6 +777,16 @@
        end
      endtask
  
@@ -230,7 +232,7 @@
      task apb_reset_monitor();
        forever begin
          @(negedge vif.presetn);
-@@ -785,6 +797,12 @@
+@@ -785,6 +799,12 @@
  
      bit apb_busy;
  
@@ -243,7 +245,7 @@
      task apb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
                                output bit [31:0] rdata, output bit slverr, output bit done);
        int waits;
-@@ -794,6 +812,7 @@
+@@ -794,6 +814,7 @@
        rdata = '0;
        slverr = 0;
        @(posedge vif.pclk);
@@ -251,7 +253,7 @@
        #1;
        if (vif.presetn) begin
          vif.apb_psel = 1;
-@@ -838,9 +857,16 @@
+@@ -838,9 +859,16 @@
        apb_access(1, address, data, rdata, slverr, done);
        if (!done) fail($sformatf("APB write to %h was not completed", address));
        else if (slverr != expect_error) fail($sformatf("APB write to %h: pslverr %0d, expected %0d", address, slverr, expect_error));
@@ -269,7 +271,7 @@
      task reg_read(bit [11:0] address, output bit [31:0] data, input bit expect_error = 0);
        bit slverr;
        bit done;
-@@ -1303,13 +1329,12 @@
+@@ -1303,13 +1331,12 @@
        check_downgraded("after the sustained workload");
      endtask
  
@@ -285,7 +287,7 @@
        reg_check(ADDR_THRESHOLD, model.config_word(ADDR_THRESHOLD), 32'h0FFF_0FFF, {what, ": THRESHOLD after writes to DOWNGRADED"});
        reg_check(ADDR_AVERAGE, model.config_word(ADDR_AVERAGE), 32'h3, {what, ": AVERAGE after writes to DOWNGRADED"});
        reg_check(ADDR_STATUS, 32'h0, 32'h1, {what, ": GRANT_PENDING after writes to DOWNGRADED"});
-@@ -2279,6 +2304,12 @@
+@@ -2279,6 +2306,12 @@
                             kind, start - reset_fall_edge, phase_names[reset_phase(start - reset_fall_edge)]));
          end
  
@@ -298,7 +300,7 @@
          // a read served after the reset gives zero, one served before it the count
          else if (!slverr && !writing) begin
            if (fallen && start >= reset_fall_edge) begin
-@@ -2335,6 +2366,370 @@
+@@ -2335,6 +2368,436 @@
        run_core_reset_downgrades();
      endtask
  
@@ -612,6 +614,14 @@
 +        if (phase_accesses[p] == 0) fail($sformatf("no counter write in the %s phase of the core reset", phase_names[p]));
 +    endtask
 +
++    // an ID read, with the clk_core edges from the start of its setup phase to its end
++    task timed_id_read(string what, output longint edges);
++      bit [31:0] id;
++      reg_read(ADDR_ID, id);
++      edges = edge_cycle() - apb_setup_edge;
++      if (id !== {16'h5FE0, 4'h0, 4'(LANES_EXPECTED), ID_VERSION}) fail($sformatf("%s: ID reads %h", what, id));
++    endtask
++
 +    // an APB reset alone keeps every counter, and a clearing write in flight at it clears its counter only
 +    // if the request had reached the core, which the read that follows tells
 +    task run_counter_apb_resets();
@@ -622,9 +632,18 @@
 +      int lost;
 +      int taken;
 +      longint write_edge;
++      longint steady;
++      longint after_reset;
 +      configure(64, 192, 0);
 +      count_every_counter();
++
++      // the first access after the reset also waits for the reset's synchronizer
++      timed_id_read("before an APB reset alone", steady);
 +      apb_reset(4.0 * PCLK_PERIOD);
++      timed_id_read("right after an APB reset alone", after_reset);
++      if (after_reset <= steady)
++        fail($sformatf("the first access after an APB reset took %0d clk_core cycles, no more than the %0d of one before it",
++                       after_reset, steady));
 +      all_counters_check("after an APB reset alone");
 +      lost = 0;
 +      taken = 0;
@@ -657,11 +676,60 @@
 +      if (lost == 0 || taken == 0) fail("the APB resets did not meet clearing writes both before and after the core took them");
 +    endtask
 +
++    // in scan mode with scan_en low every register runs on scan_clk, and the divided clocks pass each of its
++    // edges, so the MAC output register samples the core's output word in every cycle; once the reset
++    // sequence has run, the idle block must hold mac_tvalid low. scan_mode changes only while both root
++    // clocks are low, and a functional core reset follows.
++    localparam real SCAN_PERIOD = 10.0;
++
++    task scan_clock(int cycles);
++      repeat (cycles) begin
++        #(SCAN_PERIOD / 2.0);
++        vif.scan_clk = 1;
++        #(SCAN_PERIOD / 2.0);
++        vif.scan_clk = 0;
++      end
++    endtask
++
++    task scan_capture();
++      int waited;
++      int valid_seen;
++      wait_idle();
++      pause_all();
++      checks_on = 0;
++      @(posedge vif.clk_core);
++      vif.scan_mode = 1;
++      vif.rst_core_n = 0;
++      scan_clock(25);
++      vif.rst_core_n = 1;
++      waited = 0;
++      while (vif.eq_iq_tready !== 1'b1 && waited < 400) begin
++        scan_clock(1);
++        waited++;
++      end
++      if (waited >= 400) fail("the reset sequence did not end in scan mode");
++      valid_seen = 0;
++      repeat (16) begin
++        scan_clock(1);
++        if (vif.mac_tvalid !== 1'b0) valid_seen++;
++      end
++      if (valid_seen > 0)
++        fail($sformatf("mac_tvalid high or unknown at %0d of 16 scan_clk edges with the block idle in scan mode", valid_seen));
++      @(posedge vif.clk_core);
++      vif.scan_mode = 0;
++      repeat (2) @(posedge vif.clk_core);
++      core_reset(20, 0.3 * period_ns);
++      wait_core_run();
++      resume_all();
++      all_counters_check("after the core reset that ends scan mode");
++    endtask
++
 +    task run_clear();
 +      counter_table();
 +      run_counter_trials();
 +      run_counter_apb_resets();
 +      sinr_edge();
++      scan_capture();
 +      run_counter_writes_in_reset();
 +      reg_check(ADDR_ID, {16'h5FE0, 4'h0, 4'(LANES_EXPECTED), ID_VERSION}, 32'hFFFF_FFFF, "ID at the end of the clear run");
 +    endtask
@@ -669,16 +737,18 @@
      task read_lanes();
        bit [31:0] id;
        reg_read(ADDR_ID, id);
-@@ -2398,6 +2793,8 @@
+@@ -2398,6 +2861,10 @@
        vif.apb_pwrite = 0;
        vif.apb_paddr = '0;
        vif.apb_pwdata = '0;
++      vif.scan_clk = 0;
++      vif.scan_mode = 0;
 +      vif.scan_en = 0;
 +      chains_seen = 0;
        llr_pause = 0;
        llr_gap_percent = 0;
        llr_beats_accepted = 0;
-@@ -2437,6 +2834,7 @@
+@@ -2437,6 +2904,7 @@
          mac_output_monitor();
          apb_output_monitor();
          apb_reset_monitor();
@@ -686,7 +756,7 @@
        join_none
      endtask
  
-@@ -2472,6 +2870,10 @@
+@@ -2472,6 +2940,10 @@
          "reset_random": run_reset_random();
          "wrap": run_wrap();
          "downgraded": run_downgraded();
@@ -697,15 +767,17 @@
          default: fail($sformatf("unknown test %s", test_name));
        endcase
  
-@@ -2569,6 +2971,7 @@
+@@ -2569,6 +3041,9 @@
      apb_pwrite_in = ports.apb_pwrite;
      apb_paddr_in = ports.apb_paddr;
      apb_pwdata_in = ports.apb_pwdata;
++    scan_clk = ports.scan_clk;
++    scan_mode = ports.scan_mode;
 +    scan_en = ports.scan_en;
    end
  
    patna_sfe dut (
-@@ -2617,6 +3020,8 @@
+@@ -2617,6 +3092,8 @@
      .scan_in(scan_in),
      .scan_out(scan_out)  );
  
