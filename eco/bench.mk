@@ -56,7 +56,8 @@ check-eco-clear: $(CLEAR_DIR)/sfe_tb
 	    exit 1; \
 	fi
 
-# bad copies of the clear, each caught by the clear run
+# bad copies, each caught by the clear run: five of the clear and the version, and two that the runs of
+# release 2.0 miss, the MAC output valid of mutant 93 and the APB reset of mutant 12 of sign-off's draw
 ECO_CLEAR_BAD := finish address gate high
 ECO_BAD_DIR := $(ECO_DIR)/bad
 
@@ -67,12 +68,15 @@ endef
 
 $(foreach bad,$(ECO_CLEAR_BAD),$(eval $(call eco_bad_rule,clear_$(bad),eco_clear_$(bad)_bad.patch)))
 $(eval $(call eco_bad_rule,version,eco_version_bad.patch))
+$(eval $(call eco_bad_rule,out_valid,eco_out_valid_bad.patch))
+$(eval $(call eco_bad_rule,apb_sync,eco_apb_sync_bad.patch))
 $(eval $(call eco_bad_rule,sinr_edge,eco_sinr_edge_bad.patch))
 
 eco_clear_bad = $(call expect_failure,clear,$(MAKE) --no-print-directory check-eco-clear CLEAR_DIR=$(ECO_BAD_DIR)/$(1),\
     $(ECO_BAD_DIR)/$(1)/check.log,$(2),$(3))
 
-check-eco-clear-bad: $(foreach bad,$(ECO_CLEAR_BAD),$(ECO_BAD_DIR)/clear_$(bad)/sfe_tb) $(ECO_BAD_DIR)/version/sfe_tb
+check-eco-clear-bad: $(foreach bad,$(ECO_CLEAR_BAD),$(ECO_BAD_DIR)/clear_$(bad)/sfe_tb) $(ECO_BAD_DIR)/version/sfe_tb \
+    $(ECO_BAD_DIR)/out_valid/sfe_tb $(ECO_BAD_DIR)/apb_sync/sfe_tb
 	$(call eco_clear_bad,clear_finish,read again: FORWARDED_IQ reads 0. expected 1,\
 	    the clear taken from the finish of the access instead of the write enable)
 	$(call eco_clear_bad,clear_address,FORWARDED_SYM (read|cleared) with its event counted,\
@@ -83,6 +87,10 @@ check-eco-clear-bad: $(foreach bad,$(ECO_CLEAR_BAD),$(ECO_BAD_DIR)/clear_$(bad)/
 	    the clear of NONE that keeps the event of its own cycle)
 	$(call eco_clear_bad,version,ID reads 5fe00405. expected block code 5FE0. LANES 4 and version 06,\
 	    the version left at 0x05)
+	$(call eco_clear_bad,out_valid,mac_tvalid high or unknown at [1-9][0-9]* of 16 scan_clk edges,\
+	    the MAC output valid inverted between its loads)
+	$(call eco_clear_bad,apb_sync,the first access after an APB reset took [0-9]+ clk_core cycles. no more than,\
+	    the APB reset held off by its synchronizer)
 
 # mutant 14 of sign-off's draw: the clock pin of the SINR result gate inverted
 check-eco-sinr-edge-bad: $(ECO_BAD_DIR)/sinr_edge/sfe_tb
