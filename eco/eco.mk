@@ -122,3 +122,37 @@ doc/metal_region.png: $(ECO_FINAL) flow/eco_picture.py
 eco-picture: doc/metal_region.png
 
 include eco/bench.mk
+
+# the workload of the patched testbench keeps decisions 1 and 220 at the edges of the power window
+# of the ECO's configuration
+ECO_WINDOW_CONFIG ?= $(ECO_SIGNOFF_CONFIG)
+ECO_WINDOW_DIR := $(ECO_DIR)/window
+eco_window_ns = $(shell sed -n 's/^$(1) *= *\([0-9.]*\).*/\1/p' $(ECO_WINDOW_CONFIG))
+ECO_BENCH_FILES = $(addprefix $(ECO_SRC)/,$(BENCH_SOURCES))
+
+$(ECO_WINDOW_DIR)/power_window_tb: $(ECO_SRC)/applied $(POWER_PROBE) models/files.f
+	@mkdir -p $(@D)
+	sed 's|^rtl/|$(ECO_SRC)/rtl/|' rtl/files.f > $(@D)/rtl.f
+	verilator $(POWER_SIM_FLAGS) -f $(@D)/rtl.f -f models/files.f $(ECO_BENCH_FILES) $(POWER_PROBE) \
+	    -Mdir $(@D)/obj -o ../power_window_tb > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
+
+.PHONY: eco-window eco-window-bad
+eco-window: $(ECO_WINDOW_DIR)/power_window_tb
+	-timeout 300 $< $(POWER_WORKLOAD) > $(ECO_WINDOW_DIR)/run.log 2>&1
+	tclsh checks/power_window.tcl -log $(ECO_WINDOW_DIR)/run.log -decisions $(POWER_DECISIONS)
+	@first=$$(sed -n 's/^decision 1 at \([0-9.]*\) ns$$/\1/p' $(ECO_WINDOW_DIR)/run.log); \
+	last=$$(sed -n 's/^decision $(POWER_DECISIONS) at \([0-9.]*\) ns$$/\1/p' $(ECO_WINDOW_DIR)/run.log); \
+	from="$(call eco_window_ns,from_ns)"; to="$(call eco_window_ns,to_ns)"; \
+	if [ -n "$$from" ] && [ -n "$$to" ] && awk "BEGIN { exit !($$first == $$from && $$last == $$to) }"; then \
+	    echo "eco-window: PASS decisions 1 and $(POWER_DECISIONS) at $$first and $$last ns, as in $(ECO_WINDOW_CONFIG)"; \
+	else \
+	    echo "eco-window: FAIL decisions 1 and $(POWER_DECISIONS) at $$first and $$last ns, window of $(ECO_WINDOW_CONFIG) '$$from' to '$$to' ns"; \
+	    exit 1; \
+	fi
+
+# a window that starts one clk_core cycle late must fail
+eco-window-bad: $(ECO_WINDOW_DIR)/power_window_tb
+	@mkdir -p $(ECO_WINDOW_DIR)
+	$(call expect_failure,eco-window,$(MAKE) --no-print-directory eco-window ECO_WINDOW_CONFIG=tests/cases/eco_window_bad.toml,\
+	    $(ECO_WINDOW_DIR)/bad.log,^eco-window: FAIL decisions 1 and 220 at 1569.500 and 4197.500 ns,\
+	    tests/cases/eco_window_bad.toml)

@@ -204,18 +204,19 @@
              resolve_fallback(candidate, 3);
 --- a/tb/sfe_tb.sv
 +++ b/tb/sfe_tb.sv
-@@ -40,6 +40,10 @@
+@@ -40,6 +40,11 @@
    logic [31:0] apb_prdata;
    logic apb_pready;
    logic apb_pslverr;
 +  logic scan_clk;
 +  logic scan_mode;
 +  logic scan_en;
++  logic [15:0] scan_in;
 +  logic [15:0] scan_out;
  endinterface
  
  package sfe_tb_pkg;
-@@ -773,6 +777,16 @@
+@@ -773,6 +778,16 @@
        end
      endtask
  
@@ -232,7 +233,7 @@
      task apb_reset_monitor();
        forever begin
          @(negedge vif.presetn);
-@@ -785,6 +799,12 @@
+@@ -785,6 +800,12 @@
  
      bit apb_busy;
  
@@ -245,7 +246,7 @@
      task apb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
                                output bit [31:0] rdata, output bit slverr, output bit done);
        int waits;
-@@ -794,6 +814,7 @@
+@@ -794,6 +815,7 @@
        rdata = '0;
        slverr = 0;
        @(posedge vif.pclk);
@@ -253,7 +254,7 @@
        #1;
        if (vif.presetn) begin
          vif.apb_psel = 1;
-@@ -838,9 +859,16 @@
+@@ -838,9 +860,16 @@
        apb_access(1, address, data, rdata, slverr, done);
        if (!done) fail($sformatf("APB write to %h was not completed", address));
        else if (slverr != expect_error) fail($sformatf("APB write to %h: pslverr %0d, expected %0d", address, slverr, expect_error));
@@ -271,7 +272,7 @@
      task reg_read(bit [11:0] address, output bit [31:0] data, input bit expect_error = 0);
        bit slverr;
        bit done;
-@@ -1303,13 +1331,12 @@
+@@ -1303,13 +1332,12 @@
        check_downgraded("after the sustained workload");
      endtask
  
@@ -287,7 +288,7 @@
        reg_check(ADDR_THRESHOLD, model.config_word(ADDR_THRESHOLD), 32'h0FFF_0FFF, {what, ": THRESHOLD after writes to DOWNGRADED"});
        reg_check(ADDR_AVERAGE, model.config_word(ADDR_AVERAGE), 32'h3, {what, ": AVERAGE after writes to DOWNGRADED"});
        reg_check(ADDR_STATUS, 32'h0, 32'h1, {what, ": GRANT_PENDING after writes to DOWNGRADED"});
-@@ -2279,6 +2306,12 @@
+@@ -2279,6 +2307,12 @@
                             kind, start - reset_fall_edge, phase_names[reset_phase(start - reset_fall_edge)]));
          end
  
@@ -300,7 +301,7 @@
          // a read served after the reset gives zero, one served before it the count
          else if (!slverr && !writing) begin
            if (fallen && start >= reset_fall_edge) begin
-@@ -2335,6 +2368,436 @@
+@@ -2335,6 +2369,465 @@
        run_core_reset_downgrades();
      endtask
  
@@ -724,10 +725,39 @@
 +      all_counters_check("after the core reset that ends scan mode");
 +    endtask
 +
++    // A stitched netlist passes a pattern shifted in at scan_in through to scan_out, while the RTL and
++    // the synthesized netlist hold scan_out low. On stitched chains a scan_en pulse in functional
++    // operation is a shift, so the SINR edge test leaves its pulse out there.
++    task scan_chain_probe();
++      wait_idle();
++      pause_all();
++      checks_on = 0;
++      @(posedge vif.clk_core);
++      vif.scan_mode = 1;
++      vif.scan_en = 1;
++      for (int i = 0; i < 1200; i++) begin
++        vif.scan_in = (i % 2 == 1) ? 16'hFFFF : 16'h0000;
++        scan_clock(1);
++        if (vif.scan_out !== 16'h0) chains_seen = 1;
++      end
++      vif.scan_en = 0;
++      vif.scan_in = '0;
++      @(posedge vif.clk_core);
++      vif.scan_mode = 0;
++      repeat (2) @(posedge vif.clk_core);
++      core_reset(20, 0.3 * period_ns);
++      wait_core_run();
++      resume_all();
++      all_counters_check("after the core reset that ends the scan chain probe");
++      if (chains_seen) $display("scan chain probe: scan_out follows scan_in, the chains are stitched");
++      else $display("scan chain probe: scan_out stays low");
++    endtask
++
 +    task run_clear();
 +      counter_table();
 +      run_counter_trials();
 +      run_counter_apb_resets();
++      scan_chain_probe();
 +      sinr_edge();
 +      scan_capture();
 +      run_counter_writes_in_reset();
@@ -737,18 +767,19 @@
      task read_lanes();
        bit [31:0] id;
        reg_read(ADDR_ID, id);
-@@ -2398,6 +2861,10 @@
+@@ -2398,6 +2891,11 @@
        vif.apb_pwrite = 0;
        vif.apb_paddr = '0;
        vif.apb_pwdata = '0;
 +      vif.scan_clk = 0;
 +      vif.scan_mode = 0;
 +      vif.scan_en = 0;
++      vif.scan_in = '0;
 +      chains_seen = 0;
        llr_pause = 0;
        llr_gap_percent = 0;
        llr_beats_accepted = 0;
-@@ -2437,6 +2904,7 @@
+@@ -2437,6 +2935,7 @@
          mac_output_monitor();
          apb_output_monitor();
          apb_reset_monitor();
@@ -756,7 +787,7 @@
        join_none
      endtask
  
-@@ -2472,6 +2940,10 @@
+@@ -2472,6 +2971,10 @@
          "reset_random": run_reset_random();
          "wrap": run_wrap();
          "downgraded": run_downgraded();
@@ -767,17 +798,18 @@
          default: fail($sformatf("unknown test %s", test_name));
        endcase
  
-@@ -2569,6 +3041,9 @@
+@@ -2569,6 +3072,10 @@
      apb_pwrite_in = ports.apb_pwrite;
      apb_paddr_in = ports.apb_paddr;
      apb_pwdata_in = ports.apb_pwdata;
 +    scan_clk = ports.scan_clk;
 +    scan_mode = ports.scan_mode;
 +    scan_en = ports.scan_en;
++    scan_in = ports.scan_in;
    end
  
    patna_sfe dut (
-@@ -2617,6 +3092,8 @@
+@@ -2617,6 +3124,8 @@
      .scan_in(scan_in),
      .scan_out(scan_out)  );
  
