@@ -245,3 +245,38 @@ The base-layer revision of release 2.0 was reviewed against the plan and its bud
      - minor
      - No further equalizer lead. Its remaining ends keep their buffers.
      - Sign-off's clocks check in final-7 (clk_core port registers within 36.0 ps of the mean at SS and 26.8 ps at FF) and in release-5 (32.8 and 25.0 ps), and 156 and 76 equalizer-input hold buffers in ``make hold-classes`` (runs final-7 and release-5).
+
+Release 2.1 review
+------------------
+
+The metal-only revision of release 2.1 was reviewed against the plan, the requirements and the release 2.0 design, with cases in operation, at resets and mode changes and against the budgets. Each row names the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - Release 2.0 meets hold at FF by +0.1 ps, and the router moves neighbouring nets and clock trunks unless they are held, so routing the new nets as far as the router allows can push old ends below zero and move the port reference registers.
+     - serious
+     - Only the changed nets are routed. Every other net, the clock nets first, is held as FIXED wiring from release 2.0's routed DEF. Both modes are timed one corner a session on the new extraction, and the stage fails on any end below zero.
+     - ``make eco-route`` in release-6: 106 changed nets routed and no other net's wiring changed (a first try with the other nets only dont_touch let the router shift 10 of them). Sign-off's frozen check: nets_rerouted RELEASE6_NETS against the goal of 106. ``make check-clock-arrival``: every one of the 7,344 register clock pins within RELEASE6_ARRIVAL of its release 2.0 arrival. Sign-off's slack check of ``patna_sfe-metal1``: RELEASE6_SLACK.
+   * - H2
+     - About 40 spare cells is low for nine ORs, the decode and nine reset nets of 16 pins, and only 6 NOR2 and 4 BUFx4 lie within 30 um of the register file.
+     - minor
+     - The change is counted in spare kinds against the spares in reach before any routing, and the reset nets are driven by spares that carry their pins within the slew limit.
+     - ``make eco-map``: 60 patch cells (9 INVx1, 23 NAND2, 28 NOR2) on 60 spares, with AOI22 and OAI22 standing in for 25 NOR2 and 2 NAND2, and one BUFx4 on the 17-pin predecode net (specification, Metal-only revision). ``make spare-report`` on the release 2.1 layout: 61 used, every kind still held within reach. The reset nets' worst slew is RELEASE6_SLEW at SS against 320 ps.
+   * - H3
+     - Taking the clear from the finish of the access also clears a counter on a write refused in the quiesce and clear phases.
+     - minor
+     - The clear is decoded from the register file's write enable (serving, core active, write, mapped) and the address.
+     - The ``clear`` run of the patched testbench writes every counter in each phase of a core reset and expects pslverr and no effect. No port shows a refused write that clears, since the reset that follows clears the counter anyway, so the bad copy that takes the clear from the access's finish is caught because reads then clear too (``make check-eco-clear-bad``).
+   * - H4
+     - The testbench expects DOWNGRADED unchanged after a write, and a bad copy of the counter edits the gate-enable line that the change rewrites.
+     - minor
+     - Checks that the change makes wrong are changed to the new function, each listed, and the bad copies get patched-RTL versions.
+     - The four changed checks are listed in the integration notes (Changes in release 2.1). ``make check-eco-downgraded-bad``: 7 of 7 bad copies fail on the patched RTL, four of them as patched-RTL versions; ``make check-eco-clear-bad``: 7 of 7.

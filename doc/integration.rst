@@ -1,9 +1,9 @@
 PATNA-SFE integration notes
 ===========================
 
-These notes are for the chip that carries one ``patna_sfe`` of release 2.0. Release 2.0 has the function, registers, ports, pin positions, outline and constraints of release 1.2, in a new synthesis and layout that holds spare cells and metal-programmable version bits for later metal-only changes (see Changes in release 2.0). Release 1.2 (commit 0d42c74) added the DOWNGRADED counter at 0x040 and ID version 0x05 to release 1.1 as a functional ECO (see Changes in release 1.2). Release 1.1 (commit 8aa7fd6) kept the function, ports, registers, clocks, modes and constraints of release 1.0 (commit 62ec90e) and gated the clocks of rarely written register groups and of the nine SRAMs, with a smaller outline and new pin positions (see Changes from release 1.0). The ports and registers are given in the interface manual, and the structure and budgets in the specification.
+These notes are for the chip that carries one ``patna_sfe`` of release 2.1. Release 2.1 (see Changes in release 2.1) is release 2.0 with a counter clear on a write and ID version 0x06, made in metal alone. Release 2.0 has the function, registers, ports, pin positions, outline and constraints of release 1.2, in a new synthesis and layout that holds spare cells and metal-programmable version bits for later metal-only changes (see Changes in release 2.0). Release 1.2 (commit 0d42c74) added the DOWNGRADED counter at 0x040 and ID version 0x05 to release 1.1 as a functional ECO (see Changes in release 1.2). Release 1.1 (commit 8aa7fd6) kept the function, ports, registers, clocks, modes and constraints of release 1.0 (commit 62ec90e) and gated the clocks of rarely written register groups and of the nine SRAMs, with a smaller outline and new pin positions (see Changes from release 1.0). The ports and registers are given in the interface manual, and the structure and budgets in the specification.
 
-The views of release 2.0 are written to ``release/2.0`` by its release run, and ``release/2.0/MANIFEST.rst`` lists them with the GDS and SPEF files, their sizes and checksums. The views of releases 1.1 and 1.2 stay in ``release/1.1`` and ``release/1.2``. Figures of release 1.1 below are from its release run, release-3, figures of release 1.2 from release-4, and figures of release 2.0 from release-5 (commit 5493177).
+The views of release 2.1 are written to ``release/2.1`` by its release run, and ``release/2.1/MANIFEST.rst`` lists them with the GDS and SPEF files, their sizes and checksums, with the mask change table against release 2.0 beside them. The views of releases 1.1, 1.2 and 2.0 stay in ``release/1.1``, ``release/1.2`` and ``release/2.0``. Figures of release 1.1 below are from its release run, release-3, figures of release 1.2 from release-4, and figures of release 2.0 from release-5 (commit 5493177), and figures of release 2.1 from release-6.
 
 Views
 -----
@@ -34,6 +34,65 @@ Views
      - one set of extraction rules, so the two files hold the same values
 
 The functional SDC sets the port drivers with cells of the slow RVT library, so it reads only where that library is loaded. The timing models are written from a copy without those lines, because the drivers belong to the chip.
+
+Changes in release 2.1
+----------------------
+
+Release 2.1 is a metal-only revision of release 2.0. A write to any of the nine counters clears it, and ID reads version 0x06 (interface manual, Counter clear). Every cell of release 2.0 keeps its master and place, fillers included, and only metal and via masks change. The chip keeps release 2.0's base masks, abstract, pins, clocks and constraints, and takes again the netlist, parasitics, timing models, GDS and scan patterns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - item
+     - release 2.0
+     - release 2.1
+   * - register map
+     - a write to a counter is ignored, without apb_pslverr
+     - a write to a counter (0x020 to 0x040) clears it, without apb_pslverr; the written data is ignored. Reads, every other register and every port are unchanged. The patched RTL runs in lockstep with release 2.0's over the ten testbench runs that write no counter (``make check-eco-lockstep``)
+   * - ID register
+     - 0x5FE0_0405 at LANES = 4 (0x5FE0_0305 at LANES = 3)
+     - 0x5FE0_0406 (0x5FE0_0306): version bits 0 and 1 taken from the other cell of their tie pairs
+   * - masks
+     - 
+     - RELEASE6_MASKS differ, all metal and via (``release/2.1/mask_changes.rst``). Every base layer (active, gate, V0 and the cell layers) and the metal inside the standard cells are identical
+   * - cells
+     - 29,373 placed, 775 spares
+     - the same cells in the same places; 61 spares now carry logic (9 INVx1, 21 NAND2x1, 3 NOR2x1, 15 AOI22x1, 12 OAI22x1, 1 BUFx4), 714 stay free
+   * - abstract, pins, outline
+     - ``release/2.0/patna_sfe.lef``
+     - unchanged, the LEF byte for byte release 2.0's; sign-off's frozen check holds ports, pins, pin order and outline
+   * - clocks, modes, constraints
+     - 
+     - unchanged, the SDC files byte for byte release 2.0's. No clock net was rerouted, and every register's clock arrival lies within RELEASE6_ARRIVAL of release 2.0's
+   * - netlist
+     - ``release/2.0/patna_sfe.v``
+     - new: the spares' and tie cells' connections and 61 new nets
+   * - parasitics and timing models
+     - 
+     - new, since 106 nets changed. Setup, hold and the port budgets of the views move by RELEASE6_VIEWS
+   * - GDS
+     - 
+     - new on metal and via layers only
+   * - scan patterns
+     - 
+     - made again: the chains and their order are release 2.0's, but the logic that capture sees has changed
+
+The patched testbench changes four checks of release 2.0's testbench to the new function. No other check is removed or loosened.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check of release 2.0's testbench
+     - in the patched testbench
+   * - ID version 0x05 (model, and the ID reads of the workload, LANES and end-of-run checks)
+     - version 0x06, ID 0x5FE0_0406 at LANES = 4 and 0x5FE0_0306 at LANES = 3
+   * - DOWNGRADED unchanged after writes of all ones and of zeros (``downgraded`` run)
+     - DOWNGRADED cleared by the write, then counting the downgrades after the clearing cycle
+   * - a DOWNGRADED read started before rst_core_n fell returns the count from before the reset
+     - it returns 0 once a clearing write was served before the fall
+   * - the model ignores writes to counters
+     - the model clears the counter at the clk_core edge that ends the serve cycle of the write, so every later counter check expects the cleared value
 
 Changes in release 2.0
 ----------------------

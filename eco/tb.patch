@@ -301,7 +301,7 @@
          // a read served after the reset gives zero, one served before it the count
          else if (!slverr && !writing) begin
            if (fallen && start >= reset_fall_edge) begin
-@@ -2335,6 +2369,465 @@
+@@ -2335,6 +2369,467 @@
        run_core_reset_downgrades();
      endtask
  
@@ -745,10 +745,12 @@
 +      @(posedge vif.clk_core);
 +      vif.scan_mode = 0;
 +      repeat (2) @(posedge vif.clk_core);
++      // a shift scrambles the APB side too, which only presetn resets
++      apb_reset(50.0);
 +      core_reset(20, 0.3 * period_ns);
 +      wait_core_run();
 +      resume_all();
-+      all_counters_check("after the core reset that ends the scan chain probe");
++      all_counters_check("after the resets that end the scan chain probe");
 +      if (chains_seen) $display("scan chain probe: scan_out follows scan_in, the chains are stitched");
 +      else $display("scan chain probe: scan_out stays low");
 +    endtask
@@ -767,7 +769,7 @@
      task read_lanes();
        bit [31:0] id;
        reg_read(ADDR_ID, id);
-@@ -2398,6 +2891,11 @@
+@@ -2398,6 +2893,11 @@
        vif.apb_pwrite = 0;
        vif.apb_paddr = '0;
        vif.apb_pwdata = '0;
@@ -779,7 +781,7 @@
        llr_pause = 0;
        llr_gap_percent = 0;
        llr_beats_accepted = 0;
-@@ -2437,6 +2935,7 @@
+@@ -2437,6 +2937,7 @@
          mac_output_monitor();
          apb_output_monitor();
          apb_reset_monitor();
@@ -787,7 +789,7 @@
        join_none
      endtask
  
-@@ -2472,6 +2971,10 @@
+@@ -2472,6 +2973,10 @@
          "reset_random": run_reset_random();
          "wrap": run_wrap();
          "downgraded": run_downgraded();
@@ -798,7 +800,7 @@
          default: fail($sformatf("unknown test %s", test_name));
        endcase
  
-@@ -2569,6 +3072,10 @@
+@@ -2569,6 +3074,10 @@
      apb_pwrite_in = ports.apb_pwrite;
      apb_paddr_in = ports.apb_paddr;
      apb_pwdata_in = ports.apb_pwdata;
@@ -809,7 +811,7 @@
    end
  
    patna_sfe dut (
-@@ -2617,6 +3124,8 @@
+@@ -2617,6 +3126,8 @@
      .scan_in(scan_in),
      .scan_out(scan_out)  );
  
