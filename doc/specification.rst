@@ -159,6 +159,8 @@ ID is a constant. Its block code and LANES field are ordinary constant logic. Th
 
 The testbench checks DOWNGRADED against the model at every counter read and at the end of every run. The run ``downgraded``, one of its twelve runs, sweeps a grant over every cycle offset at which it can meet a decision that wants IQ or LLR on short credit, counts downgrades through an APB reset alone, and accesses 0x040 in each phase of a core reset. The 220 decisions of the sustained workload never reach bit 8, so the wrap run drives more than 65,536 downgrades, each after a grant that brings its user's credit back to 3 or 4, and reads the counter before and after it wraps. It took 4.6 million core cycles and 79 s for 65,836 downgrades in release-4, longer than the 40 s that sign-off allows all testbench runs together, so it runs outside sign-off's testbench as an own check (``make check-wrap``).
 
+In release 2.1 the patched testbench's run ``clear`` takes the place of ``downgraded`` among the twelve runs and runs it after its own tests. These clear each of the nine counters with one of its events at the clearing edge and one at the next, write every counter in each phase of a core reset, meet clearing writes with APB resets before and after the core takes them, and read ID. They also catch three faults that no run of release 2.0 shows: a SINR result register loaded on the falling edge (a one-cycle scan_en pulse between the SINR load and the compare of a PRB), a MAC output valid that toggles while it holds (a stretch in scan mode with the block idle), and an APB reset synchronizer that never resets the APB side (the first access after an APB reset). On a netlist with stitched chains the scan_en pulse is a shift, so the run first shifts a pattern from scan_in and leaves the pulse out where it reaches scan_out.
+
 Memories
 --------
 
