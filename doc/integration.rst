@@ -55,7 +55,7 @@ Release 2.1 is a metal-only revision of release 2.0. A write to any of the nine 
      - 0x5FE0_0406 (0x5FE0_0306): version bits 0 and 1 taken from the other cell of their tie pairs
    * - masks
      - 
-     - RELEASE6_MASKS differ, all metal and via (``release/2.1/mask_changes.rst``). Every base layer (active, gate, V0 and the cell layers) and the metal inside the standard cells are identical
+     - 13 of the 43 layers (M1 to M7 and V1 to V6) differ, all metal and via (``release/2.1/mask_changes.rst``). Every base layer (active, gate, V0 and the cell layers) and the metal inside the standard cells are identical
    * - cells
      - 29,373 placed, 775 spares
      - the same cells in the same places; 61 spares now carry logic (9 INVx1, 21 NAND2x1, 3 NOR2x1, 15 AOI22x1, 12 OAI22x1, 1 BUFx4), 714 stay free
@@ -64,13 +64,13 @@ Release 2.1 is a metal-only revision of release 2.0. A write to any of the nine 
      - unchanged, the LEF byte for byte release 2.0's; sign-off's frozen check holds ports, pins, pin order and outline
    * - clocks, modes, constraints
      - 
-     - unchanged, the SDC files byte for byte release 2.0's. No clock net was rerouted, and every register's clock arrival lies within RELEASE6_ARRIVAL of release 2.0's
+     - unchanged, the SDC files byte for byte release 2.0's. No clock net was rerouted, and every register's clock arrival lies within 0.59 ps at SS and 0.33 ps at FF of release 2.0's
    * - netlist
      - ``release/2.0/patna_sfe.v``
      - new: the spares' and tie cells' connections and 61 new nets
    * - parasitics and timing models
      - 
-     - new, since 106 nets changed. Setup, hold and the port budgets of the views move by RELEASE6_VIEWS
+     - new, since 106 nets changed. Sign-off's worst slacks move by at most 0.2 ps: setup +86.7 ps (func, SS) against +86.8 ps, hold +0.1 ps at FF in both modes as before
    * - GDS
      - 
      - new on metal and via layers only
