@@ -474,12 +474,12 @@ The APB slave decodes 12-bit byte addresses of 32-bit registers. Every register 
 Mode codes in M and in decisions: 0 none, 1 IQ, 2 symbols, 3 LLR. A USER_STATE read is served between the decision pipeline's own accesses and sees every write-back that came before it.
 
 Counter clear
-~~~~~~~~~~~~~
+^^^^^^^^^^^^^
 
 A write to any of the nine counters (0x020 to 0x040) clears that counter. The written data is ignored, and the access completes without apb_pslverr. The clear acts on the counter as a core reset does, in the clk_core cycle in which the register file accepts the write: an event of that counter in the same cycle is not counted, and the counter counts again from the next cycle. A read that follows the write's completion therefore returns the events counted after the clearing cycle. A write during a core reset completes with apb_pslverr and clears nothing. presetn alone leaves every counter as it is, and a write that had already reached the core when presetn fell still clears its counter. Reads are the same in every release.
 
 Releases
-~~~~~~~~
+^^^^^^^^
 
 Software tells the releases apart by the version byte of ID. Releases 1.0 and 1.1 read 0x04 and have no register at 0x040, so an access there ends with apb_pslverr. Releases 1.2 and 2.0 read 0x05 and have the same registers and function, so no register tells them apart. Release 2.1 reads 0x06 and clears a counter on a write to it. The version byte is built so that a metal-only revision can change it (specification, Internal interfaces), and release 2.1 is such a revision of release 2.0.
 
