@@ -616,7 +616,7 @@ The RTL change is a patch on a copy of the RTL. The netlist change is that patch
      - 18, with the gate's enable
      - 13
 
-Each patch cell then goes to the nearest free spare that can take its function, aiming at the middle of the pins that it drives and reads. Only 6 NOR2 lie within 30 um of the register file, so an AOI22 with its inputs paired (A1 with A2, B1 with B2) or an OAI22 (A1 with B1, A2 with B2) stands in for a NOR2, and the other pairing for a NAND2. A stand-in costs 6 um against a spare of the patch's own kind. A net that reaches more than 12 input pins, paired pins counted each, gets a spare BUFx4 among its loads, which only the predecode net of the write enable needs (17 pins). The nine new reset nets drive 15 to 22 pins each from one spare. Each stays within the slew limit of 320 ps.
+Each patch cell then goes to the nearest free spare that can take its function, aiming at the middle of the pins that it drives and reads. Only 6 NOR2 lie within 30 um of the register file, so an AOI22 with its inputs paired (A1 with A2, B1 with B2) or an OAI22 (A1 with B1, A2 with B2) stands in for a NOR2, and the other pairing for a NAND2. A stand-in costs 6 um against a spare of the patch's own kind. A net that reaches more than 12 input pins, paired pins counted each, gets a spare BUFx4 among its loads, which only the predecode net of the write enable needs (17 pins). The nine new reset nets drive 15 to 22 pins each from one spare, with a slew of at most 241.2 ps at SS (release-6) against the limit of 320 ps.
 
 .. list-table:: The change in spare cells
    :header-rows: 1
@@ -650,7 +650,7 @@ The ECO stage (``eco/metal.tcl``) rewires the 61 spares, the 156 reset pins, the
 Releases
 --------
 
-Every release is a commit and is rebuilt from it. A clone of the commit with an empty build folder runs ``make signoff RUN_NAME=name SIGNOFF_FLAGS=--release``, with the name of its release run, which builds the layout from the RTL and runs sign-off with the release bars. Releases 1.0, 1.1, 1.2 and 2.0 were signed off in the release runs named below.
+Every release is a commit and is rebuilt from it. A clone of the commit with an empty build folder runs ``make signoff RUN_NAME=name SIGNOFF_FLAGS=--release``, with the name of its release run, which builds the layout from the RTL and runs sign-off with the release bars. Releases 1.0, 1.1, 1.2, 2.0 and 2.1 were signed off in the release runs named below.
 
 .. list-table::
    :header-rows: 1
@@ -676,5 +676,11 @@ Every release is a commit and is rebuilt from it. A clone of the commit with an 
      - 5493177
      - release-5
      - release 1.2's function and ID in a new synthesis and layout, with spare cells, version tie pairs and a hold repair timed one corner a session
+   * - 2.1
+     - 61a6f45
+     - release-6
+     - a counter clear on a write and ID version 0x06, made in metal alone on release 2.0's routed database with 61 spare cells and two version tie pairs (Metal-only revision)
 
 Release 1.2 kept the RTL and flow of release 1.1 and made its change as an RTL and testbench patch and an ECO script on release 1.1's routed database, which added 164 cells and moved or removed none, under a sign-off configuration of its own. Its rebuild from commit 0d42c74 therefore builds release 1.1 first and then applies the ECO. Release 1.1 held no spare cells, so that ECO changed the base layers as well as the metal, and its strobe path, placed in the free sites left, set the block's worst setup slack (+53.7 ps, func, SS, release-4). Release 2.0 places the counter like any other logic and carries the spare cells and tie pairs that a later metal-only change needs.
+
+Release 2.1 keeps the RTL, testbench and flow of release 2.0 and makes its change as patches in ``eco/`` and a metal-ECO stage on release 2.0's routed database, under the sign-off configuration ``patna_sfe-metal1``. Its rebuild from commit 61a6f45 builds release 2.0 bit for bit first and then the ECO.

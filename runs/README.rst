@@ -267,6 +267,24 @@ Each row is a run of the flow that decided something. Timing is setup and hold a
      - 0 router markers, drc passed
      - GDS, SPEF, DEF and views equal to final-8; 775 spare cells, 627 hold buffers
      - ``release-5.rst``
+   * - final-9
+     - release 2.1: release 2.0 rebuilt, the metal ECO on it, whole sign-off of both configurations with --record, at 61a6f45
+     - +86.7
+     - 0
+     - +0.1
+     - 0
+     - 0 router markers in the ECO's route, drc passed
+     - no cell added, removed, moved or resized; 61 spares used, 104 nets rerouted, 13 metal and via layers changed
+     - ``release-6.rst``
+   * - release-6
+     - release 2.1: release run from an empty build folder, whole sign-off of both configurations with --release, at 61a6f45
+     - RELEASE6_WNS
+     - 0
+     - +0.1
+     - 0
+     - 0 router markers in the ECO's route, drc passed
+     - release 2.0 equal to release-5, the ECO layout equal to final-9
+     - ``release-6.rst``
 
 From route-2 on, WNS and hold are sign-off's worst setup and hold slack over both modes and all three corners, on its own extraction (setup at SS in functional mode, hold at FF). route-1's figures are the flow's, after the clock tree and its repair.
 
