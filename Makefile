@@ -167,8 +167,15 @@ LAYOUT_DEF := $(LAYOUT_DIR)/16_eco.def
 LAYOUT_PLACED := $(LAYOUT_ROUTED)
 LAYOUT_PLACED_DEF := $(LAYOUT_DEF)
 LAYOUT_RTL := $(ECO_SRC)
-LAYOUT_SOURCES := $(ECO_SRC)/applied
 RELEASE_DIR := release/2.1
+
+# Sign-off of the ECO reads the synthesis of the patched RTL, and the clock arrival checks read
+# release 2.0's arrivals; both are made before the checks run side by side, since two checks that
+# each made the arrivals in parallel removed each other's files.
+LAYOUT_SOURCES = $(ECO_SRC)/applied $(ECO_NETLIST_SYNTH) $(CLOCK_REFERENCE)
+
+$(FLOW_DIR)/handoff/views.done: $(ROUTED)
+	$(MAKE) --no-print-directory LAYOUT=release $@
 
 # the mask change table against release 2.0 goes beside the views
 RELEASE_EXTRA = $(MASK_TABLE)
