@@ -677,10 +677,10 @@ Every release is a commit and is rebuilt from it. A clone of the commit with an 
      - release-5
      - release 1.2's function and ID in a new synthesis and layout, with spare cells, version tie pairs and a hold repair timed one corner a session
    * - 2.1
-     - 61a6f45
+     - 2fe9943
      - release-6
      - a counter clear on a write and ID version 0x06, made in metal alone on release 2.0's routed database with 61 spare cells and two version tie pairs (Metal-only revision)
 
 Release 1.2 kept the RTL and flow of release 1.1 and made its change as an RTL and testbench patch and an ECO script on release 1.1's routed database, which added 164 cells and moved or removed none, under a sign-off configuration of its own. Its rebuild from commit 0d42c74 therefore builds release 1.1 first and then applies the ECO. Release 1.1 held no spare cells, so that ECO changed the base layers as well as the metal, and its strobe path, placed in the free sites left, set the block's worst setup slack (+53.7 ps, func, SS, release-4). Release 2.0 places the counter like any other logic and carries the spare cells and tie pairs that a later metal-only change needs.
 
-Release 2.1 keeps the RTL, testbench and flow of release 2.0 and makes its change as patches in ``eco/`` and a metal-ECO stage on release 2.0's routed database, under the sign-off configuration ``patna_sfe-metal1``. Its rebuild from commit 61a6f45 builds release 2.0 bit for bit first and then the ECO.
+Release 2.1 keeps the RTL, testbench and flow of release 2.0 and makes its change as patches in ``eco/`` and a metal-ECO stage on release 2.0's routed database, under the sign-off configuration ``patna_sfe-metal1``. Its rebuild from commit 2fe9943 builds release 2.0 bit for bit first and then the ECO.

@@ -277,8 +277,8 @@ Each row is a run of the flow that decided something. Timing is setup and hold a
      - no cell added, removed, moved or resized; 61 spares used, 104 nets rerouted, 13 metal and via layers changed
      - ``release-6.rst``
    * - release-6
-     - release 2.1: release run from an empty build folder, whole sign-off of both configurations with --release, at 61a6f45
-     - RELEASE6_WNS
+     - release 2.1: release run from an empty build folder, whole sign-off of both configurations with --release, at 2fe9943
+     - +86.7
      - 0
      - +0.1
      - 0

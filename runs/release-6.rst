@@ -1,13 +1,53 @@
 release-6: release 2.1
 ======================
 
-Release 2.1 of ``patna_sfe`` is commit 61a6f45. A fresh clone of that commit beside the locked limits, with an empty build folder, ran ``make signoff RUN_NAME=release-6 SIGNOFF_FLAGS=--release``: release 2.0 from synthesis to GDS, the metal ECO on its routed database, the views and SDF of both layouts, then the sign-off command with the release bars on both configurations and the project's own checks on both layouts, the four parts side by side. The whole run took RELEASE6_MINUTES minutes with up to 15 threads.
+Release 2.1 of ``patna_sfe`` is commit 2fe9943. A fresh clone of that commit beside the locked limits, with an empty build folder, ran ``make signoff RUN_NAME=release-6 SIGNOFF_FLAGS=--release``: release 2.0 from synthesis to GDS, the metal ECO on its routed database, the views and SDF of both layouts, then the sign-off command with the release bars on both configurations and the project's own checks on both layouts, the four parts side by side. The whole run took 26 minutes with up to 15 threads.
 
 .. code-block:: text
 
-   RELEASE6_VERDICTS
+   PASS  sign-off of signoff/patna_sfe.toml, release 2.0 layout: SIGNOFF PASS patna_sfe: 31 passed; not applicable: antenna, levels, faults
+   PASS  sign-off of signoff/patna_sfe-metal1.toml, release 2.1 layout: SIGNOFF PASS patna_sfe-metal1: 31 passed; not applicable: antenna, levels, faults
+   PASS  own checks, release 2.0 layout: own checks, release 2.0 layout: PASS 24 of 24
+   PASS  own checks, release 2.1 layout: own checks, release 2.1 layout: PASS 29 of 29
 
-It rebuilt release 2.0 bit for bit: the routed DEF, GDS, both SPEF files and the netlist have the checksums of release-5. The ECO layout equals that of run final-9 (the same commit's ``make signoff --record``).
+From the sign-off of ``patna_sfe-metal1``:
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed      release/2.1 against the views this run built
+   PASS  frozen       5 of 5 items passed      base_layers, ports, pins, pin_order, outline: 0 changes each
+   PASS  equiv        6 of 6 items passed      ECO netlist against the synthesis of the patched RTL
+   PASS  rtl          6 of 6 items passed      ECO netlist against the patched RTL
+   PASS  bench        17 of 17 items passed    12 runs of the patched testbench
+   PASS  gatesim      24 of 24 items passed
+   PASS  coverage     3 of 3 items passed      lines 99.06%, branches 98.82%
+   PASS  mutants      2 of 2 items passed      30 of 30 and 20 of 20 caught
+   PASS  slack        36 of 36 items passed    setup func SS +86.7 ps, hold FF +0.1 ps (both modes)
+   PASS  electrical   13 of 13 items passed    worst slew 241.2 ps at SS against 320 ps
+   PASS  ir           2 of 2 items passed      VDD 1.57%, VSS 1.16%
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  goals        11 of 11 items passed    cells added, removed, moved, resized 0; nets_rerouted 104 (at most 106)
+   PASS  record       19 of 19 items passed
+
+Own checks on the release 2.1 layout:
+
+.. code-block:: text
+
+   CHECK FLOORPLAN PASS                every spare and tie cell on its cell and place, used or free
+   spare-report: PASS ... used spares as expected (inv 9, nand2 21, nor2 3, aoi22 15, oai22 12, buf 1)
+   scan: PASS 16 of 16 chains shifted with their length and inversion (7 inverting), 7335 of 7335 scan flops
+   reset-x: PASS 0 unknown in 9508 samples (patched RTL and release 2.1 netlist)
+   divider: PASS 450 clk_div4 edges checked, 0 misaligned; divider-timed PASS at SS and FF
+   slvt: PASS 1259 of 29373 standard cells SLVT (4.3%, limit 28%)
+   PASS arrival: slow, 7344 registers compared, largest change 0.59 ps at u_regs.access_address[5]$_DFF_P_/CLK
+   PASS arrival: fast, 7344 registers compared, largest change 0.33 ps at u_regs.access_address[5]$_DFF_P_/CLK
+   mask-changes: PASS 13 layers differ, all metal or via
+   clear: PASS +test=clear +seed=13; clear-bad 7 of 7; downgraded-bad 7 of 7; wrap: PASS, 65836 downgrades
+
+A first release run at commit 61a6f45 failed in a fresh build folder. Sign-off of ``patna_sfe-metal1`` found no synthesis of the patched RTL (size, equiv, gatesim and record failed), since only the main build folder held one from earlier, and the own checks ``check-clock-arrival`` and its bad case each made release 2.0's arrivals at once and removed each other's files. Every other check of both configurations and both layouts passed, and its release 2.0 and ECO layouts were the same bit for bit as final-9's. Commit 2fe9943 makes both inputs with the views, before the checks run side by side.
+
+It rebuilt release 2.0 bit for bit: the routed DEF, GDS, both SPEF files and the netlist have the checksums of release-5. The ECO layout equals that of run final-9 (``make signoff --record`` at 61a6f45, whose layout scripts are those of 2fe9943).
 
 The ECO
 -------
