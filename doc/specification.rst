@@ -643,6 +643,8 @@ Each patch cell then goes to the nearest free spare that can take its function, 
      - the predecode buffer
      - 4
 
+The table Release 2.1 spare mapping, generated from the mapping, gives each patch cell with its function, its spare instance, its pins and the distance to its farthest load (at most 20.6 um).
+
 Version bits 0 and 1 move to the other cell of their tie pairs. Each pair's two cells swap their output nets, so the used net of the bit is driven by the other cell and the open net by the first.
 
 The ECO stage (``eco/metal.tcl``) rewires the 61 spares, the 156 reset pins, the gate's enable and the two tie pairs on a copy of release 2.0's routed database. The changed nets alone lose their wires and are routed: the 61 new nets and the 45 nets of release 2.0 whose pins change (16 flop outputs that the patch reads, 9 nets of the core reset tree, 16 tie-low nets of spare groups and the 4 nets of the two tie pairs). Every other net, the clock nets first, is held as FIXED wiring from release 2.0's routed DEF and comes out of the route unchanged. A first try that held the other nets only as dont_touch let the router shift 10 of them to make room. The layout is then extracted as sign-off extracts it and timed one corner a session, FF first. The stage fails on an end below zero or a broken limit, which would be mended only with spare buffers, inverter pairs or wire.

@@ -156,3 +156,10 @@ eco-window-bad: $(ECO_WINDOW_DIR)/power_window_tb
 	$(call expect_failure,eco-window,$(MAKE) --no-print-directory eco-window ECO_WINDOW_CONFIG=tests/cases/eco_window_bad.toml,\
 	    $(ECO_WINDOW_DIR)/bad.log,^eco-window: FAIL decisions 1 and 220 at 1569.500 and 4197.500 ns,\
 	    tests/cases/eco_window_bad.toml)
+
+# the mapping onto spare instances, as a table for the documents
+doc/metal_mapping.rst: $(ECO_MAP_DIR)/mapping.tsv eco/mapping_table.py
+	python3 eco/mapping_table.py $(ECO_MAP_DIR) $@
+
+.PHONY: eco-mapping-table
+eco-mapping-table: doc/metal_mapping.rst

@@ -5,8 +5,8 @@ usage: map_spares.py NETLIST DEF PATCH OUT_DIR
 
 NETLIST and DEF are release 2.0's routed netlist and DEF, PATCH the patch synthesized from the
 spare kinds. Writes OUT_DIR/mapping.tsv (each patch cell on its spare, pin by pin), takes.tsv
-(pins of release 2.0's cells that move to another net), mapping.rst (the table for the record)
-and prints a verdict line; any fault ends it with exit 1.
+(pins of release 2.0's cells that move to another net), summary.txt and used.txt (the spares used
+by kind), and prints a verdict line; any fault ends it with exit 1.
 """
 
 import collections
