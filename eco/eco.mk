@@ -157,6 +157,12 @@ eco-window-bad: $(ECO_WINDOW_DIR)/power_window_tb
 	    $(ECO_WINDOW_DIR)/bad.log,^eco-window: FAIL decisions 1 and 220 at 1569.500 and 4197.500 ns,\
 	    tests/cases/eco_window_bad.toml)
 
+# the same workload at the 1.25 GHz grade's period, against that grade's window
+.PHONY: eco-window-1250
+eco-window-1250:
+	$(MAKE) --no-print-directory eco-window ECO_WINDOW_CONFIG=signoff/patna_sfe-1250.toml \
+	    POWER_WORKLOAD='+test=workload +seed=1 +period_ns=0.8'
+
 # the mapping onto spare instances, as a table for the documents
 doc/metal_mapping.rst: $(ECO_MAP_DIR)/mapping.tsv eco/mapping_table.py
 	python3 eco/mapping_table.py $(ECO_MAP_DIR) $@
