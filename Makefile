@@ -680,7 +680,8 @@ ci-flow: synth place timing check-constraints-bad ci-floorplan eq early
 CI_STEPS := ci-sources bench synth place timing check-constraints-bad ci-floorplan eq early \
     check-reset-x check-reset-x-bad check-divider check-divider-bad check-scan check-scan-bad check-slvt check-slvt-bad \
     check-lockstep check-lockstep-bad check-version-bad power-window power-window-bad enable-shares enable-shares-bad \
-    check-eco-lockstep check-eco-lockstep-bad check-eco-clear check-eco-clear-bad check-eco-sinr-edge-bad eco-window eco-window-bad
+    check-eco-lockstep check-eco-lockstep-bad check-eco-clear check-eco-clear-bad check-eco-sinr-edge-bad eco-window eco-window-bad \
+    check-constraint-grades check-constraint-grades-bad eco-window-1250
 
 # the source checks of both configurations, side by side
 CI_SOURCE_CHECKS := lock,design,bench,coverage,mutants
