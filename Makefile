@@ -18,6 +18,7 @@ include checks/checks.mk
 include checks/power.mk
 include checks/equivalence.mk
 include checks/masks.mk
+include checks/llr_hold.mk
 
 # platform
 
