@@ -285,6 +285,15 @@ Each row is a run of the flow that decided something. Timing is setup and hold a
      - 0 router markers in the ECO's route, drc passed
      - release 2.0 equal to release-5, the ECO layout equal to final-9
      - ``release-6.rst``
+   * - llr-hold-1
+     - trace of the LLR inputs' hold buffers in release 1.2's and release 2.0's databases, with the flow's timer (make llr-hold-trace), no layout built
+     -
+     -
+     - +10.2 (LLR ends, shift FF, flow's timer on release 2.0)
+     -
+     -
+     - 127 LLR hold buffers in release 2.0 against 59 in release 1.2
+     - ``llr-hold-1.rst``
 
 From route-2 on, WNS and hold are sign-off's worst setup and hold slack over both modes and all three corners, on its own extraction (setup at SS in functional mode, hold at FF). route-1's figures are the flow's, after the clock tree and its repair.
 
