@@ -245,6 +245,41 @@ The minimum input delay of 0 at the equalizer ports counts from the early arriva
 
 Hold is repaired on the global routes and on the extracted routes, never on the placement estimate. That estimate prices the long clock wires to the hung port and follower groups slower than they route, so the equalizer port registers lead the clk_core mean by 15 ps at FF on it, against 21 ps on the global and on the extracted routes, and a repair there pads ends that the routes meet. The port budgets count from the register nearest the mean clock arrival at every corner loaded, and the constraints choose that register as they are read. Every repair session therefore defines its scenes and gives them their parasitics before it reads the constraints. The repair on the global routes loads both corners, where the chosen register lies within 1.2 ps of each corner's mean, and keeps a hold margin of 5 ps. The routes are extracted as sign-off extracts them, with OpenROAD's extractor and the kit's via resistances, and the round on them times one corner a session as sign-off does: hold at FF first, then setup and hold at SS. It keeps no hold margin but on the port ends, which keep 1.5 ps, because sign-off picks each port's reference register again on its own timing, and in run final-6 its pick for scan_clk in shift sat 0.4 ps earlier at FF than the flow's. Where a round moves the reference register of a port clock, the ends of that clock are timed against both registers and repaired again. The equalizer and APB port registers get no further lead (design review of release 2.0, rows F4 and F5), so their hold ends keep their buffers. In the release run release-5 the routed block holds 627 hold buffers (release 1.2: 1,340), 76 of them on equalizer inputs, 182 on APB inputs and pclk registers, 127 on LLR inputs and 149 between registers, and hold is met with +0.1 ps at FF in both modes.
 
+Speed grades
+------------
+
+The block is signed off at 1.0 GHz. A 1.25 GHz grade of the same layout is being measured, with the same function, ports, pins, outline and latency in core cycles. Only the clk_core period differs between the grades. The functional constraints of each grade are written by ``make constraints`` from one template, ``constraints/func.sdc.in``, by ``constraints/grade.py``, whose only input is the clk_core period in ps. The divided and forwarded clocks run at two and four core periods, setup uncertainty is 3% of each clock's period, and the bounds on the pclk crossings, the asynchronous resets and scan_in are one core period. pclk, hold uncertainty, derates, drivers, loads and the port budgets in ns are the same in both grades, as are the shift constraints, which hold no clk_core figure. ``make check-constraint-grades`` writes both grades again and compares them with the committed files, so ``constraints/func.sdc`` stays byte for byte the constraints of releases 2.0 and 2.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - 1.0 GHz grade, ``constraints/func.sdc``
+     - 1.25 GHz grade, ``constraints/func_1250.sdc``
+     - setup uncertainty
+   * - clk_core
+     - 1.0 ns
+     - 0.8 ns
+     - 30 ps, 24 ps
+   * - clk_div2, mac_clk
+     - 2.0 ns
+     - 1.6 ns
+     - 60 ps, 48 ps
+   * - clk_div4, llr_clk
+     - 4.0 ns
+     - 3.2 ns
+     - 120 ps, 96 ps
+   * - pclk
+     - 10 ns
+     - 10 ns
+     - 300 ps
+   * - scan_clk, shift
+     - 10 ns
+     - 10 ns
+     - 300 ps
+
+The sign-off configuration ``signoff/patna_sfe-1250.toml`` holds the 1.25 GHz limits. It reads release 2.1's layout and sources, runs the testbench at 0.8 ns (``eco/design_1250.json``) and takes its power window from the workload at that period (decisions 1 and 220 at 1,546.0 and 3,648.4 ns, ``make eco-window-1250``).
+
 Clock gating
 ------------
 
