@@ -19,6 +19,7 @@ include checks/power.mk
 include checks/equivalence.mk
 include checks/masks.mk
 include constraints/grades.mk
+include checks/timing_classes.mk
 
 # platform
 
