@@ -285,6 +285,15 @@ Each row is a run of the flow that decided something. Timing is setup and hold a
      - 0 router markers in the ECO's route, drc passed
      - release 2.0 equal to release-5, the ECO layout equal to final-9
      - ``release-6.rst``
+   * - timing-1250-1
+     - release 2.1's ECO layout timed at 1.25 GHz: sign-off's timing group of patna_sfe-1250, and the path classes of make timing-classes
+     - -107.3
+     - -18,007.4
+     - +0.1
+     - not routed again
+     - not run
+     - release 2.1's layout; 800 of 15,783 setup ends fail, each 194.0 ps below its 1.0 GHz slack
+     - ``timing-1250-1.rst``
 
 From route-2 on, WNS and hold are sign-off's worst setup and hold slack over both modes and all three corners, on its own extraction (setup at SS in functional mode, hold at FF). route-1's figures are the flow's, after the clock tree and its repair.
 
