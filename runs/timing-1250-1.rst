@@ -76,7 +76,7 @@ Hold is unchanged at both corners in both modes, end for end: no end's hold slac
 The loss is the period
 ----------------------
 
-Each of the 14,165 ends captured by clk_core in a setup check (max_delay ends left out) lost exactly 194.0 ps of slack against 1.0 GHz: the minimum, median and maximum of the shift per end are all 194.0 ps, which is the 200 ps of period less the 6 ps of uncertainty. Every end that had less than 194 ps at 1.0 GHz now fails, 800 in all, and all of them are captured by clk_core. The crossings from clk_div4 and clk_div2 lose the same 194 ps, because their capture edge is the next clk_core edge.
+Each of the 14,165 ends captured by clk_core in a setup check (max_delay ends left out) lost exactly 194.0 ps of slack against 1.0 GHz: the minimum, median and maximum of the shift per end are all 194.0 ps, which is the 200 ps of period less the 6 ps of uncertainty. Every clk_core end that had less than 194 ps at 1.0 GHz now fails, 800 in all, and no end of another capture clock fails. The crossings from clk_div4 and clk_div2 lose the same 194 ps, because their capture edge is the next clk_core edge.
 
 .. list-table:: Setup slack at SS of the ends captured by clk_core
    :header-rows: 1
