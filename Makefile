@@ -20,6 +20,7 @@ include checks/equivalence.mk
 include checks/masks.mk
 include constraints/grades.mk
 include checks/llr_hold.mk
+include checks/timing_classes.mk
 
 # platform
 
