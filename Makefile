@@ -720,3 +720,5 @@ clean:
 	    $(FLOW_DIR)/*.spef $(FLOW_DIR)/*.sdc $(GDS) $(HANDOFF_DIR) $(TRIAL_DIR) $(TRIAL_BAD_DIR) $(SDF_DIR)
 
 FORCE:
+
+include flow/trial.mk
