@@ -1,8 +1,9 @@
 set check trial-classes
 source [file dirname [info script]]/common.tcl
 
-set option [options {-run "" -stage "" -before "" -after "" -hold "" -cells "" -timing "" -out "" -worst "" -near 35.0} $argv]
-foreach name {-run -stage -before -after -out -worst} {
+set option [options {-run "" -stage "" -before "" -after "" -hold "" -cells "" -timing "" -out "" -worst "" -near 35.0 \
+    -hold_margin 5.0 -worst_before ""} $argv]
+foreach name {-run -stage -before -after -out -worst -worst_before} {
     if {[dict get $option $name] eq ""} {
         fail "$name is not given"
     }
@@ -117,7 +118,10 @@ proc summary {ends} {
 }
 
 proc figure {value} {
-    expr {$value eq "" ? "" : [format %+.1f $value]}
+    if {$value eq ""} {
+        return ""
+    }
+    format %+.1f $value
 }
 
 proc table {title header rows} {
@@ -168,21 +172,33 @@ foreach class $classes {
 }
 lassign $totals all_count all_old all_old_total all_failing all_total all_under
 lappend rows [list "all classes" $all_count $all_old "" [format %.1f $all_old_total] $all_failing "" [format %.1f $all_total] $all_under]
-append text [table "Setup ends by class, ps" [list class ends "failing before" "WNS before" "TNS before" \
+append text [table "Setup ends by class at SS, $run (make trial-classes), ps" [list class ends "failing before" "WNS before" "TNS before" \
     "failing after" "WNS after" "TNS after" "under [format %+.0f $near] after"] $rows]
 
+# worst end of each class, after the repair in the table and in a list for the path reports, and
+# before it in a list too
+proc write_worst {path summary} {
+    set channel [open $path w]
+    puts $channel [join {class slack start end} \t]
+    foreach class $::classes {
+        lassign [dict get $summary $class] count failing worst total under ends
+        if {$count} {
+            puts $channel [join [concat [list $class $worst] $ends] \t]
+        }
+    }
+    close $channel
+}
+
+write_worst [dict get $option -worst] $after
+write_worst [dict get $option -worst_before] $before
 set rows {}
-set worst_channel [open [dict get $option -worst] w]
-puts $worst_channel [join {class slack start end} \t]
 foreach class $classes {
     lassign [dict get $after $class] count failing worst total under path
     if {!$count} continue
     lassign $path start finish
     lappend rows [list $class [figure $worst] "``$start``" "``$finish``"]
-    puts $worst_channel [join [list $class $worst $start $finish] \t]
 }
-close $worst_channel
-append text [table "Worst end of each class after the repair" {class slack start end} $rows]
+append text [table "Worst end of each class after the repair, $run" {class slack start end} $rows]
 
 # the rest by the module of its end
 set modules {}
@@ -201,7 +217,7 @@ foreach module [lsort [dict keys $modules]] {
     lassign [dict get $modules $module] count under worst
     lappend rows [list $module $count $under [figure $worst]]
 }
-append text [table "The rest by the module of the end, after the repair" \
+append text [table "The rest by the module of the end after the repair, $run" \
     [list module ends "under [format %+.0f $near]" WNS] $rows]
 
 # hold ends at FF whose slack fell by the repair
@@ -214,6 +230,7 @@ if {$hold ne ""} {
     if {[lindex $lines 0] ne "mode\tend\tbefore\tafter"} {
         fail "$hold does not begin with its header"
     }
+    set margin [dict get $option -hold_margin]
     set fallen {}
     set number 1
     foreach line [lrange $lines 1 end] {
@@ -230,6 +247,7 @@ if {$hold ne ""} {
         set ends [expr {[dict exists $fallen $mode] ? [dict get $fallen $mode] : {}}]
         set newly 0
         set deeper 0
+        set thin 0
         set most 0.0
         set sum 0.0
         foreach end $ends {
@@ -238,25 +256,31 @@ if {$hold ne ""} {
                 incr newly
             } elseif {$new < 0.0} {
                 incr deeper
+            } elseif {$new < $margin} {
+                incr thin
             }
             set most [expr {max($most, $drop)}]
             set sum [expr {$sum + $drop}]
         }
-        lappend rows [list $mode [llength $ends] $newly $deeper [format %.1f $most] \
+        lappend rows [list $mode [llength $ends] $newly $deeper $thin [format %.1f $most] \
             [format %.1f [expr {[llength $ends] ? $sum / [llength $ends] : 0.0}]]]
     }
-    append text [table "Hold ends at FF whose slack fell by 0.1 ps or more, same netlist before and after" \
-        {mode ends "now below 0, met before" "below 0 before, lower now" "largest fall" "mean fall"} $rows]
+    append text [table "Hold ends at FF whose slack fell by 0.1 ps or more in the repair, $run" \
+        [list mode ends "now below 0, met before" "below 0 before, lower now" "from 0 to [format %+.0f $margin] now" \
+            "largest fall" "mean fall"] $rows]
 
-    set rows {}
-    foreach mode {func shift} {
-        if {![dict exists $fallen $mode]} continue
-        foreach end [lrange [lsort -real -index 2 [dict get $fallen $mode]] 0 9] {
-            lassign $end name old new drop
-            lappend rows [list $mode "``$name``" [figure $old] [figure $new]]
+    foreach {title index count} {"Lowest hold slack at FF among those ends" 2 5 "Largest falls of hold slack at FF" 3 5} {
+        set rows {}
+        foreach mode {func shift} {
+            if {![dict exists $fallen $mode]} continue
+            set order [expr {$index == 2 ? "-increasing" : "-decreasing"}]
+            foreach end [lrange [lsort -real $order -index $index [dict get $fallen $mode]] 0 $count-1] {
+                lassign $end name old new drop
+                lappend rows [list $mode "``$name``" [figure $old] [figure $new] [format %.1f $drop]]
+            }
         }
+        append text [table "$title, $run" {mode end before after fall} $rows]
     }
-    append text [table "Lowest hold slack at FF among those ends" {mode end before after} $rows]
 }
 
 append text [literal [dict get $option -timing]]

@@ -1,6 +1,6 @@
-# Trial of Vt and sizing alone at the 1.25 GHz grade: main's flow through the clock tree with
-# clk_core at 0.8 ns in a folder of its own, then a repair that may only swap Vt and size cells.
-# Main's stages and their hashes are untouched, so its releases rebuild as before.
+# trial of Vt and sizing alone at the 1.25 GHz grade, in a folder of its own
+# Its stage and hook stay out of the inputs that main's stages hash, so that main's releases
+# rebuild as before.
 
 TRIAL_SDC := constraints/func_1250.sdc
 TRIAL_FLOW := build/trial/flow
@@ -19,8 +19,8 @@ trial:
 	$(TRIAL_MAKE) $(TRIAL_FLOW)/$(TRIAL_STAGE).odb
 	@cat $(TRIAL_REPORTS)/$(TRIAL_STAGE)_timing.txt $(TRIAL_REPORTS)/$(TRIAL_STAGE)_cells.txt
 
-# the guard must stop a repair that may also buffer, swap pins and copy gates, and one over a
-# share of SLVT that the trial is sure to pass
+# the guard must stop a repair that may also buffer, swap pins and copy gates, under an SLVT
+# limit of 1% that the trial is sure to exceed
 TRIAL_BAD_MOVES := sizeup,sizedown,vt_swap,buffer,unbuffer,swap,clone
 TRIAL_BAD_LOG := $(TRIAL_FLOW)/logs/$(TRIAL_STAGE)_bad
 
@@ -48,21 +48,27 @@ trial-classes:
 	$(TRIAL_CLASSES) -before $(TRIAL_REPORTS)/$(TRIAL_STAGE)_before_setup_ends.tsv \
 	    -after $(TRIAL_REPORTS)/$(TRIAL_STAGE)_setup_ends.tsv -hold $(TRIAL_REPORTS)/$(TRIAL_STAGE)_hold_fallen.tsv \
 	    -cells $(TRIAL_REPORTS)/$(TRIAL_STAGE)_cells.txt -timing $(TRIAL_REPORTS)/$(TRIAL_STAGE)_timing.txt \
-	    -out $(TRIAL_REPORTS)/$(TRIAL_STAGE)_classes.rst -worst $(TRIAL_REPORTS)/$(TRIAL_STAGE)_worst.tsv
+	    -out $(TRIAL_REPORTS)/$(TRIAL_STAGE)_classes.rst -worst $(TRIAL_REPORTS)/$(TRIAL_STAGE)_worst.tsv \
+	    -worst_before $(TRIAL_REPORTS)/$(TRIAL_STAGE)_before_worst.tsv
 	$(TRIAL_MAKE) trial-paths
 	@cat $(TRIAL_REPORTS)/$(TRIAL_STAGE)_classes.rst
 
+# the worst path of each class on 10_cts and on the repaired stage, each in a session of its own
 trial-paths:
-	TRIAL_STAGE=$(TRIAL_STAGE) TRIAL_RUN=$(TRIAL_RUN) TRIAL_WORST=$(TRIAL_REPORTS)/$(TRIAL_STAGE)_worst.tsv \
-	    $(call PNR,flow/trial_paths.tcl,$(FLOW_DIR)/logs/$(TRIAL_STAGE)_paths) \
-	    || { grep "FLOW FAIL" $(FLOW_DIR)/logs/$(TRIAL_STAGE)_paths.log; tail -5 $(FLOW_DIR)/logs/$(TRIAL_STAGE)_paths.log; exit 1; }
-	@echo "written: $(FLOW_DIR)/reports/$(TRIAL_STAGE)_paths.rst and $(TRIAL_STAGE)_paths.txt"
+	for part in 10_cts:$(TRIAL_STAGE)_before $(TRIAL_STAGE):$(TRIAL_STAGE); do \
+	    TRIAL_PATHS_STAGE=$${part%%:*} TRIAL_PATHS_NAME=$${part#*:}_paths TRIAL_RUN=$(TRIAL_RUN) \
+	    TRIAL_WORST=$(TRIAL_REPORTS)/$${part#*:}_worst.tsv \
+	        $(call PNR,flow/trial_paths.tcl,$(FLOW_DIR)/logs/$${part#*:}_paths) \
+	        || { grep "FLOW FAIL" $(FLOW_DIR)/logs/$${part#*:}_paths.log; tail -5 $(FLOW_DIR)/logs/$${part#*:}_paths.log; exit 1; }; \
+	done
+	@echo "written: $(FLOW_DIR)/reports/$(TRIAL_STAGE)_before_paths.rst, $(TRIAL_STAGE)_paths.rst and their .txt"
 
 # a list of ends with a line that the classifier can't read must stop it
 trial-classes-bad:
 	@mkdir -p $(TRIAL_REPORTS)/bad
 	@if $(TRIAL_CLASSES) -before tests/cases/trial_ends_bad.tsv -after tests/cases/trial_ends_bad.tsv \
 	        -out $(TRIAL_REPORTS)/bad/trial_classes.rst -worst $(TRIAL_REPORTS)/bad/trial_worst.tsv \
+	        -worst_before $(TRIAL_REPORTS)/bad/trial_before_worst.tsv \
 	        > $(TRIAL_REPORTS)/bad/classes.log 2>&1; then \
 	    echo "trial-classes-bad: FAIL the classifier read tests/cases/trial_ends_bad.tsv"; exit 1; \
 	fi

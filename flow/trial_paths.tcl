@@ -1,7 +1,8 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/corners.tcl
 
-set stage $::env(TRIAL_STAGE)
+set stage $::env(TRIAL_PATHS_STAGE)
+set name $::env(TRIAL_PATHS_NAME)
 set ::clock_tree_built 1
 load_design $stage {slow fast}
 read_constraints {slow fast} {estimate_parasitics -placement}
@@ -53,7 +54,7 @@ if {[lindex $lines 0] ne "class\tslack\tstart\tend"} {
     fail "$worst_file does not begin with its header"
 }
 
-set text_file $report_dir/${stage}_paths.txt
+set text_file $report_dir/${name}.txt
 file delete $text_file
 set rows {}
 foreach line [lrange $lines 1 end] {
@@ -150,10 +151,10 @@ foreach line [lrange $lines 1 end] {
         [format %.1f $wire_delay] $fanout [format %.1f $length] $launch [format %.1f $capture]]
 }
 
-set channel [open $report_dir/${stage}_paths.rst w]
+set channel [open $report_dir/${name}.rst w]
 puts $channel "Made by make trial-classes from run $::env(TRIAL_RUN) (stage $stage): the worst path of each class, func mode at SS."
 puts $channel ""
-puts $channel ".. list-table:: Worst path of each class after the repair\n   :header-rows: 1\n"
+puts $channel ".. list-table:: Worst path of each class on $stage, $::env(TRIAL_RUN) (make trial-classes)\n   :header-rows: 1\n"
 set header {class "slack (ps)" levels "RVT / LVT / SLVT" "cells (ps)" "wires (ps)" "largest fanout" "nets (um)" "launch clock (ps)" "capture clock (ps)"}
 foreach row [concat [list $header] $rows] {
     puts $channel "   * - [lindex $row 0]"
@@ -162,4 +163,4 @@ foreach row [concat [list $header] $rows] {
     }
 }
 close $channel
-puts [exec cat $report_dir/${stage}_paths.rst]
+puts [exec cat $report_dir/${name}.rst]
