@@ -9,7 +9,7 @@ TRIAL_RUN ?= trial-1
 TRIAL_STAGE := 11_$(subst -,_,$(TRIAL_RUN))
 TRIAL_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(TRIAL_FLOW) FUNC_SDC=$(TRIAL_SDC) TRIAL_RUN=$(TRIAL_RUN)
 
-.PHONY: trial trial-repair-bad trial-classes trial-classes-bad trial-paths trial-picture
+.PHONY: trial trial-repair-bad trial-classes trial-classes-bad trial-paths trial-routes trial-picture
 
 $(eval $(call stage,$(TRIAL_STAGE),trial_repair,$(FLOW_DIR)/10_cts.odb,$(LATE_COMMON) $(HOOK_DIR)/trial/repair.tcl))
 $(FLOW_DIR)/$(TRIAL_STAGE).odb: export TRIAL_STAGE := $(TRIAL_STAGE)
@@ -76,6 +76,14 @@ trial-classes-bad:
 	    || { cat $(TRIAL_REPORTS)/bad/classes.log; echo "trial-classes-bad: FAIL stopped for another reason"; exit 1; }
 	@cat $(TRIAL_REPORTS)/bad/classes.log
 	@echo "trial-classes-bad: PASS the classifier stopped on the unread line"
+
+# the repaired stage timed on global routes, before the hold repair that the flow makes there
+trial-routes:
+	$(TRIAL_MAKE) $(TRIAL_FLOW)/$(TRIAL_STAGE).odb
+	FLOW_DIR=$(TRIAL_FLOW) FUNC_SDC=$(TRIAL_SDC) TRIAL_STAGE=$(TRIAL_STAGE) \
+	    $(call PNR,flow/trial_routes.tcl,$(TRIAL_FLOW)/logs/$(TRIAL_STAGE)_routes) \
+	    || { grep "FLOW FAIL" $(TRIAL_FLOW)/logs/$(TRIAL_STAGE)_routes.log; tail -5 $(TRIAL_FLOW)/logs/$(TRIAL_STAGE)_routes.log; exit 1; }
+	@cat $(TRIAL_REPORTS)/$(TRIAL_STAGE)_routes_timing.txt $(TRIAL_REPORTS)/$(TRIAL_STAGE)_routes_ends.txt
 
 # the layout after the repair, for the record
 trial-picture:

@@ -5,7 +5,9 @@ set stage $::env(TRIAL_STAGE)
 set run $::env(TRIAL_RUN)
 
 # setup margin of each run; trial-1 takes the flow's own
-set margins [dict create trial-1 $setup_margin]
+# trial-2 aims 35 ps further, the largest difference seen between the flow's timer and sign-off's,
+# since on the global routes trial-1 kept only 14.5 ps on the compressor's output word.
+set margins [dict create trial-1 $setup_margin trial-2 [expr {$setup_margin + 35.0}]]
 if {![dict exists $margins $run]} {
     fail "no settings for run $run"
 }
