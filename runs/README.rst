@@ -285,16 +285,16 @@ Each row is a run of the flow that decided something. Timing is setup and hold a
      - 0 router markers in the ECO's route, drc passed
      - release 2.0 equal to release-5, the ECO layout equal to final-9
      - ``release-6.rst``
-   * - trial-1
-     - 1.25 GHz grade (clk_core 0.8 ns): synthesis, placement and clock tree, then a repair of Vt and sizing alone, in a folder of its own
-     - +38.3 (flow, -104.8 before the repair)
+   * - trial-1, trial-2
+     - 1.25 GHz grade (clk_core 0.8 ns): synthesis, placement and clock tree, then a repair of Vt and sizing alone aimed 10 and 45 ps ahead, in a folder of its own, timed on global routes too
+     - +38.3, +41.7 (flow, -104.8 before the repair, +14.5 and +28.0 on global routes)
      - 0
-     - -46.2 (FF, no hold repair yet)
+     - -46.2, -45.6 (FF, no hold repair yet)
      - not routed
      - not routed
-     - 28,934 cells, 58.0% placed, 8.5% SLVT, 12.6% LVT
+     - 28,934 cells, 58.0% placed, SLVT 8.5% and 10.1%, LVT 12.6% and 15.4%
      - ``trial-1.rst``
 
-From route-2 on, WNS and hold are sign-off's worst setup and hold slack over both modes and all three corners, on its own extraction (setup at SS in functional mode, hold at FF). route-1's figures are the flow's, after the clock tree and its repair, and so are trial-1's, at clk_core 0.8 ns on the placement estimate.
+From route-2 on, WNS and hold are sign-off's worst setup and hold slack over both modes and all three corners, on its own extraction (setup at SS in functional mode, hold at FF). route-1's figures are the flow's, after the clock tree and its repair, and so are those of trial-1 and trial-2, at clk_core 0.8 ns on the placement estimate.
 
 place-2 is the run of ``make ci-flow`` from an empty build folder, which took 5 min 53 s: synthesis, placement, timing in both modes, the two bad cases, the floorplan check, the equivalence check and the early sign-off, all passed.

@@ -1,59 +1,81 @@
 trial-1: Vt and sizing alone at 1.25 GHz
 ========================================
 
-The 1.25 GHz grade gives clk_core 0.8 ns, and its budget (PATNA-SFE architecture, section Release 3.0: 1.25 GHz speed grade) takes about 194 ps from every clk_core path, so release 2.1's worst path (+86.7 ps at 1.0 GHz) would end near -107 ps. This run measured how far Vt and sizing alone carry the same RTL before any RTL or floorplan change is planned. Main's flow ran unchanged from synthesis through the clock tree with ``constraints/func_1250.sdc`` in its own folder (``build/trial/flow``), and the repair after the tree was replaced by one that may only swap cells to other Vt flavors and sizes (``flow/trial_repair.tcl``, stage ``11_trial_1``). ``make trial`` ran from an empty folder with 4 threads in 113 s (synthesis 5 s, floorplan to placement 19 s, clock tree 60 s, the repair stage 29 s). An earlier run from an empty folder took 111 s and wrote the same lists of ends, byte for byte. ``make trial-classes`` took 31 s more.
+The 1.25 GHz grade gives clk_core 0.8 ns, and its budget (PATNA-SFE architecture, section Release 3.0: 1.25 GHz speed grade) takes about 194 ps from every clk_core path, so release 2.1's worst path (+86.7 ps at 1.0 GHz) would end near -107 ps. This trial measured how far Vt and sizing alone carry the same RTL before any RTL or floorplan change is planned. Main's flow ran unchanged from synthesis through the clock tree with ``constraints/func_1250.sdc`` in a folder of its own (``build/trial/flow``), and the repair after the tree was replaced by one that may only swap cells to other Vt flavors and sizes (``flow/trial_repair.tcl``). Two runs were made on the same clock tree: trial-1 with the flow's own setup margin (stage ``11_trial_1``), and trial-2, which aims 35 ps further (stage ``11_trial_2``).
 
-Every figure here is the flow's own timer on the placement estimate, functional mode, SS with 5% OCV, with the scenes defined before the constraints are read, as in the flow's own repair after the tree.
+``make trial`` ran trial-1 from an empty folder with 4 threads in 113 s (synthesis 5 s, floorplan to placement 19 s, clock tree 60 s, the repair stage 29 s). An earlier run from an empty folder took 111 s and wrote the same lists of ends, byte for byte. ``make trial TRIAL_RUN=trial-2`` then took 31 s on the same clock tree, and a second time wrote the same lists of ends. ``make trial-classes`` took about 30 s a run and ``make trial-routes`` 25 to 30 s.
+
+Every figure here is the flow's own timer, functional mode, SS with 5% OCV, with the scenes defined before the constraints are read, as in the flow's own repair after the tree. The figures at placement are on the placement estimate, and those on global routes on the routes' estimate.
 
 Settings
 --------
 
-The repair is ``repair_timing -setup`` with the moves ``sizeup,sizedown,vt_swap`` and the flow's setup margin of 10 ps. Buffering, buffer removal, pin swaps, gate copies, rebuilt cones, register copies, cell moves and the finishing steps that change the clock tree are all off, and utilization is held to the placement density of 70%. The router's setup repair ends with a hold pass that buffered two ends in a first try even with buffering off, so every net is held with ``set_dont_touch`` for the call. Hold is left to the global routes, as in the flow. ``detailed_placement`` then legalizes the resized cells.
+The repair is ``repair_timing -setup`` with the moves ``sizeup,sizedown,vt_swap`` and a setup margin of 10 ps in trial-1 (the flow's own) and 45 ps in trial-2. Buffering, buffer removal, pin swaps, gate copies, rebuilt cones, register copies, cell moves and the finishing steps that change the clock tree are all off, and utilization is held to the placement density of 70%. The router's setup repair ends with a hold pass that buffered two ends in a first try even with buffering off, so every net is held with ``set_dont_touch`` for the call. Hold is left to the global routes, as in the flow. ``detailed_placement`` then legalizes the resized cells.
 
 A guard compares every instance before and after the repair, by its pins and nets and its cell family (a clock inverter counts as an inverter), holds the clock cells as they were and the SLVT share to the 28% limit, and stops the stage on any difference. ``make trial-repair-bad`` runs the same script with buffering, pin swaps and copies allowed and a 1% SLVT limit, and the guard stopped it with 1,328 faults (251 cells added, 1,076 cells rewired, SLVT 5.7%).
 
 Synthesis at 0.8 ns gave 24,063 cells (7,226 registers) and 3,677.7 um2 of standard cells by Liberty area, against 24,001 cells and 3,659.7 um2 for release 2.0's synthesis at 1.0 ns, with 714 LVT and 498 SLVT cells against 444 and 240. Synthesis reported the 800 ps clock met by 1 ps on its own estimate.
 
+trial-2 was made for the cause that trial-1 showed on the global routes. There the compressor's output word into the packer kept only +14.5 ps, because the placement estimate prices its long nets below what they route, and the repair had stopped once the placement estimate met its margin. Aiming the repair 35 ps further, the largest difference seen so far between the flow's timer and sign-off's on one path, has it size those drivers for the routes as well.
+
 Result
 ------
 
-.. list-table:: Timing of trial-1 before and after the repair, flow's timer, placement estimate
+.. list-table:: Timing of the trial before and after the repair, flow's timer (make trial and make trial-routes)
    :header-rows: 1
 
    * - figure
      - 10_cts (before)
-     - 11_trial_1 (after)
+     - trial-1
+     - trial-2
    * - setup WNS, func, SS
      - -104.8 ps
      - +38.3 ps
+     - +41.7 ps
    * - setup TNS, func, SS
      - -740.3 ps
+     - 0
      - 0
    * - failing setup ends, func, SS
      - 11
      - 0
-   * - ends under +50 ps, func, SS
-     - 392
-     - 3
+     - 0
+   * - setup WNS, func, SS, on global routes
+     -
+     - +14.5 ps
+     - +28.0 ps
    * - setup WNS, func, FF and shift, SS
      - +139.0 ps, +4,793.8 ps
      - +152.6 ps, +4,937.4 ps
+     - +151.8 ps, +4,962.6 ps
    * - hold WNS and TNS, func, FF (before any hold repair)
      - -46.2 ps, -1,550.1 ps
      - -46.2 ps, -1,157.7 ps
-   * - hold WNS and TNS, shift, FF
-     - -59.8 ps, -3,416.7 ps
-     - -55.4 ps, -2,599.7 ps
+     - -45.6 ps, -1,307.9 ps
+   * - hold WNS and TNS, func, FF, on global routes
+     -
+     - -46.2 ps, -703.1 ps
+     - -45.1 ps, -695.3 ps
+   * - ends that miss hold at FF on global routes, func and shift
+     -
+     - 73, 154
+     - 74, 157
+   * - cells changed (Vt alone, size alone, both)
+     -
+     - 3,261, 798, 1,550
+     - 4,006, 857, 1,678
    * - RVT, LVT, SLVT of 28,934 cells
      - 83.0%, 5.1%, 11.9%
      - 79.0%, 12.6%, 8.5%
+     - 74.5%, 15.4%, 10.1%
    * - placed utilization (cells, taps and macros over the core)
      - 58.1%
      - 58.0%
+     - 58.0%
 
-The repair changed 5,609 cells: 3,261 in Vt alone, 798 in size alone and 1,550 in both. Legalizing moved 388 of them by up to 1.40 um and pushed 265 unchanged cells by up to 0.92 um. No cell was added, removed or rewired, and no clock cell changed. The SLVT share fell, since the repair sizes every cell for slack and area together and took SLVT cells off paths with slack, most of them from synthesis. ``make check-slvt`` on the DEF read 2,449 of 28,934 cells SLVT (8.5%).
+No cell was added, removed or rewired in either run, and no clock cell changed. Legalizing moved 388 resized cells by up to 1.40 um in trial-1 (478 by up to 1.67 um in trial-2) and pushed 265 unchanged cells by up to 0.92 um (303 by up to 0.81 um). The SLVT share fell in trial-1, since the repair sizes every cell for slack and area together and took SLVT cells off paths with slack, most of them from synthesis. ``make check-slvt`` on trial-1's DEF read 2,449 of 28,934 cells SLVT (8.5%).
 
-Release 2.1's worst path at 1.0 GHz, ``u_regs.cfg_shift[1]`` to ``u_decision.ram_wdata[23]``, reads +28.3 ps before the repair and +62.8 ps after it. The budget's -107 ps subtracts 194 ps from the slack that release 2.1's repair left, but that repair stops at its margin and then sizes for area, so its slack is no measure of what the logic reaches. Synthesis at 0.8 ns and the Vt and size swaps recovered the rest.
+Release 2.1's worst path at 1.0 GHz, ``u_regs.cfg_shift[1]`` to ``u_decision.ram_wdata[23]``, reads +28.3 ps before the repair and +62.8 ps after trial-1. The budget's -107 ps subtracts 194 ps from the slack that release 2.1's repair left, but that repair stops at its margin and then sizes for area, so its slack is no measure of what the logic reaches. Synthesis at 0.8 ns and the Vt and size swaps recovered the rest.
 
 Classes
 -------
@@ -91,7 +113,7 @@ An end is counted once for each clock that launches into it, with the worst path
      - the rest
      - every other end
 
-``checks/trial_classes.tcl`` applies them to the lists that the stage writes and stops on a line that it can't read (``make trial-classes-bad``).
+``checks/trial_classes.tcl`` applies them to the lists that the stage writes and stops on a line that it can't read (``make trial-classes-bad``). The column under +35 counts ends within the largest difference seen so far between the flow's timer and sign-off's. No end is in it in either run.
 
 .. list-table:: Setup ends by class at SS, trial-1 (make trial-classes), ps
    :header-rows: 1
@@ -234,19 +256,165 @@ An end is counted once for each clock that launches into it, with the worst path
    * - all classes
      - 19075
      - 11
-     -
+     - 
      - -740.2
      - 0
-     -
+     - 
      - 0.0
      - 0
 
-The column under +35 counts ends within the largest difference seen so far between the flow's timer and sign-off's on one path. No end is in it. The rest is led by ``u_packer`` (+48.4 ps), ``u_sinr`` (+57.3 ps) and ``u_llr`` (+62.0 ps).
+.. list-table:: Setup ends by class at SS, trial-2 (make trial-classes), ps
+   :header-rows: 1
+
+   * - class
+     - ends
+     - failing before
+     - WNS before
+     - TNS before
+     - failing after
+     - WNS after
+     - TNS after
+     - under +35 after
+   * - eq_* ports
+     - 653
+     - 0
+     - +6.1
+     - 0.0
+     - 0
+     - +46.1
+     - 0.0
+     - 0
+   * - llr_* ports
+     - 289
+     - 0
+     - +569.1
+     - 0.0
+     - 0
+     - +627.3
+     - 0.0
+     - 0
+   * - mac_* ports
+     - 519
+     - 6
+     - -104.8
+     - -608.1
+     - 0
+     - +166.8
+     - 0.0
+     - 0
+   * - apb_* ports
+     - 79
+     - 0
+     - +5267.4
+     - 0.0
+     - 0
+     - +5269.4
+     - 0.0
+     - 0
+   * - resets
+     - 1144
+     - 0
+     - +29.4
+     - 0.0
+     - 0
+     - +143.1
+     - 0.0
+     - 0
+   * - clk_core to clk_div2
+     - 259
+     - 0
+     - +39.5
+     - 0.0
+     - 0
+     - +320.1
+     - 0.0
+     - 0
+   * - clk_div2 to clk_core
+     - 277
+     - 0
+     - +49.4
+     - 0.0
+     - 0
+     - +102.9
+     - 0.0
+     - 0
+   * - clk_core to clk_div4
+     - 1
+     - 0
+     - +524.4
+     - 0.0
+     - 0
+     - +525.3
+     - 0.0
+     - 0
+   * - clk_div4 to clk_core
+     - 1103
+     - 0
+     - +22.5
+     - 0.0
+     - 0
+     - +85.6
+     - 0.0
+     - 0
+   * - SRAM reads
+     - 184
+     - 0
+     - +145.3
+     - 0.0
+     - 0
+     - +152.8
+     - 0.0
+     - 0
+   * - clock-gate enables
+     - 56
+     - 1
+     - -23.5
+     - -23.5
+     - 0
+     - +69.3
+     - 0.0
+     - 0
+   * - running exponent
+     - 128
+     - 0
+     - +171.4
+     - 0.0
+     - 0
+     - +206.9
+     - 0.0
+     - 0
+   * - decision and configuration
+     - 558
+     - 1
+     - -6.8
+     - -6.8
+     - 0
+     - +41.7
+     - 0.0
+     - 0
+   * - the rest
+     - 13823
+     - 3
+     - -49.7
+     - -101.8
+     - 0
+     - +61.7
+     - 0.0
+     - 0
+   * - all classes
+     - 19073
+     - 11
+     - 
+     - -740.2
+     - 0
+     - 
+     - 0.0
+     - 0
 
 Worst paths
 -----------
 
-No class is left failing. The worst path of each class after the repair, from ``make trial-classes`` (levels count the cells between the registers, and the clock figures are the late arrival at the launch register and the early one at the capture register):
+No class is left failing in either run. The worst path of each class after trial-1's repair, from ``make trial-classes`` (levels count the cells between the registers, and the clock figures are the late arrival at the launch register and the early one at the capture register):
 
 .. list-table:: Worst path of each class on 11_trial_1, trial-1 (make trial-classes)
    :header-rows: 1
@@ -402,25 +570,25 @@ No class is left failing. The worst path of each class after the repair, from ``
      - 308.5
      - 255.2
 
-The classes with less than +60 ps are those where more margin would be wanted if sign-off reads them lower. The crossings clk_core to clk_div2 (+310.9 ps), clk_core to clk_div4 (+521.0 ps) and the LLR and APB ports are far from the limit.
+The crossings clk_core to clk_div2 (+310.9 ps) and clk_core to clk_div4 (+521.0 ps), the LLR and APB ports and the running exponent are far from the limit. The classes under +60 ps are read below.
 
-Decision and configuration, +38.3 ps, from ``u_decision.tag[17]`` to ``u_decision.credit[13]``. This is stage 5 of the decision unit, with the user compare of the grant merge (``grant_user == user``), an OR tree, the merge mux and the 15-bit credit add, 19 levels with four full adders in the carry. Every cell is SLVT already, so Vt has nothing left, and sizing took it from -6.8 ps to +38.3 ps. The tag registers sit behind ``u_tag_gate`` and arrive late at 301.6 ps, against 250.0 ps at the credit registers behind ``u_compare_gate`` (20.7 ps of common path is credited back). The cheapest further margin is in the clock: hanging ``u_tag_gate`` at the level of the compare gate would give back most of that difference, and the tag loads once per PRB, so its hold paths from re_tag are the ones to watch. An RTL change would register the user match in stage 4, where the tag has been held since stage 1. It adds no cycle (latency stays at 18 of 20), but a grant that arrives in stage 5 would then go to the register slots instead of the merge, which the interface manual's grant rules must be checked against.
+Decision and configuration, +38.3 ps in trial-1 and +41.7 ps in trial-2, from ``u_decision.tag[17]`` (``tag[21]`` in trial-2) to ``u_decision.credit[13]``. This is stage 5 of the decision unit, with the user compare of the grant merge (``grant_user == user``), an OR tree, the merge mux and the 15-bit credit add, 19 levels with four full adders in the carry. Every cell is SLVT already in trial-1, so Vt has nothing left, and sizing took it from -6.8 ps to +38.3 ps. A 35 ps higher aim gained only 3.4 ps more, so this path is at the end of what Vt and sizing give. The tag registers sit behind ``u_tag_gate`` and arrive late at 301.6 ps, against 250.0 ps at the credit registers behind ``u_compare_gate`` (20.7 ps of common path is credited back). The cheapest further margin is in the clock. Hanging ``u_tag_gate`` at the level of the compare gate would give back most of that difference, and the tag loads once per PRB, so its hold paths from re_tag are the ones to watch. An RTL change would register the user match in stage 4, where the tag has been held since stage 1. It adds no cycle (latency stays at 18 of 20), but a grant that arrives in stage 5 would then go to the register slots instead of the merge, which the interface manual's grant rules must be checked against.
 
-The rest, +48.4 ps, runs from ``u_compressor.g_lane[0].u_lane.round`` to ``u_packer.out_data[84]`` through the lane's rounding increment (a chain of OR cells), the 9-bit saturation and the packer's write mux, 14 levels, 11 of them SLVT. Two nets of 34.3 and 82.7 um carry the word from the lanes east of the IQ banks to the output register under the mac pins. The last three cells (an OA331x1 and an INVx1 in RVT, an AO21x1 in LVT) can still be swapped, and a region that keeps the lane outputs and ``out_data`` together in the east strip would shorten the wires. A register on the compressor's output word would add one cycle to every payload word, so a PRB behind another packet would wait one cycle more (the derived worst pair from 17 to 18 cycles, the measured 18 to 19 of 20).
+The rest, +48.4 ps in trial-1, runs from ``u_compressor.g_lane[0].u_lane.round`` to ``u_packer.out_data[84]`` through the lane's rounding increment (a chain of OR cells), the 9-bit saturation and the packer's write mux, 14 levels, 11 of them SLVT. Two nets of 34.3 and 82.7 um carry the word from the lanes east of the IQ banks to the output register under the mac pins, and on the global routes this is the worst path of the block (+14.5 ps in trial-1, +28.0 ps in trial-2). trial-2 moved the class's worst end at placement to the LLR slot count (``u_llr.free_slot[0]`` to ``u_llr.stored[5]``, +61.7 ps). A region that keeps the lane outputs and ``out_data`` together in the east strip would shorten the wires, and is the change that the routes ask for first. A register on the compressor's output word would add one cycle to every payload word, so a PRB behind another packet would wait one cycle more (the derived worst pair from 17 to 18 cycles, the measured 18 to 19 of 20).
 
-eq_* ports, +51.1 ps, from ``eq_gn_tvalid`` to ``u_ingress.gn_ready``. The path has 7 levels, all SLVT, with a buffer that drives 48 loads over 39 um. The input arrives 450 ps into the 800 ps period, and the port registers are hung 45 ps ahead of the free registers (specification, Clocks) to hold at FF, which this path pays for (capture at 218.2 ps). Margin would come from sizing the fanout buffer or a smaller lead, traded against hold at FF, not from Vt.
+eq_* ports, +51.1 ps in trial-1 and +46.1 ps in trial-2, from ``eq_gn_tvalid`` to ``u_ingress.gn_ready``. The path has 7 levels, all SLVT in trial-1, with a buffer that drives 48 loads over 39 um. The input arrives 450 ps into the 800 ps period, and the port registers are hung 45 ps ahead of the free registers (specification, Clocks) to hold at FF, which this path pays for (capture at 218.2 ps). Margin would come from sizing the fanout buffer or a smaller lead, traded against hold at FF, not from Vt. On trial-2's global routes it reads +36.6 ps.
 
-Clock-gate enables, +57.0 ps, from ``u_llr.llr_head_closed_seq[5]`` to the enable of ``u_packer.g_queue[3].u_queue_gate``, 13 levels, all SLVT. The gate's clock pin arrives at 148.8 ps, about 105 ps ahead of the registers, since each gate sits one level up with its own tree below it (specification, Clock gating). That lead is the path's main cost, and Vt has nothing left on it.
+Clock-gate enables, +57.0 ps in trial-1 and +69.3 ps in trial-2, from ``u_llr.llr_head_closed_seq[5]`` to the enable of a queue gate of the packer (``u_packer.g_queue[3].u_queue_gate`` in trial-1), 13 levels, all SLVT. The gate's clock pin arrives at 148.8 ps, about 105 ps ahead of the registers, since each gate sits one level up with its own tree below it (specification, Clock gating). That lead is the path's main cost, and Vt has nothing left on it.
 
 The four classes that failed before the repair were closed by it:
 
-.. list-table:: Classes that failed on 10_cts, trial-1, from the path reports of make trial-classes
+.. list-table:: Classes that failed on 10_cts, from the path reports of make trial-classes
    :header-rows: 1
 
    * - class
      - before
      - path before the repair
-     - after
+     - trial-1
    * - mac_* ports
      - -104.8 ps
      - ``mac_tready`` to ``u_packer.mac_tdata[109]``, 9 levels (4 RVT), the enable of 256 output registers through a chain of INVx1 and INVx2, 238 um of nets
@@ -438,10 +606,43 @@ The four classes that failed before the repair were closed by it:
      - as after the repair, 18 of 19 cells SLVT
      - +38.3 ps
 
+Global routes
+-------------
+
+``make trial-routes`` routes a trial stage globally and times it on the routes' estimate, as the flow's next stage does before its repair, and saves nothing. From trial-1:
+
+.. code-block:: text
+
+   scene       setup WNS   setup TNS  hold WNS    hold TNS
+   func_slow        14.5         0.0     -35.6       -65.8
+   func_fast       151.5         0.0     -46.2      -703.1
+   shift_slow     4940.5         0.0     -67.5     -2135.7
+   shift_fast     5263.3         0.0     -53.7     -2284.1
+
+   worst setup paths, func_slow
+       14.5  u_compressor.g_lane[1].u_lane.round$_DFF_P_/QN -> u_packer.out_data[65]$_DFFE_PP_/D
+       21.5  u_compressor.g_lane[0].u_lane.round$_DFF_P_/QN -> u_packer.out_data[52]$_DFFE_PP_/D
+       21.6  u_compressor.g_lane[3].u_lane.round$_DFF_P_/QN -> u_packer.out_data[64]$_DFFE_PP_/D
+
+and from trial-2:
+
+.. code-block:: text
+
+   func_slow        28.0         0.0     -34.4       -61.2
+
+   worst setup paths, func_slow
+       28.0  u_compressor.g_lane[1].u_lane.round$_DFF_P_/QN -> u_packer.out_data[65]$_DFFE_PP_/D
+       33.2  u_compressor.g_lane[0].u_lane.round$_DFF_P_/QN -> u_packer.out_data[52]$_DFFE_PP_/D
+       34.8  u_compressor.g_lane[1].u_lane.round$_DFF_P_/QN -> u_packer.out_data[31]$_DFFE_PP_/D
+       36.6  eq_gn_tvalid -> u_ingress.gn_ready$_DFF_P_/D
+       38.5  u_regs.cfg_shift[1]$_DFFE_PP_/QN -> u_decision.ram_wdata[22]$_DFF_P_/D
+
+In trial-1 the seven worst ends on the routes are all the compressor's output word into ``out_data``. The same step cost release 2.0 at 1.0 GHz 8.8 ps (+78.4 ps to +69.6 ps), and trial-1 23.8 ps. trial-2 gained 13.5 ps there, but three ends of the word stay under +35 ps. Hold on the routes before their repair is about the same in both runs, and against release 2.0 at the same step (functional hold WNS -19.0 ps, TNS -519.6 ps) it is worse, since the netlist at 0.8 ns is faster and the Vt swaps shortened paths.
+
 Hold
 ----
 
-Swapping to faster flavors shortens paths. The hold slack at FF of every end was taken on the same netlist before and after the repair, with the same estimate:
+Swapping to faster flavors shortens paths. The hold slack at FF of every end was taken on the same netlist before and after each repair, with the placement estimate:
 
 .. list-table:: Hold ends at FF whose slack fell by 0.1 ps or more in the repair, trial-1
    :header-rows: 1
@@ -468,25 +669,50 @@ Swapping to faster flavors shortens paths. The hold slack at FF of every end was
      - 29.0
      - 4.0
 
-No end that met hold at FF misses it now. The largest falls are on ends with room: ``u_buffer.u_iq_bank0`` write data bit 17 (+102.7 to +73.7 ps) and ``u_packer.mac_tdata[6]`` in shift (+100.8 to +72.1 ps). Of the ends that already missed, the lowest are the scan input of ``spare_grid42_flop_1`` (-39.8 to -40.0 ps) and of ``u_packer.out_data[158]`` (-24.6 to -24.9 ps), and the equalizer symbol skid registers fell by up to 1.7 ps (``u_ingress.sym_spare[33]``, -5.3 to -7.0 ps in func, -8.5 to -10.1 ps in shift). Hold TNS at FF improved overall, because the repair also sized cells down on paths with slack. The 10 func ends now between 0 and the flow's hold margin of 5 ps will be padded on the global routes like the rest.
+.. list-table:: Hold ends at FF whose slack fell by 0.1 ps or more in the repair, trial-2
+   :header-rows: 1
+
+   * - mode
+     - ends
+     - now below 0, met before
+     - below 0 before, lower now
+     - from 0 to +5 now
+     - largest fall
+     - mean fall
+   * - func
+     - 2844
+     - 5
+     - 63
+     - 31
+     - 24.8
+     - 4.0
+   * - shift
+     - 2852
+     - 2
+     - 80
+     - 24
+     - 30.9
+     - 4.0
+
+No end that met hold at FF misses it after trial-1. The largest falls are on ends with room, such as ``u_buffer.u_iq_bank0`` write data bit 17 (+102.7 to +73.7 ps) and ``u_packer.mac_tdata[6]`` in shift (+100.8 to +72.1 ps). Of the ends that already missed, the lowest are the scan inputs of ``spare_grid42_flop_1`` (-39.8 to -40.0 ps) and ``u_packer.out_data[158]`` (-24.6 to -24.9 ps), and the equalizer symbol skid registers fell by up to 1.7 ps (``u_ingress.sym_spare[33]``, -5.3 to -7.0 ps in func, -8.5 to -10.1 ps in shift). Hold TNS at FF improved overall, since the repair also sized cells down on paths with slack. trial-2 made 5 functional and 2 shift ends miss that met before, and left 31 functional ends between 0 and the flow's hold margin of 5 ps, against 10 after trial-1. All of these are padded on the global routes in the flow.
 
 Picture
 -------
 
-``make trial-picture`` draws the stage with the flow's picture script into ``doc/trial_1250.png``. At that scale the picture shows the power grid, the nine macros and the pins, but not the swaps.
+``make trial-picture`` draws trial-1's stage with the flow's picture script into ``doc/trial_1250.png``. At that scale the picture shows the power grid, the nine macros and the pins, but not the swaps.
 
 Conclusion
 ----------
 
-At the flow's timer on the placement estimate, synthesis at 0.8 ns with Vt and sizing after the tree meets the 1.25 GHz grade with +38.3 ps, 0 failing ends, 8.5% SLVT and no change in utilization, so no RTL change and no floorplan change is needed to reach the placement stage. The thinnest classes are the decision unit's credit update (+38.3 ps, all SLVT), the compressor to packer word (+48.4 ps), the equalizer ports (+51.1 ps) and the clock-gate enables (+57.0 ps). Since trial-1 left no failing end, it showed no cause to fix, and the second run that the trial allowed was not made.
+Synthesis at 0.8 ns with Vt and sizing after the tree meets the 1.25 GHz grade at the flow's timer, with +38.3 ps at placement and +14.5 ps on the global routes (trial-1), 0 failing ends, 8.5% SLVT and no change in utilization. No RTL change and no floorplan change is needed to reach the routes. Aiming 35 ps further (trial-2) gives +41.7 ps and +28.0 ps for 10.1% SLVT, 15.4% LVT and 5 functional and 2 shift hold ends that newly miss at FF, and shows where Vt and sizing end. The decision unit's credit update gains almost nothing more, and the compressor's output word into the packer stays under the 35 ps that the two timers can differ by. That word is the class to give margin first, by placing the lane outputs and ``out_data`` together or, at one cycle of latency, by a register on the compressor's output. The credit update comes next, by the clock of ``u_tag_gate`` or by the user match one stage earlier, which adds no cycle.
 
 Main's stages are untouched. The trial runs in a folder of its own, its hook lies below ``tools/hooks`` where the stages' hash does not reach, and the hashes of every stage of releases 2.0 and 2.1 (19 flow stages, 7 ECO stages), recomputed on this branch against main's release build, equal the built ones.
 
 Unchecked
 ---------
 
-- Nothing was routed or extracted, and sign-off was not run on this layout. In release 2.0 the flow's timer read +78.4 ps after the repair on the placement estimate, and sign-off +86.8 ps on the routed block, but the flow's timer and sign-off's differ by up to 35 ps on one path of release 2.1, which is near this run's margin.
+- Nothing was routed in detail or extracted, and sign-off was not run on either layout. The global routes were only timed. In release 2.0 the flow's timer read +78.4 ps after the repair on the placement estimate, and sign-off +86.8 ps on the routed block, but the flow's timer and sign-off's differ by up to 35 ps on one path of release 2.1, which is more than what trial-1 keeps on the global routes.
 - Hold was not repaired, and its cost in buffers at 0.8 ns is open.
-- The repaired netlist was not proved equal to the RTL. The guard checks every cell's pins, nets and cell family, which a Vt or size swap keeps.
+- The repaired netlists were not proved equal to the RTL. The guard checks every cell's pins, nets and cell family, which a Vt or size swap keeps.
 - One placement draw only, with the flow's seed.
 - SRAM paths rest on the typical-only fakeram views and are estimates.
