@@ -11,6 +11,8 @@ definition, picture = sys.argv[1:3]
 # with "spares", the spare groups, the version tie pairs and the reach around the register file
 # are drawn over the units
 marked = sys.argv[3:4] == ["spares"]
+# with "vt", every cell takes the colour of its threshold voltage instead of its unit
+by_vt = sys.argv[3:4] == ["vt"]
 
 # units of the RTL hierarchy, in legend order; u_exponent, u_resets and u_clocks are too small to
 # see and fall into other
@@ -165,6 +167,22 @@ print("placement_picture: cell area by unit (um2)")
 for name, _ in legend:
     print(f"  {name:20s} {area[name]:9.1f}")
 
+flavours = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+flavour_of = {}
+if by_vt:
+    legend = [("RVT", "#cfc8c2"), ("LVT", "#4e79a7"), ("SLVT", "#e15759")]
+    for name, (master, *_rest) in components.items():
+        if master.startswith("fakeram"):
+            continue
+        found = re.search(r"_ASAP7_75t_(R|L|SL)$", master)
+        if not found:
+            sys.exit(f"placement_picture: no threshold voltage in the master {master}")
+        flavour_of[name] = flavours[found[1]]
+    counts = Counter(flavour_of.values())
+    print("placement_picture: cells by threshold voltage " +
+          ", ".join(f"{flavour} {counts[flavour]} ({100 * counts[flavour] / len(flavour_of):.1f}%)"
+                    for flavour in flavours.values()))
+
 # drawing, in um, with the legend to the east of the die; the view's font has a fixed size in
 # pixels, so the picture has a fixed width and a page scales it
 width_pixels = 1200
@@ -200,7 +218,8 @@ for name, (master, x, y, orient) in components.items():
     if orient in ("E", "W", "FE", "FW"):
         w, h = h, w
     if not master.startswith("fakeram"):
-        top.shapes(layer[names.get(unit_of[name], other[1])]).insert(db.DBox(x, y, x + w, y + h))
+        style = flavour_of[name] if by_vt else names.get(unit_of[name], other[1])
+        top.shapes(layer[style]).insert(db.DBox(x, y, x + w, y + h))
         continue
     top.shapes(layer["SRAM"]).insert(db.DBox(x, y, x + w, y + h))
     instance = plain(name)

@@ -87,5 +87,4 @@ trial-routes:
 
 # the layout after the repair, for the record
 trial-picture:
-	$(TRIAL_MAKE) picture STAGE=$(TRIAL_STAGE)
-	cp $(TRIAL_FLOW)/$(TRIAL_STAGE).png doc/trial_1250.png
+	$(PYTHON_EXE) flow/placement_picture.py $(TRIAL_FLOW)/$(TRIAL_STAGE).def doc/trial_1250.png vt

@@ -699,7 +699,10 @@ No end that met hold at FF misses it after trial-1. The largest falls are on end
 Picture
 -------
 
-``make trial-picture`` draws trial-1's stage with the flow's picture script into ``doc/trial_1250.png``. At that scale the picture shows the power grid, the nine macros and the pins, but not the swaps.
+``make trial-picture`` draws trial-1's repaired placement into ``doc/trial_1250.png`` with ``flow/placement_picture.py`` in its ``vt`` mode, which colours every cell by its threshold voltage (RVT 22,848 cells, 79.0%; LVT 3,637, 12.6%; SLVT 2,449, 8.5%). The fast cells gather in the decision and register area around the user-state SRAM, in the channels between the IQ banks where the compressor lanes sit, and along the south edge toward the packer and the east crossing region.
+
+.. image:: ../doc/trial_1250.png
+   :width: 720
 
 Conclusion
 ----------
