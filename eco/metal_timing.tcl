@@ -2,6 +2,11 @@ source flow/common.tcl
 source flow/corners.tcl
 source [file dirname [info script]]/settings.tcl
 
+# This stage only reports and repairs nothing, so it times the inputs of a gate one by one, as
+# sign-off does, and its figures are sign-off's.
+set multi_input_switching 0
+source_hook timer
+
 # one corner a session, as sign-off times them, on the extraction of the rewired layout
 set ::clock_tree_built 1
 set corner $::env(REPAIR_CORNER)

@@ -42,6 +42,8 @@ proc source_hook {name} {
     }
 }
 
+source_hook timer
+
 proc fail {message} {
     puts "FLOW FAIL: $message"
     exit 1

@@ -202,6 +202,12 @@ set port_hang_buffer BUFx12f_ASAP7_75t_SL
 # hold there. It is hung this much after the clk_div4 mean at SS, to be in phase at FF.
 set forwarded_clock_lag {mac_clk 0.0 llr_clk 25.0}
 
+# timer
+
+# 1 times the inputs of a gate that share a net as switching together, as releases 2.0 and 2.1
+# were built; 0 times each input alone, as sign-off's timer does
+set multi_input_switching 1
+
 # repair after the tree and on the global routes; hold waits for the global routes
 
 set setup_margin 10.0
