@@ -713,6 +713,8 @@ picture: $(FLOW_DIR)/$(STAGE).odb
 	PICTURE_DEF=$(FLOW_DIR)/$(STAGE).def PICTURE_PNG=$(FLOW_DIR)/$(STAGE).png PICTURE_RESOLUTION=0.2 \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 
+include checks/timer.mk
+
 clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/eq $(FLOW_DIR)/early \
 	    $(BAD_SDC_DIR) $(FLOW_DIR)/*.hash $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(FLOW_DIR)/*.png \
