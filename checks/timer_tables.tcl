@@ -45,7 +45,7 @@ foreach corner {slow fast} {
     foreach line [lrange [lines_of $path] 1 end] {
         set values [split $line \t]
         if {[lindex $values 1] eq "cells"} {
-            dict set shared_cells $corner [lrange $values 2 3]
+            dict set shared_cells $corner [lrange $values 2 end]
             continue
         }
         if {[lindex $values 1] eq "reference"} {
@@ -436,8 +436,8 @@ foreach row $rows {
 if {![dict exists $shared_cells slow]} {
     fail "no count of cells with inputs on one net"
 }
-lassign [dict get $shared_cells slow] count spares
-puts $stream "The layout holds $count cells with two inputs on one net that switches, $spares of them spare cells that the ECO took.\n"
+set kinds [lassign [dict get $shared_cells slow] count spares]
+puts $stream "The layout holds $count cells with two inputs on one net that is not tied off, $spares of them spare cells that the ECO took. By kind: [join [lmap {kind number} $kinds {list $kind $number}] {, }].\n"
 table $stream "Named paths at SS (ps)" {path flow {flow, inputs alone} {sign-off}} $named
 table $stream "Ends more than 5 ps apart, by component (ps)" \
     {end corner {cells with inputs on one net} {data path} {clock arrivals} \

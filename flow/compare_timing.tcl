@@ -199,6 +199,7 @@ proc tied_off {net} {
 
 set shared_cells 0
 set shared_spares 0
+set kinds {}
 foreach inst [[ord::get_db_block] getInsts] {
     set seen {}
     set twice 0
@@ -212,7 +213,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     incr shared_cells $twice
     incr shared_spares [expr {$twice && [string match spare_* [$inst getName]]}]
+    if {$twice} {
+        dict incr kinds [regsub {x[^_]*_ASAP7_75t_\w+$} [[$inst getMaster] getName] {}]
+    }
 }
-puts $stream [join [list $corner cells $shared_cells $shared_spares] \t]
+set kinds [lsort -stride 2 -index 1 -integer -decreasing $kinds]
+puts $stream [join [concat $corner cells $shared_cells $shared_spares $kinds] \t]
 close $stream
 puts "[dict size $ends] ends and paths compared at the $corner corner"
