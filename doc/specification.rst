@@ -245,6 +245,26 @@ The minimum input delay of 0 at the equalizer ports counts from the early arriva
 
 Hold is repaired on the global routes and on the extracted routes, never on the placement estimate. That estimate prices the long clock wires to the hung port and follower groups slower than they route, so the equalizer port registers lead the clk_core mean by 15 ps at FF on it, against 21 ps on the global and on the extracted routes, and a repair there pads ends that the routes meet. The port budgets count from the register nearest the mean clock arrival at every corner loaded, and the constraints choose that register as they are read. Every repair session therefore defines its scenes and gives them their parasitics before it reads the constraints. The repair on the global routes loads both corners, where the chosen register lies within 1.2 ps of each corner's mean, and keeps a hold margin of 5 ps. The routes are extracted as sign-off extracts them, with OpenROAD's extractor and the kit's via resistances, and the round on them times one corner a session as sign-off does: hold at FF first, then setup and hold at SS. It keeps no hold margin but on the port ends, which keep 1.5 ps, because sign-off picks each port's reference register again on its own timing, and in run final-6 its pick for scan_clk in shift sat 0.4 ps earlier at FF than the flow's. Where a round moves the reference register of a port clock, the ends of that clock are timed against both registers and repaired again. The equalizer and APB port registers get no further lead (design review of release 2.0, rows F4 and F5), so their hold ends keep their buffers. In the release run release-5 the routed block holds 627 hold buffers (release 1.2: 1,340), 76 of them on equalizer inputs, 182 on APB inputs and pclk registers, 127 on LLR inputs and 149 between registers, and hold is met with +0.1 ps at FF in both modes.
 
+Flow timing against sign-off
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The flow's timer and sign-off's read the same constraints, derates, uncertainty and libraries, both remove clock reconvergence pessimism, and the routed stages time the extraction that sign-off makes. They differ in one delay model. Where two inputs of a gate are on one net, the flow's timer delays the gate as if both inputs switched together, while sign-off's timer takes each input alone. A spare AOI22 on the clear path that takes one net on A1 and B1 gives its rising output 13.9 ps later at SS in the flow than at sign-off. Release 2.1 holds 5,660 cells with two inputs on one net that is not tied off (run timer-1), most of them AO32 and OA332 cells from synthesis, and 27 of them spare AOI22 and OAI22 cells that the metal-only revision uses as two-input gates. On the worst path of the counter clear four such spares put the flow at +51.4 ps and sign-off at +88.4 ps, and on release 2.0's worst path two AO cells cost 8.3 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``multi_input_switching``
+     - model
+     - used by
+   * - 1 (default)
+     - inputs on one net switch together
+     - every stage that builds releases 2.0 and 2.1, so that make rebuilds them bit for bit
+   * - 0
+     - each input alone, as sign-off
+     - the ECO's timing stage, which repairs nothing, and every stage of the 1.25 GHz grade
+
+With each input timed alone the flow's slack lies within 1 ps of sign-off's at the 20 worst setup ends of each timer at SS and at FF and at the 10 worst hold ends at FF (run timer-1). What remains is the delay calculation of the clock nets, which moves the clock arrivals and the pessimism removal of the clear path by up to 0.4 ps and its slack by less than 0.1 ps, and the port reference register, which a near tie at the mean can make the two timers pick apart (0.6 ps of late arrival at SS on clk_core). The round on the routes keeps no setup margin, so with 0 it can leave an end up to 1 ps below zero at sign-off, and the port ends keep their 1.5 ps of hold margin for the reference register. With 1 the flow keeps the extra delay of the shared inputs as margin on top of that, 37 ps on the clear path and 8.3 ps on release 2.0's worst path, and spends repair on paths that sign-off already passes.
+
 Clock gating
 ------------
 

@@ -285,6 +285,15 @@ Each row is a run of the flow that decided something. Timing is setup and hold a
      - 0 router markers in the ECO's route, drc passed
      - release 2.0 equal to release-5, the ECO layout equal to final-9
      - ``release-6.rst``
+   * - timer-1
+     - release 2.1's routed layout, rebuilt bit for bit: the flow's timer against sign-off's timing group, func at SS and FF, at a70fda9
+     - +86.7 (flow as built +51.4, inputs alone +86.7)
+     - 0
+     - +0.1
+     - 
+     - 
+     - 5,660 cells with two inputs on one net, 27 of them spares of the ECO
+     - ``timer-1.rst``
 
 From route-2 on, WNS and hold are sign-off's worst setup and hold slack over both modes and all three corners, on its own extraction (setup at SS in functional mode, hold at FF). route-1's figures are the flow's, after the clock tree and its repair.
 
