@@ -62,10 +62,8 @@ proc pin_or_port {name} {
     expr {[llength $pin] ? $pin : [get_ports $name]}
 }
 
-# components of a path: the launch clock at the start register's clock pin (an input port's
-# external delay counts from its reference register), the data path from there, the capture clock,
-# pessimism removal, uncertainty and the check itself; cells whose inputs share the net that the
-# path enters by are listed
+# components of a path; an input port launches at its reference register's arrival plus its
+# external delay
 proc components {path delay} {
     set side [expr {$delay eq "max" ? 1 : -1}]
     set start [get_property $path startpoint]
@@ -187,7 +185,8 @@ dict for {clock budget} [port_references func] {
     puts $stream [join [concat $corner reference $clock [lindex $pins 0] [clock_arrival_at [lindex $pins 0] $clock $scene] \
         [lindex $pins 1] [clock_arrival_at [lindex $pins 1] $clock $scene]] \t]
 }
-# cells with two inputs on one net that switches, which the two settings time apart
+
+# cells with two inputs on one net that is not tied off, which the two settings time apart
 proc tied_off {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
