@@ -3,7 +3,7 @@ timer-1: the flow's timer against sign-off's on release 2.1
 
 The ECO's timing stage of release 2.1 read its worst setup end at +51.4 ps at SS, while sign-off named release 2.0's path from ``u_regs.cfg_shift[1]`` to ``u_decision.ram_wdata[23]`` the worst at +86.7 ps, so the two timers stood at least 35 ps apart on one path. The 1.25 GHz grade will be closed on the flow's timer, so the two were compared end by end before its plan is fixed.
 
-``make timer-compare RUN_NAME=timer-1`` ran at commit a70fda9 on release 2.1's routed layout, which make had rebuilt from an empty build folder at 3 threads, byte for byte as in release-6 (below). It ran sign-off's timing group alone (``signoff run signoff/patna_sfe-metal1.toml --only timing --out build/so-timing -j 3``, SIGNOFF PARTIAL with its 8 checks passed, 25 minutes) and then the flow's timer in one session a corner, set up as the ECO's timing stage sets it up: one corner, both modes, that stage's own extraction. Each end was timed twice, once as release 2.1 was built and once with each input of a gate timed alone. The ends are the 20 worst setup ends of each timer in functional mode at SS and at FF, the 10 worst hold ends at FF and two named clear paths. The tables are those of the target, in ``timer-1.tables.rst``.
+``make timer-compare RUN_NAME=timer-1`` ran at commit a70fda9 on release 2.1's routed layout, which make had rebuilt from an empty build folder at 3 threads, byte for byte the same as main's build (below). It ran sign-off's timing group alone (``signoff run signoff/patna_sfe-metal1.toml --only timing --out build/so-timing -j 3``, SIGNOFF PARTIAL with its 8 checks passed, 25 minutes) and then the flow's timer in one session a corner, set up as the ECO's timing stage sets it up: one corner, both modes, that stage's own extraction. Each end was timed twice, once as release 2.1 was built and once with each input of a gate timed alone. The ends are the 20 worst setup ends of each timer in functional mode at SS and at FF, the 10 worst hold ends at FF and two named clear paths. The tables are those of the target, in ``timer-1.tables.rst``.
 
 Cause
 -----
@@ -26,7 +26,7 @@ The flow's timer delays a gate whose inputs share a net as if those inputs switc
 
 The loads and input slews are the same in both, and the delays differ by 13.9, 10.1, 11.2 and 1.0 ps. The flow's delay calculation of ``spare_local15_aoi22_1`` adds 13.25 ps to its rising output for A1 and B1 switching together, 13.9 ps with the 5% derate, and adds nothing once each input is timed alone (``tools/logs/timer-1.txt``). The slews that the four cells pass on make up the rest of the 37.0 ps. Synthesis builds such cells too: 5,660 cells of the layout have two inputs on one net that is not tied off, 3,198 of them AO32 and 1,115 OA332, and two of them lie on release 2.0's worst path, where they cost 8.3 ps.
 
-With each input timed alone the flow reads every compared end within 1 ps of sign-off, and every path that sign-off printed in full agrees component by component within 1 ps. Each of the ten ends more than 5 ps apart, all of them setup at SS, owes its difference to its data path through one to four cells with inputs on one net, and at most 0.2 ps more to the setup time that the slower slew at its register sets. None of it comes from clock arrivals, pessimism removal or uncertainty. At FF every compared end, setup and hold, lies within 0.2 ps of sign-off in either setting.
+With each input timed alone the flow reads every compared end within 1 ps of sign-off, and every path that sign-off printed in full agrees component by component within 1 ps. As built, the flow reads no end above sign-off by 0.05 ps or more. Each of the ten ends more than 5 ps apart, all of them setup at SS, owes its difference to its data path through one to four cells with inputs on one net, and at most 0.2 ps more to the setup time that the slower slew at its register sets. None of it comes from clock arrivals, pessimism removal or uncertainty. At FF every compared end, setup and hold, lies within 0.2 ps of sign-off in either setting.
 
 The worst clear path is not the one that release-6 named. Its record gives the flow's +51.4 ps to the path from ``u_regs.access_write`` to ``u_regs.downgraded_count[9]``, but the flow's report has it on the path above. The path from ``u_regs.access_write`` reads +157.1 ps in the flow as built and +176.2 ps with inputs alone. Sign-off prints only the worst path of each end, and at ``u_regs.downgraded_count[9]`` that starts at ``u_resets.reset_active`` (+161.3 ps), so sign-off's figure for that path is known only to be no lower.
 
@@ -46,7 +46,7 @@ Each component that could set the two timers apart was read in both sessions:
 Fix
 ---
 
-The flow's settings gain ``multi_input_switching`` (specification, Flow timing against sign-off), which the timer hook applies at the start of every flow session. At 1, the default, the flow times inputs on one net as switching together, as releases 2.0 and 2.1 were built. At 0 it times each input alone, as sign-off does. The ECO's timing stage repairs nothing and now times with 0, so it reports sign-off's figures. Every stage that builds a layout keeps 1, since the repairs of release 2.0 see these cells and a change there would move cells and wires. The 1.25 GHz grade is to set 0 in every stage.
+The flow's settings gain ``multi_input_switching`` (specification, Flow timing against sign-off), which the timer hook applies at the start of every flow session. At 1, the default, the flow times inputs on one net as switching together, as releases 2.0 and 2.1 were built. At 0 it times each input alone, as sign-off does. The ECO's timing stage repairs nothing and now times with 0, so it reports sign-off's figures. Every stage that builds a layout keeps 1, since the repairs of release 2.0 time these cells, and a change of model there could change what they do. The 1.25 GHz grade is to set 0 in every stage.
 
 .. list-table:: The ECO's timing stage before and after, with sign-off (ps)
    :header-rows: 1
