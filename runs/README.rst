@@ -286,7 +286,7 @@ Each row is a run of the flow that decided something. Timing is setup and hold a
      - release 2.0 equal to release-5, the ECO layout equal to final-9
      - ``release-6.rst``
    * - timer-1
-     - release 2.1's routed layout, rebuilt bit for bit: the flow's timer against sign-off's timing group, func at SS and FF, at a70fda9
+     - release 2.1's routed layout, rebuilt bit for bit: the flow's timer against sign-off's timing group, func at SS and FF, at 9700668
      - +86.7 (flow as built +51.4, inputs alone +86.7)
      - 0
      - +0.1

@@ -3,7 +3,7 @@ timer-1: the flow's timer against sign-off's on release 2.1
 
 The ECO's timing stage of release 2.1 read its worst setup end at +51.4 ps at SS, while sign-off named release 2.0's path from ``u_regs.cfg_shift[1]`` to ``u_decision.ram_wdata[23]`` the worst at +86.7 ps, so the two timers stood at least 35 ps apart on one path. The 1.25 GHz grade will be closed on the flow's timer, so the two were compared end by end before its plan is fixed.
 
-``make timer-compare RUN_NAME=timer-1`` ran at commit a70fda9 on release 2.1's routed layout, which make had rebuilt from an empty build folder at 3 threads, byte for byte the same as main's build (below). It ran sign-off's timing group alone (``signoff run signoff/patna_sfe-metal1.toml --only timing --out build/so-timing -j 3``, SIGNOFF PARTIAL with its 8 checks passed, 25 minutes) and then the flow's timer in one session a corner, set up as the ECO's timing stage sets it up: one corner, both modes, that stage's own extraction. Each end was timed twice, once as release 2.1 was built and once with each input of a gate timed alone. The ends are the 20 worst setup ends of each timer in functional mode at SS and at FF, the 10 worst hold ends at FF and two named clear paths. The tables are those of the target, in ``timer-1.tables.rst``.
+``make timer-compare RUN_NAME=timer-1`` ran at commit 9700668 on release 2.1's routed layout, which make had rebuilt from an empty build folder at 3 threads, byte for byte the same as main's build (below). It ran sign-off's timing group alone (``signoff run signoff/patna_sfe-metal1.toml --only timing --out build/so-timing -j 3``, SIGNOFF PARTIAL with its 8 checks passed, 25 minutes) and then the flow's timer in one session a corner, set up as the ECO's timing stage sets it up: one corner, both modes, that stage's own extraction. Each end was timed twice, once as release 2.1 was built and once with each input of a gate timed alone. The ends are the 20 worst setup ends of each timer in functional mode at SS and at FF, the 10 worst hold ends at FF and two named clear paths. The tables are those of the target, in ``timer-1.tables.rst``.
 
 Cause
 -----
@@ -91,7 +91,7 @@ The flow's settings gain ``multi_input_switching`` (specification, Flow timing a
 Release 2.0 and 2.1 unchanged
 -----------------------------
 
-The rebuild at commit 0963e15 ran ``make eco-timing``, ``make handoff`` and ``make handoff LAYOUT=eco`` with 3 threads into an empty build folder, and each result was compared with main's build folder of release 2.1, made with 8 threads:
+The rebuild at commit 71ff116 ran ``make eco-timing``, ``make handoff`` and ``make handoff LAYOUT=eco`` with 3 threads into an empty build folder, and each result was compared with main's build folder of release 2.1, made with 8 threads:
 
 - the synthesized netlist, and the DEF and database of each of the 18 release 2.0 stages from ``1_floorplan`` to ``16_eco``: the same byte for byte;
 - the SPEF files of ``15_clock_eco``, ``16_eco_fast`` and ``16_eco``: the same but for the date;
