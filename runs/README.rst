@@ -312,6 +312,15 @@ Each row is a run of the flow that decided something. Timing is setup and hold a
      - not routed
      - 28,934 cells, 58.0% placed, SLVT 8.5% and 10.1%, LVT 12.6% and 15.4%
      - ``trial-1.rst``
+   * - timer-1
+     - release 2.1's routed layout, rebuilt bit for bit: the flow's timer against sign-off's timing group, func at SS and FF, at 9700668
+     - +86.7 (flow as built +51.4, inputs alone +86.7)
+     - 0
+     - +0.1
+     - 
+     - 
+     - 5,660 cells with two inputs on one net, 27 of them spares of the ECO
+     - ``timer-1.rst``
 
 From route-2 on, WNS and hold are sign-off's worst setup and hold slack over both modes and all three corners, on its own extraction (setup at SS in functional mode, hold at FF). route-1's figures are the flow's, after the clock tree and its repair, and so are those of trial-1 and trial-2, at clk_core 0.8 ns on the placement estimate.
 
