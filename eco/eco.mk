@@ -66,7 +66,7 @@ export ECO_FLOW := $(ECO_DIR)/flow
 export ECO_MAP_DIR := $(ECO_FLOW)/map
 ECO_SCRIPTS := eco/settings.tcl $(FLOW_COMMON) $(LATE_COMMON) $(HOOKS)
 
-$(ECO_FLOW)/map.hash: $(ROUTED) $(ECO_PATCH_NETLIST) FORCE
+$(ECO_FLOW)/map.hash: $(ROUTED) $(ECO_PATCH_NETLIST) $(FLOW_DIR)/handoff/views.done FORCE
 	$(call inputs_hash,$(ROUTED_DEF) $(FLOW_DIR)/handoff/$(DESIGN_NAME).v $(ECO_PATCH_NETLIST) eco/map_spares.py,)
 
 $(ECO_MAP_DIR)/mapping.tsv: $(ECO_FLOW)/map.hash $(FLOW_DIR)/handoff/views.done
