@@ -233,35 +233,55 @@
      task apb_reset_monitor();
        forever begin
          @(negedge vif.presetn);
-@@ -785,6 +800,12 @@
+@@ -785,6 +800,23 @@
  
      bit apb_busy;
  
-+    // the block takes an access at the clk_core edge that ends its serve cycle, 24 edges after the
-+    // pclk edge that starts the setup phase: the request at the second pclk edge after it, two
-+    // synchronizer edges, the edge into the serve cycle and the serve cycle itself
-+    localparam int APB_SERVE_EDGES = 24;
++    // The block takes an access at the clk_core edge that ends its serve cycle, four clk_core edges after
++    // the pclk edge that raises the request, and apb_pready is seen four pclk edges after that request at
++    // any clk_core period below 2.5 ns. The take is therefore read back from the edge that sees apb_pready,
++    // which also finds a request that the slave held back while the core side returned to idle.
++    localparam int APB_TAKE_EDGES = 4;
++    localparam int APB_READY_PCLKS = 4;
 +    longint apb_setup_edge;
++    longint apb_take_edge;
++
++    function longint edge_at(real t);
++      return longint'($floor(t / period_ns - 0.5 + 1.0e-4));
++    endfunction
++
++    function longint take_edge(real request_time);
++      return edge_at(request_time) + APB_TAKE_EDGES;
++    endfunction
 +
      task apb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
                                output bit [31:0] rdata, output bit slverr, output bit done);
        int waits;
-@@ -794,6 +815,7 @@
+@@ -794,6 +826,8 @@
        rdata = '0;
        slverr = 0;
        @(posedge vif.pclk);
 +      apb_setup_edge = edge_cycle();
++      apb_take_edge = take_edge($realtime + 2.0 * PCLK_PERIOD);
        #1;
        if (vif.presetn) begin
          vif.apb_psel = 1;
-@@ -838,9 +860,16 @@
+@@ -813,6 +847,7 @@
+               rdata = vif.apb_prdata;
+               slverr = vif.apb_pslverr;
+               done = 1;
++              apb_take_edge = take_edge($realtime - APB_READY_PCLKS * PCLK_PERIOD);
+               if (^vif.apb_prdata === 1'bx || vif.apb_pslverr === 1'bx) fail($sformatf("unknown APB read data or pslverr at address %h", address));
+               break;
+             end
+@@ -838,9 +873,16 @@
        apb_access(1, address, data, rdata, slverr, done);
        if (!done) fail($sformatf("APB write to %h was not completed", address));
        else if (slverr != expect_error) fail($sformatf("APB write to %h: pslverr %0d, expected %0d", address, slverr, expect_error));
 -      if (done && !slverr) model.write_register(address, data);
 +      if (done && !slverr) begin
 +        model.write_register(address, data);
-+        if (is_counter(address)) model.clear_counter(address, apb_setup_edge + APB_SERVE_EDGES);
++        if (is_counter(address)) model.clear_counter(address, apb_take_edge);
 +      end
      endtask
  
@@ -272,7 +292,7 @@
      task reg_read(bit [11:0] address, output bit [31:0] data, input bit expect_error = 0);
        bit slverr;
        bit done;
-@@ -1303,13 +1332,12 @@
+@@ -1303,13 +1345,12 @@
        check_downgraded("after the sustained workload");
      endtask
  
@@ -288,20 +308,316 @@
        reg_check(ADDR_THRESHOLD, model.config_word(ADDR_THRESHOLD), 32'h0FFF_0FFF, {what, ": THRESHOLD after writes to DOWNGRADED"});
        reg_check(ADDR_AVERAGE, model.config_word(ADDR_AVERAGE), 32'h3, {what, ": AVERAGE after writes to DOWNGRADED"});
        reg_check(ADDR_STATUS, 32'h0, 32'h1, {what, ": GRANT_PENDING after writes to DOWNGRADED"});
-@@ -2279,6 +2307,12 @@
+@@ -1378,9 +1419,15 @@
+       bit [31:0] data;
+       int credits[8];
+       int offsets_covered;
++      int offsets_aimed;
++      int all_offsets;
++      int prb_period;
++      int lead;
++      longint grant_takes[$];
+       bit [11:0] unmapped[13];
+       bit traffic_done;
+       int grants_in_traffic;
++      int grants_placed;
+ 
+       // registers
+       check_reset_values("after reset");
+@@ -1443,8 +1490,12 @@
+       user_sinr[5] = 130;
+       sinr_jitter = 260;
+       offsets_covered = 0;
++      offsets_aimed = 0;
+       traffic_done = 0;
+       grants_in_traffic = 0;
++      grants_placed = 0;
++      prb_period = 48 / LANES_EXPECTED;
++      all_offsets = (1 << prb_period) - 1;
+       fork
+         begin
+           bit late;
+@@ -1465,25 +1516,96 @@
+           traffic_done = 1;
+         end
+         begin
+-          // each grant starts at an offset of the prb period not yet covered, the write reaches the core a fixed time later
++          // each grant is aimed at an offset not yet aimed at, from the edge that will take it and the last prb
++          // seen, and counted at the offset at which it was taken
+           wait (beats_accepted[0] > 0);
+           while (!traffic_done) begin
+             longint offset;
+             @(posedge vif.pclk);
+             offset = edge_cycle() - last_done_cycle;
+-            if (offset < 0 || offset >= 12) continue;
+-            if (offsets_covered[offset] && !chance(10)) continue;
+-            offsets_covered |= 1 << offset;
++            if (offset < 0 || offset >= prb_period) continue;
++            offset = (take_edge($realtime + 3.0 * PCLK_PERIOD) - last_done_cycle) % prb_period;
++            if (offsets_aimed[offset] && !chance(10)) continue;
++            offsets_aimed |= 1 << offset;
+             grant(chance(75) ? 5 : 6, random_range(1, 40));
++            grant_takes.push_back(apb_take_edge);
+             grants_in_traffic++;
+           end
+         end
+       join
+       wait_idle();
++      foreach (grant_takes[i]) begin
++        int offset;
++        offset = offset_in_period(grant_takes[i]);
++        if (offset >= 0) offsets_covered |= 1 << offset;
++      end
++
++      // where the pclk edges fall on few offsets of the prb period, each offset missed is placed against a
++      // fresh stream of back-to-back prbs, with the lead from release to take corrected by each offset taken
++      lead = 12 + 3 * prb_period;
++      for (int tries = 0; tries < 2 * prb_period && offsets_covered != all_offsets; tries++) begin
++        int wanted;
++        int offset;
++        wanted = 0;
++        while (offsets_covered[wanted]) wanted++;
++        grant_after_release(lead + wanted, offset);
++        grants_placed++;
++        if (offset >= 0) begin
++          offsets_covered |= 1 << offset;
++          lead = lead + wanted - offset;
++        end
++      end
+       check_user(5);
+       check_user(6);
+-      $display("grants during back-to-back traffic: %0d, offsets covered %b", grants_in_traffic, offsets_covered[11:0]);
+-      if (offsets_covered[11:0] != 12'hFFF) fail($sformatf("grant offsets in the PRB period not all covered: %b", offsets_covered[11:0]));
++      $display("grants during back-to-back traffic: %0d, offsets covered %s", grants_in_traffic, bit_string(offsets_covered, prb_period));
++      $display("SPAN modes grant offsets: %0d of the %0d edges after the last RE of a PRB covered, %0d grants in traffic and %0d placed",
++               $countones(offsets_covered), prb_period, grants_in_traffic, grants_placed);
++      if (offsets_covered != all_offsets)
++        fail($sformatf("grant offsets in the PRB period not all covered: %s", bit_string(offsets_covered, prb_period)));
++    endtask
++
++    function string bit_string(int bits, int width);
++      string text;
++      text = "";
++      for (int i = width - 1; i >= 0; i--) text = {text, bits[i] ? "1" : "0"};
++      return text;
++    endfunction
++
++    // edges from the last RE of the latest prb to the given edge, or -1 beyond one prb period
++    function int offset_in_period(longint at);
++      longint latest;
++      latest = -1;
++      foreach (prb_done[i]) if (prb_done[i] <= at && prb_done[i] > latest) latest = prb_done[i];
++      if (latest < 0 || at - latest >= 48 / LANES_EXPECTED) return -1;
++      return int'(at - latest);
++    endfunction
++
++    // five back-to-back prbs of user 5 released so that a grant is taken the given number of edges later
++    task grant_after_release(int lead, output int offset);
++      int extra;
++      longint take;
++      longint release_edge;
++      wait_idle();
++      for (int s = 0; s < 3; s++) stream_pause[s] = 1;
++      for (int k = 0; k < 5; k++) push_prb(make_prb(5, user_sinr[5]), EQ_NORMAL);
++      @(posedge vif.pclk);
++      extra = 0;
++      while (take_edge($realtime + (3 + extra) * PCLK_PERIOD) - lead <= edge_cycle()) extra++;
++      take = take_edge($realtime + (3 + extra) * PCLK_PERIOD);
++      release_edge = take - lead;
++      fork
++        begin
++          repeat (extra) @(posedge vif.pclk);
++          grant(5, random_range(1, 40));
++        end
++        begin
++          while (edge_cycle() < release_edge) @(posedge vif.clk_core);
++          for (int s = 0; s < 3; s++) stream_pause[s] = 0;
++        end
++      join
++      if (apb_take_edge != take) fail($sformatf("a grant placed in traffic was taken at edge %0d, not %0d", apb_take_edge, take));
++      wait_idle();
++      offset = offset_in_period(apb_take_edge);
+     endtask
+ 
+     task run_mac_stall();
+@@ -1995,7 +2117,10 @@
+       fork
+         for (int k = 0; k < 80; k++) send_prb(next_prb(0, 59), EQ_NORMAL, LLR_WINDOW);
+         begin
++          // the prb contents, and with them the first downgrade, move with the random draws of idle cycles,
++          // so the reset also waits for a downgrade
+           repeat (430) @(posedge vif.clk_core);
++          for (int waited = 0; model.count_downgraded == 0 && waited < 2000; waited++) @(posedge vif.clk_core);
+           check_downgraded("before the reset in mid-traffic");
+           fork
+             core_reset(4, 0.5 * period_ns);
+@@ -2094,17 +2219,26 @@
+       model.flight_user = -1;
+     endtask
+ 
+-    // one prb of a user with the given credit, pushed offset cycles after a grant to that user is started;
++    // The offsets count from 34 edges before the clk_core edge that takes the grant, where the pclk edge
++    // ahead of the grant's setup phase lies at 1.0 ns. Where an offset would fall before that pclk edge,
++    // the grant starts a pclk cycle later.
++    localparam int SWEEP_TAKE = 34;
++
++    // one prb of a user with the given credit, pushed offset cycles after the origin of a grant to that user;
+     // outcome 0 when the grant was not in flight at the decision, else 1 for the credit before the grant
+     // and 2 for the credit with it, as the user state read back shows
+-    task grant_at_decision(int user, int wanted, int credit, int amount, int offset, output int outcome);
++    task grant_at_decision(int user, int wanted, int credit, int amount, int offset, output int outcome, output int decision);
+       int decisions;
+       int waited;
++      int extra;
++      longint grant_edge;
++      longint push_edge;
+       bit [31:0] state;
+       bit [31:0] expected;
+       string message;
+       prb_data prb;
+       outcome = 0;
++      decision = 0;
+       credit_exactly(user, credit);
+       prb = prb_wanting(user, wanted);
+       decisions = model.decision_cycles.size();
+@@ -2113,20 +2247,30 @@
+       mac_stall_from = edge_cycle();
+       mac_stall_until = edge_cycle() + 1000000;
+       @(posedge vif.pclk);
++      extra = 0;
++      while (take_edge($realtime + (3 + extra) * PCLK_PERIOD) - SWEEP_TAKE + offset < edge_cycle()) extra++;
++      grant_edge = take_edge($realtime + (3 + extra) * PCLK_PERIOD);
++      push_edge = grant_edge - SWEEP_TAKE + offset;
+       fork
+-        grant_in_flight(user, amount);
+         begin
+-          repeat (offset) @(posedge vif.clk_core);
++          repeat (extra) @(posedge vif.pclk);
++          grant_in_flight(user, amount);
++        end
++        begin
++          while (edge_cycle() < push_edge) @(posedge vif.clk_core);
+           push_prb(prb, EQ_NORMAL);
+           if (wanted == MODE_LLR) deliver_llr(prb, LLR_WINDOW);
+         end
+       join
++      if (apb_take_edge != grant_edge)
++        fail($sformatf("the grant to user %0d at offset %0d was taken at edge %0d, not %0d", user, offset, apb_take_edge, grant_edge));
+       waited = 0;
+       while (model.decision_cycles.size() == decisions && waited < 200) begin
+         @(posedge vif.clk_core);
+         waited++;
+       end
+       if (waited >= 200) fail($sformatf("the PRB of user %0d was not decided", user));
++      else decision = int'(model.decision_cycles[decisions] + COUNT_DECISION - grant_edge);
+ 
+       // the read must find the decision written back, which the latency bound puts within 20 cycles of the last RE
+       repeat (LATENCY_LIMIT) @(posedge vif.clk_core);
+@@ -2161,6 +2305,10 @@
+       int with_grant;
+       int first_with;
+       int outcome;
++      int decision;
++      int earliest;
++      int latest;
++      int first_decision;
+       cases = '{'{MODE_IQ, 3, 2}, '{MODE_IQ, 2, 1}, '{MODE_LLR, 3, 1}, '{MODE_LLR, 2, 1}};
+       configure(64, 192, 0);
+       sinr_jitter = 0;
+@@ -2168,15 +2316,25 @@
+         without_grant = 0;
+         with_grant = 0;
+         first_with = -1;
++        first_decision = 0;
++        earliest = 1000;
++        latest = -1000;
+         reg_write(ADDR_USER_SELECT, 32'(32 + c));
+         for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
+-          grant_at_decision(32 + c, cases[c][0], cases[c][1], cases[c][2], offset, outcome);
++          grant_at_decision(32 + c, cases[c][0], cases[c][1], cases[c][2], offset, outcome, decision);
+           if (outcome == 1) without_grant++;
+           if (outcome == 2) with_grant++;
+-          if (outcome == 2 && first_with < 0) first_with = offset;
++          if (outcome == 2 && first_with < 0) begin
++            first_with = offset;
++            first_decision = decision;
++          end
++          if (decision < earliest) earliest = decision;
++          if (decision > latest) latest = decision;
+         end
+         $display("grant of %0d at the decision of %s wanted with %0d credit, offsets %0d to %0d: %0d decisions took the credit before it, %0d with it from offset %0d",
+                  cases[c][2], mode_name(cases[c][0]), cases[c][1], SWEEP_FIRST, SWEEP_LAST, without_grant, with_grant, first_with);
++        $display("SPAN grant sweep %s credit %0d: decisions %0d to %0d edges from the take of the grant covered, %0d with the credit before it, %0d with it from %0d",
++                 mode_name(cases[c][0]), cases[c][1], earliest, latest, without_grant, with_grant, first_decision);
+         if (with_grant == 0 || first_with - SWEEP_FIRST < 48 / LANES_EXPECTED)
+           fail($sformatf("the grant sweep of %s wanted with %0d credit did not span the decisions that can meet a waiting grant",
+                          mode_name(cases[c][0]), cases[c][1]));
+@@ -2252,6 +2410,30 @@
+       return 5;
+     endfunction
+ 
++    // the first access of each step, from the fall of rst_core_n, for the span of the sweep
++    longint sweep_start;
++    int sweep_earliest;
++    int sweep_latest;
++    int sweep_phases[6];
++
++    function void sweep_first(int step);
++      int from_fall;
++      if (step == 0) begin
++        sweep_earliest = 1000;
++        sweep_latest = -1000;
++        foreach (sweep_phases[i]) sweep_phases[i] = 0;
++      end
++      from_fall = int'(sweep_start - reset_fall_edge);
++      if (from_fall < sweep_earliest) sweep_earliest = from_fall;
++      if (from_fall > sweep_latest) sweep_latest = from_fall;
++      if (from_fall >= 3) sweep_phases[reset_phase(from_fall)]++;
++    endfunction
++
++    function void sweep_span(string what);
++      $display("SPAN core reset sweep of %s: first accesses %0d to %0d edges from the fall of rst_core_n covered, in quiesce %0d, reset %0d, park %0d, release %0d, clear %0d",
++               what, sweep_earliest, sweep_latest, sweep_phases[1], sweep_phases[2], sweep_phases[3], sweep_phases[4], sweep_phases[5]);
++    endfunction
++
+     task accesses_through_core_reset(bit [31:0] counted, int resets_before);
+       bit [31:0] rdata;
+       bit slverr;
+@@ -2266,6 +2448,7 @@
+         writing = i % 2 == 1;
+         kind = writing ? "write" : "read";
+         start = edge_cycle();
++        if (i == 0) sweep_start = start;
+         apb_access(writing, ADDR_DOWNGRADED, 32'hFFFF_FFFF, rdata, slverr, done);
+         fallen = core_reset_active || core_resets_done > resets_before;
+ 
+@@ -2279,6 +2462,12 @@
                             kind, start - reset_fall_edge, phase_names[reset_phase(start - reset_fall_edge)]));
          end
  
 +        // a write served before the fall clears the counter
 +        else if (!slverr && writing) begin
 +          if (!(fallen && start >= reset_fall_edge)) counted = 0;
-+          model.clear_counter(ADDR_DOWNGRADED, apb_setup_edge + APB_SERVE_EDGES);
++          model.clear_counter(ADDR_DOWNGRADED, apb_take_edge);
 +        end
 +
          // a read served after the reset gives zero, one served before it the count
          else if (!slverr && !writing) begin
            if (fallen && start >= reset_fall_edge) begin
-@@ -2335,6 +2369,467 @@
+@@ -2320,10 +2509,12 @@
+             accesses_through_core_reset(counted, resets_before);
+           end
+         join
++        sweep_first(step);
+         wait_core_run();
+       end
+       $display("DOWNGRADED accesses in the core reset: quiesce %0d, reset %0d, park %0d, release %0d, clear %0d",
+                phase_accesses[1], phase_accesses[2], phase_accesses[3], phase_accesses[4], phase_accesses[5]);
++      sweep_span("DOWNGRADED accesses");
+       for (int p = 1; p < 6; p++)
+         if (phase_accesses[p] == 0) fail($sformatf("no DOWNGRADED access in the %s phase of the core reset", phase_names[p]));
+       downgrades_at_resets();
+@@ -2335,6 +2526,477 @@
        run_core_reset_downgrades();
      endtask
  
@@ -429,16 +745,16 @@
 +      wait_idle();
 +      stage_event(index, lead);
 +
-+      // the access starts two pclk cycles after the next one
++      // the access starts two pclk cycles after the next one, so its request rises at the fifth
 +      @(posedge vif.pclk);
-+      access_edge = edge_cycle() + 3 * 10 + APB_SERVE_EDGES;
++      access_edge = take_edge($realtime + 5.0 * PCLK_PERIOD);
 +      release_edge = access_edge + offset - lead;
 +      fork
 +        begin
 +          repeat (2) @(posedge vif.pclk);
 +          apb_access(write, address, 32'hFFFF_FFFF, rdata, slverr, done);
-+          if (apb_setup_edge + APB_SERVE_EDGES != access_edge)
-+            fail($sformatf("%s: the access started at edge %0d, not %0d", what, apb_setup_edge, access_edge - APB_SERVE_EDGES));
++          if (apb_take_edge != access_edge)
++            fail($sformatf("%s: the access was taken at edge %0d, not %0d", what, apb_take_edge, access_edge));
 +        end
 +        begin
 +          while (edge_cycle() < release_edge) @(posedge vif.clk_core);
@@ -452,6 +768,7 @@
 +      foreach (model.count_events[i])
 +        if (model.count_events[i].address == address && model.count_events[i].counted_at == access_edge + offset) placed = 1;
 +      if (!placed) fail($sformatf("%s: no event counted at edge %0d", what, access_edge + offset));
++      else trials_placed++;
 +      // the prb after a malformed one waits a cycle while the streams realign, so one is sent untimed
 +      if (address == ADDR_MALFORMED) begin
 +        send_prb(make_prb(EVENT_USER + 3, 100), EQ_NORMAL, LLR_NONE);
@@ -468,14 +785,19 @@
 +      end
 +    endtask
 +
++    int trials_placed;
++
 +    task run_counter_trials();
 +      configure(64, 192, 0);
 +      sinr_jitter = 0;
 +      for (int i = 0; i < 9; i++) begin
++        trials_placed = 0;
 +        counter_trial(i, 0, -1);
 +        counter_trial(i, 0, 0);
 +        counter_trial(i, 1, 1);
 +        counter_trial(i, 1, 0);
++        $display("SPAN counter trial %s: events -1 and 0 edges from the take of a read and 0 and 1 from the take of a clear covered, %0d of 4 placed",
++                 counter_names[i], trials_placed);
 +      end
 +    endtask
 +
@@ -563,6 +885,7 @@
 +          for (int i = 0; i < 60 && served_after == 0; i++) begin
 +            index = (first + i) % 9;
 +            start = edge_cycle();
++            if (i == 0) sweep_start = start;
 +            apb_access(1, counter_addresses[index], 32'hFFFF_FFFF, rdata, slverr, done);
 +            fallen = core_reset_active || core_resets_done > resets_before;
 +            if (!done)
@@ -574,7 +897,7 @@
 +                               counter_names[index], start - reset_fall_edge, phase_names[reset_phase(start - reset_fall_edge)]));
 +            end
 +            else if (!slverr) begin
-+              model.clear_counter(counter_addresses[index], apb_setup_edge + APB_SERVE_EDGES);
++              model.clear_counter(counter_addresses[index], apb_take_edge);
 +              if (fallen && start >= reset_fall_edge) served_after++;
 +            end
 +          end
@@ -608,9 +931,11 @@
 +        configure(64, 192, 0);
 +        count_every_counter();
 +        counter_writes_through_core_reset(step, step);
++        sweep_first(step);
 +      end
 +      $display("counter writes in the core reset: quiesce %0d, reset %0d, park %0d, release %0d, clear %0d",
 +               phase_accesses[1], phase_accesses[2], phase_accesses[3], phase_accesses[4], phase_accesses[5]);
++      sweep_span("counter writes");
 +      for (int p = 1; p < 6; p++)
 +        if (phase_accesses[p] == 0) fail($sformatf("no counter write in the %s phase of the core reset", phase_names[p]));
 +    endtask
@@ -662,7 +987,7 @@
 +        join
 +        if (done && slverr) fail($sformatf("write to %s in flight at an APB reset at point %0d ended with pslverr",
 +                                           counter_names[point], point));
-+        write_edge = apb_setup_edge + APB_SERVE_EDGES;
++        write_edge = apb_take_edge;
 +        reg_read(counter_addresses[point], rdata);
 +        if (rdata == 0) begin
 +          taken++;
@@ -674,6 +999,7 @@
 +        all_counters_check($sformatf("after a clearing write in flight at an APB reset at point %0d", point));
 +      end
 +      $display("clearing writes in flight at an APB reset: %0d lost before the core, %0d taken", lost, taken);
++      $display("SPAN APB reset points: clearing writes in flight at points 0 to 5 covered, %0d lost before the core and %0d taken", lost, taken);
 +      if (lost == 0 || taken == 0) fail("the APB resets did not meet clearing writes both before and after the core took them");
 +    endtask
 +
@@ -769,7 +1095,7 @@
      task read_lanes();
        bit [31:0] id;
        reg_read(ADDR_ID, id);
-@@ -2398,6 +2893,11 @@
+@@ -2398,6 +3060,11 @@
        vif.apb_pwrite = 0;
        vif.apb_paddr = '0;
        vif.apb_pwdata = '0;
@@ -781,7 +1107,7 @@
        llr_pause = 0;
        llr_gap_percent = 0;
        llr_beats_accepted = 0;
-@@ -2437,6 +2937,7 @@
+@@ -2437,6 +3104,7 @@
          mac_output_monitor();
          apb_output_monitor();
          apb_reset_monitor();
@@ -789,7 +1115,7 @@
        join_none
      endtask
  
-@@ -2472,6 +2973,10 @@
+@@ -2472,6 +3140,10 @@
          "reset_random": run_reset_random();
          "wrap": run_wrap();
          "downgraded": run_downgraded();
@@ -800,7 +1126,15 @@
          default: fail($sformatf("unknown test %s", test_name));
        endcase
  
-@@ -2569,6 +3074,10 @@
+@@ -2509,6 +3181,7 @@
+   logic [15:0] scan_in;
+   wire [15:0] scan_out;
+   real period_ns;
++  real pclk_phase_ns;
+   sfe_bench bench;
+   logic clk_core;
+   logic pclk;
+@@ -2569,6 +3242,10 @@
      apb_pwrite_in = ports.apb_pwrite;
      apb_paddr_in = ports.apb_paddr;
      apb_pwdata_in = ports.apb_pwdata;
@@ -811,7 +1145,7 @@
    end
  
    patna_sfe dut (
-@@ -2617,6 +3126,8 @@
+@@ -2617,6 +3294,8 @@
      .scan_in(scan_in),
      .scan_out(scan_out)  );
  
@@ -820,3 +1154,22 @@
    function automatic real plusarg_period();
      string text;
      if ($value$plusargs("period_ns=%s", text)) return text.atoreal();
+@@ -2629,9 +3308,17 @@
+     forever #(period_ns / 2.0) clk_core = ~clk_core;
+   end
+ 
++  // a second pclk phase moves the APB edges against the clk_core edges
++  function automatic real plusarg_pclk_phase();
++    string text;
++    if ($value$plusargs("pclk_phase_ns=%s", text)) return text.atoreal();
++    return PCLK_PHASE;
++  endfunction
++
+   initial begin
++    pclk_phase_ns = plusarg_pclk_phase();
+     pclk = 0;
+-    #(PCLK_PHASE);
++    #(pclk_phase_ns);
+     forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+   end
+ 
