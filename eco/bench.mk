@@ -5,9 +5,21 @@ ECO_BENCH_DIR := $(ECO_DIR)/tb
 ECO_BENCH_SOURCES := $(ECO_SRC)/tb/sfe_model.sv $(ECO_SRC)/tb/sfe_tb.sv
 ECO_BENCH_FLAGS := $(subst -j 8,-j 4,$(BENCH_FLAGS))
 
-# the clear run holds the downgraded run and takes its place
+# the clear run holds the downgraded run and takes its place; at LANES = 3 every run is made, since
+# the patched testbench passes them all there
 ECO_BENCH_RUNS := $(subst test=downgraded,test=clear,$(BENCH_RUNS))
-ECO_BENCH_LANES3_RUNS := $(subst test=downgraded,test=clear,$(BENCH_LANES3_RUNS))
+ECO_BENCH_LANES3_RUNS := $(ECO_BENCH_RUNS)
+
+# clk_core period and pclk phase of the patched runs; the testbench keeps its own pclk phase of 3.7 ns
+# unless one is given
+ECO_PERIOD_NS ?= 1.0
+ECO_PCLK_PHASE_NS ?=
+ECO_BENCH_WORDS = period_ns=$(ECO_PERIOD_NS) $(if $(ECO_PCLK_PHASE_NS),pclk_phase_ns=$(ECO_PCLK_PHASE_NS))
+ECO_BENCH_ARGS = $(addprefix +,$(ECO_BENCH_WORDS))
+eco_comma := ,
+eco_space := $(subst ,, )
+
+bench-eco bench-eco-lanes3: BENCH_PERIOD = $(subst $(eco_space),$(eco_comma),$(strip $(ECO_BENCH_WORDS)))
 
 # the patched testbench on the RTL in the folder $(1), built into the folder of the target
 define eco_bench_build
@@ -46,13 +58,13 @@ CLEAR_DIR ?= $(ECO_BENCH_DIR)/lanes4
 
 check-eco-clear: $(CLEAR_DIR)/sfe_tb
 	@start=$$(date +%s%N); \
-	timeout 300 $(CLEAR_DIR)/sfe_tb $(CLEAR_RUN) $(BENCH_PERIOD:%=+%) > $(CLEAR_DIR)/clear.log 2>&1; \
+	timeout 300 $(CLEAR_DIR)/sfe_tb $(CLEAR_RUN) $(ECO_BENCH_ARGS) > $(CLEAR_DIR)/clear.log 2>&1; \
 	seconds=$$(awk "BEGIN { printf \"%.1f\", ($$(date +%s%N) - $$start) / 1e9 }"); \
 	if [ "$$(grep -v '^- ' $(CLEAR_DIR)/clear.log | tail -n 1)" = "BENCH PASS" ] \
 	    && ! grep -q "^BENCH FAIL\|%Error" $(CLEAR_DIR)/clear.log; then \
-	    echo "clear: PASS $(CLEAR_RUN) in $$seconds s"; \
+	    echo "clear: PASS $(CLEAR_RUN) $(ECO_BENCH_ARGS) in $$seconds s"; \
 	else \
-	    echo "clear: FAIL $(CLEAR_RUN) in $$seconds s, $$(grep -m 1 '^ERROR' $(CLEAR_DIR)/clear.log || tail -n 1 $(CLEAR_DIR)/clear.log)"; \
+	    echo "clear: FAIL $(CLEAR_RUN) $(ECO_BENCH_ARGS) in $$seconds s, $$(grep -m 1 '^ERROR' $(CLEAR_DIR)/clear.log || tail -n 1 $(CLEAR_DIR)/clear.log)"; \
 	    exit 1; \
 	fi
 
@@ -102,31 +114,37 @@ eco_downgraded_patch = $(firstword $(wildcard tests/cases/eco_downgraded_$(1)_ba
 
 $(foreach bad,$(DOWNGRADED_BAD),$(eval $(call eco_bad_rule,downgraded/$(bad),$(notdir $(call eco_downgraded_patch,$(bad))))))
 
-check-eco-downgraded-bad: DOWNGRADED_BAD_DIR := $(ECO_BAD_DIR)/downgraded
+# as the downgraded_bad of release 2.0's checks, at the period and phase of the patched runs
+eco_downgraded_bad = $(call expect_failure,downgraded,$(MAKE) --no-print-directory check-downgraded \
+    DOWNGRADED_DIR=$(ECO_BAD_DIR)/downgraded/$(1) BENCH_PERIOD="$(ECO_BENCH_WORDS)" $(if $(4),DOWNGRADED_RUN="$(4)"),\
+    $(ECO_BAD_DIR)/downgraded/$(1)/check.log,$(2),$(3))
+
 check-eco-downgraded-bad: $(foreach bad,$(DOWNGRADED_BAD),$(ECO_BAD_DIR)/downgraded/$(bad)/sfe_tb)
-	$(call downgraded_bad,grant,after a grant at offset [0-9]+ of a (iq|llr) PRB of user [0-9]+ with [23] credit: DOWNGRADED reads,\
+	$(call eco_downgraded_bad,grant,after a grant at offset [0-9]+ of a (iq|llr) PRB of user [0-9]+ with [23] credit: DOWNGRADED reads,\
 	    the strobe taken from the credit after a grant merged into the write-back)
-	$(call downgraded_bad,apb_clear,right after an APB reset at point [0-9] of a DOWNGRADED read: DOWNGRADED reads,\
+	$(call eco_downgraded_bad,apb_clear,right after an APB reset at point [0-9] of a DOWNGRADED read: DOWNGRADED reads,\
 	    the counter cleared by the APB reset)
-	$(call downgraded_bad,apb_hold,right after an APB reset during a downgrade: DOWNGRADED reads,\
+	$(call eco_downgraded_bad,apb_hold,right after an APB reset during a downgrade: DOWNGRADED reads,\
 	    the counter held while the APB side is in reset)
-	$(call downgraded_bad,in_reset,in the (quiesce|reset|park|release|clear) phase. ended without pslverr,\
+	$(call eco_downgraded_bad,in_reset,in the (quiesce|reset|park|release|clear) phase. ended without pslverr,\
 	    0x040 refused without pslverr while the core is in reset)
-	$(call downgraded_bad,in_flight,read started before rst_core_n fell gave 0. expected [1-9],\
+	$(call eco_downgraded_bad,in_flight,read started before rst_core_n fell gave 0. expected [1-9],\
 	    an access to 0x040 in flight at a core reset answered without pslverr)
-	$(call downgraded_bad,clear,as the first read after a core reset,\
+	$(call eco_downgraded_bad,clear,as the first read after a core reset,\
 	    the counter gate opened by downgrades and the clear but not by the core reset)
-	$(call downgraded_bad,fallback,DOWNGRADED reads [1-9][0-9]*. expected 0,\
+	$(call eco_downgraded_bad,fallback,DOWNGRADED reads [1-9][0-9]*. expected 0,\
 	    LLR decisions sent as symbols counted as downgrades,+test=llr +seed=7)
 
 # the wrap run of DOWNGRADED on the patched copy, and on it with the carry into bit 8 dropped
+ECO_WRAP_RUN = +test=wrap +seed=12 $(ECO_BENCH_ARGS)
+
 check-eco-wrap: $(ECO_BENCH_DIR)/lanes4/sfe_tb
-	@$(MAKE) --no-print-directory check-wrap WRAP_DIR=$(ECO_BENCH_DIR)/lanes4
+	@$(MAKE) --no-print-directory check-wrap WRAP_DIR=$(ECO_BENCH_DIR)/lanes4 WRAP_RUN="$(ECO_WRAP_RUN)"
 
 $(eval $(call eco_bad_rule,wrap,$(notdir $(WRAP_BAD_PATCH))))
 
 check-eco-wrap-bad: $(ECO_BAD_DIR)/wrap/sfe_tb
-	$(call expect_failure,wrap,$(MAKE) --no-print-directory check-wrap WRAP_DIR=$(ECO_BAD_DIR)/wrap,\
+	$(call expect_failure,wrap,$(MAKE) --no-print-directory check-wrap WRAP_DIR=$(ECO_BAD_DIR)/wrap WRAP_RUN="$(ECO_WRAP_RUN)",\
 	    $(ECO_BAD_DIR)/wrap/check.log,after 256 downgrades: DOWNGRADED reads [0-9]+. expected 256,\
 	    the counter without its carry into bit 8)
 
@@ -168,7 +186,10 @@ check-eco-lockstep-bad: $(ECO_SRC)/applied $(ECO_LOCKSTEP_WRAPPER)
 	    the read word gate opened in every cycle of the wait for the core's answer)
 
 eco-lockstep-runs: LOCKSTEP_RUNS = $(ECO_LOCKSTEP_RUNS)
+eco-lockstep-runs: BENCH_PERIOD = $(subst $(eco_space), +,$(strip $(ECO_BENCH_WORDS)))
 eco-lockstep-runs:
 	$(call lockstep_runs,$(ECO_LOCKSTEP_RUN_DIR)) \
 	    && echo "eco-lockstep: PASS every run that writes no counter in lockstep with release 2.0" \
 	    || { echo "eco-lockstep: FAIL $$(grep -h -m 1 'LOCKSTEP MISMATCH' $(ECO_LOCKSTEP_RUN_DIR)/log/*.log | head -n 1)"; exit 1; }
+
+include eco/period.mk
