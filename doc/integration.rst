@@ -94,6 +94,69 @@ The patched testbench changes four checks of release 2.0's testbench to the new 
    * - the model ignores writes to counters
      - the model clears the counter at the clk_core edge that ends the serve cycle of the write, so every later counter check expects the cleared value
 
+Testbench at other clk_core periods
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The patched testbench runs at the clk_core period that ``+period_ns`` gives, and ``+pclk_phase_ns`` sets the time of the first pclk rising edge, 3.7 ns unless it is given, as in sign-off. Release 2.1's patched testbench placed core events against APB accesses by the clock ratio at 1.0 ns. At 0.8 ns its clear run failed from the first counter trial on (58 errors), and the grant sweep of its downgraded run missed the decisions that meet a waiting grant. The testbench now places these events from the period and from the clk_core edge at which the register file takes an access. No check is removed or loosened. At 1.0 ns and the default phase every run prints the log of release 2.1's patched testbench, apart from the SPAN lines, one for each sweep, that give what the sweep covered.
+
+The register file takes an access at the fourth clk_core edge after the pclk edge that raises the request: two synchronizer edges, the edge into the serve cycle and the end of the serve cycle. The answer returns through the pclk synchronizer, so apb_pready is seen at the fourth pclk edge after the request whenever four clk_core periods are shorter than one pclk period, that is below 2.5 ns. The testbench reads the take back from the pclk edge at which it sees apb_pready. That also finds a request which the APB slave held back while the core side returned to idle, as for the first access after a reset (34 edges from the setup phase to the take at 1.0 ns, instead of 24).
+
+.. list-table:: Placements by the clock ratio at 1.0 ns, and what replaced them
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - place
+     - assumption removed
+     - placement now
+   * - the model's clear edge for every counter write, in every run
+     - the write is taken 24 clk_core edges after the pclk edge of its setup phase
+     - the take read back from apb_pready, or for a write cut off by an APB reset the fourth clk_core edge after the first pclk edge of its access phase
+   * - counter trials of the ``clear`` run, an event one edge before, at and after the take of a read or a clear
+     - the access is taken 3 x 10 + 24 edges after the pclk edge that starts the trial
+     - the take predicted from the time of the request, five pclk cycles after that edge, and checked against the take read back
+   * - grant sweep of the ``downgraded`` run, which the ``clear`` run also runs
+     - the PRB is pushed 4 to 25 edges after a pclk edge, which lies 34 edges before the take of the grant only at 1.0 ns
+     - the offsets count from 34 edges before the predicted take. The grant starts a pclk cycle later where an offset would fall before its first pclk edge, and the take read back must be the predicted one
+   * - grants to back-to-back PRBs in the ``modes`` run
+     - a grant whose pclk edge lies 0 to 11 edges after the last RE of a PRB is taken at that offset of the 12-cycle PRB period
+     - each grant is aimed from its predicted take and counted at the offset of the take read back. Offsets that the pclk edges cannot reach in the traffic (8 clk_core edges to a pclk cycle at 1.25 ns against a period of 12, 10 against 16 at LANES = 3) are placed against five back-to-back PRBs released for them. The whole PRB period must be covered, 16 offsets at LANES = 3
+   * - a downgrade while presetn is low, in the ``downgraded`` run
+     - a PRB pushed 2 edges after the fall of presetn is counted after the APB side's synchronizer takes the reset, about 20 ns later
+     - the PRB is pushed so that its downgrade counts 3 edges after the second pclk edge that follows presetn at the block, and no earlier than from a push 2 edges after the fall. The check now also fails a downgrade counted before that edge, which at 0.8 ns had let the bad copy that holds the counter through an APB reset pass
+   * - the long core resets of the ``reset_core`` (300 cycles) and ``reset_apb`` (50 cycles) runs, which refused APB accesses meet
+     - the reset sequence outlasts those accesses, which are timed in ns
+     - the pulse is lengthened where needed, so that the pulse and the 78 cycles of the sequence after it last at least as long in ns as at 1.0 ns
+   * - the reset in mid-traffic of the ``reset_random`` run
+     - a downgrade is counted within 430 cycles and one DOWNGRADED read
+     - the reset also waits for the first downgrade. The PRB contents follow the random draws of idle cycles, which the period moves
+
+These placements hold at every period in the range without a change. A DOWNGRADED read in traffic accepts the downgrades decided from 10 cycles before it starts, and no read is taken before it starts. The accesses through a core reset in the ``downgraded`` and ``clear`` runs start 40 edges before to 40 edges after the fall of rst_core_n, counted in clk_core edges, and each is judged by the phase in which it starts. The accesses that run into the end of a core reset in the ``reset_apb`` run meet it at each of four pclk phases of their cadence. In the ``wrap`` run each grant is complete before its user's next PRB is pushed.
+
+The second pclk phase, 5.42 ns, puts each pclk edge 80 ps before a clk_core rising edge at 1.0 ns and 205 ps before one at 1.25 ns, where 3.7 ns puts it 800 and 675 ps before, so the synchronizer catches a request almost at once instead of most of a cycle later. At 0.8 ns the pclk edges fall 580 and 180 ps before a rising edge in turn (700 and 300 ps with 3.7 ns), and at 0.9 ns they step through the cycle by 100 ps. Neither phase puts a pclk edge on a clk_core edge at these four periods.
+
+``make -j 4 eco-bench-matrix`` runs the twelve runs of the patched set, the ``downgraded`` run and the ``wrap`` run in each of 16 cells: clk_core at 0.8, 0.9, 1.0 and 1.25 ns, LANES = 4 and 3, and pclk phases of 3.7 and 5.42 ns. At commit f6c88c8 all 224 runs passed, and every sweep printed the same SPAN line in each cell.
+
+.. list-table:: Spans of the sweeps, the same in all 16 cells
+   :header-rows: 1
+   :widths: 30 70
+
+   * - sweep
+     - span
+   * - grant sweep, each of IQ wanted with 3 and 2 credit and LLR wanted with 3 and 2 credit
+     - decisions from 10 edges before to 11 edges after the take of the grant, 18 with the credit before the grant and 4 with it, the first 8 edges after the take
+   * - grants to back-to-back PRBs
+     - every offset of the PRB period, 12 at LANES = 4 and 16 at LANES = 3
+   * - counter trials, each of the nine counters
+     - events 1 edge before and at the take of a read, at and 1 edge after the take of a clear, 4 of 4 placed
+   * - clearing writes in flight at an APB reset
+     - pclk points 0 to 5, 2 lost before the core and 4 taken
+   * - accesses through a core reset, DOWNGRADED and the counter writes
+     - first accesses from 40 edges before to 40 after the fall of rst_core_n, first accesses in quiesce 3, reset 2, park 1, release 2, clear 2
+
+The twelve runs and the ``downgraded`` run, given ``+period_ns`` by hand on the testbench that ``make bench-eco`` builds at the same commit, also passed with the default phase at 0.5, 0.6, 0.7, 0.75, 1.5, 2.0 and 2.4 ns at LANES = 4, and at 0.5 and 2.4 ns at LANES = 3. At 0.4 ns accesses outlast the reset sequence of a minimum core reset, and at 2.6 ns the take read back from apb_pready is no longer the take, which the counter trials and the grant sweep report. The wrap run was not made at these periods.
+
+The bad copies of the patched set fail on their own checks at 1.0 and at 0.8 ns (``make eco-bench-period`` and ``make eco-bench-period ECO_PERIOD_NS=0.8`` at commit f6c88c8). ``make check-eco-period`` runs the twelve runs at LANES = 4 and the bad copies of the clear run at 0.8 ns, and ``make check-eco-period-bad`` shows release 2.0's testbench failing its ``downgraded`` run there.
+
 Changes in release 2.0
 ----------------------
 
@@ -481,4 +544,5 @@ Known weaknesses
 - The slow and fast SPEF are extracted with one set of rules, so minimum and maximum RC differ only through the libraries.
 - The drop figure assumes ideal bumps at the stated points.
 - Three mutants of the RTL survive the testbench. Two, from release 1.0, change nothing at the ports (``u_sinr.log_done`` stuck at 1, ``u_packer.out_valid`` inverted while the output stage is not loaded). The third inverts the clock pin of the gate ``u_sinr.u_sinr_gate``, so that the SINR result loads on the falling edge. A port can show it, but no run of the testbench does.
+- Release 2.0's testbench, the locked one, places core events against APB accesses by the clock ratio at 1.0 ns, so it runs at 1.0 ns only. At 0.8 ns its ``downgraded`` run fails (seed 13: the grant sweep of IQ wanted with 3 credit does not span the decisions that can meet a waiting grant), which ``make check-eco-period-bad`` shows. The patched testbench of release 2.1 runs from 0.5 to 2.4 ns (Changes in release 2.1, Testbench at other clk_core periods).
 - In OpenSTA the shift constraints leave the registers behind every clock gate untimed, the divider gates and the functional gates alike, because a gate whose test enable is held high by case analysis passes no rising edge there. With the shift views of run final-3, 6,101 endpoints stay unconstrained in OpenSTA, against 811 with those of release 1.0. The shift SDC must be read in a timer that propagates a clock through such a gate, as the sign-off timer does.
