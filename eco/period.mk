@@ -31,10 +31,10 @@ define eco_matrix_runs
 	! grep -q '^FAIL' $(2)/results.txt
 endef
 
-# the matrix of clk_core periods, LANES and pclk phases, every patched run and the wrap run in each cell;
-# make -j 4 eco-bench-matrix runs four cells at a time. The second phase puts each pclk edge 80 ps before
-# a clk_core rising edge at 1.0 ns and 205 ps before one at 1.25 ns, where 3.7 ns puts it 800 and 675 ps
-# before, and it meets no clk_core edge at 0.8 or 0.9 ns.
+# the matrix of clk_core periods, LANES and pclk phases, with every patched run, the downgraded run and
+# the wrap run in each cell; make -j 4 eco-bench-matrix runs four cells at a time. The second phase puts
+# each pclk edge 80 ps before a clk_core rising edge at 1.0 ns and 205 ps before one at 1.25 ns, where
+# 3.7 ns puts it 800 and 675 ps before, and it meets no clk_core edge at 0.8 or 0.9 ns.
 ECO_MATRIX_PERIODS := 0.8 0.9 1.0 1.25
 ECO_MATRIX_LANES := 4 3
 ECO_MATRIX_PHASES := 3.7 5.42
