@@ -683,10 +683,13 @@ CI_STEPS := ci-sources bench synth place timing check-constraints-bad ci-floorpl
     check-reset-x check-reset-x-bad check-divider check-divider-bad check-scan check-scan-bad check-slvt check-slvt-bad \
     check-lockstep check-lockstep-bad check-version-bad power-window power-window-bad enable-shares enable-shares-bad \
     check-eco-lockstep check-eco-lockstep-bad check-eco-clear check-eco-clear-bad check-eco-sinr-edge-bad eco-window eco-window-bad \
-    check-constraint-grades check-constraint-grades-bad eco-window-1250
+    check-constraint-grades check-constraint-grades-bad eco-window-1250 check-eco-period check-eco-period-bad
 
-# the source checks of both configurations, side by side
+# the source checks of the three configurations, side by side
 CI_SOURCE_CHECKS := lock,design,bench,coverage,mutants
+# the 1.25 GHz grade: its locked limits, and release 2.1's sources with the testbench at 0.8 ns
+GRADE_SIGNOFF_CONFIG := signoff/$(DESIGN_NAME)-1250.toml
+CI_GRADE_CHECKS := lock,design,bench
 CI_LOGS := build/ci/logs
 
 ci-sources: $(ECO_SRC)/applied
@@ -694,9 +697,10 @@ ci-sources: $(ECO_SRC)/applied
 	mkdir -p $(CI_LOGS)
 	$(call in_background,$(CI_LOGS)/$(DESIGN_NAME),signoff run $(SIGNOFF_CONFIG) --only $(CI_SOURCE_CHECKS) -j $(SIGNOFF_CORES) --out build/ci/signoff) \
 	$(call in_background,$(CI_LOGS)/$(DESIGN_NAME)-metal1,signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_SOURCE_CHECKS) -j $(SIGNOFF_CORES) --out build/ci/signoff-metal1) \
+	$(call in_background,$(CI_LOGS)/$(DESIGN_NAME)-1250,signoff run $(GRADE_SIGNOFF_CONFIG) --only $(CI_GRADE_CHECKS) -j $(SIGNOFF_CORES) --out build/ci/signoff-1250) \
 	wait
 	@status=0; \
-	for config in $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG); do \
+	for config in $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(GRADE_SIGNOFF_CONFIG); do \
 	    log=$(CI_LOGS)/$$(basename $$config .toml); \
 	    echo "== $$config"; cat $$log.log; \
 	    $(call passed,$$log) || { echo "ci-sources: FAIL $$config"; status=1; }; \
