@@ -5,7 +5,7 @@ Release 2.1's routed ECO layout was timed at the 1.25 GHz grade before any closu
 
     signoff run signoff/patna_sfe-1250.toml --only timing --out build/so-1250-timing -j 4
 
-It took 15 minutes. The tables below come from ``make timing-classes CLASSES_BUILD=<main's build folder>`` (``checks/timing_classes.mk``), which reads both sign-off runs and times the layout again at both grades in sessions of its own.
+It ran at commit bdc5924 and took 15 minutes. The tables below come from ``make timing-classes CLASSES_BUILD=<main's build folder>`` (``checks/timing_classes.mk``), which reads both sign-off runs and times the layout again at both grades in sessions of its own, at commit 2e67127.
 
 .. code-block:: text
 

@@ -3,7 +3,7 @@ trial-1: Vt and sizing alone at 1.25 GHz
 
 The 1.25 GHz grade gives clk_core 0.8 ns, and its budget (PATNA-SFE architecture, section Release 3.0: 1.25 GHz speed grade) takes about 194 ps from every clk_core path, so release 2.1's worst path (+86.7 ps at 1.0 GHz) would end near -107 ps. This trial measured how far Vt and sizing alone carry the same RTL before any RTL or floorplan change is planned. Main's flow ran unchanged from synthesis through the clock tree with ``constraints/func_1250.sdc`` in a folder of its own (``build/trial/flow``), and the repair after the tree was replaced by one that may only swap cells to other Vt flavors and sizes (``flow/trial_repair.tcl``). Two runs were made on the same clock tree: trial-1 with the flow's own setup margin (stage ``11_trial_1``), and trial-2, which aims 35 ps further (stage ``11_trial_2``).
 
-``make trial`` ran trial-1 from an empty folder with 4 threads in 113 s (synthesis 5 s, floorplan to placement 19 s, clock tree 60 s, the repair stage 29 s). An earlier run from an empty folder took 111 s and wrote the same lists of ends, byte for byte. ``make trial TRIAL_RUN=trial-2`` then took 31 s on the same clock tree, and a second time wrote the same lists of ends. ``make trial-classes`` took about 30 s a run and ``make trial-routes`` 25 to 30 s.
+``make trial`` ran trial-1 at commit a843680 from an empty folder with 4 threads in 113 s (synthesis 5 s, floorplan to placement 19 s, clock tree 60 s, the repair stage 29 s). An earlier run from an empty folder took 111 s and wrote the same lists of ends, byte for byte. ``make trial TRIAL_RUN=trial-2`` at commit ddc9daa then took 31 s on the same clock tree, and a second time wrote the same lists of ends. ``make trial-classes`` took about 30 s a run and ``make trial-routes`` 25 to 30 s.
 
 Every figure here is the flow's own timer, functional mode, SS with 5% OCV, with the scenes defined before the constraints are read, as in the flow's own repair after the tree. The figures at placement are on the placement estimate, and those on global routes on the routes' estimate.
 
