@@ -5,7 +5,7 @@ The 1.25 GHz grade gives clk_core 0.8 ns, and its budget (PATNA-SFE architecture
 
 ``make trial`` ran trial-1 at commit a843680 from an empty folder with 4 threads in 113 s (synthesis 5 s, floorplan to placement 19 s, clock tree 60 s, the repair stage 29 s). An earlier run from an empty folder took 111 s and wrote the same lists of ends, byte for byte. ``make trial TRIAL_RUN=trial-2`` at commit ddc9daa then took 31 s on the same clock tree, and a second time wrote the same lists of ends. ``make trial-classes`` took about 30 s a run and ``make trial-routes`` 25 to 30 s.
 
-Every figure here is the flow's own timer, functional mode, SS with 5% OCV, with the scenes defined before the constraints are read, as in the flow's own repair after the tree. The figures at placement are on the placement estimate, and those on global routes on the routes' estimate.
+Every figure here is the flow's own timer, functional mode, SS with 5% OCV, with the scenes defined before the constraints are read, as in the flow's own repair after the tree. The timer times the inputs of a gate that share a net as switching together, as releases 2.0 and 2.1 were built (``multi_input_switching`` 1). Run timer-1 later showed that sign-off's timer takes each input alone and reads such paths up to 37 ps better on release 2.1's layout, so these figures lean to the pessimistic side. The figures at placement are on the placement estimate, and those on global routes on the routes' estimate.
 
 Settings
 --------
