@@ -300,6 +300,8 @@ The block is signed off at 1.0 GHz. A 1.25 GHz grade of the same layout is being
 
 The sign-off configuration ``signoff/patna_sfe-1250.toml`` holds the 1.25 GHz limits. It reads release 2.1's layout and sources, runs the testbench at 0.8 ns (``eco/design_1250.json``) and takes its power window from the workload at that period (decisions 1 and 220 at 1,546.0 and 3,648.4 ns, ``make eco-window-1250``).
 
+At 1.25 GHz every clk_core end of release 2.1's layout loses 194 ps of setup slack, the 200 ps of period less 6 ps of uncertainty, and 800 ends fail at SS in functional mode, the worst by 107.3 ps, while hold and shift are unchanged (run timing-1250-1). Synthesis at 0.8 ns with Vt swaps and sizing after the clock tree leaves no failing end at placement, with 8.5% SLVT (run trial-1).
+
 Clock gating
 ------------
 
