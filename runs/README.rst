@@ -321,6 +321,15 @@ Each row is a run of the flow that decided something. Timing is setup and hold a
      - 
      - 5,660 cells with two inputs on one net, 27 of them spares of the ECO
      - ``timer-1.rst``
+   * - final-10
+     - main after the speed-grade measurements: both releases from an empty build folder, whole sign-off of both configurations, at a99052a
+     - +86.7
+     - 0
+     - +0.1
+     - 0
+     - drc passed
+     - release 2.0 and the ECO layout equal to release-5 and release-6 (views and GDS)
+     - ``final-10.rst``
 
 From route-2 on, WNS and hold are sign-off's worst setup and hold slack over both modes and all three corners, on its own extraction (setup at SS in functional mode, hold at FF). route-1's figures are the flow's, after the clock tree and its repair, and so are those of trial-1 and trial-2, at clk_core 0.8 ns on the placement estimate.
 
