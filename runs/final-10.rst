@@ -14,7 +14,7 @@ with the flow at 8 threads. It took 29 min 44 s.
    PASS  own checks, release 2.0 layout: own checks, release 2.0 layout: PASS 24 of 24
    PASS  own checks, release 2.1 layout: own checks, release 2.1 layout: PASS 29 of 29
 
-The rebuilt check of each configuration found the six text views equal to ``release/2.0`` and ``release/2.1``, the functional SDC among them, and the GDS of each layout has the SHA-256 that its release manifest gives (``4f68c54e...`` for release 2.0, ``24b52a41...`` for release 2.1). Every figure of both configurations equals release-6's but the bench latency of release 2.1's sources, whose patched testbench now reads a smallest latency of 17 cycles in the run that sign-off names (largest 18, as before), and its mutant draw, 30 of 30 and 20 of 20 caught.
+The rebuilt check of each configuration found the six text views equal to ``release/2.0`` and ``release/2.1``, the functional SDC among them, and the GDS of each layout has the SHA-256 that its release manifest gives (``4f68c54e...`` for release 2.0, ``24b52a41...`` for release 2.1). The figures below, the bench's latency of 17 to 18 cycles and the mutant draws equal release-6's in both configurations, so the patched testbench's new placements moved no sign-off figure at 1.0 ns.
 
 .. list-table::
    :header-rows: 1
