@@ -202,7 +202,7 @@ $(error LAYOUT is release or eco, not $(LAYOUT))
 endif
 
 # the die and signal pins of release 1.2's abstract, the start of sign-off's frozen check
-PIN_REFERENCE_DEF := build/reference/$(DESIGN_NAME)_1.2_pins.def
+PIN_REFERENCE_DEF := build/reference/$(DESIGN_NAME)_2.1_pins.def
 
 .PHONY: pin-reference
 pin-reference:

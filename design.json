@@ -75,7 +75,8 @@
       "+test=reset_core +seed=9",
       "+test=reset_apb +seed=10",
       "+test=reset_random +seed=11 +verilator+rand+reset+2",
-      "+test=downgraded +seed=13"
+      "+test=downgraded +seed=13",
+      "+test=clear +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -15,7 +15,7 @@ set site_width 0.054
 # Release 2.0 takes every signal pin from release 1.2's abstract. Without a reference, the pins
 # stage places the ports on the edges below, as it did for release 1.1.
 
-set pin_reference release/1.2/patna_sfe.lef
+set pin_reference release/2.1/patna_sfe.lef
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set clock_corner_distance 5.0

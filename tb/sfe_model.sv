@@ -32,7 +32,17 @@ package sfe_model_pkg;
   localparam bit [11:0] ADDR_LLR_STALE = 12'h03C;
   localparam bit [11:0] ADDR_DOWNGRADED = 12'h040;
 
-  localparam bit [7:0] ID_VERSION = 8'h05;
+  localparam bit [7:0] ID_VERSION = 8'h06;
+
+  // clk_core edge at which the block counts an event, after the edge that accepted the last RE of
+  // its PRB; a malformed PRB counts after the edge that accepted the beat that showed the fault, and
+  // an LLR framing error after the edge that accepted its last beat
+  localparam int COUNT_DECISION = 8;
+  localparam int COUNT_DISPATCH = 9;
+  localparam int COUNT_MATCH = 10;
+  localparam int COUNT_LATE = 11;
+  localparam int COUNT_MALFORMED = 2;
+  localparam int COUNT_LLR_ARRIVAL = 3;
 
   localparam bit [31:0] THRESHOLD_RESET = 32'h00C0_0040;
   localparam bit [31:0] AVERAGE_RESET = 32'h0000_0002;
@@ -121,6 +131,11 @@ package sfe_model_pkg;
     if (v < -8) v = -8;
     return 4'(v);
   endfunction
+
+  typedef struct {
+    bit [11:0] address;
+    longint counted_at;
+  } count_event_t;
 
   class sfe_beat;
     logic [127:0] data;
@@ -213,6 +228,10 @@ package sfe_model_pkg;
     // decision cycles of the latest downgrades, for reads that meet decisions in flight
     longint downgrade_cycles[$];
 
+    // the latest counted events with their count edges, for clears and exact reads
+    count_event_t count_events[$];
+    longint llr_arrival;
+
     // downgrades next to a none decision and in back-to-back prbs of one user
     int downgrades_beside_none;
     int downgrades_same_user;
@@ -298,6 +317,8 @@ package sfe_model_pkg;
       count_stale = 0;
       count_downgraded = 0;
       downgrade_cycles.delete();
+      count_events.delete();
+      llr_arrival = -1000;
       flight_user = -1;
       flight_amount = 0;
       open_waiting = 0;
@@ -359,6 +380,49 @@ package sfe_model_pkg;
         ADDR_DOWNGRADED: return 32'(count_downgraded & 16'hFFFF);
         default: return 32'h0;
       endcase
+    endfunction
+
+    function void count_event(bit [11:0] address, longint at);
+      count_event_t entry;
+      entry.address = address;
+      entry.counted_at = at;
+      count_events.push_back(entry);
+      if (count_events.size() > 1024) void'(count_events.pop_front());
+    endfunction
+
+    // a write to a counter clears it at the edge that ends the serve cycle, as the core reset does, so an
+    // event counted at that edge is lost and one counted at the next edge stays
+    function void clear_counter(bit [11:0] address, longint at);
+      int after;
+      after = 0;
+      foreach (count_events[i]) if (count_events[i].address == address && count_events[i].counted_at > at) after++;
+      case (address)
+        ADDR_FORWARDED_IQ: count_iq = after;
+        ADDR_FORWARDED_SYM: count_sym = after;
+        ADDR_FORWARDED_LLR: count_llr = after;
+        ADDR_NONE: count_none = after;
+        ADDR_MALFORMED: count_malformed = after;
+        ADDR_LLR_LATE: count_late = after;
+        ADDR_LLR_MISSING: count_missing = after;
+        ADDR_LLR_STALE: begin
+          count_stale = after;
+          stale_ambiguous = 0;
+        end
+        ADDR_DOWNGRADED: begin
+          count_downgraded = after;
+          while (downgrade_cycles.size() > 0 && downgrade_cycles[0] + COUNT_DECISION <= at)
+            void'(downgrade_cycles.pop_front());
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // the counter after the given edge, for a read served in the cycle that follows it
+    function bit [31:0] counter_at(bit [11:0] address, longint at);
+      int later;
+      later = 0;
+      foreach (count_events[i]) if (count_events[i].address == address && count_events[i].counted_at > at) later++;
+      return 32'((int'(counter(address)) - later) & 16'hFFFF);
     endfunction
 
     function bit [31:0] config_word(bit [11:0] address);
@@ -458,7 +522,11 @@ package sfe_model_pkg;
 
       // the beat that shows the error is drained with the rest of its prb
       if (error) begin
+        longint joined;
+        joined = head[0].cycle;
+        for (int s = 1; s < 3; s++) if (head[s].cycle > joined) joined = head[s].cycle;
         count_malformed++;
+        count_event(ADDR_MALFORMED, joined + COUNT_MALFORMED);
         dropped_prbs++;
         for (int s = 0; s < 3; s++) begin
           void'(queue[s].pop());
@@ -595,6 +663,7 @@ package sfe_model_pkg;
       downgraded = mode == MODE_SYM && wanted != MODE_SYM;
       if (downgraded) begin
         count_downgraded++;
+        count_event(ADDR_DOWNGRADED, prb_last + COUNT_DECISION);
         downgrade_cycles.push_back(prb_last);
         if (downgrade_cycles.size() > 64) void'(downgrade_cycles.pop_front());
       end
@@ -627,6 +696,7 @@ package sfe_model_pkg;
       case (mode)
         MODE_NONE: begin
           count_none++;
+          count_event(ADDR_NONE, prb_last + COUNT_DECISION);
           packet.kind = MODE_NONE;
           packet.resolved = 1;
         end
@@ -635,6 +705,7 @@ package sfe_model_pkg;
           packet.kind = MODE_IQ;
           packet.resolved = 1;
           count_iq++;
+          count_event(ADDR_FORWARDED_IQ, prb_last + COUNT_DISPATCH);
         end
         MODE_SYM: begin
           build_symbols(packet, 0);
@@ -642,6 +713,7 @@ package sfe_model_pkg;
           packet.kind = MODE_SYM;
           packet.resolved = 1;
           count_sym++;
+          count_event(ADDR_FORWARDED_SYM, prb_last + COUNT_DISPATCH);
         end
         default: begin
           build_symbols(packet, 1);
@@ -726,6 +798,7 @@ package sfe_model_pkg;
       sfe_llr_prb prb;
       bit framing_ok;
       advance(cycle);
+      llr_arrival = cycle;
       beat = new('0, user, last, cycle);
       llr_current.push_back(beat);
       llr_data.push_back(data);
@@ -745,7 +818,10 @@ package sfe_model_pkg;
         end
         llr_store.push_back(prb);
       end
-      else count_stale++;
+      else begin
+        count_stale++;
+        count_event(ADDR_LLR_STALE, cycle + COUNT_LLR_ARRIVAL);
+      end
       llr_current.delete();
       llr_data.delete();
       match();
@@ -771,7 +847,20 @@ package sfe_model_pkg;
       match();
     endfunction
 
+    // the edge at which the packer counts the outcome of an LLR decision against the LLR PRB at the
+    // head: at the match after its dispatch, or later when that LLR PRB arrives
+    function longint match_edge(sfe_packet packet);
+      longint at;
+      at = packet.t_last + COUNT_MATCH;
+      if (llr_arrival + COUNT_LLR_ARRIVAL > at) at = llr_arrival + COUNT_LLR_ARRIVAL;
+      return at;
+    endfunction
+
     function void resolve_fallback(sfe_packet packet, int outcome);
+      longint at;
+      at = outcome == 2 ? packet.t_last + COUNT_LATE : match_edge(packet);
+      count_event(ADDR_FORWARDED_SYM, at);
+      count_event(outcome == 2 ? ADDR_LLR_LATE : ADDR_LLR_MISSING, at);
       packet.words = packet.symbol_words;
       packet.kind = MODE_SYM;
       packet.fallback = 1;
@@ -790,6 +879,7 @@ package sfe_model_pkg;
       packet.resolved = 1;
       packet.outcome = 1;
       count_llr++;
+      count_event(ADDR_FORWARDED_LLR, match_edge(packet));
     endfunction
 
     // stored llr prbs against the oldest open decision, in arrival order
@@ -808,6 +898,7 @@ package sfe_model_pkg;
           else if (order < 0) begin
             void'(llr_store.pop_front());
             count_stale++;
+            count_event(ADDR_LLR_STALE, match_edge(candidate));
           end
           else begin
             resolve_fallback(candidate, 3);

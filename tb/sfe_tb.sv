@@ -40,6 +40,11 @@ interface sfe_ports;
   logic [31:0] apb_prdata;
   logic apb_pready;
   logic apb_pslverr;
+  logic scan_clk;
+  logic scan_mode;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
 endinterface
 
 package sfe_tb_pkg;
@@ -434,6 +439,14 @@ package sfe_tb_pkg;
       reset_rise_seen = 1;
     endtask
 
+    // a pulse that keeps the core in reset, with the 78 cycles of the sequence after it, at least as long as
+    // the given pulse does at 1.0 ns, since APB accesses timed in ns must meet it
+    function int pulse_cycles(int cycles);
+      int stretched;
+      stretched = int'($ceil((cycles + 78) / period_ns)) - 78;
+      return stretched > cycles ? stretched : cycles;
+    endfunction
+
     task wait_core_run();
       wait (!core_reset_active);
       @(posedge vif.clk_core);
@@ -773,6 +786,16 @@ package sfe_tb_pkg;
       end
     endtask
 
+    // scan_out stays zero until the layout stitches the chains, where a scan_en pulse would shift them
+    bit chains_seen;
+
+    task scan_out_monitor();
+      forever begin
+        @(posedge vif.clk_core);
+        if (checks_on && vif.scan_out !== 16'h0) chains_seen = 1;
+      end
+    endtask
+
     task apb_reset_monitor();
       forever begin
         @(negedge vif.presetn);
@@ -785,6 +808,23 @@ package sfe_tb_pkg;
 
     bit apb_busy;
 
+    // The block takes an access at the clk_core edge that ends its serve cycle, four clk_core edges after
+    // the pclk edge that raises the request, and apb_pready is seen four pclk edges after that request at
+    // any clk_core period below 2.5 ns. The take is therefore read back from the edge that sees apb_pready,
+    // which also finds a request that the slave held back while the core side returned to idle.
+    localparam int APB_TAKE_EDGES = 4;
+    localparam int APB_READY_PCLKS = 4;
+    longint apb_setup_edge;
+    longint apb_take_edge;
+
+    function longint edge_at(real t);
+      return longint'($floor(t / period_ns - 0.5 + 1.0e-4));
+    endfunction
+
+    function longint take_edge(real request_time);
+      return edge_at(request_time) + APB_TAKE_EDGES;
+    endfunction
+
     task apb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
                               output bit [31:0] rdata, output bit slverr, output bit done);
       int waits;
@@ -794,6 +834,8 @@ package sfe_tb_pkg;
       rdata = '0;
       slverr = 0;
       @(posedge vif.pclk);
+      apb_setup_edge = edge_cycle();
+      apb_take_edge = take_edge($realtime + 2.0 * PCLK_PERIOD);
       #1;
       if (vif.presetn) begin
         vif.apb_psel = 1;
@@ -813,6 +855,7 @@ package sfe_tb_pkg;
               rdata = vif.apb_prdata;
               slverr = vif.apb_pslverr;
               done = 1;
+              apb_take_edge = take_edge($realtime - APB_READY_PCLKS * PCLK_PERIOD);
               if (^vif.apb_prdata === 1'bx || vif.apb_pslverr === 1'bx) fail($sformatf("unknown APB read data or pslverr at address %h", address));
               break;
             end
@@ -838,8 +881,15 @@ package sfe_tb_pkg;
       apb_access(1, address, data, rdata, slverr, done);
       if (!done) fail($sformatf("APB write to %h was not completed", address));
       else if (slverr != expect_error) fail($sformatf("APB write to %h: pslverr %0d, expected %0d", address, slverr, expect_error));
-      if (done && !slverr) model.write_register(address, data);
+      if (done && !slverr) begin
+        model.write_register(address, data);
+        if (is_counter(address)) model.clear_counter(address, apb_take_edge);
+      end
     endtask
+
+    function bit is_counter(bit [11:0] address);
+      return address >= ADDR_FORWARDED_IQ && address <= ADDR_DOWNGRADED && address[1:0] == 2'b00;
+    endfunction
 
     task reg_read(bit [11:0] address, output bit [31:0] data, input bit expect_error = 0);
       bit slverr;
@@ -1303,13 +1353,12 @@ package sfe_tb_pkg;
       check_downgraded("after the sustained workload");
     endtask
 
-    // the counter is read back unchanged after writes of all ones and all zeros, which touch no
-    // other register
+    // writes of all ones and all zeros clear the counter and touch no other register
     task downgraded_writes(string what);
       check_downgraded({what, ", before the writes"});
       reg_write(ADDR_DOWNGRADED, 32'hFFFF_FFFF);
       reg_write(ADDR_DOWNGRADED, 32'h0);
-      check_downgraded({what, ", after writes of all ones and zeros"});
+      check_downgraded({what, ", after writes of all ones and zeros, which clear it"});
       reg_check(ADDR_THRESHOLD, model.config_word(ADDR_THRESHOLD), 32'h0FFF_0FFF, {what, ": THRESHOLD after writes to DOWNGRADED"});
       reg_check(ADDR_AVERAGE, model.config_word(ADDR_AVERAGE), 32'h3, {what, ": AVERAGE after writes to DOWNGRADED"});
       reg_check(ADDR_STATUS, 32'h0, 32'h1, {what, ": GRANT_PENDING after writes to DOWNGRADED"});
@@ -1378,9 +1427,15 @@ package sfe_tb_pkg;
       bit [31:0] data;
       int credits[8];
       int offsets_covered;
+      int offsets_aimed;
+      int all_offsets;
+      int prb_period;
+      int lead;
+      longint grant_takes[$];
       bit [11:0] unmapped[13];
       bit traffic_done;
       int grants_in_traffic;
+      int grants_placed;
 
       // registers
       check_reset_values("after reset");
@@ -1443,8 +1498,12 @@ package sfe_tb_pkg;
       user_sinr[5] = 130;
       sinr_jitter = 260;
       offsets_covered = 0;
+      offsets_aimed = 0;
       traffic_done = 0;
       grants_in_traffic = 0;
+      grants_placed = 0;
+      prb_period = 48 / LANES_EXPECTED;
+      all_offsets = (1 << prb_period) - 1;
       fork
         begin
           bit late;
@@ -1465,25 +1524,96 @@ package sfe_tb_pkg;
           traffic_done = 1;
         end
         begin
-          // each grant starts at an offset of the prb period not yet covered, the write reaches the core a fixed time later
+          // each grant is aimed at an offset not yet aimed at, from the edge that will take it and the last prb
+          // seen, and counted at the offset at which it was taken
           wait (beats_accepted[0] > 0);
           while (!traffic_done) begin
             longint offset;
             @(posedge vif.pclk);
             offset = edge_cycle() - last_done_cycle;
-            if (offset < 0 || offset >= 12) continue;
-            if (offsets_covered[offset] && !chance(10)) continue;
-            offsets_covered |= 1 << offset;
+            if (offset < 0 || offset >= prb_period) continue;
+            offset = (take_edge($realtime + 3.0 * PCLK_PERIOD) - last_done_cycle) % prb_period;
+            if (offsets_aimed[offset] && !chance(10)) continue;
+            offsets_aimed |= 1 << offset;
             grant(chance(75) ? 5 : 6, random_range(1, 40));
+            grant_takes.push_back(apb_take_edge);
             grants_in_traffic++;
           end
         end
       join
       wait_idle();
+      foreach (grant_takes[i]) begin
+        int offset;
+        offset = offset_in_period(grant_takes[i]);
+        if (offset >= 0) offsets_covered |= 1 << offset;
+      end
+
+      // where the pclk edges fall on few offsets of the prb period, each offset missed is placed against a
+      // fresh stream of back-to-back prbs, with the lead from release to take corrected by each offset taken
+      lead = 12 + 3 * prb_period;
+      for (int tries = 0; tries < 2 * prb_period && offsets_covered != all_offsets; tries++) begin
+        int wanted;
+        int offset;
+        wanted = 0;
+        while (offsets_covered[wanted]) wanted++;
+        grant_after_release(lead + wanted, offset);
+        grants_placed++;
+        if (offset >= 0) begin
+          offsets_covered |= 1 << offset;
+          lead = lead + wanted - offset;
+        end
+      end
       check_user(5);
       check_user(6);
-      $display("grants during back-to-back traffic: %0d, offsets covered %b", grants_in_traffic, offsets_covered[11:0]);
-      if (offsets_covered[11:0] != 12'hFFF) fail($sformatf("grant offsets in the PRB period not all covered: %b", offsets_covered[11:0]));
+      $display("grants during back-to-back traffic: %0d, offsets covered %s", grants_in_traffic, bit_string(offsets_covered, prb_period));
+      $display("SPAN modes grant offsets: %0d of the %0d edges after the last RE of a PRB covered, %0d grants in traffic and %0d placed",
+               $countones(offsets_covered), prb_period, grants_in_traffic, grants_placed);
+      if (offsets_covered != all_offsets)
+        fail($sformatf("grant offsets in the PRB period not all covered: %s", bit_string(offsets_covered, prb_period)));
+    endtask
+
+    function string bit_string(int bits, int width);
+      string text;
+      text = "";
+      for (int i = width - 1; i >= 0; i--) text = {text, bits[i] ? "1" : "0"};
+      return text;
+    endfunction
+
+    // edges from the last RE of the latest prb to the given edge, or -1 beyond one prb period
+    function int offset_in_period(longint at);
+      longint latest;
+      latest = -1;
+      foreach (prb_done[i]) if (prb_done[i] <= at && prb_done[i] > latest) latest = prb_done[i];
+      if (latest < 0 || at - latest >= 48 / LANES_EXPECTED) return -1;
+      return int'(at - latest);
+    endfunction
+
+    // five back-to-back prbs of user 5 released so that a grant is taken the given number of edges later
+    task grant_after_release(int lead, output int offset);
+      int extra;
+      longint take;
+      longint release_edge;
+      wait_idle();
+      for (int s = 0; s < 3; s++) stream_pause[s] = 1;
+      for (int k = 0; k < 5; k++) push_prb(make_prb(5, user_sinr[5]), EQ_NORMAL);
+      @(posedge vif.pclk);
+      extra = 0;
+      while (take_edge($realtime + (3 + extra) * PCLK_PERIOD) - lead <= edge_cycle()) extra++;
+      take = take_edge($realtime + (3 + extra) * PCLK_PERIOD);
+      release_edge = take - lead;
+      fork
+        begin
+          repeat (extra) @(posedge vif.pclk);
+          grant(5, random_range(1, 40));
+        end
+        begin
+          while (edge_cycle() < release_edge) @(posedge vif.clk_core);
+          for (int s = 0; s < 3; s++) stream_pause[s] = 0;
+        end
+      join
+      if (apb_take_edge != take) fail($sformatf("a grant placed in traffic was taken at edge %0d, not %0d", apb_take_edge, take));
+      wait_idle();
+      offset = offset_in_period(apb_take_edge);
     endtask
 
     task run_mac_stall();
@@ -1799,7 +1929,7 @@ package sfe_tb_pkg;
           repeat (100) @(posedge vif.clk_core);
           check_downgraded("before the long core reset");
           fork
-            core_reset(300, 0.3 * period_ns);
+            core_reset(pulse_cycles(300), 0.3 * period_ns);
             begin
               repeat (3) @(posedge vif.clk_core);
               pause_all();
@@ -1930,7 +2060,7 @@ package sfe_tb_pkg;
           // apb reset inside a long core reset
           repeat (150) @(posedge vif.clk_core);
           fork
-            core_reset(50, 0.6 * period_ns);
+            core_reset(pulse_cycles(50), 0.6 * period_ns);
             begin
               #(10.0);
               apb_reset(60.0);
@@ -1995,7 +2125,10 @@ package sfe_tb_pkg;
       fork
         for (int k = 0; k < 80; k++) send_prb(next_prb(0, 59), EQ_NORMAL, LLR_WINDOW);
         begin
+          // the prb contents, and with them the first downgrade, move with the random draws of idle cycles,
+          // so the reset also waits for a downgrade
           repeat (430) @(posedge vif.clk_core);
+          for (int waited = 0; model.count_downgraded == 0 && waited < 2000; waited++) @(posedge vif.clk_core);
           check_downgraded("before the reset in mid-traffic");
           fork
             core_reset(4, 0.5 * period_ns);
@@ -2094,17 +2227,26 @@ package sfe_tb_pkg;
       model.flight_user = -1;
     endtask
 
-    // one prb of a user with the given credit, pushed offset cycles after a grant to that user is started;
+    // The offsets count from 34 edges before the clk_core edge that takes the grant, where the pclk edge
+    // ahead of the grant's setup phase lies at 1.0 ns. Where an offset would fall before that pclk edge,
+    // the grant starts a pclk cycle later.
+    localparam int SWEEP_TAKE = 34;
+
+    // one prb of a user with the given credit, pushed offset cycles after the origin of a grant to that user;
     // outcome 0 when the grant was not in flight at the decision, else 1 for the credit before the grant
     // and 2 for the credit with it, as the user state read back shows
-    task grant_at_decision(int user, int wanted, int credit, int amount, int offset, output int outcome);
+    task grant_at_decision(int user, int wanted, int credit, int amount, int offset, output int outcome, output int decision);
       int decisions;
       int waited;
+      int extra;
+      longint grant_edge;
+      longint push_edge;
       bit [31:0] state;
       bit [31:0] expected;
       string message;
       prb_data prb;
       outcome = 0;
+      decision = 0;
       credit_exactly(user, credit);
       prb = prb_wanting(user, wanted);
       decisions = model.decision_cycles.size();
@@ -2113,20 +2255,30 @@ package sfe_tb_pkg;
       mac_stall_from = edge_cycle();
       mac_stall_until = edge_cycle() + 1000000;
       @(posedge vif.pclk);
+      extra = 0;
+      while (take_edge($realtime + (3 + extra) * PCLK_PERIOD) - SWEEP_TAKE + offset < edge_cycle()) extra++;
+      grant_edge = take_edge($realtime + (3 + extra) * PCLK_PERIOD);
+      push_edge = grant_edge - SWEEP_TAKE + offset;
       fork
-        grant_in_flight(user, amount);
         begin
-          repeat (offset) @(posedge vif.clk_core);
+          repeat (extra) @(posedge vif.pclk);
+          grant_in_flight(user, amount);
+        end
+        begin
+          while (edge_cycle() < push_edge) @(posedge vif.clk_core);
           push_prb(prb, EQ_NORMAL);
           if (wanted == MODE_LLR) deliver_llr(prb, LLR_WINDOW);
         end
       join
+      if (apb_take_edge != grant_edge)
+        fail($sformatf("the grant to user %0d at offset %0d was taken at edge %0d, not %0d", user, offset, apb_take_edge, grant_edge));
       waited = 0;
       while (model.decision_cycles.size() == decisions && waited < 200) begin
         @(posedge vif.clk_core);
         waited++;
       end
       if (waited >= 200) fail($sformatf("the PRB of user %0d was not decided", user));
+      else decision = int'(model.decision_cycles[decisions] + COUNT_DECISION - grant_edge);
 
       // the read must find the decision written back, which the latency bound puts within 20 cycles of the last RE
       repeat (LATENCY_LIMIT) @(posedge vif.clk_core);
@@ -2161,6 +2313,10 @@ package sfe_tb_pkg;
       int with_grant;
       int first_with;
       int outcome;
+      int decision;
+      int earliest;
+      int latest;
+      int first_decision;
       cases = '{'{MODE_IQ, 3, 2}, '{MODE_IQ, 2, 1}, '{MODE_LLR, 3, 1}, '{MODE_LLR, 2, 1}};
       configure(64, 192, 0);
       sinr_jitter = 0;
@@ -2168,15 +2324,25 @@ package sfe_tb_pkg;
         without_grant = 0;
         with_grant = 0;
         first_with = -1;
+        first_decision = 0;
+        earliest = 1000;
+        latest = -1000;
         reg_write(ADDR_USER_SELECT, 32'(32 + c));
         for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
-          grant_at_decision(32 + c, cases[c][0], cases[c][1], cases[c][2], offset, outcome);
+          grant_at_decision(32 + c, cases[c][0], cases[c][1], cases[c][2], offset, outcome, decision);
           if (outcome == 1) without_grant++;
           if (outcome == 2) with_grant++;
-          if (outcome == 2 && first_with < 0) first_with = offset;
+          if (outcome == 2 && first_with < 0) begin
+            first_with = offset;
+            first_decision = decision;
+          end
+          if (decision < earliest) earliest = decision;
+          if (decision > latest) latest = decision;
         end
         $display("grant of %0d at the decision of %s wanted with %0d credit, offsets %0d to %0d: %0d decisions took the credit before it, %0d with it from offset %0d",
                  cases[c][2], mode_name(cases[c][0]), cases[c][1], SWEEP_FIRST, SWEEP_LAST, without_grant, with_grant, first_with);
+        $display("SPAN grant sweep %s credit %0d: decisions %0d to %0d edges from the take of the grant covered, %0d with the credit before it, %0d with it from %0d",
+                 mode_name(cases[c][0]), cases[c][1], earliest, latest, without_grant, with_grant, first_decision);
         if (with_grant == 0 || first_with - SWEEP_FIRST < 48 / LANES_EXPECTED)
           fail($sformatf("the grant sweep of %s wanted with %0d credit did not span the decisions that can meet a waiting grant",
                          mode_name(cases[c][0]), cases[c][1]));
@@ -2194,6 +2360,7 @@ package sfe_tb_pkg;
       int count;
       longint fall;
       longint rise;
+      longint held_edge;
       prb_data prb;
       if (model.count_downgraded == 0) fail("no downgrade counted before the APB resets");
 
@@ -2227,13 +2394,26 @@ package sfe_tb_pkg;
           rise = edge_cycle();
         end
         begin
-          repeat (2) @(posedge vif.clk_core);
+          real seen;
+          real held;
+          longint push_edge;
+          // presetn reaches the block at the next falling clk_core edge, and the APB side is held from the
+          // second pclk edge after that; the downgrade, counted about 20 edges after the push, lands three
+          // edges later, but never earlier than from a push two edges after the fall
+          seen = ($floor($realtime / period_ns) + 1.0) * period_ns;
+          held = last_pclk_rise + PCLK_PERIOD;
+          while (held <= seen) held += PCLK_PERIOD;
+          held_edge = edge_at(held + PCLK_PERIOD);
+          push_edge = held_edge + 3 - 20;
+          if (push_edge < edge_cycle() + 2) push_edge = edge_cycle() + 2;
+          while (edge_cycle() < push_edge) @(posedge vif.clk_core);
           push_prb(prb, EQ_NORMAL);
         end
       join
       if (model.decision_cycles.size() != decisions + 1 || model.count_downgraded != count + 1
-          || model.decision_cycles[decisions] < fall || model.decision_cycles[decisions] + LATENCY_LIMIT > rise)
-        fail("no downgrade was decided while presetn was low");
+          || model.decision_cycles[decisions] < fall || model.decision_cycles[decisions] + LATENCY_LIMIT > rise
+          || model.decision_cycles[decisions] + COUNT_DECISION <= held_edge)
+        fail("no downgrade was decided while presetn was low and the APB side held");
       check_downgraded("right after an APB reset during a downgrade");
       wait_idle();
     endtask
@@ -2252,6 +2432,30 @@ package sfe_tb_pkg;
       return 5;
     endfunction
 
+    // the first access of each step, from the fall of rst_core_n, for the span of the sweep
+    longint sweep_start;
+    int sweep_earliest;
+    int sweep_latest;
+    int sweep_phases[6];
+
+    function void sweep_first(int step);
+      int from_fall;
+      if (step == 0) begin
+        sweep_earliest = 1000;
+        sweep_latest = -1000;
+        foreach (sweep_phases[i]) sweep_phases[i] = 0;
+      end
+      from_fall = int'(sweep_start - reset_fall_edge);
+      if (from_fall < sweep_earliest) sweep_earliest = from_fall;
+      if (from_fall > sweep_latest) sweep_latest = from_fall;
+      if (from_fall >= 3) sweep_phases[reset_phase(from_fall)]++;
+    endfunction
+
+    function void sweep_span(string what);
+      $display("SPAN core reset sweep of %s: first accesses %0d to %0d edges from the fall of rst_core_n covered, in quiesce %0d, reset %0d, park %0d, release %0d, clear %0d",
+               what, sweep_earliest, sweep_latest, sweep_phases[1], sweep_phases[2], sweep_phases[3], sweep_phases[4], sweep_phases[5]);
+    endfunction
+
     task accesses_through_core_reset(bit [31:0] counted, int resets_before);
       bit [31:0] rdata;
       bit slverr;
@@ -2266,6 +2470,7 @@ package sfe_tb_pkg;
         writing = i % 2 == 1;
         kind = writing ? "write" : "read";
         start = edge_cycle();
+        if (i == 0) sweep_start = start;
         apb_access(writing, ADDR_DOWNGRADED, 32'hFFFF_FFFF, rdata, slverr, done);
         fallen = core_reset_active || core_resets_done > resets_before;
 
@@ -2277,6 +2482,12 @@ package sfe_tb_pkg;
           if (!slverr)
             fail($sformatf("DOWNGRADED %s started %0d cycles after rst_core_n fell, in the %s phase, ended without pslverr",
                            kind, start - reset_fall_edge, phase_names[reset_phase(start - reset_fall_edge)]));
+        end
+
+        // a write served before the fall clears the counter
+        else if (!slverr && writing) begin
+          if (!(fallen && start >= reset_fall_edge)) counted = 0;
+          model.clear_counter(ADDR_DOWNGRADED, apb_take_edge);
         end
 
         // a read served after the reset gives zero, one served before it the count
@@ -2320,10 +2531,12 @@ package sfe_tb_pkg;
             accesses_through_core_reset(counted, resets_before);
           end
         join
+        sweep_first(step);
         wait_core_run();
       end
       $display("DOWNGRADED accesses in the core reset: quiesce %0d, reset %0d, park %0d, release %0d, clear %0d",
                phase_accesses[1], phase_accesses[2], phase_accesses[3], phase_accesses[4], phase_accesses[5]);
+      sweep_span("DOWNGRADED accesses");
       for (int p = 1; p < 6; p++)
         if (phase_accesses[p] == 0) fail($sformatf("no DOWNGRADED access in the %s phase of the core reset", phase_names[p]));
       downgrades_at_resets();
@@ -2333,6 +2546,477 @@ package sfe_tb_pkg;
       run_grant_sweep();
       run_apb_reset_downgrades();
       run_core_reset_downgrades();
+    endtask
+
+    // counter clears
+
+    bit [11:0] counter_addresses[9];
+    string counter_names[9];
+
+    function void counter_table();
+      counter_addresses = '{ADDR_FORWARDED_IQ, ADDR_FORWARDED_SYM, ADDR_FORWARDED_LLR, ADDR_NONE, ADDR_MALFORMED,
+                            ADDR_LLR_LATE, ADDR_LLR_MISSING, ADDR_LLR_STALE, ADDR_DOWNGRADED};
+      counter_names = '{"FORWARDED_IQ", "FORWARDED_SYM", "FORWARDED_LLR", "NONE", "MALFORMED", "LLR_LATE", "LLR_MISSING",
+                        "LLR_STALE", "DOWNGRADED"};
+    endfunction
+
+    task counter_check(int index, string what);
+      bit [31:0] value;
+      bit [31:0] expected;
+      reg_read(counter_addresses[index], value);
+      expected = model.counter(counter_addresses[index]);
+      if (value !== expected) fail($sformatf("%s: %s reads %0d, expected %0d", what, counter_names[index], value, expected));
+    endtask
+
+    task all_counters_check(string what);
+      for (int i = 0; i < 9; i++) counter_check(i, what);
+    endtask
+
+    // users 48 to 56 give the events of the nine counters
+    localparam int EVENT_USER = 48;
+
+    // the stream of an LLR prb, waited for until its last beat is taken
+    task llr_ahead(prb_data prb);
+      push_llr(prb, -1, 0, 0, LLR_WINDOW);
+      while (llr_queue.size() > 0 || vif.llr_tvalid) @(posedge vif.clk_core);
+    endtask
+
+    // prbs that give one event of the counter, on the paused equalizer streams; lead is the number of
+    // edges from the release of the streams to the edge that counts the event
+    task stage_event(int index, output int lead);
+      int user;
+      prb_data prb;
+      prb_data other;
+      user = EVENT_USER + index;
+      lead = 12 + COUNT_DECISION;
+      for (int s = 0; s < 3; s++) stream_pause[s] = 1;
+      case (counter_addresses[index])
+        ADDR_FORWARDED_IQ: begin
+          set_credit(user, 5);
+          push_prb(prb_wanting(user, MODE_IQ), EQ_NORMAL);
+          lead = 12 + COUNT_DISPATCH;
+        end
+        ADDR_FORWARDED_SYM: begin
+          set_credit(user, 3);
+          push_prb(prb_wanting(user, MODE_SYM), EQ_NORMAL);
+          lead = 12 + COUNT_DISPATCH;
+        end
+        ADDR_FORWARDED_LLR: begin
+          set_credit(user, 4);
+          prb = prb_wanting(user, MODE_LLR);
+          llr_ahead(prb);
+          push_prb(prb, EQ_NORMAL);
+          lead = 12 + COUNT_MATCH;
+        end
+        ADDR_NONE: begin
+          if (model.user_credit[user] >= mode_cost(MODE_SYM)) fail($sformatf("user %0d holds credit for a packet", user));
+          push_prb(make_prb(user, 100), EQ_NORMAL);
+        end
+        // every stream ends the prb one RE early, so the eleventh beat shows the fault
+        ADDR_MALFORMED: begin
+          push_prb(make_prb(user, 100), EQ_ALL_SHORT);
+          lead = 11 + COUNT_MALFORMED;
+        end
+        ADDR_LLR_LATE: begin
+          set_credit(user, 4);
+          push_prb(prb_wanting(user, MODE_LLR), EQ_NORMAL);
+          lead = 12 + COUNT_LATE;
+        end
+        // the LLRs of the next prb are already in, and that prb goes to a user without credit
+        ADDR_LLR_MISSING: begin
+          set_credit(user, 4);
+          prb = prb_wanting(user, MODE_LLR);
+          other = make_prb(EVENT_USER + 3, 100);
+          llr_ahead(other);
+          push_prb(prb, EQ_NORMAL);
+          push_prb(other, EQ_NORMAL);
+          lead = 12 + COUNT_MATCH;
+        end
+        // the LLRs of a sequence number that no decision takes, ahead of the prb's own
+        ADDR_LLR_STALE: begin
+          set_credit(user, 4);
+          other = make_prb(user, 450);
+          prb = prb_wanting(user, MODE_LLR);
+          llr_ahead(other);
+          llr_ahead(prb);
+          push_prb(prb, EQ_NORMAL);
+          lead = 12 + COUNT_MATCH;
+        end
+        default: begin
+          set_credit(user, 3);
+          push_prb(prb_wanting(user, MODE_IQ), EQ_NORMAL);
+        end
+      endcase
+    endtask
+
+    // one event of a counter placed against the edge at which the block takes an access to that counter,
+    // offset edges later: at offset 0 the event counts at that edge, so a read there does not see it and
+    // a clear there drops it
+    task counter_trial(int index, bit write, int offset);
+      bit [11:0] address;
+      bit [31:0] rdata;
+      bit [31:0] expected;
+      bit slverr;
+      bit done;
+      bit placed;
+      int lead;
+      longint access_edge;
+      longint release_edge;
+      string what;
+      string access;
+      address = counter_addresses[index];
+      if (write) access = "cleared";
+      else access = "read";
+      what = $sformatf("%s %s with its event counted %0d edges after the edge that takes the access",
+                       counter_names[index], access, offset);
+      wait_idle();
+      stage_event(index, lead);
+
+      // the access starts two pclk cycles after the next one, so its request rises at the fifth
+      @(posedge vif.pclk);
+      access_edge = take_edge($realtime + 5.0 * PCLK_PERIOD);
+      release_edge = access_edge + offset - lead;
+      fork
+        begin
+          repeat (2) @(posedge vif.pclk);
+          apb_access(write, address, 32'hFFFF_FFFF, rdata, slverr, done);
+          if (apb_take_edge != access_edge)
+            fail($sformatf("%s: the access was taken at edge %0d, not %0d", what, apb_take_edge, access_edge));
+        end
+        begin
+          while (edge_cycle() < release_edge) @(posedge vif.clk_core);
+          for (int s = 0; s < 3; s++) stream_pause[s] = 0;
+        end
+      join
+      if (!done || slverr) fail($sformatf("%s: access ended with done %0d pslverr %0d", what, done, slverr));
+      wait_idle();
+
+      placed = 0;
+      foreach (model.count_events[i])
+        if (model.count_events[i].address == address && model.count_events[i].counted_at == access_edge + offset) placed = 1;
+      if (!placed) fail($sformatf("%s: no event counted at edge %0d", what, access_edge + offset));
+      else trials_placed++;
+      // the prb after a malformed one waits a cycle while the streams realign, so one is sent untimed
+      if (address == ADDR_MALFORMED) begin
+        send_prb(make_prb(EVENT_USER + 3, 100), EQ_NORMAL, LLR_NONE);
+        wait_idle();
+      end
+      if (write) begin
+        model.clear_counter(address, access_edge);
+        counter_check(index, what);
+      end
+      else begin
+        expected = model.counter_at(address, access_edge - 1);
+        if (rdata !== expected) fail($sformatf("%s: reads %0d, expected %0d", what, rdata, expected));
+        counter_check(index, {what, ", read again"});
+      end
+    endtask
+
+    int trials_placed;
+
+    task run_counter_trials();
+      configure(64, 192, 0);
+      sinr_jitter = 0;
+      for (int i = 0; i < 9; i++) begin
+        trials_placed = 0;
+        counter_trial(i, 0, -1);
+        counter_trial(i, 0, 0);
+        counter_trial(i, 1, 1);
+        counter_trial(i, 1, 0);
+        $display("SPAN counter trial %s: events -1 and 0 edges from the take of a read and 0 and 1 from the take of a clear covered, %0d of 4 placed",
+                 counter_names[i], trials_placed);
+      end
+    endtask
+
+    // scan_en high for one cycle between the SINR load of a prb and its compare, while the next prb of the
+    // same tag joins: the log stage then holds that prb's first sums, and only a SINR register loaded on the
+    // rising edge still gives the compare the first prb's SINR. Both go to a user without credit, whose
+    // average alone shows it, and a core reset follows for the other registers that the pulse loaded.
+    localparam int SINR_USER = 60;
+
+    task sinr_edge();
+      prb_data first;
+      prb_data second;
+      longint last_edge;
+      bit [31:0] state;
+      bit [31:0] expected;
+      wait_idle();
+      configure(64, 192, 2);
+      if (model.user_credit[SINR_USER] >= mode_cost(MODE_SYM)) fail($sformatf("user %0d holds credit for a packet", SINR_USER));
+      reg_write(ADDR_USER_SELECT, 32'(SINR_USER));
+      first = make_prb(SINR_USER, 400);
+      second = make_prb(SINR_USER, -400);
+      second.tag = first.tag;
+      for (int s = 0; s < 3; s++) stream_pause[s] = 1;
+      push_prb(first, EQ_NORMAL);
+      push_prb(second, EQ_NORMAL);
+      @(posedge vif.clk_core);
+      for (int s = 0; s < 3; s++) stream_pause[s] = 0;
+
+      // the last RE of the first prb is taken at edge p, its SINR loads at p + 4 and its compare at p + 6
+      forever begin
+        @(posedge vif.clk_core);
+        #(0.1 * period_ns);
+        if (prb_done.exists(first.index)) break;
+      end
+      last_edge = prb_done[first.index];
+      repeat (3) @(posedge vif.clk_core);
+      #(0.25 * period_ns);
+      if (chains_seen) note("scan_out has left zero, so the scan chains are stitched and the scan_en pulse is left out");
+      else vif.scan_en = 1;
+      @(posedge vif.clk_core);
+      #(0.25 * period_ns);
+      vif.scan_en = 0;
+      if (!iq_accept.exists(second.index * 16) || iq_accept[second.index * 16] != last_edge + 1)
+        fail("the second prb of the scan_en pulse did not follow the first back to back");
+
+      wait_idle();
+      reg_read(ADDR_USER_STATE, state);
+      expected = model.state_word(SINR_USER);
+      if (state[27:0] !== expected[27:0])
+        fail($sformatf("user %0d state after a scan_en pulse between the SINR and the compare of its prb: reads %h, expected %h",
+                       SINR_USER, state[27:0], expected[27:0]));
+      fork
+        core_reset(4, 0.3 * period_ns);
+        begin
+          repeat (3) @(posedge vif.clk_core);
+          pause_all();
+        end
+      join
+      wait_core_run();
+      resume_all();
+      all_counters_check("after the core reset that follows the scan_en pulse");
+    endtask
+
+    // writes to the nine counters in turns, from before the fall of rst_core_n until one is served after
+    // the reset; each that starts in a phase of the reset must end with pslverr and clear nothing
+    task counter_writes_through_core_reset(int step, int first);
+      bit [31:0] rdata;
+      bit slverr;
+      bit done;
+      bit fallen;
+      int index;
+      int resets_before;
+      int served_after;
+      longint start;
+      resets_before = core_resets_done;
+      @(posedge vif.pclk);
+      fork
+        begin
+          repeat (40) @(posedge vif.clk_core);
+          core_reset(4, 0.3 * period_ns);
+        end
+        begin
+          repeat (4 * step + 1) @(posedge vif.clk_core);
+          served_after = 0;
+          for (int i = 0; i < 60 && served_after == 0; i++) begin
+            index = (first + i) % 9;
+            start = edge_cycle();
+            if (i == 0) sweep_start = start;
+            apb_access(1, counter_addresses[index], 32'hFFFF_FFFF, rdata, slverr, done);
+            fallen = core_reset_active || core_resets_done > resets_before;
+            if (!done)
+              fail($sformatf("write to %s %0d across a core reset was not completed", counter_names[index], i));
+            else if (fallen && start >= reset_fall_edge + 3 && core_reset_active) begin
+              phase_accesses[reset_phase(start - reset_fall_edge)]++;
+              if (!slverr)
+                fail($sformatf("write to %s started %0d cycles after rst_core_n fell, in the %s phase, ended without pslverr",
+                               counter_names[index], start - reset_fall_edge, phase_names[reset_phase(start - reset_fall_edge)]));
+            end
+            else if (!slverr) begin
+              model.clear_counter(counter_addresses[index], apb_take_edge);
+              if (fallen && start >= reset_fall_edge) served_after++;
+            end
+          end
+          if (served_after == 0) fail("no counter write was served after the core reset");
+        end
+        begin
+          repeat (3) @(posedge vif.clk_core);
+          pause_all();
+        end
+      join
+      wait_core_run();
+      resume_all();
+      all_counters_check($sformatf("after the core reset of step %0d of the counter writes", step));
+    endtask
+
+    // one event of every counter
+    task count_every_counter();
+      for (int i = 0; i < 9; i++) begin
+        int lead;
+        stage_event(i, lead);
+        for (int s = 0; s < 3; s++) stream_pause[s] = 0;
+        wait_idle();
+      end
+      all_counters_check("with every counter counting");
+    endtask
+
+    task run_counter_writes_in_reset();
+      phase_names = '{"synchronize", "quiesce", "reset", "park", "release", "clear"};
+      foreach (phase_accesses[i]) phase_accesses[i] = 0;
+      for (int step = 0; step < RESET_STEPS; step++) begin
+        configure(64, 192, 0);
+        count_every_counter();
+        counter_writes_through_core_reset(step, step);
+        sweep_first(step);
+      end
+      $display("counter writes in the core reset: quiesce %0d, reset %0d, park %0d, release %0d, clear %0d",
+               phase_accesses[1], phase_accesses[2], phase_accesses[3], phase_accesses[4], phase_accesses[5]);
+      sweep_span("counter writes");
+      for (int p = 1; p < 6; p++)
+        if (phase_accesses[p] == 0) fail($sformatf("no counter write in the %s phase of the core reset", phase_names[p]));
+    endtask
+
+    // an ID read, with the clk_core edges from the start of its setup phase to its end
+    task timed_id_read(string what, output longint edges);
+      bit [31:0] id;
+      reg_read(ADDR_ID, id);
+      edges = edge_cycle() - apb_setup_edge;
+      if (id !== {16'h5FE0, 4'h0, 4'(LANES_EXPECTED), ID_VERSION}) fail($sformatf("%s: ID reads %h", what, id));
+    endtask
+
+    // an APB reset alone keeps every counter, and a clearing write in flight at it clears its counter only
+    // if the request had reached the core, which the read that follows tells
+    task run_counter_apb_resets();
+      bit [31:0] rdata;
+      bit [31:0] held;
+      bit slverr;
+      bit done;
+      int lost;
+      int taken;
+      longint write_edge;
+      longint steady;
+      longint after_reset;
+      configure(64, 192, 0);
+      count_every_counter();
+
+      // the first access after the reset also waits for the reset's synchronizer
+      timed_id_read("before an APB reset alone", steady);
+      apb_reset(4.0 * PCLK_PERIOD);
+      timed_id_read("right after an APB reset alone", after_reset);
+      if (after_reset <= steady)
+        fail($sformatf("the first access after an APB reset took %0d clk_core cycles, no more than the %0d of one before it",
+                       after_reset, steady));
+      all_counters_check("after an APB reset alone");
+      lost = 0;
+      taken = 0;
+      for (int point = 0; point < 6; point++) begin
+        held = model.counter(counter_addresses[point]);
+        if (held == 0) fail($sformatf("%s is zero before the APB reset at point %0d", counter_names[point], point));
+        fork
+          apb_access(1, counter_addresses[point], 32'hFFFF_FFFF, rdata, slverr, done);
+          begin
+            @(posedge vif.pclk);
+            repeat (point) @(posedge vif.pclk);
+            #(3.3);
+            apb_reset(point == 5 ? 95.0 : 4.0 * PCLK_PERIOD);
+          end
+        join
+        if (done && slverr) fail($sformatf("write to %s in flight at an APB reset at point %0d ended with pslverr",
+                                           counter_names[point], point));
+        write_edge = apb_take_edge;
+        reg_read(counter_addresses[point], rdata);
+        if (rdata == 0) begin
+          taken++;
+          model.clear_counter(counter_addresses[point], write_edge);
+        end
+        else if (rdata == held) lost++;
+        else fail($sformatf("%s after a clearing write in flight at an APB reset at point %0d reads %0d, expected %0d or 0",
+                            counter_names[point], point, rdata, held));
+        all_counters_check($sformatf("after a clearing write in flight at an APB reset at point %0d", point));
+      end
+      $display("clearing writes in flight at an APB reset: %0d lost before the core, %0d taken", lost, taken);
+      $display("SPAN APB reset points: clearing writes in flight at points 0 to 5 covered, %0d lost before the core and %0d taken", lost, taken);
+      if (lost == 0 || taken == 0) fail("the APB resets did not meet clearing writes both before and after the core took them");
+    endtask
+
+    // in scan mode with scan_en low every register runs on scan_clk, and the divided clocks pass each of its
+    // edges, so the MAC output register samples the core's output word in every cycle; once the reset
+    // sequence has run, the idle block must hold mac_tvalid low. scan_mode changes only while both root
+    // clocks are low, and a functional core reset follows.
+    localparam real SCAN_PERIOD = 10.0;
+
+    task scan_clock(int cycles);
+      repeat (cycles) begin
+        #(SCAN_PERIOD / 2.0);
+        vif.scan_clk = 1;
+        #(SCAN_PERIOD / 2.0);
+        vif.scan_clk = 0;
+      end
+    endtask
+
+    task scan_capture();
+      int waited;
+      int valid_seen;
+      wait_idle();
+      pause_all();
+      checks_on = 0;
+      @(posedge vif.clk_core);
+      vif.scan_mode = 1;
+      vif.rst_core_n = 0;
+      scan_clock(25);
+      vif.rst_core_n = 1;
+      waited = 0;
+      while (vif.eq_iq_tready !== 1'b1 && waited < 400) begin
+        scan_clock(1);
+        waited++;
+      end
+      if (waited >= 400) fail("the reset sequence did not end in scan mode");
+      valid_seen = 0;
+      repeat (16) begin
+        scan_clock(1);
+        if (vif.mac_tvalid !== 1'b0) valid_seen++;
+      end
+      if (valid_seen > 0)
+        fail($sformatf("mac_tvalid high or unknown at %0d of 16 scan_clk edges with the block idle in scan mode", valid_seen));
+      @(posedge vif.clk_core);
+      vif.scan_mode = 0;
+      repeat (2) @(posedge vif.clk_core);
+      core_reset(20, 0.3 * period_ns);
+      wait_core_run();
+      resume_all();
+      all_counters_check("after the core reset that ends scan mode");
+    endtask
+
+    // A stitched netlist passes a pattern shifted in at scan_in through to scan_out, while the RTL and
+    // the synthesized netlist hold scan_out low. On stitched chains a scan_en pulse in functional
+    // operation is a shift, so the SINR edge test leaves its pulse out there.
+    task scan_chain_probe();
+      wait_idle();
+      pause_all();
+      checks_on = 0;
+      @(posedge vif.clk_core);
+      vif.scan_mode = 1;
+      vif.scan_en = 1;
+      for (int i = 0; i < 1200; i++) begin
+        vif.scan_in = (i % 2 == 1) ? 16'hFFFF : 16'h0000;
+        scan_clock(1);
+        if (vif.scan_out !== 16'h0) chains_seen = 1;
+      end
+      vif.scan_en = 0;
+      vif.scan_in = '0;
+      @(posedge vif.clk_core);
+      vif.scan_mode = 0;
+      repeat (2) @(posedge vif.clk_core);
+      // a shift scrambles the APB side too, which only presetn resets
+      apb_reset(50.0);
+      core_reset(20, 0.3 * period_ns);
+      wait_core_run();
+      resume_all();
+      all_counters_check("after the resets that end the scan chain probe");
+      if (chains_seen) $display("scan chain probe: scan_out follows scan_in, the chains are stitched");
+      else $display("scan chain probe: scan_out stays low");
+    endtask
+
+    task run_clear();
+      counter_table();
+      run_counter_trials();
+      run_counter_apb_resets();
+      scan_chain_probe();
+      sinr_edge();
+      scan_capture();
+      run_counter_writes_in_reset();
+      reg_check(ADDR_ID, {16'h5FE0, 4'h0, 4'(LANES_EXPECTED), ID_VERSION}, 32'hFFFF_FFFF, "ID at the end of the clear run");
     endtask
 
     task read_lanes();
@@ -2398,6 +3082,11 @@ package sfe_tb_pkg;
       vif.apb_pwrite = 0;
       vif.apb_paddr = '0;
       vif.apb_pwdata = '0;
+      vif.scan_clk = 0;
+      vif.scan_mode = 0;
+      vif.scan_en = 0;
+      vif.scan_in = '0;
+      chains_seen = 0;
       llr_pause = 0;
       llr_gap_percent = 0;
       llr_beats_accepted = 0;
@@ -2437,6 +3126,7 @@ package sfe_tb_pkg;
         mac_output_monitor();
         apb_output_monitor();
         apb_reset_monitor();
+        scan_out_monitor();
       join_none
     endtask
 
@@ -2472,6 +3162,10 @@ package sfe_tb_pkg;
         "reset_random": run_reset_random();
         "wrap": run_wrap();
         "downgraded": run_downgraded();
+        "clear": begin
+          run_clear();
+          run_downgraded();
+        end
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
@@ -2509,6 +3203,7 @@ module sfe_tb;
   logic [15:0] scan_in;
   wire [15:0] scan_out;
   real period_ns;
+  real pclk_phase_ns;
   sfe_bench bench;
   logic clk_core;
   logic pclk;
@@ -2569,6 +3264,10 @@ module sfe_tb;
     apb_pwrite_in = ports.apb_pwrite;
     apb_paddr_in = ports.apb_paddr;
     apb_pwdata_in = ports.apb_pwdata;
+    scan_clk = ports.scan_clk;
+    scan_mode = ports.scan_mode;
+    scan_en = ports.scan_en;
+    scan_in = ports.scan_in;
   end
 
   patna_sfe dut (
@@ -2617,6 +3316,8 @@ module sfe_tb;
     .scan_in(scan_in),
     .scan_out(scan_out)  );
 
+  assign ports.scan_out = scan_out;
+
   function automatic real plusarg_period();
     string text;
     if ($value$plusargs("period_ns=%s", text)) return text.atoreal();
@@ -2629,9 +3330,17 @@ module sfe_tb;
     forever #(period_ns / 2.0) clk_core = ~clk_core;
   end
 
+  // a second pclk phase moves the APB edges against the clk_core edges
+  function automatic real plusarg_pclk_phase();
+    string text;
+    if ($value$plusargs("pclk_phase_ns=%s", text)) return text.atoreal();
+    return PCLK_PHASE;
+  endfunction
+
   initial begin
+    pclk_phase_ns = plusarg_pclk_phase();
     pclk = 0;
-    #(PCLK_PHASE);
+    #(pclk_phase_ns);
     forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
   end
 
