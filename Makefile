@@ -14,12 +14,11 @@ SIGNOFF_LIMITS := signoff/$(DESIGN_NAME).limits.toml
 include tools/tools.mk
 include tb/bench.mk
 include tb/checks.mk
+include tb/period.mk
 include checks/checks.mk
 include checks/power.mk
 include checks/equivalence.mk
-include checks/masks.mk
 include constraints/grades.mk
-include checks/llr_hold.mk
 include checks/timing_classes.mk
 
 # platform
@@ -68,8 +67,6 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/clock_domains.tcl
 LATE_COMMON := flow/corners.tcl flow/extract.tcl $(FUNC_SDC) $(SHIFT_SDC)
 ROUTED := $(FLOW_DIR)/16_eco.odb
 ROUTED_DEF := $(FLOW_DIR)/16_eco.def
-
-include eco/eco.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth outline floorplan place cts route gds handoff check-clock-report check-clock-report-bad \
@@ -146,12 +143,8 @@ cts: $(FLOW_DIR)/11_cts_repair.odb
 
 route: $(ROUTED)
 
-# the layout that the views and the own checks read: release 2.0's routed block, or with
-# LAYOUT=eco the metal ECO on it, whose views, reports and checks go under build/eco
-LAYOUT ?= release
-
-ifeq ($(LAYOUT),release)
-LAYOUT_TITLE := release 2.0 layout
+# the layout that the views and the own checks read
+LAYOUT_TITLE := release 3.0 layout
 LAYOUT_BUILD := build
 LAYOUT_DIR := $(FLOW_DIR)
 LAYOUT_ROUTED := $(ROUTED)
@@ -160,48 +153,9 @@ LAYOUT_PLACED := $(PLACED)
 LAYOUT_PLACED_DEF := $(FLOW_DIR)/9_place.def
 LAYOUT_RTL := .
 LAYOUT_SOURCES := pin-reference
-RELEASE_DIR := release/2.0
-else ifeq ($(LAYOUT),eco)
-LAYOUT_TITLE := release 2.1 layout
-LAYOUT_BUILD := $(ECO_DIR)
-LAYOUT_DIR := $(ECO_FLOW)
-LAYOUT_ROUTED := $(LAYOUT_DIR)/16_eco.odb
-LAYOUT_DEF := $(LAYOUT_DIR)/16_eco.def
-LAYOUT_PLACED := $(LAYOUT_ROUTED)
-LAYOUT_PLACED_DEF := $(LAYOUT_DEF)
-LAYOUT_RTL := $(ECO_SRC)
-RELEASE_DIR := release/2.1
+RELEASE_DIR := release/3.0
 
-# Sign-off of the ECO reads the synthesis of the patched RTL, and the clock arrival checks read
-# release 2.0's arrivals; both are made before the checks run side by side, since two checks that
-# each made the arrivals in parallel removed each other's files.
-LAYOUT_SOURCES = $(ECO_SRC)/applied $(ECO_NETLIST_SYNTH) $(CLOCK_REFERENCE)
-
-$(FLOW_DIR)/handoff/views.done: $(ROUTED)
-	$(MAKE) --no-print-directory LAYOUT=release $@
-
-# the mask change table against release 2.0 goes beside the views
-RELEASE_EXTRA = $(MASK_TABLE)
-$(MASK_TABLE): $(GDS) $(FLOW_DIR)/$(DESIGN_NAME).gds checks/mask_changes.py
-	$(MAKE) --no-print-directory mask-changes
-
-# the ECO has neither a placement nor a chain report of its own, so its checks take the final
-# netlist and the routed layout, and the chains as traced
-CHECK_SYNTH_NETLIST :=
-CHECK_PLACED_NETLIST = $(FINAL_NETLIST)
-CHECK_SCAN_REPORT :=
-SLVT_DESIGN = $(LAYOUT_DEF)
-SPARE_REPORT_USED = $(ECO_MAP_DIR)/used.txt
-
-# the view scripts load 16_eco from their flow folder, so the ECO's last stage is linked under that name
-$(LAYOUT_ROUTED): $(ECO_FINAL)
-	ln -sfn $(notdir $(ECO_FINAL)) $@
-	ln -sfn $(notdir $(ECO_FINAL:.odb=.def)) $(LAYOUT_DEF)
-else
-$(error LAYOUT is release or eco, not $(LAYOUT))
-endif
-
-# the die and signal pins of release 1.2's abstract, the start of sign-off's frozen check
+# the die and signal pins of release 2.1's abstract, the start of sign-off's frozen check
 PIN_REFERENCE_DEF := build/reference/$(DESIGN_NAME)_2.1_pins.def
 
 .PHONY: pin-reference
@@ -378,7 +332,6 @@ endef
 
 $(eval $(call report_check,check-clock-report,clock_report,CLOCK_REPORT))
 $(eval $(call report_check,check-crossing-report,crossing_report,CROSSING_REPORT))
-$(eval $(value clock_arrival_rules))
 
 # the same reports on a stage before routing, such as make clock-report-tree TREE_STAGE=10_cts, with
 # wires estimated from placement; each report is written under the stage's name
@@ -414,24 +367,16 @@ CROSSING_DOC_REPORTS = $(LAYOUT_DIR)/reports/crossing_report_slow.txt $(LAYOUT_D
 crossing-doc:
 	tclsh checks/crossing_figures.tcl $(CROSSING_DOC_REPORTS) doc/crossing_figures.rst
 
-# sign-off of both layouts: the sign-off command on release 2.0 and on the metal ECO, each under its
-# own configuration, and the project's own checks on each layout; the four parts run side by side,
-# each with a log of its own, and none stops another
+# sign-off of the one layout at both grades: the sign-off command under the configuration of each
+# grade, and the project's own checks; the three parts run side by side, each with a log of its own,
+# and none stops another
 SIGNOFF_DIR := build/signoff
-ECO_SIGNOFF_CONFIG := signoff/$(DESIGN_NAME)-metal1.toml
+GRADE_SIGNOFF_CONFIG := signoff/$(DESIGN_NAME)-1250.toml
 OWN_CHECKS := check-floorplan check-floorplan-bad check-clock-report check-clock-report-bad \
     check-crossing-report check-crossing-report-bad check-reset-x check-reset-x-bad check-divider check-divider-bad \
     check-scan check-scan-bad check-slvt check-slvt-bad check-divider-timed check-divider-timed-bad \
-    handoff-trial handoff-trial-bad spare-report spare-report-bad
-
-# the DOWNGRADED checks run on the RTL of each layout, and the ECO's layout is also held against
-# release 2.0's: its masks and every register's clock arrival
-ifeq ($(LAYOUT),eco)
-OWN_CHECKS += check-eco-wrap check-eco-wrap-bad check-eco-downgraded-bad check-eco-clear check-eco-clear-bad \
-    mask-changes mask-changes-bad check-clock-arrival check-clock-arrival-bad
-else
-OWN_CHECKS += check-wrap check-wrap-bad check-downgraded-bad check-version-bad
-endif
+    handoff-trial handoff-trial-bad spare-report spare-report-bad \
+    check-wrap check-wrap-bad check-downgraded-bad check-version-bad check-clear check-clear-bad
 
 # the project's own checks of the final netlist and layout
 FINAL_NETLIST = $(HANDOFF_DIR)/$(DESIGN_NAME).v
@@ -439,8 +384,8 @@ FINAL_CHECK_FILES = RESET_X_NETLIST=$(FINAL_NETLIST) CHECK_PLACED_NETLIST=$(FINA
     CHECK_SCAN_NETLIST=$(FINAL_NETLIST) SLVT_DESIGN=$(LAYOUT_DEF)
 
 # SIGNOFF_FLAGS takes --record or --release, and RUN_NAME names the run in the reports; both apply
-# to both layouts. SIGNOFF_CORES is given to each sign-off run and CHECK_JOBS to the checks of each
-# layout, so that the four parts share the machine.
+# to both grades. SIGNOFF_CORES is given to each sign-off run and CHECK_JOBS to the own checks, so
+# that the parts share the machine.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 5
 CHECK_JOBS ?= 2
@@ -473,17 +418,15 @@ in_background = { $(2); echo $$? > $(1).status; } > $(1).log 2>&1 &
 passed = [ "$$(cat $(1).status 2>/dev/null)" = 0 ]
 
 SIGNOFF_LOGS := $(SIGNOFF_DIR)/logs
-SIGNOFF_PARTS := $(DESIGN_NAME) $(DESIGN_NAME)-metal1 own-release own-eco
+SIGNOFF_PARTS := $(DESIGN_NAME)-1250 $(DESIGN_NAME) own
 
 signoff: layout-views
-	$(MAKE) --no-print-directory LAYOUT=eco layout-views
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
-	@echo "sign-off of both layouts, each part logged in $(SIGNOFF_LOGS)"
+	@echo "sign-off of $(LAYOUT_TITLE) at both grades, each part logged in $(SIGNOFF_LOGS)"
+	$(call in_background,$(SIGNOFF_LOGS)/$(DESIGN_NAME)-1250,signoff run $(GRADE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(DESIGN_NAME)-1250) \
 	$(call in_background,$(SIGNOFF_LOGS)/$(DESIGN_NAME),signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(DESIGN_NAME)) \
-	$(call in_background,$(SIGNOFF_LOGS)/$(DESIGN_NAME)-metal1,signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(DESIGN_NAME)-metal1) \
-	$(call in_background,$(SIGNOFF_LOGS)/own-release,$(MAKE) --no-print-directory LAYOUT=release own-checks) \
-	$(call in_background,$(SIGNOFF_LOGS)/own-eco,$(MAKE) --no-print-directory LAYOUT=eco own-checks) \
+	$(call in_background,$(SIGNOFF_LOGS)/own,$(MAKE) --no-print-directory own-checks) \
 	wait
 	@status=0; \
 	for part in $(SIGNOFF_PARTS); do \
@@ -492,10 +435,9 @@ signoff: layout-views
 	echo; \
 	for part in $(SIGNOFF_PARTS); do \
 	    case $$part in \
-	        $(DESIGN_NAME)) title="sign-off of $(SIGNOFF_CONFIG), release 2.0 layout" ;; \
-	        $(DESIGN_NAME)-metal1) title="sign-off of $(ECO_SIGNOFF_CONFIG), release 2.1 layout" ;; \
-	        own-release) title="own checks, release 2.0 layout" ;; \
-	        own-eco) title="own checks, release 2.1 layout" ;; \
+	        $(DESIGN_NAME)-1250) title="sign-off of $(GRADE_SIGNOFF_CONFIG), 1.25 GHz" ;; \
+	        $(DESIGN_NAME)) title="sign-off of $(SIGNOFF_CONFIG), 1.0 GHz" ;; \
+	        own) title="own checks" ;; \
 	    esac; \
 	    verdict=$$(grep -hE '^(SIGNOFF|own checks)' $(SIGNOFF_LOGS)/$$part.log | tail -n 1); \
 	    if $(call passed,$(SIGNOFF_LOGS)/$$part); then \
@@ -668,7 +610,9 @@ eq: $(PLACED)
 	$(call EQUIV,$(EQ_DIR)) || { tail -20 $(EQ_DIR)/equivalence.log; exit 1; }
 	@$(call EQUIV_VERDICT,$(EQ_DIR))
 
+# the early sign-off of the placed layout under the configuration of each grade
 early: $(PLACED)
+	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(FLOW_DIR)/9_place.def --out $(FLOW_DIR)/early-1250
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/9_place.def --out $(FLOW_DIR)/early
 
 # CI stops at placement, so the spare cells and tie pairs are counted there
@@ -682,25 +626,23 @@ ci-flow: synth place timing check-constraints-bad ci-floorplan eq early
 CI_STEPS := ci-sources bench synth place timing check-constraints-bad ci-floorplan eq early \
     check-reset-x check-reset-x-bad check-divider check-divider-bad check-scan check-scan-bad check-slvt check-slvt-bad \
     check-lockstep check-lockstep-bad check-version-bad power-window power-window-bad enable-shares enable-shares-bad \
-    check-eco-lockstep check-eco-lockstep-bad check-eco-clear check-eco-clear-bad check-eco-sinr-edge-bad eco-window eco-window-bad \
-    check-constraint-grades check-constraint-grades-bad eco-window-1250 check-eco-period check-eco-period-bad
+    check-clear check-clear-bad check-sinr-edge-bad power-window-config power-window-config-bad power-window-1250 \
+    check-constraint-grades check-constraint-grades-bad check-period check-period-bad
 
-# the source checks of the three configurations, side by side
+# the source checks of both grades' configurations, side by side; the 1.25 GHz grade runs the
+# testbench at 0.8 ns
 CI_SOURCE_CHECKS := lock,design,bench,coverage,mutants
-# the 1.25 GHz grade: its locked limits, and release 2.1's sources with the testbench at 0.8 ns
-GRADE_SIGNOFF_CONFIG := signoff/$(DESIGN_NAME)-1250.toml
 CI_GRADE_CHECKS := lock,design,bench
 CI_LOGS := build/ci/logs
 
-ci-sources: $(ECO_SRC)/applied
+ci-sources:
 	rm -rf $(CI_LOGS)
 	mkdir -p $(CI_LOGS)
 	$(call in_background,$(CI_LOGS)/$(DESIGN_NAME),signoff run $(SIGNOFF_CONFIG) --only $(CI_SOURCE_CHECKS) -j $(SIGNOFF_CORES) --out build/ci/signoff) \
-	$(call in_background,$(CI_LOGS)/$(DESIGN_NAME)-metal1,signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_SOURCE_CHECKS) -j $(SIGNOFF_CORES) --out build/ci/signoff-metal1) \
 	$(call in_background,$(CI_LOGS)/$(DESIGN_NAME)-1250,signoff run $(GRADE_SIGNOFF_CONFIG) --only $(CI_GRADE_CHECKS) -j $(SIGNOFF_CORES) --out build/ci/signoff-1250) \
 	wait
 	@status=0; \
-	for config in $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(GRADE_SIGNOFF_CONFIG); do \
+	for config in $(SIGNOFF_CONFIG) $(GRADE_SIGNOFF_CONFIG); do \
 	    log=$(CI_LOGS)/$$(basename $$config .toml); \
 	    echo "== $$config"; cat $$log.log; \
 	    $(call passed,$$log) || { echo "ci-sources: FAIL $$config"; status=1; }; \
@@ -720,8 +662,6 @@ STAGE ?= 9_place
 picture: $(FLOW_DIR)/$(STAGE).odb
 	PICTURE_DEF=$(FLOW_DIR)/$(STAGE).def PICTURE_PNG=$(FLOW_DIR)/$(STAGE).png PICTURE_RESOLUTION=0.2 \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
-
-include checks/timer.mk
 
 clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/eq $(FLOW_DIR)/early \

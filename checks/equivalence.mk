@@ -6,12 +6,12 @@
 GATING_BAD_PATCH := tests/cases/gating_bad.patch
 gating_bad_copy = cp -r rtl $(1)/ && patch -s -d $(1) -p1 < $(GATING_BAD_PATCH)
 
-# release 1.2, built at run time from its commit: release 1.1's RTL with the ECO's RTL patch applied
-RELEASE_COMMIT_ID := 0d42c74
+# release 2.1, built at run time from its commit: release 2.0's RTL with the metal change's RTL patch applied
+RELEASE_COMMIT_ID := 2fe9943
 release_sources = rm -rf $(1) && mkdir -p $(1) && git archive $(RELEASE_COMMIT_ID) rtl models eco/rtl.patch | tar -x -C $(1) \
     && patch -s -p1 -d $(1) < $(1)/eco/rtl.patch
 
-# the synthesized netlist against the RTL of release 1.2, scan held off, in the real build folder;
+# the synthesized netlist against the RTL of release 2.1, scan held off, in the real build folder;
 # scan_out leaves the copy of the netlist as it leaves the reference, and the version tie pairs
 # are kit cells in the netlist and constants in release 1.2
 EQ_RELEASE_DIR = $(realpath build)/eq_release
@@ -57,7 +57,7 @@ eq-release-bad:
 	    echo "eq-release-bad: FAIL exit $$status on the bad copy without the read word gate as the suspect"; exit 1; fi
 	@echo "eq-release-bad: PASS the proof of the bad copy failed at its read word gate"
 
-# lockstep: the working tree's design and release 1.2 side by side under the testbench, each
+# lockstep: the working tree's design and release 2.1 side by side under the testbench, each
 # under its own module names, with the wrapper in place of the design under test
 LOCKSTEP_DIR := build/lockstep
 LOCKSTEP_WRAPPER := checks/tb/sfe_lockstep.sv
@@ -93,7 +93,7 @@ define lockstep_runs
 	while read -r args; do \
 	    log=$(1)/log/$$(echo $$args | sed 's/ +verilator.*//; s/^+//; s/ +/_/g; s/=/_/g').log; \
 	    start=$$(date +%s%N); \
-	    timeout $(LOCKSTEP_SECONDS) $(1)/obj/sfe_tb $$args +$(BENCH_PERIOD) > $$log 2>&1; \
+	    timeout $(LOCKSTEP_SECONDS) $(1)/obj/sfe_tb $$args $(BENCH_ARGS) > $$log 2>&1; \
 	    seconds=$$(awk "BEGIN { print ($$(date +%s%N) - $$start) / 1e9 }"); \
 	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && grep -q "^LOCKSTEP comparing" $$log \
 	        && ! grep -q "LOCKSTEP MISMATCH\|^BENCH FAIL\|%Error" $$log; then \

@@ -1,4 +1,4 @@
-.PHONY: power-window power-window-bad power-breakdown power-breakdown-bad enable-shares enable-shares-bad
+.PHONY: power-window power-window-bad power-window-config power-window-config-bad power-window-1250 power-breakdown power-breakdown-bad enable-shares enable-shares-bad
 
 POWER_CHECK_DIR := build/checks/power
 POWER_DECISIONS ?= 220
@@ -27,6 +27,35 @@ power-window-bad:
 	$(call expect_failure,power-window,$(MAKE) --no-print-directory power-window POWER_DECISIONS=219,\
 	    $(POWER_CHECK_DIR)/window_bad/check.log,^power-window: FAIL 220 decisions in .* expected 219,\
 	    an expected count of 219 decisions)
+
+# the workload keeps decisions 1 and 220 at the edges of the power window of a sign-off configuration
+WINDOW_CONFIG ?= $(SIGNOFF_CONFIG)
+window_ns = $(shell sed -n 's/^$(1) *= *\([0-9.]*\).*/\1/p' $(WINDOW_CONFIG))
+
+power-window-config: $(POWER_CHECK_DIR)/window/power_window_tb
+	-timeout 300 $< $(POWER_WORKLOAD) > $(POWER_CHECK_DIR)/window/config.log 2>&1
+	tclsh checks/power_window.tcl -log $(POWER_CHECK_DIR)/window/config.log -decisions $(POWER_DECISIONS)
+	@first=$$(sed -n 's/^decision 1 at \([0-9.]*\) ns$$/\1/p' $(POWER_CHECK_DIR)/window/config.log); \
+	last=$$(sed -n 's/^decision $(POWER_DECISIONS) at \([0-9.]*\) ns$$/\1/p' $(POWER_CHECK_DIR)/window/config.log); \
+	from="$(call window_ns,from_ns)"; to="$(call window_ns,to_ns)"; \
+	if [ -n "$$from" ] && [ -n "$$to" ] && awk "BEGIN { exit !($$first == $$from && $$last == $$to) }"; then \
+	    echo "power-window-config: PASS decisions 1 and $(POWER_DECISIONS) at $$first and $$last ns, as in $(WINDOW_CONFIG)"; \
+	else \
+	    echo "power-window-config: FAIL decisions 1 and $(POWER_DECISIONS) at $$first and $$last ns, window of $(WINDOW_CONFIG) '$$from' to '$$to' ns"; \
+	    exit 1; \
+	fi
+
+# a window that starts one clk_core cycle late must fail
+power-window-config-bad: $(POWER_CHECK_DIR)/window/power_window_tb
+	@mkdir -p $(POWER_CHECK_DIR)/window_bad
+	$(call expect_failure,power-window-config,$(MAKE) --no-print-directory power-window-config WINDOW_CONFIG=tests/cases/power_window_bad.toml,\
+	    $(POWER_CHECK_DIR)/window_bad/config.log,^power-window-config: FAIL decisions 1 and 220 at 1569.500 and 4197.500 ns,\
+	    tests/cases/power_window_bad.toml)
+
+# the same workload at the 1.25 GHz grade's period, against that grade's window
+power-window-1250:
+	$(MAKE) --no-print-directory power-window-config WINDOW_CONFIG=$(GRADE_SIGNOFF_CONFIG) \
+	    POWER_WORKLOAD='+test=workload +seed=1 +period_ns=0.8'
 
 # power by instance group, from a sign-off run folder with power and ir
 POWER_DIR ?= $(BASELINE_DIR)/power

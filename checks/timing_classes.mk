@@ -1,9 +1,9 @@
-# release 2.1's routed layout timed at 1.25 GHz by path class, from a build folder that holds the
-# layout and sign-off's timing group at both grades
+# the routed layout timed at 1.25 GHz by path class, from a build folder that holds the layout and
+# sign-off's timing group at both grades
 CLASSES_BUILD ?= build
 CLASSES_SIGNOFF_1250 ?= $(CLASSES_BUILD)/so-1250-timing
-CLASSES_SIGNOFF_1000 ?= $(CLASSES_BUILD)/signoff/patna_sfe-metal1
-CLASSES_DEF ?= $(CLASSES_BUILD)/eco/flow/16_eco.def
+CLASSES_SIGNOFF_1000 ?= $(CLASSES_BUILD)/signoff/patna_sfe
+CLASSES_DEF ?= $(CLASSES_BUILD)/flow/16_eco.def
 CLASSES_DIR := build/timing_classes
 CLASSES_RULES ?= checks/timing_classes.rules
 CLASSES_SCRIPT := python3 checks/timing_classes.py

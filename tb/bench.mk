@@ -17,16 +17,20 @@ BENCH_RUNS := \
 	test=reset_core,seed=9 \
 	test=reset_apb,seed=10 \
 	test=reset_random,seed=11,verilator+rand+reset+2 \
-	test=downgraded,seed=13
+	test=downgraded,seed=13 \
+	test=clear,seed=13
 
-BENCH_LANES3_RUNS := \
-	test=workload,seed=1 \
-	test=mac_stall,seed=3 \
-	test=symbols,seed=6 \
-	test=llr,seed=7 \
-	test=downgraded,seed=13
+BENCH_LANES3_RUNS := $(BENCH_RUNS)
 
-BENCH_PERIOD := period_ns=1.0
+# clk_core period and pclk phase of the runs; the testbench keeps its own pclk phase of 3.7 ns unless
+# one is given
+BENCH_PERIOD_NS ?= 1.0
+BENCH_PCLK_PHASE_NS ?=
+BENCH_WORDS = period_ns=$(BENCH_PERIOD_NS) $(if $(BENCH_PCLK_PHASE_NS),pclk_phase_ns=$(BENCH_PCLK_PHASE_NS))
+BENCH_ARGS = $(addprefix +,$(BENCH_WORDS))
+bench_comma := ,
+bench_space := $(subst ,, )
+BENCH_PERIOD = $(subst $(bench_space),$(bench_comma),$(strip $(BENCH_WORDS)))
 
 .PHONY: bench bench-lanes3
 

@@ -1,4 +1,4 @@
-.PHONY: check-wrap check-wrap-bad check-downgraded check-downgraded-bad
+.PHONY: check-wrap check-wrap-bad check-downgraded check-downgraded-bad check-clear check-clear-bad check-sinr-edge-bad
 
 DOWNGRADED_BENCH_FLAGS := $(subst -j 8,-j 4,$(BENCH_FLAGS))
 
@@ -22,7 +22,7 @@ endef
 
 # wrap run of DOWNGRADED: more than 65,536 downgrades, one APB grant each, so about 5 ms of simulated
 # time and minutes of simulation, far beyond the 40 seconds that sign-off allows all its runs together
-WRAP_RUN := +test=wrap +seed=12 +period_ns=1.0
+WRAP_RUN = +test=wrap +seed=12 $(BENCH_ARGS)
 WRAP_SECONDS ?= 900
 WRAP_DIR ?= $(BENCH_DIR)/lanes4
 
@@ -56,7 +56,7 @@ DOWNGRADED_DIR ?= $(BENCH_DIR)/lanes4
 
 check-downgraded: $(DOWNGRADED_DIR)/sfe_tb
 	@start=$$(date +%s%N); \
-	timeout 300 $(DOWNGRADED_DIR)/sfe_tb $(DOWNGRADED_RUN) $(BENCH_PERIOD:%=+%) > $(DOWNGRADED_DIR)/run.log 2>&1; \
+	timeout 300 $(DOWNGRADED_DIR)/sfe_tb $(DOWNGRADED_RUN) $(BENCH_ARGS) > $(DOWNGRADED_DIR)/run.log 2>&1; \
 	seconds=$$(awk "BEGIN { printf \"%.1f\", ($$(date +%s%N) - $$start) / 1e9 }"); \
 	if [ "$$(grep -v '^- ' $(DOWNGRADED_DIR)/run.log | tail -n 1)" = "BENCH PASS" ] \
 	    && ! grep -q "^BENCH FAIL\|%Error" $(DOWNGRADED_DIR)/run.log; then \
@@ -94,12 +94,12 @@ check-downgraded-bad: $(foreach bad,$(DOWNGRADED_BAD),$(DOWNGRADED_BAD_DIR)/$(ba
 	$(call downgraded_bad,in_flight,read started before rst_core_n fell gave 0. expected [1-9],\
 	    an access to 0x040 in flight at a core reset answered without pslverr)
 	$(call downgraded_bad,clear,as the first read after a core reset,\
-	    the counter gate opened by downgrades alone and not by the core reset)
+	    the counter gate opened by downgrades and the clear but not by the core reset)
 	$(call downgraded_bad,fallback,DOWNGRADED reads [1-9][0-9]*. expected 0,\
 	    LLR decisions sent as symbols counted as downgrades,+test=llr +seed=7)
 
 # bad copy: version bit 2 taken from the other cell of its tie pair, as a metal-only change would,
-# so ID reads 0x5FE0_0401
+# so ID reads 0x5FE0_0402
 VERSION_BAD_PATCH := tests/cases/version_bit_bad.patch
 VERSION_BAD_DIR := build/tb/version_bad
 
@@ -109,5 +109,57 @@ $(VERSION_BAD_DIR)/sfe_tb: $(VERSION_BAD_PATCH) $(BENCH_SOURCES) rtl/files.f mod
 .PHONY: check-version-bad
 check-version-bad: $(VERSION_BAD_DIR)/sfe_tb
 	$(call expect_failure,downgraded,$(MAKE) --no-print-directory check-downgraded DOWNGRADED_DIR=$(VERSION_BAD_DIR) \
-	    DOWNGRADED_RUN="+test=workload +seed=1",$(VERSION_BAD_DIR)/check.log,ID reads 5fe00401,\
+	    DOWNGRADED_RUN="+test=workload +seed=1",$(VERSION_BAD_DIR)/check.log,ID reads 5fe00402,\
 	    version bit 2 moved to the other cell of its tie pair)
+
+# clear run: the counter clear of every counter register, then the directed run of DOWNGRADED
+CLEAR_RUN := +test=clear +seed=13
+CLEAR_DIR ?= $(BENCH_DIR)/lanes4
+
+check-clear: $(CLEAR_DIR)/sfe_tb
+	@start=$$(date +%s%N); \
+	timeout 300 $(CLEAR_DIR)/sfe_tb $(CLEAR_RUN) $(BENCH_ARGS) > $(CLEAR_DIR)/clear.log 2>&1; \
+	seconds=$$(awk "BEGIN { printf \"%.1f\", ($$(date +%s%N) - $$start) / 1e9 }"); \
+	if [ "$$(grep -v '^- ' $(CLEAR_DIR)/clear.log | tail -n 1)" = "BENCH PASS" ] \
+	    && ! grep -q "^BENCH FAIL\|%Error" $(CLEAR_DIR)/clear.log; then \
+	    echo "clear: PASS $(CLEAR_RUN) $(BENCH_ARGS) in $$seconds s"; \
+	else \
+	    echo "clear: FAIL $(CLEAR_RUN) $(BENCH_ARGS) in $$seconds s, $$(grep -m 1 '^ERROR' $(CLEAR_DIR)/clear.log || tail -n 1 $(CLEAR_DIR)/clear.log)"; \
+	    exit 1; \
+	fi
+
+# bad copies caught by the clear run: four of the clear, the version, and two that the runs of
+# release 2.0 missed, the MAC output valid of mutant 93 and the APB reset of mutant 12 of sign-off's draw
+CLEAR_BAD := clear_finish clear_address clear_gate clear_high version out_valid apb_sync sinr_edge
+CLEAR_BAD_DIR := build/tb/clear_bad
+
+define clear_bad_copy
+$(CLEAR_BAD_DIR)/$(1)/sfe_tb: tests/cases/$(1)_bad.patch $(BENCH_SOURCES) rtl/files.f models/files.f $(BENCH_DESIGN_FILES)
+	$$(call bad_copy,tests/cases/$(1)_bad.patch)
+endef
+
+$(foreach bad,$(CLEAR_BAD),$(eval $(call clear_bad_copy,$(bad))))
+
+clear_bad = $(call expect_failure,clear,$(MAKE) --no-print-directory check-clear CLEAR_DIR=$(CLEAR_BAD_DIR)/$(1),\
+    $(CLEAR_BAD_DIR)/$(1)/check.log,$(2),$(3))
+
+check-clear-bad: $(foreach bad,$(filter-out sinr_edge,$(CLEAR_BAD)),$(CLEAR_BAD_DIR)/$(bad)/sfe_tb)
+	$(call clear_bad,clear_finish,read again: FORWARDED_IQ reads 0. expected 1,\
+	    the clear taken from the finish of the access instead of the write enable)
+	$(call clear_bad,clear_address,FORWARDED_SYM (read|cleared) with its event counted,\
+	    the clear of FORWARDED_SYM decoded from the address of FORWARDED_IQ)
+	$(call clear_bad,clear_gate,DOWNGRADED cleared with its event counted 1 edges after the edge that takes the access: DOWNGRADED reads [2-9],\
+	    the DOWNGRADED gate opened without the clear)
+	$(call clear_bad,clear_high,NONE cleared with its event counted 0 edges after the edge that takes the access: NONE reads 1. expected 0,\
+	    the clear of NONE that keeps the event of its own cycle)
+	$(call clear_bad,version,ID reads 5fe00405. expected block code 5FE0. LANES 4 and version 06,\
+	    the version left at 0x05)
+	$(call clear_bad,out_valid,mac_tvalid high or unknown at [1-9][0-9]* of 16 scan_clk edges,\
+	    the MAC output valid inverted between its loads)
+	$(call clear_bad,apb_sync,the first access after an APB reset took [0-9]+ clk_core cycles. no more than,\
+	    the APB reset held off by its synchronizer)
+
+# mutant 14 of sign-off's draw on release 2.0: the clock pin of the SINR result gate inverted
+check-sinr-edge-bad: $(CLEAR_BAD_DIR)/sinr_edge/sfe_tb
+	$(call clear_bad,sinr_edge,user 60 state after a scan_en pulse between the SINR and the compare of its prb: reads,\
+	    the SINR result loaded on the falling edge)
