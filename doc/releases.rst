@@ -1,0 +1,303 @@
+PATNA-SFE releases
+==================
+
+Every release of ``patna_sfe`` is a commit of this repository. It is signed off in a release run of its own and rebuilt from that commit. Releases 1.0 to 2.1 run clk_core at 1.0 GHz. Release 3.0 adds a 1.25 GHz speed grade on one layout that is also signed off at 1.0 GHz. It is built on main and has not been made yet, so release 2.1 is the signed-off design. What each release changes at its ports, pins and views is given in the integration notes, and what software sees of each in the interface manual (Registers, Releases).
+
+History
+-------
+
+The record column gives the date of the commit that added the release run's record, since the records carry no date of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 10 10 9 36 20
+
+   * - release
+     - commit
+     - release run
+     - record
+     - grade
+     - change
+     - sign-off
+   * - 1.0
+     - 62ec90e
+     - release-2
+     - 2026-12-23
+     - 1.0 GHz
+     - the first release, every register and SRAM clocked at every clk_core edge, outline 224.10 by 112.05 um, ID version 0x04
+     - SIGNOFF PASS, 30 checks passed
+   * - 1.1
+     - 8aa7fd6
+     - release-3
+     - 2026-12-23
+     - 1.0 GHz
+     - clock gates for the rarely written register groups and for the SRAMs, with release 1.0's function at every port; outline 220.86 by 110.43 um and new pin positions
+     - SIGNOFF PASS, 30 checks passed
+   * - 1.2
+     - 0d42c74
+     - release-4
+     - 2026-12-24
+     - 1.0 GHz
+     - the DOWNGRADED counter at 0x040 and ID version 0x05, made as a functional ECO on release 1.1's routed database (164 cells added, none moved or removed) under the configuration ``patna_sfe-eco1``
+     - SIGNOFF PASS for the release 1.1 layout (30 passed) and for the ECO layout (31 passed)
+   * - 2.0
+     - 5493177
+     - release-5
+     - 2026-12-24
+     - 1.0 GHz
+     - release 1.2's function, ID, pins and outline in a new synthesis and layout, with 775 spare cells, eight version tie pairs and a hold repair timed one corner a session
+     - SIGNOFF PASS, 31 checks passed
+   * - 2.1
+     - 2fe9943
+     - release-6
+     - 2026-12-24
+     - 1.0 GHz
+     - a counter clear on a write and ID version 0x06, made in metal alone on release 2.0's base layers with 61 spare cells and two tie pairs, from RTL and testbench patches in ``eco/`` and a metal-ECO stage, under the configuration ``patna_sfe-metal1``
+     - SIGNOFF PASS for the release 2.0 layout and for the release 2.1 layout (31 passed each)
+   * - 3.0
+     - to come
+     - release-7, not yet made
+     - 
+     - 1.25 GHz and 1.0 GHz
+     - release 2.1's function, ID (0x5FE0_0406 at LANES = 4), ports, pins, pin order and outline, built again from the RTL at clk_core 0.8 ns as a full-layer revision
+     - not signed off; the open items stand in ``signoff/pending``
+
+Release 1.2 kept the RTL and flow of release 1.1 and made its change as an RTL and testbench patch and an ECO script on release 1.1's routed database. Release 1.1 held no spare cells, so that ECO changed the base layers as well as the metal, and its strobe path, placed in the free sites left, set the block's worst setup slack (+53.7 ps, func, SS, release-4). Release 2.0 took the counter into the RTL and placed it like any other logic.
+
+Release 2.1 kept the RTL, testbench and flow of release 2.0. Its commit builds release 2.0 bit for bit and then rewires spare cells and tie pairs on that routed database. Every cell of release 2.0 kept its master, place and orientation, fillers included, and only the changed nets were routed, every other net held as fixed wiring. Sign-off counted 104 rerouted nets against a goal of 106, and 13 layers (M1 to M7 and V1 to V6) differ from release 2.0's GDS (``release/2.1/mask_changes.rst``). The spares that the change took are the figure from which release 3.0 sizes its spare set near the register file:
+
+.. list-table:: Spares used by release 2.1 (release-6)
+   :header-rows: 1
+
+   * - spare kind
+     - used for
+     - within 30 um of the register file in release 2.0
+   * - INVx1
+     - 9 inverters
+     - 131
+   * - NAND2x1
+     - 21 NAND2
+     - 30
+   * - NOR2x1
+     - 3 NOR2
+     - 6
+   * - AOI22x1
+     - 14 NOR2 and 1 NAND2, inputs paired
+     - 38
+   * - OAI22x1
+     - 11 NOR2 and 1 NAND2, inputs paired
+     - 29
+   * - BUFx4
+     - the 17-pin predecode net of the write enable
+     - 4
+
+The farthest load of a used spare lay 20.6 um from it, and the worst slew on the new nets was 241.2 ps at SS against the limit of 320 ps. Release 2.1's base layers take no further metal change (integration notes, Changes in release 3.0).
+
+Figures of releases 1.0 to 2.1
+------------------------------
+
+Release 1.0 figures are from run release-2 at commit 62ec90e, and its power in the window from power-3, which rebuilt the same layout. Release 1.1 figures are from release-3 at 8aa7fd6, release 1.2 figures from release-4 at 0d42c74, release 2.0 figures from release-5 at 5493177 and release 2.1 figures from release-6 at 2fe9943. The SLVT shares of releases 1.1 to 2.1 leave every filler cell out (run final-5). Release 1.0's 8.6% still counts its SLVT and LVT fillers as standard cells, and was not measured again. Release 1.1 read 12.3% that way. Every figure that involves an SRAM rests on the typical-only fakeram views and is an estimate, and so are power and the drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 1.0
+     - release 1.1
+     - release 1.2
+     - release 2.0
+     - release 2.1
+   * - setup, both modes, SS with 5% OCV
+     - met
+     - +93.9 ps
+     - +114.8 ps
+     - +53.7 ps
+     - +86.8 ps (func)
+     - +86.7 ps (func)
+   * - hold, both modes, SS and FF
+     - met
+     - +4.4 ps
+     - +1.2 ps (shift, SS)
+     - +1.2 ps (shift, SS)
+     - +0.1 ps (FF, both modes)
+     - +0.1 ps (FF, both modes)
+   * - insertion delay from the corner port, clk_core
+     - 350 ps
+     - 287.3 ps (SS)
+     - 308.7 ps (SS)
+     - 308.7 ps (SS)
+     - 318.7 ps (SS)
+     - 318.7 ps (SS)
+   * - insertion delay, divided clocks
+     - 420 ps
+     - 283.1 ps (SS)
+     - 310.9 ps (SS)
+     - 310.9 ps (SS)
+     - 319.6 ps (SS)
+     - 319.7 ps (SS)
+   * - skew within each domain
+     - 80 ps
+     - 35.1 ps
+     - 53.3 ps (clk_core, SS), 49.1 ps (FF)
+     - 53.3 ps (clk_core, SS), 49.1 ps (FF)
+     - 56.8 ps (clk_core, SS), 51.2 ps (FF)
+     - 56.8 ps (clk_core, SS), 51.3 ps (FF)
+   * - skew at crossing registers
+     - 80 ps
+     - 21.3 ps (SS), 19.1 ps (FF)
+     - 10.7 ps (SS), 27.4 ps (FF)
+     - 10.6 ps (SS), 27.4 ps (FF)
+     - 14.4 ps (SS), 34.7 ps (FF)
+     - 14.4 ps (SS), 35.0 ps (FF)
+   * - SLVT share
+     - 28%
+     - 8.6%
+     - 4.7%
+     - 4.8%
+     - 4.3%
+     - 4.3%
+   * - starting utilization
+     - 53%
+     - 52.98%
+     - 52.89%
+     - release 1.1's
+     - 52.98%
+     - release 2.0's
+   * - outline
+     - 2:1, fixed at RTL freeze
+     - 224.10 by 112.05 um
+     - 220.86 by 110.43 um (24,389.6 um2)
+     - release 1.1's
+     - release 1.1's
+     - release 1.1's
+   * - static IR drop per rail, power window
+     - 3%
+     - 1.46% VDD, 1.36% VSS
+     - 1.49% VDD, 1.40% VSS
+     - 1.49% VDD, 1.40% VSS
+     - 1.57% VDD, 1.16% VSS
+     - 1.57% VDD, 1.16% VSS
+   * - power in the window, kit cells
+     - a third less than release 1.0 (aim)
+     - 18.24 mW
+     - 13.83 mW (24.2% less), aim missed
+     - 13.83 mW
+     - 14.08 mW, spares 0.13 mW
+     - 14.08 mW (+0.002 mW in all)
+   * - power in the window, SRAM Liberty (estimate)
+     -
+     - 25.67 mW
+     - 12.28 mW
+     - 12.28 mW
+     - 12.28 mW
+     - 12.28 mW
+   * - power in the window, total with the requirements' SRAM figures
+     -
+     - 70.41 mW
+     - 52.60 mW
+     - 52.61 mW
+     - 52.86 mW
+     - 52.86 mW
+   * - hold buffers
+     -
+     - 1,571
+     - 1,339
+     - 1,340
+     - 627
+     - 627
+   * - clock gates
+     -
+     - 4 (divider)
+     - 56
+     - 57
+     - 57, and 2 spare
+     - 57, and 2 spare
+   * - throughput, cycles per PRB times LANES
+     - 48
+     - 12.0 x 4 = 48
+     - 12.0 x 4 = 48
+     - 12.0 x 4 = 48
+     - 12.0 x 4 = 48
+     - 12.0 x 4 = 48
+   * - latency, last RE to header
+     - 20 cycles
+     - 18
+     - 18
+     - 18
+     - 18
+     - 18
+   * - cells
+     - 48,000 planned (release 1.0: 56,000)
+     - 27,263 synthesized, 32,884 placed
+     - 23,751 synthesized, 29,016 placed
+     - 23,932 synthesized (patched RTL), 29,180 placed
+     - 23,992 synthesized, 29,373 placed
+     - release 2.0's cells, 61 spares used; 24,018 in the synthesis of the patched RTL
+
+Measurements toward the 1.25 GHz grade
+--------------------------------------
+
+Before release 3.0 was planned, release 2.1's layout was timed at 1.25 GHz, the flow's timer was compared with sign-off's, and main's flow was run at 0.8 ns through the clock tree with a repair of Vt swaps and sizing alone. None of these runs built a layout of the grade, and none signed anything off. Their records are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - run, commit
+     - what was measured
+     - result
+   * - timing-1250-1, bdc5924 and 2e67127
+     - release 2.1's routed layout under sign-off's timing group of ``patna_sfe-1250``, and its setup ends by path class
+     - func SS -107.3 ps, TNS -18,007.4 ps, 800 failing ends; func FF +115.0 ps; hold and shift as at 1.0 GHz. Every clk_core end lies 194.0 ps below its 1.0 GHz slack. Failing ends: decision and configuration 116 (worst -107.3 ps), the rest 210 (-102.0), clk_div4 to clk_core 248 (-73.4), equalizer ports 190 (-51.1), clk_div2 to clk_core 23 (-45.3), clock-gate enables 7 (-34.1), resets 5 (-32.9), SRAM read 1 (-21.9); none in the exponent maximum, the MAC, LLR and APB ports or the crossings from clk_core
+   * - trial-1, a843680; trial-2, ddc9daa
+     - main's flow at 0.8 ns through synthesis, placement and the clock tree, with a repair of Vt swaps and sizing alone, in a build folder of its own
+     - no failing end at placement: +38.3 ps (trial-2 +41.7 ps), +14.5 ps on the global routes (+28.0 ps), SLVT 8.5% and LVT 12.6% (10.1% and 15.4%), placed utilization 58.0%, against -104.8 ps and 11 failing ends before the repair. Timed with the flow's timer as releases 2.0 and 2.1 were built, which reads at or below sign-off; no detailed route, no hold repair and no sign-off
+   * - timer-1, 9700668
+     - the flow's timer against sign-off's on release 2.1's routed layout, func at SS and FF
+     - the flow's timer takes two inputs of a gate on one net as switching together and sign-off's each input alone, which puts the flow 37.0 ps low on the clear path and 8.3 ps low on release 2.0's worst path. With each input timed alone the two agree within 1 ps at all 54 ends and paths compared
+   * - llr-hold-1, 2863eda
+     - release 2.0's 127 LLR-input hold buffers against release 1.2's 59
+     - all serve shift, placed from the reference register that the repair on the global routes picks at the scan_clk mean and from that estimate's late clk_div4 branch. On the routes the LLR ends keep +10.2 ps at FF in shift
+   * - f6c88c8
+     - the testbench that places its events from the clk_core period, at 0.8, 0.9, 1.0 and 1.25 ns, LANES 4 and 3, two pclk phases
+     - 224 of 224 runs pass, every sweep spans what it spans at 1.0 ns, and every bad copy fails at 1.0 and 0.8 ns (integration notes, Testbench at other clk_core periods)
+   * - final-10, a99052a
+     - main after these measurements, rebuilt from an empty build folder, releases 2.0 and 2.1 signed off at 1.0 GHz
+     - SIGNOFF PASS for both configurations and every own check; views and GDS equal to release-5 and release-6
+
+Release 2.1's layout misses the grade only in setup at SS. The trial meets it at placement by Vt and sizing alone. These figures set the closure plan of release 3.0 (specification, Speed grades).
+
+Release 3.0
+-----------
+
+Release 3.0 will be signed off in release-7, on one layout under ``signoff/patna_sfe-1250.toml`` (1.25 GHz limits, ``constraints/func_1250.sdc``) and under ``signoff/patna_sfe.toml`` (1.0 GHz limits, ``constraints/func.sdc``). Until that run is made, none of its figures is measured: timing, clocks, SLVT share, utilization, drop, power and energy per PRB at each grade, latency and throughput at 0.8 ns, and the spare counts all come from release-7. Its views will go to ``release/3.0`` with a ``MANIFEST.rst``.
+
+Rebuilding a release
+--------------------
+
+A release is rebuilt from a clone of its commit with an empty build folder, by its release run's command, which builds the layout from the RTL, writes the hand-off views and runs sign-off with the release bars and the project's own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - command
+   * - 2.1
+     - 2fe9943
+     - ``make signoff RUN_NAME=release-6 SIGNOFF_FLAGS=--release``
+   * - 2.0
+     - 5493177
+     - ``make signoff RUN_NAME=release-5 SIGNOFF_FLAGS=--release``
+   * - 1.2
+     - 0d42c74
+     - ``make signoff RUN_NAME=release-4 SIGNOFF_FLAGS=--release``
+   * - 1.1
+     - 8aa7fd6
+     - ``make signoff RUN_NAME=release-3 SIGNOFF_FLAGS=--release``
+   * - 1.0
+     - 62ec90e
+     - ``make signoff RUN_NAME=release-2 SIGNOFF_FLAGS=--release``
+
+The commits of releases 1.2 and 2.1 build the release before first, bit for bit, then make the change on its routed database, and sign off both layouts, each under its own configuration. Release 2.1's run took 26 minutes and release 2.0's 21 minutes with up to 15 threads. Each sign-off run's rebuilt check compares the text views that it built with the release's folder, and the GDS and SPEF files are identified by the SHA-256 that the folder's ``MANIFEST.rst`` gives. The views of releases 1.1 to 2.1 are kept in ``release/1.1`` to ``release/2.1``, and those of release 1.0 in ``release/`` at its own commit. ``make power-baseline`` on main rebuilds release 1.0 from its commit for the power comparison of the window.
