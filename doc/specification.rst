@@ -1,7 +1,7 @@
 PATNA-SFE specification
 =======================
 
-PATNA-SFE is the selective inter-site forwarding engine of a CoMP radio unit. For every PRB of every user it measures SINR, decides whether the neighbor sites get compressed antenna IQ, compressed equalized symbols or saturated LLRs, and sends the chosen data to the inter-site Ethernet MAC in 256-bit packets. It serves up to eight 100 MHz uplink carriers. The block is one flat level, ``patna_sfe``, in ASAP7 at a 1.0 GHz core clock, with nine SRAM macros. This manual describes release 2.0, which holds the DOWNGRADED counter in its RTL and carries spare cells and metal-programmable version bits for later metal-only changes (Releases). What is seen at its ports and registers is given in the interface manual. This manual gives the structure, the clocks and resets, the timing of a PRB through the block, and the budgets.
+PATNA-SFE is the selective inter-site forwarding engine of a CoMP radio unit. For every PRB of every user it measures SINR, decides whether the neighbor sites get compressed antenna IQ, compressed equalized symbols or saturated LLRs, and sends the chosen data to the inter-site Ethernet MAC in 256-bit packets. It serves up to eight 100 MHz uplink carriers. The block is one flat level, ``patna_sfe``, in ASAP7, with nine SRAM macros, and comes in two speed grades, clk_core at 1.0 GHz and at 1.25 GHz (Speed grades). This manual describes the design of release 3.0: a write to a counter clears it, the version byte of ID comes from metal-programmable tie pairs, and spare cells are placed for later metal-only changes. One layout, built from the RTL with clk_core at 0.8 ns, is to be signed off at both grades. Until it is, release 2.1 at 1.0 GHz is the signed-off design. What is seen at the ports and registers is given in the interface manual, and each release with its commit, run and figures in the PATNA-SFE releases document. This manual gives the structure, the clocks and resets, the timing of a PRB through the block, and the budgets.
 
 Units
 -----
@@ -153,13 +153,13 @@ Resets to the units: ``core_reset`` (clk_core, synchronous, active high), ``div_
 
 Clocks to the units: ``clk_core`` (the root after the scan mux), ``clk_div2``, ``clk_div4`` and, in clk_core, ``div2_strobe`` and ``div4_strobe``. A strobe is high in the core cycle that ends with a rising edge of its divided clock, so core logic knows which core edges the divided registers sample and when their outputs change. Every unit with a functional clock gate also takes ``scan_en``, the gates' test enable.
 
-The register file holds the configuration registers, the grant register and nine event counters, and decodes the register map of the interface manual. The counters are 16 bits wide and wrap. Eight of them are clocked at every clk_core edge and add their pulse. ``downgraded_count`` (DOWNGRADED at 0x040) loads only at a downgrade, so it has a clock gate of its own (Clock gating). Every counter is cleared by ``core_reset`` and, from release 2.1, by a write to it that the register file accepts (Metal-only revision), and keeps its value through an APB reset alone.
+The register file holds the configuration registers, the grant register and nine event counters, and decodes the register map of the interface manual. The counters are 16 bits wide and wrap. Eight of them are clocked at every clk_core edge and add their pulse. ``downgraded_count`` (DOWNGRADED at 0x040) loads only at a downgrade, so it has a clock gate of its own (Clock gating). Each counter has a reset of its own, ``core_reset`` ORed with the counter's clear. The clear is decoded from the register file's write enable (serving, core active, write, mapped) and the access address, so a write that the register file refuses clears nothing, and it acts in the cycle in which the register file takes the write (interface manual, Counter clear). The DOWNGRADED gate's enable takes the same clear. Every counter keeps its value through an APB reset alone.
 
-ID is a constant. Its block code and LANES field are ordinary constant logic. The version byte comes from eight tie pairs, ``u_regs.version_tie[N].u_tie_pair`` for bit N (module ``sfe_tie_pair``), each a TIEHIx1 and a TIELOx1 of the kit placed side by side and fixed. Bit N is taken from the cell that gives the release's version (0x05 in release 2.0, 0x06 in release 2.1), and the output of the other cell is left open. A metal-only change can therefore set any version bit by moving its net to the other cell of its pair. No stage of the flow may remove or move either cell of a pair, and the floorplan check counts the 16 tie cells in the routed database (Spare cells).
+ID is a constant. Its block code and LANES field are ordinary constant logic. The version byte, 0x06, comes from eight tie pairs, ``u_regs.version_tie[N].u_tie_pair`` for bit N (module ``sfe_tie_pair``), each a TIEHIx1 and a TIELOx1 of the kit placed side by side and fixed. Bit N is taken from the cell that gives the version, and the output of the other cell is left open. A metal-only change can therefore set any version bit by moving its net to the other cell of its pair. No stage of the flow may remove or move either cell of a pair, and the floorplan check counts the 16 tie cells in the routed database (Spare cells).
 
-The testbench checks DOWNGRADED against the model at every counter read and at the end of every run. The run ``downgraded``, one of its twelve runs, sweeps a grant over every cycle offset at which it can meet a decision that wants IQ or LLR on short credit, counts downgrades through an APB reset alone, and accesses 0x040 in each phase of a core reset. The 220 decisions of the sustained workload never reach bit 8, so the wrap run drives more than 65,536 downgrades, each after a grant that brings its user's credit back to 3 or 4, and reads the counter before and after it wraps. It took 4.6 million core cycles and 79 s for 65,836 downgrades in release-4, longer than the 40 s that sign-off allows all testbench runs together, so it runs outside sign-off's testbench as an own check (``make check-wrap``).
+The testbench checks DOWNGRADED against the model at every counter read and at the end of every run. The run ``downgraded`` sweeps a grant over every cycle offset at which it can meet a decision that wants IQ or LLR on short credit, counts downgrades through an APB reset alone, and accesses 0x040 in each phase of a core reset. The 220 decisions of the sustained workload never reach bit 8, so the wrap run drives more than 65,536 downgrades, each after a grant that brings its user's credit back to 3 or 4, and reads the counter before and after it wraps. It took 4.6 million core cycles and 79 s for 65,836 downgrades in release-4, longer than the 40 s that sign-off allows all testbench runs together, so it runs outside sign-off's testbench as an own check (``make check-wrap``).
 
-In release 2.1 the patched testbench's run ``clear`` takes the place of ``downgraded`` among the twelve runs and runs it after its own tests. These clear each of the nine counters with one of its events at the clearing edge and one at the next, write every counter in each phase of a core reset, meet clearing writes with APB resets before and after the core takes them, and read ID. They also catch three faults that no run of release 2.0 shows: a SINR result register loaded on the falling edge (a one-cycle scan_en pulse between the SINR load and the compare of a PRB), a MAC output valid that toggles while it holds (a stretch in scan mode with the block idle), and an APB reset synchronizer that never resets the APB side (the first access after an APB reset). On a netlist with stitched chains the scan_en pulse is a shift, so the run first shifts a pattern from scan_in and leaves the pulse out where it reaches scan_out.
+The run ``clear`` runs the tests of ``downgraded`` after its own, and both are among the thirteen runs of sign-off's testbench. Its own tests clear each of the nine counters with one of its events at the clearing edge and one at the next, write every counter in each phase of a core reset, meet clearing writes with APB resets before and after the core takes them, and read ID. They also catch three faults that no other run shows: a SINR result register loaded on the falling edge (a one-cycle scan_en pulse between the SINR load and the compare of a PRB), a MAC output valid that toggles while it holds (a stretch in scan mode with the block idle), and an APB reset synchronizer that never resets the APB side (the first access after an APB reset). On a netlist with stitched chains the scan_en pulse is a shift, so the run first shifts a pattern from scan_in and leaves the pulse out where it reaches scan_out. The testbench places every event that must meet an APB access from the clk_core period and from the edge at which the register file takes the access, so it runs at either grade (integration notes, Testbench at other clk_core periods).
 
 Memories
 --------
@@ -204,27 +204,27 @@ Clocks
 
    * - clock
      - source
-     - period
+     - period, 1.0 and 1.25 GHz grades
      - sinks
    * - clk_core
      - port clk_core, southwest corner, through u_clocks/u_core_mux
-     - 1.0 ns
+     - 1.0 ns, 0.8 ns
      - all core logic and all SRAMs (the gated register groups and every SRAM through a clock gate of their own)
    * - clk_div2
      - u_clocks/u_div2_gate, enabled on every second clk_core pulse
-     - 2.0 ns
+     - 2.0 ns, 1.6 ns
      - MAC output stage and mac_tready capture
    * - clk_div4
      - u_clocks/u_div4_gate, enabled on every fourth clk_core pulse
-     - 4.0 ns
+     - 4.0 ns, 3.2 ns
      - LLR capture, saturation and llr_tready
    * - mac_clk
      - port, from u_clocks/u_mac_gate through u_mac_clk_buf
-     - 2.0 ns
+     - 2.0 ns, 1.6 ns
      - forwarded to the MAC
    * - llr_clk
      - port, from u_clocks/u_llr_gate through u_llr_clk_buf
-     - 4.0 ns
+     - 4.0 ns, 3.2 ns
      - forwarded to the demapper
    * - pclk
      - port pclk, through u_clocks/u_pclk_mux
@@ -248,7 +248,7 @@ Hold is repaired on the global routes and on the extracted routes, never on the 
 Flow timing against sign-off
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The flow's timer and sign-off's read the same constraints, derates, uncertainty and libraries, both remove clock reconvergence pessimism, and the routed stages time the extraction that sign-off makes. They differ in one delay model. Where two inputs of a gate are on one net, the flow's timer delays the gate as if both inputs switched together, while sign-off's timer takes each input alone. A spare AOI22 on the clear path that takes one net on A1 and B1 gives its rising output 13.9 ps later at SS in the flow than at sign-off. Release 2.1 holds 5,660 cells with two inputs on one net that is not tied off (run timer-1), most of them AO32 and OA332 cells from synthesis, and 27 of them spare AOI22 and OAI22 cells that the metal-only revision uses as two-input gates. On the worst path of the counter clear four such spares put the flow at +51.4 ps and sign-off at +88.4 ps, and on release 2.0's worst path two AO cells cost 8.3 ps.
+The flow's timer and sign-off's read the same constraints, derates, uncertainty and libraries, both remove clock reconvergence pessimism, and the routed stages time the extraction that sign-off makes. They differ in one delay model. Where two inputs of a gate are on one net, the flow's timer delays the gate as if both inputs switched together, while sign-off's timer takes each input alone. A spare AOI22 on the clear path that takes one net on A1 and B1 gives its rising output 13.9 ps later at SS in the flow than at sign-off. Release 2.1 holds 5,660 cells with two inputs on one net that is not tied off (run timer-1), most of them AO32 and OA332 cells from synthesis, and 27 of them spare AOI22 and OAI22 cells that its metal-only change uses as two-input gates. On the worst path of the counter clear four such spares put the flow at +51.4 ps and sign-off at +88.4 ps, and on release 2.0's worst path two AO cells cost 8.3 ps.
 
 .. list-table::
    :header-rows: 1
@@ -258,17 +258,19 @@ The flow's timer and sign-off's read the same constraints, derates, uncertainty 
      - used by
    * - 1 (default)
      - inputs on one net switch together
-     - every stage that builds releases 2.0 and 2.1, so that make rebuilds them bit for bit
+     - every stage of the flow of releases 2.0 and 2.1, at their commits
    * - 0
      - each input alone, as sign-off
-     - the ECO's timing stage, which repairs nothing, and every stage of the 1.25 GHz grade
+     - every stage of the flow from release 3.0 on, both grades
 
-With each input timed alone the flow's slack lies within 1 ps of sign-off's at the 20 worst setup ends of each timer at SS and at FF and at the 10 worst hold ends at FF (run timer-1). What remains is the delay calculation of the clock nets, which moves the clock arrivals and the pessimism removal of the clear path by up to 0.4 ps and its slack by less than 0.1 ps, and the port reference register, which a near tie at the mean can make the two timers pick apart (0.6 ps of late arrival at SS on clk_core). The round on the routes keeps no setup margin, so with 0 it can leave an end up to 1 ps below zero at sign-off, and the port ends keep their 1.5 ps of hold margin for the reference register. With 1 the flow keeps the extra delay of the shared inputs as margin on top of that, 37 ps on the clear path and 8.3 ps on release 2.0's worst path, and spends repair on paths that sign-off already passes.
+With each input timed alone the flow's slack lies within 1 ps of sign-off's at the 20 worst setup ends of each timer at SS and at FF and at the 10 worst hold ends at FF (run timer-1). What remains is the delay calculation of the clock nets, which moves the clock arrivals and the pessimism removal of the clear path by up to 0.4 ps and its slack by less than 0.1 ps, and the port reference register, which a near tie at the mean can make the two timers pick apart (0.6 ps of late arrival at SS on clk_core). The round on the routes therefore leaves every end at least 1 ps above zero, setup at SS and hold at FF in both modes, so that sign-off cannot read below zero where the flow reads met, and the port ends keep their 1.5 ps of hold margin for the reference register. With 1 the flow kept the extra delay of the shared inputs as margin on top of that, 37 ps on the clear path and 8.3 ps on release 2.0's worst path, and spent repair on paths that sign-off already passed.
 
 Speed grades
 ------------
 
-The block is signed off at 1.0 GHz. A 1.25 GHz grade of the same layout is being measured, with the same function, ports, pins, outline and latency in core cycles. Only the clk_core period differs between the grades. The functional constraints of each grade are written by ``make constraints`` from one template, ``constraints/func.sdc.in``, by ``constraints/grade.py``, whose only input is the clk_core period in ps. The divided and forwarded clocks run at two and four core periods, setup uncertainty is 3% of each clock's period, and the bounds on the pclk crossings, the asynchronous resets and scan_in are one core period. pclk, hold uncertainty, derates, drivers, loads and the port budgets in ns are the same in both grades, as are the shift constraints, which hold no clk_core figure. ``make check-constraint-grades`` writes both grades again and compares them with the committed files, so ``constraints/func.sdc`` stays byte for byte the constraints of releases 2.0 and 2.1.
+The block has two speed grades, which differ in the clk_core period alone. Function, register map, ID, ports, pins and pin order, outline, modes, the latency bound of 20 core cycles and the throughput of one PRB per 48/LANES core cycles are the same in both. Release 3.0 is one layout, built with clk_core at 0.8 ns, that is signed off under ``signoff/patna_sfe-1250.toml`` with the 1.25 GHz limits and under ``signoff/patna_sfe.toml`` with the 1.0 GHz limits, so a 1.25 GHz part is a 1.0 GHz part as well. Releases 1.0 to 2.1 have the 1.0 GHz grade only.
+
+The functional constraints of each grade are written by ``make constraints`` from one template, ``constraints/func.sdc.in``, by ``constraints/grade.py``, whose only input is the clk_core period in ps. The divided and forwarded clocks run at two and four core periods, setup uncertainty is 3% of each clock's period, and the bounds on the pclk crossings, the asynchronous resets and scan_in are one core period. pclk, hold uncertainty, derates, drivers, loads and the port budgets in ns are the same in both grades, as are the shift constraints, which hold no clk_core figure. ``make check-constraint-grades`` writes both grades again and compares them with the committed files, so ``constraints/func.sdc`` stays byte for byte the constraints of releases 2.0 and 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -298,9 +300,56 @@ The block is signed off at 1.0 GHz. A 1.25 GHz grade of the same layout is being
      - 10 ns
      - 300 ps
 
-The sign-off configuration ``signoff/patna_sfe-1250.toml`` holds the 1.25 GHz limits. It reads release 2.1's layout and sources, runs the testbench at 0.8 ns (``eco/design_1250.json``) and takes its power window from the workload at that period (decisions 1 and 220 at 1,546.0 and 3,648.4 ns, ``make eco-window-1250``).
+Every other bar is the same at both grades: hold uncertainty 10 ps, 5% OCV, setup and hold at SS and FF in both modes, the insertion and skew targets (Clocks), 28% SLVT, 53% starting utilization at the kept outline and 3% static drop per rail. No path of the block is timed over half a cycle, so hold does not depend on the period, and a layout has the same hold slack at both grades. In time, the latency bound is 20 ns at 1.0 GHz and 16 ns at 1.25 GHz, and the LLR delivery window of 8 core cycles (Latency) is 8.0 and 6.4 ns.
 
-At 1.25 GHz every clk_core end of release 2.1's layout loses 194 ps of setup slack, the 200 ps of period less 6 ps of uncertainty, and 800 ends fail at SS in functional mode, the worst by 107.3 ps, while hold and shift are unchanged (run timing-1250-1). Synthesis at 0.8 ns with Vt swaps and sizing after the clock tree leaves no failing end at placement, with 8.5% SLVT (run trial-1).
+Each sign-off configuration runs the testbench at its own period (``design.json`` at 1.0 ns, ``design_1250.json`` at 0.8 ns) and takes its power window from the workload at that period (Power). Both hold the ports, pins, pin order and outline of release 2.1 in their frozen table, against a pin reference that ``make pin-reference`` writes from release 2.1's abstract.
+
+Port budgets
+^^^^^^^^^^^^
+
+The delays outside the block are the requirements' figures in ns at both grades, because the output and input paths of the equalizer, the demapper and the MAC do not shrink with this block's clock. Their clocks do scale with clk_core (integration notes, Changes in release 3.0). The block therefore takes the whole of the shorter period. What is left inside is the period of the reference clock less the delay outside and the setup uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - reference
+     - delay outside
+     - left inside, 1.0 GHz
+     - left inside, 1.25 GHz
+   * - eq_* inputs and treadies
+     - clk_core
+     - 450 ps
+     - 520 ps
+     - 326 ps
+   * - llr_* inputs and llr_tready
+     - llr_clk
+     - 1.8 ns
+     - 2,080 ps
+     - 1,304 ps
+   * - mac_* outputs and mac_tready
+     - mac_clk
+     - 1.0 ns
+     - 940 ps
+     - 552 ps
+   * - apb_*
+     - pclk
+     - 4 ns
+     - 5,700 ps
+     - 5,700 ps
+
+The equalizer port registers lead the clk_core mean by about 35 ps (Clocks), which takes that much from the input paths and gives it to the tready outputs, 291 and 361 ps at 1.25 GHz.
+
+Closing the 1.25 GHz grade
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+At 1.25 GHz every clk_core path loses 194 ps of setup slack, the 200 ps of period less 6 ps of uncertainty. On release 2.1's layout 800 ends fail at SS in functional mode, the worst by 107.3 ps in the decision unit, while hold and shift are unchanged (run timing-1250-1). Synthesized at 0.8 ns and repaired by Vt swaps and sizing alone after the clock tree, the same RTL leaves no failing end at placement (+38.3 ps, 8.5% SLVT, 12.6% LVT) and keeps +14.5 ps on the global routes (run trial-1). The thinnest classes there are the credit update, where a repair aimed 35 ps further gained 3.4 ps, and the compressor's output word into the packer, whose nets of 34 and 83 um the placement estimate underprices. Vt costs no area, because the kit's LVT and SLVT cells share the RVT footprints.
+
+Release 3.0 is therefore a full-layer revision built from the RTL at 0.8 ns rather than a repair of release 2.1's layout. Its outline, pin positions and order, macro places and orientations, power grid and bump plan are release 2.1's. The repair may swap Vt, size and buffer within the 28% SLVT share and the placement density. Vt swaps and upsizing stay off the LLR input data and its hold buffers, whose FF paths are level with what shift hold asks (run llr-hold-1). The compressor lanes' output registers and the packer's payload input are kept together in the east strip by a placement region, so that the output word crosses tens of um. The decision unit takes its user match one stage earlier, inside the PRB period, so that no cycle is added (PRB timing). An RTL change is made for a class that still misses after the routed round only with the failing path as its reason, and the latency is measured again after it. The clock tree has the targets of Clocks at both grades, with no skew planned for borrowing time.
+
+While the grade is closed, each check that ``patna_sfe-1250`` misses stands in ``signoff/pending`` under its own key with its latest figure and run, and its row goes when the check passes. No wildcard row is written there, so that a landing that moves a figure of the grade shows it (design review of release 3.0, row S1).
+
+The trial synthesis at 0.8 ns has 3,677.7 um2 of cells against 3,659.7 um2 at 1.0 ns, about 0.07 points more utilization at the kept outline, so the starting utilization stays at 53% within the floorplan check's half point.
 
 Clock gating
 ------------
@@ -311,7 +360,7 @@ Each SRAM wrapper gates its macro's clock with the chip enable of the same cycle
 
 The gates, the flops or SRAM behind each, its enable as the RTL writes it, the share of its clock's edges in the power window (Power) at which it opens and the saving expected from it are in the table below. The expected saving is the release 1.0 power of the same flops or SRAM in the same window, times the share of cycles in which the gate is closed. For registers this leaves out the removed feedback muxes and the smaller tree below the gates, and for SRAMs it is an upper bound, since an access still costs its energy. In all, 44 gates serve 3,339 flops and 9 gates the SRAMs. All of them are on clk_core except ``u_apb.u_prdata_gate``, which is on pclk. The spare clock gates (Spare cells) serve no flops and are not counted.
 
-``u_regs.u_downgraded_gate`` clocks the 16 flops of ``downgraded_count``, and its enable is ``count_downgraded | core_reset``, so the counter also sees the edges that clear it. The sustained workload downgrades no PRB, so the gate stays closed through the window, and release 1.0 had no such counter to save on.
+``u_regs.u_downgraded_gate`` clocks the 16 flops of ``downgraded_count``, and its enable is ``count_downgraded | core_reset | downgraded_clear``, so the counter also sees the edges that reset or clear it. The sustained workload downgrades no PRB, so the gate stays closed through the window, and release 1.0 had no such counter to save on.
 
 .. include:: gated_groups.rst
 
@@ -416,12 +465,12 @@ For a PRB that follows another one P cycles later, the header must also wait for
 
 Every packet ends in cycle 26, so any pair with an earlier packet gives 26 - 12 + 2 + 1 = 17, and the worst pair is any two consecutive forwarded PRBs at the full rate. At LANES = 3 the IQ pair gives 30 - 16 + 2 + 1 = 17 as well. The bound of 20 leaves 3 cycles. The testbench measures the latency of every forwarded PRB whose MAC port was ready from its first RE to its header, prints the largest value for each pair of modes, and drives every pair at the full rate in its sustained and mixed-mode runs. The ``workload`` run at LANES = 4 reached 17 for every pair with an earlier packet and 13 for an IQ PRB behind an idle port.
 
-The LLR delivery window follows from the same budget. An LLR PRB whose last beat is accepted at an llr_clk edge E is read by clk_core at E + 1 and is complete in the LLR list a cycle later. The packer closes the window of a decision in cycle 9, so a last beat at E <= 8 is inside the window, and the LLR header then leaves at cycle 14 or 15, well inside the bound even behind an earlier packet.
+The LLR delivery window follows from the same budget. An LLR PRB whose last beat is accepted at an llr_clk edge E is read by clk_core at E + 1 and is complete in the LLR list a cycle later. The packer closes the window of a decision in cycle 9, so a last beat at E <= 8 is inside the window, and the LLR header then leaves at cycle 14 or 15, well inside the bound even behind an earlier packet. The window is counted in core cycles, so it is 8.0 ns at 1.0 GHz and 6.4 ns at 1.25 GHz.
 
 Power
 -----
 
-Power is measured over the sustained part of the testbench's ``workload`` run (seed 1, clk_core at 1.0 ns), from the first to the last of its 220 decisions. A decision is a clk_core rising edge at which ``dec_valid`` of the decision unit is high. The first decision comes at 1,569.5 ns and the last at 4,197.5 ns, so the window is 2,628 ns long and holds 2,629 clk_core edges, 219 PRB periods of 12 cycles. The whole run (7,079.7 ns) also holds the reset, the APB configuration and the drain after the last packet, in which registers and SRAMs are clocked but little data moves. The window is set as ``power.from_ns`` and ``power.to_ns`` in the sign-off configuration, and ``make power-window`` derives it again from a simulation of the run. Clock gating leaves the function at every port unchanged cycle for cycle, so the decisions and the window are the same in releases 1.0 and 1.1, and release 1.0 is measured in the same window as the baseline.
+Power is measured over the sustained part of the testbench's ``workload`` run (seed 1, clk_core at 1.0 ns), from the first to the last of its 220 decisions. A decision is a clk_core rising edge at which ``dec_valid`` of the decision unit is high. The first decision comes at 1,569.5 ns and the last at 4,197.5 ns, so the window is 2,628 ns long and holds 2,629 clk_core edges, 219 PRB periods of 12 cycles. The whole run (7,079.7 ns) also holds the reset, the APB configuration and the drain after the last packet, in which registers and SRAMs are clocked but little data moves. The window is set as ``power.from_ns`` and ``power.to_ns`` in the sign-off configuration, and ``make power-window`` derives it again from a simulation of the run. Clock gating leaves the function at every port unchanged cycle for cycle, so the decisions and the window are the same in releases 1.0 and 1.1, and release 1.0 is measured in the same window as the baseline. The 1.25 GHz grade takes its window from the same run with clk_core at 0.8 ns, whose first and last decisions come at 1,546.0 and 3,648.4 ns, again 2,629 clk_core edges and 219 PRB periods, and ``signoff/patna_sfe-1250.toml`` holds it.
 
 The static drop is analysed at the power of the window. Every macro carries the figure that the requirements give for the IR analysis on top of its own Liberty power, since the sign-off limits add it to each instance:
 
@@ -430,20 +479,26 @@ The static drop is analysed at the power of the window. Every macro carries the 
 
    * - macro
      - instances
-     - added for the drop
+     - added for the drop, 1.0 GHz
+     - added for the drop, 1.25 GHz
    * - fakeram_256x128
      - u_iq_bank0 to u_iq_bank3
      - 4.0 mW each
+     - 5.0 mW each
    * - fakeram_256x64
      - u_sym_bank0, u_sym_bank1, u_llr_bank0, u_llr_bank1
      - 2.5 mW each
+     - 3.125 mW each
    * - fakeram7_64x28
      - u_user_state
      - 0.5 mW
+     - 0.625 mW
+
+The figures at 1.25 GHz are the requirements' figures times 1.25, because an access costs the same energy and accesses come 1.25 times as often.
 
 Gating an SRAM clock lowers only its Liberty power, so no macro falls below its figure. Power is reported for the kit cells (registers, clock tree and logic) and for the SRAMs apart, because the SRAM part rests on the fakeram views, which charge the clock pin at every edge whether the chip enable is high or not. A compiled SRAM that gates its own clock when deselected would not show that part. ``make power-breakdown`` gives both parts from a sign-off run.
 
-In the window, release 1.0 (run power-3) draws 18.24 mW in the kit cells, 25.67 mW of SRAM Liberty power and 26.5 mW of the requirements' SRAM figures, 70.41 mW in all. The gated design of the release run release-3 draws 13.83 mW in the kit cells (24.2% less), 12.28 mW of SRAM Liberty power (an estimate, from the fakeram clock pin) and 52.60 mW in all, and drops 1.49% on VDD and 1.40% on VSS. The aim of a third less kit-cell power is not met (runs final-2 and final-4 give the causes). Release 2.0 (release-5) draws 14.08 mW in the kit cells, of which the 775 spare cells take 0.13 mW, 12.28 mW of SRAM Liberty power and 52.86 mW in all, and drops 1.57% on VDD and 1.16% on VSS.
+In the window, release 1.0 (run power-3) draws 18.24 mW in the kit cells, 25.67 mW of SRAM Liberty power and 26.5 mW of the requirements' SRAM figures, 70.41 mW in all. The gated design of the release run release-3 draws 13.83 mW in the kit cells (24.2% less), 12.28 mW of SRAM Liberty power (an estimate, from the fakeram clock pin) and 52.60 mW in all, and drops 1.49% on VDD and 1.40% on VSS. The aim of a third less kit-cell power is not met (runs final-2 and final-4 give the causes). Release 2.0 (release-5) draws 14.08 mW in the kit cells, of which the 775 spare cells take 0.13 mW, 12.28 mW of SRAM Liberty power and 52.86 mW in all, and drops 1.57% on VDD and 1.16% on VSS. Release 2.1 (release-6) has the same figures. Energy per PRB is the power in the window times the PRB period of 12 core cycles (12.0 ns at 1.0 GHz, 9.6 ns at 1.25 GHz), which gives 634 pJ a PRB for release 2.1, 169 pJ of it in the kit cells. Release 3.0 reports power, energy per PRB and the drop at each grade, and these figures will come from its release run release-7.
 
 Power grid
 ----------
@@ -630,116 +685,7 @@ The version byte of ID comes from eight tie pairs (``u_regs.version_tie[N].u_tie
 
 The floorplan check counts every spare by kind and the 16 tie cells in the routed database against this plan, and holds each to the place and cell that the spares stage gave it. The spare report lists the spares within 30 um of the register file against the need of release 1.2's patch. The equivalence check of the placed netlist is unchanged, since with scan_en low nothing reads the spare flops.
 
-Metal-only revision
--------------------
-
-Release 2.1 clears a counter on a write to it (interface manual, Counter clear) and sets the version byte to 0x06. It is made in metal alone on the routed database of release 2.0. Every cell of release 2.0, fillers included, keeps its master, place and orientation, and no cell is added or removed. The change is taken by spare cells and by the version tie pairs, and only metal and via layers are drawn anew.
-
-In the register file each counter already takes ``core_reset`` into its next state. Release 2.1 gives each counter a reset of its own, ``core_reset`` ORed with the counter's clear. The clear is decoded from the register file's write enable (serving, core active, write, mapped) and the access address, so a write that the register file refuses clears nothing. The DOWNGRADED gate's enable takes the same clear. Nothing else changes, and no flop is added.
-
-The RTL change is a patch on a copy of the RTL. The netlist change is that patch restated over release 2.0's nets (``eco/patch.v``): its inputs are the QN outputs of the access state, write and address flops, of the core-active flop, and a net of the core reset tree. Synthesized alone from the spare kinds, it holds 60 cells (9 INVx1, 23 NAND2x1, 28 NOR2x1). Its outputs are the nine inverted resets and, for the seven counters whose next-state logic also takes ``core_reset`` itself, their complements. A script finds each counter's reset pins in release 2.0's netlist as the pins on a net of the core reset tree inside the next-state logic of the counter's 16 flops, and checks that no cell there feeds another register.
-
-.. list-table:: Reset pins of the counters in release 2.0's netlist
-   :header-rows: 1
-
-   * - counter
-     - reset pins
-     - on the inverted reset
-   * - FORWARDED_IQ
-     - 18
-     - 17
-   * - FORWARDED_SYM
-     - 21
-     - 20
-   * - FORWARDED_LLR
-     - 17
-     - 14
-   * - NONE
-     - 18
-     - 18
-   * - MALFORMED
-     - 17
-     - 16
-   * - LLR_LATE
-     - 18
-     - 17
-   * - LLR_MISSING
-     - 17
-     - 13
-   * - LLR_STALE
-     - 17
-     - 17
-   * - DOWNGRADED
-     - 18, with the gate's enable
-     - 13
-
-Each patch cell then goes to the nearest free spare that can take its function, aiming at the middle of the pins that it drives and reads. Only 6 NOR2 lie within 30 um of the register file, so an AOI22 with its inputs paired (A1 with A2, B1 with B2) or an OAI22 (A1 with B1, A2 with B2) stands in for a NOR2, and the other pairing for a NAND2. A stand-in costs 6 um against a spare of the patch's own kind. A net that reaches more than 12 input pins, paired pins counted each, gets a spare BUFx4 among its loads, which only the predecode net of the write enable needs (17 pins). The nine new reset nets drive 15 to 22 pins each from one spare, with a slew of at most 241.2 ps at SS (release-6) against the limit of 320 ps.
-
-.. list-table:: The change in spare cells
-   :header-rows: 1
-
-   * - spare kind
-     - patch cells taken
-     - within 30 um of the register file
-   * - INVx1
-     - 9 inverters
-     - 131
-   * - NAND2x1
-     - 21 NAND2
-     - 30
-   * - NOR2x1
-     - 3 NOR2
-     - 6
-   * - AOI22x1
-     - 14 NOR2 and 1 NAND2
-     - 38
-   * - OAI22x1
-     - 11 NOR2 and 1 NAND2
-     - 29
-   * - BUFx4
-     - the predecode buffer
-     - 4
-
-The table Release 2.1 spare mapping, generated from the mapping, gives each patch cell with its function, its spare instance, its pins and the distance to its farthest load (at most 20.6 um).
-
-Version bits 0 and 1 move to the other cell of their tie pairs. Each pair's two cells swap their output nets, so the used net of the bit is driven by the other cell and the open net by the first.
-
-The ECO stage (``eco/metal.tcl``) rewires the 61 spares, the 156 reset pins, the gate's enable and the two tie pairs on a copy of release 2.0's routed database. The changed nets alone lose their wires and are routed: the 61 new nets and the 45 nets of release 2.0 whose pins change (16 flop outputs that the patch reads, 9 nets of the core reset tree, 16 tie-low nets of spare groups and the 4 nets of the two tie pairs). Every other net, the clock nets first, is held as FIXED wiring from release 2.0's routed DEF and comes out of the route unchanged. A first try that held the other nets only as dont_touch let the router shift 10 of them to make room. The layout is then extracted as sign-off extracts it and timed one corner a session, FF first. The stage fails on an end below zero or a broken limit, which would be mended only with spare buffers, inverter pairs or wire.
-
 Releases
 --------
 
-Every release is a commit and is rebuilt from it. A clone of the commit with an empty build folder runs ``make signoff RUN_NAME=name SIGNOFF_FLAGS=--release``, with the name of its release run, which builds the layout from the RTL and runs sign-off with the release bars. Releases 1.0, 1.1, 1.2, 2.0 and 2.1 were signed off in the release runs named below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 14 14 62
-
-   * - release
-     - commit
-     - release run
-     - content
-   * - 1.0
-     - 62ec90e
-     - release-2
-     - the first release, with every register and SRAM clocked at every clk_core edge, an outline of 224.10 by 112.05 um and ID version 0x04
-   * - 1.1
-     - 8aa7fd6
-     - release-3
-     - clock gates for the rarely written register groups and for the SRAMs, with the function of release 1.0 at every port, an outline of 220.86 by 110.43 um and new pin positions
-   * - 1.2
-     - 0d42c74
-     - release-4
-     - the DOWNGRADED counter at 0x040 and ID version 0x05, made as a functional ECO on the routed database of release 1.1
-   * - 2.0
-     - 5493177
-     - release-5
-     - release 1.2's function and ID in a new synthesis and layout, with spare cells, version tie pairs and a hold repair timed one corner a session
-   * - 2.1
-     - 2fe9943
-     - release-6
-     - a counter clear on a write and ID version 0x06, made in metal alone on release 2.0's routed database with 61 spare cells and two version tie pairs (Metal-only revision)
-
-Release 1.2 kept the RTL and flow of release 1.1 and made its change as an RTL and testbench patch and an ECO script on release 1.1's routed database, which added 164 cells and moved or removed none, under a sign-off configuration of its own. Its rebuild from commit 0d42c74 therefore builds release 1.1 first and then applies the ECO. Release 1.1 held no spare cells, so that ECO changed the base layers as well as the metal, and its strobe path, placed in the free sites left, set the block's worst setup slack (+53.7 ps, func, SS, release-4). Release 2.0 places the counter like any other logic and carries the spare cells and tie pairs that a later metal-only change needs.
-
-Release 2.1 keeps the RTL, testbench and flow of release 2.0 and makes its change as patches in ``eco/`` and a metal-ECO stage on release 2.0's routed database, under the sign-off configuration ``patna_sfe-metal1``. Its rebuild from commit 2fe9943 builds release 2.0 bit for bit first and then the ECO.
+Every release is a commit and is rebuilt from it, on a clone with an empty build folder, by the command of its release run. The history of releases 1.0 to 3.0, with each commit, run, figures and rebuild command, is in the PATNA-SFE releases document. Release 3.0 has release 2.1's function and ID at both grades, so software cannot tell the two apart, and release 2.1's base layers take no further metal change (integration notes, Changes in release 3.0).
