@@ -1,7 +1,7 @@
 PATNA-SFE interface
 ===================
 
-This manual gives what is seen at the ports and registers of ``patna_sfe`` in release 2.1. It is the reference for the testbench and its model, so every rule that a check needs is stated here once. Timing budgets and clocking are in the specification. Release 2.1 differs from releases 1.2 and 2.0 only in the ID register and in writes to the nine counters, and those differ from releases 1.0 and 1.1 only in ID and DOWNGRADED (Registers).
+This manual gives what is seen at the ports and registers of ``patna_sfe``. It is the reference for the testbench and its model, so every rule that a check needs is stated here once. Timing budgets and clocking are in the specification. Releases 2.1 and 3.0 behave the same at every port and register, at either speed grade. Earlier releases differ only in the ID register, in DOWNGRADED and in writes to the counters (Registers, Releases).
 
 Ports
 -----
@@ -22,7 +22,7 @@ All streams follow AXI4-Stream. A beat transfers on a rising edge of the stream'
      - 1
      - 
      - southwest
-     - core clock, 1.0 GHz
+     - core clock, 1.0 GHz, or 1.25 GHz in the faster speed grade
    * - rst_core_n
      - in
      - 1
@@ -82,7 +82,7 @@ All streams follow AXI4-Stream. A beat transfers on a rising edge of the stream'
      - 1
      - 
      - west
-     - forwarded clk_div4, 250 MHz
+     - forwarded clk_div4, a quarter of clk_core (250 or 312.5 MHz)
    * - llr_tdata
      - in
      - 512
@@ -112,7 +112,7 @@ All streams follow AXI4-Stream. A beat transfers on a rising edge of the stream'
      - 1
      - 
      - east
-     - forwarded clk_div2, 500 MHz
+     - forwarded clk_div2, half of clk_core (500 or 625 MHz)
    * - mac_tdata
      - out
      - 256
@@ -297,7 +297,7 @@ A PRB is downgraded when its mode is symbols although its wanted mode was IQ or 
 LLR forwarding and matching
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-An LLR decision waits for the LLR PRB with the same sequence number. The LLR PRB must be complete in the block within the delivery window: its last beat must be accepted at an llr_clk rising edge no later than 8 core cycles (8 ns) after the PRB's last RE was accepted at the equalizer ports. If it is, the packet carries the LLRs. If the window closes first, the packet carries the PRB's symbols instead, the header's fallback bit is set, and LLR_LATE counts it. The credit stays debited by the LLR cost.
+An LLR decision waits for the LLR PRB with the same sequence number. The LLR PRB must be complete in the block within the delivery window: its last beat must be accepted at an llr_clk rising edge no later than 8 core cycles after the PRB's last RE was accepted at the equalizer ports (8.0 ns at 1.0 GHz, 6.4 ns at 1.25 GHz). If it is, the packet carries the LLRs. If the window closes first, the packet carries the PRB's symbols instead, the header's fallback bit is set, and LLR_LATE counts it. The credit stays debited by the LLR cost.
 
 Stored LLR PRBs are matched in arrival order against the decisions:
 
@@ -481,7 +481,7 @@ A write to any of the nine counters (0x020 to 0x040) clears that counter. The wr
 Releases
 ^^^^^^^^
 
-Software tells the releases apart by the version byte of ID. Releases 1.0 and 1.1 read 0x04 and have no register at 0x040, so an access there ends with apb_pslverr. Releases 1.2 and 2.0 read 0x05 and have the same registers and function, so no register tells them apart. Release 2.1 reads 0x06 and clears a counter on a write to it. The version byte is built so that a metal-only revision can change it (specification, Internal interfaces), and release 2.1 is such a revision of release 2.0.
+Software tells the releases apart by the version byte of ID. Releases 1.0 and 1.1 read 0x04 and have no register at 0x040, so an access there ends with apb_pslverr. Releases 1.2 and 2.0 read 0x05 and have the same registers and function, so no register tells them apart. Release 2.1 reads 0x06 and clears a counter on a write to it. The version byte is built so that a metal-only revision can change it (specification, Internal interfaces), and release 2.1 is such a revision of release 2.0. Release 3.0 is a new layout with release 2.1's function and reads 0x06 as well, at either speed grade, so no register tells it from release 2.1, and no register tells the speed grade of a part.
 
 .. list-table:: Accesses to ID and the counters by release, outside a core reset
    :header-rows: 1
@@ -489,7 +489,7 @@ Software tells the releases apart by the version byte of ID. Releases 1.0 and 1.
    * - access
      - releases 1.0 and 1.1
      - releases 1.2 and 2.0
-     - release 2.1
+     - releases 2.1 and 3.0
    * - read of 0x000 (ID), LANES = 4
      - 0x5FE0_0404
      - 0x5FE0_0405
