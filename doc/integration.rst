@@ -1,9 +1,9 @@
 PATNA-SFE integration notes
 ===========================
 
-These notes are for the chip that carries one ``patna_sfe`` of release 2.1. Release 2.1 (see Changes in release 2.1) is release 2.0 with a counter clear on a write and ID version 0x06, made in metal alone. Release 2.0 has the function, registers, ports, pin positions, outline and constraints of release 1.2, in a new synthesis and layout that holds spare cells and metal-programmable version bits for later metal-only changes (see Changes in release 2.0). Release 1.2 (commit 0d42c74) added the DOWNGRADED counter at 0x040 and ID version 0x05 to release 1.1 as a functional ECO (see Changes in release 1.2). Release 1.1 (commit 8aa7fd6) kept the function, ports, registers, clocks, modes and constraints of release 1.0 (commit 62ec90e) and gated the clocks of rarely written register groups and of the nine SRAMs, with a smaller outline and new pin positions (see Changes from release 1.0). The ports and registers are given in the interface manual, and the structure and budgets in the specification.
+These notes are for the chip that carries one ``patna_sfe``. Release 3.0 (see Changes in release 3.0) replaces release 2.1 at two speed grades, clk_core at 1.0 GHz and at 1.25 GHz, with one new layout that keeps release 2.1's function, ports, pins and outline. It has not been made yet, so release 2.1, signed off at 1.0 GHz, is the release that a chip can take now. Release 2.1 (see Changes in release 2.1) is release 2.0 with a counter clear on a write and ID version 0x06, made in metal alone. Release 2.0 has the function, registers, ports, pin positions, outline and constraints of release 1.2, in a new synthesis and layout that holds spare cells and metal-programmable version bits for later metal-only changes (see Changes in release 2.0). Release 1.2 (commit 0d42c74) added the DOWNGRADED counter at 0x040 and ID version 0x05 to release 1.1 as a functional ECO (see Changes in release 1.2). Release 1.1 (commit 8aa7fd6) kept the function, ports, registers, clocks, modes and constraints of release 1.0 (commit 62ec90e) and gated the clocks of rarely written register groups and of the nine SRAMs, with a smaller outline and new pin positions (see Changes from release 1.0). The ports and registers are given in the interface manual, the structure and budgets in the specification, and each release's commit, run and figures in the PATNA-SFE releases document.
 
-The views of release 2.1 are written to ``release/2.1`` by its release run, and ``release/2.1/MANIFEST.rst`` lists them with the GDS and SPEF files, their sizes and checksums, with the mask change table against release 2.0 beside them. The views of releases 1.1, 1.2 and 2.0 stay in ``release/1.1``, ``release/1.2`` and ``release/2.0``. Figures of release 1.1 below are from its release run, release-3, figures of release 1.2 from release-4, and figures of release 2.0 from release-5 (commit 5493177), and figures of release 2.1 from release-6.
+The views of release 2.1 are written to ``release/2.1`` by its release run, and ``release/2.1/MANIFEST.rst`` lists them with the GDS and SPEF files, their sizes and checksums, with the mask change table against release 2.0 beside them. The views of releases 1.1, 1.2 and 2.0 stay in ``release/1.1``, ``release/1.2`` and ``release/2.0``, and those of release 3.0 will go to ``release/3.0``. Figures of release 1.1 below are from its release run, release-3, figures of release 1.2 from release-4, figures of release 2.0 from release-5 (commit 5493177), and figures of release 2.1 from release-6 (commit 2fe9943). Release 3.0's figures will come from its release run, release-7.
 
 Views
 -----
@@ -15,89 +15,175 @@ Views
      - file
      - notes
    * - netlist
-     - ``release/2.0/patna_sfe.v``
+     - ``release/2.1/patna_sfe.v``
      - flat, without tap and filler cells, with the spare cells and the version tie pairs
    * - constraints
-     - ``release/2.0/patna_sfe_func.sdc``, ``release/2.0/patna_sfe_shift.sdc``
+     - ``release/2.1/patna_sfe_func.sdc``, ``release/2.1/patna_sfe_shift.sdc``
      - the block's own constraints, written back by the timer with the clock tree built
    * - abstract
-     - ``release/2.0/patna_sfe.lef``
-     - 220.86 by 110.43 um, signal pins on M5 (north and south) and M4 (east and west), supply pins on M9, obstructions over the whole outline on M1 to M9
+     - ``release/2.1/patna_sfe.lef``
+     - 220.86 by 110.43 um, byte for byte release 2.0's, signal pins on M5 (north and south) and M4 (east and west), supply pins on M9, obstructions over the whole outline on M1 to M9
    * - timing models
-     - ``release/2.0/patna_sfe_slow.lib``, ``release/2.0/patna_sfe_fast.lib``
+     - ``release/2.1/patna_sfe_slow.lib``, ``release/2.1/patna_sfe_fast.lib``
      - SS and FF, each written in a session of its own, without the drivers of the ports
    * - layout
-     - ``patna_sfe.gds`` (``make handoff``)
+     - ``patna_sfe.gds``, a build product named with its size and SHA-256 in ``release/2.1/MANIFEST.rst``
      - the SRAMs are held as their abstracts
    * - parasitics
-     - ``patna_sfe_slow.spef``, ``patna_sfe_fast.spef`` (``make handoff``)
+     - ``patna_sfe_slow.spef``, ``patna_sfe_fast.spef``, build products named in the manifest
      - one set of extraction rules, so the two files hold the same values
 
 The functional SDC sets the port drivers with cells of the slow RVT library, so it reads only where that library is loaded. The timing models are written from a copy without those lines, because the drivers belong to the chip.
 
-Changes in release 2.1
+Changes in release 3.0
 ----------------------
 
-Release 2.1 is a metal-only revision of release 2.0. A write to any of the nine counters clears it, and ID reads version 0x06 (interface manual, Counter clear). Every cell of release 2.0 keeps its master and place, fillers included, and only metal and via masks change. The chip keeps release 2.0's base masks, abstract, pins, clocks and constraints, and takes again the netlist, parasitics, timing models, GDS and scan patterns.
+Release 3.0 replaces release 2.1 at both speed grades. Its function, register map, ID, ports, pin positions and order, outline (220.86 by 110.43 um), modes, latency bound and throughput, the last two counted in core cycles, are release 2.1's, so the part drops into release 2.1's place in the chip. Every layer of its layout is new. It is built again from the RTL with clk_core at 0.8 ns and one layout is signed off twice: at 1.25 GHz under ``signoff/patna_sfe-1250.toml`` with ``constraints/func_1250.sdc``, and at 1.0 GHz under ``signoff/patna_sfe.toml`` with ``constraints/func.sdc``. A 1.25 GHz part is therefore a 1.0 GHz part as well. Release 3.0 has not been made yet. Its release run, release-7, will write its views to ``release/3.0`` and list them in ``release/3.0/MANIFEST.rst`` with the GDS and SPEF files, their sizes and checksums. No figure of release 3.0 is measured yet, and each row below that needs one names the run that will give it.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 30 54
 
    * - item
-     - release 2.0
      - release 2.1
-   * - register map
-     - a write to a counter is ignored, without apb_pslverr
-     - a write to a counter (0x020 to 0x040) clears it, without apb_pslverr; the written data is ignored. Reads, every other register and every port are unchanged. The patched RTL runs in lockstep with release 2.0's over the ten testbench runs that write no counter (``make check-eco-lockstep``)
+     - release 3.0
+   * - function at the ports and register map
+     - counter clear on a write, DOWNGRADED at 0x040
+     - unchanged, cycle for cycle at every port. The release 3.0 RTL is to run in lockstep with release 2.1's over every testbench run at 0.8 and 1.0 ns, and the equivalence check is to prove every unit but the decision unit unchanged. Neither has been run yet
    * - ID register
-     - 0x5FE0_0405 at LANES = 4 (0x5FE0_0305 at LANES = 3)
-     - 0x5FE0_0406 (0x5FE0_0306): version bits 0 and 1 taken from the other cell of their tie pairs
-   * - masks
-     - 
-     - 13 of the 43 layers (M1 to M7 and V1 to V6) differ, all metal and via (``release/2.1/mask_changes.rst``). Every base layer (active, gate, V0 and the cell layers) and the metal inside the standard cells are identical
-   * - cells
-     - 29,373 placed, 775 spares
-     - the same cells in the same places; 61 spares now carry logic (9 INVx1, 21 NAND2x1, 3 NOR2x1, 15 AOI22x1, 12 OAI22x1, 1 BUFx4), 714 stay free
-   * - abstract, pins, outline
-     - ``release/2.0/patna_sfe.lef``
-     - unchanged, the LEF byte for byte release 2.0's; sign-off's frozen check holds ports, pins, pin order and outline
-   * - clocks, modes, constraints
-     - 
-     - unchanged, the SDC files byte for byte release 2.0's. No clock net was rerouted, and every register's clock arrival lies within 0.59 ps at SS and 0.33 ps at FF of release 2.0's
-   * - netlist
-     - ``release/2.0/patna_sfe.v``
-     - new: the spares' and tie cells' connections and 61 new nets
-   * - parasitics and timing models
-     - 
-     - new, since 106 nets changed. Sign-off's worst slacks move by at most 0.2 ps: setup +86.7 ps (func, SS) against +86.8 ps, hold +0.1 ps at FF in both modes as before
+     - 0x5FE0_0406 at LANES = 4 (0x5FE0_0306 at LANES = 3)
+     - unchanged at both grades (see ID and later revisions below)
+   * - speed grades
+     - 1.0 GHz
+     - 1.25 GHz and 1.0 GHz on one layout (see Clocks at each grade below)
+   * - abstract (LEF), pins, pin order, outline
+     - ``release/2.1/patna_sfe.lef``
+     - one LEF for both grades with release 2.1's outline, pins and pin order, which the frozen check of both sign-off configurations holds against release 2.1's abstract. Whether the file is byte for byte release 2.1's will be seen in release-7
    * - GDS
-     - 
-     - new on metal and via layers only
-   * - scan patterns
-     - 
-     - made again: the chains and their order are release 2.0's, but the logic that capture sees has changed
+     - release 2.0's base layers with release 2.1's metal
+     - new on every layer, one for both grades, so the chip takes a whole new mask set
+   * - netlist
+     - release 2.0's synthesis with 61 spares rewired
+     - new, one for both grades: a synthesis at clk_core 0.8 ns repaired with Vt swaps, sizing and buffers, with the spare cells and tie pairs placed again, so the names of logic cells differ from release 2.1's. Cell counts from release-7
+   * - SPEF per corner
+     - slow and fast, from release 2.1's layout
+     - new, one slow and one fast file for both grades, from one set of extraction rules as before
+   * - Liberty per corner, 1.0 GHz grade
+     - ``release/2.1/patna_sfe_slow.lib``, ``release/2.1/patna_sfe_fast.lib``
+     - new, SS and FF, from the release 3.0 layout with the 1.0 GHz constraints
+   * - Liberty per corner, 1.25 GHz grade
+     - none
+     - new, SS and FF, from the same layout with the 1.25 GHz constraints
+   * - SDC per mode, 1.0 GHz grade
+     - ``release/2.1/patna_sfe_func.sdc``, ``release/2.1/patna_sfe_shift.sdc``
+     - func and shift written back from the release 3.0 layout. ``constraints/func.sdc`` is byte for byte release 2.1's, so only the reference registers that the port delays name change
+   * - SDC per mode, 1.25 GHz grade
+     - none
+     - func written back from ``constraints/func_1250.sdc``. The shift constraints hold no clk_core figure and are the same at both grades
+   * - scan chains and patterns
+     - 16 chains, release 2.0's
+     - 16 chains in the same domains, stitched again on the new placement, so the chip makes its scan patterns again. Chain lengths from release-7
+   * - spare cells and tie pairs
+     - 775 spares, 61 of them used; tie pairs of bits 0 and 1 switched
+     - placed again with every spare free. The set near the register file and the decision unit is sized from what release 2.1's change used, with its logic kinds in LVT and within about 20 um, and the tie pairs give 0x06 from the RTL. Counts from release-7
+   * - setup and hold, both modes, SS and FF
+     - +86.7 ps setup (func, SS), +0.1 ps hold (FF, both modes), release-6
+     - at each grade from release-7, not yet measured
+   * - clock insertion, skew, crossings, SRAM clock leads
+     - see Clocks and SRAMs
+     - at each grade from release-7, not yet measured. The targets are the same at both grades
+   * - SLVT share, hold buffers
+     - 4.3%, 627
+     - from release-7, not yet measured
+   * - power in the workload window and static drop
+     - 52.86 mW (kit cells 14.08 mW), 1.57% on VDD and 1.16% on VSS, release-6
+     - at each grade from release-7, not yet measured. The 1.25 GHz figures are taken in the window of the workload at 0.8 ns with the macros at 1.25 times the requirements' figures (specification, Power)
+   * - energy per PRB
+     - 634 pJ, the power in the window times the PRB period of 12.0 ns (release-6)
+     - at each grade from release-7 (the power times 12.0 ns at 1.0 GHz and 9.6 ns at 1.25 GHz), not yet measured
+   * - latency and throughput
+     - 18 core cycles at most in the testbench, one PRB every 12 cycles at LANES = 4 (release-6)
+     - from the testbench at 0.8 and 1.0 ns in release-7. The bound stays 20 core cycles
 
-The patched testbench changes four checks of release 2.0's testbench to the new function. No other check is removed or loosened.
+A chip that takes release 3.0 takes the new GDS, netlist and parasitics, the Liberty and SDC of the grade at which it runs clk_core, times the block again and makes its scan patterns again. The abstract, pins, bump plan and place in the floorplan stay those of release 2.1.
+
+Clocks at each grade
+^^^^^^^^^^^^^^^^^^^^
+
+Only the clk_core period differs between the grades. The divided and forwarded clocks follow it. Setup uncertainty is 3% of each period and hold uncertainty 10 ps at both grades.
 
 .. list-table::
    :header-rows: 1
 
-   * - check of release 2.0's testbench
-     - in the patched testbench
-   * - ID version 0x05 (model, and the ID reads of the workload, LANES and end-of-run checks)
-     - version 0x06, ID 0x5FE0_0406 at LANES = 4 and 0x5FE0_0306 at LANES = 3
-   * - DOWNGRADED unchanged after writes of all ones and of zeros (``downgraded`` run)
-     - DOWNGRADED cleared by the write, then counting the downgrades after the clearing cycle
-   * - a DOWNGRADED read started before rst_core_n fell returns the count from before the reset
-     - it returns 0 once a clearing write was served before the fall
-   * - the model ignores writes to counters
-     - the model clears the counter at the clk_core edge that ends the serve cycle of the write, so every later counter check expects the cleared value
+   * - clock
+     - 1.0 GHz grade
+     - 1.25 GHz grade
+     - setup uncertainty
+   * - clk_core
+     - 1.0 ns
+     - 0.8 ns
+     - 30 ps, 24 ps
+   * - clk_div2, mac_clk
+     - 2.0 ns (500 MHz)
+     - 1.6 ns (625 MHz)
+     - 60 ps, 48 ps
+   * - clk_div4, llr_clk
+     - 4.0 ns (250 MHz)
+     - 3.2 ns (312.5 MHz)
+     - 120 ps, 96 ps
+   * - pclk
+     - 10 ns
+     - 10 ns
+     - 300 ps
+   * - scan_clk, shift only
+     - 10 ns
+     - 10 ns
+     - 300 ps
+
+Neighbours at each grade
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The port delays stay in ns at both grades (see Port budgets): equalizer 450 ps against clk_core, LLR 1.8 ns against llr_clk, MAC 1.0 ns against mac_clk, APB 4 ns against pclk. The equalizer, the demapper and the MAC run on this block's clocks, however, so at 1.25 GHz each must move data 1.25 times as fast in the same number of core cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - neighbour
+     - in core cycles
+     - 1.0 GHz grade
+     - 1.25 GHz grade
+   * - equalizer
+     - one RE on each of its three streams a cycle, 12 REs of a PRB in 12 cycles at LANES = 4 (16 at LANES = 3 for IQ)
+     - an RE every 1.0 ns, a PRB every 12.0 ns
+     - an RE every 0.8 ns, a PRB every 9.6 ns
+   * - demapper
+     - the three 512-bit beats of a PRB every 12 cycles, one beat an llr_clk cycle
+     - a beat every 4.0 ns, a PRB every 12.0 ns
+     - a beat every 3.2 ns, a PRB every 9.6 ns
+   * - MAC
+     - at most one 256-bit word a mac_clk cycle; sustained IQ traffic at LANES = 4 sends 5 words a PRB, every 12 cycles
+     - up to 500 million words a second, 417 million sustained
+     - up to 625 million words a second, 521 million sustained
+   * - LLR delivery window
+     - the last LLR beat of a PRB within 8 cycles of its last RE (interface manual, LLR forwarding and matching)
+     - 8.0 ns
+     - 6.4 ns
+   * - latency bound
+     - 20 cycles from the last RE to the header
+     - 20 ns
+     - 16 ns
+
+The window is counted in core cycles, so it shrinks in ns with the period. A demapper that delivers the last beat of a PRB 7.0 ns after the PRB's last RE at the equalizer ports meets the window at 1.0 GHz and misses it at 1.25 GHz. At 1.25 GHz every LLR decision then goes out as the PRB's symbols with the fallback bit set, counted in LLR_LATE, although the credit is debited at the LLR cost. A demapper that is to serve a 1.25 GHz part must therefore deliver within 6.4 ns.
+
+ID and later revisions
+^^^^^^^^^^^^^^^^^^^^^^
+
+Release 3.0 replaces release 2.1 at both grades with the same function, so ID stays 0x5FE0_0406 (0x5FE0_0306 at LANES = 3), as release 2.0 kept release 1.2's ID. Software cannot tell release 3.0 from release 2.1, nor the grade of a part, so the chip must record which release and grade it carries. Release 2.1's base layers take no further metal change. A later metal-only change is made on release 3.0's base layers alone and moves the version byte on from 0x06, so each version byte names one netlist along one line of revisions.
 
 Testbench at other clk_core periods
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The patched testbench runs at the clk_core period that ``+period_ns`` gives, and ``+pclk_phase_ns`` sets the time of the first pclk rising edge, 3.7 ns unless it is given, as in sign-off. Release 2.1's patched testbench placed core events against APB accesses by the clock ratio at 1.0 ns. At 0.8 ns its clear run failed from the first counter trial on (58 errors), and the grant sweep of its downgraded run missed the decisions that meet a waiting grant. The testbench now places these events from the period and from the clk_core edge at which the register file takes an access. No check is removed or loosened. At 1.0 ns and the default phase every run prints the log of release 2.1's patched testbench, apart from the SPAN lines, one for each sweep, that give what the sweep covered.
+The testbench runs at the clk_core period that ``+period_ns`` gives, and ``+pclk_phase_ns`` sets the time of the first pclk rising edge, 3.7 ns unless it is given, as in sign-off. Release 2.1's testbench placed core events against APB accesses by the clock ratio at 1.0 ns. At 0.8 ns its clear run failed from the first counter trial on (58 errors), and the grant sweep of its downgraded run missed the decisions that meet a waiting grant. The testbench now places these events from the period and from the clk_core edge at which the register file takes an access. No check is removed or loosened. At 1.0 ns and the default phase every run prints the log of release 2.1's testbench, apart from the SPAN lines, one for each sweep, that give what the sweep covered.
 
 The register file takes an access at the fourth clk_core edge after the pclk edge that raises the request: two synchronizer edges, the edge into the serve cycle and the end of the serve cycle. The answer returns through the pclk synchronizer, so apb_pready is seen at the fourth pclk edge after the request whenever four clk_core periods are shorter than one pclk period, that is below 2.5 ns. The testbench reads the take back from the pclk edge at which it sees apb_pready. That also finds a request which the APB slave held back while the core side returned to idle, as for the first access after a reset (34 edges from the setup phase to the take at 1.0 ns, instead of 24).
 
@@ -134,7 +220,7 @@ These placements hold at every period in the range without a change. A DOWNGRADE
 
 The second pclk phase, 5.42 ns, puts each pclk edge 80 ps before a clk_core rising edge at 1.0 ns and 205 ps before one at 1.25 ns, where 3.7 ns puts it 800 and 675 ps before, so the synchronizer catches a request almost at once instead of most of a cycle later. At 0.8 ns the pclk edges fall 580 and 180 ps before a rising edge in turn (700 and 300 ps with 3.7 ns), and at 0.9 ns they step through the cycle by 100 ps. Neither phase puts a pclk edge on a clk_core edge at these four periods.
 
-``make -j 4 eco-bench-matrix`` runs the twelve runs of the patched set, the ``downgraded`` run and the ``wrap`` run in each of 16 cells: clk_core at 0.8, 0.9, 1.0 and 1.25 ns, LANES = 4 and 3, and pclk phases of 3.7 and 5.42 ns. At commit f6c88c8 all 224 runs passed, and every sweep printed the same SPAN line in each cell.
+At commit f6c88c8 the twelve runs of the testbench, the ``downgraded`` run and the ``wrap`` run were run in each of 16 cells: clk_core at 0.8, 0.9, 1.0 and 1.25 ns, LANES = 4 and 3, and pclk phases of 3.7 and 5.42 ns. All 224 runs passed, and every sweep printed the same SPAN line in each cell.
 
 .. list-table:: Spans of the sweeps, the same in all 16 cells
    :header-rows: 1
@@ -153,9 +239,68 @@ The second pclk phase, 5.42 ns, puts each pclk edge 80 ps before a clk_core risi
    * - accesses through a core reset, DOWNGRADED and the counter writes
      - first accesses from 40 edges before to 40 after the fall of rst_core_n, first accesses in quiesce 3, reset 2, park 1, release 2, clear 2
 
-The twelve runs and the ``downgraded`` run, given ``+period_ns`` by hand on the testbench that ``make bench-eco`` builds at the same commit, also passed with the default phase at 0.5, 0.6, 0.7, 0.75, 1.5, 2.0 and 2.4 ns at LANES = 4, and at 0.5 and 2.4 ns at LANES = 3. At 0.4 ns accesses outlast the reset sequence of a minimum core reset, and at 2.6 ns the take read back from apb_pready is no longer the take, which the counter trials and the grant sweep report. The wrap run was not made at these periods.
+The twelve runs and the ``downgraded`` run, given ``+period_ns`` by hand on the testbench built at the same commit, also passed with the default phase at 0.5, 0.6, 0.7, 0.75, 1.5, 2.0 and 2.4 ns at LANES = 4, and at 0.5 and 2.4 ns at LANES = 3. At 0.4 ns accesses outlast the reset sequence of a minimum core reset, and at 2.6 ns the take read back from apb_pready is no longer the take, which the counter trials and the grant sweep report. The wrap run was not made at these periods.
 
-The bad copies of the patched set fail on their own checks at 1.0 and at 0.8 ns (``make eco-bench-period`` and ``make eco-bench-period ECO_PERIOD_NS=0.8`` at commit f6c88c8). ``make check-eco-period`` runs the twelve runs at LANES = 4 and the bad copies of the clear run at 0.8 ns, and ``make check-eco-period-bad`` shows release 2.0's testbench failing its ``downgraded`` run there.
+The bad copies of the RTL fail on their own checks at 1.0 and at 0.8 ns (commit f6c88c8). Commit a99052a added to CI the twelve runs at LANES = 4 and the bad copies of the clear run at 0.8 ns, and a case that shows release 2.0's testbench failing its ``downgraded`` run there. Sign-off's testbench check of ``signoff/patna_sfe-1250.toml`` runs the testbench at 0.8 ns.
+
+Changes in release 2.1
+----------------------
+
+Release 2.1 is a metal-only revision of release 2.0. A write to any of the nine counters clears it, and ID reads version 0x06 (interface manual, Counter clear). Every cell of release 2.0 keeps its master and place, fillers included, and only metal and via masks change. The chip keeps release 2.0's base masks, abstract, pins, clocks and constraints, and takes again the netlist, parasitics, timing models, GDS and scan patterns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - item
+     - release 2.0
+     - release 2.1
+   * - register map
+     - a write to a counter is ignored, without apb_pslverr
+     - a write to a counter (0x020 to 0x040) clears it, without apb_pslverr; the written data is ignored. Reads, every other register and every port are unchanged. Release 2.1's RTL runs in lockstep with release 2.0's over the ten testbench runs that write no counter, a CI check at commit 2fe9943
+   * - ID register
+     - 0x5FE0_0405 at LANES = 4 (0x5FE0_0305 at LANES = 3)
+     - 0x5FE0_0406 (0x5FE0_0306): version bits 0 and 1 taken from the other cell of their tie pairs
+   * - masks
+     - 
+     - 13 of the 43 layers (M1 to M7 and V1 to V6) differ, all metal and via (``release/2.1/mask_changes.rst``). Every base layer (active, gate, V0 and the cell layers) and the metal inside the standard cells are identical
+   * - cells
+     - 29,373 placed, 775 spares
+     - the same cells in the same places; 61 spares now carry logic (9 INVx1, 21 NAND2x1, 3 NOR2x1, 15 AOI22x1, 12 OAI22x1, 1 BUFx4), 714 stay free
+   * - abstract, pins, outline
+     - ``release/2.0/patna_sfe.lef``
+     - unchanged, the LEF byte for byte release 2.0's; sign-off's frozen check holds ports, pins, pin order and outline
+   * - clocks, modes, constraints
+     - 
+     - unchanged, the SDC files byte for byte release 2.0's. No clock net was rerouted, and every register's clock arrival lies within 0.59 ps at SS and 0.33 ps at FF of release 2.0's
+   * - netlist
+     - ``release/2.0/patna_sfe.v``
+     - new: the spares' and tie cells' connections and 61 new nets
+   * - parasitics and timing models
+     - 
+     - new, since 106 nets changed. Sign-off's worst slacks move by at most 0.2 ps: setup +86.7 ps (func, SS) against +86.8 ps, hold +0.1 ps at FF in both modes as before
+   * - GDS
+     - 
+     - new on metal and via layers only
+   * - scan patterns
+     - 
+     - made again: the chains and their order are release 2.0's, but the logic that capture sees has changed
+
+Release 2.1's testbench changes four checks of release 2.0's testbench to the new function. No other check is removed or loosened.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check of release 2.0's testbench
+     - in release 2.1's testbench
+   * - ID version 0x05 (model, and the ID reads of the workload, LANES and end-of-run checks)
+     - version 0x06, ID 0x5FE0_0406 at LANES = 4 and 0x5FE0_0306 at LANES = 3
+   * - DOWNGRADED unchanged after writes of all ones and of zeros (``downgraded`` run)
+     - DOWNGRADED cleared by the write, then counting the downgrades after the clearing cycle
+   * - a DOWNGRADED read started before rst_core_n fell returns the count from before the reset
+     - it returns 0 once a clearing write was served before the fall
+   * - the model ignores writes to counters
+     - the model clears the counter at the clk_core edge that ends the serve cycle of the write, so every later counter check expects the cleared value
 
 Changes in release 2.0
 ----------------------
@@ -394,7 +539,7 @@ Two facts are new for the chip. scan_en must be low in functional operation, bec
 Clocks
 ------
 
-clk_core enters at the southwest corner from the chip PLL at 1.0 GHz. The block makes its own divided clocks on its clk_core tree and forwards two of them: mac_clk (500 MHz) to the inter-site Ethernet MAC on the east edge and llr_clk (250 MHz) to the demapper on the west edge. Insertion delay from the clk_core port, or from the pclk port for pclk, to the register clock pins (release-3, late rising arrivals with the 5% derate of the constraints, on extracted parasitics, the registers behind the clock gates included and the SRAMs left out):
+clk_core enters at the southwest corner from the chip PLL at 1.0 GHz, or at 1.25 GHz for a part of release 3.0's faster grade (see Clocks at each grade). The block makes its own divided clocks on its clk_core tree and forwards two of them: mac_clk (half of clk_core, 500 MHz at 1.0 GHz) to the inter-site Ethernet MAC on the east edge and llr_clk (a quarter, 250 MHz) to the demapper on the west edge. Insertion delay from the clk_core port, or from the pclk port for pclk, to the register clock pins (release-3, late rising arrivals with the 5% derate of the constraints, on extracted parasitics, the registers behind the clock gates included and the SRAMs left out):
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +565,7 @@ clk_core enters at the southwest corner from the chip PLL at 1.0 GHz. The block 
      - 321.9, 322.7, 323.9
      - 195.3, 198.1, 200.4
 
-Release 1.2 (release-4) added the 17 clk_core flops of the counter and its strobe and changed none of these figures by more than 0.1 ps. Release 2.0 has a new clock tree, which also clocks the spare flops and spare gates. In release-5 the 6,702 clk_core registers, the counter's and the spare flops among them, see 261.9, 300.0 and 318.7 ps (least, mean, most) at SS and 167.6, 197.0 and 218.8 ps at FF, clk_div2 310.3, 313.8 and 319.6 ps at SS and 192.4, 195.6 and 200.6 ps at FF, and clk_div4 308.0, 313.4 and 315.9 ps at SS and 182.0, 185.3 and 189.1 ps at FF. The pclk port registers average 311.7 ps at SS and 193.0 ps at FF (sign-off). The skew within clk_core is 56.8 ps at SS and 51.2 ps at FF. The chip balances its clk_core tree against the mean clk_core insertion at each corner. pclk is asynchronous to every other clock, and scan_clk is used only in scan shift.
+Release 1.2 (release-4) added the 17 clk_core flops of the counter and its strobe and changed none of these figures by more than 0.1 ps. Release 2.0 has a new clock tree, which also clocks the spare flops and spare gates. In release-5 the 6,702 clk_core registers, the counter's and the spare flops among them, see 261.9, 300.0 and 318.7 ps (least, mean, most) at SS and 167.6, 197.0 and 218.8 ps at FF, clk_div2 310.3, 313.8 and 319.6 ps at SS and 192.4, 195.6 and 200.6 ps at FF, and clk_div4 308.0, 313.4 and 315.9 ps at SS and 182.0, 185.3 and 189.1 ps at FF. The pclk port registers average 311.7 ps at SS and 193.0 ps at FF (sign-off). The skew within clk_core is 56.8 ps at SS and 51.2 ps at FF. Release 3.0's insertion figures will come from release-7. The chip balances its clk_core tree against the mean clk_core insertion at each corner. pclk is asynchronous to every other clock, and scan_clk is used only in scan shift.
 
 The MAC and demapper interfaces are timed against their forwarded clocks at the block's pins, so the chip must route mac_clk and llr_clk alongside their buses, matched to them, and time the MAC and the demapper from those clocks and not from the PLL. A rising edge of llr_clk is always a rising edge of mac_clk and of clk_core. The forwarded clocks stop low while the block parks its divider during a core reset, and restart together on a common rising edge. A receiver must accept a stopped clock that only lengthens a period.
 
@@ -429,7 +574,7 @@ In the timing models every arc is related to clk_core or pclk, because the forwa
 Port budgets
 ------------
 
-All budgets are at the block's pins, at SS, 0.63 V and 100 C.
+All budgets are at the block's pins, at SS, 0.63 V and 100 C, and are the same in ns at both speed grades.
 
 .. list-table::
    :header-rows: 1
@@ -476,7 +621,7 @@ An APB reset alone leaves the core running with its configuration. The response 
 Equalizer and demapper
 ----------------------
 
-The equalizer sends the three streams of a PRB with one tag, and the demapper sends the LLRs of a PRB with the same tag. The tag's 8-bit sequence number must count PRBs in the order in which the equalizer sends them and wrap at 256, because the block orders PRBs by it. LLRs are forwarded only if the demapper delivers the last LLR beat of a PRB within 8 core cycles (8 ns) of the last RE of that PRB at the equalizer ports. LLRs that come later are discarded and the PRB's equalized symbols are sent in their place. The demapper may send LLRs for every PRB. Those of PRBs that are not forwarded as LLRs are discarded inside the block.
+The equalizer sends the three streams of a PRB with one tag, and the demapper sends the LLRs of a PRB with the same tag. The tag's 8-bit sequence number must count PRBs in the order in which the equalizer sends them and wrap at 256, because the block orders PRBs by it. LLRs are forwarded only if the demapper delivers the last LLR beat of a PRB within 8 core cycles of the last RE of that PRB at the equalizer ports, 8.0 ns at 1.0 GHz and 6.4 ns at 1.25 GHz (see Neighbours at each grade). LLRs that come later are discarded and the PRB's equalized symbols are sent in their place. The demapper may send LLRs for every PRB. Those of PRBs that are not forwarded as LLRs are discarded inside the block.
 
 Scan
 ----
@@ -522,7 +667,7 @@ The block's static drop limit is 3% of the supply on each rail, and that share i
      - 47.52, 112.32, 177.12
      - 12.00, 55.20, 98.40
 
-The M9 straps are 4.0 um wide and run north to south, one of each net every 21.6 um, VDD at x = 15.12 + 21.6k um and VSS at x = 4.32 + 21.6k um. The drop is analysed at the power of the sustained part of the testbench's workload run, in which every SRAM carries at least the power that the requirements give for the IR analysis (specification, Power). Fed this way, release 1.1 drops 10.4 mV (1.49%) on VDD and 9.8 mV (1.40%) on VSS at 52.60 mW (release-3, estimates, see below), and release 1.2 the same at 52.61 mW (release-4). Release 2.0 drops 11.0 mV (1.57%) on VDD and 8.2 mV (1.16%) on VSS at 52.86 mW (release-5). The resistance of the bumps, of any redistribution layer and of the package is not in that figure. It adds to the block's drop and must come from the chip's budget. A coarser array, or a missing or shifted bump, is not covered.
+The M9 straps are 4.0 um wide and run north to south, one of each net every 21.6 um, VDD at x = 15.12 + 21.6k um and VSS at x = 4.32 + 21.6k um. The drop is analysed at the power of the sustained part of the testbench's workload run, in which every SRAM carries at least the power that the requirements give for the IR analysis (specification, Power). Fed this way, release 1.1 drops 10.4 mV (1.49%) on VDD and 9.8 mV (1.40%) on VSS at 52.60 mW (release-3, estimates, see below), and release 1.2 the same at 52.61 mW (release-4). Release 2.0 drops 11.0 mV (1.57%) on VDD and 8.2 mV (1.16%) on VSS at 52.86 mW (release-5), and release 2.1 the same (release-6). At 1.25 GHz the drop is analysed at the power of the workload at 0.8 ns, with each macro at 1.25 times its figure. Release 3.0's drop at both grades will come from release-7. The resistance of the bumps, of any redistribution layer and of the package is not in that figure. It adds to the block's drop and must come from the chip's budget. A coarser array, or a missing or shifted bump, is not covered.
 
 SRAMs
 -----
@@ -543,6 +688,6 @@ Known weaknesses
 - Each scan chain keeps to one clock domain, so the 13 clk_core chains are longer than chains spread evenly over all flops would be. In release-5 the longest chain holds 516 flops, against 459 for its 7,335 flops spread evenly over 16 chains, 57 shift cycles (12%) more a pattern.
 - The slow and fast SPEF are extracted with one set of rules, so minimum and maximum RC differ only through the libraries.
 - The drop figure assumes ideal bumps at the stated points.
-- Three mutants of the RTL survive the testbench. Two, from release 1.0, change nothing at the ports (``u_sinr.log_done`` stuck at 1, ``u_packer.out_valid`` inverted while the output stage is not loaded). The third inverts the clock pin of the gate ``u_sinr.u_sinr_gate``, so that the SINR result loads on the falling edge. A port can show it, but no run of the testbench does.
-- Release 2.0's testbench, the locked one, places core events against APB accesses by the clock ratio at 1.0 ns, so it runs at 1.0 ns only. At 0.8 ns its ``downgraded`` run fails (seed 13: the grant sweep of IQ wanted with 3 credit does not span the decisions that can meet a waiting grant), which ``make check-eco-period-bad`` shows. The patched testbench of release 2.1 runs from 0.5 to 2.4 ns (Changes in release 2.1, Testbench at other clk_core periods).
+- Three mutants of the RTL survived release 2.0's testbench. Two, from release 1.0, change nothing that its runs show at the ports (``u_sinr.log_done`` stuck at 1, ``u_packer.out_valid`` inverted while the output stage is not loaded). The third inverts the clock pin of the gate ``u_sinr.u_sinr_gate``, so that the SINR result loads on the falling edge. The testbench from release 2.1 on catches all three with a one-cycle scan_en pulse and a stretch in scan mode, and sign-off's draw left no survivor in release-6. On a netlist with stitched chains the pulse is a shift, so the gate simulation of the final netlist leaves that test out.
+- Release 2.0's testbench places core events against APB accesses by the clock ratio at 1.0 ns, so it runs at 1.0 ns only. At 0.8 ns its ``downgraded`` run fails (seed 13: the grant sweep of IQ wanted with 3 credit does not span the decisions that can meet a waiting grant). The testbench that judges release 3.0 places those events from the period and runs from 0.5 to 2.4 ns (Changes in release 3.0, Testbench at other clk_core periods).
 - In OpenSTA the shift constraints leave the registers behind every clock gate untimed, the divider gates and the functional gates alike, because a gate whose test enable is held high by case analysis passes no rising edge there. With the shift views of run final-3, 6,101 endpoints stay unconstrained in OpenSTA, against 811 with those of release 1.0. The shift SDC must be read in a timer that propagates a clock through such a gate, as the sign-off timer does.
