@@ -1,7 +1,7 @@
 PATNA-SFE design review
 =======================
 
-The plan was reviewed twice, and its clock-gating change and the ECO of release 1.2 once each, by readers who had only the requirements and the plan, and who worked concrete cases through it. Each finding below was shown with a failing case. The table keeps the case, its severity, the fix now in the specification or the reason for none, and the testbench run or flow run that covers it. Testbench runs are named by their ``+test`` plusarg.
+The plan was reviewed twice, and the change of each later release once, by readers who had only the requirements and the plan, and who worked concrete cases through it. Each finding below was shown with a failing case. The table keeps the case, its severity, the fix now in the specification or the reason for none, and the testbench run or flow run that covers it. Testbench runs are named by their ``+test`` plusarg.
 
 First review
 ------------
@@ -177,7 +177,7 @@ The clock gating of release 1.1 was reviewed against the whole design, in operat
 ECO review
 ----------
 
-The functional ECO of release 1.2 was reviewed against the whole design, in operation, at resets and mode changes, and against the budgets. These cases were worked through without a fault: a PRB decided as symbols with IQ or LLR wanted, counted once at the decision and again in FORWARDED_SYM, a PRB decided as none counted in NONE only, back-to-back PRBs at LANES = 4 and 3 with at most one strobe every 12 cycles, a grant pending at the decision, LLR decisions sent as symbols and not counted, malformed PRBs that are never decided, a core reset in mid-traffic and an APB reset alone, an access to 0x040 during a core reset, the ID bit that changes, the timing of a 16-bit increment and of the APB window, the area (about 15 um2, under 0.1 point of utilization), scan, and the outline, crossings, latency and throughput left as they were. Four of these cases are now checked by the run ``downgraded`` of the patched testbench, each with a bad copy of the RTL on which it fails (``make check-downgraded-bad``): a grant that merges around the decision, checked against the mode that the block wrote to the user state, LLR decisions sent as symbols (judged by the run ``llr``), accesses to 0x040 from 40 cycles before to 40 cycles after the fall of rst_core_n, and a read of 0x040 cut by an APB reset alone, with a downgrade decided while presetn is low. The refusal inside the register file of an access while the core is inactive cannot be reached from the ports, since the APB side answers with apb_pslverr first.
+The functional ECO of release 1.2 was reviewed against the whole design, in operation, at resets and mode changes, and against the budgets. These cases were worked through without a fault: a PRB decided as symbols with IQ or LLR wanted, counted once at the decision and again in FORWARDED_SYM, a PRB decided as none counted in NONE only, back-to-back PRBs at LANES = 4 and 3 with at most one strobe every 12 cycles, a grant pending at the decision, LLR decisions sent as symbols and not counted, malformed PRBs that are never decided, a core reset in mid-traffic and an APB reset alone, an access to 0x040 during a core reset, the ID bit that changes, the timing of a 16-bit increment and of the APB window, the area (about 15 um2, under 0.1 point of utilization), scan, and the outline, crossings, latency and throughput left as they were. Four of these cases are now checked by the run ``downgraded`` of the testbench, each with a bad copy of the RTL on which it fails (``make check-downgraded-bad``): a grant that merges around the decision, checked against the mode that the block wrote to the user state, LLR decisions sent as symbols (judged by the run ``llr``), accesses to 0x040 from 40 cycles before to 40 cycles after the fall of rst_core_n, and a read of 0x040 cut by an APB reset alone, with a downgrade decided while presetn is low. The refusal inside the register file of an access while the core is inactive cannot be reached from the ports, since the APB side answers with apb_pslverr first.
 
 Each row names the runs that cover it.
 
@@ -194,7 +194,7 @@ Each row names the runs that cover it.
      - The first ECO plan hung the new flops on a nearby leaf of the clk_core tree. Release 1.1's event counters, NONE included, are ungated, but most leaves near the register file and the decision unit are outputs of functional gates. Behind ``u_regs.u_grant_gate`` the counter clears at a core reset, when that gate opens, and then counts only a downgrade that falls in the cycle of a grant write. With the strobe flop behind ``u_decision.u_decision_gate`` the strobe stays high until the next decision, so the counter adds 12 or more for each downgrade. A 16-flop counter that loads rarely also falls under release 1.1's own gating rule.
      - serious
      - The counter has its own gate, ``u_regs.u_downgraded_gate``, enabled by the strobe ORed with the core reset, with its test enable on scan_en. The gate and the strobe flop hang on an ungated clk_core net at the level of release 1.1's gates, never on the output of an existing gate, and the clock report includes the flops behind the new gate.
-     - The patched testbench checks DOWNGRADED against the model at every read and at the end of every run, after each core reset, with downgrades beside NONE decisions and back-to-back PRBs, and the run ``downgraded`` checks it where a grant meets the decision, across core resets and through an APB reset alone, in the bench check of ``patna_sfe-eco1`` (release-4; final-5 ran the first eleven runs). Sign-off's equiv check proves the ECO netlist equal to the synthesized patched RTL in the same runs, and ``make eco-eq`` proves it with the equivalence checker. The clock report on the ECO layout lists the 16 flops behind ``u_regs.u_downgraded_gate`` (289.1 to 290.1 ps at SS, 0.7 ps ahead of the clk_core mean) within a clk_core skew of 53.3 ps at SS and 49.1 ps at FF (runs final-5 and release-4).
+     - Release 1.2's testbench checks DOWNGRADED against the model at every read and at the end of every run, after each core reset, with downgrades beside NONE decisions and back-to-back PRBs, and the run ``downgraded`` checks it where a grant meets the decision, across core resets and through an APB reset alone, in the bench check of ``patna_sfe-eco1`` (release-4; final-5 ran the first eleven runs). Sign-off's equiv check proves the ECO netlist equal to the synthesized patched RTL in the same runs, and ``make eco-eq`` proves it with the equivalence checker. The clock report on the ECO layout lists the 16 flops behind ``u_regs.u_downgraded_gate`` (289.1 to 290.1 ps at SS, 0.7 ps ahead of the clk_core mean) within a clk_core skew of 53.3 ps at SS and 49.1 ps at FF (runs final-5 and release-4).
    * - E2
      - Release 1.1's routed database is filled, so the first new cell can be placed only where a filler cell stood. A filler cell is a start cell, so removing it fails the frozen check and the target of no removed cell.
      - minor
@@ -204,7 +204,7 @@ Each row names the runs that cover it.
      - The sustained workload holds about 220 decisions, fewer than 256, so bits 8 to 15 of the counter and its wrap never toggle, and a mutant that drops the carry into bit 8 or makes the counter saturate survives.
      - minor
      - One run drives more than 65,536 downgrades and reads the counter before and after it wraps. Each downgrade needs the credit at 3 or 4, so it takes one APB grant, and the run lasts several million core cycles.
-     - The wrap run of the patched testbench (``make check-wrap``, 65,836 downgrades, 4.6 million core cycles) runs outside the sign-off bench, because it takes 83 to 168 s against the 40 s that sign-off allows all runs together. ``make signoff`` runs it among the own checks of the ECO layout, with ``make check-wrap-bad``, which shows it failing on a counter without the carry into bit 8 (release-4).
+     - The wrap run of the testbench (``make check-wrap``, 65,836 downgrades, 4.6 million core cycles) runs outside the sign-off bench, because it takes 83 to 168 s against the 40 s that sign-off allows all runs together. ``make signoff`` runs it among the own checks of the ECO layout, with ``make check-wrap-bad``, which shows it failing on a counter without the carry into bit 8 (release-4).
 
 Release 2.0 review
 ------------------
@@ -249,7 +249,7 @@ The base-layer revision of release 2.0 was reviewed against the plan and its bud
 Release 2.1 review
 ------------------
 
-The metal-only revision of release 2.1 was reviewed against the plan, the requirements and the release 2.0 design, with cases in operation, at resets and mode changes and against the budgets. Each row names the run that covers it.
+The metal-only revision of release 2.1 was reviewed against the plan, the requirements and the release 2.0 design, with cases in operation, at resets and mode changes and against the budgets. Each row names the run that covers it. The make targets and the configuration named in its rows are those of commit 2fe9943, from which release 2.1 is rebuilt.
 
 .. list-table::
    :header-rows: 1
@@ -280,3 +280,45 @@ The metal-only revision of release 2.1 was reviewed against the plan, the requir
      - minor
      - Checks that the change makes wrong are changed to the new function, each listed, and the bad copies get patched-RTL versions.
      - The four changed checks are listed in the integration notes (Changes in release 2.1). ``make check-eco-downgraded-bad``: 7 of 7 bad copies fail on the patched RTL, four of them as patched-RTL versions; ``make check-eco-clear-bad``: 7 of 7.
+
+Release 3.0 review
+------------------
+
+The 1.25 GHz grade of release 3.0 (specification, Speed grades) was read by one reviewer who had no part in its plan, with the requirements and the plan, working cases through it. Its rows are cited as rows of the release 3.0 review, since the second review also numbers its rows S1 to S5. Each row names the check or run that covers it, and the runs not yet made are named as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A landing that moves the placement region or the repair aim can take the credit update from +38.3 ps to -30 ps at 0.8 ns. A wildcard row for ``patna_sfe-1250`` in the pending list would pass it in CI, while the same path still reads +164 ps at 1.0 GHz, so nothing records the loss. The port budgets at 0.8, 1.6 and 3.2 ns, the drop at 1.25 times the macro power and the testbench at 0.8 ns are judged by that configuration alone.
+     - serious
+     - Each check that the grade misses stands in ``signoff/pending`` under its own key with its latest figure and run, and its row goes when the check passes. No wildcard row is written there.
+     - ``signoff/pending`` at each landing: since timing-1250-1 it holds the grade's one miss under its own key, ``patna_sfe-1250:slack:setup/func/SS`` (-107.3 ps). CI runs the lock, design and bench checks of ``patna_sfe-1250``, the bench at 0.8 ns, from commit a99052a. Open: the grade's early check on a placed release 3.0 database, its whole sign-off and the run table's figures at 0.8 ns, from release-7.
+   * - S2
+     - Spares placed as in release 2.0 are RVT and up to 30 um from the register file. Release 1.2's counter strobe closed at +53.7 ps at 1.0 GHz with new, sized cells, and at 0.8 ns the same path built from spares would end near -140 ps. Release 2.1 needed about 60 cells where 6 NOR2 and 4 BUFx4 lay within 30 um.
+     - minor
+     - The set near the register file and the decision unit is sized from what release 2.1's change used, by kind (9 INV, 21 NAND2, 3 NOR2, 15 AOI22, 12 OAI22 and a BUFx4), with its logic kinds in LVT and within about 20 um. A metal-only change of release 3.0 is timed at both grades before it is offered for either.
+     - The spare report by kind, Vt and distance on the release 3.0 layout against release 2.1's use, with its failing case. Open: no release 3.0 layout has been built, and the report will run in release-7.
+   * - S3
+     - The plan said that the equalizer, the demapper and the MAC do not get faster, but they run on this block's clocks. At 1.25 GHz the equalizer delivers one RE every 0.8 ns, and the LLR window of 8 core cycles is 6.4 ns. A demapper that delivers its last beat 7.0 ns after the last RE meets the window at 1.0 GHz and misses it at 1.25 GHz, so every LLR decision goes out as symbols.
+     - minor
+     - The port delays stay in ns, because the neighbours' input and output paths do not shrink, while their clocks scale. The integration notes state what each neighbour must sustain and the window in cycles and in ns at each grade.
+     - Integration notes, Changes in release 3.0, Neighbours at each grade. The ``llr`` run, which places LLR PRBs inside the window, at its edge and late in core cycles, passed at 0.8, 0.9, 1.0 and 1.25 ns at commit f6c88c8, and is among the runs of the bench check of ``patna_sfe-1250`` at 0.8 ns in CI.
+   * - S4
+     - With ID 0x5FE0_0406 kept, software cannot tell release 3.0 from release 2.1, and a first metal fix on either base would move both to 0x07 for two different netlists.
+     - minor
+     - Not adopted. Release 3.0 replaces release 2.1 at both grades with the same function, as release 2.0 kept release 1.2's ID. Release 2.1's base layers take no further metal change, which the integration notes state.
+     - Integration notes, Changes in release 3.0, ID and later revisions, and the history of the PATNA-SFE releases document. The testbench's ID check (0x5FE0_0406 at LANES = 4, 0x5FE0_0306 at LANES = 3) passed at both LANES values at four periods at commit f6c88c8. Open: the same check on release 3.0's netlists in release-7.
+   * - S5
+     - If the early user match reads the grant register's output, a grant for the PRB's user that lands at the edge between the two stages is not merged. It is applied in the register slots, which overlap the user's own read-modify-write, so a grant or a debit is lost, and the sustained workload lands too few grants there for the lockstep to see it.
+     - minor
+     - The early match is computed from the next-state values of the pending grant (request, user, amount) and of the PRB's user. The lockstep covers the grant sweep, which lands grants from 10 edges before to 11 edges after a decision.
+     - The lockstep of the release 3.0 RTL with release 2.1's RTL over every testbench run at 0.8 and 1.0 ns, the grant sweeps of the ``downgraded`` and ``clear`` runs among them, and a bad copy that takes the match from the register output, which must fail it. Open: neither the RTL change nor the lockstep has been made.
+
+The reviewer worked these cases through without a fault. The loss is 194 ps on clk_core paths, and 188, 176, 388 and 776 ps on the crossings and in the divided domains. No path is timed over half a cycle, so hold is the same at both grades. At 0.8 ns the ports leave 326 ps inside the block for the equalizer inputs (291 ps after the port group's 35 ps lead), 361 ps for the equalizer readies, 552 ps for the MAC, 1,304 ps for the LLR inputs and 5,700 ps for APB. The clock-gate enables keep their period less the gates' lead, the measured skew of 56.8 ps stays within 80 ps, and the drop comes near 1.96% at 1.25 times the power. The trial's SLVT share was 8.5%. The latency is 14.4 ns against 16 ns, and at most 20 cycles with a retimed compressor word. The power window holds 219 PRB periods. The reset phases, the divider's park and release, MAC backpressure and the pacing at LANES = 3 are all set in core cycles. The SRAMs' 50 ps hold at FF does not depend on the period.
