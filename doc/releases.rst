@@ -231,9 +231,9 @@ Release 1.0 figures are from run release-2 at commit 62ec90e, and its power in t
      - 48,000 planned (release 1.0: 56,000)
      - 27,263 synthesized, 32,884 placed
      - 23,751 synthesized, 29,016 placed
-     - 23,932 synthesized (patched RTL), 29,180 placed
+     - 23,932 synthesized (release 1.2's RTL), 29,180 placed
      - 23,992 synthesized, 29,373 placed
-     - release 2.0's cells, 61 spares used; 24,018 in the synthesis of the patched RTL
+     - release 2.0's cells, 61 spares used; 24,018 in a synthesis of release 2.1's RTL
 
 Measurements toward the 1.25 GHz grade
 --------------------------------------
