@@ -343,13 +343,13 @@ The equalizer port registers lead the clk_core mean by about 35 ps (Clocks), whi
 Closing the 1.25 GHz grade
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-At 1.25 GHz every clk_core path loses 194 ps of setup slack, the 200 ps of period less 6 ps of uncertainty. On release 2.1's layout 800 ends fail at SS in functional mode, the worst by 107.3 ps in the decision unit, while hold and shift are unchanged (run timing-1250-1). Synthesized at 0.8 ns and repaired by Vt swaps and sizing alone after the clock tree, the same RTL leaves no failing end at placement (+38.3 ps, 8.5% SLVT, 12.6% LVT) and keeps +14.5 ps on the global routes (run trial-1). The thinnest classes there are the credit update, where a repair aimed 35 ps further gained 3.4 ps, and the compressor's output word into the packer, whose nets of 34 and 83 um the placement estimate underprices. Vt costs no area, because the kit's LVT and SLVT cells share the RVT footprints.
+At 1.25 GHz every clk_core path loses 194 ps of setup slack, the 200 ps of period less 6 ps of uncertainty. On release 2.1's layout 800 ends fail at SS in functional mode, the worst by 107.3 ps in the decision unit, while hold and shift are unchanged (run timing-1250-1). Synthesized at 0.8 ns and repaired by Vt swaps and sizing alone after the clock tree, the same RTL leaves no failing end at placement (+38.3 ps, 8.5% SLVT, 12.6% LVT) and keeps +14.5 ps on the global routes (run trial-1, timed with the flow's timer as releases 2.0 and 2.1 were built). The thinnest classes there are the credit update, where a repair aimed 35 ps further gained 3.4 ps (run trial-2), and the compressor's output word into the packer, whose nets of 34 and 83 um the placement estimate underprices. Vt costs no area, because the kit's LVT and SLVT cells share the RVT footprints.
 
 Release 3.0 is therefore a full-layer revision built from the RTL at 0.8 ns rather than a repair of release 2.1's layout. Its outline, pin positions and order, macro places and orientations, power grid and bump plan are release 2.1's. The repair may swap Vt, size and buffer within the 28% SLVT share and the placement density. Vt swaps and upsizing stay off the LLR input data and its hold buffers, whose FF paths are level with what shift hold asks (run llr-hold-1). The compressor lanes' output registers and the packer's payload input are kept together in the east strip by a placement region, so that the output word crosses tens of um. The decision unit takes its user match one stage earlier, inside the PRB period, so that no cycle is added (PRB timing). An RTL change is made for a class that still misses after the routed round only with the failing path as its reason, and the latency is measured again after it. The clock tree has the targets of Clocks at both grades, with no skew planned for borrowing time.
 
 While the grade is closed, each check that ``patna_sfe-1250`` misses stands in ``signoff/pending`` under its own key with its latest figure and run, and its row goes when the check passes. No wildcard row is written there, so that a landing that moves a figure of the grade shows it (design review of release 3.0, row S1).
 
-The trial synthesis at 0.8 ns has 3,677.7 um2 of cells against 3,659.7 um2 at 1.0 ns, about 0.07 points more utilization at the kept outline, so the starting utilization stays at 53% within the floorplan check's half point.
+The trial synthesis at 0.8 ns has 3,677.7 um2 of standard cells against 3,659.7 um2 in release 2.0's synthesis at 1.0 ns (run trial-1), about 0.07 points more utilization at the kept outline, so the starting utilization stays at 53% within the floorplan check's half point.
 
 Clock gating
 ------------
