@@ -269,7 +269,7 @@ The metal-only revision of release 2.1 was reviewed against the plan, the requir
      - About 40 spare cells is low for nine ORs, the decode and nine reset nets of 16 pins, and only 6 NOR2 and 4 BUFx4 lie within 30 um of the register file.
      - minor
      - The change is counted in spare kinds against the spares in reach before any routing, and the reset nets are driven by spares that carry their pins within the slew limit.
-     - ``make eco-map``: 60 patch cells (9 INVx1, 23 NAND2, 28 NOR2) on 60 spares, with AOI22 and OAI22 standing in for 25 NOR2 and 2 NAND2, and one BUFx4 on the 17-pin predecode net (specification, Metal-only revision). ``make spare-report`` on the release 2.1 layout: 61 used, every kind still held within reach. The reset nets' worst slew is 241.2 ps at SS against 320 ps.
+     - ``make eco-map``: 60 patch cells (9 INVx1, 23 NAND2, 28 NOR2) on 60 spares, with AOI22 and OAI22 standing in for 25 NOR2 and 2 NAND2, and one BUFx4 on the 17-pin predecode net (specification at commit 2fe9943, Metal-only revision). ``make spare-report`` on the release 2.1 layout: 61 used, every kind still held within reach. The reset nets' worst slew is 241.2 ps at SS against 320 ps.
    * - H3
      - Taking the clear from the finish of the access also clears a counter on a write refused in the quiesce and clear phases.
      - minor
