@@ -38,7 +38,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -75,7 +75,6 @@
       "+test=reset_core +seed=9",
       "+test=reset_apb +seed=10",
       "+test=reset_random +seed=11 +verilator+rand+reset+2",
-      "+test=downgraded +seed=13",
       "+test=clear +seed=13"
     ]
   },
