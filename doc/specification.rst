@@ -159,7 +159,7 @@ ID is a constant. Its block code and LANES field are ordinary constant logic. Th
 
 The testbench checks DOWNGRADED against the model at every counter read and at the end of every run. The run ``downgraded`` sweeps a grant over every cycle offset at which it can meet a decision that wants IQ or LLR on short credit, counts downgrades through an APB reset alone, and accesses 0x040 in each phase of a core reset. The 220 decisions of the sustained workload never reach bit 8, so the wrap run drives more than 65,536 downgrades, each after a grant that brings its user's credit back to 3 or 4, and reads the counter before and after it wraps. It took 4.6 million core cycles and 79 s for 65,836 downgrades in release-4, longer than the 40 s that sign-off allows all testbench runs together, so it runs outside sign-off's testbench as an own check (``make check-wrap``).
 
-The run ``clear`` runs the tests of ``downgraded`` after its own, and both are among the thirteen runs of sign-off's testbench. Its own tests clear each of the nine counters with one of its events at the clearing edge and one at the next, write every counter in each phase of a core reset, meet clearing writes with APB resets before and after the core takes them, and read ID. They also catch three faults that no other run shows: a SINR result register loaded on the falling edge (a one-cycle scan_en pulse between the SINR load and the compare of a PRB), a MAC output valid that toggles while it holds (a stretch in scan mode with the block idle), and an APB reset synchronizer that never resets the APB side (the first access after an APB reset). On a netlist with stitched chains the scan_en pulse is a shift, so the run first shifts a pattern from scan_in and leaves the pulse out where it reaches scan_out. The testbench places every event that must meet an APB access from the clk_core period and from the edge at which the register file takes the access, so it runs at either grade (integration notes, Testbench at other clk_core periods).
+The run ``clear`` runs the tests of ``downgraded`` after its own, so it takes the place of ``downgraded`` among the twelve runs of sign-off's testbench, which allows no more; ``make bench`` makes both. Its own tests clear each of the nine counters with one of its events at the clearing edge and one at the next, write every counter in each phase of a core reset, meet clearing writes with APB resets before and after the core takes them, and read ID. They also catch three faults that no other run shows: a SINR result register loaded on the falling edge (a one-cycle scan_en pulse between the SINR load and the compare of a PRB), a MAC output valid that toggles while it holds (a stretch in scan mode with the block idle), and an APB reset synchronizer that never resets the APB side (the first access after an APB reset). On a netlist with stitched chains the scan_en pulse is a shift, so the run first shifts a pattern from scan_in and leaves the pulse out where it reaches scan_out. The testbench places every event that must meet an APB access from the clk_core period and from the edge at which the register file takes the access, so it runs at either grade (integration notes, Testbench at other clk_core periods).
 
 Memories
 --------
