@@ -101,7 +101,8 @@ set clock_roots {
 
 # spare cells
 
-# all RVT; XOR2x2 is narrower than XOR2x1 in this kit
+# RVT masters of each kind; the local set takes the LVT cell of the same footprint for every kind
+# but its tie cells. XOR2x2 is narrower than XOR2x1 in this kit.
 set spare_masters {
     inv    INVx1_ASAP7_75t_R
     nand2  NAND2x1_ASAP7_75t_R
@@ -111,7 +112,6 @@ set spare_masters {
     xor2   XOR2x2_ASAP7_75t_R
     buf    BUFx4_ASAP7_75t_R
     flop   SDFHx1_ASAP7_75t_R
-    gate   ICGx4_ASAP7_75t_R
     tie    TIELOx1_ASAP7_75t_R
 }
 # Uniform set: a group at each point of a staggered grid spread over the core from edge to edge,
@@ -125,34 +125,13 @@ set spare_grid_reach 20.0
 # every input but a clock pin, and a flop's scan pins, goes to the tie cell of its group
 set spare_tie_loads 20
 
-# Local set near the register file, sized from release 1.2's patch netlist, synthesized alone:
-# its logic cells by kind, flops and clock gates.
-set patch_cells {
-    INVx1 39  AND2x2 19  AO21x1 16  OA211x2 13  AO32x1 10  OA332x1 6  OA222x2 5  AO33x2 5  NAND2x1 2
-    AND4x1 2  AND3x1 2  XOR2x2 1  OR4x1 1  OR2x2 1  OA21x2 1  AOI21x1 1  AO222x2 1  AO221x1 1  AND5x1 1
-}
-set patch_flops 17
-set patch_clock_gates 1
-set patch_increment_bits 16
-# a patch cell as spare cells, by the first pattern that matches its kind; the increment's sum
-# bits are XOR2 cells however the patch's own synthesis built them
-set patch_mapping {
-    INV*   inv
-    NAND*  nand2
-    NOR*   nor2
-    AOI*   aoi22
-    OAI*   oai22
-    XOR*   xor2
-    XNOR*  xor2
-    AND*   {nand2 inv}
-    OR*    {nor2 inv}
-    AO*    {aoi22 inv}
-    OA*    {oai22 inv}
-}
-# a second gate, so that two gated groups can be built
-set spare_local_gates 2
-set spare_local_pitch 5.0
-set spare_local_reach 30.0
+# Local set, within spare_local_reach of both the register file and the decision unit: the spares
+# that release 2.1's metal change took, by kind, and half as many again.
+set spare_local_used {inv 9 nand2 21 nor2 3 aoi22 15 oai22 12 buf 1}
+set spare_local_margin 1.5
+set spare_local_flavor L
+set spare_local_pitch 4.0
+set spare_local_reach 20.0
 
 # clock tree
 

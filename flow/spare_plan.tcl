@@ -1,9 +1,28 @@
 # what the spare cells should be, for the flow that places them and the checks that count them
 
-proc spare_master {kind} {
-    set master [[ord::get_db] findMaster [dict get $::spare_masters $kind]]
-    if {$master eq "NULL"} {
-        error "no LEF for [dict get $::spare_masters $kind]"
+# master of a kind in the uniform set (grid) or the local set (local)
+proc spare_cell {kind {set grid}} {
+    set name [dict get $::spare_masters $kind]
+    if {$set eq "local" && $kind ne "tie"} {
+        regsub {_R$} $name _$::spare_local_flavor name
+    }
+    return $name
+}
+
+# The local set's LVT cell must have the footprint of the RVT one, or its groups would not fit
+# the rows that the uniform groups were sized for.
+proc spare_master {kind {set grid}} {
+    set masters {}
+    foreach name [list [dict get $::spare_masters $kind] [spare_cell $kind $set]] {
+        set master [[ord::get_db] findMaster $name]
+        if {$master eq "NULL"} {
+            error "no LEF for $name"
+        }
+        lappend masters $master
+    }
+    lassign $masters base master
+    if {[$master getWidth] != [$base getWidth] || [$master getHeight] != [$base getHeight]} {
+        error "[$master getName] has another footprint than [$base getName]"
     }
     return $master
 }
@@ -35,48 +54,36 @@ proc spare_grid_points {left bottom right top} {
     return $points
 }
 
-# spare cells by kind that would rebuild release 1.2's patch
-proc patch_need {} {
-    set need [dict create flop $::patch_flops gate [expr {max($::patch_clock_gates, $::spare_local_gates)}]]
-    foreach {cell count} $::patch_cells {
-        set kinds ""
-        foreach {pattern mapped} $::patch_mapping {
-            if {[string match $pattern $cell]} {
-                set kinds $mapped
-                break
-            }
-        }
-        if {$kinds eq ""} {
-            error "no spare kind for $cell of the patch"
-        }
-        foreach kind $kinds {
-            dict incr need $kind $count
-        }
+# cells by kind of the local set, rounded up from release 2.1's count and the margin
+proc local_need {} {
+    set need {}
+    foreach {kind count} $::spare_local_used {
+        dict set need $kind [expr {int(ceil($count * $::spare_local_margin))}]
     }
-    dict set need xor2 [expr {max([dict get $need xor2], $::patch_increment_bits)}]
     return $need
 }
 
 # The local set in groups of at most spare_tie_loads tied pins, one tie cell each. Each cell goes
-# to the group with the fewest tied pins so far, the kinds taken in turn, so that every group
-# holds a mix.
+# to the group with the fewest tied pins so far, the kinds with the most tied pins first, so that
+# every group holds a mix.
 proc local_groups {} {
-    set need [patch_need]
+    set need [local_need]
     set loads {}
     set total 0
     dict for {kind count} $need {
-        dict set loads $kind [llength [spare_tied_pins $kind]]
-        incr total [expr {$count * [dict get $loads $kind]}]
+        lappend loads [list $kind [llength [spare_tied_pins $kind]]]
+        incr total [expr {$count * [llength [spare_tied_pins $kind]]}]
     }
+    set loads [lsort -integer -decreasing -index 1 $loads]
     for {set count [expr {int(ceil(double($total) / $::spare_tie_loads))}]} {1} {incr count} {
         set groups [lrepeat $count {}]
         set tied [lrepeat $count 0]
-        foreach kind {flop gate xor2 aoi22 oai22 nand2 nor2 inv} {
-            if {![dict exists $need $kind]} continue
+        foreach item $loads {
+            lassign $item kind load
             for {set i 0} {$i < [dict get $need $kind]} {incr i} {
                 set group [lsearch -exact $tied [tcl::mathfunc::min {*}$tied]]
                 lset groups $group [concat [lindex $groups $group] $kind]
-                lset tied $group [expr {[lindex $tied $group] + [dict get $loads $kind]}]
+                lset tied $group [expr {[lindex $tied $group] + $load}]
             }
         }
         if {[tcl::mathfunc::max {*}$tied] <= $::spare_tie_loads} {

@@ -150,7 +150,8 @@ proc note {line} {
     puts $::report $line
 }
 
-# version tie pairs, each side by side where global placement put the pair
+# version tie pairs, each side by side where global placement put the pair; the cell that drives
+# the bit gives the version byte as synthesized from the RTL
 
 set pairs {}
 foreach inst [$block getInsts] {
@@ -161,12 +162,27 @@ foreach inst [$block getInsts] {
 if {[dict size $pairs] != 8} {
     fail "[dict size $pairs] version tie pairs, not 8"
 }
+
+proc drives {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set version 0
 foreach bit [lsort -integer [dict keys $pairs]] {
     if {[dict size [dict get $pairs $bit]] != 2} {
         fail "version bit $bit has [dict keys [dict get $pairs $bit]] and not both tie cells"
     }
     set high [dict get $pairs $bit high]
     set low [dict get $pairs $bit low]
+    if {[drives $high] == [drives $low]} {
+        fail "version bit $bit is driven by [expr {[drives $high] ? "both tie cells" : "neither tie cell"}]"
+    }
+    set version [expr {$version | ([drives $high] << $bit)}]
     lassign [centre $high] high_x high_y
     lassign [centre $low] low_x low_y
     set x [expr {($high_x + $low_x) / 2.0}]
@@ -180,12 +196,15 @@ foreach bit [lsort -integer [dict keys $pairs]] {
             }
         }
     }
-    note [format "tie pair %d: at %.3f %.3f um, %.2f um from global placement" $bit [microns $left] [microns $bottom] [microns $distance]]
+    note [format "tie pair %d: at %.3f %.3f um, %.2f um from global placement, %s drives the bit" $bit [microns $left] \
+        [microns $bottom] [microns $distance] [expr {[drives $high] ? "TIEHI" : "TIELO"}]]
 }
+note [format "version byte from the tie pairs: 0x%02X" $version]
 
 # spare groups
-# The flops are not dont_touch, so that the tree builder takes them like every register; every
-# other spare cell and each tie net is.
+# The flops are not dont_touch, so that the tree builder and the scan stitch can connect them;
+# repair cannot resize or swap them either, since every SDF master is dont_use. Every other spare
+# cell and each tie net is dont_touch.
 
 set clock_net ""
 foreach {name domain} $clock_roots {
@@ -206,9 +225,9 @@ if {!$clocked} {
 set scan_enable [[$block findBTerm $scan_enable_port] getNet]
 
 set spares {}
-proc make_group {name kinds} {
+proc make_group {name kinds set} {
     global block clock_net scan_enable
-    set tie [odb::dbInst_create $block [spare_master tie] ${name}_tie]
+    set tie [odb::dbInst_create $block [spare_master tie $set] ${name}_tie]
     set tie_net [odb::dbNet_create $block ${name}_low]
     [$tie findITerm L] connect $tie_net
     set insts [list $tie]
@@ -216,7 +235,7 @@ proc make_group {name kinds} {
     foreach kind $kinds {
         set index [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
         dict set counts $kind [expr {$index + 1}]
-        set inst [odb::dbInst_create $block [spare_master $kind] ${name}_${kind}_$index]
+        set inst [odb::dbInst_create $block [spare_master $kind $set] ${name}_${kind}_$index]
         foreach pin [spare_tied_pins $kind] {
             [$inst findITerm $pin] connect $tie_net
         }
@@ -236,31 +255,46 @@ proc make_group {name kinds} {
     return $insts
 }
 
-# local set, on a grid around the register file, nearest first and on the side of the decision
-# unit where two points are as near
+# Local set, on a grid between the register file and the decision unit: the points whose farther
+# centre is nearest go first, and at equal distance those nearer to both. The stage fails if a cell
+# lands out of reach of either, since later placement only moves the centres.
 lassign [unit_centre u_regs] regs_x regs_y
 lassign [unit_centre u_decision] decision_x decision_y
+set middle_x [expr {($regs_x + $decision_x) / 2.0}]
+set middle_y [expr {($regs_y + $decision_y) / 2.0}]
 set local [local_groups]
 set pitch [dbu $spare_local_pitch]
-set span [expr {int(ceil(sqrt([llength $local]))) + 1}]
+set span [expr {int(ceil($spare_local_reach / $spare_local_pitch))}]
 set targets {}
 for {set i -$span} {$i <= $span} {incr i} {
     for {set j -$span} {$j <= $span} {incr j} {
-        set x [expr {$regs_x + $i * $pitch}]
-        set y [expr {$regs_y + $j * $pitch}]
-        lappend targets [list $x $y [expr {hypot($x - $regs_x, $y - $regs_y)}] [expr {hypot($x - $decision_x, $y - $decision_y)}]]
+        set x [expr {$middle_x + $i * $pitch}]
+        set y [expr {$middle_y + $j * $pitch}]
+        set to_regs [expr {hypot($x - $regs_x, $y - $regs_y)}]
+        set to_decision [expr {hypot($x - $decision_x, $y - $decision_y)}]
+        lappend targets [list $x $y [expr {max($to_regs, $to_decision)}] [expr {$to_regs + $to_decision}]]
     }
 }
 set targets [lsort -real -index 2 [lsort -real -index 3 $targets]]
-set farthest 0.0
+set farthest_regs 0.0
+set farthest_decision 0.0
 for {set group 0} {$group < [llength $local]} {incr group} {
     lassign [lindex $targets $group] x y
-    set insts [make_group [format spare_local%02d $group] [lindex $local $group]]
-    lassign [place_block $insts $spare_group_rows $x $y] left bottom width
-    set farthest [expr {max($farthest, hypot($left + $width / 2.0 - $regs_x, $bottom + $spare_group_rows * $row_dbu / 2.0 - $regs_y))}]
+    set insts [make_group [format spare_local%02d $group] [lindex $local $group] local]
+    place_block $insts $spare_group_rows $x $y
+    foreach inst $insts {
+        lassign [centre $inst] cell_x cell_y
+        set farthest_regs [expr {max($farthest_regs, hypot($cell_x - $regs_x, $cell_y - $regs_y))}]
+        set farthest_decision [expr {max($farthest_decision, hypot($cell_x - $decision_x, $cell_y - $decision_y))}]
+    }
 }
-note [format "local set: %d groups, centres up to %.1f um from the register file at %.1f %.1f um" \
-    [llength $local] [microns $farthest] [microns $regs_x] [microns $regs_y]]
+set local_cells [tcl::mathop::+ {*}[lmap kinds $local {expr {[llength $kinds] + 1}}]]
+note [format "local set: %d groups, %d cells, up to %.1f um from the register file at %.1f %.1f um and %.1f um from the decision unit at %.1f %.1f um" \
+    [llength $local] $local_cells [microns $farthest_regs] [microns $regs_x] [microns $regs_y] \
+    [microns $farthest_decision] [microns $decision_x] [microns $decision_y]]
+if {[microns [expr {max($farthest_regs, $farthest_decision)}]] > $spare_local_reach} {
+    fail [format "a cell of the local set lies over %.1f um from the register file or the decision unit" $spare_local_reach]
+}
 
 # uniform set
 set core [$block getCoreArea]
@@ -270,7 +304,7 @@ set groups {}
 foreach point $points {
     lassign $point x y
     set name [format spare_grid%02d [llength $groups]]
-    set insts [make_group $name [grid_group]]
+    set insts [make_group $name [grid_group] grid]
     lassign [place_block $insts $spare_group_rows $x $y] left bottom width distance
     lappend groups [list $left $bottom [expr {$left + $width}] [expr {$bottom + $spare_group_rows * $row_dbu}]]
     lappend moved $distance
