@@ -635,7 +635,8 @@ check-floorplan-bad: $(PLACED) $(COUNTED_DB)
 	done
 	$(call floorplan_bad_routed,spare,$(BAD_SPARE),spares)
 	$(call floorplan_bad_routed,tie,$(BAD_TIE),tie_pairs)
-	@echo "check_floorplan caught every fault of $(BAD_CASE), the missing spare cell and the missing tie cell"
+	$(floorplan_bad_flavor)
+	@echo "check_floorplan caught every fault of $(BAD_CASE), the missing spare cell, the missing tie cell and the spare of another Vt"
 
 # a constraint file with an untimed input and a constraint that names nothing must fail
 BAD_SDC := tests/cases/constraints_bad.sdc

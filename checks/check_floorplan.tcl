@@ -412,7 +412,8 @@ dict for {domain lengths} $chain_lengths {
 }
 
 # spare cells and version tie pairs in the routed database, read as text: every kind in its
-# planned number, each cell FIXED where the spares stage put it
+# planned number, each spare on the cell and Vt of its set, each cell FIXED where the spares stage
+# put it
 
 proc def_components {path} {
     set found {}
@@ -442,21 +443,30 @@ if {![dict size $routed] || ![dict size $recorded]} {
 set planned {}
 set grid [spare_grid_points $core_left $core_bottom $core_right $core_top]
 foreach kind [concat [grid_group] tie] {
-    dict incr planned [dict get $spare_masters $kind] [llength $grid]
+    dict incr planned [spare_cell $kind grid] [llength $grid]
 }
-dict for {kind count} [patch_need] {
-    dict incr planned [dict get $spare_masters $kind] $count
+dict for {kind count} [local_need] {
+    dict incr planned [spare_cell $kind local] $count
 }
 set local [local_groups]
-dict incr planned [dict get $spare_masters tie] [llength $local]
+dict incr planned [spare_cell tie local] [llength $local]
 
 set found {}
 set loose {}
+set off_cell {}
 dict for {name entry} $routed {
     if {![string match spare_* $name]} continue
     lassign $entry cell status
     dict incr found $cell
     if {$status ne "FIXED"} { lappend loose "$name $status" }
+    if {[regexp {^spare_(grid|local)\d+_tie$} $name -> spare_set]} {
+        set wanted [spare_cell tie $spare_set]
+    } elseif {[regexp {^spare_(grid|local)\d+_([a-z0-9]+)_\d+$} $name -> spare_set kind] && [dict exists $spare_masters $kind]} {
+        set wanted [spare_cell $kind $spare_set]
+    } else {
+        set wanted "a planned spare"
+    }
+    if {$cell ne $wanted} { lappend off_cell "$name $cell, not $wanted" }
 }
 set missed {}
 foreach cell [lsort -unique [concat [dict keys $planned] [dict keys $found]]] {
@@ -471,6 +481,8 @@ proc listed {items} {
 verdict spares [expr {![llength $missed] && ![llength $loose]}] \
     "$spare_count spare cells of [tcl::mathop::+ 0 {*}[dict values $planned]] planned in [llength $grid] grid and [llength $local] local groups;\
     kinds off: [listed $missed]; not FIXED: [listed $loose]"
+verdict spare_vt [expr {![llength $off_cell]}] \
+    "each spare on the cell of its kind and set, the local set's logic in the _${spare_local_flavor} flavour; off: [listed $off_cell]"
 
 set pairs {}
 dict for {name entry} $routed {
@@ -512,7 +524,7 @@ dict for {name entry} $recorded {
     }
 }
 verdict spare_place [expr {![llength $moved]}] \
-    "[dict size $recorded] spare and tie cells of the spares stage; moved, resized or removed since: [listed $moved]"
+    "[dict size $recorded] spare and tie cells of the spares stage; moved, resized, swapped or removed since: [listed $moved]"
 
 if {$failures} {
     puts "CHECK FLOORPLAN FAIL ($failures)"

@@ -117,39 +117,62 @@ check-slvt-bad:
 	$(call expect_failure,slvt,$(CHECK_TCL) checks/check_slvt.tcl -design tests/cases/slvt_bad.v -limit $(SLVT_LIMIT_PCT),\
 	    $(CHECK_DIR)/slvt_bad/check.log,^slvt: FAIL 3 of 8 standard cells,tests/cases/slvt_bad.v)
 
-# spares: each kind within reach of the register file against release 1.2's patch, every register
-# against its nearest whole grid group, and the used spares by kind against SPARE_REPORT_USED
-# (pairs of kind and count, or a file of them; empty for release 2.0), on the routed layout
+# spares: the local set by kind, Vt and distance from the register file and the decision unit
+# against release 2.1's change, every spare on its planned cell, every register against its
+# nearest whole grid group, and the used spares by kind against SPARE_REPORT_USED (pairs of kind and
+# count, or a file of them; empty for a layout of base layers alone), on the routed layout
 SPARE_REPORT_DEF ?= $(LAYOUT_DEF)
-# release 2.0's layout, which gives the clock and scan nets of the free spares
+# the routed layout of the base layers, which gives the clock and scan nets of the free spares
 SPARE_REPORT_BASE ?= $(ROUTED_DEF)
 SPARE_REPORT_USED ?=
 SPARE_REPORT = SPARE_REPORT_BASE=$(SPARE_REPORT_BASE) openroad -no_splash -exit checks/spare_report.tcl
+SPARE_REPORT_BAD = $(CHECK_DIR)/spare_report_bad
 
 spare-report:
 	@mkdir -p $(CHECK_DIR)/spare_report
 	SPARE_REPORT_DEF=$(SPARE_REPORT_DEF) SPARE_REPORT_USED='$(SPARE_REPORT_USED)' \
 	    SPARE_REPORT_OUT=$(CHECK_DIR)/spare_report/report.txt $(SPARE_REPORT)
 
-# the bad copy of the layout has lost the flops of the local set, and release 2.0's layout is
-# then held to a count of one used inverter
+# bad copies of the layout: the local set's NAND2 cells in RVT, as a repair that swapped their
+# Vt would leave them, and the first local group moved 25 um east; then the layout itself is held
+# to a count of one used inverter
 spare-report-bad:
-	@mkdir -p $(CHECK_DIR)/spare_report_bad
-	tclsh tests/cases/routed_bad.tcl $(SPARE_REPORT_DEF) $(CHECK_DIR)/spare_report_bad/layout.def 'spare_local*_flop_*'
-	$(call expect_failure,spare-report,SPARE_REPORT_DEF=$(CHECK_DIR)/spare_report_bad/layout.def \
-	    SPARE_REPORT_USED='$(SPARE_REPORT_USED)' SPARE_REPORT_OUT=$(CHECK_DIR)/spare_report_bad/report.txt $(SPARE_REPORT),\
-	    $(CHECK_DIR)/spare_report_bad/check.log,^spare-report: FAIL short .*: flop [0-9]+ of 17$$,\
-	    a layout without the flops of the local set)
+	@mkdir -p $(SPARE_REPORT_BAD)
+	tclsh tests/cases/spare_edit_bad.tcl $(SPARE_REPORT_DEF) $(SPARE_REPORT_BAD)/flavor.def 'spare_local*_nand2_*' flavor R
+	$(call expect_failure,spare-report,SPARE_REPORT_DEF=$(SPARE_REPORT_BAD)/flavor.def \
+	    SPARE_REPORT_USED='$(SPARE_REPORT_USED)' SPARE_REPORT_OUT=$(SPARE_REPORT_BAD)/flavor.txt $(SPARE_REPORT),\
+	    $(SPARE_REPORT_BAD)/flavor.log,^spare-report: FAIL short .*: nand2 0 of [0-9]+.*off their planned cell: spare_local,\
+	    a layout with the local set's NAND2 cells in RVT)
+	tclsh tests/cases/spare_edit_bad.tcl $(SPARE_REPORT_DEF) $(SPARE_REPORT_BAD)/moved.def 'spare_local00_*' move 25 0
+	$(call expect_failure,spare-report,SPARE_REPORT_DEF=$(SPARE_REPORT_BAD)/moved.def \
+	    SPARE_REPORT_USED='$(SPARE_REPORT_USED)' SPARE_REPORT_OUT=$(SPARE_REPORT_BAD)/moved.txt $(SPARE_REPORT),\
+	    $(SPARE_REPORT_BAD)/moved.log,^spare-report: FAIL short .*; local spares out of reach: spare_local00_,\
+	    a layout with one local group 25 um east of its place)
 	$(call expect_failure,spare-report,SPARE_REPORT_DEF=$(SPARE_REPORT_BASE) SPARE_REPORT_USED='inv 1' \
-	    SPARE_REPORT_OUT=$(CHECK_DIR)/spare_report_bad/used.txt $(SPARE_REPORT),\
-	    $(CHECK_DIR)/spare_report_bad/used.log,^spare-report: FAIL used spares differ from the reference: inv 0 used. 1 expected$$,\
-	    release 2.0's layout against one used inverter)
+	    SPARE_REPORT_OUT=$(SPARE_REPORT_BAD)/used.txt $(SPARE_REPORT),\
+	    $(SPARE_REPORT_BAD)/used.log,^spare-report: FAIL used spares differ from the reference: inv 0 used. 1 expected$$,\
+	    the layout of the base layers against one used inverter)
 
-# a copy of release 2.0's layout with one spare inverter rewired and the tie pairs of version bits
-# 0 and 1 swapped: the spare report must count that inverter alone as used, and the floorplan
-# check, which takes the copy as placed and as routed layout, must pass
+# for check-floorplan-bad: a copy of the counted layout in which one NAND2 of the local set has
+# the SLVT cell of its footprint, as a repair that swapped its Vt would leave it
+BAD_FLAVOR_SPARE := spare_local00_nand2_0
+
+define floorplan_bad_flavor
+	tclsh tests/cases/spare_edit_bad.tcl $(COUNTED_DEF) $(BAD_ROUTED)/flavor.def '$(BAD_FLAVOR_SPARE)' flavor SL
+	! CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/1_floorplan.def CHECK_PLACED_DEF=$(LAYOUT_PLACED_DEF) \
+	    CHECK_ROUTED_DEF=$(BAD_ROUTED)/flavor.def CHECK_SPARES_DEF=$(CHECK_SPARES_DEF) \
+	    $(CHECK_FLOORPLAN) > $(BAD_ROUTED)/flavor.log 2>&1
+	@grep -q "^FAIL spare_vt:" $(BAD_ROUTED)/flavor.log || { echo "not caught: the spare of another Vt"; exit 1; }
+	@! grep "^FAIL" $(BAD_ROUTED)/flavor.log | grep -v -E "^FAIL (spare_vt|spares|spare_place):" \
+	    || { echo "failed for another reason: the spare of another Vt"; exit 1; }
+	@grep -E "^FAIL (spare_vt|spares|spare_place):" $(BAD_ROUTED)/flavor.log
+endef
+
+# a copy of the layout of the base layers with one spare inverter rewired and the tie pairs of
+# version bits 0 and 1 swapped: the spare report must count that inverter alone as used, and the
+# floorplan check, which takes the copy as placed and as routed layout, must pass
 METAL_EDIT_DIR = $(CHECK_DIR)/metal_edit
-METAL_EDIT_INVERTER := spare_local00_inv_0
+METAL_EDIT_INVERTER := spare_local02_inv_0
 METAL_EDIT_NET := apb_paddr[2]
 
 .PHONY: metal-edit-case spare-report-edited check-floorplan-edited
@@ -172,7 +195,7 @@ check-floorplan-edited: metal-edit-case
 	CHECK_ROUTED_DEF=$(METAL_EDIT_DIR)/layout.def CHECK_SPARES_DEF=$(CHECK_SPARES_DEF) \
 	$(CHECK_FLOORPLAN) > $(METAL_EDIT_DIR)/check_floorplan.log 2>&1 \
 	    || { grep -E "^(FAIL|CHECK)" $(METAL_EDIT_DIR)/check_floorplan.log; exit 1; }
-	@grep -E "^(PASS (spares|tie_pairs|spare_place)|CHECK)" $(METAL_EDIT_DIR)/check_floorplan.log
+	@grep -E "^(PASS (spares|spare_vt|tie_pairs|spare_place)|CHECK)" $(METAL_EDIT_DIR)/check_floorplan.log
 
 # clock arrival of every register at SS and FF against a reference layout's, each corner in a
 # session of its own: release 2.0's file, written from its routed DEF and hand-off parasitics,

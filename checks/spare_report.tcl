@@ -47,8 +47,8 @@ foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
 read_def $::env(SPARE_REPORT_DEF)
 set block [ord::get_db_block]
 
-# pins of every net of release 2.0's layout that holds a spare pin, read as text; names lose
-# their escapes on both sides
+# pins of every net of the base layout (the routed layout of the base layers) that holds a spare
+# pin, read as text; names lose their escapes on both sides
 proc plain {name} {
     string map {\\ {}} $name
 }
@@ -116,7 +116,7 @@ proc net_pins {net} {
 }
 
 # a spare is free when each input that its group ties low is on the group's tie-low net and every
-# other pin is on the net that it had in release 2.0's layout, an output's net with no new pin;
+# other pin is on the net that it had in the base layout, an output's net with no new pin;
 # any other spare is used
 proc changed_pins {inst tied} {
     set name [$inst getName]
@@ -161,18 +161,31 @@ proc median {values} {
     lindex [lsort -real $values] [expr {[llength $values] / 2}]
 }
 
-set kind_of {}
-dict for {kind master} $spare_masters {
-    dict set kind_of $master $kind
+proc flavor {cell} {
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} $cell -> flavor]} {
+        return "?"
+    }
+    dict get {R RVT L LVT SL SLVT} $flavor
 }
 
-# cells of the layout: spares by kind and group, registers, the register file, standard cells
+# release 2.1's change on release 2.0's spares (run release-6): the farthest spare that it took of
+# each kind from the register file and from the decision unit, in um, measured as below on release
+# 2.1's routed layout; the counts are those of spare_local_used
+set release_21_reach {
+    inv    {10.5 24.4}
+    nand2  {14.0 31.3}
+    nor2   {13.2 31.1}
+    aoi22  {14.3 31.1}
+    oai22  {14.1 31.1}
+    buf    {13.2 31.3}
+}
+
+# cells of the layout: spares by set and kind, registers, the two units, standard cells
 
 set spares {}
 set groups {}
 set registers {}
-set regs_xs {}
-set regs_ys {}
+set unit_points {u_regs {} u_decision {}}
 set cells 0
 set spare_area 0.0
 foreach inst [$block getInsts] {
@@ -182,10 +195,14 @@ foreach inst [$block getInsts] {
     if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $cell]} continue
     incr cells
     if {[string match spare_* $name]} {
-        if {![dict exists $kind_of $cell]} {
-            fail "$name is a $cell, which is no spare kind"
+        if {[regexp {^spare_(grid|local)\d+_tie$} $name -> spare_set]} {
+            set kind tie
+        } elseif {![regexp {^spare_(grid|local)\d+_([a-z0-9]+)_\d+$} $name -> spare_set kind] || ![dict exists $spare_masters $kind]} {
+            fail "$name is no spare of a planned set and kind"
         }
-        dict lappend spares [dict get $kind_of $cell] $inst
+        dict update spares $spare_set members {
+            dict lappend members $kind $inst
+        }
         set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
         if {[regexp {^(spare_grid\d+)_} $name -> group]} {
             dict lappend groups $group $inst
@@ -195,21 +212,35 @@ foreach inst [$block getInsts] {
     if {[string match SDF* $cell]} {
         lappend registers $inst
     }
-    if {[string match u_regs.* $name]} {
-        lassign [centre $inst] x y
-        lappend regs_xs $x
-        lappend regs_ys $y
+    foreach prefix {u_regs u_decision} {
+        if {[string match $prefix.* $name]} {
+            dict lappend unit_points $prefix [centre $inst]
+        }
     }
 }
-if {![dict size $spares] || ![llength $regs_xs] || ![llength $registers]} {
-    fail "[dict size $spares] spare kinds, [llength $regs_xs] register file cells and [llength $registers] registers in $::env(SPARE_REPORT_DEF)"
+foreach prefix {u_regs u_decision} {
+    if {![llength [dict get $unit_points $prefix]]} {
+        fail "no cell of $prefix in $::env(SPARE_REPORT_DEF)"
+    }
+    set points [dict get $unit_points $prefix]
+    dict set unit_centre $prefix [list [median [lmap point $points {lindex $point 0}]] [median [lmap point $points {lindex $point 1}]]]
 }
-set regs_x [median $regs_xs]
-set regs_y [median $regs_ys]
+if {![dict exists $spares local] || ![dict exists $spares grid] || ![llength $registers]} {
+    fail "[expr {[dict exists $spares local] ? "" : "no local set, "}][expr {[dict exists $spares grid] ? "" : "no uniform set, "}][llength $registers] registers in $::env(SPARE_REPORT_DEF)"
+}
+lassign [dict get $unit_centre u_regs] regs_x regs_y
+lassign [dict get $unit_centre u_decision] decision_x decision_y
 
 proc reach {inst} {
     lassign [centre $inst] x y
-    expr {hypot($x - $::regs_x, $y - $::regs_y)}
+    list [expr {hypot($x - $::regs_x, $y - $::regs_y)}] [expr {hypot($x - $::decision_x, $y - $::decision_y)}]
+}
+
+proc spares_of {spare_set kind} {
+    if {![dict exists $::spares $spare_set $kind]} {
+        return {}
+    }
+    dict get $::spares $spare_set $kind
 }
 
 # used spares, each with the pins in which it differs from a free one
@@ -217,14 +248,17 @@ proc reach {inst} {
 set used {}
 set used_names {}
 set used_lines {}
-dict for {kind insts} $spares {
-    set tied [spare_tied_pins $kind]
-    foreach inst $insts {
-        set changed [changed_pins $inst $tied]
-        if {![llength $changed]} continue
-        dict incr used $kind
-        dict set used_names [$inst getName] 1
-        lappend used_lines [format "  %-24s %-6s %6.1f um  %s" [$inst getName] $kind [reach $inst] [join $changed ", "]]
+foreach spare_set {local grid} {
+    dict for {kind insts} [dict get $spares $spare_set] {
+        set tied [spare_tied_pins $kind]
+        foreach inst $insts {
+            set changed [changed_pins $inst $tied]
+            if {![llength $changed]} continue
+            dict incr used $kind
+            dict set used_names [$inst getName] 1
+            lassign [reach $inst] to_regs to_decision
+            lappend used_lines [format "  %-24s %-6s %6.1f %6.1f um  %s" [$inst getName] $kind $to_regs $to_decision [join $changed ", "]]
+        }
     }
 }
 
@@ -232,34 +266,62 @@ proc count {counts kind} {
     expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}
 }
 
-# spares within reach of the register file, against what release 1.2's patch would need
+# every spare on its planned cell, Vt included
 
-set need [patch_need]
-set lines {}
-lappend lines [format "register file: %d cells of u_regs, centre (median) at %.2f %.2f um" [llength $regs_xs] $regs_x $regs_y]
-lappend lines [format "reach: %.1f um from the centre of each spare cell to that centre, in a straight line" $spare_local_reach]
-lappend lines ""
-lappend lines [format "%-6s %-22s %7s %7s %7s %7s  %s" kind cell needed found used free verdict]
-set short {}
-foreach kind [dict keys $spare_masters] {
-    if {$kind eq "tie"} continue
-    set found 0
-    set taken 0
-    if {[dict exists $spares $kind]} {
-        foreach inst [dict get $spares $kind] {
-            if {[reach $inst] <= $spare_local_reach} {
-                incr found
-                incr taken [dict exists $used_names [$inst getName]]
+set off_plan {}
+foreach spare_set {local grid} {
+    dict for {kind insts} [dict get $spares $spare_set] {
+        foreach inst $insts {
+            if {[[$inst getMaster] getName] ne [spare_cell $kind $spare_set]} {
+                lappend off_plan "[$inst getName] [[$inst getMaster] getName]"
             }
         }
     }
-    set needed [count $need $kind]
-    set verdict [expr {$found >= $needed ? "PASS" : "short"}]
-    if {$found < $needed} {
-        lappend short "$kind $found of $needed"
+}
+
+# the local set against release 2.1's change: cells on the planned cell within reach of both units
+
+set need [local_need]
+set lines {}
+lappend lines [format "register file: %d cells of u_regs, centre (median) at %.2f %.2f um" \
+    [llength [dict get $unit_points u_regs]] $regs_x $regs_y]
+lappend lines [format "decision unit: %d cells of u_decision, centre (median) at %.2f %.2f um, %.1f um from the register file" \
+    [llength [dict get $unit_points u_decision]] $decision_x $decision_y [expr {hypot($decision_x - $regs_x, $decision_y - $regs_y)}]]
+lappend lines [format "reach: %.1f um from the centre of each spare cell to both centres, in a straight line" $spare_local_reach]
+lappend lines ""
+lappend lines "local set against release 2.1's change, with the farthest cell of each kind from the register file"
+lappend lines "(regs) and from the decision unit (dec.) in um; reach counts the local cells on the planned cell within"
+lappend lines "reach of both:"
+lappend lines "         release 2.1           this layout"
+lappend lines [format "  %-6s %5s %6s %6s   %-20s %-4s %7s %6s %6s %6s %6s %5s  %s" \
+    kind used regs dec. cell Vt planned cells reach regs dec. used verdict]
+set short {}
+set far {}
+dict for {kind planned} $need {
+    set cell [spare_cell $kind local]
+    set insts [spares_of local $kind]
+    set in_reach 0
+    set taken 0
+    set farthest {0.0 0.0}
+    foreach inst $insts {
+        lassign [reach $inst] to_regs to_decision
+        set farthest [list [expr {max([lindex $farthest 0], $to_regs)}] [expr {max([lindex $farthest 1], $to_decision)}]]
+        set inside [expr {$to_regs <= $spare_local_reach && $to_decision <= $spare_local_reach}]
+        if {!$inside} {
+            lappend far [format "%s %.1f %.1f um" [$inst getName] $to_regs $to_decision]
+        }
+        if {$inside && [[$inst getMaster] getName] eq $cell} {
+            incr in_reach
+            incr taken [dict exists $used_names [$inst getName]]
+        }
     }
-    lappend lines [format "%-6s %-22s %7d %7d %7d %7d  %s" $kind [dict get $spare_masters $kind] $needed $found $taken \
-        [expr {$found - $taken}] $verdict]
+    if {$in_reach < $planned} {
+        lappend short "$kind $in_reach of $planned"
+    }
+    lassign [dict get $release_21_reach $kind] old_regs old_decision
+    lappend lines [format "  %-6s %5d %6.1f %6.1f   %-20s %-4s %7d %6d %6d %6.1f %6.1f %5d  %s" $kind [count $spare_local_used $kind] \
+        $old_regs $old_decision [string map {_ASAP7_75t {}} $cell] [flavor $cell] $planned [llength $insts] $in_reach \
+        {*}$farthest $taken [expr {$in_reach >= $planned ? "PASS" : "short"}]]
 }
 
 # every register against its nearest whole group of the uniform set: the distance to the group's
@@ -294,22 +356,39 @@ foreach inst $registers {
     }
 }
 
+# every spare by set and kind, and the uniform spares within reach of both units
+
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $unit / $unit}]
-set spare_count [tcl::mathop::+ {*}[lmap kind [dict keys $spares] {llength [dict get $spares $kind]}]]
+set spare_count 0
 lappend lines ""
-lappend lines "all spare cells by kind:"
-lappend lines [format "  %-6s %-22s %5s %5s %5s" kind cell cells used free]
-foreach kind [dict keys $spare_masters] {
-    set total [expr {[dict exists $spares $kind] ? [llength [dict get $spares $kind]] : 0}]
-    lappend lines [format "  %-6s %-22s %5d %5d %5d" $kind [dict get $spare_masters $kind] $total [count $used $kind] \
-        [expr {$total - [count $used $kind]}]]
+lappend lines "all spare cells by set and kind:"
+lappend lines [format "  %-7s %-6s %-22s %-4s %5s %5s %5s %9s" set kind cell Vt cells used free "in reach"]
+foreach spare_set {local grid} {
+    foreach kind [dict keys $spare_masters] {
+        set insts [spares_of $spare_set $kind]
+        if {![llength $insts]} continue
+        set masters {}
+        set taken 0
+        set inside 0
+        foreach inst $insts {
+            dict set masters [[$inst getMaster] getName] 1
+            incr taken [dict exists $used_names [$inst getName]]
+            lassign [reach $inst] to_regs to_decision
+            incr inside [expr {$to_regs <= $spare_local_reach && $to_decision <= $spare_local_reach}]
+        }
+        set masters [dict keys $masters]
+        incr spare_count [llength $insts]
+        lappend lines [format "  %-7s %-6s %-22s %-4s %5d %5d %5d %9d" [dict get {local local grid uniform} $spare_set] $kind \
+            [join $masters ,] [join [lsort -unique [lmap master $masters {flavor $master}]] ,] [llength $insts] $taken \
+            [expr {[llength $insts] - $taken}] $inside]
+    }
 }
 lappend lines [format "%d spare cells, %.1f%% of the %d standard cells; %.1f um2, %.2f%% of the %.0f um2 core" \
     $spare_count [expr {100.0 * $spare_count / $cells}] $cells $spare_area [expr {100.0 * $spare_area / $core_area}] $core_area]
 lappend lines [format "%d registers, each within %.1f um of a whole grid group (%d groups), the farthest %s" \
     [llength $registers] $worst [llength $boxes] $worst_register]
-lappend lines "" "used spare cells, with the distance to the register file and the pins that differ from a free spare:"
+lappend lines "" "used spare cells, with the distance to the register file and the decision unit and the pins that differ from a free spare:"
 if {[llength $used_lines]} {
     lappend lines {*}[lsort $used_lines]
 } else {
@@ -333,9 +412,20 @@ foreach kind [lsort -unique [concat [dict keys $spare_masters] [dict keys $expec
     }
 }
 
+proc listed {items} {
+    set text [join [lrange $items 0 4] ", "]
+    expr {[llength $items] > 5 ? "$text and [expr {[llength $items] - 5}] more" : $text}
+}
+
 set faults {}
 if {[llength $short]} {
-    lappend faults "short of release 1.2's patch within $spare_local_reach um of the register file: [join $short {, }]"
+    lappend faults "short of release 2.1's change and its margin within $spare_local_reach um of both units: [join $short {, }]"
+}
+if {[llength $far]} {
+    lappend faults "local spares out of reach: [listed $far]"
+}
+if {[llength $off_plan]} {
+    lappend faults "spares off their planned cell: [listed $off_plan]"
 }
 if {$worst > $spare_grid_reach} {
     lappend faults [format "a register %.1f um from its nearest whole group, over %.1f um" $worst $spare_grid_reach]
@@ -346,8 +436,8 @@ if {[llength $used_faults]} {
 if {[llength $faults]} {
     set verdict "spare-report: FAIL [join $faults {; }]"
 } else {
-    set verdict [format "spare-report: PASS every kind of release 1.2's patch within %.1f um of the register file, every register within %.1f um of a whole group, used spares as expected (%s)" \
-        $spare_local_reach $worst [counts_text $used]]
+    set verdict [format "spare-report: PASS every kind of release 2.1's change with its margin in %s within %.1f um of both units, every spare on its planned cell, every register within %.1f um of a whole group, used spares as expected (%s)" \
+        [flavor [spare_cell inv local]] $spare_local_reach $worst [counts_text $used]]
 }
 lappend lines "" $verdict
 
