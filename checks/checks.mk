@@ -153,6 +153,31 @@ spare-report-bad:
 	    $(SPARE_REPORT_BAD)/used.log,^spare-report: FAIL used spares differ from the reference: inv 0 used. 1 expected$$,\
 	    the layout of the base layers against one used inverter)
 
+# spares open to repair in the routed database: every spare but the flops, each tie-low net and
+# the version tie cells with their nets must be dont_touch, and every scan flop master dont_use
+SPARE_PROTECTION_DIR = $(CHECK_DIR)/spare_protection
+SPARE_PROTECTION_CELL := spare_local00_nand2_0
+
+.PHONY: check-spare-protection check-spare-protection-bad
+
+check-spare-protection:
+	@mkdir -p $(SPARE_PROTECTION_DIR)
+	SPARE_PROTECTION_DB=$(LAYOUT_ROUTED) $(call PNR,checks/spare_protection.tcl,$(SPARE_PROTECTION_DIR)/check) \
+	    || { grep "spare-protection" $(SPARE_PROTECTION_DIR)/check.log; exit 1; }
+	@grep "^spare-protection" $(SPARE_PROTECTION_DIR)/check.log
+
+# a copy of the routed database in which one spare of the local set has lost its dont_touch
+check-spare-protection-bad:
+	@mkdir -p $(SPARE_PROTECTION_DIR)
+	SPARE_EDIT_DB=$(LAYOUT_ROUTED) SPARE_EDIT_OUT=$(SPARE_PROTECTION_DIR)/bad.odb SPARE_EDIT_CELL=$(SPARE_PROTECTION_CELL) \
+	    $(call PNR,tests/cases/spare_protection_bad.tcl,$(SPARE_PROTECTION_DIR)/bad_case) \
+	    || { tail -3 $(SPARE_PROTECTION_DIR)/bad_case.log; exit 1; }
+	! SPARE_PROTECTION_DB=$(SPARE_PROTECTION_DIR)/bad.odb $(call PNR,checks/spare_protection.tcl,$(SPARE_PROTECTION_DIR)/bad)
+	@grep -q "^spare-protection: FAIL 1 open to repair: $(SPARE_PROTECTION_CELL) " $(SPARE_PROTECTION_DIR)/bad.log \
+	    || { tail -3 $(SPARE_PROTECTION_DIR)/bad.log; echo "check-spare-protection-bad: FAIL not caught for its own reason"; exit 1; }
+	@grep "^spare-protection: FAIL" $(SPARE_PROTECTION_DIR)/bad.log
+	@echo "check-spare-protection-bad: PASS the check failed on a database with $(SPARE_PROTECTION_CELL) open to repair"
+
 # for check-floorplan-bad: a copy of the counted layout in which one NAND2 of the local set has
 # the SLVT cell of its footprint, as a repair that swapped its Vt would leave it
 BAD_FLAVOR_SPARE := spare_local00_nand2_0
