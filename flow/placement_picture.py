@@ -8,8 +8,8 @@ import klayout.db as db
 import klayout.lay as lay
 
 definition, picture = sys.argv[1:3]
-# with "spares", the spare groups, the version tie pairs and the reach around the register file
-# are drawn over the units
+# with "spares", the spare groups, the version tie pairs and the reach of the local set around the
+# register file and the decision unit are drawn over the units
 marked = sys.argv[3:4] == ["spares"]
 # with "vt", every cell takes the colour of its threshold voltage instead of its unit
 by_vt = sys.argv[3:4] == ["vt"]
@@ -196,8 +196,11 @@ layout.dbu = 0.001
 top = layout.create_cell("placement")
 # text takes the view's text colour, and its layer colour draws only a dot at each text origin,
 # so that layer is white
-spare_legend = [("spare grid group", "#000000"), ("spare local group", "#1f1fd0"), ("version tie pair", "#00a000"),
-                ("30 um of u_regs", "#ff00ff")]
+with open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "settings.tcl")) as text:
+    reach = float(re.search(r"^set spare_local_reach (\S+)", text.read(), re.M)[1])
+reach_units = [("u_regs", "u_regs", "#ff00ff"), ("u_decision", "decision", "#00b0b0")]
+spare_legend = [("spare grid group", "#000000"), ("local group, LVT", "#1f1fd0"), ("version tie pair", "#00a000")] + \
+    [(f"{reach:g} um of {label}", colour) for _, label, colour in reach_units]
 styles = legend + [("SRAM", "#e4e4e4"), ("die", "#404040"), ("port", "#d00000"), ("blank", "#ffffff"),
                    ("text", "#ffffff")] + (spare_legend if marked else [])
 layer = {name: layout.layer(index + 1, 0) for index, (name, _) in enumerate(styles)}
@@ -245,7 +248,7 @@ if marked:
         pair = re.search(r"version_tie\[(\d+)\]\.u_tie_pair", instance)
         if not group and not pair:
             continue
-        key = (group[1], "spare grid group" if group[2] == "grid" else "spare local group") if group else \
+        key = (group[1], "spare grid group" if group[2] == "grid" else "local group, LVT") if group else \
             (f"tie {pair[1]}", "version tie pair")
         w, h = sizes[master]
         box = boxes.get(key, [x, y, x + w, y + h])
@@ -256,15 +259,17 @@ if marked:
     for (_, style), (left, bottom, right, upper) in boxes.items():
         top.shapes(layer[style]).insert(db.DBox(left - margin, bottom - margin, right + margin, upper + margin))
 
-    regs = [(x + sizes[m][0] / 2, y + sizes[m][1] / 2) for name, (m, x, y, _) in components.items()
-            if plain(name).startswith("u_regs.")]
-    centre_x = sorted(x for x, _ in regs)[len(regs) // 2]
-    centre_y = sorted(y for _, y in regs)[len(regs) // 2]
-    reach = 30.0
-    circle = db.DPolygon([db.DPoint(centre_x + reach * math.cos(2 * math.pi * k / 96),
-                                    centre_y + reach * math.sin(2 * math.pi * k / 96)) for k in range(96)])
-    inside = db.Region(circle.to_itype(layout.dbu)) & db.Region(db.DBox(*die).to_itype(layout.dbu))
-    top.shapes(layer["30 um of u_regs"]).insert(inside)
+    for unit, label, _ in reach_units:
+        points = [(x + sizes[m][0] / 2, y + sizes[m][1] / 2) for name, (m, x, y, _) in components.items()
+                  if plain(name).startswith(unit + ".")]
+        if not points:
+            sys.exit(f"placement_picture: no cell of {unit}")
+        centre_x = sorted(x for x, _ in points)[len(points) // 2]
+        centre_y = sorted(y for _, y in points)[len(points) // 2]
+        circle = db.DPolygon([db.DPoint(centre_x + reach * math.cos(2 * math.pi * k / 96),
+                                        centre_y + reach * math.sin(2 * math.pi * k / 96)) for k in range(96)])
+        inside = db.Region(circle.to_itype(layout.dbu)) & db.Region(db.DBox(*die).to_itype(layout.dbu))
+        top.shapes(layer[f"{reach:g} um of {label}"]).insert(inside)
     print(f"placement_picture: {sum(1 for key in boxes if key[1] != 'version tie pair')} spare groups and "
           f"{sum(1 for key in boxes if key[1] == 'version tie pair')} tie pairs marked")
 
@@ -303,7 +308,7 @@ for name, colour in styles:
     if name == "SRAM":
         properties.frame_color = 0x404040
         properties.width = 2
-    if name in ("spare grid group", "spare local group", "version tie pair", "30 um of u_regs"):
+    if name in [style for style, _ in spare_legend]:
         properties.dither_pattern = 1
         properties.width = 2
     view.insert_layer(view.end_layers(), properties)
