@@ -471,9 +471,9 @@ The grid was sized on release 1.0, which draws about 67.5 mW at the typical corn
 Spare cells
 -----------
 
-Release 2.0 carries spare cells in its base layers, so that a later change can be made in metal alone. The flow places them in a stage of its own (``7_spares``) after global placement and ahead of scan stitching, FIXED, and no later stage moves, resizes or removes them. Every spare is an RVT cell. A uniform set stands as identical groups on a grid over the whole standard-cell area, and a local set lies near the register file and the decision unit, where fixes of the register map and of the decision land. The tie pairs of the version byte are placed in the same stage.
+The base layers carry spare cells, so that a later change can be made in metal alone. The flow places them in a stage of its own (``7_spares``) after global placement and ahead of scan stitching, FIXED, and no later stage moves, resizes or removes them. A uniform set stands as identical groups of RVT cells on a grid over the whole standard-cell area. A local set of LVT logic cells lies between the register file and the decision unit, where fixes of the register map and of the decision land. The tie pairs of the version byte are placed in the same stage. Release 2.0 had the same uniform set and a local set sized from release 1.2's patch, 775 spares in all. The local set of release 3.0 is sized from what release 2.1's change took.
 
-.. list-table::
+.. list-table:: Spare cells in run spares-2
    :header-rows: 1
 
    * - kind
@@ -487,148 +487,174 @@ Release 2.0 carries spare cells in its base layers, so that a later change can b
      - INVx1
      - 2
      - 92
-     - 123
-     - 215
-     - 9.40
+     - 14
+     - 106
+     - 4.64
    * - NAND2
      - NAND2x1
      - 1
      - 46
-     - 26
-     - 72
-     - 6.30
+     - 32
+     - 78
+     - 6.82
    * - NOR2
      - NOR2x1
      - 1
      - 46
-     - 2
-     - 48
-     - 4.20
+     - 5
+     - 51
+     - 4.46
    * - AOI22
      - AOI22x1
      - 1
      - 46
-     - 34
-     - 80
-     - 11.66
+     - 23
+     - 69
+     - 10.06
    * - OAI22
      - OAI22x1
      - 1
      - 46
-     - 25
-     - 71
-     - 10.35
+     - 18
+     - 64
+     - 9.33
    * - XOR2
      - XOR2x2
      - 1
      - 46
-     - 16
-     - 62
-     - 9.94
+     - 0
+     - 46
+     - 7.38
    * - buffer
      - BUFx4
      - 1
      - 46
-     - 0
-     - 46
-     - 4.69
+     - 2
+     - 48
+     - 4.90
    * - scan flop
      - SDFHx1
      - 2
      - 92
-     - 17
-     - 109
-     - 39.73
-   * - clock gate
-     - ICGx4
      - 0
-     - 0
-     - 2
-     - 2
-     - 0.61
+     - 92
+     - 33.53
    * - tie-low
      - TIELOx1
      - 1
      - 46
-     - 24
-     - 70
-     - 3.06
+     - 13
+     - 59
+     - 2.58
    * - all
      -
      - 11
      - 506
-     - 269
-     - 775
-     - 99.96
+     - 107
+     - 613
+     - 83.70
 
-The spares are 775 of the 30,711 standard cells of the routed block (2.5%, with taps, fillers and macros left out) and 100.0 um2 of the 22,977 um2 core (0.44%). Against the 24,001 cells of synthesis they would be 3.2%. They count in the placed utilization and in the SLVT share, but not in the starting utilization, which is taken on the synthesized netlist.
+.. image:: spares.png
+   :width: 720
 
-Each group has a TIELOx1 of its own. The inputs of its logic cells, the D pins of its flops and the enable and test enable of its clock gates are tied to it, and every output is left open. The logic cells, the clock gates, the tie cells and their nets are dont_touch, so that repair neither sizes nor removes them. The flops are not, because the tree builder does not take a dont_touch register.
+The routed layout of run spares-2 with its spare groups, version tie pairs and the reach of the local set, drawn by ``make spares-picture``.
+
+Every uniform cell and every tie cell is the RVT cell (``_ASAP7_75t_R``). The logic cells of the local set are the LVT cells of the same footprint (``_ASAP7_75t_L``). In run spares-2 the spares are 613 of the 29,111 standard cells of the routed block (2.1%, with taps, fillers and macros left out) and 83.7 um2 of the 22,977 um2 core (0.36%). They count in the placed utilization and in the SLVT share, but not in the starting utilization, which is taken on the synthesized netlist.
+
+Each group has a TIELOx1 of its own. The inputs of its logic cells and the D pins of its flops are tied to it, and every output is left open. The logic cells, the tie cells and their nets are dont_touch, so that repair can neither size, swap nor remove them. The flops cannot be dont_touch, because the tree builder and the scan stitch connect them. Every scan flop master (``SDF*``) is dont_use in each stage that repairs, so repair has no cell to which it could resize or swap a spare flop. The protection check (``make check-spare-protection``) reads the routed database and fails on a spare, a tie-low net, a version tie cell or the net of a used tie cell that is not dont_touch, and on a scan flop master that is not dont_use. In spares-2 it found 521 spare cells, 59 tie-low nets and the 16 version tie cells with their 16 nets dont_touch, and the 92 spare flops among 24 dont_use scan flop masters.
 
 Uniform set
 ^^^^^^^^^^^
 
 A uniform group holds two inverters, a NAND2, a NOR2, an AOI22, an OAI22, an XOR2, a BUFx4, two scan flops and its tie cell, 11 cells of 1.589 um2 that tie 19 pins. The XOR2x2 is used because it is narrower than the XOR2x1 in this kit. The cells are packed, widest first, into four rows 1.512 um wide, because the rows between the halos of IQ banks 1 and 2 are only 2.27 um wide and hold registers.
 
-The groups stand on a staggered grid spread over the core from edge to edge. Seven rows, 17.69 um apart, hold alternately seven and six points 36.09 um apart, and the rows of six are offset by half a pitch, 46 points in all. The nearest neighbours of a point lie on the diagonals, 25.27 um away, so the grid is nearly a square lattice turned by 45 degrees, and every place in the core lies within 17.69 um of a point. A group on its point lies whole within 0.93 um more (half its diagonal), 18.6 um. A point in a macro or its halo takes the nearest free place in the rows, up to 17.3 um away, and its neighbours cover the space around the macro. The figure is therefore measured on the registers, each to the farthest corner of its nearest group. In run final-7 it was 19.0 um after global placement and in the routed block. In the release run release-5, whose pins are those of release 1.2, it is 23.6 um after global placement (``u_packer.slot_release``) and 18.8 um in the routed block, within the 20 um of the plan. On the same global placement, six points a row (39 groups) left a register 19.6 um from its nearest group, too close to 20 um for the moves of later placement, and six rows 21.22 um apart (39 groups) left one 22.4 um away.
+The groups stand on a staggered grid spread over the core from edge to edge. Seven rows, 17.69 um apart, hold alternately seven and six points 36.09 um apart, and the rows of six are offset by half a pitch, 46 points in all. The nearest neighbours of a point lie on the diagonals, 25.27 um away, so the grid is nearly a square lattice turned by 45 degrees, and every place in the core lies within 17.69 um of a point. A group on its point lies whole within 0.93 um more (half its diagonal), 18.6 um. A point in a macro or its halo takes the nearest free place in the rows, up to 17.3 um away, and its neighbours cover the space around the macro. The figure is therefore measured on the registers, each to the farthest corner of its nearest group. In run spares-2 it is 18.8 um after global placement and 18.9 um in the routed block, within the 20 um of the plan (18.8 um in the routed block of release 2.0's release run release-5). On the same global placement of release 2.0, six points a row (39 groups) left a register 19.6 um from its nearest group, too close to 20 um for the moves of later placement, and six rows 21.22 um apart (39 groups) left one 22.4 um away.
 
 Local set
 ^^^^^^^^^
 
-The local set is sized so that release 1.2's patch could be made again from spares within 30 um of the register file. That patch, synthesized alone, held 17 DFFHQNx1 (SDFHx1 in layout), one ICGx2 (ICGx4 in layout) and 127 logic cells. Each patch cell is counted as the spare cells that can take its place in kind, as below. The 16-bit increment takes an XOR2 for each sum bit, however the patch's own synthesis built it, and the patch's one XOR2x2 is one of them. Two clock gates are kept so that two gated groups can be built. The mapping counts cells by kind and is not a gate-level mapping of the patch.
+The local set holds the spares that release 2.1's change took, by kind (Metal-only revision), and half as many again, rounded up. The margin is what release 2.1's own count missed by: its plan expected about 40 cells, and the change took 61. The kinds are counted as the change took them, stand-ins included, because an AOI22 or OAI22 can again take a NOR2 or a NAND2 (Metal-only revision).
 
-.. list-table::
+.. list-table:: Local set against release 2.1's change, run spares-2
    :header-rows: 1
 
-   * - patch cells
-     - number
-     - spare cells for each
+   * - kind
+     - taken by release 2.1
+     - farthest from the register file, release 2.1 (um)
+     - farthest from the decision unit, release 2.1 (um)
+     - local set
+     - farthest from the register file (um)
+     - farthest from the decision unit (um)
    * - INVx1
-     - 39
-     - inverter
-   * - AND2x2, AND3x1, AND4x1, AND5x1
-     - 24
-     - NAND2 and inverter
+     - 9
+     - 10.5
+     - 24.4
+     - 14
+     - 15.0
+     - 15.1
    * - NAND2x1
+     - 21
+     - 14.0
+     - 31.3
+     - 32
+     - 15.5
+     - 14.8
+   * - NOR2x1
+     - 3
+     - 13.2
+     - 31.1
+     - 5
+     - 14.5
+     - 15.6
+   * - AOI22x1
+     - 15
+     - 14.3
+     - 31.1
+     - 23
+     - 14.7
+     - 15.4
+   * - OAI22x1
+     - 12
+     - 14.1
+     - 31.1
+     - 18
+     - 15.2
+     - 15.2
+   * - BUFx4
+     - 1
+     - 13.2
+     - 31.3
      - 2
-     - NAND2
-   * - OR2x2, OR4x1
-     - 2
-     - NOR2 and inverter
-   * - AO21x1, AO32x1, AO33x2, AO221x1, AO222x2
-     - 33
-     - AOI22 and inverter
-   * - AOI21x1
-     - 1
-     - AOI22
-   * - OA21x2, OA211x2, OA222x2, OA332x1
-     - 25
-     - OAI22 and inverter
-   * - XOR2x2
-     - 1
-     - XOR2, one of the 16 of the increment
-   * - DFFHQNx1
-     - 17
-     - scan flop
-   * - ICGx2
-     - 1
-     - clock gate, two kept
+     - 13.5
+     - 12.7
+   * - all
+     - 61
+     - 14.3
+     - 31.3
+     - 94 and 13 tie cells
+     - 15.5
+     - 15.6
 
-These 245 cells tie 468 pins. They are dealt into 24 groups of at most 20 tied pins, each with its own tie cell. Kind after kind, every cell goes to the group that ties the fewest pins so far, so that each group holds a mix. The groups stand on a 5 um grid around the centre of the register file (the median place of its cells after global placement), the 24 points nearest to it first and, at equal distance, those nearer the decision unit. Their centres lie within 14.2 um of the register file's centre, so the set stays within the 30 um reach as the register file settles in later placement. With the uniform groups nearby, the routed block of the release run release-5 holds within 30 um of the register file's centre 25 scan flops, both clock gates, 20 XOR2, 131 inverters, 30 NAND2, 6 NOR2, 38 AOI22, 29 OAI22 and 4 BUFx4, each at least the need above. In run final-7 the uniform groups alone gave 8 of the 17 flops there and no clock gate.
+The distances run from the centre of each cell to the centre of the unit, the median place of its cells. Release 2.1's figures are measured that way on its routed layout, against the 30 um from the register file within which its spares were sought. The logic cells are LVT. At the 1.25 GHz grade every clk_core path has about 194 ps less than at 1.0 GHz. Release 1.2's counter strobe, built from new and sized cells, closed at +53.7 ps at 1.0 GHz, so the same path built from RVT spares up to 30 um away would end near -140 ps at 0.8 ns. ASAP7's LVT cells share the RVT footprints, so the faster cells cost no area, and the set is kept within 20 um of both the register file and the decision unit. A metal-only change of this layout is timed at both grades before it is offered for either.
 
-Spare flops and clock gates
-^^^^^^^^^^^^^^^^^^^^^^^^^^^
+The 94 logic cells tie 254 pins. They are dealt into 13 groups of at most 20 tied pins, each with its own tie cell. The kinds with four tied pins go first, and every cell goes to the group that ties the fewest pins so far, so that each group holds a mix. The groups stand on a 4 um grid centred midway between the register file and the decision unit (the median places of their cells after global placement). The points whose farther centre is nearest go first, and at equal distance those nearer to both. The stage fails if a cell lands more than 20 um from either centre. In spares-2 the two centres lie 18.4 um apart, and every local cell lies within 15.5 um of the register file and 15.6 um of the decision unit in the routed block, which leaves room for the centres to move in later placement.
 
-A spare flop has D tied low, SE on scan_en like every swapped flop, and CLK on the ungated clk_core net of the free registers. The tree builder builds and balances it like every register, so a change that uses a spare flop ungated needs no new clock wiring. The stitch cuts the flops of each domain into stripes by place, so each spare flop joins the clk_core chain of its stripe. The 13 clk_core chains then hold 6,702 flops, 515 or 516 each, 8 shift cycles a pattern more than without the spares.
+The local set holds no scan flop, clock gate or XOR2, which release 2.0's local set held so that release 1.2's gated counter could be rebuilt from spares. A change that needs a new register near the register file finds the flops of the uniform groups (2 groups with 4 flops within 20 um of both units in spares-2) and no spare clock gate.
 
-A spare clock gate has its enable and test enable tied low and its output open. It is taken off the tree with the SRAM clock pins and hung, after the functional clk_core gates, where their clock pins sit: at their mean offset ahead of the free registers, 78.5 ps at SS by the placement estimate. Flops moved behind it in metal then see the clock about level with the gated registers, rather than a gate's delay late. A change that uses one moves its test enable to scan_en, as every functional gate has it, and its enable to the new group's enable.
+Spare flops
+^^^^^^^^^^^
+
+A spare flop has D tied low, SE on scan_en like every swapped flop, and CLK on the ungated clk_core net of the free registers. The tree builder builds and balances it like every register, so a change that uses a spare flop ungated needs no new clock wiring. The stitch cuts the flops of each domain into stripes by place, so each spare flop joins the clk_core chain of its stripe. In spares-2 the 13 clk_core chains hold 6,685 flops, 514 or 515 each.
 
 Version tie pairs
 ^^^^^^^^^^^^^^^^^
 
-The version byte of ID comes from eight tie pairs (``u_regs.version_tie[N].u_tie_pair``), each a TIEHIx1 and a TIELOx1, one driving the bit and the other open, so that a change in metal can move any bit to the other cell. Each pair is placed side by side in one row, FIXED, at the middle of its two cells' global placement, within 0.19 um of it in the release run release-5. The cells and the net of the used one are dont_touch, because repair merges tie cells whose loads a neighbour can serve. A flow run without this stage lost the eight open cells at the scan stitch and two of the used ones in repair. The scan stitch now removes only the ties and buffers that held the scan outputs low in the RTL, named before the chains are stitched, so it can take neither a spare nor a tie cell of a pair.
+The version byte of ID comes from eight tie pairs (``u_regs.version_tie[N].u_tie_pair``), each a TIEHIx1 and a TIELOx1, one driving the bit and the other open, so that a change in metal can move any bit to the other cell. Which cell drives a bit follows from the RTL. The spares stage reports the cell that drives each bit and the byte that they give, and fails on a pair in which both cells or neither drive. In spares-2 the TIEHI cells of bits 1 and 2 drive, which gives 0x06. Each pair is placed side by side in one row, FIXED, at the middle of its two cells' global placement, within 0.14 um of it in spares-2. The cells and the net of the used one are dont_touch, because repair merges tie cells whose loads a neighbour can serve. A flow run without this stage lost the eight open cells at the scan stitch and two of the used ones in repair. The scan stitch now removes only the ties and buffers that held the scan outputs low in the RTL, named before the chains are stitched, so it can take neither a spare nor a tie cell of a pair.
 
-The floorplan check counts every spare by kind and the 16 tie cells in the routed database against this plan, and holds each to the place and cell that the spares stage gave it. The spare report lists the spares within 30 um of the register file against the need of release 1.2's patch. The equivalence check of the placed netlist is unchanged, since with scan_en low nothing reads the spare flops.
+Checks
+^^^^^^
+
+The floorplan check counts every spare by cell, Vt included, and the 16 tie cells in the routed database against this plan. It holds each spare to the cell of its kind and set (``spare_vt``), and each spare and tie cell to the place and cell that the spares stage gave it. Its bad cases lack one spare, lack one tie cell, and give one NAND2 of the local set the SLVT cell of its footprint, as a repair that swapped its Vt would leave it. The spare report (``make spare-report``) gives every spare by set and kind with its cell, Vt and count, and the local set by kind against release 2.1's change, as in the table above. It fails on a kind of the local set with fewer cells of the planned cell within 20 um of both units than planned, on a local cell out of that reach, on a spare off its planned cell, on a register more than 20 um from a whole uniform group, and on used spares that differ from a given count. Its bad cases put the local NAND2 cells into RVT, move one local group 25 um east, and hold the layout to one used inverter. The equivalence check of the placed netlist is unchanged, since with scan_en low nothing reads the spare flops.
 
 Metal-only revision
 -------------------
