@@ -330,6 +330,15 @@ Each row is a run of the flow that decided something. Timing is setup and hold a
      - drc passed
      - release 2.0 and the ECO layout equal to release-5 and release-6 (views and GDS)
      - ``final-10.rst``
+   * - spares-2
+     - release 3.0's spares on release 2.1's RTL at 1.0 GHz, routed, against release 2.0's spare plan and two grids of the local set; floorplan, spare, protection, scan and equivalence checks
+     - +78.2 (flow)
+     - 0
+     - +0.2 (flow, FF)
+     - 1 track
+     - 0 router violations, drc not run
+     - 613 spare cells, 107 of them local (LVT, within 15.6 um of the register file and the decision unit), 83.7 um2
+     - ``spares-2.rst``
 
 From route-2 on, WNS and hold are sign-off's worst setup and hold slack over both modes and all three corners, on its own extraction (setup at SS in functional mode, hold at FF). route-1's figures are the flow's, after the clock tree and its repair, and so are those of trial-1 and trial-2, at clk_core 0.8 ns on the placement estimate.
 
