@@ -177,21 +177,58 @@ $(GDS): $(LAYOUT_ROUTED) flow/gds.py
 
 gds: $(GDS)
 
-# the Liberty views are timed without the drivers of the ports, which belong to the level above,
-# and each corner has a session of its own
-export HANDOFF_DIR := $(LAYOUT_DIR)/handoff
-export HANDOFF_SDC := $(HANDOFF_DIR)/$(DESIGN_NAME)_views.sdc
-HANDOFF_VIEWS := $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/$(DESIGN_NAME).v \
-    $(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc $(HANDOFF_DIR)/$(DESIGN_NAME)_shift.sdc \
-    $(foreach corner,slow fast,$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef)
+# speed grades of the one layout, named by clk_core in MHz, with the functional constraints and the
+# suffix of the views and reports of each; the 1.0 GHz grade keeps release 2.1's names, so that a
+# chip that took release 2.1 swaps its views file for file
+SPEED_GRADES := 1250 1000
+GRADE_SDC_1250 := constraints/func_1250.sdc
+GRADE_SDC_1000 := constraints/func.sdc
+GRADE_SUFFIX_1250 := _1250
+GRADE_SUFFIX_1000 :=
+GRADE_TITLE_1250 := 1.25 GHz
+GRADE_TITLE_1000 := 1.0 GHz
+grade_stem = $(DESIGN_NAME)$(GRADE_SUFFIX_$(1))
+grade_period_ps = $(shell sed -n 's/^create_clock -name clk_core -period \([0-9.]*\) .*/\1/p' $(GRADE_SDC_$(1)))
 
-$(HANDOFF_DIR)/views.done: $(LAYOUT_ROUTED) flow/handoff.tcl flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC)
+# the grade of the own checks that depend on the period, such as make check-crossing-report GRADE=1250
+GRADE ?= 1000
+ifeq ($(filter $(GRADE),$(SPEED_GRADES)),)
+$(error GRADE is $(GRADE), not one of $(SPEED_GRADES))
+endif
+GRADE_FUNC_SDC = $(GRADE_SDC_$(GRADE))
+GRADE_SUFFIX = $(GRADE_SUFFIX_$(GRADE))
+GRADE_STEM = $(call grade_stem,$(GRADE))
+GRADE_PERIOD_PS = $(call grade_period_ps,$(GRADE))
+OTHER_GRADE = $(firstword $(filter-out $(GRADE),$(SPEED_GRADES)))
+
+# The abstract, the netlist and the parasitics of each corner serve both grades. Each grade has its
+# constraints per mode and a timing model per corner, written from its own functional constraints.
+# The timing models are timed without the drivers of the ports, which belong to the level above,
+# and each corner has a session of its own.
+export HANDOFF_DIR := $(LAYOUT_DIR)/handoff
+grade_views = $(foreach view,func.sdc shift.sdc slow.lib fast.lib,$(call grade_stem,$(1))_$(view))
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(DESIGN_NAME).lef $(DESIGN_NAME).v $(DESIGN_NAME)_slow.spef \
+    $(DESIGN_NAME)_fast.spef $(foreach grade,$(SPEED_GRADES),$(call grade_views,$(grade))))
+HANDOFF_GRADES := $(foreach grade,$(SPEED_GRADES),$(call grade_stem,$(grade)):$(GRADE_SDC_$(grade)))
+handoff_session = FLOW_DIR=$(LAYOUT_DIR) $(call PNR,flow/handoff.tcl,$(LAYOUT_DIR)/logs/handoff_$(1)) \
+    || { tail -5 $(LAYOUT_DIR)/logs/handoff_$(1).log; exit 1; }
+
+$(HANDOFF_DIR)/views.done: $(LAYOUT_ROUTED) flow/handoff.tcl flow/corners.tcl \
+        $(foreach grade,$(SPEED_GRADES),$(GRADE_SDC_$(grade))) $(SHIFT_SDC)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR) $(LAYOUT_DIR)/logs
-	grep -v set_driving_cell $(FUNC_SDC) > $(HANDOFF_SDC)
-	for corner in none slow fast; do \
-	    FLOW_DIR=$(LAYOUT_DIR) HANDOFF_CORNER=$$corner $(call PNR,flow/handoff.tcl,$(LAYOUT_DIR)/logs/handoff_$$corner) \
-	        || { tail -5 $(LAYOUT_DIR)/logs/handoff_$$corner.log; exit 1; }; \
+	HANDOFF_PART=abstract $(call handoff_session,abstract)
+	for corner in slow fast; do \
+	    HANDOFF_PART=parasitics HANDOFF_CORNER=$$corner $(call handoff_session,parasitics_$$corner); \
+	done
+	for grade in $(HANDOFF_GRADES); do \
+	    stem=$${grade%%:*}; sdc=$${grade#*:}; \
+	    grep -v set_driving_cell $$sdc > $(HANDOFF_DIR)/$${stem}_views.sdc; \
+	    HANDOFF_PART=constraints HANDOFF_STEM=$$stem FUNC_SDC=$$sdc $(call handoff_session,$${stem}_constraints); \
+	    for corner in slow fast; do \
+	        HANDOFF_PART=model HANDOFF_STEM=$$stem HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF_DIR)/$${stem}_views.sdc \
+	            $(call handoff_session,$${stem}_$$corner); \
+	    done; \
 	done
 	ls $(HANDOFF_VIEWS) > /dev/null
 	touch $@
@@ -203,13 +240,16 @@ handoff: $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	@ls -l $(HANDOFF_DIR)
 
 # text views for chip integration, kept in the release's folder and compared with their rebuild by the
-# sign-off run; GDS and SPEF stay build products, listed with their checksums in the folder's MANIFEST.rst
-.PHONY: release-views release-notes handoff-trial handoff-trial-bad
-RELEASE_VIEWS := $(DESIGN_NAME).v $(DESIGN_NAME)_func.sdc $(DESIGN_NAME)_shift.sdc $(DESIGN_NAME).lef \
-    $(DESIGN_NAME)_slow.lib $(DESIGN_NAME)_fast.lib
+# sign-off run of each grade; GDS and SPEF stay build products, listed with their checksums in the
+# folder's MANIFEST.rst, which also names the grade of each view
+.PHONY: release-views release-notes release-notes-bad handoff-trial handoff-trial-bad
+RELEASE_VIEWS := $(DESIGN_NAME).v $(DESIGN_NAME).lef $(foreach grade,$(SPEED_GRADES),$(call grade_views,$(grade)))
 RELEASE_BUILT := $(DESIGN_NAME).gds $(DESIGN_NAME)_slow.spef $(DESIGN_NAME)_fast.spef
+RELEASE_GRADES := $(foreach grade,$(SPEED_GRADES),$(call grade_stem,$(grade)) $(call grade_period_ps,$(grade)))
 RELEASE_RUN ?=
 RELEASE_COMMIT ?=
+RELEASE_NOTES = tclsh flow/release_notes.tcl -release '$(notdir $(RELEASE_DIR))' -layout '$(LAYOUT_TITLE)' \
+    -grades '$(RELEASE_GRADES)' -built '$(addprefix $(HANDOFF_DIR)/,$(RELEASE_BUILT))'
 
 release-views: $(HANDOFF_DIR)/views.done $(RELEASE_EXTRA)
 	mkdir -p $(RELEASE_DIR)
@@ -221,9 +261,25 @@ release-views: $(HANDOFF_DIR)/views.done $(RELEASE_EXTRA)
 	$(if $(RELEASE_EXTRA),cp $(RELEASE_EXTRA) $(RELEASE_DIR)/)
 
 release-notes: handoff release-views
-	tclsh flow/release_notes.tcl -run '$(RELEASE_RUN)' -commit '$(RELEASE_COMMIT)' -out $(RELEASE_DIR)/MANIFEST.rst \
-	    -release '$(notdir $(RELEASE_DIR))' -layout '$(LAYOUT_TITLE)' \
-	    -built '$(addprefix $(HANDOFF_DIR)/,$(RELEASE_BUILT))' -committed '$(addprefix $(RELEASE_DIR)/,$(RELEASE_VIEWS))'
+	$(RELEASE_NOTES) -run '$(RELEASE_RUN)' -commit '$(RELEASE_COMMIT)' -out $(RELEASE_DIR)/MANIFEST.rst \
+	    -committed '$(addprefix $(RELEASE_DIR)/,$(RELEASE_VIEWS))'
+
+# the manifest must refuse views of the other grade under this grade's names: the 1.25 GHz grade's
+# functional constraints and slow timing model replaced by the 1.0 GHz grade's
+RELEASE_BAD_DIR = $(LAYOUT_DIR)/release_bad
+
+release-notes-bad: $(HANDOFF_DIR)/$(DESIGN_NAME).gds
+	rm -rf $(RELEASE_BAD_DIR)
+	mkdir -p $(RELEASE_BAD_DIR)
+	cd $(HANDOFF_DIR) && cp $(RELEASE_VIEWS) $(CURDIR)/$(RELEASE_BAD_DIR)/
+	cp $(HANDOFF_DIR)/$(call grade_stem,1000)_func.sdc $(RELEASE_BAD_DIR)/$(call grade_stem,1250)_func.sdc
+	cp $(HANDOFF_DIR)/$(call grade_stem,1000)_slow.lib $(RELEASE_BAD_DIR)/$(call grade_stem,1250)_slow.lib
+	$(call expect_failure,release-notes,$(RELEASE_NOTES) -run bad -commit bad -out $(RELEASE_BAD_DIR)/MANIFEST.rst \
+	    -committed '$(addprefix $(RELEASE_BAD_DIR)/,$(RELEASE_VIEWS))',$(RELEASE_BAD_DIR)/notes.log,\
+	    ^release-notes: FAIL .*$(call grade_stem,1250)_func.sdc has clk_core at $(call grade_period_ps,1000) ps. not the $(call grade_period_ps,1250) ps of the 1.25 GHz grade,\
+	    the 1.0 GHz grade's func SDC and slow model under the 1.25 GHz grade's names)
+	@grep -q "^release-notes: FAIL .*$(call grade_stem,1250)_slow.lib holds library $(call grade_stem,1000)_slow" $(RELEASE_BAD_DIR)/notes.log \
+	    || { cat $(RELEASE_BAD_DIR)/notes.log; echo "release-notes-bad: FAIL not caught: the slow model of the other grade"; exit 1; }
 
 # a new user's trial of the hand-off views: each timing model under a wrapper in a fresh open
 # timer, one corner a session; the constraints of each mode on the netlist; the GDS against the LEF

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/corners.tcl
 
-set corner $::env(HANDOFF_CORNER)
+set part $::env(HANDOFF_PART)
 set handoff_dir $::env(HANDOFF_DIR)
 file mkdir $handoff_dir
 set ::clock_tree_built 1
@@ -23,33 +23,56 @@ proc stamp {path} {
     close $channel
 }
 
-# views that no corner changes: abstract, netlist and the constraints of each mode
-if {$corner eq "none"} {
-    load_scenes 16_eco
+# abstract and netlist, the same at both grades
+if {$part eq "abstract"} {
+    foreach lib [concat $::env(SS_LIBS) $::env(FF_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty $lib
+    }
+    read_db $flow_dir/16_eco.odb
     write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
     write_verilog -remove_cells [concat $tap_cell $fill_cells] $handoff_dir/$design.v
-    write_sdc -mode func $handoff_dir/${design}_func.sdc
-    write_sdc -mode shift $handoff_dir/${design}_shift.sdc
-    foreach view [list $design.lef $design.v ${design}_func.sdc ${design}_shift.sdc] {
+    foreach view [list $design.lef $design.v] {
         stamp $handoff_dir/$view
     }
     exit
 }
 
-# one corner alone, so that its view gets its own delays; the constraints drop the drivers of
-# the ports, which belong to the level above
+# constraints of each mode at one grade, whose functional constraints make gives as FUNC_SDC
+if {$part eq "constraints"} {
+    set stem $::env(HANDOFF_STEM)
+    load_scenes 16_eco
+    write_sdc -mode func $handoff_dir/${stem}_func.sdc
+    write_sdc -mode shift $handoff_dir/${stem}_shift.sdc
+    foreach view [list ${stem}_func.sdc ${stem}_shift.sdc] {
+        stamp $handoff_dir/$view
+    }
+    exit
+}
+
+# one corner alone, so that its views get its own delays
+set corner $::env(HANDOFF_CORNER)
 set libs [dict get [list slow [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] fast [concat $::env(FF_LIBS) $::env(MACRO_LIBS)]] $corner]
 foreach lib $libs {
     read_liberty $lib
 }
 read_db $flow_dir/16_eco.odb
 read_layer_rc
-read_sdc $::env(HANDOFF_SDC)
 
 # The kit has one set of extraction rules and no minimum or maximum variant, so both corners get
-# the same nominal parasitics.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $handoff_dir/${design}_$corner.spef
+# the same nominal parasitics, and both grades share them.
+if {$part eq "parasitics"} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $handoff_dir/${design}_$corner.spef
+    exit
+}
+
+# timing model of one grade; its constraints drop the drivers of the ports, which belong to the
+# level above
+if {$part ne "model"} {
+    fail "unknown hand-off part $part"
+}
+set stem $::env(HANDOFF_STEM)
+read_sdc $::env(HANDOFF_SDC)
 read_spef $handoff_dir/${design}_$corner.spef
-write_timing_model -library_name ${design}_$corner $handoff_dir/${design}_$corner.lib
-stamp $handoff_dir/${design}_$corner.lib
+write_timing_model -library_name ${stem}_$corner $handoff_dir/${stem}_$corner.lib
+stamp $handoff_dir/${stem}_$corner.lib
