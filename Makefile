@@ -275,8 +275,8 @@ release-notes-bad: $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	cp $(HANDOFF_DIR)/$(call grade_stem,1000)_func.sdc $(RELEASE_BAD_DIR)/$(call grade_stem,1250)_func.sdc
 	cp $(HANDOFF_DIR)/$(call grade_stem,1000)_slow.lib $(RELEASE_BAD_DIR)/$(call grade_stem,1250)_slow.lib
 	$(call expect_failure,release-notes,$(RELEASE_NOTES) -run bad -commit bad -out $(RELEASE_BAD_DIR)/MANIFEST.rst \
-	    -committed '$(addprefix $(RELEASE_BAD_DIR)/,$(RELEASE_VIEWS))',$(RELEASE_BAD_DIR)/notes.log,\
-	    ^release-notes: FAIL .*$(call grade_stem,1250)_func.sdc has clk_core at $(call grade_period_ps,1000) ps. not the $(call grade_period_ps,1250) ps of the 1.25 GHz grade,\
+	    -committed '$(addprefix $(RELEASE_BAD_DIR)/,$(RELEASE_VIEWS))',\
+	    $(RELEASE_BAD_DIR)/notes.log,^release-notes: FAIL .*$(call grade_stem,1250)_func.sdc has clk_core at $(call grade_period_ps,1000) ps. not the $(call grade_period_ps,1250) ps of the 1.25 GHz grade,\
 	    the 1.0 GHz grade's func SDC and slow model under the 1.25 GHz grade's names)
 	@grep -q "^release-notes: FAIL .*$(call grade_stem,1250)_slow.lib holds library $(call grade_stem,1000)_slow" $(RELEASE_BAD_DIR)/notes.log \
 	    || { cat $(RELEASE_BAD_DIR)/notes.log; echo "release-notes-bad: FAIL not caught: the slow model of the other grade"; exit 1; }

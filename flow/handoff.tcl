@@ -73,6 +73,14 @@ if {$part ne "model"} {
 }
 set stem $::env(HANDOFF_STEM)
 read_sdc $::env(HANDOFF_SDC)
-read_spef $handoff_dir/${design}_$corner.spef
+
+# The model is timed on the session's own extraction, which reaches the timer only through a SPEF
+# written and read back here. Read from the hand-off SPEF in a new session, the rounded values of
+# the file would move the model's figures in the fourth digit from earlier releases' method.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef $handoff_dir/${stem}_$corner.timing.spef
+write_spef $spef
+read_spef $spef
+file delete $spef
 write_timing_model -library_name ${stem}_$corner $handoff_dir/${stem}_$corner.lib
 stamp $handoff_dir/${stem}_$corner.lib
