@@ -281,15 +281,27 @@ release-notes-bad: $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	@grep -q "^release-notes: FAIL .*$(call grade_stem,1250)_slow.lib holds library $(call grade_stem,1000)_slow" $(RELEASE_BAD_DIR)/notes.log \
 	    || { cat $(RELEASE_BAD_DIR)/notes.log; echo "release-notes-bad: FAIL not caught: the slow model of the other grade"; exit 1; }
 
-# a new user's trial of the hand-off views: each timing model under a wrapper in a fresh open
-# timer, one corner a session; the constraints of each mode on the netlist; the GDS against the LEF
-TRIAL_DIR = $(LAYOUT_DIR)/trial
-TRIAL_BAD_DIR = $(LAYOUT_DIR)/trial_bad
+# a new user's trial of the hand-off views of one grade: each timing model under a wrapper in a
+# fresh open timer, one corner a session; the constraints of each mode on the netlist; the GDS
+# against the LEF. Each grade has folders of its own.
+TRIAL_DIR = $(LAYOUT_DIR)/trial$(GRADE_SUFFIX)
+TRIAL_BAD_DIR = $(LAYOUT_DIR)/trial_bad$(GRADE_SUFFIX)
 TRIAL_SECONDS ?= 900
-TRIAL_MODEL = TRIAL_WRAPPER=tests/cases/handoff_wrapper.v TRIAL_SDC=tests/cases/handoff_wrapper.sdc \
+TRIAL_MODEL = TRIAL_WRAPPER=tests/cases/handoff_wrapper.v TRIAL_SDC=$(1)/handoff_wrapper.sdc \
     timeout $(TRIAL_SECONDS) openroad -no_splash -threads 4 -exit checks/handoff_model.tcl
+TRIAL_CONSTRAINTS = timeout $(TRIAL_SECONDS) $(call PNR,checks/handoff_constraints.tcl,$(1))
 TRIAL_GDS = timeout $(TRIAL_SECONDS) $(PYTHON_EXE) checks/handoff_gds.py
 TRIAL_PARTS := model_slow model_fast constraints_func constraints_shift gds
+
+# The wrapper's constraints are committed at 1.0 GHz; each grade's trial clocks the wrapper at the
+# grade's own clk_core period, which the grade's functional constraints give.
+define trial_wrapper
+	@mkdir -p $(1)
+	sed 's/^\(create_clock -name clk_core -period\) [0-9.]* /\1 $(GRADE_PERIOD_PS) /' tests/cases/handoff_wrapper.sdc \
+	    > $(1)/handoff_wrapper.sdc
+	@grep -q "^create_clock -name clk_core -period $(GRADE_PERIOD_PS) " $(1)/handoff_wrapper.sdc \
+	    || { echo "handoff-trial: FAIL no clk_core period of grade $(GRADE) in $(1)/handoff_wrapper.sdc"; exit 1; }
+endef
 
 # a part passes only when the last line of its log is its verdict PASS
 define trial_verdict
@@ -303,37 +315,47 @@ define trial_verdict
 	        *) tail -n 5 $(1)/$$part.log; echo "$$part: FAIL no verdict"; status=1 ;; \
 	    esac; \
 	done; \
-	if [ $$status = 0 ]; then echo "handoff-trial: PASS"; else echo "handoff-trial: FAIL"; fi; \
+	if [ $$status = 0 ]; then echo "handoff-trial: PASS $(GRADE_TITLE_$(GRADE))"; else echo "handoff-trial: FAIL $(GRADE_TITLE_$(GRADE))"; fi; \
 	exit $$status
 endef
 
 handoff-trial: $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	rm -rf $(TRIAL_DIR)
-	mkdir -p $(TRIAL_DIR)
-	-TRIAL_CORNER=slow TRIAL_LEF=$(HANDOFF_DIR)/$(DESIGN_NAME).lef TRIAL_LIB=$(HANDOFF_DIR)/$(DESIGN_NAME)_slow.lib \
-	    TRIAL_FIGURES=$(TRIAL_DIR)/model_slow.txt $(TRIAL_MODEL) > $(TRIAL_DIR)/model_slow.log 2>&1
-	-TRIAL_CORNER=fast TRIAL_LEF=$(HANDOFF_DIR)/$(DESIGN_NAME).lef TRIAL_LIB=$(HANDOFF_DIR)/$(DESIGN_NAME)_fast.lib \
-	    TRIAL_FIGURES=$(TRIAL_DIR)/model_fast.txt TRIAL_REFERENCE=$(TRIAL_DIR)/model_slow.txt \
-	    $(TRIAL_MODEL) > $(TRIAL_DIR)/model_fast.log 2>&1
+	$(call trial_wrapper,$(TRIAL_DIR))
+	-TRIAL_CORNER=slow TRIAL_LEF=$(HANDOFF_DIR)/$(DESIGN_NAME).lef TRIAL_LIB=$(HANDOFF_DIR)/$(GRADE_STEM)_slow.lib \
+	    TRIAL_LIBRARY=$(GRADE_STEM)_slow TRIAL_FIGURES=$(TRIAL_DIR)/model_slow.txt \
+	    $(call TRIAL_MODEL,$(TRIAL_DIR)) > $(TRIAL_DIR)/model_slow.log 2>&1
+	-TRIAL_CORNER=fast TRIAL_LEF=$(HANDOFF_DIR)/$(DESIGN_NAME).lef TRIAL_LIB=$(HANDOFF_DIR)/$(GRADE_STEM)_fast.lib \
+	    TRIAL_LIBRARY=$(GRADE_STEM)_fast TRIAL_FIGURES=$(TRIAL_DIR)/model_fast.txt TRIAL_REFERENCE=$(TRIAL_DIR)/model_slow.txt \
+	    $(call TRIAL_MODEL,$(TRIAL_DIR)) > $(TRIAL_DIR)/model_fast.log 2>&1
 	-for mode in func shift; do \
-	    TRIAL_MODE=$$mode TRIAL_NETLIST=$(HANDOFF_DIR)/$(DESIGN_NAME).v TRIAL_SDC=$(HANDOFF_DIR)/$(DESIGN_NAME)_$$mode.sdc \
-	        timeout $(TRIAL_SECONDS) $(call PNR,checks/handoff_constraints.tcl,$(TRIAL_DIR)/constraints_$$mode); \
+	    period=$$([ $$mode = func ] && echo $(GRADE_PERIOD_PS)); \
+	    TRIAL_MODE=$$mode TRIAL_PERIOD=$$period TRIAL_NETLIST=$(HANDOFF_DIR)/$(DESIGN_NAME).v \
+	        TRIAL_SDC=$(HANDOFF_DIR)/$(GRADE_STEM)_$$mode.sdc $(call TRIAL_CONSTRAINTS,$(TRIAL_DIR)/constraints_$$mode); \
 	done
 	-$(TRIAL_GDS) $(HANDOFF_DIR)/$(DESIGN_NAME).gds $(HANDOFF_DIR)/$(DESIGN_NAME).lef > $(TRIAL_DIR)/gds.log 2>&1
 	$(call trial_verdict,$(TRIAL_DIR),$(TRIAL_PARTS))
 
 # each part on a bad copy of one view, written by tests/cases/handoff_bad.tcl: a LEF 8 um taller
 # than the layout, a slow model without the pin mac_tvalid, and functional constraints with a line
-# for a port that the block lacks; each must fail, and for that reason
+# for a port that the block lacks; and the slow model and functional constraints of the other grade
+# in place of this grade's. Each must fail, and for that reason.
 handoff-trial-bad: $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	rm -rf $(TRIAL_BAD_DIR)
-	tclsh tests/cases/handoff_bad.tcl $(HANDOFF_DIR) $(TRIAL_BAD_DIR)
-	-TRIAL_CORNER=slow TRIAL_LEF=$(HANDOFF_DIR)/$(DESIGN_NAME).lef TRIAL_LIB=$(TRIAL_BAD_DIR)/$(DESIGN_NAME)_slow.lib \
-	    TRIAL_FIGURES=$(TRIAL_BAD_DIR)/model_slow.txt $(TRIAL_MODEL) > $(TRIAL_BAD_DIR)/model_slow.log 2>&1
-	-TRIAL_MODE=func TRIAL_NETLIST=$(HANDOFF_DIR)/$(DESIGN_NAME).v TRIAL_SDC=$(TRIAL_BAD_DIR)/$(DESIGN_NAME)_func.sdc \
-	    timeout $(TRIAL_SECONDS) $(call PNR,checks/handoff_constraints.tcl,$(TRIAL_BAD_DIR)/constraints_func)
+	tclsh tests/cases/handoff_bad.tcl $(HANDOFF_DIR) $(TRIAL_BAD_DIR) $(GRADE_STEM)
+	$(call trial_wrapper,$(TRIAL_BAD_DIR))
+	-TRIAL_CORNER=slow TRIAL_LEF=$(HANDOFF_DIR)/$(DESIGN_NAME).lef TRIAL_LIB=$(TRIAL_BAD_DIR)/$(GRADE_STEM)_slow.lib \
+	    TRIAL_LIBRARY=$(GRADE_STEM)_slow TRIAL_FIGURES=$(TRIAL_BAD_DIR)/model_slow.txt \
+	    $(call TRIAL_MODEL,$(TRIAL_BAD_DIR)) > $(TRIAL_BAD_DIR)/model_slow.log 2>&1
+	-TRIAL_MODE=func TRIAL_PERIOD=$(GRADE_PERIOD_PS) TRIAL_NETLIST=$(HANDOFF_DIR)/$(DESIGN_NAME).v \
+	    TRIAL_SDC=$(TRIAL_BAD_DIR)/$(GRADE_STEM)_func.sdc $(call TRIAL_CONSTRAINTS,$(TRIAL_BAD_DIR)/constraints_func)
 	-$(TRIAL_GDS) $(HANDOFF_DIR)/$(DESIGN_NAME).gds $(TRIAL_BAD_DIR)/$(DESIGN_NAME).lef > $(TRIAL_BAD_DIR)/gds.log 2>&1
-	@for part in model_slow constraints_func gds; do \
+	-TRIAL_CORNER=slow TRIAL_LEF=$(HANDOFF_DIR)/$(DESIGN_NAME).lef TRIAL_LIB=$(HANDOFF_DIR)/$(call grade_stem,$(OTHER_GRADE))_slow.lib \
+	    TRIAL_LIBRARY=$(GRADE_STEM)_slow TRIAL_FIGURES=$(TRIAL_BAD_DIR)/model_grade.txt \
+	    $(call TRIAL_MODEL,$(TRIAL_BAD_DIR)) > $(TRIAL_BAD_DIR)/model_grade.log 2>&1
+	-TRIAL_MODE=func TRIAL_PERIOD=$(GRADE_PERIOD_PS) TRIAL_NETLIST=$(HANDOFF_DIR)/$(DESIGN_NAME).v \
+	    TRIAL_SDC=$(HANDOFF_DIR)/$(call grade_stem,$(OTHER_GRADE))_func.sdc $(call TRIAL_CONSTRAINTS,$(TRIAL_BAD_DIR)/constraints_grade)
+	@for part in model_slow constraints_func gds model_grade constraints_grade; do \
 	    grep -hE "^[a-z]+( [a-z]+)?: FAIL " $(TRIAL_BAD_DIR)/$$part.log; \
 	    grep -v '^$$' $(TRIAL_BAD_DIR)/$$part.log | tail -n 1 | grep -q ": VERDICT FAIL$$" \
 	        || { echo "$$part: FAIL no failing verdict on its bad view"; exit 1; }; \
@@ -344,46 +366,57 @@ handoff-trial-bad: $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	    || { echo "not caught: the constraint on a missing port"; exit 1; }
 	@grep -q "^gds: FAIL outline on DIEAREA .* LEF SIZE [0-9.]* BY [0-9.]*" $(TRIAL_BAD_DIR)/gds.log \
 	    || { echo "not caught: the LEF SIZE"; exit 1; }
-	@echo "handoff-trial-bad: PASS every part failed on its bad view"
+	@grep -q "^model slow: FAIL .* holds library $(call grade_stem,$(OTHER_GRADE))_slow, not $(GRADE_STEM)_slow" \
+	    $(TRIAL_BAD_DIR)/model_grade.log || { echo "not caught: the slow model of the other grade"; exit 1; }
+	@grep -q "^constraints func: FAIL clk_core period $(call grade_period_ps,$(OTHER_GRADE)) ps, not the $(GRADE_PERIOD_PS) ps of the grade" \
+	    $(TRIAL_BAD_DIR)/constraints_grade.log || { echo "not caught: the functional constraints of the other grade"; exit 1; }
+	@echo "handoff-trial-bad: PASS every part failed on its bad view, $(GRADE_TITLE_$(GRADE))"
 
-# delays of the routed block for the timed divider simulation, on the hand-off parasitics,
-# each corner in a session of its own
+# delays of the routed block for the timed divider simulation, on the hand-off parasitics, each
+# grade's from its own constraints and each corner in a session of its own
 .PHONY: sdf
-SDF_DIR ?= $(LAYOUT_DIR)/sdf
-SDF_FILES = $(foreach corner,slow fast,$(SDF_DIR)/$(DESIGN_NAME)_$(corner).sdf)
+grade_sdf_dir = $(LAYOUT_DIR)/sdf$(GRADE_SUFFIX_$(1))
+SDF_DIR = $(call grade_sdf_dir,$(GRADE))
+SDF_FILES = $(foreach grade,$(SPEED_GRADES),$(foreach corner,slow fast,$(call grade_sdf_dir,$(grade))/$(DESIGN_NAME)_$(corner).sdf))
 
-$(SDF_DIR)/$(DESIGN_NAME)_%.sdf: $(HANDOFF_DIR)/views.done flow/sdf.tcl flow/common.tcl $(FUNC_SDC)
-	@mkdir -p $(SDF_DIR)
-	FLOW_DIR=$(LAYOUT_DIR) SDF_CORNER=$* SDF_OUT=$@ $(call PNR,flow/sdf.tcl,$(SDF_DIR)/sdf_$*) \
-	    || { tail -5 $(SDF_DIR)/sdf_$*.log; exit 1; }
+define grade_sdf
+$(call grade_sdf_dir,$(1))/$(DESIGN_NAME)_%.sdf: $(HANDOFF_DIR)/views.done flow/sdf.tcl flow/common.tcl $(GRADE_SDC_$(1))
+	@mkdir -p $$(@D)
+	FLOW_DIR=$(LAYOUT_DIR) FUNC_SDC=$(GRADE_SDC_$(1)) SDF_CORNER=$$* SDF_OUT=$$@ $$(call PNR,flow/sdf.tcl,$$(@D)/sdf_$$*) \
+	    || { tail -5 $$(@D)/sdf_$$*.log; exit 1; }
+endef
+
+$(foreach grade,$(SPEED_GRADES),$(eval $(call grade_sdf,$(grade))))
 
 sdf: $(SDF_FILES)
 
-# clock tree and crossings of the routed block, at each corner, on the extracted views; the
-# reports name the run given as RUN_NAME, such as make check-crossing-report RUN_NAME=route-4
+# clock tree and crossings of the routed block, at each corner, on the extracted views, with the
+# functional constraints of the grade that GRADE names; the reports of the 1.25 GHz grade carry its
+# suffix, and they name the run given as RUN_NAME, such as make check-crossing-report RUN_NAME=route-4
 RUN_NAME ?=
 
 define report_check
 $(1): $(HANDOFF_DIR)/views.done checks/$(2).tcl
 	@mkdir -p $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/logs
 	for corner in slow fast; do \
-	    $(3)_DEF=$(LAYOUT_DEF) $(3)_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_$$$$corner.spef $(3)_SDC=$(FUNC_SDC) \
-	    $(3)_CORNER=$$$$corner $(3)_OUT=$(LAYOUT_DIR)/reports/$(2)_$$$$corner.txt $(3)_RUN='$(RUN_NAME)' \
-	        openroad -no_splash -exit checks/$(2).tcl > $(LAYOUT_DIR)/logs/$(2)_$$$$corner.log 2>&1 \
-	        || { grep -E "^FAIL" $(LAYOUT_DIR)/reports/$(2)_$$$$corner.txt $(LAYOUT_DIR)/logs/$(2)_$$$$corner.log; exit 1; }; \
+	    $(3)_DEF=$(LAYOUT_DEF) $(3)_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_$$$$corner.spef $(3)_SDC=$$(GRADE_FUNC_SDC) \
+	    $(3)_CORNER=$$$$corner $(3)_OUT=$(LAYOUT_DIR)/reports/$(2)$$(GRADE_SUFFIX)_$$$$corner.txt $(3)_RUN='$(RUN_NAME)' \
+	        openroad -no_splash -exit checks/$(2).tcl > $(LAYOUT_DIR)/logs/$(2)$$(GRADE_SUFFIX)_$$$$corner.log 2>&1 \
+	        || { grep -E "^FAIL" $(LAYOUT_DIR)/reports/$(2)$$(GRADE_SUFFIX)_$$$$corner.txt \
+	            $(LAYOUT_DIR)/logs/$(2)$$(GRADE_SUFFIX)_$$$$corner.log; exit 1; }; \
 	done
-	@grep -h "REPORT" $(LAYOUT_DIR)/reports/$(2)_slow.txt $(LAYOUT_DIR)/reports/$(2)_fast.txt
+	@grep -h "REPORT" $(LAYOUT_DIR)/reports/$(2)$$(GRADE_SUFFIX)_slow.txt $(LAYOUT_DIR)/reports/$(2)$$(GRADE_SUFFIX)_fast.txt
 
 # a constraint file that names clk_div4 otherwise leaves that domain and its crossings empty
 $(1)-bad: $(HANDOFF_DIR)/views.done checks/$(2).tcl
 	@mkdir -p $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/logs
-	sed 's/clk_div4/clk_quarter/g' $(FUNC_SDC) > $(LAYOUT_DIR)/$(2)_bad.sdc
+	sed 's/clk_div4/clk_quarter/g' $$(GRADE_FUNC_SDC) > $(LAYOUT_DIR)/$(2)$$(GRADE_SUFFIX)_bad.sdc
 	! $(3)_DEF=$(LAYOUT_DEF) $(3)_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_slow.spef \
-	    $(3)_SDC=$(LAYOUT_DIR)/$(2)_bad.sdc $(3)_CORNER=slow $(3)_OUT=$(LAYOUT_DIR)/reports/$(2)_bad.txt \
-	    $(3)_RUN='$(RUN_NAME)' openroad -no_splash -exit checks/$(2).tcl > $(LAYOUT_DIR)/logs/$(2)_bad.log 2>&1
-	@grep -q "^FAIL .*LLR word, valid, last, tuser has no" $(LAYOUT_DIR)/reports/$(2)_bad.txt \
+	    $(3)_SDC=$(LAYOUT_DIR)/$(2)$$(GRADE_SUFFIX)_bad.sdc $(3)_CORNER=slow $(3)_OUT=$(LAYOUT_DIR)/reports/$(2)$$(GRADE_SUFFIX)_bad.txt \
+	    $(3)_RUN='$(RUN_NAME)' openroad -no_splash -exit checks/$(2).tcl > $(LAYOUT_DIR)/logs/$(2)$$(GRADE_SUFFIX)_bad.log 2>&1
+	@grep -q "^FAIL .*LLR word, valid, last, tuser has no" $(LAYOUT_DIR)/reports/$(2)$$(GRADE_SUFFIX)_bad.txt \
 	    || { echo "not caught: the empty clk_div4 crossing"; exit 1; }
-	@echo "$(2) failed on $(LAYOUT_DIR)/$(2)_bad.sdc, as it must"
+	@echo "$(2) failed on $(LAYOUT_DIR)/$(2)$$(GRADE_SUFFIX)_bad.sdc, as it must"
 endef
 
 $(eval $(call report_check,check-clock-report,clock_report,CLOCK_REPORT))
@@ -428,11 +461,15 @@ crossing-doc:
 # and none stops another
 SIGNOFF_DIR := build/signoff
 GRADE_SIGNOFF_CONFIG := signoff/$(DESIGN_NAME)-1250.toml
-OWN_CHECKS := check-floorplan check-floorplan-bad check-clock-report check-clock-report-bad \
-    check-crossing-report check-crossing-report-bad check-reset-x check-reset-x-bad check-divider check-divider-bad \
-    check-scan check-scan-bad check-slvt check-slvt-bad check-divider-timed check-divider-timed-bad \
-    handoff-trial handoff-trial-bad spare-report spare-report-bad \
-    check-wrap check-wrap-bad check-downgraded-bad check-version-bad check-clear check-clear-bad
+# Own checks that depend on the clock period run at each grade with its constraints, as jobs named
+# CHECK@GRADE; the others run once.
+OWN_GRADE_CHECKS := check-clock-report check-clock-report-bad check-crossing-report check-crossing-report-bad \
+    check-divider-timed check-divider-timed-bad handoff-trial handoff-trial-bad
+OWN_ONCE_CHECKS := check-floorplan check-floorplan-bad check-reset-x check-reset-x-bad check-divider check-divider-bad \
+    check-scan check-scan-bad check-slvt check-slvt-bad spare-report spare-report-bad \
+    check-wrap check-wrap-bad check-downgraded-bad check-version-bad check-clear check-clear-bad release-notes-bad
+own_grade_jobs = $(addsuffix @$(1),$(OWN_GRADE_CHECKS))
+OWN_CHECKS := $(foreach grade,$(SPEED_GRADES),$(call own_grade_jobs,$(grade))) $(OWN_ONCE_CHECKS)
 
 # the project's own checks of the final netlist and layout
 FINAL_NETLIST = $(HANDOFF_DIR)/$(DESIGN_NAME).v
@@ -451,23 +488,34 @@ CHECK_JOBS ?= 2
 # every view and source that the checks read, made before the checks run side by side
 layout-views: $(GDS) $(HANDOFF_DIR)/$(DESIGN_NAME).gds $(SDF_FILES) $(LAYOUT_SOURCES)
 
+# checks passed of a list of jobs under a title, added to the summary
+own_count = count=0; \
+    for job in $(2); do \
+        if $(call passed,$(CHECK_DIR)/own/$$job); then count=$$((count + 1)); else missed="$$missed $$job"; fi; \
+    done; \
+    counts="$$counts$${counts:+, }$(1) $$count of $(words $(2))";
+
 own-checks: layout-views
 	rm -rf $(CHECK_DIR)/own
 	mkdir -p $(CHECK_DIR)/own
 	-$(MAKE) --no-print-directory --output-sync=target -j $(CHECK_JOBS) $(addprefix own-,$(OWN_CHECKS))
-	@missed=""; \
-	for check in $(OWN_CHECKS); do \
-	    $(call passed,$(CHECK_DIR)/own/$$check) || missed="$$missed $$check"; \
-	done; \
-	if [ -z "$$missed" ]; then echo "own checks, $(LAYOUT_TITLE): PASS $(words $(OWN_CHECKS)) of $(words $(OWN_CHECKS))"; \
-	else echo "own checks, $(LAYOUT_TITLE): FAIL$$missed"; exit 1; fi
+	@missed=""; counts=""; \
+	$(foreach grade,$(SPEED_GRADES),$(call own_count,at $(GRADE_TITLE_$(grade)),$(call own_grade_jobs,$(grade)))) \
+	$(call own_count,independent of the period,$(OWN_ONCE_CHECKS)) \
+	if [ -z "$$missed" ]; then echo "own checks, $(LAYOUT_TITLE): PASS $$counts"; \
+	else echo "own checks, $(LAYOUT_TITLE): FAIL $$counts; missed$$missed"; exit 1; fi
+
+own_check = $(firstword $(subst @, ,$(1)))
+own_grade = $(word 2,$(subst @, ,$(1)))
+own_title = $(LAYOUT_TITLE)$(if $(call own_grade,$(1)),$(comma) $(GRADE_TITLE_$(call own_grade,$(1))))
 
 $(addprefix own-,$(OWN_CHECKS)): own-%:
-	@$(MAKE) --no-print-directory $* $(FINAL_CHECK_FILES) > $(CHECK_DIR)/own/$*.log 2>&1; \
+	@$(MAKE) --no-print-directory $(call own_check,$*) $(FINAL_CHECK_FILES) $(if $(call own_grade,$*),GRADE=$(call own_grade,$*)) \
+	    > $(CHECK_DIR)/own/$*.log 2>&1; \
 	status=$$?; \
 	echo $$status > $(CHECK_DIR)/own/$*.status; \
 	cat $(CHECK_DIR)/own/$*.log; \
-	if [ $$status = 0 ]; then echo "$*: passed, $(LAYOUT_TITLE)"; else echo "$*: FAILED, $(LAYOUT_TITLE)"; fi
+	if [ $$status = 0 ]; then echo "$*: passed, $(call own_title,$*)"; else echo "$*: FAILED, $(call own_title,$*)"; fi
 
 # a command in the background, its output in PATH.log and its exit code in PATH.status
 in_background = { $(2); echo $$? > $(1).status; } > $(1).log 2>&1 &
@@ -722,7 +770,9 @@ picture: $(FLOW_DIR)/$(STAGE).odb
 clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/eq $(FLOW_DIR)/early \
 	    $(BAD_SDC_DIR) $(FLOW_DIR)/*.hash $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(FLOW_DIR)/*.png \
-	    $(FLOW_DIR)/*.spef $(FLOW_DIR)/*.sdc $(GDS) $(HANDOFF_DIR) $(TRIAL_DIR) $(TRIAL_BAD_DIR) $(SDF_DIR)
+	    $(FLOW_DIR)/*.spef $(FLOW_DIR)/*.sdc $(GDS) $(HANDOFF_DIR) $(RELEASE_BAD_DIR) \
+	    $(foreach grade,$(SPEED_GRADES),$(LAYOUT_DIR)/trial$(GRADE_SUFFIX_$(grade)) $(LAYOUT_DIR)/trial_bad$(GRADE_SUFFIX_$(grade)) \
+	    $(call grade_sdf_dir,$(grade)))
 
 FORCE:
 

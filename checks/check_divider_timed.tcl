@@ -8,14 +8,22 @@ proc fail {message} {
 }
 
 set option [options {-out build/checks/divider_timed -cells build/checks/cells -netlist {} -corners {}
-    -edges 1000 -limit 80 -seconds 900} $argv]
+    -period 1000 -edges 1000 -limit 80 -seconds 900} $argv]
 set out [dict get $option -out]
 set netlist [dict get $option -netlist]
 set corners [dict get $option -corners]
 set limit [dict get $option -limit]
+set period [dict get $option -period]
 file mkdir $out
 
 # inputs
+if {![string is double -strict $period] || $period <= 0} {
+    fail "no clk_core period in ps: '$period'"
+}
+set period_ns [format %g [expr {$period / 1000.0}]]
+if {[string is integer $period_ns]} {
+    append period_ns .0
+}
 if {![file exists $netlist]} {
     fail "no netlist $netlist"
 }
@@ -407,7 +415,7 @@ set sources [list --top divider_timed_tb]
 foreach model [kit_models [dict get $option -cells]] {
     lappend sources --library $model
 }
-lappend sources {*}[macro_models] $netlist $out/probes.v checks/tb/divider_timed_tb.v
+lappend sources {*}[macro_models] $netlist $out/probes.v --define CLK_CORE_PERIOD=$period_ns checks/tb/divider_timed_tb.v
 
 set compares [list {*}[lmap {group from to} $groups {set group}] "mac_clk and its data" "llr_clk and llr_tready" \
     "clk_div4 and clk_div2" "clk_div4 and clk_core"]
@@ -516,7 +524,7 @@ foreach {corner sdf} $corners {
     if {$first_edges < [dict get $option -edges] || $second_edges < [dict get $option -edges]} {
         lappend problems "fewer than [dict get $option -edges] clk_div4 edges"
     }
-    if {$gap <= 4.001} {
+    if {$gap <= 4.0 * $period_ns + 0.001} {
         lappend problems "the divider did not park during the second reset"
     }
     if {$missing} {
@@ -528,8 +536,8 @@ foreach {corner sdf} $corners {
     if {$largest > $limit} {
         lappend problems [format "%.1f ps over the %s ps limit" $largest $limit]
     }
-    set figure [format "%s, largest difference %.1f ps, %s, over %d and %d clk_div4 edges after the first and second reset, %s" \
-        $corner $largest $where $first_edges $second_edges $annotation]
+    set figure [format "%s, clk_core %s ns, largest difference %.1f ps, %s, over %d and %d clk_div4 edges after the first and second reset, %s" \
+        $corner $period_ns $largest $where $first_edges $second_edges $annotation]
     if {[llength $problems]} {
         verdict 0 "$figure: [join $problems {, }]"
     } else {

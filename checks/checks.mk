@@ -59,23 +59,26 @@ check-divider-bad: $(LAYOUT_SOURCES)
 	    $(CHECK_DIR)/divider_bad/check.log,^divider: FAIL [1-9][0-9]* clk_div4 edges checked. [1-9],\
 	    the rtl with the clk_div4 enable decoded from divider state 3)
 
-# divider with the delays of the layout: the hand-off netlist with the SDF of each corner
+# divider with the delays of the layout: the hand-off netlist with the SDF of each corner, clocked at
+# the period of the grade that GRADE names, with its SDF
 DIVIDER_TIMED_NETLIST ?= $(HANDOFF_DIR)/$(DESIGN_NAME).v
 DIVIDER_TIMED_SDF_DIR ?= $(SDF_DIR)
 DIVIDER_TIMED_SDF = $(DIVIDER_TIMED_SDF_DIR)/$(DESIGN_NAME)_$(1).sdf
 DIVIDER_TIMED_SECONDS ?= 900
 DIVIDER_TIMED = CHECK_SIM_SDF='$(CHECK_SIM_SDF)' CHECK_SIM_SDF_COUNTS='$(CHECK_SIM_SDF_COUNTS)' \
     $(CHECK_TCL) checks/check_divider_timed.tcl -cells $(CHECK_DIR)/cells -netlist $(DIVIDER_TIMED_NETLIST) \
-    -seconds $(DIVIDER_TIMED_SECONDS)
+    -period '$(GRADE_PERIOD_PS)' -seconds $(DIVIDER_TIMED_SECONDS)
 
 check-divider-timed:
-	$(DIVIDER_TIMED) -out $(CHECK_DIR)/divider_timed \
+	$(DIVIDER_TIMED) -out $(CHECK_DIR)/divider_timed$(GRADE_SUFFIX) \
 	    -corners "slow $(call DIVIDER_TIMED_SDF,slow) fast $(call DIVIDER_TIMED_SDF,fast)"
 
 # the bad delay file has 100 ps more on the wire into the clk_div4 gate, so clk_div4 must come
 # out late against another clock; how late depends on its lead in the layout
+DIVIDER_TIMED_BAD_DIR = $(CHECK_DIR)/divider_timed_bad$(GRADE_SUFFIX)
+
 check-divider-timed-bad:
-	@mkdir -p $(CHECK_DIR)/divider_timed_bad
+	@mkdir -p $(DIVIDER_TIMED_BAD_DIR)
 	@test -f $(call DIVIDER_TIMED_SDF,slow) || { echo "divider-timed-bad: FAIL no $(call DIVIDER_TIMED_SDF,slow)"; exit 1; }
 	awk -v pin='u_clocks\\.u_div4_gate\\.u_icg.CLK' -v late=100 \
 	    '$$1 == "(INTERCONNECT" && $$3 == pin { \
@@ -84,10 +87,10 @@ check-divider-timed-bad:
 	            tail = value[2]; sub(/^[0-9.]+/, "", tail); sub(/\)+$$/, "", value[2]); \
 	            $$i = sprintf("(%.3f::%.3f%s", early + late, value[2] + late, tail) } \
 	        changed++ } \
-	    { print } END { exit changed != 1 }' $(call DIVIDER_TIMED_SDF,slow) > $(CHECK_DIR)/divider_timed_bad/late_gate.sdf
-	$(call expect_failure,divider-timed,$(DIVIDER_TIMED) -out $(CHECK_DIR)/divider_timed_bad \
-	    -corners "slow $(CHECK_DIR)/divider_timed_bad/late_gate.sdf",\
-	    $(CHECK_DIR)/divider_timed_bad/check.log,^divider-timed: FAIL slow. largest difference [0-9.]+ ps. clk_div4 at [^ ]+ [0-9.]+ ps against .* over the 80 ps limit,\
+	    { print } END { exit changed != 1 }' $(call DIVIDER_TIMED_SDF,slow) > $(DIVIDER_TIMED_BAD_DIR)/late_gate.sdf
+	$(call expect_failure,divider-timed,$(DIVIDER_TIMED) -out $(DIVIDER_TIMED_BAD_DIR) \
+	    -corners "slow $(DIVIDER_TIMED_BAD_DIR)/late_gate.sdf",\
+	    $(DIVIDER_TIMED_BAD_DIR)/check.log,^divider-timed: FAIL slow. clk_core [0-9.]+ ns. largest difference [0-9.]+ ps. clk_div4 at [^ ]+ [0-9.]+ ps against .* over the 80 ps limit,\
 	    the slow SDF with 100 ps more ahead of the clk_div4 gate)
 
 # scan: every chain of the stitched netlist, against the flow's chain report where there is one

@@ -82,6 +82,7 @@ read_sdc $constraints
 
 set report [open $::env(CLOCK_REPORT_OUT) w]
 puts $report "clock report, $corner corner, [file tail $definition], [expr {$parasitics eq "" ? "placement estimate" : "extracted parasitics"}], times in ps, late rising arrivals from the clock ports"
+puts $report "constraints $constraints"
 
 # clock pins of the registers of a clock, SRAMs and clock gates apart
 

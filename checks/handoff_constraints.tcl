@@ -81,6 +81,19 @@ result [expr {[llength $said] == 0}] "read_sdc $::env(TRIAL_SDC) gave [llength $
 set clocks [get_clocks *]
 result [expr {[llength $clocks] > 0}] "[llength $clocks] clocks[names [lmap clock $clocks {get_name $clock}]]"
 
+# the grade of the views: clk_core at the period of the grade whose file the trial was given
+if {[info exists ::env(TRIAL_PERIOD)] && $::env(TRIAL_PERIOD) ne ""} {
+    set core [get_clocks -quiet clk_core]
+    if {[llength $core] != 1} {
+        result 0 "no clk_core clock, the grade's is $::env(TRIAL_PERIOD) ps"
+    } else {
+        set period [get_property $core period]
+        set same [expr {abs($period - $::env(TRIAL_PERIOD)) < 0.001}]
+        result $same [format "clk_core period %g ps, %s" $period \
+            [expr {$same ? "the grade's" : [format "not the %g ps of the grade" $::env(TRIAL_PERIOD)]}]]
+    }
+}
+
 # check_setup, each line read
 if {[catch {tee -quiet -variable said {check_setup -verbose}} message]} {
     stop "check_setup stopped: $message"

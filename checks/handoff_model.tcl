@@ -54,6 +54,12 @@ if {[llength [get_lib_cells -quiet */patna_sfe]] != 1} {
     stop "$::env(TRIAL_LIB) has no cell patna_sfe"
 }
 
+# the grade of the model: its library is named after the file of the grade that the trial takes
+if {[info exists ::env(TRIAL_LIBRARY)] && $::env(TRIAL_LIBRARY) ne ""} {
+    set library [get_name [get_property [lindex [get_lib_cells */patna_sfe] 0] library]]
+    result [expr {$library eq $::env(TRIAL_LIBRARY)}] "$::env(TRIAL_LIB) holds library $library[expr {$library eq $::env(TRIAL_LIBRARY) ? "" : ", not $::env(TRIAL_LIBRARY)"}]"
+}
+
 # pins and directions of the abstract against the model
 set lef_pins {}
 foreach mterm [$master getMTerms] {

@@ -1,11 +1,16 @@
 `timescale 1ns/1fs
 
+`ifndef CLK_CORE_PERIOD
+`define CLK_CORE_PERIOD 1.0
+`endif
+
 // the clock pins to watch come from divider_probes, which the check writes for each netlist: the
 // time of the last rising edge of each pin (rise), and the pins of each set (list, from first[set]
 // up to first[set + 1])
 module divider_timed_tb;
 
     localparam CYCLES = 4400;
+    localparam real PERIOD = `CLK_CORE_PERIOD;
     localparam SETS = 15;
     localparam COMPARES = 8;
 
@@ -78,7 +83,7 @@ module divider_timed_tb;
 
     divider_probes probes ();
 
-    always #0.5 clk_core = ~clk_core;
+    always #(PERIOD / 2.0) clk_core = ~clk_core;
 
     initial begin
         #3.7;
@@ -205,12 +210,12 @@ module divider_timed_tb;
         end
     endtask
 
-    // every edge of a core cycle has arrived 950 ps after the port edge, and none of the next
+    // every edge of a core cycle has arrived 95% of a period after its port edge, before the next one
     realtime core_edge;
 
     always @(posedge clk_core) begin
         core_edge = $realtime;
-        #0.95;
+        #(0.95 * PERIOD);
         if (watching && div4_rise > core_edge) begin
             if (second) begin
                 second_edges = second_edges + 1;

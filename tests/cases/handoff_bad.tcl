@@ -1,4 +1,7 @@
-lassign $argv source target
+lassign $argv source target stem
+if {$stem eq ""} {
+    set stem patna_sfe
+}
 file mkdir $target
 
 proc read_file {path} {
@@ -23,10 +26,10 @@ set text [string map [list $line "\n  SIZE $width BY [format %.3f [expr {$height
 write_file $target/patna_sfe.lef $text
 
 # slow timing model without the pin group of mac_tvalid
-set text [read_file $source/patna_sfe_slow.lib]
+set text [read_file $source/${stem}_slow.lib]
 set first [string first "    pin(\"mac_tvalid\") \{" $text]
 if {$first < 0} {
-    error "no pin mac_tvalid in $source/patna_sfe_slow.lib"
+    error "no pin mac_tvalid in $source/${stem}_slow.lib"
 }
 set depth 0
 for {set last [string first \{ $text $first]} {$last < [string length $text]} {incr last} {
@@ -37,8 +40,8 @@ for {set last [string first \{ $text $first]} {$last < [string length $text]} {i
         break
     }
 }
-write_file $target/patna_sfe_slow.lib [string replace $text $first $last+1]
+write_file $target/${stem}_slow.lib [string replace $text $first $last+1]
 
 # functional constraints with a line for a port that the block does not have
-set text [read_file $source/patna_sfe_func.sdc]
-write_file $target/patna_sfe_func.sdc "$text\nset_false_path -from \[get_ports apb_pstrb\]\n"
+set text [read_file $source/${stem}_func.sdc]
+write_file $target/${stem}_func.sdc "$text\nset_false_path -from \[get_ports apb_pstrb\]\n"
