@@ -398,14 +398,16 @@ RUN_NAME ?=
 define report_check
 $(1): $(HANDOFF_DIR)/views.done checks/$(2).tcl
 	@mkdir -p $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/logs
+	status=0; \
 	for corner in slow fast; do \
 	    $(3)_DEF=$(LAYOUT_DEF) $(3)_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_$$$$corner.spef $(3)_SDC=$$(GRADE_FUNC_SDC) \
 	    $(3)_CORNER=$$$$corner $(3)_OUT=$(LAYOUT_DIR)/reports/$(2)$$(GRADE_SUFFIX)_$$$$corner.txt $(3)_RUN='$(RUN_NAME)' \
 	        openroad -no_splash -exit checks/$(2).tcl > $(LAYOUT_DIR)/logs/$(2)$$(GRADE_SUFFIX)_$$$$corner.log 2>&1 \
 	        || { grep -E "^FAIL" $(LAYOUT_DIR)/reports/$(2)$$(GRADE_SUFFIX)_$$$$corner.txt \
-	            $(LAYOUT_DIR)/logs/$(2)$$(GRADE_SUFFIX)_$$$$corner.log; exit 1; }; \
-	done
-	@grep -h "REPORT" $(LAYOUT_DIR)/reports/$(2)$$(GRADE_SUFFIX)_slow.txt $(LAYOUT_DIR)/reports/$(2)$$(GRADE_SUFFIX)_fast.txt
+	            $(LAYOUT_DIR)/logs/$(2)$$(GRADE_SUFFIX)_$$$$corner.log; status=1; }; \
+	done; \
+	grep -h "REPORT" $(LAYOUT_DIR)/reports/$(2)$$(GRADE_SUFFIX)_slow.txt $(LAYOUT_DIR)/reports/$(2)$$(GRADE_SUFFIX)_fast.txt; \
+	exit $$$$status
 
 # a constraint file that names clk_div4 otherwise leaves that domain and its crossings empty
 $(1)-bad: $(HANDOFF_DIR)/views.done checks/$(2).tcl
