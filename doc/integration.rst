@@ -8,29 +8,39 @@ The views of release 2.1 are written to ``release/2.1`` by its release run, and 
 Views
 -----
 
+One layout is to serve both speed grades of release 3.0, so the netlist, the abstract, the layout and the parasitics are one set, and each grade has its own constraints and timing models, written from its own functional constraints. The files of the 1.0 GHz grade keep release 2.1's names, so a chip that took release 2.1 swaps them file for file, and those of the 1.25 GHz grade carry ``_1250``. The release run of release 3.0 writes the text views to ``release/3.0``, and ``release/3.0/MANIFEST.rst`` names the grade of each file beside its size and checksum. Release 2.1 has the 1.0 GHz grade alone, and its files in ``release/2.1`` have the names of the 1.0 GHz column.
+
 .. list-table::
    :header-rows: 1
+   :widths: 12 26 26 36
 
    * - view
-     - file
+     - 1.0 GHz grade
+     - 1.25 GHz grade
      - notes
    * - netlist
-     - ``release/2.1/patna_sfe.v``
+     - ``patna_sfe.v``
+     - the same file
      - flat, without tap and filler cells, with the spare cells and the version tie pairs
    * - constraints
-     - ``release/2.1/patna_sfe_func.sdc``, ``release/2.1/patna_sfe_shift.sdc``
-     - the block's own constraints, written back by the timer with the clock tree built
+     - ``patna_sfe_func.sdc``, ``patna_sfe_shift.sdc``
+     - ``patna_sfe_1250_func.sdc``, ``patna_sfe_1250_shift.sdc``
+     - the block's own constraints of each mode, written back by the timer with the clock tree built, from the grade's functional constraints and the one set of shift constraints
    * - abstract
-     - ``release/2.1/patna_sfe.lef``
-     - 220.86 by 110.43 um, byte for byte release 2.0's, signal pins on M5 (north and south) and M4 (east and west), supply pins on M9, obstructions over the whole outline on M1 to M9
+     - ``patna_sfe.lef``
+     - the same file
+     - 220.86 by 110.43 um, signal pins on M5 (north and south) and M4 (east and west), supply pins on M9, obstructions over the whole outline on M1 to M9. Release 2.1's is byte for byte release 2.0's
    * - timing models
-     - ``release/2.1/patna_sfe_slow.lib``, ``release/2.1/patna_sfe_fast.lib``
-     - SS and FF, each written in a session of its own, without the drivers of the ports
+     - ``patna_sfe_slow.lib``, ``patna_sfe_fast.lib``
+     - ``patna_sfe_1250_slow.lib``, ``patna_sfe_1250_fast.lib``
+     - SS and FF, each written in a session of its own from the grade's constraints, without the drivers of the ports. The cell is ``patna_sfe`` at both grades, and the library is named as its file (``patna_sfe_1250_slow``)
    * - layout
-     - ``patna_sfe.gds``, a build product named with its size and SHA-256 in ``release/2.1/MANIFEST.rst``
+     - ``patna_sfe.gds``, a build product named with its size and SHA-256 in the manifest
+     - the same file
      - the SRAMs are held as their abstracts
    * - parasitics
      - ``patna_sfe_slow.spef``, ``patna_sfe_fast.spef``, build products named in the manifest
+     - the same files
      - one set of extraction rules, so the two files hold the same values
 
 The functional SDC sets the port drivers with cells of the slow RVT library, so it reads only where that library is loaded. The timing models are written from a copy without those lines, because the drivers belong to the chip.
@@ -70,16 +80,16 @@ Release 3.0 replaces release 2.1 at both speed grades. Its function, register ma
      - new, one slow and one fast file for both grades, from one set of extraction rules as before
    * - Liberty per corner, 1.0 GHz grade
      - ``release/2.1/patna_sfe_slow.lib``, ``release/2.1/patna_sfe_fast.lib``
-     - new, SS and FF, from the release 3.0 layout with the 1.0 GHz constraints
+     - new, ``release/3.0/patna_sfe_slow.lib`` and ``release/3.0/patna_sfe_fast.lib`` under release 2.1's names, SS and FF, from the release 3.0 layout with the 1.0 GHz constraints
    * - Liberty per corner, 1.25 GHz grade
      - none
-     - new, SS and FF, from the same layout with the 1.25 GHz constraints
+     - new, ``release/3.0/patna_sfe_1250_slow.lib`` and ``release/3.0/patna_sfe_1250_fast.lib``, SS and FF, from the same layout with the 1.25 GHz constraints
    * - SDC per mode, 1.0 GHz grade
      - ``release/2.1/patna_sfe_func.sdc``, ``release/2.1/patna_sfe_shift.sdc``
-     - func and shift written back from the release 3.0 layout. ``constraints/func.sdc`` is byte for byte release 2.1's, so only the reference registers that the port delays name change
+     - ``release/3.0/patna_sfe_func.sdc`` and ``release/3.0/patna_sfe_shift.sdc`` under release 2.1's names, func and shift written back from the release 3.0 layout. ``constraints/func.sdc`` is byte for byte release 2.1's, so only the reference registers that the port delays name change
    * - SDC per mode, 1.25 GHz grade
      - none
-     - func written back from ``constraints/func_1250.sdc``. The shift constraints hold no clk_core figure and are the same at both grades
+     - ``release/3.0/patna_sfe_1250_func.sdc`` and ``release/3.0/patna_sfe_1250_shift.sdc``, func written back from ``constraints/func_1250.sdc`` and shift from the same shift constraints as at 1.0 GHz, which hold no clk_core figure
    * - scan chains and patterns
      - 16 chains, release 2.0's
      - 16 chains in the same domains, stitched again on the new placement, so the chip makes its scan patterns again. Chain lengths from release-7
