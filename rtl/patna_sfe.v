@@ -200,6 +200,8 @@ module patna_sfe #(
     wire        grant_valid;
     wire [5:0]  grant_user;
     wire [13:0] grant_amount;
+    wire        grant_write;
+    wire [5:0]  grant_write_user;
     wire        grant_done;
     wire        state_read;
     wire [5:0]  state_user;
@@ -232,6 +234,8 @@ module patna_sfe #(
         .grant_valid  (grant_valid),
         .grant_user   (grant_user),
         .grant_amount (grant_amount),
+        .grant_write  (grant_write),
+        .grant_write_user (grant_write_user),
         .grant_done   (grant_done),
         .state_read   (state_read),
         .state_user   (state_user),
@@ -506,6 +510,8 @@ module patna_sfe #(
         .grant_valid     (grant_valid),
         .grant_user      (grant_user),
         .grant_amount    (grant_amount),
+        .grant_write     (grant_write),
+        .grant_write_user (grant_write_user),
         .grant_done      (grant_done),
         .state_read      (state_read),
         .state_user      (state_user),

@@ -17,6 +17,8 @@ module sfe_decision (
     input  wire         grant_valid,
     input  wire [5:0]   grant_user,
     input  wire [13:0]  grant_amount,
+    input  wire         grant_write,
+    input  wire [5:0]   grant_write_user,
     output reg          grant_done,
 
     input  wire         state_read,
@@ -160,10 +162,29 @@ module sfe_decision (
         side_amount <= grant_amount;
     end
 
-    // stage 5: state word on rdata, grant taken when its user matches
+    // stage 4: grant match for the merge of stage 5
+    // it is taken from the next state of the grant register and of the tag, so a grant loaded at
+    // the edge into stage 5 still merges and is never also applied in the register slots. the
+    // amount is read in stage 5 from the grant register, which holds it while the grant waits.
+    reg         merge;
+    wire        grant_done_next = merge | (launch & grant_request);
+    wire        grant_valid_next = grant_write | (grant_valid & ~grant_done);
+    wire [5:0]  grant_user_next = grant_write ? grant_write_user : grant_user;
+    wire        grant_request_next = grant_valid_next & ~grant_done_next;
+    wire [5:0]  user_next = re_end ? re_tag[21:16] : user;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            merge <= 1'b0;
+        end
+        else begin
+            merge <= stage[4] & grant_request_next & (grant_user_next == user_next);
+        end
+    end
+
+    // stage 5: state word on rdata, grant taken when matched
     wire [11:0] stored_average = ram_rdata[11:0];
     wire [13:0] stored_credit = ram_rdata[27:14];
-    wire        merge = stage[5] & grant_request & (grant_user == user);
     reg  [11:0] average;
     reg  [12:0] difference;
     reg  [14:0] credit;
@@ -325,7 +346,7 @@ module sfe_decision (
             state_done <= 1'b0;
         end
         else begin
-            grant_done <= merge | (launch & grant_request);
+            grant_done <= grant_done_next;
             state_done <= side_data & ~side_grant;
         end
     end

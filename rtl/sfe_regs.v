@@ -19,6 +19,8 @@ module sfe_regs #(
     output reg         grant_valid,
     output reg  [5:0]  grant_user,
     output reg  [13:0] grant_amount,
+    output wire        grant_write,
+    output wire [5:0]  grant_write_user,
     input  wire        grant_done,
     output reg         state_read,
     output wire [5:0]  state_user,
@@ -288,11 +290,12 @@ module sfe_regs #(
         end
     end
 
-    // grant register
-    wire grant_write;
+    // grant register; its load and user also go to the decision unit, which matches the grant
+    // a cycle before it holds it
     wire grant_clk;
 
     assign grant_write = write_enable & grant_access & ~grant_valid;
+    assign grant_write_user = access_wdata[5:0];
 
     always @(posedge clk_core) begin
         if (core_reset) begin
