@@ -13,7 +13,15 @@ set_design_rules -same_polarity -keep_tap_names
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top $top -ignore_assertions {*}$::env(SYNTH_FILES)
+# modules named in SYNTH_BLACKBOX stay instances without a body, for a proof that leaves them out
+set boxes {}
+if {[info exists ::env(SYNTH_BLACKBOX)]} {
+    foreach module $::env(SYNTH_BLACKBOX) {
+        lappend boxes -blackbox $module
+    }
+}
+
+read_rtl -top $top -ignore_assertions {*}$boxes {*}$::env(SYNTH_FILES)
 link_design $top
 
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)

@@ -37,9 +37,9 @@ EQUIV_VERDICT = grep -i "verdict" $(1)/equivalence.log
 # messages of the timer for a constraint that names nothing or does nothing
 PNR_UNMATCHED := STA-0(349|350|352|354|361|363|366|471|472)
 
-# reference of an earlier release's RTL, from the sources given
+# reference of an earlier release's RTL, from the sources given, with the modules of $(3) as black boxes
 RELEASE_REFERENCE = gatesyn ref --top $(DESIGN_NAME) $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) \
-    --remove-port scan_out --ignore-assertions --findings $(1).findings -o $(1) $(2)
+    --remove-port scan_out --ignore-assertions $(addprefix --blackbox ,$(3)) --findings $(1).findings -o $(1) $(2)
 EQUIV_SUSPECT = grep -h "diagnosis: suspect: $(2)" $(1)/equivalence.log
 # the line by which the checker reports a difference that its runs found, also where it ends with
 # no answer (exit 2) because no port showed it
