@@ -17,6 +17,7 @@ include tb/checks.mk
 include checks/checks.mk
 include checks/power.mk
 include checks/equivalence.mk
+include checks/decision.mk
 include checks/masks.mk
 include constraints/grades.mk
 include checks/llr_hold.mk
@@ -681,7 +682,8 @@ ci-flow: synth place timing check-constraints-bad ci-floorplan eq early
 # continuous integration: sources and bench under sign-off, then the flow through placement
 CI_STEPS := ci-sources bench synth place timing check-constraints-bad ci-floorplan eq early \
     check-reset-x check-reset-x-bad check-divider check-divider-bad check-scan check-scan-bad check-slvt check-slvt-bad \
-    check-lockstep check-lockstep-bad check-version-bad power-window power-window-bad enable-shares enable-shares-bad \
+    check-lockstep check-lockstep-bad check-lockstep-coverage-bad check-lockstep-merge-bad eq-units eq-units-bad \
+    check-version-bad power-window power-window-bad enable-shares enable-shares-bad \
     check-eco-lockstep check-eco-lockstep-bad check-eco-clear check-eco-clear-bad check-eco-sinr-edge-bad eco-window eco-window-bad \
     check-constraint-grades check-constraint-grades-bad eco-window-1250 check-eco-period check-eco-period-bad
 

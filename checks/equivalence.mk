@@ -6,14 +6,13 @@
 GATING_BAD_PATCH := tests/cases/gating_bad.patch
 gating_bad_copy = cp -r rtl $(1)/ && patch -s -d $(1) -p1 < $(GATING_BAD_PATCH)
 
-# release 1.2, built at run time from its commit: release 1.1's RTL with the ECO's RTL patch applied
-RELEASE_COMMIT_ID := 0d42c74
+# release 2.1, built at run time from its commit: release 2.0's RTL with the ECO's RTL patch applied
+RELEASE_COMMIT_ID := 2fe9943
 release_sources = rm -rf $(1) && mkdir -p $(1) && git archive $(RELEASE_COMMIT_ID) rtl models eco/rtl.patch | tar -x -C $(1) \
     && patch -s -p1 -d $(1) < $(1)/eco/rtl.patch
 
-# the synthesized netlist against the RTL of release 1.2, scan held off, in the real build folder;
-# scan_out leaves the copy of the netlist as it leaves the reference, and the version tie pairs
-# are kit cells in the netlist and constants in release 1.2
+# the synthesized netlist against the RTL of release 2.1, scan held off, in the real build folder;
+# scan_out leaves the copy of the netlist as it leaves the reference
 EQ_RELEASE_DIR = $(realpath build)/eq_release
 EQ_RELEASE_LIBS = $(SS_LIBS) $(MACRO_LIBS)
 
@@ -57,7 +56,7 @@ eq-release-bad:
 	    echo "eq-release-bad: FAIL exit $$status on the bad copy without the read word gate as the suspect"; exit 1; fi
 	@echo "eq-release-bad: PASS the proof of the bad copy failed at its read word gate"
 
-# lockstep: the working tree's design and release 1.2 side by side under the testbench, each
+# lockstep: the working tree's design and release 2.1 side by side under the testbench, each
 # under its own module names, with the wrapper in place of the design under test
 LOCKSTEP_DIR := build/lockstep
 LOCKSTEP_WRAPPER := checks/tb/sfe_lockstep.sv
@@ -71,27 +70,28 @@ define lockstep_rename
 	cat $(1)/rtl/files.f $(1)/models/files.f | grep -v '^-' | sed 's|^|$(1)/|' > $(1)/design.f
 endef
 
-# the folder $(1) holds current/, the design under test, when this runs
+# the folder $(1) holds current/, the design under test, when this runs; $(2) takes more options of
+# the build, such as the LANES value
 define lockstep_build
 	$(call release_sources,$(1)/release)
 	$(call lockstep_rename,$(1)/release,release)
 	$(call lockstep_rename,$(1)/current,current)
 	grep '^-v ' models/files.f > $(1)/cells.f
-	verilator $(LOCKSTEP_FLAGS) -f $(1)/release/design.f -f $(1)/current/design.f -f $(1)/cells.f \
+	verilator $(LOCKSTEP_FLAGS) $(2) -f $(1)/release/design.f -f $(1)/current/design.f -f $(1)/cells.f \
 	    $(LOCKSTEP_WRAPPER) $(BENCH_SOURCES) -Mdir $(1)/obj -o sfe_tb > $(1)/build.log 2>&1 \
 	    || { tail -40 $(1)/build.log; exit 1; }
 endef
 
 # the runs of design.json; a run passes when its last line, before the simulator's own report,
-# is BENCH PASS and no output differed
+# is BENCH PASS and no output differed. The build is in $(1), and the logs go to $(2) if given.
 LOCKSTEP_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
 
 define lockstep_runs
-	@mkdir -p $(1)/log; \
+	@mkdir -p $(or $(2),$(1)/log); \
 	$(LOCKSTEP_RUNS) | { \
 	passed=0; failed=0; \
 	while read -r args; do \
-	    log=$(1)/log/$$(echo $$args | sed 's/ +verilator.*//; s/^+//; s/ +/_/g; s/=/_/g').log; \
+	    log=$(or $(2),$(1)/log)/$$(echo $$args | sed 's/ +verilator.*//; s/^+//; s/ +/_/g; s/=/_/g').log; \
 	    start=$$(date +%s%N); \
 	    timeout $(LOCKSTEP_SECONDS) $(1)/obj/sfe_tb $$args +$(BENCH_PERIOD) > $$log 2>&1; \
 	    seconds=$$(awk "BEGIN { print ($$(date +%s%N) - $$start) / 1e9 }"); \
@@ -107,12 +107,10 @@ define lockstep_runs
 	[ $$passed -gt 0 ] && [ $$failed -eq 0 ]; }
 endef
 
+# every run of design.json at the clk_core periods of both grades and at both LANES values, by the
+# matrix of checks/decision.mk without its wrap run
 check-lockstep:
-	rm -rf $(LOCKSTEP_DIR)/good
-	mkdir -p $(LOCKSTEP_DIR)/good/current
-	cp -r rtl models $(LOCKSTEP_DIR)/good/current/
-	$(call lockstep_build,$(LOCKSTEP_DIR)/good)
-	$(call lockstep_runs,$(LOCKSTEP_DIR)/good)
+	$(call lockstep_matrix,$(LOCKSTEP_DIR)/good,no)
 
 check-lockstep-bad:
 	rm -rf $(LOCKSTEP_DIR)/bad

@@ -58,7 +58,7 @@ module patna_sfe #(
     output wire [15:0]  scan_out
 );
 
-    // outputs of release 1.0
+    // outputs of the release
     wire         release_eq_iq_tready;
     wire         release_eq_sym_tready;
     wire         release_eq_gn_tready;
@@ -179,13 +179,13 @@ module patna_sfe #(
     int   start_state = 0;
 
     // a random start state is drawn apart for each design, so such a run is compared from the end
-    // of the first reset sequence, when release 1.0 raises eq_iq_tready, and every other run from
+    // of the first reset sequence, when the release raises eq_iq_tready, and every other run from
     // its first edge
     initial begin
         void'($value$plusargs("verilator+rand+reset+%d", start_state));
         if (start_state != 2) begin
             armed = 1'b1;
-            $display("LOCKSTEP comparing every output with release 1.0 from %0t ps", $time);
+            $display("LOCKSTEP comparing every output with the release from %0t ps", $time);
         end
     end
 
@@ -196,7 +196,29 @@ module patna_sfe #(
 
         if (!armed && reset_seen && rst_core_n && release_eq_iq_tready) begin
             armed = 1'b1;
-            $display("LOCKSTEP comparing every output with release 1.0 from %0t ps, after the first reset", $time);
+            $display("LOCKSTEP comparing every output with the release from %0t ps, after the first reset", $time);
+        end
+    end
+
+    // clk_core cycles, cycle n starting at the nth rising edge; a process woken by a rising edge
+    // still reads the count before that edge
+    int core_cycles = 0;
+
+    always @(posedge clk_core) begin
+        core_cycles <= core_cycles + 1;
+    end
+
+    function automatic int cycle_at(input string edge_name);
+        return edge_name == "clk_core falling" || edge_name == "pclk rising" ? core_cycles : core_cycles + 1;
+    endfunction
+
+    // grants that the release's register file loads at the edge into stage 5 of its decision unit,
+    // the edge at which a match registered in stage 4 must already see them
+    always @(posedge clk_core) begin
+        if (u_release.u_decision.stage[4] && u_release.u_regs.grant_write) begin
+            $display("LOCKSTEP grant loaded at the edge into stage 5 at %0t ps, clk_core cycle %0d, grant user %0d, %s",
+                     $time, core_cycles + 1, u_release.u_regs.access_wdata[5:0],
+                     u_release.u_regs.access_wdata[5:0] == u_release.u_decision.tag[21:16] ? "the PRB's own user" : "another user");
         end
     end
 
@@ -204,8 +226,8 @@ module patna_sfe #(
     task automatic compare(input string name, input logic [255:0] current_value,
                            input logic [255:0] release_value, input string edge_name);
         if (armed && current_value !== release_value) begin
-            $error("LOCKSTEP MISMATCH %s at the %s edge at %0t ps: %0h in this design, %0h in release 1.0",
-                   name, edge_name, $time, current_value, release_value);
+            $error("LOCKSTEP MISMATCH %s at the %s edge at %0t ps, clk_core cycle %0d: %0h in this design, %0h in the release",
+                   name, edge_name, $time, cycle_at(edge_name), current_value, release_value);
         end
     endtask
 
@@ -235,13 +257,40 @@ module patna_sfe #(
         compare("apb_pslverr", 256'(apb_pslverr), 256'(release_apb_pslverr), edge_name);
     endtask
 
-    // every output at both clk_core edges, which the divided clocks share; a process woken by
-    // clk_core reads every register output before this edge updates it
+    // the decision unit's outputs to the other units: its strobes at every edge, and its data while
+    // their strobe is high, since the data registers hold their random start until first loaded.
+    // A grant merged later than in the release reaches a port only if the testbench reads the
+    // grant register or queues a grant in the cycles between, so grant_done is compared here too.
+    task automatic compare_decision(input string edge_name);
+        compare("u_decision.grant_done", 256'(u_current.u_decision.grant_done), 256'(u_release.u_decision.grant_done), edge_name);
+        compare("u_decision.state_done", 256'(u_current.u_decision.state_done), 256'(u_release.u_decision.state_done), edge_name);
+        compare("u_decision.clear_done", 256'(u_current.u_decision.clear_done), 256'(u_release.u_decision.clear_done), edge_name);
+        compare("u_decision.dec_valid", 256'(u_current.u_decision.dec_valid), 256'(u_release.u_decision.dec_valid), edge_name);
+        compare("u_decision.count_none", 256'(u_current.u_decision.count_none), 256'(u_release.u_decision.count_none), edge_name);
+        compare("u_decision.count_downgraded", 256'(u_current.u_decision.count_downgraded),
+                256'(u_release.u_decision.count_downgraded), edge_name);
+        if (u_release.u_decision.state_done) begin
+            compare("u_decision.state_data", 256'(u_current.u_decision.state_data), 256'(u_release.u_decision.state_data), edge_name);
+        end
+        if (u_release.u_decision.dec_valid) begin
+            compare("u_decision.dec_slot", 256'(u_current.u_decision.dec_slot), 256'(u_release.u_decision.dec_slot), edge_name);
+            compare("u_decision.dec_mode", 256'(u_current.u_decision.dec_mode), 256'(u_release.u_decision.dec_mode), edge_name);
+            compare("u_decision.dec_tag", 256'(u_current.u_decision.dec_tag), 256'(u_release.u_decision.dec_tag), edge_name);
+            compare("u_decision.dec_exp_iq", 256'(u_current.u_decision.dec_exp_iq), 256'(u_release.u_decision.dec_exp_iq), edge_name);
+            compare("u_decision.dec_exp_sym", 256'(u_current.u_decision.dec_exp_sym), 256'(u_release.u_decision.dec_exp_sym), edge_name);
+            compare("u_decision.dec_avg", 256'(u_current.u_decision.dec_avg), 256'(u_release.u_decision.dec_avg), edge_name);
+            compare("u_decision.dec_sinr", 256'(u_current.u_decision.dec_sinr), 256'(u_release.u_decision.dec_sinr), edge_name);
+        end
+    endtask
+
+    // every output at both clk_core edges, which the divided clocks share, and the decision unit's;
+    // a process woken by clk_core reads every register output before this edge updates it
     always @(posedge clk_core) begin
         compare_core("clk_core rising");
         compare_llr("clk_core rising");
         compare_mac("clk_core rising");
         compare_apb("clk_core rising");
+        compare_decision("clk_core rising");
     end
 
     always @(negedge clk_core) begin
@@ -249,6 +298,7 @@ module patna_sfe #(
         compare_llr("clk_core falling");
         compare_mac("clk_core falling");
         compare_apb("clk_core falling");
+        compare_decision("clk_core falling");
     end
 
     // the outputs that each forwarded clock and pclk time, at their own edges
