@@ -1,5 +1,5 @@
 .PHONY: check-lockstep-matrix lockstep-cell check-lockstep-coverage-bad check-lockstep-merge-bad eq-units eq-units-bad \
-    bench-periods
+    bench-periods credit-depth
 
 # clk_core periods of the two grades and the LANES values that the proofs cover
 DECISION_PERIODS := 1.0 0.8
@@ -185,3 +185,30 @@ bench-periods: $(BENCH_DIR)/lanes4/sfe_tb $(BENCH_DIR)/lanes3/sfe_tb
 	    done; \
 	done; \
 	exit $$status
+
+# depth of the credit update: release 2.1 and the working tree synthesized at 0.8 ns, each timed on
+# its netlist with the 1.25 GHz constraints and no wires
+CREDIT_DEPTH_DIR := build/credit_depth
+CREDIT_DEPTH_SDC := constraints/func_1250.sdc
+
+define credit_depth
+	rm -rf $(CREDIT_DEPTH_DIR)/$(1)
+	mkdir -p $(CREDIT_DEPTH_DIR)/$(1)
+	SYNTH_DIR=$(CREDIT_DEPTH_DIR)/$(1) SYNTH_THREADS=4 SYNTH_SDC=$(CREDIT_DEPTH_SDC) SYNTH_FILES="$$(ls $(2)/*.v | sort)" \
+	    $(call SYNTH,$(CREDIT_DEPTH_DIR)/$(1)/synth) || { tail -20 $(CREDIT_DEPTH_DIR)/$(1)/synth.log; exit 1; }
+	DEPTH_NETLIST=$(CREDIT_DEPTH_DIR)/$(1)/$(DESIGN_NAME).v DEPTH_SDC=$(CREDIT_DEPTH_SDC) DEPTH_TITLE='$(3)' \
+	    DEPTH_OUT=$(CREDIT_DEPTH_DIR)/$(1)/credit_depth.txt \
+	    timeout 600 sta -no_init -no_splash -threads 4 -exit checks/credit_depth.tcl > $(CREDIT_DEPTH_DIR)/$(1)/sta.log 2>&1 \
+	    || { grep "credit-depth: FAIL" $(CREDIT_DEPTH_DIR)/$(1)/sta.log; tail -5 $(CREDIT_DEPTH_DIR)/$(1)/sta.log; exit 1; }
+	grep -q "credit-depth: written" $(CREDIT_DEPTH_DIR)/$(1)/sta.log \
+	    || { grep "credit-depth: FAIL\|Error" $(CREDIT_DEPTH_DIR)/$(1)/sta.log; exit 1; }
+endef
+
+credit-depth:
+	$(call release_sources,$(CREDIT_DEPTH_DIR)/release_source)
+	$(call credit_depth,release,$(CREDIT_DEPTH_DIR)/release_source/rtl,release 2.1)
+	$(call credit_depth,current,rtl,working tree)
+	@$(call SYNTH_SUMMARY,$(CREDIT_DEPTH_DIR)/release/synth.log) | sed 's/^/release 2.1: /'
+	@$(call SYNTH_SUMMARY,$(CREDIT_DEPTH_DIR)/current/synth.log) | sed 's/^/working tree: /'
+	@sed '/^Startpoint/,$$d' $(CREDIT_DEPTH_DIR)/release/credit_depth.txt
+	@sed '/^Startpoint/,$$d' $(CREDIT_DEPTH_DIR)/current/credit_depth.txt
