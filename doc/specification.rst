@@ -88,7 +88,7 @@ Cycle 0 is the clk_core edge at which the last RE of a PRB is accepted into the 
    * - 2 to 3
      - final sums and OR accumulators, leading-one position
    * - 4 to 5
-     - log of the sums, SINR, user state read
+     - log of the sums, SINR, user state read, grant match (cycle 4) and grant added to the credit (cycle 5)
    * - 6
      - average, thresholds, credit, mode
    * - 7
@@ -141,7 +141,7 @@ Decision to the packer: ``dec_valid``, ``dec_slot`` (4), ``dec_mode`` (2: 0 none
 
 Pacing: the packer drives ``admit``. It keeps a count F of the cycles until the compressor and the LLR reader have finished every PRB already admitted, and lowers it by one in every cycle in which the payload path moves. It holds F while the output buffer is full. When RE 0 of a PRB joins, F becomes max(F - 1, 17) + 48/LANES, because that PRB's first bank read can come 18 cycles after the join at the earliest and may take up to 48/LANES cycles. ``admit`` is a register that is high while F <= 19, which the ingress samples in the cycle before it joins RE 0, and it is also low while two or more decisions wait in the packer. The join of the last RE and the start of an LLR read can only raise F. Every PRB therefore finds the compressor free when its decision arrives. After a MAC stall the ingress is held until the backlog has gone, and the latency bound holds again from the first PRB that joins after the stall. In sustained IQ traffic this admits one PRB every 12 cycles at LANES = 4 and every 16 at LANES = 3.
 
-Registers to the core units: ``cfg_low``, ``cfg_high`` (12 each), ``cfg_shift`` (2); a grant as ``grant_valid``, ``grant_user`` (6), ``grant_amount`` (14), answered by a one-cycle ``grant_done``; a user state read as ``state_read`` (held until answered), ``state_user`` (6), answered by ``state_done`` with ``state_data`` (28). Counter pulses, one cycle each: ``count_malformed``, ``count_none`` and ``count_downgraded`` from the front end, ``count_iq``, ``count_sym``, ``count_llr``, ``count_late``, ``count_missing`` and ``count_stale`` from the packer and LLR ingress.
+Registers to the core units: ``cfg_low``, ``cfg_high`` (12 each), ``cfg_shift`` (2); a grant as ``grant_valid``, ``grant_user`` (6), ``grant_amount`` (14), answered by a one-cycle ``grant_done``, with ``grant_write``, the load of the grant register (not registered), and ``grant_write_user`` (6), the user that it loads; a user state read as ``state_read`` (held until answered), ``state_user`` (6), answered by ``state_done`` with ``state_data`` (28). Counter pulses, one cycle each: ``count_malformed``, ``count_none`` and ``count_downgraded`` from the front end, ``count_iq``, ``count_sym``, ``count_llr``, ``count_late``, ``count_missing`` and ``count_stale`` from the packer and LLR ingress.
 
 ``count_stale`` has one driver, the LLR ingress, which adds the packer's discards of older LLR PRBs to its own framing errors and gives two pulses in consecutive cycles when both come at once. The packer reads ``re_valid``, ``re_index`` and ``re_end`` of the join for its pacing count, and ``admit`` is a register that the ingress samples in the cycle before it joins RE 0.
 
@@ -194,7 +194,7 @@ Compressor reads have priority at a bank. A write that meets a read waits one cy
 
 An LLR beat gives four words, two for each bank. They wait in a write queue of one beat, which writes both banks in every cycle in which they are not read. The packer reads the LLR banks (both at once, 128 bits) at most every second cycle, so the queue drains in the free cycles before the next beat, which comes four cycles later. llr_tready counts the queue as well as the LLR slots.
 
-The user state port is used by the decision pipeline (read in cycle 4, write-back in cycle 7 of each PRB), by register reads of USER_STATE and by grants. The decision pipeline has priority. A grant for the user that the pipeline is updating is added in its write-back. Any other grant or register read uses the port in a cycle in which the pipeline is neither between its read and its write-back nor due to read within two cycles, so no write-back is lost and every access sees the latest state.
+The user state port is used by the decision pipeline (read in cycle 4, write-back in cycle 7 of each PRB), by register reads of USER_STATE and by grants. The decision pipeline has priority. A grant for the user that the pipeline is updating is added in its write-back. The match is registered in cycle 4 (``u_decision.merge``) from the next state of the grant register and of the PRB's tag, so a grant that the register file loads at the edge into cycle 5 is added as well, and the credit add of cycle 5 starts from registers and the read word. The amount is read from the grant register in cycle 5, since it holds its word while the grant waits. Any other grant or register read uses the port in a cycle in which the pipeline is neither between its read and its write-back nor due to read within two cycles, so no write-back is lost and every access sees the latest state.
 
 Clocks
 ------
