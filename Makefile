@@ -18,6 +18,7 @@ include tb/period.mk
 include checks/checks.mk
 include checks/power.mk
 include checks/equivalence.mk
+include checks/decision.mk
 include constraints/grades.mk
 include checks/timing_classes.mk
 
@@ -732,7 +733,8 @@ ci-flow: synth place timing check-constraints-bad ci-floorplan eq early
 # continuous integration: sources and bench under sign-off, then the flow through placement
 CI_STEPS := ci-sources bench synth place timing check-constraints-bad ci-floorplan eq early \
     check-reset-x check-reset-x-bad check-divider check-divider-bad check-scan check-scan-bad check-slvt check-slvt-bad \
-    check-lockstep check-lockstep-bad check-version-bad power-window power-window-bad enable-shares enable-shares-bad \
+    check-lockstep check-lockstep-bad check-lockstep-coverage-bad check-lockstep-merge-bad eq-units eq-units-bad \
+    check-version-bad power-window power-window-bad enable-shares enable-shares-bad \
     check-clear check-clear-bad check-sinr-edge-bad power-window-config power-window-config-bad power-window-1250 \
     check-constraint-grades check-constraint-grades-bad check-period check-period-bad
 
