@@ -7,6 +7,9 @@ PLACED := $(FLOW_DIR)/9_place.odb
 
 RTL_FILES := $(sort $(wildcard rtl/*.v))
 FUNC_SDC := constraints/func.sdc
+# synthesis and every layout stage build to the 1.25 GHz grade; FUNC_SDC stays the 1.0 GHz grade's
+# for the checks and the hand-off
+FLOW_SDC := constraints/func_1250.sdc
 SHIFT_SDC := constraints/shift.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 SIGNOFF_LIMITS := signoff/$(DESIGN_NAME).limits.toml
@@ -57,15 +60,15 @@ export SYNTH_DIR SYNTH_THREADS SYNTH_EFFORT
 export SYNTH_LIBS := $(SS_LIBS) $(MACRO_LIBS)
 export SYNTH_DONT_USE := $(DONT_USE_CELLS)
 export SYNTH_FILES := $(RTL_FILES)
-export SYNTH_SDC := $(FUNC_SDC)
+export SYNTH_SDC := $(FLOW_SDC)
 export SIGNOFF_SDC_DIR := /opt/signoff
 export SYNTH_KEEP_CELLS := *u_icg *u_mux *u_select_inv *u_buf *u_tie_high *u_tie_low
 
 # layout
 
-export FLOW_DIR FLOW_THREADS NETLIST HOOK_DIR FUNC_SDC SHIFT_SDC
+export FLOW_DIR FLOW_THREADS NETLIST HOOK_DIR FUNC_SDC FLOW_SDC SHIFT_SDC
 FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/clock_domains.tcl
-LATE_COMMON := flow/corners.tcl flow/extract.tcl $(FUNC_SDC) $(SHIFT_SDC)
+LATE_COMMON := flow/corners.tcl flow/extract.tcl $(FLOW_SDC) $(SHIFT_SDC)
 ROUTED := $(FLOW_DIR)/16_eco.odb
 ROUTED_DEF := $(FLOW_DIR)/16_eco.def
 
@@ -87,7 +90,7 @@ define inputs_hash
 endef
 
 $(FLOW_DIR)/synth.hash: FORCE
-	$(call inputs_hash,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPTS),$(PLATFORM_TEXT) $(SYNTH_EFFORT) $(SYNTH_KEEP_CELLS))
+	$(call inputs_hash,$(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPTS),$(PLATFORM_TEXT) $(SYNTH_EFFORT) $(SYNTH_KEEP_CELLS))
 
 $(NETLIST): $(FLOW_DIR)/synth.hash
 	rm -rf $(SYNTH_DIR)
@@ -114,17 +117,17 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).hash
 	$$(call PNR,flow/$(2).tcl,$(FLOW_DIR)/logs/$(1)) || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 endef
 
-$(eval $(call stage,1_floorplan,floorplan,$(NETLIST),$(FUNC_SDC)))
+$(eval $(call stage,1_floorplan,floorplan,$(NETLIST),$(FLOW_SDC)))
 $(eval $(call stage,2_macros,macros,$(FLOW_DIR)/1_floorplan.odb))
 PIN_REFERENCE := $(shell sed -n "s/^set pin_reference //p" flow/settings.tcl)
 $(eval $(call stage,3_pins,pins,$(FLOW_DIR)/2_macros.odb,$(PIN_REFERENCE)))
 $(eval $(call stage,4_taps,taps,$(FLOW_DIR)/3_pins.odb))
 $(eval $(call stage,5_pdn,pdn,$(FLOW_DIR)/4_taps.odb))
 $(eval $(call stage,6_scan_swap,scan_swap,$(FLOW_DIR)/5_pdn.odb))
-$(eval $(call stage,7_global_place,global_place,$(FLOW_DIR)/6_scan_swap.odb,$(FUNC_SDC)))
+$(eval $(call stage,7_global_place,global_place,$(FLOW_DIR)/6_scan_swap.odb,$(FLOW_SDC)))
 $(eval $(call stage,7_spares,spares,$(FLOW_DIR)/7_global_place.odb,flow/spare_plan.tcl))
 $(eval $(call stage,8_scan_stitch,scan_stitch,$(FLOW_DIR)/7_spares.odb))
-$(eval $(call stage,9_place,place,$(FLOW_DIR)/8_scan_stitch.odb,$(FUNC_SDC)))
+$(eval $(call stage,9_place,place,$(FLOW_DIR)/8_scan_stitch.odb,$(FLOW_SDC)))
 $(eval $(call stage,10_cts,cts,$(FLOW_DIR)/9_place.odb,$(LATE_COMMON)))
 $(eval $(call stage,11_cts_repair,cts_repair,$(FLOW_DIR)/10_cts.odb,$(LATE_COMMON)))
 $(eval $(call stage,12_global_route,global_route,$(FLOW_DIR)/11_cts_repair.odb,$(LATE_COMMON)))

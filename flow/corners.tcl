@@ -1,5 +1,8 @@
 # the slow and the fast corner; the SRAMs have a typical view only, which serves both
 
+# the layout is built and repaired to the faster grade's functional constraints
+set func_sdc $::env(FLOW_SDC)
+
 # The platform prices every clock wire at about 51 ohm/um, while the leaves route on M4 and M5 at
 # under 20; at that price a long wire to an SRAM clock pin looks far slower than it routes.
 proc read_layer_rc {} {
@@ -20,12 +23,12 @@ proc load_corners {name} {
     }
     read_db $::flow_dir/$name.odb
     read_layer_rc
-    read_sdc $::env(FUNC_SDC)
+    read_sdc $::func_sdc
 }
 
 # both modes at both corners, for repair and timing
 proc read_modes {} {
-    read_sdc -mode func $::env(FUNC_SDC)
+    read_sdc -mode func $::func_sdc
     read_sdc -mode shift $::env(SHIFT_SDC)
 }
 
@@ -160,9 +163,32 @@ proc extract {stage} {
     set def $::flow_dir/$stage.extract.def
     set spef $::flow_dir/$stage.spef
     write_def $def
-    if {[catch {exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef openroad -no_splash -threads $::env(FLOW_THREADS) \
-            -exit $::flow_scripts/extract.tcl > $::flow_dir/logs/${stage}_extract.log 2>@1} message]} {
-        fail "extraction of $stage: $message, see $::flow_dir/logs/${stage}_extract.log"
+    set log $::flow_dir/logs/${stage}_extract.log
+    # One run of this flow found a SPEF cut short and spliced although the extractor had ended
+    # well, so each file is held to the count of nets that the extractor reports, and extracted
+    # once more if it falls short.
+    for {set try 1} {1} {incr try} {
+        if {[catch {exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef openroad -no_splash -threads $::env(FLOW_THREADS) \
+                -exit $::flow_scripts/extract.tcl > $log 2>@1} message]} {
+            fail "extraction of $stage: $message, see $log"
+        }
+        set channel [open $log]
+        set text [read $channel]
+        close $channel
+        if {![regexp {Extract (\d+) nets} $text -> extracted]} {
+            fail "extraction of $stage reports no count of nets, see $log"
+        }
+        # nets without wires, such as unloaded tie outputs, are extracted but not written
+        set channel [open $spef]
+        set text [read $channel]
+        close $channel
+        set written [regexp -all -line {^\*D_NET } $text]
+        set ended [regexp -all -line {^\*END\s*$} $text]
+        if {$written == $ended && $written >= 0.99 * $extracted} break
+        if {$try == 2} {
+            fail "$spef holds $written nets of the $extracted extracted, twice"
+        }
+        puts "$spef holds $written nets of the $extracted extracted; extracting again"
     }
     file delete $def
     read_spef $spef

@@ -412,7 +412,7 @@ set port_offsets {}
 if {[llength $gate_nets] || [llength $port_nets]} {
     clock_tree_synthesis -clk_nets [concat $gate_nets $port_nets] -buf_list $clock_buffers {*}$cts_options
     set ::clock_tree_built 1
-    read_sdc $::env(FUNC_SDC)
+    read_sdc $::env(FLOW_SDC)
     estimate_parasitics -placement
     set latency_pins 0
     foreach gate $register_gates {
@@ -441,7 +441,7 @@ if {[llength $gate_nets] || [llength $port_nets]} {
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers {*}$cts_options
 
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 set register_tree [tree_nets_below $root_net]

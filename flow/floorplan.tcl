@@ -4,7 +4,7 @@ read_physical
 read_libraries
 read_verilog $::env(NETLIST)
 link_design $design
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(FLOW_SDC)
 
 lassign [design_areas] cell_area macro_area
 

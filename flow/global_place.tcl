@@ -1,7 +1,7 @@
 source [file dirname [info script]]/common.tcl
 
 load_stage 6_scan_swap
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(FLOW_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source_hook global_place

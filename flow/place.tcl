@@ -2,7 +2,7 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/clock_domains.tcl
 
 load_stage 8_scan_stitch
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(FLOW_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source_hook place

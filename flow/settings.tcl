@@ -204,9 +204,10 @@ set forwarded_clock_lag {mac_clk 0.0 llr_clk 25.0}
 
 # timer
 
-# 1 times the inputs of a gate that share a net as switching together, as releases 2.0 and 2.1
-# were built; 0 times each input alone, as sign-off's timer does
-set multi_input_switching 1
+# Each input of a gate is timed alone, as sign-off's timer does (run timer-1). Releases 2.0 and
+# 2.1 were built with 1, which times inputs on one net as switching together and read release
+# 2.1's clear path 37 ps below sign-off.
+set multi_input_switching 0
 
 # repair after the tree and on the global routes; hold waits for the global routes
 
