@@ -24,6 +24,7 @@ include checks/masks.mk
 include constraints/grades.mk
 include checks/llr_hold.mk
 include checks/timing_classes.mk
+include checks/closure.mk
 
 # platform
 

@@ -520,6 +520,32 @@ def report(arguments):
     print(f"{NAME}: PASS tables in {out / 'tables.rst'}, stages in {out / 'stages.rst'}")
 
 
+def table(arguments):
+    """Class table of a flow stage: ends, failing ends, worst slack and TNS of each class and crossing."""
+    classes = read_rules(arguments.rules)
+    out = Path(arguments.out)
+    rows = []
+    for source, names in (("classes.tsv", [name for name in classes if name not in CROSSINGS]),
+                          ("crossings.tsv", list(CROSSINGS))):
+        members_of = read_classes(out / source)
+        for name in names:
+            members = [row for row in members_of if row["class"] == name]
+            failing = [row for row in members if row["slack"] < 0]
+            rows.append([classes[name]["title"], len(members), len(failing),
+                         f"{min(row['slack'] for row in members):+.1f}" if members else "",
+                         f"{sum(row['slack'] for row in failing):.1f}",
+                         sum(1 for row in members if row["slack"] < arguments.near)])
+    everything = read_classes(out / "classes.tsv")
+    rows.append(["all", len(everything), sum(1 for row in everything if row["slack"] < 0),
+                 f"{min(row['slack'] for row in everything):+.1f}",
+                 f"{sum(row['slack'] for row in everything if row['slack'] < 0):.1f}",
+                 sum(1 for row in everything if row["slack"] < arguments.near)])
+    text = f"{arguments.label}\n\n" + simple_table(
+        ["class", "ends", "failing", "worst ps", "TNS ps", f"under {arguments.near:+.0f}"], rows)
+    (out / "table.rst").write_text(text)
+    print(text, end="")
+
+
 def histogram_svg(labels, before, now, total):
     """Bars of both grades on a logarithmic count axis, since the ends far above the bins outnumber the rest."""
     width, height = 1100, 470
@@ -593,6 +619,12 @@ if __name__ == "__main__":
     command.add_argument("first")
     command.add_argument("second")
     command.set_defaults(run=difference)
+    command = commands.add_parser("table")
+    command.add_argument("rules")
+    command.add_argument("out")
+    command.add_argument("label")
+    command.add_argument("--near", type=float, default=35.0)
+    command.set_defaults(run=table)
     command = commands.add_parser("report")
     command.add_argument("rules")
     command.add_argument("out")
