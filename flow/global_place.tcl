@@ -32,7 +32,7 @@ proc box_of {pattern} {
         [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
 }
 
-proc crossing_region {name gate port left bottom right} {
+proc crossing_region {name gate port left bottom right top} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set gate_inst [$block findInst $gate]
@@ -74,12 +74,34 @@ proc crossing_region {name gate port left bottom right} {
 
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $left $bottom $right [$core yMax]
+    odb::dbBox_create $region $left $bottom $right $top
     foreach inst $members {
         $region addInst $inst
     }
-    puts [format "%s: %d registers, %d of %d clk_core partners, x %.2f to %.2f um, y from %.2f um" $name \
-        [llength $registers] $kept [dict size $partners] [microns $left] [microns $right] [microns $bottom]]
+    puts [format "%s: %d registers, %d of %d clk_core partners, x %.2f to %.2f um, y %.2f to %.2f um" $name \
+        [llength $registers] $kept [dict size $partners] [microns $left] [microns $right] [microns $bottom] [microns $top]]
+    return $region
+}
+
+proc registers_named {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL" && [$inst findITerm QN] ne "NULL"} {
+            lappend found $inst
+        }
+    }
+    if {![llength $found]} {
+        fail "no register matches $pattern"
+    }
+    return $found
+}
+
+proc cells_of {pins} {
+    set found {}
+    foreach cell [get_cells -quiet $pins] {
+        dict set found [get_full_name $cell] 1
+    }
+    return $found
 }
 
 # the west strip starts at the LLR banks, clear of the clock root in the corner
@@ -88,9 +110,41 @@ set halo [dbu $macro_halo]
 lassign [box_of *u_llr_bank*] llr_left llr_right llr_bottom
 lassign [box_of *u_iq_bank*] iq_left iq_right
 crossing_region west_crossing [dict keys [dict filter $clock_roots value clk_div4]] llr_clk \
-    [$core xMin] $llr_bottom [expr {$llr_left - $halo}]
-crossing_region east_crossing [dict keys [dict filter $clock_roots value clk_div2]] mac_clk \
-    [expr {$iq_right + $halo}] [$core yMin] [$core xMax]
+    [$core xMin] $llr_bottom [expr {$llr_left - $halo}] [$core yMax]
+# The east strip is held to the span of the mac pins and payload_reach around it, so that the
+# payload word and the output stage lie beside the pins. Spread over the whole strip, the lanes
+# went to its north end, 70 um from the registers that they load.
+set mac_ys [lmap port [$block getBTerms] {
+    expr {[string match mac_* [$port getName]] ? [lindex [$port getFirstPinLocation] 2] : [continue]}
+}]
+set east_bottom [expr {max([$core yMin], [tcl::mathfunc::min {*}$mac_ys] - [dbu $payload_reach])}]
+set east_top [expr {min([$core yMax], [tcl::mathfunc::max {*}$mac_ys] + [dbu $payload_reach])}]
+set east [crossing_region east_crossing [dict keys [dict filter $clock_roots value clk_div2]] mac_clk \
+    [expr {$iq_right + $halo}] $east_bottom [$core xMax] $east_top]
+
+# payload word
+# The compressor lanes' output registers, the packer's out_data registers and every cell between
+# them (rounding, saturation, the slot and write muxes) join the east crossing region, so that the
+# word crosses the strip and not the die: trial-1 placed the lanes south of the IQ banks and routed
+# the word over 34 and 83 um to the packer.
+set launch [registers_named $payload_launch]
+set capture [registers_named $payload_capture]
+set pins_of {{insts pin} {lmap inst $insts {get_pins [get_full_name [get_cells [$inst getName]]]/$pin}}}
+set ahead [cells_of [get_fanin -to [apply $pins_of $capture D] -only_cells]]
+set between {}
+foreach cell [dict keys [cells_of [get_fanout -from [apply $pins_of $launch QN] -only_cells]]] {
+    set inst [$block findInst $cell]
+    if {[dict exists $ahead $cell] && [$inst findITerm CLK] eq "NULL" && [$inst getRegion] eq "NULL"} {
+        lappend between $inst
+    }
+}
+foreach inst [concat $launch $capture $between] {
+    if {[$inst getRegion] eq "NULL"} {
+        $east addInst $inst
+    }
+}
+puts [format "payload word in east_crossing: %d lane registers, %d payload registers, %d cells between" \
+    [llength $launch] [llength $capture] [llength $between]]
 
 # a first placement, timed, for the stitching by location
 global_placement -timing_driven -density $place_density
