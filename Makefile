@@ -130,13 +130,13 @@ $(eval $(call stage,7_spares,spares,$(FLOW_DIR)/7_global_place.odb,flow/spare_pl
 $(eval $(call stage,8_scan_stitch,scan_stitch,$(FLOW_DIR)/7_spares.odb))
 $(eval $(call stage,9_place,place,$(FLOW_DIR)/8_scan_stitch.odb,$(FLOW_SDC)))
 $(eval $(call stage,10_cts,cts,$(FLOW_DIR)/9_place.odb,$(LATE_COMMON)))
-$(eval $(call stage,11_cts_repair,cts_repair,$(FLOW_DIR)/10_cts.odb,$(LATE_COMMON)))
-$(eval $(call stage,12_global_route,global_route,$(FLOW_DIR)/11_cts_repair.odb,$(LATE_COMMON)))
+$(eval $(call stage,11_cts_repair,cts_repair,$(FLOW_DIR)/10_cts.odb,$(LATE_COMMON) flow/repair.tcl))
+$(eval $(call stage,12_global_route,global_route,$(FLOW_DIR)/11_cts_repair.odb,$(LATE_COMMON) flow/repair.tcl))
 $(eval $(call stage,13_route,detail_route,$(FLOW_DIR)/12_global_route.odb,$(LATE_COMMON)))
 $(eval $(call stage,14_fill,fill,$(FLOW_DIR)/13_route.odb,$(LATE_COMMON)))
 $(eval $(call stage,15_clock_eco,clock_eco,$(FLOW_DIR)/14_fill.odb,$(LATE_COMMON)))
-$(eval $(call stage,16_eco_fast,eco,$(FLOW_DIR)/15_clock_eco.odb,$(LATE_COMMON)))
-$(eval $(call stage,16_eco,eco,$(FLOW_DIR)/16_eco_fast.odb,$(LATE_COMMON)))
+$(eval $(call stage,16_eco_fast,eco,$(FLOW_DIR)/15_clock_eco.odb,$(LATE_COMMON) flow/repair.tcl))
+$(eval $(call stage,16_eco,eco,$(FLOW_DIR)/16_eco_fast.odb,$(LATE_COMMON) flow/repair.tcl))
 
 # the round on the routes times one corner a session, each session a stage of its own
 $(FLOW_DIR)/16_eco_fast.odb: export REPAIR_CORNER := fast
@@ -734,4 +734,3 @@ clean:
 
 FORCE:
 
-include flow/trial.mk

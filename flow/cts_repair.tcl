@@ -1,5 +1,6 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/repair.tcl
 
 # the tree is built: port budgets now count from the real clock arrivals
 set ::clock_tree_built 1
@@ -12,13 +13,15 @@ report_scenes cts_before_repair
 # Hold is left to the global route. The placement estimate prices the long clock wires to the hung
 # port and follower groups slower than they route, so the equalizer ends look 6 ps worse at FF
 # here than on the global routes and on the extracted routes alike.
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-with_test_inputs_free {repair_design}
+set guard [guard_snapshot]
+with_llr_inputs_held {repair_design}
+repair_setup $setup_margin
+with_test_inputs_free {with_llr_inputs_held {repair_design}}
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/cts_placement.rpt
 global_connect
 
 estimate_parasitics -placement
 report_scenes cts
+guard_check 11_cts_repair $guard
 save_stage 11_cts_repair

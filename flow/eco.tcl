@@ -1,5 +1,6 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/repair.tcl
 
 # One corner a session, as sign-off times them: the fast corner first, since it takes most of the
 # hold buffers, then the slow one, whose setup repair sees them. With both corners loaded the
@@ -15,13 +16,12 @@ set scenes [lmap scene [sta::scenes] {$scene name}]
 
 # what this corner repairs
 set delays [dict get {fast {min} slow {max min}} $corner]
-set repairs [dict get {fast {-hold} slow {-setup -hold}} $corner]
 
 proc failing {} {
     set count 0
     foreach delay $::delays {
         incr count [llength [find_timing_paths -scenes $::scenes -path_delay $delay -group_path_count 100000 \
-            -endpoint_path_count 1 -slack_max 0.0]]
+            -endpoint_path_count 1 -slack_max [expr {$::eco_margin - 0.001}]]]
     }
     return $count
 }
@@ -47,7 +47,7 @@ foreach mode {func shift} {
 
 # Sign-off picks each port reference again on its own timing of the final routes, and in run
 # final-6 its pick for scan_clk in shift sat 0.4 ps earlier at FF than the flow's. The port ends,
-# whose reference can move so, keep port_hold_margin; other ends keep none.
+# whose reference can move so, keep port_hold_margin; other ends keep eco_margin.
 dict for {mode clocks} $references {
     set_mode $mode
     dict for {clock ports} $clocks {
@@ -61,12 +61,11 @@ dict for {mode clocks} $references {
 
 # Sign-off picks each reference on the final routes. Where the round moved the pick of a port
 # clock, the ends of that clock are timed against both registers, which gives them the shift
-# between the two arrivals as a margin, and are repaired again where they miss. Other ends keep
-# no margin.
+# between the two arrivals as a margin, and are repaired again where they miss.
 proc moved_references {pass} {
     set report [open $::report_dir/eco_references_$::corner.txt a]
     puts $report "$pass"
-    puts $report [format "%-5s %-8s %-52s %-52s %7s %6s %6s" mode clock "before the round" "after the round" "shift" ends "below 0"]
+    puts $report [format "%-5s %-8s %-52s %-52s %7s %6s %6s" mode clock "before the round" "after the round" "shift" ends "below margin"]
     set misses 0
     dict for {mode clocks} $::references {
         set_mode $mode
@@ -91,7 +90,7 @@ proc moved_references {pass} {
                 lappend ends {*}[find_timing_paths -scenes $scene -path_delay min $side $pins \
                     -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e6]
             }
-            set below [llength [lmap path $ends {expr {[get_property $path slack] < 0.0 ? 1 : [continue]}}]]
+            set below [llength [lmap path $ends {expr {[get_property $path slack] < $::eco_margin ? 1 : [continue]}}]]
             if {$after ne $before} {
                 incr misses $below
             }
@@ -104,6 +103,7 @@ proc moved_references {pass} {
 }
 
 report_scenes eco_${corner}_before
+set guard [guard_snapshot]
 set misses [failing]
 set broken [limits_broken]
 puts "$misses ends fail and $broken limits are broken at the $corner corner on the extracted routes"
@@ -112,11 +112,12 @@ source_hook hold_repair
 if {$misses || $broken} {
     route_round {
         if {$::corner eq "slow"} {
-            repair_design
+            with_llr_inputs_held {repair_design}
+            repair_setup $::eco_margin
         }
-        repair_timing {*}$::repairs -setup_margin 0.0 -hold_margin 0.0 {*}$::hold_options
+        with_llr_inputs_held {repair_timing -hold -hold_margin $::eco_margin {*}$::hold_options}
         if {$::corner eq "slow"} {
-            with_test_inputs_free {repair_design}
+            with_test_inputs_free {with_llr_inputs_held {repair_design}}
         }
     }
 }
@@ -126,7 +127,7 @@ set moved [moved_references "after the round"]
 if {$moved} {
     puts "$moved port ends miss against the moved references"
     route_round {
-        repair_timing -hold -hold_margin 0.0 {*}$::hold_options
+        with_llr_inputs_held {repair_timing -hold -hold_margin $::eco_margin {*}$::hold_options}
     }
     moved_references "after the second round"
 }
@@ -134,5 +135,6 @@ puts [exec cat $report_dir/eco_references_$corner.txt]
 
 report_scenes eco_$corner
 puts "[failing] ends fail and [limits_broken] limits are broken at the $corner corner after the repair"
+guard_check $stage $guard
 
 save_stage $stage

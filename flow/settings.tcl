@@ -218,9 +218,17 @@ set multi_input_switching 0
 
 set setup_margin 10.0
 set hold_margin 5.0
+# The repair on the global routes aims this much further for what detailed routing takes. On
+# release 2.0's build it took nothing (make route-loss): its 100 worst setup ends at SS on the
+# global routes gained 5.2 to 108.7 ps, 40.0 on mean, from 12_global_route to 13_route, and its
+# 100 worst routed ends had had 1.8 to 50.0 ps less on the global routes. Only the round on the
+# routes took slack there, up to 21.1 ps at four equalizer ends by its hold buffers.
+set route_setup_aim 0.0
 set route_iterations 64
-# The rounds on the extracted routes keep no hold margin but on the port ends, whose reference
-# register sign-off may pick apart from the flow, and on the ends whose reference the round moves.
+# After the rounds on the extracted routes every end keeps eco_margin, setup at SS and hold at FF,
+# which covers what the flow's timer and sign-off's differ by (run timer-1). The port ends, whose
+# reference register sign-off may pick apart from the flow, keep port_hold_margin.
+set eco_margin 1.0
 set port_hold_margin 1.5
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
