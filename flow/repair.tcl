@@ -77,8 +77,9 @@ proc cell_shares {} {
     set area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[string match FILLER* [$master getName]]} continue
         set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-        if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+        if {[$master isBlock] || [regexp {^(TAPCELL|DECAP)} [$master getName]]} continue
         dict incr counts [flavor_of [$master getName]]
     }
     set core [$block getCoreArea]

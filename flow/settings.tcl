@@ -193,13 +193,14 @@ set pclk_step 5.0
 # and ends at the late arrival at the port register, so a port register level with the clk_core
 # mean missed hold at FF by about 35 ps. The port registers, with those that drive the readies,
 # and the registers that capture from them get trees of their own, hung ahead of the mean at SS by
-# these leads.
+# these leads. Sign-off holds the port registers within 5% of the period of their mean, 40 ps at
+# the 1.25 GHz grade; at a lead of 45 ps the routed port group of run route-6 lay 45.2 ps ahead.
 set port_register_inputs {eq_*}
 set port_register_clock clk_core
 set port_register_levels 4
 set follower_levels 2
-set port_register_lead 45.0
-set follower_lead 25.0
+set port_register_lead 30.0
+set follower_lead 15.0
 set port_root_buffer BUFx4_ASAP7_75t_SL
 set port_hang_buffer BUFx12f_ASAP7_75t_SL
 # The branch to llr_clk is mostly cells and speeds up more at FF than the clk_div4 register tree,
