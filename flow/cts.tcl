@@ -329,8 +329,42 @@ create_ndr -name clock_trunk -width $trunk_ndr_factor -spacing $trunk_ndr_factor
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
+
+# east spur
+# The east strip lies 75 to 107 um east of the trunk, beyond the hang radius, and the divider
+# gate and the slot gates hung there from the trunk came out 50 to 86 ps late on the routes of run
+# route-7. A buffer on the trunk's north run drives a spur east to a second buffer at the middle of
+# the east crossing region, whose nets give the branches of the strip an early tap; a spur buffer
+# that nothing hangs on is taken out again.
+set region [$block findRegion east_crossing]
+if {$region eq "NULL"} {
+    fail "no east_crossing region to lead the spur to"
+}
+set box [lindex [$region getBoundaries] 0]
+set spur_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+set spur_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+lassign [centre_of [lindex $trunk_buffers end-1]] north_x north_bottom
+lassign [centre_of [lindex $trunk_buffers end]] north_x north_top
+set spur_y [expr {min(max($spur_y, $north_bottom), $north_top)}]
+set spur_master [[ord::get_db] findMaster $trunk_buffer]
+set spur_input [lindex $trunk_nets end]
+set spur_buffers {}
+foreach {name x} [list clock_spur_branch $north_x clock_spur_end $spur_x] {
+    set inst [odb::dbInst_create $block $spur_master $name]
+    $inst setLocation [dbu $x] [dbu $spur_y]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $spur_input
+    [$inst findITerm Y] connect $net
+    assign_ndr -ndr clock_trunk -net $name
+    lappend spur_buffers $inst
+    set spur_input $net
+}
+global_connect
+
 detailed_placement
-foreach inst $trunk_buffers {
+foreach inst [concat $trunk_buffers $spur_buffers] {
     $inst setPlacementStatus FIRM
     lassign [centre_of $inst] x y
     puts [format "trunk %-20s %-24s %8.2f %8.2f" [$inst getName] [[$inst getMaster] getName] $x $y]
@@ -677,6 +711,15 @@ while {[mean_arrival $pclk_sinks] < $core_target - $pclk_step} {
 }
 puts [format "pclk: %d delay buffers, mean arrival %.1f ps" $added [mean_arrival $pclk_sinks]]
 puts [format "clk_core: mean arrival %.1f ps at the end" [mean_arrival $core_sinks]]
+
+foreach inst [lreverse $spur_buffers] {
+    set net [output_net $inst]
+    if {[llength [$net getITerms]] > 1} break
+    puts "[$inst getName]: nothing hangs on it, taken out"
+    set register_tree [lmap tree_net $register_tree {expr {$tree_net eq $net ? [continue] : $tree_net}}]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
 
 detailed_placement
 estimate_parasitics -placement

@@ -83,15 +83,19 @@ proc crossing_region {name gate port left bottom right top} {
     return $region
 }
 
-proc registers_named {pattern} {
+proc registers_named {patterns} {
     set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL" && [$inst findITerm QN] ne "NULL"} {
-            lappend found $inst
+    foreach pattern $patterns {
+        set matched 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL" && [$inst findITerm QN] ne "NULL"} {
+                lappend found $inst
+                incr matched
+            }
         }
-    }
-    if {![llength $found]} {
-        fail "no register matches $pattern"
+        if {!$matched} {
+            fail "no register matches $pattern"
+        }
     }
     return $found
 }
@@ -123,10 +127,11 @@ set east [crossing_region east_crossing [dict keys [dict filter $clock_roots val
     [expr {$iq_right + $halo}] $east_bottom [$core xMax] $east_top]
 
 # payload word
-# The compressor lanes' output registers, the packer's out_data registers and every cell between
-# them (rounding, saturation, the slot and write muxes) join the east crossing region, so that the
-# word crosses the strip and not the die: trial-1 placed the lanes south of the IQ banks and routed
-# the word over 34 and 83 um to the packer.
+# The compressor lanes' output registers and slots, the packer's out_data registers and every cell
+# between them (rounding, saturation, the slot and write muxes) join the east crossing region, so
+# that the word crosses the strip and not the die: trial-1 placed the lanes south of the IQ banks
+# and routed the word over 34 and 83 um to the packer. Left out, the slots went to the north end
+# of the strip, and four of their clock gates came out 52 to 71 ps late (run route-7).
 set launch [registers_named $payload_launch]
 set capture [registers_named $payload_capture]
 set pins_of {{insts pin} {lmap inst $insts {get_pins [get_full_name [get_cells [$inst getName]]]/$pin}}}
@@ -143,7 +148,7 @@ foreach inst [concat $launch $capture $between] {
         $east addInst $inst
     }
 }
-puts [format "payload word in east_crossing: %d lane registers, %d payload registers, %d cells between" \
+puts [format "payload word in east_crossing: %d lane and slot registers, %d payload registers, %d cells between" \
     [llength $launch] [llength $capture] [llength $between]]
 
 # a first placement, timed, for the stitching by location

@@ -75,9 +75,10 @@ set clock_layers M4-M7
 set top_signal_layer M7
 set place_density 0.70
 set place_wns_target -50.0
-# the payload word, from the compressor lanes' output registers to the packer's output register,
-# is placed in the east strip with the clk_div2 output stage, within payload_reach of the mac pins
-set payload_launch {u_compressor.g_lane*.u_lane.*}
+# the payload word, from the compressor lanes' output registers and slots to the packer's output
+# register, is placed in the east strip with the clk_div2 output stage, within payload_reach of
+# the mac pins
+set payload_launch {u_compressor.g_lane*.u_lane.* u_compressor.g_slot*}
 set payload_capture {u_packer.out_data*}
 set payload_reach 15.0
 set slvt_share_limit 0.28
