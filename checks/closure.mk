@@ -25,6 +25,9 @@ route-loss:
 CLASSES_STAGE ?= 11_cts_repair
 CLASSES_PARASITICS ?= placement
 STAGE_CLASSES_DIR = $(FLOW_DIR)/classes/$(CLASSES_STAGE)
+CLASSES_ON_placement := placement estimate
+CLASSES_ON_global_routing := global routes' estimate
+CLASSES_ON_extracted := extracted routes
 STAGE_CLASSES_RUN = CLASSES_STAGE=$(CLASSES_STAGE) CLASSES_PARASITICS=$(CLASSES_PARASITICS) CLASSES_OUT=$(STAGE_CLASSES_DIR)/$(1) \
     $(call PNR,checks/stage_classes.tcl,$(STAGE_CLASSES_DIR)/$(1)) || { tail -5 $(STAGE_CLASSES_DIR)/$(1).log; exit 1; }
 
@@ -37,4 +40,4 @@ stage-classes:
 	    $(STAGE_CLASSES_DIR)
 	CLASSES_PATHS=$(STAGE_CLASSES_DIR)/worst_paths.txt $(call STAGE_CLASSES_RUN,worst)
 	$(CLASSES_SCRIPT) table $(CLASSES_RULES) $(STAGE_CLASSES_DIR) \
-	    "Setup ends by class, func mode at SS, $(CLASSES_STAGE) on the $(subst _, ,$(CLASSES_PARASITICS)) estimate, clk_core 0.8 ns"
+	    "Setup ends by class, func mode at SS, $(CLASSES_STAGE), $(CLASSES_ON_$(CLASSES_PARASITICS)), clk_core 0.8 ns"

@@ -213,8 +213,9 @@ if {$part eq "buffers"} {
             dict set earlier $step [def_hold_buffers $flow_dir/$name.def]
         }
     }
-    if {![dict exists $earlier tree] || ![dict size [dict get $earlier tree]]} {
-        fail "no hold buffers in $flow_dir/11_cts_repair.def"
+    # hold waits for the global routes, so the tree stage may hold none, but that stage must
+    if {![dict exists $earlier tree] || ![dict exists $earlier groute] || ![dict size [dict get $earlier groute]]} {
+        fail "no hold buffers in $flow_dir/12_global_route.def"
     }
     set buffers {}
     foreach inst [$block getInsts] {
