@@ -349,15 +349,17 @@ set spur_y [expr {min(max($spur_y, $north_bottom), $north_top)}]
 set spur_master [[ord::get_db] findMaster $trunk_buffer]
 set spur_input [lindex $trunk_nets end]
 set spur_buffers {}
-foreach {name x} [list clock_spur_branch $north_x clock_spur_end $spur_x] {
+# a net never takes the name of a cell, which sign-off's reading of the parasitics took for an
+# open net
+foreach {name net_name x} [list clock_spur_branch clock_spur_wire $north_x clock_spur_end clock_spur_tap $spur_x] {
     set inst [odb::dbInst_create $block $spur_master $name]
     $inst setLocation [dbu $x] [dbu $spur_y]
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block $net_name]
     $net setSigType CLOCK
     [$inst findITerm A] connect $spur_input
     [$inst findITerm Y] connect $net
-    assign_ndr -ndr clock_trunk -net $name
+    assign_ndr -ndr clock_trunk -net $net_name
     lappend spur_buffers $inst
     set spur_input $net
 }
