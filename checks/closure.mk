@@ -41,3 +41,28 @@ stage-classes:
 	CLASSES_PATHS=$(STAGE_CLASSES_DIR)/worst_paths.txt $(call STAGE_CLASSES_RUN,worst)
 	$(CLASSES_SCRIPT) table $(CLASSES_RULES) $(STAGE_CLASSES_DIR) \
 	    "Setup ends by class, func mode at SS, $(CLASSES_STAGE), $(CLASSES_ON_$(CLASSES_PARASITICS)), clk_core 0.8 ns"
+
+# picture of the routed block for its run record
+.PHONY: route-picture
+
+route-picture: $(ROUTED) flow/picture.tcl
+	PICTURE_DEF=$(ROUTED_DEF) PICTURE_PNG=doc/route_1250.png PICTURE_RESOLUTION=0.4 \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 2 -exit flow/picture.tcl > $(FLOW_DIR)/logs/route_picture.log 2>&1
+
+# a table with a line cut short must stop the comparison, and a rule set without its SRAM class
+# must leave a stage's SRAM reads in no class
+.PHONY: route-loss-bad stage-classes-bad
+
+route-loss-bad:
+	@mkdir -p $(ROUTE_LOSS_DIR)/bad
+	awk -F'\t' -v OFS='\t' 'NR == 3 { print $$1, $$2; next } { print }' \
+	    $(ROUTE_LOSS_DIR)/reports/route_loss_12_global_route.tsv > $(ROUTE_LOSS_DIR)/bad/cut.tsv
+	$(call expect_failure,route-loss,python3 checks/route_loss.py $(ROUTE_LOSS_DIR)/bad/cut.tsv $(ROUTE_LOSS_ENDS) \
+	    $(ROUTE_LOSS_DIR)/reports/route_loss_13_route.tsv,$(ROUTE_LOSS_DIR)/bad/cut.log,unread line 3,a table with line 3 cut short)
+
+stage-classes-bad:
+	@mkdir -p $(STAGE_CLASSES_DIR)/bad
+	grep -v '^sram ' $(CLASSES_RULES) | grep -v '^title sram ' > $(STAGE_CLASSES_DIR)/bad/gap.rules
+	$(call expect_failure,timing-classes,$(CLASSES_SCRIPT) classify $(STAGE_CLASSES_DIR)/bad/gap.rules \
+	    $(STAGE_CLASSES_DIR)/stage.ends.tsv $(STAGE_CLASSES_DIR)/stage.crossings.tsv $(STAGE_CLASSES_DIR)/bad,\
+	    $(STAGE_CLASSES_DIR)/bad/gap.log,unclassified in .*rd_out,a rule set without its SRAM class)
