@@ -330,7 +330,43 @@ Each row is a run of the flow that decided something. Timing is setup and hold a
      - drc passed
      - release 2.0 and the ECO layout equal to release-5 and release-6 (views and GDS)
      - ``final-10.rst``
+   * - route-5
+     - 1.25 GHz grade: release 2.0's flow at clk_core 0.8 ns with inputs timed alone, to the routed round, at e070874
+     - +36.1 (flow), +29.5 at placement
+     - 0
+     - +0.2 (flow, shift FF)
+     - 0
+     - 0 markers
+     - 30,002 cells, 58.4% placed, SLVT 3.6%, LVT 4.8%, 976 hold buffers
+     - ``route-5.rst``
+   * - route-6
+     - as route-5 with the payload word in the east strip and the repair of Vt, size and buffer in every stage, at e4e4950; sign-off's timing group at 1.25 GHz
+     - +23.1
+     - 0
+     - +1.2
+     - 0
+     - 0 markers
+     - 30,915 cells, 58.8% placed, SLVT 6.9%, LVT 9.0%, 912 hold buffers; port skew 45.2 ps over 40
+     - ``route-6.rst``
+   * - route-7
+     - as route-6 with the equalizer port registers 30 ps ahead, at 097b25e
+     - +36.5 (flow)
+     - 0
+     - +1.1 (flow)
+     - 0
+     - 0 markers
+     - clk_core at most 358.7 ps and within 111.4 ps on the routes, over the 350 and 80 ps targets
+     - ``route-7.rst``
+   * - route-8
+     - as route-7 with a clock spur to the east strip and the slots in the region, at f2fcb43; sign-off's timing group at both grades
+     - +29.2 (+223.2 at 1.0 GHz)
+     - 0
+     - +1.6
+     - 0
+     - 0 markers
+     - 30,106 cells, 58.6% placed, SLVT 8.9%, LVT 10.7%, 684 hold buffers
+     - ``route-8.rst``
 
-From route-2 on, WNS and hold are sign-off's worst setup and hold slack over both modes and all three corners, on its own extraction (setup at SS in functional mode, hold at FF). route-1's figures are the flow's, after the clock tree and its repair, and so are those of trial-1 and trial-2, at clk_core 0.8 ns on the placement estimate.
+From route-2 on, WNS and hold are sign-off's worst setup and hold slack over both modes and all three corners, on its own extraction (setup at SS in functional mode, hold at FF). route-1's figures are the flow's, after the clock tree and its repair, and so are those of trial-1 and trial-2, at clk_core 0.8 ns on the placement estimate. From route-5 on the runs build the 1.25 GHz grade at clk_core 0.8 ns; figures marked flow are the flow's own after the round on the routes.
 
 place-2 is the run of ``make ci-flow`` from an empty build folder, which took 5 min 53 s: synthesis, placement, timing in both modes, the two bad cases, the floorplan check, the equivalence check and the early sign-off, all passed.
