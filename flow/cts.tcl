@@ -331,11 +331,11 @@ foreach net $trunk_nets {
 }
 
 # east spur
-# The east strip lies 75 to 107 um east of the trunk, beyond the hang radius, and the divider
-# gate and the slot gates hung there from the trunk came out 50 to 86 ps late on the routes of run
-# route-7. A buffer on the trunk's north run drives a spur east to a second buffer at the middle of
-# the east crossing region, whose nets give the branches of the strip an early tap; a spur buffer
-# that nothing hangs on is taken out again.
+# The east strip lies 75 to 107 um east of the trunk, beyond the hang radius, and four slot gates
+# hung there came out 52 to 71 ps after the clk_core mean on the routes of run route-7. A buffer on
+# the trunk's north run drives a spur east to a second buffer at the middle of the east crossing
+# region, whose nets give the branches of the strip an early tap; a spur buffer that nothing hangs
+# on is taken out again.
 set region [$block findRegion east_crossing]
 if {$region eq "NULL"} {
     fail "no east_crossing region to lead the spur to"

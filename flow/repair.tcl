@@ -1,5 +1,3 @@
-# setup repair by Vt, size and buffer, and the guard that holds each repair stage to its limits
-
 proc flavor_of {master} {
     if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavor]} {
         return $flavor
