@@ -6,7 +6,7 @@ route-7 missed the specification's clock targets on the routes because the branc
 - ``flow/cts.tcl`` gives the trunk a spur. A BUFx16f on the trunk's north run, at the height of the middle of the east crossing region, drives an M6 wire with the trunk's rule east to a second buffer at the middle of the region. Branches take a tap on the spur like any tree net; a spur buffer that nothing hangs on is taken out, as the end buffer was here.
 - The compressor's slot registers (``u_compressor.g_slot``) join the payload word in the region (``payload_launch``), so that they and their gates lie beside the lanes and the spur instead of at the north end of the strip.
 
-``make route`` ran at commit f2fcb43 with 8 threads in 8 minutes, and sign-off's timing group ran at both grades on the result, one after the other with 4 cores each (16 and 19 minutes). A first try at 6fc66da named the spur's first net as its buffer, and sign-off's parasitics check read that net as open (``1 of 31349 loaded nets have no or partial parasitics: clock_spur_branch``). With the nets named apart the layout came out the same, end for end in the flow's reports, and the check passed.
+``make route`` ran at commit f2fcb43 with 8 threads in 8 minutes, and sign-off's timing group ran at both grades on the result, one after the other with 4 cores each (16 and 19 minutes). A first try at 6fc66da named the spur's first net as its buffer, and sign-off's parasitics check read that net as open (``1 of 31349 loaded nets have no or partial parasitics: clock_spur_branch``). With the nets named apart the layout came out the same, end for end in the flow's reports, and the check passed. ``make route`` from an empty build folder (``FLOW_DIR=build/repro``) at commit 5c8c605 rebuilt the synthesized netlist and the routed DEF byte for byte in 4 min 23 s.
 
 Sign-off
 --------
