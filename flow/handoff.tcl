@@ -37,7 +37,7 @@ if {$part eq "abstract"} {
     exit
 }
 
-# constraints of each mode at one grade, whose functional constraints make gives as FUNC_SDC
+# constraints of each mode at one grade, whose functional constraints make gives as FLOW_SDC
 if {$part eq "constraints"} {
     set stem $::env(HANDOFF_STEM)
     load_scenes 16_eco

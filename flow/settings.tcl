@@ -75,6 +75,12 @@ set clock_layers M4-M7
 set top_signal_layer M7
 set place_density 0.70
 set place_wns_target -50.0
+# the payload word, from the compressor lanes' output registers and slots to the packer's output
+# register, is placed in the east strip with the clk_div2 output stage, within payload_reach of
+# the mac pins
+set payload_launch {u_compressor.g_lane*.u_lane.* u_compressor.g_slot*}
+set payload_capture {u_packer.out_data*}
+set payload_reach 15.0
 set slvt_share_limit 0.28
 
 # clocks
@@ -167,13 +173,14 @@ set pclk_step 5.0
 # and ends at the late arrival at the port register, so a port register level with the clk_core
 # mean missed hold at FF by about 35 ps. The port registers, with those that drive the readies,
 # and the registers that capture from them get trees of their own, hung ahead of the mean at SS by
-# these leads.
+# these leads. Sign-off holds the port registers within 5% of the period of their mean, 40 ps at
+# the 1.25 GHz grade; at a lead of 45 ps the routed port group of run route-6 lay 45.2 ps ahead.
 set port_register_inputs {eq_*}
 set port_register_clock clk_core
 set port_register_levels 4
 set follower_levels 2
-set port_register_lead 45.0
-set follower_lead 25.0
+set port_register_lead 30.0
+set follower_lead 15.0
 set port_root_buffer BUFx4_ASAP7_75t_SL
 set port_hang_buffer BUFx12f_ASAP7_75t_SL
 # The branch to llr_clk is mostly cells and speeds up more at FF than the clk_div4 register tree,
@@ -183,17 +190,26 @@ set forwarded_clock_lag {mac_clk 0.0 llr_clk 25.0}
 
 # timer
 
-# 1 times the inputs of a gate that share a net as switching together, as releases 2.0 and 2.1
-# were built; 0 times each input alone, as sign-off's timer does
-set multi_input_switching 1
+# Each input of a gate is timed alone, as sign-off's timer does (run timer-1). Releases 2.0 and
+# 2.1 were built with 1, which times inputs on one net as switching together and read release
+# 2.1's clear path 37 ps below sign-off.
+set multi_input_switching 0
 
 # repair after the tree and on the global routes; hold waits for the global routes
 
 set setup_margin 10.0
 set hold_margin 5.0
+# The repair on the global routes aims this much further for what detailed routing takes. On
+# release 2.0's build it took nothing (make route-loss): its 100 worst setup ends at SS on the
+# global routes gained 5.2 to 108.7 ps, 40.0 on mean, from 12_global_route to 13_route, and its
+# 100 worst routed ends had had 1.8 to 50.0 ps less on the global routes. Only the round on the
+# routes took slack there, up to 21.1 ps at four equalizer ends by its hold buffers.
+set route_setup_aim 0.0
 set route_iterations 64
-# The rounds on the extracted routes keep no hold margin but on the port ends, whose reference
-# register sign-off may pick apart from the flow, and on the ends whose reference the round moves.
+# After the rounds on the extracted routes every end keeps eco_margin, setup at SS and hold at FF,
+# which covers what the flow's timer and sign-off's differ by (run timer-1). The port ends, whose
+# reference register sign-off may pick apart from the flow, keep port_hold_margin.
+set eco_margin 1.0
 set port_hold_margin 1.5
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
