@@ -13,6 +13,7 @@ global_placement -incremental -timing_driven -density $place_density
 # each functional clock gate at the centre of the pins that it clocks, so that the tree below it
 # stays shallow; a gate in front of an SRAM goes to the macro's clock pin
 set moves {}
+set gates_in_regions {}
 foreach gate [functional_gates] {
     set xs {}
     set ys {}
@@ -33,7 +34,22 @@ foreach gate [functional_gates] {
     set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
     lassign [$gate getLocation] old_x old_y
     lappend moves [expr {[microns [expr {abs($x - $old_x) + abs($y - $old_y)}]]}]
+    # The legalizer keeps a cell out of a region that does not hold it, which put the packer's
+    # buffer gates 20 um north of their registers' centre, at the edge of the east crossing region.
+    if {[$gate getRegion] eq "NULL"} {
+        foreach region [[ord::get_db_block] getRegions] {
+            set box [lindex [$region getBoundaries] 0]
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                $region addInst $gate
+                lappend gates_in_regions [$gate getName]
+                break
+            }
+        }
+    }
     place_inst -name [$gate getName] -location [list [microns $x] [microns $y]]
+}
+if {[llength $gates_in_regions]} {
+    puts "clock gates into the region around their loads: [join $gates_in_regions {, }]"
 }
 if {[llength $moves]} {
     puts [format "%d functional clock gates to the centres of their loads, moved %.1f um on average, %.1f um at most" \
