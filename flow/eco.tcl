@@ -133,6 +133,21 @@ if {$moved} {
 }
 puts [exec cat $report_dir/eco_references_$corner.txt]
 
+# A round can leave a few ends just under the margin, so the round is made again while any miss
+# remains, up to eco_rounds in all.
+set round 1
+while {$round < $eco_rounds && ([failing] || [limits_broken])} {
+    incr round
+    puts "round $round: [failing] ends fail and [limits_broken] limits are broken at the $corner corner"
+    route_round {
+        if {$::corner eq "slow"} {
+            with_llr_inputs_held {repair_design}
+            repair_setup $::eco_margin
+        }
+        with_llr_inputs_held {repair_timing -hold -hold_margin $::eco_margin {*}$::hold_options}
+    }
+}
+
 report_scenes eco_$corner
 puts "[failing] ends fail and [limits_broken] limits are broken at the $corner corner after the repair"
 guard_check $stage $guard

@@ -210,6 +210,7 @@ set route_iterations 64
 # which covers what the flow's timer and sign-off's differ by (run timer-1). The port ends, whose
 # reference register sign-off may pick apart from the flow, keep port_hold_margin.
 set eco_margin 1.0
+set eco_rounds 3
 set port_hold_margin 1.5
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
