@@ -611,6 +611,14 @@ doc/spares.png: $(ROUTED) flow/placement_picture.py
 
 spares-picture: doc/spares.png
 
+# the routed placement with every cell coloured by its threshold voltage, for the README
+.PHONY: vt-picture
+
+doc/vt.png: $(ROUTED) flow/placement_picture.py
+	$(PYTHON_EXE) flow/placement_picture.py $(ROUTED_DEF) $@ vt
+
+vt-picture: doc/vt.png
+
 # hold misses of a stage before its repair by class, each corner in a session of its own, and the
 # hold buffers of the repaired database; it reads the databases of FLOW_DIR as they stand
 .PHONY: hold-classes
