@@ -1,14 +1,14 @@
 PATNA-SFE integration notes
 ===========================
 
-These notes are for the chip that carries one ``patna_sfe``. Release 3.0 (see Changes in release 3.0) replaces release 2.1 at two speed grades, clk_core at 1.0 GHz and at 1.25 GHz, with one new layout that keeps release 2.1's function, ports, pins and outline. It has not been made yet, so release 2.1, signed off at 1.0 GHz, is the release that a chip can take now. Release 2.1 (see Changes in release 2.1) is release 2.0 with a counter clear on a write and ID version 0x06, made in metal alone. Release 2.0 has the function, registers, ports, pin positions, outline and constraints of release 1.2, in a new synthesis and layout that holds spare cells and metal-programmable version bits for later metal-only changes (see Changes in release 2.0). Release 1.2 (commit 0d42c74) added the DOWNGRADED counter at 0x040 and ID version 0x05 to release 1.1 as a functional ECO (see Changes in release 1.2). Release 1.1 (commit 8aa7fd6) kept the function, ports, registers, clocks, modes and constraints of release 1.0 (commit 62ec90e) and gated the clocks of rarely written register groups and of the nine SRAMs, with a smaller outline and new pin positions (see Changes from release 1.0). The ports and registers are given in the interface manual, the structure and budgets in the specification, and each release's commit, run and figures in the PATNA-SFE releases document.
+These notes are for the chip that carries one ``patna_sfe``. Release 3.0 (commit 94d3cba, see Changes in release 3.0) replaces release 2.1 at two speed grades, clk_core at 1.0 GHz and at 1.25 GHz, with one new layout that keeps release 2.1's function, ports, pins and outline. It is signed off at both grades in its release run, release-7, and is the release that a chip takes now. Release 2.1 (see Changes in release 2.1) is release 2.0 with a counter clear on a write and ID version 0x06, made in metal alone. Release 2.0 has the function, registers, ports, pin positions, outline and constraints of release 1.2, in a new synthesis and layout that holds spare cells and metal-programmable version bits for later metal-only changes (see Changes in release 2.0). Release 1.2 (commit 0d42c74) added the DOWNGRADED counter at 0x040 and ID version 0x05 to release 1.1 as a functional ECO (see Changes in release 1.2). Release 1.1 (commit 8aa7fd6) kept the function, ports, registers, clocks, modes and constraints of release 1.0 (commit 62ec90e) and gated the clocks of rarely written register groups and of the nine SRAMs, with a smaller outline and new pin positions (see Changes from release 1.0). The ports and registers are given in the interface manual, the structure and budgets in the specification, and each release's commit, run and figures in the PATNA-SFE releases document.
 
-The views of release 2.1 are written to ``release/2.1`` by its release run, and ``release/2.1/MANIFEST.rst`` lists them with the GDS and SPEF files, their sizes and checksums, with the mask change table against release 2.0 beside them. The views of releases 1.1, 1.2 and 2.0 stay in ``release/1.1``, ``release/1.2`` and ``release/2.0``, and those of release 3.0 will go to ``release/3.0``. Figures of release 1.1 below are from its release run, release-3, figures of release 1.2 from release-4, figures of release 2.0 from release-5 (commit 5493177), and figures of release 2.1 from release-6 (commit 2fe9943). Release 3.0's figures will come from its release run, release-7.
+The views of release 2.1 are written to ``release/2.1`` by its release run, and ``release/2.1/MANIFEST.rst`` lists them with the GDS and SPEF files, their sizes and checksums, with the mask change table against release 2.0 beside them. The views of releases 1.1, 1.2 and 2.0 stay in ``release/1.1``, ``release/1.2`` and ``release/2.0``, and those of release 3.0 are in ``release/3.0``. Figures of release 1.1 below are from its release run, release-3, figures of release 1.2 from release-4, figures of release 2.0 from release-5 (commit 5493177), and figures of release 2.1 from release-6 (commit 2fe9943). Figures of release 3.0 are from its release run, release-7 (commit 94d3cba).
 
 Views
 -----
 
-One layout is to serve both speed grades of release 3.0, so the netlist, the abstract, the layout and the parasitics are one set, and each grade has its own constraints and timing models, written from its own functional constraints. The files of the 1.0 GHz grade keep release 2.1's names, so a chip that took release 2.1 swaps them file for file, and those of the 1.25 GHz grade carry ``_1250``. The release run of release 3.0 writes the text views to ``release/3.0``, and ``release/3.0/MANIFEST.rst`` names the grade of each file beside its size and checksum. Release 2.1 has the 1.0 GHz grade alone, and its files in ``release/2.1`` have the names of the 1.0 GHz column.
+One layout serves both speed grades of release 3.0, so the netlist, the abstract, the layout and the parasitics are one set, and each grade has its own constraints and timing models, written from its own functional constraints. The files of the 1.0 GHz grade keep release 2.1's names, so a chip that took release 2.1 swaps them file for file, and those of the 1.25 GHz grade carry ``_1250``. The release run of release 3.0 writes the text views to ``release/3.0``, and ``release/3.0/MANIFEST.rst`` names the grade of each file beside its size and checksum. Release 2.1 has the 1.0 GHz grade alone, and its files in ``release/2.1`` have the names of the 1.0 GHz column.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ One layout is to serve both speed grades of release 3.0, so the netlist, the abs
    * - abstract
      - ``patna_sfe.lef``
      - the same file
-     - 220.86 by 110.43 um, signal pins on M5 (north and south) and M4 (east and west), supply pins on M9, obstructions over the whole outline on M1 to M9. Release 2.1's is byte for byte release 2.0's
+     - 220.86 by 110.43 um, signal pins on M5 (north and south) and M4 (east and west), supply pins on M9, obstructions over the whole outline on M1 to M9. Release 2.1's is byte for byte release 2.0's, and release 3.0's byte for byte release 2.1's
    * - timing models
      - ``patna_sfe_slow.lib``, ``patna_sfe_fast.lib``
      - ``patna_sfe_1250_slow.lib``, ``patna_sfe_1250_fast.lib``
@@ -48,7 +48,7 @@ The functional SDC sets the port drivers with cells of the slow RVT library, so 
 Changes in release 3.0
 ----------------------
 
-Release 3.0 replaces release 2.1 at both speed grades. Its function, register map, ID, ports, pin positions and order, outline (220.86 by 110.43 um), modes, latency bound and throughput, the last two counted in core cycles, are release 2.1's, so the part drops into release 2.1's place in the chip. Every layer of its layout is new. It is built again from the RTL with clk_core at 0.8 ns and one layout is signed off twice: at 1.25 GHz under ``signoff/patna_sfe-1250.toml`` with ``constraints/func_1250.sdc``, and at 1.0 GHz under ``signoff/patna_sfe.toml`` with ``constraints/func.sdc``. A 1.25 GHz part is therefore a 1.0 GHz part as well. Release 3.0 has not been made yet. Its release run, release-7, will write its views to ``release/3.0`` and list them in ``release/3.0/MANIFEST.rst`` with the GDS and SPEF files, their sizes and checksums. No figure of release 3.0 is measured yet, and each row below that needs one names the run that will give it.
+Release 3.0 replaces release 2.1 at both speed grades. Its function, register map, ID, ports, pin positions and order, outline (220.86 by 110.43 um), modes, latency bound and throughput, the last two counted in core cycles, are release 2.1's, so the part drops into release 2.1's place in the chip. Every layer of its layout is new. It is built again from the RTL with clk_core at 0.8 ns and one layout is signed off twice: at 1.25 GHz under ``signoff/patna_sfe-1250.toml`` with ``constraints/func_1250.sdc``, and at 1.0 GHz under ``signoff/patna_sfe.toml`` with ``constraints/func.sdc``. A 1.25 GHz part is therefore a 1.0 GHz part as well. Its release run, release-7, wrote its views to ``release/3.0`` and listed them in ``release/3.0/MANIFEST.rst`` with the GDS and SPEF files, their sizes and checksums. Every figure of release 3.0 below is release-7's.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +59,7 @@ Release 3.0 replaces release 2.1 at both speed grades. Its function, register ma
      - release 3.0
    * - function at the ports and register map
      - counter clear on a write, DOWNGRADED at 0x040
-     - unchanged, cycle for cycle at every port. The release 3.0 RTL is to run in lockstep with release 2.1's over every testbench run at 0.8 and 1.0 ns, and the equivalence check is to prove every unit but the decision unit unchanged. Neither has been run yet
+     - unchanged, cycle for cycle at every port. The release 3.0 RTL runs in lockstep with release 2.1's over the testbench's 12 runs and its wrap run at 0.8 and 1.0 ns, LANES = 4 and 3, and the 52 runs showed no difference in release-7. ``make eq-units`` proves every unit but the decision unit equal to release 2.1's
    * - ID register
      - 0x5FE0_0406 at LANES = 4 (0x5FE0_0306 at LANES = 3)
      - unchanged at both grades (see ID and later revisions below)
@@ -68,13 +68,13 @@ Release 3.0 replaces release 2.1 at both speed grades. Its function, register ma
      - 1.25 GHz and 1.0 GHz on one layout (see Clocks at each grade below)
    * - abstract (LEF), pins, pin order, outline
      - ``release/2.1/patna_sfe.lef``
-     - one LEF for both grades with release 2.1's outline, pins and pin order, which the frozen check of both sign-off configurations holds against release 2.1's abstract. Whether the file is byte for byte release 2.1's will be seen in release-7
+     - ``release/3.0/patna_sfe.lef``, one LEF for both grades and byte for byte release 2.1's. The frozen check of both sign-off configurations holds its outline, pins and pin order against release 2.1's abstract
    * - GDS
      - release 2.0's base layers with release 2.1's metal
      - new on every layer, one for both grades, so the chip takes a whole new mask set
    * - netlist
      - release 2.0's synthesis with 61 spares rewired
-     - new, one for both grades: a synthesis at clk_core 0.8 ns repaired with Vt swaps, sizing and buffers, with the spare cells and tie pairs placed again, so the names of logic cells differ from release 2.1's. Cell counts from release-7
+     - new, one for both grades: a synthesis at clk_core 0.8 ns repaired with Vt swaps, sizing and buffers, with the spare cells and tie pairs placed again, so the names of logic cells differ from release 2.1's. 24,133 cells synthesized and 30,484 placed, with 57 clock gates, in release-7
    * - SPEF per corner
      - slow and fast, from release 2.1's layout
      - new, one slow and one fast file for both grades, from one set of extraction rules as before
@@ -92,28 +92,28 @@ Release 3.0 replaces release 2.1 at both speed grades. Its function, register ma
      - ``release/3.0/patna_sfe_1250_func.sdc`` and ``release/3.0/patna_sfe_1250_shift.sdc``, func written back from ``constraints/func_1250.sdc`` and shift from the same shift constraints as at 1.0 GHz, which hold no clk_core figure
    * - scan chains and patterns
      - 16 chains, release 2.0's
-     - 16 chains in the same domains, stitched again on the new placement, so the chip makes its scan patterns again. Chain lengths from release-7
+     - 16 chains in the same domains, stitched again on the new placement, so the chip makes its scan patterns again. In release-7 the 13 clk_core chains hold 514 or 515 flops (see Scan)
    * - spare cells and tie pairs
      - 775 spares, 61 of them used; tie pairs of bits 0 and 1 switched
-     - placed again with every spare free. The set near the register file and the decision unit is sized from what release 2.1's change used, with its logic kinds in LVT and within about 20 um, and the tie pairs give 0x06 from the RTL. Counts from release-7
+     - placed again with every spare free. The set near the register file and the decision unit is sized from what release 2.1's change used, with its logic kinds in LVT and within about 20 um, and the tie pairs give 0x06 from the RTL. In release-7 the block holds 613 spares, 107 of them in the local set within 16.4 um of the register file and 18.1 um of the decision unit, 83.7 um2 in all (0.36% of the core)
    * - setup and hold, both modes, SS and FF
      - +86.7 ps setup (func, SS), +0.1 ps hold (FF, both modes), release-6
-     - at each grade from release-7, not yet measured
+     - +20.4 ps setup at 1.25 GHz and +214.4 ps at 1.0 GHz (func, SS), +1.2 ps hold at both grades (FF, both modes), release-7
    * - clock insertion, skew, crossings, SRAM clock leads
      - see Clocks and SRAMs
-     - at each grade from release-7, not yet measured. The targets are the same at both grades
+     - the same at both grades, since only the period differs. In release-7 clk_core arrives at most 344.0 ps after the port at SS and 225.8 ps at FF, and clk_div2 at most 352.0 ps at SS. Skew within clk_core is 73.1 ps at SS and 56.4 ps at FF, and the crossing registers lie within 47.4 ps at SS and 39.0 ps at FF. The SRAM clock pins lead the clk_core mean by 55.8 to 76.5 ps at SS (see Clocks and SRAMs)
    * - SLVT share, hold buffers
      - 4.3%, 627
-     - from release-7, not yet measured
+     - 10.8%, 904 (release-7)
    * - power in the workload window and static drop
      - 52.86 mW (kit cells 14.08 mW), 1.57% on VDD and 1.16% on VSS, release-6
-     - at each grade from release-7, not yet measured. The 1.25 GHz figures are taken in the window of the workload at 0.8 ns with the macros at 1.25 times the requirements' figures (specification, Power)
+     - 67.22 mW (kit cells 19.02 mW), 1.84% on VDD and 1.59% on VSS at 1.25 GHz, and 54.00 mW (kit cells 15.18 mW), 1.47% and 1.27% at 1.0 GHz (release-7). The 1.25 GHz figures are taken in the window of the workload at 0.8 ns with the macros at 1.25 times the requirements' figures (specification, Power)
    * - energy per PRB
      - 634 pJ, the power in the window times the PRB period of 12.0 ns (release-6)
-     - at each grade from release-7 (the power times 12.0 ns at 1.0 GHz and 9.6 ns at 1.25 GHz), not yet measured
+     - 645 pJ at 1.25 GHz (the power times 9.6 ns) and 648 pJ at 1.0 GHz (times 12.0 ns), release-7
    * - latency and throughput
      - 18 core cycles at most in the testbench, one PRB every 12 cycles at LANES = 4 (release-6)
-     - from the testbench at 0.8 and 1.0 ns in release-7. The bound stays 20 core cycles
+     - 18 core cycles at most in the testbench at 0.8 and at 1.0 ns (14.4 and 18 ns), one PRB every 12 cycles at LANES = 4 (release-7). The bound stays 20 core cycles
 
 A chip that takes release 3.0 takes the new GDS, netlist and parasitics, the Liberty and SDC of the grade at which it runs clk_core, times the block again and makes its scan patterns again. The abstract, pins, bump plan and place in the floorplan stay those of release 2.1.
 
@@ -575,7 +575,7 @@ clk_core enters at the southwest corner from the chip PLL at 1.0 GHz, or at 1.25
      - 321.9, 322.7, 323.9
      - 195.3, 198.1, 200.4
 
-Release 1.2 (release-4) added the 17 clk_core flops of the counter and its strobe and changed none of these figures by more than 0.1 ps. Release 2.0 has a new clock tree, which also clocks the spare flops and spare gates. In release-5 the 6,702 clk_core registers, the counter's and the spare flops among them, see 261.9, 300.0 and 318.7 ps (least, mean, most) at SS and 167.6, 197.0 and 218.8 ps at FF, clk_div2 310.3, 313.8 and 319.6 ps at SS and 192.4, 195.6 and 200.6 ps at FF, and clk_div4 308.0, 313.4 and 315.9 ps at SS and 182.0, 185.3 and 189.1 ps at FF. The pclk port registers average 311.7 ps at SS and 193.0 ps at FF (sign-off). The skew within clk_core is 56.8 ps at SS and 51.2 ps at FF. Release 3.0's insertion figures will come from release-7. The chip balances its clk_core tree against the mean clk_core insertion at each corner. pclk is asynchronous to every other clock, and scan_clk is used only in scan shift.
+Release 1.2 (release-4) added the 17 clk_core flops of the counter and its strobe and changed none of these figures by more than 0.1 ps. Release 2.0 has a new clock tree, which also clocks the spare flops and spare gates. In release-5 the 6,702 clk_core registers, the counter's and the spare flops among them, see 261.9, 300.0 and 318.7 ps (least, mean, most) at SS and 167.6, 197.0 and 218.8 ps at FF, clk_div2 310.3, 313.8 and 319.6 ps at SS and 192.4, 195.6 and 200.6 ps at FF, and clk_div4 308.0, 313.4 and 315.9 ps at SS and 182.0, 185.3 and 189.1 ps at FF. The pclk port registers average 311.7 ps at SS and 193.0 ps at FF (sign-off). The skew within clk_core is 56.8 ps at SS and 51.2 ps at FF. Release 3.0 has a new tree, built at 0.8 ns, whose arrivals are the same at both grades. In release-7 the 6,686 clk_core registers, the 92 spare flops among them, see 270.9, 306.0 and 344.0 ps at SS and 169.4, 202.8 and 225.8 ps at FF, clk_div2 321.7, 335.2 and 352.0 ps at SS and 200.0, 215.1 and 231.1 ps at FF, and clk_div4 304.4, 307.7 and 309.3 ps at SS and 177.0, 180.1 and 182.2 ps at FF. The 84 pclk registers average 333.3 ps at SS and 205.8 ps at FF. The skew within clk_core is 73.1 ps at SS and 56.4 ps at FF. The chip balances its clk_core tree against the mean clk_core insertion at each corner. pclk is asynchronous to every other clock, and scan_clk is used only in scan shift.
 
 The MAC and demapper interfaces are timed against their forwarded clocks at the block's pins, so the chip must route mac_clk and llr_clk alongside their buses, matched to them, and time the MAC and the demapper from those clocks and not from the PLL. A rising edge of llr_clk is always a rising edge of mac_clk and of clk_core. The forwarded clocks stop low while the block parks its divider during a core reset, and restart together on a common rising edge. A receiver must accept a stopped clock that only lengthens a period.
 
@@ -646,7 +646,7 @@ Shift needs scan_mode and scan_en high and scan_clk running at up to 100 MHz, wi
      - flops
    * - scan_in[0] to scan_in[12]
      - clk_core
-     - 6,593 and the 109 spare flops, balanced to within one flop: 515 in chains 0, 2, 4, 6, 8 and 10, 516 in the others
+     - 6,594 and the 92 spare flops, balanced to within one flop: 515 in chains 3, 6, 9 and 12, 514 in the others
    * - scan_in[13]
      - clk_div2
      - 260
@@ -657,7 +657,7 @@ Shift needs scan_mode and scan_en high and scan_clk running at up to 100 MHz, wi
      - pclk
      - 84
 
-Chain N runs from scan_in[N] to scan_out[N]. The longest chain sets the shift cycles per pattern. The scan flops have only QN, so each flop passes its scan input on inverted and a chain with an odd number of flops inverts from scan_in to scan_out. In release-5 chains 0, 2, 4, 6, 8, 10 and 14 invert. The order of the flops in each chain is in the run's ``reports/scan_chains.txt``.
+Chain N runs from scan_in[N] to scan_out[N]. The longest chain sets the shift cycles per pattern. The scan flops have only QN, so each flop passes its scan input on inverted and a chain with an odd number of flops inverts from scan_in to scan_out. The lengths are those of release-7, in which chains 3, 6, 9, 12 and 14 invert. The order of the flops in each chain is in the run's ``reports/scan_chains.txt``.
 
 Power
 -----
@@ -677,7 +677,7 @@ The block's static drop limit is 3% of the supply on each rail, and that share i
      - 47.52, 112.32, 177.12
      - 12.00, 55.20, 98.40
 
-The M9 straps are 4.0 um wide and run north to south, one of each net every 21.6 um, VDD at x = 15.12 + 21.6k um and VSS at x = 4.32 + 21.6k um. The drop is analysed at the power of the sustained part of the testbench's workload run, in which every SRAM carries at least the power that the requirements give for the IR analysis (specification, Power). Fed this way, release 1.1 drops 10.4 mV (1.49%) on VDD and 9.8 mV (1.40%) on VSS at 52.60 mW (release-3, estimates, see below), and release 1.2 the same at 52.61 mW (release-4). Release 2.0 drops 11.0 mV (1.57%) on VDD and 8.2 mV (1.16%) on VSS at 52.86 mW (release-5), and release 2.1 the same (release-6). At 1.25 GHz the drop is analysed at the power of the workload at 0.8 ns, with each macro at 1.25 times its figure. Release 3.0's drop at both grades will come from release-7. The resistance of the bumps, of any redistribution layer and of the package is not in that figure. It adds to the block's drop and must come from the chip's budget. A coarser array, or a missing or shifted bump, is not covered.
+The M9 straps are 4.0 um wide and run north to south, one of each net every 21.6 um, VDD at x = 15.12 + 21.6k um and VSS at x = 4.32 + 21.6k um. The drop is analysed at the power of the sustained part of the testbench's workload run, in which every SRAM carries at least the power that the requirements give for the IR analysis (specification, Power). Fed this way, release 1.1 drops 10.4 mV (1.49%) on VDD and 9.8 mV (1.40%) on VSS at 52.60 mW (release-3, estimates, see below), and release 1.2 the same at 52.61 mW (release-4). Release 2.0 drops 11.0 mV (1.57%) on VDD and 8.2 mV (1.16%) on VSS at 52.86 mW (release-5), and release 2.1 the same (release-6). At 1.25 GHz the drop is analysed at the power of the workload at 0.8 ns, with each macro at 1.25 times its figure. Release 3.0 drops 10.3 mV (1.47%) on VDD and 8.9 mV (1.27%) on VSS at 54.00 mW at 1.0 GHz, and 12.9 mV (1.84%) and 11.1 mV (1.59%) at 67.22 mW at 1.25 GHz (release-7). The resistance of the bumps, of any redistribution layer and of the package is not in that figure. It adds to the block's drop and must come from the chip's budget. A coarser array, or a missing or shifted bump, is not covered.
 
 SRAMs
 -----
@@ -686,16 +686,16 @@ The nine SRAMs are fakeram macros: four 256x128 (``u_buffer.u_iq_bank0`` to ``3`
 
 Each SRAM wrapper holds a clock gate of its own (``u_macro_gate``) ahead of its macro (``u_macro``). The gate's enable is the macro's chip enable of the same cycle, a held write included, and its test enable is scan_en, so the macro sees a rising edge only in a cycle in which it is read or written, and at every scan_clk edge in shift. The gate drives the macro's clock pin through a BUFx12f at the pin. A compiled memory that replaces a fakeram therefore receives a clock that can stop for any number of cycles, and it must not need a free-running clock. Its chip enable, address and data are timed to the gated edge as those of the fakeram are. The block uses the read data of a macro only in the cycle after a read of that macro, so an output that changes while the macro is idle does no harm.
 
-The SRAM clock pins are aimed 60 ps ahead of the clk_core register mean at SS, which covers their 50 ps hold. In release-3 they lead by 45.1 ps (u_iq_bank1) to 77.1 ps (u_llr_bank1) at SS and by 31.3 to 65.0 ps at FF, and hold into every SRAM is met. In release-5 they lead by 51.5 ps (u_iq_bank1) to 72.3 ps (u_llr_bank1) at SS and by 34.7 to 60.6 ps at FF, and hold into every SRAM is met with one hold buffer. A memory with another clock pin load moves that lead, so the hold into it must be checked again.
+The SRAM clock pins are aimed 60 ps ahead of the clk_core register mean at SS, which covers their 50 ps hold. In release-3 they lead by 45.1 ps (u_iq_bank1) to 77.1 ps (u_llr_bank1) at SS and by 31.3 to 65.0 ps at FF, and hold into every SRAM is met. In release-5 they lead by 51.5 ps (u_iq_bank1) to 72.3 ps (u_llr_bank1) at SS and by 34.7 to 60.6 ps at FF, and hold into every SRAM is met with one hold buffer. In release-7 they lead by 55.8 ps (u_iq_bank0) to 76.5 ps (u_llr_bank0) at SS and by 36.9 to 66.5 ps at FF, and hold into every SRAM is met. A memory with another clock pin load moves that lead, so the hold into it must be checked again.
 
 Known weaknesses
 ----------------
 
 - The SRAM views are typical only and have no layout (see above).
 - The divided clocks are balanced at SS. In release-3 clk_div4 arrived about 17 ps and clk_div2 about 9 ps after the clk_core mean at SS, and about 9.5 and 7 ps ahead of it at FF. llr_clk is hung 25 ps after the clk_div4 mean at SS so that it meets the LLR port registers at FF (release-3: +9.5 ps at its port buffer at SS, +4.1 ps at FF). In release-5 clk_div4 and clk_div2 arrive 13.4 and 13.8 ps after the clk_core mean at SS and 11.7 and 1.4 ps ahead of it at FF, and the clock report finds llr_clk within 11.9 ps of the clk_div4 registers at SS and 20.3 ps at FF.
-- In release-3 the clock pins of u_iq_bank1 and u_iq_bank3 led the clk_core registers by 45.1 and 58.1 ps at SS, and in release-5 those of u_iq_bank0 and u_iq_bank1 by 54.2 and 51.5 ps, less than the 60 ps aimed (see SRAMs). Hold into them is met at sign-off, but a replacement memory with a longer hold has little lead to spend.
+- In release-3 the clock pins of u_iq_bank1 and u_iq_bank3 led the clk_core registers by 45.1 and 58.1 ps at SS, in release-5 those of u_iq_bank0 and u_iq_bank1 by 54.2 and 51.5 ps, and in release-7 the same two by 55.8 and 56.2 ps, less than the 60 ps aimed (see SRAMs). Hold into them is met at sign-off, but a replacement memory with a longer hold has little lead to spend.
 - The equalizer port registers and the registers that capture from them lead the clk_core mean by design, so skew within clk_core was 53.3 ps at SS in release-3. Hold slack was thin in releases 1.1 and 1.2 (+1.2 ps, shift, SS), because the port budgets count from a reference register that the timer picks by the corners loaded, and the routed hold round, which loaded both corners, added 434 buffers of margin (run final-4). Release 2.0 times that round one corner a session and keeps a margin of 1.5 ps only on the port ends: in release-5 it holds 627 hold buffers, and hold is +0.1 ps at FF in both modes, thin again. Its skew within clk_core is 56.8 ps at SS.
-- Each scan chain keeps to one clock domain, so the 13 clk_core chains are longer than chains spread evenly over all flops would be. In release-5 the longest chain holds 516 flops, against 459 for its 7,335 flops spread evenly over 16 chains, 57 shift cycles (12%) more a pattern.
+- Each scan chain keeps to one clock domain, so the 13 clk_core chains are longer than chains spread evenly over all flops would be. In release-7 the longest chain holds 515 flops, against 458 for its 7,319 flops spread evenly over 16 chains, 57 shift cycles (12%) more a pattern.
 - The slow and fast SPEF are extracted with one set of rules, so minimum and maximum RC differ only through the libraries.
 - The drop figure assumes ideal bumps at the stated points.
 - Three mutants of the RTL survived release 2.0's testbench. Two, from release 1.0, change nothing that its runs show at the ports (``u_sinr.log_done`` stuck at 1, ``u_packer.out_valid`` inverted while the output stage is not loaded). The third inverts the clock pin of the gate ``u_sinr.u_sinr_gate``, so that the SINR result loads on the falling edge. The testbench from release 2.1 on catches all three with a one-cycle scan_en pulse and a stretch in scan mode, and sign-off's draw left no survivor in release-6. On a netlist with stitched chains the pulse is a shift, so the gate simulation of the final netlist leaves that test out.
