@@ -1,7 +1,7 @@
 PATNA-SFE releases
 ==================
 
-Every release of ``patna_sfe`` is a commit of this repository. It is signed off in a release run of its own and rebuilt from that commit. Releases 1.0 to 2.1 run clk_core at 1.0 GHz. Release 3.0 adds a 1.25 GHz speed grade on one layout that is also signed off at 1.0 GHz. It is built on main and has not been made yet, so release 2.1 is the signed-off design. What each release changes at its ports, pins and views is given in the integration notes, and what software sees of each in the interface manual (Registers, Releases).
+Every release of ``patna_sfe`` is a commit of this repository. It is signed off in a release run of its own and rebuilt from that commit. Releases 1.0 to 2.1 run clk_core at 1.0 GHz. Release 3.0 adds a 1.25 GHz speed grade on one layout that is also signed off at 1.0 GHz, and is the signed-off design. What each release changes at its ports, pins and views is given in the integration notes, and what software sees of each in the interface manual (Registers, Releases).
 
 History
 -------
@@ -55,12 +55,12 @@ The record column gives the date of the commit that added the release run's reco
      - a counter clear on a write and ID version 0x06, made in metal alone on release 2.0's base layers with 61 spare cells and two tie pairs, from RTL and testbench patches in ``eco/`` and a metal-ECO stage, under the configuration ``patna_sfe-metal1``
      - SIGNOFF PASS for the release 2.0 layout and for the release 2.1 layout (31 passed each)
    * - 3.0
-     - to come
-     - release-7, not yet made
+     - 94d3cba
+     - release-7
      - 
      - 1.25 GHz and 1.0 GHz
-     - release 2.1's function, ID (0x5FE0_0406 at LANES = 4), ports, pins, pin order and outline, built again from the RTL at clk_core 0.8 ns as a full-layer revision
-     - not signed off; the open items stand in ``signoff/pending``
+     - release 2.1's function, ID (0x5FE0_0406 at LANES = 4), ports, pins, pin order and outline, built again from the RTL at clk_core 0.8 ns as a full-layer revision, with the decision unit's grant match a stage earlier and 613 spare cells
+     - SIGNOFF PASS under ``patna_sfe-1250`` (1.25 GHz) and ``patna_sfe`` (1.0 GHz), every own check passed at both grades
 
 Release 1.2 kept the RTL and flow of release 1.1 and made its change as an RTL and testbench patch and an ECO script on release 1.1's routed database. Release 1.1 held no spare cells, so that ECO changed the base layers as well as the metal, and its strobe path, placed in the free sites left, set the block's worst setup slack (+53.7 ps, func, SS, release-4). Release 2.0 took the counter into the RTL and placed it like any other logic.
 
@@ -271,7 +271,120 @@ Release 2.1's layout misses the grade only in setup at SS. The trial meets it at
 Release 3.0
 -----------
 
-Release 3.0 will be signed off in release-7, on one layout under ``signoff/patna_sfe-1250.toml`` (1.25 GHz limits, ``constraints/func_1250.sdc``) and under ``signoff/patna_sfe.toml`` (1.0 GHz limits, ``constraints/func.sdc``). Until that run is made, none of its figures is measured: timing, clocks, SLVT share, utilization, drop, power and energy per PRB at each grade, latency and throughput at 0.8 ns, and the spare counts all come from release-7. Its views will go to ``release/3.0`` with a ``MANIFEST.rst``.
+Release 3.0 is one layout built from the RTL with clk_core at 0.8 ns, signed off in release-7 under ``signoff/patna_sfe-1250.toml`` (1.25 GHz limits, ``constraints/func_1250.sdc``) and under ``signoff/patna_sfe.toml`` (1.0 GHz limits, ``constraints/func.sdc``). Its views are in ``release/3.0``, listed with the GDS and SPEF in ``release/3.0/MANIFEST.rst``. The grade was closed on the routed block in runs route-5 to route-8, and the whole flow with both sign-off runs was made in final-11 and final-12 before the release commit (specification, Speed grades, Closing the 1.25 GHz grade).
+
+Both grades share every figure of the layout, its clocks and its hold slack. Setup, power, drop and energy per PRB differ with the period, and so does the largest latency of the workload run, 18 core cycles at 0.8 ns and 17 at 1.0 ns, where other runs reach 18. Power is sign-off's figure of each grade's workload window at TT, with the 613 spare cells' share from ``make power-breakdown``. The SRAM Liberty share is sign-off's macro power less the requirements' figures that it adds for the drop (26.5 mW at 1.0 GHz, 33.125 mW at 1.25 GHz), and rests on the typical-only fakeram views.
+
+.. list-table:: Release 3.0 (release-7, 94d3cba) against release 2.1 (release-6, 2fe9943)
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 2.1, 1.0 GHz
+     - release 3.0, 1.25 GHz
+     - release 3.0, 1.0 GHz
+   * - setup, both modes, SS with 5% OCV
+     - met
+     - +86.7 ps (func)
+     - +20.4 ps (func)
+     - +214.4 ps (func)
+   * - hold, both modes, SS and FF
+     - met
+     - +0.1 ps (FF, both modes)
+     - +1.2 ps (FF, both modes)
+     - +1.2 ps (FF, both modes)
+   * - insertion delay from the corner port, clk_core
+     - 350 ps
+     - 318.7 ps (SS)
+     - 344.0 ps (SS)
+     - 344.0 ps (SS)
+   * - insertion delay, divided clocks
+     - 420 ps
+     - 319.7 ps (SS)
+     - 352.0 ps (clk_div2, SS)
+     - 352.0 ps (clk_div2, SS)
+   * - skew within each domain
+     - 80 ps
+     - 56.8 ps (clk_core, SS), 51.3 ps (FF)
+     - 73.1 ps (clk_core, SS), 56.4 ps (FF)
+     - 73.1 ps (clk_core, SS), 56.4 ps (FF)
+   * - skew at crossing registers
+     - 80 ps
+     - 14.4 ps (SS), 35.0 ps (FF)
+     - 47.4 ps (SS), 39.0 ps (FF)
+     - 47.4 ps (SS), 39.0 ps (FF)
+   * - SLVT share
+     - 28%
+     - 4.3%
+     - 10.8% (LVT 10.6%)
+     - 10.8% (LVT 10.6%)
+   * - starting utilization
+     - 53%
+     - release 2.0's, 52.98%
+     - 53.10%
+     - 53.10%
+   * - outline
+     - 2:1, fixed at RTL freeze
+     - release 1.1's
+     - release 2.1's
+     - release 2.1's
+   * - static IR drop per rail, power window
+     - 3%
+     - 1.57% VDD, 1.16% VSS
+     - 1.84% VDD, 1.59% VSS, macros at 1.25 times
+     - 1.47% VDD, 1.27% VSS
+   * - power in the window, kit cells
+     - a third less than release 1.0 (aim)
+     - 14.08 mW
+     - 19.02 mW
+     - 15.18 mW (16.8% less), spares 0.11 mW, aim missed
+   * - power in the window, SRAM Liberty (estimate)
+     -
+     - 12.28 mW
+     - 15.08 mW
+     - 12.33 mW
+   * - power in the window, total with the requirements' SRAM figures
+     -
+     - 52.86 mW
+     - 67.22 mW
+     - 54.00 mW
+   * - energy per PRB, total power times 12 core cycles
+     -
+     - 634 pJ (12.0 ns), 169 pJ in the kit cells
+     - 645 pJ (9.6 ns), 183 pJ in the kit cells
+     - 648 pJ (12.0 ns), 182 pJ in the kit cells
+   * - hold buffers
+     -
+     - 627
+     - 904
+     - 904
+   * - clock gates
+     -
+     - 57, and 2 spare
+     - 57, no spare
+     - 57, no spare
+   * - throughput, cycles per PRB times LANES
+     - 48
+     - 12.0 x 4 = 48
+     - 12.0 x 4 = 48
+     - 12.0 x 4 = 48
+   * - latency, last RE to header
+     - 20 cycles
+     - 18
+     - 18 (14.4 ns)
+     - 18 (17 in the workload run)
+   * - cells
+     - 48,000 planned
+     - release 2.0's cells, 61 spares used; 24,018 in a synthesis of release 2.1's RTL
+     - 24,133 synthesized, 30,484 placed, 613 spares
+     - the same netlist
+   * - cell area and wire
+     -
+     - 4,704.1 um2, 351,202 um
+     - 4,818.7 um2, 429,914 um
+     - the same layout
+
+Release 3.0 meets every target at both grades but the aim of a third less kit-cell power, which stays in ``signoff/pending``. Against release 2.1 at 1.0 GHz it has 127.7 ps more setup slack, because it is built and repaired at 0.8 ns, and draws 1.1 mW more in the kit cells, which was not broken down by cause. Its SLVT share rose from 4.3% to 10.8% and its hold buffers from 627 to 904. At 1.25 GHz it moves a quarter more PRBs a second for 1.7% more energy per PRB than release 2.1 at 1.0 GHz.
 
 Rebuilding a release
 --------------------
@@ -284,6 +397,9 @@ A release is rebuilt from a clone of its commit with an empty build folder, by i
    * - release
      - commit
      - command
+   * - 3.0
+     - 94d3cba
+     - ``make signoff RUN_NAME=release-7 SIGNOFF_FLAGS=--release``
    * - 2.1
      - 2fe9943
      - ``make signoff RUN_NAME=release-6 SIGNOFF_FLAGS=--release``
@@ -300,4 +416,4 @@ A release is rebuilt from a clone of its commit with an empty build folder, by i
      - 62ec90e
      - ``make signoff RUN_NAME=release-2 SIGNOFF_FLAGS=--release``
 
-The commits of releases 1.2 and 2.1 build the release before first, bit for bit, then make the change on its routed database, and sign off both layouts, each under its own configuration. Release 2.1's run took 26 minutes and release 2.0's 21 minutes with up to 15 threads. Each sign-off run's rebuilt check compares the text views that it built with the release's folder, and the GDS and SPEF files are identified by the SHA-256 that the folder's ``MANIFEST.rst`` gives. The views of releases 1.1 to 2.1 are kept in ``release/1.1`` to ``release/2.1``, and those of release 1.0 in ``release/`` at its own commit. ``make power-baseline`` on main rebuilds release 1.0 from its commit for the power comparison of the window.
+The commits of releases 1.2 and 2.1 build the release before first, bit for bit, then make the change on its routed database, and sign off both layouts, each under its own configuration. Release 3.0's commit builds one layout and signs it off under the configuration of each grade. Release 2.1's run took 26 minutes and release 2.0's 21 minutes with up to 15 threads. Each sign-off run's rebuilt check compares the text views that it built with the release's folder, and the GDS and SPEF files are identified by the SHA-256 that the folder's ``MANIFEST.rst`` gives. The views of releases 1.1 to 3.0 are kept in ``release/1.1`` to ``release/3.0``, and those of release 1.0 in ``release/`` at its own commit. ``make power-baseline`` on main rebuilds release 1.0 from its commit for the power comparison of the window.
