@@ -302,7 +302,7 @@ The functional constraints of each grade are written by ``make constraints`` fro
 
 Every other bar is the same at both grades: hold uncertainty 10 ps, 5% OCV, setup and hold at SS and FF in both modes, the insertion and skew targets (Clocks), 28% SLVT, 53% starting utilization at the kept outline and 3% static drop per rail. No path of the block is timed over half a cycle, so hold does not depend on the period, and a layout has the same hold slack at both grades. In time, the latency bound is 20 ns at 1.0 GHz and 16 ns at 1.25 GHz, and the LLR delivery window of 8 core cycles (Latency) is 8.0 and 6.4 ns.
 
-Each sign-off configuration runs the testbench at its own period (``design.json`` at 1.0 ns, ``design_1250.json`` at 0.8 ns) and takes its power window from the workload at that period (Power). Both hold the ports, pins, pin order and outline of release 2.1 in their frozen table, against a pin reference that ``make pin-reference`` writes from release 2.1's abstract.
+Each sign-off configuration runs the testbench at its own period (``design.json`` at 1.0 ns, ``design_1250.json`` at 0.8 ns) and takes its power window from the workload at that period (Power). Both hold the ports, pins and pin order of release 2.1 in their frozen table, against a pin reference that ``make pin-reference`` writes from release 2.1's abstract. That abstract gives the die but no core, so the frozen table does not compare the outline. The die is held by the 1,282 signal pins at their places on all four edges and by the floorplan check, which holds it to 220.86 by 110.43 um.
 
 Port budgets
 ^^^^^^^^^^^^
@@ -347,9 +347,42 @@ At 1.25 GHz every clk_core path loses 194 ps of setup slack, the 200 ps of perio
 
 Release 3.0 is therefore a full-layer revision built from the RTL at 0.8 ns rather than a repair of release 2.1's layout. Its outline, pin positions and order, macro places and orientations, power grid and bump plan are release 2.1's. The repair may swap Vt, size and buffer within the 28% SLVT share and the placement density. Vt swaps and upsizing stay off the LLR input data and its hold buffers, whose FF paths are level with what shift hold asks (run llr-hold-1). The compressor lanes' output registers and the packer's payload input are kept together in the east strip by a placement region, so that the output word crosses tens of um. The decision unit takes its user match one stage earlier, inside the PRB period, so that no cycle is added (PRB timing). An RTL change is made for a class that still misses after the routed round only with the failing path as its reason, and the latency is measured again after it. The clock tree has the targets of Clocks at both grades, with no skew planned for borrowing time.
 
-While the grade is closed, each check that ``patna_sfe-1250`` misses stands in ``signoff/pending`` under its own key with its latest figure and run, and its row goes when the check passes. No wildcard row is written there, so that a landing that moves a figure of the grade shows it (design review of release 3.0, row S1).
+While the grade was closed, each check that ``patna_sfe-1250`` missed stood in ``signoff/pending`` under its own key with its latest figure and run, and its row went when the check passed. No wildcard row was written there, so that a landing that moved a figure of the grade showed it (design review of release 3.0, row S1). From final-12 on the list holds no row of either grade.
 
-The trial synthesis at 0.8 ns has 3,677.7 um2 of standard cells against 3,659.7 um2 in release 2.0's synthesis at 1.0 ns (run trial-1), about 0.07 points more utilization at the kept outline, so the starting utilization stays at 53% within the floorplan check's half point.
+The trial synthesis at 0.8 ns has 3,677.7 um2 of standard cells against 3,659.7 um2 in release 2.0's synthesis at 1.0 ns (run trial-1), about 0.07 points more utilization at the kept outline, so the starting utilization stays at 53% within the floorplan check's half point. Release 3.0's synthesis has 3,685.2 um2 of standard cells, a starting utilization of 53.10% (release-7).
+
+The closure took four routed runs and two whole sign-off runs. Each run below started from the one before it.
+
+.. list-table:: Runs that closed the 1.25 GHz grade
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - run, commit
+     - change
+     - result
+   * - route-5, e070874
+     - release 2.0's flow at clk_core 0.8 ns, each gate input timed alone
+     - +36.1 ps of setup on the routes with the flow's timer, 976 hold buffers
+   * - route-6, e4e4950
+     - the payload word in the east strip, and Vt, size and buffer repair in every repair stage
+     - sign-off's timing at 1.25 GHz: +23.1 ps setup, +1.2 ps hold, but the equalizer port registers 45.2 ps ahead of the clk_core mean at SS, where the grade allows 40 ps
+   * - route-7, 097b25e
+     - the equalizer port registers hung 30 ps ahead instead of 45
+     - clk_core up to 358.7 ps from the port and spread over 111.4 ps on the routes, from four late slot gates in the east strip
+   * - route-8, f2fcb43
+     - a clock spur to the middle of the east crossing region, and the compressor's slot registers in the region
+     - sign-off's timing at both grades: +29.2 ps setup at 1.25 GHz and +223.2 ps at 1.0 GHz, +1.6 ps hold, clocks and port skew passed; the clock and crossing reports passed at SS and FF
+   * - final-11, 0552db6
+     - the whole flow, both sign-off runs and the own checks
+     - the clock report failed at both grades: the packer's buffer gates lay 20 um north of their registers, outside the east crossing region, so clk_core reached 376.4 ps and spread over 118.4 ps at SS. Sign-off's frozen check also failed, on its outline item, which compares the core too and took the die of release 2.1's abstract as the start's core
+   * - final-12, 275f40d
+     - a clock gate whose loads centre inside a region joins that region (49bf9f2), the round on the routes made again while an end misses its margin (5d41b50), and the outline item left out of the frozen table (68898e6)
+     - SIGNOFF OPEN at both grades on the rebuilt check alone, since ``release/3.0`` held no views yet, and every own check passed at both grades
+   * - release-7, 94d3cba
+     - the release commit, with the views of final-12 in ``release/3.0``
+     - the release run from a clean clone (PATNA-SFE releases, Release 3.0)
+
+The worst end of each path class on route-8's routed block, at 0.8 and at 1.0 ns, is given in the record of run route-8 (Classes at 0.8 ns).
 
 Clock gating
 ------------
@@ -498,7 +531,9 @@ The figures at 1.25 GHz are the requirements' figures times 1.25, because an acc
 
 Gating an SRAM clock lowers only its Liberty power, so no macro falls below its figure. Power is reported for the kit cells (registers, clock tree and logic) and for the SRAMs apart, because the SRAM part rests on the fakeram views, which charge the clock pin at every edge whether the chip enable is high or not. A compiled SRAM that gates its own clock when deselected would not show that part. ``make power-breakdown`` gives both parts from a sign-off run.
 
-In the window, release 1.0 (run power-3) draws 18.24 mW in the kit cells, 25.67 mW of SRAM Liberty power and 26.5 mW of the requirements' SRAM figures, 70.41 mW in all. The gated design of the release run release-3 draws 13.83 mW in the kit cells (24.2% less), 12.28 mW of SRAM Liberty power (an estimate, from the fakeram clock pin) and 52.60 mW in all, and drops 1.49% on VDD and 1.40% on VSS. The aim of a third less kit-cell power is not met (runs final-2 and final-4 give the causes). Release 2.0 (release-5) draws 14.08 mW in the kit cells, of which the 775 spare cells take 0.13 mW, 12.28 mW of SRAM Liberty power and 52.86 mW in all, and drops 1.57% on VDD and 1.16% on VSS. Release 2.1 (release-6) has the same figures. Energy per PRB is the power in the window times the PRB period of 12 core cycles (12.0 ns at 1.0 GHz, 9.6 ns at 1.25 GHz), which gives 634 pJ a PRB for release 2.1, 169 pJ of it in the kit cells. Release 3.0 reports power, energy per PRB and the drop at each grade, and these figures will come from its release run release-7.
+In the window, release 1.0 (run power-3) draws 18.24 mW in the kit cells, 25.67 mW of SRAM Liberty power and 26.5 mW of the requirements' SRAM figures, 70.41 mW in all. The gated design of the release run release-3 draws 13.83 mW in the kit cells (24.2% less), 12.28 mW of SRAM Liberty power (an estimate, from the fakeram clock pin) and 52.60 mW in all, and drops 1.49% on VDD and 1.40% on VSS. The aim of a third less kit-cell power is not met (runs final-2 and final-4 give the causes). Release 2.0 (release-5) draws 14.08 mW in the kit cells, of which the 775 spare cells take 0.13 mW, 12.28 mW of SRAM Liberty power and 52.86 mW in all, and drops 1.57% on VDD and 1.16% on VSS. Release 2.1 (release-6) has the same figures. Energy per PRB is the power in the window times the PRB period of 12 core cycles (12.0 ns at 1.0 GHz, 9.6 ns at 1.25 GHz), which gives 634 pJ a PRB for release 2.1, 169 pJ of it in the kit cells.
+
+Release 3.0 (release-7) is measured at each grade. At 1.0 GHz it draws 15.18 mW in the kit cells, of which the 613 spare cells take 0.11 mW, 12.33 mW of SRAM Liberty power and 54.00 mW in all, and drops 1.47% on VDD and 1.27% on VSS. At 1.25 GHz it draws 19.02 mW in the kit cells, 15.08 mW of SRAM Liberty power and 67.22 mW in all, and drops 1.84% on VDD and 1.59% on VSS. That gives 648 pJ a PRB at 1.0 GHz (182 pJ in the kit cells) and 645 pJ at 1.25 GHz (183 pJ), against release 2.1's 634 pJ. The kit cells draw 1.1 mW more at 1.0 GHz than in release 2.1, and the difference was not broken down by cause.
 
 Power grid
 ----------
@@ -692,7 +727,7 @@ The local set holds the spares that release 2.1's change took, by kind (Metal-on
 
 The distances run from the centre of each cell to the centre of the unit, the median place of its cells. Release 2.1's figures are measured that way on its routed layout, against the 30 um from the register file within which its spares were sought. The logic cells are LVT. At the 1.25 GHz grade every clk_core path has about 194 ps less than at 1.0 GHz. Release 1.2's counter strobe, built from new and sized cells, closed at +53.7 ps at 1.0 GHz, so the same path built from RVT spares up to 30 um away would end near -140 ps at 0.8 ns. ASAP7's LVT cells share the RVT footprints, so the faster cells cost no area, and the set is kept within 20 um of both the register file and the decision unit. A metal-only change of this layout is timed at both grades before it is offered for either.
 
-The 94 logic cells tie 254 pins. They are dealt into 13 groups of at most 20 tied pins, each with its own tie cell. The kinds with four tied pins go first, and every cell goes to the group that ties the fewest pins so far, so that each group holds a mix. The groups stand on a 4 um grid centred midway between the register file and the decision unit (the median places of their cells after global placement). The points whose farther centre is nearest go first, and at equal distance those nearer to both. The stage fails if a cell lands more than 20 um from either centre. In spares-2 the two centres lie 18.4 um apart, and every local cell lies within 15.5 um of the register file and 15.6 um of the decision unit in the routed block, which leaves room for the centres to move in later placement.
+The 94 logic cells tie 254 pins. They are dealt into 13 groups of at most 20 tied pins, each with its own tie cell. The kinds with four tied pins go first, and every cell goes to the group that ties the fewest pins so far, so that each group holds a mix. The groups stand on a 4 um grid centred midway between the register file and the decision unit (the median places of their cells after global placement). The points whose farther centre is nearest go first, and at equal distance those nearer to both. The stage fails if a cell lands more than 20 um from either centre. In spares-2 the two centres lie 18.4 um apart, and every local cell lies within 15.5 um of the register file and 15.6 um of the decision unit in the routed block, which leaves room for the centres to move in later placement. In release 3.0's routed layout (release-7) the centres lie 21.9 um apart, and every local cell lies within 16.4 um of the register file and 18.1 um of the decision unit.
 
 The local set holds no scan flop, clock gate or XOR2, which release 2.0's local set held so that release 1.2's gated counter could be rebuilt from spares. A change that needs a new register near the register file finds the flops of the uniform groups (2 groups with 4 flops within 20 um of both units in spares-2) and no spare clock gate.
 
