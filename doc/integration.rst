@@ -68,7 +68,7 @@ Release 3.0 replaces release 2.1 at both speed grades. Its function, register ma
      - 1.25 GHz and 1.0 GHz on one layout (see Clocks at each grade below)
    * - abstract (LEF), pins, pin order, outline
      - ``release/2.1/patna_sfe.lef``
-     - ``release/3.0/patna_sfe.lef``, one LEF for both grades and byte for byte release 2.1's. The frozen check of both sign-off configurations holds its outline, pins and pin order against release 2.1's abstract
+     - ``release/3.0/patna_sfe.lef``, one LEF for both grades and byte for byte release 2.1's. The frozen check of both sign-off configurations holds its ports, pins and pin order against release 2.1's abstract, and the floorplan check holds the outline
    * - GDS
      - release 2.0's base layers with release 2.1's metal
      - new on every layer, one for both grades, so the chip takes a whole new mask set
