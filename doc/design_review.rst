@@ -229,7 +229,7 @@ The base-layer revision of release 2.0 was reviewed against the plan and its bud
      - A uniform set of about 2% gives only about five groups within 20 um of the register file, so release 1.2's patch (17 flops, a clock gate, 16 XOR2-class cells, 127 logic cells) could not be rebuilt from spares.
      - serious
      - A second set of 24 groups near the register file and the decision unit, sized from release 1.2's patch by kind and number, with two spare ICGx4 hung at the functional gates' level.
-     - ``make spare-report`` (every kind within 30 um of the register file meets the patch's need) and ``make spare-report-bad`` in final-7 and release-5.
+     - ``make spare-report`` (every kind within 30 um of the register file meets the patch's need) and ``make spare-report-bad`` in final-7 and release-5. Release 3.0's local set is sized from release 2.1's change instead and holds no spare flop or clock gate (specification, Spare cells).
    * - F3
      - With about 106 spare flops, chains balanced to one flop of the mean of all 16 cannot be met, since the pclk, clk_div2 and clk_div4 chains are fixed by their domains.
      - minor
@@ -284,7 +284,7 @@ The metal-only revision of release 2.1 was reviewed against the plan, the requir
 Release 3.0 review
 ------------------
 
-The 1.25 GHz grade of release 3.0 (specification, Speed grades) was read by one reviewer who had no part in its plan, with the requirements and the plan, working cases through it. Its rows are cited as rows of the release 3.0 review, since the second review also numbers its rows S1 to S5. Each row names the check or run that covers it, and the runs not yet made are named as open.
+The 1.25 GHz grade of release 3.0 (specification, Speed grades) was read by one reviewer who had no part in its plan, with the requirements and the plan, working cases through it. Its rows are cited as rows of the release 3.0 review, since the second review also numbers its rows S1 to S5. Each row names the check or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -299,26 +299,26 @@ The 1.25 GHz grade of release 3.0 (specification, Speed grades) was read by one 
      - A landing that moves the placement region or the repair aim can take the credit update from +38.3 ps to -30 ps at 0.8 ns. A wildcard row for ``patna_sfe-1250`` in the pending list would pass it in CI, while the same path still reads +164 ps at 1.0 GHz, so nothing records the loss. The port budgets at 0.8, 1.6 and 3.2 ns, the drop at 1.25 times the macro power and the testbench at 0.8 ns are judged by that configuration alone.
      - serious
      - Each check that the grade misses stands in ``signoff/pending`` under its own key with its latest figure and run, and its row goes when the check passes. No wildcard row is written there.
-     - ``signoff/pending`` at each landing: since timing-1250-1 it holds the grade's one miss under its own key, ``patna_sfe-1250:slack:setup/func/SS`` (-107.3 ps). CI runs the lock, design and bench checks of ``patna_sfe-1250``, the bench at 0.8 ns, from commit a99052a. Open: the grade's early check on a placed release 3.0 database, its whole sign-off and the run table's figures at 0.8 ns, from release-7.
+     - ``signoff/pending`` at each landing: from timing-1250-1 it held the grade's one miss under its own key, ``patna_sfe-1250:slack:setup/func/SS`` (-107.3 ps), and the row went once the routed layouts of the grade met it (runs route-6 to route-8). After final-12 the list holds no row of either grade and no wildcard row. CI runs the lock, design and bench checks of ``patna_sfe-1250``, the bench at 0.8 ns, from commit a99052a, and the early check of both configurations on the placed database. The grade's whole sign-off ran in final-11, final-12 and release-7, and the run table gives the figures at 0.8 ns from route-5 on.
    * - S2
      - Spares placed as in release 2.0 are RVT and up to 30 um from the register file. Release 1.2's counter strobe closed at +53.7 ps at 1.0 GHz with new, sized cells, and at 0.8 ns the same path built from spares would end near -140 ps. Release 2.1 needed about 60 cells where 6 NOR2 and 4 BUFx4 lay within 30 um.
      - minor
      - The set near the register file and the decision unit is sized from what release 2.1's change used, by kind (9 INV, 21 NAND2, 3 NOR2, 15 AOI22, 12 OAI22 and a BUFx4), with its logic kinds in LVT and within about 20 um. A metal-only change of release 3.0 is timed at both grades before it is offered for either.
-     - The spare report by kind, Vt and distance on the release 3.0 layout against release 2.1's use, with its failing case. Open: no release 3.0 layout has been built, and the report will run in release-7.
+     - ``make spare-report`` on release 3.0's layout in release-7: 613 spares, 83.7 um2 (0.36% of the core), and a local set of 107 cells (14 INVx1, 32 NAND2x1, 5 NOR2x1, 23 AOI22x1, 18 OAI22x1 and 2 BUFx4 in LVT, and 13 TIELO), every kind of release 2.1's change with its margin within 16.4 um of the register file and 18.1 um of the decision unit. ``make spare-report-bad`` fails on the local NAND2 cells in RVT, on one local group moved 25 um east and on a count of used spares that differs.
    * - S3
      - The plan said that the equalizer, the demapper and the MAC do not get faster, but they run on this block's clocks. At 1.25 GHz the equalizer delivers one RE every 0.8 ns, and the LLR window of 8 core cycles is 6.4 ns. A demapper that delivers its last beat 7.0 ns after the last RE meets the window at 1.0 GHz and misses it at 1.25 GHz, so every LLR decision goes out as symbols.
      - minor
      - The port delays stay in ns, because the neighbours' input and output paths do not shrink, while their clocks scale. The integration notes state what each neighbour must sustain and the window in cycles and in ns at each grade.
-     - Integration notes, Changes in release 3.0, Neighbours at each grade. The ``llr`` run, which places LLR PRBs inside the window, at its edge and late in core cycles, passed at 0.8, 0.9, 1.0 and 1.25 ns at commit f6c88c8, and is among the runs of the bench check of ``patna_sfe-1250`` at 0.8 ns in CI.
+     - Integration notes, Changes in release 3.0, Neighbours at each grade. The ``llr`` run, which places LLR PRBs inside the window, at its edge and late in core cycles, passed at 0.8, 0.9, 1.0 and 1.25 ns at commit f6c88c8, and is among the runs of the bench check of ``patna_sfe-1250`` at 0.8 ns in CI and in release-7.
    * - S4
      - With ID 0x5FE0_0406 kept, software cannot tell release 3.0 from release 2.1, and a first metal fix on either base would move both to 0x07 for two different netlists.
      - minor
      - Not adopted. Release 3.0 replaces release 2.1 at both grades with the same function, as release 2.0 kept release 1.2's ID. Release 2.1's base layers take no further metal change, which the integration notes state.
-     - Integration notes, Changes in release 3.0, ID and later revisions, and the history of the PATNA-SFE releases document. The testbench's ID check (0x5FE0_0406 at LANES = 4, 0x5FE0_0306 at LANES = 3) passed at both LANES values at four periods at commit f6c88c8. Open: the same check on release 3.0's netlists in release-7.
+     - Integration notes, Changes in release 3.0, ID and later revisions, and the history of the PATNA-SFE releases document. The locked testbench's ID check (0x5FE0_0406 at LANES = 4, 0x5FE0_0306 at LANES = 3) passed at both LANES values at four periods at commit f6c88c8. In release-7 it passed on release 3.0's RTL in sign-off's bench runs and on its synthesized and routed netlists in sign-off's gate simulation, at 0.8 ns under ``patna_sfe-1250`` and at 1.0 ns under ``patna_sfe``, and at LANES = 3 in the lockstep matrix. ``make check-version-bad`` fails on a version bit moved to the other cell of its tie pair.
    * - S5
      - If the early user match reads the grant register's output, a grant for the PRB's user that lands at the edge between the two stages is not merged. It is applied in the register slots, which overlap the user's own read-modify-write, so a grant or a debit is lost, and the sustained workload lands too few grants there for the lockstep to see it.
      - minor
      - The early match is computed from the next-state values of the pending grant (request, user, amount) and of the PRB's user. The lockstep covers the grant sweep, which lands grants from 10 edges before to 11 edges after a decision.
-     - The lockstep of the release 3.0 RTL with release 2.1's RTL over every testbench run at 0.8 and 1.0 ns, the grant sweeps of the ``downgraded`` and ``clear`` runs among them, and a bad copy that takes the match from the register output, which must fail it. Open: neither the RTL change nor the lockstep has been made.
+     - ``make check-lockstep-matrix`` (``checks/decision.mk``) runs the release 3.0 RTL in lockstep with release 2.1's over the testbench's 12 runs, the ``clear`` run's grant sweep among them, and the wrap run, at 0.8 and 1.0 ns and LANES = 4 and 3. In release-7 all 52 runs passed, and each of the four cells loaded 4 or 5 grants of the PRB's own user at the edge into stage 5. ``make check-lockstep-merge-bad`` runs the bad copy that takes the match from the grant register's output: the ``clear`` run differed at both periods, each time after such a grant, and the other 22 runs passed (Checks, Release 2.1 against the working tree). The lost grant or debit of the failing case does not arise in this RTL. A grant merged late shows only in GRANT_PENDING and in a grant write queued behind it, which the testbench never reads in those cycles, so the lockstep compares the decision unit's outputs as well as the block's.
 
 The reviewer worked these cases through without a fault. The loss is 194 ps on clk_core paths, and 188, 176, 388 and 776 ps on the crossings and in the divided domains. No path is timed over half a cycle, so hold is the same at both grades. At 0.8 ns the ports leave 326 ps inside the block for the equalizer inputs (291 ps after the port group's 35 ps lead), 361 ps for the equalizer readies, 552 ps for the MAC, 1,304 ps for the LLR inputs and 5,700 ps for APB. The clock-gate enables keep their period less the gates' lead, the measured skew of 56.8 ps stays within 80 ps, and the drop comes near 1.96% at 1.25 times the power. The trial's SLVT share was 8.5%. The latency is 14.4 ns against 16 ns, and at most 20 cycles with a retimed compressor word. The power window holds 219 PRB periods. The reset phases, the divider's park and release, MAC backpressure and the pacing at LANES = 3 are all set in core cycles. The SRAMs' 50 ps hold at FF does not depend on the period.
