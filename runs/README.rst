@@ -375,7 +375,34 @@ Each row is a run of the flow that decided something. Timing is setup and hold a
      - 0 markers
      - 30,106 cells, 58.6% placed, SLVT 8.9%, LVT 10.7%, 684 hold buffers
      - ``route-8.rst``
+   * - final-11
+     - release 3.0: whole flow, both whole sign-off runs and the own checks, at 0552db6
+     - +27.4 (+221.4 at 1.0 GHz)
+     - 0
+     - +1.2
+     - 
+     - drc passed
+     - 30,228 cells, 4,794.1 um2 of cells, SLVT 7.7%; the clock report failed at both grades (clk_core at most 376.4 ps and within 118.4 ps at SS); SIGNOFF FAIL at both grades on the frozen check's outline item and on the record check, which held no row of the 1.25 GHz grade and release 2.1's figures at 1.0 GHz
+     - ``release-7.rst``
+   * - final-12
+     - release 3.0: whole flow, both whole sign-off runs with --record and the own checks, at 275f40d
+     - +20.4 (+214.4 at 1.0 GHz)
+     - 0
+     - +1.2
+     - 0
+     - 0 router markers, drc passed
+     - 30,484 placed cells, 4,818.7 um2 of cells, SLVT 10.8%, 904 hold buffers; SIGNOFF OPEN at both grades on the rebuilt check alone, every own check passed
+     - ``release-7.rst``
+   * - release-7
+     - release 3.0: release run from a clean clone of 94d3cba with an empty build folder, both whole sign-off runs with --release and the own checks
+     - +20.4 (+214.4 at 1.0 GHz)
+     - 0
+     - +1.2
+     - 0
+     - 0 router markers, drc passed
+     - see ``release-7.rst``
+     - ``release-7.rst``
 
-From route-2 on, WNS and hold are sign-off's worst setup and hold slack over both modes and all three corners, on its own extraction (setup at SS in functional mode, hold at FF). route-1's figures are the flow's, after the clock tree and its repair, and so are those of trial-1 and trial-2, at clk_core 0.8 ns on the placement estimate. From route-5 on the runs build the 1.25 GHz grade at clk_core 0.8 ns; figures marked flow are the flow's own after the round on the routes.
+From route-2 on, WNS and hold are sign-off's worst setup and hold slack over both modes and all three corners, on its own extraction (setup at SS in functional mode, hold at FF). route-1's figures are the flow's, after the clock tree and its repair, and so are those of trial-1 and trial-2, at clk_core 0.8 ns on the placement estimate. From route-5 on the runs build the 1.25 GHz grade at clk_core 0.8 ns; figures marked flow are the flow's own after the round on the routes, and a figure at 1.0 GHz is the same layout's under the 1.0 GHz grade's constraints.
 
 place-2 is the run of ``make ci-flow`` from an empty build folder, which took 5 min 53 s: synthesis, placement, timing in both modes, the two bad cases, the floorplan check, the equivalence check and the early sign-off, all passed.
