@@ -349,9 +349,9 @@ Release 3.0 is therefore a full-layer revision built from the RTL at 0.8 ns rath
 
 While the grade was closed, each check that ``patna_sfe-1250`` missed stood in ``signoff/pending`` under its own key with its latest figure and run, and its row went when the check passed. No wildcard row was written there, so that a landing that moved a figure of the grade showed it (design review of release 3.0, row S1). From final-12 on the list holds no row of either grade.
 
-The trial synthesis at 0.8 ns has 3,677.7 um2 of standard cells against 3,659.7 um2 in release 2.0's synthesis at 1.0 ns (run trial-1), about 0.07 points more utilization at the kept outline, so the starting utilization stays at 53% within the floorplan check's half point. Release 3.0's synthesis has 3,685.2 um2 of standard cells, a starting utilization of 53.10% (release-7).
+The trial synthesis at 0.8 ns has 3,677.7 um2 of standard cells against 3,659.7 um2 in release 2.0's synthesis at 1.0 ns (run trial-1), about 0.07 points more utilization at the kept outline, so the starting utilization stays at 53% within the floorplan check's half point. Release 3.0's synthesis has 3,685.2 um2 of standard cells, which gives a starting utilization of 53.10% (release-7).
 
-The closure took four routed runs and two whole sign-off runs. Each run below started from the one before it.
+The closure took four routed runs and two runs of the whole flow and sign-off, each of which changed the flow of the run before it.
 
 .. list-table:: Runs that closed the 1.25 GHz grade
    :header-rows: 1
