@@ -57,7 +57,7 @@ The record column gives the date of the commit that added the release run's reco
    * - 3.0
      - 94d3cba
      - release-7
-     - 
+     - 2026-12-25
      - 1.25 GHz and 1.0 GHz
      - release 2.1's function, ID (0x5FE0_0406 at LANES = 4), ports, pins, pin order and outline, built again from the RTL at clk_core 0.8 ns as a full-layer revision, with the decision unit's grant match a stage earlier and 613 spare cells
      - SIGNOFF PASS under ``patna_sfe-1250`` (1.25 GHz) and ``patna_sfe`` (1.0 GHz), every own check passed at both grades
