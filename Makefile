@@ -458,10 +458,11 @@ clock-report-tree: $(FLOW_DIR)/$(TREE_STAGE).odb checks/clock_report.tcl checks/
 
 # tables of the crossing report, from the slow and fast reports of make check-crossing-report
 .PHONY: crossing-doc
-CROSSING_DOC_REPORTS = $(LAYOUT_DIR)/reports/crossing_report_slow.txt $(LAYOUT_DIR)/reports/crossing_report_fast.txt
+CROSSING_DOC_SUFFIX = $(if $(filter 1250,$(GRADE)),_1250)
+CROSSING_DOC_REPORTS = $(foreach corner,slow fast,$(LAYOUT_DIR)/reports/crossing_report$(CROSSING_DOC_SUFFIX)_$(corner).txt)
 
 crossing-doc:
-	tclsh checks/crossing_figures.tcl $(CROSSING_DOC_REPORTS) doc/crossing_figures.rst
+	tclsh checks/crossing_figures.tcl $(CROSSING_DOC_REPORTS) doc/crossing_figures$(CROSSING_DOC_SUFFIX).rst
 
 # sign-off of the one layout at both grades: the sign-off command under the configuration of each
 # grade, and the project's own checks; the three parts run side by side, each with a log of its own,

@@ -1,7 +1,7 @@
 Crossing report
 ===============
 
-Paths between clk_core and the divided clocks are timed as synchronous, so each crossing depends on the clock arrivals at its two registers. The divider gates hang on the clk_core tree beside their registers: the clk_div4 gate in the west strip with the LLR capture registers, and the clk_div2 gate in the east strip with the MAC output stage. The figures below are of release 1.2's routed block in its release run, on the extracted parasitics of its hand-off views (``build/eco/flow/handoff``), at each corner in a session of its own. They are produced by ``make check-crossing-report`` (``checks/crossing_report.tcl``), which fails when a crossing's skew passes the 80 ps limit, and turned into the tables by ``make crossing-doc``. Every figure that involves an SRAM rests on the typical-only fakeram views and is an estimate.
+Paths between clk_core and the divided clocks are timed as synchronous, so each crossing depends on the clock arrivals at its two registers. The divider gates hang on the clk_core tree beside their registers: the clk_div4 gate in the west strip with the LLR capture registers, and the clk_div2 gate in the east strip with the MAC output stage. The figures below are of release 3.0's routed block in its release run, release-7, on the extracted parasitics of its hand-off views, at each corner in a session of its own, and at each speed grade with that grade's functional constraints. Skew does not depend on the grade, while setup does. They are produced by ``make check-crossing-report`` with ``GRADE=1250`` or ``GRADE=1000`` (``checks/crossing_report.tcl``), which fails when a crossing's skew passes the 80 ps limit, and turned into the tables by ``make crossing-doc`` with the same ``GRADE``. Every figure that involves an SRAM rests on the typical-only fakeram views and is an estimate.
 
 Groups
 ------
@@ -35,9 +35,15 @@ The skew of a register pair is the launch register's clock arrival less the capt
 Results
 -------
 
+At 1.25 GHz:
+
+.. include:: crossing_figures_1250.rst
+
+At 1.0 GHz:
+
 .. include:: crossing_figures.rst
 
-Every group is within the 80 ps limit at both corners, and within the 40 ps that the PATNA-SFE specification (Clocks) aims at for the crossings. The divider gates and the forwarded clock buffers are balanced at the slow corner, against the clk_core mean measured after the SRAM clock pins are hung. At the fast corner the gates speed up more than the wire of the register tree, so clk_div4 arrives about 14 ps and clk_div2 about 7 ps ahead of the clk_core mean, and the worst crossing skew at FF stays below 20 ps. Hold at FF is met on every crossing path.
+Every group is within the 80 ps limit at both corners. One group is over the 40 ps that the PATNA-SFE specification (Clocks) aims at for the crossings, the output word into the MAC stage at SS (47.4 ps), and the LLR word at FF comes close (39.0 ps). The clk_div2 registers arrive about 29 ps after the clk_core mean at SS (335.2 against 306.0 ps), because the clk_div2 gate hangs on the trunk and not on the spur that the east strip's clk_core branches take (run route-8). Setup and hold are met on every crossing path at both grades.
 
 Divider simulation with delays
 ------------------------------
@@ -46,35 +52,35 @@ Divider simulation with delays
 
 The simulation runs over more than 1,000 clk_div4 edges after the power-up reset, then applies a core reset of the minimum length, which parks and restarts the divider, and runs more than 1,000 edges again. At every clk_div4 rising edge it measures the clock pin of every register of the four crossing groups and the mac_clk and llr_clk ports, and compares the latest clk_div4 arrival of a group with the earliest clk_div2 and clk_core arrival there, and each forwarded clock with its launching registers. Each figure is therefore an upper bound on the pair skews of the tables above. The check fails above 80 ps, and ``make check-divider-timed-bad`` shows that it does on an SDF with 100 ps added ahead of the clk_div4 gate.
 
-.. list-table:: Largest difference at a clk_div4 edge, release run (ps)
+.. list-table:: Largest difference at a clk_div4 edge, release-7 (ps)
    :header-rows: 1
 
    * - comparison
      - SS
      - FF
    * - LLR word, valid, last, tuser
-     - 21.1
-     - 22.6
+     - 8.4
+     - 33.2
    * - LLR space to llr_tready
-     - 7.9
-     - 15.0
+     - 3.9
+     - 26.0
    * - output word, valid, last
-     - 14.0
-     - 16.6
+     - 45.2
+     - 22.7
    * - mac_tready capture
-     - 10.1
-     - 17.1
-   * - mac_clk and its data
-     - 9.6
-     - 5.3
-   * - llr_clk and llr_tready
-     - 1.7
-     - 9.1
-   * - clk_div4 and clk_div2
-     - 12.9
+     - 37.2
      - 18.6
+   * - mac_clk and its data
+     - 21.2
+     - 16.4
+   * - llr_clk and llr_tready
+     - 14.8
+     - 20.3
+   * - clk_div4 and clk_div2
+     - 45.3
+     - 45.4
    * - clk_div4 and clk_core
-     - 21.1
-     - 29.1
+     - 16.7
+     - 39.1
 
-The largest difference is 21.1 ps at SS and 29.1 ps at FF, both between a clk_div4 LLR capture register and a clk_core register, against the limit of 80 ps. Each phase saw more than 1,000 clk_div4 edges (1,100 after the power-up reset and 1,125 after the core reset), and every delay of the SDF landed (556,135 cell delays and 105,795 wire delays at SS).
+The largest difference is 45.3 ps at SS and 45.4 ps at FF, both between a clk_div4 LLR capture register and the clk_div2 register ``u_packer.mac_tdata[127]``, against the limit of 80 ps. The simulation ran at clk_core 0.8 ns and at 1.0 ns with the same delays and gave the same figures. Each phase saw more than 1,000 clk_div4 edges (1,100 after the power-up reset and 1,125 after the core reset), and every delay of the SDF landed (500,628 cell delays and 94,121 wire delays at SS).
