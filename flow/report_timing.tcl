@@ -64,7 +64,7 @@ foreach path $worst_hold {
 foreach path $failing {
     set group [$path path_group]
     dict set summary $group tns [expr {[dict get $summary $group tns] + [ps [$path slack]]}]
-    dict incr summary $group failing
+    dict set summary $group failing [expr {[dict get $summary $group failing] + 1}]
 }
 puts $report "\nSetup and hold at placement by path group, ps ($mode mode, SS, 5% OCV, uncertainty, scan flops, ideal clocks)"
 puts $report [format "  %-12s %9s %11s %8s %9s" group WNS TNS failing hold]
