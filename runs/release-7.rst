@@ -202,3 +202,5 @@ What was not run
 ----------------
 
 No metal-only change of release 3.0 was built, so the timing of one at both grades is untried. The whole-design equivalence with release 2.1 has no answer; the decision unit rests on the lockstep. Power and drop rest on the typical-only SRAM views.
+
+``make timing``, the placed timing of CI, times the placement at the flow's grade since 0552db6, before the repair that follows the tree. On release 3.0's placement it reads clk_core -64.0 ps over 21 ends with ideal clocks, against a placement target of -50 ps kept from the 1.0 GHz flow, and at the release commit the report script stopped on counting those ends; the fix came after the release commit and changes no layout stage.
