@@ -160,13 +160,17 @@ LAYOUT_RTL := .
 LAYOUT_SOURCES := pin-reference
 RELEASE_DIR := release/3.0
 
-# the die and signal pins of release 2.1's abstract, the start of sign-off's frozen check
-PIN_REFERENCE_DEF := build/reference/$(DESIGN_NAME)_2.1_pins.def
+# the die, core and signal pins of release 3.0's abstract, the start of sign-off's frozen check
+# The abstract gives no core. Every release since 1.1 keeps release 1.1's core, typed in here from
+# the integration notes (Changes from release 1.0) and not taken from the flow's settings, so that
+# the frozen check and the floorplan check hold the layout to it.
+RELEASE_CORE := 2.16 2.16 218.70 108.27 393
+PIN_REFERENCE_DEF := build/reference/$(DESIGN_NAME)_3.0_pins.def
 
 .PHONY: pin-reference
 pin-reference:
 	@mkdir -p $(dir $(PIN_REFERENCE_DEF))
-	python3 flow/abstract_pins_def.py $(PIN_REFERENCE) $(PIN_REFERENCE_DEF)
+	python3 flow/abstract_pins_def.py --core "$(RELEASE_CORE)" $(PIN_REFERENCE) $(PIN_REFERENCE_DEF)
 
 # final views: GDS from the routed DEF and the kit's cells, and the hand-off views
 
@@ -649,7 +653,7 @@ timing: $(PLACED)
 	done
 	@sed -n '/^Setup and hold/,/^clk_core WNS/p' $(FLOW_DIR)/reports/place_timing_func.txt
 
-CHECK_FLOORPLAN = CHECK_LIMITS=$(SIGNOFF_LIMITS) openroad -no_splash -exit checks/check_floorplan.tcl
+CHECK_FLOORPLAN = CHECK_LIMITS=$(SIGNOFF_LIMITS) CHECK_CORE="$(RELEASE_CORE)" openroad -no_splash -exit checks/check_floorplan.tcl
 CHECK_SPARES_DEF := $(FLOW_DIR)/7_spares.def
 
 # the spare cells and tie pairs are counted in the routed database; CI, which stops at placement,
@@ -696,10 +700,15 @@ check-floorplan-bad: $(PLACED) $(COUNTED_DB)
 	@for fault in $$(cat $(BAD_CASE).expect); do \
 	    grep -q "^FAIL $$fault:" $(LAYOUT_DIR)/logs/check_floorplan_bad.log || { echo "not caught: $$fault"; exit 1; }; \
 	done
+	awk '$$1 == "ROW" { $$5 += 270 } { print }' $(LAYOUT_PLACED_DEF) > $(BAD_ROUTED)/core_moved.def
+	! CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/1_floorplan.def CHECK_PLACED_DEF=$(BAD_ROUTED)/core_moved.def \
+	    CHECK_ROUTED_DEF=$(COUNTED_DEF) CHECK_SPARES_DEF=$(CHECK_SPARES_DEF) \
+	    $(CHECK_FLOORPLAN) > $(BAD_ROUTED)/core_moved.log 2>&1
+	@grep "^FAIL core:" $(BAD_ROUTED)/core_moved.log || { echo "not caught: the core moved one row north"; exit 1; }
 	$(call floorplan_bad_routed,spare,$(BAD_SPARE),spares)
 	$(call floorplan_bad_routed,tie,$(BAD_TIE),tie_pairs)
 	$(floorplan_bad_flavor)
-	@echo "check_floorplan caught every fault of $(BAD_CASE), the missing spare cell, the missing tie cell and the spare of another Vt"
+	@echo "check_floorplan caught every fault of $(BAD_CASE), the core moved one row, the missing spare cell, the missing tie cell and the spare of another Vt"
 
 # a constraint file with an untimed input and a constraint that names nothing must fail
 BAD_SDC := tests/cases/constraints_bad.sdc

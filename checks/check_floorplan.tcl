@@ -56,6 +56,23 @@ verdict die_shape [expr {abs($aspect - $die_aspect) < 0.01 && $die_width > $die_
 verdict outline [expr {abs($die_width - $die_size_x) < 0.001 && abs($die_height - $die_size_y) < 0.001}] \
     [format "%.3f x %.3f um against the fixed %.3f x %.3f um" $die_width $die_height $die_size_x $die_size_y]
 
+# core and rows against the figures given with the reference, not the flow's settings
+if {![info exists ::env(CHECK_CORE)] || [llength $::env(CHECK_CORE)] != 5} {
+    puts "FAIL inputs: CHECK_CORE gives no left, bottom, right, top and row count"
+    puts "CHECK FLOORPLAN FAIL"
+    exit 1
+}
+lassign $::env(CHECK_CORE) fixed_left fixed_bottom fixed_right fixed_top fixed_rows
+set row_ys {}
+foreach row [$block getRows] {
+    lappend row_ys [[$row getBBox] yMin]
+}
+set row_count [llength [lsort -unique -integer $row_ys]]
+verdict core [expr {abs($core_left - $fixed_left) < 0.001 && abs($core_bottom - $fixed_bottom) < 0.001 &&
+                    abs($core_right - $fixed_right) < 0.001 && abs($core_top - $fixed_top) < 0.001 && $row_count == $fixed_rows}] \
+    [format "(%.3f, %.3f) to (%.3f, %.3f) um in %d rows against the fixed (%.3f, %.3f) to (%.3f, %.3f) um in %d rows" \
+        $core_left $core_bottom $core_right $core_top $row_count $fixed_left $fixed_bottom $fixed_right $fixed_top $fixed_rows]
+
 # utilization
 # The floorplan DEF holds the synthesized cells before taps and scan, so it gives the starting
 # utilization on which the core was sized. Its components are read as text, their sizes from LEF.

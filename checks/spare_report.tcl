@@ -170,8 +170,10 @@ proc flavor {cell} {
 
 # release 2.1's change on release 2.0's spares (run release-6): the farthest spare that it took of
 # each kind from the register file and from the decision unit, in um, measured as below on release
-# 2.1's routed layout; the counts are those of spare_local_used
+# 2.1's routed layout; the counts are those of spare_local_used. It took no flop or clock gate.
 set release_21_reach {
+    flop   {- -}
+    gate   {- -}
     inv    {10.5 24.4}
     nand2  {14.0 31.3}
     nor2   {13.2 31.1}
@@ -319,7 +321,7 @@ dict for {kind planned} $need {
         lappend short "$kind $in_reach of $planned"
     }
     lassign [dict get $release_21_reach $kind] old_regs old_decision
-    lappend lines [format "  %-6s %5d %6.1f %6.1f   %-20s %-4s %7d %6d %6d %6.1f %6.1f %5d  %s" $kind [count $spare_local_used $kind] \
+    lappend lines [format "  %-6s %5d %6s %6s   %-20s %-4s %7d %6d %6d %6.1f %6.1f %5d  %s" $kind [count $spare_local_used $kind] \
         $old_regs $old_decision [string map {_ASAP7_75t {}} $cell] [flavor $cell] $planned [llength $insts] $in_reach \
         {*}$farthest $taken [expr {$in_reach >= $planned ? "PASS" : "short"}]]
 }
@@ -436,7 +438,7 @@ if {[llength $used_faults]} {
 if {[llength $faults]} {
     set verdict "spare-report: FAIL [join $faults {; }]"
 } else {
-    set verdict [format "spare-report: PASS every kind of release 2.1's change with its margin in %s within %.1f um of both units, every spare on its planned cell, every register within %.1f um of a whole group, used spares as expected (%s)" \
+    set verdict [format "spare-report: PASS every kind of release 2.1's change with its margin, and the spare flops and clock gate, in %s within %.1f um of both units, every spare on its planned cell, every register within %.1f um of a whole group, used spares as expected (%s)" \
         [flavor [spare_cell inv local]] $spare_local_reach $worst [counts_text $used]]
 }
 lappend lines "" $verdict

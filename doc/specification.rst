@@ -729,7 +729,7 @@ The distances run from the centre of each cell to the centre of the unit, the me
 
 The 94 logic cells tie 254 pins. They are dealt into 13 groups of at most 20 tied pins, each with its own tie cell. The kinds with four tied pins go first, and every cell goes to the group that ties the fewest pins so far, so that each group holds a mix. The groups stand on a 4 um grid centred midway between the register file and the decision unit (the median places of their cells after global placement). The points whose farther centre is nearest go first, and at equal distance those nearer to both. The stage fails if a cell lands more than 20 um from either centre. In spares-2 the two centres lie 18.4 um apart, and every local cell lies within 15.5 um of the register file and 15.6 um of the decision unit in the routed block, which leaves room for the centres to move in later placement. In release 3.0's routed layout (release-7) the centres lie 21.9 um apart, and every local cell lies within 16.4 um of the register file and 18.1 um of the decision unit.
 
-The local set holds no scan flop, clock gate or XOR2, which release 2.0's local set held so that release 1.2's gated counter could be rebuilt from spares. A change that needs a new register near the register file finds the flops of the uniform groups (2 groups with 4 flops within 20 um of both units in spares-2) and no spare clock gate.
+Release 3.1 gives the local set 17 spare flops (SDFHx1) and one spare clock gate (ICGx2), both LVT, so that a sequential change near the two units, of the size of release 1.2's gated 16-bit counter and its flag, can be built from spares there (design review of release 2.0, row F2). They stand in the same groups as the logic cells, within the same 20 um. The flops' D pins and the gate's ENA and SE pins go to the group's tie cell. The spare gate clocks nothing. The clock tree stage takes it off the clk_core net and hangs it on the tree where a functional clk_core gate's clock pin sits, so that a change that uses it finds its clock at the usual gate depth. The local set holds no XOR2.
 
 Spare flops
 ^^^^^^^^^^^

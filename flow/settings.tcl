@@ -12,10 +12,10 @@ set row_height 0.27
 set site_width 0.054
 
 # pins
-# Release 2.0 takes every signal pin from release 1.2's abstract. Without a reference, the pins
-# stage places the ports on the edges below, as it did for release 1.1.
+# Every release since 2.0 takes every signal pin from the abstract of the one before. Without a
+# reference, the pins stage places the ports on the edges below, as it did for release 1.1.
 
-set pin_reference release/2.1/patna_sfe.lef
+set pin_reference release/3.0/patna_sfe.lef
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set clock_corner_distance 5.0
@@ -118,6 +118,7 @@ set spare_masters {
     xor2   XOR2x2_ASAP7_75t_R
     buf    BUFx4_ASAP7_75t_R
     flop   SDFHx1_ASAP7_75t_R
+    gate   ICGx2_ASAP7_75t_R
     tie    TIELOx1_ASAP7_75t_R
 }
 # Uniform set: a group at each point of a staggered grid spread over the core from edge to edge,
@@ -135,6 +136,10 @@ set spare_tie_loads 20
 # that release 2.1's metal change took, by kind, and half as many again.
 set spare_local_used {inv 9 nand2 21 nor2 3 aoi22 15 oai22 12 buf 1}
 set spare_local_margin 1.5
+# Flops and a clock gate for a sequential change near both units, as many as release 1.2's gated
+# 16-bit counter and its flag took. The gate clocks nothing and is hung on the tree like a
+# functional clk_core gate.
+set spare_local_sequential {flop 17 gate 1}
 set spare_local_flavor L
 set spare_local_pitch 4.0
 set spare_local_reach 20.0

@@ -54,11 +54,15 @@ proc spare_grid_points {left bottom right top} {
     return $points
 }
 
-# cells by kind of the local set, rounded up from release 2.1's count and the margin
+# cells by kind of the local set: release 2.1's count with the margin, rounded up, and the
+# sequential cells
 proc local_need {} {
     set need {}
     foreach {kind count} $::spare_local_used {
         dict set need $kind [expr {int(ceil($count * $::spare_local_margin))}]
+    }
+    foreach {kind count} $::spare_local_sequential {
+        dict set need $kind $count
     }
     return $need
 }
