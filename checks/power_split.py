@@ -67,6 +67,7 @@ DIVIDER_GATES = {"u_clocks.u_div2_gate": "clk_div2", "u_clocks.u_div4_gate": "cl
 
 CLOCK_KINDS = [
     ("trunk and spur", r"clock_(trunk|spur)"),
+    ("port and follower group roots", r"clock_(ports|followers)\d"),
     ("SRAM pin buffers", r"clock_hang_sram"),
     ("hang buffers", r"clock_hang"),
     ("delay buffers", r"(clock_pad|pclk_delay)"),
