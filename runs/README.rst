@@ -402,6 +402,15 @@ Each row is a run of the flow that decided something. Timing is setup and hold a
      - 0 router markers, drc passed
      - see ``release-7.rst``
      - ``release-7.rst``
+   * - power-4
+     - release-7's sign-off power at both grades and release-6's at 1.0 GHz, split by group; no layout built
+     -
+     -
+     -
+     -
+     -
+     - kit cells 15.17 mW (19.02 mW at 1.25 GHz), 1.09 mW over release 2.1: logic +0.70, clock tree +0.25, registers +0.10, hold buffers +0.07, spares -0.02
+     - ``power-4.rst``
 
 From route-2 on, WNS and hold are sign-off's worst setup and hold slack over both modes and all three corners, on its own extraction (setup at SS in functional mode, hold at FF). route-1's figures are the flow's, after the clock tree and its repair, and so are those of trial-1 and trial-2, at clk_core 0.8 ns on the placement estimate. From route-5 on the runs build the 1.25 GHz grade at clk_core 0.8 ns; figures marked flow are the flow's own after the round on the routes, and a figure at 1.0 GHz is the same layout's under the 1.0 GHz grade's constraints.
 
