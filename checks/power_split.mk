@@ -58,15 +58,18 @@ power-split: $(split_inputs)
 	$(split_command) --run $(POWER_SPLIT_RUN) --out $(POWER_SPLIT_DIR)/$(POWER_SPLIT_NAME).txt \
 	    --instances $(POWER_SPLIT_DIR)/$(POWER_SPLIT_NAME).tsv
 
-# copies of the run folder, one with a field taken off an instance line and one with an instance
-# that the layout does not hold
+# copies of the run folder, one with a field taken off an instance line, one with an instance that
+# the layout does not hold, and one whose report gives 0.002 mW more than its instances
 split_bad := $(POWER_SPLIT_DIR)/bad
 
 power-split-bad: $(split_inputs)
-	rm -rf $(split_bad) && mkdir -p $(split_bad)/field/power $(split_bad)/unknown/power
+	rm -rf $(split_bad) && mkdir -p $(split_bad)/field/power $(split_bad)/unknown/power $(split_bad)/total
 	for case in field unknown; do \
 	    ln -s $(abspath $(POWER_SPLIT_RUN))/report.json $(abspath $(POWER_SPLIT_RUN))/layout $(split_bad)/$$case/; \
 	done
+	ln -s $(abspath $(POWER_SPLIT_RUN))/power $(abspath $(POWER_SPLIT_RUN))/layout $(split_bad)/total/
+	$(PYTHON_EXE) -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["power_mw"] += 0.002; \
+	    json.dump(report, open(sys.argv[2], "w"))' $(POWER_SPLIT_RUN)/report.json $(split_bad)/total/report.json
 	awk -F'\t' -v OFS='\t' '$$1 ~ /^u_/ && $$2 ~ /^SDFH/ && !done { print $$1, $$2, $$3, $$5, $$6; done = 1; next } { print } \
 	    END { exit !done }' $(POWER_SPLIT_RUN)/power/instances.tsv > $(split_bad)/field/power/instances.tsv
 	awk -F'\t' -v OFS='\t' '$$1 ~ /^hold[0-9]+$$/ && !done { $$1 = $$1 "_moved"; done = 1 } { print } \
@@ -76,3 +79,6 @@ power-split-bad: $(split_inputs)
 	$(call expect_failure,power-split,$(split_command) --run $(split_bad)/unknown,\
 	    $(split_bad)/unknown.log,^power-split: FAIL instance hold[0-9]+_moved .* is unknown to the connectivity,\
 	    an instance that the layout does not hold)
+	$(call expect_failure,power-split,$(split_command) --run $(split_bad)/total,\
+	    $(split_bad)/total.log,^power-split: FAIL kit cells sum to [0-9.]+ mW. the report.s total less macros gives,\
+	    a report whose total is 0.002 mW above its instances)

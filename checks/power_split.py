@@ -699,7 +699,8 @@ def main():
             share = shares.get(gate, 1.0)
         return capacitance * 1e-15 * volts * volts * frequency * share * 1e3
 
-    tree_kinds = ["trunk and spur", "hang buffers", "delay buffers", "leaf buffers", "level buffers", "SRAM pin buffers"]
+    tree_kinds = ["trunk and spur", "hang buffers", "delay buffers", "leaf buffers", "level buffers", "SRAM pin buffers",
+                  "port and follower group roots"]
     for kinds, label in ((["hang buffers", "delay buffers"], "(a) hang and delay buffers"),
                          (tree_kinds, "(a) every tree buffer")):
         names = [name for name in kit if group_of[name][0] == "clock tree" and group_of[name][1] in kinds]

@@ -533,7 +533,7 @@ Gating an SRAM clock lowers only its Liberty power, so no macro falls below its 
 
 In the window, release 1.0 (run power-3) draws 18.24 mW in the kit cells, 25.67 mW of SRAM Liberty power and 26.5 mW of the requirements' SRAM figures, 70.41 mW in all. The gated design of the release run release-3 draws 13.83 mW in the kit cells (24.2% less), 12.28 mW of SRAM Liberty power (an estimate, from the fakeram clock pin) and 52.60 mW in all, and drops 1.49% on VDD and 1.40% on VSS. The aim of a third less kit-cell power is not met (runs final-2 and final-4 give the causes). Release 2.0 (release-5) draws 14.08 mW in the kit cells, of which the 775 spare cells take 0.13 mW, 12.28 mW of SRAM Liberty power and 52.86 mW in all, and drops 1.57% on VDD and 1.16% on VSS. Release 2.1 (release-6) has the same figures. Energy per PRB is the power in the window times the PRB period of 12 core cycles (12.0 ns at 1.0 GHz, 9.6 ns at 1.25 GHz), which gives 634 pJ a PRB for release 2.1, 169 pJ of it in the kit cells.
 
-Release 3.0 (release-7) is measured at each grade. At 1.0 GHz it draws 15.18 mW in the kit cells, of which the 613 spare cells take 0.11 mW, 12.33 mW of SRAM Liberty power and 54.00 mW in all, and drops 1.47% on VDD and 1.27% on VSS. At 1.25 GHz it draws 19.02 mW in the kit cells, 15.08 mW of SRAM Liberty power and 67.22 mW in all, and drops 1.84% on VDD and 1.59% on VSS. That gives 648 pJ a PRB at 1.0 GHz (182 pJ in the kit cells) and 645 pJ at 1.25 GHz (183 pJ), against release 2.1's 634 pJ. The kit cells draw 1.1 mW more at 1.0 GHz than in release 2.1, and the difference was not broken down by cause.
+Release 3.0 (release-7) is measured at each grade. At 1.0 GHz it draws 15.18 mW in the kit cells, of which the 613 spare cells take 0.11 mW, 12.33 mW of SRAM Liberty power and 54.00 mW in all, and drops 1.47% on VDD and 1.27% on VSS. At 1.25 GHz it draws 19.02 mW in the kit cells, 15.08 mW of SRAM Liberty power and 67.22 mW in all, and drops 1.84% on VDD and 1.59% on VSS. That gives 648 pJ a PRB at 1.0 GHz (182 pJ in the kit cells) and 645 pJ at 1.25 GHz (183 pJ), against release 2.1's 634 pJ. The kit cells draw 1.09 mW more at 1.0 GHz than in release 2.1. Of that, 0.70 mW is combinational logic, most of it in the compressor, the packer and the PRB buffer, 0.25 mW is clock tree (88 more leaf buffers), 0.10 mW is register switching and 0.07 mW is hold buffers, less 0.02 mW in the spares (run power-4, ``make power-split``).
 
 Power grid
 ----------

@@ -275,8 +275,8 @@ Each bound is the most that the step can save in the 1.0 GHz window (1.25 GHz in
      - bound, mW
      - derivation
    * - (a) clock tree, fewer and smaller buffers
-     - 1.931 (2.413) in all. The hang and delay buffers 0.357 (0.445). Leaf buffers back to release 2.1's size 0.216. The tree's buffers as RVT 0.813 (1.011)
-     - A buffer that goes takes its internal power, its leakage and the charge of its input pin, C V squared f times the share of edges that reach it (0.7 V at TT, f of the grade). The 642 tree buffers take 1.675 mW internal, 0.232 mW at their inputs and 0.024 mW leakage. The rest of the tree's switching (1.90 mW) charges wires and the flops' clock pins and stays. The RVT figure is the internal power less its RVT version's, by the ratio of the mean internal-power table entries of the two cells, with the leakage by the same ratio. The parts overlap.
+     - 1.937 (2.420) in all. The hang and delay buffers 0.357 (0.445). Leaf buffers back to release 2.1's size 0.216. The tree's buffers as RVT 0.813 (1.011)
+     - A buffer that goes takes its internal power, its leakage and the charge of its input pin, C V squared f times the share of edges that reach it (0.7 V at TT, f of the grade). The 644 tree buffers take 1.680 mW internal, 0.233 mW at their inputs and 0.024 mW leakage. The rest of the tree's switching (1.90 mW) charges wires and the flops' clock pins and stays. The RVT figure is the internal power less its RVT version's, by the ratio of the mean internal-power table entries of the two cells, with the leakage by the same ratio. The parts overlap.
    * - (b) gating the kept groups
      - 2.347 (2.938), of which the LLR slot entries 1.212, ``out_data`` 0.328, ``llr_queue`` 0.157, ``previous`` 0.147, ``mac_tdata`` 0.117, all others below 0.07 each. The three ingress skids and the SINR sums 0.003
      - Each group's register power plus its share of the leaf buffers that clock it (a leaf buffer's power split over its flops), times its closed share. The closed share is 1 less the value-change share, taken of the group's own clock edges (so of half or a quarter of the cycles on clk_div2 and clk_div4), and for the slot entries of one slot, since a gate per slot closes on every slot that is not written. The feedback muxes that gating removes are not counted. The area limit of about 137 um2 of cells net, at 0.12 to 0.19 um2 a flop, lets the 756 slot entries alone take 91 to 144 um2.
@@ -313,12 +313,14 @@ The hold list counts 904 buffers (316 equalizer inputs, 176 APB inputs, 147 LLR 
     power-split: PASS 30484 kit cells in 120 groups, 19.0211 mW against 19.0211 mW in the report
     power-split: PASS 29373 kit cells in 111 groups, 14.0845 mW against 14.0845 mW in the report
 
-``make power-split-bad`` passed on two copies of the run folder, one with the switching field taken off the first register line and one with a hold buffer renamed::
+``make power-split-bad`` passed on three copies of the run folder, one with the switching field taken off the first register line, one with a hold buffer renamed and one whose report gives 0.002 mW more than its instances::
 
     power-split: FAIL unread line 258954 of build/checks/power/split/bad/field/power/instances.tsv: u_apb.apb_prdata[0]$_DFF_P_ ...
     power-split-bad: PASS the check failed on an instance line with a field missing
     power-split: FAIL instance hold6101_moved (BUFx2_ASAP7_75t_R) is unknown to the connectivity of build/checks/power/split/bad/unknown/layout/final.v
     power-split-bad: PASS the check failed on an instance that the layout does not hold
+    power-split: FAIL kit cells sum to 15.1748 mW, the report's total less macros gives 15.1768 mW
+    power-split-bad: PASS the check failed on a report whose total is 0.002 mW above its instances
 
 Unchecked
 ---------
