@@ -174,23 +174,17 @@ def read_netlist(path, directions):
     instances = {}
     ports = {}
     aliases = {}
-    statement_count = 0
+    modules = 0
     for statement in text.split(";"):
         statement = statement.strip()
         if not statement:
             continue
-        statement_count += 1
-        words = statement.split(None, 1)
-        head = words[0]
-        if head in ("module", "endmodule", "wire"):
-            if head == "endmodule" and len(words) > 1:
-                statement = words[1].strip()
-                words = statement.split(None, 1)
-                head = words[0] if words else ""
-                if not words:
-                    continue
-            else:
-                continue
+        head = statement.split(None, 1)[0]
+        if head == "module":
+            modules += 1
+            continue
+        if head in ("endmodule", "wire"):
+            continue
         if head in ("input", "output", "inout"):
             match = re.match(r"^(input|output|inout)\s*(\[(\d+):(\d+)\])?\s*(\S+)$", statement)
             if not match:
@@ -229,8 +223,8 @@ def read_netlist(path, directions):
             instances[name] = (cell, pins)
             continue
         fail(f"unread statement in {path}: {statement[:80]}")
-    if not instances:
-        fail(f"no instances in {path}")
+    if modules != 1 or not instances:
+        fail(f"{path} holds {modules} modules and {len(instances)} instances, not one flat module")
     return instances, ports, aliases
 
 
@@ -658,9 +652,7 @@ def main():
                     clocks = ", ".join(sorted(detail.get(label, [])))
                     extra = f"  every edge of {clocks}"
             elif category == "clock tree":
-                extra = "  " + ", ".join(f"{cell} {count}" for cell, count in mix[key].most_common(4))
-                if len(mix[key]) > 4:
-                    extra += f", {len(mix[key]) - 4} more"
+                extra = "  " + ", ".join(f"{cell} {count}" for cell, count in mix[key].most_common())
             out(row_text(key[1], sums[key], extra))
             for index in range(4):
                 category_sum[index] += sums[key][index]
