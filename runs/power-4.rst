@@ -128,6 +128,123 @@ Release 3.0 at 1.0 GHz by kind: registers 6.490 mW (42.8%), clock tree 3.883 mW 
 
 Leakage is small at TT. The kit cells leak 0.057 mW, 0.051 mW of it in the 3,304 SLVT cells, 0.003 mW in the 3,229 LVT cells and 0.003 mW in the 23,951 RVT cells (release 2.1: 0.033 mW, 1,259 SLVT, 714 LVT). The SLVT cells draw 4.83 mW in all, because the 644 tree buffers are SLVT.
 
+Clock tree, hold buffers and threshold voltage
+----------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock tree kind
+     - cells
+     - cell mix
+     - mW, 1.0 GHz
+     - mW, 1.25 GHz
+   * - leaf buffers
+     - 435
+     - BUFx6f 173, BUFx10 96, BUFx12 40, BUFx12f 39, BUFx4 33, BUFx16f 31, BUFx8 23, all SLVT
+     - 2.427
+     - 3.034
+   * - level buffers
+     - 78
+     - BUFx12 20, BUFx12f 17, BUFx16f 15, BUFx10 13, BUFx6f 10, BUFx8 3, all SLVT
+     - 0.610
+     - 0.765
+   * - hang buffers
+     - 58
+     - BUFx4 47, BUFx12f 11, all SLVT
+     - 0.489
+     - 0.611
+   * - delay buffers (``clock_pad``, ``pclk_delay``)
+     - 58
+     - BUFx2 48, BUFx4 10, all SLVT
+     - 0.104
+     - 0.129
+   * - trunk and spur
+     - 4
+     - BUFx16f, SLVT
+     - 0.093
+     - 0.116
+   * - SRAM pin buffers
+     - 9
+     - BUFx12f, SLVT
+     - 0.079
+     - 0.098
+   * - gates
+     - 57
+     - ICGx2, RVT
+     - 0.056
+     - 0.070
+   * - port and follower group roots
+     - 2
+     - BUFx4, SLVT
+     - 0.017
+     - 0.022
+   * - root muxes and port buffers of ``u_clocks``
+     - 6
+     - AO22x2 2, INVx1 2, BUFx4 2, all RVT
+     - 0.008
+     - 0.010
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold cause
+     - buffers
+     - mW, 1.0 GHz
+     - mW, 1.25 GHz
+   * - equalizer inputs
+     - 316
+     - 0.089
+     - 0.111
+   * - register to register
+     - 87
+     - 0.020
+     - 0.025
+   * - LLR inputs
+     - 147
+     - 0.010
+     - 0.013
+   * - scan hops
+     - 45
+     - 0.004
+     - 0.005
+   * - crossings
+     - 22
+     - 0.001
+     - 0.001
+   * - MAC inputs
+     - 7
+     - 0.0002
+     - 0.0002
+   * - APB inputs, pclk, scan inputs, reset inputs
+     - 176, 69, 33, 2
+     - 0.000
+     - 0.000
+
+.. list-table::
+   :header-rows: 1
+
+   * - threshold voltage
+     - cells
+     - leakage, mW
+     - all power, 1.0 GHz, mW
+     - all power, 1.25 GHz, mW
+   * - RVT
+     - 23,951
+     - 0.0034
+     - 9.159
+     - 11.478
+   * - LVT
+     - 3,229
+     - 0.0028
+     - 1.189
+     - 1.503
+   * - SLVT
+     - 3,304
+     - 0.0509
+     - 4.827
+     - 6.041
+
 Kept groups
 -----------
 
