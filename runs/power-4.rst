@@ -8,7 +8,7 @@ Split
 
 ``checks/power_split.py`` reads a sign-off run folder: ``power/instances.tsv``, ``report.json`` and the routed netlist ``layout/final.v``, with the kit's LEF views for pin directions and its TT Liberty files for pin capacitance and the internal and leakage power of each cell. It puts every kit cell (not fakeram, TAPCELL, FILLER or DECAP) into exactly one group and fails if the groups differ from the kit-cell total by more than 0.001 mW, if that total differs from the report's total less its macro power, on an unread line, on an instance that the netlist does not hold or the power table lacks, on a pin without a direction and on a missing input.
 
-- Registers are grouped by the clock gate above them, found by walking up each flop's clock pin through buffers and inverters to the first ICG. The divider gates of ``u_clocks`` make clk_div2 and clk_div4 and count as clocks, not gates. A flop on no functional gate falls into its group of the specification's table of kept feedback muxes (section Clock gating), by register name. The rest are split by unit into those that synthesis gave an enable (``$_DFFE_`` in the name, groups of fewer than 8 flops) and those without one, which load at every edge.
+- Registers are grouped by the clock gate above them, found by walking up each flop's clock pin through buffers and inverters to the first ICG. The divider gates of ``u_clocks`` make clk_div2 and clk_div4 and count as clocks, not gates. A flop on no functional gate falls into its group of the specification's table of kept feedback muxes (section Clock gating), by register name. The rest are split by unit into those that synthesis gave an enable (``$_DFFE_`` in the name, registers of 1 to 6 flops) and those without one, which load at every edge.
 - The clock tree is split by the names that the flow's tree script gives (``clock_trunk``, ``clock_spur``, ``clock_hang``, ``clock_pad``, ``clock_hang_sram``, ``clock_ports``, ``clock_followers``). Tree-builder buffers (``clkbuf_``) that drive a flop's clock pin are leaf buffers and the others are level buffers.
 - Hold buffers are grouped by the class of the worst hold path through each, as the hold-classes session at FF finds it. ``make hold-buffer-list`` runs that session (``flow/hold_classes.tcl``, part ``buffers``) and writes one line per buffer.
 - Other logic is charged to the unit of its nearest load. A search goes back from every register, gate, macro, named cell and output port through the combinational cells and the hold buffers, so each cell takes the unit of the first load that reaches it. Loads inside an SRAM wrapper or at a macro pin count as the SRAM wrappers, logic that drives only output ports as the output ports, and logic that feeds the spares' inputs as the spare inputs.
@@ -122,11 +122,11 @@ The rise against release 2.1
      - +1.090
      - 19.021
 
-The rise is the cost of closing the 0.8 ns grade on the same function. Two thirds of it (+0.70 mW) is combinational logic. It lies where the 0.8 ns paths run, in the compressor (+0.34 mW, 157 more cells, SLVT cells from 153 to 519 and LVT from 125 to 657), the packer and the PRB buffer, and it is mostly switching (+0.46 mW) with internal power (+0.21 mW). Over the whole block the LVT and SLVT cells went from 1,973 to 6,533. By the Liberty tables an SLVT cell takes about twice the internal power of its RVT version or more, and 6% to 8% more input capacitance, and the sized-up cells load their drivers more. The registers add +0.10 mW, nearly all switching (+0.09 mW) at outputs that now drive those cells. The clock tree adds +0.25 mW, almost all in 88 more leaf buffers for the same flops, which this split shows but does not explain. The 277 more hold buffers add +0.07 mW, and 613 spares instead of 775 save 0.02 mW.
+The rise came with the closure of the 0.8 ns grade on the same function. Two thirds of it (+0.70 mW) is combinational logic, mostly in the compressor (+0.34 mW, 157 more cells, SLVT cells from 153 to 519 and LVT from 125 to 657), the packer and the PRB buffer, and it is mostly switching (+0.46 mW) with internal power (+0.21 mW). Over the whole block the LVT and SLVT cells went from 1,973 to 6,533. By the Liberty tables an SLVT cell takes about twice the internal power of its RVT version or more, and 6% to 8% more input capacitance, and the sized-up cells load their drivers more. The registers add +0.10 mW, nearly all switching (+0.09 mW) at outputs that now drive those cells. The clock tree adds +0.25 mW, almost all in 88 more leaf buffers for the same flops, which this split shows but does not explain. The 277 more hold buffers add +0.07 mW, and 613 spares instead of 775 save 0.02 mW.
 
 Release 3.0 at 1.0 GHz by kind: registers 6.490 mW (42.8%), clock tree 3.883 mW (25.6%), other logic 4.566 mW (30.1%), hold buffers 0.125 mW and spares 0.112 mW. At 1.25 GHz every part scales by 1.25 to within 1%, because the window holds the same 2,629 edges in 0.8 of the time.
 
-Leakage is small at TT. The kit cells leak 0.057 mW, 0.051 mW of it in the 3,304 SLVT cells, 0.003 mW in the 3,229 LVT cells and 0.003 mW in the 23,951 RVT cells (release 2.1: 0.033 mW, 1,259 SLVT, 714 LVT). The SLVT cells draw 4.83 mW in all, because the 644 tree buffers are SLVT.
+Leakage is small at TT. The kit cells leak 0.057 mW, 0.051 mW of it in the 3,304 SLVT cells, 0.003 mW in the 3,229 LVT cells and 0.003 mW in the 23,951 RVT cells (release 2.1: 0.033 mW, 1,259 SLVT, 714 LVT). The SLVT cells draw 4.83 mW in all, 3.82 mW of it in the 644 tree buffers.
 
 Clock tree, hold buffers and threshold voltage
 ----------------------------------------------
