@@ -13,6 +13,8 @@ Split
 - Hold buffers are grouped by the class of the worst hold path through each, as the hold-classes session at FF finds it. ``make hold-buffer-list`` runs that session (``flow/hold_classes.tcl``, part ``buffers``) and writes one line per buffer.
 - Other logic is charged to the unit of its nearest load. A search goes back from every register, gate, macro, named cell and output port through the combinational cells and the hold buffers, so each cell takes the unit of the first load that reaches it. Loads inside an SRAM wrapper or at a macro pin count as the SRAM wrappers, logic that drives only output ports as the output ports, and logic that feeds the spares' inputs as the spare inputs.
 
+On release-7 at 1.0 GHz the split agrees with ``make power-breakdown`` (run power-3), which gives the registers 6.490 mW, the hold buffers 0.125 mW, the spares 0.112 mW and the gates 0.056 mW as well, and counts the spur buffer and the two group roots as other logic.
+
 Shares of open cycles come from two simulations of the workload on the RTL in the grade's own window, 2,629 clk_core edges at both grades. A gate's share is its enable share from the counting gate of ``make enable-shares``. A kept group sees every edge of its clock, and ``checks/tb/kept_groups_tb.sv`` counts the clk_core cycles in which any of its bits changes value. That is a value-change share and a lower bound of the share in which the group loads, so a saving bounded with it is an upper bound.
 
 The rise against release 2.1
@@ -122,7 +124,7 @@ The rise against release 2.1
      - +1.090
      - 19.021
 
-The rise came with the closure of the 0.8 ns grade on the same function. Two thirds of it (+0.70 mW) is combinational logic, mostly in the compressor (+0.34 mW, 157 more cells, SLVT cells from 153 to 519 and LVT from 125 to 657), the packer and the PRB buffer, and it is mostly switching (+0.46 mW) with internal power (+0.21 mW). Over the whole block the LVT and SLVT cells went from 1,973 to 6,533. By the Liberty tables an SLVT cell takes about twice the internal power of its RVT version or more, and 6% to 8% more input capacitance, and the sized-up cells load their drivers more. The registers add +0.10 mW, nearly all switching (+0.09 mW) at outputs that now drive those cells. The clock tree adds +0.25 mW, almost all in 88 more leaf buffers for the same flops, which this split shows but does not explain. The 277 more hold buffers add +0.07 mW, and 613 spares instead of 775 save 0.02 mW.
+The rise came with the closure of the 0.8 ns grade on the same function. Two thirds of it (+0.70 mW) is combinational logic, mostly in the compressor (+0.34 mW, 157 more cells, SLVT cells from 153 to 519 and LVT from 125 to 657), the packer and the PRB buffer, and it is mostly switching (+0.46 mW) with internal power (+0.21 mW). Over the whole block the LVT and SLVT cells went from 1,973 to 6,533. By the Liberty tables an SLVT cell takes about twice the internal power of its RVT version or more, and 6% to 8% more input capacitance, and the sized-up cells load their drivers more. The registers add +0.10 mW, nearly all switching (+0.09 mW) at outputs that now drive those cells. The clock tree adds +0.25 mW, almost all in 88 more leaf buffers for the same flops, which this split shows but does not explain. The 277 more hold buffers add +0.07 mW, and 613 spares instead of 775 save 0.02 mW. The specification (section Clocks) gives release 2.0's 627 hold buffers by class from release-5, 76 of them on equalizer inputs, 182 on APB inputs and pclk registers, 127 on LLR inputs and 149 between registers, and release 2.1 has as many. The equalizer inputs, now 316, are therefore most of the rise in hold buffers, and they draw 0.089 mW of the 0.125 mW.
 
 Release 3.0 at 1.0 GHz by kind: registers 6.490 mW (42.8%), clock tree 3.883 mW (25.6%), other logic 4.566 mW (30.1%), hold buffers 0.125 mW and spares 0.112 mW. At 1.25 GHz every part scales by 1.25 to within 1%, because the window holds the same 2,629 edges in 0.8 of the time.
 
