@@ -392,27 +392,22 @@ def main():
     if abs(kit_total - reported_kit) > 0.001:
         fail(f"kit cells sum to {kit_total:.4f} mW, the report's total less macros gives {reported_kit:.4f} mW")
 
-    # nets: one driver and the sinks of each
+    # the driver of each net
     drivers = {}
-    sinks = collections.defaultdict(list)
+    for port, direction in ports.items():
+        if direction != "output":
+            drivers[canonical(port, aliases)] = (None, port)
     for name, (cell, pins) in instances.items():
         for pin, net in pins.items():
             direction = directions.get(cell, {}).get(pin)
             if direction is None:
                 fail(f"pin {pin} of {cell} ({name}) has no direction in the LEF views")
-            net = canonical(net, aliases)
             if direction == "OUTPUT":
+                net = canonical(net, aliases)
+                if net in drivers:
+                    fail(f"net {net} has two drivers, {drivers[net][0] or 'a port'} and {name}")
                 drivers[net] = (name, pin)
-            else:
-                sinks[net].append((name, pin))
-    output_nets = set()
-    for port, direction in ports.items():
-        if direction == "output":
-            net = canonical(port, aliases)
-            sinks[net].append((None, port))
-            output_nets.add(net)
-        else:
-            drivers[canonical(port, aliases)] = (None, port)
+    output_nets = {canonical(port, aliases) for port, direction in ports.items() if direction == "output"}
 
     def cell_of(name):
         return instances[name][0]
