@@ -409,7 +409,7 @@ Each bound is the most that the step can save in the 1.0 GHz window (1.25 GHz in
      - 0.112 (0.140)
      - The 613 spare cells' power, all internal power of the spare flops' clock pins. Each of the 92 spare flops takes about 1.2 uW at 1.0 GHz, so spare flops added near the register file and the decision unit cost as much.
 
-Without the LLR slot entries, the parts that the plan names (hang and delay buffers, the leaf buffers back to release 2.1's size, the other kept groups, the threshold-voltage recovery and the hold buffers that a clock fix can take) sum to about 2.0 mW, with some overlap, of the 3.02 mW needed. The aim therefore rests on gating the slot entries (1.21 mW), which fits the area limit only if little else is gated, or on the tree's own threshold voltage (0.81 mW), which the plan leaves as it is.
+Without the LLR slot entries, the parts that release 3.1's steps aim at (hang and delay buffers, the leaf buffers back to release 2.1's size, the other kept groups, the threshold-voltage recovery and the hold buffers that a clock fix can take) sum to about 2.0 mW, with some overlap, of the 3.02 mW needed. The aim therefore rests on gating the slot entries (1.21 mW), which fits the area limit only if little else is gated, or on the tree's own threshold voltage (0.81 mW), which none of those steps changes.
 
 Commands
 --------
