@@ -124,7 +124,7 @@ The rise against release 2.1
      - +1.090
      - 19.021
 
-The rise came with the closure of the 0.8 ns grade on the same function. Two thirds of it (+0.70 mW) is combinational logic, mostly in the compressor (+0.34 mW, 157 more cells, SLVT cells from 153 to 519 and LVT from 125 to 657), the packer and the PRB buffer, and it is mostly switching (+0.46 mW) with internal power (+0.21 mW). Over the whole block the LVT and SLVT cells went from 1,973 to 6,533. By the Liberty tables an SLVT cell takes about twice the internal power of its RVT version or more, and 6% to 8% more input capacitance, and the sized-up cells load their drivers more. The registers add +0.10 mW, nearly all switching (+0.09 mW) at outputs that now drive those cells. The clock tree adds +0.25 mW, almost all in 88 more leaf buffers for the same flops, which this split shows but does not explain. The 277 more hold buffers add +0.07 mW, and 613 spares instead of 775 save 0.02 mW. The specification (section Clocks) gives release 2.0's 627 hold buffers by class from release-5, 76 of them on equalizer inputs, 182 on APB inputs and pclk registers, 127 on LLR inputs and 149 between registers, and release 2.1 has as many. The equalizer inputs, now 316, are therefore most of the rise in hold buffers, and they draw 0.089 mW of the 0.125 mW.
+The rise came with the closure of the 0.8 ns grade on the same function. Two thirds of it (+0.70 mW) is combinational logic, mostly in the compressor (+0.34 mW, 157 more cells, SLVT cells from 153 to 519 and LVT from 125 to 657), the packer and the PRB buffer, and it is mostly switching (+0.46 mW) with internal power (+0.21 mW). Over the whole block the LVT and SLVT cells went from 1,973 to 6,533. By the Liberty tables an SLVT cell takes about twice the internal power of its RVT version or more, and 6% to 8% more input capacitance, and the sized-up cells load their drivers more. The registers add +0.10 mW, nearly all switching (+0.09 mW) at outputs that now drive those cells. The clock tree adds +0.25 mW, almost all in 88 more leaf buffers for the same flops. Every flop hangs on a leaf buffer in both releases, 16.8 flops a leaf buffer in release 3.0 against 21.1 in release 2.1 (at most 46 in both), and the leaves are smaller (173 BUFx6f and 96 BUFx10 against 68 and 176). Why the tree builder made smaller clusters at 0.8 ns was not traced here. The 277 more hold buffers add +0.07 mW, and 613 spares instead of 775 save 0.02 mW. The specification (section Clocks) gives release 2.0's 627 hold buffers by class from release-5, 76 of them on equalizer inputs, 182 on APB inputs and pclk registers, 127 on LLR inputs and 149 between registers, and release 2.1 has as many. The equalizer inputs, now 316, are therefore most of the rise in hold buffers, and they draw 0.089 mW of the 0.125 mW.
 
 Release 3.0 at 1.0 GHz by kind: registers 6.490 mW (42.8%), clock tree 3.883 mW (25.6%), other logic 4.566 mW (30.1%), hold buffers 0.125 mW and spares 0.112 mW. At 1.25 GHz every part scales by 1.25 to within 1%, because the window holds the same 2,629 edges in 0.8 of the time.
 
