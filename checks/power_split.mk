@@ -59,7 +59,8 @@ power-split: $(split_inputs)
 	    --instances $(POWER_SPLIT_DIR)/$(POWER_SPLIT_NAME).tsv
 
 # copies of the run folder, one with a field taken off an instance line, one with an instance that
-# the layout does not hold, and one whose report gives 0.002 mW more than its instances
+# the layout does not hold and one whose report gives 0.002 mW more than its instances, and a copy
+# of the netlist in which one AO32 drives a net of its own that nothing loads
 split_bad := $(POWER_SPLIT_DIR)/bad
 
 power-split-bad: $(split_inputs)
@@ -68,6 +69,8 @@ power-split-bad: $(split_inputs)
 	    ln -s $(abspath $(POWER_SPLIT_RUN))/report.json $(abspath $(POWER_SPLIT_RUN))/layout $(split_bad)/$$case/; \
 	done
 	ln -s $(abspath $(POWER_SPLIT_RUN))/power $(abspath $(POWER_SPLIT_RUN))/layout $(split_bad)/total/
+	awk '/^ AO32x1_ASAP7_75t_R / && !done { on = 1 } on && /\.Y\(/ { sub(/\.Y\(/, ".Y(cut_"); on = 0; done = 1 } { print } \
+	    END { exit !done }' $(POWER_SPLIT_RUN)/layout/final.v > $(split_bad)/cut.v
 	$(PYTHON_EXE) -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["power_mw"] += 0.002; \
 	    json.dump(report, open(sys.argv[2], "w"))' $(POWER_SPLIT_RUN)/report.json $(split_bad)/total/report.json
 	awk -F'\t' -v OFS='\t' '$$1 ~ /^u_/ && $$2 ~ /^SDFH/ && !done { print $$1, $$2, $$3, $$5, $$6; done = 1; next } { print } \
@@ -82,3 +85,5 @@ power-split-bad: $(split_inputs)
 	$(call expect_failure,power-split,$(split_command) --run $(split_bad)/total,\
 	    $(split_bad)/total.log,^power-split: FAIL kit cells sum to [0-9.]+ mW. the report.s total less macros gives,\
 	    a report whose total is 0.002 mW above its instances)
+	$(call expect_failure,power-split,$(split_command) --run $(POWER_SPLIT_RUN) --netlist $(split_bad)/cut.v,\
+	    $(split_bad)/cut.log,^power-split: FAIL [0-9]+ instances in no group. the first _[0-9]+_,a netlist with one AO32 that drives nothing)

@@ -551,15 +551,21 @@ def main():
             if driver not in group_of or group_of[driver][0] == "hold buffers":
                 unit[driver] = unit[name]
                 queue.append(driver)
+    # a cell that no load reaches is in no group, but for the tie cells that a metal change can use
     for name in kit:
-        if name not in group_of:
-            group_of[name] = ("other logic", unit.get(name, "no load"))
+        if name in group_of:
+            continue
+        if name in unit:
+            group_of[name] = ("other logic", unit[name])
+        elif cell_of(name).startswith("TIE"):
+            group_of[name] = ("other logic", "unused tie cells")
 
     if options.instances:
         os.makedirs(os.path.dirname(options.instances) or ".", exist_ok=True)
         with open(options.instances, "w") as listing:
             for name in sorted(kit):
-                listing.write(f"{name}\t{kit[name][0]}\t{group_of[name][0]}\t{group_of[name][1]}\n")
+                category, group = group_of.get(name, ("none", "none"))
+                listing.write(f"{name}\t{kit[name][0]}\t{category}\t{group}\n")
 
     missing = [name for name in kit if name not in group_of]
     if missing:

@@ -11,7 +11,7 @@ Split
 - Registers are grouped by the clock gate above them, found by walking up each flop's clock pin through buffers and inverters to the first ICG. The divider gates of ``u_clocks`` make clk_div2 and clk_div4 and count as clocks, not gates. A flop on no functional gate falls into its group of the specification's table of kept feedback muxes (section Clock gating), by register name. The rest are split by unit into those that synthesis gave an enable (``$_DFFE_`` in the name, registers of 1 to 6 flops) and those without one, which load at every edge.
 - The clock tree is split by the names that the flow's tree script gives (``clock_trunk``, ``clock_spur``, ``clock_hang``, ``clock_pad``, ``clock_hang_sram``, ``clock_ports``, ``clock_followers``). Tree-builder buffers (``clkbuf_``) that drive a flop's clock pin are leaf buffers and the others are level buffers.
 - Hold buffers are grouped by the class of the worst hold path through each, as the hold-classes session at FF finds it. ``make hold-buffer-list`` runs that session (``flow/hold_classes.tcl``, part ``buffers``) and writes one line per buffer.
-- Other logic is charged to the unit of its nearest load. A search goes back from every register, gate, macro, named cell and output port through the combinational cells and the hold buffers, so each cell takes the unit of the first load that reaches it. Loads inside an SRAM wrapper or at a macro pin count as the SRAM wrappers, logic that drives only output ports as the output ports, and logic that feeds the spares' inputs as the spare inputs.
+- Other logic is charged to the unit of its nearest load. A search goes back from every register, gate, macro, named cell and output port through the combinational cells and the hold buffers, so each cell takes the unit of the first load that reaches it. Loads inside an SRAM wrapper or at a macro pin count as the SRAM wrappers, logic that drives only output ports as the output ports, and logic that feeds the spares' inputs as the spare inputs. A cell that no load reaches is in no group and fails the split, except the 8 unused tie cells of the version tie pairs.
 
 On release-7 at 1.0 GHz the split agrees with ``make power-breakdown`` (run power-3), which gives the registers 6.490 mW, the hold buffers 0.125 mW, the spares 0.112 mW and the gates 0.056 mW as well, and counts the spur buffer and the two group roots as other logic.
 
@@ -432,7 +432,7 @@ The hold list counts 904 buffers (316 equalizer inputs, 176 APB inputs, 147 LLR 
     power-split: PASS 30484 kit cells in 120 groups, 19.0211 mW against 19.0211 mW in the report
     power-split: PASS 29373 kit cells in 111 groups, 14.0845 mW against 14.0845 mW in the report
 
-``make power-split-bad`` passed on three copies of the run folder, one with the switching field taken off the first register line, one with a hold buffer renamed and one whose report gives 0.002 mW more than its instances::
+``make power-split-bad`` passed on three copies of the run folder, one with the switching field taken off the first register line, one with a hold buffer renamed and one whose report gives 0.002 mW more than its instances, and on a copy of the netlist in which the first AO32 drives a net of its own, so that no load reaches it or the cell that fed only it::
 
     power-split: FAIL unread line 258954 of build/checks/power/split/bad/field/power/instances.tsv: u_apb.apb_prdata[0]$_DFF_P_ ...
     power-split-bad: PASS the check failed on an instance line with a field missing
@@ -440,6 +440,8 @@ The hold list counts 904 buffers (316 equalizer inputs, 176 APB inputs, 147 LLR 
     power-split-bad: PASS the check failed on an instance that the layout does not hold
     power-split: FAIL kit cells sum to 15.1748 mW, the report's total less macros gives 15.1768 mW
     power-split-bad: PASS the check failed on a report whose total is 0.002 mW above its instances
+    power-split: FAIL 2 instances in no group, the first _25797_
+    power-split-bad: PASS the check failed on a netlist with one AO32 that drives nothing
 
 Unchecked
 ---------
