@@ -127,6 +127,11 @@ proc add {totals group values} {
 
 set scene [sta::cmd_scene]
 set totals {}
+set instances ""
+if {[info exists ::env(CLOCK_TREE_INSTANCES)] && $::env(CLOCK_TREE_INSTANCES) ne ""} {
+    set instances [open $::env(CLOCK_TREE_INSTANCES) w]
+    puts $instances "instance\tkind\tcell\ttotal_uw\tloads\tx_um\ty_um"
+}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} continue
@@ -142,6 +147,15 @@ foreach inst [$block getInsts] {
     set totals [add $totals $group [list $internal $switching $leakage]]
     if {[dict exists $tree $inst]} {
         set totals [add $totals "clock tree" [list $internal $switching $leakage]]
+        if {$instances ne ""} {
+            set output [output_iterm $inst]
+            set loads [expr {$output eq "NULL" || [$output getNet] eq "NULL" ? 0 : [llength [[$output getNet] getITerms]] - 1}]
+            lassign [$inst getLocation] x y
+            set units [$block getDbUnitsPerMicron]
+            puts $instances [join [list [$inst getName] [dict get $tree $inst] [$master getName] \
+                [format %.3f [expr {1e6 * ($internal + $switching + $leakage)}]] $loads \
+                [format %.1f [expr {double($x) / $units}]] [format %.1f [expr {double($y) / $units}]]] \t]
+        }
     }
     set totals [add $totals "kit cells" [list $internal $switching $leakage]]
 }
@@ -167,6 +181,10 @@ if {[info exists ::env(CLOCK_TREE_SIGNOFF)] && $::env(CLOCK_TREE_SIGNOFF) ne ""}
         }
     }
     close $channel
+}
+
+if {$instances ne ""} {
+    close $instances
 }
 
 set report [open $::env(CLOCK_TREE_OUT) w]

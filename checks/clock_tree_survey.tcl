@@ -2,10 +2,11 @@ set check clock-tree-survey
 source [file dirname [info script]]/clock_tree_kinds.tcl
 
 set corner [expr {[info exists ::env(CLOCK_TREE_CORNER)] ? $::env(CLOCK_TREE_CORNER) : "slow"}]
-if {$corner ni {slow fast}} {
-    tree_fail "CLOCK_TREE_CORNER is $corner, not slow or fast"
+if {![dict exists {slow _SS_ fast _FF_ typical _TT_} $corner]} {
+    tree_fail "CLOCK_TREE_CORNER is $corner, not slow, fast or typical"
 }
-read_layout [expr {$corner eq "slow" ? $::env(SS_LIBS) : $::env(FF_LIBS)}]
+# sign-off holds the clock pin slew at the typical corner
+read_layout [string map [list _SS_ [dict get {slow _SS_ fast _FF_ typical _TT_} $corner]] $::env(SS_LIBS)]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
