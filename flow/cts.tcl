@@ -439,6 +439,7 @@ detailed_placement
 # pin on the tree, with the time from the gate to its registers as a latency ahead of the clock.
 set cts_options {}
 set skew_options {}
+set leaf_options {}
 source_hook cts
 set gate_nets [lmap gate $register_gates {[output_net $gate] getName}]
 set port_nets [lmap root [dict keys $port_roots] {[output_net $root] getName}]
@@ -446,7 +447,15 @@ set hung_gates {}
 set gate_offsets {}
 set port_offsets {}
 if {[llength $gate_nets] || [llength $port_nets]} {
-    clock_tree_synthesis -clk_nets [concat $gate_nets $port_nets] -buf_list $clock_buffers {*}$cts_options
+    # The gated trees switch only when their gate opens, so they keep the libraries' sharper
+    # leaves, which are faster: the latest gated branches set the insertion delay. The port groups
+    # switch at every edge and take the leaf options.
+    if {[llength $gate_nets]} {
+        clock_tree_synthesis -clk_nets $gate_nets -buf_list $clock_buffers {*}$cts_options
+    }
+    if {[llength $port_nets]} {
+        clock_tree_synthesis -clk_nets $port_nets -buf_list $clock_buffers {*}$cts_options {*}$leaf_options
+    }
     set ::clock_tree_built 1
     read_sdc $::env(FLOW_SDC)
     estimate_parasitics -placement
@@ -474,7 +483,7 @@ if {[llength $gate_nets] || [llength $port_nets]} {
         lappend cts_options {*}$skew_options
     }
 }
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers {*}$cts_options
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers {*}$cts_options {*}$leaf_options
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

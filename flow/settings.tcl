@@ -146,6 +146,12 @@ set trunk_step 120.0
 set clock_tree_layers M6-M7
 set trunk_ndr_factor *2
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+# Slew aimed at the register clock pins at SS, in ps, by the trees that switch at every edge.
+# Left to the libraries the tree aimed at 33 to 38 ps and its leaves drove 15 to 20 flops. The
+# flops' clock pin power is flat from 20 to 80 ps, their clock to output grows by about 4 ps from
+# 40 to 80 ps, and sign-off holds the clock pin slew to 60 ps at TT, where this aim gave 48.7 ps
+# on the routes of run cts-2.
+set clock_sink_slew 60.0
 # set at the slow corner; the wire to each SRAM clock pin does not speed up at FF, where about
 # 25 ps of the lead is lost, and what stays must cover the 50 ps SRAM hold
 set sram_clock_lead 60.0
