@@ -9,9 +9,16 @@ foreach lib $typical_libs {
     }
 }
 read_layout $typical_libs
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# a routed stage brings its extracted parasitics, the others are estimated from placement
+set parasitics "wires estimated from placement"
+if {[info exists ::env(CLOCK_TREE_SPEF)] && $::env(CLOCK_TREE_SPEF) ne ""} {
+    read_spef [tree_input CLOCK_TREE_SPEF]
+    set parasitics "extracted parasitics"
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 read_sdc [tree_input CLOCK_TREE_SDC]
 
@@ -188,7 +195,7 @@ if {$instances ne ""} {
 }
 
 set report [open $::env(CLOCK_TREE_OUT) w]
-puts $report "power of [file tail $::env(CLOCK_TREE_DEF)], typical corner, wires estimated from placement,\
+puts $report "power of [file tail $::env(CLOCK_TREE_DEF)], typical corner, $parasitics,\
     activity of [file tail $::env(CLOCK_TREE_ACTIVITY)] on $annotated pins and on $from_roots tree buffer pins from their roots, mW"
 puts $report [format "\n%-18s %6s %9s %9s %9s %9s %12s" group cells internal switching leakage total \
     [expr {[dict size $signoff] ? "sign-off" : ""}]]

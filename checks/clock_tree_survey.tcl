@@ -7,16 +7,22 @@ if {![dict exists {slow _SS_ fast _FF_ typical _TT_} $corner]} {
 }
 # sign-off holds the clock pin slew at the typical corner
 read_layout [string map [list _SS_ [dict get {slow _SS_ fast _FF_ typical _TT_} $corner]] $::env(SS_LIBS)]
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+set parasitics "wires estimated from placement"
+if {[info exists ::env(CLOCK_TREE_SPEF)] && $::env(CLOCK_TREE_SPEF) ne ""} {
+    read_spef [tree_input CLOCK_TREE_SPEF]
+    set parasitics "extracted parasitics"
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 read_sdc [tree_input CLOCK_TREE_SDC]
 
 set block [ord::get_db_block]
 set cells [tree_cells $block]
 set report [open $::env(CLOCK_TREE_OUT) w]
-puts $report "clock tree of [file tail $::env(CLOCK_TREE_DEF)], $corner corner, wires estimated from placement"
+puts $report "clock tree of [file tail $::env(CLOCK_TREE_DEF)], $corner corner, $parasitics"
 
 # cells by kind and size
 
