@@ -41,8 +41,8 @@ clock-tree-power-bad: $(FLOW_DIR)/$(TREE_STAGE).odb
 	sed '2s/ [0-9.e+-]*}$$/}/' $(TREE_ACTIVITY) > $(TREE_BAD_DIR)/activity.tcl
 	$(call expect_failure,clock-tree-power,CLOCK_TREE_DEF=$(FLOW_DIR)/$(TREE_STAGE).def CLOCK_TREE_SDC=$(FUNC_SDC) \
 	    CLOCK_TREE_ACTIVITY=$(TREE_BAD_DIR)/activity.tcl CLOCK_TREE_OUT=$(TREE_BAD_DIR)/power.txt \
-	    openroad -no_splash -exit checks/clock_tree_power.tcl,$(TREE_BAD_DIR)/power.log,\
-	    ^clock-tree-power: FAIL unread line 2 ,an activity file with its second line cut short)
+	    openroad -no_splash -exit checks/clock_tree_power.tcl,\
+	    $(TREE_BAD_DIR)/power.log,^clock-tree-power: FAIL unread line 2 ,an activity file with its second line cut short)
 
 # the clock and crossing reports on the global routes, with the parasitics that the flow's repair
 # estimates from them; these lie within a few ps of the routed layout's
