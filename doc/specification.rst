@@ -239,7 +239,7 @@ The divider is a two-bit state on clk_core. Its decoded enables open the clk_div
 
 Paths between clk_core and the divided clocks are timed as synchronous. The crossings are these groups of registers: the LLR word with its valid, last and tag (clk_div4 to clk_core) and the LLR space that drives llr_tready (clk_core to clk_div4) in the west; the output word with its valid, last and user bit (clk_core to clk_div2) and the captured mac_tready (clk_div2 to clk_core) in the east. pclk is asynchronous to every other clock, and its crossings use the APB handshake with two-flop synchronizers.
 
-The clock tree is built from the corner port. Insertion delay must be at most 350 ps on clk_core and 420 ps on the divided clocks, and skew at most 80 ps within each domain and between clk_core and each divided clock at the crossing registers. The tree aims at 40 ps at the crossings, half the limit, so that hold at FF needs few buffers on the crossing paths. SRAM clock pins are taken off the macro tree and hung on the register tree behind their gates, aimed 60 ps ahead of the clk_core register mean at SS to cover the SRAMs' 50 ps hold. The wire to each pin does not speed up at FF as the cells do, so part of the lead is lost there. In the release run release-3 the SRAM pins lead by 45.1 to 77.1 ps at SS and by 31.3 to 65.0 ps at FF, and hold into the SRAMs is met at sign-off.
+The clock tree is built from the corner port. Insertion delay must be at most 350 ps on clk_core and 420 ps on the divided clocks, and skew at most 80 ps within each domain and between clk_core and each divided clock at the crossing registers. The tree aims at 40 ps at the crossings, half the limit, so that hold at FF needs few buffers on the crossing paths. SRAM clock pins are taken off the macro tree and hung on the register tree behind their gates, aimed 60 ps ahead of the clk_core register mean at SS to cover the SRAMs' 50 ps hold. The wire to each pin does not speed up at FF as the cells do, so part of the lead is lost there. In the release run release-3 the SRAM pins lead by 45.1 to 77.1 ps at SS and by 31.3 to 65.0 ps at FF, and hold into the SRAMs is met at sign-off. The trees that no functional clock gate stops (the register tree, the divided trees and the port groups) fill their leaf clusters up to a slew of 60 ps at SS, which keeps the clock pins within sign-off's 60 ps at TT. The trees behind the clock gates keep the libraries' sharper leaves, which are faster, because the latest gated branches set the insertion delay.
 
 The minimum input delay of 0 at the equalizer ports counts from the early arrival at the reference register nearest the clk_core mean and ends at the late arrival at the port register, so a port register level with the mean misses hold at FF by about 35 ps. The registers that capture the equalizer inputs, with those that drive the readies, are therefore placed on a tree of their own that is hung 45 ps ahead of the free registers at SS, and the free registers that capture from them on another hung 25 ps ahead. Their setup slack pays for the lead, since the equalizer inputs arrive 450 ps into the period. This spends up to about 55 ps of the 80 ps skew limit within clk_core. llr_clk, whose branch is mostly cells and speeds up more at FF than the clk_div4 register tree, is hung 25 ps after the clk_div4 mean at SS, so that it reaches its pin about in phase with the LLR port registers at FF.
 

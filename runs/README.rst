@@ -402,6 +402,15 @@ Each row is a run of the flow that decided something. Timing is setup and hold a
      - 0 router markers, drc passed
      - see ``release-7.rst``
      - ``release-7.rst``
+   * - cts-2
+     - clock tree of release 3.1 with larger leaves: detailed route and the round on the routes
+     - +18.8 (flow)
+     - 0
+     - +1.2 (flow)
+     - 2 tracks on the global routes (release 3.0: 4)
+     - 0 router markers
+     - 30,285 placed cells, SLVT 8.3%, 610 clock cells against 701, 800 hold buffers; tree 3.39 mW against 3.87 in the 1.0 GHz window
+     - ``cts-2.rst``
 
 From route-2 on, WNS and hold are sign-off's worst setup and hold slack over both modes and all three corners, on its own extraction (setup at SS in functional mode, hold at FF). route-1's figures are the flow's, after the clock tree and its repair, and so are those of trial-1 and trial-2, at clk_core 0.8 ns on the placement estimate. From route-5 on the runs build the 1.25 GHz grade at clk_core 0.8 ns; figures marked flow are the flow's own after the round on the routes, and a figure at 1.0 GHz is the same layout's under the 1.0 GHz grade's constraints.
 
