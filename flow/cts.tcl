@@ -448,8 +448,8 @@ set gate_offsets {}
 set port_offsets {}
 if {[llength $gate_nets] || [llength $port_nets]} {
     # The gated trees switch only when their gate opens, so they keep the libraries' sharper
-    # leaves, which are faster: the latest gated branches set the insertion delay. The port groups
-    # switch at every edge and take the leaf options.
+    # leaves, which are faster, since the latest gated branches set the insertion delay. The port
+    # groups switch at every edge and take the leaf options.
     if {[llength $gate_nets]} {
         clock_tree_synthesis -clk_nets $gate_nets -buf_list $clock_buffers {*}$cts_options
     }

@@ -211,7 +211,7 @@ Sign-off at 1.25 GHz
     port_skew/func/SS/clk_core 0.030044 ns (at most 0.04), u_ingress.gn_head[17]$_DFFE_PP_/CLK at 0.249, mean 0.279; 0 of 707 port registers over
     slew/func/TT 48.686 ps (at most 60), u_compressor.g_lane[2].u_lane.shifted_i[2]$_DFF_P_/CLK; 0 of 7319 pins over
 
-Setup at SS is 1.6 ps below release 3.0's, since a clock edge of about 45 ps at the flops adds a few ps from clock to output.
+Setup at SS is 1.6 ps below release 3.0's. The worst path was not traced; the library puts about 2 ps more from clock to output on a flop whose clock edge grows from 40 to 60 ps.
 
 Versions that were not kept
 ---------------------------
