@@ -403,10 +403,10 @@ Each row is a run of the flow that decided something. Timing is setup and hold a
      - see ``release-7.rst``
      - ``release-7.rst``
    * - cts-2
-     - clock tree of release 3.1 with larger leaves: detailed route and the round on the routes
-     - +18.8 (flow)
+     - clock tree of release 3.1 with larger leaves: detailed route and the round on the routes, sign-off's timing and clock groups at both grades
+     - +18.8 (+217.7 at 1.0 GHz)
      - 0
-     - +1.2 (flow)
+     - +1.2
      - 2 tracks on the global routes (release 3.0: 4)
      - 0 router markers
      - 30,285 placed cells, SLVT 8.3%, 610 clock cells against 701, 800 hold buffers; tree 3.39 mW against 3.87 in the 1.0 GHz window

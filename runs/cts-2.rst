@@ -8,7 +8,7 @@ Every figure below is at clk_core 0.8 ns. The clock figures are those of ``check
 What the tree was
 -----------------
 
-``make clock-tree-survey`` on release 3.0's tree gives 513 buffers of the tree builder: 131 in the register tree (116 leaves of 2 to 35 flops, 20 on average, mostly BUFx6f, and 15 level buffers, 9 of them BUFx16f), 308 below the 44 register clock gates and 67 in the two port groups. The builder aimed at 37.5 ps at the registers, the libraries' own figure, and that aim alone bounded the leaves (LPN-0154). The flops' clock pin power does not change between 20 and 80 ps of slew, and sign-off holds clock pin slew to 60 ps at TT, where release 3.0 read 38.3 ps. The register tree, which switches at every edge, drew 1.75 mW of the tree's 3.87 mW.
+``make clock-tree-survey`` on release 3.0's tree gives 513 buffers of the tree builder: 131 in the register tree (116 leaves of 2 to 35 flops, 20 on average, mostly BUFx6f, and 15 level buffers, 9 of them BUFx16f), 308 below the 44 register clock gates and 67 in the two port groups. The builder aimed at 33 to 38 ps at the registers, the libraries' own figure, and its log names that aim as what bounded the leaves. The flops' clock pin power does not change between 20 and 80 ps of slew, and sign-off holds clock pin slew to 60 ps at TT, where release 3.0 read 38.3 ps. The register tree, which switches at every edge, drew 1.75 mW of the tree's 3.87 mW.
 
 The gated groups are spread over the block (each packer buffer's 257 flops over 70 by 94 um, each queue's 83 over 112 by 100 um), so their trees are two or three levels deep and take 75 to 124 ps below the gate, and the gate itself about 60 ps. No tap of the register tree comes early enough for most of them, so 27 of the 43 gates hang on the trunk, each through a BUFx4 at the tap over a wire of up to 75 um. The 67 hang wires measure about 3,100 um of half-perimeter and draw 0.57 mW with their buffers, about 10 uW a gate. The four packer buffer gates still came 15 to 37 ps after the clk_core mean at sign-off, and the latest of them, with the port registers 30 ps ahead, made release 3.0's 73.1 ps of skew.
 
@@ -173,9 +173,8 @@ Lines from the reports of cts-2::
     PASS skew: clk_core registers within 56.9 of each other, limit 80
     PASS crossing: mac_tready capture worst 43.4, limit 80
     clock_ports                    703   29.1   31.2   33.1
-    [INFO CTS-0901]  Latency 127.0 - 145.5 ps, skew 18.5 ps, largest slew at a register 80.1 ps, wire 4829 um
 
-The builder's own slew at a register (80.1 ps) is its placement estimate with every clock wire priced on M5. The same leaf reads 48.7 ps at TT on the extracted routes.
+The tree stage's log lines for the register tree, with the tree builder's leaf aim of each call, are kept among the tools' log excerpts under the name of this run. The builder's own figure for the largest slew at a register, 80.1 ps, is a placement estimate with every clock wire priced on M5. The same leaves read 48.7 ps at TT on the extracted routes.
 
 Sign-off at 1.25 GHz
 --------------------
@@ -211,7 +210,9 @@ Sign-off at 1.25 GHz
     port_skew/func/SS/clk_core 0.030044 ns (at most 0.04), u_ingress.gn_head[17]$_DFFE_PP_/CLK at 0.249, mean 0.279; 0 of 707 port registers over
     slew/func/TT 48.686 ps (at most 60), u_compressor.g_lane[2].u_lane.shifted_i[2]$_DFF_P_/CLK; 0 of 7319 pins over
 
-Setup at SS is 1.6 ps below release 3.0's. The worst path was not traced; the library puts about 2 ps more from clock to output on a flop whose clock edge grows from 40 to 60 ps.
+``signoff run signoff/patna_sfe.toml --only timing,clocks --out build/so-1000`` on the same layout passed the same eight checks at 1.0 GHz, with setup at +217.7 ps at SS (release-7: +214.4 ps), hold at +1.2 ps and the clk_core port registers within 30.0 ps of the mean against 50.
+
+Setup at SS is 1.6 ps below release 3.0's at 1.25 GHz. The worst path was not traced; the library puts about 2 ps more from clock to output on a flop whose clock edge grows from 40 to 60 ps.
 
 Versions that were not kept
 ---------------------------
@@ -221,4 +222,4 @@ The versions were judged on the global routes with ``make clock-report-routes``,
 What was not checked
 --------------------
 
-The clock reports were run with the 1.25 GHz grade's constraints only. Of sign-off only the timing and clock groups were run, and no power, drop, DRC, LVS, equivalence or bench check, nor any of the own checks but the clock and crossing reports and the hold classes. No GDS was written. The power figures are this project's estimate in the window of release-7's activity, which matches sign-off's table on release 3.0 but was not confirmed by sign-off on cts-2. The gated branches and the trunk are unchanged, so the hang wires (0.53 mW) are the largest part of the tree left to recover.
+The clock reports were run with the 1.25 GHz grade's constraints only. Of sign-off only the timing and clock groups were run, at both grades, and no power, drop, DRC, LVS, equivalence or bench check, nor any of the own checks but the clock and crossing reports and the hold classes. No GDS was written. The power figures are this project's estimate in the window of release-7's activity, which matches sign-off's table on release 3.0 but was not confirmed by sign-off on cts-2. The gated branches and the trunk are unchanged, so the hang wires (0.53 mW) are the largest part of the tree left to recover.
