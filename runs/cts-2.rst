@@ -12,10 +12,12 @@ What the tree was
 
 The gated groups are spread over the block (each packer buffer's 257 flops over 70 by 94 um, each queue's 83 over 112 by 100 um), so their trees are two or three levels deep and take 75 to 124 ps below the gate, and the gate itself about 60 ps. No tap of the register tree comes early enough for most of them, so 27 of the 43 gates hang on the trunk, each through a BUFx4 at the tap over a wire of up to 75 um. The 67 hang wires measure about 3,100 um of half-perimeter and draw 0.57 mW with their buffers, about 10 uW a gate. The four packer buffer gates still came 15 to 37 ps after the clk_core mean at sign-off, and the latest of them, with the port registers 30 ps ahead, made release 3.0's 73.1 ps of skew.
 
+The trunk and the spur already route on the upper clock layers. Of the routed wire in release 3.0, 167 of the trunk's 191 um and 23 of the spur's 24 um lie on M6 and M7, and so do 2,873 of the hang wires' 3,103 um and 10,657 of the tree builder's 19,554 um, so the layers needed no change.
+
 Cause and fix
 -------------
 
-The register tree, the divided trees and the port groups are built with a slew aim of 60 ps at SS (``clock_sink_slew`` in the settings, given to the tree builder by its hook). The trees behind the gates keep the libraries' aim: they switch only when their gate opens, and the faster they are, the nearer the latest gated branches come to the mean. The builder's own skew bound goes from 50 to 20 ps, since with the larger leaves the register tree took 33 ps of the 50 (18.5 ps at 20). The register tree now has 83 buffers (66 leaves of 36 flops on average, mostly BUFx8) and reaches its registers 127 to 146 ps below the trunk, against 132 to 150 ps, so the gates hang where they did. The latest packer buffer gate now comes 21.4 ps after the clk_core mean at SS on the routes, against 37.1 ps.
+The register tree, the divided trees and the port groups are built with a slew aim of 60 ps at SS (``clock_sink_slew`` in the settings, given to the tree builder by its hook). The trees behind the gates keep the libraries' aim: they switch only when their gate opens, and the faster they are, the nearer the latest gated branches come to the mean. The builder's own skew bound goes from 50 to 20 ps, since with the larger leaves the register tree took 33 ps of the 50 (18.5 ps at 20). The register tree now has 83 buffers (66 leaves of 36 flops on average, mostly BUFx8) and reaches its registers 127 to 146 ps below the trunk, against 132 to 150 ps, so the gates hang where they did. The latest packer buffer gate now comes 21.4 ps after the clk_core mean at SS on the routes, against 37.1 ps. The routed hang wires shorten to 2,362 um (2,084 on M6 and M7) and the tree builder's to 18,665 um, while the trunk's grow to 273 um and the spur's to 47 um, all but 16 um of them on M6 and M7.
 
 Before and after
 ----------------
