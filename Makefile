@@ -26,6 +26,7 @@ include constraints/grades.mk
 include checks/timing_classes.mk
 include checks/closure.mk
 include checks/power_split.mk
+include checks/clock_tree.mk
 
 # platform
 
