@@ -151,7 +151,7 @@ cts: $(FLOW_DIR)/11_cts_repair.odb
 route: $(ROUTED)
 
 # the layout that the views and the own checks read
-LAYOUT_TITLE := release 3.0 layout
+LAYOUT_TITLE := release 3.1 layout
 LAYOUT_BUILD := build
 LAYOUT_DIR := $(FLOW_DIR)
 LAYOUT_ROUTED := $(ROUTED)
@@ -160,7 +160,7 @@ LAYOUT_PLACED := $(PLACED)
 LAYOUT_PLACED_DEF := $(FLOW_DIR)/9_place.def
 LAYOUT_RTL := .
 LAYOUT_SOURCES := pin-reference
-RELEASE_DIR := release/3.0
+RELEASE_DIR := release/3.1
 
 # the die, core and signal pins of release 3.0's abstract, the start of sign-off's frozen check
 # The abstract gives no core. Every release since 1.1 keeps release 1.1's core, typed in here from
