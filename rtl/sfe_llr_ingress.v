@@ -128,10 +128,17 @@ module sfe_llr_ingress (
         end
     end
 
-    always @(posedge clk) begin
-        if (beat & first) begin
-            prb_tag <= llr_capture_tag;
-        end
+    wire tag_clk;
+
+    sfe_clock_gate u_tag_gate (
+        .clk         (clk),
+        .enable      (beat & first),
+        .test_enable (scan_en),
+        .gated_clk   (tag_clk)
+    );
+
+    always @(posedge tag_clk) begin
+        prb_tag <= llr_capture_tag;
     end
 
     // slot list: written at completion, matched in order, freed in order
@@ -176,18 +183,28 @@ module sfe_llr_ingress (
         end
     end
 
-    // the slot lists take the clk_div4 tag and completion, so they stay on the
-    // ungated clock of the west crossing
-    always @(posedge clk) begin
-        if (complete) begin
-            entry_seq[write_slot] <= llr_capture_tag[29:22];
-            entry_closed_seq[write_slot] <= window_closed_seq;
-            entry_closed_valid[write_slot] <= window_closed_valid;
-        end
-    end
-
+    // one gate a slot; its enable comes from the clk_div4 tag through the 30-bit compare and
+    // has a clk_core period less the gate's lead
     genvar t;
     generate
+        for (t = 0; t < SLOTS; t = t + 1) begin : g_entry
+            localparam [5:0] SLOT = t;
+            wire entry_clk;
+
+            sfe_clock_gate u_entry_gate (
+                .clk         (clk),
+                .enable      (complete & (write_slot == SLOT)),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                entry_seq[t] <= llr_capture_tag[29:22];
+                entry_closed_seq[t] <= window_closed_seq;
+                entry_closed_valid[t] <= window_closed_valid;
+            end
+        end
+
         for (t = 0; t < SLOTS; t = t + 1) begin : g_done
             localparam [5:0] SLOT = t;
 

@@ -606,11 +606,20 @@ module sfe_packer #(
         end
     end
 
-    always @(posedge clk) begin
+    wire out_clk;
+
+    sfe_clock_gate u_out_gate (
+        .clk         (clk),
+        .enable      (ending | out_free),
+        .test_enable (scan_en),
+        .gated_clk   (out_clk)
+    );
+
+    always @(posedge out_clk) begin
         if (ending) begin
             out_data <= 256'd0;
         end
-        else if (out_free) begin
+        else begin
             out_data <= buffer_empty ? write_data : buffered_data[buffer_read];
         end
     end
