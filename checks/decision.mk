@@ -21,7 +21,7 @@ LOCKSTEP_WRAP_RUN := $(filter-out +period_ns=%,$(WRAP_RUN))
 LOCKSTEP_CELL_WRAP ?= no
 LOCKSTEP_MATRIX_SECONDS ?= 1800
 
-lockstep-cell: BENCH_PERIOD = period_ns=$(LOCKSTEP_CELL_PERIOD)
+lockstep-cell: BENCH_PERIOD_NS = $(LOCKSTEP_CELL_PERIOD)
 lockstep-cell: LOCKSTEP_SECONDS = $(LOCKSTEP_MATRIX_SECONDS)
 lockstep-cell: LOCKSTEP_RUNS := { $(LOCKSTEP_RUNS); $(if $(filter yes,$(LOCKSTEP_CELL_WRAP)),echo '$(LOCKSTEP_WRAP_RUN)';) }
 lockstep-cell:
