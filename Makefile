@@ -25,6 +25,7 @@ include checks/decision.mk
 include constraints/grades.mk
 include checks/timing_classes.mk
 include checks/closure.mk
+include checks/gating.mk
 
 # platform
 
