@@ -391,7 +391,7 @@ The block gates the clocks of the register groups that are written rarely and of
 
 Each SRAM wrapper gates its macro's clock with the chip enable of the same cycle, a held write included, so a macro sees an edge only for an access. The user-state chip enable is a register. The LLR banks' chip enable is one OR of registers (the packer's read and the write queue's count), and the IQ and symbol banks' is one AND-OR of registers (the compressor's read and bank select and the bank's held write), which synthesis maps into up to four cells with the inverters of the QN-only flops. A gated macro keeps its last read data through an idle cycle where the fakeram model would give an unknown value. The RTL uses read data only in the cycle after a read of the same bank, so no port sees the difference.
 
-The gates, the flops or SRAM behind each, its enable as the RTL writes it, the share of its clock's edges in the power window (Power) at which it opens and the saving expected from it are in the table below. The expected saving is the release 1.0 power of the same flops or SRAM in the same window, times the share of cycles in which the gate is closed. For registers this leaves out the removed feedback muxes and the smaller tree below the gates, and for SRAMs it is an upper bound, since an access still costs its energy. In all, 44 gates serve 3,339 flops and 9 gates the SRAMs. All of them are on clk_core except ``u_apb.u_prdata_gate``, which is on pclk.
+The gates, the flops or SRAM behind each, its enable as the RTL writes it, the share of its clock's edges in the power window (Power) at which it opens and the saving expected from it are in the table below. The expected saving is the release 1.0 power of the same flops or SRAM in the same window, times the share of cycles in which the gate is closed. For registers this leaves out the removed feedback muxes and the smaller tree below the gates, and for SRAMs it is an upper bound, since an access still costs its energy. In all, 88 gates serve 4,339 flops and 9 gates the SRAMs. All of them are on clk_core except ``u_apb.u_prdata_gate``, which is on pclk.
 
 ``u_regs.u_downgraded_gate`` clocks the 16 flops of ``downgraded_count``, and its enable is ``count_downgraded | core_reset | downgraded_clear``, so the counter also sees the edges that reset or clear it. The sustained workload downgrades no PRB, so the gate stays closed through the window, and release 1.0 had no such counter to save on.
 
