@@ -183,28 +183,18 @@ module sfe_llr_ingress (
         end
     end
 
-    // one gate a slot; its enable comes from the clk_div4 tag through the 30-bit compare and
-    // has a clk_core period less the gate's lead
+    // the slot lists take the clk_div4 tag and completion, so they stay on the
+    // ungated clock of the west crossing
+    always @(posedge clk) begin
+        if (complete) begin
+            entry_seq[write_slot] <= llr_capture_tag[29:22];
+            entry_closed_seq[write_slot] <= window_closed_seq;
+            entry_closed_valid[write_slot] <= window_closed_valid;
+        end
+    end
+
     genvar t;
     generate
-        for (t = 0; t < SLOTS; t = t + 1) begin : g_entry
-            localparam [5:0] SLOT = t;
-            wire entry_clk;
-
-            sfe_clock_gate u_entry_gate (
-                .clk         (clk),
-                .enable      (complete & (write_slot == SLOT)),
-                .test_enable (scan_en),
-                .gated_clk   (entry_clk)
-            );
-
-            always @(posedge entry_clk) begin
-                entry_seq[t] <= llr_capture_tag[29:22];
-                entry_closed_seq[t] <= window_closed_seq;
-                entry_closed_valid[t] <= window_closed_valid;
-            end
-        end
-
         for (t = 0; t < SLOTS; t = t + 1) begin : g_done
             localparam [5:0] SLOT = t;
 
@@ -262,13 +252,22 @@ module sfe_llr_ingress (
         end
     end
 
-    always @(posedge clk) begin
+    wire head_clk;
+
+    sfe_clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (llr_pop | bypass_empty),
+        .test_enable (scan_en),
+        .gated_clk   (head_clk)
+    );
+
+    always @(posedge head_clk) begin
         if (llr_pop ? bypass_after_pop : bypass_empty) begin
             llr_head_seq <= llr_capture_tag[29:22];
             llr_head_closed_seq <= window_closed_seq;
             llr_head_closed_valid <= window_closed_valid;
         end
-        else if (llr_pop) begin
+        else begin
             llr_head_seq <= match_in_range ? entry_seq[match_next] : 8'd0;
             llr_head_closed_seq <= match_in_range ? entry_closed_seq[match_next] : 8'd0;
             llr_head_closed_valid <= match_in_range & entry_closed_valid[match_next];

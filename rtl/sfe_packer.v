@@ -606,20 +606,11 @@ module sfe_packer #(
         end
     end
 
-    wire out_clk;
-
-    sfe_clock_gate u_out_gate (
-        .clk         (clk),
-        .enable      (ending | out_free),
-        .test_enable (scan_en),
-        .gated_clk   (out_clk)
-    );
-
-    always @(posedge out_clk) begin
+    always @(posedge clk) begin
         if (ending) begin
             out_data <= 256'd0;
         end
-        else begin
+        else if (out_free) begin
             out_data <= buffer_empty ? write_data : buffered_data[buffer_read];
         end
     end

@@ -284,17 +284,28 @@ module sfe_prb_buffer (
         end
     end
 
-    // the queue captures the clk_div4 word, so it keeps its enable and has
-    // no clock gate; the address steps after the first pair, so the bank
-    // sees a register
+    // the address steps after the first pair, so the bank sees a register
     always @(posedge clk) begin
         if (llr_write) begin
             llr_queue_address <= llr_write_address;
-            llr_queue_data <= llr_write_data;
         end
         else if (llr_queue_write) begin
             llr_queue_address <= llr_queue_address + 8'd1;
         end
+    end
+
+    // the word captured from the clk_div4 beat; the enable runs through the 30-bit tag compare
+    wire llr_queue_clk;
+
+    sfe_clock_gate u_llr_queue_gate (
+        .clk         (clk),
+        .enable      (llr_write),
+        .test_enable (scan_en),
+        .gated_clk   (llr_queue_clk)
+    );
+
+    always @(posedge llr_queue_clk) begin
+        llr_queue_data <= llr_write_data;
     end
 
     // llr banks
