@@ -252,22 +252,13 @@ module sfe_llr_ingress (
         end
     end
 
-    wire head_clk;
-
-    sfe_clock_gate u_head_gate (
-        .clk         (clk),
-        .enable      (llr_pop | bypass_empty),
-        .test_enable (scan_en),
-        .gated_clk   (head_clk)
-    );
-
-    always @(posedge head_clk) begin
+    always @(posedge clk) begin
         if (llr_pop ? bypass_after_pop : bypass_empty) begin
             llr_head_seq <= llr_capture_tag[29:22];
             llr_head_closed_seq <= window_closed_seq;
             llr_head_closed_valid <= window_closed_valid;
         end
-        else begin
+        else if (llr_pop) begin
             llr_head_seq <= match_in_range ? entry_seq[match_next] : 8'd0;
             llr_head_closed_seq <= match_in_range ? entry_closed_seq[match_next] : 8'd0;
             llr_head_closed_valid <= match_in_range & entry_closed_valid[match_next];

@@ -220,23 +220,16 @@ module sfe_regs #(
     end
 
     // response, unreset so that it stays stable through a core reset
-    wire response_clk;
-
-    sfe_clock_gate u_response_gate (
-        .clk         (clk_core),
-        .enable      (access_finish),
-        .test_enable (scan_en),
-        .gated_clk   (response_clk)
-    );
-
-    always @(posedge response_clk) begin
-        if (refused || !mapped) begin
-            response_error <= 1'b1;
-            response_rdata <= 32'd0;
-        end
-        else begin
-            response_error <= 1'b0;
-            response_rdata <= access_write ? 32'd0 : read_value;
+    always @(posedge clk_core) begin
+        if (access_finish) begin
+            if (refused || !mapped) begin
+                response_error <= 1'b1;
+                response_rdata <= 32'd0;
+            end
+            else begin
+                response_error <= 1'b0;
+                response_rdata <= access_write ? 32'd0 : read_value;
+            end
         end
     end
 
