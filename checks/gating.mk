@@ -87,9 +87,9 @@ check-gating-lockstep:
 	$(call gating_lockstep_cells,$(GATING_LOCKSTEP_DIR)/good)
 	@echo "gating-lockstep: PASS every run of design.json and the wrap run in step with release 3.0 at LANES 4 and 3, 1.0 and 0.8 ns"
 
-# the bad copy: the gate of the packer's output word opens on out_free alone and misses ending, so
-# the abort word of a core reset carries the last data word instead of zero. It must fail the lockstep
-# on an output difference at both periods.
+# the bad copy: the gate of the LLR write queue's word opens on llr_write & ~llr_read and misses the
+# beats that arrive in a cycle of an LLR bank read, so such a beat is written from the word before it.
+# It must fail the lockstep on an output difference at both periods.
 GATING_ENABLE_BAD_PATCH := tests/cases/gating_enable_bad.patch
 
 check-gating-lockstep-bad:
@@ -109,18 +109,15 @@ check-gating-lockstep-bad:
 	if [ $$status = 0 ]; then echo "gating-lockstep-bad: PASS the lockstep failed on the bad copy at both periods"; \
 	else echo "gating-lockstep-bad: FAIL"; exit 1; fi
 
-# every unit but the two that the gating changed against release 3.0: the equivalence check on the
-# whole top with sfe_llr_ingress and sfe_packer black boxes on both sides, compared at their pins
-EQ_GATING_BOXES := sfe_llr_ingress sfe_packer
+# every unit but those that the gating changed against release 3.0: the equivalence check on the
+# whole top with sfe_llr_ingress and sfe_prb_buffer black boxes on both sides, compared at their pins
+EQ_GATING_BOXES := sfe_llr_ingress sfe_prb_buffer
 EQ_GATING_DIR = $(realpath build)/gating/eq
 EQ_GATING_BAD_DIR = $(realpath build)/gating/eq_bad
 
-# the packer box keeps its LANES value in the netlist, which the check can't read, and both sides
-# take the default of 4
 define eq_gating_netlist
-	sed -E -e 's/, scan_out\);$$/);/' -e '/^  output \[15:0\] scan_out;$$/d' -e 's/\.Y\(scan_out\[[0-9]+\]\)/.Y()/' \
-	    -e 's/^  sfe_packer #\(\.LANES\(32.sh00000004\)\) u_packer \($$/  sfe_packer u_packer (/' $(1) > $(2)
-	test $$(diff $(1) $(2) | grep -c '^<') -eq 19
+	sed -E -e 's/, scan_out\);$$/);/' -e '/^  output \[15:0\] scan_out;$$/d' -e 's/\.Y\(scan_out\[[0-9]+\]\)/.Y()/' $(1) > $(2)
+	test $$(diff $(1) $(2) | grep -c '^<') -eq 18
 endef
 
 # the folder $(1) takes the proof of the RTL in the folder $(2)
@@ -144,7 +141,7 @@ eq-gating:
 	@$(call EQUIV_VERDICT,$(EQ_GATING_DIR))
 	@echo "eq-gating: PASS every unit but $(EQ_GATING_BOXES) is equivalent to release 3.0"
 
-# the bad copy gives the packer's box mac_tready ANDed with mac_tvalid, a difference at a pin of
+# the bad copy gives the LLR ingress box llr_tvalid ANDed with llr_tlast, a difference at a pin of
 # a box; it must come out not equivalent, with the difference at that pin
 EQ_GATING_BAD_PATCH := tests/cases/gating_wiring_bad.patch
 
@@ -158,8 +155,8 @@ eq-gating-bad:
 	@status=0; ( $(call EQUIV,$(EQ_GATING_BAD_DIR)) ) || status=$$?; \
 	$(call EQUIV_VERDICT,$(EQ_GATING_BAD_DIR)); \
 	if [ $$status -ne 1 ]; then echo "eq-gating-bad: FAIL exit $$status on the bad copy, not 1"; exit 1; fi; \
-	$(call EQUIV_DIFFERENCE,$(EQ_GATING_BAD_DIR)) | grep "u_packer.mac_tready" \
-	    || { echo "eq-gating-bad: FAIL the difference is not at the packer's mac_tready"; exit 1; }
+	$(call EQUIV_DIFFERENCE,$(EQ_GATING_BAD_DIR)) | grep "u_llr.llr_tvalid" \
+	    || { echo "eq-gating-bad: FAIL the difference is not at the LLR ingress's llr_tvalid"; exit 1; }
 	@echo "eq-gating-bad: PASS the bad copy is not equivalent to release 3.0"
 
 # a probe log without the count of the packer's output word must fail
