@@ -349,7 +349,7 @@ Release 3.0 is therefore a full-layer revision built from the RTL at 0.8 ns rath
 
 While the grade was closed, each check that ``patna_sfe-1250`` missed stood in ``signoff/pending`` under its own key with its latest figure and run, and its row went when the check passed. No wildcard row was written there, so that a landing that moved a figure of the grade showed it (design review of release 3.0, row S1). From final-12 on the list holds no row of either grade.
 
-The trial synthesis at 0.8 ns has 3,677.7 um2 of standard cells against 3,659.7 um2 in release 2.0's synthesis at 1.0 ns (run trial-1), about 0.07 points more utilization at the kept outline, so the starting utilization stays at 53% within the floorplan check's half point. Release 3.0's synthesis has 3,685.2 um2 of standard cells, which gives a starting utilization of 53.10% (release-7). The gates of release 3.1 (Clock gating) take it to 3,554.4 um2 and 52.53% in the trial synthesis of run gating-1.
+The trial synthesis at 0.8 ns has 3,677.7 um2 of standard cells against 3,659.7 um2 in release 2.0's synthesis at 1.0 ns (run trial-1), about 0.07 points more utilization at the kept outline, so the starting utilization stays at 53% within the floorplan check's half point. Release 3.0's synthesis has 3,685.2 um2 of standard cells, which gives a starting utilization of 53.10% (release-7). The gates of release 3.1 (Clock gating) take it to 3,643.2 um2 and 52.91% in the trial synthesis of run gating-1.
 
 The closure took four routed runs and two runs of the whole flow and sign-off, each of which changed the flow of the run before it.
 
@@ -391,7 +391,7 @@ The block gates the clocks of the register groups that are written rarely and of
 
 Each SRAM wrapper gates its macro's clock with the chip enable of the same cycle, a held write included, so a macro sees an edge only for an access. The user-state chip enable is a register. The LLR banks' chip enable is one OR of registers (the packer's read and the write queue's count), and the IQ and symbol banks' is one AND-OR of registers (the compressor's read and bank select and the bank's held write), which synthesis maps into up to four cells with the inverters of the QN-only flops. A gated macro keeps its last read data through an idle cycle where the fakeram model would give an unknown value. The RTL uses read data only in the cycle after a read of the same bank, so no port sees the difference.
 
-The gates, the flops or SRAM behind each, its enable as the RTL writes it, the share of its clock's edges in the power window (Power) at which it opens and the saving expected from it are in the table below. The expected saving is the release 1.0 power of the same flops or SRAM in the same window, times the share of cycles in which the gate is closed. For registers this leaves out the removed feedback muxes and the smaller tree below the gates, and for SRAMs it is an upper bound, since an access still costs its energy. In all, 88 gates serve 4,339 flops and 9 gates the SRAMs. All of them are on clk_core except ``u_apb.u_prdata_gate``, which is on pclk.
+The gates, the flops or SRAM behind each, its enable as the RTL writes it, the share of its clock's edges in the power window (Power) at which it opens and the saving expected from it are in the table below. The expected saving is the release 1.0 power of the same flops or SRAM in the same window, times the share of cycles in which the gate is closed. For registers this leaves out the removed feedback muxes and the smaller tree below the gates, and for SRAMs it is an upper bound, since an access still costs its energy. In all, 46 gates serve 3,625 flops and 9 gates the SRAMs. All of them are on clk_core except ``u_apb.u_prdata_gate``, which is on pclk.
 
 ``u_regs.u_downgraded_gate`` clocks the 16 flops of ``downgraded_count``, and its enable is ``count_downgraded | core_reset | downgraded_clear``, so the counter also sees the edges that reset or clear it. The sustained workload downgrades no PRB, so the gate stays closed through the window, and release 1.0 had no such counter to save on.
 
@@ -408,15 +408,18 @@ These groups with an enable keep their feedback mux:
    * - ``u_packer.mac_tdata``, ``u_llr.llr_capture_data``, ``u_llr.llr_capture_tag``
      - 542
      - crossing registers on a divided clock. Their gate would hang on the divided branch, and the clock tree script hangs clk_core gates only. ``mac_tdata`` loads at 64% of the clk_div2 edges of the window and the capture registers at 90% of the clk_div4 edges
-   * - ``u_buffer.llr_queue_data``, ``u_buffer.llr_queue_address``
-     - 264
-     - crossing registers on clk_core. ``llr_queue_data`` loads in 22% of the window, but with the gates of release 3.1 its gate would take the starting utilization below 52.5% (run gating-1). ``llr_queue_address`` loads in 68%
-   * - ``u_llr.entry_done``, ``write_base``, ``llr_head_seq``, ``llr_head_closed_seq``
-     - 66
-     - one flop a slot with four load conditions (``entry_done``), or groups whose gate would save under 0.02 mW
+   * - ``u_packer.out_data``
+     - 256
+     - crossing register into clk_div2, loaded at every second edge in sustained traffic. In a trial layout of run gating-1 the clock tree script hung its gate on the east spur, and its registers came 58.6 ps after the clk_core mean, 379.7 ps from the port
+   * - ``u_llr.entry_seq``, ``entry_closed_seq``, ``entry_closed_valid``
+     - 714
+     - 17 flops a slot, each slot loaded in 0.2% of the window. In a trial layout of run gating-1 the 42 gates, one a slot, and the delay buffers that level them took the clk_div2 branch about 48 ps later and the east crossing to 82.0 ps at SS
+   * - ``u_llr.entry_done``, ``write_base``, ``llr_head_seq``, ``llr_head_closed_seq``, ``u_buffer.llr_queue_address``
+     - 74
+     - one flop a slot with four load conditions (``entry_done``), groups whose gate would save under 0.02 mW (``write_base``, the list head), and 8 flops loaded in 68% of the window
    * - ``u_regs.response_rdata``, ``u_apb.request_write``, ``request_address``, ``request_wdata``
      - 71
-     - the APB handshake crossing. ``response_rdata`` loads in no cycle of the window, but its gate would save only 0.05 mW and leave the starting utilization 0.01 point nearer the floorplan check's bound (run gating-1)
+     - the APB handshake crossing. ``response_rdata`` takes counters that can change at the edge at which it loads, and behind a gate the simulator gave it their new value (below)
    * - ``u_ingress`` skid heads and spares (728 with ``re_tag``), ``u_sinr`` sums (72), ``u_exponent`` accumulators (42), ``u_buffer.sym_read_data`` (64), ``u_compressor.previous`` (96) and the compressor's job counters (13)
      - 1,015
      - load in most cycles of sustained traffic (``sym_read_data`` in 53% of the window), or their enable comes from the ports or through a deep compare
@@ -426,29 +429,27 @@ These groups with an enable keep their feedback mux:
 
 Every gated group that release 1.0 already held loads on exactly its release 1.0 condition, except that at LANES = 3 two compressor slot pairs span two groups, so such a pair's gate opens for either slot and the slot that is not written keeps its value.
 
-Release 3.1 gates three groups that release 3.0 kept, chosen by the power saved for each um2 of feedback muxes removed, within the half point of starting utilization that the floorplan check allows (run gating-1):
+Release 3.1 gates two groups that release 3.0 kept, chosen by the power saved for each um2 of feedback muxes removed, within the half point of starting utilization that the floorplan check allows, and kept to gates whose registers the clock tree levels with the others (run gating-1):
 
 .. list-table::
    :header-rows: 1
 
-   * - gates
+   * - gate
      - registers
      - flops
      - enable
-   * - ``u_llr.g_entry[t].u_entry_gate``, one for each of the 42 slots
-     - ``u_llr.entry_seq[t]``, ``entry_closed_seq[t]``, ``entry_closed_valid[t]``
-     - 17 a slot, 714 in all
-     - ``complete & (write_slot == SLOT)``
+   * - ``u_buffer.u_llr_queue_gate``
+     - ``u_buffer.llr_queue_data``
+     - 256
+     - ``llr_write``
    * - ``u_llr.u_tag_gate``
      - ``u_llr.prb_tag``
      - 30
      - ``beat & first``
-   * - ``u_packer.u_out_gate``
-     - ``u_packer.out_data``
-     - 256
-     - ``ending | out_free``
 
-Each of these groups loads on exactly its release 3.0 condition. ``out_data`` is a crossing register into clk_div2, and its gate is on clk_core, the register's own clock. Its enable comes from the captured ``mac_tready`` and the output stage's copy, and the slot gates' enable from the clk_div4 tag through the 30-bit compare, each with a clk_core period less the gate's lead. The change removes 130.8 um2 of synthesized cells at 0.8 ns, and the starting utilization falls from 53.10% to 52.53%.
+Each loads on exactly its release 3.0 condition, and each gate is on clk_core, the registers' own clock. Both groups take the clk_div4 capture registers, which change only at a clk_div4 edge, one core edge before either gate can open. The queue's enable runs from those registers through the 30-bit tag compare, with a clk_core period less the gate's lead. The change removes 42.1 um2 of synthesized cells at 0.8 ns, and the starting utilization falls from 53.10% to 52.91%.
+
+In the simulator that runs the testbench, ``response_rdata`` behind a gate of its own took, at the edge at which the register file takes a read, a counter's value of that same edge rather than the value before it (run gating-1), although the two RTL descriptions load the same value at every edge. The cause in the simulator's ordering of the gated clock was not found, and the layout would take the value before the edge either way. A register therefore goes behind a new gate only where its data cannot change at an edge at which the gate opens.
 
 The gate opens on its enable before the rising edge at its own clock pin, which comes earlier than the registers behind it by the gate and its local buffers, so an enable path has a period less that amount. The enables are register outputs or a few cells from them. Each gate is placed at the centre of the registers that it clocks (an SRAM gate at the macro's clock pin), and the tree is built to the registers behind the gates, the gate counting as one level, so insertion delay and skew are measured to the registers themselves.
 

@@ -403,13 +403,13 @@ Each row is a run of the flow that decided something. Timing is setup and hold a
      - see ``release-7.rst``
      - ``release-7.rst``
    * - gating-1
-     - release 3.1's gating of kept groups: trial syntheses at 0.8 ns and placement, at 820354a
-     - -26.1 (placement, ideal clocks)
-     - -40.3
+     - release 3.1's gating of kept groups: four sets through the flow to GDS at 0.8 ns with 4 threads; set 4 at the commit of the change
+     - +15.4 (flow, set 4)
+     - 0
+     - +1.1 (flow)
      - 
-     - 
-     - not routed
-     - 22,475 synthesized cells, 11,885.3 um2 with macros, starting utilization 52.53%
+     - not checked
+     - 23,543 synthesized cells, starting utilization 52.91%; clock report failed on skew within clk_core (91.6 ps at SS); kit cells 14.715 mW at 1.0 GHz
      - ``gating-1.rst``
 
 From route-2 on, WNS and hold are sign-off's worst setup and hold slack over both modes and all three corners, on its own extraction (setup at SS in functional mode, hold at FF). route-1's figures are the flow's, after the clock tree and its repair, and so are those of trial-1 and trial-2, at clk_core 0.8 ns on the placement estimate. From route-5 on the runs build the 1.25 GHz grade at clk_core 0.8 ns; figures marked flow are the flow's own after the round on the routes, and a figure at 1.0 GHz is the same layout's under the 1.0 GHz grade's constraints.
