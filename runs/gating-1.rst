@@ -212,7 +212,7 @@ The first lockstep of this run passed every cell with each run at 1.0 ns: ``lock
 
 ``make eq-gating-bad`` gives the LLR ingress box ``llr_tvalid & llr_tlast`` (``tests/cases/gating_wiring_bad.patch``) and came out ``NOT-EQUIVALENT (exit 1)``, ``Found difference for PO: u_llr.llr_tvalid``.
 
-The largest latency that the testbench reports at LANES = 4 is 18 cycles (run llr at both periods, and runs modes and workload at 0.8 ns), and at LANES = 3 it is 20 cycles (run gaps at 1.0 ns). Every run's figure is release 3.0's, whose outputs the lockstep matched cycle for cycle. Sign-off's source checks (``--only lock,design,bench``) passed on set 1's RTL at both grades and were not run again on set 4's.
+The largest latency that the testbench reports at LANES = 4 is 18 cycles (run llr at both periods, and runs modes and workload at 0.8 ns), and at LANES = 3 it is 20 cycles (run gaps at 1.0 ns). Every run's figure is release 3.0's, whose outputs the lockstep matched cycle for cycle. Sign-off's source checks (``--only lock,design,bench -j 4``) passed on set 4's RTL under both configurations, with ``bench_latency_cycles`` 17 at 1.0 GHz and 18 at 1.25 GHz.
 
 Trial synthesis and floorplan
 -----------------------------
