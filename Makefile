@@ -27,6 +27,7 @@ include checks/timing_classes.mk
 include checks/closure.mk
 include checks/power_split.mk
 include checks/clock_tree.mk
+include checks/gating.mk
 
 # platform
 

@@ -128,10 +128,17 @@ module sfe_llr_ingress (
         end
     end
 
-    always @(posedge clk) begin
-        if (beat & first) begin
-            prb_tag <= llr_capture_tag;
-        end
+    wire tag_clk;
+
+    sfe_clock_gate u_tag_gate (
+        .clk         (clk),
+        .enable      (beat & first),
+        .test_enable (scan_en),
+        .gated_clk   (tag_clk)
+    );
+
+    always @(posedge tag_clk) begin
+        prb_tag <= llr_capture_tag;
     end
 
     // slot list: written at completion, matched in order, freed in order
