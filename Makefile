@@ -25,6 +25,7 @@ include checks/decision.mk
 include constraints/grades.mk
 include checks/timing_classes.mk
 include checks/closure.mk
+include flow/recover.mk
 
 # platform
 
@@ -70,8 +71,10 @@ export SYNTH_KEEP_CELLS := *u_icg *u_mux *u_select_inv *u_buf *u_tie_high *u_tie
 export FLOW_DIR FLOW_THREADS NETLIST HOOK_DIR FUNC_SDC FLOW_SDC SHIFT_SDC
 FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/clock_domains.tcl
 LATE_COMMON := flow/corners.tcl flow/extract.tcl $(FLOW_SDC) $(SHIFT_SDC)
-ROUTED := $(FLOW_DIR)/16_eco.odb
-ROUTED_DEF := $(FLOW_DIR)/16_eco.def
+# the layout after the power recovery, which the views, the checks and sign-off read
+export ROUTED_STAGE := 17_recover
+ROUTED := $(FLOW_DIR)/$(ROUTED_STAGE).odb
+ROUTED_DEF := $(FLOW_DIR)/$(ROUTED_STAGE).def
 
 .DELETE_ON_ERROR:
 .PHONY: all synth outline floorplan place cts route gds handoff check-clock-report check-clock-report-bad \

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/common.tcl
 
 read_physical
-read_db $flow_dir/16_eco.odb
+read_db $flow_dir/$::env(ROUTED_STAGE).odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set core [$block getCoreArea]

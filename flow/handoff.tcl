@@ -28,7 +28,7 @@ if {$part eq "abstract"} {
     foreach lib [concat $::env(SS_LIBS) $::env(FF_LIBS) $::env(MACRO_LIBS)] {
         read_liberty $lib
     }
-    read_db $flow_dir/16_eco.odb
+    read_db $flow_dir/$::env(ROUTED_STAGE).odb
     write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
     write_verilog -remove_cells [concat $tap_cell $fill_cells] $handoff_dir/$design.v
     foreach view [list $design.lef $design.v] {
@@ -40,7 +40,7 @@ if {$part eq "abstract"} {
 # constraints of each mode at one grade, whose functional constraints make gives as FLOW_SDC
 if {$part eq "constraints"} {
     set stem $::env(HANDOFF_STEM)
-    load_scenes 16_eco
+    load_scenes $::env(ROUTED_STAGE)
     write_sdc -mode func $handoff_dir/${stem}_func.sdc
     write_sdc -mode shift $handoff_dir/${stem}_shift.sdc
     foreach view [list ${stem}_func.sdc ${stem}_shift.sdc] {
@@ -55,7 +55,7 @@ set libs [dict get [list slow [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] fast [
 foreach lib $libs {
     read_liberty $lib
 }
-read_db $flow_dir/16_eco.odb
+read_db $flow_dir/$::env(ROUTED_STAGE).odb
 read_layer_rc
 
 # The kit has one set of extraction rules and no minimum or maximum variant, so both corners get

@@ -5,7 +5,7 @@ set libs [dict get [list slow $::env(SS_LIBS) fast $::env(FF_LIBS)] $corner]
 foreach lib [concat $libs $::env(MACRO_LIBS)] {
     read_liberty $lib
 }
-read_db $flow_dir/16_eco.odb
+read_db $flow_dir/$::env(ROUTED_STAGE).odb
 read_spef $::env(HANDOFF_DIR)/${design}_$corner.spef
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)

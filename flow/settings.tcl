@@ -214,6 +214,20 @@ set eco_rounds 3
 set port_hold_margin 1.5
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
+# power recovery after the routed round
+# A swap is kept only while every path through the cell and its input drivers keeps
+# recover_setup_keep at SS, well above the floor, because the flow's timer read release 3.0's worst
+# end 1.5 ps above sign-off (release-7). Candidates go in bins of setup slack, the largest first,
+# and by power within a bin.
+set recover_floor $eco_margin
+set recover_port_floor $port_hold_margin
+set recover_setup_keep 5.0
+set recover_slack_bin 20.0
+set recover_vt_steps {SL L L R}
+set recover_rounds 3
+# the clock block is held whole: its divider state times the gates of the divided clocks
+set recover_held_cells {spare_* u_clocks.*}
+
 # crossing regions: partners within this many cells of a divided register, unless they reach
 # more ends than this
 set region_levels 2
