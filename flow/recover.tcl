@@ -344,27 +344,37 @@ if {$part eq "hold"} {
         dict set swapped [lindex $row 0] [lindex $row 1]
     }
     set undone [open $report_dir/recover_undone_$round.tsv w]
-    puts $undone "instance\tfrom\tto\tend\tslack"
+    puts $undone "instance\tfrom\tto\tend\tslack_before\tslack_after"
     set count 0
     for {set pass 1} {$pass <= 8} {incr pass} {
         set misses [floor_misses]
         note "round $round at FF, pass $pass: [llength $misses] hold ends below the floor"
         if {![llength $misses]} break
+        # A slower cell on the path itself only adds hold slack, so a take-back stands only where it
+        # raises the slack of the end that misses: a capture register, or a load whose input
+        # capacitance the swap changed.
         set taken 0
         foreach path $misses {
+            set end [get_property $path endpoint]
             foreach cell [path_cells $path] {
                 if {![dict exists $swapped $cell]} continue
+                set before [get_property $end slack_min]
                 set now [[[$block findInst $cell] getMaster] getName]
                 swap_to $cell [dict get $swapped $cell]
-                puts $undone [format "%s\t%s\t%s\t%s\t%.2f" $cell $now [dict get $swapped $cell] \
-                    [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+                set after [get_property $end slack_min]
+                if {$after <= $before} {
+                    swap_to $cell $now
+                    continue
+                }
+                puts $undone [format "%s\t%s\t%s\t%s\t%.2f\t%.2f" $cell $now [dict get $swapped $cell] \
+                    [get_full_name $end] $before $after]
                 dict unset swapped $cell
                 incr taken
             }
         }
         incr count $taken
         if {!$taken} {
-            note "no swap of round $round lies on the ends that miss; the check after the stage fails on them"
+            note "no take-back of round $round raises the ends that miss; the check after the stage fails on them"
             break
         }
     }
