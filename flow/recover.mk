@@ -2,9 +2,11 @@
 
 RECOVER_ROUNDS := $(shell sed -n "s/^set recover_rounds //p" flow/settings.tcl)
 RECOVER_INPUT := 16_eco
-# sign-off's activity of the workload in the 1.0 GHz power window; without it the cells are ranked
-# and the power estimated at the timer's default activity, which the power report says
-RECOVER_ACTIVITY ?= $(SIGNOFF_DIR)/$(DESIGN_NAME)/activity/activity.tcl
+# Sign-off's activity of the workload in the 1.0 GHz power window ranks the cells by power and gives
+# the estimates, as in make recover RECOVER_ACTIVITY=build/signoff/patna_sfe/activity/activity.tcl.
+# It is not taken by default, so that a clean build gives the same layout whatever an earlier
+# sign-off run left in the build folder; the cells are then ranked at the timer's default activity.
+RECOVER_ACTIVITY ?=
 RECOVER_SOURCES := flow/recover.tcl flow/recover_power.tcl flow/repair.tcl $(FUNC_SDC)
 RECOVER_REPORTS := $(FLOW_DIR)/reports
 
@@ -13,7 +15,7 @@ recover_session = RECOVER_PART=$(1) RECOVER_SPEF=$(RECOVER_INPUT) $(3) $(call PN
     || { grep "FLOW FAIL" $(FLOW_DIR)/logs/$(2).log || tail -5 $(FLOW_DIR)/logs/$(2).log; exit 1; }
 
 # power of a stage at TT in the open timer, which reads the layout as DEF
-recover_power = POWER_STAGE=$(1) POWER_SPEF=$(RECOVER_INPUT) POWER_ACTIVITY=$(wildcard $(RECOVER_ACTIVITY)) \
+recover_power = POWER_STAGE=$(1) POWER_SPEF=$(RECOVER_INPUT) POWER_ACTIVITY=$(RECOVER_ACTIVITY) \
     openroad -no_splash -threads $(FLOW_THREADS) -exit flow/recover_power.tcl > $(FLOW_DIR)/logs/power_$(1).log 2>&1 \
     || { grep "FLOW FAIL" $(FLOW_DIR)/logs/power_$(1).log || tail -5 $(FLOW_DIR)/logs/power_$(1).log; exit 1; }
 
@@ -30,7 +32,7 @@ HANDOFF_GRADES_BY_PERIOD = $(foreach grade,$(SPEED_GRADES),$(grade):$(GRADE_SDC_
 
 $(FLOW_DIR)/17_recover.hash: $(FLOW_DIR)/$(RECOVER_INPUT).odb FORCE
 	$(call inputs_hash,$(FLOW_DIR)/$(RECOVER_INPUT).odb $(RECOVER_SOURCES) $(FLOW_COMMON) $(LATE_COMMON) $(HOOKS) \
-	    $(foreach grade,$(SPEED_GRADES),$(GRADE_SDC_$(grade))) $(wildcard $(RECOVER_ACTIVITY)),$(PLATFORM_TEXT))
+	    $(foreach grade,$(SPEED_GRADES),$(GRADE_SDC_$(grade))) $(RECOVER_ACTIVITY),$(PLATFORM_TEXT))
 
 # Rounds of swaps at SS and take-backs at FF until a round keeps no swap or takes none back, after
 # which the next round would see the same slack; then the floor of both grades on the result.

@@ -35,6 +35,8 @@ Sign-off on the recovered DEF passed every timing group at both grades (electric
 
 Sign-off reads the worst setup at 0.8 ns 0.4 ps below the stage's 5.08 ps, and the worst hold equal to it.
 
+``signoff run signoff/patna_sfe.toml --only power`` on the recovered DEF passed with ``power_mw=53.87``. Its ``power/instances.tsv`` sums to 15.04 mW in the kit cells, against 15.17 mW in release-7's, so sign-off sees the same saving as the stage's estimate.
+
 ``make check-clock-report GRADE=1250 RUN_NAME=recover-1`` passed at both corners. Insertion (344.0 ps on clk_core, 352.0 ps on clk_div2) and skew (73.1 ps within clk_core, 47.4 ps at the crossing registers at SS) are release-7's, and the worst crossing at FF moved from 39.0 to 38.8 ps. ``make check-slvt`` on the recovered DEF::
 
     slvt: PASS 1700 of 30484 standard cells SLVT (5.6%, limit 28%), 683 LVT, 28101 RVT
@@ -42,7 +44,7 @@ Sign-off reads the worst setup at 0.8 ns 0.4 ps below the stage's 5.08 ps, and t
 Before and after
 ----------------
 
-The stage's own figures are from its sessions on ``16_eco`` and on the recovered layout. Power is the stage's estimate at TT: the flow's extraction instead of sign-off's own TT parasitics, with sign-off's activity set on every pin of the same names. On ``16_eco`` it reads 15.111 mW against sign-off's 15.18 mW for release 3.0, so the estimate runs about 0.5% low.
+The stage's own figures are from its sessions on ``16_eco`` and on the recovered layout. Power is the stage's estimate at TT: the flow's extraction instead of sign-off's own TT parasitics, with sign-off's activity set on every pin of the same names. On ``16_eco`` it reads 15.111 mW against the 15.17 mW that release-7's sign-off gives the kit cells (the sum of its instance table), so the estimate runs about 0.4% low.
 
 .. list-table::
    :header-rows: 1
@@ -83,8 +85,19 @@ The stage's own figures are from its sessions on ``16_eco`` and on the recovered
    * - SLVT cells' power in that estimate
      - 4.823 mW
      - 4.089 mW
+   * - kit cells, 1.0 GHz window, sign-off
+     - 15.17 mW (release-7)
+     - 15.04 mW (-0.13 mW)
+   * - block, 1.0 GHz window, sign-off
+     - 54.0 mW (release-7)
+     - 53.87 mW
 
 Most of the 5.58% of SLVT cells that remain belong to the clock tree, which the stage leaves alone (its 694 cells draw most of the 4.089 mW), and the rest lie on the LLR input cells or on paths that keep less than 5 ps. The saving is small, as expected from the leakage figure: the power of release 3.0 lies in the registers (6.58 mW in the scan flops, already the smallest of their kind) and the clock tree, which other steps of the release address.
+
+Ranking without the activity
+----------------------------
+
+``make recover`` takes the activity only when ``RECOVER_ACTIVITY`` names it, so that a clean build gives the same layout whatever an earlier sign-off run left in the build folder. The stage was run once more that way, in a second build folder of the same commit (``make recover FLOW_DIR=build/flow_plain``), which ranked the cells at the timer's default activity. It kept 4,337 swaps (SLVT 5.54%, LVT 2.57%) with the worst setup at SS at +5.03 ps and hold at FF at +1.16 ps, and the estimate with sign-off's activity, run by hand on its result, reads 14.982 mW, 3 uW above the ranked run's. Within a 20 ps bin the order hardly matters, because nearly every cell that can go up does so.
 
 Failing case
 ------------
@@ -101,5 +114,5 @@ Not checked
 
 - No cell was resized. Cells above the smallest allowed size of their kind, outside the tree, the spares and the clock block, draw 1.81 mW in the estimate, which bounds what a downsizing pass with the detailed router on the touched nets could save.
 - Sign-off's IR, DRC, LVS, equivalence and gate-level checks were not run on the recovered layout, nor were the own checks other than the clock report at 1.25 GHz and the SLVT share (the crossing report, the divider simulation and the rest were not run). The 47 swapped scan flops change the load of their clock pins by about 0.014 fF a step at SS (0.448 fF for SDFHx1 in RVT against 0.462 fF in LVT).
-- The power at 1.25 GHz was not estimated, and the activity is release 3.0's; a release with gated groups needs the activity of its own netlist.
+- The power at 1.25 GHz was not estimated or signed off. The ranking used release 3.0's activity; a release with gated groups needs the activity of its own netlist.
 - The LLR input cells and the clock tree were held by the stage and compared master by master; the stage's guard also held the fixed cells and the SLVT share.
