@@ -97,7 +97,7 @@ Most of the 5.58% of SLVT cells that remain belong to the clock tree, which the 
 Ranking without the activity
 ----------------------------
 
-``make recover`` takes the activity only when ``RECOVER_ACTIVITY`` names it, so that a clean build gives the same layout whatever an earlier sign-off run left in the build folder. The stage was run once more that way, in a second build folder of the same commit (``make recover FLOW_DIR=build/flow_plain``), which ranked the cells at the timer's default activity. It kept 4,337 swaps (SLVT 5.54%, LVT 2.57%) with the worst setup at SS at +5.03 ps and hold at FF at +1.16 ps, and the estimate with sign-off's activity, run by hand on its result, reads 14.982 mW, 3 uW above the ranked run's. Within a 20 ps bin the order hardly matters, because nearly every cell that can go up does so.
+``make recover`` takes the activity only when ``RECOVER_ACTIVITY`` names it, so that a clean build gives the same layout whatever an earlier sign-off run left in the build folder. The stage was run once more that way, in a second build folder of the same commit (``make recover FLOW_DIR=build/flow_plain``), which ranked the cells at the timer's default activity. It kept 4,337 swaps (SLVT 5.54%, LVT 2.57%) with the worst setup at SS at +5.03 ps and hold at FF at +1.16 ps, and the estimate with sign-off's activity, run by hand on its result, reads 14.982 mW, 3 uW above the ranked run's. The two runs share 4,132 swapped cells, 3,995 of them at the same threshold voltage, because within a 20 ps bin most cells that can go up do so in either order.
 
 Failing case
 ------------
