@@ -137,6 +137,25 @@ proc held_cells {} {
     foreach inst [llr_input_cells] {
         dict set held [plain [$inst getName]] llr
     }
+
+    # The hand-off parasitics and the crossing report take the router's own extraction, which read
+    # the long nets between the LLR capture and the queue up to 25 ps slower than sign-off's once
+    # the recovery had spent their slack (run recover-1), so the paths between clk_core and the
+    # divided clocks keep release 3.0's cells.
+    set_mode func
+    foreach {from to} $::recover_crossings {
+        foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+                -group_path_count 100000 -endpoint_path_count 8 -unique_paths_to_endpoint] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin is_port]} continue
+                set name [plain [get_full_name [get_property $pin instance]]]
+                if {![dict exists $held $name]} {
+                    dict set held $name crossing
+                }
+            }
+        }
+    }
     foreach inst [$::block getInsts] {
         set name [plain [$inst getName]]
         if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED} || [[$inst getMaster] isBlock]} {

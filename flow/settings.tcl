@@ -227,6 +227,7 @@ set recover_vt_steps {SL L L R}
 set recover_rounds 3
 # the clock block is held whole: its divider state times the gates of the divided clocks
 set recover_held_cells {spare_* u_clocks.*}
+set recover_crossings {clk_div4 clk_core clk_core clk_div4 clk_core clk_div2 clk_div2 clk_core}
 
 # crossing regions: partners within this many cells of a divided register, unless they reach
 # more ends than this
