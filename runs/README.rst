@@ -409,7 +409,7 @@ Each row is a run of the flow that decided something. Timing is setup and hold a
      - +1.2
      - routes of release-7
      - not run, no cell moved or resized
-     - 30,484 cells, SLVT 5.6%
+     - 30,484 cells, SLVT 6.5%
      - ``recover-1.rst``
 
 From route-2 on, WNS and hold are sign-off's worst setup and hold slack over both modes and all three corners, on its own extraction (setup at SS in functional mode, hold at FF). route-1's figures are the flow's, after the clock tree and its repair, and so are those of trial-1 and trial-2, at clk_core 0.8 ns on the placement estimate. From route-5 on the runs build the 1.25 GHz grade at clk_core 0.8 ns; figures marked flow are the flow's own after the round on the routes, and a figure at 1.0 GHz is the same layout's under the 1.0 GHz grade's constraints.
