@@ -511,6 +511,37 @@ if {[llength $hung_gates]} {
     puts [format "clk_core: mean arrival %.1f ps with the register clock gates hung" $core_target]
 }
 
+# free registers toward the latest gated branch
+# A gate whose registers spread over the east strip comes out late from every tap, while the tree
+# builder makes the free registers' tree as fast as it can, and the gap set the skew within
+# clk_core. Hang buffers at the inputs of that tree's first buffers, which are many, delay the free registers and
+# the branches hung inside the tree; the gates hung on the trunk are padded against the new mean
+# below, and the late branches keep their arrival, so insertion does not grow.
+if {[llength $hung_gates]} {
+    set latest 0.0
+    foreach gate $hung_gates {
+        set latest [expr {max($latest, [mean_arrival [sinks_below [output_net $gate]]])}]
+    }
+    set free_roots {}
+    foreach iterm [$tree_root getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [string match clkbuf_* [[$iterm getInst] getName]]} {
+            lappend free_roots [pin_of $iterm]
+        }
+    }
+    set aim [expr {min($latest - $free_tree_lag, [mean_arrival $core_sinks] + $free_tree_lag_limit)}]
+    set lag_pads 0
+    while {[llength $free_roots] && [mean_arrival $core_sinks] < $aim - $hang_tolerance / 2 && $lag_pads < $hang_pads} {
+        lassign [centre_of [[driver_of $tree_root] getInst]] x y
+        insert_buffer -buffer_cell $hang_buffer -load_pins $free_roots -location [list $x $y] \
+            -buffer_name clock_pad -net_name clock_pad
+        estimate_parasitics -placement
+        incr lag_pads
+    }
+    set core_target [mean_arrival $core_sinks]
+    puts [format "clk_core: latest gated branch %.1f ps, %d delay buffers ahead of the free registers' tree, mean arrival %.1f ps" \
+        $latest $lag_pads $core_target]
+}
+
 # gates that clock nothing, their clock pins at the mean offset of the functional gates ahead
 # of the free registers
 if {[llength $spare_gates]} {

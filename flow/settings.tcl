@@ -177,6 +177,10 @@ set hang_tolerance 8.0
 set hang_tries 6
 set hang_pad BUFx2_ASAP7_75t_SL
 set hang_pads 8
+# the free registers are delayed to within free_tree_lag of the latest gated branch, by at most
+# free_tree_lag_limit
+set free_tree_lag 20.0
+set free_tree_lag_limit 40.0
 # SLVT like the register tree, so that the APB registers stay level with it at FF too
 set pclk_delay_buffer BUFx4_ASAP7_75t_SL
 set pclk_step 5.0
