@@ -155,13 +155,15 @@ set domain_of_gate {
     u_clocks.u_div2_gate.u_icg clk_div2 u_clocks.u_mac_gate.u_icg clk_div2
     u_clocks.u_div4_gate.u_icg clk_div4 u_clocks.u_llr_gate.u_icg clk_div4
 }
+# a register behind a functional clock gate misses the edges at which its gate is closed
 set domain {}
+set behind_gate {}
 set clock_ports {}
-set queue [list [list clk_core clk_core]]
+set queue [list [list clk_core clk_core 0]]
 set visited {}
 while {[llength $queue]} {
     set queue [lassign $queue item]
-    lassign $item net clock
+    lassign $item net clock gated
     if {[dict exists $visited $net]} continue
     dict set visited $net 1
     if {![dict exists $loads $net]} continue
@@ -172,11 +174,18 @@ while {[llength $queue]} {
             continue
         }
         lassign [dict get $cells $name] master pins
+        set next_gated $gated
         if {[string match ICG* $master] && $pin eq "CLK"} {
-            set next [expr {[dict exists $domain_of_gate $name] ? [dict get $domain_of_gate $name] : $clock}]
+            if {[dict exists $domain_of_gate $name]} {
+                set next [dict get $domain_of_gate $name]
+            } else {
+                set next $clock
+                set next_gated 1
+            }
         } elseif {[sequential $master]} {
             if {$pin eq [clock_pin $master]} {
                 dict set domain $name $clock
+                dict set behind_gate $name $gated
             }
             continue
         } else {
@@ -184,7 +193,7 @@ while {[llength $queue]} {
         }
         foreach {output net} $pins {
             if {$output in [dict get $outputs $master]} {
-                lappend queue [list [net_of $net] $next]
+                lappend queue [list [net_of $net] $next $next_gated]
             }
         }
     }
@@ -374,10 +383,17 @@ lappend lines "module divider_probes;" "" \
     "    integer unknown = 0;" \
     "    integer index;" \
     "    real rise \[0:[expr {[llength $probes] - 1}]\];" \
+    "    reg gated \[0:[expr {[llength $probes] - 1}]\];" \
     "    integer first \[0:15\];" \
     "    integer list \[0:[expr {[llength $entries] - 1}]\];" "" \
     "    initial begin" \
     "        for (index = 0; index < count; index = index + 1) rise\[index\] = -1.0;"
+set index 0
+foreach probe $probes {
+    set value [expr {[dict exists $behind_gate $probe] ? [dict get $behind_gate $probe] : 0}]
+    lappend lines "        gated\[$index\] = 1'b$value;"
+    incr index
+}
 set index 0
 foreach value $first {
     lappend lines "        first\[$index\] = $value;"

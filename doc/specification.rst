@@ -239,7 +239,7 @@ The divider is a two-bit state on clk_core. Its decoded enables open the clk_div
 
 Paths between clk_core and the divided clocks are timed as synchronous. The crossings are these groups of registers: the LLR word with its valid, last and tag (clk_div4 to clk_core) and the LLR space that drives llr_tready (clk_core to clk_div4) in the west; the output word with its valid, last and user bit (clk_core to clk_div2) and the captured mac_tready (clk_div2 to clk_core) in the east. pclk is asynchronous to every other clock, and its crossings use the APB handshake with two-flop synchronizers.
 
-The clock tree is built from the corner port. Insertion delay must be at most 350 ps on clk_core and 420 ps on the divided clocks, and skew at most 80 ps within each domain and between clk_core and each divided clock at the crossing registers. The tree aims at 40 ps at the crossings, half the limit, so that hold at FF needs few buffers on the crossing paths. SRAM clock pins are taken off the macro tree and hung on the register tree behind their gates, aimed 60 ps ahead of the clk_core register mean at SS to cover the SRAMs' 50 ps hold. The wire to each pin does not speed up at FF as the cells do, so part of the lead is lost there. In the release run release-3 the SRAM pins lead by 45.1 to 77.1 ps at SS and by 31.3 to 65.0 ps at FF, and hold into the SRAMs is met at sign-off. The trees that no functional clock gate stops (the register tree, the divided trees and the port groups) fill their leaf clusters up to a slew of 60 ps at SS, which keeps the clock pins within sign-off's 60 ps at TT. The trees behind the clock gates keep the libraries' sharper leaves, which are faster, because the latest gated branches set the insertion delay.
+The clock tree is built from the corner port. Insertion delay must be at most 350 ps on clk_core and 420 ps on the divided clocks, and skew at most 80 ps within each domain and between clk_core and each divided clock at the crossing registers. The tree aims at 40 ps at the crossings, half the limit, so that hold at FF needs few buffers on the crossing paths. SRAM clock pins are taken off the macro tree and hung on the register tree behind their gates, aimed 60 ps ahead of the clk_core register mean at SS to cover the SRAMs' 50 ps hold. The wire to each pin does not speed up at FF as the cells do, so part of the lead is lost there. In the release run release-3 the SRAM pins lead by 45.1 to 77.1 ps at SS and by 31.3 to 65.0 ps at FF, and hold into the SRAMs is met at sign-off. The trees that no functional clock gate stops (the register tree, the divided trees and the port groups) fill their leaf clusters up to a slew of 60 ps at SS, which keeps the clock pins within sign-off's 60 ps at TT. The trees behind the clock gates keep the libraries' sharper leaves, which are faster, because the latest gated branches set the insertion delay. The packer's four buffer gates each clock 257 flops spread over about 70 by 94 um of the east strip, and their registers come out about 40 ps after the free registers from every tap of the trunk. The free registers' tree, which the tree builder makes as fast as it can, is therefore delayed by hang buffers at the inputs of its first buffers until its mean lies within 20 ps of the latest gated branch, by at most 40 ps (settings ``free_tree_lag`` and ``free_tree_lag_limit``), and the gates hung on the trunk are padded against the new mean. The late branches keep their arrival, so insertion does not grow, and the skew within clk_core falls from 89.2 to 67.5 ps at SS on release 3.1's routes at 1.25 GHz.
 
 The minimum input delay of 0 at the equalizer ports counts from the early arrival at the reference register nearest the clk_core mean and ends at the late arrival at the port register, so a port register level with the mean misses hold at FF by about 35 ps. The registers that capture the equalizer inputs, with those that drive the readies, are therefore placed on a tree of their own that is hung 45 ps ahead of the free registers at SS, and the free registers that capture from them on another hung 25 ps ahead. Their setup slack pays for the lead, since the equalizer inputs arrive 450 ps into the period. This spends up to about 55 ps of the 80 ps skew limit within clk_core. llr_clk, whose branch is mostly cells and speeds up more at FF than the clk_div4 register tree, is hung 25 ps after the clk_div4 mean at SS, so that it reaches its pin about in phase with the LLR port registers at FF.
 

@@ -420,6 +420,15 @@ Each row is a run of the flow that decided something. Timing is setup and hold a
      - 0 router markers
      - 30,285 placed cells, SLVT 8.3%, 610 clock cells against 701, 800 hold buffers; tree 3.39 mW against 3.87 in the 1.0 GHz window
      - ``cts-2.rst``
+   * - cts-3
+     - leaves of the clock tree in RVT (register tree, port groups) and LVT (behind the gates), not taken into release 3.1: detailed route and the round on the routes, sign-off's timing and clock groups at both grades
+     - +16.8 (+210.8 at 1.0 GHz)
+     - 0
+     - +1.5
+     - 1 track on the global routes (main: 5)
+     - 0 router markers
+     - 30,706 routed cells, 1,084 hold buffers; tree 3.19 mW against 3.49 on main in the 1.0 GHz window; clk_div2 insertion 360.6 ps and crossing skew 67.1 ps above release 3.0's, clock pin slew 59.95 ps at TT
+     - ``cts-3.rst``
    * - gating-1
      - release 3.1's gating of kept groups: four sets through the flow to GDS at 0.8 ns with 4 threads; set 4 at the commit of the change
      - +15.4 (flow, set 4)

@@ -160,7 +160,7 @@ module divider_timed_tb;
                 late_probe[set] = -1;
             end
             for (probe = 0; probe < probes.count; probe = probe + 1) begin
-                if (probes.rise[probe] <= port_edge) begin
+                if (probes.rise[probe] <= port_edge && !probes.gated[probe]) begin
                     missing = missing + 1;
                     if (missing <= 10) begin
                         $display("CHECK missing probe %0d at %0.3f", probe, port_edge);
