@@ -486,7 +486,8 @@ OWN_GRADE_CHECKS := check-clock-report check-clock-report-bad check-crossing-rep
 OWN_ONCE_CHECKS := check-floorplan check-floorplan-bad check-reset-x check-reset-x-bad check-divider check-divider-bad \
     check-scan check-scan-bad check-slvt check-slvt-bad spare-report spare-report-bad check-spare-protection check-spare-protection-bad \
     check-wrap check-wrap-bad check-downgraded-bad check-version-bad check-clear check-clear-bad check-sinr-edge-bad release-notes-bad \
-    check-lockstep-matrix check-lockstep-merge-bad
+    check-lockstep-matrix check-lockstep-merge-bad check-gating-lockstep check-gating-lockstep-bad eq-gating eq-gating-bad \
+    recover-floor-bad
 own_grade_jobs = $(addsuffix @$(1),$(OWN_GRADE_CHECKS))
 OWN_CHECKS := $(foreach grade,$(SPEED_GRADES),$(call own_grade_jobs,$(grade))) $(OWN_ONCE_CHECKS)
 

@@ -536,7 +536,8 @@ def main():
         queue.append(name)
     for net in sorted(output_nets):
         driver = drivers.get(net, (None, None))[0]
-        if driver is not None and driver in kit and driver not in group_of and driver not in unit:
+        free = driver not in group_of or group_of[driver][0] == "hold buffers"
+        if driver is not None and driver in kit and free and driver not in unit:
             unit[driver] = "output ports"
             queue.append(driver)
     while queue:

@@ -322,3 +322,38 @@ The 1.25 GHz grade of release 3.0 (specification, Speed grades) was read by one 
      - ``make check-lockstep-matrix`` (``checks/decision.mk``) runs the release 3.0 RTL in lockstep with release 2.1's over the testbench's 12 runs, the ``clear`` run's grant sweep among them, and the wrap run, at 0.8 and 1.0 ns and LANES = 4 and 3. In release-7 all 52 runs passed, and each of the four cells loaded 4 or 5 grants of the PRB's own user at the edge into stage 5. ``make check-lockstep-merge-bad`` runs the bad copy that takes the match from the grant register's output: the ``clear`` run differed at both periods, each time after such a grant, and the other 22 runs passed (Checks, Release 2.1 against the working tree). The lost grant or debit of the failing case does not arise in this RTL. A grant merged late shows only in GRANT_PENDING and in a grant write queued behind it, which the testbench never reads in those cycles, so the lockstep compares the decision unit's outputs as well as the block's.
 
 The reviewer worked these cases through without a fault. The loss is 194 ps on clk_core paths, and 188, 176, 388 and 776 ps on the crossings and in the divided domains. No path is timed over half a cycle, so hold is the same at both grades. At 0.8 ns the ports leave 326 ps inside the block for the equalizer inputs (291 ps after the port group's 35 ps lead), 361 ps for the equalizer readies, 552 ps for the MAC, 1,304 ps for the LLR inputs and 5,700 ps for APB. The clock-gate enables keep their period less the gates' lead, the measured skew of 56.8 ps stays within 80 ps, and the drop comes near 1.96% at 1.25 times the power. The trial's SLVT share was 8.5%. The latency is 14.4 ns against 16 ns, and at most 20 cycles with a retimed compressor word. The power window holds 219 PRB periods. The reset phases, the divider's park and release, MAC backpressure and the pacing at LANES = 3 are all set in core cycles. The SRAMs' 50 ps hold at FF does not depend on the period.
+
+Release 3.1 review
+------------------
+
+The power recovery of release 3.1 (specification, Power) was read by one reviewer who had no part in its plan, with the requirements and the whole plan, working cases through it. Its rows are cited as rows of the release 3.1 review. Each row names the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - A plan that removes the equalizer inputs' 316 hold buffers in the tree needs a larger lead of the port registers. Sign-off holds port registers within 5% of the period of their domain's mean, 40 ps at 0.8 ns, and a lead hung by wire keeps about half its SS value at FF, so a lead that removes the buffers breaks that check, and a 45 ps lead takes the skew within clk_core to about 83 ps.
+     - serious
+     - The equalizer buffers stay as the cost of the port-register check (release 2.0 review, F5) and are counted by cause. The lead stays 30 ps.
+     - Sign-off's clocks check passed at both grades in final-13 and release-8. The clock report gives skew within clk_core of 67.5 ps at SS and 54.7 ps at FF (release 3.0: 73.1 and 56.4). ``make hold-buffer-list`` counts 912 hold buffers by cause on release 3.1's layout (release 3.0: 904), 267 of them on equalizer inputs (316), and ``make power-split`` prices them at 0.163 mW in the 1.0 GHz window (run final-13).
+   * - T2
+     - Gating the kept groups removes their feedback muxes at the kept outline. Release 3.0 starts at 53.10% and the floorplan check allows half a point, so at most about 137 um2 of cells can go. Gating all 1,872 crossing registers and LLR slot lists would remove 220 to 360 um2.
+     - serious
+     - Groups are chosen by power saved per um2 removed, within about 137 um2 net. The floorplan check runs on a trial synthesis of the changed RTL before it lands, and what cannot be gated stays in the pending row of the aim.
+     - Run gating-1: four sets were built through the flow, and the one taken gates the LLR write queue's data word and ``prb_tag`` (286 flops), which removes 42.1 um2 and starts at 52.91%, with the floorplan check passed on the trial and on the release layout (final-13, release-8). The LLR slot entries, which would remove 114.5 um2 and start at 52.60%, broke the crossing skew in every trial (82 to 100.5 ps, and 84.0 ps with the free tree delayed in final-13's flow), so they stay kept and the power aim's row names them. ``make check-gating-lockstep`` runs release 3.1's RTL beside release 3.0's over every testbench run at 0.8 and 1.0 ns, LANES 4 and 3, and its bad case (the queue gate open on ``llr_write & ~llr_read``) fails.
+   * - T3
+     - A recovery stage that judges slack in one session with both corners loaded takes the port reference register nearest the mean of both corners, up to 1.2 ps from each corner's own, so an equalizer input end brought to +1.0 ps there reads about -0.2 ps at SS in sign-off.
+     - serious
+     - The stage times one corner a session, setup at SS and hold at FF, keeps port ends at 1.5 ps and every other end at 1 ps, and fails on any end below its floor.
+     - The stage's end reports at both corners and both grades (``build/flow/reports/17_recover.txt``): 2,985 swaps, setup +5.11 ps at SS at 0.8 ns (port ends +5.58 ps) and hold +1.57 ps at FF. Sign-off's slack check of both configurations on the recovered layout: +5.0 ps setup at 1.25 GHz, +199.0 ps at 1.0 GHz, +1.6 ps hold (final-13). ``make recover-floor-bad`` fails the stage with a floor of 30 ps.
+   * - T4
+     - The pin reference would carry release 3.0's core, but the abstract gives only the die, so the core could come only from the flow's settings and the outline item would compare the layout with itself.
+     - minor
+     - The core ((2.16, 2.16) to (218.70, 108.27) um, 393 rows) is typed into the reference from the integration notes, and the floorplan check holds the core to the same figures.
+     - ``make pin-reference`` writes release 3.0's abstract with the typed core as 393 rows (``RELEASE_CORE`` in the Makefile), and sign-off's frozen check keeps the outline item at both grades: 4 of 4 items passed on release 3.0's layout and in final-13. The floorplan check passed on the core and failed, in ``check-floorplan-bad``, on a copy of the placement with every row moved one row north.

@@ -1,14 +1,14 @@
 PATNA-SFE integration notes
 ===========================
 
-These notes are for the chip that carries one ``patna_sfe``. Release 3.0 (commit 94d3cba, see Changes in release 3.0) replaces release 2.1 at two speed grades, clk_core at 1.0 GHz and at 1.25 GHz, with one new layout that keeps release 2.1's function, ports, pins and outline. It is signed off at both grades in its release run, release-7, and is the release that a chip takes now. Release 2.1 (see Changes in release 2.1) is release 2.0 with a counter clear on a write and ID version 0x06, made in metal alone. Release 2.0 has the function, registers, ports, pin positions, outline and constraints of release 1.2, in a new synthesis and layout that holds spare cells and metal-programmable version bits for later metal-only changes (see Changes in release 2.0). Release 1.2 (commit 0d42c74) added the DOWNGRADED counter at 0x040 and ID version 0x05 to release 1.1 as a functional ECO (see Changes in release 1.2). Release 1.1 (commit 8aa7fd6) kept the function, ports, registers, clocks, modes and constraints of release 1.0 (commit 62ec90e) and gated the clocks of rarely written register groups and of the nine SRAMs, with a smaller outline and new pin positions (see Changes from release 1.0). The ports and registers are given in the interface manual, the structure and budgets in the specification, and each release's commit, run and figures in the PATNA-SFE releases document.
+These notes are for the chip that carries one ``patna_sfe``. Release 3.1 (see Changes in release 3.1) replaces release 3.0 at both speed grades with lower power, in a new layout that keeps release 3.0's function, ports, pins, outline and constraints. It is signed off at both grades in its release run, release-8, and is the release that a chip takes now. Release 3.0 (commit 94d3cba, see Changes in release 3.0) replaced release 2.1 at two speed grades, clk_core at 1.0 GHz and at 1.25 GHz, with one new layout that keeps release 2.1's function, ports, pins and outline. Release 2.1 (see Changes in release 2.1) is release 2.0 with a counter clear on a write and ID version 0x06, made in metal alone. Release 2.0 has the function, registers, ports, pin positions, outline and constraints of release 1.2, in a new synthesis and layout that holds spare cells and metal-programmable version bits for later metal-only changes (see Changes in release 2.0). Release 1.2 (commit 0d42c74) added the DOWNGRADED counter at 0x040 and ID version 0x05 to release 1.1 as a functional ECO (see Changes in release 1.2). Release 1.1 (commit 8aa7fd6) kept the function, ports, registers, clocks, modes and constraints of release 1.0 (commit 62ec90e) and gated the clocks of rarely written register groups and of the nine SRAMs, with a smaller outline and new pin positions (see Changes from release 1.0). The ports and registers are given in the interface manual, the structure and budgets in the specification, and each release's commit, run and figures in the PATNA-SFE releases document.
 
-The views of release 2.1 are written to ``release/2.1`` by its release run, and ``release/2.1/MANIFEST.rst`` lists them with the GDS and SPEF files, their sizes and checksums, with the mask change table against release 2.0 beside them. The views of releases 1.1, 1.2 and 2.0 stay in ``release/1.1``, ``release/1.2`` and ``release/2.0``, and those of release 3.0 are in ``release/3.0``. Figures of release 1.1 below are from its release run, release-3, figures of release 1.2 from release-4, figures of release 2.0 from release-5 (commit 5493177), and figures of release 2.1 from release-6 (commit 2fe9943). Figures of release 3.0 are from its release run, release-7 (commit 94d3cba).
+The views of release 2.1 are written to ``release/2.1`` by its release run, and ``release/2.1/MANIFEST.rst`` lists them with the GDS and SPEF files, their sizes and checksums, with the mask change table against release 2.0 beside them. The views of releases 1.1, 1.2 and 2.0 stay in ``release/1.1``, ``release/1.2`` and ``release/2.0``, those of release 3.0 are in ``release/3.0``, and those of release 3.1 in ``release/3.1``. Figures of release 1.1 below are from its release run, release-3, figures of release 1.2 from release-4, figures of release 2.0 from release-5 (commit 5493177), and figures of release 2.1 from release-6 (commit 2fe9943). Figures of release 3.0 are from its release run, release-7 (commit 94d3cba), and figures of release 3.1 from run final-13, whose layout its release run, release-8, rebuilds.
 
 Views
 -----
 
-One layout serves both speed grades of release 3.0, so the netlist, the abstract, the layout and the parasitics are one set, and each grade has its own constraints and timing models, written from its own functional constraints. The files of the 1.0 GHz grade keep release 2.1's names, so a chip that took release 2.1 swaps them file for file, and those of the 1.25 GHz grade carry ``_1250``. The release run of release 3.0 writes the text views to ``release/3.0``, and ``release/3.0/MANIFEST.rst`` names the grade of each file beside its size and checksum. Release 2.1 has the 1.0 GHz grade alone, and its files in ``release/2.1`` have the names of the 1.0 GHz column.
+One layout serves both speed grades of releases 3.0 and 3.1, so the netlist, the abstract, the layout and the parasitics are one set, and each grade has its own constraints and timing models, written from its own functional constraints. The files of the 1.0 GHz grade keep release 2.1's names, so a chip that took release 2.1 swaps them file for file, and those of the 1.25 GHz grade carry ``_1250``. The release run of release 3.0 writes the text views to ``release/3.0``, and ``release/3.0/MANIFEST.rst`` names the grade of each file beside its size and checksum. Release 2.1 has the 1.0 GHz grade alone, and its files in ``release/2.1`` have the names of the 1.0 GHz column.
 
 .. list-table::
    :header-rows: 1
@@ -44,6 +44,72 @@ One layout serves both speed grades of release 3.0, so the netlist, the abstract
      - one set of extraction rules, so the two files hold the same values
 
 The functional SDC sets the port drivers with cells of the slow RVT library, so it reads only where that library is loaded. The timing models are written from a copy without those lines, because the drivers belong to the chip.
+
+Changes in release 3.1
+----------------------
+
+Release 3.1 replaces release 3.0 at both speed grades with lower power and the same function. Its function, register map, ID, ports, pin positions and order, outline and core, macro places and orientations, power grid, bump plan, modes, constraints of both grades, latency and throughput are release 3.0's, so the part drops into release 3.0's place in the chip. Every layer of its layout is new. Two register groups that release 3.0 clocked at every edge are gated, the clock tree is built again, and a recovery stage returns cells with setup slack to spare to a higher threshold voltage (specification, Power). The layout is signed off at 1.25 GHz under ``signoff/patna_sfe-1250.toml`` and at 1.0 GHz under ``signoff/patna_sfe.toml``, and its release run, release-8, writes its views to ``release/3.1`` and lists them in ``release/3.1/MANIFEST.rst``. Every figure of release 3.1 below is from run final-13, whose layout the release run rebuilds, and every figure of release 3.0 from release-7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - item
+     - release 3.0
+     - release 3.1
+   * - function at the ports and register map
+     - release 2.1's
+     - unchanged, cycle for cycle at every port. ``make check-gating-lockstep`` runs release 3.1's RTL beside release 3.0's over every testbench run and the wrap run at 0.8 and 1.0 ns, LANES = 4 and 3, every output port compared in every cycle. ``make eq-gating`` proves every unit but the LLR ingress and the PRB buffer, which hold the new gates, equal to release 3.0's
+   * - ID register
+     - 0x5FE0_0406 at LANES = 4 (0x5FE0_0306 at LANES = 3)
+     - unchanged. Release 3.1 replaces release 3.0 with the same function, so release 3.0's base layers take no metal change
+   * - clock gates
+     - 57, among them 44 on register groups
+     - 59: the LLR write queue's data word (``u_buffer.u_llr_queue_gate``, 256 flops, on ``llr_write``) and ``prb_tag`` (``u_llr.u_tag_gate``, 30 flops) gain gates of their own. Each loads on exactly its release 3.0 condition. The chip's scan patterns see two more gated groups, each with its test enable on scan_en
+   * - abstract (LEF), pins, pin order, outline
+     - ``release/3.0/patna_sfe.lef``
+     - ``release/3.1/patna_sfe.lef``, one LEF for both grades. The frozen check of both sign-off configurations holds its ports, pins, pin order and outline against release 3.0's abstract, with the core of release 1.1 ((2.16, 2.16) to (218.70, 108.27) um, 393 rows) given to it as figures, and the floorplan check holds the core to the same figures
+   * - GDS
+     - new on every layer
+     - new on every layer, one for both grades, so the chip takes a whole new mask set
+   * - netlist
+     - 24,133 cells synthesized, 30,484 placed
+     - new, one for both grades: 23,534 cells synthesized and 29,998 placed, so the names of logic cells differ from release 3.0's
+   * - SPEF per corner
+     - slow and fast, one set for both grades
+     - new, from release 3.1's layout, the same rules
+   * - Liberty per corner and SDC per mode, both grades
+     - ``release/3.0/``, the 1.0 GHz grade under release 2.1's names and the 1.25 GHz grade with ``_1250``
+     - new, in ``release/3.1/`` under the same names, written from release 3.1's layout with each grade's constraints. The source constraints are release 3.0's, so only the reference registers that the port delays name change
+   * - scan chains and patterns
+     - 16 chains
+     - 16 chains in the same domains, stitched again on the new placement and holding 7,336 flops with the new spare flops, so the chip makes its scan patterns again
+   * - spare cells and tie pairs
+     - 613 spares, a local set of 94 LVT logic cells and 13 tie cells
+     - 632 spares. The local set gains 17 LVT spare flops and one LVT spare clock gate (126 cells with 14 tie cells), within 13.3 um of the register file and 17.0 um of the decision unit, so a sequential change there can be made in metal. The tie pairs still give 0x06
+   * - setup and hold, both modes, SS and FF
+     - +20.4 ps setup at 1.25 GHz and +214.4 ps at 1.0 GHz (func, SS), +1.2 ps hold (FF, both modes)
+     - +5.0 ps setup at 1.25 GHz and +199.0 ps at 1.0 GHz (func, SS), +1.6 ps hold (FF, both modes). The recovery stage spends setup slack down to its floor
+   * - clock insertion, skew, crossings
+     - clk_core 344.0 ps, clk_div2 352.0 ps, skew 73.1 ps within clk_core at SS (56.4 ps at FF), crossing registers within 47.4 ps at SS (39.0 ps at FF)
+     - clk_core 334.8 ps, clk_div2 340.1 ps, skew 67.5 ps within clk_core at SS (54.7 ps at FF), crossing registers within 22.6 ps at SS (21.2 ps at FF). The equalizer port registers keep their 30 ps lead
+   * - SLVT and LVT share, hold buffers
+     - 10.8% and 10.6%, 904
+     - 5.9% and 3.7%, 912
+   * - power in the workload window, kit cells
+     - 15.18 mW at 1.0 GHz, 19.02 mW at 1.25 GHz
+     - 14.56 mW at 1.0 GHz, 18.26 mW at 1.25 GHz
+   * - power in the workload window, total, and static drop
+     - 54.00 mW, 1.47% on VDD and 1.27% on VSS at 1.0 GHz; 67.22 mW, 1.84% and 1.59% at 1.25 GHz
+     - 53.38 mW, 1.78% on VDD and 1.07% on VSS at 1.0 GHz; 66.45 mW, 2.22% and 1.33% at 1.25 GHz. The VDD drop rose because more clock buffers stand at the trunk's end in the middle of the die, where the worst point lies in both releases
+   * - energy per PRB
+     - 648 pJ at 1.0 GHz, 645 pJ at 1.25 GHz
+     - 641 pJ at 1.0 GHz (175 pJ in the kit cells), 638 pJ at 1.25 GHz (175 pJ)
+   * - latency and throughput
+     - 18 core cycles at most, one PRB every 12 cycles at LANES = 4
+     - unchanged
+
+A chip that takes release 3.1 takes the new GDS, netlist, parasitics, and the Liberty and SDC of its grade, times the block again and makes its scan patterns again. The abstract, pins, bump plan and place in the floorplan stay those of release 3.0.
 
 Changes in release 3.0
 ----------------------

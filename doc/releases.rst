@@ -386,6 +386,137 @@ Both grades share every figure of the layout, its clocks and its hold slack. Set
 
 Release 3.0 meets every target at both grades but the aim of a third less kit-cell power, which stays in ``signoff/pending``. Against release 2.1 at 1.0 GHz it has 127.7 ps more setup slack, because it is built and repaired at 0.8 ns, and draws 1.1 mW more in the kit cells, which was not broken down by cause. Its SLVT share rose from 4.3% to 10.8% and its hold buffers from 627 to 904. At 1.25 GHz it moves a quarter more PRBs a second for 1.7% more energy per PRB than release 2.1 at 1.0 GHz.
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0's function in a new layout built for lower power, signed off under the same two configurations. Two kept register groups are gated, the clock tree is built with larger leaves and with the free registers delayed toward the latest gated branch, a recovery stage returns cells to a higher threshold voltage after the routed round, and the local spare set regains flops and a clock gate. Its figures are from final-13, whose layout its release run, release-8, rebuilt. Its views are in ``release/3.1``, listed with the GDS and SPEF in ``release/3.1/MANIFEST.rst``.
+
+.. list-table:: Release 3.1 (final-13) against release 3.0 (release-7, 94d3cba)
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 3.0, 1.25 GHz
+     - release 3.0, 1.0 GHz
+     - release 3.1, 1.25 GHz
+     - release 3.1, 1.0 GHz
+   * - setup, both modes, SS with 5% OCV
+     - met
+     - +20.4 ps (func)
+     - +214.4 ps (func)
+     - +5.0 ps (func)
+     - +199.0 ps (func)
+   * - hold, both modes, SS and FF
+     - met
+     - +1.2 ps (FF, both modes)
+     - +1.2 ps (FF, both modes)
+     - +1.6 ps (FF, both modes)
+     - +1.6 ps (FF, both modes)
+   * - insertion delay from the corner port, clk_core
+     - 350 ps
+     - 344.0 ps (SS)
+     - 344.0 ps (SS)
+     - 334.8 ps (SS)
+     - 334.8 ps (SS)
+   * - insertion delay, divided clocks
+     - 420 ps
+     - 352.0 ps (clk_div2, SS)
+     - 352.0 ps (clk_div2, SS)
+     - 340.1 ps (clk_div2, SS)
+     - 340.1 ps (clk_div2, SS)
+   * - skew within each domain
+     - 80 ps
+     - 73.1 ps (clk_core, SS), 56.4 ps (FF)
+     - 73.1 ps (clk_core, SS), 56.4 ps (FF)
+     - 67.5 ps (clk_core, SS), 54.7 ps (FF)
+     - 67.5 ps (clk_core, SS), 54.7 ps (FF)
+   * - skew at crossing registers
+     - 80 ps
+     - 47.4 ps (SS), 39.0 ps (FF)
+     - 47.4 ps (SS), 39.0 ps (FF)
+     - 22.6 ps (SS), 21.2 ps (FF)
+     - 22.6 ps (SS), 21.2 ps (FF)
+   * - SLVT share
+     - 28%
+     - 10.8% (LVT 10.6%)
+     - 10.8% (LVT 10.6%)
+     - 5.9% (LVT 3.7%)
+     - 5.9% (LVT 3.7%)
+   * - starting utilization
+     - 53%
+     - 53.10%
+     - 53.10%
+     - 52.91%
+     - 52.91%
+   * - static IR drop per rail, power window
+     - 3%
+     - 1.84% VDD, 1.59% VSS, macros at 1.25 times
+     - 1.47% VDD, 1.27% VSS
+     - 2.22% VDD, 1.33% VSS, macros at 1.25 times
+     - 1.78% VDD, 1.07% VSS
+   * - power in the window, kit cells
+     - a third less than release 1.0 (aim)
+     - 19.02 mW
+     - 15.18 mW (16.8% less), aim missed
+     - 18.26 mW
+     - 14.56 mW (20.2% less), spares 0.13 mW, aim missed
+   * - power in the window, registers, clock tree, other logic, hold buffers
+     -
+     - 8.12, 4.86, 5.75, 0.16 mW
+     - 6.49, 3.88, 4.57, 0.13 mW
+     - 7.80, 4.57, 5.51, 0.20 mW
+     - 6.23, 3.66, 4.38, 0.16 mW
+   * - power in the window, total with the requirements' SRAM figures
+     -
+     - 67.22 mW
+     - 54.00 mW
+     - 66.45 mW
+     - 53.38 mW
+   * - energy per PRB, total power times 12 core cycles
+     -
+     - 645 pJ (9.6 ns), 183 pJ in the kit cells
+     - 648 pJ (12.0 ns), 182 pJ in the kit cells
+     - 638 pJ (9.6 ns), 175 pJ in the kit cells
+     - 641 pJ (12.0 ns), 175 pJ in the kit cells
+   * - hold buffers
+     -
+     - 904
+     - 904
+     - 912
+     - 912
+   * - clock gates
+     -
+     - 57, no spare
+     - 57, no spare
+     - 59, and 1 spare
+     - 59, and 1 spare
+   * - clock tree cells
+     -
+     - 701
+     - 701
+     - 834
+     - 834
+   * - throughput, cycles per PRB times LANES
+     - 48
+     - 12.0 x 4 = 48
+     - 12.0 x 4 = 48
+     - 12.0 x 4 = 48
+     - 12.0 x 4 = 48
+   * - latency, last RE to header
+     - 20 cycles
+     - 18 (14.4 ns)
+     - 18 (17 in the workload run)
+     - 18 (14.4 ns)
+     - 18 (17 in the workload run)
+   * - cells
+     - 48,000 planned
+     - 24,133 synthesized, 30,484 placed, 613 spares
+     - the same netlist
+     - 23,534 synthesized, 29,998 placed, 632 spares
+     - the same netlist
+
+Release 3.1 meets every target at both grades but the aim of a third less kit-cell power, which stays in ``signoff/pending`` with its split. It draws 0.62 mW less than release 3.0 at 1.0 GHz and 0.76 mW less at 1.25 GHz. Its clock figures are all better than release 3.0's, its setup slack at 1.25 GHz is smaller, since the recovery stage spends it down to its floor, and its drop on VDD is higher, at the same point in the middle of the die.
+
 Rebuilding a release
 --------------------
 
@@ -397,6 +528,9 @@ A release is rebuilt from a clone of its commit with an empty build folder, by i
    * - release
      - commit
      - command
+   * - 3.1
+     - RELEASE_COMMIT
+     - ``make signoff RUN_NAME=release-8 SIGNOFF_FLAGS=--release``
    * - 3.0
      - 94d3cba
      - ``make signoff RUN_NAME=release-7 SIGNOFF_FLAGS=--release``
@@ -416,4 +550,4 @@ A release is rebuilt from a clone of its commit with an empty build folder, by i
      - 62ec90e
      - ``make signoff RUN_NAME=release-2 SIGNOFF_FLAGS=--release``
 
-The commits of releases 1.2 and 2.1 build the release before first, bit for bit, then make the change on its routed database, and sign off both layouts, each under its own configuration. Release 3.0's commit builds one layout and signs it off under the configuration of each grade. Release 2.1's run took 26 minutes and release 2.0's 21 minutes with up to 15 threads. Each sign-off run's rebuilt check compares the text views that it built with the release's folder, and the GDS and SPEF files are identified by the SHA-256 that the folder's ``MANIFEST.rst`` gives. The views of releases 1.1 to 3.0 are kept in ``release/1.1`` to ``release/3.0``, and those of release 1.0 in ``release/`` at its own commit. ``make power-baseline`` on main rebuilds release 1.0 from its commit for the power comparison of the window.
+The commits of releases 1.2 and 2.1 build the release before first, bit for bit, then make the change on its routed database, and sign off both layouts, each under its own configuration. The commits of releases 3.0 and 3.1 build one layout and sign it off under the configuration of each grade. Release 2.1's run took 26 minutes and release 2.0's 21 minutes with up to 15 threads. Each sign-off run's rebuilt check compares the text views that it built with the release's folder, and the GDS and SPEF files are identified by the SHA-256 that the folder's ``MANIFEST.rst`` gives. The views of releases 1.1 to 3.1 are kept in ``release/1.1`` to ``release/3.1``, and those of release 1.0 in ``release/`` at its own commit. ``make power-baseline`` on main rebuilds release 1.0 from its commit for the power comparison of the window.

@@ -239,7 +239,7 @@ The divider is a two-bit state on clk_core. Its decoded enables open the clk_div
 
 Paths between clk_core and the divided clocks are timed as synchronous. The crossings are these groups of registers: the LLR word with its valid, last and tag (clk_div4 to clk_core) and the LLR space that drives llr_tready (clk_core to clk_div4) in the west; the output word with its valid, last and user bit (clk_core to clk_div2) and the captured mac_tready (clk_div2 to clk_core) in the east. pclk is asynchronous to every other clock, and its crossings use the APB handshake with two-flop synchronizers.
 
-The clock tree is built from the corner port. Insertion delay must be at most 350 ps on clk_core and 420 ps on the divided clocks, and skew at most 80 ps within each domain and between clk_core and each divided clock at the crossing registers. The tree aims at 40 ps at the crossings, half the limit, so that hold at FF needs few buffers on the crossing paths. SRAM clock pins are taken off the macro tree and hung on the register tree behind their gates, aimed 60 ps ahead of the clk_core register mean at SS to cover the SRAMs' 50 ps hold. The wire to each pin does not speed up at FF as the cells do, so part of the lead is lost there. In the release run release-3 the SRAM pins lead by 45.1 to 77.1 ps at SS and by 31.3 to 65.0 ps at FF, and hold into the SRAMs is met at sign-off. The trees that no functional clock gate stops (the register tree, the divided trees and the port groups) fill their leaf clusters up to a slew of 60 ps at SS, which keeps the clock pins within sign-off's 60 ps at TT. The trees behind the clock gates keep the libraries' sharper leaves, which are faster, because the latest gated branches set the insertion delay. The packer's four buffer gates each clock 257 flops spread over about 70 by 94 um of the east strip, and their registers come out about 40 ps after the free registers from every tap of the trunk. The free registers' tree, which the tree builder makes as fast as it can, is therefore delayed by hang buffers at the inputs of its first buffers until its mean lies within 20 ps of the latest gated branch, by at most 40 ps (settings ``free_tree_lag`` and ``free_tree_lag_limit``), and the gates hung on the trunk are padded against the new mean. The late branches keep their arrival, so insertion does not grow, and the skew within clk_core falls from 89.2 to 67.5 ps at SS on release 3.1's routes at 1.25 GHz.
+The clock tree is built from the corner port. Insertion delay must be at most 350 ps on clk_core and 420 ps on the divided clocks, and skew at most 80 ps within each domain and between clk_core and each divided clock at the crossing registers. The tree aims at 40 ps at the crossings, half the limit, so that hold at FF needs few buffers on the crossing paths. SRAM clock pins are taken off the macro tree and hung on the register tree behind their gates, aimed 60 ps ahead of the clk_core register mean at SS to cover the SRAMs' 50 ps hold. The wire to each pin does not speed up at FF as the cells do, so part of the lead is lost there. In the release run release-3 the SRAM pins lead by 45.1 to 77.1 ps at SS and by 31.3 to 65.0 ps at FF, and hold into the SRAMs is met at sign-off. The trees that no functional clock gate stops (the register tree, the divided trees and the port groups) fill their leaf clusters up to a slew of 60 ps at SS, which keeps the clock pins within sign-off's 60 ps at TT. The trees behind the clock gates keep the libraries' sharper leaves, which are faster, because the latest gated branches set the insertion delay. The packer's four buffer gates each clock 257 flops spread over about 70 by 94 um of the east strip, and their registers come out about 40 ps after the free registers from every tap of the trunk. The free registers' tree, which the tree builder makes as fast as it can, is therefore delayed by hang buffers at the inputs of its first buffers until its mean lies within 20 ps of the latest gated branch, by at most 40 ps (settings ``free_tree_lag`` and ``free_tree_lag_limit``), and the gates hung on the trunk are padded against the new mean. The late branches keep their arrival, so insertion does not grow, and the skew within clk_core falls from 89.2 to 67.5 ps at SS on release 3.1's routes at 1.25 GHz (run final-13).
 
 The minimum input delay of 0 at the equalizer ports counts from the early arrival at the reference register nearest the clk_core mean and ends at the late arrival at the port register, so a port register level with the mean misses hold at FF by about 35 ps. The registers that capture the equalizer inputs, with those that drive the readies, are therefore placed on a tree of their own that is hung 45 ps ahead of the free registers at SS, and the free registers that capture from them on another hung 25 ps ahead. Their setup slack pays for the lead, since the equalizer inputs arrive 450 ps into the period. This spends up to about 55 ps of the 80 ps skew limit within clk_core. llr_clk, whose branch is mostly cells and speeds up more at FF than the clk_div4 register tree, is hung 25 ps after the clk_div4 mean at SS, so that it reaches its pin about in phase with the LLR port registers at FF.
 
@@ -563,6 +563,10 @@ In the window, release 1.0 (run power-3) draws 18.24 mW in the kit cells, 25.67 
 
 Release 3.0 (release-7) is measured at each grade. At 1.0 GHz it draws 15.18 mW in the kit cells, of which the 613 spare cells take 0.11 mW, 12.33 mW of SRAM Liberty power and 54.00 mW in all, and drops 1.47% on VDD and 1.27% on VSS. At 1.25 GHz it draws 19.02 mW in the kit cells, 15.08 mW of SRAM Liberty power and 67.22 mW in all, and drops 1.84% on VDD and 1.59% on VSS. That gives 648 pJ a PRB at 1.0 GHz (182 pJ in the kit cells) and 645 pJ at 1.25 GHz (183 pJ), against release 2.1's 634 pJ. The kit cells draw 1.09 mW more at 1.0 GHz than in release 2.1. Of that, 0.70 mW is combinational logic, most of it in the compressor, the packer and the PRB buffer, 0.25 mW is clock tree (88 more leaf buffers), 0.10 mW is register switching and 0.07 mW is hold buffers, less 0.02 mW in the spares (run power-4, ``make power-split``).
 
+Release 3.1 lowers the power of the same function in three steps, each bounded first by the split of release 3.0 (run power-4). The clock tree fills its free leaves to a slew of 60 ps and delays the free registers toward the latest gated branch (Clocks). It holds 834 cells against release 3.0's 701, most of the new ones small delay buffers ahead of the gates, and draws less, since its leaf buffers are smaller. Two kept groups go behind gates of their own, the LLR write queue's data word and ``prb_tag`` (Clock gating). A recovery stage after the routed round returns cells with setup slack to spare to a higher threshold voltage (below). In release 3.1's layout (run final-13) the kit cells draw 14.56 mW at 1.0 GHz, 0.62 mW less than release 3.0, and 18.26 mW at 1.25 GHz, 0.76 mW less. The registers take 6.23 mW, the clock tree 3.66 mW, the other logic 4.38 mW, the hold buffers 0.16 mW and the 632 spares 0.13 mW at 1.0 GHz (``make power-split``). The aim of 12.16 mW is missed again. What limits it is the flops that keep their clocks by the keep rules (3.46 mW at 1.0 GHz, 0.85 mW of it in the LLR slot entries, which load in 14.1% of the cycles but could not be gated within the crossing skew) and the tree above the gates, which toggles at every edge.
+
+The recovery stage (``17_recover``) runs after the round on the routes, at 0.8 ns. It times one corner a session, as sign-off does: setup at SS in both modes, where it moves cells one threshold voltage up (SLVT to LVT to RVT) from the end with most setup slack, timing each swap again and keeping it only while every path through the cell and its drivers keeps 5 ps, and then hold at FF, where it takes back a swap that lowers the slack of an end that misses. A Vt swap keeps the cell's outline and pins, so no wire changes. Its floor check then times both grades one corner a session and fails on any end below 1 ps, or below 1.5 ps for an end at a port. It leaves the clock tree, the spares, the fixed cells, the LLR input cells with their hold buffers, and the paths between clk_core and the divided clocks untouched, the last because the hand-off parasitics read those paths up to 25 ps slower than sign-off's extraction and the crossing report is taken on them. In final-13 it kept 2,985 swaps (SLVT to RVT 631, LVT to RVT 2,218, SLVT to LVT 136), took the SLVT share from 8.5% to 5.9% and LVT from 10.7% to 3.7%, and left setup at +5.1 ps at SS at 0.8 ns and hold at +1.6 ps at FF.
+
 Power grid
 ----------
 
@@ -755,7 +759,7 @@ The local set holds the spares that release 2.1's change took, by kind (Metal-on
 
 The distances run from the centre of each cell to the centre of the unit, the median place of its cells. Release 2.1's figures are measured that way on its routed layout, against the 30 um from the register file within which its spares were sought. The logic cells are LVT. At the 1.25 GHz grade every clk_core path has about 194 ps less than at 1.0 GHz. Release 1.2's counter strobe, built from new and sized cells, closed at +53.7 ps at 1.0 GHz, so the same path built from RVT spares up to 30 um away would end near -140 ps at 0.8 ns. ASAP7's LVT cells share the RVT footprints, so the faster cells cost no area, and the set is kept within 20 um of both the register file and the decision unit. A metal-only change of this layout is timed at both grades before it is offered for either.
 
-The 94 logic cells tie 254 pins. They are dealt into 13 groups of at most 20 tied pins, each with its own tie cell. The kinds with four tied pins go first, and every cell goes to the group that ties the fewest pins so far, so that each group holds a mix. The groups stand on a 4 um grid centred midway between the register file and the decision unit (the median places of their cells after global placement). The points whose farther centre is nearest go first, and at equal distance those nearer to both. The stage fails if a cell lands more than 20 um from either centre. In spares-2 the two centres lie 18.4 um apart, and every local cell lies within 15.5 um of the register file and 15.6 um of the decision unit in the routed block, which leaves room for the centres to move in later placement. In release 3.0's routed layout (release-7) the centres lie 21.9 um apart, and every local cell lies within 16.4 um of the register file and 18.1 um of the decision unit.
+The 94 logic cells tie 254 pins. They are dealt into 13 groups of at most 20 tied pins, each with its own tie cell. The kinds with four tied pins go first, and every cell goes to the group that ties the fewest pins so far, so that each group holds a mix. The groups stand on a 4 um grid centred midway between the register file and the decision unit (the median places of their cells after global placement). The points whose farther centre is nearest go first, and at equal distance those nearer to both. The stage fails if a cell lands more than 20 um from either centre. In spares-2 the two centres lie 18.4 um apart, and every local cell lies within 15.5 um of the register file and 15.6 um of the decision unit in the routed block, which leaves room for the centres to move in later placement. In release 3.0's routed layout (release-7) the centres lie 21.9 um apart, and every local cell lies within 16.4 um of the register file and 18.1 um of the decision unit. In release 3.1's (final-13) the local set holds 126 cells in 14 groups, and every local cell lies within 13.3 um of the register file and 17.0 um of the decision unit.
 
 Release 3.1 gives the local set 17 spare flops (SDFHx1) and one spare clock gate (ICGx2), both LVT, so that a sequential change near the two units, of the size of release 1.2's gated 16-bit counter and its flag, can be built from spares there (design review of release 2.0, row F2). They stand in the same groups as the logic cells, within the same 20 um. The flops' D pins and the gate's ENA and SE pins go to the group's tie cell. The spare gate clocks nothing. The clock tree stage takes it off the clk_core net and hangs it on the tree where a functional clk_core gate's clock pin sits, so that a change that uses it finds its clock at the usual gate depth. The local set holds no XOR2.
 
