@@ -68,7 +68,7 @@ Release 3.1 replaces release 3.0 at both speed grades with lower power and the s
      - 59: the LLR write queue's data word (``u_buffer.u_llr_queue_gate``, 256 flops, on ``llr_write``) and ``prb_tag`` (``u_llr.u_tag_gate``, 30 flops) gain gates of their own. Each loads on exactly its release 3.0 condition. The chip's scan patterns see two more gated groups, each with its test enable on scan_en
    * - abstract (LEF), pins, pin order, outline
      - ``release/3.0/patna_sfe.lef``
-     - ``release/3.1/patna_sfe.lef``, one LEF for both grades. The frozen check of both sign-off configurations holds its ports, pins, pin order and outline against release 3.0's abstract, with the core of release 1.1 ((2.16, 2.16) to (218.70, 108.27) um, 393 rows) given to it as figures, and the floorplan check holds the core to the same figures
+     - ``release/3.1/patna_sfe.lef``, one LEF for both grades and byte for byte release 3.0's. The frozen check of both sign-off configurations holds its ports, pins, pin order and outline against release 3.0's abstract, with the core of release 1.1 ((2.16, 2.16) to (218.70, 108.27) um, 393 rows) given to it as figures, and the floorplan check holds the core to the same figures
    * - GDS
      - new on every layer
      - new on every layer, one for both grades, so the chip takes a whole new mask set

@@ -529,7 +529,7 @@ A release is rebuilt from a clone of its commit with an empty build folder, by i
      - commit
      - command
    * - 3.1
-     - RELEASE_COMMIT
+     - the commit that adds ``release/3.1``
      - ``make signoff RUN_NAME=release-8 SIGNOFF_FLAGS=--release``
    * - 3.0
      - 94d3cba

@@ -2,37 +2,37 @@ name,figure,value
 patna_sfe,bench_lanes,4
 patna_sfe,bench_latency_cycles,17
 patna_sfe,bench_prb_cycles,12
-patna_sfe,cell_area_um2,4818.7
+patna_sfe,cell_area_um2,4773.64
 patna_sfe,core_area_um2,22977.1
 patna_sfe,die_area_um2,24389.6
 patna_sfe,excepted_endpoints,194
 patna_sfe,exceptions,12
-patna_sfe,hold_slack_ns,0.001163
+patna_sfe,hold_slack_ns,0.001565
 patna_sfe,max_delays_ns,1
 patna_sfe,period_ns,1
-patna_sfe,power_mw,54.0038
+patna_sfe,power_mw,53.3784
 patna_sfe,prb_cycles_times_lanes,48
-patna_sfe,setup_slack_ns,0.214414
-patna_sfe,synth_cells,24133
-patna_sfe,timed_endpoints,31549
-patna_sfe,wire_length_um,429914
+patna_sfe,setup_slack_ns,0.199033
+patna_sfe,synth_cells,23534
+patna_sfe,timed_endpoints,31587
+patna_sfe,wire_length_um,436134
 patna_sfe-1250,bench_lanes,4
 patna_sfe-1250,bench_latency_cycles,18
 patna_sfe-1250,bench_prb_cycles,12
-patna_sfe-1250,cell_area_um2,4818.7
+patna_sfe-1250,cell_area_um2,4773.64
 patna_sfe-1250,core_area_um2,22977.1
 patna_sfe-1250,die_area_um2,24389.6
 patna_sfe-1250,excepted_endpoints,194
 patna_sfe-1250,exceptions,12
-patna_sfe-1250,hold_slack_ns,0.001163
+patna_sfe-1250,hold_slack_ns,0.001565
 patna_sfe-1250,max_delays_ns,0.8
 patna_sfe-1250,period_ns,0.8
-patna_sfe-1250,power_mw,67.2249
+patna_sfe-1250,power_mw,66.4474
 patna_sfe-1250,prb_cycles_times_lanes,48
-patna_sfe-1250,setup_slack_ns,0.020414
-patna_sfe-1250,synth_cells,24133
-patna_sfe-1250,timed_endpoints,31549
-patna_sfe-1250,wire_length_um,429914
+patna_sfe-1250,setup_slack_ns,0.005033
+patna_sfe-1250,synth_cells,23534
+patna_sfe-1250,timed_endpoints,31587
+patna_sfe-1250,wire_length_um,436134
 patna_sfe-metal1,bench_lanes,4
 patna_sfe-metal1,bench_latency_cycles,17
 patna_sfe-metal1,bench_prb_cycles,12
