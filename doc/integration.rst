@@ -1,7 +1,7 @@
 PATNA-SFE integration notes
 ===========================
 
-These notes are for the chip that carries one ``patna_sfe``. Release 3.1 (see Changes in release 3.1) replaces release 3.0 at both speed grades with lower power, in a new layout that keeps release 3.0's function, ports, pins, outline and constraints. It is signed off at both grades in its release run, release-8, and is the release that a chip takes now. Release 3.0 (commit 94d3cba, see Changes in release 3.0) replaced release 2.1 at two speed grades, clk_core at 1.0 GHz and at 1.25 GHz, with one new layout that keeps release 2.1's function, ports, pins and outline. Release 2.1 (see Changes in release 2.1) is release 2.0 with a counter clear on a write and ID version 0x06, made in metal alone. Release 2.0 has the function, registers, ports, pin positions, outline and constraints of release 1.2, in a new synthesis and layout that holds spare cells and metal-programmable version bits for later metal-only changes (see Changes in release 2.0). Release 1.2 (commit 0d42c74) added the DOWNGRADED counter at 0x040 and ID version 0x05 to release 1.1 as a functional ECO (see Changes in release 1.2). Release 1.1 (commit 8aa7fd6) kept the function, ports, registers, clocks, modes and constraints of release 1.0 (commit 62ec90e) and gated the clocks of rarely written register groups and of the nine SRAMs, with a smaller outline and new pin positions (see Changes from release 1.0). The ports and registers are given in the interface manual, the structure and budgets in the specification, and each release's commit, run and figures in the PATNA-SFE releases document.
+These notes are for the chip that carries one ``patna_sfe``. Release 3.1 (commit 46a44a8, see Changes in release 3.1) replaces release 3.0 at both speed grades with lower power, in a new layout that keeps release 3.0's function, ports, pins, outline and constraints. It is signed off at both grades in its release run, release-8, and is the release that a chip takes now. Release 3.0 (commit 94d3cba, see Changes in release 3.0) replaced release 2.1 at two speed grades, clk_core at 1.0 GHz and at 1.25 GHz, with one new layout that keeps release 2.1's function, ports, pins and outline. Release 2.1 (see Changes in release 2.1) is release 2.0 with a counter clear on a write and ID version 0x06, made in metal alone. Release 2.0 has the function, registers, ports, pin positions, outline and constraints of release 1.2, in a new synthesis and layout that holds spare cells and metal-programmable version bits for later metal-only changes (see Changes in release 2.0). Release 1.2 (commit 0d42c74) added the DOWNGRADED counter at 0x040 and ID version 0x05 to release 1.1 as a functional ECO (see Changes in release 1.2). Release 1.1 (commit 8aa7fd6) kept the function, ports, registers, clocks, modes and constraints of release 1.0 (commit 62ec90e) and gated the clocks of rarely written register groups and of the nine SRAMs, with a smaller outline and new pin positions (see Changes from release 1.0). The ports and registers are given in the interface manual, the structure and budgets in the specification, and each release's commit, run and figures in the PATNA-SFE releases document.
 
 The views of release 2.1 are written to ``release/2.1`` by its release run, and ``release/2.1/MANIFEST.rst`` lists them with the GDS and SPEF files, their sizes and checksums, with the mask change table against release 2.0 beside them. The views of releases 1.1, 1.2 and 2.0 stay in ``release/1.1``, ``release/1.2`` and ``release/2.0``, those of release 3.0 are in ``release/3.0``, and those of release 3.1 in ``release/3.1``. Figures of release 1.1 below are from its release run, release-3, figures of release 1.2 from release-4, figures of release 2.0 from release-5 (commit 5493177), and figures of release 2.1 from release-6 (commit 2fe9943). Figures of release 3.0 are from its release run, release-7 (commit 94d3cba), and figures of release 3.1 from run final-13, whose layout its release run, release-8, rebuilds.
 

@@ -1,7 +1,7 @@
 PATNA-SFE releases
 ==================
 
-Every release of ``patna_sfe`` is a commit of this repository. It is signed off in a release run of its own and rebuilt from that commit. Releases 1.0 to 2.1 run clk_core at 1.0 GHz. Release 3.0 adds a 1.25 GHz speed grade on one layout that is also signed off at 1.0 GHz, and is the signed-off design. What each release changes at its ports, pins and views is given in the integration notes, and what software sees of each in the interface manual (Registers, Releases).
+Every release of ``patna_sfe`` is a commit of this repository. It is signed off in a release run of its own and rebuilt from that commit. Releases 1.0 to 2.1 run clk_core at 1.0 GHz. Release 3.0 adds a 1.25 GHz speed grade on one layout that is also signed off at 1.0 GHz. Release 3.1 lowers its power at both grades and is the signed-off design. What each release changes at its ports, pins and views is given in the integration notes, and what software sees of each in the interface manual (Registers, Releases).
 
 History
 -------
@@ -60,6 +60,13 @@ The record column gives the date of the commit that added the release run's reco
      - 2026-12-25
      - 1.25 GHz and 1.0 GHz
      - release 2.1's function, ID (0x5FE0_0406 at LANES = 4), ports, pins, pin order and outline, built again from the RTL at clk_core 0.8 ns as a full-layer revision, with the decision unit's grant match a stage earlier and 613 spare cells
+     - SIGNOFF PASS under ``patna_sfe-1250`` (1.25 GHz) and ``patna_sfe`` (1.0 GHz), every own check passed at both grades
+   * - 3.1
+     - 46a44a8
+     - release-8
+     - 2026-12-25
+     - 1.25 GHz and 1.0 GHz
+     - release 3.0's function, ID, ports, pins, pin order, outline and constraints in a new layout for lower power: two kept register groups gated, the clock tree built again, a threshold-voltage recovery stage, and spare flops and a spare clock gate near the register file
      - SIGNOFF PASS under ``patna_sfe-1250`` (1.25 GHz) and ``patna_sfe`` (1.0 GHz), every own check passed at both grades
 
 Release 1.2 kept the RTL and flow of release 1.1 and made its change as an RTL and testbench patch and an ECO script on release 1.1's routed database. Release 1.1 held no spare cells, so that ECO changed the base layers as well as the metal, and its strobe path, placed in the free sites left, set the block's worst setup slack (+53.7 ps, func, SS, release-4). Release 2.0 took the counter into the RTL and placed it like any other logic.
@@ -389,7 +396,7 @@ Release 3.0 meets every target at both grades but the aim of a third less kit-ce
 Release 3.1
 -----------
 
-Release 3.1 is release 3.0's function in a new layout built for lower power, signed off under the same two configurations. Two kept register groups are gated, the clock tree is built with larger leaves and with the free registers delayed toward the latest gated branch, a recovery stage returns cells to a higher threshold voltage after the routed round, and the local spare set regains flops and a clock gate. Its figures are from final-13, whose layout its release run, release-8, rebuilt. Its views are in ``release/3.1``, listed with the GDS and SPEF in ``release/3.1/MANIFEST.rst``.
+Release 3.1 is release 3.0's function in a new layout built for lower power, signed off under the same two configurations. Two kept register groups are gated, the clock tree is built with larger leaves and with the free registers delayed toward the latest gated branch, a recovery stage returns cells to a higher threshold voltage after the routed round, and the local spare set regains flops and a clock gate. Its figures are from final-13, whose layout its release run, release-8, rebuilt byte for byte at commit 46a44a8. Its views are in ``release/3.1``, listed with the GDS and SPEF in ``release/3.1/MANIFEST.rst``.
 
 .. list-table:: Release 3.1 (final-13) against release 3.0 (release-7, 94d3cba)
    :header-rows: 1
@@ -529,7 +536,7 @@ A release is rebuilt from a clone of its commit with an empty build folder, by i
      - commit
      - command
    * - 3.1
-     - the commit that adds ``release/3.1``
+     - 46a44a8
      - ``make signoff RUN_NAME=release-8 SIGNOFF_FLAGS=--release``
    * - 3.0
      - 94d3cba

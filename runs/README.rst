@@ -456,6 +456,15 @@ Each row is a run of the flow that decided something. Timing is setup and hold a
      - drc passed
      - 29,998 placed cells, SLVT 5.9%, 912 hold buffers; kit cells 14.56 mW at 1.0 GHz (18.26 at 1.25 GHz); skew 67.5 ps, crossings 22.6 ps
      - ``final-13.rst``
+   * - release-8
+     - release 3.1 (46a44a8) from a clean clone: the whole flow, both sign-offs with the release bars and every own check
+     - +5.0 (+199.0 at 1.0 GHz)
+     - 0
+     - +1.6
+     - none
+     - drc passed
+     - SIGNOFF PASS at both grades (31 passed each), own checks 8 of 8, 8 of 8, 29 of 29; layout equal to final-13's
+     - ``release-8.rst``
 
 From route-2 on, WNS and hold are sign-off's worst setup and hold slack over both modes and all three corners, on its own extraction (setup at SS in functional mode, hold at FF). route-1's figures are the flow's, after the clock tree and its repair, and so are those of trial-1 and trial-2, at clk_core 0.8 ns on the placement estimate. From route-5 on the runs build the 1.25 GHz grade at clk_core 0.8 ns; figures marked flow are the flow's own after the round on the routes, and a figure at 1.0 GHz is the same layout's under the 1.0 GHz grade's constraints.
 
