@@ -757,6 +757,10 @@ The SRAM clock pins are aimed 60 ps ahead of the clk_core register mean at SS, w
 Known weaknesses
 ----------------
 
+- Release 3.1's setup slack at 1.25 GHz is +5.0 ps at SS (release-8), since the recovery stage returns cells to a higher threshold voltage until each end keeps 5 ps in its own timing, and hold is +1.6 ps at FF. A chip-level timing that reads the block with other parasitics has little slack to lose.
+- The hand-off SPEF comes from the router's extraction, which reads some paths of the block slower than sign-off's extraction (on release 3.0's layout up to 25 ps on the LLR capture paths, and the worst hold at FF in functional mode 1.2 ps below sign-off's figure, run recover-1). The recovery stage leaves the crossing paths untouched for that reason, but a chip-level timer that takes the hand-off SPEF may still see small misses inside the block.
+- Release 3.1's clock tree has 834 cells against release 3.0's 701. Its leaf buffers are smaller and it draws 0.23 mW less, but 141 delay buffers (58 in release 3.0) pad the gates against the later mean of the free registers, and the VDD drop at the trunk's end in the middle of the die rose to 1.78% at 1.0 GHz and 2.22% at 1.25 GHz.
+- The divider simulation with delays compares a register behind a functional clock gate only at the clk_div4 edges at which its gate opens, so an edge that such a gate should pass but does not is left to the lockstep of the RTL and to sign-off's gate-level simulation.
 - The SRAM views are typical only and have no layout (see above).
 - The divided clocks are balanced at SS. In release-3 clk_div4 arrived about 17 ps and clk_div2 about 9 ps after the clk_core mean at SS, and about 9.5 and 7 ps ahead of it at FF. llr_clk is hung 25 ps after the clk_div4 mean at SS so that it meets the LLR port registers at FF (release-3: +9.5 ps at its port buffer at SS, +4.1 ps at FF). In release-5 clk_div4 and clk_div2 arrive 13.4 and 13.8 ps after the clk_core mean at SS and 11.7 and 1.4 ps ahead of it at FF, and the clock report finds llr_clk within 11.9 ps of the clk_div4 registers at SS and 20.3 ps at FF.
 - In release-3 the clock pins of u_iq_bank1 and u_iq_bank3 led the clk_core registers by 45.1 and 58.1 ps at SS, in release-5 those of u_iq_bank0 and u_iq_bank1 by 54.2 and 51.5 ps, and in release-7 the same two by 55.8 and 56.2 ps, less than the 60 ps aimed (see SRAMs). Hold into them is met at sign-off, but a replacement memory with a longer hold has little lead to spend.
