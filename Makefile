@@ -573,6 +573,8 @@ signoff: layout-views
 	done; \
 	exit $$status
 
+include checks/release_manifest.mk
+
 # feed points of the supplies from the bump plan on the straps of the grid, written as the [power]
 # table of the sign-off configuration
 feed-points: $(FLOW_DIR)/5_pdn.odb
