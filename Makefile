@@ -28,6 +28,7 @@ include checks/closure.mk
 include checks/power_split.mk
 include checks/clock_tree.mk
 include checks/gating.mk
+include checks/wide.mk
 include flow/recover.mk
 
 # platform
