@@ -25,29 +25,35 @@ endef
 # lockstep of the derivative beside release 3.1: the testbench in sfe_tb and the drop run in
 # sfe_drop_tb, each around the same two designs
 WIDE_LOCKSTEP_DIR := $(WIDE_CHECK_DIR)/lockstep
-WIDE_LOCKSTEP_FLAGS := $(subst -j 8,-j 3,$(BENCH_FLAGS))
-WIDE_DROP_FLAGS := $(subst --top-module sfe_tb,--top-module sfe_drop_tb,$(WIDE_LOCKSTEP_FLAGS))
+WIDE_JOBS ?= 3
+WIDE_LOCKSTEP_FLAGS = $(subst -j 8,-j $(WIDE_JOBS),$(BENCH_FLAGS))
+WIDE_DROP_FLAGS = $(subst --top-module sfe_tb,--top-module sfe_drop_tb,$(WIDE_LOCKSTEP_FLAGS))
 WIDE_DROP_BENCH := checks/tb/sfe_drop_tb.sv
 WIDE_DROP_SIZES := 2,6,10
 WIDE_DROP_PROBES := 3,7,11
 WIDE_DROP_RUN = +seed=21 +drop_sizes=$(WIDE_DROP_SIZES) +probe_sizes=$(WIDE_DROP_PROBES) +period_ns=$(WIDE_PERIOD)
 WIDE_DROP_SECONDS ?= 600
+WIDE_ACCESS_PROBE := checks/tb/fakeram_accesses.sv
 
-# the build of LANES $(2) in the folder $(1), from the derivative with the patch $(3) if one is given
+# the build of LANES $(2) in the folder $(1), from the derivative with the patch $(3) if one is given;
+# the drop run is left out when $(4) is given, and both designs' IQ macros count their accesses
+# when $(5) is given
 define wide_lockstep_build
 	rm -rf $(1)
 	$(call wide_sources,$(1)/current)
 	$(if $(3),patch -s -p1 -d $(1)/current < $(3))
 	$(call wide_release_sources,$(1)/release)
+	$(if $(5),cp $(WIDE_ACCESS_PROBE) $(1)/current/models/fakeram7_256x256.v)
+	$(if $(5),cp $(WIDE_ACCESS_PROBE) $(1)/release/models/fakeram_256x128.v)
 	$(call lockstep_rename,$(1)/release,release)
 	$(call lockstep_rename,$(1)/current,current)
 	grep '^-v ' models/files.f > $(1)/cells.f
 	verilator $(WIDE_LOCKSTEP_FLAGS) +define+SFE_LANES=$(2) -f $(1)/release/design.f -f $(1)/current/design.f -f $(1)/cells.f \
 	    $(LOCKSTEP_WRAPPER) $(BENCH_SOURCES) -Mdir $(1)/obj -o sfe_tb > $(1)/build.log 2>&1 \
 	    || { tail -40 $(1)/build.log; exit 1; }
-	verilator $(WIDE_DROP_FLAGS) +define+SFE_LANES=$(2) -f $(1)/release/design.f -f $(1)/current/design.f -f $(1)/cells.f \
+	$(if $(4),,verilator $(WIDE_DROP_FLAGS) +define+SFE_LANES=$(2) -f $(1)/release/design.f -f $(1)/current/design.f -f $(1)/cells.f \
 	    $(LOCKSTEP_WRAPPER) $(BENCH_SOURCES) $(WIDE_DROP_BENCH) -Mdir $(1)/drop_obj -o sfe_drop_tb > $(1)/drop_build.log 2>&1 \
-	    || { tail -40 $(1)/drop_build.log; exit 1; }
+	    || { tail -40 $(1)/drop_build.log; exit 1; })
 endef
 
 # both LANES builds side by side in the folder $(1), three compile jobs each
@@ -65,7 +71,7 @@ endef
 
 .PHONY: wide-lockstep-build
 wide-lockstep-build:
-	$(call wide_lockstep_build,$(WIDE_BUILD_DIR),$(WIDE_BUILD_LANES),$(WIDE_BUILD_PATCH))
+	$(call wide_lockstep_build,$(WIDE_BUILD_DIR),$(WIDE_BUILD_LANES),$(WIDE_BUILD_PATCH),$(WIDE_BUILD_SKIP_DROP),$(WIDE_BUILD_PROBE))
 
 # the drop run of the build in WIDE_DROP_BUILD, logged to WIDE_DROP_LOG; it passes on BENCH PASS with
 # the lockstep armed and no output difference
@@ -109,3 +115,139 @@ check-wide-lockstep:
 	if [ $$status = 0 ]; then echo "wide-lockstep: PASS every run of design.json, the wrap run and the drop run in step with release 3.1 at LANES 4 and 3 in $$seconds s"; \
 	else echo "wide-lockstep: FAIL in $$seconds s"; fi; \
 	exit $$status
+
+# bad copies of the derivative, each a patch of its flat copy; each must fail the lockstep or the drop
+# run on an output difference at LANES 4 and 1.0 ns:
+#   stale_high    the kept high half of the read word loads a cycle late, so an odd RE is served
+#                 from the pair before
+#   previous_low  a pair is written with the low half of the bank's previous pair
+#   pair_kept     the even RE does not discard a pending pair, which is then written with its low half
+#   join_stall    the join holds an even RE while its bank's pair waits (the ingress, the buffer and
+#                 the top change)
+WIDE_BAD_DIR := $(WIDE_CHECK_DIR)/bad
+WIDE_BAD_COPIES := stale_high previous_low pair_kept join_stall
+
+# the runs of one copy: $(1) is its folder, with the build in lanes4/
+define wide_bad_runs
+	$(MAKE) --no-print-directory lockstep-cell LOCKSTEP_CELL_BUILD=$(1)/lanes4 LOCKSTEP_CELL_PERIOD=$(WIDE_PERIOD) \
+	    LOCKSTEP_CELL_LOGS=$(1)/log > $(1)/cell.log 2>&1; \
+	$(MAKE) --no-print-directory wide-drop-run WIDE_DROP_BUILD=$(1)/lanes4 WIDE_DROP_LOG=$(1)/log/drops.log > $(1)/drop.log 2>&1
+endef
+
+# which runs failed, on what, and whether an assertion of the derivative fired, from the logs in $(1)
+define wide_failures
+	for log in $(1)/*.log; do \
+	    run=$$(basename $$log .log); \
+	    if grep -q "LOCKSTEP MISMATCH" $$log; then echo "  $$run: $$(grep -m 1 -o 'LOCKSTEP MISMATCH [a-z_.]* at the [a-z_ ]* edge at [0-9]* ps' $$log)"; \
+	    elif grep -q "^ERROR\|%Error" $$log; then echo "  $$run: $$(grep -m 1 '^ERROR\|%Error' $$log | cut -c 1-160)"; fi; \
+	    grep -h -m 1 "Assertion failed" $$log | sed "s/^/  $$run: assertion: /" | cut -c 1-200; \
+	done
+endef
+
+check-wide-lockstep-bad-%: WIDE_JOBS = 6
+check-wide-lockstep-bad-%:
+	rm -rf $(WIDE_BAD_DIR)/$*
+	$(call wide_lockstep_build,$(WIDE_BAD_DIR)/$*/lanes4,4,tests/cases/wide_$*_bad.patch)
+	@start=$$(date +%s); \
+	$(call wide_bad_runs,$(WIDE_BAD_DIR)/$*); \
+	seconds=$$(( $$(date +%s) - start )); \
+	grep -h -E "^(PASS|FAIL) " $(WIDE_BAD_DIR)/$*/cell.log $(WIDE_BAD_DIR)/$*/drop.log; \
+	$(call wide_failures,$(WIDE_BAD_DIR)/$*/log); \
+	if grep -q "LOCKSTEP MISMATCH" $(WIDE_BAD_DIR)/$*/log/*.log; then \
+	    echo "wide-lockstep-bad-$*: PASS the lockstep failed on the bad copy in $$seconds s of runs"; \
+	elif grep -q "^FAIL " $(WIDE_BAD_DIR)/$*/cell.log $(WIDE_BAD_DIR)/$*/drop.log; then \
+	    echo "wide-lockstep-bad-$*: FAIL the runs failed, but on no output difference"; exit 1; \
+	else echo "wide-lockstep-bad-$*: FAIL every run passed on the bad copy"; exit 1; fi
+
+check-wide-lockstep-bad:
+	@status=0; \
+	for copy in $(WIDE_BAD_COPIES); do \
+	    $(MAKE) --no-print-directory check-wide-lockstep-bad-$$copy > $(WIDE_BAD_DIR).$$copy.log 2>&1 || status=1; \
+	    grep -v "^rm \|^verilator \|^patch \|^cp \|^test \|^for \|^{ \|^grep \|^modules=\|^cat \|^mkdir \|^sed \|^git \|^	" $(WIDE_BAD_DIR).$$copy.log; \
+	done; \
+	if [ $$status = 0 ]; then echo "wide-lockstep-bad: PASS every bad copy failed the lockstep"; \
+	else echo "wide-lockstep-bad: FAIL"; exit 1; fi
+
+# the two assertions of the derivative's buffer, each broken by a copy; a run of design.json must
+# fail on it:
+#   odd_address   the compressor asks for an odd RE at the address after its even partner's, which the
+#                 buffer serves from the read word all the same
+#   pair_stuck    a written pair stays pending until its bank's next even RE, so the reads of the
+#                 last PRB before a pause meet it
+WIDE_ASSERTION_COPIES := odd_address:without.its.even.partner pair_stuck:meets.a.pending.pair
+
+check-wide-assertions-bad: WIDE_JOBS = 6
+check-wide-assertions-bad:
+	@status=0; \
+	for entry in $(WIDE_ASSERTION_COPIES); do \
+	    copy=$${entry%%:*}; message=$$(echo $${entry#*:} | tr . ' '); dir=$(WIDE_BAD_DIR)/$$copy; \
+	    rm -rf $$dir; \
+	    $(MAKE) --no-print-directory wide-lockstep-build WIDE_BUILD_DIR=$$dir/lanes4 WIDE_BUILD_LANES=4 \
+	        WIDE_BUILD_PATCH=tests/cases/wide_$${copy}_bad.patch WIDE_BUILD_SKIP_DROP=yes > $$dir.build.log 2>&1 \
+	        || { tail -20 $$dir.build.log; status=1; continue; }; \
+	    $(MAKE) --no-print-directory lockstep-cell LOCKSTEP_CELL_BUILD=$$dir/lanes4 LOCKSTEP_CELL_PERIOD=$(WIDE_PERIOD) \
+	        LOCKSTEP_CELL_LOGS=$$dir/log > $$dir/cell.log 2>&1; \
+	    grep -h -E "^(PASS|FAIL) " $$dir/cell.log | sed "s/^/$$copy: /"; \
+	    fired=$$(grep -l "Assertion failed.*$$message" $$dir/log/*.log | wc -l); \
+	    echo "$$copy: the assertion on \"$$message\" fired in $$fired runs"; \
+	    [ $$fired -gt 0 ] || status=1; \
+	done; \
+	if [ $$status = 0 ]; then echo "wide-assertions-bad: PASS each assertion failed a run on its bad copy"; \
+	else echo "wide-assertions-bad: FAIL"; exit 1; fi
+
+# IQ bank accesses of both designs in the workload run at 1.0 ns, counted by their macro models.
+# Every joined PRB writes six pairs and every IQ packet reads six, so the derivative must show one
+# write per joined pair and one read per pair read; release 3.1 shows the same per RE. The workload
+# drops no PRB, and the rule fails if it did, because the pairs of a dropped PRB are written but not
+# counted in the log.
+WIDE_ACCESS_DIR := $(WIDE_CHECK_DIR)/accesses
+WIDE_ACCESS_RUN = +test=workload +seed=1 +period_ns=$(WIDE_PERIOD)
+
+# the counts of the build in $(1), logged to $(1)/workload.log, checked as above
+define wide_bank_accesses
+	@start=$$(date +%s); \
+	timeout 300 $(1)/obj/sfe_tb $(WIDE_ACCESS_RUN) > $(1)/workload.log 2>&1; \
+	seconds=$$(( $$(date +%s) - start )); \
+	log=$(1)/workload.log; \
+	grep -q "^BENCH PASS" $$log && grep -q "^LOCKSTEP comparing" $$log && ! grep -q "LOCKSTEP MISMATCH\|%Error" $$log \
+	    || { echo "wide-bank-accesses: FAIL the workload run failed, $$log"; exit 1; }; \
+	decided=$$(sed -n 's/.* \([0-9]*\) PRBs decided.*/\1/p' $$log); \
+	iq=$$(sed -n 's/^counters \[workload\] iq \([0-9]*\) .*/\1/p' $$log); \
+	malformed=$$(sed -n 's/^counters \[workload\] .* malformed \([0-9]*\) .*/\1/p' $$log); \
+	[ -n "$$decided" ] && [ -n "$$iq" ] && [ "$$malformed" = 0 ] \
+	    || { echo "wide-bank-accesses: FAIL no PRB count, or PRBs dropped ($$malformed), in $$log"; exit 1; }; \
+	echo "workload: $$decided PRBs joined, $$iq IQ packets, $$((decided * 6)) pairs written, $$((iq * 6)) pairs read, in $$seconds s"; \
+	status=0; \
+	for bank in 0 1; do \
+	    line=$$(grep "^sram .*u_current\.u_buffer\.u_iq_bank$$bank\.u_macro " $$log); \
+	    reads=$$(echo "$$line" | sed -n 's/.* reads \([0-9]*\) writes.*/\1/p'); \
+	    writes=$$(echo "$$line" | sed -n 's/.* writes \([0-9]*\)$$/\1/p'); \
+	    echo "derivative u_iq_bank$$bank: $$reads reads, $$writes writes, $$((iq * 3)) pairs read, $$((decided * 3)) pairs written"; \
+	    [ "$$reads" = $$((iq * 3)) ] && [ "$$writes" = $$((decided * 3)) ] || status=1; \
+	done; \
+	for bank in 0 1 2 3; do \
+	    line=$$(grep "^sram .*u_release\.u_buffer\.u_iq_bank$$bank\.u_macro " $$log); \
+	    echo "release 3.1 u_iq_bank$$bank: $$(echo "$$line" | sed 's/.* reads \([0-9]*\) writes \([0-9]*\)$$/\1 reads, \2 writes/'), $$((iq * 3)) REs read, $$((decided * 3)) REs written"; \
+	done; \
+	if [ $$status = 0 ]; then echo "wide-bank-accesses: PASS one read and one write per IQ pair in each bank"; \
+	else echo "wide-bank-accesses: FAIL the derivative's IQ banks are not accessed once per pair"; exit 1; fi
+endef
+
+wide-bank-accesses: WIDE_JOBS = 6
+wide-bank-accesses:
+	$(call wide_lockstep_build,$(WIDE_ACCESS_DIR)/good,4,,yes,yes)
+	$(call wide_bank_accesses,$(WIDE_ACCESS_DIR)/good)
+
+# the bad copy reads the bank for the odd RE as well, as the plan first had it; its outputs are the
+# same, but its reads are twice the pairs
+WIDE_ACCESS_BAD_PATCH := tests/cases/wide_odd_read_bad.patch
+
+wide-bank-accesses-bad: WIDE_JOBS = 6
+wide-bank-accesses-bad:
+	$(call wide_lockstep_build,$(WIDE_ACCESS_DIR)/bad,4,$(WIDE_ACCESS_BAD_PATCH),yes,yes)
+	$(call expect_failure,wide-bank-accesses,$(MAKE) --no-print-directory wide-bank-accesses-count WIDE_ACCESS_BUILD=$(WIDE_ACCESS_DIR)/bad,\
+	    $(WIDE_ACCESS_DIR)/bad/check.log,not accessed once per pair,a copy that reads the bank for odd REs)
+
+.PHONY: wide-bank-accesses-count
+wide-bank-accesses-count:
+	$(call wide_bank_accesses,$(WIDE_ACCESS_BUILD))
