@@ -140,7 +140,7 @@ define wide_failures
 	    run=$$(basename $$log .log); \
 	    if grep -q "LOCKSTEP MISMATCH" $$log; then echo "  $$run: $$(grep -m 1 -o 'LOCKSTEP MISMATCH [a-z_.]* at the [a-z_ ]* edge at [0-9]* ps' $$log)"; \
 	    elif grep -q "^ERROR\|%Error" $$log; then echo "  $$run: $$(grep -m 1 '^ERROR\|%Error' $$log | cut -c 1-160)"; fi; \
-	    grep -h -m 1 "Assertion failed" $$log | sed "s/^/  $$run: assertion: /" | cut -c 1-200; \
+	    grep -h -m 1 "Assertion failed in [a-z_]*tb\.dut\.u_current\." $$log | sed "s/^/  $$run: assertion of the derivative: /" | cut -c 1-200; \
 	done
 endef
 
@@ -251,3 +251,48 @@ wide-bank-accesses-bad:
 .PHONY: wide-bank-accesses-count
 wide-bank-accesses-count:
 	$(call wide_bank_accesses,$(WIDE_ACCESS_BUILD))
+
+# every unit but the PRB buffer against release 3.1: the equivalence check on the whole top with
+# sfe_prb_buffer a black box on both sides, compared at its pins
+EQ_WIDE_BOX := sfe_prb_buffer
+EQ_WIDE_DIR = $(realpath build)/wide_checks/eq
+EQ_WIDE_BAD_DIR = $(realpath build)/wide_checks/eq_bad
+
+# the folder $(1) takes the proof of the derivative's flat copy in $(1).source, with the patch $(2) if
+# one is given
+define eq_wide
+	rm -rf $(1) $(1).source
+	mkdir -p $(1)/in $(1)/synth
+	$(call wide_sources,$(1).source)
+	$(if $(2),patch -s -p1 -d $(1).source < $(2))
+	$(call wide_release_sources,$(1)/release)
+	$(call RELEASE_REFERENCE,$(1)/in/reference.v,$(1)/release/rtl/*.v,$(EQ_WIDE_BOX)) > $(1)/reference.log 2>&1 \
+	    || { tail -20 $(1)/reference.log; exit 1; }
+	SYNTH_DIR=$(1)/synth SYNTH_THREADS=4 SYNTH_BLACKBOX="$(EQ_WIDE_BOX)" SYNTH_FILES="$$(ls $(1).source/rtl/*.v | sort)" \
+	    $(call SYNTH,$(1)/synth/synth) || { tail -20 $(1)/synth/synth.log; exit 1; }
+	$(call eq_gating_netlist,$(1)/synth/$(DESIGN_NAME).v,$(1)/in/placed.v)
+	cp -r $(1)/synth/stages $(1)/in/stages
+	$(call EQUIV_SETUP,$(1),$(SS_LIBS) $(MACRO_LIBS))
+endef
+
+eq-wide: EQUIV_THREADS = 4
+eq-wide:
+	@start=$$(date +%s); echo $$start > $(WIDE_CHECK_DIR)/eq.start
+	$(call eq_wide,$(EQ_WIDE_DIR))
+	$(call EQUIV,$(EQ_WIDE_DIR)) || { tail -20 $(EQ_WIDE_DIR)/equivalence.log; echo "eq-wide: FAIL"; exit 1; }
+	@$(call EQUIV_VERDICT,$(EQ_WIDE_DIR))
+	@echo "eq-wide: PASS every unit but $(EQ_WIDE_BOX) is equivalent to release 3.1, in $$(( $$(date +%s) - $$(cat $(WIDE_CHECK_DIR)/eq.start) )) s"
+
+# the bad copy gives the buffer's box re_index with its low bit inverted; it must come out not
+# equivalent, with the difference at that pin
+EQ_WIDE_BAD_PATCH := tests/cases/wide_wiring_bad.patch
+
+eq-wide-bad: EQUIV_THREADS = 4
+eq-wide-bad:
+	$(call eq_wide,$(EQ_WIDE_BAD_DIR),$(EQ_WIDE_BAD_PATCH))
+	@status=0; ( $(call EQUIV,$(EQ_WIDE_BAD_DIR)) ) || status=$$?; \
+	$(call EQUIV_VERDICT,$(EQ_WIDE_BAD_DIR)); \
+	if [ $$status -ne 1 ]; then echo "eq-wide-bad: FAIL exit $$status on the bad copy, not 1"; exit 1; fi; \
+	$(call EQUIV_DIFFERENCE,$(EQ_WIDE_BAD_DIR)) | grep "u_buffer.re_index" \
+	    || { echo "eq-wide-bad: FAIL the difference is not at the buffer's re_index"; exit 1; }
+	@echo "eq-wide-bad: PASS the bad copy is not equivalent to release 3.1"
