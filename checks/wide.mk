@@ -296,3 +296,43 @@ eq-wide-bad:
 	$(call EQUIV_DIFFERENCE,$(EQ_WIDE_BAD_DIR)) | grep "u_buffer.re_index" \
 	    || { echo "eq-wide-bad: FAIL the difference is not at the buffer's re_index"; exit 1; }
 	@echo "eq-wide-bad: PASS the bad copy is not equivalent to release 3.1"
+
+# the root mux in scan mode: clk_core runs while scan_mode is high and scan_clk is low, and the
+# forwarded clocks must stay still, then follow scan_clk alone. Sign-off's mutants left the mux's
+# functional select stuck at 1 alive, since no run of the locked testbench clocks clk_core in scan
+# mode; this testbench catches it and can join sign-off as an extra bench.
+WIDE_SCAN_ROOT_DIR := $(WIDE_CHECK_DIR)/scan_root
+WIDE_SCAN_ROOT_BENCH := checks/tb/sfe_scan_root_tb.sv
+WIDE_SCAN_ROOT_FLAGS = $(subst --top-module sfe_tb,--top-module sfe_scan_root_tb,$(WIDE_LOCKSTEP_FLAGS))
+
+# the bench on the flat copy in the folder $(1), with the patch $(2) if one is given
+define wide_scan_root
+	$(call wide_sources,$(1)/design)
+	$(if $(2),patch -s -p1 -d $(1)/design < $(2))
+	{ cat $(1)/design/rtl/files.f $(1)/design/models/files.f | grep -v '^-' | sed 's|^|$(1)/design/|'; \
+	    grep '^-v ' $(1)/design/models/files.f; } > $(1)/design.f
+	verilator $(WIDE_SCAN_ROOT_FLAGS) -f $(1)/design.f $(WIDE_SCAN_ROOT_BENCH) \
+	    -Mdir $(1)/obj -o sfe_scan_root_tb > $(1)/build.log 2>&1 || { tail -40 $(1)/build.log; exit 1; }
+	@timeout 60 $(1)/obj/sfe_scan_root_tb +period_ns=$(WIDE_PERIOD) > $(1)/run.log 2>&1; \
+	grep "^ERROR\|^summary" $(1)/run.log; \
+	if [ "$$(grep -v '^- ' $(1)/run.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "%Error" $(1)/run.log; then \
+	    echo "wide-scan-root: PASS the core took no clk_core edge in scan mode"; \
+	else echo "wide-scan-root: FAIL $(1)/run.log"; exit 1; fi
+endef
+
+wide-scan-root: WIDE_JOBS = 6
+wide-scan-root:
+	rm -rf $(WIDE_SCAN_ROOT_DIR)/good
+	$(call wide_scan_root,$(WIDE_SCAN_ROOT_DIR)/good)
+
+WIDE_SCAN_ROOT_BAD_PATCH := tests/cases/wide_root_mux_bad.patch
+
+wide-scan-root-bad: WIDE_JOBS = 6
+wide-scan-root-bad:
+	rm -rf $(WIDE_SCAN_ROOT_DIR)/bad
+	$(call expect_failure,wide-scan-root,$(MAKE) --no-print-directory wide-scan-root-copy WIDE_SCAN_ROOT_COPY=$(WIDE_SCAN_ROOT_DIR)/bad,\
+	    $(WIDE_SCAN_ROOT_DIR)/bad.log,mac_clk edges from clk_core while scan_mode is high,the root mux with its functional select stuck at 1)
+
+.PHONY: wide-scan-root wide-scan-root-bad wide-scan-root-copy
+wide-scan-root-copy:
+	$(call wide_scan_root,$(WIDE_SCAN_ROOT_COPY),$(WIDE_SCAN_ROOT_BAD_PATCH))
