@@ -1,4 +1,4 @@
-.PHONY: check-wide-lockstep check-wide-lockstep-bad check-wide-assertions-bad wide-lockstep-bad-runs wide-drop-run \
+.PHONY: check-wide-lockstep check-wide-lockstep-bad check-wide-assertions-bad wide-drop-run \
     wide-bank-accesses wide-bank-accesses-bad eq-wide eq-wide-bad
 
 # release 3.1, beside which the derivative is proved

@@ -117,7 +117,8 @@ package sfe_drop_pkg;
         if (counts.meets[size] == 0)
           fail($sformatf("no even RE met a pending pair after a drop of %0d REs", size));
       end
-      $display("DROP pairs held behind a read: %0d", counts.waits_behind_read);
+      $display("DROP pairs held behind a read: %0d, even REs that met a pending pair away from a drop: %0d",
+               counts.waits_behind_read, counts.meets.exists(0) ? counts.meets[0] : 0);
     endfunction
 
     task run();
