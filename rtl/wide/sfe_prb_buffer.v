@@ -179,10 +179,19 @@ module sfe_prb_buffer (
     end
 
     // read order checks; the last request is kept for them alone, so
-    // synthesis removes it as unused
+    // synthesis removes it as unused. From a random or unknown start the
+    // compressor's requests mean nothing until the first reset, so the checks
+    // wait for core_reset.
+    reg       iq_checks_armed = 1'b0;
     reg       iq_previous_valid;
     reg [1:0] iq_previous_bank;
     reg [7:0] iq_previous_address;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            iq_checks_armed <= 1'b1;
+        end
+    end
 
     always @(posedge clk) begin
         if (core_reset) begin
@@ -201,11 +210,11 @@ module sfe_prb_buffer (
     end
 
     always @(posedge clk) begin
-        if (~core_reset & iq_read & iq_read_bank[0]) begin
+        if (iq_checks_armed & ~core_reset & iq_read & iq_read_bank[0]) begin
             assert (iq_previous_valid & (iq_previous_bank == {iq_read_bank[1], 1'b0}) & (iq_previous_address == iq_read_address))
                 else $error("odd iq read of bank %0d address %0d without its even partner", iq_read_bank[1], iq_read_address);
         end
-        if (~core_reset & iq_read) begin
+        if (iq_checks_armed & ~core_reset & iq_read) begin
             assert (~(iq_pair_pending[iq_read_bank[1]] & (iq_held_address[iq_read_bank[1]] == iq_read_address)))
                 else $error("iq read of bank %0d address %0d meets a pending pair", iq_read_bank[1], iq_read_address);
         end
