@@ -119,7 +119,7 @@ foreach inst [$block getInsts] {
         dict set macros [$inst getName] $inst
     }
 }
-verdict macro_count [expr {[dict size $macros] == 9}] "[dict size $macros] macros"
+verdict macro_count [expr {[dict size $macros] == $macro_count}] "[dict size $macros] macros of $macro_count"
 
 proc macro {pattern} {
     foreach name [dict keys $::macros] {
@@ -149,17 +149,23 @@ verdict macro_inside [expr {![llength $outside]}] "[llength $outside] outside th
 
 set width_third [expr {$die_width / 3.0}]
 set height_half [expr {$die_height / 2.0}]
+# the IQ banks are the macros named u_iq_bank, however many the buffer has
+set iq_banks {}
+dict for {name inst} $macros {
+    if {[regexp {(u_iq_bank\d+)\.} $name -> bank]} {
+        lappend iq_banks $bank
+    }
+}
+set iq_banks [lsort -dictionary $iq_banks]
 set iq_x 0.0
 set iq_lowest $die_top
-foreach bank {u_iq_bank0 u_iq_bank1 u_iq_bank2 u_iq_bank3} {
-    set inst [macro $bank]
-    if {$inst eq ""} continue
-    lassign [centre $inst] x y
-    set iq_x [expr {$iq_x + $x / 4.0}]
+foreach bank $iq_banks {
+    lassign [centre [macro $bank]] x y
+    set iq_x [expr {$iq_x + $x / [llength $iq_banks]}]
     set iq_lowest [expr {min($iq_lowest, $y)}]
 }
-verdict macro_region [expr {$iq_x > $die_width / 2.0 && $iq_lowest > $height_half}] \
-    [format "IQ banks northeast, centred at x %.1f, lowest centre at y %.1f" $iq_x $iq_lowest]
+verdict macro_region [expr {[llength $iq_banks] > 0 && $iq_x > $die_width / 2.0 && $iq_lowest > $height_half}] \
+    [format "%d IQ banks northeast, centred at x %.1f, lowest centre at y %.1f" [llength $iq_banks] $iq_x $iq_lowest]
 foreach bank {u_sym_bank0 u_sym_bank1} {
     set inst [macro $bank]
     if {$inst eq ""} continue
@@ -182,7 +188,10 @@ if {$inst ne ""} {
 }
 
 # every fakeram has its pins on its west edge: in a facing pair the western bank is mirrored
-foreach {west east} {u_iq_bank0 u_iq_bank1 u_iq_bank2 u_iq_bank3 u_sym_bank0 u_sym_bank1} {
+if {[llength $iq_banks] % 2} {
+    verdict macro_facing 0 "[llength $iq_banks] IQ banks, not a whole number of pairs"
+}
+foreach {west east} [concat $iq_banks {u_sym_bank0 u_sym_bank1}] {
     set a [macro $west]
     set b [macro $east]
     if {$a eq "" || $b eq ""} continue
@@ -190,6 +199,20 @@ foreach {west east} {u_iq_bank0 u_iq_bank1 u_iq_bank2 u_iq_bank3 u_sym_bank0 u_s
     lassign [box_um [$b getBBox]] b_left b_bottom b_right b_top
     verdict macro_facing [expr {[$a getOrient] eq "MY" && [$b getOrient] eq "R0" && $a_right < $b_left}] \
         [format "%s %s and %s %s face a channel of %.2f um" $west [$a getOrient] $east [$b getOrient] [expr {$b_left - $a_right}]]
+    if {[string match u_iq_bank* $west]} {
+        set channel [expr {$b_left - $a_right}]
+        verdict iq_channel [expr {abs($channel - $iq_channel) <= $macro_grid_x / 2.0 + 0.001}] \
+            [format "%s and %s %.3f um apart, set at %.3f um" $west $east $channel $iq_channel]
+    }
+}
+
+# Where the IQ row starts from the west, the east strip is what the row leaves, and it is held to
+# the width that the trial route set. A row against the east strip gives way on a narrow die.
+if {$iq_row_anchor eq "west" && [llength $iq_banks]} {
+    set iq_east [lindex [box_um [[macro [lindex $iq_banks end]] getBBox]] 2]
+    set strip [expr {$core_right - $iq_east}]
+    verdict east_strip [expr {abs($strip - $east_strip) <= $macro_grid_x / 2.0 + 0.001}] \
+        [format "%.3f um from the IQ banks to the core edge, set at %.3f um" $strip $east_strip]
 }
 
 set keepout_faults 0

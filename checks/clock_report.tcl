@@ -159,7 +159,8 @@ if {[dict exists $means clk_core]} {
         puts $report [format "  %-34s %8.1f, %5.1f ahead of the clk_core mean" [get_full_name $pin] [arrival $pin] $lead]
         incr srams
     }
-    verdict sram [expr {$srams == 9}] "$srams SRAM clock pins"
+    set macros [llength [lsearch -all -inline [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] isBlock}] 1]]
+    verdict sram [expr {$srams == $macros}] "$srams SRAM clock pins of $macros macros"
 } else {
     verdict sram 0 "no clk_core mean to compare with"
 }

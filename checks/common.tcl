@@ -55,10 +55,15 @@ proc kit_models {folder} {
     return $result
 }
 
-# macro models are the lines of models/files.f that name no library
+# the model list of the build, models/files.f unless a derivative names its own
+proc model_list {} {
+    expr {[info exists ::env(MODEL_LIST)] && $::env(MODEL_LIST) ne "" ? $::env(MODEL_LIST) : "models/files.f"}
+}
+
+# macro models are the lines of the model list that name no library
 proc macro_models {} {
     set result {}
-    foreach line [split [read_file models/files.f] \n] {
+    foreach line [split [read_file [model_list]] \n] {
         set line [string trim $line]
         if {$line ne "" && ![string match -* $line]} {
             lappend result $line
@@ -97,7 +102,7 @@ proc rtl_sources {replacements list_file {root .}} {
         fail "$root/rtl/files.f does not name every replaced file ([dict keys $replacements])"
     }
     write_file $list_file "[join $lines \n]\n"
-    return [list --list $list_file --list models/files.f]
+    return [list --list $list_file --list [model_list]]
 }
 
 # one run of the simulator through the project's hook, and the testbench's own CHECK lines

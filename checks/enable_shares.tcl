@@ -2,7 +2,9 @@ set check enable-shares
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/workload_run.tcl
 
-set option [options {-log "" -decisions 220 -srams 9} $argv]
+# a derivative with another memory set gives its SRAM count in SRAM_COUNT
+set srams_expected [expr {[info exists ::env(SRAM_COUNT)] ? $::env(SRAM_COUNT) : 9}]
+set option [options [list -log "" -decisions 220 -srams $srams_expected] $argv]
 lassign [workload_lines [dict get $option -log] [dict get $option -decisions]] lines
 
 proc dut_path {name} {

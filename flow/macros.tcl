@@ -45,27 +45,58 @@ set llr_width [macro_width u_llr_bank0]
 set llr_height [macro_height u_llr_bank0]
 set sym_width [macro_width u_sym_bank0]
 set sym_height [macro_height u_sym_bank0]
-set iq_width [macro_width u_iq_bank0]
-set iq_height [macro_height u_iq_bank0]
+
+# the IQ banks are the buffer's u_iq_bank macros, taken in name order as facing pairs
+set iq_banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match u_buffer.u_iq_bank* [$inst getName]]} {
+        lappend iq_banks [join [lrange [split [$inst getName] .] 0 end-1] .]
+    }
+}
+set iq_banks [lsort -dictionary $iq_banks]
+if {![llength $iq_banks] || [llength $iq_banks] % 2} {
+    fail "[llength $iq_banks] IQ banks, not a whole number of pairs"
+}
+set iq_pairs [expr {[llength $iq_banks] / 2}]
+set iq_width [macro_width [lindex $iq_banks 0]]
+set iq_height [macro_height [lindex $iq_banks 0]]
 set llr_right [expr {$core_left + $west_strip + $llr_width}]
 set side_gap [expr {$macro_halo + $macro_grid_x}]
-set iq_row [expr {4.0 * $iq_width + 2.0 * $iq_channel + $iq_pair_gap}]
+set iq_row [expr {[llength $iq_banks] * $iq_width + $iq_pairs * $iq_channel + ($iq_pairs - 1) * $iq_pair_gap}]
 set iq_left_least [expr {$llr_right + 2.0 * ($sym_width + $side_gap) + $sym_channel}]
-set iq_right [expr {max($core_right - $east_strip, $iq_left_least + $iq_row + 2.0 * $macro_grid_x)}]
 
-# IQ banks in the northeast, two facing pairs (MY pins east, R0 pins west) round a channel each,
+# IQ banks in the northeast, in facing pairs (MY pins east, R0 pins west) round a channel each,
 # with the east strip left for the compressor and the packer
 
 set iq_y [snap_down [expr {$north_top - $iq_height}] $macro_grid_y]
-set x [expr {$iq_right - $iq_width}]
-lassign [put u_iq_bank3 $x $iq_y R0] x
-set x [expr {$x - $iq_channel - $iq_width}]
-lassign [put u_iq_bank2 $x $iq_y MY] x
-set x [expr {$x - $iq_pair_gap - $iq_width}]
-lassign [put u_iq_bank1 $x $iq_y R0] x
-set x [expr {$x - $iq_channel - $iq_width}]
-lassign [put u_iq_bank0 $x $iq_y MY] iq_left
-puts [format "east strip %.3f um, set at %.3f um" [expr {$core_right - [microns [[[find_macro u_iq_bank3] getBBox] xMax]]}] $east_strip]
+if {$iq_row_anchor eq "west"} {
+    # from the first grid step clear of the symbol pair, eastward; the strip takes what is left
+    set x [expr {ceil($iq_left_least / $macro_grid_x - 1e-9) * $macro_grid_x}]
+    foreach {west east} $iq_banks {
+        lassign [put $west $x $iq_y MY] x
+        if {$west eq [lindex $iq_banks 0]} {
+            set iq_left $x
+        }
+        set x [expr {$x + $iq_width + $iq_channel}]
+        lassign [put $east $x $iq_y R0] x
+        set x [expr {$x + $iq_width + $iq_pair_gap}]
+    }
+} else {
+    set iq_right [expr {max($core_right - $east_strip, $iq_left_least + $iq_row + 2.0 * $macro_grid_x)}]
+    set x [expr {$iq_right - $iq_width}]
+    foreach {east west} [lreverse $iq_banks] {
+        lassign [put $east $x $iq_y R0] x
+        set x [expr {$x - $iq_channel - $iq_width}]
+        lassign [put $west $x $iq_y MY] iq_left
+        set x [expr {$iq_left - $iq_pair_gap - $iq_width}]
+    }
+}
+foreach {west east} $iq_banks {
+    puts [format "%s and %s: channel %.3f um, set at %.3f um" $west $east \
+        [expr {[microns [[[find_macro $east] getBBox] xMin]] - [microns [[[find_macro $west] getBBox] xMax]]}] $iq_channel]
+}
+puts [format "east strip %.3f um%s" [expr {$core_right - [microns [[[find_macro [lindex $iq_banks end]] getBBox] xMax]]}] \
+    [expr {$iq_row_anchor eq "west" ? ", what the row leaves" : [format ", set at %.3f um" $east_strip]}]]
 
 # LLR banks in the west, pins facing the LLR capture strip, one above the other round a channel
 # that carries the LLR path east

@@ -30,7 +30,7 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # the SRAMs bring their supplies on M4 across the whole macro, joined to the M5 straps above
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64} \
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_grid_cells \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
 

@@ -33,8 +33,11 @@ set pin_edges {
 
 # the pins of every fakeram sit on its west edge, on M4
 set macro_orientations {R0 MY}
+set macro_count 9
 set macro_halo 2.16
 set north_band 8.64
+# the IQ row stands against the east strip; on a narrow die it gives way east, into the strip
+set iq_row_anchor east
 set iq_channel 10.368
 set iq_pair_gap 6.48
 set east_strip 38.88
@@ -51,6 +54,8 @@ set tap_distance 25
 # power grid
 
 set power_pin_layer M9
+# macros whose M4 supply straps join the M5 straps of the core grid
+set sram_grid_cells {fakeram_256x128 fakeram_256x64}
 set top_strap_width 4.0
 set top_strap_pitch 21.6
 set m8_strap_width 1.8
@@ -248,3 +253,8 @@ set recover_crossings {clk_div4 clk_core clk_core clk_div4 clk_core clk_div2 clk
 # more ends than this
 set region_levels 2
 set region_partner_reach 1024
+
+# a derivative's own settings, read over these
+if {[info exists ::env(VARIANT_SETTINGS)] && $::env(VARIANT_SETTINGS) ne ""} {
+    source $::env(VARIANT_SETTINGS)
+}
