@@ -1,5 +1,11 @@
 export DESIGN_NAME := patna_sfe
 
+# a derivative is built with make VARIANT=NAME, whose settings flow/NAME.mk gives
+VARIANT ?=
+ifneq ($(VARIANT),)
+include flow/$(VARIANT).mk
+endif
+
 FLOW_DIR := build/flow
 SYNTH_DIR := $(FLOW_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
@@ -29,6 +35,7 @@ include checks/power_split.mk
 include checks/clock_tree.mk
 include checks/gating.mk
 include flow/recover.mk
+include checks/congestion.mk
 
 # platform
 
@@ -715,6 +722,7 @@ check-floorplan-bad: $(PLACED) $(COUNTED_DB)
 	$(call floorplan_bad_routed,spare,$(BAD_SPARE),spares)
 	$(call floorplan_bad_routed,tie,$(BAD_TIE),tie_pairs)
 	$(floorplan_bad_flavor)
+	$(floorplan_bad_variant)
 	@echo "check_floorplan caught every fault of $(BAD_CASE), the core moved one row, the missing spare cell, the missing tie cell and the spare of another Vt"
 
 # a constraint file with an untimed input and a constraint that names nothing must fail

@@ -13,6 +13,11 @@ definition, picture = sys.argv[1:3]
 marked = sys.argv[3:4] == ["spares"]
 # with "vt", every cell takes the colour of its threshold voltage instead of its unit
 by_vt = sys.argv[3:4] == ["vt"]
+# with "congestion MAP", the gcells of a global route's map (congestion_map.tcl) take the colour of
+# their fullest signal layer, under the macros
+congestion = sys.argv[3:4] == ["congestion"]
+if congestion and len(sys.argv) < 5:
+    sys.exit("placement_picture: congestion takes the map of gcells after it")
 
 # units of the RTL hierarchy, in legend order; u_exponent, u_resets and u_clocks are too small to
 # see and fall into other
@@ -183,6 +188,29 @@ if by_vt:
           ", ".join(f"{flavour} {counts[flavour]} ({100 * counts[flavour] / len(flavour_of):.1f}%)"
                     for flavour in flavours.values()))
 
+fill_bins = [(0.5, "under 50% of tracks", "#f0f0f0"), (0.7, "50 to 70%", "#fde3a7"), (0.85, "70 to 85%", "#f6a34b"),
+             (1.0, "85 to 100%", "#e15759"), (math.inf, "over 100%", "#6b0010")]
+fullest = {}
+if congestion:
+    legend = [(name, colour) for _, name, colour in fill_bins]
+    with open(sys.argv[4]) as text:
+        header = text.readline().split()
+        if header != ["x0", "y0", "x1", "y1", "layer", "capacity", "usage"]:
+            sys.exit(f"placement_picture: {sys.argv[4]} is no map of gcells")
+        for number, line in enumerate(text, 2):
+            words = line.split()
+            if len(words) != 7:
+                sys.exit(f"placement_picture: unread line {number} of {sys.argv[4]}")
+            box = tuple(float(word) for word in words[:4])
+            capacity, usage = float(words[5]), float(words[6])
+            share = usage / capacity if capacity > 0 else (math.inf if usage > 0 else 0.0)
+            fullest[box] = max(fullest.get(box, 0.0), share)
+    if not fullest:
+        sys.exit(f"placement_picture: {sys.argv[4]} holds no gcell")
+    counts = Counter(next(name for limit, name, _ in fill_bins if share <= limit) for share in fullest.values())
+    print("placement_picture: gcells by their fullest layer " +
+          ", ".join(f"{name} {counts[name]}" for _, name, _ in fill_bins))
+
 # drawing, in um, with the legend to the east of the die; the view's font has a fixed size in
 # pixels, so the picture has a fixed width and a page scales it
 width_pixels = 1200
@@ -215,12 +243,22 @@ def write(text, x, y, halign=db.Text.HAlignLeft, valign=db.Text.VAlignBottom):
 
 top.shapes(layer["die"]).insert(db.DBox(*die))
 
+if congestion:
+    regions = {name: db.Region() for _, name, _ in fill_bins}
+    for (x0, y0, x1, y1), share in fullest.items():
+        name = next(name for limit, name, _ in fill_bins if share <= limit)
+        regions[name].insert(db.DBox(x0, y0, x1, y1).to_itype(layout.dbu))
+    for name, region in regions.items():
+        top.shapes(layer[name]).insert(region.merged())
+
 line = 13 / pixels_per_um
 for name, (master, x, y, orient) in components.items():
     w, h = sizes[master]
     if orient in ("E", "W", "FE", "FW"):
         w, h = h, w
     if not master.startswith("fakeram"):
+        if congestion:
+            continue
         style = flavour_of[name] if by_vt else names.get(unit_of[name], other[1])
         top.shapes(layer[style]).insert(db.DBox(x, y, x + w, y + h))
         continue

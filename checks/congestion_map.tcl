@@ -1,0 +1,143 @@
+source [file dirname [info script]]/../flow/common.tcl
+source [file dirname [info script]]/../flow/corners.tcl
+
+# the global route of the routed stage's placement, made again as the detailed route makes it, and
+# its use of every gcell on each signal layer; the summary takes the IQ channel apart
+set ::clock_tree_built 1
+set stage $::env(CONGESTION_STAGE)
+load_scenes $stage
+set_routing_layers -signal $signal_layers -clock $clock_tree_layers
+global_route
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set grid [$block getGCellGrid]
+set xs [$grid getGridX]
+set ys [$grid getGridY]
+set die [$block getDieArea]
+lappend xs [$die xMax]
+lappend ys [$die yMax]
+
+# the IQ channel: between the facing banks of each pair, over the height of the banks
+set iq_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match u_buffer.u_iq_bank* [$inst getName]]} {
+        lappend iq_boxes [$inst getName] [$inst getBBox]
+    }
+}
+set iq_boxes [lsort -dictionary -stride 2 -index 0 $iq_boxes]
+set channels {}
+foreach {west west_box east east_box} $iq_boxes {
+    lappend channels [list [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]]
+}
+if {![llength $channels]} {
+    fail "no IQ bank pair in $stage"
+}
+
+proc in_channel {x y} {
+    foreach box $::channels {
+        lassign $box left bottom right top
+        if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set layers {}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set level [$layer getRoutingLevel]
+    if {$level >= [[$tech findLayer [lindex [split $signal_layers -] 0]] getRoutingLevel]
+        && $level <= [[$tech findLayer [lindex [split $signal_layers -] 1]] getRoutingLevel]} {
+        lappend layers $layer
+    }
+}
+
+set map [open $::env(CONGESTION_MAP) w]
+puts $map "x0\ty0\tx1\ty1\tlayer\tcapacity\tusage"
+foreach layer $layers {
+    set name [$layer getName]
+    foreach part {all channel} {
+        dict set totals $name $part [list 0.0 0.0 0.0 0.0]
+    }
+    for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+        set x0 [lindex $xs $i]
+        set x1 [lindex $xs [expr {$i + 1}]]
+        for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+            set y0 [lindex $ys $j]
+            set y1 [lindex $ys [expr {$j + 1}]]
+            set capacity [$grid getCapacity $layer $i $j]
+            set usage [$grid getUsage $layer $i $j]
+            if {$capacity > 0 || $usage > 0} {
+                puts $map [format "%.3f\t%.3f\t%.3f\t%.3f\t%s\t%g\t%g" [microns $x0] [microns $y0] [microns $x1] [microns $y1] \
+                    $name $capacity $usage]
+            }
+            set parts [expr {[in_channel [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] ? {all channel} : {all}}]
+            foreach part $parts {
+                lassign [dict get $totals $name $part] sum_capacity sum_usage overflow fullest
+                set sum_capacity [expr {$sum_capacity + $capacity}]
+                set sum_usage [expr {$sum_usage + $usage}]
+                set overflow [expr {$overflow + max(0.0, $usage - $capacity)}]
+                if {$capacity > 0} {
+                    set fullest [expr {max($fullest, double($usage) / $capacity)}]
+                }
+                dict set totals $name $part [list $sum_capacity $sum_usage $overflow $fullest]
+            }
+        }
+    }
+}
+close $map
+
+set report [open $::env(CONGESTION_REPORT) w]
+foreach box $channels {
+    lassign $box left bottom right top
+    puts $report [format "IQ channel x %.3f to %.3f um (%.3f um), y %.3f to %.3f um" \
+        [microns $left] [microns $right] [microns [expr {$right - $left}]] [microns $bottom] [microns $top]]
+}
+puts $report [format "%-6s %-8s %10s %10s %7s %9s %8s" layer part capacity usage use% overflow fullest%]
+foreach part {all channel} {
+    foreach layer $layers {
+        lassign [dict get $totals [$layer getName] $part] sum_capacity sum_usage overflow fullest
+        puts $report [format "%-6s %-8s %10.0f %10.0f %6.1f%% %9.0f %7.1f%%" [$layer getName] $part $sum_capacity $sum_usage \
+            [expr {$sum_capacity > 0 ? 100.0 * $sum_usage / $sum_capacity : 0.0}] $overflow [expr {100.0 * $fullest}]]
+    }
+}
+
+# violations of the detailed route, in the IQ channel and at the IQ macros' pin edges
+set drc_total 0
+set drc_channel 0
+set drc_pins 0
+set kinds {}
+if {[info exists ::env(CONGESTION_DRC)] && $::env(CONGESTION_DRC) ne ""} {
+    if {![file exists $::env(CONGESTION_DRC)]} {
+        fail "no violation report $::env(CONGESTION_DRC)"
+    }
+    set file [open $::env(CONGESTION_DRC)]
+    set kind ""
+    while {[gets $file line] >= 0} {
+        if {[regexp {violation type:\s*(.*)$} $line -> kind]} continue
+        if {![regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\) on Layer (\S+)} $line \
+                -> x0 y0 x1 y1 layer]} continue
+        incr drc_total
+        set x [dbu [expr {($x0 + $x1) / 2.0}]]
+        set y [dbu [expr {($y0 + $y1) / 2.0}]]
+        if {[in_channel $x $y]} {
+            incr drc_channel
+            dict incr kinds "$kind on $layer"
+        }
+        foreach box $channels {
+            lassign $box left bottom right top
+            if {$y >= $bottom && $y < $top && (abs($x - $left) <= [dbu 1.0] || abs($x - $right) <= [dbu 1.0])} {
+                incr drc_pins
+            }
+        }
+    }
+    close $file
+    puts $report "violations of the detailed route: $drc_total, $drc_channel in the IQ channel, $drc_pins within 1 um of an IQ pin edge"
+    dict for {kind count} $kinds {
+        puts $report "  $count $kind"
+    }
+}
+close $report
+puts [exec cat $::env(CONGESTION_REPORT)]
