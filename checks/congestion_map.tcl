@@ -54,26 +54,37 @@ foreach layer [$tech getLayers] {
     }
 }
 
+# Each layer's figures, and the share of a gcell's tracks on all signal layers that wires or
+# blockages take: a layer alone is filled by the power straps on M5 to M7.
+foreach layer $layers {
+    foreach part {all channel} {
+        dict set totals [$layer getName] $part [list 0.0 0.0 0.0 0.0]
+    }
+}
+foreach part {all channel} {
+    dict set shares $part [list 0 0.0 0 0.0]
+}
 set map [open $::env(CONGESTION_MAP) w]
 puts $map "x0\ty0\tx1\ty1\tlayer\tcapacity\tusage"
-foreach layer $layers {
-    set name [$layer getName]
-    foreach part {all channel} {
-        dict set totals $name $part [list 0.0 0.0 0.0 0.0]
-    }
-    for {set i 0} {$i < [llength $xs] - 1} {incr i} {
-        set x0 [lindex $xs $i]
-        set x1 [lindex $xs [expr {$i + 1}]]
-        for {set j 0} {$j < [llength $ys] - 1} {incr j} {
-            set y0 [lindex $ys $j]
-            set y1 [lindex $ys [expr {$j + 1}]]
+for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    set x0 [lindex $xs $i]
+    set x1 [lindex $xs [expr {$i + 1}]]
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+        set y0 [lindex $ys $j]
+        set y1 [lindex $ys [expr {$j + 1}]]
+        set parts [expr {[in_channel [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] ? {all channel} : {all}}]
+        set gcell_capacity 0.0
+        set gcell_usage 0.0
+        foreach layer $layers {
+            set name [$layer getName]
             set capacity [$grid getCapacity $layer $i $j]
             set usage [$grid getUsage $layer $i $j]
             if {$capacity > 0 || $usage > 0} {
                 puts $map [format "%.3f\t%.3f\t%.3f\t%.3f\t%s\t%g\t%g" [microns $x0] [microns $y0] [microns $x1] [microns $y1] \
                     $name $capacity $usage]
             }
-            set parts [expr {[in_channel [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] ? {all channel} : {all}}]
+            set gcell_capacity [expr {$gcell_capacity + $capacity}]
+            set gcell_usage [expr {$gcell_usage + $usage}]
             foreach part $parts {
                 lassign [dict get $totals $name $part] sum_capacity sum_usage overflow fullest
                 set sum_capacity [expr {$sum_capacity + $capacity}]
@@ -84,6 +95,13 @@ foreach layer $layers {
                 }
                 dict set totals $name $part [list $sum_capacity $sum_usage $overflow $fullest]
             }
+        }
+        if {$gcell_capacity <= 0} continue
+        set share [expr {$gcell_usage / $gcell_capacity}]
+        foreach part $parts {
+            lassign [dict get $shares $part] count sum crowded fullest
+            dict set shares $part [list [incr count] [expr {$sum + $share}] [expr {$crowded + ($share > 0.85)}] \
+                [expr {max($fullest, $share)}]]
         }
     }
 }
@@ -102,6 +120,12 @@ foreach part {all channel} {
         puts $report [format "%-6s %-8s %10.0f %10.0f %6.1f%% %9.0f %7.1f%%" [$layer getName] $part $sum_capacity $sum_usage \
             [expr {$sum_capacity > 0 ? 100.0 * $sum_usage / $sum_capacity : 0.0}] $overflow [expr {100.0 * $fullest}]]
     }
+}
+foreach part {all channel} {
+    lassign [dict get $shares $part] count sum crowded fullest
+    puts $report [format "tracks taken on %s, %s: mean %.1f%%, fullest gcell %.1f%%, %d of %d gcells over 85%%" \
+        $signal_layers [expr {$part eq "all" ? "whole block" : "IQ channel"}] [expr {100.0 * $sum / max(1, $count)}] \
+        [expr {100.0 * $fullest}] $crowded $count]
 }
 
 # violations of the detailed route, in the IQ channel and at the IQ macros' pin edges

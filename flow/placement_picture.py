@@ -13,8 +13,10 @@ definition, picture = sys.argv[1:3]
 marked = sys.argv[3:4] == ["spares"]
 # with "vt", every cell takes the colour of its threshold voltage instead of its unit
 by_vt = sys.argv[3:4] == ["vt"]
-# with "congestion MAP", the gcells of a global route's map (congestion_map.tcl) take the colour of
-# their fullest signal layer, under the macros
+# With "congestion MAP", the gcells of a global route's map (congestion_map.tcl) are drawn under the
+# macros by the share of their tracks on all signal layers that wires or blockages take, and any
+# layer over its capacity marks the gcell as overflowing. The fullest layer alone would draw the
+# power straps, which fill their gcells on M5 to M7.
 congestion = sys.argv[3:4] == ["congestion"]
 if congestion and len(sys.argv) < 5:
     sys.exit("placement_picture: congestion takes the map of gcells after it")
@@ -203,12 +205,14 @@ if congestion:
                 sys.exit(f"placement_picture: unread line {number} of {sys.argv[4]}")
             box = tuple(float(word) for word in words[:4])
             capacity, usage = float(words[5]), float(words[6])
-            share = usage / capacity if capacity > 0 else (math.inf if usage > 0 else 0.0)
-            fullest[box] = max(fullest.get(box, 0.0), share)
+            total = fullest.get(box, [0.0, 0.0, False])
+            fullest[box] = [total[0] + capacity, total[1] + usage, total[2] or usage > capacity]
     if not fullest:
         sys.exit(f"placement_picture: {sys.argv[4]} holds no gcell")
+    fullest = {box: math.inf if over else (usage / capacity if capacity > 0 else 1.0)
+               for box, (capacity, usage, over) in fullest.items()}
     counts = Counter(next(name for limit, name, _ in fill_bins if share <= limit) for share in fullest.values())
-    print("placement_picture: gcells by their fullest layer " +
+    print("placement_picture: gcells by the share of their tracks taken " +
           ", ".join(f"{name} {counts[name]}" for _, name, _ in fill_bins))
 
 # drawing, in um, with the legend to the east of the die; the view's font has a fixed size in
