@@ -6,10 +6,9 @@ WIDE_FLOW_DIR ?= build/wide/flow
 override FLOW_DIR := $(WIDE_FLOW_DIR)
 override LAYOUT_BUILD := build/wide
 
-# the wide PRB buffer and SRAM wrapper in place of release 3.1's
-WIDE_REPLACED := rtl/sfe_prb_buffer.v rtl/sfe_sram_256x128.v
-WIDE_FILES := rtl/wide/sfe_prb_buffer.v rtl/wide/sfe_sram_256x256.v
-override RTL_FILES := $(sort $(filter-out $(WIDE_REPLACED),$(wildcard rtl/*.v)) $(WIDE_FILES))
+# the wide PRB buffer and SRAM wrapper in place of release 3.1's, as the derivative's file list
+# names them
+override RTL_FILES := $(sort $(shell cat rtl/wide/files.f))
 override MACROS := fakeram7_256x256 fakeram_256x64 fakeram7_64x28
 export MODEL_LIST := models/files_wide.f
 export SRAM_COUNT := 7
