@@ -128,6 +128,29 @@ foreach part {all channel} {
         [expr {100.0 * $fullest}] $crowded $count]
 }
 
+# cells whose centre lies in the channel, against the channel's area
+set channel_cells 0
+set channel_flops 0
+set channel_cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    if {![in_channel [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]} continue
+    incr channel_cells
+    if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm QN] ne "NULL"} {
+        incr channel_flops
+    }
+    set channel_cell_area [expr {$channel_cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set channel_area 0.0
+foreach box $channels {
+    lassign $box left bottom right top
+    set channel_area [expr {$channel_area + [microns [expr {$right - $left}]] * [microns [expr {$top - $bottom}]]}]
+}
+puts $report [format "cells in the IQ channel: %d, %d of them flops, %.1f um2 of %.1f um2 (%.1f%%)" \
+    $channel_cells $channel_flops $channel_cell_area $channel_area [expr {100.0 * $channel_cell_area / $channel_area}]]
+
 # violations of the detailed route, in the IQ channel and at the IQ macros' pin edges
 set drc_total 0
 set drc_channel 0

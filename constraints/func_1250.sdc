@@ -45,10 +45,10 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_64x28} {
-    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
-    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
-}
+# every SRAM macro of the build, whichever memory set it has
+set sram_cells [get_lib_cells */fakeram*]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # test inputs
 # Functional mode: the root muxes pass clk_core and pclk, and the divider gates take their enables.

@@ -48,21 +48,28 @@ endef
 
 # Trial layouts of the IQ channel, each through the detailed route in a folder of its own from the
 # derivative's netlist, with the congestion map and the pictures of placement and congestion:
-# make VARIANT=wide channel-trial CHANNEL=20.750
+# make VARIANT=wide channel-trial CHANNEL=19.022. The width of the settings is the derivative's
+# own build.
 .PHONY: channel-trial channel-pictures
-CHANNEL ?= $(shell sed -n "s/^set iq_channel //p" flow/settings_wide.tcl)
+SET_CHANNEL := $(shell sed -n "s/^set iq_channel //p" flow/settings_wide.tcl)
+CHANNEL ?= $(SET_CHANNEL)
 CHANNEL_DIR = build/wide/channel_$(CHANNEL)
+CHANNEL_FLOW = $(if $(filter $(SET_CHANNEL),$(CHANNEL)),$(FLOW_DIR),$(CHANNEL_DIR)/flow)
 CHANNEL_PICTURE = doc/wide_trial_$(subst .,p,$(CHANNEL))
 
 channel-trial: $(NETLIST)
+ifeq ($(CHANNEL),$(SET_CHANNEL))
+	$(MAKE) --no-print-directory VARIANT=wide congestion-map
+else
 	mkdir -p $(CHANNEL_DIR)/flow
 	printf 'source flow/settings_wide.tcl\nset iq_channel %s\n' $(CHANNEL) > $(CHANNEL_DIR)/settings.new
 	cmp -s $(CHANNEL_DIR)/settings.new $(CHANNEL_DIR)/settings.tcl || mv $(CHANNEL_DIR)/settings.new $(CHANNEL_DIR)/settings.tcl
 	cp -a $(SYNTH_DIR) $(FLOW_DIR)/synth.hash $(CHANNEL_DIR)/flow/
 	$(MAKE) --no-print-directory VARIANT=wide WIDE_FLOW_DIR=$(CHANNEL_DIR)/flow VARIANT_SETTINGS=$(CHANNEL_DIR)/settings.tcl \
 	    congestion-map
+endif
 
 channel-pictures:
-	$(PYTHON_EXE) flow/placement_picture.py $(CHANNEL_DIR)/flow/9_place.def $(CHANNEL_PICTURE)_placement.png
-	$(PYTHON_EXE) flow/placement_picture.py $(CHANNEL_DIR)/flow/12_global_route.def $(CHANNEL_PICTURE)_congestion.png \
-	    congestion $(CHANNEL_DIR)/flow/reports/congestion_map.tsv
+	$(PYTHON_EXE) flow/placement_picture.py $(CHANNEL_FLOW)/9_place.def $(CHANNEL_PICTURE)_placement.png
+	$(PYTHON_EXE) flow/placement_picture.py $(CHANNEL_FLOW)/12_global_route.def $(CHANNEL_PICTURE)_congestion.png \
+	    congestion $(CHANNEL_FLOW)/reports/congestion_map.tsv
