@@ -128,19 +128,27 @@ foreach part {all channel} {
         [expr {100.0 * $fullest}] $crowded $count]
 }
 
-# cells whose centre lies in the channel, against the channel's area
+# cells whose centre lies in the channel, against the channel's area, and the IQ buffer's
+# holding, read and pair registers in it
+set iq_registers {u_buffer.g_iq* u_buffer.iq_*}
 set channel_cells 0
 set channel_flops 0
 set channel_cell_area 0.0
+set iq_flops 0
+set iq_flops_inside 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE"} continue
     set box [$inst getBBox]
-    if {![in_channel [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]} continue
-    incr channel_cells
-    if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm QN] ne "NULL"} {
-        incr channel_flops
+    set inside [in_channel [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set flop [expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm QN] ne "NULL"}]
+    if {$flop && [llength [lmap pattern $iq_registers {expr {[string match $pattern [$inst getName]] ? 1 : [continue]}}]]} {
+        incr iq_flops
+        incr iq_flops_inside $inside
     }
+    if {!$inside} continue
+    incr channel_cells
+    incr channel_flops $flop
     set channel_cell_area [expr {$channel_cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set channel_area 0.0
@@ -150,6 +158,7 @@ foreach box $channels {
 }
 puts $report [format "cells in the IQ channel: %d, %d of them flops, %.1f um2 of %.1f um2 (%.1f%%)" \
     $channel_cells $channel_flops $channel_cell_area $channel_area [expr {100.0 * $channel_cell_area / $channel_area}]]
+puts $report "IQ buffer registers in the IQ channel: $iq_flops_inside of $iq_flops"
 
 # violations of the detailed route, in the IQ channel and at the IQ macros' pin edges
 set drc_total 0
