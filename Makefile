@@ -758,7 +758,7 @@ eq: $(PLACED)
 
 # the early sign-off of the placed layout under the configuration of each grade
 early: $(PLACED)
-	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(FLOW_DIR)/9_place.def --out $(FLOW_DIR)/early-1250
+	$(if $(GRADE_SIGNOFF_CONFIG),signoff run $(GRADE_SIGNOFF_CONFIG) --early $(FLOW_DIR)/9_place.def --out $(FLOW_DIR)/early-1250)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/9_place.def --out $(FLOW_DIR)/early
 
 # CI stops at placement, so the spare cells and tie pairs are counted there

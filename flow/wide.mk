@@ -21,6 +21,7 @@ override FLOW_COMMON := flow/common.tcl flow/settings.tcl $(VARIANT_SETTINGS) fl
 override SIGNOFF_CONFIG := signoff/patna_sfe_wide.toml
 override SIGNOFF_LIMITS := signoff/patna_sfe_wide.limits.toml
 override SPEED_GRADES := 1000
+override GRADE_SIGNOFF_CONFIG :=
 override SIGNOFF_DIR := build/wide/signoff
 
 # the derivative takes release 3.1's place, so its pins and frozen ports come from release 3.1's

@@ -214,4 +214,4 @@ The derivative's landing changes these inputs of release 3.1's build: ``flow/set
 Not run
 -------
 
-Sign-off of the derivative, its drop analysis with 8.0 mW for each wide bank, the power window, the lockstep and equivalence runs, the crossing report and the hand-off trial were not run. ``make VARIANT=wide early``, ``ci-sources`` and ``signoff`` still name the 1.25 GHz configuration of release 3.1 beside the derivative's own, which has no such grade. Each trial width was placed once, from one netlist, so its setup and clock figures carry the spread of one placement.
+The early sign-off of the placed derivative (``make VARIANT=wide early``, 1 min 52 s) ends with SIGNOFF PARTIAL and passes every item that it runs: lock, placement (taps), exceptions, constrained and sdc. The whole sign-off of the derivative, its drop analysis with 8.0 mW for each wide bank, the power window, the lockstep and equivalence runs, the crossing report and the hand-off trial were not run. ``make VARIANT=wide ci-sources`` and ``signoff`` still start a run of the 1.25 GHz configuration beside the derivative's own, which has no such grade, so they fail for the derivative until they take one configuration. Each trial width was placed once, from one netlist, so its setup and clock figures carry the spread of one placement.
