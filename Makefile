@@ -1,5 +1,11 @@
 export DESIGN_NAME := patna_sfe
 
+# a derivative is built with make VARIANT=NAME, whose settings flow/NAME.mk gives
+VARIANT ?=
+ifneq ($(VARIANT),)
+include flow/$(VARIANT).mk
+endif
+
 FLOW_DIR := build/flow
 SYNTH_DIR := $(FLOW_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
@@ -30,6 +36,7 @@ include checks/clock_tree.mk
 include checks/gating.mk
 include checks/wide.mk
 include flow/recover.mk
+include checks/congestion.mk
 
 # platform
 
@@ -718,6 +725,7 @@ check-floorplan-bad: $(PLACED) $(COUNTED_DB)
 	$(call floorplan_bad_routed,spare,$(BAD_SPARE),spares)
 	$(call floorplan_bad_routed,tie,$(BAD_TIE),tie_pairs)
 	$(floorplan_bad_flavor)
+	$(floorplan_bad_variant)
 	@echo "check_floorplan caught every fault of $(BAD_CASE), the core moved one row, the missing spare cell, the missing tie cell and the spare of another Vt"
 
 # a constraint file with an untimed input and a constraint that names nothing must fail
@@ -753,7 +761,7 @@ eq: $(PLACED)
 
 # the early sign-off of the placed layout under the configuration of each grade
 early: $(PLACED)
-	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(FLOW_DIR)/9_place.def --out $(FLOW_DIR)/early-1250
+	$(if $(GRADE_SIGNOFF_CONFIG),signoff run $(GRADE_SIGNOFF_CONFIG) --early $(FLOW_DIR)/9_place.def --out $(FLOW_DIR)/early-1250)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/9_place.def --out $(FLOW_DIR)/early
 
 # CI stops at placement, so the spare cells and tie pairs are counted there
