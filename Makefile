@@ -550,15 +550,34 @@ in_background = { $(2); echo $$? > $(1).status; } > $(1).log 2>&1 &
 passed = [ "$$(cat $(1).status 2>/dev/null)" = 0 ]
 
 SIGNOFF_LOGS := $(SIGNOFF_DIR)/logs
-SIGNOFF_PARTS := $(DESIGN_NAME)-1250 $(DESIGN_NAME) own
 
-signoff: layout-views
+# The derivative is built by a make of its own, with its own build folder and settings.
+WIDE_MAKE = $(MAKE) --no-print-directory VARIANT=wide
+WIDE_SIGNOFF_CONFIG := signoff/$(DESIGN_NAME)_wide.toml
+WIDE_SIGNOFF_DIR := build/wide/signoff
+SIGNOFF_PARTS := $(DESIGN_NAME)-1250 $(DESIGN_NAME) own release-manifest $(DESIGN_NAME)_wide own-wide
+
+# Release 3.1 at both grades and the derivative at 1.0 GHz. Both layouts are built side by side.
+# Then the sign-off command under each configuration, the own checks of each layout and release
+# 3.1's rebuild against its MANIFEST run side by side, each with a log of its own, and none stops
+# another.
+signoff:
+	@test -z "$(VARIANT)" || { echo "make signoff builds and judges release 3.1 and the derivative; run it without VARIANT"; exit 1; }
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
-	@echo "sign-off of $(LAYOUT_TITLE) at both grades, each part logged in $(SIGNOFF_LOGS)"
+	@echo "sign-off of $(LAYOUT_TITLE) at both grades and of the derivative at 1.0 GHz, each part logged in $(SIGNOFF_LOGS)"
+	$(call in_background,$(SIGNOFF_LOGS)/layout,$(MAKE) --no-print-directory layout-views) \
+	$(call in_background,$(SIGNOFF_LOGS)/layout-wide,$(WIDE_MAKE) layout-views) \
+	wait
+	@for part in layout layout-wide; do \
+	    $(call passed,$(SIGNOFF_LOGS)/$$part) || { tail -20 $(SIGNOFF_LOGS)/$$part.log; echo "FAIL  $$part: the build stopped"; exit 1; }; \
+	done
 	$(call in_background,$(SIGNOFF_LOGS)/$(DESIGN_NAME)-1250,signoff run $(GRADE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(DESIGN_NAME)-1250) \
 	$(call in_background,$(SIGNOFF_LOGS)/$(DESIGN_NAME),signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(DESIGN_NAME)) \
 	$(call in_background,$(SIGNOFF_LOGS)/own,$(MAKE) --no-print-directory own-checks) \
+	$(call in_background,$(SIGNOFF_LOGS)/release-manifest,$(MAKE) --no-print-directory check-release-manifest check-release-manifest-bad) \
+	$(call in_background,$(SIGNOFF_LOGS)/$(DESIGN_NAME)_wide,signoff run $(WIDE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(WIDE_SIGNOFF_DIR)/$(DESIGN_NAME)_wide) \
+	$(call in_background,$(SIGNOFF_LOGS)/own-wide,$(WIDE_MAKE) own-checks) \
 	wait
 	@status=0; \
 	for part in $(SIGNOFF_PARTS); do \
@@ -569,9 +588,12 @@ signoff: layout-views
 	    case $$part in \
 	        $(DESIGN_NAME)-1250) title="sign-off of $(GRADE_SIGNOFF_CONFIG), 1.25 GHz" ;; \
 	        $(DESIGN_NAME)) title="sign-off of $(SIGNOFF_CONFIG), 1.0 GHz" ;; \
-	        own) title="own checks" ;; \
+	        own) title="own checks of release 3.1" ;; \
+	        release-manifest) title="release 3.1 against $(KEPT_RELEASE_MANIFEST)" ;; \
+	        $(DESIGN_NAME)_wide) title="sign-off of $(WIDE_SIGNOFF_CONFIG), 1.0 GHz" ;; \
+	        own-wide) title="own checks of the derivative" ;; \
 	    esac; \
-	    verdict=$$(grep -hE '^(SIGNOFF|own checks)' $(SIGNOFF_LOGS)/$$part.log | tail -n 1); \
+	    verdict=$$(grep -hE '^(SIGNOFF|own checks|release-manifest(-bad)?: (PASS|FAIL))' $(SIGNOFF_LOGS)/$$part.log | tail -n 1); \
 	    if $(call passed,$(SIGNOFF_LOGS)/$$part); then \
 	        echo "PASS  $$title: $$verdict"; \
 	    else \
@@ -765,7 +787,7 @@ early: $(PLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/9_place.def --out $(FLOW_DIR)/early
 
 # CI stops at placement, so the spare cells and tie pairs are counted there
-.PHONY: ci-floorplan
+.PHONY: ci-floorplan ci-wide
 ci-floorplan: $(PLACED)
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad FLOORPLAN_COUNTED=placed
 
@@ -790,17 +812,36 @@ ci-sources:
 	mkdir -p $(CI_LOGS)
 	$(call in_background,$(CI_LOGS)/$(DESIGN_NAME),signoff run $(SIGNOFF_CONFIG) --only $(CI_SOURCE_CHECKS) -j $(SIGNOFF_CORES) --out build/ci/signoff) \
 	$(call in_background,$(CI_LOGS)/$(DESIGN_NAME)-1250,signoff run $(GRADE_SIGNOFF_CONFIG) --only $(CI_GRADE_CHECKS) -j $(SIGNOFF_CORES) --out build/ci/signoff-1250) \
+	$(call in_background,$(CI_LOGS)/$(DESIGN_NAME)_wide,signoff run $(WIDE_SIGNOFF_CONFIG) --only $(CI_SOURCE_CHECKS) -j $(SIGNOFF_CORES) --out build/ci/signoff-wide) \
 	wait
 	@status=0; \
-	for config in $(SIGNOFF_CONFIG) $(GRADE_SIGNOFF_CONFIG); do \
+	for config in $(SIGNOFF_CONFIG) $(GRADE_SIGNOFF_CONFIG) $(WIDE_SIGNOFF_CONFIG); do \
 	    log=$(CI_LOGS)/$$(basename $$config .toml); \
 	    echo "== $$config"; cat $$log.log; \
 	    $(call passed,$$log) || { echo "ci-sources: FAIL $$config"; status=1; }; \
 	done; \
 	exit $$status
 
-ci: $(CI_STEPS)
-	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+# the derivative's flow through placement with its floorplan, constraint and scan checks, its
+# equivalence check and its early sign-off, and the equivalence of every unit but its buffer with
+# release 3.1's; CI runs them beside release 3.1's steps
+CI_WIDE_STEPS := synth place timing check-constraints-bad ci-floorplan check-scan eq early eq-wide eq-wide-bad
+CI_WIDE_LOG := build/ci/wide
+
+ci-wide:
+	$(WIDE_MAKE) $(CI_WIDE_STEPS)
+
+ci:
+	@test -z "$(VARIANT)" || { echo "make ci runs release 3.1's steps and the derivative's; run it without VARIANT"; exit 1; }
+	@mkdir -p $(dir $(CI_WIDE_LOG))
+	@$(call in_background,$(CI_WIDE_LOG),$(MAKE) --no-print-directory ci-wide) \
+	status=0; \
+	$(MAKE) --no-print-directory $(CI_STEPS) || status=1; \
+	wait; \
+	echo "== derivative"; cat $(CI_WIDE_LOG).log; \
+	$(call passed,$(CI_WIDE_LOG)) || { echo "ci-wide: FAIL ($(CI_WIDE_LOG).log)"; status=1; }; \
+	if [ $$status = 0 ]; then echo "ci: $(words $(CI_STEPS) $(CI_WIDE_STEPS)) passed, 0 failed"; \
+	else echo "ci: FAIL"; exit 1; fi
 
 tools-present:
 	@for tool in $(TOOL_COMMANDS); do \

@@ -74,3 +74,11 @@ channel-pictures:
 	$(PYTHON_EXE) flow/placement_picture.py $(CHANNEL_FLOW)/9_place.def $(CHANNEL_PICTURE)_placement.png
 	$(PYTHON_EXE) flow/placement_picture.py $(CHANNEL_FLOW)/12_global_route.def $(CHANNEL_PICTURE)_congestion.png \
 	    congestion $(CHANNEL_FLOW)/reports/congestion_map.tsv
+
+# own checks of the derivative's layout, as release 3.1's at 1.0 GHz, and the proofs of its buffer
+# against release 3.1; the function checks of release 3.1's own RTL stay with release 3.1
+override OWN_ONCE_CHECKS := check-floorplan check-floorplan-bad check-reset-x check-reset-x-bad check-divider \
+    check-divider-bad check-scan check-scan-bad check-slvt check-slvt-bad spare-report spare-report-bad \
+    check-spare-protection check-spare-protection-bad recover-floor-bad check-wide-lockstep check-wide-lockstep-bad \
+    check-wide-assertions-bad check-wide-buffer-drop check-wide-buffer-drop-bad wide-reset-random wide-reset-random-bad \
+    wide-bank-accesses wide-bank-accesses-bad eq-wide eq-wide-bad wide-scan-root wide-scan-root-bad
