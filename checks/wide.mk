@@ -336,3 +336,60 @@ wide-scan-root-bad:
 .PHONY: wide-scan-root wide-scan-root-bad wide-scan-root-copy
 wide-scan-root-copy:
 	$(call wide_scan_root,$(WIDE_SCAN_ROOT_COPY),$(WIDE_SCAN_ROOT_BAD_PATCH))
+
+# the derivative's buffer alone, driven at its ports: PRBs of 2, 6 and 10 REs dropped with their
+# last pair waiting in bank 0 behind a compressor read, the next PRB's RE 0 in the cycle of that
+# read, normal PRBs between, and every read compared with the bench's own copy of the contents.
+# The top cannot bring an even RE onto a pending pair, so this bench carries the requirement.
+WIDE_BUFFER_DROP_DIR := $(WIDE_CHECK_DIR)/buffer_drop
+WIDE_BUFFER_DROP_BENCH := checks/tb/sfe_buffer_drop_tb.sv
+WIDE_BUFFER_DROP_FLAGS = $(subst --top-module sfe_tb,--top-module sfe_buffer_drop_tb,$(WIDE_LOCKSTEP_FLAGS))
+WIDE_BUFFER_DROP_RUN := +seed=1 +rounds=4
+
+# the bench on the flat copy in the folder $(1), with the patch $(2) if one is given
+define wide_buffer_drop
+	rm -rf $(1)
+	$(call wide_sources,$(1)/design)
+	$(if $(2),patch -s -p1 -d $(1)/design < $(2))
+	{ cat $(1)/design/rtl/files.f $(1)/design/models/files.f | grep -v '^-' | sed 's|^|$(1)/design/|'; \
+	    grep '^-v ' $(1)/design/models/files.f; } > $(1)/design.f
+	verilator $(WIDE_BUFFER_DROP_FLAGS) -f $(1)/design.f $(WIDE_BUFFER_DROP_BENCH) \
+	    -Mdir $(1)/obj -o sfe_buffer_drop_tb > $(1)/build.log 2>&1 || { tail -40 $(1)/build.log; exit 1; }
+	@start=$$(date +%s); \
+	timeout 120 $(1)/obj/sfe_buffer_drop_tb $(WIDE_BUFFER_DROP_RUN) > $(1)/run.log 2>&1; \
+	seconds=$$(( $$(date +%s) - start )); \
+	grep "^BUFFER\|^ERROR\|^summary\|%Error" $(1)/run.log | head -24; \
+	if [ "$$(grep -v '^- ' $(1)/run.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "%Error" $(1)/run.log; then \
+	    echo "wide-buffer-drop: PASS every read matched the bench's contents and every drop size met a pending pair, in $$seconds s"; \
+	else echo "wide-buffer-drop: FAIL $(1)/run.log"; exit 1; fi
+endef
+
+.PHONY: check-wide-buffer-drop check-wide-buffer-drop-bad wide-buffer-drop-copy
+
+check-wide-buffer-drop: WIDE_JOBS = 6
+check-wide-buffer-drop:
+	$(call wide_buffer_drop,$(WIDE_BUFFER_DROP_DIR)/good)
+
+# bad copies of the buffer for the unit bench; each must fail it on a data difference:
+#   lost_pair     the even RE keeps a pending pair and the write's clear wins over the odd RE's set,
+#                 so the new pair (0, 1) is written once with the dropped PRB's high half and then
+#                 never again
+#   previous_low  a pair is written with the low half of the bank's previous pair
+WIDE_BUFFER_DROP_COPIES := lost_pair previous_low
+
+check-wide-buffer-drop-bad-%: WIDE_JOBS = 6
+check-wide-buffer-drop-bad-%:
+	$(call expect_failure,wide-buffer-drop,$(MAKE) --no-print-directory wide-buffer-drop-copy WIDE_BUFFER_DROP_COPY=$*,\
+	    $(WIDE_BUFFER_DROP_DIR)/$*.log,^ERROR read of slot,the bad copy $*)
+
+check-wide-buffer-drop-bad:
+	@status=0; \
+	for copy in $(WIDE_BUFFER_DROP_COPIES); do \
+	    $(MAKE) --no-print-directory check-wide-buffer-drop-bad-$$copy > $(WIDE_BUFFER_DROP_DIR).$$copy.log 2>&1 || status=1; \
+	    grep "^wide-buffer-drop" $(WIDE_BUFFER_DROP_DIR).$$copy.log; \
+	done; \
+	if [ $$status = 0 ]; then echo "wide-buffer-drop-bad: PASS every bad copy failed the unit bench on a data difference"; \
+	else echo "wide-buffer-drop-bad: FAIL"; exit 1; fi
+
+wide-buffer-drop-copy:
+	$(call wide_buffer_drop,$(WIDE_BUFFER_DROP_DIR)/$(WIDE_BUFFER_DROP_COPY),tests/cases/wide_$(WIDE_BUFFER_DROP_COPY)_bad.patch)
