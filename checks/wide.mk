@@ -121,11 +121,15 @@ check-wide-lockstep:
 #   stale_high    the kept high half of the read word loads a cycle late, so an odd RE is served
 #                 from the pair before
 #   previous_low  a pair is written with the low half of the bank's previous pair
-#   pair_kept     the even RE does not discard a pending pair, which is then written with its low half
 #   join_stall    the join holds an even RE while its bank's pair waits (the ingress, the buffer and
 #                 the top change)
+# A copy that keeps the pending flag past an even RE, while the odd RE's set still wins, was taken
+# off this list. It writes the next pair once with the dropped PRB's high half and again whole after
+# the odd RE, so every word ends as the buffer's, which is no fault. The lost_pair copy is not listed
+# either, because an even RE never meets a pending pair from the ports and that copy passes every
+# run here. The unit drop bench fails it.
 WIDE_BAD_DIR := $(WIDE_CHECK_DIR)/bad
-WIDE_BAD_COPIES := stale_high previous_low pair_kept join_stall
+WIDE_BAD_COPIES := stale_high previous_low join_stall
 
 # the runs of one copy: $(1) is its folder, with the build in lanes4/
 define wide_bad_runs
@@ -393,3 +397,49 @@ check-wide-buffer-drop-bad:
 
 wide-buffer-drop-copy:
 	$(call wide_buffer_drop,$(WIDE_BUFFER_DROP_DIR)/$(WIDE_BUFFER_DROP_COPY),tests/cases/wide_$(WIDE_BUFFER_DROP_COPY)_bad.patch)
+
+# the derivative alone under the locked testbench in reset_random, from ten random start states at
+# 1.0 ns; the bad copy guards the buffer's read order assertions with ~core_reset alone, as before
+# they waited for the first reset, and must fail some seed on them
+WIDE_RESET_RANDOM_DIR := $(WIDE_CHECK_DIR)/reset_random
+WIDE_RESET_RANDOM_RUN := +test=reset_random +seed=11 +verilator+rand+reset+2 +period_ns=$(WIDE_PERIOD)
+WIDE_RESET_RANDOM_SEEDS := 1 2 3 4 5 6 7 8 9 10
+
+# the build and runs in the folder $(1), with the patch $(2) if one is given
+define wide_reset_random
+	rm -rf $(1)
+	$(call wide_sources,$(1)/design)
+	$(if $(2),patch -s -p1 -d $(1)/design < $(2))
+	{ cat $(1)/design/rtl/files.f $(1)/design/models/files.f | grep -v '^-' | sed 's|^|$(1)/design/|'; \
+	    grep '^-v ' $(1)/design/models/files.f; } > $(1)/design.f
+	verilator $(WIDE_LOCKSTEP_FLAGS) +define+SFE_LANES=4 -f $(1)/design.f $(BENCH_SOURCES) \
+	    -Mdir $(1)/obj -o sfe_tb > $(1)/build.log 2>&1 || { tail -40 $(1)/build.log; exit 1; }
+	@status=0; \
+	for seed in $(WIDE_RESET_RANDOM_SEEDS); do \
+	    log=$(1)/seed$$seed.log; \
+	    timeout 120 $(1)/obj/sfe_tb $(WIDE_RESET_RANDOM_RUN) +verilator+seed+$$seed > $$log 2>&1; \
+	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "%Error\|^BENCH FAIL" $$log; then \
+	        echo "PASS  reset_random +verilator+seed+$$seed"; \
+	    else \
+	        echo "FAIL  reset_random +verilator+seed+$$seed  $$log"; grep -m 1 "%Error\|^ERROR" $$log; status=1; \
+	    fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "wide-reset-random: PASS every seed"; \
+	else echo "wide-reset-random: FAIL"; exit 1; fi
+endef
+
+.PHONY: wide-reset-random wide-reset-random-bad wide-reset-random-copy
+
+wide-reset-random: WIDE_JOBS = 6
+wide-reset-random:
+	$(call wide_reset_random,$(WIDE_RESET_RANDOM_DIR)/good)
+
+WIDE_RESET_RANDOM_BAD_PATCH := tests/cases/wide_unarmed_checks_bad.patch
+
+wide-reset-random-bad: WIDE_JOBS = 6
+wide-reset-random-bad:
+	$(call expect_failure,wide-reset-random,$(MAKE) --no-print-directory wide-reset-random-copy,\
+	    $(WIDE_RESET_RANDOM_DIR)/bad.log,Assertion failed,read order assertions armed before the first reset)
+
+wide-reset-random-copy:
+	$(call wide_reset_random,$(WIDE_RESET_RANDOM_DIR)/bad,$(WIDE_RESET_RANDOM_BAD_PATCH))
