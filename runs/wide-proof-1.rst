@@ -46,7 +46,7 @@ The plan expects a PRB of 2, 6 or 10 REs to end with a pair in bank 0 that the n
     DROP size 10: 32 dropped, 2 with a bank 0 read ..., 0 even REs met a pending pair, next RE 0 at the closest 8 cycles ...
     DROP size 11: 32 dropped, 2 with a bank 0 read ..., 0 even REs met a pending pair, next RE 0 at the closest 7 cycles ... (not required)
 
-Every packet of the drop run matched the model, and no output differed from release 3.1. The even RE's discard of a pending pair is therefore logic that no input reaches, like the bypass of design review row U5, and the bad copy that removes it passes every run. The drop run stays as the check of that case, and fails until the plan or the buffer changes.
+Every packet of the drop run matched the model, and no output differed from release 3.1. The even RE's discard of a pending pair is therefore logic that no input reaches, like the bypass of design review row U5, and the bad copy that removes it passes every run. The drop run failed here on that count. In wide-proof-2 it passes on the lockstep alone and prints its counts, and the case is checked on the buffer alone by a unit drop bench, which meets a pending pair at every size.
 
 reset_random
 ------------
@@ -55,7 +55,7 @@ In the reset_random run (``+verilator+rand+reset+2``) both designs start from ra
 
     [1000] %Error: sfe_prb_buffer.v:206: Assertion failed in sfe_tb.dut.u_current.u_buffer: odd iq read of bank 0 address 177 without its even partner
 
-It fired in the lockstep build at both LANES values, and in a build of the derivative alone under the locked testbench with ``+verilator+seed+2`` (seeds 1 and 3 to 10 passed). Sign-off's coverage and mutant runs of reset_random passed with their own seed.
+It fired in the lockstep build at both LANES values, and in a build of the derivative alone under the locked testbench with ``+verilator+seed+2`` (seeds 1 and 3 to 10 passed). Sign-off's coverage and mutant runs of reset_random passed with their own seed. Commit 21d5791 arms the assertions at the first core_reset, and reset_random passes at every seed in wide-proof-2.
 
 Bad copies
 ----------
@@ -79,7 +79,7 @@ Bad copies
      - workload, modes, mac_stall, malformed, gaps, reset_core, reset_apb and the drop run
      - eq_iq_tready, clk_core cycle 1,572
 
-No assertion of the derivative fired on these copies, except the one at the first edge of reset_random, which fires on the unchanged RTL as well. Each assertion fails runs on its own bad copy with no output difference: the odd-request assertion in 8 runs of ``wide_odd_address_bad.patch`` besides reset_random and the pending-pair assertion in 7 runs of ``wide_pair_stuck_bad.patch``.
+The pair-kept copy writes the same final words as the buffer, so it is no fault, and wide-proof-2 removed it. No assertion of the derivative fired on these copies, except the one at the first edge of reset_random, which fires on the unchanged RTL as well. Each assertion fails runs on its own bad copy with no output difference: the odd-request assertion in 8 runs of ``wide_odd_address_bad.patch`` besides reset_random and the pending-pair assertion in 7 runs of ``wide_pair_stuck_bad.patch``.
 
 Bank accesses
 -------------
