@@ -347,7 +347,9 @@ wide-scan-root-copy:
 # The top cannot bring an even RE onto a pending pair, so this bench carries the requirement.
 WIDE_BUFFER_DROP_DIR := $(WIDE_CHECK_DIR)/buffer_drop
 WIDE_BUFFER_DROP_BENCH := checks/tb/sfe_buffer_drop_tb.sv
-WIDE_BUFFER_DROP_FLAGS = $(subst --top-module sfe_tb,--top-module sfe_buffer_drop_tb,$(WIDE_LOCKSTEP_FLAGS))
+# loops are left rolled, because unrolling the schedule's loops into the bench's initial block
+# made one C++ file of 11 MB that took about 3 minutes to compile
+WIDE_BUFFER_DROP_FLAGS = $(subst --top-module sfe_tb,--top-module sfe_buffer_drop_tb,$(WIDE_LOCKSTEP_FLAGS)) --unroll-count 1
 WIDE_BUFFER_DROP_RUN := +seed=1 +rounds=4
 
 # the bench on the flat copy in the folder $(1), with the patch $(2) if one is given

@@ -23,12 +23,12 @@ This run proved the derivative's RTL again after the buffer's read order asserti
      - 26 s, 33 s
    * - ``check-wide-buffer-drop``
      - PASS: 5,856 reads, none differs, 24 even REs met a pending pair at each size and LANES
-     - 199 s
+     - 6 s
    * - ``check-wide-buffer-drop-bad``
      - PASS: both copies fail on data differences
-     - 353 s
+     - 13 s
 
-The times include the builds. The wrap run takes 177 s of the lockstep's 246 s. The unit bench simulates in under a second, and its time is the compile of the buffer with the kit's cell models, about 3 minutes a copy at 6 jobs.
+The times include the builds. The wrap run takes 177 s of the lockstep's 246 s. The unit bench first took 199 s, nearly all of it to compile one C++ file of 11 MB into which the schedule's loops had been unrolled. It is now built with its loops rolled (``--unroll-count 1``), with the same counts and results, and simulates in under a second.
 
 Lockstep and reset_random
 -------------------------
@@ -113,4 +113,4 @@ The copy that keeps the pending flag past an even RE while the odd RE's set stil
 Not run
 -------
 
-The unit bench ran with one seed and four rounds. Its LANES 3 spacing is the compressor's request pattern as the plan gives it (bank reads at cycles 0, 2, 5, 8, 10 and 13 of 16), not one recorded from the compressor. The bad copies of the top ran at LANES 4 only. No equivalence check, bank access count, sign-off run or gate-level simulation was made in this pass, since none of their inputs changed after wide-proof-1.
+The unit bench's target runs seed 1 with four rounds. Seeds 2 to 5 were run by hand on the same build and passed, with 5,796 to 5,880 reads and no difference. Its LANES 3 spacing is the compressor's request pattern as the plan gives it (bank reads at cycles 0, 2, 5, 8, 10 and 13 of 16), not one recorded from the compressor. The bad copies of the top ran at LANES 4 only. No equivalence check, bank access count, sign-off run or gate-level simulation was made in this pass, since none of their inputs changed after wide-proof-1.
