@@ -23,10 +23,10 @@ This run proved the derivative's RTL again after the buffer's read order asserti
      - 26 s, 33 s
    * - ``check-wide-buffer-drop``
      - PASS: 5,856 reads, none differs, 24 even REs met a pending pair at each size and LANES
-     - 6 s
+     - 8 s
    * - ``check-wide-buffer-drop-bad``
      - PASS: both copies fail on data differences
-     - 13 s
+     - 15 s
 
 The times include the builds. The wrap run takes 177 s of the lockstep's 246 s. The unit bench first took 199 s, nearly all of it to compile one C++ file of 11 MB into which the schedule's loops had been unrolled. It is now built with its loops rolled (``--unroll-count 1``), with the same counts and results, and simulates in under a second.
 
@@ -52,7 +52,7 @@ The drop run is unchanged but for its verdict. It prints its counts and passes o
 Unit drop bench
 ---------------
 
-``checks/tb/sfe_buffer_drop_tb.sv`` drives the derivative's ``sfe_prb_buffer`` at its ports. In each case the last pair of a dropped PRB of 2, 6 or 10 REs, (0, 1), (4, 5) or (8, 9), is set in the cycle before a bank 0 read, and the next PRB's RE 0 joins in the cycle of that read, between normal PRBs. The reads follow the compressor's order at the spacing of LANES 4 and LANES 3, over completed PRBs only, and each read word is compared with the bench's copy of the buffer's contents. Four rounds of 36 cases with seed 1 give::
+``checks/tb/sfe_buffer_drop_tb.sv`` drives the derivative's ``sfe_prb_buffer`` at its ports. In each case the last pair of a dropped PRB of 2, 6 or 10 REs, (0, 1), (4, 5) or (8, 9), is set in the cycle before a bank 0 read, and the next PRB's RE 0 joins in the cycle of that read, between normal PRBs. The reads follow the compressor's order and its request cycles at LANES 4 and LANES 3, over completed PRBs only, and each read word is compared with the bench's copy of the buffer's contents. The request cycles were taken from the compressor in the workload run (seed 1, 1.0 ns) of the derivative alone, with a probe bound to the buffer for that run only. Every PRB's reads there fall in cycles 0 to 11 at LANES 4 (75 PRBs) and in cycles 0, 1, 2, 4, 5, 6, 8, 9, 10, 12, 13 and 14 of 16 at LANES 3 (82 PRBs), so at LANES 3 the odd REs 3 and 9 come two cycles after their even partners. The bench's first version had them one cycle after, and the results below are from the corrected one. Four rounds of 36 cases with seed 1 give::
 
     BUFFER DROP size 2, LANES 4: 24 dropped, 24 even REs met a pending pair
     BUFFER DROP size 2, LANES 3: 24 dropped, 24 even REs met a pending pair
@@ -85,7 +85,7 @@ The copy that keeps the pending flag past an even RE while the odd RE's set stil
      - unit drop bench
    * - stale high half (``wide_stale_high_bad.patch``)
      - fails 9 runs and the drop run, first at mac_tdata
-     - fails, 2,928 of 5,856 reads differ
+     - fails, 2,712 of 5,856 reads differ
    * - previous low half (``wide_previous_low_bad.patch``)
      - fails 9 runs and the drop run, first at mac_tdata
      - fails, 2,928 reads differ
@@ -100,7 +100,7 @@ The copy that keeps the pending flag past an even RE while the odd RE's set stil
      - passes, no read differs
    * - odd RE read from the bank (``wide_odd_read_bad.patch``)
      - not run
-     - passes, with 120 even REs meeting a pending pair away from a drop, because every read now holds a write back
+     - passes, with 96 even REs meeting a pending pair away from a drop, because every read now holds a write back
    * - odd request at the next address (``wide_odd_address_bad.patch``)
      - not run
      - passes, since its fault is in the compressor
@@ -113,4 +113,4 @@ The copy that keeps the pending flag past an even RE while the odd RE's set stil
 Not run
 -------
 
-The unit bench's target runs seed 1 with four rounds. Seeds 2 to 5 were run by hand on the same build and passed, with 5,796 to 5,880 reads and no difference. Its LANES 3 spacing is the compressor's request pattern as the plan gives it (bank reads at cycles 0, 2, 5, 8, 10 and 13 of 16), not one recorded from the compressor. The bad copies of the top ran at LANES 4 only. No equivalence check, bank access count, sign-off run or gate-level simulation was made in this pass, since none of their inputs changed after wide-proof-1.
+The unit bench's target runs seed 1 with four rounds. Seeds 2 to 5 were run by hand on the same build and passed, with 5,796 to 5,880 reads and no difference. The probe of the compressor's request cycles is not committed, and it ran on the workload alone. The bad copies of the top ran at LANES 4 only. No equivalence check, bank access count, sign-off run or gate-level simulation was made in this pass, since none of their inputs changed after wide-proof-1.

@@ -72,10 +72,11 @@ module sfe_buffer_drop_tb;
   bit           complete[16];
   logic [127:0] incoming[16][12];
 
-  // request offsets of REs 0 to 11 within a PRB's reads, as the compressor issues them
+  // request cycles of REs 0 to 11 within a PRB's reads at LANES 4 and 3, as the compressor issues
+  // them in the workload run
   int read_offsets[2][12] = '{
     '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11},
-    '{0, 1, 2, 3, 5, 6, 8, 9, 10, 11, 13, 14}
+    '{0, 1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14}
   };
   int read_period[2] = '{12, 16};
 
