@@ -1,7 +1,7 @@
 wide-proof-2: the drop case on the buffer alone
 ================================================
 
-This run proved the derivative's RTL again after the buffer's read order assertions were made to wait for the first core_reset (commit 21d5791), and moved the check of design review row U1 from the top to the buffer alone. Every target of ``checks/wide.mk`` named below ran at clk_core 1.0 ns with at most 6 threads, from the worktree at the commit that adds this record. Every target now passes.
+This run proved the derivative's RTL again after the buffer's read order assertions were made to wait for the first core_reset (commit 21d5791), and moved the check of design review row U1 from the top to the buffer alone. Every target of ``checks/wide.mk`` named below ran on the RTL of that commit at clk_core 1.0 ns with at most 6 threads, with the checks as they stand beside this record. Every target now passes.
 
 .. list-table::
    :header-rows: 1
