@@ -121,11 +121,15 @@ check-wide-lockstep:
 #   stale_high    the kept high half of the read word loads a cycle late, so an odd RE is served
 #                 from the pair before
 #   previous_low  a pair is written with the low half of the bank's previous pair
-#   pair_kept     the even RE does not discard a pending pair, which is then written with its low half
 #   join_stall    the join holds an even RE while its bank's pair waits (the ingress, the buffer and
 #                 the top change)
+# A copy that keeps the pending flag past an even RE, while the odd RE's set still wins, was taken
+# off this list. It writes the next pair once with the dropped PRB's high half and again whole after
+# the odd RE, so every word ends as the buffer's, which is no fault. The lost_pair copy is not listed
+# either, because an even RE never meets a pending pair from the ports and that copy passes every
+# run here. The unit drop bench fails it.
 WIDE_BAD_DIR := $(WIDE_CHECK_DIR)/bad
-WIDE_BAD_COPIES := stale_high previous_low pair_kept join_stall
+WIDE_BAD_COPIES := stale_high previous_low join_stall
 
 # the runs of one copy: $(1) is its folder, with the build in lanes4/
 define wide_bad_runs
@@ -336,3 +340,108 @@ wide-scan-root-bad:
 .PHONY: wide-scan-root wide-scan-root-bad wide-scan-root-copy
 wide-scan-root-copy:
 	$(call wide_scan_root,$(WIDE_SCAN_ROOT_COPY),$(WIDE_SCAN_ROOT_BAD_PATCH))
+
+# the derivative's buffer alone, driven at its ports: PRBs of 2, 6 and 10 REs dropped with their
+# last pair waiting in bank 0 behind a compressor read, the next PRB's RE 0 in the cycle of that
+# read, normal PRBs between, and every read compared with the bench's own copy of the contents.
+# The top cannot bring an even RE onto a pending pair, so this bench carries the requirement.
+WIDE_BUFFER_DROP_DIR := $(WIDE_CHECK_DIR)/buffer_drop
+WIDE_BUFFER_DROP_BENCH := checks/tb/sfe_buffer_drop_tb.sv
+# loops are left rolled, because unrolling the schedule's loops into the bench's initial block
+# made one C++ file of 11 MB that took about 3 minutes to compile
+WIDE_BUFFER_DROP_FLAGS = $(subst --top-module sfe_tb,--top-module sfe_buffer_drop_tb,$(WIDE_LOCKSTEP_FLAGS)) --unroll-count 1
+WIDE_BUFFER_DROP_RUN := +seed=1 +rounds=4
+
+# the bench on the flat copy in the folder $(1), with the patch $(2) if one is given
+define wide_buffer_drop
+	rm -rf $(1)
+	$(call wide_sources,$(1)/design)
+	$(if $(2),patch -s -p1 -d $(1)/design < $(2))
+	{ cat $(1)/design/rtl/files.f $(1)/design/models/files.f | grep -v '^-' | sed 's|^|$(1)/design/|'; \
+	    grep '^-v ' $(1)/design/models/files.f; } > $(1)/design.f
+	verilator $(WIDE_BUFFER_DROP_FLAGS) -f $(1)/design.f $(WIDE_BUFFER_DROP_BENCH) \
+	    -Mdir $(1)/obj -o sfe_buffer_drop_tb > $(1)/build.log 2>&1 || { tail -40 $(1)/build.log; exit 1; }
+	@start=$$(date +%s); \
+	timeout 120 $(1)/obj/sfe_buffer_drop_tb $(WIDE_BUFFER_DROP_RUN) > $(1)/run.log 2>&1; \
+	seconds=$$(( $$(date +%s) - start )); \
+	grep "^BUFFER\|^ERROR\|^summary\|%Error" $(1)/run.log | head -24; \
+	if [ "$$(grep -v '^- ' $(1)/run.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "%Error" $(1)/run.log; then \
+	    echo "wide-buffer-drop: PASS every read matched the bench's contents and every drop size met a pending pair, in $$seconds s"; \
+	else echo "wide-buffer-drop: FAIL $(1)/run.log"; exit 1; fi
+endef
+
+.PHONY: check-wide-buffer-drop check-wide-buffer-drop-bad wide-buffer-drop-copy
+
+check-wide-buffer-drop: WIDE_JOBS = 6
+check-wide-buffer-drop:
+	$(call wide_buffer_drop,$(WIDE_BUFFER_DROP_DIR)/good)
+
+# bad copies of the buffer for the unit bench; each must fail it on a data difference:
+#   lost_pair     the even RE keeps a pending pair and the write's clear wins over the odd RE's set,
+#                 so the new pair (0, 1) is written once with the dropped PRB's high half and then
+#                 never again
+#   previous_low  a pair is written with the low half of the bank's previous pair
+WIDE_BUFFER_DROP_COPIES := lost_pair previous_low
+
+check-wide-buffer-drop-bad-%: WIDE_JOBS = 6
+check-wide-buffer-drop-bad-%:
+	$(call expect_failure,wide-buffer-drop,$(MAKE) --no-print-directory wide-buffer-drop-copy WIDE_BUFFER_DROP_COPY=$*,\
+	    $(WIDE_BUFFER_DROP_DIR)/$*.log,^ERROR read of slot,the bad copy $*)
+
+check-wide-buffer-drop-bad:
+	@status=0; \
+	for copy in $(WIDE_BUFFER_DROP_COPIES); do \
+	    $(MAKE) --no-print-directory check-wide-buffer-drop-bad-$$copy > $(WIDE_BUFFER_DROP_DIR).$$copy.log 2>&1 || status=1; \
+	    grep "^wide-buffer-drop" $(WIDE_BUFFER_DROP_DIR).$$copy.log; \
+	done; \
+	if [ $$status = 0 ]; then echo "wide-buffer-drop-bad: PASS every bad copy failed the unit bench on a data difference"; \
+	else echo "wide-buffer-drop-bad: FAIL"; exit 1; fi
+
+wide-buffer-drop-copy:
+	$(call wide_buffer_drop,$(WIDE_BUFFER_DROP_DIR)/$(WIDE_BUFFER_DROP_COPY),tests/cases/wide_$(WIDE_BUFFER_DROP_COPY)_bad.patch)
+
+# the derivative alone under the locked testbench in reset_random, from ten random start states at
+# 1.0 ns; the bad copy guards the buffer's read order assertions with ~core_reset alone, as before
+# they waited for the first reset, and must fail some seed on them
+WIDE_RESET_RANDOM_DIR := $(WIDE_CHECK_DIR)/reset_random
+WIDE_RESET_RANDOM_RUN := +test=reset_random +seed=11 +verilator+rand+reset+2 +period_ns=$(WIDE_PERIOD)
+WIDE_RESET_RANDOM_SEEDS := 1 2 3 4 5 6 7 8 9 10
+
+# the build and runs in the folder $(1), with the patch $(2) if one is given
+define wide_reset_random
+	rm -rf $(1)
+	$(call wide_sources,$(1)/design)
+	$(if $(2),patch -s -p1 -d $(1)/design < $(2))
+	{ cat $(1)/design/rtl/files.f $(1)/design/models/files.f | grep -v '^-' | sed 's|^|$(1)/design/|'; \
+	    grep '^-v ' $(1)/design/models/files.f; } > $(1)/design.f
+	verilator $(WIDE_LOCKSTEP_FLAGS) +define+SFE_LANES=4 -f $(1)/design.f $(BENCH_SOURCES) \
+	    -Mdir $(1)/obj -o sfe_tb > $(1)/build.log 2>&1 || { tail -40 $(1)/build.log; exit 1; }
+	@status=0; \
+	for seed in $(WIDE_RESET_RANDOM_SEEDS); do \
+	    log=$(1)/seed$$seed.log; \
+	    timeout 120 $(1)/obj/sfe_tb $(WIDE_RESET_RANDOM_RUN) +verilator+seed+$$seed > $$log 2>&1; \
+	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "%Error\|^BENCH FAIL" $$log; then \
+	        echo "PASS  reset_random +verilator+seed+$$seed"; \
+	    else \
+	        echo "FAIL  reset_random +verilator+seed+$$seed  $$log"; grep -m 1 "%Error\|^ERROR" $$log; status=1; \
+	    fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "wide-reset-random: PASS every seed"; \
+	else echo "wide-reset-random: FAIL"; exit 1; fi
+endef
+
+.PHONY: wide-reset-random wide-reset-random-bad wide-reset-random-copy
+
+wide-reset-random: WIDE_JOBS = 6
+wide-reset-random:
+	$(call wide_reset_random,$(WIDE_RESET_RANDOM_DIR)/good)
+
+WIDE_RESET_RANDOM_BAD_PATCH := tests/cases/wide_unarmed_checks_bad.patch
+
+wide-reset-random-bad: WIDE_JOBS = 6
+wide-reset-random-bad:
+	$(call expect_failure,wide-reset-random,$(MAKE) --no-print-directory wide-reset-random-copy,\
+	    $(WIDE_RESET_RANDOM_DIR)/bad.log,Assertion failed,read order assertions armed before the first reset)
+
+wide-reset-random-copy:
+	$(call wide_reset_random,$(WIDE_RESET_RANDOM_DIR)/bad,$(WIDE_RESET_RANDOM_BAD_PATCH))
