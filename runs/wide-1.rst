@@ -198,6 +198,8 @@ Full flow
      - 25.0 to 37.2 ps
      - 31.2 and 34.0 ps
 
+A second ``make VARIANT=wide route`` after a comment of the derivative's settings changed (8 min 34 s) gave the netlist, 9_place, 13_route and 17_recover byte for byte again. ``make VARIANT=wide check-floorplan`` passes on the routed layout, and ``make VARIANT=wide check-crossing-report RUN_NAME=wide-1`` passes at SS and FF: crossing skew 15.5 to 28.4 ps at SS, worst crossing setup +225.4 ps at SS and hold +11.5 ps at FF.
+
 ``make VARIANT=wide check-clock-report RUN_NAME=wide-1`` passes at FF and fails at SS on one target::
 
    clock     registers    least     mean     most    limit
@@ -214,4 +216,4 @@ The derivative's landing changes these inputs of release 3.1's build: ``flow/set
 Not run
 -------
 
-The early sign-off of the placed derivative (``make VARIANT=wide early``, 1 min 52 s) ends with SIGNOFF PARTIAL and passes every item that it runs: lock, placement (taps), exceptions, constrained and sdc. The whole sign-off of the derivative, its drop analysis with 8.0 mW for each wide bank, the power window, the lockstep and equivalence runs, the crossing report and the hand-off trial were not run. ``make VARIANT=wide ci-sources`` and ``signoff`` still start a run of the 1.25 GHz configuration beside the derivative's own, which has no such grade, so they fail for the derivative until they take one configuration. Each trial width was placed once, from one netlist, so its setup and clock figures carry the spread of one placement.
+The early sign-off of the placed derivative (``make VARIANT=wide early``, 1 min 52 s) ends with SIGNOFF PARTIAL and passes every item that it runs: lock, placement (taps), exceptions, constrained and sdc. The whole sign-off of the derivative, its drop analysis with 8.0 mW for each wide bank, the power window, the lockstep and equivalence runs and the hand-off trial were not run. ``make VARIANT=wide ci-sources`` and ``signoff`` still start a run of the 1.25 GHz configuration beside the derivative's own, which has no such grade, so they fail for the derivative until they take one configuration. Each trial width was placed once, from one netlist, so its setup and clock figures carry the spread of one placement.
