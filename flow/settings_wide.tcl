@@ -9,13 +9,13 @@ set pin_reference release/3.1/patna_sfe.lef
 # Two fakeram7_256x256 IQ banks form one facing pair. The row keeps release 3.1's west edge, the
 # first grid step clear of the symbol pair (88.128 um), and the east strip takes what the channel
 # leaves. In the trials of run wide-1 every width from 10.382 to 23.774 um routed without overflow
-# or violation at the 1,046 IQ pins, and this is the narrowest that held all 789 holding, read and
-# pair registers of the IQ buffer in the channel.
+# or violation at the 1,046 IQ pins. Of the two widths taken through the whole flow, this one met
+# every clock target, while 20.750 um missed the clk_core insertion by 3.1 ps.
 
 set macro_count 7
 set iq_row_anchor west
-set iq_channel 20.750
-set east_strip 43.322
+set iq_channel 23.774
+set east_strip 40.298
 
 # power grid
 # the wide banks bring their supplies as M4 straps over the whole width, as the 256x128 did

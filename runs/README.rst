@@ -466,13 +466,13 @@ Each row is a run of the flow that decided something. Timing is setup and hold a
      - SIGNOFF PASS at both grades (31 passed each), own checks 8 of 8, 8 of 8, 29 of 29; layout equal to final-13's
      - ``release-8.rst``
    * - wide-1
-     - derivative patna_sfe_wide, 17_recover (flow), and IQ channel trials at 10.382 to 23.774 um through the detailed route
-     - +199.05 at 1.0 GHz (flow)
+     - derivative patna_sfe_wide, 17_recover (flow) at IQ channels of 20.750 and 23.774 um, and channel trials at 10.382 to 23.774 um through the detailed route
+     - +197.91 at 1.0 GHz (flow, 23.774 um)
      - 0
-     - +1.02 (flow)
+     - +2.11 (flow)
      - none
      - 0
-     - 23,617 cells synthesized, 29,576 routed, starting utilization 52.80%; channel 20.750 um; clk_core insertion 353.1 ps at SS fails
+     - 23,617 cells synthesized, 29,030 routed, starting utilization 52.80%; channel set to 23.774 um, where every clock target is met (20.750 um: clk_core insertion 353.1 ps at SS)
      - ``wide-1.rst``
 
 From route-2 on, WNS and hold are sign-off's worst setup and hold slack over both modes and all three corners, on its own extraction (setup at SS in functional mode, hold at FF). route-1's figures are the flow's, after the clock tree and its repair, and so are those of trial-1 and trial-2, at clk_core 0.8 ns on the placement estimate. From route-5 on the runs build the 1.25 GHz grade at clk_core 0.8 ns; figures marked flow are the flow's own after the round on the routes, and a figure at 1.0 GHz is the same layout's under the 1.0 GHz grade's constraints.
