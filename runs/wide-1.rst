@@ -230,9 +230,9 @@ The miss at 20.750 um comes from the tree stage, not from the memories, and the 
 Release 3.1 unchanged
 ---------------------
 
-The derivative's landing changes these inputs of release 3.1's build: ``flow/settings.tcl`` (every stage), ``flow/macros.tcl`` (2_macros), ``flow/pdn.tcl`` (5_pdn), and the functional constraints of both grades and the shift constraints (synthesis and every stage that reads them). In a copy of release-8's build folder, release 3.1 was rebuilt after the script changes (``make route``, 10 min 22 s) and again after the constraint change from synthesis (``make route handoff``, 11 min 4 s). Every database and DEF from 1_floorplan to 17_recover came out byte for byte as final-13's, ``make handoff`` gave the ten text views of ``release/3.1`` byte for byte, and the GDS and both SPEF files have the sizes and SHA-256 of its manifest. ``make -n`` without ``VARIANT`` prints the same commands before and after the change for synth, place, route, check-floorplan, check-floorplan-bad, gds, handoff, pin-reference, early, ci-flow and signoff. ``make check-floorplan``, ``make check-floorplan-bad`` and ``make check-clock-report`` pass on the rebuilt release 3.1.
+The derivative's landing changes these inputs of release 3.1's build: ``flow/settings.tcl`` (every stage), ``flow/macros.tcl`` (2_macros), ``flow/pdn.tcl`` (5_pdn), and the functional constraints of both grades and the shift constraints (synthesis and every stage that reads them). In a copy of release-8's build folder, release 3.1 was rebuilt after the script changes (``make route``, 10 min 22 s) and again after the constraint change from synthesis (``make route handoff``, 11 min 4 s). Every database and DEF from 1_floorplan to 17_recover came out byte for byte as final-13's (the first rebuild against release-8's build, the second against the first), ``make handoff`` gave the ten text views of ``release/3.1`` byte for byte, and the GDS and both SPEF files have the sizes and SHA-256 of its manifest. ``make -n`` without ``VARIANT`` prints the same commands before and after the change for synth, place, route, timing, eq, check-floorplan, check-floorplan-bad, check-clock-report, feed-points, gds, handoff, pin-reference, early, ci-flow and signoff. ``make check-floorplan``, ``make check-floorplan-bad`` and ``make check-clock-report`` pass on the rebuilt release 3.1.
 
 Not run
 -------
 
-The early sign-off of the placed derivative (``make VARIANT=wide early``, 1 min 35 s) ends with SIGNOFF PARTIAL and passes every item that it runs: lock, placement (taps), exceptions, constrained and sdc. The whole sign-off of the derivative, its drop analysis with 8.0 mW for each wide bank, the power window, the lockstep and equivalence runs and the hand-off trial were not run. ``make VARIANT=wide ci-sources`` and ``signoff`` still start a run of the 1.25 GHz configuration beside the derivative's own, which has no such grade, so they fail for the derivative until they take one configuration. Each trial width was placed once, from one netlist, so its setup and clock figures carry the spread of one placement.
+The early sign-off of the placed derivative (``make VARIANT=wide early``, 1 min 35 s) ends with SIGNOFF PARTIAL and passes every item that it runs: lock, placement (taps), exceptions, constrained and sdc. The whole sign-off of the derivative, its drop analysis with 8.0 mW for each wide bank, the power window, the lockstep and equivalence runs and the hand-off trial were not run. ``make VARIANT=wide ci-sources`` and ``signoff`` still start a second sign-off run for a second grade beside the derivative's own, and the derivative names no configuration for it, so these two targets fail for the derivative until they take one configuration. Each trial width was placed once, from one netlist, so its setup and clock figures carry the spread of one placement.
