@@ -361,8 +361,9 @@ handoff-trial: $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 
 # each part on a bad copy of one view, written by tests/cases/handoff_bad.tcl: a LEF 8 um taller
 # than the layout, a slow model without the pin mac_tvalid, and functional constraints with a line
-# for a port that the block lacks; and the slow model and functional constraints of the other grade
-# in place of this grade's. Each must fail, and for that reason.
+# for a port that the block lacks; and, where the layout has a second grade, the slow model and
+# functional constraints of the other grade in place of this grade's. Each must fail, and for that
+# reason.
 handoff-trial-bad: $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	rm -rf $(TRIAL_BAD_DIR)
 	tclsh tests/cases/handoff_bad.tcl $(HANDOFF_DIR) $(TRIAL_BAD_DIR) $(GRADE_STEM)
@@ -373,12 +374,12 @@ handoff-trial-bad: $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	-TRIAL_MODE=func TRIAL_PERIOD=$(GRADE_PERIOD_PS) TRIAL_NETLIST=$(HANDOFF_DIR)/$(DESIGN_NAME).v \
 	    TRIAL_SDC=$(TRIAL_BAD_DIR)/$(GRADE_STEM)_func.sdc $(call TRIAL_CONSTRAINTS,$(TRIAL_BAD_DIR)/constraints_func)
 	-$(TRIAL_GDS) $(HANDOFF_DIR)/$(DESIGN_NAME).gds $(TRIAL_BAD_DIR)/$(DESIGN_NAME).lef > $(TRIAL_BAD_DIR)/gds.log 2>&1
-	-TRIAL_CORNER=slow TRIAL_LEF=$(HANDOFF_DIR)/$(DESIGN_NAME).lef TRIAL_LIB=$(HANDOFF_DIR)/$(call grade_stem,$(OTHER_GRADE))_slow.lib \
+	$(if $(OTHER_GRADE),-TRIAL_CORNER=slow TRIAL_LEF=$(HANDOFF_DIR)/$(DESIGN_NAME).lef TRIAL_LIB=$(HANDOFF_DIR)/$(call grade_stem,$(OTHER_GRADE))_slow.lib \
 	    TRIAL_LIBRARY=$(GRADE_STEM)_slow TRIAL_FIGURES=$(TRIAL_BAD_DIR)/model_grade.txt \
-	    $(call TRIAL_MODEL,$(TRIAL_BAD_DIR)) > $(TRIAL_BAD_DIR)/model_grade.log 2>&1
-	-TRIAL_MODE=func TRIAL_PERIOD=$(GRADE_PERIOD_PS) TRIAL_NETLIST=$(HANDOFF_DIR)/$(DESIGN_NAME).v \
-	    TRIAL_SDC=$(HANDOFF_DIR)/$(call grade_stem,$(OTHER_GRADE))_func.sdc $(call TRIAL_CONSTRAINTS,$(TRIAL_BAD_DIR)/constraints_grade)
-	@for part in model_slow constraints_func gds model_grade constraints_grade; do \
+	    $(call TRIAL_MODEL,$(TRIAL_BAD_DIR)) > $(TRIAL_BAD_DIR)/model_grade.log 2>&1)
+	$(if $(OTHER_GRADE),-TRIAL_MODE=func TRIAL_PERIOD=$(GRADE_PERIOD_PS) TRIAL_NETLIST=$(HANDOFF_DIR)/$(DESIGN_NAME).v \
+	    TRIAL_SDC=$(HANDOFF_DIR)/$(call grade_stem,$(OTHER_GRADE))_func.sdc $(call TRIAL_CONSTRAINTS,$(TRIAL_BAD_DIR)/constraints_grade))
+	@for part in model_slow constraints_func gds $(if $(OTHER_GRADE),model_grade constraints_grade); do \
 	    grep -hE "^[a-z]+( [a-z]+)?: FAIL " $(TRIAL_BAD_DIR)/$$part.log; \
 	    grep -v '^$$' $(TRIAL_BAD_DIR)/$$part.log | tail -n 1 | grep -q ": VERDICT FAIL$$" \
 	        || { echo "$$part: FAIL no failing verdict on its bad view"; exit 1; }; \
@@ -389,10 +390,10 @@ handoff-trial-bad: $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	    || { echo "not caught: the constraint on a missing port"; exit 1; }
 	@grep -q "^gds: FAIL outline on DIEAREA .* LEF SIZE [0-9.]* BY [0-9.]*" $(TRIAL_BAD_DIR)/gds.log \
 	    || { echo "not caught: the LEF SIZE"; exit 1; }
-	@grep -q "^model slow: FAIL .* holds library $(call grade_stem,$(OTHER_GRADE))_slow, not $(GRADE_STEM)_slow" \
-	    $(TRIAL_BAD_DIR)/model_grade.log || { echo "not caught: the slow model of the other grade"; exit 1; }
-	@grep -q "^constraints func: FAIL clk_core period $(call grade_period_ps,$(OTHER_GRADE)) ps, not the $(GRADE_PERIOD_PS) ps of the grade" \
-	    $(TRIAL_BAD_DIR)/constraints_grade.log || { echo "not caught: the functional constraints of the other grade"; exit 1; }
+	$(if $(OTHER_GRADE),@grep -q "^model slow: FAIL .* holds library $(call grade_stem,$(OTHER_GRADE))_slow$(comma) not $(GRADE_STEM)_slow" \
+	    $(TRIAL_BAD_DIR)/model_grade.log || { echo "not caught: the slow model of the other grade"; exit 1; })
+	$(if $(OTHER_GRADE),@grep -q "^constraints func: FAIL clk_core period $(call grade_period_ps,$(OTHER_GRADE)) ps$(comma) not the $(GRADE_PERIOD_PS) ps of the grade" \
+	    $(TRIAL_BAD_DIR)/constraints_grade.log || { echo "not caught: the functional constraints of the other grade"; exit 1; })
 	@echo "handoff-trial-bad: PASS every part failed on its bad view, $(GRADE_TITLE_$(GRADE))"
 
 # delays of the routed block for the timed divider simulation, on the hand-off parasitics, each

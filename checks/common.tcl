@@ -83,12 +83,17 @@ proc netlist_sources {netlist folder} {
     return [concat $result [macro_models] [list $netlist]]
 }
 
+# the rtl list of the build, rtl/files.f unless a derivative names its own
+proc rtl_list {} {
+    expr {[info exists ::env(RTL_LIST)] && $::env(RTL_LIST) ne "" ? $::env(RTL_LIST) : "rtl/files.f"}
+}
+
 # rtl sources of the project, or of a patched copy under the folder root, with patched copies in
-# place of some files; replacements are named as in rtl/files.f
+# place of some files; replacements are named as in the rtl list
 proc rtl_sources {replacements list_file {root .}} {
     set lines {}
     set replaced 0
-    foreach line [split [string trim [read_file $root/rtl/files.f]] \n] {
+    foreach line [split [string trim [read_file $root/[rtl_list]]] \n] {
         set line [string trim $line]
         if {[dict exists $replacements $line]} {
             set line [dict get $replacements $line]
@@ -99,7 +104,7 @@ proc rtl_sources {replacements list_file {root .}} {
         lappend lines $line
     }
     if {$replaced != [dict size $replacements]} {
-        fail "$root/rtl/files.f does not name every replaced file ([dict keys $replacements])"
+        fail "$root/[rtl_list] does not name every replaced file ([dict keys $replacements])"
     }
     write_file $list_file "[join $lines \n]\n"
     return [list --list $list_file --list [model_list]]

@@ -11,6 +11,7 @@ override LAYOUT_BUILD := build/wide
 override RTL_FILES := $(sort $(shell cat rtl/wide/files.f))
 override MACROS := fakeram7_256x256 fakeram_256x64 fakeram7_64x28
 export MODEL_LIST := models/files_wide.f
+export RTL_LIST := rtl/wide/files.f
 export SRAM_COUNT := 7
 
 # the layout settings read over flow/settings.tcl, and an input of every stage
