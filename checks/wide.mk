@@ -281,7 +281,7 @@ endef
 
 eq-wide: EQUIV_THREADS = 4
 eq-wide:
-	@start=$$(date +%s); echo $$start > $(WIDE_CHECK_DIR)/eq.start
+	@mkdir -p $(WIDE_CHECK_DIR); start=$$(date +%s); echo $$start > $(WIDE_CHECK_DIR)/eq.start
 	$(call eq_wide,$(EQ_WIDE_DIR))
 	$(call EQUIV,$(EQ_WIDE_DIR)) || { tail -20 $(EQ_WIDE_DIR)/equivalence.log; echo "eq-wide: FAIL"; exit 1; }
 	@$(call EQUIV_VERDICT,$(EQ_WIDE_DIR))
