@@ -37,6 +37,7 @@ include checks/gating.mk
 include checks/wide.mk
 include flow/recover.mk
 include checks/congestion.mk
+include checks/bank_drop.mk
 
 # platform
 

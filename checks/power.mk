@@ -10,10 +10,15 @@ POWER_PROBE := checks/tb/measure_window.sv checks/tb/power_window_tb.sv
 POWER_CONFIG_NS = $(shell sed -n 's/^$(1) *= *\([0-9.]*\).*/\1/p' $(SIGNOFF_CONFIG))
 POWER_WINDOW_ARGS = +window_from_ns=$(call POWER_CONFIG_NS,from_ns) +window_to_ns=$(call POWER_CONFIG_NS,to_ns)
 
+# a derivative gives its own file lists
+POWER_RTL_LIST ?= rtl/files.f
+POWER_MODEL_LIST ?= models/files.f
+POWER_DESIGN_FILES := $(filter-out -%,$(shell cat $(POWER_RTL_LIST) $(POWER_MODEL_LIST) 2>/dev/null))
+
 # decisions of the workload run, on the bench as it stands
-$(POWER_CHECK_DIR)/window/power_window_tb: $(BENCH_SOURCES) $(POWER_PROBE) rtl/files.f models/files.f $(BENCH_DESIGN_FILES)
+$(POWER_CHECK_DIR)/window/power_window_tb: $(BENCH_SOURCES) $(POWER_PROBE) $(POWER_RTL_LIST) $(POWER_MODEL_LIST) $(POWER_DESIGN_FILES)
 	@mkdir -p $(@D)
-	verilator $(POWER_SIM_FLAGS) $(BENCH_FILE_LISTS) $(BENCH_SOURCES) $(POWER_PROBE) -Mdir $(@D)/obj -o ../power_window_tb \
+	verilator $(POWER_SIM_FLAGS) -f $(POWER_RTL_LIST) -f $(POWER_MODEL_LIST) $(BENCH_SOURCES) $(POWER_PROBE) -Mdir $(@D)/obj -o ../power_window_tb \
 	    > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
 
 power-window: $(POWER_CHECK_DIR)/window/power_window_tb
@@ -72,12 +77,12 @@ power-breakdown-bad:
 
 # share of the window's clk_core cycles in which each clock gate and SRAM is enabled; the counting
 # models take the place of the clock gate wrapper and the SRAM models
-POWER_SHARE_RTL := $(filter-out rtl/sfe_clock_gate.v,$(filter-out -%,$(shell cat rtl/files.f)))
-POWER_SHARE_MODELS := $(filter-out models/fakeram%,$(shell cat models/files.f))
+POWER_SHARE_RTL := $(filter-out rtl/sfe_clock_gate.v,$(filter-out -%,$(shell cat $(POWER_RTL_LIST))))
+POWER_SHARE_MODELS := $(filter-out models/fakeram%,$(shell cat $(POWER_MODEL_LIST)))
 POWER_SHARE_COUNTERS := checks/tb/sfe_clock_gate.sv checks/tb/fakeram_counted.sv
 
-$(POWER_CHECK_DIR)/shares/power_window_tb: $(BENCH_SOURCES) $(POWER_PROBE) $(POWER_SHARE_COUNTERS) rtl/files.f models/files.f \
-    $(BENCH_DESIGN_FILES)
+$(POWER_CHECK_DIR)/shares/power_window_tb: $(BENCH_SOURCES) $(POWER_PROBE) $(POWER_SHARE_COUNTERS) $(POWER_RTL_LIST) \
+    $(POWER_MODEL_LIST) $(POWER_DESIGN_FILES)
 	@mkdir -p $(@D)
 	verilator $(POWER_SIM_FLAGS) checks/tb/measure_window.sv $(POWER_SHARE_MODELS) $(POWER_SHARE_RTL) $(POWER_SHARE_COUNTERS) \
 	    $(BENCH_SOURCES) checks/tb/power_window_tb.sv -Mdir $(@D)/obj -o ../power_window_tb \

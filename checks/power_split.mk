@@ -28,10 +28,10 @@ split_grade := $(POWER_SPLIT_DIR)/grade_$(POWER_SPLIT_GRADE)
 # value changes of the kept groups in the power window, from the workload run on the RTL
 KEPT_PROBE_DIR := $(POWER_CHECK_DIR)/kept
 
-$(KEPT_PROBE_DIR)/kept_groups_tb: $(BENCH_SOURCES) $(POWER_PROBE) checks/tb/kept_groups_tb.sv rtl/files.f models/files.f \
-    $(BENCH_DESIGN_FILES)
+$(KEPT_PROBE_DIR)/kept_groups_tb: $(BENCH_SOURCES) $(POWER_PROBE) checks/tb/kept_groups_tb.sv $(POWER_RTL_LIST) $(POWER_MODEL_LIST) \
+    $(POWER_DESIGN_FILES)
 	@mkdir -p $(@D)
-	verilator $(filter-out --top-module power_window_tb,$(POWER_SIM_FLAGS)) --top-module kept_groups_tb $(BENCH_FILE_LISTS) \
+	verilator $(filter-out --top-module power_window_tb,$(POWER_SIM_FLAGS)) --top-module kept_groups_tb -f $(POWER_RTL_LIST) -f $(POWER_MODEL_LIST) \
 	    $(BENCH_SOURCES) $(POWER_PROBE) checks/tb/kept_groups_tb.sv -Mdir $(@D)/obj -o ../kept_groups_tb \
 	    > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
 

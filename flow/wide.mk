@@ -82,3 +82,9 @@ override OWN_ONCE_CHECKS := check-floorplan check-floorplan-bad check-reset-x ch
     check-spare-protection check-spare-protection-bad recover-floor-bad check-wide-lockstep check-wide-lockstep-bad \
     check-wide-assertions-bad check-wide-buffer-drop check-wide-buffer-drop-bad wide-reset-random wide-reset-random-bad \
     wide-bank-accesses wide-bank-accesses-bad eq-wide eq-wide-bad wide-scan-root wide-scan-root-bad
+
+# window, enable shares and kept groups of the workload on the derivative's RTL, in a folder of its own
+POWER_RTL_LIST := rtl/wide/files.f
+POWER_MODEL_LIST := models/files_wide.f
+override POWER_CHECK_DIR := build/wide/checks/power
+override POWER_SHARE_COUNTERS := checks/tb/sfe_clock_gate.sv checks/tb/fakeram_counted.sv checks/tb/fakeram7_256x256_counted.sv
