@@ -778,6 +778,222 @@ Checks
 
 The floorplan check counts every spare by cell, Vt included, and the 16 tie cells in the routed database against this plan. It holds each spare to the cell of its kind and set (``spare_vt``), and each spare and tie cell to the place and cell that the spares stage gave it. Its bad cases lack one spare, lack one tie cell, and give one NAND2 of the local set the SLVT cell of its footprint, as a repair that swapped its Vt would leave it. The spare report (``make spare-report``) gives every spare by set and kind with its cell, Vt and count, and the local set by kind against release 2.1's change, as in the table above. It fails on a kind of the local set with fewer cells of the planned cell within 20 um of both units than planned, on a local cell out of that reach, on a spare off its planned cell, on a register more than 20 um from a whole uniform group, and on used spares that differ from a given count. Its bad cases put the local NAND2 cells into RVT, move one local group 25 um east, and hold the layout to one used inverter. The equivalence check of the placed netlist is unchanged, since with scan_en low nothing reads the spare flops.
 
+Derivative patna_sfe_wide
+-------------------------
+
+``patna_sfe_wide`` is release 3.1 for a chip whose SRAM set offers the IQ buffer as two 256x256 single-port macros (``fakeram7_256x256``, 33.25 by 84 um, 512 data pins each on M4 at 0.144 um) instead of four 256x128. It takes release 3.1's place in the same package. Function, register map, ID (0x5FE0_0406 at LANES = 4), ports, pin positions and order, die, core, rows, power straps, bump plan, modes, the 1.0 GHz constraints, the latency of 18 core cycles and the throughput are release 3.1's. Only the PRB buffer (``rtl/wide/sfe_prb_buffer.v``) and its SRAM wrapper (``rtl/wide/sfe_sram_256x256.v``) differ, and the block holds seven macros instead of nine. The derivative is signed off at 1.0 GHz alone under ``signoff/patna_sfe_wide.toml``. It is built by ``make VARIANT=wide`` in ``build/wide`` with release 3.1's flow and settings, synthesis and repair aimed at 0.8 ns as for release 3.1, and only the memory settings of ``flow/settings_wide.tcl`` read over them. Release 3.1's own build reads none of the derivative's files.
+
+Organization
+^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - word
+     - organization
+   * - u_iq_bank0, u_iq_bank1
+     - fakeram7_256x256
+     - the RE pair (2k, 2k + 1), the even RE in bits 127:0 and the odd RE in bits 255:128
+     - RE r of slot s in bank (r >> 1) & 1 at address 3s + (r >> 2)
+   * - u_sym_bank0, u_sym_bank1, u_llr_bank0, u_llr_bank1, u_user_state
+     - as release 3.1
+     - as release 3.1
+     - as release 3.1 (Memories)
+
+A PRB takes three words in each IQ bank, so the sixteen PRB slots use 48 words of each bank, as in release 3.1. The compressor is release 3.1's and still asks for IQ by RE, with ``iq_read_bank`` = r mod 4 and ``iq_read_address`` = 3s + (r >> 2), so bit 1 of the bank field selects the wide bank and bit 0 the half of the word. In a normal PRB the IQ accesses are one 256-bit write and one 256-bit read for each RE pair, half as many accesses as release 3.1 makes with 128-bit words.
+
+Writes
+^^^^^^
+
+The macro has no write mask, so a word is always written whole. Each bank has a holding register with an address and two halves. The even RE of a pair loads the address and the low half, the odd RE loads the high half and sets the bank's pair flag (``iq_pair_pending``), and the pair is written in the first cycle after the odd RE in which the bank is not read. Reads take priority, and a bank is never read in two running cycles, so a pair is written at most two cycles after its odd RE. The bank's next even RE comes at least three cycles after that odd RE in a normal PRB, so the holding register is free by then.
+
+A PRB that ends early can leave a pair waiting in bank 0 when the next PRB's RE 0 arrives for the same bank. The even RE therefore always loads the low half and clears the pair flag, discarding a pending pair, which can only belong to a dropped PRB. The odd RE's setting of the flag wins over the clearing by a write in the same cycle. The join is never stalled for a bank, so the ready signals at the ports are release 3.1's in every cycle. From the ports this case cannot be reached, because the ingress rejects the beat that carries an early tlast and the pacing keeps the next RE 0 at least three cycles after the last joined RE. The discard is checked on the buffer alone (Checks). The last write of a PRB is the pair (10, 11), one cycle after RE 11 as in release 3.1, so the latency table (Latency) is unchanged.
+
+Reads
+^^^^^
+
+Every odd RE is requested right after its even partner, at the same bank and address, with no other IQ read between, at both LANES settings. The buffer therefore reads a bank only for an even request. It keeps the whole word in the read register, low half to ``iq_read_data`` and high half to ``iq_read_high``, and serves the odd request from ``iq_read_high`` without touching the bank. The choice is made from bit 0 of ``iq_read_bank``, a register output of the compressor, so each bank's chip enable stays one gate from registers (``iq_read_hit | iq_pair_pending``) and settles ahead of the SRAM gate's lead. At LANES = 4 a bank is read once in every four cycles and written once in every four, and a held write waits at most one cycle. At LANES = 3 the reads of a PRB fall in cycles 0, 2, 5, 8, 10 and 13 of 16.
+
+A read never meets a pending pair: a PRB's last pair is written by cycle 3 after its last RE, its first read comes at cycle 8, and a dropped PRB is never read. The wide buffer therefore has no path from the holding register to the read data, where release 3.1's buffer answers a read of a held address from its holding register. Two assertions in the buffer state these invariants in every simulation from the first core reset on: an odd request follows its even partner at the same bank and address, and no read address equals a pending pair's.
+
+Clock gating of the buffer
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The IQ part of the buffer is gated by the rule of Clock gating. Its gates, measured by ``make VARIANT=wide enable-shares`` in the power window of the workload run at 1.0 ns (2,629 clk_core edges), are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 30 14
+
+   * - gate
+     - flops or SRAM behind it
+     - enable
+     - share of the window's clk_core edges
+   * - ``u_buffer.g_iq[0].u_hold_low_gate``
+     - 136 (iq_hold_address, iq_hold_low)
+     - ``iq_load_low[b]``, an even RE for the bank
+     - 24.9%
+   * - ``u_buffer.g_iq[1].u_hold_low_gate``
+     - 136 (iq_hold_address, iq_hold_low)
+     - ``iq_load_low[b]``
+     - 25.0%
+   * - ``u_buffer.g_iq[0].u_hold_high_gate``
+     - 128 (iq_hold_high)
+     - ``iq_load_high[b]``, an odd RE for the bank
+     - 25.0%
+   * - ``u_buffer.g_iq[1].u_hold_high_gate``
+     - 128 (iq_hold_high)
+     - ``iq_load_high[b]``
+     - 25.0%
+   * - ``u_buffer.u_iq_high_gate``
+     - 128 (iq_read_high)
+     - ``iq_data_valid & ~iq_data_odd``, the cycle after an even request
+     - 16.9%
+   * - ``u_buffer.u_iq_read_gate``
+     - 128 (iq_read_data)
+     - ``iq_data_valid``, the cycle after any request
+     - 33.7%
+   * - ``u_buffer.u_iq_bank0.u_macro_gate``
+     - fakeram7_256x256
+     - ``ce`` = ``iq_read_hit[0] | iq_pair_pending[0]``
+     - 33.4%
+   * - ``u_buffer.u_iq_bank1.u_macro_gate``
+     - fakeram7_256x256
+     - ``ce`` = ``iq_read_hit[1] | iq_pair_pending[1]``
+     - 33.4%
+
+In the same window release 3.1's four ``g_iq[b].u_hold_gate`` (136 flops each) open at 24.9% to 25.0% of the edges, its four IQ macro gates at 33.4% each, and its ``u_iq_read_gate`` at 33.7%. The derivative has one gate more on registers (47 against 46) and two fewer on SRAMs, 58 in all. Each wide bank opens as often as a release 3.1 bank, so the IQ macros see half of release 3.1's clock edges.
+
+These IQ registers of the buffer keep a feedback mux or clock freely:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - registers
+     - flops
+     - reason
+   * - ``u_buffer.iq_pair_pending``
+     - 2
+     - one flop a bank with a reset, a set by the odd RE and a clear by the even RE or the write, in that priority, which a gate enable would have to repeat. Below the 8 flops of the gating rule
+   * - ``u_buffer.iq_data_valid``
+     - 1
+     - the registered ``iq_read``, loaded at every edge. It is the enable of both read gates
+   * - ``u_buffer.iq_data_bank``, ``u_buffer.iq_data_odd``
+     - 2
+     - no enable: they take bit 1 and bit 0 of every request, and the read register's select needs them in the cycle after each one
+
+Floorplan
+^^^^^^^^^
+
+The two IQ banks form one facing pair in the northeast, bank 0 MY with its pins east and bank 1 R0 with its pins west, round one channel. The row keeps release 3.1's west edge, the first step of the 0.432 um macro grid east of the symbol pair. The LLR, symbol and user-state macros keep release 3.1's places.
+
+.. list-table:: Macros of the derivative (lower left corner, um)
+   :header-rows: 1
+
+   * - macro
+     - orientation
+     - x
+     - y
+   * - u_iq_bank0 (fakeram7_256x256)
+     - MY, pins east
+     - 88.128
+     - 15.120
+   * - u_iq_bank1 (fakeram7_256x256)
+     - R0, pins west
+     - 145.152
+     - 15.120
+   * - u_llr_bank0, u_llr_bank1
+     - R0
+     - 23.760
+     - 58.320 and 10.800
+   * - u_sym_bank0, u_sym_bank1
+     - MY and R0
+     - 43.200 and 68.688
+     - 56.160
+   * - u_user_state
+     - R0
+     - 57.024
+     - 36.720
+
+The channel holds both banks' holding registers and both read registers, 789 flops, about 9 a um of its 84 um height against 3 to 5 in each of release 3.1's two channels, and takes 1,046 data and control pins on M4 at 0.144 um, twice release 3.1's pin density. The wide macros are 0.38 um narrower than two 256x128, so the channel and the east strip share what release 3.1 gave to two channels, a pair gap and the strip. Trial routes of the whole flow at 10.382, 17.726, 20.750 and 23.774 um all ended with no overflow and no violation of the detailed route, in the channel or at the IQ pins (run wide-1), so the router limits none of these widths. The width is set at 23.774 um (``iq_channel``), the one of the two widths taken through the whole flow whose layout met every clock target, with the least crowded channel of the trials (fullest gcell 71.2% of the tracks on M2 to M7). The east strip keeps 40.298 um (``east_strip``), against release 3.1's two channels of 10.496 um, a pair gap of 6.608 um and a strip of 36.092 um. Widths step by 0.432 um on the macro grid.
+
+The macros take 8,482.7 um2 against release 3.1's 8,514.7 um2. The synthesized derivative has 23,617 cells (release 3.1: 23,543) with 3,650.3 um2 of standard cells, and starts at 52.80% at release 3.1's outline, 0.11 point below release 3.1's 52.91% and inside the floorplan check's half point of 53%.
+
+Clock tree
+^^^^^^^^^^
+
+The tree is built by release 3.1's script with seven macro clock pins instead of nine. The IQ banks' pins are hung ahead of the clk_core register mean, as release 3.1's are, for the SRAMs' 50 ps hold. On the routed layout of run wide-2 the clock report gives, at SS against release 3.1 (final-13):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS
+     - release 3.1
+     - derivative
+     - limit
+   * - clk_core insertion
+     - 334.8 ps
+     - 309.4 ps
+     - 350 ps
+   * - clk_div2 and clk_div4 insertion
+     - 340.1 and 326.3 ps
+     - 316.5 and 297.7 ps
+     - 420 ps
+   * - skew within clk_core (FF)
+     - 67.5 ps (54.7 ps)
+     - 55.3 ps (51.7 ps)
+     - 80 ps
+   * - worst skew at the crossing registers (FF)
+     - 22.6 ps (21.2 ps)
+     - 32.4 ps (30.3 ps)
+     - 80 ps, aimed at 40 ps
+   * - IQ bank clock pins ahead of the clk_core mean (FF)
+     - 46.7 to 61.3 ps (25.0 to 37.2 ps)
+     - 65.6 and 69.7 ps (41.0 and 44.3 ps)
+     - 
+
+The gates of the hold registers lie within 9 ps of the clk_core mean. The latest registers of the domain are the packer's buffer words behind its four buffer gates (309.4 ps), as in release 3.1.
+
+Power grid and drop
+^^^^^^^^^^^^^^^^^^^
+
+The grid is release 3.1's, with the same straps, feed points and bumps. The wide macros bring their supplies as M4 straps over their whole width, as the 256x128 do, and the macro grid takes them in its cell list (``sram_grid_cells``). The requirements give no drop figure for a 256x256, so each wide bank carries 8.0 mW on top of its Liberty power, the two 256x128 banks that it replaces at the same bits per second (``power.macro_mw`` of the sign-off limits). The macros' total for the drop stays 26.5 mW. A wide bank carries twice the power of a release 3.1 bank over the same height, 2.86 against 2.85 uW per um2 of outline, so the drop is read at the IQ banks as well as at the worst point of each rail.
+
+Checks
+^^^^^^
+
+The derivative's own checks are release 3.1's checks of the layout at 1.0 GHz (floorplan, reset state, divider, scan, SLVT share, spares and their protection, the recovery floor, the clock and crossing reports), each with its failing case, and the proofs of the wide buffer against release 3.1 in ``checks/wide.mk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - what it shows
+   * - ``check-wide-lockstep``
+     - the derivative's RTL runs beside release 3.1's (46a44a8) over the twelve testbench runs, the wrap run and a drop run at 1.0 ns, LANES 4 and 3, every output port compared in every cycle
+   * - ``check-wide-lockstep-bad``
+     - copies with a stale high half, a pair written with the previous low half, and a join stalled on a waiting pair each stop the lockstep
+   * - ``check-wide-buffer-drop``, ``check-wide-buffer-drop-bad``
+     - the buffer alone meets a pending pair at every drop size (2, 6 and 10 REs) and LANES setting and reads every word back whole. Copies that lose the pair or write the previous low half fail it
+   * - ``check-wide-assertions-bad``
+     - each of the two assertions fails a testbench run on a copy that breaks its invariant
+   * - ``wide-reset-random``
+     - the locked testbench's reset_random run from ten random start states
+   * - ``wide-bank-accesses``
+     - one read for each pair read and one write for each pair written, 225 reads and 660 writes a bank in the workload run
+   * - ``eq-wide``
+     - every unit but the PRB buffer is equivalent to release 3.1's
+   * - ``wide-scan-root``
+     - the root clock mux in scan mode, which the locked testbench does not reach
+   * - ``bank-drop``
+     - the static drop at each IQ bank and at the worst point of each rail, from the sign-off run
+
+The floorplan check holds the channel and the east strip to their settings within half a grid step. The locked testbench passes unchanged on the derivative's RTL and netlists in its sign-off run.
+
 Releases
 --------
 
