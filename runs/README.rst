@@ -474,6 +474,33 @@ Each row is a run of the flow that decided something. Timing is setup and hold a
      - 0
      - 23,617 cells synthesized, 29,030 routed, starting utilization 52.80%; channel set to 23.774 um, where every clock target is met (20.750 um: clk_core insertion 353.1 ps at SS)
      - ``wide-1.rst``
+   * - wide-proof-1
+     - proofs of the derivative's PRB buffer against release 3.1 on the RTL, and sign-off's coverage and mutants of patna_sfe_wide
+     - 
+     - 
+     - 
+     - 
+     - 
+     - two proofs fail: the drop run never meets its case, which the ports cannot reach, and reset_random stops on a buffer assertion before the first reset; coverage 99.07% of lines, mutants 29 of 30
+     - ``wide-proof-1.rst``
+   * - wide-proof-2
+     - the same proofs with the assertions armed at the first core reset, and the unit drop bench of the buffer
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every target passes; on the buffer alone 24 even REs meet a pending pair at each drop size and LANES, none of 5,856 reads differs
+     - ``wide-proof-2.rst``
+   * - wide-2
+     - derivative patna_sfe_wide at an IQ channel of 23.774 um to GDS, its whole sign-off at 1.0 GHz without the release bars, and its own checks
+     - +199.1 at 1.0 GHz
+     - 0
+     - +2.1
+     - none
+     - drc passed
+     - 29,030 placed cells, SLVT 5.0%, 687 hold buffers; kit cells 13.38 mW, 50.11 mW in all, 601 pJ a PRB, drop 1.55% and 1.20%; sign-off fails only rebuilt and record; own checks 36 of 36
+     - ``wide-2.rst``
 
 From route-2 on, WNS and hold are sign-off's worst setup and hold slack over both modes and all three corners, on its own extraction (setup at SS in functional mode, hold at FF). route-1's figures are the flow's, after the clock tree and its repair, and so are those of trial-1 and trial-2, at clk_core 0.8 ns on the placement estimate. From route-5 on the runs build the 1.25 GHz grade at clk_core 0.8 ns; figures marked flow are the flow's own after the round on the routes, and a figure at 1.0 GHz is the same layout's under the 1.0 GHz grade's constraints.
 
