@@ -357,3 +357,45 @@ The power recovery of release 3.1 (specification, Power) was read by one reviewe
      - minor
      - The core ((2.16, 2.16) to (218.70, 108.27) um, 393 rows) is typed into the reference from the integration notes, and the floorplan check holds the core to the same figures.
      - ``make pin-reference`` writes release 3.0's abstract with the typed core as 393 rows (``RELEASE_CORE`` in the Makefile), and sign-off's frozen check keeps the outline item at both grades: 4 of 4 items passed on release 3.0's layout and in final-13. The floorplan check passed on the core and failed, in ``check-floorplan-bad``, on a copy of the placement with every row moved one row north.
+
+Derivative review
+-----------------
+
+The derivative ``patna_sfe_wide`` (specification, Derivative patna_sfe_wide) was read by one reviewer who had no part in its plan, with the requirements and the whole plan, working cases through it by reading and arithmetic. Its rows are cited as rows of the derivative review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - A PRB whose three streams agree on tlast at RE 5 is dropped with its last pair (4, 5) in bank 0. If the compressor reads bank 0 in the next cycle, the pair waits, and the next PRB's RE 0 can arrive for bank 0's low half in that cycle. Overwriting gives a word of RE 0 of the new PRB and RE 5 of the dropped one and can lose the new pair (0, 1). Stalling the join fills the skid buffers, drops eq tready for a cycle and moves the next packet, so the lockstep with release 3.1 fails. The same holds at 2 and 10 REs and at LANES = 3.
+     - serious
+     - The even RE always loads the low half and discards a pending pair, which can only belong to a dropped PRB. The odd RE's setting of the pair flag wins over a write's clearing of it. The join is never stalled for a bank.
+     - The case cannot be reached from the ports: the ingress rejects the beat that carries the early tlast, so a PRB of 2, 6 or 10 REs leaves only a low half, and after a PRB of 3, 7 or 11 REs the next RE 0 joins at least 3 cycles after the last joined RE, when the pair has been written (run wide-proof-1). The top-level drop run of ``make check-wide-lockstep`` shows this in its counts (940 pairs held behind a read, no even RE meeting a pending pair) and keeps every output in step with release 3.1 at LANES 4 and 3, and the join-stall copy stops it (wide-proof-2). ``make check-wide-buffer-drop`` drives the case on the buffer alone: 24 even REs meet a pending pair at each drop size and LANES setting, and none of 5,856 reads differs. The lost-pair and previous-low-half copies fail it (``check-wide-buffer-drop-bad``, wide-proof-2).
+   * - U2
+     - Serving the odd RE from the read register only when it holds the same bank and address misses every time, because the register loads at the end of the cycle after the even request and still holds the other bank's pair. Each bank is then read in two running cycles, a held write waits two cycles, the IQ read energy doubles, and the chip enable comes from a 9-bit compare instead of one gate from a register.
+     - minor
+     - Every odd RE is served from the read word without a bank access, chosen by the parity of the request, a register output of the compressor. An assertion holds that an odd request follows its even partner at the same bank and address.
+     - ``make check-wide-lockstep``: 13 of 13 runs and the drop run in step with release 3.1 at LANES 4 and 3 (wide-proof-2). ``make wide-bank-accesses`` counts 225 reads and 660 writes in each wide bank in the workload run, one read for each pair, and its bad copy, which reads the bank for the odd RE too, shows 450 (wide-proof-1). The odd-request assertion is in every testbench run, and ``check-wide-assertions-bad`` fires it in 9 runs of a copy that asks for the odd RE one address on (wide-proof-2).
+   * - U3
+     - The plan gave the width of release 3.1's second IQ channel to the east strip. One channel now holds about 800 flops and 1,046 pins, about 9 flops and 12.5 pins a um of its height against 3 to 5 flops and 6.4 pins in each release 3.1 channel, while the wide macros free only 0.38 um, so the channel would need both channels' width.
+     - minor
+     - The channel width is set from trial routes (the congestion map and the violations of the detailed route at the IQ macro pins), and the east strip gets only what is left.
+     - Run wide-1 routed the channel at 10.382, 17.726, 20.750 and 23.774 um with ``make VARIANT=wide channel-trial``. Every width ended with no overflow and no violation of the detailed route, in the channel or within 1 um of an IQ pin, so routing limited none of them and did not show the need for both channels' width. The width was set at 23.774 um by the clock targets: at 20.750 um the layout missed the clk_core insertion at SS by 3.1 ps through one slow gated subtree, and at 23.774 um it met every clock target. The floorplan check holds the channel and the east strip (40.298 um) within half a grid step on the placed and routed layout, and its bad case with IQ bank 1 one step east fails on both.
+   * - U4
+     - Rebuilding release 3.1 byte for byte after every landing cannot be seen by CI, which stops at global placement. A landing that moves the shared SRAM pin lead changes release 3.1's tree, DEF and GDS and still passes CI.
+     - minor
+     - Every ``make signoff`` compares release 3.1's rebuilt GDS, SPEF and text views with the sizes and SHA-256 in release/3.1's MANIFEST, and a landing that changes a file that release 3.1's build reads carries such a rebuild in its run record.
+     - ``make check-release-manifest`` and its bad case ``check-release-manifest-bad`` (``checks/release_manifest.mk``) run in every ``make signoff``. On release-8's hand-off the check finds all 13 files equal to the manifest, and the bad case, with one line added to ``patna_sfe_func.sdc``, fails it on that file alone (run wide-2). The derivative's landing carried the rebuild of release 3.1, whose databases, GDS, SPEF and views came out byte for byte (wide-1).
+   * - U5
+     - A read can never meet a pending pair: a PRB's last pair is written by cycle 3 after its last RE, its first read comes at cycle 8, and a dropped PRB is never read. A bypass from the holding register to the read data would be unreachable, its mutants would survive and its lines would stay uncovered. Release 3.1 has the same path.
+     - minor
+     - The wide buffer has no such bypass, and an assertion holds that no read address equals a pending pair's. Release 3.1's buffer is left as it is.
+     - The pending-pair assertion is in every testbench run, and ``check-wide-assertions-bad`` fires it in 7 runs of a copy whose pair stays pending (wide-proof-2). Sign-off's coverage and mutant checks of ``patna_sfe_wide`` leave nothing in ``sfe_prb_buffer`` uncovered (99.07% of lines and 98.85% of branches over the block) and catch 29 of 30 mutants and 20 of 20 in control logic (wide-proof-1). @@U5@@
+
+The reviewer worked these cases through without a fault: a normal PRB at LANES 4 and 3; an ingress stall inside a pair; drops at odd RE counts; MAC backpressure with 255 words of a bank in use; a slot used again back to back; a core reset in the middle of a pair; scan shift; pin access at 0.144 um with the pins on the 0.048 um track grid; the starting utilization; the drop density at the IQ banks; the wide macro's read timing and its 50 ps setup and hold; the SRAM hold lead at FF; seven macro clock pins.

@@ -1,7 +1,7 @@
 wide-2: layout and sign-off of patna_sfe_wide
 =============================================
 
-The derivative's final layout, with the IQ channel at 23.774 um (``flow/settings_wide.tcl``), built by ``make VARIANT=wide route handoff`` at main's aff0ff5 in ``build/wide``, and judged by the whole sign-off of ``signoff/patna_sfe_wide.toml`` without the release bars and by the derivative's own checks (``make VARIANT=wide own-checks RUN_NAME=wide-2 CHECK_JOBS=3``). Its synthesis, 9_place, 13_route and 17_recover are the layout of wide-1's last build at 23.774 um, so the flow's figures below are those of wide-1. The figures of the power split, the hold buffers, the spares, the SLVT share, the drop at the banks and the enable shares were made afterwards from copies of that layout, its sign-off folder and its reports, with at most 4 threads, by the targets named with each. Release 3.1's figures are sign-off's of release-8 at 1.0 GHz, whose layout is final-13's byte for byte, unless a row names another source.
+The derivative's final layout, with the IQ channel at 23.774 um (``flow/settings_wide.tcl``), built by ``make VARIANT=wide`` through 17_recover and the hand-off views in ``build/wide`` at main's aff0ff5, and judged by the whole sign-off of ``signoff/patna_sfe_wide.toml`` without the release bars and by the derivative's own checks (``make VARIANT=wide own-checks RUN_NAME=wide-2 CHECK_JOBS=3``). Its cell counts, the flow's timing and the clock report are those of wide-1's build at 23.774 um. The figures of the power split, the hold buffers, the spares, the SLVT share, the drop at the banks and the enable shares were made afterwards from copies of that layout, its sign-off folder and its reports, with at most 4 threads, by the targets named with each. Release 3.1's figures are sign-off's of release-8 at 1.0 GHz, whose layout is final-13's byte for byte, unless a row names another source.
 
 Sign-off
 --------
