@@ -396,6 +396,6 @@ The derivative ``patna_sfe_wide`` (specification, Derivative patna_sfe_wide) was
      - A read can never meet a pending pair: a PRB's last pair is written by cycle 3 after its last RE, its first read comes at cycle 8, and a dropped PRB is never read. A bypass from the holding register to the read data would be unreachable, its mutants would survive and its lines would stay uncovered. Release 3.1 has the same path.
      - minor
      - The wide buffer has no such bypass, and an assertion holds that no read address equals a pending pair's. Release 3.1's buffer is left as it is.
-     - The pending-pair assertion is in every testbench run, and ``check-wide-assertions-bad`` fires it in 7 runs of a copy whose pair stays pending (wide-proof-2). Sign-off's coverage and mutant checks of ``patna_sfe_wide`` leave nothing in ``sfe_prb_buffer`` uncovered (99.07% of lines and 98.85% of branches over the block) and catch 29 of 30 mutants and 20 of 20 in control logic (wide-proof-1). @@U5@@
+     - The pending-pair assertion is in every testbench run, and ``check-wide-assertions-bad`` fires it in 7 runs of a copy whose pair stays pending (wide-proof-2). Sign-off's coverage and mutant checks of ``patna_sfe_wide`` leave nothing in ``sfe_prb_buffer`` uncovered (99.07% of lines and 98.85% of branches over the block) and catch 29 of 30 mutants and 20 of 20 in control logic (wide-proof-1). In run wide-2 the whole sign-off's coverage check gives 99.08% of lines (1,073 of 1,083) and 98.85% of branches, with no uncovered branch in the buffer, and its mutant check catches 30 of 30 with the configuration's extra bench (29 of 30 by the locked testbench alone) and 20 of 20 in control logic.
 
 The reviewer worked these cases through without a fault: a normal PRB at LANES 4 and 3; an ingress stall inside a pair; drops at odd RE counts; MAC backpressure with 255 words of a bank in use; a slot used again back to back; a core reset in the middle of a pair; scan shift; pin access at 0.144 um with the pins on the 0.048 um track grid; the starting utilization; the drop density at the IQ banks; the wide macro's read timing and its 50 ps setup and hold; the SRAM hold lead at FF; seven macro clock pins.

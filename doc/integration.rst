@@ -1,7 +1,7 @@
 PATNA-SFE integration notes
 ===========================
 
-These notes are for the chip that carries one ``patna_sfe``. Release 3.1 (commit 46a44a8, see Changes in release 3.1) replaces release 3.0 at both speed grades with lower power, in a new layout that keeps release 3.0's function, ports, pins, outline and constraints. It is signed off at both grades in its release run, release-8, and is the release that a chip takes now. Release 3.0 (commit 94d3cba, see Changes in release 3.0) replaced release 2.1 at two speed grades, clk_core at 1.0 GHz and at 1.25 GHz, with one new layout that keeps release 2.1's function, ports, pins and outline. Release 2.1 (see Changes in release 2.1) is release 2.0 with a counter clear on a write and ID version 0x06, made in metal alone. Release 2.0 has the function, registers, ports, pin positions, outline and constraints of release 1.2, in a new synthesis and layout that holds spare cells and metal-programmable version bits for later metal-only changes (see Changes in release 2.0). Release 1.2 (commit 0d42c74) added the DOWNGRADED counter at 0x040 and ID version 0x05 to release 1.1 as a functional ECO (see Changes in release 1.2). Release 1.1 (commit 8aa7fd6) kept the function, ports, registers, clocks, modes and constraints of release 1.0 (commit 62ec90e) and gated the clocks of rarely written register groups and of the nine SRAMs, with a smaller outline and new pin positions (see Changes from release 1.0). The ports and registers are given in the interface manual, the structure and budgets in the specification, and each release's commit, run and figures in the PATNA-SFE releases document.
+These notes are for the chip that carries one ``patna_sfe``. Release 3.1 (commit 46a44a8, see Changes in release 3.1) replaces release 3.0 at both speed grades with lower power, in a new layout that keeps release 3.0's function, ports, pins, outline and constraints. It is signed off at both grades in its release run, release-8, and is the release that a chip takes now. Release 3.0 (commit 94d3cba, see Changes in release 3.0) replaced release 2.1 at two speed grades, clk_core at 1.0 GHz and at 1.25 GHz, with one new layout that keeps release 2.1's function, ports, pins and outline. Release 2.1 (see Changes in release 2.1) is release 2.0 with a counter clear on a write and ID version 0x06, made in metal alone. Release 2.0 has the function, registers, ports, pin positions, outline and constraints of release 1.2, in a new synthesis and layout that holds spare cells and metal-programmable version bits for later metal-only changes (see Changes in release 2.0). Release 1.2 (commit 0d42c74) added the DOWNGRADED counter at 0x040 and ID version 0x05 to release 1.1 as a functional ECO (see Changes in release 1.2). Release 1.1 (commit 8aa7fd6) kept the function, ports, registers, clocks, modes and constraints of release 1.0 (commit 62ec90e) and gated the clocks of rarely written register groups and of the nine SRAMs, with a smaller outline and new pin positions (see Changes from release 1.0). The derivative ``patna_sfe_wide``, release 3.1 with two 256x256 IQ banks for a chip with another SRAM set, is described under Derivative patna_sfe_wide. The ports and registers are given in the interface manual, the structure and budgets in the specification, and each release's commit, run and figures in the PATNA-SFE releases document.
 
 The views of release 2.1 are written to ``release/2.1`` by its release run, and ``release/2.1/MANIFEST.rst`` lists them with the GDS and SPEF files, their sizes and checksums, with the mask change table against release 2.0 beside them. The views of releases 1.1, 1.2 and 2.0 stay in ``release/1.1``, ``release/1.2`` and ``release/2.0``, those of release 3.0 are in ``release/3.0``, and those of release 3.1 in ``release/3.1``. Figures of release 1.1 below are from its release run, release-3, figures of release 1.2 from release-4, figures of release 2.0 from release-5 (commit 5493177), and figures of release 2.1 from release-6 (commit 2fe9943). Figures of release 3.0 are from its release run, release-7 (commit 94d3cba), and figures of release 3.1 from run final-13, whose layout its release run, release-8, rebuilds.
 
@@ -110,6 +110,75 @@ Release 3.1 replaces release 3.0 at both speed grades with lower power and the s
      - unchanged
 
 A chip that takes release 3.1 takes the new GDS, netlist, parasitics, and the Liberty and SDC of its grade, times the block again and makes its scan patterns again. The abstract, pins, bump plan and place in the floorplan stay those of release 3.0.
+
+Derivative patna_sfe_wide
+-------------------------
+
+``patna_sfe_wide`` is release 3.1 for a chip whose SRAM set gives the IQ buffer as two 256x256 single-port macros (``fakeram7_256x256``) in place of four 256x128 (specification, Derivative patna_sfe_wide). It drops into release 3.1's place in the floorplan and the package. Function, register map, ports, pin positions and order, die, core, rows, power straps, bump plan, modes, the 1.0 GHz constraints, latency and throughput are release 3.1's. The derivative has the 1.0 GHz grade alone and is signed off under ``signoff/patna_sfe_wide.toml``. Its views are written by ``make VARIANT=wide handoff`` and are to be released in ``release/wide-1.0`` with their MANIFEST. Figures of the derivative below are from run wide-2 and those of release 3.1 from final-13 and release-8, all at 1.0 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - item
+     - release 3.1
+     - derivative
+   * - function at the ports and register map
+     - release 3.0's
+     - unchanged, cycle for cycle at every port. ``make check-wide-lockstep`` runs the derivative's RTL beside release 3.1's over every testbench run, the wrap run and a drop run at 1.0 ns, LANES = 4 and 3, every output port compared in every cycle. ``make eq-wide`` proves every unit but the PRB buffer equal to release 3.1's
+   * - ID register
+     - 0x5FE0_0406 at LANES = 4 (0x5FE0_0306 at LANES = 3)
+     - unchanged
+   * - SRAMs that the chip supplies
+     - four fakeram_256x128, four fakeram_256x64, one fakeram7_64x28
+     - two fakeram7_256x256 (``u_buffer.u_iq_bank0``, ``u_buffer.u_iq_bank1``, 33.25 by 84 um, 512 data pins each on M4 at 0.144 um), four fakeram_256x64, one fakeram7_64x28
+   * - abstract (LEF), pins, pin order, outline
+     - ``release/3.1/patna_sfe.lef``
+     - byte for byte release 3.1's LEF. The frozen check of the sign-off configuration holds ports, pins, pin order and outline against release 3.1's abstract with the core of release 1.1 ((2.16, 2.16) to (218.70, 108.27) um, 393 rows) given as figures
+   * - GDS
+     - ``patna_sfe.gds``
+     - new on every layer, with the two wide IQ banks as abstracts in the northeast round one channel of 23.774 um. The other macros keep their places
+   * - netlist
+     - 23,534 cells synthesized, 29,998 placed
+     - new: 23,610 cells synthesized, 29,030 placed. Same module ports in the same order. The buffer's IQ registers and the IQ macro instances have new names
+   * - SPEF per corner
+     - slow and fast
+     - new, from the derivative's layout, with the same extraction rules
+   * - Liberty per corner
+     - ``patna_sfe_slow.lib``, ``patna_sfe_fast.lib`` and the 1.25 GHz pair
+     - ``patna_sfe_slow.lib`` and ``patna_sfe_fast.lib`` only, with the same cell name, pins and bus order. The arcs and the area differ (13,052.0 against 13,104.5 um2)
+   * - SDC per mode
+     - ``patna_sfe_func.sdc``, ``patna_sfe_shift.sdc`` and the 1.25 GHz pair
+     - ``patna_sfe_func.sdc`` and ``patna_sfe_shift.sdc`` from the same source constraints. The SRAM derate names fakeram7_256x256 in place of fakeram_256x128, and the reference registers of the port delays are the derivative's
+   * - scan chains
+     - 16 chains, 7,336 flops
+     - 16 chains in the same domains, 7,445 flops (the 13 clk_core chains 524 flops each), stitched on the new placement, so the chip makes its scan patterns again
+   * - spare cells and tie pairs
+     - 632 spares
+     - 632 spares, the local set within 18.6 um of the register file and 18.5 um of the decision unit. The tie pairs give 0x06
+   * - setup and hold, both modes, SS and FF
+     - +199.0 ps setup (func, SS), +1.6 ps hold (FF)
+     - +199.1 ps setup (func, SS), +2.1 ps hold (FF, both modes)
+   * - clock insertion, skew, crossings at SS
+     - clk_core 334.8 ps, clk_div2 340.1 ps, skew 67.5 ps within clk_core, crossing registers within 22.6 ps
+     - clk_core 309.4 ps, clk_div2 316.5 ps, skew 55.3 ps within clk_core (51.7 ps at FF), crossing registers within 32.4 ps (30.3 ps at FF)
+   * - SLVT and LVT share, hold buffers
+     - 5.9% and 3.7%, 912
+     - 5.0% and 2.1%, 687
+   * - power in the workload window
+     - 14.56 mW in the kit cells, 12.32 mW of SRAM Liberty power, 53.38 mW in all with the 26.5 mW of macro figures
+     - 13.38 mW in the kit cells, 10.23 mW of SRAM Liberty power, 50.11 mW in all with the same 26.5 mW, the two wide banks at 8.0 mW each in place of four banks at 4.0 mW
+   * - static drop
+     - 1.78% on VDD and 1.07% on VSS, IQ banks at 0.52% to 0.84% on VDD and 0.39% to 0.70% on VSS
+     - 1.55% on VDD and 1.20% on VSS, both in the IQ channel beside bank 0, and the IQ banks at 0.92% and 0.79% on VDD and 0.61% and 0.67% on VSS
+   * - energy per PRB
+     - 641 pJ (175 pJ in the kit cells)
+     - 601 pJ (161 pJ in the kit cells)
+   * - latency and throughput
+     - 18 core cycles at most, one PRB every 12 cycles at LANES = 4
+     - unchanged
+
+The derivative and release 3.1 carry the same ID, 0x5FE0_0406, because their function and register map are the same. Software cannot tell the two apart from the block, and it needs no such knowledge. The chip's own ID register tells which of the two chips it runs on. A chip that takes the derivative takes its GDS, netlist, parasitics, Liberty and SDC as a whole set, with the two 256x256 macros in place of the four 256x128, times the block again and makes its scan patterns again. The abstract, the pins, the bump plan and the place in the floorplan stay release 3.1's. The two wide banks carry twice the power of a release 3.1 bank over the same height, and the drop under them must be checked again with the chip's compiled memory and its own figure (SRAMs).
 
 Changes in release 3.0
 ----------------------

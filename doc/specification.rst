@@ -962,6 +962,29 @@ Power grid and drop
 
 The grid is release 3.1's, with the same straps, feed points and bumps. The wide macros bring their supplies as M4 straps over their whole width, as the 256x128 do, and the macro grid takes them in its cell list (``sram_grid_cells``). The requirements give no drop figure for a 256x256, so each wide bank carries 8.0 mW on top of its Liberty power, the two 256x128 banks that it replaces at the same bits per second (``power.macro_mw`` of the sign-off limits). The macros' total for the drop stays 26.5 mW. A wide bank carries twice the power of a release 3.1 bank over the same height, 2.86 against 2.85 uW per um2 of outline, so the drop is read at the IQ banks as well as at the worst point of each rail.
 
+In run wide-2 the sign-off run's drop analysis gives 1.55% on VDD and 1.20% on VSS at the worst points (release 3.1: 1.78% and 1.07%). Both lie in the IQ channel, 2.6 um east of bank 0, among the hang buffers at the end of the clock trunk. ``make bank-drop`` reads the same analysis at the banks. The solver gives one node for each supply terminal of an instance, and no cell stands inside a macro, so the drop within a bank's outline is the drop at the bank's own node:
+
+.. list-table:: Static drop at 1.0 GHz, run wide-2 against release-8 (estimates, from the fakeram views)
+   :header-rows: 1
+
+   * - point
+     - VDD, release 3.1
+     - VDD, derivative
+     - VSS, release 3.1
+     - VSS, derivative
+   * - worst point of the rail
+     - 1.78%
+     - 1.55%
+     - 1.07%
+     - 1.20%
+   * - IQ banks
+     - 0.78%, 0.84%, 0.52%, 0.72% (banks 0 to 3)
+     - 0.92%, 0.79% (banks 0 and 1)
+     - 0.70%, 0.56%, 0.68%, 0.39%
+     - 0.61%, 0.67%
+
+The wide banks drop at most 0.08 point more on VDD than release 3.1's worst bank, far inside the 3% limit. The drop along a macro's own M4 straps is not resolved by the analysis.
+
 Checks
 ^^^^^^
 
