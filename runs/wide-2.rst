@@ -212,6 +212,17 @@ Drop at the IQ banks
 
 The same target on release-8's run gives 1.78% and 1.07% at the worst points, and at its four IQ banks 0.52% to 0.84% on VDD and 0.39% to 0.70% on VSS. The wide banks drop up to 0.08 point more on VDD than release 3.1's worst bank, well inside the 3% limit. The worst point of each rail now lies in the IQ channel, 2.6 um east of bank 0, among the clock tree's hang buffers at the end of the trunk. Release 3.1's worst VDD point lay at the same height 11.4 um further west. The drop analysis gives one node for each supply terminal of an instance, so a bank's figure is the drop at its own node, and no cell stands inside a macro's outline. The drop along the M4 straps over the macro is not resolved. ``make bank-drop-bad`` fails the script on a voltage file without bank 0's node and on a line cut short.
 
+Release 3.1 against its manifest
+--------------------------------
+
+``checks/release_manifest.py`` was run by hand, as ``make check-release-manifest`` runs it, on release-8's hand-off folder, and then on a copy of that folder with one line (``set_load 0.010 [get_ports mac_tvalid]``) added to ``patna_sfe_func.sdc``, as ``check-release-manifest-bad`` builds it. The targets themselves were not run, because in this build folder they would first rebuild release 3.1::
+
+   release-manifest: PASS 13 rebuilt files equal to release/3.1/MANIFEST.rst in size and SHA-256
+   release-manifest: FAIL build/manifest_bad/patna_sfe_func.sdc: 509842 bytes, SHA-256 facd93a0c959f822, against 509804 bytes, 3956c9fb186b08f2 for release/3.1/patna_sfe_func.sdc
+   release-manifest: FAIL 1 of 13 files differ from release/3.1/MANIFEST.rst
+
+The changes of this record to files that release 3.1's build reads (the Makefile's include of ``checks/bank_drop.mk`` and the file lists of ``checks/power.mk`` and ``checks/power_split.mk``) leave ``make -n`` without ``VARIANT`` printing the same commands as at aff0ff5 for synth, place, route, timing, eq, check-floorplan, check-floorplan-bad, check-clock-report, feed-points, gds, handoff, pin-reference, early, ci-flow, ci-sources, signoff, own-checks, power-window, enable-shares, kept-changes, power-split, gate-table and hold-buffer-list.
+
 Not run
 -------
 
