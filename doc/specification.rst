@@ -802,7 +802,7 @@ Organization
      - as release 3.1
      - as release 3.1 (Memories)
 
-A PRB takes three words in each IQ bank, so the sixteen PRB slots use 48 words of each bank, as in release 3.1. The compressor is release 3.1's and still asks for IQ by RE, with ``iq_read_bank`` = r mod 4 and ``iq_read_address`` = 3s + (r >> 2), so bit 1 of the bank field selects the wide bank and bit 0 the half of the word. In a normal PRB the IQ accesses are one 256-bit write and one 256-bit read for each RE pair, half as many accesses as release 3.1 makes with 128-bit words.
+A PRB takes three words in each IQ bank, so the sixteen PRB slots use 48 words of each bank, as in release 3.1. The compressor is release 3.1's and still asks for IQ by RE, with ``iq_read_bank`` = r mod 4 and ``iq_read_address`` = 3s + (r >> 2), so bit 1 of the bank field selects the wide bank and bit 0 the half of the word. Each RE pair is written once as one 256-bit word and, for an IQ packet, read once, so the IQ banks see half as many accesses as release 3.1's with 128-bit words.
 
 Writes
 ^^^^^^
@@ -814,7 +814,7 @@ A PRB that ends early can leave a pair waiting in bank 0 when the next PRB's RE 
 Reads
 ^^^^^
 
-Every odd RE is requested right after its even partner, at the same bank and address, with no other IQ read between, at both LANES settings. The buffer therefore reads a bank only for an even request. It keeps the whole word in the read register, low half to ``iq_read_data`` and high half to ``iq_read_high``, and serves the odd request from ``iq_read_high`` without touching the bank. The choice is made from bit 0 of ``iq_read_bank``, a register output of the compressor, so each bank's chip enable stays one gate from registers (``iq_read_hit | iq_pair_pending``) and settles ahead of the SRAM gate's lead. At LANES = 4 a bank is read once in every four cycles and written once in every four, and a held write waits at most one cycle. At LANES = 3 the reads of a PRB fall in cycles 0, 2, 5, 8, 10 and 13 of 16.
+Every odd RE is the compressor's next IQ request after its even partner, at the same bank and address, at both LANES settings. At LANES = 4 it follows in the next cycle, and at LANES = 3 REs 3 and 9 come two cycles after their partners. The buffer therefore reads a bank only for an even request. It keeps the whole word in the read register, low half to ``iq_read_data`` and high half to ``iq_read_high``, and serves the odd request from ``iq_read_high`` without touching the bank. The choice is made from bit 0 of ``iq_read_bank``, a register output of the compressor, so each bank's chip enable stays one gate from registers (``iq_read_hit | iq_pair_pending``) and settles ahead of the SRAM gate's lead. At LANES = 4 a bank is read once in every four cycles and written once in every four, and a held write waits at most one cycle. At LANES = 3 the reads of a PRB fall in cycles 0, 2, 5, 8, 10 and 13 of 16.
 
 A read never meets a pending pair: a PRB's last pair is written by cycle 3 after its last RE, its first read comes at cycle 8, and a dropped PRB is never read. The wide buffer therefore has no path from the holding register to the read data, where release 3.1's buffer answers a read of a held address from its holding register. Two assertions in the buffer state these invariants in every simulation from the first core reset on: an odd request follows its even partner at the same bank and address, and no read address equals a pending pair's.
 
@@ -918,7 +918,7 @@ The two IQ banks form one facing pair in the northeast, bank 0 MY with its pins 
      - 57.024
      - 36.720
 
-The channel holds both banks' holding registers and both read registers, 789 flops, about 9 a um of its 84 um height against 3 to 5 in each of release 3.1's two channels, and takes 1,046 data and control pins on M4 at 0.144 um, twice release 3.1's pin density. The wide macros are 0.38 um narrower than two 256x128, so the channel and the east strip share what release 3.1 gave to two channels, a pair gap and the strip. Trial routes of the whole flow at 10.382, 17.726, 20.750 and 23.774 um all ended with no overflow and no violation of the detailed route, in the channel or at the IQ pins (run wide-1), so the router limits none of these widths. The width is set at 23.774 um (``iq_channel``), the one of the two widths taken through the whole flow whose layout met every clock target, with the least crowded channel of the trials (fullest gcell 71.2% of the tracks on M2 to M7). The east strip keeps 40.298 um (``east_strip``), against release 3.1's two channels of 10.496 um, a pair gap of 6.608 um and a strip of 36.092 um. Widths step by 0.432 um on the macro grid.
+The IQ buffer's 789 registers (both holding registers, the read word and the pair flags) are placed in the channel, all but 5 at the chosen width. That is about 9 flops a um of its 84 um height against 3 to 5 in each of release 3.1's two channels, and the channel takes 1,046 data and control pins on M4 at 0.144 um, twice release 3.1's pin density. The two wide macros are 0.38 um narrower than four 256x128, so the channel and the east strip share what release 3.1 gave to two channels, a pair gap and the strip. Trial layouts at 10.382, 17.726, 20.750 and 23.774 um, each through the detailed route, all ended with no overflow and no violation of the detailed route, in the channel or at the IQ pins (run wide-1), so the router limits none of these widths. The width is set at 23.774 um (``iq_channel``), the one of the two widths taken through the whole flow whose layout met every clock target, with the least crowded channel of the trials (fullest gcell 71.2% of the tracks on M2 to M7). The east strip keeps 40.298 um (``east_strip``), against release 3.1's two channels of 10.496 um, a pair gap of 6.608 um and a strip of 36.092 um. Widths step by 0.432 um on the macro grid.
 
 The macros take 8,482.7 um2 against release 3.1's 8,514.7 um2. The synthesized derivative has 23,617 cells (release 3.1: 23,543) with 3,650.3 um2 of standard cells, and starts at 52.80% at release 3.1's outline, 0.11 point below release 3.1's 52.91% and inside the floorplan check's half point of 53%.
 
@@ -962,7 +962,7 @@ Power grid and drop
 
 The grid is release 3.1's, with the same straps, feed points and bumps. The wide macros bring their supplies as M4 straps over their whole width, as the 256x128 do, and the macro grid takes them in its cell list (``sram_grid_cells``). The requirements give no drop figure for a 256x256, so each wide bank carries 8.0 mW on top of its Liberty power, the two 256x128 banks that it replaces at the same bits per second (``power.macro_mw`` of the sign-off limits). The macros' total for the drop stays 26.5 mW. A wide bank carries twice the power of a release 3.1 bank over the same height, 2.86 against 2.85 uW per um2 of outline, so the drop is read at the IQ banks as well as at the worst point of each rail.
 
-In run wide-2 the sign-off run's drop analysis gives 1.55% on VDD and 1.20% on VSS at the worst points (release 3.1: 1.78% and 1.07%). Both lie in the IQ channel, 2.6 um east of bank 0, among the hang buffers at the end of the clock trunk. ``make bank-drop`` reads the same analysis at the banks. The solver gives one node for each supply terminal of an instance, and no cell stands inside a macro, so the drop within a bank's outline is the drop at the bank's own node:
+In run wide-2 the sign-off run's drop analysis gives 1.55% on VDD and 1.20% on VSS at the worst points (release 3.1: 1.78% and 1.07%). Both lie in the IQ channel, 2.6 um east of bank 0, among hang buffers of the clock tree. ``make bank-drop`` reads the same analysis at the banks. The solver gives one node for each supply terminal of an instance, and no cell stands inside a macro, so the drop within a bank's outline is the drop at the bank's own node:
 
 .. list-table:: Static drop at 1.0 GHz, run wide-2 against release-8 (estimates, from the fakeram views)
    :header-rows: 1
@@ -1012,10 +1012,7 @@ The derivative's own checks are release 3.1's checks of the layout at 1.0 GHz (f
      - every unit but the PRB buffer is equivalent to release 3.1's
    * - ``wide-scan-root``
      - the root clock mux in scan mode, which the locked testbench does not reach
-   * - ``bank-drop``
-     - the static drop at each IQ bank and at the worst point of each rail, from the sign-off run
-
-The floorplan check holds the channel and the east strip to their settings within half a grid step. The locked testbench passes unchanged on the derivative's RTL and netlists in its sign-off run.
+The floorplan check holds the channel and the east strip to their settings within half a grid step. ``make bank-drop`` needs a finished sign-off run, so it runs after sign-off and is not one of the own checks. The locked testbench passes unchanged on the derivative's RTL and netlists in its sign-off run (run wide-2).
 
 Releases
 --------

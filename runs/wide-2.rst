@@ -210,7 +210,7 @@ Drop at the IQ banks
    VSS  u_buffer.u_iq_bank1.u_macro fakeram7_256x256 N (145.152, 15.120) to (178.402, 99.120):   4.72 mV  0.67%
    bank-drop: PASS 2 banks on 2 rails
 
-The same target on release-8's run gives 1.78% and 1.07% at the worst points, and at its four IQ banks 0.52% to 0.84% on VDD and 0.39% to 0.70% on VSS. The wide banks drop up to 0.08 point more on VDD than release 3.1's worst bank, well inside the 3% limit. The worst point of each rail now lies in the IQ channel, 2.6 um east of bank 0, among the clock tree's hang buffers at the end of the trunk. Release 3.1's worst VDD point lay at the same height 11.4 um further west. The drop analysis gives one node for each supply terminal of an instance, so a bank's figure is the drop at its own node, and no cell stands inside a macro's outline. The drop along the M4 straps over the macro is not resolved. ``make bank-drop-bad`` fails the script on a voltage file without bank 0's node and on a line cut short.
+The same target on release-8's run gives 1.78% and 1.07% at the worst points, and at its four IQ banks 0.52% to 0.84% on VDD and 0.39% to 0.70% on VSS. The wide banks drop up to 0.08 point more on VDD than release 3.1's worst bank, well inside the 3% limit. The worst point of each rail now lies in the IQ channel, 2.6 um east of bank 0, among hang buffers of the clock tree. Release 3.1's worst VDD point lay at the same height 11.4 um further west. The drop analysis gives one node for each supply terminal of an instance, so a bank's figure is the drop at its own node, and no cell stands inside a macro's outline. The drop along the M4 straps over the macro is not resolved. ``make bank-drop-bad`` fails the script on a voltage file without bank 0's node and on a line cut short.
 
 Release 3.1 against its manifest
 --------------------------------
