@@ -1012,6 +1012,7 @@ The derivative's own checks are release 3.1's checks of the layout at 1.0 GHz (f
      - every unit but the PRB buffer is equivalent to release 3.1's
    * - ``wide-scan-root``
      - the root clock mux in scan mode, which the locked testbench does not reach
+
 The floorplan check holds the channel and the east strip to their settings within half a grid step. ``make bank-drop`` needs a finished sign-off run, so it runs after sign-off and is not one of the own checks. The locked testbench passes unchanged on the derivative's RTL and netlists in its sign-off run (run wide-2).
 
 Releases
