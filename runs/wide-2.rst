@@ -195,7 +195,73 @@ Hold buffers and spares
 
 The derivative has 225 fewer hold buffers. Of release 3.1's 274 buffers between registers only 4 remain, and 66 fewer stand on equalizer inputs, while the LLR inputs take 84 more and the APB inputs 64 more. Every class is repaired by the same flow against the derivative's own tree, whose arrivals differ from release 3.1's (above), and the shift of buffers between classes was not analysed further. The hold buffers draw 0.083 mW against 0.164 mW.
 
-``make VARIANT=wide spare-report`` finds the 632 spares of release 3.1's plan on their planned cells, none used: the uniform set of 506 RVT cells in 46 groups, every register within 18.6 um of a whole group, and the local set of 126 cells (94 LVT logic cells, 17 LVT scan flops, one LVT clock gate and 14 tie cells) within 18.6 um of the register file and 18.5 um of the decision unit, whose centres lie 22.5 um apart. In release 3.1 the local set lies within 13.3 um and 17.0 um. ``make VARIANT=wide check-slvt SLVT_DESIGN=build/wide/flow/17_recover.def`` counts 1,455 SLVT cells (5.0%) and 620 LVT cells (2.1%) among 29,030.
+``make VARIANT=wide spare-report`` finds the 632 spares of release 3.1's plan on their planned cells, none used. The uniform set holds 506 RVT cells in 46 groups (92 INVx1, 46 each of NAND2x1, NOR2x1, AOI22x1, OAI22x1, XOR2x2 and BUFx4, 92 SDFHx1 and 46 TIELOx1), and every register lies within 18.6 um of a whole group. The local set lies between the register file and the decision unit, whose centres are 22.5 um apart:
+
+.. list-table:: Local spare set (distances from the centre of each cell to the centre of each unit)
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - Vt
+     - cells
+     - farthest from the register file (um)
+     - farthest from the decision unit (um)
+   * - inverter
+     - INVx1
+     - LVT
+     - 14
+     - 18.3
+     - 18.0
+   * - NAND2
+     - NAND2x1
+     - LVT
+     - 32
+     - 18.6
+     - 18.2
+   * - NOR2
+     - NOR2x1
+     - LVT
+     - 5
+     - 15.9
+     - 14.7
+   * - AOI22
+     - AOI22x1
+     - LVT
+     - 23
+     - 18.1
+     - 18.5
+   * - OAI22
+     - OAI22x1
+     - LVT
+     - 18
+     - 18.3
+     - 18.4
+   * - buffer
+     - BUFx4
+     - LVT
+     - 2
+     - 14.7
+     - 15.1
+   * - scan flop
+     - SDFHx1
+     - LVT
+     - 17
+     - 17.6
+     - 18.4
+   * - clock gate
+     - ICGx2
+     - LVT
+     - 1
+     - 16.4
+     - 9.7
+   * - tie-low
+     - TIELOx1
+     - RVT
+     - 14
+     -
+     -
+
+Every local cell lies within the 20 um of the plan. In release 3.1's layout the two centres lie 17.2 um apart (release-8's spare report) and the local set within 13.3 um of the register file and 17.0 um of the decision unit, so the derivative's local set keeps less room within the reach. The register file's centre lies 4.3 um further south in the derivative's placement. ``make VARIANT=wide check-slvt SLVT_DESIGN=build/wide/flow/17_recover.def`` counts 1,455 SLVT cells (5.0%) and 620 LVT cells (2.1%) among 29,030.
 
 Drop at the IQ banks
 --------------------
