@@ -6,7 +6,7 @@ The derivative's final layout, with the IQ channel at 23.774 um (``flow/settings
 Sign-off
 --------
 
-The whole sign-off fails on two checks only, both of which need files that the release commit brings: ``rebuilt`` finds no ``release/wide-1.0`` to compare the rebuilt views with, and ``record`` finds no row for ``patna_sfe_wide`` in ``runs/signoff.csv``. Every other check passes::
+The whole sign-off fails on two checks only, both of which need files that the release commit brings: ``rebuilt`` finds no ``release/wide-1.0`` to compare the rebuilt views with, and ``record`` finds no row for ``patna_sfe_wide`` in ``runs/signoff.csv``. Every other check passes or does not apply (condensed from its ``report.json``)::
 
    FAIL   rebuilt      error: rebuilt.committed: there is no file release/wide-1.0/patna_sfe.v
    FAIL   record       error: runs/signoff.csv has no row for patna_sfe_wide: run once with --record, and commit it
@@ -25,7 +25,7 @@ The whole sign-off fails on two checks only, both of which need files that the r
    PASS   drc, lvs     3 of 3, 7 of 7
    N/A    antenna, levels, faults
 
-The other 20 checks (lock, design, size, structure, crossings, placement, macros, grid, routing, corners, parasitics, electrical, sdc, constrained, exceptions and goals) pass with every item. The locked testbench passes unchanged on the derivative's RTL and on its synthesized and routed netlists. The mutant draw has no survivor, because the configuration's extra bench takes the root mux mutant that the locked testbench misses (signoff/pending, ``wide-mutant-survivor``).
+The other 16 checks (lock, design, size, structure, crossings, placement, macros, grid, routing, corners, parasitics, electrical, sdc, constrained, exceptions and goals) pass with every item. The locked testbench passes unchanged on the derivative's RTL and on its synthesized and routed netlists. The mutant draw has no survivor, because the configuration's extra bench takes the root mux mutant that the locked testbench misses (signoff/pending, ``wide-mutant-survivor``).
 
 Own checks
 ----------
@@ -125,7 +125,7 @@ Against release 3.1
 Power
 -----
 
-``make VARIANT=wide power-split POWER_SPLIT_RUN=build/wide/signoff/trial2 POWER_SPLIT_NAME=wide-2`` splits the kit cells of the window, with the enable shares and the kept groups' value changes from the workload run on the derivative's RTL and the hold buffers of ``make VARIANT=wide hold-buffer-list HOLD_REPAIRED=17_recover``. Release 3.1's column is the same target on release-8's sign-off folder (``POWER_SPLIT_RUN`` set to it, with the hold buffers of release-8's layout), which gives final-13's figures again. For the derivative::
+``make VARIANT=wide power-split POWER_SPLIT_RUN=build/wide/signoff/trial2 POWER_SPLIT_NAME=wide-2`` splits the kit cells of the window, with the enable shares and the kept groups' value changes from the workload run on the derivative's RTL and the hold buffers of ``make VARIANT=wide hold-buffer-list HOLD_REPAIRED=17_recover``. Release 3.1's column is ``make power-split`` without ``VARIANT`` on release-8's sign-off folder (``POWER_SPLIT_RUN`` set to it, with the hold buffers of release-8's layout), which gives final-13's figures again. For the derivative::
 
    kit cells 29030, 13.3842 mW; report total less macros 13.3842 mW; macros 10.2291 mW Liberty; physical cells 0.0000 mW
    power-split: PASS 29030 kit cells in 122 groups, 13.3842 mW against 13.3842 mW in the report
@@ -193,7 +193,7 @@ Hold buffers and spares
      - 912
      - 687
 
-The derivative has 225 fewer hold buffers. Of release 3.1's 274 buffers between registers only 4 remain, and 66 fewer stand on equalizer inputs, while the LLR inputs take 84 more and the APB inputs 64 more. Every class is repaired by the same flow against the derivative's own tree, whose arrivals differ from release 3.1's (above), and the shift of buffers between classes was not analysed further. The hold buffers draw 0.083 mW against 0.164 mW.
+The derivative has 225 fewer hold buffers. Of release 3.1's 274 buffers between registers only 4 remain, and 66 fewer stand on equalizer inputs, while the LLR inputs take 84 more and the APB inputs 64 more. Every class is repaired by the same flow against the derivative's own tree, whose arrivals differ from release 3.1's (above), and the shift of buffers between classes was not analysed further. The hold buffers draw 0.083 mW against 0.164 mW. Release 3.1's column was made by the same target without ``VARIANT`` on copies of release-8's 17_recover database and the DEFs of its tree, global route and ECO stages, and matches final-13's counts.
 
 ``make VARIANT=wide spare-report`` finds the 632 spares of release 3.1's plan on their planned cells, none used. The uniform set holds 506 RVT cells in 46 groups (92 INVx1, 46 each of NAND2x1, NOR2x1, AOI22x1, OAI22x1, XOR2x2 and BUFx4, 92 SDFHx1 and 46 TIELOx1), and every register lies within 18.6 um of a whole group. The local set lies between the register file and the decision unit, whose centres are 22.5 um apart:
 
