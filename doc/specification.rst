@@ -864,7 +864,7 @@ The IQ part of the buffer is gated by the rule of Clock gating. Its gates, measu
      - ``ce`` = ``iq_read_hit[1] | iq_pair_pending[1]``
      - 33.4%
 
-In the same window release 3.1's four ``g_iq[b].u_hold_gate`` (136 flops each) open at 24.9% to 25.0% of the edges, its four IQ macro gates at 33.4% each, and its ``u_iq_read_gate`` at 33.7%. The derivative has one gate more on registers (47 against 46) and two fewer on SRAMs, 58 in all. Each wide bank opens as often as a release 3.1 bank, so the IQ macros see half of release 3.1's clock edges.
+In the same window release 3.1's four ``g_iq[b].u_hold_gate`` (136 flops each) open at 24.9% to 25.0% of the edges, its four IQ macro gates at 33.4% each, and its ``u_iq_read_gate`` at 33.7%. The derivative has one gate more on registers (47 against 46) and two fewer on SRAMs, 58 with the four divider gates. Each wide bank opens as often as a release 3.1 bank, so the IQ macros see half of release 3.1's clock edges.
 
 These IQ registers of the buffer keep a feedback mux or clock freely:
 
@@ -883,7 +883,7 @@ These IQ registers of the buffer keep a feedback mux or clock freely:
      - the registered ``iq_read``, loaded at every edge. It is the enable of both read gates
    * - ``u_buffer.iq_data_bank``, ``u_buffer.iq_data_odd``
      - 2
-     - no enable: they take bit 1 and bit 0 of every request, and the read register's select needs them in the cycle after each one
+     - no enable: they take bits 1 and 0 of ``iq_read_bank`` at every edge, and the read register's select needs them in the cycle after each request
 
 Floorplan
 ^^^^^^^^^
