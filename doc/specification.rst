@@ -821,7 +821,7 @@ A read never meets a pending pair: a PRB's last pair is written by cycle 3 after
 Clock gating of the buffer
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The IQ part of the buffer is gated by the rule of Clock gating. Its gates, measured by ``make VARIANT=wide enable-shares`` in the power window of the workload run at 1.0 ns (2,629 clk_core edges), are:
+The IQ part of the buffer is gated by the rule of Clock gating. Its gates, with the shares that ``make VARIANT=wide enable-shares`` measures in the power window of the workload run at 1.0 ns (2,629 clk_core edges, run wide-2), are:
 
 .. list-table::
    :header-rows: 1
@@ -920,7 +920,7 @@ The two IQ banks form one facing pair in the northeast, bank 0 MY with its pins 
 
 The IQ buffer's 789 registers (both holding registers, the read word and the pair flags) are placed in the channel, all but 5 at the chosen width. That is about 9 flops a um of its 84 um height against 3 to 5 in each of release 3.1's two channels, and the channel takes 1,046 data and control pins on M4 at 0.144 um, twice release 3.1's pin density. The two wide macros are 0.38 um narrower than four 256x128, so the channel and the east strip share what release 3.1 gave to two channels, a pair gap and the strip. Trial layouts at 10.382, 17.726, 20.750 and 23.774 um, each through the detailed route, all ended with no overflow and no violation of the detailed route, in the channel or at the IQ pins (run wide-1), so the router limits none of these widths. The width is set at 23.774 um (``iq_channel``), the one of the two widths taken through the whole flow whose layout met every clock target, with the least crowded channel of the trials (fullest gcell 71.2% of the tracks on M2 to M7). The east strip keeps 40.298 um (``east_strip``), against release 3.1's two channels of 10.496 um, a pair gap of 6.608 um and a strip of 36.092 um. Widths step by 0.432 um on the macro grid.
 
-The macros take 8,482.7 um2 against release 3.1's 8,514.7 um2. The synthesized derivative has 23,617 cells (release 3.1: 23,543) with 3,650.3 um2 of standard cells, and starts at 52.80% at release 3.1's outline, 0.11 point below release 3.1's 52.91% and inside the floorplan check's half point of 53%.
+The macros take 8,482.7 um2 against release 3.1's 8,514.7 um2. The synthesized derivative has 23,617 cells (release 3.1: 23,543) with 3,650.3 um2 of standard cells, and starts at 52.80% at release 3.1's outline (run wide-1), 0.11 point below release 3.1's 52.91% and inside the floorplan check's half point of 53%.
 
 Clock tree
 ^^^^^^^^^^
