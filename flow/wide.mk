@@ -89,3 +89,6 @@ POWER_MODEL_LIST := models/files_wide.f
 override POWER_CHECK_DIR := build/wide/checks/power
 override POWER_SHARE_COUNTERS := checks/tb/sfe_clock_gate.sv checks/tb/fakeram_counted.sv checks/tb/fakeram7_256x256_counted.sv
 POWER_SPLIT_RUN ?= build/wide/signoff/patna_sfe_wide
+
+# the specification's gate table is release 3.1's; the derivative's table is written from its shares
+override GATE_TABLE := build/wide/checks/gated_groups.rst
