@@ -50,3 +50,20 @@ patna_sfe-metal1,setup_slack_ns,0.086711
 patna_sfe-metal1,synth_cells,24018
 patna_sfe-metal1,timed_endpoints,31579
 patna_sfe-metal1,wire_length_um,351202
+patna_sfe_wide,bench_lanes,4
+patna_sfe_wide,bench_latency_cycles,17
+patna_sfe_wide,bench_prb_cycles,12
+patna_sfe_wide,cell_area_um2,4721.06
+patna_sfe_wide,core_area_um2,22977.1
+patna_sfe_wide,die_area_um2,24389.6
+patna_sfe_wide,excepted_endpoints,194
+patna_sfe_wide,exceptions,12
+patna_sfe_wide,hold_slack_ns,0.002116
+patna_sfe_wide,max_delays_ns,1
+patna_sfe_wide,period_ns,1
+patna_sfe_wide,power_mw,50.1134
+patna_sfe_wide,prb_cycles_times_lanes,48
+patna_sfe_wide,setup_slack_ns,0.199087
+patna_sfe_wide,synth_cells,23610
+patna_sfe_wide,timed_endpoints,31989
+patna_sfe_wide,wire_length_um,346433
