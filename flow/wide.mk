@@ -93,3 +93,11 @@ POWER_SPLIT_RUN ?= build/wide/signoff/patna_sfe_wide
 
 # the specification's gate table is release 3.1's; the derivative's table is written from its shares
 override GATE_TABLE := build/wide/checks/gated_groups.rst
+
+# pictures of the derivative's routed layout for the documents, beside release 3.1's
+.PHONY: wide-pictures
+
+wide-pictures: $(ROUTED) flow/picture.tcl flow/placement_picture.py
+	PICTURE_DEF=$(ROUTED_DEF) PICTURE_PNG=doc/wide_layout.png PICTURE_RESOLUTION=0.4 \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/wide_layout_picture.log 2>&1
+	$(PYTHON_EXE) flow/placement_picture.py $(ROUTED_DEF) doc/wide_vt.png vt
