@@ -114,7 +114,7 @@ A chip that takes release 3.1 takes the new GDS, netlist, parasitics, and the Li
 Derivative patna_sfe_wide
 -------------------------
 
-``patna_sfe_wide`` is release 3.1 for a chip whose SRAM set gives the IQ buffer as two 256x256 single-port macros (``fakeram7_256x256``) in place of four 256x128 (specification, Derivative patna_sfe_wide). It drops into release 3.1's place in the floorplan and the package. Function, register map, ports, pin positions and order, die, core, rows, power straps, bump plan, modes, the 1.0 GHz constraints, latency and throughput are release 3.1's. The derivative has the 1.0 GHz grade alone and is signed off under ``signoff/patna_sfe_wide.toml``. Its views are written by ``make VARIANT=wide handoff`` and are to be released in ``release/wide-1.0`` with their MANIFEST. Figures of the derivative below are from run wide-2 and those of release 3.1 from final-13 and release-8, all at 1.0 GHz.
+``patna_sfe_wide`` is release 3.1 for a chip whose SRAM set gives the IQ buffer as two 256x256 single-port macros (``fakeram7_256x256``) in place of four 256x128 (specification, Derivative patna_sfe_wide). It drops into release 3.1's place in the floorplan and the package. Function, register map, ports, pin positions and order, die, core, rows, power straps, bump plan, modes, the 1.0 GHz constraints, latency and throughput are release 3.1's. The derivative has the 1.0 GHz grade alone and is signed off under ``signoff/patna_sfe_wide.toml``. Its views are written by ``make VARIANT=wide handoff`` and are released in ``release/wide-1.0`` (commit fa334bb, release run release-9), listed with the GDS and SPEF in its MANIFEST. Figures of the derivative below are from run wide-2 and those of release 3.1 from final-13 and release-8, all at 1.0 GHz.
 
 .. list-table::
    :header-rows: 1

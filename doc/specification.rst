@@ -1018,4 +1018,4 @@ The floorplan check holds the channel and the east strip to their settings withi
 Releases
 --------
 
-Every release is a commit and is rebuilt from it, on a clone with an empty build folder, by the command of its release run. The history of releases 1.0 to 3.1, with each commit, run, figures and rebuild command, is in the PATNA-SFE releases document. Release 3.0 has release 2.1's function and ID at both grades, so software cannot tell the two apart, and release 2.1's base layers take no further metal change (integration notes, Changes in release 3.0). Release 3.1 (commit 46a44a8, run release-8) has release 3.0's function and ID in a new layout for lower power, and release 3.0's base layers take no metal change (integration notes, Changes in release 3.1).
+Every release is a commit and is rebuilt from it, on a clone with an empty build folder, by the command of its release run. The history of releases 1.0 to 3.1, with each commit, run, figures and rebuild command, is in the PATNA-SFE releases document. Release 3.0 has release 2.1's function and ID at both grades, so software cannot tell the two apart, and release 2.1's base layers take no further metal change (integration notes, Changes in release 3.0). Release 3.1 (commit 46a44a8, run release-8) has release 3.0's function and ID in a new layout for lower power, and release 3.0's base layers take no metal change (integration notes, Changes in release 3.1). The derivative ``patna_sfe_wide`` 1.0 (commit fa334bb, run release-9) is release 3.1 with two 256x256 IQ banks (Derivative patna_sfe_wide). Its release run rebuilds release 3.1 too, which must equal ``release/3.1/MANIFEST.rst``.
