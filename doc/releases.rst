@@ -1,7 +1,7 @@
 PATNA-SFE releases
 ==================
 
-Every release of ``patna_sfe`` is a commit of this repository. It is signed off in a release run of its own and rebuilt from that commit. Releases 1.0 to 2.1 run clk_core at 1.0 GHz. Release 3.0 adds a 1.25 GHz speed grade on one layout that is also signed off at 1.0 GHz. Release 3.1 lowers its power at both grades and is the signed-off design. What each release changes at its ports, pins and views is given in the integration notes, and what software sees of each in the interface manual (Registers, Releases).
+Every release of ``patna_sfe`` is a commit of this repository. It is signed off in a release run of its own and rebuilt from that commit. Releases 1.0 to 2.1 run clk_core at 1.0 GHz. Release 3.0 adds a 1.25 GHz speed grade on one layout that is also signed off at 1.0 GHz. Release 3.1 lowers its power at both grades and is the signed-off design. The derivative ``patna_sfe_wide`` 1.0 is release 3.1 with two 256x256 IQ banks for another chip, signed off at 1.0 GHz. What each release changes at its ports, pins and views is given in the integration notes, and what software sees of each in the interface manual (Registers, Releases).
 
 History
 -------
@@ -68,6 +68,13 @@ The record column gives the date of the commit that added the release run's reco
      - 1.25 GHz and 1.0 GHz
      - release 3.0's function, ID, ports, pins, pin order, outline and constraints in a new layout for lower power: two kept register groups gated, the clock tree built again, a threshold-voltage recovery stage, and spare flops and a spare clock gate near the register file
      - SIGNOFF PASS under ``patna_sfe-1250`` (1.25 GHz) and ``patna_sfe`` (1.0 GHz), every own check passed at both grades
+   * - wide-1.0
+     - fa334bb
+     - release-9
+     - 2026-12-25
+     - 1.0 GHz
+     - the derivative ``patna_sfe_wide``: release 3.1 with two fakeram7_256x256 IQ banks in place of four fakeram_256x128, a PRB buffer that keeps an RE pair a word, one IQ channel of 23.774 um, and release 3.1's function, ID, ports, pins, die, core, grid and 1.0 GHz constraints
+     - SIGNOFF PASS under ``patna_sfe_wide`` (1.0 GHz), every own check of the derivative passed; release 3.1 rebuilt equal to its MANIFEST and signed off again at both grades
 
 Release 1.2 kept the RTL and flow of release 1.1 and made its change as an RTL and testbench patch and an ECO script on release 1.1's routed database. Release 1.1 held no spare cells, so that ECO changed the base layers as well as the metal, and its strobe path, placed in the free sites left, set the block's worst setup slack (+53.7 ps, func, SS, release-4). Release 2.0 took the counter into the RTL and placed it like any other logic.
 
@@ -524,6 +531,53 @@ Release 3.1 is release 3.0's function in a new layout built for lower power, sig
 
 Release 3.1 meets every target at both grades but the aim of a third less kit-cell power, which stays in ``signoff/pending`` with its split. It draws 0.62 mW less than release 3.0 at 1.0 GHz and 0.76 mW less at 1.25 GHz. Its clock figures are all better than release 3.0's, its setup slack at 1.25 GHz is smaller, since the recovery stage spends it down to its floor, and its drop on VDD is higher, at the same point in the middle of the die.
 
+Derivative patna_sfe_wide 1.0
+-----------------------------
+
+``patna_sfe_wide`` is release 3.1 for a chip whose SRAM set gives the IQ buffer as two fakeram7_256x256 macros (specification, Derivative patna_sfe_wide). It is built by release 3.1's flow and settings with ``make VARIANT=wide`` in ``build/wide``, only the memory settings differing, and signed off at 1.0 GHz under ``signoff/patna_sfe_wide.toml``. Its figures are from wide-2, whose layout its release run, release-9, rebuilt byte for byte at commit fa334bb. Its views are in ``release/wide-1.0``, listed with the GDS and SPEF in ``release/wide-1.0/MANIFEST.rst``. The IQ channel was set in wide-1, and the buffer was proved against release 3.1 in wide-proof-1 and wide-proof-2 (``runs/``).
+
+.. list-table:: Release 3.1 and the derivative at 1.0 GHz
+   :header-rows: 1
+
+   * - figure
+     - release 3.1 (release-8)
+     - derivative (wide-2, release-9)
+   * - setup, func SS, and hold, FF
+     - +199.0 ps, +1.6 ps
+     - +199.1 ps, +2.1 ps
+   * - insertion at SS, clk_core and clk_div2
+     - 334.8 ps, 340.1 ps
+     - 309.4 ps, 316.5 ps
+   * - skew within clk_core, SS and FF
+     - 67.5 ps, 54.7 ps
+     - 55.3 ps, 51.7 ps
+   * - skew at the crossing registers, SS and FF
+     - 22.6 ps, 21.2 ps
+     - 32.4 ps, 30.3 ps
+   * - SLVT and LVT share
+     - 5.9%, 3.7%
+     - 5.0%, 2.1%
+   * - starting utilization
+     - 52.91%
+     - 52.80%
+   * - static drop, VDD and VSS
+     - 1.78%, 1.07%
+     - 1.55%, 1.20%
+   * - power in the window, kit cells and total
+     - 14.56 mW, 53.38 mW
+     - 13.38 mW, 50.11 mW
+   * - energy per PRB
+     - 641 pJ
+     - 601 pJ
+   * - cells, synthesized and placed
+     - 23,534, 29,998
+     - 23,610, 29,030
+   * - clock tree cells, hold buffers, spares
+     - 834, 912, 632
+     - 620, 687, 632
+
+The derivative meets every target at 1.0 GHz. Release-9 signed off release 3.1 again at both grades and found its rebuilt GDS, SPEF and views equal to ``release/3.1/MANIFEST.rst`` (``runs/release-9.rst``).
+
 Rebuilding a release
 --------------------
 
@@ -535,6 +589,9 @@ A release is rebuilt from a clone of its commit with an empty build folder, by i
    * - release
      - commit
      - command
+   * - wide-1.0
+     - fa334bb
+     - ``make signoff RUN_NAME=release-9 SIGNOFF_FLAGS=--release``, which rebuilds and signs off release 3.1 as well
    * - 3.1
      - 46a44a8
      - ``make signoff RUN_NAME=release-8 SIGNOFF_FLAGS=--release``
@@ -557,4 +614,4 @@ A release is rebuilt from a clone of its commit with an empty build folder, by i
      - 62ec90e
      - ``make signoff RUN_NAME=release-2 SIGNOFF_FLAGS=--release``
 
-The commits of releases 1.2 and 2.1 build the release before first, bit for bit, then make the change on its routed database, and sign off both layouts, each under its own configuration. The commits of releases 3.0 and 3.1 build one layout and sign it off under the configuration of each grade. Release 2.1's run took 26 minutes and release 2.0's 21 minutes with up to 15 threads. Each sign-off run's rebuilt check compares the text views that it built with the release's folder, and the GDS and SPEF files are identified by the SHA-256 that the folder's ``MANIFEST.rst`` gives. The views of releases 1.1 to 3.1 are kept in ``release/1.1`` to ``release/3.1``, and those of release 1.0 in ``release/`` at its own commit. ``make power-baseline`` on main rebuilds release 1.0 from its commit for the power comparison of the window.
+The commits of releases 1.2 and 2.1 build the release before first, bit for bit, then make the change on its routed database, and sign off both layouts, each under its own configuration. The commits of releases 3.0 and 3.1 build one layout and sign it off under the configuration of each grade. The derivative's commit builds release 3.1's layout and its own side by side, signs off release 3.1 at both grades and the derivative at 1.0 GHz, and compares release 3.1's rebuilt GDS, SPEF and views with ``release/3.1/MANIFEST.rst``. Release 2.1's run took 26 minutes and release 2.0's 21 minutes with up to 15 threads. Each sign-off run's rebuilt check compares the text views that it built with the release's folder, and the GDS and SPEF files are identified by the SHA-256 that the folder's ``MANIFEST.rst`` gives. The views of releases 1.1 to 3.1 are kept in ``release/1.1`` to ``release/3.1`` and the derivative's in ``release/wide-1.0``, and those of release 1.0 in ``release/`` at its own commit. ``make power-baseline`` on main rebuilds release 1.0 from its commit for the power comparison of the window.

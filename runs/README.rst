@@ -501,6 +501,15 @@ Each row is a run of the flow that decided something. Timing is setup and hold a
      - drc passed
      - 29,030 placed cells, SLVT 5.0%, 687 hold buffers; kit cells 13.38 mW, 50.11 mW in all, 601 pJ a PRB, drop 1.55% and 1.20%; sign-off fails only rebuilt and record; own checks 36 of 36
      - ``wide-2.rst``
+   * - release-9
+     - derivative patna_sfe_wide 1.0 (fa334bb) from a clean clone, with release 3.1 built beside it: both layouts, all three sign-offs with the release bars, the own checks of each and release 3.1 against its MANIFEST
+     - +199.1 at 1.0 GHz (release 3.1: +5.0, +199.0 at 1.0 GHz)
+     - 0
+     - +2.1 (release 3.1: +1.6)
+     - none
+     - drc passed
+     - SIGNOFF PASS under patna_sfe-1250, patna_sfe and patna_sfe_wide (31 passed each), own checks 8 of 8, 8 of 8, 29 of 29 and 8 of 8, 28 of 28; release 3.1 equal to its MANIFEST (13 of 13), the derivative equal to wide-2
+     - ``release-9.rst``
 
 From route-2 on, WNS and hold are sign-off's worst setup and hold slack over both modes and all three corners, on its own extraction (setup at SS in functional mode, hold at FF). route-1's figures are the flow's, after the clock tree and its repair, and so are those of trial-1 and trial-2, at clk_core 0.8 ns on the placement estimate. From route-5 on the runs build the 1.25 GHz grade at clk_core 0.8 ns; figures marked flow are the flow's own after the round on the routes, and a figure at 1.0 GHz is the same layout's under the 1.0 GHz grade's constraints.
 
