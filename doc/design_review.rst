@@ -391,7 +391,7 @@ The derivative ``patna_sfe_wide`` (specification, Derivative patna_sfe_wide) was
      - Rebuilding release 3.1 byte for byte after every landing cannot be seen by CI, which stops at global placement. A landing that moves the shared SRAM pin lead changes release 3.1's tree, DEF and GDS and still passes CI.
      - minor
      - Every ``make signoff`` compares release 3.1's rebuilt GDS, SPEF and text views with the sizes and SHA-256 in release/3.1's MANIFEST, and a landing that changes a file that release 3.1's build reads carries such a rebuild in its run record.
-     - ``make check-release-manifest`` and its bad case ``check-release-manifest-bad`` (``checks/release_manifest.mk``) run in every ``make signoff``. On release-8's hand-off the check finds all 13 files equal to the manifest, and the bad case, with one line added to ``patna_sfe_func.sdc``, fails it on that file alone (run wide-2). The derivative's landing carried the rebuild of release 3.1, whose databases, GDS, SPEF and views came out byte for byte (wide-1).
+     - ``make check-release-manifest`` and its bad case ``check-release-manifest-bad`` (``checks/release_manifest.mk``) run in every ``make signoff``. On release-8's hand-off the check finds all 13 files equal to the manifest, and the bad case, with one line added to ``patna_sfe_func.sdc``, fails it on that file alone (run wide-2). The derivative's landing carried the rebuild of release 3.1, whose databases, GDS, SPEF and views came out byte for byte (wide-1), and its release run, release-9, rebuilt release 3.1 from a clean clone equal to the MANIFEST in all 13 files, with the bad case failing.
    * - U5
      - A read can never meet a pending pair: a PRB's last pair is written by cycle 3 after its last RE, its first read comes at cycle 8, and a dropped PRB is never read. A bypass from the holding register to the read data would be unreachable, its mutants would survive and its lines would stay uncovered. Release 3.1 has the same path.
      - minor
