@@ -36,7 +36,7 @@ From the sign-off of ``patna_sfe_wide``:
 
 At a release the extra bench does not count, so the mutant check names the one survivor of the locked testbench (``u_clocks.u_core_mux.select_func`` stuck at 1) and passes on the bars. ``signoff/pending`` keeps it as a row of the project's own.
 
-Release 3.1's synthesized netlist, routed DEF, GDS, SPEF and text views are equal to release-8's, so release 3.1 is unchanged by the landing, which touched its settings, macro, grid and constraint files (runs wide-1 and wide-2). The derivative's routed DEF, GDS, SPEF and text views are equal byte for byte to wide-2's, which ran on the same inputs in main's build, and ``release/wide-1.0/MANIFEST.rst`` was written from them after this run (``make VARIANT=wide release-notes RELEASE_RUN=release-9 RELEASE_COMMIT=fa334bb``). Its abstract is release 3.1's byte for byte. CI on a clean clone of main at 4d18c43, which adds documents to fa334bb, gave ``ci: 48 passed, 0 failed`` in 23 minutes while this run shared the machine.
+Release 3.1's synthesized netlist, routed DEF, GDS, SPEF and text views are equal to release-8's, so release 3.1 is unchanged by the landing, which touched its settings, macro, grid and constraint files (runs wide-1 and wide-2). The derivative's routed DEF, GDS, SPEF and text views are equal byte for byte to wide-2's, which ran on the same inputs in main's build, and ``release/wide-1.0/MANIFEST.rst`` was written from them after this run (``make VARIANT=wide release-notes RELEASE_RUN=release-9 RELEASE_COMMIT=fa334bb``). Its abstract is release 3.1's byte for byte. CI on a clean clone of main at 4d18c43, which adds documents to fa334bb, gave ``ci: 48 passed, 0 failed`` in 23 minutes while this run shared the machine. At 05d9827, with the machine otherwise idle, it gave ``ci: 48 passed, 0 failed`` in 873 s (15 minutes). The derivative's steps run beside release 3.1's and end first.
 
 Against release 3.1
 -------------------
