@@ -283,8 +283,8 @@ package sfe_tb_pkg;
       if (board_packet != null) begin
         open_at_reset++;
         if (mac_ready_quiesce_ok)
-          fail($sformatf("packet seq %0d left open after word %0d across the core reset, though mac_tready was high",
-                         board_packet.seq, board_word - 1));
+          fail($sformatf("packet seq %0d left open after word %0d across the core reset, though mac_tready was high%s",
+                         board_packet.seq, board_word - 1, mac_blinked ? " but where the abort word was first offered" : ""));
         else
           note($sformatf("packet seq %0d left open across the core reset with mac_tready low", board_packet.seq));
       end
@@ -687,9 +687,18 @@ package sfe_tb_pkg;
     logic mac_pending_user;
     int mac_watch_word;
     bit mac_watch_hit;
+    longint mac_pending_edge;
+    bit mac_blink_abort;
+    bit mac_blinked;
+    bit mac_blink_now;
 
     function bit next_mac_ready(longint c);
       if (c >= mac_stall_from && c < mac_stall_until) return 0;
+      if (mac_blink_abort && !mac_blinked && vif.mac_tvalid === 1'b1 && vif.mac_tuser === 1'b1) begin
+        mac_blinked = 1;
+        mac_blink_now = 1;
+        return 0;
+      end
       if (mac_ready_percent >= 100) return 1;
       return chance(mac_ready_percent);
     endfunction
@@ -725,15 +734,29 @@ package sfe_tb_pkg;
             else if (vif.mac_tdata !== mac_pending_data || vif.mac_tlast !== mac_pending_last || vif.mac_tuser !== mac_pending_user)
               fail("MAC word changed while mac_tvalid was high and mac_tready low");
           end
+          // in the quiesce phase too a word is kept until taken, and mac_tvalid falls only for the last 4
+          // quiesce cycles, which begin 11 edges after the fall
+          if (mac_pending && core_reset_active) begin
+            if (vif.mac_tvalid === 1'b1) begin
+              if (vif.mac_tdata !== mac_pending_data || vif.mac_tlast !== mac_pending_last || vif.mac_tuser !== mac_pending_user)
+                fail($sformatf("MAC word offered %0d cycles after rst_core_n fell changed while mac_tready was low",
+                               mac_pending_edge - reset_fall_edge));
+            end
+            else if (mac_pending_edge < reset_fall_edge + 10)
+              fail($sformatf("MAC word offered %0d cycles after rst_core_n fell withdrawn before it was accepted",
+                             mac_pending_edge - reset_fall_edge));
+          end
           mac_pending = vif.mac_tvalid === 1'b1 && !vif.mac_tready;
+          mac_pending_edge = c;
           mac_pending_data = vif.mac_tdata;
           mac_pending_last = vif.mac_tlast;
           mac_pending_user = vif.mac_tuser;
           if (!vif.mac_tready) begin
             mac_ready_low_last = c;
             mac_always_ready = 0;
-            if (core_reset_active && c >= reset_fall_edge + 2 && c <= reset_fall_edge + 11) mac_ready_quiesce_ok = 0;
+            if (core_reset_active && c >= reset_fall_edge + 2 && c <= reset_fall_edge + 11 && !mac_blink_now) mac_ready_quiesce_ok = 0;
           end
+          mac_blink_now = 0;
         end
         #(period_ns * 0.25);
         vif.mac_tready = next_mac_ready(c);
@@ -1191,6 +1214,15 @@ package sfe_tb_pkg;
 
     function int pick_user(int first, int last);
       return random_range(first, last);
+    endfunction
+
+    // a prb whose three streams pause for some cycles ahead of one of its REs
+    function void push_prb_paused(prb_data prb, int re, int cycles);
+      for (int s = 0; s < 3; s++)
+        for (int r = 0; r < 12; r++) begin
+          if (r == re) repeat (cycles) push_idle(s);
+          push_beat(s, stream_word(prb, s, r), prb.tag, r == 11, prb.index, r);
+        end
     endfunction
 
     function prb_data next_prb(int first_user, int last_user);
@@ -1740,6 +1772,15 @@ package sfe_tb_pkg;
       end
       wait_idle(6000);
       set_gaps(0, 0, 0, 1);
+
+      // an IQ prb that pauses before one of its REs with the next IQ prb right behind it, the MAC ready
+      configure(2047, 2047, 0);
+      for (int re = 1; re < 12; re++)
+        for (int cycles = 1; cycles <= 6; cycles++) begin
+          push_prb_paused(next_prb(0, 15), re, cycles);
+          push_prb(next_prb(0, 15), EQ_NORMAL);
+          wait_idle();
+        end
       for (int u = 0; u < 16; u++) check_user(u);
     endtask
 
@@ -1921,6 +1962,32 @@ package sfe_tb_pkg;
               mac_watch_word = -1;
               repeat (extra) @(posedge vif.clk_core);
               reset_mid_traffic(4, 0, $sformatf("reset after word %0d", word));
+              restore_after_reset(2047, 2047, 2, 0, 7);
+            end
+          end
+
+          // the MAC refuses the next word for 1 to 6 mac_clk edges from about the fall (case 1 to 6), or refuses
+          // only the first edge at which it sees the abort word (case -3 to 0, the fall moved by the case)
+          for (int word = 0; word < 5; word++) begin
+            for (int hold = -3; hold <= 6; hold++) begin
+              repeat (random_range(60, 120)) @(posedge vif.clk_core);
+              mac_watch_word = word;
+              mac_watch_hit = 0;
+              wait (mac_watch_hit);
+              mac_watch_word = -1;
+              if (hold <= 0) begin
+                mac_blink_abort = 1;
+                mac_blinked = 0;
+              end
+              else begin
+                repeat (hold % 2) @(posedge vif.clk_core);
+                mac_stall_from = edge_cycle();
+                mac_stall_until = edge_cycle() + 2 + 2 * hold;
+              end
+              reset_mid_traffic(4, hold <= 0 ? -hold : 0, $sformatf("reset after word %0d, MAC case %0d", word, hold));
+              mac_blink_abort = 0;
+              mac_blinked = 0;
+              mac_stall_until = 0;
               restore_after_reset(2047, 2047, 2, 0, 7);
             end
           end
@@ -3073,6 +3140,10 @@ package sfe_tb_pkg;
       mac_pending = 0;
       mac_watch_word = -1;
       mac_watch_hit = 0;
+      mac_pending_edge = 0;
+      mac_blink_abort = 0;
+      mac_blinked = 0;
+      mac_blink_now = 0;
       last_mac_rise = 0;
       last_llr_rise = 0;
       last_pclk_rise = 0;
