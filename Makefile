@@ -801,7 +801,7 @@ CI_STEPS := ci-sources bench synth place timing check-constraints-bad ci-floorpl
     check-lockstep check-lockstep-bad check-lockstep-coverage-bad check-lockstep-merge-bad eq-units eq-units-bad \
     check-version-bad power-window power-window-bad enable-shares enable-shares-bad \
     check-clear check-clear-bad check-sinr-edge-bad power-window-config power-window-config-bad power-window-1250 \
-    check-constraint-grades check-constraint-grades-bad check-period check-period-bad
+    check-constraint-grades check-constraint-grades-bad check-period check-period-bad check-port-mend check-port-mend-bad
 
 # the source checks of both grades' configurations, side by side; the 1.25 GHz grade runs the
 # testbench at 0.8 ns

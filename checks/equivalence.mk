@@ -6,10 +6,43 @@
 GATING_BAD_PATCH := tests/cases/gating_bad.patch
 gating_bad_copy = cp -r rtl $(1)/ && patch -s -d $(1) -p1 < $(GATING_BAD_PATCH)
 
-# release 2.1, built at run time from its commit: release 2.0's RTL with the metal change's RTL patch applied
+# The mend of the two port faults (latency after a paused PRB at LANES 3, and the words at the MAC
+# port in the quiesce phase) is applied to every earlier release that a lockstep or an equivalence
+# check sets beside the working tree, so that each still judges only the change that it was written
+# for. It is the diff of rtl/sfe_packer.v, rtl/sfe_ingress.v and rtl/patna_sfe.v from commit 387772a
+# to the commit that mended them, written by git diff; check-port-mend holds it to the working tree.
+PORT_MEND_PATCH := tests/cases/port_mend.patch
+port_mend = patch -s -p1 -d $(1) < $(PORT_MEND_PATCH)
+
+# the port mend on release 3.1's RTL must give the working tree's three files; the bad case compares
+# it with a copy whose withdraw starts one quiesce cycle later
+PORT_MEND_DIR := build/port_mend
+PORT_MEND_FILES := rtl/sfe_packer.v rtl/sfe_ingress.v rtl/patna_sfe.v
+port_mend_compare = status=0; \
+    for file in $(PORT_MEND_FILES); do \
+        cmp -s $(PORT_MEND_DIR)/release/$$file $(1)/$$file || { echo "port-mend: FAIL $$file of release 3.1 with the mend differs from $(1)/$$file"; status=1; }; \
+    done; \
+    [ $$status = 0 ] && echo "port-mend: PASS release 3.1 with the mend equals $(1) in $(words $(PORT_MEND_FILES)) files"
+
+.PHONY: check-port-mend check-port-mend-bad
+check-port-mend:
+	rm -rf $(PORT_MEND_DIR)/release && mkdir -p $(PORT_MEND_DIR)/release
+	git archive 46a44a8 rtl | tar -x -C $(PORT_MEND_DIR)/release
+	$(call port_mend,$(PORT_MEND_DIR)/release)
+	@$(call port_mend_compare,.)
+
+check-port-mend-bad: check-port-mend
+	rm -rf $(PORT_MEND_DIR)/bad && mkdir -p $(PORT_MEND_DIR)/bad
+	cp -r rtl $(PORT_MEND_DIR)/bad/
+	sed -i 's/(quiesce_count >= 3.d5)/(quiesce_count >= 3'"'"'d6)/' $(PORT_MEND_DIR)/bad/rtl/sfe_packer.v
+	$(call expect_failure,port-mend,( $(call port_mend_compare,$(PORT_MEND_DIR)/bad) ),$(PORT_MEND_DIR)/bad.log,\
+	    rtl/sfe_packer.v of release 3.1 with the mend differs,a packer whose withdraw starts a cycle later)
+
+# release 2.1, built at run time from its commit: release 2.0's RTL with the metal change's RTL patch
+# applied, and the port mend
 RELEASE_COMMIT_ID := 2fe9943
 release_sources = rm -rf $(1) && mkdir -p $(1) && git archive $(RELEASE_COMMIT_ID) rtl models eco/rtl.patch | tar -x -C $(1) \
-    && patch -s -p1 -d $(1) < $(1)/eco/rtl.patch
+    && patch -s -p1 -d $(1) < $(1)/eco/rtl.patch && $(call port_mend,$(1))
 
 # lockstep: the working tree's design and release 2.1 side by side under the testbench, each
 # under its own module names, with the wrapper in place of the design under test

@@ -1,10 +1,11 @@
 .PHONY: kept-loads kept-groups kept-groups-bad check-gating-lockstep check-gating-lockstep-bad eq-gating eq-gating-bad
 
-# release 3.0, against which the gating of its kept groups is measured and proved
+# release 3.0, against which the gating of its kept groups is measured and proved, with the port mend
 GATING_REFERENCE_COMMIT := 94d3cba
 GATING_DIR := build/gating
 
-gating_reference_sources = rm -rf $(1) && mkdir -p $(1) && git archive $(GATING_REFERENCE_COMMIT) rtl models | tar -x -C $(1)
+gating_reference_sources = rm -rf $(1) && mkdir -p $(1) && git archive $(GATING_REFERENCE_COMMIT) rtl models | tar -x -C $(1) \
+    && $(call port_mend,$(1))
 
 # loads of release 3.0's kept groups in the power window of each grade, each group counted at the
 # edges of its own clock

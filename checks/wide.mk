@@ -1,7 +1,7 @@
 .PHONY: check-wide-lockstep check-wide-lockstep-bad check-wide-assertions-bad wide-drop-run \
     wide-bank-accesses wide-bank-accesses-bad eq-wide eq-wide-bad
 
-# release 3.1, beside which the derivative is proved
+# release 3.1 with the port mend, beside which the derivative is proved
 WIDE_RELEASE_COMMIT := 46a44a8
 WIDE_DESIGN := design_wide.json
 WIDE_MODEL_LIST := models/files_wide.f
@@ -9,7 +9,8 @@ WIDE_CHECK_DIR := build/wide_checks
 WIDE_PERIOD := 1.0
 
 wide_rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(WIDE_DESIGN)"))["files"]))')
-wide_release_sources = rm -rf $(1) && mkdir -p $(1) && git archive $(WIDE_RELEASE_COMMIT) rtl models | tar -x -C $(1)
+wide_release_sources = rm -rf $(1) && mkdir -p $(1) && git archive $(WIDE_RELEASE_COMMIT) rtl models | tar -x -C $(1) \
+    && $(call port_mend,$(1))
 
 # the derivative's RTL and models flat in the folder $(1), with file lists laid out as release 3.1's,
 # so that the lockstep's renaming and the bad copies' patches see one rtl/ and one models/

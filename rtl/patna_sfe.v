@@ -126,6 +126,7 @@ module patna_sfe #(
     wire [63:0]  re_gn;
     wire [29:0]  re_tag;
     wire         re_end;
+    wire         re_ending;
     /* verilator lint_off UNUSEDSIGNAL */
     wire         re_abort;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -160,6 +161,7 @@ module patna_sfe #(
         .re_gn           (re_gn),
         .re_tag          (re_tag),
         .re_end          (re_end),
+        .re_ending       (re_ending),
         .re_abort        (re_abort),
         .count_malformed (count_malformed)
     );
@@ -406,6 +408,7 @@ module patna_sfe #(
         .re_valid              (re_valid),
         .re_index              (re_index),
         .re_end                (re_end),
+        .re_ending             (re_ending),
         .admit                 (admit),
         .slot_release          (slot_release),
         .dec_valid             (dec_valid),

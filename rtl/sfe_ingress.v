@@ -32,6 +32,7 @@ module sfe_ingress (
     output reg  [63:0]  re_gn,
     output reg  [29:0]  re_tag,
     output reg          re_end,
+    output wire         re_ending,
     output reg          re_abort,
     output reg          count_malformed
 );
@@ -153,6 +154,8 @@ module sfe_ingress (
     wire accept = check & ~tag_error & ~last_error;
     wire reject = check & (tag_error | last_error);
     wire finish = accept & last_re;
+
+    assign re_ending = finish;
 
     // realignment by sequence number, after every stream has passed its tlast
     // a distance of exactly 128 makes both streams older, which cannot happen

@@ -14,6 +14,7 @@ module sfe_packer #(
     input  wire         re_valid,
     input  wire [3:0]   re_index,
     input  wire         re_end,
+    input  wire         re_ending,
     output reg          admit,
     output reg          slot_release,
 
@@ -512,30 +513,35 @@ module sfe_packer #(
     reg         out_valid;
     reg         out_last;
     reg         out_user;
-    reg         out_force;
+    reg         out_withdraw;
+    reg         handed_open;
 
     // copy of the output stage, to learn what the clk_div2 registers did
     reg div2_after;
     reg seen_valid;
-    reg seen_last;
-    reg seen_force;
+    reg seen_withdraw;
     reg stage_valid;
-    reg stage_last;
-    reg port_open;
     reg [2:0] quiesce_count;
 
     // east crossing, mac_tready on clk_div2
     reg mac_ready_capture;
 
+    // in the quiesce phase the words already in the output stage and in out_*
+    // still leave in order, and the abort word follows them while the packet
+    // is open; every word is withdrawn from the clk_div2 edge that ends the
+    // first 8 quiesce cycles on
     wire ending = quiesce | mac_hold;
-    wire stage_load = seen_force | ~stage_valid | mac_ready_capture;
-    wire taken = stage_valid & mac_ready_capture;
-    wire out_free = div2_after & ~ending & (~seen_valid | (~seen_force & stage_load));
+    wire withdraw = mac_hold | (quiesce & (quiesce_count >= 3'd5));
+    wire stage_load = ~stage_valid | mac_ready_capture;
+    wire out_taken = div2_after & ~seen_withdraw & (~seen_valid | stage_load);
+    wire out_free = out_taken & ~ending;
+    wire abort_load = out_taken & ending & ~withdraw;
     wire buffer_empty = buffer_count == 3'd0;
     wire bypass = out_free & buffer_empty & write;
     wire buffer_pop = out_free & ~buffer_empty;
     wire buffer_push = write & ~bypass;
-    wire open_now = (div2_after & taken) ? ~stage_last : port_open;
+    wire next_valid = ~buffer_empty | write;
+    wire next_last = buffer_empty ? write_last & write_word : buffered_last[buffer_read];
     wire [2:0] reserve = {2'd0, dispatch_packet} + {2'd0, comp_reserve} + {2'd0, reader_reserve};
 
     always @(posedge clk) begin
@@ -588,26 +594,34 @@ module sfe_packer #(
             out_valid <= 1'b0;
             out_last <= 1'b0;
             out_user <= 1'b0;
-            out_force <= 1'b0;
+            out_withdraw <= 1'b0;
+            handed_open <= 1'b0;
         end
-        // the abort word is offered only while the port can still take it in
-        // the first 8 quiesce cycles, so mac_tvalid is low for the last 4
-        else if (ending) begin
-            out_valid <= open_now & (quiesce_count < 3'd5) & ~mac_hold;
-            out_last <= 1'b1;
-            out_user <= 1'b1;
-            out_force <= 1'b1;
-        end
-        else if (out_free) begin
-            out_valid <= ~buffer_empty | write;
-            out_last <= buffer_empty ? write_last & write_word : buffered_last[buffer_read];
-            out_user <= 1'b0;
-            out_force <= 1'b0;
+        else begin
+            out_withdraw <= withdraw;
+            if (withdraw) begin
+                out_valid <= 1'b0;
+            end
+            // abort word, behind the last word handed on
+            else if (abort_load) begin
+                out_valid <= handed_open;
+                out_last <= 1'b1;
+                out_user <= 1'b1;
+                handed_open <= 1'b0;
+            end
+            else if (out_free) begin
+                out_valid <= next_valid;
+                out_last <= next_last;
+                out_user <= 1'b0;
+                if (next_valid) begin
+                    handed_open <= ~next_last;
+                end
+            end
         end
     end
 
     always @(posedge clk) begin
-        if (ending) begin
+        if (abort_load) begin
             out_data <= 256'd0;
         end
         else if (out_free) begin
@@ -622,30 +636,22 @@ module sfe_packer #(
         if (core_reset) begin
             div2_after <= 1'b0;
             seen_valid <= 1'b0;
-            seen_last <= 1'b0;
-            seen_force <= 1'b0;
+            seen_withdraw <= 1'b0;
             stage_valid <= 1'b0;
-            stage_last <= 1'b0;
-            port_open <= 1'b0;
             quiesce_count <= 3'd0;
         end
         else begin
             div2_after <= div2_strobe;
             seen_valid <= out_valid;
-            seen_last <= out_last;
-            seen_force <= out_force;
+            seen_withdraw <= out_withdraw;
             if (div2_after) begin
-                if (seen_force) begin
-                    stage_valid <= ~taken & seen_valid;
+                if (seen_withdraw) begin
+                    stage_valid <= 1'b0;
                 end
                 else if (stage_load) begin
                     stage_valid <= seen_valid;
                 end
-                if ((seen_force ? ~taken : stage_load) & seen_valid) begin
-                    stage_last <= seen_last;
-                end
             end
-            port_open <= open_now;
             if (~quiesce) begin
                 quiesce_count <= 3'd0;
             end
@@ -658,7 +664,7 @@ module sfe_packer #(
     // east crossing, clk_div2 side
     // mac_tready also enables the load directly, because a registered ready
     // alone would halve the port rate; its input delay leaves half a period
-    wire mac_load = out_force ? ~(mac_tvalid & mac_tready) : ~mac_tvalid | mac_tready;
+    wire mac_load = ~mac_tvalid | mac_tready;
 
     always @(posedge clk_div2) begin
         if (div_reset) begin
@@ -670,8 +676,11 @@ module sfe_packer #(
         end
         else begin
             mac_ready_capture <= mac_tready;
-            if (mac_load | out_force) begin
-                mac_tvalid <= mac_load & out_valid;
+            if (out_withdraw) begin
+                mac_tvalid <= 1'b0;
+            end
+            else if (mac_load) begin
+                mac_tvalid <= out_valid;
             end
             if (mac_load & out_valid) begin
                 mac_tlast <= out_last;
@@ -691,7 +700,8 @@ module sfe_packer #(
     wire       join_first = re_valid & (re_index == 4'd0);
     wire       join_last = re_valid & re_end;
     wire [5:0] pace_first = ((pace_down > 6'd17) ? pace_down : 6'd17) + STEPS[5:0];
-    wire [5:0] pace_last = (pace_down > 6'd6 + STEPS[5:0]) ? pace_down : 6'd6 + STEPS[5:0];
+    wire [5:0] pace_end = 6'd6 + STEPS[5:0];
+    wire [5:0] pace_last = (pace_down > pace_end) ? pace_down : pace_end;
     wire [5:0] pace_reader = (pace_down > 6'd11) ? pace_down : 6'd11;
     wire [5:0] pace_next = join_first ? pace_first : (join_last ? pace_last : (take ? pace_reader : pace_down));
     wire [2:0] queue_next = queue_count + {2'd0, queue_push} - {2'd0, queue_pop};
@@ -703,9 +713,12 @@ module sfe_packer #(
         end
         else begin
             pace <= pace_next;
+            // the ingress samples admit for the next re 0 in the cycle after
+            // it takes a last re, before re_end raises pace, so admit already
+            // falls with that last re where its raise will hold the ingress.
             // a backlog of decisions also holds the ingress, so the queue of
             // four cannot overflow after a mac stall
-            admit <= (pace_next <= 6'd19) & (queue_next <= 3'd1);
+            admit <= (pace_next <= 6'd19) & ~(re_ending & (pace_end > 6'd19)) & (queue_next <= 3'd1);
         end
     end
 
