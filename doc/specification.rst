@@ -241,7 +241,7 @@ Paths between clk_core and the divided clocks are timed as synchronous. The cros
 
 The clock tree is built from the corner port. Insertion delay must be at most 350 ps on clk_core and 420 ps on the divided clocks, and skew at most 80 ps within each domain and between clk_core and each divided clock at the crossing registers. The tree aims at 40 ps at the crossings, half the limit, so that hold at FF needs few buffers on the crossing paths. SRAM clock pins are taken off the macro tree and hung on the register tree behind their gates, aimed 60 ps ahead of the clk_core register mean at SS to cover the SRAMs' 50 ps hold. The wire to each pin does not speed up at FF as the cells do, so part of the lead is lost there. In the release run release-3 the SRAM pins lead by 45.1 to 77.1 ps at SS and by 31.3 to 65.0 ps at FF, and hold into the SRAMs is met at sign-off. The trees that no functional clock gate stops (the register tree, the divided trees and the port groups) fill their leaf clusters up to a slew of 60 ps at SS, which keeps the clock pins within sign-off's 60 ps at TT. The trees behind the clock gates keep the libraries' sharper leaves, which are faster, because the latest gated branches set the insertion delay. The packer's four buffer gates each clock 257 flops spread over about 70 by 94 um of the east strip, and their registers come out about 40 ps after the free registers from every tap of the trunk. The free registers' tree, which the tree builder makes as fast as it can, is therefore delayed by hang buffers at the inputs of its first buffers until its mean lies within 20 ps of the latest gated branch, by at most 40 ps (settings ``free_tree_lag`` and ``free_tree_lag_limit``), and the gates hung on the trunk are padded against the new mean. The late branches keep their arrival, so insertion does not grow, and the skew within clk_core falls from 89.2 to 67.5 ps at SS on release 3.1's routes at 1.25 GHz (run final-13).
 
-The minimum input delay of 0 at the equalizer ports counts from the early arrival at the reference register nearest the clk_core mean and ends at the late arrival at the port register, so a port register level with the mean misses hold at FF by about 35 ps. The registers that capture the equalizer inputs, with those that drive the readies, are therefore placed on a tree of their own that is hung 45 ps ahead of the free registers at SS, and the free registers that capture from them on another hung 25 ps ahead. Their setup slack pays for the lead, since the equalizer inputs arrive 450 ps into the period. This spends up to about 55 ps of the 80 ps skew limit within clk_core. llr_clk, whose branch is mostly cells and speeds up more at FF than the clk_div4 register tree, is hung 25 ps after the clk_div4 mean at SS, so that it reaches its pin about in phase with the LLR port registers at FF.
+The minimum input delay of 0 at the equalizer ports counts from the early arrival at the reference register nearest the clk_core mean and ends at the late arrival at the port register, so a port register level with the mean misses hold at FF by about 35 ps. The registers that capture the equalizer inputs, with those that drive the readies, are therefore placed on a tree of their own that is hung 30 ps ahead of the free registers at SS, and the free registers that capture from them on another hung 15 ps ahead (settings ``port_register_lead`` and ``follower_lead``). Their setup slack pays for the lead, since the equalizer inputs arrive 450 ps into the period. With the latest gated branch up to 20 ps after the free registers, this spends up to about 50 ps of the 80 ps skew limit within clk_core. llr_clk, whose branch is mostly cells and speeds up more at FF than the clk_div4 register tree, is hung 25 ps after the clk_div4 mean at SS, so that it reaches its pin about in phase with the LLR port registers at FF.
 
 Hold is repaired on the global routes and on the extracted routes, never on the placement estimate. That estimate prices the long clock wires to the hung port and follower groups slower than they route, so the equalizer port registers lead the clk_core mean by 15 ps at FF on it, against 21 ps on the global and on the extracted routes, and a repair there pads ends that the routes meet. The port budgets count from the register nearest the mean clock arrival at every corner loaded, and the constraints choose that register as they are read. Every repair session therefore defines its scenes and gives them their parasitics before it reads the constraints. The repair on the global routes loads both corners, where the chosen register lies within 1.2 ps of each corner's mean, and keeps a hold margin of 5 ps. The routes are extracted as sign-off extracts them, with OpenROAD's extractor and the kit's via resistances, and the round on them times one corner a session as sign-off does: hold at FF first, then setup and hold at SS. It keeps no hold margin but on the port ends, which keep 1.5 ps, because sign-off picks each port's reference register again on its own timing, and in run final-6 its pick for scan_clk in shift sat 0.4 ps earlier at FF than the flow's. Where a round moves the reference register of a port clock, the ends of that clock are timed against both registers and repaired again. The equalizer and APB port registers get no further lead (design review of release 2.0, rows F4 and F5), so their hold ends keep their buffers. In the release run release-5 the routed block holds 627 hold buffers (release 1.2: 1,340), 76 of them on equalizer inputs, 182 on APB inputs and pclk registers, 127 on LLR inputs and 149 between registers, and hold is met with +0.1 ps at FF in both modes.
 
@@ -338,7 +338,7 @@ The delays outside the block are the requirements' figures in ns at both grades,
      - 5,700 ps
      - 5,700 ps
 
-The equalizer port registers lead the clk_core mean by about 35 ps (Clocks), which takes that much from the input paths and gives it to the tready outputs, 291 and 361 ps at 1.25 GHz.
+The equalizer port registers lead the clk_core mean by about 30 ps (Clocks), which takes that much from the input paths and gives it to the tready outputs, 296 and 356 ps at 1.25 GHz.
 
 Closing the 1.25 GHz grade
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
