@@ -771,7 +771,7 @@ The equalizer sends the three streams of a PRB with one tag, and the demapper se
 Scan
 ----
 
-Shift needs scan_mode and scan_en high and scan_clk running at up to 100 MHz, with clk_core and pclk stopped. scan_mode selects scan_clk at the root muxes and opens the divider gates. scan_en switches every scan flop to its scan input and is the test enable of every functional clock gate, so in shift every register and every SRAM sees each scan_clk edge. In functional operation both must be low, because a high scan_en opens every functional gate and loads every scan flop from its scan input. scan_mode may change only while all clocks are stopped, and after test functional operation starts with a core reset. Each scan_out is held low while scan_mode is low.
+Shift needs scan_mode and scan_en high and scan_clk running at up to 100 MHz, with clk_core and pclk stopped. scan_mode selects scan_clk at the root muxes and opens the divider gates. scan_en switches every scan flop to its scan input and is the test enable of every functional clock gate, so in shift every register and every SRAM sees each scan_clk edge. In functional operation both must be low, because a high scan_en opens every functional gate and loads every scan flop from its scan input. scan_mode may change only while all clocks are stopped. After test, and at power-up, functional operation starts with both resets, rst_core_n and presetn, because shift, like power-up, leaves the APB side in any state, and a core reset alone does not reset it, so an APB access could otherwise wait for ever. Each scan_out is held low while scan_mode is low.
 
 .. list-table::
    :header-rows: 1

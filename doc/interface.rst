@@ -514,7 +514,7 @@ Software tells the releases apart by the version byte of ID. Releases 1.0 and 1.
 Resets
 ------
 
-rst_core_n resets the core and the divided clock domains, presetn the APB side. Both are asynchronous inputs, active low, and are synchronized inside. Each must be held low for at least 4 cycles of its own clock (clk_core or pclk). Once a low rst_core_n has been seen, the block completes the whole reset sequence below even if rst_core_n rises earlier, and stays in the reset phase while rst_core_n is low. At power-up the sequencer itself starts in an unknown state, so the first rst_core_n pulse must last at least 20 clk_core cycles: a reset seen for 16 cycles after its synchronizer forces the reset phase.
+rst_core_n resets the core and the divided clock domains, presetn the APB side. Both are asynchronous inputs, active low, and are synchronized inside. Each must be held low for at least 4 cycles of its own clock (clk_core or pclk). After test, and at power-up, functional operation starts with both resets, rst_core_n and presetn, because scan shift, like power-up, leaves the APB side in any state, and a core reset alone does not reset it, so an APB access could then wait for ever. Once a low rst_core_n has been seen, the block completes the whole reset sequence below even if rst_core_n rises earlier, and stays in the reset phase while rst_core_n is low. At power-up the sequencer itself starts in an unknown state, so the first rst_core_n pulse must last at least 20 clk_core cycles: a reset seen for 16 cycles after its synchronizer forces the reset phase.
 
 .. list-table:: Core reset sequence
    :header-rows: 1

@@ -463,7 +463,7 @@ rst_core_n is synchronized to clk_core in u_resets and drives a sequencer throug
 Modes
 -----
 
-The block has two modes. In ``func`` scan_mode and scan_en are low. In ``shift`` both are high by case analysis, scan_clk clocks every register through the root muxes and the gates' test enables, and the 16 scan chains shift. scan_mode changes only while the clocks are stopped, and functional operation after test starts with rst_core_n.
+The block has two modes. In ``func`` scan_mode and scan_en are low. In ``shift`` both are high by case analysis, scan_clk clocks every register through the root muxes and the gates' test enables, and the 16 scan chains shift. scan_mode changes only while the clocks are stopped. After test, and at power-up, functional operation starts with both resets, rst_core_n and presetn, because scan shift, like power-up, leaves the APB side in any state, and a core reset alone does not reset it, so an APB access could then wait for ever.
 
 Each scan chain stays within one clock domain. 13 chains hold the 6,593 clk_core flops of the design and the spare flops (Spare cells), balanced to within one flop of each other, and the clk_div2, clk_div4 and pclk flops have one chain each (260, 289 and 84). In release-5 the clk_core chains hold 515 or 516 flops, 6,702 in all. The domains stay apart because their flops lie far apart (the clk_div4 registers in the west strip, the clk_div2 registers under the MAC pins in the east, the APB registers in the south), and because a chain that passes between the gated divided branches and the clk_core branches would need a lockup latch at every change and hold on branches whose arrivals differ most at FF. The cost is shift time, because the clk_core chains are longer than an even spread of all flops over the 16 chains would make them. In release 1.0 the longest chain set 506 shift cycles per pattern against 451 for its 7,209 flops spread evenly, about 12% more tester time.
 
