@@ -139,7 +139,7 @@ The ingress owns the slot counter. A slot is taken at RE 0 and becomes the PRB's
 
 Decision to the packer: ``dec_valid``, ``dec_slot`` (4), ``dec_mode`` (2: 0 none, 1 IQ, 2 symbols, 3 LLR), ``dec_tag`` (30), ``dec_exp_iq`` (16, antenna a at 4a+3:4a), ``dec_exp_sym`` (8, layer l at 4l+3:4l), ``dec_avg`` (12), ``dec_sinr`` (11). One decision comes for every PRB that ended without error, none included, at most one every 12 cycles, and the packer always takes it.
 
-Pacing: the packer drives ``admit``. It keeps a count F of the cycles until the compressor and the LLR reader have finished every PRB already admitted, and lowers it by one in every cycle in which the payload path moves. It holds F while the output buffer is full. When RE 0 of a PRB joins, F becomes max(F - 1, 17) + 48/LANES, because that PRB's first bank read can come 18 cycles after the join at the earliest and may take up to 48/LANES cycles. ``admit`` is a register that is high while F <= 19, which the ingress samples in the cycle before it joins RE 0, and it is also low while two or more decisions wait in the packer. The join of the last RE and the start of an LLR read can only raise F. Every PRB therefore finds the compressor free when its decision arrives. After a MAC stall the ingress is held until the backlog has gone, and the latency bound holds again from the first PRB that joins after the stall. In sustained IQ traffic this admits one PRB every 12 cycles at LANES = 4 and every 16 at LANES = 3.
+Pacing: the packer drives ``admit``. It keeps a count F of the cycles until the compressor and the LLR reader have finished every PRB already admitted, and lowers it by one in every cycle in which the payload path moves. It holds F while the output buffer is full. When RE 0 of a PRB joins, F becomes max(F - 1, 17) + 48/LANES, because that PRB's first bank read can come 18 cycles after the join at the earliest and may take up to 48/LANES cycles. ``admit`` is a register, which the ingress samples in the cycle before it joins RE 0. It is high while F <= 19, except while two or more decisions wait in the packer, and in the cycle after a last RE joins when that join will raise F above 19. The join of the last RE and the start of an LLR read can only raise F, the last RE to at least 6 + 48/LANES. That is 18 at LANES = 4, so a last RE never holds ``admit`` there, and 22 at LANES = 3, where RE 0 of the next PRB therefore joins no earlier than 5 cycles after the last RE, and two last REs join at least 16 cycles apart, more than the 13 that the latency bound needs there (Latency). Every PRB therefore finds the compressor free when its decision arrives. After a MAC stall the ingress is held until the backlog has gone. The latency bound holds for every PRB whose MAC port is ready from the first of its three RE 0 beats until its header is taken (interface manual, Latency and throughput). In sustained IQ traffic this admits one PRB every 12 cycles at LANES = 4 and every 16 at LANES = 3.
 
 Registers to the core units: ``cfg_low``, ``cfg_high`` (12 each), ``cfg_shift`` (2); a grant as ``grant_valid``, ``grant_user`` (6), ``grant_amount`` (14), answered by a one-cycle ``grant_done``, with ``grant_write``, the load of the grant register (not registered), and ``grant_write_user`` (6), the user that it loads; a user state read as ``state_read`` (held until answered), ``state_user`` (6), answered by ``state_done`` with ``state_data`` (28). Counter pulses, one cycle each: ``count_malformed``, ``count_none`` and ``count_downgraded`` from the front end, ``count_iq``, ``count_sym``, ``count_llr``, ``count_late``, ``count_missing`` and ``count_stale`` from the packer and LLR ingress.
 
@@ -470,7 +470,7 @@ Each scan chain stays within one clock domain. 13 chains hold the 6,593 clk_core
 Latency
 -------
 
-The latency of a PRB is set by two things: the time its header needs behind an idle port, and the time at which the packet before it releases the port. Cycle 0 is the acceptance of the PRB's last RE, as under PRB timing. With the decision in cycle 7 the header enters the output buffer in cycle 9 (10 for an LLR PRB, whose header waits for the LLR match, and 11 for an LLR PRB sent as symbols) and reaches the port at the next mac_clk edge after the clk_div2 output register has taken it.
+The latency of a PRB is set by two things: the time its header needs behind an idle port, and the time at which the packet before it releases the port. Cycle 0 is the acceptance of the PRB's last RE, as under PRB timing. With the decision in cycle 7 the header enters the output buffer in cycle 9 (10 for an LLR PRB, whose header waits for the LLR match, and 11 for an LLR PRB whose LLRs complete at E = 8 or that is sent as symbols) and reaches the port at the next mac_clk edge after the clk_div2 output register has taken it. For an LLR PRB, E is the llr_clk edge that accepts its last LLR beat, counted in the same core cycles.
 
 .. list-table:: Packet times behind an idle port at LANES = 4, in core cycles after the last RE
    :header-rows: 1
@@ -491,12 +491,16 @@ The latency of a PRB is set by two things: the time its header needs behind an i
      - 9 to 19, every second cycle
      - 14
      - 26
+   * - LLR, LLRs complete at E = 8
+     - 10 to 20, every second cycle
+     - 14
+     - 28
    * - LLR sent as symbols
      - 8 to 19
      - 14
      - 26
 
-At LANES = 3 an IQ payload is read in cycles 8 to 23 and its last word leaves in cycle 30. Each figure can grow by one cycle with the phase of mac_clk.
+At LANES = 3 an IQ payload is read in cycles 8 to 23 and its last word leaves in cycle 30. Each figure can grow by one cycle with the phase of mac_clk, except those of E = 8. E = 8 puts the last RE on an llr_clk edge, which is always a mac_clk edge, so that row has one phase only.
 
 For a PRB that follows another one P cycles later, the header must also wait for the earlier packet's last word, and then for the next mac_clk edge, so the latency is max(H, L - P + 2), plus one for the mac_clk phase, where H is the PRB's own header time and L the earlier packet's last-word time. Sustained traffic has P = 12 at LANES = 4 and P = 16 for IQ at LANES = 3 (the pacing holds P at 48/LANES for IQ).
 
@@ -512,21 +516,21 @@ For a PRB that follows another one P cycles later, the header must also wait for
      - 13
      - 15
    * - IQ
-     - 17
-     - 17
-     - 17
+     - 18
+     - 18
+     - 18
    * - symbols
-     - 17
-     - 17
-     - 17
+     - 18
+     - 18
+     - 18
    * - LLR, either payload
-     - 17
-     - 17
-     - 17
+     - 18
+     - 18
+     - 18
 
-Every packet ends in cycle 26, so any pair with an earlier packet gives 26 - 12 + 2 + 1 = 17, and the worst pair is any two consecutive forwarded PRBs at the full rate. At LANES = 3 the IQ pair gives 30 - 16 + 2 + 1 = 17 as well. The bound of 20 leaves 3 cycles. The testbench measures the latency of every forwarded PRB whose MAC port was ready from its first RE to its header, prints the largest value for each pair of modes, and drives every pair at the full rate in its sustained and mixed-mode runs. The ``workload`` run at LANES = 4 reached 17 for every pair with an earlier packet and 13 for an IQ PRB behind an idle port.
+A packet behind an idle port ends in cycle 26, or in cycle 28 when it carries LLRs that completed at E = 8, whose reads run to cycle 20. At the full rate the payload path has no spare cycle, so every packet that follows such an LLR packet at P = 12 ends in cycle 28 as well, whatever its mode. A pair with an earlier packet therefore gives 26 - 12 + 2 + 1 = 17, or 28 - 12 + 2 = 18 when the earlier packet ends in cycle 28, with no cycle for the phase, which E = 8 fixes. The worst pair is thus any two consecutive forwarded PRBs at the full rate after an LLR PRB of E = 8, at 18 for every pair of modes. At LANES = 3 the IQ pair gives 30 - 16 + 2 + 1 = 17, and since two last REs are at least 16 cycles apart there whatever the modes (Internal interfaces, pacing), an LLR packet of E = 8 holds the next header there only until cycle 28 - 16 + 2 = 14. The bound of 20 leaves 2 cycles. The testbench measures the latency of every forwarded PRB whose MAC port was ready from its first RE to its header, prints the largest value for each pair of modes, and drives every pair at the full rate in its sustained and mixed-mode runs. The ``workload`` run at LANES = 4 reached 17 for every pair with an earlier packet and 13 for an IQ PRB behind an idle port.
 
-The LLR delivery window follows from the same budget. An LLR PRB whose last beat is accepted at an llr_clk edge E is read by clk_core at E + 1 and is complete in the LLR list a cycle later. The packer closes the window of a decision in cycle 9, so a last beat at E <= 8 is inside the window, and the LLR header then leaves at cycle 14 or 15, well inside the bound even behind an earlier packet. The window is counted in core cycles, so it is 8.0 ns at 1.0 GHz and 6.4 ns at 1.25 GHz.
+The LLR delivery window follows from the same budget. An LLR PRB whose last beat is accepted at an llr_clk edge E is read by clk_core at E + 1 and is complete in the LLR list a cycle later. The packer closes the window of a decision in cycle 9, so a last beat at E <= 8 is inside the window, and the LLR header then leaves in cycle 13 or 14 behind an idle port, and within the bound behind an earlier packet. The window is counted in core cycles, so it is 8.0 ns at 1.0 GHz and 6.4 ns at 1.25 GHz.
 
 Power
 -----
