@@ -757,9 +757,9 @@ Hold is met with a minimum delay of zero at every input and output. The ports' d
 Resets
 ------
 
-rst_core_n and presetn are asynchronous, active low, and synchronized inside. rst_core_n must be held low for at least 4 clk_core cycles with clk_core running, and for at least 20 at power-up, and presetn for at least 4 pclk cycles with pclk running. A core reset quiesces the ports before any logic enters reset, parks the divider, releases the logic, clears the 64 user-state words and raises the readies last, about 100 core cycles after the reset ends. Every configuration register and counter then holds its reset value and every user's state is cleared. Software must then program the thresholds and grant credit before any PRB is forwarded, since every user starts with no credit.
+rst_core_n and presetn are asynchronous, active low, and synchronized inside. rst_core_n must be held low for at least 4 clk_core cycles with clk_core running, and for at least 20 at power-up, and presetn for at least 4 pclk cycles with pclk running. A core reset quiesces the ports before any logic enters reset, parks the divider, releases the logic, clears the 64 user-state words and raises the readies last (interface manual, Resets). Every configuration register and counter then holds its reset value and every user's state is cleared. Software must then program the thresholds and grant credit before any PRB is forwarded, since every user starts with no credit.
 
-If a packet is open when a core reset starts, the block closes it with an abort word (mac_tlast and mac_tuser high) provided that the MAC accepts a word within 8 core cycles of the start of the quiesce phase. A MAC that holds mac_tready low through that time sees the packet end without its last word, so the MAC receiver must then be reset together with the block from the same rst_core_n.
+If a packet is open when a core reset starts, the block closes it with an abort word (mac_tlast and mac_tuser high) after at most two words already on their way to the port (interface manual, Packets). A MAC that is ready at every mac_clk edge but one in the first 8 cycles of the quiesce phase, which hold four mac_clk edges, always receives the abort word. A MAC that is not ready at two or more of those edges can see the packet end without its last word, or see an offered word withdrawn, a header included, so such a MAC receiver must be reset together with the block from the same rst_core_n.
 
 An APB reset alone leaves the core running with its configuration. The response of an access in flight at the reset is lost.
 

@@ -358,7 +358,9 @@ Every forwarded PRB gives one packet of 256-bit words on the mac port: a header 
 
 An item is the 18-bit pair {Q mantissa, I mantissa}, with I in the low nine bits. Payload word w (counting from 0 after the header) holds items 12w to 12w+11, item 12w+k at bits 18k+17:18k, and bits 255:216 are zero. Unused items of the last word are zero.
 
-A packet that is open when a core reset starts is closed, if the MAC accepts it during the quiesce phase, by one extra word with mac_tlast and mac_tuser high and zero data. mac_tuser is low on every other word.
+A core reset ends the traffic at the port in its quiesce phase, the 12 cycles after edge F + 2 (edges as under Resets). In that phase the block hands no new word to the port. The word offered at the port when the phase starts, and at most one word held behind it in the block's output stage, still leave in order, and every offered word stays unchanged until the MAC takes it. If the packet is still open after them, the abort word follows, with mac_tlast and mac_tuser high and zero data. It is offered from the mac_clk edge at which the word ahead of it is taken, or from the first mac_clk edge after edge F + 3 if that comes later, and stays offered until the MAC takes it. Whatever is offered, mac_tvalid is low from the fourth mac_clk edge after edge F + 2 until the reset sequence ends. That edge is F + 9 or F + 10, by the phase of mac_clk, and a word not taken by it is withdrawn. All other words still in the block are dropped. mac_tuser is low on every other word.
+
+The first 8 quiesce cycles hold those four mac_clk edges, and at most two words ahead of the abort word and the abort word itself are left to send in them. A MAC that is ready at every one of these edges but one therefore always receives the abort word. Only a MAC that holds mac_tready low at two or more of them can see the packet end without its last word, or see an offered word withdrawn, a header included.
 
 Latency and throughput
 ----------------------
@@ -514,7 +516,9 @@ Software tells the releases apart by the version byte of ID. Releases 1.0 and 1.
 Resets
 ------
 
-rst_core_n resets the core and the divided clock domains, presetn the APB side. Both are asynchronous inputs, active low, and are synchronized inside. Each must be held low for at least 4 cycles of its own clock (clk_core or pclk). After test, and at power-up, functional operation starts with both resets, rst_core_n and presetn, because scan shift, like power-up, leaves the APB side in any state, and a core reset alone does not reset it, so an APB access could then wait for ever. Once a low rst_core_n has been seen, the block completes the whole reset sequence below even if rst_core_n rises earlier, and stays in the reset phase while rst_core_n is low. At power-up the sequencer itself starts in an unknown state, so the first rst_core_n pulse must last at least 20 clk_core cycles: a reset seen for 16 cycles after its synchronizer forces the reset phase.
+rst_core_n resets the core and the divided clock domains, presetn the APB side. Both are asynchronous inputs, active low, and are synchronized inside. Each must be held low for at least 4 cycles of its own clock (clk_core or pclk). After test, and at power-up, functional operation starts with both resets, rst_core_n and presetn, because scan shift, like power-up, leaves the APB side in any state, and a core reset alone does not reset it, so an APB access could then wait for ever. At power-up the sequencer itself starts in an unknown state, so the first rst_core_n pulse must last at least 20 clk_core cycles: a reset seen for 16 cycles after its synchronizer forces the reset phase.
+
+Edges in this section are clk_core edges. Edge F is the first that samples rst_core_n low, and edge R the first that samples it high again, so a pulse of n cycles has R = F + n. Once edge F has been seen, the block completes the whole reset sequence below even if rst_core_n rises earlier, and stays in the reset phase while rst_core_n is low.
 
 .. list-table:: Core reset sequence
    :header-rows: 1
@@ -523,13 +527,13 @@ rst_core_n resets the core and the divided clock domains, presetn the APB side. 
      - core cycles
      - what is seen at the ports
    * - synchronize
-     - 2 to 3
+     - 2
      - nothing yet
    * - quiesce
      - 12
-     - eq treadies low from the first cycle, llr_tready low from the next llr_clk edge; an open packet gets its abort word if the MAC takes it in the first 8 cycles; mac_tvalid low for the last 4 cycles at least
+     - eq treadies low from the first cycle, llr_tready low from the next llr_clk edge. The words already at the MAC port leave, followed by the abort word if the packet is still open (Packets). mac_tvalid is low from edge F + 9 or F + 10.
    * - reset
-     - 8 at least, and while rst_core_n is low
+     - 8, or more (below)
      - all core and divided logic reset on live clock edges
    * - park
      - 4
@@ -538,12 +542,16 @@ rst_core_n resets the core and the divided clock domains, presetn the APB side. 
      - 8
      - the divider restarts with a rising edge common to clk_core, mac_clk and llr_clk
    * - clear
-     - 64
+     - 66
      - every user state word is written to zero (A 0, M none, C 0)
    * - run
      - 
-     - treadies rise, registers accept accesses
+     - treadies rise at the next edge, registers accept accesses
 
-The minimum reset pulse of 4 core cycles therefore leads to about 100 core cycles before the first beat is accepted. Configuration registers, counters and user state all return to their reset values. No output is unknown after the reset sequence.
+After a pulse of up to 15 cycles the phases last as the table gives, so the run phase starts at edge F + 100, the treadies rise at edge F + 101 and a waiting equalizer beat is first taken at edge F + 102. After a longer pulse the reset phase lasts until 8 cycles after the rise is seen at edge R + 2, and the first beat is taken at edge R + 90.
+
+A fall of rst_core_n in the park, release or clear phase returns the sequencer to the reset phase, without a new quiesce phase. With F and R taken from that fall, the reset phase starts at edge F + 2, and the first beat is taken at edge F + 90 after a pulse of up to 8 cycles, at edge R + 82 after one of 9 to 15 cycles, and at edge R + 90 after a longer one.
+
+Configuration registers, counters and user state all return to their reset values. No output is unknown after the reset sequence.
 
 presetn alone resets only the APB slave and its side of the handshake. The core keeps running with its configuration, and its counters keep counting. The response of an APB access that was in flight is lost, while a write that had already reached the core takes effect. The APB side starts no new access until the core side of the handshake has returned to idle.
