@@ -204,7 +204,7 @@ All streams follow AXI4-Stream. A beat transfers on a rising edge of the stream'
      - south
      - chain outputs
 
-In functional operation scan_mode and scan_en are low. mac_clk and llr_clk are forwarded with the data of their interfaces, so mac_* and llr_* change on, and are sampled at, the rising edges of those outputs.
+In functional operation scan_mode and scan_en are low. pclk may stop while no access is in progress. scan_clk is ignored while scan_mode is low. mac_clk and llr_clk are forwarded with the data of their interfaces, so mac_* and llr_* change on, and are sampled at, the rising edges of those outputs.
 
 PRB tag
 -------
@@ -285,12 +285,12 @@ Average and decision
 Each user has a state word with its average SINR A (12-bit signed), its last mode M (2 bits) and its credit C (14-bit unsigned, in packet words). For the PRB of user u:
 
 1. A' = A + ((S - A) >>> k), with k = AVERAGE.shift and an arithmetic shift that rounds toward minus infinity.
-2. The wanted mode is IQ when A' < THRESHOLD.low, symbols when THRESHOLD.low <= A' < THRESHOLD.high, and LLR when A' >= THRESHOLD.high (signed comparisons).
+2. The wanted mode is IQ when A' < THRESHOLD.low, symbols when THRESHOLD.low <= A' < THRESHOLD.high, and LLR when A' >= THRESHOLD.high (signed comparisons). With THRESHOLD.low above THRESHOLD.high a value can meet both the IQ and the LLR rule, and where both hold, IQ is wanted.
 3. The cost of a mode is its packet length in words: IQ 5, symbols 3, LLR 4. The mode is the wanted one if C covers its cost, else symbols if C >= 3, else none.
 4. C' = C - cost(mode), plus a pending grant for user u (see Credit), limited to 16383.
 5. The state word becomes (A', mode, C').
 
-A PRB with mode none sends no packet and is counted in NONE. The others send one packet each, counted in FORWARDED_IQ, FORWARDED_SYM or FORWARDED_LLR by the kind of payload actually sent.
+A PRB with mode none sends no packet and is counted in NONE. The others send one packet each, counted in FORWARDED_IQ, FORWARDED_SYM or FORWARDED_LLR by the kind of payload actually sent. The count is taken when the packer starts the packet (for an LLR decision, when its LLRs are matched or its wait for them ends), before the MAC takes it, so a count can lead the port while mac_tready is low.
 
 A PRB is downgraded when its mode is symbols although its wanted mode was IQ or LLR, because C did not cover the wanted cost (IQ wanted with C at 3 or 4, LLR wanted with C at 3). DOWNGRADED counts it at the decision, at the same clk_core edge at which NONE counts a PRB decided as none, and FORWARDED_SYM counts it again when its packet is sent. A PRB decided as none is counted in NONE only, whatever its wanted mode. An LLR decision whose packet carries symbols because its LLRs came late or not at all is not a downgrade, and is counted in LLR_LATE or LLR_MISSING.
 
@@ -298,6 +298,8 @@ LLR forwarding and matching
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 An LLR decision waits for the LLR PRB with the same sequence number. The LLR PRB must be complete in the block within the delivery window: its last beat must be accepted at an llr_clk rising edge no later than 8 core cycles after the PRB's last RE was accepted at the equalizer ports (8.0 ns at 1.0 GHz, 6.4 ns at 1.25 GHz). If it is, the packet carries the LLRs. If the window closes first, the packet carries the PRB's symbols instead, the header's fallback bit is set, and LLR_LATE counts it. The credit stays debited by the LLR cost.
+
+Every decision, whatever its mode, is matched against the LLR PRBs whose last beat is accepted no later than 8 core cycles after its last RE. A later one is compared with the next decision.
 
 Stored LLR PRBs are matched in arrival order against the decisions:
 
@@ -365,9 +367,9 @@ The first 8 quiesce cycles hold those four mac_clk edges, and at most two words 
 Latency and throughput
 ----------------------
 
-The latency of a PRB is the number of core cycles from the clk_core edge that accepts its last RE at the equalizer ports to the mac_clk edge that transfers its header word. It is at most 20 for every forwarded PRB, whatever its mode and the mode of the PRB before it, provided mac_tready is high from the first RE of the PRB until its header is taken. The specification derives the figure for each pair of consecutive modes.
+The latency of a PRB is the number of core cycles from the clk_core edge that accepts the last of its three RE 11 beats at the equalizer ports to the mac_clk edge that transfers its header word. It is at most 20 for every forwarded PRB, whatever its mode and the mode of the PRB before it, provided mac_tready is high from the first of its three RE 0 beats until its header is taken. The specification derives the figure for each pair of consecutive modes.
 
-The block accepts one four-antenna PRB every 48/LANES core cycles in sustained traffic (12 cycles at LANES = 4, 16 at LANES = 3). It holds the equalizer treadies low while the PRB buffer is full and while admitting another PRB would break the latency bound, for example after a MAC stall. The LLR stream is held only while its buffer and write queue are full.
+The block accepts one four-antenna PRB every 48/LANES core cycles in sustained traffic (12 cycles at LANES = 4, 16 at LANES = 3). It holds the equalizer treadies low while the PRB buffer is full and while admitting another PRB would break the latency bound, for example after a MAC stall. llr_tready is low while 42 LLR PRBs (126 beats) are held, counting the write queue.
 
 Flow control at the ports
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -382,7 +384,7 @@ Software grants credit by writing GRANT. The grant waits in a one-entry register
 Registers
 ---------
 
-The APB slave decodes 12-bit byte addresses of 32-bit registers. Every register lives in the clk_core domain. An access takes a handshake into clk_core and back, so apb_pready is low for several pclk cycles. A read returns the value at the time the access reached the core. An access to an unmapped address completes with apb_pslverr and reads zero. A write to a read-only register is ignored and completes without apb_pslverr. A write to a counter clears it (Counter clear). While the core is in reset (quiescing, in reset, parked, released or clearing user state), every access completes with apb_pslverr and has no effect. Counters are 16 bits, count from zero after a core reset or a clear, and wrap.
+The APB slave decodes 12-bit byte addresses of 32-bit registers. Every register lives in the clk_core domain. An access takes a handshake into clk_core and back, so apb_pready is low for several pclk cycles. A read returns the value at the time the access reached the core. An access to an unmapped address completes with apb_pslverr and reads zero. An address whose bits 1:0 are not zero is unmapped. Bits outside the fields read zero, and writes to them are ignored. A write to a read-only register is ignored and completes without apb_pslverr. A write to a counter clears it (Counter clear). The APB side learns whether the core is in its run phase (Resets) through a two-flop synchronizer on pclk, so at each pclk edge it acts on the phase as it was at the pclk edge two before. An access completes with apb_pslverr, reads zero and has no effect when the core is seen out of the run phase at the pclk edge that samples its access phase, or at any later pclk edge up to the one that completes it. An access whose setup phase is sampled within one pclk period after the run phase starts is therefore still refused. Counters are 16 bits, count from zero after a core reset or a clear, and wrap.
 
 .. list-table::
    :header-rows: 1
