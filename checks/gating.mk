@@ -1,11 +1,12 @@
 .PHONY: kept-loads kept-groups kept-groups-bad check-gating-lockstep check-gating-lockstep-bad eq-gating eq-gating-bad
 
-# release 3.0, against which the gating of its kept groups is measured and proved, with the port mend
+# release 3.0, whose kept groups' loads were measured as released, and against which the gating is
+# proved with the port mend
 GATING_REFERENCE_COMMIT := 94d3cba
 GATING_DIR := build/gating
 
-gating_reference_sources = rm -rf $(1) && mkdir -p $(1) && git archive $(GATING_REFERENCE_COMMIT) rtl models | tar -x -C $(1) \
-    && $(call port_mend,$(1))
+gating_released_sources = rm -rf $(1) && mkdir -p $(1) && git archive $(GATING_REFERENCE_COMMIT) rtl models | tar -x -C $(1)
+gating_reference_sources = $(call gating_released_sources,$(1)) && $(call port_mend,$(1))
 
 # loads of release 3.0's kept groups in the power window of each grade, each group counted at the
 # edges of its own clock
@@ -15,7 +16,7 @@ window_of = +window_from_ns=$(shell sed -n 's/^from_ns *= *\([0-9.]*\).*/\1/p' $
     +window_to_ns=$(shell sed -n 's/^to_ns *= *\([0-9.]*\).*/\1/p' $(1))
 
 $(KEPT_LOADS_DIR)/kept_loads_tb: $(BENCH_SOURCES) $(KEPT_LOADS_PROBE)
-	$(call gating_reference_sources,$(KEPT_LOADS_DIR)/release)
+	$(call gating_released_sources,$(KEPT_LOADS_DIR)/release)
 	cd $(KEPT_LOADS_DIR)/release && verilator $(subst -j 8,-j 4,$(POWER_SIM_FLAGS:power_window_tb=kept_loads_tb)) \
 	    -f rtl/files.f -f models/files.f $(addprefix $(CURDIR)/,$(BENCH_SOURCES) $(KEPT_LOADS_PROBE)) \
 	    -Mdir obj -o ../../kept_loads_tb > ../build.log 2>&1 || { tail -40 ../build.log; exit 1; }

@@ -154,7 +154,7 @@ check-clear-bad: $(foreach bad,$(filter-out sinr_edge,$(CLEAR_BAD)),$(CLEAR_BAD_
 	    the clear of NONE that keeps the event of its own cycle)
 	$(call clear_bad,version,ID reads 5fe00405. expected block code 5FE0. LANES 4 and version 06,\
 	    the version left at 0x05)
-	$(call clear_bad,out_valid,mac_tvalid high or unknown at [1-9][0-9]* of 16 scan_clk edges,\
+	$(call clear_bad,out_valid,unexpected word at the MAC port,\
 	    the MAC output valid inverted between its loads)
 	$(call clear_bad,apb_sync,the first access after an APB reset took [0-9]+ clk_core cycles. no more than,\
 	    the APB reset held off by its synchronizer)
