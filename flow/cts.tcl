@@ -415,6 +415,28 @@ foreach {name domain} $clock_roots {
 foreach gate $register_gates {
     lappend tree_nets [[output_net $gate] getName]
 }
+# register clock gates that the settings name, at the middle of their registers' bounding box,
+# where the placer left them far to one side of registers spread over the block's height
+foreach name $gates_at_registers {
+    set gate [$block findInst $name]
+    if {$gate eq "NULL" || [lsearch -exact $register_gates $gate] < 0} {
+        fail "no register clock gate $name"
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [[output_net $gate] getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        lassign [iterm_xy $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    lassign [$gate getLocation] old_x old_y
+    place_inst -name [$gate getName] -location [list $x $y]
+    puts [format "%s: %d registers, moved from (%.1f, %.1f) to (%.1f, %.1f) um" $name [llength $xs] \
+        [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}] $x $y]
+}
 # each divider gate at the middle of its registers, which keeps its own tree shallow
 foreach {domain gate} $gates {
     if {$domain eq "clk_core"} continue

@@ -178,6 +178,9 @@ set hang_radius 90.0
 set trunk_hang_radius 130.0
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL
 set gate_hang_buffer BUFx4_ASAP7_75t_SL
+# register clock gates placed at the middle of their registers before their trees are built;
+# release 3.2's placement leaves none far from the middle of its registers
+set gates_at_registers {}
 set hang_tolerance 8.0
 set hang_tries 6
 set hang_pad BUFx2_ASAP7_75t_SL

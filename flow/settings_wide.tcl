@@ -21,3 +21,10 @@ set east_strip 40.298
 # the wide banks bring their supplies as M4 straps over the whole width, as the 256x128 did
 
 set sram_grid_cells {fakeram7_256x256 fakeram_256x64}
+
+# clock tree
+# The packer's 128 llr_low registers run from the south edge to y 92.6 um, and the placer left
+# their gate at y 74.5 um. Its subtree then reached them 35 ps after the clk_core mean at SS even
+# from the trunk, and took the insertion to 357.5 ps (run mend-1).
+
+set gates_at_registers {u_packer.u_low_gate.u_icg}
