@@ -164,7 +164,7 @@ cts: $(FLOW_DIR)/11_cts_repair.odb
 route: $(ROUTED)
 
 # the layout that the views and the own checks read
-LAYOUT_TITLE := release 3.1 layout
+LAYOUT_TITLE := release 3.2 layout
 LAYOUT_BUILD := build
 LAYOUT_DIR := $(FLOW_DIR)
 LAYOUT_ROUTED := $(ROUTED)
@@ -173,7 +173,7 @@ LAYOUT_PLACED := $(PLACED)
 LAYOUT_PLACED_DEF := $(FLOW_DIR)/9_place.def
 LAYOUT_RTL := .
 LAYOUT_SOURCES := pin-reference
-RELEASE_DIR := release/3.1
+RELEASE_DIR := release/3.2
 
 # the die, core and signal pins of release 3.0's abstract, the start of sign-off's frozen check
 # The abstract gives no core. Every release since 1.1 keeps release 1.1's core, typed in here from
@@ -557,14 +557,13 @@ SIGNOFF_LOGS := $(SIGNOFF_DIR)/logs
 WIDE_MAKE = $(MAKE) --no-print-directory VARIANT=wide
 WIDE_SIGNOFF_CONFIG := signoff/$(DESIGN_NAME)_wide.toml
 WIDE_SIGNOFF_DIR := build/wide/signoff
-SIGNOFF_PARTS := $(DESIGN_NAME)-1250 $(DESIGN_NAME) own release-manifest $(DESIGN_NAME)_wide own-wide
+SIGNOFF_PARTS := $(DESIGN_NAME)-1250 $(DESIGN_NAME) own $(DESIGN_NAME)_wide own-wide
 
-# Release 3.1 at both grades and the derivative at 1.0 GHz. Both layouts are built side by side.
-# Then the sign-off command under each configuration, the own checks of each layout and release
-# 3.1's rebuild against its MANIFEST run side by side, each with a log of its own, and none stops
-# another.
+# Release 3.2 at both grades and the derivative at 1.0 GHz. Both layouts are built side by side.
+# Then the sign-off command under each configuration and the own checks of each layout run side by
+# side, each with a log of its own, and none stops another.
 signoff:
-	@test -z "$(VARIANT)" || { echo "make signoff builds and judges release 3.1 and the derivative; run it without VARIANT"; exit 1; }
+	@test -z "$(VARIANT)" || { echo "make signoff builds and judges release 3.2 and the derivative; run it without VARIANT"; exit 1; }
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
 	@echo "sign-off of $(LAYOUT_TITLE) at both grades and of the derivative at 1.0 GHz, each part logged in $(SIGNOFF_LOGS)"
@@ -577,7 +576,6 @@ signoff:
 	$(call in_background,$(SIGNOFF_LOGS)/$(DESIGN_NAME)-1250,signoff run $(GRADE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(DESIGN_NAME)-1250) \
 	$(call in_background,$(SIGNOFF_LOGS)/$(DESIGN_NAME),signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(DESIGN_NAME)) \
 	$(call in_background,$(SIGNOFF_LOGS)/own,$(MAKE) --no-print-directory own-checks) \
-	$(call in_background,$(SIGNOFF_LOGS)/release-manifest,$(MAKE) --no-print-directory check-release-manifest check-release-manifest-bad) \
 	$(call in_background,$(SIGNOFF_LOGS)/$(DESIGN_NAME)_wide,signoff run $(WIDE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(WIDE_SIGNOFF_DIR)/$(DESIGN_NAME)_wide) \
 	$(call in_background,$(SIGNOFF_LOGS)/own-wide,$(WIDE_MAKE) own-checks) \
 	wait
@@ -590,8 +588,7 @@ signoff:
 	    case $$part in \
 	        $(DESIGN_NAME)-1250) title="sign-off of $(GRADE_SIGNOFF_CONFIG), 1.25 GHz" ;; \
 	        $(DESIGN_NAME)) title="sign-off of $(SIGNOFF_CONFIG), 1.0 GHz" ;; \
-	        own) title="own checks of release 3.1" ;; \
-	        release-manifest) title="release 3.1 against $(KEPT_RELEASE_MANIFEST)" ;; \
+	        own) title="own checks of release 3.2" ;; \
 	        $(DESIGN_NAME)_wide) title="sign-off of $(WIDE_SIGNOFF_CONFIG), 1.0 GHz" ;; \
 	        own-wide) title="own checks of the derivative" ;; \
 	    esac; \
@@ -826,7 +823,7 @@ ci-sources:
 
 # the derivative's flow through placement with its floorplan, constraint and scan checks, its
 # equivalence check and its early sign-off, and the equivalence of every unit but its buffer with
-# release 3.1's; CI runs them beside release 3.1's steps
+# release 3.2's; CI runs them beside release 3.2's steps
 CI_WIDE_STEPS := synth place timing check-constraints-bad ci-floorplan check-scan eq early eq-wide eq-wide-bad
 CI_WIDE_LOG := build/ci/wide
 
@@ -834,7 +831,7 @@ ci-wide:
 	$(WIDE_MAKE) $(CI_WIDE_STEPS)
 
 ci:
-	@test -z "$(VARIANT)" || { echo "make ci runs release 3.1's steps and the derivative's; run it without VARIANT"; exit 1; }
+	@test -z "$(VARIANT)" || { echo "make ci runs release 3.2's steps and the derivative's; run it without VARIANT"; exit 1; }
 	@mkdir -p $(dir $(CI_WIDE_LOG))
 	@$(call in_background,$(CI_WIDE_LOG),$(MAKE) --no-print-directory ci-wide) \
 	status=0; \

@@ -1,8 +1,8 @@
 .PHONY: check-release-manifest check-release-manifest-bad
 
-# release 3.1 stays on main as it was released: its rebuilt GDS, parasitics and text views must
-# equal, in size and SHA-256, what its MANIFEST lists
-KEPT_RELEASE_DIR := release/3.1
+# a rebuild of a release from its commit, or of a layout that must stay as released, must give
+# the GDS, parasitics and text views that the release's MANIFEST lists, in size and SHA-256
+KEPT_RELEASE_DIR ?= $(RELEASE_DIR)
 KEPT_RELEASE_MANIFEST := $(KEPT_RELEASE_DIR)/MANIFEST.rst
 RELEASE_MANIFEST_CHECK = $(PYTHON_EXE) checks/release_manifest.py $(KEPT_RELEASE_MANIFEST)
 

@@ -1,7 +1,7 @@
 .PHONY: check-wide-lockstep check-wide-lockstep-bad check-wide-assertions-bad wide-drop-run \
     wide-bank-accesses wide-bank-accesses-bad eq-wide eq-wide-bad
 
-# release 3.1 with the port mend, beside which the derivative is proved
+# release 3.1 with the port mend, release 3.2's RTL (check-port-mend), beside which the derivative is proved
 WIDE_RELEASE_COMMIT := 46a44a8
 WIDE_DESIGN := design_wide.json
 WIDE_MODEL_LIST := models/files_wide.f
@@ -23,7 +23,7 @@ define wide_sources
 	{ grep -v '^-' $(WIDE_MODEL_LIST) | xargs -n 1 basename | sed 's|^|models/|'; grep '^-v ' $(WIDE_MODEL_LIST); } > $(1)/models/files.f
 endef
 
-# lockstep of the derivative beside release 3.1: the testbench in sfe_tb and the drop run in
+# lockstep of the derivative beside release 3.2's RTL: the testbench in sfe_tb and the drop run in
 # sfe_drop_tb, each around the same two designs
 WIDE_LOCKSTEP_DIR := $(WIDE_CHECK_DIR)/lockstep
 WIDE_JOBS ?= 3
@@ -113,7 +113,7 @@ check-wide-lockstep:
 	    $(call passed,$$dir/drop_$$lanes) || status=1; \
 	done; \
 	seconds=$$(( $$(date +%s) - $(WIDE_START) )); \
-	if [ $$status = 0 ]; then echo "wide-lockstep: PASS every run of design.json, the wrap run and the drop run in step with release 3.1 at LANES 4 and 3 in $$seconds s"; \
+	if [ $$status = 0 ]; then echo "wide-lockstep: PASS every run of design.json, the wrap run and the drop run in step with release 3.2 at LANES 4 and 3 in $$seconds s"; \
 	else echo "wide-lockstep: FAIL in $$seconds s"; fi; \
 	exit $$status
 
@@ -286,7 +286,7 @@ eq-wide:
 	$(call eq_wide,$(EQ_WIDE_DIR))
 	$(call EQUIV,$(EQ_WIDE_DIR)) || { tail -20 $(EQ_WIDE_DIR)/equivalence.log; echo "eq-wide: FAIL"; exit 1; }
 	@$(call EQUIV_VERDICT,$(EQ_WIDE_DIR))
-	@echo "eq-wide: PASS every unit but $(EQ_WIDE_BOX) is equivalent to release 3.1, in $$(( $$(date +%s) - $$(cat $(WIDE_CHECK_DIR)/eq.start) )) s"
+	@echo "eq-wide: PASS every unit but $(EQ_WIDE_BOX) is equivalent to release 3.2, in $$(( $$(date +%s) - $$(cat $(WIDE_CHECK_DIR)/eq.start) )) s"
 
 # the bad copy gives the buffer's box re_index with its low bit inverted; it must come out not
 # equivalent, with the difference at that pin
@@ -300,7 +300,7 @@ eq-wide-bad:
 	if [ $$status -ne 1 ]; then echo "eq-wide-bad: FAIL exit $$status on the bad copy, not 1"; exit 1; fi; \
 	$(call EQUIV_DIFFERENCE,$(EQ_WIDE_BAD_DIR)) | grep "u_buffer.re_index" \
 	    || { echo "eq-wide-bad: FAIL the difference is not at the buffer's re_index"; exit 1; }
-	@echo "eq-wide-bad: PASS the bad copy is not equivalent to release 3.1"
+	@echo "eq-wide-bad: PASS the bad copy is not equivalent to release 3.2"
 
 # the root mux in scan mode: clk_core runs while scan_mode is high and scan_clk is low, and the
 # forwarded clocks must stay still, then follow scan_clk alone. Sign-off's mutants left the mux's

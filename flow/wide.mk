@@ -30,7 +30,7 @@ override SIGNOFF_DIR := build/wide/signoff
 override PIN_REFERENCE := $(shell sed -n "s/^set pin_reference //p" flow/settings_wide.tcl)
 override PIN_REFERENCE_DEF := build/reference/patna_sfe_3.1_pins.def
 override LAYOUT_TITLE := patna_sfe_wide layout
-override RELEASE_DIR := release/wide-1.0
+override RELEASE_DIR := release/wide-1.1
 
 # for check-floorplan-bad: the placed layout with the east IQ bank one grid step further east, which
 # widens the channel and narrows the east strip by that step
