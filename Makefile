@@ -557,11 +557,13 @@ SIGNOFF_LOGS := $(SIGNOFF_DIR)/logs
 WIDE_MAKE = $(MAKE) --no-print-directory VARIANT=wide
 WIDE_SIGNOFF_CONFIG := signoff/$(DESIGN_NAME)_wide.toml
 WIDE_SIGNOFF_DIR := build/wide/signoff
-SIGNOFF_PARTS := $(DESIGN_NAME)-1250 $(DESIGN_NAME) own $(DESIGN_NAME)_wide own-wide
+SIGNOFF_PARTS := $(DESIGN_NAME)-1250 $(DESIGN_NAME) own release-manifest $(DESIGN_NAME)_wide own-wide release-manifest-wide
+WIDE_RELEASE_MANIFEST := release/wide-1.1/MANIFEST.rst
 
 # Release 3.2 at both grades and the derivative at 1.0 GHz. Both layouts are built side by side.
-# Then the sign-off command under each configuration and the own checks of each layout run side by
-# side, each with a log of its own, and none stops another.
+# Then the sign-off command under each configuration, the own checks of each layout and the
+# comparison of each rebuild with its release's MANIFEST run side by side, each with a log of its
+# own, and none stops another.
 signoff:
 	@test -z "$(VARIANT)" || { echo "make signoff builds and judges release 3.2 and the derivative; run it without VARIANT"; exit 1; }
 	rm -rf $(SIGNOFF_LOGS)
@@ -576,8 +578,10 @@ signoff:
 	$(call in_background,$(SIGNOFF_LOGS)/$(DESIGN_NAME)-1250,signoff run $(GRADE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(DESIGN_NAME)-1250) \
 	$(call in_background,$(SIGNOFF_LOGS)/$(DESIGN_NAME),signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(DESIGN_NAME)) \
 	$(call in_background,$(SIGNOFF_LOGS)/own,$(MAKE) --no-print-directory own-checks) \
+	$(call in_background,$(SIGNOFF_LOGS)/release-manifest,$(MAKE) --no-print-directory check-release-manifest check-release-manifest-bad) \
 	$(call in_background,$(SIGNOFF_LOGS)/$(DESIGN_NAME)_wide,signoff run $(WIDE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(WIDE_SIGNOFF_DIR)/$(DESIGN_NAME)_wide) \
 	$(call in_background,$(SIGNOFF_LOGS)/own-wide,$(WIDE_MAKE) own-checks) \
+	$(call in_background,$(SIGNOFF_LOGS)/release-manifest-wide,$(WIDE_MAKE) check-release-manifest check-release-manifest-bad) \
 	wait
 	@status=0; \
 	for part in $(SIGNOFF_PARTS); do \
@@ -589,6 +593,8 @@ signoff:
 	        $(DESIGN_NAME)-1250) title="sign-off of $(GRADE_SIGNOFF_CONFIG), 1.25 GHz" ;; \
 	        $(DESIGN_NAME)) title="sign-off of $(SIGNOFF_CONFIG), 1.0 GHz" ;; \
 	        own) title="own checks of release 3.2" ;; \
+	        release-manifest) title="release 3.2 against $(KEPT_RELEASE_MANIFEST)" ;; \
+	        release-manifest-wide) title="the derivative against $(WIDE_RELEASE_MANIFEST)" ;; \
 	        $(DESIGN_NAME)_wide) title="sign-off of $(WIDE_SIGNOFF_CONFIG), 1.0 GHz" ;; \
 	        own-wide) title="own checks of the derivative" ;; \
 	    esac; \

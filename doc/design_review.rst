@@ -390,8 +390,8 @@ The derivative ``patna_sfe_wide`` (specification, Derivative patna_sfe_wide) was
    * - U4
      - Rebuilding release 3.1 byte for byte after every landing cannot be seen by CI, which stops at global placement. A landing that moves the shared SRAM pin lead changes release 3.1's tree, DEF and GDS and still passes CI.
      - minor
-     - Every ``make signoff`` compares release 3.1's rebuilt GDS, SPEF and text views with the sizes and SHA-256 in release/3.1's MANIFEST, and a landing that changes a file that release 3.1's build reads carries such a rebuild in its run record.
-     - ``make check-release-manifest`` and its bad case ``check-release-manifest-bad`` (``checks/release_manifest.mk``) run in every ``make signoff``. On release-8's hand-off the check finds all 13 files equal to the manifest, and the bad case, with one line added to ``patna_sfe_func.sdc``, fails it on that file alone (run wide-2). The derivative's landing carried the rebuild of release 3.1, whose databases, GDS, SPEF and views came out byte for byte (wide-1), and its release run, release-9, rebuilt release 3.1 from a clean clone equal to the MANIFEST in all 13 files, with the bad case failing.
+     - Every ``make signoff`` compares the rebuilt GDS, SPEF and text views of the release that main builds with the sizes and SHA-256 in that release's MANIFEST (release 3.1's until release 3.2, now release 3.2's and the derivative 1.1's), and a landing that changes a file that the release's build reads carries such a rebuild in its run record.
+     - ``make check-release-manifest`` and its bad case ``check-release-manifest-bad`` (``checks/release_manifest.mk``) run in every ``make signoff``. On release-8's hand-off the check finds all 13 files equal to the manifest, and the bad case, with one line added to ``patna_sfe_func.sdc``, fails it on that file alone (run wide-2). The derivative's landing carried the rebuild of release 3.1, whose databases, GDS, SPEF and views came out byte for byte (wide-1), and its release run, release-9, rebuilt release 3.1 from a clean clone equal to the MANIFEST in all 13 files, with the bad case failing. Release 3.2 replaced release 3.1 on main with a new layout, so release-10 compared neither. Its MANIFESTs were written from its build, and on main's build of the same layouts ``make check-release-manifest`` finds release 3.2's 13 files and the derivative's 9 files equal to them, with each bad case failing (run release-10).
    * - U5
      - A read can never meet a pending pair: a PRB's last pair is written by cycle 3 after its last RE, its first read comes at cycle 8, and a dropped PRB is never read. A bypass from the holding register to the read data would be unreachable, its mutants would survive and its lines would stay uncovered. Release 3.1 has the same path.
      - minor

@@ -510,6 +510,33 @@ Each row is a run of the flow that decided something. Timing is setup and hold a
      - drc passed
      - SIGNOFF PASS under patna_sfe-1250, patna_sfe and patna_sfe_wide (31 passed each), own checks 8 of 8, 8 of 8, 29 of 29 and 8 of 8, 28 of 28; release 3.1 equal to its MANIFEST (13 of 13), the derivative equal to wide-2
      - ``release-9.rst``
+   * - mend-1
+     - release 3.2 and the derivative with the port mend, both layouts from synthesis, all three sign-offs and the own checks of each
+     - +4.8 (+198.8 at 1.0 GHz), release 3.2
+     - 0
+     - +1.1
+     - none
+     - drc passed
+     - SIGNOFF PASS under all three (30 passed each); 30,172 placed cells, SLVT 5.7%, 1,318 hold buffers, kit cells 14.37 mW at 1.0 GHz, crossings 63.1 ps; own checks missed check-clear-bad (a bad copy that no longer applied) and the derivative's clock report (clk_core insertion 357.5 ps, skew 82.7 ps)
+     - ``mend-1.rst``
+   * - mend-2
+     - the derivative with its packer gate at the middle of its registers, both layouts built again, the derivative's sign-off and own checks
+     - +198.4 at 1.0 GHz
+     - 0
+     - +1.8
+     - none
+     - drc passed
+     - release 3.2 byte for byte mend-1's; derivative 29,372 placed cells, SLVT 6.4%, 1,387 hold buffers, kit cells 13.71 mW, insertion 342.3 ps, skew 66.3 ps; sign-off fails only rebuilt (views then written again); own checks 36 of 36
+     - ``mend-2.rst``
+   * - release-10
+     - release 3.2 and the derivative 1.1 (9876685) from a clean clone: both layouts, all three sign-offs with the release bars and the own checks of each
+     - +4.8 (+198.8 at 1.0 GHz); derivative +198.4 at 1.0 GHz
+     - 0
+     - +1.1 (derivative +1.8)
+     - none
+     - drc passed
+     - SIGNOFF PASS under patna_sfe-1250, patna_sfe and patna_sfe_wide (31 passed each), own checks 8 of 8, 8 of 8, 29 of 29 and 8 of 8, 28 of 28; layouts equal to mend-1's and mend-2's, and to the MANIFESTs written after it (13 of 13, 9 of 9)
+     - ``release-10.rst``
 
 From route-2 on, WNS and hold are sign-off's worst setup and hold slack over both modes and all three corners, on its own extraction (setup at SS in functional mode, hold at FF). route-1's figures are the flow's, after the clock tree and its repair, and so are those of trial-1 and trial-2, at clk_core 0.8 ns on the placement estimate. From route-5 on the runs build the 1.25 GHz grade at clk_core 0.8 ns; figures marked flow are the flow's own after the round on the routes, and a figure at 1.0 GHz is the same layout's under the 1.0 GHz grade's constraints.
 

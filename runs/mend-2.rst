@@ -1,5 +1,5 @@
 mend-2: the derivative's packer gate at the middle of its registers
-==================================================================
+===================================================================
 
 mend-1 left the derivative's ``u_packer.u_low_gate`` far north of most of its 128 registers, and its subtree set the clk_core insertion at 357.5 ps and the skew at 82.7 ps. The tree stage now takes a list of register clock gates from the settings, ``gates_at_registers``, and places each at the middle of its registers' bounding box before the gated trees are built, in the same way as it already places the divider gates (``flow/cts.tcl``). Release 3.2's settings leave the list empty, and the derivative's name the one gate (``flow/settings_wide.tcl``). The middle of the bounding box was taken rather than the median, because the median (y 10.8 um) would have left the northernmost registers 82 um away, against 44 um from the middle.
 
