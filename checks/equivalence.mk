@@ -10,7 +10,7 @@ gating_bad_copy = cp -r rtl $(1)/ && patch -s -d $(1) -p1 < $(GATING_BAD_PATCH)
 # port in the quiesce phase) is applied to every earlier release that a lockstep or an equivalence
 # check sets beside the working tree, so that each still judges only the change that it was written
 # for. It is the diff of rtl/sfe_packer.v, rtl/sfe_ingress.v and rtl/patna_sfe.v from commit 387772a
-# to the commit that mended them, written by git diff; check-port-mend holds it to the working tree.
+# to 609155e, which mended them, written by git diff; check-port-mend holds it to the working tree.
 PORT_MEND_PATCH := tests/cases/port_mend.patch
 port_mend = patch -s -p1 -d $(1) < $(PORT_MEND_PATCH)
 

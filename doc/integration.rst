@@ -1,9 +1,9 @@
 PATNA-SFE integration notes
 ===========================
 
-These notes are for the chip that carries one ``patna_sfe``. Release 3.1 (commit 46a44a8, see Changes in release 3.1) replaces release 3.0 at both speed grades with lower power, in a new layout that keeps release 3.0's function, ports, pins, outline and constraints. It is signed off at both grades in its release run, release-8, and is the release that a chip takes now. Release 3.0 (commit 94d3cba, see Changes in release 3.0) replaced release 2.1 at two speed grades, clk_core at 1.0 GHz and at 1.25 GHz, with one new layout that keeps release 2.1's function, ports, pins and outline. Release 2.1 (see Changes in release 2.1) is release 2.0 with a counter clear on a write and ID version 0x06, made in metal alone. Release 2.0 has the function, registers, ports, pin positions, outline and constraints of release 1.2, in a new synthesis and layout that holds spare cells and metal-programmable version bits for later metal-only changes (see Changes in release 2.0). Release 1.2 (commit 0d42c74) added the DOWNGRADED counter at 0x040 and ID version 0x05 to release 1.1 as a functional ECO (see Changes in release 1.2). Release 1.1 (commit 8aa7fd6) kept the function, ports, registers, clocks, modes and constraints of release 1.0 (commit 62ec90e) and gated the clocks of rarely written register groups and of the nine SRAMs, with a smaller outline and new pin positions (see Changes from release 1.0). The derivative ``patna_sfe_wide``, release 3.1 with two 256x256 IQ banks for a chip with another SRAM set, is described under Derivative patna_sfe_wide. The ports and registers are given in the interface manual, the structure and budgets in the specification, and each release's commit, run and figures in the PATNA-SFE releases document.
+These notes are for the chip that carries one ``patna_sfe``. Release 3.2 (commit 9876685, see Changes in release 3.2) replaces release 3.1 at both speed grades with two faults at its ports mended, in a new layout that keeps release 3.1's ports, pins, outline and constraints. It is signed off at both grades in its release run, release-10, and is the release that a chip takes now. Release 3.1 (commit 46a44a8, see Changes in release 3.1) replaced release 3.0 at both speed grades with lower power, in a new layout that kept release 3.0's function, ports, pins, outline and constraints. Release 3.0 (commit 94d3cba, see Changes in release 3.0) replaced release 2.1 at two speed grades, clk_core at 1.0 GHz and at 1.25 GHz, with one new layout that keeps release 2.1's function, ports, pins and outline. Release 2.1 (see Changes in release 2.1) is release 2.0 with a counter clear on a write and ID version 0x06, made in metal alone. Release 2.0 has the function, registers, ports, pin positions, outline and constraints of release 1.2, in a new synthesis and layout that holds spare cells and metal-programmable version bits for later metal-only changes (see Changes in release 2.0). Release 1.2 (commit 0d42c74) added the DOWNGRADED counter at 0x040 and ID version 0x05 to release 1.1 as a functional ECO (see Changes in release 1.2). Release 1.1 (commit 8aa7fd6) kept the function, ports, registers, clocks, modes and constraints of release 1.0 (commit 62ec90e) and gated the clocks of rarely written register groups and of the nine SRAMs, with a smaller outline and new pin positions (see Changes from release 1.0). The derivative ``patna_sfe_wide`` 1.1, release 3.2 with two 256x256 IQ banks for a chip with another SRAM set, is described under Derivative patna_sfe_wide. The ports and registers are given in the interface manual, the structure and budgets in the specification, and each release's commit, run and figures in the PATNA-SFE releases document.
 
-The views of release 2.1 are written to ``release/2.1`` by its release run, and ``release/2.1/MANIFEST.rst`` lists them with the GDS and SPEF files, their sizes and checksums, with the mask change table against release 2.0 beside them. The views of releases 1.1, 1.2 and 2.0 stay in ``release/1.1``, ``release/1.2`` and ``release/2.0``, those of release 3.0 are in ``release/3.0``, and those of release 3.1 in ``release/3.1``. Figures of release 1.1 below are from its release run, release-3, figures of release 1.2 from release-4, figures of release 2.0 from release-5 (commit 5493177), and figures of release 2.1 from release-6 (commit 2fe9943). Figures of release 3.0 are from its release run, release-7 (commit 94d3cba), and figures of release 3.1 from run final-13, whose layout its release run, release-8, rebuilds.
+The views of release 2.1 are written to ``release/2.1`` by its release run, and ``release/2.1/MANIFEST.rst`` lists them with the GDS and SPEF files, their sizes and checksums, with the mask change table against release 2.0 beside them. The views of releases 1.1, 1.2 and 2.0 stay in ``release/1.1``, ``release/1.2`` and ``release/2.0``, those of release 3.0 are in ``release/3.0``, those of release 3.1 in ``release/3.1``, and those of release 3.2 in ``release/3.2``. Figures of release 1.1 below are from its release run, release-3, figures of release 1.2 from release-4, figures of release 2.0 from release-5 (commit 5493177), and figures of release 2.1 from release-6 (commit 2fe9943). Figures of release 3.0 are from its release run, release-7 (commit 94d3cba), figures of release 3.1 from run final-13, whose layout its release run, release-8, rebuilds, and figures of release 3.2 from run mend-1, whose layout its release run, release-10, rebuilt byte for byte.
 
 Views
 -----
@@ -44,6 +44,66 @@ One layout serves both speed grades of releases 3.0 and 3.1, so the netlist, the
      - one set of extraction rules, so the two files hold the same values
 
 The functional SDC sets the port drivers with cells of the slow RVT library, so it reads only where that library is loaded. The timing models are written from a copy without those lines, because the drivers belong to the chip.
+
+Changes in release 3.2
+----------------------
+
+Release 3.2 mends two faults that release 3.1 shows at its ports, and changes nothing else in the RTL. At LANES = 3 an IQ PRB right behind an IQ PRB whose REs paused could reach its header 21 cycles after its last RE. In a core reset, the MAC port replaced a word that the MAC had not yet taken by the abort word, or withdrew it, and could offer the abort word too late for a MAC that refused it once. The interface manual gives the rules that now hold (Packets, Latency and throughput, Resets). Register map, ID, ports, pin positions and order, outline and core, macro places and orientations, power grid, bump plan, modes, constraints of both grades, latency and throughput at LANES = 4 are release 3.1's, so the part drops into release 3.1's place in the chip. Every layer of its layout is new. It is signed off at 1.25 GHz under ``signoff/patna_sfe-1250.toml`` and at 1.0 GHz under ``signoff/patna_sfe.toml``, and its release run, release-10, writes its views to ``release/3.2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - item
+     - release 3.1
+     - release 3.2
+   * - function at the ports and register map
+     - release 3.0's
+     - release 3.1's, except in the two mended cases. ``make check-port-mend`` shows that release 3.1's RTL with ``tests/cases/port_mend.patch`` is release 3.2's. Every lockstep and equivalence check that sets an earlier release beside the working tree applies that patch to the earlier release first, so that each still judges only its own change
+   * - ID register
+     - 0x5FE0_0406 at LANES = 4 (0x5FE0_0306 at LANES = 3)
+     - unchanged, so software cannot tell release 3.2 from release 3.1 and needs no such knowledge
+   * - abstract (LEF), pins, pin order, outline
+     - ``release/3.1/patna_sfe.lef``
+     - ``release/3.2/patna_sfe.lef``, byte for byte release 3.1's, held by the frozen check of both configurations against release 3.0's abstract with the core of release 1.1
+   * - GDS
+     - new on every layer
+     - new on every layer, one for both grades, so the chip takes a whole new mask set
+   * - netlist
+     - 23,534 cells synthesized, 29,998 placed
+     - new, one for both grades: 23,555 cells synthesized and 30,172 placed
+   * - SPEF per corner, Liberty per corner and SDC per mode, both grades
+     - ``release/3.1/``
+     - new, in ``release/3.2/`` under the same names. The source constraints are release 3.1's, so only the reference registers that the port delays name change
+   * - scan chains
+     - 16 chains, 7,336 flops
+     - 16 chains in the same domains, 7,334 flops, stitched on the new placement, so the chip makes its scan patterns again
+   * - spare cells and tie pairs
+     - 632 spares
+     - 632 spares, the local set within 15.7 um of the register file and 16.1 um of the decision unit. The tie pairs give 0x06
+   * - setup and hold, both modes, SS and FF
+     - +5.0 ps setup at 1.25 GHz and +199.0 ps at 1.0 GHz (func, SS), +1.6 ps hold (FF, both modes)
+     - +4.8 ps setup at 1.25 GHz and +198.8 ps at 1.0 GHz (func, SS), +1.1 ps hold (FF, both modes)
+   * - clock insertion, skew, crossings
+     - clk_core 334.8 ps, clk_div2 340.1 ps, skew 67.5 ps within clk_core at SS (54.7 ps at FF), crossing registers within 22.6 ps at SS (21.2 ps at FF)
+     - clk_core 332.4 ps, clk_div2 369.0 ps, skew 60.2 ps within clk_core at SS (59.9 ps at FF), crossing registers within 63.1 ps at SS (23.8 ps at FF), the clk_div2 registers late at SS (crossing report)
+   * - SLVT and LVT share, hold buffers
+     - 5.9% and 3.7%, 912
+     - 5.7% and 4.0%, 1,318
+   * - power in the workload window, kit cells
+     - 14.56 mW at 1.0 GHz, 18.26 mW at 1.25 GHz
+     - 14.37 mW at 1.0 GHz, 18.01 mW at 1.25 GHz
+   * - power in the workload window, total, and static drop
+     - 53.38 mW, 1.78% on VDD and 1.07% on VSS at 1.0 GHz; 66.45 mW, 2.22% and 1.33% at 1.25 GHz
+     - 53.19 mW, 1.63% on VDD and 1.14% on VSS at 1.0 GHz; 66.21 mW, 2.04% and 1.42% at 1.25 GHz
+   * - energy per PRB
+     - 641 pJ at 1.0 GHz, 638 pJ at 1.25 GHz
+     - 638 pJ at 1.0 GHz (172 pJ in the kit cells), 636 pJ at 1.25 GHz (173 pJ)
+   * - latency and throughput
+     - 18 core cycles at most, one PRB every 12 cycles at LANES = 4
+     - unchanged at LANES = 4. At LANES = 3 two last REs now join at least 16 cycles apart
+
+A chip that takes release 3.2 takes the new GDS, netlist, parasitics, and the Liberty and SDC of its grade, times the block again and makes its scan patterns again. The abstract, pins, bump plan and place in the floorplan stay those of release 3.0. A MAC that relied on the abort word replacing a word that it had refused must take the word and then the abort word.
 
 Changes in release 3.1
 ----------------------
@@ -114,18 +174,18 @@ A chip that takes release 3.1 takes the new GDS, netlist, parasitics, and the Li
 Derivative patna_sfe_wide
 -------------------------
 
-``patna_sfe_wide`` is release 3.1 for a chip whose SRAM set gives the IQ buffer as two 256x256 single-port macros (``fakeram7_256x256``) in place of four 256x128 (specification, Derivative patna_sfe_wide). It drops into release 3.1's place in the floorplan and the package. Function, register map, ports, pin positions and order, die, core, rows, power straps, bump plan, modes, the 1.0 GHz constraints, latency and throughput are release 3.1's. The derivative has the 1.0 GHz grade alone and is signed off under ``signoff/patna_sfe_wide.toml``. Its views are written by ``make VARIANT=wide handoff`` and are released in ``release/wide-1.0`` (commit fa334bb, release run release-9), listed with the GDS and SPEF in its MANIFEST. Figures of the derivative below are from run wide-2 and those of release 3.1 from final-13 and release-8, all at 1.0 GHz.
+``patna_sfe_wide`` 1.1 is release 3.2 for a chip whose SRAM set gives the IQ buffer as two 256x256 single-port macros (``fakeram7_256x256``) in place of four 256x128 (specification, Derivative patna_sfe_wide). It drops into release 3.2's place in the floorplan and the package, which is release 3.1's. Function, register map, ports, pin positions and order, die, core, rows, power straps, bump plan, modes, the 1.0 GHz constraints, latency and throughput are release 3.2's. The derivative 1.0 (commit fa334bb) had release 3.1's function, and 1.1 takes release 3.2's port mend. The derivative has the 1.0 GHz grade alone and is signed off under ``signoff/patna_sfe_wide.toml``. Its views are written by ``make VARIANT=wide handoff`` and are released in ``release/wide-1.1`` (commit 9876685, release run release-10), listed with the GDS and SPEF in its MANIFEST, beside 1.0's in ``release/wide-1.0`` (commit fa334bb, release run release-9). Figures of the derivative below are from run mend-2 and those of release 3.2 from mend-1, all at 1.0 GHz.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 30 54
 
    * - item
-     - release 3.1
-     - derivative
+     - release 3.2
+     - derivative 1.1
    * - function at the ports and register map
-     - release 3.0's
-     - unchanged, cycle for cycle at every port. ``make check-wide-lockstep`` runs the derivative's RTL beside release 3.1's over every testbench run, the wrap run and a drop run at 1.0 ns, LANES = 4 and 3, every output port compared in every cycle. ``make eq-wide`` proves every unit but the PRB buffer equal to release 3.1's
+     - release 3.1's with the port mend
+     - unchanged, cycle for cycle at every port. ``make check-wide-lockstep`` runs the derivative's RTL beside release 3.2's over every testbench run, the wrap run and a drop run at 1.0 ns, LANES = 4 and 3, every output port compared in every cycle. ``make eq-wide`` proves every unit but the PRB buffer equal to release 3.2's
    * - ID register
      - 0x5FE0_0406 at LANES = 4 (0x5FE0_0306 at LANES = 3)
      - unchanged
@@ -133,52 +193,52 @@ Derivative patna_sfe_wide
      - four fakeram_256x128, four fakeram_256x64, one fakeram7_64x28
      - two fakeram7_256x256 (``u_buffer.u_iq_bank0``, ``u_buffer.u_iq_bank1``, 33.25 by 84 um, 512 data pins each on M4 at 0.144 um), four fakeram_256x64, one fakeram7_64x28
    * - abstract (LEF), pins, pin order, outline
-     - ``release/3.1/patna_sfe.lef``
-     - byte for byte release 3.1's LEF. The frozen check of the sign-off configuration holds ports, pins, pin order and outline against release 3.1's abstract with the core of release 1.1 ((2.16, 2.16) to (218.70, 108.27) um, 393 rows) given as figures
+     - ``release/3.2/patna_sfe.lef``
+     - byte for byte release 3.2's LEF, which is release 3.1's. The frozen check of the sign-off configuration holds ports, pins, pin order and outline against release 3.1's abstract with the core of release 1.1 ((2.16, 2.16) to (218.70, 108.27) um, 393 rows) given as figures
    * - GDS
      - ``patna_sfe.gds``
      - new on every layer, with the two wide IQ banks as abstracts in the northeast round one channel of 23.774 um. The other macros keep their places
    * - netlist
-     - 23,534 cells synthesized, 29,998 placed
-     - new: 23,610 cells synthesized, 29,030 placed. Same module ports in the same order. The buffer's IQ registers and the IQ macro instances have new names
+     - 23,555 cells synthesized, 30,172 placed
+     - new: 23,269 cells synthesized, 29,372 placed. Same module ports in the same order. The buffer's IQ registers and the IQ macro instances have new names
    * - SPEF per corner
      - slow and fast
      - new, from the derivative's layout, with the same extraction rules
    * - Liberty per corner
      - ``patna_sfe_slow.lib``, ``patna_sfe_fast.lib`` and the 1.25 GHz pair
-     - ``patna_sfe_slow.lib`` and ``patna_sfe_fast.lib`` only, with the same cell name, pins and bus order. The arcs and the area differ (13,052.0 against 13,104.5 um2)
+     - ``patna_sfe_slow.lib`` and ``patna_sfe_fast.lib`` only, with the same cell name, pins and bus order. The arcs and the area differ (13,079.2 against 13,160.5 um2)
    * - SDC per mode
      - ``patna_sfe_func.sdc``, ``patna_sfe_shift.sdc`` and the 1.25 GHz pair
      - ``patna_sfe_func.sdc`` and ``patna_sfe_shift.sdc`` from the same source constraints. The SRAM derate names fakeram7_256x256 in place of fakeram_256x128, and the reference registers of the port delays are the derivative's
    * - scan chains
-     - 16 chains, 7,336 flops
-     - 16 chains in the same domains, 7,445 flops (the 13 clk_core chains 524 flops each), stitched on the new placement, so the chip makes its scan patterns again
+     - 16 chains, 7,334 flops
+     - 16 chains in the same domains, 7,443 flops, stitched on the new placement, so the chip makes its scan patterns again
    * - spare cells and tie pairs
      - 632 spares
-     - 632 spares, the local set within 18.6 um of the register file and 18.5 um of the decision unit. The tie pairs give 0x06
+     - 632 spares, the local set within 19.3 um of the register file and 18.4 um of the decision unit. The tie pairs give 0x06
    * - setup and hold, both modes, SS and FF
-     - +199.0 ps setup (func, SS), +1.6 ps hold (FF)
-     - +199.1 ps setup (func, SS), +2.1 ps hold (FF, both modes)
+     - +198.8 ps setup (func, SS), +1.1 ps hold (FF)
+     - +198.4 ps setup (func, SS), +1.8 ps hold (FF, both modes)
    * - clock insertion, skew, crossings at SS
-     - clk_core 334.8 ps, clk_div2 340.1 ps, skew 67.5 ps within clk_core, crossing registers within 22.6 ps
-     - clk_core 309.4 ps, clk_div2 316.5 ps, skew 55.3 ps within clk_core (51.7 ps at FF), crossing registers within 32.4 ps (30.3 ps at FF)
+     - clk_core 332.4 ps, clk_div2 369.0 ps, skew 60.2 ps within clk_core, crossing registers within 63.1 ps
+     - clk_core 342.3 ps, clk_div2 328.2 ps, skew 66.3 ps within clk_core (61.0 ps at FF), crossing registers within 23.7 ps (33.7 ps at FF). The packer's ``u_low_gate`` is placed at the middle of its registers (specification, Derivative patna_sfe_wide)
    * - SLVT and LVT share, hold buffers
-     - 5.9% and 3.7%, 912
-     - 5.0% and 2.1%, 687
+     - 5.7% and 4.0%, 1,318
+     - 6.4% and 3.6%, 1,387
    * - power in the workload window
-     - 14.56 mW in the kit cells, 12.32 mW of SRAM Liberty power, 53.38 mW in all with the 26.5 mW of macro figures
-     - 13.38 mW in the kit cells, 10.23 mW of SRAM Liberty power, 50.11 mW in all with the same 26.5 mW, the two wide banks at 8.0 mW each in place of four banks at 4.0 mW
+     - 14.37 mW in the kit cells, 12.32 mW of SRAM Liberty power, 53.19 mW in all with the 26.5 mW of macro figures
+     - 13.71 mW in the kit cells, 10.24 mW of SRAM Liberty power, 50.44 mW in all with the same 26.5 mW, the two wide banks at 8.0 mW each in place of four banks at 4.0 mW
    * - static drop
-     - 1.78% on VDD and 1.07% on VSS, IQ banks at 0.52% to 0.84% on VDD and 0.39% to 0.70% on VSS
-     - 1.55% on VDD and 1.20% on VSS, both in the IQ channel beside bank 0, and the IQ banks at 0.92% and 0.79% on VDD and 0.61% and 0.67% on VSS
+     - 1.63% on VDD and 1.14% on VSS, IQ banks at 0.51% to 0.84% on VDD and 0.39% to 0.70% on VSS
+     - 1.61% on VDD and 1.48% on VSS, both in the IQ channel beside bank 0, and the IQ banks at 0.93% and 0.79% on VDD and 0.61% and 0.68% on VSS
    * - energy per PRB
-     - 641 pJ (175 pJ in the kit cells)
-     - 601 pJ (161 pJ in the kit cells)
+     - 638 pJ (172 pJ in the kit cells)
+     - 605 pJ (165 pJ in the kit cells)
    * - latency and throughput
      - 18 core cycles at most, one PRB every 12 cycles at LANES = 4
      - unchanged
 
-The derivative and release 3.1 carry the same ID, 0x5FE0_0406, because their function and register map are the same. Software cannot tell the two apart from the block, and it needs no such knowledge. The chip's own ID register tells which of the two chips it runs on. A chip that takes the derivative takes its GDS, netlist, parasitics, Liberty and SDC as a whole set, with the two 256x256 macros in place of the four 256x128, times the block again and makes its scan patterns again. The abstract, the pins, the bump plan and the place in the floorplan stay release 3.1's. The two wide banks carry twice the power of a release 3.1 bank over the same height, and the drop under them must be checked again with the chip's compiled memory and its own figure (SRAMs).
+The derivative and release 3.2 carry the same ID, 0x5FE0_0406, because their function and register map are the same. Software cannot tell the two apart from the block, and it needs no such knowledge. The chip's own ID register tells which of the two chips it runs on. A chip that takes the derivative takes its GDS, netlist, parasitics, Liberty and SDC as a whole set, with the two 256x256 macros in place of the four 256x128, times the block again and makes its scan patterns again. The abstract, the pins, the bump plan and the place in the floorplan stay release 3.2's. The two wide banks carry twice the power of a release 3.2 bank over the same height, and the drop under them must be checked again with the chip's compiled memory and its own figure (SRAMs).
 
 Changes in release 3.0
 ----------------------
@@ -826,9 +886,11 @@ The SRAM clock pins are aimed 60 ps ahead of the clk_core register mean at SS, w
 Known weaknesses
 ----------------
 
-- Release 3.1's setup slack at 1.25 GHz is +5.0 ps at SS (release-8), since the recovery stage returns cells to a higher threshold voltage until each end keeps 5 ps in its own timing, and hold is +1.6 ps at FF. A chip-level timing that reads the block with other parasitics has little slack to lose.
+- Release 3.2's setup slack at 1.25 GHz is +4.8 ps at SS (mend-1), since the recovery stage returns cells to a higher threshold voltage until each end keeps 5 ps in its own timing, and hold is +1.1 ps at FF. A chip-level timing that reads the block with other parasitics has little slack to lose.
 - The hand-off SPEF comes from the router's extraction, which reads some paths of the block slower than sign-off's extraction (on release 3.0's layout up to 25 ps on the LLR capture paths, and the worst hold at FF in functional mode 1.2 ps below sign-off's figure, run recover-1). The recovery stage leaves the crossing paths untouched for that reason, but a chip-level timer that takes the hand-off SPEF may still see small misses inside the block.
 - Release 3.1's clock tree has 834 cells against release 3.0's 701. Its leaf buffers are smaller and it draws 0.23 mW less, but 141 delay buffers (58 in release 3.0) pad the gates against the later mean of the free registers, and the VDD drop at the trunk's end in the middle of the die rose to 1.78% at 1.0 GHz and 2.22% at 1.25 GHz.
+- In release 3.2 the clk_div2 registers arrive 57 ps after the clk_core mean at SS, so the crossing skew at SS reads 63.1 ps, above the 40 ps aimed at and within the 80 ps limit, while it stays within 23.8 ps at FF (crossing report). The crossing paths keep +18.5 ps of setup at 1.25 GHz. The cause of that late subtree was not traced. Release 3.2 also holds 1,318 hold buffers against release 3.1's 912, most of the rise on the LLR inputs, and the derivative 1.1 holds 1,387, for reasons not analysed.
+- The tree stage places a register clock gate at the middle of its registers only where the settings name it, as the derivative does for ``u_packer.u_low_gate`` (run mend-2). It has no guard of its own against a gated subtree far slower than the others, so a new placement can bring such a subtree back and miss the insertion target, as in runs wide-1 and mend-1. The own clock report catches it.
 - The divider simulation with delays compares a register behind a functional clock gate only at the clk_div4 edges at which its gate opens, so an edge that such a gate should pass but does not is left to the lockstep of the RTL and to sign-off's gate-level simulation.
 - The SRAM views are typical only and have no layout (see above).
 - The divided clocks are balanced at SS. In release-3 clk_div4 arrived about 17 ps and clk_div2 about 9 ps after the clk_core mean at SS, and about 9.5 and 7 ps ahead of it at FF. llr_clk is hung 25 ps after the clk_div4 mean at SS so that it meets the LLR port registers at FF (release-3: +9.5 ps at its port buffer at SS, +4.1 ps at FF). In release-5 clk_div4 and clk_div2 arrive 13.4 and 13.8 ps after the clk_core mean at SS and 11.7 and 1.4 ps ahead of it at FF, and the clock report finds llr_clk within 11.9 ps of the clk_div4 registers at SS and 20.3 ps at FF.

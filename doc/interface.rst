@@ -485,7 +485,7 @@ A write to any of the nine counters (0x020 to 0x040) clears that counter. The wr
 Releases
 ^^^^^^^^
 
-Software tells the releases apart by the version byte of ID. Releases 1.0 and 1.1 read 0x04 and have no register at 0x040, so an access there ends with apb_pslverr. Releases 1.2 and 2.0 read 0x05 and have the same registers and function, so no register tells them apart. Release 2.1 reads 0x06 and clears a counter on a write to it. The version byte is built so that a metal-only revision can change it (specification, Internal interfaces), and release 2.1 is such a revision of release 2.0. Release 3.0 is a new layout with release 2.1's function and reads 0x06 as well, at either speed grade, so no register tells it from release 2.1, and no register tells the speed grade of a part. Release 3.1 is a new layout of release 3.0's function for lower power and reads 0x06 too. The derivative ``patna_sfe_wide`` 1.0 holds release 3.1's function and registers with another IQ memory and reads 0x06 as well, so no register tells it from release 3.1. The chip's own ID tells the two chips apart.
+Software tells the releases apart by the version byte of ID. Releases 1.0 and 1.1 read 0x04 and have no register at 0x040, so an access there ends with apb_pslverr. Releases 1.2 and 2.0 read 0x05 and have the same registers and function, so no register tells them apart. Release 2.1 reads 0x06 and clears a counter on a write to it. The version byte is built so that a metal-only revision can change it (specification, Internal interfaces), and release 2.1 is such a revision of release 2.0. Release 3.0 is a new layout with release 2.1's function and reads 0x06 as well, at either speed grade, so no register tells it from release 2.1, and no register tells the speed grade of a part. Release 3.1 is a new layout of release 3.0's function for lower power and reads 0x06 too. Release 3.2 mends two faults of release 3.1 at the ports, at LANES = 3 after a PRB whose REs pause (Latency and throughput) and at the MAC port in a core reset (Packets), and reads 0x06 as well, so no register tells it from release 3.1. The derivative ``patna_sfe_wide`` 1.0 holds release 3.1's function and registers with another IQ memory, and the derivative 1.1 holds release 3.2's. Both read 0x06, so no register tells them from releases 3.1 and 3.2. The chip's own ID tells the two chips apart.
 
 .. list-table:: Accesses to ID and the counters by release, outside a core reset
    :header-rows: 1
@@ -493,7 +493,7 @@ Software tells the releases apart by the version byte of ID. Releases 1.0 and 1.
    * - access
      - releases 1.0 and 1.1
      - releases 1.2 and 2.0
-     - releases 2.1, 3.0 and 3.1 and the derivative
+     - releases 2.1 to 3.2 and the derivative
    * - read of 0x000 (ID), LANES = 4
      - 0x5FE0_0404
      - 0x5FE0_0405

@@ -1,7 +1,7 @@
 PATNA-SFE releases
 ==================
 
-Every release of ``patna_sfe`` is a commit of this repository. It is signed off in a release run of its own and rebuilt from that commit. Releases 1.0 to 2.1 run clk_core at 1.0 GHz. Release 3.0 adds a 1.25 GHz speed grade on one layout that is also signed off at 1.0 GHz. Release 3.1 lowers its power at both grades and is the signed-off design. The derivative ``patna_sfe_wide`` 1.0 is release 3.1 with two 256x256 IQ banks for another chip, signed off at 1.0 GHz. What each release changes at its ports, pins and views is given in the integration notes, and what software sees of each in the interface manual (Registers, Releases).
+Every release of ``patna_sfe`` is a commit of this repository. It is signed off in a release run of its own and rebuilt from that commit. Releases 1.0 to 2.1 run clk_core at 1.0 GHz. Release 3.0 adds a 1.25 GHz speed grade on one layout that is also signed off at 1.0 GHz. Release 3.1 lowers its power at both grades. Release 3.2 mends two faults of release 3.1 at its ports in a new layout and is the signed-off design. The derivative ``patna_sfe_wide`` 1.0 is release 3.1 with two 256x256 IQ banks for another chip, signed off at 1.0 GHz, and the derivative 1.1 is release 3.2 with the same banks. What each release changes at its ports, pins and views is given in the integration notes, and what software sees of each in the interface manual (Registers, Releases).
 
 History
 -------
@@ -75,6 +75,20 @@ The record column gives the date of the commit that added the release run's reco
      - 1.0 GHz
      - the derivative ``patna_sfe_wide``: release 3.1 with two fakeram7_256x256 IQ banks in place of four fakeram_256x128, a PRB buffer that keeps an RE pair a word, one IQ channel of 23.774 um, and release 3.1's function, ID, ports, pins, die, core, grid and 1.0 GHz constraints
      - SIGNOFF PASS under ``patna_sfe_wide`` (1.0 GHz), every own check of the derivative passed; release 3.1 rebuilt equal to its MANIFEST and signed off again at both grades
+   * - 3.2
+     - 9876685
+     - release-10
+     - 2026-12-26
+     - 1.25 GHz and 1.0 GHz
+     - release 3.1's register map, ID, ports, pins, pin order, outline and constraints with two faults at the ports mended (the latency at LANES = 3 after a PRB whose REs pause, and the words at the MAC port in a core reset), in a new layout
+     - SIGNOFF PASS under ``patna_sfe-1250`` (1.25 GHz) and ``patna_sfe`` (1.0 GHz), every own check passed at both grades
+   * - wide-1.1
+     - 9876685
+     - release-10
+     - 2026-12-26
+     - 1.0 GHz
+     - the derivative ``patna_sfe_wide`` with release 3.2's port mend, in a new layout whose packer gate ``u_low_gate`` is placed at the middle of its registers
+     - SIGNOFF PASS under ``patna_sfe_wide`` (1.0 GHz), every own check of the derivative passed
 
 Release 1.2 kept the RTL and flow of release 1.1 and made its change as an RTL and testbench patch and an ECO script on release 1.1's routed database. Release 1.1 held no spare cells, so that ECO changed the base layers as well as the metal, and its strobe path, placed in the free sites left, set the block's worst setup slack (+53.7 ps, func, SS, release-4). Release 2.0 took the counter into the RTL and placed it like any other logic.
 
@@ -578,6 +592,82 @@ Derivative patna_sfe_wide 1.0
 
 The derivative meets every target at 1.0 GHz. Release-9 signed off release 3.1 again at both grades and found its rebuilt GDS, SPEF and views equal to ``release/3.1/MANIFEST.rst`` (``runs/release-9.rst``).
 
+Release 3.2 and patna_sfe_wide 1.1
+----------------------------------
+
+Release 3.2 is release 3.1's RTL with two faults at the ports mended in the packer (integration notes, Changes in release 3.2), laid out again at both grades by release 3.1's flow and settings. The derivative 1.1 takes the same mend, and its tree stage places the packer gate ``u_low_gate`` at the middle of its registers, whose subtree had otherwise missed the clk_core insertion (runs mend-1 and mend-2). One commit and one release run, release-10, hold both. Figures of release 3.2 are from mend-1 and those of the derivative 1.1 from mend-2, whose layouts release-10 rebuilt byte for byte. Their views are in ``release/3.2`` and ``release/wide-1.1``, listed with the GDS and SPEF in each MANIFEST.
+
+.. list-table:: Release 3.2 and the derivative 1.1 against their predecessors at 1.0 GHz
+   :header-rows: 1
+
+   * - figure
+     - release 3.1
+     - release 3.2
+     - derivative 1.0
+     - derivative 1.1
+   * - setup, func SS, and hold, FF
+     - +199.0 ps, +1.6 ps
+     - +198.8 ps, +1.1 ps
+     - +199.1 ps, +2.1 ps
+     - +198.4 ps, +1.8 ps
+   * - setup at 1.25 GHz, func SS
+     - +5.0 ps
+     - +4.8 ps
+     - 
+     - 
+   * - insertion at SS, clk_core and clk_div2
+     - 334.8 ps, 340.1 ps
+     - 332.4 ps, 369.0 ps
+     - 309.4 ps, 316.5 ps
+     - 342.3 ps, 328.2 ps
+   * - skew within clk_core, SS and FF
+     - 67.5 ps, 54.7 ps
+     - 60.2 ps, 59.9 ps
+     - 55.3 ps, 51.7 ps
+     - 66.3 ps, 61.0 ps
+   * - skew at the crossing registers, SS and FF
+     - 22.6 ps, 21.2 ps
+     - 63.1 ps, 23.8 ps
+     - 32.4 ps, 30.3 ps
+     - 23.7 ps, 33.7 ps
+   * - SLVT and LVT share
+     - 5.9%, 3.7%
+     - 5.7%, 4.0%
+     - 5.0%, 2.1%
+     - 6.4%, 3.6%
+   * - starting utilization
+     - 52.91%
+     - 52.92%
+     - 52.80%
+     - 52.72%
+   * - static drop, VDD and VSS
+     - 1.78%, 1.07%
+     - 1.63%, 1.14%
+     - 1.55%, 1.20%
+     - 1.61%, 1.48%
+   * - power in the window, kit cells and total
+     - 14.56 mW, 53.38 mW
+     - 14.37 mW, 53.19 mW
+     - 13.38 mW, 50.11 mW
+     - 13.71 mW, 50.44 mW
+   * - energy per PRB
+     - 641 pJ
+     - 638 pJ
+     - 601 pJ
+     - 605 pJ
+   * - cells, synthesized and placed
+     - 23,534, 29,998
+     - 23,555, 30,172
+     - 23,610, 29,030
+     - 23,269, 29,372
+   * - clock tree cells, hold buffers, spares
+     - 834, 912, 632
+     - 693, 1,318, 632
+     - 620, 687, 632
+     - 744, 1,387, 632
+
+Both meet every target. At SS release 3.2's crossing skew reads 63.1 ps against the 40 ps aimed at, within the 80 ps limit, and both hold more hold buffers than their predecessors (crossing report, and integration notes, Known weaknesses). At 1.25 GHz release 3.2 draws 18.01 mW in the kit cells and 66.21 mW in all (636 pJ a PRB), with 2.04% and 1.42% of drop.
+
 Rebuilding a release
 --------------------
 
@@ -589,6 +679,9 @@ A release is rebuilt from a clone of its commit with an empty build folder, by i
    * - release
      - commit
      - command
+   * - 3.2 and wide-1.1
+     - 9876685
+     - ``make signoff RUN_NAME=release-10 SIGNOFF_FLAGS=--release``, which builds and signs off both
    * - wide-1.0
      - fa334bb
      - ``make signoff RUN_NAME=release-9 SIGNOFF_FLAGS=--release``, which rebuilds and signs off release 3.1 as well
@@ -614,4 +707,4 @@ A release is rebuilt from a clone of its commit with an empty build folder, by i
      - 62ec90e
      - ``make signoff RUN_NAME=release-2 SIGNOFF_FLAGS=--release``
 
-The commits of releases 1.2 and 2.1 build the release before first, bit for bit, then make the change on its routed database, and sign off both layouts, each under its own configuration. The commits of releases 3.0 and 3.1 build one layout and sign it off under the configuration of each grade. The derivative's commit builds release 3.1's layout and its own side by side, signs off release 3.1 at both grades and the derivative at 1.0 GHz, and compares release 3.1's rebuilt GDS, SPEF and views with ``release/3.1/MANIFEST.rst``. Release 2.1's run took 26 minutes and release 2.0's 21 minutes with up to 15 threads. Each sign-off run's rebuilt check compares the text views that it built with the release's folder, and the GDS and SPEF files are identified by the SHA-256 that the folder's ``MANIFEST.rst`` gives. The views of releases 1.1 to 3.1 are kept in ``release/1.1`` to ``release/3.1`` and the derivative's in ``release/wide-1.0``, and those of release 1.0 in ``release/`` at its own commit. ``make power-baseline`` on main rebuilds release 1.0 from its commit for the power comparison of the window.
+The commits of releases 1.2 and 2.1 build the release before first, bit for bit, then make the change on its routed database, and sign off both layouts, each under its own configuration. The commits of releases 3.0 and 3.1 build one layout and sign it off under the configuration of each grade. The derivative 1.0's commit builds release 3.1's layout and its own side by side, signs off release 3.1 at both grades and the derivative at 1.0 GHz, and compares release 3.1's rebuilt GDS, SPEF and views with ``release/3.1/MANIFEST.rst``. The commit of release 3.2 and the derivative 1.1 builds both layouts side by side and signs off release 3.2 at both grades and the derivative at 1.0 GHz. Release 2.1's run took 26 minutes and release 2.0's 21 minutes with up to 15 threads. Each sign-off run's rebuilt check compares the text views that it built with the release's folder, and the GDS and SPEF files are identified by the SHA-256 that the folder's ``MANIFEST.rst`` gives. The views of releases 1.1 to 3.2 are kept in ``release/1.1`` to ``release/3.2`` and the derivative's in ``release/wide-1.0`` and ``release/wide-1.1``, and those of release 1.0 in ``release/`` at its own commit. ``make power-baseline`` on main rebuilds release 1.0 from its commit for the power comparison of the window.

@@ -785,7 +785,7 @@ The floorplan check counts every spare by cell, Vt included, and the 16 tie cell
 Derivative patna_sfe_wide
 -------------------------
 
-``patna_sfe_wide`` is release 3.1 for a chip whose SRAM set offers the IQ buffer as two 256x256 single-port macros (``fakeram7_256x256``, 33.25 by 84 um, 512 data pins each on M4 at 0.144 um) instead of four 256x128. It takes release 3.1's place in the same package. Function, register map, ID (0x5FE0_0406 at LANES = 4), ports, pin positions and order, die, core, rows, power straps, bump plan, modes, the 1.0 GHz constraints, the latency of 18 core cycles and the throughput are release 3.1's. Only the PRB buffer (``rtl/wide/sfe_prb_buffer.v``) and its SRAM wrapper (``rtl/wide/sfe_sram_256x256.v``) differ, and the block holds seven macros instead of nine. The derivative is signed off at 1.0 GHz alone under ``signoff/patna_sfe_wide.toml``. It is built by ``make VARIANT=wide`` in ``build/wide`` with release 3.1's flow and settings, synthesis and repair aimed at 0.8 ns as for release 3.1, and only the memory settings of ``flow/settings_wide.tcl`` read over them. Release 3.1's own build reads none of the derivative's files.
+``patna_sfe_wide`` 1.0 is release 3.1, and ``patna_sfe_wide`` 1.1 release 3.2, for a chip whose SRAM set offers the IQ buffer as two 256x256 single-port macros (``fakeram7_256x256``, 33.25 by 84 um, 512 data pins each on M4 at 0.144 um) instead of four 256x128. It takes release 3.1's place in the same package. Function, register map, ID (0x5FE0_0406 at LANES = 4), ports, pin positions and order, die, core, rows, power straps, bump plan, modes, the 1.0 GHz constraints, the latency of 18 core cycles and the throughput are release 3.1's. Only the PRB buffer (``rtl/wide/sfe_prb_buffer.v``) and its SRAM wrapper (``rtl/wide/sfe_sram_256x256.v``) differ, and the block holds seven macros instead of nine. The derivative is signed off at 1.0 GHz alone under ``signoff/patna_sfe_wide.toml``. It is built by ``make VARIANT=wide`` in ``build/wide`` with release 3.1's flow and settings, synthesis and repair aimed at 0.8 ns as for release 3.1, and only the memory settings of ``flow/settings_wide.tcl`` read over them. Release 3.1's own build reads none of the derivative's files. Version 1.1 keeps version 1.0's buffer, floorplan and settings and takes release 3.2's port mend, with one setting of its own for the clock tree (Clock tree). The figures of this section are version 1.0's, of runs wide-1 and wide-2, where no other run is named, and those of version 1.1 are in the releases document (run mend-2).
 
 Organization
 ^^^^^^^^^^^^
@@ -961,6 +961,8 @@ The tree is built by release 3.1's script with seven macro clock pins instead of
 
 The gates of the hold registers lie within 9 ps of the clk_core mean. The latest registers of the domain are the packer's buffer words behind its four buffer gates (309.4 ps), as in release 3.1.
 
+The packer's 128 ``llr_low`` registers lie from the south edge to the north of the east strip, most of them along the south edge. In version 1.1's placement the gate ``u_packer.u_low_gate`` came out near their north end, and its subtree took the clk_core insertion to 357.5 ps and the skew to 82.7 ps at SS (run mend-1), as a subtree of the same gate did in the 20.750 um trial of run wide-1. The tree stage therefore places the gates that ``gates_at_registers`` names at the middle of their registers' bounding box before it builds their trees, and the derivative names this one. Version 1.1 then meets the clock targets with 342.3 ps of insertion and 66.3 ps of skew at SS (run mend-2). Release 3.2 names no gate.
+
 Power grid and drop
 ^^^^^^^^^^^^^^^^^^^
 
@@ -1022,4 +1024,4 @@ The floorplan check holds the channel and the east strip to their settings withi
 Releases
 --------
 
-Every release is a commit and is rebuilt from it, on a clone with an empty build folder, by the command of its release run. The history of releases 1.0 to 3.1, with each commit, run, figures and rebuild command, is in the PATNA-SFE releases document. Release 3.0 has release 2.1's function and ID at both grades, so software cannot tell the two apart, and release 2.1's base layers take no further metal change (integration notes, Changes in release 3.0). Release 3.1 (commit 46a44a8, run release-8) has release 3.0's function and ID in a new layout for lower power, and release 3.0's base layers take no metal change (integration notes, Changes in release 3.1). The derivative ``patna_sfe_wide`` 1.0 (commit fa334bb, run release-9) is release 3.1 with two 256x256 IQ banks (Derivative patna_sfe_wide). Its release run rebuilds release 3.1 too, which must equal ``release/3.1/MANIFEST.rst``.
+Every release is a commit and is rebuilt from it, on a clone with an empty build folder, by the command of its release run. The history of releases 1.0 to 3.2, with each commit, run, figures and rebuild command, is in the PATNA-SFE releases document. Release 3.0 has release 2.1's function and ID at both grades, so software cannot tell the two apart, and release 2.1's base layers take no further metal change (integration notes, Changes in release 3.0). Release 3.1 (commit 46a44a8, run release-8) has release 3.0's function and ID in a new layout for lower power, and release 3.0's base layers take no metal change (integration notes, Changes in release 3.1). The derivative ``patna_sfe_wide`` 1.0 (commit fa334bb, run release-9) is release 3.1 with two 256x256 IQ banks (Derivative patna_sfe_wide). Release 3.2 and the derivative 1.1 (commit 9876685, run release-10) mend two faults at the ports of both, in new layouts, with the same ID (integration notes, Changes in release 3.2), so software cannot tell release 3.2 from release 3.1.
