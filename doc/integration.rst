@@ -8,7 +8,7 @@ The views of release 2.1 are written to ``release/2.1`` by its release run, and 
 Views
 -----
 
-One layout serves both speed grades of releases 3.0 and 3.1, so the netlist, the abstract, the layout and the parasitics are one set, and each grade has its own constraints and timing models, written from its own functional constraints. The files of the 1.0 GHz grade keep release 2.1's names, so a chip that took release 2.1 swaps them file for file, and those of the 1.25 GHz grade carry ``_1250``. The release run of release 3.0 writes the text views to ``release/3.0``, and ``release/3.0/MANIFEST.rst`` names the grade of each file beside its size and checksum. Release 2.1 has the 1.0 GHz grade alone, and its files in ``release/2.1`` have the names of the 1.0 GHz column.
+One layout serves both speed grades of releases 3.0 to 3.2, so the netlist, the abstract, the layout and the parasitics are one set, and each grade has its own constraints and timing models, written from its own functional constraints. The files of the 1.0 GHz grade keep release 2.1's names, so a chip that took release 2.1 swaps them file for file, and those of the 1.25 GHz grade carry ``_1250``. The release run of each release since 3.0 writes its text views to a folder of its own (``release/3.2`` for release 3.2), and the folder's ``MANIFEST.rst`` names the grade of each file beside its size and checksum. Release 2.1 has the 1.0 GHz grade alone, and its files in ``release/2.1`` have the names of the 1.0 GHz column.
 
 .. list-table::
    :header-rows: 1
@@ -383,7 +383,7 @@ The window is counted in core cycles, so it shrinks in ns with the period. A dem
 ID and later revisions
 ^^^^^^^^^^^^^^^^^^^^^^
 
-Release 3.0 replaces release 2.1 at both grades with the same function, so ID stays 0x5FE0_0406 (0x5FE0_0306 at LANES = 3), as release 2.0 kept release 1.2's ID. Software cannot tell release 3.0 from release 2.1, nor the grade of a part, so the chip must record which release and grade it carries. Release 2.1's base layers take no further metal change. A later metal-only change is made on release 3.0's base layers alone and moves the version byte on from 0x06, so each version byte names one netlist along one line of revisions.
+Release 3.0 replaces release 2.1 at both grades with the same function, so ID stays 0x5FE0_0406 (0x5FE0_0306 at LANES = 3), as release 2.0 kept release 1.2's ID. Software cannot tell release 3.0 from release 2.1, nor the grade of a part, so the chip must record which release and grade it carries. Release 2.1's base layers take no further metal change. Releases 3.1 and 3.2, full-layer layouts with release 3.0's ID, read 0x06 as well, so a chip must record which of releases 3.0 to 3.2 it carries. A later metal-only change is made on release 3.2's base layers alone and moves the version byte on from 0x06.
 
 Testbench at other clk_core periods
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
