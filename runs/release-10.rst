@@ -22,7 +22,7 @@ At a release the extra benches do not count, so each mutant check names the surv
    release-manifest: PASS 9 rebuilt files equal to release/wide-1.1/MANIFEST.rst in size and SHA-256
    release-manifest-bad: PASS the check failed on the rebuild with a line added to patna_sfe_func.sdc
 
-CI on a clean clone of 9876685 with an empty HOME gave ``ci: 50 passed, 0 failed`` in 26 minutes, beside this run.
+CI on a clean clone of 9876685 with an empty HOME gave ``ci: 50 passed, 0 failed`` in 26 minutes, beside this run. At 23bf889, which adds only records, MANIFESTs, documents and the manifest parts of ``make signoff`` to 9876685, it gave ``ci: 50 passed, 0 failed`` in 17 minutes with the machine otherwise idle.
 
 The testbench on the mended RTL
 -------------------------------
