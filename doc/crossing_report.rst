@@ -43,7 +43,7 @@ At 1.0 GHz:
 
 .. include:: crossing_figures.rst
 
-Every group is within the 80 ps limit at both corners. At FF every group is also within the 40 ps that the PATNA-SFE specification (Clocks) aims at for the crossings, the worst 23.8 ps (output word). At SS the output word into the MAC stage and the mac_tready capture read 59.8 and 63.1 ps, above that aim, because the clk_div2 registers arrive late: on average 338.6 ps against 281.3 ps for clk_core at SS (sign-off's clock arrivals). The tree stage hung the clk_div2 gate on the trunk with no delay buffer, and its 260 registers still came 62.7 ps after the clk_core mean on the placement estimate. Why that subtree is so deep in this layout was not traced further. In release 3.1 (release-8) the worst group read 22.6 ps at SS, and in release 3.0 (release-7) 47.4 ps. Setup and hold are met on every crossing path at both grades, the closest +18.5 ps of setup at 1.25 GHz on the mac_tready capture. The LLR write queue's data word sits behind its own clock gate on clk_core, so it loads only at the edges where its gate opens.
+Every group is within the 80 ps limit at both corners. At FF every group is also within the 40 ps that the PATNA-SFE specification (Clocks) aims at for the crossings, the worst 23.8 ps (output word). At SS the output word into the MAC stage and the mac_tready capture read 59.8 and 63.1 ps, above that aim, because the clk_div2 registers arrive late: on average 338.6 ps against 281.3 ps for clk_core at SS (sign-off's clock arrivals). The tree stage hung the clk_div2 gate on the trunk with no delay buffer, and its 260 registers still came 62.7 ps after the clk_core mean on the placement estimate. The tree builder gave that subtree 4 levels and 18 buffers below the gate, where the derivative's has 3 levels and 12 buffers over the same 260 registers (run mend-2), and why it took the extra level was not traced. In release 3.1 (release-8) the worst group read 22.6 ps at SS, and in release 3.0 (release-7) 47.4 ps. Setup and hold are met on every crossing path at both grades, the closest +18.5 ps of setup at 1.25 GHz on the mac_tready capture. The LLR write queue's data word sits behind its own clock gate on clk_core, so it loads only at the edges where its gate opens.
 
 Divider simulation with delays
 ------------------------------

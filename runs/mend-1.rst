@@ -88,6 +88,6 @@ Release 3.2's layout passed everything else, and mend-2 rebuilt it byte for byte
      - 23,534, 29,998
      - 23,555, 30,172
 
-The crossing skew at SS rose to 63.1 ps, above the flow's aim of 40 ps and within the limit of 80 ps. It sits between ``u_packer.mac_ready_capture`` on clk_div2 and the packer's ``out_data`` on clk_core, and clk_div2 arrives later: its gate hung on the trunk with no delay buffer and its 260 registers still came 62.7 ps after the clk_core mean on the placement estimate. The mend did not touch that tree, and the cause was not analysed further. The crossing paths keep +18.5 ps of setup at SS at 1.25 GHz and +48.7 ps of hold. The hold buffers rose by 406, 358 of them on the LLR inputs (487 against 129) and 85 on APB inputs (216 against 131); the cause was not analysed, and they draw 0.15 mW.
+The crossing skew at SS rose to 63.1 ps, above the flow's aim of 40 ps and within the limit of 80 ps. It sits between ``u_packer.mac_ready_capture`` on clk_div2 and the packer's ``out_data`` on clk_core, and clk_div2 arrives later: its gate hung on the trunk with no delay buffer and its 260 registers still came 62.7 ps after the clk_core mean on the placement estimate. The tree builder gave that subtree 4 levels and 18 buffers below the gate, where mend-2's derivative has 3 levels and 12 buffers over the same 260 registers. Why it took the extra level was not traced. The crossing paths keep +18.5 ps of setup at SS at 1.25 GHz and +48.7 ps of hold. The hold buffers rose by 406, 358 of them on the LLR inputs (487 against 129) and 85 on APB inputs (216 against 131); the cause was not analysed, and they draw 0.15 mW.
 
 The mutant draw of both configurations has one survivor of the locked testbench, mutant 101, ``~seen_valid`` stuck at 0 in ``u_packer.out_taken``: the crossing register is then refilled only when the output stage can load, so a word that arrives during a MAC stall waits in the buffer and leaves one mac_clk period late once the MAC is ready. The bars pass (30 of 30, and 19 of 20 in control logic). The extra bench ``checks/tb/sfe_mac_refill_tb.sv`` was written for it: it runs the locked testbench's mac_stall run and requires the next word of an IQ or symbol packet right behind any word that the MAC held off for 6 mac_clk edges or more. On the mended RTL it saw 3 to 6 such words in each of seeds 3 and 4 at 1.0 and 0.8 ns with none missing, and on the mutant it failed in all four runs (1 or 2 words without a word behind them).
