@@ -489,7 +489,7 @@ The latency of a PRB is set by two things: the time its header needs behind an i
      - 26
    * - LLR, LLRs stored
      - 9 to 19, every second cycle
-     - 14
+     - 13
      - 26
    * - LLR, LLRs complete at E = 8
      - 10 to 20, every second cycle
